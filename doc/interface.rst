@@ -65,6 +65,13 @@ Record frames
    * - 12 onwards
      - Records, 24 bytes each
 
+Calibration mode (CONTROL bit 1) sends calibration record frames (type 0x02)
+instead. They have the same header and the same running count, hold 1 to 23
+calibration records of 64 bytes, and follow the same flush rule. A frame
+holds records of one kind only, so a mode change closes the open frame. The
+mode is taken per event when its record is built, so records of events that
+were in the chain at the change can still arrive in the old kind.
+
 A frame leaves when it holds 61 records, or when its oldest record has waited
 FLUSH_TIME link_clk cycles (default 625, 5 us) in the frame assembler. The
 largest record frame is 1,514 bytes on the wire including preamble and
@@ -114,6 +121,59 @@ Records in the stream are in timestamp order across both blocks, with ties
 going to block A. While the unsynchronized flag is set, the timestamp is not
 valid.
 
+Calibration record
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Format
+   * - 0-23
+     - Record
+     - as above
+   * - 24-63
+     - Integrals
+     - sixteen signed 20-bit integrals ``I[c]`` packed without gaps, channel 0 first, most significant bit first. Channels 0 to 7 are the rows and 8 to 15 the columns, as in the event builder
+
+Snapshot frames
+~~~~~~~~~~~~~~~
+
+With snapshot enable (CONTROL bit 2) set, a block takes a snapshot of one
+block trigger in every SNAPSHOT_DIVIDER + 1, counted over the triggers of
+that block since the enable was set, and only while the previous snapshot of
+the block has left its front-end buffer. A trigger that finds the buffer
+busy is not counted as a skipped snapshot, and the next trigger that finds
+it free and is due takes its place. A snapshot holds the raw samples of all
+sixteen channels from 8 samples before the trigger sample to 23 samples
+after it. Snapshots go through the SDRAM snapshot ring and leave after
+record frames at frame boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload byte
+     - Field
+   * - 4-5
+     - Block, 0 for A and 1 for B
+   * - 6-7
+     - Samples per channel, 32
+   * - 8-15
+     - Timestamp of the trigger sample, signed 64 bits in ticks, ``tag - offset``
+   * - 16
+     - Flags, bit 2 unsynchronized, other bits zero
+   * - 17-19
+     - Reserved, 0
+   * - 20-23
+     - Snapshot number of the block, modulo 2**32
+   * - 24 onwards
+     - 16 x 32 samples, 2 bytes each, channel 0 first and oldest sample first, 12-bit code in bits 11-0
+
+A snapshot that finds the snapshot ring full or down is discarded and
+counted in SNAPSHOT_DROPS of its block. Snapshots do not enter the running
+record count or the trigger identity.
+
 PAUSE
 ~~~~~
 
@@ -122,6 +182,69 @@ EtherType 0x8808, opcode 0x0001). A pause of ``q`` quanta stops transmission
 for ``q * 64`` link_clk cycles after the frame in progress. A new PAUSE frame
 restarts the count, and ``q = 0`` resumes at once.
 
+
+Synchronization
+---------------
+
+Every record carries a timestamp ``tag - offset`` in ticks of the 100 MHz
+reference, where the tag is the module's local time. Local time counts from
+the moment the reference returns and never stops or jumps while it is
+present. The offset is set in one of two ways.
+
+* A zeroing pulse on the sync input sets the offset so that the timestamp
+  reads 0 on the tick of its rising edge, and clears the unsynchronized
+  flag.
+* A global-time write (RESYNC) pairs a numbered marker with its global time.
+  The offset becomes the local time of that marker less the global time, and
+  the unsynchronized flag is cleared at once.
+
+While synchronized, every marker must arrive with a timestamp that is a
+multiple of SYNC_PERIOD, within one tick. A marker outside that, or no marker
+within SYNC_PERIOD + 2 ticks of the expected one, sets the unsynchronized
+flag and counts in SYNC_ERRORS. Invalid pulses count in SYNC_ERRORS and are
+otherwise ignored. While unsynchronized, every record and snapshot carries
+the unsynchronized flag and its timestamp is not valid, but records keep
+flowing in time order, because the merge uses local time.
+
+Markers are numbered from 1 after the reference returns. To rejoin without a
+zeroing pulse:
+
+1. Read MARKER_NUMBER. The read latches the local time of that marker in
+   MARKER_TIME_HIGH and MARKER_TIME_LOW.
+2. Read MARKER_TIME_HIGH, MARKER_TIME_LOW and REFERENCE_LOSSES.
+3. Work out the global time of that marker and write the four RESYNC words
+   in one block write.
+
+The write is refused with status 2 if its marker number is not the latched
+one, with status 4 if REFERENCE_LOSSES has changed since the reading, and
+with status 3 while the reference is lost. A reference loss restarts local
+time and the marker numbers, sets the unsynchronized flag, and increments
+REFERENCE_LOSSES.
+
+Clock monitors
+~~~~~~~~~~~~~~
+
+The module watches the reference, proc_clk, link_clk, rx_clk and both ADC
+bit clocks from its own on-chip oscillator. A clock counts as lost when it
+has not toggled for 64 oscillator cycles (about 1 us), and as present again
+after 4,096 cycles of toggling (about 66 us). CLOCKS shows the present
+clocks, and CLOCK_LOSSES counts every loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock lost
+     - Effect until it is present again
+   * - reference
+     - ref_clk and proc_clk domains held in reset: no records, register reads and writes that need proc_clk report status 3, REFERENCE_LOSSES counts one, the record ring is emptied into DROPS_OUTPUT
+   * - proc_clk
+     - proc_clk domain held in reset, as above without the ring
+   * - link_clk (PHY clock)
+     - link_clk domain held in reset, so nothing is sent or answered. Settings, the active sets and the counters are kept, because a link_clk reset clears them only at power-up, and proc_clk keeps its counts until link_clk returns. The sequence restarts at 0, as after any link_clk reset. Records that reach the link side meanwhile are counted in DROPS_OUTPUT
+   * - rx_clk
+     - receive side held in reset, so requests and PAUSE frames are not seen
+   * - ADC bit clock
+     - the block's capture is held in reset and its lanes are trained again when the clock returns. Triggers lost meanwhile are none, and the watermark keeps advancing
 
 Register protocol
 -----------------
@@ -252,7 +375,19 @@ Outcome when requests meet
    * - Register response and record frames
      - At most one register response is sent between two record frames.
    * - Record frames and a full outbound buffer
-     - A record that finds the buffer full is counted in DROPS_OUTPUT of its block and is not sent. Later records are sent in order when there is room.
+     - While the link is not paused and the record ring is empty, a record that finds the buffer full is counted in DROPS_OUTPUT of its block and is not sent. Later records are sent in order when there is room.
+   * - Record frames and a pause
+     - A frame closed while the link is paused, or while the record ring holds a frame, goes to the record ring, and frames leave the ring in order. A frame that finds the ring full or down is discarded and its records are counted in DROPS_OUTPUT of their blocks. Direct sending resumes only once the ring and every FIFO behind it are empty.
+   * - Reference loss with frames in the record ring
+     - The SDRAM loses refresh, so the ring is emptied. Every record of the stored frames is counted in DROPS_OUTPUT of its block. A frame that the transmitter has already started is sent whole.
+   * - Snapshot frames and record frames
+     - At a frame boundary a waiting record frame or register response goes before a snapshot frame.
+   * - Histogram read and an increment of the same bin
+     - The read returns the value before or after the increment. The order is free, and no increment is lost.
+   * - Histogram clear and events
+     - Events during the clear are not counted. A read during the clear returns the old value or zero.
+   * - Mode change and the open frame
+     - The open frame is closed when a record of the other kind arrives, and the new record starts a new frame.
    * - Global-time write and a reference loss after the marker reading
      - The write carries the reference-loss count of the reading and is refused with status 4 if the count has changed.
 
@@ -292,7 +427,7 @@ Global registers
      - STATUS
      - RO
      -
-     - bit 0 main PLL locked, bit 1 link PLL locked, bit 2 ADC A aligned, bit 3 ADC B aligned, bit 4 unsynchronized, bit 5 link paused
+     - bit 0 main PLL locked, bit 1 link PLL locked, bit 2 ADC A aligned, bit 3 ADC B aligned, bit 4 unsynchronized, bit 5 link paused, bit 6 reference present, bit 7 SDRAM ready, bit 8 record ring holds frames
    * - 0x0004
      - DEST_MAC_HIGH
      - RW
@@ -373,6 +508,51 @@ Global registers
      - WO
      -
      - one block write of four words from 0x0034 to 0x0037: marker number, reference losses as read, global time bits 47-32, bits 31-0. Refused with status 4 if the loss count has changed and with status 3 while the reference is lost
+   * - 0x0038
+     - SYNC_PERIOD
+     - RW
+     - 100000
+     - marker period in ticks, 16 to 2**24 - 1
+   * - 0x0039
+     - SYNC_STATUS
+     - RO
+     - 0
+     - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned
+   * - 0x003A
+     - SYNC_ERRORS
+     - RO
+     - 0
+     - misplaced or missing markers while synchronized, and invalid pulses
+   * - 0x0040
+     - CLOCKS
+     - RO
+     -
+     - clock present: bit 0 reference, bit 1 proc_clk, bit 2 link_clk, bit 3 rx_clk, bit 4 ADC A bit clock, bit 5 ADC B bit clock
+   * - 0x0041-0x0046
+     - CLOCK_COUNT[0..5]
+     - RO
+     -
+     - edges of each clock of CLOCKS, in that order, divided by 8 and counted over the last 16,384 osc_clk cycles
+   * - 0x0047
+     - CLOCK_LOSSES
+     - RO
+     - 0
+     - losses of any monitored clock, cleared at power-up only
+   * - 0x0048
+     - RING_FRAMES
+     - RO
+     - 0
+     - frames held in the record ring and its FIFOs
+   * - 0x0049
+     - RING_PEAK
+     - RO
+     - 0
+     - largest RING_FRAMES since the last read
+   * - 0x004A
+     - SNAPSHOT_FRAMES
+     - RO
+     - 0
+     - snapshot frames sent
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -471,7 +651,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - RECORDS
      - RO
      - 0
-     - records built
+     - records in record frames started by the transmitter
    * - 0x12
      - PILEUPS
      - RO
@@ -501,18 +681,55 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - DROPS_OUTPUT
      - RO
      - 0
-     - records built and then lost because the outbound buffer was full, a part of RECORDS
+     - records built and then lost in the outbound path: outbound buffer full, record ring full or emptied on a reference loss, or a reset of the merge or link_clk
+   * - 0x18
+     - SNAPSHOTS
+     - RO
+     - 0
+     - snapshots taken into the front-end buffer
+   * - 0x19
+     - SNAPSHOT_DROPS
+     - RO
+     - 0
+     - snapshots discarded because the snapshot ring was full or down
+   * - 0x1A
+     - SNAPSHOT_DIVIDER
+     - RW
+     - 999
+     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1
+   * - 0x1B
+     - HISTOGRAM_CONTROL
+     - RW
+     - 1
+     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done
+   * - 0x1C
+     - HISTOGRAM_SHIFT
+     - RW
+     - 7
+     - energy bin ``clamp(E >> HISTOGRAM_SHIFT, 0, 1023)``, 0 to 15
    * - 0x20-0x2F
      - GAIN[0..15]
      - RW
      - 16384
      - channel gain, Q2.14
 
+Every trigger of a block ends as exactly one record, pile-up or counted
+drop. Once the chain and the outbound path are empty, and while no clock is
+missing,
+
+``TRIGGERS = RECORDS + PILEUPS + DROPS_COARSE + DROPS_QUEUE + DROPS_FINE + DROPS_RESET + DROPS_OUTPUT``
+
+modulo 2**32 for each block. Counts made in proc_clk while link_clk is
+absent are kept there and added when it returns. Events lost to a proc_clk
+reset are counted in DROPS_RESET, and records lost to a reset in the merge
+or in link_clk in DROPS_OUTPUT.
+
 Memories
 ~~~~~~~~
 
 Each block has a memory window at ``0x100000 + 0x10000 * block``. The
-memories are write-only, and a read reports bad access.
+weight and map memories are write-only, and a read reports bad access. The
+histograms are read-only, and a write reports bad access.
 
 .. list-table::
    :header-rows: 1
@@ -529,6 +746,12 @@ memories are write-only, and a read reports bad access.
    * - ``0x8000 + cell``
      - energy correction map, cell 0 to 1023
      - Q2.14 in bits 15-0
+   * - ``0xC000 + bin``
+     - energy histogram, bin 0 to 1023, of every event built without pile-up, before the coarse window
+     - count, saturating at 2**32 - 1
+   * - ``0xD000 + 32 * ybin + xbin``
+     - position histogram of every record sent to the merge, ``xbin = clamp((x + 4096) >> 8, 0, 31)`` and the same for y, 2 mm bins over +-32 mm
+     - count, saturating at 2**32 - 1
 
 The weight memories follow the lanes of the array. Memories 0 to 2 serve the
 first layer, 3 to 12 the second, 13 to 15 the third and 16 the output layer.
