@@ -250,15 +250,14 @@ Counters
 ~~~~~~~~
 
 Per block: triggers, records, pile-ups, and drops by reason (coarse, queue,
-fine, reset, output). A record is counted when the energy stage builds it.
-An output drop is a record that was built and then lost because the
-outbound buffer was full, so it is part of the record count. Once a block is
-idle and its records have left::
+fine, reset, output). A record is counted once the transmitter has started
+its frame. A record that was built and then lost in the outbound path is an
+output drop instead. Once a block is idle and its records have left::
 
-    triggers = records + pileups + drops_coarse + drops_queue + drops_fine + drops_reset
-    records on the wire = records - drops_output
+    triggers = records + pileups + drops_coarse + drops_queue + drops_fine
+             + drops_reset + drops_output
 
-The counters are 32 bits and wrap, so both identities hold modulo 2**32.
+The counters are 32 bits and wrap, so the identity holds modulo 2**32.
 
 
 Unit interfaces

@@ -397,6 +397,10 @@ Registers
 Addresses are word addresses. Every register is 32 bits, and unused bits read
 as zero. Registers marked RO ignore writes and report bad access.
 
+The Reset column gives the value after power-up. Every RW register and every
+counter is cleared at power-up only. A link_clk reset keeps them, and a
+proc_clk reset keeps them as well, because they live in link_clk.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -651,7 +655,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - RECORDS
      - RO
      - 0
-     - records in record frames started by the transmitter
+     - records in record frames started by the transmitter, including a frame that a link_clk reset cuts off
    * - 0x12
      - PILEUPS
      - RO
@@ -723,6 +727,26 @@ modulo 2**32 for each block. Counts made in proc_clk while link_clk is
 absent are kept there and added when it returns. Events lost to a proc_clk
 reset are counted in DROPS_RESET, and records lost to a reset in the merge
 or in link_clk in DROPS_OUTPUT.
+
+.. list-table:: Where a lost event or record is counted
+   :header-rows: 1
+
+   * - Loss
+     - Counter
+   * - event inside the chain (front end to energy stage) at a proc_clk reset
+     - DROPS_RESET
+   * - record between the energy stage and the outbound FIFO at a proc_clk reset
+     - DROPS_OUTPUT
+   * - record in the outbound FIFO at a reset of proc_clk or link_clk
+     - DROPS_OUTPUT
+   * - record on the link side, not yet in a frame that the transmitter started, at a link_clk reset
+     - DROPS_OUTPUT
+   * - record released by the merge while the outbound FIFO is closed or the buffer is full
+     - DROPS_OUTPUT
+
+A counter may lag its events by up to about 1 us, and the counts of a
+reset reach DROPS_RESET and DROPS_OUTPUT within 1 us after the reset of
+the domain ends. Read the counters after that time.
 
 Memories
 ~~~~~~~~

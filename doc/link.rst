@@ -23,8 +23,9 @@ Records flow through these units:
 
 Requests flow through ``mac_rx``, which checks every frame in rx_clk and
 hands good requests to the register engine in link_clk, and the engine works
-on ``register_file``. The other files are ``crc32.sv``, ``link_count_cross.sv``
-and ``link_counters.sv`` (counters), ``link_config_copy.sv`` (settings copy)
+on ``register_file``. The other files are ``crc32.sv``, ``link_count_cross.sv``, ``link_count_source.sv``
+and ``link_counters.sv`` (counters), ``link_accounting.sv`` and
+``record_frame_tally.sv`` (accounting), ``link_config_copy.sv`` (settings copy)
 and ``link_status_fetch.sv`` (weight set status).
 
 
@@ -370,19 +371,85 @@ after a reset of either side.
 Counters
 --------
 
-Each of the 18 proc_clk increments (the pile-up increment of 2 has its own)
-drives an 8-bit gray count that crosses into link_clk through three register
-stages. The proc_clk reset flag crosses in two, so a count that jumps back to
-zero at a reset is never used. The three receive counts cross the same way
-from rx_clk. A round-robin pass visits the 22 counts in link_clk, one per
-cycle, and adds the step since the last visit to the counter word in a
-LUT RAM. A counter therefore lags its events by at most about 30 cycles, and
-between two visits a count moves by at most 23 steps at equal clock rates,
-well below its range of 256.
+Every block counter except RECORDS counts proc_clk increments. Each of the
+14 increments (seven per block) first enters a 32-bit backlog in proc_clk,
+and an 8-bit gray count takes one step of the backlog per cycle while
+link_clk is out of reset. The gray count crosses into link_clk through three
+register stages. While link_rst is asserted, seen in proc_clk through two
+stages, the backlog holds the increments, so nothing is lost however long
+the PHY clock is missing. The three receive counts cross the same way from
+rx_clk, without a backlog. RECORDS and the link_clk share of DROPS_OUTPUT
+are amounts in link_clk, which wait in a 32-bit register per counter until
+their slot is visited.
 
-An increment is lost only while its source or link_clk is in reset. A counter
-read returns the value before or after an increment of the same cycle, and
-the increment is never lost.
+A round-robin pass visits the 22 slots in link_clk, one per cycle, and adds
+the step since the last visit, or the waiting amount, to the counter word in
+a LUT RAM. A counter therefore lags its events by at most about 30 cycles
+plus its backlog, and between two visits a gray count moves by at most 23
+steps at equal clock rates, well below its range of 256. The pass, the
+words and the backlogs are cleared at power-up only. Neither proc_rst nor
+link_rst stops or clears them, so a counter read after either reset
+continues from its value before it. A counter read returns the value
+before or after an increment of the same cycle, and the increment is never
+lost.
+
+Accounting
+~~~~~~~~~~
+
+``link_accounting`` makes sure that every trigger ends as exactly one
+counted outcome across resets. It keeps four tallies, each cleared at
+power-up only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tally
+     - Clock
+     - Up
+     - Down
+     - Emptied into
+   * - events in a chain, per block
+     - proc_clk
+     - TRIGGERS increments
+     - every other proc_clk outcome, records as built by the energy stage
+     - DROPS_RESET, while every unit of the chain is held in reset
+   * - records in the merge and its stage register, per block
+     - proc_clk
+     - records built
+     - records written into the outbound FIFO, merge drops, stage writes that the closing FIFO refused
+     - DROPS_OUTPUT, while proc_rst is asserted
+   * - records in the outbound FIFO, per block
+     - written in proc_clk, read in link_clk
+     - records written
+     - records read
+     - DROPS_OUTPUT, once the write port is seen closed
+   * - records on the link side, per block
+     - link_clk
+     - records read from the outbound FIFO
+     - records in record frames sent, records dropped by the outbound path
+     - DROPS_OUTPUT, while link_rst is asserted
+
+A tally takes exactly the increments that the counters take, and it is
+emptied only while the units behind it are held in reset, when all their
+increments are zero. Every loss is therefore counted once, and no outcome
+of a destroyed event can arrive after its tally was emptied.
+
+The FIFO tally compares the records written, counted in proc_clk and
+carried to link_clk as a gray count, with the records read. The write
+port's open flag crosses in the same register stages as the count. A write
+needs the port open in the cycle before, so a snapshot that shows the port
+closed holds every record written before it closed and none written after
+it reopened. Two such snapshots in a row settle the tally, and the records
+written and never read are the ones that the reset discarded.
+
+The records sent per block come from ``record_frame_tally``, which follows
+the payload of every record frame that the transmitter takes and reports
+the records of each block with the last byte of the frame. The frame type
+gives 24 or 64 bytes per record, and bit 0 of record byte 11 the block.
+Because it reports at the end of the frame, the records of a frame that a
+link_clk reset cuts off are counted in DROPS_OUTPUT, where the interface
+document counts them in RECORDS. ``drop_add`` from the outbound path is an
+input of the accounting and tied to zero until the record ring exists.
 
 
 Resets
@@ -394,9 +461,9 @@ Resets
    * - Reset
      - Effect
    * - proc_rst
-     - Merge heads, output stages and outbound FIFOs are cleared, so up to 20 records that were already counted in RECORDS are not sent and not counted as drops. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
+     - Merge heads, output stages and outbound FIFOs are cleared. Their records are counted in DROPS_OUTPUT and the events inside the chains in DROPS_RESET. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
    * - link_rst
-     - Registers return to their reset values except the active sets, counters read 0 after a 64-cycle sweep, the outbound buffer is emptied and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied. The outbound FIFO closes, so the merge drops records until it reopens.
+     - Registers, the active sets and the counters are kept. The outbound buffer is emptied, its records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
    * - rx_rst
      - The frame being received is lost and so are the requests waiting in the ring. A request that is being handed to the engine is finished first, and the receive side restarts behind it.
 

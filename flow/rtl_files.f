@@ -15,9 +15,11 @@
 ../rtl/fe_channel.sv
 ../rtl/fe_leading_edge.sv
 ../rtl/frame_assembler.sv
+../rtl/link_accounting.sv
 ../rtl/link_arbiter.sv
 ../rtl/link_config_copy.sv
 ../rtl/link_count_cross.sv
+../rtl/link_count_source.sv
 ../rtl/link_counters.sv
 ../rtl/link_engine.sv
 ../rtl/link_status_fetch.sv
@@ -33,6 +35,7 @@
 ../rtl/prep_watermark.sv
 ../rtl/register_engine.sv
 ../rtl/register_file.sv
+../rtl/record_frame_tally.sv
 ../rtl/reset_sync.sv
 ../rtl/sync_bit.sv
 ../rtl/timebase.sv

@@ -462,9 +462,9 @@ def check_identity(counters, label=""):
     missing = [name for name in COUNTER_NAMES if name not in counters]
     if missing:
         raise IdentityError(f"block {label}: counters missing: {', '.join(missing)}")
-    # Output drops are records that were built and then lost, so they are
-    # already inside the record count
-    outcomes = sum(counters[name] for name in COUNTER_NAMES[1:] if name != "drops_output")
+    # Records count only what the transmitter sent, so a record lost in the
+    # outbound path is an output drop instead
+    outcomes = sum(counters[name] for name in COUNTER_NAMES[1:])
     if (counters["triggers"] - outcomes) % COUNTER_MODULUS:
         detail = ", ".join(f"{name} {counters[name]}" for name in COUNTER_NAMES)
         raise IdentityError(f"block {label}: triggers != records + pileups + drops "

@@ -323,6 +323,7 @@ module courante_top
   logic [1:0]                  count_drop_queue;
   logic [1:0]                  count_drop_fine;
   logic [1:0]                  count_drop_reset;
+  logic [1:0]                  chain_rst;
 
   // ADC pins of both blocks
   logic [1:0]                  bit_clk_pin;
@@ -406,6 +407,9 @@ module courante_top
     assign energy_rst       = energy_stage[1];
     assign network_link_rst = network_link_stage[1];
     assign energy_link_rst  = energy_link_stage[1];
+
+    // Every unit of the chain in reset, when the accounting counts its losses
+    assign chain_rst[block] = frontend_rst && prepare_rst && network_rst && energy_rst;
 
     always_ff @(posedge proc_clk) begin
       config_near   <= block_config[block];
@@ -550,6 +554,7 @@ module courante_top
     .link_rst          (link_rst),
     .rx_clk            (rx_clk),
     .rx_rst            (rx_rst),
+    .chain_rst         (chain_rst),
     .record_valid      (record_valid),
     .record_ready      (record_ready),
     .record_data       (record_data),

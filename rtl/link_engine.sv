@@ -9,6 +9,7 @@ module link_engine
   input  logic                        link_rst,
   input  logic                        rx_clk,
   input  logic                        rx_rst,
+  input  logic [1:0]                  chain_rst,
 
   // Records and watermarks, proc_clk
   input  logic [1:0]                  record_valid,
@@ -152,6 +153,44 @@ module link_engine
 
   assign outbound_valid = &half_read_valid;
 
+  // Accounting of every record from the energy stage to the wire
+  localparam int BLOCK_BIT = RECORD_BITS - 8 * 12;
+
+  logic [1:0][6:0][9:0] count_amount;
+  logic [1:0][7:0]      records_add;
+  logic [1:0][31:0]     output_add;
+  logic                 records_sent_valid;
+  logic [1:0][7:0]      records_sent;
+
+  link_accounting accounting (
+    .proc_clk           (proc_clk),
+    .proc_rst           (proc_rst),
+    .chain_rst          (chain_rst),
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .count_trigger      (count_trigger),
+    .count_pileup       (count_pileup),
+    .count_record       (count_record),
+    .count_drop_coarse  (count_drop_coarse),
+    .count_drop_queue   (count_drop_queue),
+    .count_drop_fine    (count_drop_fine),
+    .count_drop_reset   (count_drop_reset),
+    .merge_drop         (count_drop_output),
+    .stage_write        (stage_write),
+    .stage_taken        (&half_write_ready),
+    .stage_block        (stage_data[BLOCK_BIT]),
+    .fifo_write_open    (|half_write_open),
+    .fifo_read          (outbound_valid && outbound_ready),
+    .fifo_read_block    (outbound_data[BLOCK_BIT]),
+    .records_sent_valid (records_sent_valid),
+    .records_sent       (records_sent),
+    .drop_add_valid     (1'b0),
+    .drop_add           ('0),
+    .count_amount       (count_amount),
+    .records_add        (records_add),
+    .output_add         (output_add)
+  );
+
   // Frames
   logic [47:0] dest_mac;
   logic [47:0] source_mac;
@@ -287,6 +326,17 @@ module link_engine
     .record_frame_sent    (record_frame_sent)
   );
 
+  // Records of each block in the record frames that the transmitter takes
+  record_frame_tally sent_tally (
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .byte_valid         (frame_valid && frame_ready),
+    .byte_data          (frame_byte),
+    .byte_last          (frame_last),
+    .records_sent_valid (records_sent_valid),
+    .records_sent       (records_sent)
+  );
+
   mac_tx transmitter (
     .link_clk            (link_clk),
     .link_rst            (link_rst),
@@ -351,14 +401,9 @@ module link_engine
     .active_set        (active_set),
     .config_valid      (config_valid),
     .set_in_use        (set_in_use),
-    .count_trigger     (count_trigger),
-    .count_pileup      (count_pileup),
-    .count_record      (count_record),
-    .count_drop_coarse (count_drop_coarse),
-    .count_drop_queue  (count_drop_queue),
-    .count_drop_fine   (count_drop_fine),
-    .count_drop_reset  (count_drop_reset),
-    .count_drop_output (count_drop_output)
+    .count_amount      (count_amount),
+    .records_add       (records_add),
+    .output_add        (output_add)
   );
 
 endmodule

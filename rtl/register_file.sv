@@ -54,14 +54,9 @@ module register_file
   output logic                     config_valid,
   input  logic [1:0][1:0]          set_in_use,
 
-  input  logic [1:0]               count_trigger,
-  input  logic [1:0][1:0]          count_pileup,
-  input  logic [1:0]               count_record,
-  input  logic [1:0]               count_drop_coarse,
-  input  logic [1:0]               count_drop_queue,
-  input  logic [1:0]               count_drop_fine,
-  input  logic [1:0]               count_drop_reset,
-  input  logic [1:0]               count_drop_output
+  input  logic [1:0][6:0][9:0]     count_amount,
+  input  logic [1:0][7:0]          records_add,
+  input  logic [1:0][31:0]         output_add
 );
 
   // Reset values
@@ -152,12 +147,24 @@ module register_file
     blocks:          {2{BLOCK_RESET}}
   };
 
-  settings_t  settings_held;
+  settings_t  settings_held = SETTINGS_RESET;
   settings_t  settings;
   logic [1:0] active = '0;
   settings_t  settings_proc;
 
-  // The active bits live apart, because a link_clk reset keeps them
+  // Settings and the active bits are cleared at power-up only, so a
+  // link_clk reset keeps them
+  logic [47:0] dest_mac_held   = DEST_MAC_RESET;
+  logic [47:0] source_mac_held = SOURCE_MAC_RESET;
+  logic [15:0] flush_time_held = FLUSH_TIME_RESET;
+  logic [15:0] module_id_held  = MODULE_ID_RESET;
+
+  assign dest_mac   = dest_mac_held;
+  assign source_mac = source_mac_held;
+  assign flush_time = flush_time_held;
+  assign module_id  = module_id_held;
+
+  // The active bits live apart from the copied set
   always_comb begin
     settings             = settings_held;
     settings.active_sets = active;
@@ -291,26 +298,20 @@ module register_file
   );
 
   // Event counters
-  logic [1:0][8:0] proc_events;
   logic [4:0]      counter_index;
   logic [31:0]     counter_value;
   logic            counters_ready;
-
-  always_comb
-    for (int b = 0; b < 2; b++)
-      proc_events[b] = {count_pileup[b][1], count_drop_output[b], count_drop_reset[b],
-                        count_drop_fine[b], count_drop_queue[b], count_drop_coarse[b],
-                        count_pileup[b][0], count_record[b], count_trigger[b]};
 
   link_counters counters (
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .proc_clk          (proc_clk),
-    .proc_rst          (proc_rst),
-    .proc_events       (proc_events),
+    .proc_amount       (count_amount),
     .link_counts_gray  (rx_counts),
     .link_counts_valid (rx_counts_valid),
     .record_frame_sent (record_frame_sent),
+    .records_add       (records_add),
+    .output_add        (output_add),
     .read_index        (counter_index),
     .read_value        (counter_value),
     .ready             (counters_ready)
@@ -410,8 +411,8 @@ module register_file
   logic        mirror_write;
   logic [5:0]  mirror_write_index;
   logic [23:0] mirror_write_word;
-  logic        clearing;
-  logic [5:0]  clear_index;
+  logic        clearing    = 1'b1;
+  logic [5:0]  clear_index = '0;
 
   function automatic logic [23:0] field_mask(input logic [4:0] index);
     if (index[4])
@@ -455,11 +456,9 @@ module register_file
     if (mirror_write)
       mirror[mirror_write_index] <= mirror_write_word;
 
+  // Fill the read copy once after power-up
   always_ff @(posedge link_clk)
-    if (link_rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
+    if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == 6'(MIRROR_WORDS - 1))
         clearing <= 1'b0;
@@ -678,11 +677,6 @@ module register_file
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      settings_held         <= SETTINGS_RESET;
-      dest_mac         <= DEST_MAC_RESET;
-      source_mac       <= SOURCE_MAC_RESET;
-      flush_time       <= FLUSH_TIME_RESET;
-      module_id        <= MODULE_ID_RESET;
       bus_done         <= 1'b0;
       bus_rdata        <= '0;
       bus_status       <= STATUS_DONE;
@@ -712,12 +706,12 @@ module register_file
             settings_held.control <= request_data[2:0];
             settings_written <= 1'b1;
           end
-          ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
-          ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
-          ADDRESS_SOURCE_MAC_HIGH: source_mac[47:32] <= request_data[15:0];
-          ADDRESS_SOURCE_MAC_LOW:  source_mac[31:0]  <= request_data;
-          ADDRESS_FLUSH_TIME:      flush_time        <= request_data[15:0];
-          ADDRESS_MODULE_ID:       module_id         <= request_data[15:0];
+          ADDRESS_DEST_MAC_HIGH:   dest_mac_held[47:32]   <= request_data[15:0];
+          ADDRESS_DEST_MAC_LOW:    dest_mac_held[31:0]    <= request_data;
+          ADDRESS_SOURCE_MAC_HIGH: source_mac_held[47:32] <= request_data[15:0];
+          ADDRESS_SOURCE_MAC_LOW:  source_mac_held[31:0]  <= request_data;
+          ADDRESS_FLUSH_TIME:      flush_time_held        <= request_data[15:0];
+          ADDRESS_MODULE_ID:       module_id_held         <= request_data[15:0];
           default: ;
         endcase
 

@@ -29,7 +29,8 @@ RUN_CHECKS = ["first_access", "power_up", "response", "setup_response", "sample_
               "frames_sent", "frames_bad", "pauses_received"]
 SEQUENCE_CHECKS = ["response_time", "sequence_reject", "sequence_replay", "replay_needs_tag",
                    "replay_not_executed",
-                   "active_set_write", "bad_fcs_ignored", "reset_reject", "reset_hello"]
+                   "active_set_write", "bad_fcs_ignored", "reset_reject", "reset_hello",
+                   "counters_kept"]
 SELF_TEST_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_header",
                     "running_count", "padding", "record_order", "record_match", "latency",
                     "pause_quiet", "record_count", "tx_error", "frame_gap", "sample_clock",

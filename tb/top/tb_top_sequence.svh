@@ -261,13 +261,31 @@
           : "no response after the link reset");
     exchange("hello", 0, "hello", 1, "reset_hello", 100.0 * US, answered, response);
     next_sequence = 1;
+
+    // Counters are cleared at power-up only
+    execute("counters", "response", response);
+    check("counters_kept", same_counters(response, counters_before),
+          "the counters changed over the link reset");
   endtask
 
   // Counters over the link, against the model and the identity
+  byte_queue_t counters_before;
+
+  // Compare the counter words of two counter responses
+  function automatic bit same_counters(input byte_queue_t left, input byte_queue_t right);
+    if (left.size() < RESPONSE_RESULTS + 92 || right.size() < RESPONSE_RESULTS + 92)
+      return 0;
+    for (int index = RESPONSE_RESULTS; index < RESPONSE_RESULTS + 92; index++)
+      if (left[index] != right[index])
+        return 0;
+    return 1;
+  endfunction
+
   task automatic read_counters();
     byte_queue_t response;
     execute("counters", "response", response);
     check_counters(response);
+    counters_before = response;
   endtask
 
   function automatic void check_counters(input byte_queue_t response);
@@ -290,17 +308,17 @@
                                 model_counter[block][index])};
       $display("tb: block %s counters (module/model):%s", block ? "B" : "A", text);
 
-      // Output drops are records that were built and then lost, so they
-      // stay out of the identity and come off the records on the wire
-      total = value[block][1] + value[block][2];
-      for (int index = 3; index < 7; index++)
+      // RECORDS counts the records that the transmitter sent, so a record
+      // lost in the outbound path is an output drop and not a record
+      total = 0;
+      for (int index = 1; index < 8; index++)
         total += value[block][index];
       check("counter_identity", ((value[block][0] - total) & 64'hFFFF_FFFF) == 0,
             $sformatf("block %0d: %0d triggers, %0d records, pile-ups and drops", block,
                       value[block][0], total));
-      check("counter_records_sent", value[block][1] - value[block][7] == received[block],
-            $sformatf("block %0d: RECORDS %0d less DROPS_OUTPUT %0d, %0d records on the wire",
-                      block, value[block][1], value[block][7], received[block]));
+      check("counter_records_sent", value[block][1] == received[block],
+            $sformatf("block %0d: RECORDS %0d, %0d records on the wire", block,
+                      value[block][1], received[block]));
       if (inexact_from[block] < 0.0)
         check("output_drops", value[block][7] == missing[block],
               $sformatf("block %0d: DROPS_OUTPUT %0d, %0d records missing", block,
@@ -310,7 +328,8 @@
       equal = 1;
       if (run_case == "pause") begin
         for (int index = 0; index < 7; index++)
-          if (value[block][index] != model_counter[block][index])
+          if (index == 1 ? value[block][1] + value[block][7] != model_counter[block][1]
+                         : value[block][index] != model_counter[block][index])
             equal = 0;
       end else if (inexact_from[block] < 0.0) begin
         for (int index = 0; index < 8; index++)
