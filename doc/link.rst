@@ -293,11 +293,33 @@ operation, because that cycle starts a new one. The engine must not raise
 Registers
 ---------
 
-Every register of the interface document, sections "Global registers" and
-"Block registers", is implemented except 0x0030 to 0x0037 (marker reading,
-reference losses and RESYNC), which read and write as bad access until the
-time base provides them. The reset values are localparams at the top of
-``register_file.sv``, the coarse window among them.
+``register_file.sv`` holds every register of the interface document except
+the ranges below, which it forwards to the unit that owns them. Its reset
+values are localparams at the top of the file, the coarse window among them.
+
+.. list-table:: Forwarded ranges
+   :header-rows: 1
+
+   * - Addresses
+     - Slave
+   * - 0x0030-0x003A
+     - sync registers (0)
+   * - 0x0040-0x0047
+     - clock monitor registers (1)
+   * - 0x0048-0x004A
+     - ring registers (2)
+   * - block offsets 0x18-0x1C, memory window offsets 0xC000-0xDFFF
+     - snapshot and histogram registers (3)
+
+The file forwards every global address from 0x0030 to 0x004F, block offsets
+0x18 to 0x1F and memory offsets 0xC000 to 0xDFFF on its extension port, and
+``register_extension.sv`` in the top level passes each request to its slave.
+A forwarded request raises ``extension_request`` for one cycle and keeps the
+address, direction and data on the port until ``extension_done``, which a
+slave may raise any number of cycles later with its read value and status.
+An address that no slave claims, or whose slave is not built (the
+``PRESENT`` parameter of the decoder), is answered with status 2 in the
+next cycle.
 
 A write keeps the bits that the field holds and ignores the others.
 WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT take only values in the

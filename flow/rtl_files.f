@@ -33,6 +33,7 @@
 ../rtl/prep_watermark.sv
 ../rtl/register_engine.sv
 ../rtl/register_file.sv
+../rtl/register_extension.sv
 ../rtl/reset_sync.sv
 ../rtl/sync_bit.sv
 ../rtl/timebase.sv

@@ -542,6 +542,49 @@ module courante_top
     );
   end
 
+  // Registers outside the register file, decoded to their units
+  logic        extension_request;
+  logic [23:0] extension_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        extension_write;
+  logic [31:0] extension_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        extension_done;
+  logic [31:0] extension_rdata;
+  logic [2:0]  extension_status;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       slave_request;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       slave_done;
+  logic [3:0][31:0] slave_rdata;
+  logic [3:0][2:0]  slave_status;
+
+  // Sync, monitor and mode registers are not built yet
+  assign slave_done[0]   = 1'b0;
+  assign slave_rdata[0]  = '0;
+  assign slave_status[0] = '0;
+  assign slave_done[1]   = 1'b0;
+  assign slave_rdata[1]  = '0;
+  assign slave_status[1] = '0;
+  assign slave_done[3]   = 1'b0;
+  assign slave_rdata[3]  = '0;
+  assign slave_status[3] = '0;
+
+  register_extension #(.PRESENT(4'b0000)) extension (
+    .link_clk      (link_clk),
+    .link_rst      (link_rst),
+    .request       (extension_request),
+    .address       (extension_address),
+    .done          (extension_done),
+    .rdata         (extension_rdata),
+    .status        (extension_status),
+    .slave_request (slave_request),
+    .slave_done    (slave_done),
+    .slave_rdata   (slave_rdata),
+    .slave_status  (slave_status)
+  );
+
   // Merge, frames, MAC and registers
   link_engine #(.OUTBOUND_BUFFER_LOG2(OUTBOUND_BUFFER_LOG2)) link (
     .proc_clk          (proc_clk),
@@ -582,6 +625,19 @@ module courante_top
     .adc_aligned       (capture_ready),
     .unsynchronized    (unsynchronized),
     .capture_status    (capture_status),
+    .extension_request (extension_request),
+    .extension_write   (extension_write),
+    .extension_address (extension_address),
+    .extension_wdata   (extension_wdata),
+    .extension_done    (extension_done),
+    .extension_rdata   (extension_rdata),
+    .extension_status  (extension_status),
+    .ring_register_request (slave_request[2]),
+    .ring_register_done    (slave_done[2]),
+    .ring_register_rdata   (slave_rdata[2]),
+    .ring_register_status  (slave_status[2]),
+    .reference_present (1'b0),
+    .sdram_ready       (1'b0),
     .txd               (txd),
     .tx_en             (tx_en),
     .tx_er             (tx_er),

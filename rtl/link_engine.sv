@@ -52,6 +52,27 @@ module link_engine
   input  logic                        unsynchronized,
   input  logic [1:0][31:0]            capture_status,
 
+  // Registers served outside the link engine, link_clk
+  output logic                        extension_request,
+  output logic                        extension_write,
+  output logic [23:0]                 extension_address,
+  output logic [31:0]                 extension_wdata,
+  input  logic                        extension_done,
+  input  logic [31:0]                 extension_rdata,
+  input  logic [2:0]                  extension_status,
+
+  // Ring registers, a slave of the extension decoder, link_clk
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                        ring_register_request,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                        ring_register_done,
+  output logic [31:0]                 ring_register_rdata,
+  output logic [2:0]                  ring_register_status,
+
+  // Status, asynchronous
+  input  logic                        reference_present,
+  input  logic                        sdram_ready,
+
   // RGMII cells
   output logic [7:0]                  txd,
   output logic                        tx_en,
@@ -305,6 +326,14 @@ module link_engine
     .tx_er               (tx_er)
   );
 
+  // The rings are not built, so their registers stay unclaimed
+  logic ring_holds_frames;
+
+  assign ring_holds_frames    = 1'b0;
+  assign ring_register_done   = 1'b0;
+  assign ring_register_rdata  = '0;
+  assign ring_register_status = '0;
+
   // Registers
   register_file registers (
     .link_clk          (link_clk),
@@ -358,7 +387,17 @@ module link_engine
     .count_drop_queue  (count_drop_queue),
     .count_drop_fine   (count_drop_fine),
     .count_drop_reset  (count_drop_reset),
-    .count_drop_output (count_drop_output)
+    .count_drop_output (count_drop_output),
+    .extension_request (extension_request),
+    .extension_write   (extension_write),
+    .extension_address (extension_address),
+    .extension_wdata   (extension_wdata),
+    .extension_done    (extension_done),
+    .extension_rdata   (extension_rdata),
+    .extension_status  (extension_status),
+    .reference_present (reference_present),
+    .sdram_ready       (sdram_ready),
+    .ring_holds_frames (ring_holds_frames)
   );
 
 endmodule

@@ -61,7 +61,21 @@ module register_file
   input  logic [1:0]               count_drop_queue,
   input  logic [1:0]               count_drop_fine,
   input  logic [1:0]               count_drop_reset,
-  input  logic [1:0]               count_drop_output
+  input  logic [1:0]               count_drop_output,
+
+  // Registers served outside the file
+  output logic                     extension_request,
+  output logic                     extension_write,
+  output logic [23:0]              extension_address,
+  output logic [31:0]              extension_wdata,
+  input  logic                     extension_done,
+  input  logic [31:0]              extension_rdata,
+  input  logic [2:0]               extension_status,
+
+  // Status from other units
+  input  logic                     reference_present,
+  input  logic                     sdram_ready,
+  input  logic                     ring_holds_frames
 );
 
   // Reset values
@@ -326,6 +340,14 @@ module register_file
     .out (status_seen)
   );
 
+  logic [1:0] unit_status_seen;
+
+  sync_bit #(.WIDTH(2)) unit_status_sync (
+    .clk (link_clk),
+    .in  ({sdram_ready, reference_present}),
+    .out (unit_status_seen)
+  );
+
   sync_bit #(.WIDTH(64)) capture_status_sync (
     .clk (link_clk),
     .in  (capture_status),
@@ -385,6 +407,16 @@ module register_file
 
   assign block_offset   = request_address[9:0];
   assign memory_offset  = request_address[15:0];
+
+  // Forward the sync, monitor and ring registers, the snapshot and
+  // histogram block registers and the histogram memories
+  logic is_extension;
+
+  always_ff @(posedge link_clk)
+    is_extension <= (request_address[23:7] == '0 && request_address[6:0] >= 7'h30 &&
+                     request_address[6:0] <= 7'h4F) ||
+                    (request_address[23:11] == 13'd2 && request_address[9:3] == 7'h03) ||
+                    (request_address[23:17] == 7'd8 && request_address[15:13] == 3'b110);
 
   always_ff @(posedge link_clk) begin
     is_global      <= request_address[23:6] == '0;
@@ -494,13 +526,45 @@ module register_file
       write_next   <= 1'b0;
     end else begin
       execute_next <= request_held && request_age != 0 && !bus_execute && !clearing &&
-                      counters_ready && !(request_write && copy_pending);
+                      !is_extension && counters_ready && !(request_write && copy_pending);
       write_next   <= request_held && request_age != 0 && !bus_execute && !clearing &&
+                      !is_extension &&
                       counters_ready && !(request_write && copy_pending) &&
                       request_write && write_status == STATUS_DONE;
     end
 
-  assign bus_execute = execute_next;
+  // Issue a forwarded request once and finish it on its done pulse
+  logic        extension_issued;
+  logic        extension_finish;
+  logic [31:0] extension_value;
+  logic [2:0]  extension_result;
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      extension_request <= 1'b0;
+      extension_issued  <= 1'b0;
+      extension_finish  <= 1'b0;
+    end else begin
+      extension_request <= request_held && request_age != 0 && is_extension &&
+                           !extension_issued && !clearing;
+      extension_finish  <= extension_done && extension_issued;
+      if (!request_held)
+        extension_issued <= 1'b0;
+      else if (extension_request)
+        extension_issued <= 1'b1;
+    end
+
+  always_ff @(posedge link_clk)
+    if (extension_done) begin
+      extension_value  <= extension_rdata;
+      extension_result <= extension_status;
+    end
+
+  assign extension_write   = request_write;
+  assign extension_address = request_address;
+  assign extension_wdata   = request_data;
+
+  assign bus_execute = execute_next || extension_finish;
 
   // A commit sets the active bits at once and answers when a status word
   // asked for after it shows that proc_clk uses the new sets
@@ -567,7 +631,8 @@ module register_file
     read_candidate[READ_ID]             = ID_VALUE;
     read_candidate[READ_VERSION]        = VERSION_VALUE;
     read_candidate[READ_CONTROL]        = 32'(settings_held.control);
-    read_candidate[READ_STATUS]         = {26'd0, link_paused, status_seen};
+    read_candidate[READ_STATUS]         = {23'd0, ring_holds_frames, unit_status_seen,
+                                           link_paused, status_seen};
     read_candidate[READ_DEST_HIGH]      = 32'(dest_mac[47:32]);
     read_candidate[READ_DEST_LOW]       = dest_mac[31:0];
     read_candidate[READ_SOURCE_HIGH]    = 32'(source_mac[47:32]);
@@ -700,7 +765,10 @@ module register_file
       settings_written <= 1'b0;
 
 
-      if (bus_execute) begin
+      if (extension_finish) begin
+        bus_rdata  <= request_write ? 32'd0 : extension_value;
+        bus_status <= extension_result;
+      end else if (bus_execute) begin
         bus_rdata  <= request_write ? 32'd0 : read_value_late;
         bus_status <= request_write ? write_status_late : read_status_late;
       end

@@ -58,6 +58,8 @@ module link_tb;
   logic                        rx_dv = 1'b0;
   logic                        rx_er = 1'b0;
 
+  logic                        extension_request;
+
   link_engine dut (
     .proc_clk, .proc_rst, .link_clk, .link_rst, .rx_clk, .rx_rst,
     .record_valid, .record_ready, .record_data, .record_time, .watermark,
@@ -70,6 +72,11 @@ module link_tb;
     .weight_write, .weight_address, .weight_data, .map_write, .map_address, .map_data,
     .main_locked (1'b1), .link_locked (1'b1), .adc_aligned (2'b11), .unsynchronized (1'b0),
     .capture_status ('0),
+    .extension_request, .extension_write (), .extension_address (), .extension_wdata (),
+    .extension_done (extension_request), .extension_rdata ('0), .extension_status (3'd2),
+    .ring_register_request (1'b0), .ring_register_done (), .ring_register_rdata (),
+    .ring_register_status (),
+    .reference_present (1'b1), .sdram_ready (1'b0),
     .txd, .tx_en, .tx_er, .rxd, .rx_dv, .rx_er
   );
 
