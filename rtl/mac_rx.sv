@@ -312,7 +312,9 @@ module mac_rx
     .read_open   ()
   );
 
-  // Counts of good requests, bad frames and PAUSE frames into link_clk, gray coded
+  // Counts of good requests, bad frames and PAUSE frames into link_clk, gray
+  // coded. The counts are cleared at power-up only, so an rx_clk reset loses
+  // no increment that the link side has not yet taken.
   logic [2:0] rx_events;
   logic [7:0] pause_taken = '0;
 
@@ -321,7 +323,7 @@ module mac_rx
   for (genvar i = 0; i < 3; i++) begin : event_count
     link_count_cross #(.BITS(8)) crossing (
       .source_clk  (rx_clk),
-      .source_rst  (rx_hold),
+      .source_rst  (1'b0),
       .increment   (rx_events[i]),
       .dest_clk    (link_clk),
       .count_gray  (rx_counts[i]),

@@ -61,7 +61,7 @@ module link_tb;
   logic                        extension_request;
 
   link_engine dut (
-    .proc_clk, .proc_rst, .link_clk, .link_rst, .rx_clk, .rx_rst,
+    .proc_clk, .proc_rst, .link_clk, .link_rst, .rx_clk, .rx_rst, .chain_rst ({2{proc_rst}}),
     .record_valid, .record_ready, .record_data, .record_time, .watermark,
     .count_drop_output,
     .count_trigger, .count_pileup, .count_record,
@@ -142,15 +142,17 @@ module link_tb;
     count_record  <= '0;
     count_trigger <= '0;
     for (int b = 0; b < 2; b++) begin
-      if (record_valid[b] && record_ready[b])
+      // Count a record as built when the merge takes it, as the energy stage does
+      if (record_valid[b] && record_ready[b]) begin
         void'(offered[b].pop_front());
+        count_record[b] <= 1'b1;
+      end
       if (!proc_rst && pending[b].size() != 0) begin
         int chance;
         chance = records_offered[b] < SLOW_RECORDS ? 40 : 3;
         if ($urandom_range(chance - 1) == 0) begin
           offered[b].push_back(pending[b].pop_front());
           records_offered[b]++;
-          count_record[b]  <= 1'b1;
           count_trigger[b] <= 1'b1;
         end
       end
@@ -504,7 +506,7 @@ module link_tb;
     check(response_word(21) == RECORDS_PER_BLOCK, $sformatf("block B records counted (%0d)", response_word(21)));
     check(response_word(27) == 32'(record_frames), "record frames counted");
     check(response_word(33) == 3, "PAUSE frames counted");
-    check(response_word(39) == 4, "requests counted");
+    check(response_word(39) == 4, $sformatf("requests counted (%0d)", response_word(39)));
 
     // Overload: a long pause while records keep coming fills the buffer
     $display("link_tb: overload during a pause");

@@ -6,7 +6,8 @@ build=${BUILD:-$root/build/tb/link}
 mkdir -p "$build"
 
 sources="$root/rtl/courante_pkg.sv $root/rtl/sync_bit.sv $root/rtl/reset_sync.sv
-  $root/rtl/cdc_fifo.sv $root/rtl/crc32.sv $root/rtl/link_count_cross.sv $root/rtl/link_counters.sv
+  $root/rtl/cdc_fifo.sv $root/rtl/crc32.sv $root/rtl/link_count_cross.sv $root/rtl/link_count_source.sv $root/rtl/link_counters.sv
+  $root/rtl/link_accounting.sv $root/rtl/record_frame_tally.sv
   $root/rtl/link_config_copy.sv $root/rtl/link_status_fetch.sv $root/rtl/merge.sv
   $root/rtl/frame_assembler.sv $root/rtl/link_arbiter.sv $root/rtl/mac_tx.sv $root/rtl/mac_rx.sv
   $root/rtl/register_file.sv $root/rtl/register_extension.sv $root/rtl/link_engine.sv
