@@ -83,6 +83,13 @@ takes its shift from ``layer_shifts`` for the set that the event carries.
 Outputs that do not exist (``j`` of 128 and 129 in layer 1, 64 in layer 2 and
 32 in layer 3) are computed from the zero words and never written.
 
+The activations reach the lanes through a register tree with the same three
+stages as before: one register per column, one copy per group of up to four
+rows, and one copy per lane, which nextpnr can place next to the lane's DSP.
+No activation net therefore drives more than four lanes, and no register
+drives more than one DSP. The copies carry keep attributes, because Yosys
+would otherwise merge registers with identical inputs back into one.
+
 .. list-table:: Lane pipeline, edges after the frame counter shows ``c``
    :header-rows: 1
 
@@ -91,7 +98,7 @@ Outputs that do not exist (``j`` of 128 and 129 in layer 1, 64 in layer 2 and
    * - c + 1
      - weight memory read, input activation read
    * - c + 2, c + 3
-     - two weight registers, one next to the memory and one next to the DSP, and two activation registers
+     - two weight registers, one next to the memory and one next to the DSP, and two activation registers, the second of them one copy per lane
    * - c + 4 to c + 6
      - DSP input, pipeline and output registers
    * - c + 7 (c + 10 in layer 2)
@@ -117,15 +124,15 @@ half of its own frame parity and reads the other half.
      - Storage
    * - input of layer 1
      - 16
-     - 1, broadcast to 10 lanes
+     - 1, to 10 lanes through the register tree
      - 256 flip-flops loaded at the frame start
    * - layer 1 to 2
      - 128 in 8 banks of 16
-     - 8, one per column, each to 5 lanes
+     - 8, one per column, each to 5 lanes through the register tree
      - LUT RAM
    * - layer 2 to 3
      - 64
-     - 1, broadcast to 11 lanes
+     - 1, to 11 lanes through the register tree
      - one EBR (Yosys moves the read register into it)
    * - layer 3 to 4
      - 32
@@ -185,15 +192,45 @@ Event interval and latency
 
 The input stage holds one event. It is free again at the frame start that
 takes its event into layer 1, so while events are waiting the array takes one
-every 208 cycles (1.664 us at 125 MHz). From the frame start to ``out_valid``
-an event needs::
+every 208 cycles (1.664 us at 125 MHz).
+
+The queue and the array are far apart on the die, so the transfer into the
+input stage is pipelined and paced by a credit. ``in_ready`` is high while
+the sender holds the credit, and a transfer spends it. The event passes
+``INPUT_STAGES`` = 2 plain registers before it is written into the input
+stage, and the frame start that takes it into layer 1 sends the credit back
+through ``CREDIT_STAGES`` = 2 registers. After proc_rst the credit is back
+on the second cycle, so ``in_ready`` is low during the reset and in its
+first cycle after it. The long nets of the handshake run between registers
+with at most one LUT at each end, and the 256 input bits are written into
+the input stage only from a register next to it.
+
+.. list-table:: Transfer into the input stage, proc_clk cycles
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - transfer (``in_valid`` and ``in_ready``) to ``staged_valid``
+     - 3
+   * - transfer to the frame start, if the array is idle
+     - 3
+   * - frame start to ``in_ready`` high again
+     - 3
+
+A waiting event therefore reaches the input stage 6 cycles after the frame
+start that freed it, well inside the 208 cycles of a frame, and the event
+interval stays 208. An event that arrives at an idle array has its frame
+start 3 cycles after its transfer, 2 more than before the input was
+pipelined.
+From the frame start to ``out_valid`` an event needs::
 
     3 x 208 + 24 + 32 x 3 + 14 + 1 = 759 cycles      (6.07 us)
     3 x 208 + 24 + 32 x 4 + 14 + 1 = 791 cycles      (6.33 us, fourth output)
 
 which is within the 4 x D = 832 cycles (6.66 us) of the latency budget in the
-design document (section "Latency budget"). Up to one more interval in the
-input stage belongs to the queue wait. Layer 4 writes its last output
+design document (section "Latency budget"), also with the 3 cycles from the
+transfer to the frame start added. Up to one more interval in the input stage belongs
+to the queue wait. Layer 4 writes its last output
 ``32 x outputs + 14`` cycles after its start, 110 cycles with three outputs
 and 142 with four, so the result leaves before the event's token moves on at
 the next frame. The parameter ``OUTPUTS`` takes 3 or 4.
@@ -208,22 +245,35 @@ Weight sets
 -----------
 
 An event takes its set from ``active_set`` when it enters layer 1 and keeps it
-through all four layers. ``set_in_use[s]`` is a count of events with set
-``s``, raised when an event enters layer 1 and lowered when its result enters
-the output FIFO, so it covers every weight, bias and shift read of the event.
-An event that waits in the input stage has no set yet. You may write a set
-only while its bit is clear. The register file checks this, and in simulation
-the array stops with an error when a weight or bias write lands on a set in
-use. The shifts of a set must also stay unchanged while the set is in use,
-because the requantizer reads ``layer_shifts`` at the time of each output.
+through all four layers. ``active_set`` passes ``ACTIVE_STAGES`` = 2
+registers in the array first (a constant of the package, because the
+register file's in-use guard counts them), so an event takes a new set from
+the third cycle after ``active_set`` changes. ``set_in_use[s]`` shows whether
+any event carries set ``s``. It is raised when an event enters layer 1 and
+lowered when its result enters the output FIFO, so it covers every weight,
+bias and shift read of the event. It is a register output that changes in
+the cycle after the event entered. An event that waits in the input stage
+has no set yet. You may write a set only while its bit is clear. The
+register file checks this. In simulation the array stops with an error when
+a weight or bias write lands on a set in use, and when an event takes a set
+while a write to that set is still in the write pipeline. The shifts of a
+set must also stay unchanged while the set is in use, because the
+requantizer reads ``layer_shifts`` at the time of each output.
 
 
 Memory writes
 -------------
 
-Writes arrive on the link_clk port and land in the memories two link_clk
-cycles after ``weight_write``. The weight and bias memories are written in
-link_clk, so writes land while proc_clk is in reset as well.
+Writes arrive on the link_clk port and pass a fixed pipeline of four
+registers: the port register, the address decode, one copy per layer and one
+copy per memory, which nextpnr can place next to its EBR or LUT RAM. A write
+offered in link_clk cycle ``n`` is therefore in the memory from cycle
+``n + 5``, for weights and biases alike. No write net drives more than the
+memories of one layer. The register file starts a commit no sooner than
+4 cycles after its last weight or bias write (link document, section
+"Weight sets"), so every write of a set has landed before any event can take
+it. The weight and bias memories are written in link_clk, so writes land
+while proc_clk is in reset as well.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +309,9 @@ Resets
        it. The memories keep their contents.
    * - link_rst
      - Writes offered during the reset are ignored, and a write in the first
-       cycle after it lands. Events keep running.
+       cycle after it lands. Only the port register and the decode are
+       reset, so a write that has reached the layer copies still lands.
+       Events keep running.
 
 
 Energy and record stage

@@ -380,11 +380,11 @@ proc_clk with the synchronous active-high reset ``proc_rst``.
    * - in_valid, in_ready, in_act, in_side
      - in, out, in, in
      - 1, 1, 16x16, SIDE_BITS
-     - one event, at most one every 208 cycles
+     - one event, at most one every 208 cycles, ``in_ready`` from the credit register
    * - active_set
      - in
      - 1
-     - synchronized weight-set select, sampled at first-layer entry
+     - synchronized weight-set select, staged twice and sampled at first-layer entry
    * - set_in_use
      - out
      - 2
@@ -538,7 +538,7 @@ Latency budget
      - 1.2 us
    * - Network queue wait, bounded by admission control
      - 61.6 us
-   * - Network pipeline, 4 x D
+   * - Network pipeline, 4 x D (762 cycles from the transfer into the array to its output)
      - 6.7 us
    * - Energy correction and record
      - 0.2 us

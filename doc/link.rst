@@ -338,9 +338,32 @@ uses and the two in-use bits. link_clk asks for it again and again with a
 request and an acknowledge, so every word was sampled after it was asked for.
 A commit sets the active bits at once, invalidates the copy, and is answered
 when a word asked for after the commit shows the named sets. A commit that
-is still waiting when proc_clk enters reset is answered at once.
-``set_in_use`` may show an event a few cycles after the event took its set,
-so proc_clk reports the old set as in use for 4 cycles after every switch.
+is still waiting when proc_clk enters reset is answered at once. A commit
+starts no sooner than 4 link_clk cycles after the last weight or bias write.
+The array writes its memories on the fifth edge after ``weight_write``, so
+the active bits change only after every write of the set has landed, without
+any help from the latency of the settings copy.
+
+The in-use bits lag the array, so proc_clk also reports the old set as in
+use for a few cycles after every switch. The guard follows from the stages
+between the settings copy and the array. Let the proc_clk copy of the active
+bit change on edge X, so that the status word shows the new set from
+cycle X.
+
+* The array takes ``active_set`` through ``ACTIVE_STAGES`` = k = 2
+  registers, so a frame start in cycle X + k - 1 is the last one that can
+  give an event the old set.
+* That event raises ``set_in_use`` from cycle X + k.
+* The register file passes ``set_in_use`` through s = 2 registers (one of
+  them for the distance), so the status word shows the event from cycle
+  X + k + s.
+
+The old set must therefore count as in use in every cycle from X to
+X + k + s - 1. The status word marks it in cycle X, in which the copy and its
+one-cycle delayed value differ, and for GUARD = k + s - 1 = 3 cycles after
+it. A word sampled in any cycle thus shows every event that carries the old
+set. In simulation the register file stops with an error when ``set_in_use``
+shows a set that the status word reports as neither active nor in use.
 
 The active bits are cleared at power-up only. A link_clk reset keeps them and
 invalidates the status copy.

@@ -21,6 +21,7 @@ package courante_pkg;
   localparam int EVENT_INTERVAL = 208;
   localparam int QUEUE_DEPTH    = 64;
   localparam int WEIGHT_MEMS    = 17;
+  localparam int ACTIVE_STAGES  = 2;
 
   // Records and frames
   localparam int RECORD_BYTES      = 24;

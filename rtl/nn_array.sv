@@ -2,8 +2,10 @@
 module nn_array
   import courante_pkg::*;
 #(
-  parameter int SIDE_BITS = $bits(event_side_t),
-  parameter int OUTPUTS   = NET_OUTPUTS
+  parameter int SIDE_BITS     = $bits(event_side_t),
+  parameter int OUTPUTS       = NET_OUTPUTS,
+  parameter int INPUT_STAGES  = 2,
+  parameter int CREDIT_STAGES = 2
 ) (
   input  logic                              proc_clk,
   input  logic                              proc_rst,
@@ -83,27 +85,69 @@ module nn_array
     logic [SIDE_BITS-1:0] side;
   } token_t;
 
+  // Input pipeline. The sender holds one credit, spends it on a transfer and
+  // gets it back when the frame start takes the event out of the input
+  // stage. Both directions are plain register chains, so the placer can
+  // spread them between the queue and the array.
+  localparam int CARRY_BITS = CHANNELS * ACT_BITS + SIDE_BITS;
+
+  logic                                     staged_valid;
+  logic [CHANNELS-1:0][ACT_BITS-1:0]        staged_act;
+  logic [SIDE_BITS-1:0]                     staged_side;
+  logic                                     frame_start;
+  logic                                     credit;
+  logic                                     credit_fresh;
+  logic [CREDIT_STAGES-1:0]                 credit_return;
+  logic [INPUT_STAGES-1:0]                  carry_valid;
+  logic [INPUT_STAGES-1:0][CARRY_BITS-1:0]  carry_data;
+  logic                                     arrive;
+
+  assign in_ready = credit && !proc_rst;
+  assign arrive   = carry_valid[INPUT_STAGES-1];
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      credit       <= 1'b0;
+      credit_fresh <= 1'b1;
+    end else begin
+      credit_fresh <= 1'b0;
+      credit       <= (credit && !in_valid) || credit_return[CREDIT_STAGES-1] || credit_fresh;
+    end
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      carry_valid   <= '0;
+      credit_return <= '0;
+    end else begin
+      carry_valid   <= INPUT_STAGES'({carry_valid, in_valid && in_ready});
+      credit_return <= CREDIT_STAGES'({credit_return, frame_start && staged_valid});
+    end
+
+  always_ff @(posedge proc_clk)
+    carry_data <= (INPUT_STAGES*CARRY_BITS)'({carry_data, in_act, in_side});
+
   // Input stage
-  logic                              staged_valid;
-  logic [CHANNELS-1:0][ACT_BITS-1:0] staged_act;
-  logic [SIDE_BITS-1:0]              staged_side;
-  logic                              frame_start;
-
-  assign in_ready = !proc_rst && !staged_valid;
-
   always_ff @(posedge proc_clk)
     if (proc_rst)
       staged_valid <= 1'b0;
-    else if (in_valid && in_ready)
+    else if (arrive)
       staged_valid <= 1'b1;
     else if (frame_start)
       staged_valid <= 1'b0;
 
   always_ff @(posedge proc_clk)
-    if (in_valid && in_ready) begin
-      staged_act  <= in_act;
-      staged_side <= in_side;
-    end
+    if (arrive)
+      {staged_act, staged_side} <= carry_data[INPUT_STAGES-1];
+
+  // Stage the active set towards the array. The register file counts these
+  // stages in its in-use guard.
+  logic [ACTIVE_STAGES-1:0] active_stage;
+  logic                     active_local;
+
+  always_ff @(posedge proc_clk)
+    active_stage <= ACTIVE_STAGES'({active_stage, active_set});
+
+  assign active_local = active_stage[ACTIVE_STAGES-1];
 
   // Frame timer. A frame starts when the last one has run its PERIOD
   // cycles, some layer has work, and the output has room for the event
@@ -123,7 +167,7 @@ module nn_array
   token_t               token_4;
   token_t               handoff;
 
-  assign work       = staged_valid || (in_valid && in_ready)
+  assign work       = staged_valid || arrive
                       || token_1.valid || token_2.valid || token_3.valid;
   assign room       = !token_3.valid || reserved < 3'(FIFO_DEPTH);
   assign start_next = work && room && !frame_start
@@ -165,7 +209,7 @@ module nn_array
       handoff.valid <= 1'b0;
     end else begin
       if (frame_start) begin
-        token_1 <= '{valid: staged_valid, set: active_set, side: staged_side};
+        token_1 <= '{valid: staged_valid, set: active_local, side: staged_side};
         handoff <= token_1;
       end
       if (late_start) begin
@@ -274,7 +318,7 @@ module nn_array
     .rst           (proc_rst),
     .start         (frame_start),
     .event_valid   (staged_valid),
-    .event_set     (active_set),
+    .event_set     (active_local),
     .shifts        ({layer_shifts[1].shift[0], layer_shifts[0].shift[0]}),
     .read_half     (),
     .read_offset   (read_offset_1),
@@ -467,27 +511,63 @@ module nn_array
     else
       reserved <= reserved + (frame_start && token_3.valid) - pop;
 
-  // Count events per weight set from layer-1 entry to the output
-  logic [2:0] set_count [2];
+  // Count events per weight set from layer-1 entry to the output. The
+  // in-use bits are registered from the next count, so they leave the array
+  // from flip-flops without a cycle of delay.
+  logic [2:0] set_count      [2];
+  logic [2:0] set_count_next [2];
+
+  always_comb
+    for (int set = 0; set < 2; set++)
+      set_count_next[set] = set_count[set]
+                            + 3'(frame_start && staged_valid && active_local == 1'(set))
+                            - 3'(push && token_4.set == 1'(set));
 
   always_ff @(posedge proc_clk)
-    if (proc_rst)
-      set_count <= '{3'd0, 3'd0};
-    else
-      for (int set = 0; set < 2; set++)
-        set_count[set] <= set_count[set]
-                          + (frame_start && staged_valid && active_set == 1'(set))
-                          - (push && token_4.set == 1'(set));
-
-  assign set_in_use = {set_count[1] != '0, set_count[0] != '0};
+    if (proc_rst) begin
+      set_count  <= '{3'd0, 3'd0};
+      set_in_use <= '0;
+    end else begin
+      set_count  <= set_count_next;
+      set_in_use <= {set_count_next[1] != '0, set_count_next[0] != '0};
+    end
 
 `ifndef SYNTHESIS
+  // Follow each decoded write through the two layer stages to its memory
+  logic [1:0] check_weight;
+  logic [1:0] check_bias;
+  logic [1:0] check_set;
+
+  always_ff @(posedge link_clk) begin
+    check_weight <= {check_weight[0], weight_store};
+    check_bias   <= {check_bias[0], bias_store != '0};
+    check_set    <= {check_set[0], weight_store ? weight_entry[8] : bias_set};
+  end
+
   // A write into a set in use would change the network under an event
   always_ff @(posedge link_clk)
-    if (!link_rst && weight_store && set_in_use[weight_entry[8]])
-      $error("nn_array: weight write to set %0d while an event uses it", weight_entry[8]);
-    else if (!link_rst && bias_store != '0 && set_in_use[bias_set])
-      $error("nn_array: bias write to set %0d while an event uses it", bias_set);
+    if (check_weight[1] && set_in_use[check_set[1]])
+      $error("nn_array: weight write to set %0d while an event uses it", check_set[1]);
+    else if (check_bias[1] && set_in_use[check_set[1]])
+      $error("nn_array: bias write to set %0d while an event uses it", check_set[1]);
+
+  // An event must not take a set with a write still on its way
+  logic [1:0] set_written;
+
+  always_comb begin
+    set_written = '0;
+    if (write_request && (weight_hit || bias_hit))
+      set_written[weight_hit ? write_address[13] : write_address[8]] = 1'b1;
+    if (weight_store || bias_store != '0)
+      set_written[weight_store ? weight_entry[8] : bias_set] = 1'b1;
+    for (int stage = 0; stage < 2; stage++)
+      if (check_weight[stage] || check_bias[stage])
+        set_written[check_set[stage]] = 1'b1;
+  end
+
+  always_ff @(posedge proc_clk)
+    if (!proc_rst && frame_start && staged_valid && set_written[active_local])
+      $error("nn_array: an event took set %0d while a write to it was on its way", active_local);
 
   // The output must always have room for a finished event
   always_ff @(posedge proc_clk)

@@ -130,15 +130,28 @@ module nn_layer #(
   assign read_offset    = cycle[OFFSET_BITS-1:0];
   assign read_half      = !frame_half;
 
-  // Delay the activations to meet their weights at the DSP
-  logic [COLUMNS-1:0][15:0] activation;
-  logic [COLUMNS-1:0][15:0] activation_delay;
-  logic [COLUMNS-1:0][15:0] activation_lane;
+  // Delay the activations to meet their weights at the DSP, through a
+  // register tree: one copy per column, one per group of up to ROW_GROUP
+  // rows, and one per lane next to its DSP. The keep attributes stop the
+  // copies from being merged back into one register.
+  localparam int ROW_GROUP  = 4;
+  localparam int ROW_GROUPS = (ROWS + ROW_GROUP - 1) / ROW_GROUP;
 
-  always_ff @(posedge clk) begin
-    activation       <= read_data;
-    activation_delay <= activation;
-    activation_lane  <= activation_delay;
+  logic [COLUMNS-1:0][15:0]                 activation;
+  logic [ROW_GROUPS-1:0][COLUMNS-1:0][15:0] activation_group;
+  logic [LANES-1:0][15:0]                   activation_lane;
+
+  always_ff @(posedge clk)
+    activation <= read_data;
+
+  for (genvar group = 0; group < ROW_GROUPS; group++) begin : activation_groups
+    (* keep *) always_ff @(posedge clk)
+      activation_group[group] <= activation;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : activation_lanes
+    (* keep *) always_ff @(posedge clk)
+      activation_lane[lane] <= activation_group[(lane / COLUMNS) / ROW_GROUP][lane % COLUMNS];
   end
 
   // Weight memories, four lanes to a memory and the set in the top address
@@ -146,6 +159,34 @@ module nn_layer #(
   // memory and one next to the DSP: the memory output alone takes 4.1 ns.
   logic [LANES-1:0][8:0] weight_near;
   logic [LANES-1:0][8:0] weight;
+
+  // Stage the link_clk writes, one copy per layer and one per memory, so
+  // that no write net spans the array. Weights and biases both land on the
+  // third link_clk edge after they reach the layer. Like the activation
+  // copies, they carry keep attributes.
+  logic                    layer_weight_write = 1'b0;
+  logic [4:0]              layer_weight_memory;
+  logic [8:0]              layer_weight_entry;
+  logic [35:0]             layer_weight_value;
+  logic                    layer_bias_write = 1'b0;
+  logic [BIAS_BITS:0]      layer_bias_entry;
+  logic [15:0]             layer_bias_value;
+  logic                    bias_store = 1'b0;
+  logic [BIAS_BITS:0]      bias_store_entry;
+  logic [15:0]             bias_store_value;
+
+  (* keep *) always_ff @(posedge link_clk) begin
+    layer_weight_write  <= weight_write && 5'(weight_memory - 5'(MEMORY_BASE)) < 5'(MEMORIES);
+    layer_weight_memory <= weight_memory;
+    layer_weight_entry  <= weight_entry;
+    layer_weight_value  <= weight_value;
+    layer_bias_write    <= bias_write;
+    layer_bias_entry    <= bias_entry;
+    layer_bias_value    <= bias_value;
+    bias_store          <= layer_bias_write;
+    bias_store_entry    <= layer_bias_entry;
+    bias_store_value    <= layer_bias_value;
+  end
 
   always_ff @(posedge clk)
     weight <= weight_near;
@@ -155,10 +196,20 @@ module nn_layer #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] word_read;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        store = 1'b0;
+    logic [8:0]  store_entry;
+    logic [35:0] store_value;
+
+    // Take a copy of the write next to this memory
+    (* keep *) always_ff @(posedge link_clk) begin
+      store       <= layer_weight_write && layer_weight_memory == 5'(MEMORY_BASE + memory);
+      store_entry <= layer_weight_entry;
+      store_value <= layer_weight_value;
+    end
 
     always_ff @(posedge link_clk)
-      if (weight_write && weight_memory == 5'(MEMORY_BASE + memory))
-        words[weight_entry] <= weight_value;
+      if (store)
+        words[store_entry] <= store_value;
 
     always_ff @(posedge clk)
       word_read <= words[weight_address];
@@ -177,7 +228,7 @@ module nn_layer #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     nn_multiply multiply (
       .clk     (clk),
-      .a       (18'($signed(activation_lane[lane % COLUMNS]))),
+      .a       (18'($signed(activation_lane[lane]))),
       .b       (18'($signed(weight[lane]))),
       .product (product[lane])
     );
@@ -251,8 +302,8 @@ module nn_layer #(
   logic [15:0] bias_read;
 
   always_ff @(posedge link_clk)
-    if (bias_write)
-      biases[bias_entry] <= bias_value;
+    if (bias_store)
+      biases[bias_store_entry] <= bias_store_value;
 
   always_ff @(posedge clk)
     bias_read <= biases[{serial_set, serial_index[BIAS_BITS-1:0]}];

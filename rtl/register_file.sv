@@ -244,10 +244,13 @@ module register_file
     end
 
   // Status word of each block: the set that proc_clk uses and the sets in
-  // use. An event may show in set_in_use a few cycles after it took the old
-  // set, so the old set counts as in use for GUARD cycles after a switch.
-  localparam int GUARD = 4;
+  // use. The array takes a switch ACTIVE_STAGES cycles late and set_in_use
+  // passes two registers here, so the old set counts as in use in the cycle
+  // of the switch and for GUARD cycles after it (derived in the link
+  // document).
+  localparam int GUARD = ACTIVE_STAGES + 1;
 
+  logic [1:0][1:0] in_use_near;
   logic [1:0][1:0] in_use_proc;
   logic [1:0]      active_previous;
   logic [1:0][2:0] guard;
@@ -258,11 +261,13 @@ module register_file
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
+      in_use_near     <= '0;
       in_use_proc     <= '0;
       active_previous <= '0;
       guard           <= '0;
     end else begin
-      in_use_proc     <= set_in_use;
+      in_use_near     <= set_in_use;
+      in_use_proc     <= in_use_near;
       active_previous <= settings_proc.active_sets;
       for (int b = 0; b < 2; b++)
         if (active_previous[b] != settings_proc.active_sets[b])
@@ -275,9 +280,19 @@ module register_file
     for (int b = 0; b < 2; b++) begin
       status_proc[b][2]   = settings_proc.active_sets[b];
       status_proc[b][1:0] = in_use_proc[b];
-      if (guard[b] != 0)
+      if (guard[b] != 0 || active_previous[b] != settings_proc.active_sets[b])
         status_proc[b][{1'b0, !settings_proc.active_sets[b]}] = 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // A set that an event carries must never show as free
+  always_ff @(posedge proc_clk)
+    for (int b = 0; b < 2; b++)
+      for (int set = 0; set < 2; set++)
+        if (!proc_rst && set_in_use[b][set] && status_proc[b][2] != 1'(set)
+            && !status_proc[b][set])
+          $error("register_file: block %0d set %0d shows free while an event carries it", b, set);
+`endif
 
   link_status_fetch #(.WIDTH(6)) status_fetch (
     .request_clk  (link_clk),
@@ -502,9 +517,26 @@ module register_file
 
   assign bus_execute = execute_next;
 
+  // Hold a commit until the last weight or bias write has landed. The array
+  // writes its memories on the fifth link_clk edge after weight_write, so a
+  // commit that starts WRITE_SETTLE cycles later changes the active bits
+  // only after every write of the set is in place.
+  localparam int WRITE_SETTLE = 4;
+
+  logic [2:0] write_settle;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      write_settle <= '0;
+    else if (weight_write != '0)
+      write_settle <= 3'(WRITE_SETTLE);
+    else if (write_settle != '0)
+      write_settle <= write_settle - 1'b1;
+
   // A commit sets the active bits at once and answers when a status word
   // asked for after it shows that proc_clk uses the new sets
-  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending;
+  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending
+                         && write_settle == '0;
   assign commit_finish = commit_waiting &&
                          (proc_held || (status_valid &&
                           (!commit_mask[0] || status_link[0][2] == active[0]) &&

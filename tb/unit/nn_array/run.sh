@@ -49,7 +49,8 @@ done
 # A write into a set in use must stop the run
 echo "nn_array: bad write into a set in use, must be flagged"
 "$build/outputs3/obj_dir/nn_array_tb" +bad_write > "$build/nn_array_bad.log" 2>&1 || true
-if grep -q 'weight write to set 0 while an event uses it' "$build/nn_array_bad.log"; then
+if grep -qE 'weight write to set 0 while an event uses it|took set 0 while a write to it was on its way' \
+    "$build/nn_array_bad.log"; then
   echo "nn_array: bad write flagged"
 else
   cat "$build/nn_array_bad.log"
