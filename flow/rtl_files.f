@@ -35,5 +35,6 @@
 ../rtl/register_file.sv
 ../rtl/reset_sync.sv
 ../rtl/sync_bit.sv
+../rtl/sync_check.sv
 ../rtl/timebase.sv
 ../rtl/courante_top.sv

@@ -101,29 +101,62 @@ module courante_top
   logic [47:0] offset;
   logic        unsynchronized;
 
-  // The pulse outputs wait for the marker check and resynchronization
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        zero_pulse;
   logic        marker_pulse;
   logic        invalid_pulse;
   logic [47:0] pulse_time;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  logic        pulse_open;
   logic        sync_level;
   logic        adc_clock;
 
   timebase time_base (
-    .ref_clk        (ref_clk),
-    .ref_rst        (ref_rst),
-    .sync_level     (sync_level),
-    .adc_clock      (adc_clock),
-    .local_time     (local_time),
-    .offset         (offset),
-    .unsynchronized (unsynchronized),
-    .zero_pulse     (zero_pulse),
-    .marker_pulse   (marker_pulse),
-    .invalid_pulse  (invalid_pulse),
-    .pulse_time     (pulse_time)
+    .ref_clk       (ref_clk),
+    .ref_rst       (ref_rst),
+    .sync_level    (sync_level),
+    .adc_clock     (adc_clock),
+    .local_time    (local_time),
+    .zero_pulse    (zero_pulse),
+    .marker_pulse  (marker_pulse),
+    .invalid_pulse (invalid_pulse),
+    .pulse_time    (pulse_time),
+    .pulse_open    (pulse_open)
+  );
+
+  // Marker check, with period and global-time writes from link_clk
+  logic        sync_command_valid;
+  logic        sync_command_ready;
+  logic        sync_command_resync;
+  logic [23:0] sync_command_period;
+  logic [47:0] sync_command_offset;
+  logic [47:0] sync_command_marker_time;
+  logic [31:0] marker_number;
+  logic [47:0] marker_time;
+  logic [3:0]  sync_status;
+  logic [31:0] sync_errors;
+  logic        resync_toggle;
+
+  sync_check marker_check (
+    .ref_clk             (ref_clk),
+    .ref_rst             (ref_rst),
+    .local_time          (local_time),
+    .zero_pulse          (zero_pulse),
+    .marker_pulse        (marker_pulse),
+    .invalid_pulse       (invalid_pulse),
+    .pulse_time          (pulse_time),
+    .pulse_open          (pulse_open),
+    .command_valid       (sync_command_valid),
+    .command_ready       (sync_command_ready),
+    .command_resync      (sync_command_resync),
+    .command_period      (sync_command_period),
+    .command_offset      (sync_command_offset),
+    .command_marker_time (sync_command_marker_time),
+    .offset              (offset),
+    .unsynchronized      (unsynchronized),
+    .marker_number       (marker_number),
+    .marker_time         (marker_time),
+    .sync_status         (sync_status),
+    .sync_errors         (sync_errors),
+    .resync_toggle       (resync_toggle)
   );
 
   // Sample the sync pair in the I/O cell, so that the sampling point does

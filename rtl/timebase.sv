@@ -13,12 +13,11 @@ module timebase #(
   output logic        adc_clock,
 
   output logic [47:0] local_time,
-  output logic [47:0] offset,
-  output logic        unsynchronized,
   output logic        zero_pulse,
   output logic        marker_pulse,
   output logic        invalid_pulse,
-  output logic [47:0] pulse_time
+  output logic [47:0] pulse_time,
+  output logic        pulse_open
 );
 
   // The IDDRX1F presents its sample one cycle after taking it, so a pulse
@@ -61,11 +60,11 @@ module timebase #(
         measuring <= 1'b0;
     end
 
+  assign pulse_open = measuring;
+
   // Classify each pulse at its falling edge
   always_ff @(posedge ref_clk)
     if (ref_rst) begin
-      offset         <= '0;
-      unsynchronized <= 1'b1;
       zero_pulse     <= 1'b0;
       marker_pulse   <= 1'b0;
       invalid_pulse  <= 1'b0;
@@ -77,9 +76,7 @@ module timebase #(
       if (!sync_level && sync_previous && measuring) begin
         pulse_time <= pulse_start;
         if (width >= 5'(ZERO_MIN) && width <= 5'(ZERO_MAX)) begin
-          zero_pulse     <= 1'b1;
-          offset         <= pulse_start;
-          unsynchronized <= 1'b0;
+          zero_pulse <= 1'b1;
         end else if (width >= 5'(MARKER_MIN) && width <= 5'(MARKER_MAX)) begin
           marker_pulse <= 1'b1;
         end else begin

@@ -9,6 +9,7 @@ echo "timebase: compiling"
 iverilog -g2012 -Wall -Wno-timescale -o "$build/timebase_tb.vvp" \
   "$root/tb/unit/timebase/timebase_tb.sv" \
   "$root/rtl/timebase.sv" \
+  "$root/rtl/sync_check.sv" \
   "$root/sim/ecp5/IDDRX1F.v" \
   "$root/sim/ecp5/ODDRX1F.v"
 

@@ -16,6 +16,7 @@ module timebase_tb;
   logic        marker_pulse;
   logic        invalid_pulse;
   logic [47:0] pulse_time;
+  logic        pulse_open;
 
   int passed = 0;
   int failed = 0;
@@ -41,6 +42,31 @@ module timebase_tb;
   ODDRX1F sample_clock_b_cell (.SCLK(ref_clk), .RST(1'b0), .D0(adc_clock), .D1(adc_clock), .Q(sample_clock_b));
 
   timebase dut (.*);
+
+  // Offset and flag come from the marker check
+  sync_check marker_check (
+    .ref_clk             (ref_clk),
+    .ref_rst             (ref_rst),
+    .local_time          (local_time),
+    .zero_pulse          (zero_pulse),
+    .marker_pulse        (marker_pulse),
+    .invalid_pulse       (invalid_pulse),
+    .pulse_time          (pulse_time),
+    .pulse_open          (pulse_open),
+    .command_valid       (1'b0),
+    .command_ready       (),
+    .command_resync      (1'b0),
+    .command_period      (24'd0),
+    .command_offset      (48'd0),
+    .command_marker_time (48'd0),
+    .offset              (offset),
+    .unsynchronized      (unsynchronized),
+    .marker_number       (),
+    .marker_time         (),
+    .sync_status         (),
+    .sync_errors         (),
+    .resync_toggle       ()
+  );
 
   always #(PERIOD / 2) ref_clk = ~ref_clk;
 
@@ -144,7 +170,8 @@ module timebase_tb;
 
     $display("timebase: markers keep the offset");
     pulse(4, capture_time);
-    check(offset == late_capture_time && unsynchronized === 1'b0, "marker leaves offset and flag");
+    check(offset == late_capture_time, "marker leaves the offset");
+    check(unsynchronized === 1'b1, "marker off the period sets the flag");
 
     $display("timebase: reset sets unsynchronized again");
     @(posedge ref_clk);
