@@ -9,6 +9,7 @@
 ../rtl/block_frontend.sv
 ../rtl/block_prepare.sv
 ../rtl/cdc_fifo.sv
+../rtl/clock_monitor.sv
 ../rtl/clocking.sv
 ../rtl/crc32.sv
 ../rtl/energy_record.sv
@@ -24,6 +25,7 @@
 ../rtl/mac_rx.sv
 ../rtl/mac_tx.sv
 ../rtl/merge.sv
+../rtl/monitor_registers.sv
 ../rtl/nn_array.sv
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
@@ -37,5 +39,6 @@
 ../rtl/reset_sync.sv
 ../rtl/sync_bit.sv
 ../rtl/sync_check.sv
+../rtl/sync_registers.sv
 ../rtl/timebase.sv
 ../rtl/courante_top.sv

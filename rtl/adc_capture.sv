@@ -25,6 +25,7 @@ module adc_capture
 
   input  logic                            osc_clk,
   input  logic                            osc_rst,
+  input  logic                            clock_hold,
 
   output logic                            adc_spi_cs_n,
   output logic                            adc_spi_sclk,
@@ -124,7 +125,7 @@ module adc_capture
   adc_sequencer sequencer (
     .osc_clk          (osc_clk),
     .osc_rst          (osc_rst),
-    .ref_rst          (ref_rst),
+    .ref_rst          (ref_rst || clock_hold),
     .proc_rst         (proc_rst),
     .fault            (fault),
     .fault_cause      (fault_cause),

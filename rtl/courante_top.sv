@@ -66,6 +66,7 @@ module courante_top
   logic osc_clk, ref_clk, proc_clk, sdram_clk, link_clk, link_txc, rx_clk;
   logic osc_rst, ref_rst, proc_rst, link_rst, rx_rst;
   logic main_locked, link_locked;
+  logic hold_ref, hold_proc, hold_link, hold_rx;
 
   clock_reset #(
     .POR_CYCLES       (POR_CYCLES),
@@ -75,10 +76,10 @@ module courante_top
     .ref_in      (ref_clk_p),
     .phy_clk_in  (phy_clk),
     .rgmii_rxc   (rgmii_rxc),
-    .hold_ref    (1'b0),
-    .hold_proc   (1'b0),
-    .hold_link   (1'b0),
-    .hold_rx     (1'b0),
+    .hold_ref    (hold_ref),
+    .hold_proc   (hold_proc),
+    .hold_link   (hold_link),
+    .hold_rx     (hold_rx),
     .osc_clk     (osc_clk),
     .ref_clk     (ref_clk),
     .proc_clk    (proc_clk),
@@ -94,6 +95,37 @@ module courante_top
     .main_locked (main_locked),
     .link_locked (link_locked),
     .phy_reset_n (phy_reset_n)
+  );
+
+  // Clock monitors on the oscillator. The reference and the ADC bit clocks
+  // are watched at their pins, so that a free-running PLL or a capture held
+  // in reset does not hide their loss.
+  logic [5:0]       clock_present;
+  logic [5:0][15:0] clock_count;
+  logic [31:0]      clock_losses;
+  logic [1:0]       capture_clock_hold;
+  logic             reference_present;
+  logic [15:0]      reference_losses_gray;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             reference_lost;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_monitor monitor (
+    .osc_clk               (osc_clk),
+    .osc_rst               (osc_rst),
+    .watched               ({adc_b_bit_clk_p, adc_a_bit_clk_p, rx_clk, link_clk, proc_clk, ref_clk_p}),
+    .main_locked           (main_locked),
+    .present               (clock_present),
+    .edge_count            (clock_count),
+    .losses                (clock_losses),
+    .hold_ref              (hold_ref),
+    .hold_proc             (hold_proc),
+    .hold_link             (hold_link),
+    .hold_rx               (hold_rx),
+    .capture_hold          (capture_clock_hold),
+    .reference_present     (reference_present),
+    .reference_lost        (reference_lost),
+    .reference_losses_gray (reference_losses_gray)
   );
 
   // Local time, sync and ADC sample clocks
@@ -464,6 +496,7 @@ module courante_top
       .proc_rst        (proc_rst),
       .osc_clk         (osc_clk),
       .osc_rst         (osc_rst),
+      .clock_hold      (capture_clock_hold[block]),
       .adc_spi_cs_n    (spi_cs_n[block]),
       .adc_spi_sclk    (spi_sclk[block]),
       .adc_spi_mosi    (spi_mosi[block]),
@@ -593,18 +626,12 @@ module courante_top
   logic [3:0][31:0] slave_rdata;
   logic [3:0][2:0]  slave_status;
 
-  // Sync, monitor and mode registers are not built yet
-  assign slave_done[0]   = 1'b0;
-  assign slave_rdata[0]  = '0;
-  assign slave_status[0] = '0;
-  assign slave_done[1]   = 1'b0;
-  assign slave_rdata[1]  = '0;
-  assign slave_status[1] = '0;
+  // Mode registers are not built yet
   assign slave_done[3]   = 1'b0;
   assign slave_rdata[3]  = '0;
   assign slave_status[3] = '0;
 
-  register_extension #(.PRESENT(4'b0000)) extension (
+  register_extension #(.PRESENT(4'b0011)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -616,6 +643,50 @@ module courante_top
     .slave_done    (slave_done),
     .slave_rdata   (slave_rdata),
     .slave_status  (slave_status)
+  );
+
+  // Sync and clock monitor registers
+  sync_registers sync_slave (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .request               (slave_request[0]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[0]),
+    .rdata                 (slave_rdata[0]),
+    .status                (slave_status[0]),
+    .reference_present     (reference_present),
+    .reference_losses_gray (reference_losses_gray),
+    .ref_clk               (ref_clk),
+    .ref_rst               (ref_rst),
+    .command_valid         (sync_command_valid),
+    .command_ready         (sync_command_ready),
+    .command_resync        (sync_command_resync),
+    .command_period        (sync_command_period),
+    .command_offset        (sync_command_offset),
+    .command_marker_time   (sync_command_marker_time),
+    .marker_number         (marker_number),
+    .marker_time           (marker_time),
+    .sync_status           (sync_status),
+    .sync_errors           (sync_errors),
+    .resync_toggle         (resync_toggle)
+  );
+
+  monitor_registers monitor_slave (
+    .link_clk   (link_clk),
+    .link_rst   (link_rst),
+    .request    (slave_request[1]),
+    .write      (extension_write),
+    .address    (extension_address),
+    .done       (slave_done[1]),
+    .rdata      (slave_rdata[1]),
+    .status     (slave_status[1]),
+    .osc_clk    (osc_clk),
+    .osc_rst    (osc_rst),
+    .present    (clock_present),
+    .edge_count (clock_count),
+    .losses     (clock_losses)
   );
 
   // Merge, frames, MAC and registers
@@ -669,7 +740,7 @@ module courante_top
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),
     .ring_register_status  (slave_status[2]),
-    .reference_present (1'b0),
+    .reference_present (reference_present),
     .sdram_ready       (1'b0),
     .txd               (txd),
     .tx_en             (tx_en),

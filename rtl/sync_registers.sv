@@ -8,7 +8,10 @@ module sync_registers #(
   // Extension slave, link_clk
   input  logic        request,
   input  logic        write,
+  // The decoder has matched the upper bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] wdata,
   output logic        done,
   output logic [31:0] rdata,
