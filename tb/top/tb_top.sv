@@ -177,12 +177,25 @@ module tb_top;
 
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
-  initial
+  // Clearing ref_running holds the pin low while backplane time and the
+  // markers run on.
+  bit     ref_running    = 1'b1;
+  longint backplane_tick = 0;
+
+  initial begin
+    bit phase;
+    phase = 1'b0;
     forever begin
       #4999;
-      ref_clk_p = !ref_clk_p;
+      phase     = !phase;
+      ref_clk_p = phase && ref_running;
+      if (phase)
+        backplane_tick++;
+      else
+        marker_step();
       #1;
     end
+  end
 
   // PHY clock, 125 MHz off by a few ppm. Stopping it unlocks the link PLL.
   initial begin

@@ -164,10 +164,49 @@
   task automatic zero_pulse(input longint tick);
     zero_tick = tick;
     wait (local_time == tick - 1);
-    sync_p = 1'b1;
+    sync_p         = 1'b1;
+    zero_backplane = backplane_tick;
     repeat (16)
       @(negedge ref_clk_p);
     sync_p = 1'b0;
+  endtask
+
+  // Sync markers, 4 ticks wide, every marker_period ticks of backplane time
+  // after the last zeroing pulse (+marker_period=N, 0 for none). A marker
+  // leaves on the falling reference edge before its first tick, as the
+  // zeroing pulse does. marker_shift moves every marker and markers_on stops
+  // them.
+  longint marker_period  = 0;
+  longint marker_shift   = 0;
+  bit     markers_on     = 1'b1;
+  longint zero_backplane = -1;
+  int     marker_left    = 0;
+
+  initial
+    if (!$value$plusargs("marker_period=%d", marker_period))
+      marker_period = 0;
+
+  function automatic void marker_step();
+    if (marker_left > 0) begin
+      marker_left--;
+      if (marker_left == 0)
+        sync_p = 1'b0;
+    end else if (markers_on && marker_period > 0 && zero_backplane >= 0 &&
+                 backplane_tick > zero_backplane + 20 &&
+                 (backplane_tick - zero_backplane - marker_shift) % marker_period == 0) begin
+      sync_p      = 1'b1;
+      marker_left = 4;
+    end
+  endfunction
+
+  // Stop the reference pin for a while. Local time restarts in the image,
+  // so the bench follows it again from the sample clock.
+  task automatic stop_reference(input realtime length);
+    ref_running = 1'b0;
+    #(length);
+    local_time  = -1;
+    ref_running = 1'b1;
+    $display("tb: reference stopped for %0.1f us, restarted at %0.3f us", length / US, now_us());
   endtask
 
   // Birth of a record in simulation time, from its timestamp
