@@ -20,6 +20,7 @@ ENERGY_BITS = 23
 EC_MAX = 2**24 - 1
 U_MAX = 2**17 - 1
 COUNTER_MODULUS = 2**32
+TAG_MASK = 2**48 - 1
 WEIGHT_FILE = Path(__file__).resolve().parent / "weights" / "network.json"
 
 # Coarse window for the synthetic spectrum, about 210 to 780 keV at the
@@ -324,7 +325,7 @@ def build_records(events, positions, sets, corrected, block, offset=0,
     tags = events["tag"].astype(np.int64)
     back = events["back"].astype(np.int64)
     records["time"] = tags * 1024 - back
-    records["timestamp"] = (tags - offset) * 1024 - back
+    records["timestamp"] = ((tags - offset) & TAG_MASK) * 1024 - back
     records["energy"] = corrected
     records["flags"] = (block | (np.asarray(sets, dtype=np.int64) << 1)
                         | (int(bool(unsynchronized)) << 2)

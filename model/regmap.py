@@ -46,6 +46,15 @@ GLOBAL_REGISTERS = (
     Register("MARKER_TIME_LOW", 0x0032, "RO", 0),
     Register("REFERENCE_LOSSES", 0x0033, "RO", 0),
     Register("RESYNC", 0x0034, "WO", None),
+    Register("SYNC_PERIOD", 0x0038, "RW", 100000),
+    Register("SYNC_STATUS", 0x0039, "RO", 0),
+    Register("SYNC_ERRORS", 0x003A, "RO", 0),
+    Register("CLOCKS", 0x0040, "RO", None),
+) + tuple(Register(f"CLOCK_COUNT{c}", 0x0041 + c, "RO", None) for c in range(6)) + (
+    Register("CLOCK_LOSSES", 0x0047, "RO", 0),
+    Register("RING_FRAMES", 0x0048, "RO", 0),
+    Register("RING_PEAK", 0x0049, "RO", 0),
+    Register("SNAPSHOT_FRAMES", 0x004A, "RO", 0),
 )
 
 # Offsets from the block base

@@ -193,6 +193,20 @@ def state_at(changes, tick):
     return current
 
 
+def apply_sync(records, changes, build_ticks):
+    """Set the timestamp and the unsynchronized flag of chain records.
+
+    records is an array of chain.RECORD_DTYPE, and build_ticks holds for each
+    record the tick of the sync state that its energy stage took."""
+    for index, built in enumerate(build_ticks):
+        state = state_at(changes, int(built))
+        tag = int(records["tag"][index])
+        back = tag * 1024 - int(records["time"][index])
+        records["timestamp"][index] = ((tag - state.offset) & TIME_MASK) * 1024 - back
+        records["flags"][index] = (int(records["flags"][index]) & ~4) | (int(state.unsynchronized) << 2)
+    return records
+
+
 def record_timing(changes, build_ticks, tags):
     """Timestamp base and flag of records built in the given cycles.
 

@@ -214,13 +214,15 @@ module energy_record
   // The product is below 2**38, so the 24-bit clamp of the formula never acts
   assign corrected = energy_product[37:14];
 
-  // Take the time base as the record is built
+  // Take the time base as the record is built. The difference wraps at
+  // 2**48, because a global time written by RESYNC may exceed local time and
+  // leave the offset above every tag.
   logic signed [TAG_BITS:0] tag_offset;
   logic                     unsynchronized_taken;
 
   always_ff @(posedge proc_clk)
     if (busy && step == STEP_DECIDE - 1'b1) begin
-      tag_offset           <= $signed({1'b0, side.tag}) - $signed({1'b0, offset});
+      tag_offset           <= {1'b0, side.tag - offset};
       unsynchronized_taken <= unsynchronized;
     end
 

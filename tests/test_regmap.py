@@ -36,10 +36,17 @@ def reset_value(text):
 
 def test_global_registers_follow_the_interface_document():
     rows = list_table(INTERFACE.read_text(), "Global registers")
-    assert len(rows) == len(regmap.GLOBAL_REGISTERS)
-    for (address, name, access, reset, _), register in zip(rows, regmap.GLOBAL_REGISTERS):
-        assert (int(address, 16), name, access, reset_value(reset)) == (
-            register.address, register.name, register.access, register.reset)
+    expected = []
+    for address, name, access, reset, _ in rows:
+        if "-" in address:
+            first, last = (int(part, 16) for part in address.split("-"))
+            stem = name.split("[")[0]
+            expected += [(first + c, f"{stem}{c}", access, reset_value(reset))
+                         for c in range(last - first + 1)]
+        else:
+            expected.append((int(address, 16), name, access, reset_value(reset)))
+    actual = [(r.address, r.name, r.access, r.reset) for r in regmap.GLOBAL_REGISTERS]
+    assert actual == expected
 
 
 def test_block_registers_follow_the_interface_document():
