@@ -149,14 +149,54 @@ rising-edge bit. Pulses are classified by their width in ticks when they end.
      - invalid
      - ``invalid_pulse``
 
-The widths are an assumed backplane convention. On a zeroing pulse the offset
-becomes the local time at the ref_clk edge on which the IDDRX1F took the
-first high sample, so the timestamp (local time less the offset) reads 0 on
-that tick. The IDDRX1F presents its sample one cycle later, and the time base
-subtracts that cycle. Every pulse also reports the local time of its start in
-``pulse_time``. A pulse that is already high when ref_rst ends is ignored.
-``unsynchronized`` is set by ref_rst and cleared only by a zeroing pulse.
-Marker checking and resynchronization are not built yet.
+The widths are an assumed backplane convention. Every pulse reports the
+local time of its start in ``pulse_time``, which is the local time at the
+ref_clk edge on which the IDDRX1F took the first high sample. The IDDRX1F
+presents its sample one cycle later, and the time base subtracts that cycle.
+A pulse of width W that starts at tick S is classified in the cycle in which
+local time is S + W + 2. A pulse that is already high when ref_rst ends is
+ignored.
+
+``sync_check`` owns the offset and the unsynchronized flag. On a zeroing
+pulse the offset becomes ``pulse_time``, so the timestamp (local time less
+the offset) reads 0 on the tick of its first high sample. ref_rst sets the
+flag, and a zeroing pulse or a RESYNC clears it.
+
+
+Marker check
+------------
+
+``sync_check`` keeps the local time ``E`` of the next expected marker. A
+zeroing pulse sets ``E`` to its start plus SYNC_PERIOD, a RESYNC to the
+marker's local time plus SYNC_PERIOD, and every marker that starts within
+``E - 1`` to ``E + 1`` adds SYNC_PERIOD to it. The start of a pulse is known
+two cycles after its first high sample, so the check declares the marker
+missing in the cycle in which local time reaches ``E + 4`` with no pulse
+started by ``E + 2``. A pulse that is still high then is waited for until
+``E + 36``, which covers the longest width that the time base counts (31).
+
+After a zeroing pulse or a RESYNC the check steps ``E`` forward by one period
+per cycle while ``E`` lies two or more ticks in the past, and it judges no
+marker meanwhile. A RESYNC that names a marker a second old, with the
+default period, takes about 1,000 cycles (10 us) to catch up. Every
+comparison is a 48-bit subtraction in ref_clk, which wraps with local time.
+
+Every rule of the interface document, section "Marker check", is in
+``model/sync.py``, which steps the time base and the check tick by tick. The
+unit bench compares the RTL with it on every tick.
+
+Period and global-time writes reach ref_clk through a ``cdc_fifo`` of 121
+bits. Each word carries SYNC_PERIOD, and a RESYNC word also carries the new
+offset (marker time less global time, computed in link_clk) and the marker
+time. link_clk sends the period again whenever the crossing reopens after a
+reset of either side, so ref_clk holds the default of 100,000 only for the
+first few cycles after ref_rst. The marker number and time, SYNC_STATUS,
+SYNC_ERRORS and a toggle that flips with every RESYNC taken come back through
+a second ``cdc_fifo`` of 117 bits, written in every ref_clk cycle. link_clk
+answers the last RESYNC word when it sees the toggle flip, and refuses it
+with status 3 if the crossing closes first. Because ``cdc_fifo`` discards
+every word at a reset of either side, a RESYNC can never reach a ref_clk
+epoch that began after its checks.
 
 proc_clk receives local time, offset and the flag together as one word
 through a dual-clock FIFO that takes a new word on every ref_clk cycle. The
@@ -193,8 +233,8 @@ no glitch reaches an asynchronous input.
    * - ADC gearing clocks
      - set by the capture unit
 
-The hold inputs are for the clock monitor, which is not built yet, and are
-tied low. Each request enters a three-stage ``reset_sync`` in its domain. The
+The hold inputs come from the clock monitor, section "Clock monitors". Each
+request enters a three-stage ``reset_sync`` in its domain. The
 reset asserts at once, even while the clock is stopped, and releases on the
 third clock edge after the request ends. Most units use the result as a
 synchronous reset. ``cdc_fifo`` also uses it asynchronously for its port
@@ -229,6 +269,62 @@ Reset of one domain alone
        PHY reset outlasts it.
 
 No reset touches a PLL, so a domain reset never stops a clock.
+
+
+Clock monitors
+--------------
+
+``clock_monitor`` runs in osc_clk. Each watched clock drives a 4-bit counter
+without reset in its own domain, and bit 3 of it, one toggle every 8 cycles,
+passes a two-stage ``sync_bit`` into osc_clk. The reference and both ADC bit
+clocks are taken at their pins, where they also feed the main PLL and the
+ECLKSYNCB of each capture. A PLL that runs on without its input, or a
+capture whose gearing clock is stopped during its start-up, therefore
+cannot hide a loss or fake one. A trial design with a 4-bit counter on the
+ADC A bit clock pin beside its ECLKSYNCB and CLKDIVF, and one on the
+reference pin beside the main PLL, placed and routed with nextpnr-ecp5 and
+met 300 and 100 MHz. The whole design has not been placed and routed with the
+monitor yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock lost
+     - Hold
+     - Effect
+   * - reference
+     - ``hold_ref``, ``hold_proc``
+     - ref_clk and proc_clk domains in reset, ``reference_lost`` high
+   * - proc_clk
+     - ``hold_proc``
+     - proc_clk domain in reset
+   * - link_clk
+     - ``hold_link``
+     - link_clk domain in reset
+   * - rx_clk
+     - ``hold_rx``
+     - receive side in reset
+   * - ADC A or B bit clock
+     - ``capture_hold``
+     - the capture's sequencer is held, so the capture stays in reset and trains again after the hold
+
+A hold begins with the loss and ends in the cycle in which the clock counts
+as present again, 4,096 oscillator cycles after it resumed toggling. The
+domain then leaves reset through its ``reset_sync``, after the PLL has locked
+again where it has one. ``capture_hold`` enters the capture on the
+sequencer's ``ref_rst`` input, which has its own ``reset_sync`` into
+osc_clk.
+
+REFERENCE_LOSSES is a 16-bit gray counter in osc_clk, which only power-up
+clears. It counts every rise of ``hold_ref || !main_locked``, which is every
+restart of local time after power-up. link_clk copies it bit by bit through
+``sync_bit`` and converts it to binary. ``reference_present`` reaches
+register_file and the sync registers through ``sync_bit``, and
+``reference_lost`` is a level in osc_clk for the record ring.
+
+The monitor registers read a copy that ``link_status_fetch`` takes of all
+values together, again and again. A read after a link_clk reset waits for
+the first copy.
 
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
@@ -289,6 +385,30 @@ Crossings in these units
      - ref_clk
      - backplane sync
      - IDDRX1F, sampled once (the sync is assumed synchronous to the reference)
+   * - link_clk
+     - ref_clk
+     - SYNC_PERIOD, RESYNC offset and marker time
+     - ``cdc_fifo``, 121 bits, depth 4
+   * - ref_clk
+     - link_clk
+     - marker number and time, SYNC_STATUS, SYNC_ERRORS, RESYNC toggle
+     - ``cdc_fifo``, 117 bits, depth 4, written every cycle
+   * - watched clocks
+     - osc_clk
+     - divided toggles of the reference and ADC bit clock pins, proc_clk, link_clk, rx_clk
+     - ``sync_bit``, two stages, one bit each
+   * - osc_clk
+     - link_clk
+     - REFERENCE_LOSSES (gray code), reference present
+     - ``sync_bit``, two stages
+   * - osc_clk
+     - link_clk
+     - CLOCKS, CLOCK_COUNT, CLOCK_LOSSES
+     - ``link_status_fetch``, 134 bits
+   * - osc_clk
+     - capture osc_clk logic
+     - ``capture_hold``
+     - same clock, then the sequencer's ``reset_sync``
 
 
 External timing assumptions
@@ -328,12 +448,62 @@ and every ref_rst release on a ref_clk edge. It fails when ``hold_ref`` is
 disconnected.
 
 The time base test (``tb/unit/timebase/run.sh``, Icarus) drives the time base
-with the same I/O cells as the top level and checks 79 conditions: every pulse
-width from 1 to 24 ticks, the offset and ``pulse_time`` against an
-independent tick count, a zeroing pulse 5,000 ticks after reset, markers
-leaving the offset alone, the flag after reset, a pulse already high at the
-end of reset, and sample clock edges on even ticks only. It fails when the
-latency compensation is removed (36 failures).
+and the marker check with the same I/O cells as the top level and checks 80
+conditions: every pulse width from 1 to 24 ticks, the offset and
+``pulse_time`` against an independent tick count, a zeroing pulse 5,000
+ticks after reset, a marker off the period leaving the offset alone and
+setting the flag, the flag after reset, a pulse already high at the end of
+reset, and sample clock edges on even ticks only. It failed when the latency
+compensation was removed (36 failures), a run made before the marker check
+existed.
+
+The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
+
+* The check bench drives the time base and the marker check from the
+  committed vectors in ``tests/cases/sync`` and compares offset, flag,
+  marker number and time, SYNC_STATUS, SYNC_ERRORS and the RESYNC toggle with
+  ``model/sync.py`` on every tick of two epochs (55,000 ticks). The vectors
+  hold a reset released in the cycle before a marker (review finding M7),
+  markers without zeroing, checked markers one tick early and late, a marker
+  two ticks late and two ticks early (misplaced), three ticks late and a
+  skipped one (missing), invalid pulses inside and outside the window, a
+  RESYNC for the last marker and one for a marker three periods back, a
+  period change, a RESYNC in the cycle of a zeroing pulse, a pulse high at
+  the end of reset, a period of 40 and a pulse held high over the expected
+  marker. A second module on the same sync input leaves reset one cycle
+  later, so it misses the first marker, and the bench checks that its flag
+  and timestamp equal the first module's on every tick before a RESYNC.
+* The register bench runs the time base, the check and ``sync_registers``
+  with ref_clk at 100 MHz and link_clk at 125 MHz and drives the extension
+  handshake. It checks the SYNC_PERIOD range, bad and read-only accesses,
+  zeroing and markers, a misplaced marker, a RESYNC accepted (offset equal to
+  marker time less global time, synchronized three periods later), a wrong
+  marker number and words out of order (status 2), a RESYNC straddling a
+  reference loss with the old and with the new loss count (status 4), reads
+  and a RESYNC while the reference is lost (status 3), a link_clk reset
+  keeping SYNC_PERIOD and REFERENCE_LOSSES, the period sent again after a
+  ref_clk reset, and a reference loss while a RESYNC is carried out (status
+  3).
+
+``run.sh`` runs each bench, then plants bad inputs and requires failures:
+the check bench with a marker moved by two ticks (11,000 failures) and with
+a RESYNC offset off by one (6,100), the register bench with a wrong marker
+number in the accepted RESYNC, with the reference loss left out of the
+straddling case, and with the reference kept during the lost case, each of
+which must fail its named check. These figures come from the runs of the
+commit that adds this text.
+
+The clock monitor test (second bench of ``tb/unit/clocking/run.sh``) runs
+``clock_reset``, ``clock_monitor`` and ``monitor_registers`` with the PLL and
+oscillator models and checks 46 conditions: no clock present and no hold
+before 4,096 cycles, CLOCKS and every CLOCK_COUNT within 2 of the expected
+value after one window, the loss of the reference, PHY clock, rx_clk and
+each ADC bit clock 64 to 80 cycles after it stops, the holds of that domain
+alone, presence again 4,096 to 4,120 cycles after it resumes, the release of
+every domain, REFERENCE_LOSSES and CLOCK_LOSSES (the reference counts two
+with proc_clk), and a 0.5 us gap in the reference that is no loss but
+restarts local time. It must fail with the reference at 90 MHz and with an
+outage too short to be a loss, and ``run.sh`` checks both.
 
 The FIFO test (``tb/unit/cdc_fifo/run.sh``, Icarus) runs five clock ratios
 with 200 resets each, of either side alone, of both and overlapping, in
@@ -349,4 +519,8 @@ descriptions, not checked against silicon. In particular the one-cycle latency
 of IDDRX1F and the CPHASE convention of the main PLL are assumptions of the
 models. Metastability and the pointer disturbance by an asynchronous reset
 cannot occur in these simulations, so the extra pointer stage is covered by
-the argument above only.
+the argument above only. The oscillator model runs at exactly 62 MHz, while
+the OSCG of the device is untrimmed, so the CLOCK_COUNT figures and the
+monitor's time limits move with it on silicon. No test drives a record
+through the time crossing while the offset changes, so the rule that such a
+record may carry the old offset is shown by the design only.

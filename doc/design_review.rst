@@ -29,13 +29,13 @@ Serious findings
    * - R2
      - A missing sync marker stopped the timestamp counter. An idle block's watermark stopped with it, so the other block's records were never released.
      - Local time never stops. Tags, watermarks and merge order use it, and the timestamp is local time less an offset.
-     - Sync lost in mid-traffic with one block idle, then zeroing and rejoining. Local time never stops in the time base, but marker checking and resynchronization are not built, so the test does not exist yet.
-     - not built
+     - The sync check bench (``tb/unit/sync``) runs local time on through missing and misplaced markers and checks the flag on every tick against the model. The top-level bench can stop the reference and send markers, but the case with sync lost in mid-traffic, one block idle, then zeroing and rejoining, is not written.
+     - unit test passes, top-level case not written
    * - R3
      - The zeroing pulse arrived at a late local time, so every timestamp kept that local time as an error.
      - The offset is latched at the zeroing pulse, and a module rejoins from a numbered marker whose global time the host writes.
-     - Time base unit test (a zeroing pulse at a known tick reads 0 there), and every top-level case, which zeroes after alignment and compares every timestamp with the model. Rejoining is not built.
-     - passes, rejoining not built
+     - Time base unit test (a zeroing pulse at a known tick reads 0 there), every top-level case, which zeroes after alignment and compares every timestamp with the model, the sync register bench (after a misplaced marker a RESYNC sets the offset to the marker time less the global time, and later markers keep it synchronized), and a model test of a global time far above local time, which showed that the record timestamp must take the tag less the offset modulo 2**48. The top-level case with a reference loss and rejoining is not written.
+     - unit tests pass, top-level rejoin not written
    * - R4
      - A record's time is extrapolated back from its trigger tag, so a record of one block could leave after a younger record of the other block.
      - The fit is clamped to three samples, and every watermark is the oldest tag less six ticks.
@@ -82,7 +82,7 @@ Minor findings
    * - M3
      - A reference loss cleared the configuration and left register requests waiting on a crossing held in reset.
      - Configuration and counters live in link_clk and are copied back, and a request into a domain held in reset gets an error at once.
-     - Capture outage in the top-level ``reset`` case with STATUS read throughout. A reference loss, and with it a proc_clk reset, cannot be driven yet because the clock monitor is not built.
+     - Capture outage in the top-level ``reset`` case with STATUS read throughout. The clock monitor now holds ref_clk and proc_clk on a lost reference, and the bench can stop the reference, but no case does yet.
      - partly covered
    * - M4
      - Register responses waited behind a long drain.
@@ -102,8 +102,8 @@ Minor findings
    * - M7
      - Arming in the cycle before a marker can split modules across two sync pulses.
      - A zeroing pulse distinct from the markers.
-     - Time base unit test of the pulse widths. Marker checking is not built.
-     - passes, markers not built
+     - Time base unit test of the pulse widths, and the sync check bench, which releases the reset in the cycle before a marker. The marker is numbered but zeroes nothing, and a second module released one cycle later, which misses that marker, has the same flag and timestamp as the first on every tick after the zeroing pulse.
+     - passes
    * - M8
      - The record ring capacity counted all 64 MB at payload rate.
      - 48 MB of frames, about 1.9 s at the full record rate.
@@ -145,5 +145,5 @@ Second review cases
    * - S3
      - A global-time write that straddles a second reference loss paired the host's time with a marker of the new epoch and cleared the unsynchronized flag.
      - A reference-loss count returned with every marker reading must come back in the global-time write, which is refused as stale if the count changed.
-     - Register protocol model, marker configuration. The resynchronization registers are not built.
-     - model passes, RTL not built
+     - Register protocol model, marker configuration, and the sync register bench: a RESYNC after a reference loss that followed the marker reading is refused with status 4, with the old and with the new loss count, one during the loss with status 3, and one that meets a loss while it is carried out with status 3.
+     - passes

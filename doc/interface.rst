@@ -91,7 +91,7 @@ Record
      - Format
    * - 0-7
      - Timestamp
-     - signed 64 bits in 1/1024 of a 10 ns tick, ``(tag - offset) * 1024 - back``
+     - signed 64 bits in 1/1024 of a 10 ns tick, ``((tag - offset) mod 2**48) * 1024 - back``
    * - 8-10
      - Energy
      - unsigned 24 bits, corrected energy ``Ec``
@@ -221,6 +221,66 @@ with status 3 while the reference is lost. A reference loss restarts local
 time and the marker numbers, sets the unsynchronized flag, and increments
 REFERENCE_LOSSES.
 
+Marker check
+~~~~~~~~~~~~
+
+A pulse is dated by the tick of its first high sample and classified by its
+width when it ends (2 to 7 ticks a marker, 12 to 20 a zeroing pulse, any
+other width invalid). The module expects markers at whole periods after the
+last zeroing pulse or after the marker named in the last accepted RESYNC.
+Because the backplane sends its markers at multiples of SYNC_PERIOD in
+global time, this is the rule above, provided that the global time you write
+is a multiple of SYNC_PERIOD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, while synchronized
+     - Outcome
+   * - A marker that starts within one tick of the expected tick
+     - The next marker is expected one period after the expected tick, not after the marker.
+   * - A marker that starts elsewhere, including two ticks late
+     - Misplaced: flag set, SYNC_STATUS bit 1, one count in SYNC_ERRORS.
+   * - No pulse starts by two ticks after the expected tick, or the pulse that starts within one tick of it is invalid
+     - Missing: flag set, SYNC_STATUS bit 2, one count in SYNC_ERRORS. A pulse that is still high then is classified first, for up to 36 ticks after the expected tick.
+   * - An invalid pulse, synchronized or not
+     - One count in SYNC_ERRORS. An invalid pulse in the marker window counts a second time as the missing marker.
+   * - A zeroing pulse
+     - Offset, flag and expected marker are set again. SYNC_STATUS bits 1 and 2 are cleared.
+
+Every marker is numbered and its start kept for MARKER_NUMBER, whether it is
+checked or not. Once the flag is set, markers are not checked until a
+zeroing pulse or a RESYNC. After either, the module skips every expected
+marker whose window has already begun, so a RESYNC may name a marker of any
+age. A SYNC_PERIOD write takes effect after the marker that is expected at
+the time of the write.
+
+The RESYNC words must arrive in order as single writes to 0x0034, 0x0035,
+0x0036 and 0x0037, which is what a block write of four words issues. The
+first three are collected with status 0. A write to 0x0035-0x0037 out of this
+order, or any other access to 0x0030-0x003A between them, gets status 2 and
+drops the collected words. The fourth word is answered once ref_clk has taken
+the new offset, and it is checked in this order: status 3 while the
+reference is lost or the ref_clk domain is in reset, status 4 when the loss
+count written or the one at the MARKER_NUMBER read differs from
+REFERENCE_LOSSES, status 2 when the marker number differs from the latched
+one or is 0. A RESYNC that meets a reference loss before ref_clk takes it is
+refused with status 3. A RESYNC that reaches ref_clk in the cycle of a
+zeroing pulse is carried out in the next cycle, so the RESYNC decides.
+
+While the reference is lost or the ref_clk domain is in reset, reads of
+MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS get status 3. MARKER_TIME_HIGH,
+MARKER_TIME_LOW, REFERENCE_LOSSES and SYNC_PERIOD always answer.
+REFERENCE_LOSSES counts every restart of local time after power-up, which is
+a loss of the reference seen by the clock monitor or an unlock of the main
+PLL. MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS restart at 0 with local time.
+A link_clk reset clears the latched marker, and SYNC_PERIOD and
+REFERENCE_LOSSES are cleared at power-up only.
+
+A record takes the offset and flag that reach proc_clk when its energy stage
+builds it, a few ticks after ref_clk changed them. A record built just after
+a change of offset or flag can therefore be older than the change.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 
@@ -229,6 +289,16 @@ bit clocks from its own on-chip oscillator. A clock counts as lost when it
 has not toggled for 64 oscillator cycles (about 1 us), and as present again
 after 4,096 cycles of toggling (about 66 us). CLOCKS shows the present
 clocks, and CLOCK_LOSSES counts every loss.
+
+Each clock is divided by 8 in its own domain, so CLOCK_COUNT reads about
+3,300 for the reference, 4,130 for a 125 MHz clock and 9,910 for a 300 MHz
+bit clock with the oscillator at its nominal 62 MHz. The oscillator is not
+trimmed, so these figures move with it. The reference and the ADC bit clocks
+are watched at their pins. A lost reference stops the main PLL, so proc_clk
+is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
+of its clock until the clock is present again. A clock that has not yet been
+present since power-up holds nothing, because the power-on count and the PLL
+locks hold the domains then.
 
 .. list-table::
    :header-rows: 1

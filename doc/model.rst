@@ -23,6 +23,10 @@ testbenches and the stimulus for the top-level testbench.
        FCS
    * - ``model/regmap.py``
      - register addresses and reset values, weight and map memory images
+   * - ``model/sync.py``
+     - the time base's pulse classification, the marker check and RESYNC,
+       tick by tick, the sync state of records, and the unit vectors of the
+       sync bench
    * - ``model/timeline.py``
      - a timing sketch of events in flight, watermarks and the merge release
    * - ``model/export_vectors.py``

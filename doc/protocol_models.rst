@@ -148,8 +148,13 @@ Every marker reading returns it. The global-time write carries the count of
 the reading that its time was computed from, and the module refuses it with
 status 4 (stale) when the count has changed. While the reference is lost,
 both the reading and the write get status 3. A stale reading can pass only
-after 65,536 losses between the reading and the write. The marker and
-global-time registers are not yet in the interface document.
+after 65,536 losses between the reading and the write. In the registers
+the reading is a read of MARKER_NUMBER, which also latches the loss count
+for the write's check, and the count itself is read from REFERENCE_LOSSES
+after it. The write is refused as stale when either the count written or the
+latched one differs, so a loss between the MARKER_NUMBER read and the
+REFERENCE_LOSSES read is caught as well. The interface document, section
+"Marker check", gives the order of the checks.
 
 
 Outbound record path

@@ -148,6 +148,19 @@ The stream then starts at tag ``Z + 1000``. A record timestamp is
 that starts at tag 1000 with offset 0. The admission schedule and the merge
 order depend only on differences of tags, so every record is the same.
 
+The bench keeps backplane time in reference ticks, and it runs on while
+``stop_reference`` holds the reference pin low. With ``+marker_period=N``
+the bench sends a marker 4 ticks wide every ``N`` ticks of backplane time
+after the last zeroing pulse, so that its timestamp is a multiple of ``N``.
+``marker_shift`` moves every marker and ``markers_on`` stops them, for
+misplaced and missing markers. ``stop_reference`` also makes the bench
+follow local time again from the sample clock, which restarts at local time
+2 after the reference returns. No short case uses these controls yet. A run
+of the ``normal`` case with ``+marker_period=1000`` and the default
+SYNC_PERIOD of 100,000 failed as it should: the first marker is misplaced,
+every later record carries the unsynchronized flag, and ``record_match``
+fails on flag byte 0x06 where the model has 0x02.
+
 Lead-in
 ~~~~~~~
 
@@ -439,8 +452,8 @@ figure, because the run used the parameterized copies. The lowest file is
 What is not covered
 -------------------
 
-* A reset of ref_clk or proc_clk. The top level ties the hold inputs low,
-  and the only way in is a reference loss, which the model cannot follow.
+* A reset of ref_clk or proc_clk. The bench can stop the reference, which
+  makes the clock monitor hold both domains, but no short case does yet.
 * The records of block A after the capture outage. The lanes need about
   1.1 ms to train again, and the short stream has ended by then, so block A
   sends none. The bench would check them for order and count them only,
@@ -451,7 +464,7 @@ What is not covered
   bench cannot see those resets end, and it sends its requests back to back
   instead. Only the first request after the receive reset is placed on a
   chosen edge.
-* Calibration and snapshot frames, the SDRAM, resynchronization after a lost
-  sync, and the directed cases of "Protocol models", which the
+* Calibration and snapshot frames, the SDRAM, marker checking and
+  resynchronization after a lost sync or reference, and the directed cases of "Protocol models", which the
   bench does not replay.
 * The flush timer on its own. It is covered only through the latency bound.

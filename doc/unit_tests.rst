@@ -66,8 +66,10 @@ no mismatch and no violation. Each run also stops with a violation after
 400 ms of simulated time.
 
 ``make test-units`` also runs the smoke benches that have a run script. The
-time base, clocking and dual-clock FIFO benches are prerequisites of the
-target, so ``make test`` runs them once.
+time base, sync, clocking and dual-clock FIFO benches are prerequisites of
+the target, so ``make test`` runs them once. "Clocks and resets", section
+"Verification", describes the time base, sync, clocking and clock monitor
+benches.
 
 .. list-table:: Smoke benches in ``make test-units``
    :header-rows: 1
@@ -76,6 +78,8 @@ target, so ``make test`` runs them once.
      - Run by
    * - ``tb/unit/timebase``
      - ``test-timebase``, a prerequisite
+   * - ``tb/unit/sync``
+     - ``test-sync``, a prerequisite
    * - ``tb/unit/clocking``
      - ``test-clocking``, a prerequisite
    * - ``tb/unit/cdc_fifo``

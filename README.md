@@ -109,8 +109,12 @@ Not built yet:
   beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
   SDRAM pins are placed and held idle.
 * Snapshot and calibration modes (the calibration record is not specified).
-* Sync marker checking, the marker and RESYNC registers and
-  resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low) and histograms.
+* Histograms.
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
+* Place and route of the whole design with the clock monitors, which clock
+  small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
