@@ -42,7 +42,8 @@ EVENT_DTYPE = np.dtype([
 RECORD_DTYPE = np.dtype([
     ("time", "i8"), ("timestamp", "i8"), ("energy", "i8"), ("flags", "i8"),
     ("x", "i8"), ("y", "i8"), ("depth", "i8"), ("raw_energy", "i8"),
-    ("block", "i8"), ("tag", "i8")])
+    ("block", "i8"), ("tag", "i8"), ("calibration", "?"),
+    ("integrals", "i8", (CHANNELS,))])
 
 
 class IdentityError(RuntimeError):
@@ -319,7 +320,8 @@ def corrected_energy(energy, positions, energy_map):
 
 
 def build_records(events, positions, sets, corrected, block, offset=0,
-                  unsynchronized=False):
+                  unsynchronized=False, calibration=False):
+    # The calibration mode is one flag for all events or one per event
     records = np.zeros(len(events), dtype=RECORD_DTYPE)
     tags = events["tag"].astype(np.int64)
     back = events["back"].astype(np.int64)
@@ -335,6 +337,8 @@ def build_records(events, positions, sets, corrected, block, offset=0,
     records["raw_energy"] = np.maximum(events["energy"], 0)
     records["block"] = block
     records["tag"] = tags
+    records["calibration"] = np.broadcast_to(np.asarray(calibration, dtype=bool), len(events))
+    records["integrals"] = events["integrals"]
     return records
 
 
@@ -389,7 +393,7 @@ def weight_sets_at(starts, active_set):
 
 
 def process_events(events, config, networks, energy_map, block, active_set=0,
-                   offset=0, unsynchronized=False, last_start=None):
+                   offset=0, unsynchronized=False, last_start=None, calibration=False):
     count = len(events)
     fates = np.full(count, FATE_PASSED, dtype=np.int64)
 
@@ -424,18 +428,20 @@ def process_events(events, config, networks, energy_map, block, active_set=0,
     fates[outside] = FATE_FINE
 
     kept = fates == FATE_PASSED
+    modes = np.broadcast_to(np.asarray(calibration, dtype=bool), count)
     records = build_records(events[kept], positions[kept], sets[kept],
-                            corrected[kept], block, offset, unsynchronized)
+                            corrected[kept], block, offset, unsynchronized, modes[kept])
     return fates, activations, all_starts, sets, positions, corrected, records, last_start
 
 
 def run_block(samples, tags, config, networks, energy_map=None, block=0,
-              active_set=0, offset=0, unsynchronized=False, acquire=True):
+              active_set=0, offset=0, unsynchronized=False, acquire=True,
+              calibration=False):
     energy_map = unit_map() if energy_map is None else energy_map
     frontend = run_frontend(samples, tags, config, acquire)
     fates, activations, starts, sets, positions, corrected, records, _ = process_events(
         frontend.events, config, networks, energy_map, block, active_set, offset,
-        unsynchronized)
+        unsynchronized, calibration=calibration)
 
     counters = {
         "triggers": frontend.triggers,
@@ -483,11 +489,75 @@ def merge(records_a, records_b):
 
 
 def run(streams, config, networks, energy_map=None, active_set=0, offset=0,
-        unsynchronized=False):
+        unsynchronized=False, calibration=False):
     configs = config if isinstance(config, (list, tuple)) else (config, config)
     maps = energy_map if isinstance(energy_map, (list, tuple)) else (energy_map, energy_map)
     results = [run_block(stream.samples, stream.tags, configs[block], networks,
-                         maps[block], block, active_set, offset, unsynchronized)
+                         maps[block], block, active_set, offset, unsynchronized,
+                         calibration=calibration)
                for block, stream in enumerate(streams)]
     merged = merge(results[0].records, results[1].records)
     return results, merged
+
+
+# Histograms
+
+HISTOGRAM_BINS = 1024
+POSITION_CELLS = 32
+
+
+def energy_histogram(events, shift):
+    # Every event built without pile-up, before the coarse window
+    if not 0 <= shift <= 15:
+        raise ValueError("HISTOGRAM_SHIFT is 0 to 15")
+    bins = np.clip(np.asarray(events["energy"], dtype=np.int64) >> shift, 0, HISTOGRAM_BINS - 1)
+    return np.bincount(bins, minlength=HISTOGRAM_BINS).astype(np.int64)
+
+
+def position_bins(x, y):
+    xbin = np.clip((np.asarray(x, dtype=np.int64) + 4096) >> 8, 0, POSITION_CELLS - 1)
+    ybin = np.clip((np.asarray(y, dtype=np.int64) + 4096) >> 8, 0, POSITION_CELLS - 1)
+    return POSITION_CELLS * ybin + xbin
+
+
+def position_histogram(records):
+    # Every record sent to the merge, 2 mm bins over -32 .. 32 mm
+    bins = position_bins(records["x"], records["y"])
+    return np.bincount(bins, minlength=HISTOGRAM_BINS).astype(np.int64)
+
+
+def saturate_counts(counts):
+    return np.minimum(counts, COUNTER_MODULUS - 1)
+
+
+# Snapshots
+
+SNAPSHOT_BEFORE = 8
+SNAPSHOT_SAMPLES = 32
+
+
+def snapshot_choice(trigger_indices, divider, free=None):
+    # Block triggers since the enable, in order. The first is due, and after
+    # a snapshot the next is due SNAPSHOT_DIVIDER + 1 triggers later. A due
+    # trigger that finds the buffer busy leaves the next trigger due.
+    # free(k) tells whether the buffer is free at trigger k.
+    taken = []
+    wait = 0
+    for k, _ in enumerate(trigger_indices):
+        if wait > 0:
+            wait -= 1
+            continue
+        if free is None or free(k):
+            taken.append(k)
+            wait = divider
+    return taken
+
+
+def snapshot_samples(samples, trigger_index):
+    # Raw codes of all channels from 8 samples before the trigger sample to
+    # 23 after it, channel by channel
+    samples = np.asarray(samples, dtype=np.int64)
+    first = trigger_index - SNAPSHOT_BEFORE
+    if first < 0 or first + SNAPSHOT_SAMPLES > samples.shape[1]:
+        raise ValueError(f"trigger at sample {trigger_index} has no full snapshot window")
+    return samples[:, first:first + SNAPSHOT_SAMPLES]

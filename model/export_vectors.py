@@ -7,8 +7,9 @@ import numpy as np
 
 from model import chain, frames, regmap, synth, timeline
 from model import network as net
-from model.textfiles import (ACT_BITS, TAG_BITS, TIME_BITS, config_lines,
-                             event_line, hexfield, record_line, sample_lines, write)
+from model.textfiles import (ACT_BITS, RECORD_WORD_BITS, TAG_BITS, TIME_BITS,
+                             config_lines, encoded_word, event_line, hexfield, record_line,
+                             record_word, sample_lines, write)
 
 GENERATOR = "model/export_vectors.py"
 RATE = 1.15e6
@@ -25,6 +26,9 @@ FRAME_MODULE_ID = 0x0007
 FRAME_FLUSH = 625
 FRAME_SPACING = 4
 FRAME_BURSTS = (1, 2, 61, 62, 5, 122, 1)
+# Calibration bursts, each a run of (kind, count) with no gap between runs
+FRAME_MODE_BURSTS = (((1, 1),), ((1, 23),), ((1, 24),), ((1, 5), (0, 4), (1, 3)),
+                     ((0, 2), (1, 46)))
 
 # Full and curated sizes: front-end duration in us, overload burst, network events
 SIZES = {"full": (300.0, 150, 400), "curated": (30.0, 60, 48)}
@@ -297,18 +301,30 @@ def export_energy(out, arguments, note):
     unsync = rng.integers(0, 2, count)
     offsets = np.where(np.arange(count) % 3 == 0, 0, ENERGY_OFFSET)
 
+    # Integrals over the whole 18-bit range, extremes first, and the mode in runs
+    extra = np.random.default_rng(arguments.seed + 300)
+    limit = 2**(chain.INTEGRAL_BITS - 1)
+    events["integrals"] = extra.integers(-limit, limit, (count, chain.CHANNELS))
+    events["integrals"][0] = limit - 1
+    events["integrals"][1] = -limit
+    events["integrals"][2] = np.arange(chain.CHANNELS) - 8
+    calibration = (np.arange(count) // 5) % 2 == 0
+    calibration[extra.random(count) < 0.2] ^= True
+
     corrected = chain.corrected_energy(events["energy"], positions, energy_map)
     keep = (corrected >= config.fine_low) & (corrected <= config.fine_high)
     outputs = []
     for index in range(count):
         if not keep[index]:
-            outputs.append(f"{chain.FATE_FINE:02x} {hexfield(0, TIME_BITS)} {'0' * 48}")
+            outputs.append(f"{chain.FATE_FINE:02x} {hexfield(0, TIME_BITS)} "
+                           f"{hexfield(0, RECORD_WORD_BITS)}")
             continue
         record = chain.build_records(events[index:index + 1], positions[index:index + 1],
                                      sets[index:index + 1], corrected[index:index + 1],
-                                     block, int(offsets[index]), bool(unsync[index]))[0]
+                                     block, int(offsets[index]), bool(unsync[index]),
+                                     bool(calibration[index]))[0]
         outputs.append(f"{chain.FATE_PASSED:02x} {hexfield(record['time'], TIME_BITS)} "
-                       f"{record_line(record)}")
+                       f"{record_word(record)}")
 
     write(out / "energy" / "config.txt", GENERATOR,
           [f"BLOCK {block}", f"FINE_LOW {config.fine_low:x}",
@@ -320,10 +336,13 @@ def export_energy(out, arguments, note):
                     + [hexfield(events["tag"][i], TAG_BITS),
                        hexfield(events["back"][i], 13), str(int(events["clamped"][i])),
                        hexfield(events["energy"][i], chain.ENERGY_BITS),
-                       hexfield(offsets[i], TAG_BITS), str(int(unsync[i]))])
+                       hexfield(offsets[i], TAG_BITS), str(int(unsync[i])),
+                       str(int(calibration[i]))]
+                    + [hexfield(v, chain.INTEGRAL_BITS) for v in events["integrals"][i]])
            for i in range(count)), note)
     write(out / "energy" / "outputs.txt", GENERATOR, outputs, note)
-    log(f"energy: {count} events, {int(keep.sum())} records, {int((~keep).sum())} fine drops")
+    log(f"energy: {count} events, {int(keep.sum())} records "
+        f"({int((keep & calibration).sum())} calibration), {int((~keep).sum())} fine drops")
 
 
 # Merge
@@ -410,28 +429,52 @@ def export_merge(out, results, streams, configs, note):
 # Record frames
 
 def export_frames(out, merged, note):
-    needed = sum(FRAME_BURSTS) + 3
-    rows = [merged[index % len(merged)] for index in range(needed)]
-    encoded = [frames.encode_record(frames.record_from_row(row)) for row in rows]
-    arrivals, sizes = [], []
+    needed = sum(FRAME_BURSTS) + 3 + sum(count for burst in FRAME_MODE_BURSTS
+                                         for _, count in burst)
+    rows = [merged[index % len(merged)].copy() for index in range(needed)]
+    arrivals, kinds = [], []
     cycle = 100
-    position = 0
 
     # Bursts that fill frames or end long before the flush time
     for burst in FRAME_BURSTS:
         for index in range(burst):
             arrivals.append(cycle + FRAME_SPACING * index)
-        remaining = burst
-        while remaining:
-            sizes.append(min(frames.MAX_RECORDS, remaining))
-            remaining -= sizes[-1]
-        position += burst
+            kinds.append(0)
         cycle += FRAME_SPACING * burst + 4 * FRAME_FLUSH
 
     # Records that trickle in, so that the flush time closes each frame
     for delay in (0, FRAME_FLUSH - 100, FRAME_FLUSH + 100):
         arrivals.append(cycle + delay)
-    sizes += [2, 1]
+        kinds.append(0)
+    cycle += 6 * FRAME_FLUSH
+
+    # Calibration records, alone, filling frames and across mode changes
+    for burst in FRAME_MODE_BURSTS:
+        index = 0
+        for kind, count in burst:
+            for _ in range(count):
+                arrivals.append(cycle + FRAME_SPACING * index)
+                kinds.append(kind)
+                index += 1
+        cycle += FRAME_SPACING * index + 8 * FRAME_FLUSH
+
+    for row, kind in zip(rows, kinds):
+        row["calibration"] = bool(kind)
+    encoded = [frames.encode_record(frames.record_from_row(row)) for row in rows]
+
+    # A frame closes when it is full, when a record of the other kind comes,
+    # or FLUSH_TIME after its first record
+    sizes = []
+    first_arrival = None
+    for arrival, record in zip(arrivals, encoded):
+        kind = frames.record_kind(record)
+        if (sizes and sizes[-1][0] == kind and sizes[-1][1] < frames.frame_capacity(kind)
+                and arrival - first_arrival < FRAME_FLUSH):
+            sizes[-1][1] += 1
+        else:
+            sizes.append([kind, 1])
+            first_arrival = arrival
+    sizes = [size for _, size in sizes]
 
     output, count = frames.pack_records(encoded, 0, frames.mac_bytes(FRAME_DESTINATION),
                                         frames.mac_bytes(FRAME_SOURCE), FRAME_MODULE_ID,
@@ -444,10 +487,12 @@ def export_frames(out, merged, note):
            f"MODULE_ID {FRAME_MODULE_ID:x}", f"FLUSH_TIME {FRAME_FLUSH:x}",
            "RUNNING_COUNT 0"], note)
     write(out / "frames" / "records.txt", GENERATOR,
-          (f"{arrival:08x} {record.hex()}" for arrival, record in zip(arrivals, encoded)),
+          (f"{arrival:08x} {encoded_word(record)}" for arrival, record in zip(arrivals, encoded)),
           note)
     write(out / "frames" / "frames.txt", GENERATOR, (frame.hex() for frame in output), note)
-    log(f"frames: {len(encoded)} records in {len(output)} frames, final count {count}")
+    calibration = sum(frames.record_kind(record) == frames.TYPE_CALIBRATION for record in encoded)
+    log(f"frames: {len(encoded)} records ({calibration} calibration) in {len(output)} frames, "
+        f"final count {count}")
 
 
 def main(argv=None):

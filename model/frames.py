@@ -12,8 +12,11 @@ MIN_PAYLOAD = 46
 MAX_PAYLOAD = 1500
 FCS_BYTES = 4
 RECORD_BYTES = 24
+CALIBRATION_RECORD_BYTES = 64
 RECORD_HEADER_BYTES = 12
 MAX_RECORDS = 61
+MAX_CALIBRATION_RECORDS = 23
+INTEGRAL_FIELD_BITS = 20
 
 TYPE_RECORDS = 0x01
 TYPE_CALIBRATION = 0x02
@@ -136,11 +139,38 @@ class Record:
     depth: int
     raw_energy: int
     scatter: int = 0
+    # Sixteen integrals for a calibration record, None for a plain record
+    integrals: tuple = None
+
+
+def encode_integrals(integrals):
+    # Sixteen signed 20-bit fields, channel 0 in the most significant bits
+    if len(integrals) != 16:
+        raise FrameError("a calibration record holds sixteen integrals")
+    packed = 0
+    for value in integrals:
+        value = int(value)
+        if not -(1 << (INTEGRAL_FIELD_BITS - 1)) <= value < (1 << (INTEGRAL_FIELD_BITS - 1)):
+            raise FrameError(f"integral {value} does not fit {INTEGRAL_FIELD_BITS} signed bits")
+        packed = (packed << INTEGRAL_FIELD_BITS) | (value & ((1 << INTEGRAL_FIELD_BITS) - 1))
+    return packed.to_bytes(16 * INTEGRAL_FIELD_BITS // 8, "big")
+
+
+def decode_integrals(data):
+    packed = int.from_bytes(bytes(data), "big")
+    values = []
+    for channel in range(16):
+        field = (packed >> (INTEGRAL_FIELD_BITS * (15 - channel))) & ((1 << INTEGRAL_FIELD_BITS) - 1)
+        if field >> (INTEGRAL_FIELD_BITS - 1):
+            field -= 1 << INTEGRAL_FIELD_BITS
+        values.append(field)
+    return tuple(values)
 
 
 def encode_record(record):
     if not 0 <= record.energy < 2**24 or not 0 <= record.raw_energy < 2**24:
         raise FrameError("energies are unsigned 24 bits")
+    tail = b"" if record.integrals is None else encode_integrals(record.integrals)
     return (record.timestamp.to_bytes(8, "big", signed=True)
             + record.energy.to_bytes(3, "big")
             + bytes([record.flags])
@@ -149,13 +179,18 @@ def encode_record(record):
             + record.depth.to_bytes(2, "big", signed=True)
             + record.scatter.to_bytes(2, "big", signed=True)
             + bytes(1)
-            + record.raw_energy.to_bytes(3, "big"))
+            + record.raw_energy.to_bytes(3, "big")
+            + tail)
 
 
 def decode_record(data):
     data = bytes(data)
+    integrals = None
+    if len(data) == CALIBRATION_RECORD_BYTES:
+        integrals = decode_integrals(data[RECORD_BYTES:])
+        data = data[:RECORD_BYTES]
     if len(data) != RECORD_BYTES:
-        raise FrameError("a record has 24 bytes")
+        raise FrameError("a record has 24 bytes, a calibration record 64")
     if data[11] & 0xF0 or data[20]:
         raise FrameError("reserved record bits are not zero")
     return Record(int.from_bytes(data[0:8], "big", signed=True),
@@ -164,13 +199,34 @@ def decode_record(data):
                   int.from_bytes(data[14:16], "big", signed=True),
                   int.from_bytes(data[16:18], "big", signed=True),
                   int.from_bytes(data[21:24], "big"),
-                  int.from_bytes(data[18:20], "big", signed=True))
+                  int.from_bytes(data[18:20], "big", signed=True), integrals)
 
 
 def record_from_row(row):
+    names = row.dtype.names
+    integrals = None
+    if "calibration" in names and bool(row["calibration"]):
+        integrals = tuple(int(value) for value in row["integrals"])
     return Record(int(row["timestamp"]), int(row["energy"]), int(row["flags"]),
                   int(row["x"]), int(row["y"]), int(row["depth"]),
-                  int(row["raw_energy"]))
+                  int(row["raw_energy"]), integrals=integrals)
+
+
+def record_kind(record):
+    # Frame type of an encoded or decoded record
+    if isinstance(record, (bytes, bytearray)):
+        if len(record) not in (RECORD_BYTES, CALIBRATION_RECORD_BYTES):
+            raise FrameError(f"an encoded record of {len(record)} bytes")
+        return TYPE_CALIBRATION if len(record) == CALIBRATION_RECORD_BYTES else TYPE_RECORDS
+    return TYPE_RECORDS if record.integrals is None else TYPE_CALIBRATION
+
+
+def frame_capacity(frame_type):
+    return MAX_CALIBRATION_RECORDS if frame_type == TYPE_CALIBRATION else MAX_RECORDS
+
+
+def record_size(frame_type):
+    return CALIBRATION_RECORD_BYTES if frame_type == TYPE_CALIBRATION else RECORD_BYTES
 
 
 # Record frames
@@ -185,9 +241,15 @@ class RecordFrame:
 
 
 def encode_record_frame(records, running_count, destination, source, module_id=1):
-    if not 1 <= len(records) <= MAX_RECORDS:
-        raise FrameError(f"a record frame holds 1 to {MAX_RECORDS} records, not {len(records)}")
-    payload = (common_header(TYPE_RECORDS, module_id)
+    kinds = {record_kind(record) for record in records}
+    if len(kinds) > 1:
+        raise FrameError("a frame holds records of one kind only")
+    frame_type = kinds.pop() if kinds else TYPE_RECORDS
+    capacity = frame_capacity(frame_type)
+    if not 1 <= len(records) <= capacity:
+        raise FrameError(f"a frame of type 0x{frame_type:02X} holds 1 to {capacity} records, "
+                         f"not {len(records)}")
+    payload = (common_header(frame_type, module_id)
                + (running_count % 2**32).to_bytes(4, "big")
                + len(records).to_bytes(2, "big") + bytes(2))
     for record in records:
@@ -197,33 +259,44 @@ def encode_record_frame(records, running_count, destination, source, module_id=1
 
 def decode_record_frame(frame):
     ethernet = parse_ethernet(frame)
-    module_id = parse_common(ethernet, TYPE_RECORDS)
+    frame_type = ethernet.payload[0] if ethernet.payload else None
+    if frame_type != TYPE_CALIBRATION:
+        frame_type = TYPE_RECORDS
+    module_id = parse_common(ethernet, frame_type)
     payload = ethernet.payload
     count = int.from_bytes(payload[8:10], "big")
-    if not 1 <= count <= MAX_RECORDS:
-        raise FrameError(f"record count {count} outside 1 to {MAX_RECORDS}")
+    capacity = frame_capacity(frame_type)
+    size = record_size(frame_type)
+    if not 1 <= count <= capacity:
+        raise FrameError(f"record count {count} outside 1 to {capacity}")
     if payload[10:12] != bytes(2):
         raise FrameError("reserved header bytes are not zero")
-    used = RECORD_HEADER_BYTES + RECORD_BYTES * count
+    used = RECORD_HEADER_BYTES + size * count
     if len(payload) < used:
         raise FrameError("frame is shorter than its record count")
     check_padding(payload, used)
-    records = [decode_record(payload[start:start + RECORD_BYTES])
-               for start in range(RECORD_HEADER_BYTES, used, RECORD_BYTES)]
+    records = [decode_record(payload[start:start + size])
+               for start in range(RECORD_HEADER_BYTES, used, size)]
     return RecordFrame(module_id, int.from_bytes(payload[4:8], "big"), records,
                        ethernet.destination, ethernet.source)
 
 
 def pack_records(records, running_count, destination, source, module_id=1,
                  boundaries=None):
-    # Split encoded records into frames, greedily or at the given group sizes
+    # Split records into frames, greedily or at the given group sizes. A
+    # frame holds one kind, so a change of kind closes the open frame.
     records = list(records)
     sizes = list(boundaries) if boundaries is not None else []
     if boundaries is None:
-        remaining = len(records)
-        while remaining:
-            sizes.append(min(MAX_RECORDS, remaining))
-            remaining -= sizes[-1]
+        start = 0
+        while start < len(records):
+            kind = record_kind(records[start])
+            size = 1
+            while (start + size < len(records) and size < frame_capacity(kind)
+                   and record_kind(records[start + size]) == kind):
+                size += 1
+            sizes.append(size)
+            start += size
     if sum(sizes) != len(records):
         raise FrameError("frame sizes do not add up to the record count")
     frames = []
@@ -245,6 +318,65 @@ def check_running_counts(frames, first_count=0):
         lost += (decoded.running_count - expected) % 2**32
         expected = (decoded.running_count + len(decoded.records)) % 2**32
     return lost
+
+
+# Snapshot frames
+
+SNAPSHOT_HEADER_BYTES = 24
+SNAPSHOT_CHANNELS = 16
+SNAPSHOT_SAMPLES = 32
+
+
+@dataclass
+class Snapshot:
+    block: int
+    timestamp: int
+    unsynchronized: bool
+    number: int
+    samples: list
+
+
+def encode_snapshot_payload(snapshot, module_id=1):
+    samples = [[int(code) for code in channel] for channel in snapshot.samples]
+    if len(samples) != SNAPSHOT_CHANNELS or any(len(c) != SNAPSHOT_SAMPLES for c in samples):
+        raise FrameError("a snapshot holds 16 channels of 32 samples")
+    if any(not 0 <= code < 4096 for channel in samples for code in channel):
+        raise FrameError("snapshot samples are 12-bit codes")
+    payload = (common_header(TYPE_SNAPSHOT, module_id)
+               + snapshot.block.to_bytes(2, "big") + SNAPSHOT_SAMPLES.to_bytes(2, "big")
+               + snapshot.timestamp.to_bytes(8, "big", signed=True)
+               + bytes([FLAG_UNSYNCHRONIZED if snapshot.unsynchronized else 0]) + bytes(3)
+               + (snapshot.number % 2**32).to_bytes(4, "big"))
+    for channel in samples:
+        payload += b"".join(code.to_bytes(2, "big") for code in channel)
+    return payload
+
+
+def encode_snapshot_frame(snapshot, destination, source, module_id=1):
+    return ethernet_frame(destination, source, ETHERTYPE,
+                          encode_snapshot_payload(snapshot, module_id))
+
+
+def decode_snapshot_payload(payload):
+    payload = bytes(payload)
+    expected = SNAPSHOT_HEADER_BYTES + 2 * SNAPSHOT_CHANNELS * SNAPSHOT_SAMPLES
+    if len(payload) != expected or payload[0] != TYPE_SNAPSHOT or payload[1] != VERSION:
+        raise FrameError("not a snapshot payload")
+    if int.from_bytes(payload[6:8], "big") != SNAPSHOT_SAMPLES or payload[17:20] != bytes(3):
+        raise FrameError("bad snapshot header")
+    if payload[16] & ~FLAG_UNSYNCHRONIZED:
+        raise FrameError("reserved snapshot flags are not zero")
+    codes = [int.from_bytes(payload[k:k + 2], "big")
+             for k in range(SNAPSHOT_HEADER_BYTES, expected, 2)]
+    if any(code >> 12 for code in codes):
+        raise FrameError("snapshot sample above 12 bits")
+    samples = [codes[SNAPSHOT_SAMPLES * c:SNAPSHOT_SAMPLES * (c + 1)]
+               for c in range(SNAPSHOT_CHANNELS)]
+    return Snapshot(int.from_bytes(payload[4:6], "big"),
+                    int.from_bytes(payload[8:16], "big", signed=True),
+                    bool(payload[16] & FLAG_UNSYNCHRONIZED),
+                    int.from_bytes(payload[20:24], "big"), samples), \
+        int.from_bytes(payload[2:4], "big")
 
 
 # PAUSE frames

@@ -12,6 +12,8 @@ BIAS_BASE = 0x4000
 BIAS_SET_STRIDE = 0x100
 MAP_BASE = 0x8000
 MAP_CELLS = 1024
+ENERGY_HISTOGRAM_BASE = 0xC000
+POSITION_HISTOGRAM_BASE = 0xD000
 WEIGHT_MEMORIES = 17
 WEIGHT_WORDS = 256
 LANES_PER_MEMORY = 4
@@ -73,6 +75,11 @@ BLOCK_REGISTERS = (
     Register("DROPS_FINE", 0x15, "RO", 0),
     Register("DROPS_RESET", 0x16, "RO", 0),
     Register("DROPS_OUTPUT", 0x17, "RO", 0),
+    Register("SNAPSHOTS", 0x18, "RO", 0),
+    Register("SNAPSHOT_DROPS", 0x19, "RO", 0),
+    Register("SNAPSHOT_DIVIDER", 0x1A, "RW", 999),
+    Register("HISTOGRAM_CONTROL", 0x1B, "RW", 1),
+    Register("HISTOGRAM_SHIFT", 0x1C, "RW", 7),
 ) + tuple(Register(f"GAIN{channel}", 0x20 + channel, "RW", 16384)
           for channel in range(16))
 

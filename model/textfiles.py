@@ -75,6 +75,26 @@ def record_line(row):
     return frames.encode_record(frames.record_from_row(row)).hex()
 
 
+# Record word of the RTL: the kind bit, then 64 bytes with a plain record
+# padded with zeros
+RECORD_WORD_BITS = 8 * frames.CALIBRATION_RECORD_BYTES + 1
+
+
+def record_word(row):
+    encoded = frames.encode_record(frames.record_from_row(row))
+    kind = int(len(encoded) == frames.CALIBRATION_RECORD_BYTES)
+    padded = encoded + bytes(frames.CALIBRATION_RECORD_BYTES - len(encoded))
+    return hexfield((kind << (RECORD_WORD_BITS - 1)) | int.from_bytes(padded, "big"),
+                    RECORD_WORD_BITS)
+
+
+def encoded_word(encoded):
+    kind = int(len(encoded) == frames.CALIBRATION_RECORD_BYTES)
+    padded = bytes(encoded) + bytes(frames.CALIBRATION_RECORD_BYTES - len(encoded))
+    return hexfield((kind << (RECORD_WORD_BITS - 1)) | int.from_bytes(padded, "big"),
+                    RECORD_WORD_BITS)
+
+
 def config_lines(config):
     for name, register in regmap.CONFIG_REGISTERS.items():
         yield f"{register} {getattr(config, name):x}"

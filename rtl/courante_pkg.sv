@@ -26,6 +26,17 @@ package courante_pkg;
   localparam int RECORD_BYTES      = 24;
   localparam int RECORD_BITS       = RECORD_BYTES * 8;
   localparam int FRAME_MAX_RECORDS = 61;
+
+  // Calibration records: the record and sixteen 20-bit integrals
+  localparam int CAL_INTEGRAL_BITS       = 20;
+  localparam int CAL_RECORD_BYTES        = 64;
+  localparam int CAL_RECORD_BITS         = CAL_RECORD_BYTES * 8;
+  localparam int CAL_FRAME_MAX_RECORDS   = 23;
+
+  // Record word between the energy stage and the frame assembler: the kind
+  // in the top bit, then a calibration record, or a record in the upper
+  // 192 bits with zeros below
+  localparam int RECORD_WORD_BITS = CAL_RECORD_BITS + 1;
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
 
   // Record time key: tag * 1024 - back, in 1/1024 tick

@@ -313,7 +313,7 @@ module courante_top
   // Records and counter increments of both blocks
   logic [1:0]                  record_valid;
   logic [1:0]                  record_ready;
-  logic [1:0][RECORD_BITS-1:0] record_data;
+  logic [1:0][RECORD_WORD_BITS-1:0] record_data;
   logic [1:0][TIME_BITS-1:0]   record_time;
   logic [1:0][TAG_BITS-1:0]    watermark;
   logic [1:0]                  count_trigger;
@@ -383,6 +383,8 @@ module courante_top
     layer_shifts_t [1:0]                 shifts_local;
     logic                                acquire_near;
     logic                                acquire_local;
+    logic                                calibration_near;
+    logic                                calibration_local;
 
     // Give each large unit its own copy of the reset, two stages from the
     // synchronizer, because one flop cannot reach every unit of the die
@@ -414,6 +416,8 @@ module courante_top
       shifts_local  <= shifts_near;
       acquire_near  <= control[0];
       acquire_local <= acquire_near;
+      calibration_near  <= control[1];
+      calibration_local <= calibration_near;
     end
 
     adc_capture #(
@@ -526,6 +530,10 @@ module courante_top
       .in_side         (position_side),
       .offset          (offset_proc),
       .unsynchronized  (unsynchronized_proc),
+      .calibration     (calibration_local),
+      .admit_taken     (event_valid && event_ready),
+      .admit_integrals (event_integrals),
+      .admit_refused   (count_drop_coarse[block] || count_drop_queue[block]),
       .record_valid    (record_valid[block]),
       .record_ready    (record_ready[block]),
       .record_data     (record_data[block]),

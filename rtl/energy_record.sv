@@ -19,10 +19,16 @@ module energy_record
 
   input  logic [TAG_BITS-1:0]      offset,
   input  logic                     unsynchronized,
+  input  logic                     calibration,
+
+  // Integrals of every event offered to admission, and its refusal a cycle later
+  input  logic                     admit_taken,
+  input  logic [CHANNELS*INTEGRAL_BITS-1:0] admit_integrals,
+  input  logic                     admit_refused,
 
   output logic                     record_valid,
   input  logic                     record_ready,
-  output logic [RECORD_BITS-1:0]   record_data,
+  output logic [RECORD_WORD_BITS-1:0] record_data,
   output logic [TIME_BITS-1:0]     record_time,
 
   output logic                     count_record,
@@ -50,7 +56,12 @@ module energy_record
   logic                     lookup;
   logic                     drop;
 
-  assign in_ready = !proc_rst && !busy;
+  // Take an event only once its integrals are fetched. They are written
+  // about a thousand cycles before the event can arrive, so this only
+  // matters for events that follow each other closely in a testbench.
+  logic head_loaded;
+
+  assign in_ready = !proc_rst && !busy && head_loaded;
   assign lookup   = busy && step == STEP_LOOKUP;
 
   always_ff @(posedge proc_clk)
@@ -214,15 +225,124 @@ module energy_record
   // The product is below 2**38, so the 24-bit clamp of the formula never acts
   assign corrected = energy_product[37:14];
 
-  // Take the time base as the record is built
+  // Integrals FIFO beside the network path. Every admitted event writes its
+  // sixteen integrals as eight words of two, and every event that reaches
+  // this stage takes the head. The admitted section of the tag FIFO bounds
+  // the events between admission and this stage, so the FIFO has as many
+  // entries (128).
+  localparam int INTEGRAL_EVENTS_LOG2 = 7;
+  localparam int INTEGRAL_WORDS       = CHANNELS / 2;
+  localparam int PAIR_BITS            = 2 * INTEGRAL_BITS;
+
+  typedef logic [INTEGRAL_EVENTS_LOG2:0] event_pointer_t;
+
+  logic [PAIR_BITS-1:0]                integral_memory [2**INTEGRAL_EVENTS_LOG2 * INTEGRAL_WORDS];
+  logic [CHANNELS*INTEGRAL_BITS-1:0]   admit_held;
+  logic                                admit_check;
+  logic                                integral_writing;
+  logic [2:0]                          write_word;
+  event_pointer_t                      write_event;
+  event_pointer_t                      read_event;
+  event_pointer_t                      stored_events;
+  logic                                head_reading;
+  logic [2:0]                          read_word;
+  logic [1:0]                          read_pipe;
+  logic [PAIR_BITS-1:0]                read_raw;
+  logic [PAIR_BITS-1:0]                read_pair;
+  logic [CHANNELS*INTEGRAL_BITS-1:0]   head_integrals;
+  logic [CHANNELS*INTEGRAL_BITS-1:0]   event_integrals;
+
+  assign stored_events = write_event - read_event;
+
+  // Hold the offered integrals, write them once admission is known
+  always_ff @(posedge proc_clk)
+    if (admit_taken)
+      admit_held <= admit_integrals;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      admit_check      <= 1'b0;
+      integral_writing <= 1'b0;
+      write_word       <= '0;
+      write_event      <= '0;
+    end else begin
+      admit_check <= admit_taken;
+      if (admit_check && !admit_refused)
+        integral_writing <= 1'b1;
+      if (integral_writing) begin
+        write_word <= write_word + 1'b1;
+        if (write_word == 3'(INTEGRAL_WORDS - 1)) begin
+          integral_writing <= 1'b0;
+          write_event      <= write_event + 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge proc_clk)
+    if (integral_writing)
+      integral_memory[{write_event[INTEGRAL_EVENTS_LOG2-1:0], write_word}] <=
+        admit_held[PAIR_BITS*write_word +: PAIR_BITS];
+
+  // Fetch the head event ahead of its arrival, behind two registers
+  logic head_take;
+
+  assign head_take = in_valid && in_ready;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      head_loaded  <= 1'b0;
+      head_reading <= 1'b0;
+      read_word    <= '0;
+      read_pipe    <= '0;
+      read_event   <= '0;
+    end else begin
+      read_pipe <= {read_pipe[0], head_reading};
+      if (head_take) begin
+        head_loaded <= 1'b0;
+        read_event  <= read_event + 1'b1;
+      end else if (!head_loaded && !head_reading && read_pipe == 2'b00
+                   && stored_events != 0) begin
+        head_reading <= 1'b1;
+        read_word    <= '0;
+      end else if (head_reading) begin
+        read_word <= read_word + 1'b1;
+        if (read_word == 3'(INTEGRAL_WORDS - 1))
+          head_reading <= 1'b0;
+      end else if (read_pipe == 2'b10) begin
+        head_loaded <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge proc_clk) begin
+    read_raw  <= integral_memory[{read_event[INTEGRAL_EVENTS_LOG2-1:0], read_word}];
+    read_pair <= read_raw;
+    if (read_pipe[1])
+      head_integrals <= {read_pair, head_integrals[CHANNELS*INTEGRAL_BITS-1:PAIR_BITS]};
+  end
+
+  always_ff @(posedge proc_clk)
+    if (head_take)
+      event_integrals <= head_integrals;
+
+  // Take the time base and the mode as the record is built
   logic signed [TAG_BITS:0] tag_offset;
   logic                     unsynchronized_taken;
+  logic                     calibration_taken;
 
   always_ff @(posedge proc_clk)
     if (busy && step == STEP_DECIDE - 1'b1) begin
       tag_offset           <= $signed({1'b0, side.tag}) - $signed({1'b0, offset});
       unsynchronized_taken <= unsynchronized;
+      calibration_taken    <= calibration;
     end
+
+  // Integrals as signed 20-bit fields, channel 0 first
+  logic [CHANNELS*CAL_INTEGRAL_BITS-1:0] integral_fields;
+
+  always_comb
+    for (int c = 0; c < CHANNELS; c++)
+      integral_fields[CAL_INTEGRAL_BITS*(CHANNELS-1-c) +: CAL_INTEGRAL_BITS] =
+        CAL_INTEGRAL_BITS'($signed(event_integrals[INTEGRAL_BITS*c +: INTEGRAL_BITS]));
 
   // Fine window, then build the record in wire order
   logic        in_window;
@@ -246,8 +366,9 @@ module energy_record
 
   always_ff @(posedge proc_clk)
     if (busy && step == STEP_DECIDE) begin
-      record_data <= {timestamp, corrected, flags, position[0], position[1], position[2],
-                      scatter, 8'd0, 2'd0, positive_energy};
+      record_data <= {calibration_taken, timestamp, corrected, flags, position[0], position[1],
+                      position[2], scatter, 8'd0, 2'd0, positive_energy,
+                      calibration_taken ? integral_fields : '0};
       record_time <= {side.tag, 10'd0} - TIME_BITS'(side.back);
     end
 
@@ -260,6 +381,25 @@ module energy_record
   always_ff @(posedge link_clk)
     if (!link_rst && map_write && !map_ready)
       $error("energy_record: map write to cell %0d refused", map_address);
+
+  // The integrals FIFO relies on the event spacing and the tag FIFO bound
+  logic [7:0] integral_wait;
+
+  always_ff @(posedge proc_clk)
+    if (!proc_rst) begin
+      if (admit_taken && (admit_check || integral_writing))
+        $error("energy_record: event offered while the last integrals are written");
+      if (admit_check && !admit_refused && stored_events == event_pointer_t'(2**INTEGRAL_EVENTS_LOG2))
+        $error("energy_record: integrals FIFO full at admission");
+      if (integral_wait == 8'hFF)
+        $error("energy_record: event waits for integrals that were never admitted");
+    end
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst || !in_valid || head_loaded)
+      integral_wait <= '0;
+    else if (integral_wait != 8'hFF)
+      integral_wait <= integral_wait + 1'b1;
 `endif
 
 endmodule

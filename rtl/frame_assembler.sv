@@ -12,7 +12,7 @@ module frame_assembler
 
   input  logic                   record_valid,
   output logic                   record_ready,
-  input  logic [RECORD_BITS-1:0] record_data,
+  input  logic [RECORD_WORD_BITS-1:0] record_data,
 
   output logic                   frame_valid,
   output logic [7:0]             frame_byte,
@@ -25,7 +25,9 @@ module frame_assembler
   localparam int BUFFER_WORDS  = 2 ** BUFFER_LOG2;
   localparam int HEADER_WORDS  = 3;
   localparam int RECORD_WORDS  = RECORD_BITS / 32;
-  localparam logic [7:0] FRAME_TYPE_RECORDS = 8'h01;
+  localparam int CAL_RECORD_WORDS = CAL_RECORD_BITS / 32;
+  localparam logic [7:0] FRAME_TYPE_RECORDS     = 8'h01;
+  localparam logic [7:0] FRAME_TYPE_CALIBRATION = 8'h02;
   localparam logic [7:0] FRAME_VERSION      = 8'h01;
 
   typedef logic [BUFFER_LOG2:0] pointer_t;
@@ -76,9 +78,16 @@ module frame_assembler
   pointer_t    read_pointer;
   logic        frame_open;
   logic [5:0]  record_count;
+  logic        frame_calibration;
   logic [15:0] age;
   logic        age_restart;
-  logic [2:0]  word_index;
+  logic [3:0]  word_index;
+  logic [3:0]  last_word;
+  logic        held_calibration;
+  logic        kind_change;
+  logic        frame_full;
+  logic                        held_valid;
+  logic [RECORD_WORD_BITS-1:0] held_data;
   logic        closing;
   logic [1:0]  close_step;
   logic [31:0] running_count;
@@ -90,30 +99,45 @@ module frame_assembler
   logic        record_take;
 
   // Judge the room two cycles early. The write pointer moves by at most
-  // HEADER_WORDS + 1 per cycle, which the margin covers.
+  // HEADER_WORDS + 1 per cycle, which the margin covers. The buffer counts
+  // as full when a calibration record no longer fits, so that the merge
+  // never waits on a record that cannot enter.
   localparam int MARGIN = 2 * (HEADER_WORDS + 1);
 
   logic     fits_open;
   logic     fits_new;
+  logic     fits_open_wide;
+  logic     fits_new_wide;
   pointer_t used_late;
 
   assign buffer_used = write_pointer - read_pointer;
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      used_late   <= '0;
-      fits_open   <= 1'b0;
-      fits_new    <= 1'b0;
-      buffer_full <= 1'b0;
+      used_late      <= '0;
+      fits_open      <= 1'b0;
+      fits_new       <= 1'b0;
+      fits_open_wide <= 1'b0;
+      fits_new_wide  <= 1'b0;
+      buffer_full    <= 1'b0;
     end else begin
-      used_late   <= buffer_used;
-      fits_open   <= used_late <= pointer_t'(BUFFER_WORDS - RECORD_WORDS - MARGIN);
-      fits_new    <= used_late <= pointer_t'(BUFFER_WORDS - HEADER_WORDS - RECORD_WORDS - MARGIN);
-      buffer_full <= used_late >  pointer_t'(BUFFER_WORDS - HEADER_WORDS - RECORD_WORDS - MARGIN);
+      used_late      <= buffer_used;
+      fits_open      <= used_late <= pointer_t'(BUFFER_WORDS - RECORD_WORDS - MARGIN);
+      fits_new       <= used_late <= pointer_t'(BUFFER_WORDS - HEADER_WORDS - RECORD_WORDS - MARGIN);
+      fits_open_wide <= used_late <= pointer_t'(BUFFER_WORDS - CAL_RECORD_WORDS - MARGIN);
+      fits_new_wide  <= used_late <= pointer_t'(BUFFER_WORDS - HEADER_WORDS - CAL_RECORD_WORDS - MARGIN);
+      buffer_full    <= used_late >  pointer_t'(BUFFER_WORDS - HEADER_WORDS - CAL_RECORD_WORDS - MARGIN);
     end
 
-  assign record_fits = frame_open ? fits_open : fits_new;
-  assign flush_due   = frame_open && (record_count == 6'(FRAME_MAX_RECORDS) || timer_expired);
+  // A frame holds one kind, so a record of the other kind closes it
+  assign held_calibration = held_data[RECORD_WORD_BITS-1];
+  assign last_word        = held_calibration ? 4'(CAL_RECORD_WORDS - 1) : 4'(RECORD_WORDS - 1);
+  assign kind_change      = held_valid && held_calibration != frame_calibration;
+  assign frame_full       = record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS)
+                                                               : 6'(FRAME_MAX_RECORDS));
+  assign record_fits = held_calibration ? (frame_open ? fits_open_wide : fits_new_wide)
+                                        : (frame_open ? fits_open : fits_new);
+  assign flush_due   = frame_open && (frame_full || timer_expired || kind_change);
 
   // The age counts from the second cycle after the first record is taken.
   // Closing then starts FLUSH_TIME cycles after the take, because the
@@ -128,8 +152,6 @@ module frame_assembler
     end
 
   // Hold one record at the input, so that the FIFO flags drive no wide logic
-  logic                   held_valid;
-  logic [RECORD_BITS-1:0] held_data;
 
   assign record_ready = !link_rst && !held_valid;
 
@@ -152,13 +174,14 @@ module frame_assembler
   always_comb begin
     buffer_write  = 1'b0;
     write_address = write_pointer[BUFFER_LOG2-1:0];
-    write_word    = held_data[RECORD_BITS-1 - 32*word_index -: 32];
+    write_word    = held_data[RECORD_WORD_BITS-2 - 32*word_index -: 32];
     record_take  = 1'b0;
     if (closing) begin
       buffer_write  = 1'b1;
       write_address = frame_start + BUFFER_LOG2'(close_step);
       case (close_step)
-        2'd0:    write_word = {FRAME_TYPE_RECORDS, FRAME_VERSION, module_id};
+        2'd0:    write_word = {frame_calibration ? FRAME_TYPE_CALIBRATION : FRAME_TYPE_RECORDS,
+                               FRAME_VERSION, module_id};
         2'd1:    write_word = running_count;
         default: write_word = {10'd0, record_count, 16'd0};
       endcase
@@ -166,7 +189,7 @@ module frame_assembler
       buffer_write = 1'b1;
       if (!frame_open)
         write_address = write_pointer[BUFFER_LOG2-1:0] + BUFFER_LOG2'(HEADER_WORDS);
-      record_take = word_index == 3'(RECORD_WORDS - 1);
+      record_take = word_index == last_word;
     end
   end
 
@@ -177,6 +200,7 @@ module frame_assembler
       committed     <= '0;
       closed        <= '0;
       frame_open    <= 1'b0;
+      frame_calibration <= 1'b0;
       record_count  <= '0;
       age           <= '0;
       word_index    <= '0;
@@ -188,7 +212,7 @@ module frame_assembler
       // Hand a frame to the reader only after its last write has landed
       committed <= closed;
 
-      age_restart <= record_step && (!frame_open || (record_count == 0 && word_index == 3'(RECORD_WORDS - 1)));
+      age_restart <= record_step && (!frame_open || (record_count == 0 && word_index == last_word));
       if (age_restart)
         age <= '0;
       else if (frame_open && age != 16'hFFFF)
@@ -208,13 +232,14 @@ module frame_assembler
         closing <= 1'b1;
       end else if (record_step) begin
         if (!frame_open) begin
-          frame_start   <= write_pointer[BUFFER_LOG2-1:0];
-          write_pointer <= write_pointer + pointer_t'(HEADER_WORDS + 1);
-          frame_open    <= 1'b1;
+          frame_start       <= write_pointer[BUFFER_LOG2-1:0];
+          write_pointer     <= write_pointer + pointer_t'(HEADER_WORDS + 1);
+          frame_open        <= 1'b1;
+          frame_calibration <= held_calibration;
         end else begin
           write_pointer <= write_pointer + 1'b1;
         end
-        if (word_index == 3'(RECORD_WORDS - 1)) begin
+        if (word_index == last_word) begin
           word_index   <= '0;
           record_count <= record_count + 1'b1;
         end else begin
@@ -234,9 +259,12 @@ module frame_assembler
   logic        fetch_valid;
   logic        fetch_last;
   logic        fetch_count;
+  logic        fetch_type;
   logic        word_valid;
   logic        word_last;
   logic        word_count;
+  logic        word_type;
+  logic        body_calibration;
 
   // Word queue in front of the byte output
   logic [31:0] queue_word [4];
@@ -261,9 +289,12 @@ module frame_assembler
       fetch_valid  <= 1'b0;
       fetch_last   <= 1'b0;
       fetch_count  <= 1'b0;
+      fetch_type   <= 1'b0;
       word_valid   <= 1'b0;
       word_last    <= 1'b0;
       word_count   <= 1'b0;
+      word_type    <= 1'b0;
+      body_calibration <= 1'b0;
     end else begin
       fetch_valid <= read_issue;
       fetch_last  <= read_last;
@@ -271,6 +302,10 @@ module frame_assembler
       word_valid  <= fetch_valid;
       word_last   <= fetch_last;
       word_count  <= fetch_count;
+      fetch_type  <= read_issue && read_state == READ_HEADER && header_index == 2'd0;
+      word_type   <= fetch_type;
+      if (word_type)
+        body_calibration <= read_word[31:24] == FRAME_TYPE_CALIBRATION;
       if (read_issue)
         read_pointer <= read_pointer + 1'b1;
 
@@ -288,7 +323,8 @@ module frame_assembler
           end
         READ_COUNT:
           if (word_count) begin
-            body_left  <= {1'b0, read_word[21:16], 2'b00} + {2'b00, read_word[21:16], 1'b0};
+            body_left  <= body_calibration ? {read_word[20:16], 4'b0000}
+                                           : {1'b0, read_word[21:16], 2'b00} + {2'b00, read_word[21:16], 1'b0};
             read_state <= READ_BODY;
           end
         default:

@@ -13,7 +13,7 @@ module link_engine
   // Records and watermarks, proc_clk
   input  logic [1:0]                  record_valid,
   output logic [1:0]                  record_ready,
-  input  logic [1:0][RECORD_BITS-1:0] record_data,
+  input  logic [1:0][RECORD_WORD_BITS-1:0] record_data,
   input  logic [1:0][TIME_BITS-1:0]   record_time,
   input  logic [1:0][TAG_BITS-1:0]    watermark,
   output logic [1:0]                  count_drop_output,
@@ -65,11 +65,11 @@ module link_engine
   logic                   merged_valid;
   logic                   merged_ready;
   logic                   merged_open;
-  logic [RECORD_BITS-1:0] merged_data;
+  logic [RECORD_WORD_BITS-1:0] merged_data;
   logic                   buffer_full;
   logic                   buffer_full_seen;
   logic                   stage_valid;
-  logic [RECORD_BITS-1:0] stage_data;
+  logic [RECORD_WORD_BITS-1:0] stage_data;
   logic                   stage_write;
   logic                   room;
   logic                   wrote;
@@ -98,13 +98,14 @@ module link_engine
 
   logic                   outbound_valid;
   logic                   outbound_ready;
-  logic [RECORD_BITS-1:0] outbound_data;
+  logic [RECORD_WORD_BITS-1:0] outbound_data;
 
-  // Two FIFOs of half a record each, written and read together, so that a
-  // write enable drives half as many RAM cells. A record is written from a
-  // stage register, and only when both FIFOs had room in the last cycle and
-  // nothing was written then, so no logic waits on their full flags.
-  localparam int HALF = RECORD_BITS / 2;
+  // Two FIFOs of half a record word each, written and read together, so
+  // that a write enable drives half as many RAM cells. A record is written
+  // from a stage register, and only when both FIFOs had room in the last
+  // cycle and nothing was written then, so no logic waits on their full
+  // flags. The upper half takes the odd bit of the word.
+  localparam int HALF = RECORD_WORD_BITS / 2;
 
   logic [1:0]             half_write_ready;
   logic [1:0]             half_write_open;
@@ -134,18 +135,20 @@ module link_engine
       stage_data <= merged_data;
 
   for (genvar h = 0; h < 2; h++) begin : outbound
-    cdc_fifo #(.WIDTH(HALF), .DEPTH_LOG2(4)) half (
+    localparam int WIDTH = h == 0 ? HALF : RECORD_WORD_BITS - HALF;
+
+    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) half (
       .write_clk   (proc_clk),
       .write_rst   (proc_rst),
       .write_valid (stage_write),
       .write_ready (half_write_ready[h]),
-      .write_data  (stage_data[HALF*h +: HALF]),
+      .write_data  (stage_data[HALF*h +: WIDTH]),
       .write_open  (half_write_open[h]),
       .read_clk    (link_clk),
       .read_rst    (link_rst),
       .read_valid  (half_read_valid[h]),
       .read_ready  (outbound_ready && &half_read_valid),
-      .read_data   (outbound_data[HALF*h +: HALF]),
+      .read_data   (outbound_data[HALF*h +: WIDTH]),
       .read_open   ()
     );
   end

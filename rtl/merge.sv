@@ -2,14 +2,15 @@
 module merge
   import courante_pkg::*;
 #(
-  parameter int WATERMARK_DELAY = 5
+  parameter int WATERMARK_DELAY = 5,
+  parameter int DATA_BITS       = RECORD_WORD_BITS
 ) (
   input  logic                        proc_clk,
   input  logic                        proc_rst,
 
   input  logic [1:0]                  record_valid,
   output logic [1:0]                  record_ready,
-  input  logic [1:0][RECORD_BITS-1:0] record_data,
+  input  logic [1:0][DATA_BITS-1:0]   record_data,
   input  logic [1:0][TIME_BITS-1:0]   record_time,
   input  logic [1:0][TAG_BITS-1:0]    watermark,
 
@@ -17,14 +18,14 @@ module merge
   input  logic                        out_ready,
   input  logic                        out_open,
   input  logic                        outbound_full,
-  output logic [RECORD_BITS-1:0]      out_data,
+  output logic [DATA_BITS-1:0]        out_data,
 
   output logic [1:0]                  count_drop_output
 );
 
   logic [1:0]                  head_valid;
   logic [1:0]                  head_settled;
-  logic [1:0][RECORD_BITS-1:0] head_data;
+  logic [1:0][DATA_BITS-1:0]   head_data;
   logic [1:0][TIME_BITS-1:0]   head_time;
   logic [1:0]                  head_load;
 

@@ -139,3 +139,45 @@ def test_pause_frame():
     assert frame[14:18] == bytes.fromhex("00011234")
     assert len(frame) == 64
     assert frames.decode_pause(frame) == 0x1234
+
+
+def calibration_record(index=0):
+    integrals = tuple([2**19 - 1, -2**19, -1, 0] + list(range(index, index + 12)))
+    return frames.Record(timestamp=index, energy=1, flags=0, x=0, y=0, depth=0,
+                         raw_energy=2, integrals=integrals)
+
+
+def test_calibration_record_layout():
+    data = frames.encode_record(calibration_record())
+    assert len(data) == 64
+    assert data[:24] == frames.encode_record(frames.Record(0, 1, 0, 0, 0, 0, 2))
+    # Channel 0 is 0x7FFFF in the first 20 bits, channel 1 0x80000 in the next
+    assert data[24:29] == bytes.fromhex("7ffff80000")
+    assert data[29:34] == bytes.fromhex("fffff00000")
+    assert frames.decode_record(data) == calibration_record()
+    with pytest.raises(frames.FrameError):
+        frames.encode_integrals([2**19] + [0] * 15)
+
+
+def test_calibration_frames():
+    records = [calibration_record(k) for k in range(24)]
+    full = frames.decode_record_frame(
+        frames.encode_record_frame(records[:23], 5, DESTINATION, SOURCE))
+    assert full.records == records[:23] and full.running_count == 5
+    frame = frames.encode_record_frame(records[:1], 0, DESTINATION, SOURCE)
+    assert frame[14] == frames.TYPE_CALIBRATION and len(frame) == 14 + 12 + 64 + 4
+    with pytest.raises(frames.FrameError):
+        frames.encode_record_frame(records, 0, DESTINATION, SOURCE)
+    with pytest.raises(frames.FrameError):
+        frames.encode_record_frame([sample_record(), calibration_record()], 0, DESTINATION,
+                                   SOURCE)
+
+
+def test_kind_change_closes_the_frame():
+    records = ([sample_record(k) for k in range(3)] + [calibration_record(k) for k in range(30)]
+               + [sample_record(9)])
+    output, count = frames.pack_records(records, 0, DESTINATION, SOURCE)
+    decoded = [frames.decode_record_frame(frame) for frame in output]
+    assert [len(frame.records) for frame in decoded] == [3, 23, 7, 1]
+    assert [frame.running_count for frame in decoded] == [0, 3, 26, 33] and count == 34
+    assert frames.check_running_counts(output) == 0

@@ -4,7 +4,7 @@ from pathlib import Path
 import numpy as np
 
 from model import chain, export_vectors, frames, regmap, run, stimulus, synth
-from model.textfiles import parse_event, read, sample_lines
+from model.textfiles import encoded_word, parse_event, read, sample_lines
 
 CURATED = Path(__file__).resolve().parent / "cases" / "vectors"
 
@@ -47,7 +47,9 @@ def test_curated_frames_decode():
     decoded = [frames.decode_record_frame(bytes.fromhex(fields[0])) for fields in lines]
     assert max(len(frame.records) for frame in decoded) == 61
     assert frames.check_running_counts([bytes.fromhex(f[0]) for f in lines]) == 0
-    flat = [frames.encode_record(record).hex() for frame in decoded for record in frame.records]
+    assert {frame.records[0].integrals is None for frame in decoded} == {True, False}
+    flat = [encoded_word(frames.encode_record(record))
+            for frame in decoded for record in frame.records]
     assert flat == [fields[1] for fields in records]
 
 

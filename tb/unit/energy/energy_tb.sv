@@ -43,9 +43,10 @@ module energy_tb;
   event_side_t               in_side = '0;
   logic [TAG_BITS-1:0]       offset = '0;
   logic                      unsynchronized = 1'b0;
+  logic                      admit_taken = 1'b0;
   logic                      record_valid;
   logic                      record_ready = 1'b1;
-  logic [RECORD_BITS-1:0]    record_data;
+  logic [RECORD_WORD_BITS-1:0] record_data;
   logic [TIME_BITS-1:0]      record_time;
   logic                      count_record;
   logic                      count_drop_fine;
@@ -66,6 +67,10 @@ module energy_tb;
     .in_side         (in_side),
     .offset          (offset),
     .unsynchronized  (unsynchronized),
+    .calibration     (1'b0),
+    .admit_taken     (admit_taken),
+    .admit_integrals ('0),
+    .admit_refused   (1'b0),
     .record_valid    (record_valid),
     .record_ready    (record_ready),
     .record_data     (record_data),
@@ -99,7 +104,8 @@ module energy_tb;
         check(1'b0, "record without an event");
       else begin
         automatic int index = expected.pop_front();
-        check(record_data == events[FIELDS*index + 6],
+        check(record_data == {1'b0, events[FIELDS*index + 6][RECORD_BITS-1:0],
+                              (CAL_RECORD_BITS - RECORD_BITS)'(0)},
               $sformatf("event %0d record %h, model %h", index, record_data,
                         events[FIELDS*index + 6]));
         check(record_time == events[FIELDS*index + 7][TIME_BITS-1:0],
@@ -108,9 +114,14 @@ module energy_tb;
     end
   end
 
-  // Offer one event with the time base it is built with
+  // Offer one event with the time base it is built with, after admitting
+  // its integrals, which plain records do not carry
   task automatic offer(input int index);
     @(negedge proc_clk);
+    admit_taken = 1'b1;
+    @(negedge proc_clk);
+    admit_taken = 1'b0;
+    repeat (9) @(negedge proc_clk);
     while (!in_ready)
       @(negedge proc_clk);
     in_position    = events[FIELDS*index][47:0];

@@ -31,7 +31,7 @@ module link_tb;
   // Device under test
   logic [1:0]                  record_valid = '0;
   logic [1:0]                  record_ready;
-  logic [1:0][RECORD_BITS-1:0] record_data  = '0;
+  logic [1:0][RECORD_WORD_BITS-1:0] record_data = '0;
   logic [1:0][TIME_BITS-1:0]   record_time  = '0;
   logic [1:0][TAG_BITS-1:0]    watermark    = '0;
   logic [1:0]                  count_drop_output;
@@ -151,7 +151,7 @@ module link_tb;
     for (int b = 0; b < 2; b++) begin
       record_valid[b] <= offered[b].size() != 0;
       if (offered[b].size() != 0) begin
-        record_data[b] <= offered[b][0].data;
+        record_data[b] <= {1'b0, offered[b][0].data, (CAL_RECORD_BITS - RECORD_BITS)'(0)};
         record_time[b] <= offered[b][0].time_key[TIME_BITS-1:0];
       end
       watermark[b] <= pending[b].size() != 0 ? 48'(pending[b][0].time_key / 1024) : 48'hFFFF_FFFF;

@@ -11,16 +11,19 @@ module energy_tb #(
     event_side_t                   side;
     logic [TAG_BITS-1:0]           offset;
     logic                          unsynchronized;
+    logic                          calibration;
+    logic [CHANNELS*INTEGRAL_BITS-1:0] integrals;
   } input_t;
 
   typedef struct packed {
-    logic [7:0]             fate;
-    logic [TIME_BITS-1:0]   time_key;
-    logic [RECORD_BITS-1:0] record;
+    logic [7:0]                  fate;
+    logic [TIME_BITS-1:0]        time_key;
+    logic [RECORD_WORD_BITS-1:0] record;
   } output_t;
 
   typedef struct packed {
     int      index;
+    int      serial;
     output_t result;
   } expected_t;
 
@@ -41,9 +44,13 @@ module energy_tb #(
   event_side_t                   in_side        = '0;
   logic [TAG_BITS-1:0]           offset         = '0;
   logic                          unsynchronized = 1'b0;
+  logic                          calibration    = 1'b0;
+  logic                          admit_taken    = 1'b0;
+  logic [CHANNELS*INTEGRAL_BITS-1:0] admit_integrals = '0;
+  logic                          admit_refused  = 1'b0;
   logic                          record_valid;
   logic                          record_ready   = 1'b0;
-  logic [RECORD_BITS-1:0]        record_data;
+  logic [RECORD_WORD_BITS-1:0]   record_data;
   logic [TIME_BITS-1:0]          record_time;
   logic                          count_record;
   logic                          count_drop_fine;
@@ -63,6 +70,10 @@ module energy_tb #(
     .in_side         (in_side),
     .offset          (offset),
     .unsynchronized  (unsynchronized),
+    .calibration     (calibration),
+    .admit_taken     (admit_taken),
+    .admit_integrals (admit_integrals),
+    .admit_refused   (admit_refused),
     .record_valid    (record_valid),
     .record_ready    (record_ready),
     .record_data     (record_data),
@@ -100,6 +111,9 @@ module energy_tb #(
     logic [ENERGY_BITS-1:0] energy;
     logic [TAG_BITS-1:0]    shift;
     logic [7:0]             unsync;
+    logic [7:0]             mode;
+    logic [INTEGRAL_BITS-1:0] integral;
+    logic [CHANNELS*INTEGRAL_BITS-1:0] integrals;
 
     handle = open_data("config.txt");
     while ($fscanf(handle, "%s %h", name, value) == 2)
@@ -119,11 +133,18 @@ module energy_tb #(
     $fclose(handle);
 
     handle = open_data("inputs.txt");
-    while ($fscanf(handle, "%h %h %h %h %h %h %h %h %h %h", set, x, y, depth, tag, back,
-                   clamped, energy, shift, unsync) == 10)
+    while ($fscanf(handle, "%h %h %h %h %h %h %h %h %h %h %h", set, x, y, depth, tag, back,
+                   clamped, energy, shift, unsync, mode) == 11) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if ($fscanf(handle, "%h", integral) != 1)
+          $fatal(1, "energy: inputs.txt line %0d has too few integrals", inputs.size());
+        integrals[INTEGRAL_BITS*c +: INTEGRAL_BITS] = integral;
+      end
       inputs.push_back('{set: set[0], position: {depth, y, x},
                          side: '{tag: tag, back: back, fit_clamped: clamped[0], energy: energy},
-                         offset: shift, unsynchronized: unsync[0]});
+                         offset: shift, unsynchronized: unsync[0], calibration: mode[0],
+                         integrals: integrals});
+    end
     $fclose(handle);
 
     handle = open_data("stream_select.txt");
@@ -136,12 +157,57 @@ module energy_tb #(
     int                     handle;
     logic [7:0]             fate;
     logic [TIME_BITS-1:0]   time_key;
-    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_WORD_BITS-1:0] record;
     handle = open_data(name);
     while ($fscanf(handle, "%h %h %h", fate, time_key, record) == 3)
       list.push_back('{fate: fate, time_key: time_key, record: record});
     $fclose(handle);
   endtask
+
+  // Admit the integrals of every offered event in order, with refused events
+  // in between. An event is offered only once its integrals are in the
+  // FIFO, and a reset of the unit admits every waiting event again.
+  int                                admit_queue  [$];
+  logic [CHANNELS*INTEGRAL_BITS-1:0] admit_values [$];
+  int                                admit_gap    = 0;
+  bit                                refusing     = 1'b0;
+  longint                            now          = 0;
+  longint                            ready_cycle  [int];
+  int                                serial       = 0;
+
+  always @(posedge proc_clk) begin
+    now           <= now + 1;
+    admit_taken   <= 1'b0;
+    admit_refused <= admit_taken && refusing && setting("refuse_signal") != 0;
+    if (admit_gap > 0)
+      admit_gap <= admit_gap - 1;
+    if (proc_rst) begin
+      admit_gap <= 0;
+      admit_queue.delete();
+      admit_values.delete();
+      ready_cycle.delete();
+      foreach (offer_queue[k]) begin
+        admit_queue.push_back(offer_queue[k].serial);
+        admit_values.push_back(inputs[offer_queue[k].index].integrals);
+      end
+    end else if (admit_gap == 0 && admit_queue.size() > 0) begin
+      admit_taken <= 1'b1;
+      admit_gap   <= pick(9, 13);
+      if (chance(setting("refuse_percent"))) begin
+        admit_integrals <= {CHANNELS{INTEGRAL_BITS'($urandom())}};
+        refusing        <= 1'b1;
+      end else begin
+        admit_integrals <= admit_values.pop_front();
+        ready_cycle[admit_queue.pop_front()] = now + longint'(setting("fetch_cycles"));
+        refusing        <= 1'b0;
+      end
+    end
+  end
+
+  function automatic bit head_admitted();
+    return offer_queue.size() > 0 && ready_cycle.exists(offer_queue[0].serial)
+           && now >= ready_cycle[offer_queue[0].serial];
+  endfunction
 
   // Event source with random gaps, still offering while in reset
   expected_t offer_queue [$];
@@ -166,10 +232,11 @@ module energy_tb #(
         else
           drops_expected++;
       end
+      calibration <= inputs[offer_queue[0].index].calibration;
       void'(offer_queue.pop_front());
       accepted++;
       in_valid <= 1'b0;
-    end else if (!in_valid && offer_queue.size() > 0 && chance(offer_percent)) begin
+    end else if (!in_valid && head_admitted() && chance(offer_percent)) begin
       in_valid    <= 1'b1;
       in_position <= inputs[offer_queue[0].index].position;
       in_set      <= inputs[offer_queue[0].index].set;
@@ -191,11 +258,14 @@ module energy_tb #(
     if (record_time !== want.result.time_key)
       return $sformatf("merge key expected %0h got %0h (input %0d)", want.result.time_key,
                        record_time, want.index);
-    for (int b = 0; b < RECORD_BYTES; b++)
-      if (record_data[RECORD_BITS-1-8*b -: 8] !== want.result.record[RECORD_BITS-1-8*b -: 8])
+    if (record_data[RECORD_WORD_BITS-1] !== want.result.record[RECORD_WORD_BITS-1])
+      return $sformatf("kind expected %0d got %0d (input %0d)", want.result.record[RECORD_WORD_BITS-1],
+                       record_data[RECORD_WORD_BITS-1], want.index);
+    for (int b = 0; b < CAL_RECORD_BYTES; b++)
+      if (record_data[RECORD_WORD_BITS-2-8*b -: 8] !== want.result.record[RECORD_WORD_BITS-2-8*b -: 8])
         return $sformatf("record byte %0d expected %02h got %02h (input %0d, record %0h)", b,
-                         want.result.record[RECORD_BITS-1-8*b -: 8],
-                         record_data[RECORD_BITS-1-8*b -: 8], want.index, record_data);
+                         want.result.record[RECORD_WORD_BITS-2-8*b -: 8],
+                         record_data[RECORD_WORD_BITS-2-8*b -: 8], want.index, record_data);
     return "";
   endfunction
 
@@ -296,7 +366,10 @@ module energy_tb #(
   endtask
 
   task automatic offer(input int index, input output_t result);
-    offer_queue.push_back('{index: index, result: result});
+    offer_queue.push_back('{index: index, serial: serial, result: result});
+    admit_queue.push_back(serial);
+    admit_values.push_back(inputs[index].integrals);
+    serial++;
     accepted_since++;
   endtask
 
@@ -327,15 +400,18 @@ module energy_tb #(
     end
   endtask
 
-  // Reset k cycles after an event is offered, for every k up to 7
+  // Reset k cycles after an event is taken, for every k up to 7. The
+  // integrals of each event are admitted in the first cycle after the reset.
   task automatic reset_sweep();
     offer_percent = 100;
     for (int k = 0; k < 8; k++) begin
       proc_rst <= 1'b1;
+      offer(k, outputs_stream[k]);
       settle(6);
       proc_rst <= 1'b0;
-      offer(k, outputs_stream[k]);
-      settle(k);
+      for (int wait_cycles = 0; wait_cycles < 200 && !(in_valid && in_ready); wait_cycles++)
+        settle(1);
+      settle(k + 1);
     end
     proc_rst <= 1'b1;
     offer_queue.delete();

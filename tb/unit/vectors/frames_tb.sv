@@ -18,7 +18,7 @@ module frames_tb;
   logic [47:0]            source_mac   = '0;
   logic                   record_valid = 1'b0;
   logic                   record_ready;
-  logic [RECORD_BITS-1:0] record_data  = '0;
+  logic [RECORD_WORD_BITS-1:0] record_data = '0;
   logic                   frame_valid;
   logic [7:0]             frame_byte;
   logic                   frame_last;
@@ -66,7 +66,7 @@ module frames_tb;
 
   // Vectors
   int                     arrivals [$];
-  logic [RECORD_BITS-1:0] records  [$];
+  logic [RECORD_WORD_BITS-1:0] records [$];
   byte unsigned           frames   [$][$];
 
   task automatic read_vectors();
@@ -74,7 +74,7 @@ module frames_tb;
     string                  name;
     string                  text;
     logic [31:0]            value;
-    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_WORD_BITS-1:0] record;
     byte unsigned           bytes [$];
 
     handle = open_data("config.txt");

@@ -33,7 +33,7 @@ module merge_tb;
   logic [RECORD_BITS-1:0]      out_data;
   logic [1:0]                  count_drop_output;
 
-  merge dut (
+  merge #(.DATA_BITS (RECORD_BITS)) dut (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
     .record_valid      (record_valid),

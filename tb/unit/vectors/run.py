@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import chain, frames, regmap  # noqa: E402
-from model.textfiles import ACT_BITS, TAG_BITS, event_line, hexfield, parse_event  # noqa: E402
+from model.textfiles import (ACT_BITS, RECORD_WORD_BITS, TAG_BITS, event_line,  # noqa: E402
+                             hexfield, parse_event, record_word)
 
 BENCH_FOLDER = ROOT / "tb" / "unit" / "vectors"
 RUN_TIMEOUT = 600
@@ -353,6 +354,9 @@ def energy_records(inputs, energy_map, config, block, offsets, unsynchronized):
     events["back"] = [int(row[5], 16) for row in inputs]
     events["clamped"] = [int(row[6], 16) for row in inputs]
     events["energy"] = [chain.to_signed(int(row[7], 16), chain.ENERGY_BITS) for row in inputs]
+    events["integrals"] = [[chain.to_signed(int(v, 16), chain.INTEGRAL_BITS) for v in row[11:27]]
+                           for row in inputs]
+    calibration = [bool(int(row[10], 16)) for row in inputs]
     positions = np.array([[chain.to_signed(int(v, 16), 16) for v in row[1:4]]
                           for row in inputs], dtype=np.int64)
     sets = np.array([int(row[0], 16) for row in inputs], dtype=np.int64)
@@ -361,13 +365,15 @@ def energy_records(inputs, energy_map, config, block, offsets, unsynchronized):
     lines = []
     for index in range(count):
         if not keep[index]:
-            lines.append(f"{chain.FATE_FINE:02x} {hexfield(0, 58)} {'0' * 48}")
+            lines.append(f"{chain.FATE_FINE:02x} {hexfield(0, 58)} "
+                         f"{hexfield(0, RECORD_WORD_BITS)}")
             continue
         record = chain.build_records(events[index:index + 1], positions[index:index + 1],
                                      sets[index:index + 1], corrected[index:index + 1], block,
-                                     int(offsets[index]), bool(unsynchronized[index]))[0]
-        encoded = frames.encode_record(frames.record_from_row(record)).hex()
-        lines.append(f"{chain.FATE_PASSED:02x} {hexfield(record['time'], 58)} {encoded}")
+                                     int(offsets[index]), bool(unsynchronized[index]),
+                                     calibration[index])[0]
+        lines.append(f"{chain.FATE_PASSED:02x} {hexfield(record['time'], 58)} "
+                     f"{record_word(record)}")
     return lines, chain.map_cells(positions)
 
 
@@ -414,7 +420,17 @@ def prepare_energy(vectors, folder):
         "fix_after_link_reset": 1,
         "reset_after": 10,
         "reset_guard_after": 0,
+        "refuse_percent": 25,
+        "refuse_signal": 1,
+        "fetch_cycles": 28,
     })
+
+
+def first_calibration_line(path):
+    for index, row in enumerate(read_lines(path)):
+        if row[0] == "00" and row[2][0] == "1":
+            return index
+    raise ValueError(f"{path} has no calibration record")
 
 
 ENERGY_FAULTS = (
@@ -431,6 +447,10 @@ ENERGY_FAULTS = (
      lambda f: bump_setting(f, "fix_after_link_reset", -1)),
     ("event taken in reset", "taken while",
      lambda f: bump_setting(f, "reset_guard_after", 40)),
+    ("integral", "pass 1 record",
+     lambda f: bump_field(f / "outputs.txt", first_calibration_line(f / "outputs.txt"), 2)),
+    ("refusal not signalled", "pass 1 record",
+     lambda f: bump_setting(f, "refuse_signal", -1)),
 )
 
 
@@ -471,9 +491,20 @@ def prepare_frames(vectors, folder):
     })
 
 
+def first_calibration_frame(path):
+    # Payload byte 0 follows the 14-byte MAC header
+    for index, row in enumerate(read_lines(path)):
+        if row[0][28:30] == "02":
+            return index
+    raise ValueError(f"{path} has no calibration frame")
+
+
 FRAMES_FAULTS = (
     ("frame byte", "pass 1 frame item 0",
      lambda f: bump_field(f / "frames.txt", 0, 0, 1 << 80)),
+    ("calibration integral", "pass 1 frame item",
+     lambda f: bump_field(f / "frames.txt", first_calibration_frame(f / "frames.txt"), 0,
+                          1 << 200)),
     ("pause length", "after a pause",
      lambda f: bump_setting(f, "pause_quantum_cycles", 32)),
     ("tx_en in reset", "tx_en high",
