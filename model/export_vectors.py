@@ -495,6 +495,50 @@ def export_frames(out, merged, note):
         f"final count {count}")
 
 
+# Histograms
+
+HISTOGRAM_SHIFTS = (7, 3)
+HISTOGRAM_PRELOAD = 2**32 - 2
+
+
+def export_histogram(out, fronts, arguments, note):
+    # Energies of every clean front-end event of both blocks, then the edges
+    energies = [int(e) for front in fronts for e in front.events["energy"]]
+    for shift in HISTOGRAM_SHIFTS:
+        energies += [-(2**22), -1, 0, (1 << shift) - 1, 1 << shift, 1023 << shift,
+                     (1024 << shift) - 1, 1024 << shift, 2**22 - 1]
+    rng = np.random.default_rng(arguments.seed + 400)
+    positions = [(x, y) for x in (-32768, -4097, -4096, -3841, -3840, -1, 0, 4095, 4096, 32767)
+                 for y in (-4096, 255, 4095)]
+    positions += [(int(rng.integers(-4800, 4800)), int(rng.integers(-4800, 4800)))
+                  for _ in range(SIZES[arguments.size][2])]
+    events = np.zeros(len(energies), dtype=chain.EVENT_DTYPE)
+    events["energy"] = energies
+    records = np.zeros(len(positions), dtype=chain.RECORD_DTYPE)
+    records["x"] = [x for x, _ in positions]
+    records["y"] = [y for _, y in positions]
+
+    # The bench preloads the bin of the first event below saturation
+    preload_bin = int(chain.energy_histogram(events[:1], HISTOGRAM_SHIFTS[0]).argmax())
+    write(out / "histogram" / "energies.txt", GENERATOR,
+          (hexfield(e, chain.ENERGY_BITS) for e in energies), note)
+    write(out / "histogram" / "positions.txt", GENERATOR,
+          (f"{hexfield(x, 16)} {hexfield(y, 16)}" for x, y in positions), note)
+    for shift in HISTOGRAM_SHIFTS:
+        counts = chain.energy_histogram(events, shift)
+        if shift == HISTOGRAM_SHIFTS[0]:
+            counts[preload_bin] += HISTOGRAM_PRELOAD
+        write(out / "histogram" / f"energy_shift{shift}.txt", GENERATOR,
+              (hexfield(c, 32) for c in chain.saturate_counts(counts)), note)
+    write(out / "histogram" / "config.txt", GENERATOR,
+          [f"SHIFT_FIRST {HISTOGRAM_SHIFTS[0]:x}", f"SHIFT_SECOND {HISTOGRAM_SHIFTS[1]:x}",
+           f"PRELOAD_BIN {preload_bin:x}", f"PRELOAD {HISTOGRAM_PRELOAD:x}"], note)
+    write(out / "histogram" / "position.txt", GENERATOR,
+          (hexfield(c, 32) for c in chain.position_histogram(records)), note)
+    log(f"histogram: {len(energies)} energies, {len(positions)} positions, "
+        f"preload at bin {preload_bin}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.export_vectors")
     parser.add_argument("--out", type=Path, default=Path("build/vectors"))
@@ -511,6 +555,7 @@ def main(argv=None):
     activations = export_prepare(out, fronts, arguments, note)
     export_network(out, activations, arguments, note)
     export_energy(out, arguments, note)
+    export_histogram(out, fronts, arguments, note)
 
     network = chain.random_network(NETWORK_SEEDS[0])
     results, merged = chain.run(streams, config, (network, network))

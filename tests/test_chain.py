@@ -328,3 +328,33 @@ def test_two_block_run():
     assert np.array_equal(merged["flags"] & 1, merged["block"])
     expected = net.fixed_forward(network, results[0].activations[results[0].fates == 0])
     assert np.array_equal(results[0].positions[results[0].fates == 0], expected)
+
+
+def test_histogram_bins():
+    events = np.zeros(6, dtype=chain.EVENT_DTYPE)
+    events["energy"] = [-5, 0, 127, 128, 1023 * 128, 2**22 - 1]
+    counts = chain.energy_histogram(events, 7)
+    assert counts[0] == 3 and counts[1] == 1 and counts[1023] == 2 and counts.sum() == 6
+    records = np.zeros(4, dtype=chain.RECORD_DTYPE)
+    records["x"] = [-4097, -4096, 4095, 4096]
+    records["y"] = [0, -1, 255, 32767]
+    bins = chain.position_bins(records["x"], records["y"])
+    assert list(bins) == [32 * 16, 32 * 15, 32 * 16 + 31, 32 * 31 + 31]
+    assert chain.saturate_counts(np.array([2**32 + 5]))[0] == 2**32 - 1
+
+
+def test_snapshot_choice():
+    assert chain.snapshot_choice(range(10), 2) == [0, 3, 6, 9]
+    assert chain.snapshot_choice(range(5), 0) == [0, 1, 2, 3, 4]
+    # A due trigger that finds the buffer busy leaves the next one due
+    assert chain.snapshot_choice(range(10), 2, lambda k: k != 3) == [0, 4, 7]
+
+
+def test_calibration_records_carry_the_integrals():
+    events = np.zeros(2, dtype=chain.EVENT_DTYPE)
+    events["integrals"] = [np.arange(16), -np.arange(16)]
+    positions = np.zeros((2, 3), dtype=np.int64)
+    records = chain.build_records(events, positions, [0, 1], [5, 6], 1,
+                                  calibration=[True, False])
+    assert list(records["calibration"]) == [True, False]
+    assert list(records["integrals"][0]) == list(range(16))

@@ -514,6 +514,40 @@ FRAMES_FAULTS = (
 )
 
 
+# Histograms and mode registers
+
+def prepare_histogram(vectors, folder):
+    source = vectors / "histogram"
+    for name in ("config", "energies", "positions", "position"):
+        copy_vectors(source / f"{name}.txt", folder / f"{name}.txt")
+    values = {row[0]: int(row[1], 16) for row in read_lines(folder / "config.txt")}
+    for shift in (values["SHIFT_FIRST"], values["SHIFT_SECOND"]):
+        copy_vectors(source / f"energy_shift{shift}.txt", folder / f"energy_shift{shift}.txt")
+
+    # Check the exported bins against the model
+    events = np.zeros(len(read_lines(folder / "energies.txt")), dtype=chain.EVENT_DTYPE)
+    events["energy"] = [chain.to_signed(int(row[0], 16), chain.ENERGY_BITS)
+                        for row in read_lines(folder / "energies.txt")]
+    counts = chain.energy_histogram(events, values["SHIFT_SECOND"])
+    if [hexfield(c, 32) for c in counts] != [row[0] for row in read_lines(
+            folder / f"energy_shift{values['SHIFT_SECOND']}.txt")]:
+        raise RuntimeError("histogram: the model no longer gives the exported bins")
+    write_settings(folder, {"gap_min": 10})
+
+
+HISTOGRAM_FAULTS = (
+    ("energy bin", "energy histogram item",
+     lambda f: bump_field(f / "energy_shift7.txt", 0, 0)),
+    ("saturation", "energy histogram item",
+     lambda f: bump_field(f / "energy_shift7.txt",
+                          int(read_lines(f / "config.txt")[2][1], 16), 0, -1)),
+    ("position bin", "position histogram item",
+     lambda f: bump_field(f / "position.txt", 0, 0)),
+    ("increments too close", "while the last is in flight",
+     lambda f: bump_setting(f, "gap_min", -10)),
+)
+
+
 # Bench table: sources besides the package, data runs, planted faults
 
 BENCHES = {
@@ -543,6 +577,11 @@ BENCHES = {
         "top": "merge_tb",
         "runs": (("both blocks", prepare_merge),),
         "faults": MERGE_FAULTS,
+    },
+    "histogram": {
+        "top": "histogram_tb",
+        "runs": (("block B histograms", prepare_histogram),),
+        "faults": HISTOGRAM_FAULTS,
     },
     "frames": {
         "top": "frames_tb",
@@ -603,7 +642,7 @@ def run_once(name, binary, data, seed, log_path):
               and f"{name}: PASS" in output and "%Error" not in output)
     findings = [line for line in output.splitlines()
                 if line.startswith(("MISMATCH", "VIOLATION", "%Error", "%Warning"))
-                or "time-out" in line]
+                or "] %Error" in line or "time-out" in line]
     if summary is None:
         findings.append(f"no RESULT line, exit status {code}")
     return passed, summary, findings
