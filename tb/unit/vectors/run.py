@@ -548,6 +548,85 @@ HISTOGRAM_FAULTS = (
 )
 
 
+# Snapshots
+
+SNAPSHOT_OFFSET = 0x123456
+SNAPSHOT_BUSY_SAMPLES = 1000
+
+
+def snapshot_triggers(folder, letter, config):
+    rows = read_lines(folder / f"samples_{letter}.txt")
+    tags = np.array([int(row[0], 16) for row in rows], dtype=np.int64)
+    samples = np.array([[int(v, 16) for v in row[1:17]] for row in rows], dtype=np.int64).T
+    front = chain.run_frontend(samples, tags, config)
+    indices = [int((tag - tags[0]) // 2) for tag in front.trigger_tags]
+    return samples, front.trigger_tags, indices
+
+
+def full_window(index, samples):
+    return index >= chain.SNAPSHOT_BEFORE and index + 24 <= samples.shape[1]
+
+
+def prepare_snapshot(vectors, folder, exact):
+    source = vectors / "frontend"
+    copy_vectors(source / "config.txt", folder / "config.txt")
+    config = config_from(read_lines(folder / "config.txt"))
+    streams = []
+    for letter in "ab":
+        copy_vectors(source / f"samples_{letter}.txt", folder / f"samples_{letter}.txt")
+        streams.append(snapshot_triggers(folder, letter, config))
+
+    # In the exact run every due trigger finds the buffer free, so pick the
+    # smallest divider that keeps the snapshots far enough apart
+    divider = 1
+    if exact:
+        for divider in range(1, 100):
+            spaced = True
+            for samples, _, indices in streams:
+                chosen = chain.snapshot_choice(indices, divider,
+                                               lambda k: full_window(indices[k], samples))
+                gaps = np.diff([indices[k] for k in chosen])
+                spaced &= bool(np.all(gaps >= SNAPSHOT_BUSY_SAMPLES))
+            if spaced:
+                break
+        else:
+            raise RuntimeError("snapshot: no divider keeps the snapshots apart")
+
+    for letter, (samples, trigger_tags, indices) in zip("ab", streams):
+        chosen = chain.snapshot_choice(indices, divider,
+                                       lambda k: full_window(indices[k], samples))
+        lines = []
+        for k, (tag, index) in enumerate(zip(trigger_tags, indices)):
+            if full_window(index, samples):
+                codes = chain.snapshot_samples(samples, index).reshape(-1)
+            else:
+                codes = np.zeros(512, dtype=np.int64)
+            lines.append(" ".join([str(int(exact and k in chosen)), hexfield(tag, TAG_BITS)]
+                                  + [hexfield(c, 12) for c in codes]))
+        write_lines(folder / f"snapshots_{letter}.txt", lines)
+    write_settings(folder, {
+        "divider": divider,
+        "offset": SNAPSHOT_OFFSET,
+        "exact": int(exact),
+        "ready_percent": 100 if exact else 60,
+        "cut_after": 0 if exact else 300,
+    })
+
+
+SNAPSHOT_FAULTS = (
+    ("snapshot sample", "snapshot item",
+     lambda f: bump_field(f / "snapshots_a.txt",
+                          next(i for i, r in enumerate(read_lines(f / "snapshots_a.txt"))
+                               if r[0] == "1"), 100)),
+    ("due trigger", "was not the one due",
+     lambda f: bump_setting(f, "divider", 1)),
+    ("timestamp", "no block trigger at timestamp",
+     lambda f: bump_field(f / "snapshots_a.txt",
+                          next(i for i, r in enumerate(read_lines(f / "snapshots_a.txt"))
+                               if r[0] == "1"), 1, 2)),
+)
+
+
 # Bench table: sources besides the package, data runs, planted faults
 
 BENCHES = {
@@ -582,6 +661,12 @@ BENCHES = {
         "top": "histogram_tb",
         "runs": (("block B histograms", prepare_histogram),),
         "faults": HISTOGRAM_FAULTS,
+    },
+    "snapshot": {
+        "top": "snapshot_tb",
+        "runs": (("every due trigger free", lambda v, f: prepare_snapshot(v, f, True)),
+                 ("busy buffer and a cut frame", lambda v, f: prepare_snapshot(v, f, False))),
+        "faults": SNAPSHOT_FAULTS,
     },
     "frames": {
         "top": "frames_tb",
