@@ -15,6 +15,7 @@
 ../rtl/fe_channel.sv
 ../rtl/fe_leading_edge.sv
 ../rtl/frame_assembler.sv
+../rtl/histogram.sv
 ../rtl/link_arbiter.sv
 ../rtl/link_config_copy.sv
 ../rtl/link_count_cross.sv
@@ -24,6 +25,7 @@
 ../rtl/mac_rx.sv
 ../rtl/mac_tx.sv
 ../rtl/merge.sv
+../rtl/mode_registers.sv
 ../rtl/nn_array.sv
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
@@ -35,6 +37,8 @@
 ../rtl/register_file.sv
 ../rtl/register_extension.sv
 ../rtl/reset_sync.sv
+../rtl/snapshot_capture.sv
+../rtl/snapshot_source.sv
 ../rtl/sync_bit.sv
 ../rtl/timebase.sv
 ../rtl/courante_top.sv

@@ -345,6 +345,24 @@ module courante_top
   assign adc_b_spi_sclk = spi_sclk[1];
   assign adc_b_spi_mosi = spi_mosi[1];
 
+  // Snapshot rings and histograms of both blocks, towards link_clk
+  logic [1:0]                  snapshot_held;
+  logic [1:0]                  snapshot_taken;
+  logic [1:0][63:0]            snapshot_timestamp;
+  logic [1:0]                  snapshot_unsynchronized;
+  logic [1:0][4:0]             snapshot_read_sample;
+  logic [1:0][3:0]             snapshot_read_channel;
+  logic [1:0][SAMPLE_BITS-1:0] snapshot_read_code;
+  logic [1:0][15:0]            snapshot_divider;
+  logic [1:0]                  histogram_enable;
+  logic [1:0][3:0]             histogram_shift;
+  logic [1:0]                  histogram_request;
+  logic                        histogram_clear;
+  logic                        histogram_position;
+  logic [9:0]                  histogram_bin;
+  logic [1:0]                  histogram_acknowledge;
+  logic [1:0][31:0]            histogram_value;
+
   // Block chains, A on the left and B on the right
   for (genvar block = 0; block < 2; block++) begin : chain
     logic                                sample_valid;
@@ -385,6 +403,14 @@ module courante_top
     logic                                acquire_local;
     logic                                calibration_near;
     logic                                calibration_local;
+    logic                                snapshot_near;
+    logic                                snapshot_local;
+    logic [15:0]                         divider_near;
+    logic [15:0]                         divider_local;
+    logic                                count_near;
+    logic                                count_local;
+    logic [3:0]                          shift_near;
+    logic [3:0]                          shift_local;
 
     // Give each large unit its own copy of the reset, two stages from the
     // synchronizer, because one flop cannot reach every unit of the die
@@ -418,6 +444,14 @@ module courante_top
       acquire_local <= acquire_near;
       calibration_near  <= control[1];
       calibration_local <= calibration_near;
+      snapshot_near     <= control[2];
+      snapshot_local    <= snapshot_near;
+      divider_near      <= snapshot_divider[block];
+      divider_local     <= divider_near;
+      count_near        <= histogram_enable[block];
+      count_local       <= count_near;
+      shift_near        <= histogram_shift[block];
+      shift_local       <= shift_near;
     end
 
     adc_capture #(
@@ -548,15 +582,55 @@ module courante_top
       .map_data        (map_data[block]),
       .map_ready       ()
     );
+
+    snapshot_capture snapshot (
+      .proc_clk            (proc_clk),
+      .proc_rst            (frontend_rst),
+      .enable              (snapshot_local),
+      .divider             (divider_local),
+      .sample_valid        (sample_valid),
+      .samples             (samples),
+      .capture_ready       (capture_ready[block]),
+      .trigger_push        (trigger_push),
+      .trigger_tag         (trigger_tag),
+      .offset              (offset_proc),
+      .unsynchronized      (unsynchronized_proc),
+      .held                (snapshot_held[block]),
+      .taken               (snapshot_taken[block]),
+      .held_timestamp      (snapshot_timestamp[block]),
+      .held_unsynchronized (snapshot_unsynchronized[block]),
+      .read_sample         (snapshot_read_sample[block]),
+      .read_channel        (snapshot_read_channel[block]),
+      .read_code           (snapshot_read_code[block])
+    );
+
+    // Positions of the records handed to the merge, bytes 12 to 15
+    localparam int X_BIT = RECORD_WORD_BITS - 2 - 8 * 12;
+
+    histogram histograms (
+      .proc_clk         (proc_clk),
+      .proc_rst         (energy_rst),
+      .count_enable     (count_local),
+      .energy_shift     (shift_local),
+      .energy_valid     (event_valid && event_ready),
+      .energy           (event_side.energy),
+      .position_valid   (count_record[block]),
+      .position_x       (record_data[block][X_BIT -: 16]),
+      .position_y       (record_data[block][X_BIT - 16 -: 16]),
+      .request          (histogram_request[block]),
+      .request_clear    (histogram_clear),
+      .request_position (histogram_position),
+      .request_bin      (histogram_bin),
+      .acknowledge      (histogram_acknowledge[block]),
+      .read_value       (histogram_value[block])
+    );
   end
 
   // Registers outside the register file, decoded to their units
   logic        extension_request;
   logic [23:0] extension_address;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        extension_write;
   logic [31:0] extension_wdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        extension_done;
   logic [31:0] extension_rdata;
   logic [2:0]  extension_status;
@@ -568,18 +642,72 @@ module courante_top
   logic [3:0][31:0] slave_rdata;
   logic [3:0][2:0]  slave_status;
 
-  // Sync, monitor and mode registers are not built yet
+  // Sync and monitor registers are not built yet
   assign slave_done[0]   = 1'b0;
   assign slave_rdata[0]  = '0;
   assign slave_status[0] = '0;
   assign slave_done[1]   = 1'b0;
   assign slave_rdata[1]  = '0;
   assign slave_status[1] = '0;
-  assign slave_done[3]   = 1'b0;
-  assign slave_rdata[3]  = '0;
-  assign slave_status[3] = '0;
 
-  register_extension #(.PRESENT(4'b0000)) extension (
+  // Snapshot frames and the mode registers
+  logic [15:0]      frame_module_id;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             snapshot_valid;
+  logic [7:0]       snapshot_byte;
+  logic             snapshot_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             snapshot_ready;
+  logic [1:0][31:0] snapshot_count;
+
+  snapshot_source snapshots (
+    .link_clk            (link_clk),
+    .link_rst            (link_rst),
+    .module_id           (frame_module_id),
+    .held                (snapshot_held),
+    .taken               (snapshot_taken),
+    .held_timestamp      (snapshot_timestamp),
+    .held_unsynchronized (snapshot_unsynchronized),
+    .read_sample         (snapshot_read_sample),
+    .read_channel        (snapshot_read_channel),
+    .read_code           (snapshot_read_code),
+    .snapshot_valid      (snapshot_valid),
+    .snapshot_byte       (snapshot_byte),
+    .snapshot_last       (snapshot_last),
+    .snapshot_ready      (snapshot_ready),
+    .snapshot_count      (snapshot_count)
+  );
+
+  // The snapshot ring is not built, so snapshots wait in their buffers
+  assign snapshot_ready = 1'b0;
+
+  mode_registers modes (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .proc_clk              (proc_clk),
+    .proc_rst              (proc_rst),
+    .request               (slave_request[3]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[3]),
+    .rdata                 (slave_rdata[3]),
+    .status                (slave_status[3]),
+    .snapshot_count        (snapshot_count),
+    .snapshot_discarded    (1'b0),
+    .snapshot_block        (1'b0),
+    .snapshot_divider      (snapshot_divider),
+    .histogram_enable      (histogram_enable),
+    .histogram_shift       (histogram_shift),
+    .histogram_request     (histogram_request),
+    .histogram_clear       (histogram_clear),
+    .histogram_position    (histogram_position),
+    .histogram_bin         (histogram_bin),
+    .histogram_acknowledge (histogram_acknowledge),
+    .histogram_value       (histogram_value)
+  );
+
+  register_extension #(.PRESENT(4'b1000)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -640,6 +768,7 @@ module courante_top
     .extension_done    (extension_done),
     .extension_rdata   (extension_rdata),
     .extension_status  (extension_status),
+    .frame_module_id   (frame_module_id),
     .ring_register_request (slave_request[2]),
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),

@@ -108,6 +108,9 @@ module histogram
   assign increment_bin[1] = position_bin;
 
   for (genvar h = 0; h < 2; h++) begin : bank
+    // A read of the bin being written is never used, so the memory needs no
+    // collision logic on its output
+    (* no_rw_check *)
     logic [31:0] counts [BINS];
     step_t       step;
     logic [9:0]  bin;
@@ -160,7 +163,7 @@ module histogram
   // a clear of both histograms once no increment is in flight. Events during
   // the clear are not counted.
   assign read_issue = request_busy && !request_clear && read_step == 2'd0 && !acknowledge
-                      && !port_busy[request_position];
+                      && !clearing && !port_busy[request_position];
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
@@ -201,6 +204,8 @@ module histogram
       end else if (read_step == 2'd1) begin
         read_step <= 2'd2;
       end else if (read_step == 2'd2) begin
+        read_step <= 2'd3;
+      end else if (read_step == 2'd3) begin
         read_step    <= 2'd0;
         request_busy <= 1'b0;
         acknowledge  <= 1'b1;
@@ -211,8 +216,14 @@ module histogram
     if (!proc_rst && clearing && clear_bin == 10'(BINS - 1))
       powered <= 1'b1;
 
-  always_ff @(posedge proc_clk)
+  // Register both EBR outputs before the select, their clock-to-output is long
+  logic [1:0][31:0] read_held;
+
+  always_ff @(posedge proc_clk) begin
     if (read_step == 2'd1)
-      read_value <= memory_read[read_position];
+      read_held <= memory_read;
+    if (read_step == 2'd2)
+      read_value <= read_held[read_position];
+  end
 
 endmodule

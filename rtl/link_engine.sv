@@ -60,6 +60,7 @@ module link_engine
   input  logic                        extension_done,
   input  logic [31:0]                 extension_rdata,
   input  logic [2:0]                  extension_status,
+  output logic [15:0]                 frame_module_id,
 
   // Ring registers, a slave of the extension decoder, link_clk
   /* verilator lint_off UNUSEDSIGNAL */
@@ -200,6 +201,8 @@ module link_engine
     .frame_ready  (frame_ready),
     .buffer_full  (buffer_full)
   );
+
+  assign frame_module_id = module_id;
 
   // Register requests and responses
   logic        request_valid;

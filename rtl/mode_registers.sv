@@ -9,7 +9,9 @@ module mode_registers (
   input  logic                 request,
   input  logic                 write,
   input  logic [23:0]          address,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]          wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                 done,
   output logic [31:0]          rdata,
   output logic [2:0]           status,

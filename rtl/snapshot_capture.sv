@@ -20,7 +20,6 @@ module snapshot_capture
   // Held snapshot towards link_clk, stable while held is high
   output logic                            held,
   input  logic                            taken,
-  output logic [4:0]                      held_start,
   output logic [63:0]                     held_timestamp,
   output logic                            held_unsynchronized,
 
@@ -49,6 +48,8 @@ module snapshot_capture
       in_valid <= sample_valid && capture_ready;
     in_samples <= samples;
   end
+
+  logic [4:0] held_start;
 
   // Ring of the last 32 sample vectors in LUT RAM. It is not written while a
   // snapshot is held, so the link side reads it through its own address.

@@ -10,7 +10,6 @@ module snapshot_source
   // Held snapshots of both blocks, from proc_clk
   input  logic [1:0]                  held,
   output logic [1:0]                  taken,
-  input  logic [1:0][4:0]             held_start,
   input  logic [1:0][63:0]            held_timestamp,
   input  logic [1:0]                  held_unsynchronized,
   output logic [1:0][4:0]             read_sample,

@@ -26,7 +26,6 @@ module snapshot_tb;
   logic [1:0][TAG_BITS-1:0]        sample_tag   = '0;
   logic [1:0]                      held;
   logic [1:0]                      taken;
-  logic [1:0][4:0]                 held_start;
   logic [1:0][63:0]                held_timestamp;
   logic [1:0]                      held_unsynchronized;
   logic [1:0][4:0]                 read_sample;
@@ -77,7 +76,6 @@ module snapshot_tb;
       .unsynchronized      (unsynchronized[b]),
       .held                (held[b]),
       .taken               (taken[b]),
-      .held_start          (held_start[b]),
       .held_timestamp      (held_timestamp[b]),
       .held_unsynchronized (held_unsynchronized[b]),
       .read_sample         (read_sample[b]),
@@ -98,7 +96,6 @@ module snapshot_tb;
     .module_id           (module_id),
     .held                (held),
     .taken               (taken),
-    .held_start          (held_start),
     .held_timestamp      (held_timestamp),
     .held_unsynchronized (held_unsynchronized),
     .read_sample         (read_sample),
