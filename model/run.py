@@ -23,6 +23,8 @@ def add_arguments(parser):
     parser.add_argument("--unsynchronized", action="store_true")
     parser.add_argument("--weights", help="fixed-point weight file")
     parser.add_argument("--active-set", type=int, default=1, choices=(0, 1))
+    parser.add_argument("--calibration", action="store_true",
+                        help="calibration mode, records with their integrals")
 
 
 def config_from(arguments):
@@ -57,7 +59,8 @@ def simulate(arguments, log=print, energy_map=None):
     begin = time.time()
     results, merged = chain.run(streams, config, (network, network), energy_map,
                                 active_set=arguments.active_set, offset=arguments.offset,
-                                unsynchronized=arguments.unsynchronized)
+                                unsynchronized=arguments.unsynchronized,
+                                calibration=arguments.calibration)
     log(f"ran the chain, {time.time() - begin:.1f} s")
     return config, network, streams, results, merged
 

@@ -24,7 +24,7 @@ def varied_map(seed):
     return np.random.default_rng(seed + 300).integers(14000, 19000, regmap.MAP_CELLS)
 
 
-def setup_operations(config, network, energy_map, weight_set):
+def setup_operations(config, network, energy_map, weight_set, calibration=False):
     # Settings, the shadow weight set, maps, the commit and acquisition on
     writes = []
     for block in (0, 1):
@@ -35,7 +35,7 @@ def setup_operations(config, network, energy_map, weight_set):
         writes += regmap.map_image(energy_map, block)
     operations = group_writes(writes)
     operations.append(frames.commit(0b11, 0b11 if weight_set else 0))
-    operations.append(frames.write(regmap.address("CONTROL"), 1))
+    operations.append(frames.write(regmap.address("CONTROL"), 3 if calibration else 1))
     return operations
 
 
@@ -147,7 +147,8 @@ def main(argv=None):
            f"HOST_MAC {HOST_MAC.replace(':', '')}"], note)
 
     # Register setup, as operations and as encoded request frames
-    operations = setup_operations(config, network, energy_map, arguments.active_set)
+    operations = setup_operations(config, network, energy_map, arguments.active_set,
+                                  arguments.calibration)
     write(out / "setup.txt", GENERATOR,
           (line for operation in operations for line in operation_line(operation)), note)
     module = frames.mac_bytes(regmap.global_register("SOURCE_MAC_HIGH").reset << 32

@@ -47,6 +47,7 @@ class Case:
     checks: list = field(default_factory=list)
     must_fail: list = field(default_factory=list)
     timeout_us: float = 5000.0
+    stimulus: list = field(default_factory=list)
 
 
 def short_cases():
@@ -58,6 +59,10 @@ def short_cases():
         "reset": Case(250, 1.15e6, 3, ["+case=reset", "+first_access_edge=5", "+outage_us=4"],
                       ["records_complete", "outage_seen", "realign", "output_drops"],
                       timeout_us=6000.0),
+        "calibration": Case(120, 1.15e6, 6, ["+case=normal", "+first_access_edge=3",
+                                             "+calibration"],
+                            ["records_complete", "output_drops", "calibration_integrals"],
+                            stimulus=["--calibration"]),
         "faults": Case(80, 1.15e6, 4, ["+case=normal", "+first_access_edge=6", "+inject_record",
                                        "+inject_counter", "+inject_fcs"],
                        must_fail=["record_match", "counters_model", "fcs"]),
@@ -205,7 +210,7 @@ def make_stimulus(case, directory, capture_latency):
     stimulus = directory / "stimulus"
     command = [sys.executable, "-m", "model.stimulus", "--out", str(stimulus),
                "--duration-us", f"{case.duration_us:g}", "--rate", f"{case.rate:g}",
-               "--seed", str(case.seed), "--start-tag", str(STREAM_START_TAG)]
+               "--seed", str(case.seed), "--start-tag", str(STREAM_START_TAG)] + case.stimulus
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (directory / "stimulus.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:

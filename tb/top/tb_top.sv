@@ -44,6 +44,7 @@ module tb_top;
   bit      inject_record;
   bit      inject_counter;
   bit      inject_fcs;
+  bit      calibration;
   string   latency_file;
   int      first_access_edge;
   real     align_timeout_us;
@@ -219,6 +220,7 @@ module tb_top;
     inject_record  = $test$plusargs("inject_record");
     inject_counter = $test$plusargs("inject_counter");
     inject_fcs     = $test$plusargs("inject_fcs");
+    calibration    = $test$plusargs("calibration");
     if (!$value$plusargs("latency_file=%s", latency_file))
       latency_file = "";
     if (!$value$plusargs("first_access_edge=%d", first_access_edge))

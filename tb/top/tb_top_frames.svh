@@ -10,6 +10,7 @@
   int              unchecked [2]    = '{0, 0};
   realtime         inexact_from [2] = '{-1.0, -1.0};
   int              record_frames    = 0;
+  int              last_match       = -1;
   longint unsigned running_count    = 0;
   logic [63:0]     previous_time    = '0;
   int              previous_block   = -1;
@@ -97,8 +98,9 @@
     end
 
     case (frame[HEADER])
-      8'h01: begin
-        check("frame_type", 1);
+      8'h01, 8'h02: begin
+        check("frame_type", (frame[HEADER] == 8'h02) == calibration,
+              $sformatf("frame type %02x with calibration mode %0d", frame[HEADER], calibration));
         record_frame(frame, finish);
       end
       8'h10: begin
@@ -116,6 +118,7 @@
 
   function automatic void record_frame(input byte_queue_t frame, input realtime finish);
     int              count;
+    int              size;
     int              used;
     int              payload;
     longint unsigned running;
@@ -126,8 +129,10 @@
           && field(frame, HEADER + 10, 2) == 0,
           $sformatf("header %s", bytes_hex(frame, 0, HEADER + 12)));
 
+    size  = frame[HEADER] == 8'h02 ? 64 : 24;
     count = int'(field(frame, HEADER + 8, 2));
-    check("record_count", count >= 1 && count <= 61, $sformatf("%0d records", count));
+    check("record_count", count >= 1 && count <= (size == 64 ? 23 : 61),
+          $sformatf("%0d records", count));
 
     running = field(frame, HEADER + 4, 4);
     check("running_count", running == running_count,
@@ -135,7 +140,7 @@
     running_count = (running + count) % 64'h1_0000_0000;
 
     // Payload holds the header and records, padded with zeros to 46 bytes
-    used    = 12 + 24 * count;
+    used    = 12 + size * count;
     payload = frame.size() - HEADER - 4;
     padding_zero = 1;
     for (int index = HEADER + used; index < frame.size() - 4; index++)
@@ -148,9 +153,19 @@
 
     for (int index = 0; index < count; index++) begin
       logic [191:0] record;
+      logic [319:0] integrals;
       for (int position = 0; position < 24; position++)
-        record[191 - 8 * position -: 8] = frame[HEADER + 12 + 24 * index + position];
+        record[191 - 8 * position -: 8] = frame[HEADER + 12 + size * index + position];
       check_record(record, finish);
+
+      // The integrals of a calibration record against the matched record
+      if (size == 64 && last_match >= 0) begin
+        for (int position = 0; position < 40; position++)
+          integrals[319 - 8 * position -: 8] = frame[HEADER + 12 + size * index + 24 + position];
+        check("calibration_integrals", integrals == expected_integrals[last_match],
+              $sformatf("record %0d: %080x where %080x was expected", last_match, integrals,
+                        expected_integrals[last_match]));
+      end
     end
     record_frames++;
   endfunction
@@ -199,6 +214,7 @@
     end
 
     // Match against the model, skipping records that the module dropped
+    last_match = -1;
     if (!record_exact(block, birth)) begin
       unchecked[block]++;
       return;
@@ -216,6 +232,7 @@
       return;
     end
     check("record_match", 1);
+    last_match = found;
     for (int index = expected_next; index < found; index++)
       skip_expected(index);
     expected_next = found + 1;

@@ -4,6 +4,7 @@
   logic [191:0] stream [2][$];
   logic [191:0] lead_in [2];
   logic [191:0] expected [$];
+  logic [319:0] expected_integrals [$];
   longint       model_start_tag;
   longint       model_counter [2][8];
   string        counter_names [8] = '{"TRIGGERS", "RECORDS", "PILEUPS", "DROPS_COARSE",
@@ -74,11 +75,17 @@
       if (line[0] == "#")
         continue;
       split(line, words);
-      if (words.size() != 3 || words[2].len() != 48)
+      if (words.size() != 3 || (words[2].len() != 48 && words[2].len() != 128))
         $fatal(1, "tb: bad record line: %s", line);
       expected.push_back(hex_value(words[2], 0, 48));
+      expected_integrals.push_back(words[2].len() == 48 ? '0
+                                   : {hex_value(words[2], 48, 48), 128'(hex_value(words[2], 96, 32))});
     end
     $fclose(handle);
+
+    // Corrupt the integrals of the second record on request
+    if ($test$plusargs("inject_integral") && expected_integrals.size() > 1)
+      expected_integrals[1][0] = !expected_integrals[1][0];
 
     for (int block = 0; block < 2; block++)
       for (int index = 0; index < 8; index++)
