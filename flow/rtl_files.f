@@ -17,6 +17,7 @@
 ../rtl/fe_leading_edge.sv
 ../rtl/frame_assembler.sv
 ../rtl/link_accounting.sv
+../rtl/histogram.sv
 ../rtl/link_arbiter.sv
 ../rtl/link_config_copy.sv
 ../rtl/link_count_cross.sv
@@ -28,6 +29,7 @@
 ../rtl/mac_tx.sv
 ../rtl/merge.sv
 ../rtl/monitor_registers.sv
+../rtl/mode_registers.sv
 ../rtl/nn_array.sv
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
@@ -40,6 +42,8 @@
 ../rtl/register_extension.sv
 ../rtl/record_frame_tally.sv
 ../rtl/reset_sync.sv
+../rtl/snapshot_capture.sv
+../rtl/snapshot_source.sv
 ../rtl/sync_bit.sv
 ../rtl/sync_check.sv
 ../rtl/sync_registers.sv

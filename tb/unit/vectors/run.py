@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import chain, frames, regmap  # noqa: E402
-from model.textfiles import ACT_BITS, TAG_BITS, event_line, hexfield, parse_event  # noqa: E402
+from model.textfiles import (ACT_BITS, RECORD_WORD_BITS, TAG_BITS, event_line,  # noqa: E402
+                             hexfield, parse_event, record_word)
 
 BENCH_FOLDER = ROOT / "tb" / "unit" / "vectors"
 RUN_TIMEOUT = 600
@@ -353,6 +354,9 @@ def energy_records(inputs, energy_map, config, block, offsets, unsynchronized):
     events["back"] = [int(row[5], 16) for row in inputs]
     events["clamped"] = [int(row[6], 16) for row in inputs]
     events["energy"] = [chain.to_signed(int(row[7], 16), chain.ENERGY_BITS) for row in inputs]
+    events["integrals"] = [[chain.to_signed(int(v, 16), chain.INTEGRAL_BITS) for v in row[11:27]]
+                           for row in inputs]
+    calibration = [bool(int(row[10], 16)) for row in inputs]
     positions = np.array([[chain.to_signed(int(v, 16), 16) for v in row[1:4]]
                           for row in inputs], dtype=np.int64)
     sets = np.array([int(row[0], 16) for row in inputs], dtype=np.int64)
@@ -361,13 +365,15 @@ def energy_records(inputs, energy_map, config, block, offsets, unsynchronized):
     lines = []
     for index in range(count):
         if not keep[index]:
-            lines.append(f"{chain.FATE_FINE:02x} {hexfield(0, 58)} {'0' * 48}")
+            lines.append(f"{chain.FATE_FINE:02x} {hexfield(0, 58)} "
+                         f"{hexfield(0, RECORD_WORD_BITS)}")
             continue
         record = chain.build_records(events[index:index + 1], positions[index:index + 1],
                                      sets[index:index + 1], corrected[index:index + 1], block,
-                                     int(offsets[index]), bool(unsynchronized[index]))[0]
-        encoded = frames.encode_record(frames.record_from_row(record)).hex()
-        lines.append(f"{chain.FATE_PASSED:02x} {hexfield(record['time'], 58)} {encoded}")
+                                     int(offsets[index]), bool(unsynchronized[index]),
+                                     calibration[index])[0]
+        lines.append(f"{chain.FATE_PASSED:02x} {hexfield(record['time'], 58)} "
+                     f"{record_word(record)}")
     return lines, chain.map_cells(positions)
 
 
@@ -414,7 +420,17 @@ def prepare_energy(vectors, folder):
         "fix_after_link_reset": 1,
         "reset_after": 10,
         "reset_guard_after": 0,
+        "refuse_percent": 25,
+        "refuse_signal": 1,
+        "fetch_cycles": 28,
     })
+
+
+def first_calibration_line(path):
+    for index, row in enumerate(read_lines(path)):
+        if row[0] == "00" and row[2][0] == "1":
+            return index
+    raise ValueError(f"{path} has no calibration record")
 
 
 ENERGY_FAULTS = (
@@ -431,6 +447,10 @@ ENERGY_FAULTS = (
      lambda f: bump_setting(f, "fix_after_link_reset", -1)),
     ("event taken in reset", "taken while",
      lambda f: bump_setting(f, "reset_guard_after", 40)),
+    ("integral", "pass 1 record",
+     lambda f: bump_field(f / "outputs.txt", first_calibration_line(f / "outputs.txt"), 2)),
+    ("refusal not signalled", "pass 1 record",
+     lambda f: bump_setting(f, "refuse_signal", -1)),
 )
 
 
@@ -471,15 +491,139 @@ def prepare_frames(vectors, folder):
     })
 
 
+def first_calibration_frame(path):
+    # Payload byte 0 follows the 14-byte MAC header
+    for index, row in enumerate(read_lines(path)):
+        if row[0][28:30] == "02":
+            return index
+    raise ValueError(f"{path} has no calibration frame")
+
+
 FRAMES_FAULTS = (
     ("frame byte", "pass 1 frame item 0",
      lambda f: bump_field(f / "frames.txt", 0, 0, 1 << 80)),
+    ("calibration integral", "pass 1 frame item",
+     lambda f: bump_field(f / "frames.txt", first_calibration_frame(f / "frames.txt"), 0,
+                          1 << 200)),
     ("pause length", "after a pause",
      lambda f: bump_setting(f, "pause_quantum_cycles", 32)),
     ("tx_en in reset", "tx_en high",
      lambda f: bump_setting(f, "quiet_before_reset", 1)),
     ("record taken in reset", "taken while",
      lambda f: bump_setting(f, "reset_guard_after", 40)),
+)
+
+
+# Histograms and mode registers
+
+def prepare_histogram(vectors, folder):
+    source = vectors / "histogram"
+    for name in ("config", "energies", "positions", "position"):
+        copy_vectors(source / f"{name}.txt", folder / f"{name}.txt")
+    values = {row[0]: int(row[1], 16) for row in read_lines(folder / "config.txt")}
+    for shift in (values["SHIFT_FIRST"], values["SHIFT_SECOND"]):
+        copy_vectors(source / f"energy_shift{shift}.txt", folder / f"energy_shift{shift}.txt")
+
+    # Check the exported bins against the model
+    events = np.zeros(len(read_lines(folder / "energies.txt")), dtype=chain.EVENT_DTYPE)
+    events["energy"] = [chain.to_signed(int(row[0], 16), chain.ENERGY_BITS)
+                        for row in read_lines(folder / "energies.txt")]
+    counts = chain.energy_histogram(events, values["SHIFT_SECOND"])
+    if [hexfield(c, 32) for c in counts] != [row[0] for row in read_lines(
+            folder / f"energy_shift{values['SHIFT_SECOND']}.txt")]:
+        raise RuntimeError("histogram: the model no longer gives the exported bins")
+    write_settings(folder, {"gap_min": 10})
+
+
+HISTOGRAM_FAULTS = (
+    ("energy bin", "energy histogram item",
+     lambda f: bump_field(f / "energy_shift7.txt", 0, 0)),
+    ("saturation", "energy histogram item",
+     lambda f: bump_field(f / "energy_shift7.txt",
+                          int(read_lines(f / "config.txt")[2][1], 16), 0, -1)),
+    ("position bin", "position histogram item",
+     lambda f: bump_field(f / "position.txt", 0, 0)),
+    ("increments too close", "while the last is in flight",
+     lambda f: bump_setting(f, "gap_min", -10)),
+)
+
+
+# Snapshots
+
+SNAPSHOT_OFFSET = 0x123456
+SNAPSHOT_BUSY_SAMPLES = 1000
+
+
+def snapshot_triggers(folder, letter, config):
+    rows = read_lines(folder / f"samples_{letter}.txt")
+    tags = np.array([int(row[0], 16) for row in rows], dtype=np.int64)
+    samples = np.array([[int(v, 16) for v in row[1:17]] for row in rows], dtype=np.int64).T
+    front = chain.run_frontend(samples, tags, config)
+    indices = [int((tag - tags[0]) // 2) for tag in front.trigger_tags]
+    return samples, front.trigger_tags, indices
+
+
+def full_window(index, samples):
+    return index >= chain.SNAPSHOT_BEFORE and index + 24 <= samples.shape[1]
+
+
+def prepare_snapshot(vectors, folder, exact):
+    source = vectors / "frontend"
+    copy_vectors(source / "config.txt", folder / "config.txt")
+    config = config_from(read_lines(folder / "config.txt"))
+    streams = []
+    for letter in "ab":
+        copy_vectors(source / f"samples_{letter}.txt", folder / f"samples_{letter}.txt")
+        streams.append(snapshot_triggers(folder, letter, config))
+
+    # In the exact run every due trigger finds the buffer free, so pick the
+    # smallest divider that keeps the snapshots far enough apart
+    divider = 1
+    if exact:
+        for divider in range(1, 100):
+            spaced = True
+            for samples, _, indices in streams:
+                chosen = chain.snapshot_choice(indices, divider,
+                                               lambda k: full_window(indices[k], samples))
+                gaps = np.diff([indices[k] for k in chosen])
+                spaced &= bool(np.all(gaps >= SNAPSHOT_BUSY_SAMPLES))
+            if spaced:
+                break
+        else:
+            raise RuntimeError("snapshot: no divider keeps the snapshots apart")
+
+    for letter, (samples, trigger_tags, indices) in zip("ab", streams):
+        chosen = chain.snapshot_choice(indices, divider,
+                                       lambda k: full_window(indices[k], samples))
+        lines = []
+        for k, (tag, index) in enumerate(zip(trigger_tags, indices)):
+            if full_window(index, samples):
+                codes = chain.snapshot_samples(samples, index).reshape(-1)
+            else:
+                codes = np.zeros(512, dtype=np.int64)
+            lines.append(" ".join([str(int(exact and k in chosen)), hexfield(tag, TAG_BITS)]
+                                  + [hexfield(c, 12) for c in codes]))
+        write_lines(folder / f"snapshots_{letter}.txt", lines)
+    write_settings(folder, {
+        "divider": divider,
+        "offset": SNAPSHOT_OFFSET,
+        "exact": int(exact),
+        "ready_percent": 100 if exact else 60,
+        "cut_after": 0 if exact else 300,
+    })
+
+
+SNAPSHOT_FAULTS = (
+    ("snapshot sample", "snapshot item",
+     lambda f: bump_field(f / "snapshots_a.txt",
+                          next(i for i, r in enumerate(read_lines(f / "snapshots_a.txt"))
+                               if r[0] == "1"), 100)),
+    ("due trigger", "was not the one due",
+     lambda f: bump_setting(f, "divider", 1)),
+    ("timestamp", "no block trigger at timestamp",
+     lambda f: bump_field(f / "snapshots_a.txt",
+                          next(i for i, r in enumerate(read_lines(f / "snapshots_a.txt"))
+                               if r[0] == "1"), 1, 2)),
 )
 
 
@@ -512,6 +656,17 @@ BENCHES = {
         "top": "merge_tb",
         "runs": (("both blocks", prepare_merge),),
         "faults": MERGE_FAULTS,
+    },
+    "histogram": {
+        "top": "histogram_tb",
+        "runs": (("block B histograms", prepare_histogram),),
+        "faults": HISTOGRAM_FAULTS,
+    },
+    "snapshot": {
+        "top": "snapshot_tb",
+        "runs": (("every due trigger free", lambda v, f: prepare_snapshot(v, f, True)),
+                 ("busy buffer and a cut frame", lambda v, f: prepare_snapshot(v, f, False))),
+        "faults": SNAPSHOT_FAULTS,
     },
     "frames": {
         "top": "frames_tb",
@@ -572,7 +727,7 @@ def run_once(name, binary, data, seed, log_path):
               and f"{name}: PASS" in output and "%Error" not in output)
     findings = [line for line in output.splitlines()
                 if line.startswith(("MISMATCH", "VIOLATION", "%Error", "%Warning"))
-                or "time-out" in line]
+                or "] %Error" in line or "time-out" in line]
     if summary is None:
         findings.append(f"no RESULT line, exit status {code}")
     return passed, summary, findings
