@@ -1,0 +1,75 @@
+#!/bin/sh
+# SDRAM controller and ring benches
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/tb/sdram}
+mkdir -p "$build"
+status=0
+
+controller_sources="$root/tb/unit/sdram/sdram_tb.sv $root/tb/common/sdram_model.sv
+  $root/rtl/sdram_controller.sv $root/rtl/sdram_io.sv
+  $root/sim/ecp5/ODDRX1F.v $root/sim/ecp5/IDDRX1F.v $root/sim/ecp5/BB.v"
+
+# Run one controller bench; a missing summary line counts as a failure
+controller() {
+  name=$1
+  fault=$2
+  iverilog -g2012 -Wall -Wno-timescale -Psdram_tb.FAULT="$fault" -o "$build/$name.vvp" \
+    $controller_sources > "$build/$name.compile.log" 2>&1 || {
+    cat "$build/$name.compile.log"
+    return 1
+  }
+  vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1 || true
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" || true)
+  echo "sdram: $name: ${summary:-no summary line}"
+  case "$summary" in
+    *" 0 failed") return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+echo "sdram: controller bench"
+controller controller 0 || {
+  grep -E '^FAIL|VIOLATION' "$build/controller.log" | head -n 20
+  status=1
+}
+
+# Each planted fault must fail the timing check with its own violation.
+# Two run side by side.
+judge() {
+  fault=$1
+  case $fault in
+    1) violation="tRCD" ;;
+    2) violation="tRP" ;;
+    3) violation="tRAS" ;;
+    4) violation="tRFC" ;;
+    5) violation="refresh_interval" ;;
+    6) violation="mode_register" ;;
+    7) violation="init_wait" ;;
+    8) violation="tWR" ;;
+    9) violation="hold" ;;
+  esac
+  if controller "fault$fault" "$fault"; then
+    echo "sdram: planted fault $fault passed the bench"
+    return 1
+  elif grep -q "^FAIL: sdram timing" "$build/fault$fault.log" &&
+       grep -q "VIOLATION $violation " "$build/fault$fault.log"; then
+    echo "sdram: planted fault $fault caught as $violation"
+  else
+    echo "sdram: planted fault $fault was not caught as $violation"
+    return 1
+  fi
+}
+
+for pair in "1 2" "3 4" "5 6" "7 8" "9"; do
+  for fault in $pair; do
+    judge "$fault" > "$build/judge$fault.txt" 2>&1 &
+  done
+  wait
+  for fault in $pair; do
+    cat "$build/judge$fault.txt"
+    tail -n 1 "$build/judge$fault.txt" | grep -q "caught as" || status=1
+  done
+done
+
+exit $status
