@@ -16,6 +16,11 @@ module link_arbiter (
   output logic        response_ready,
   input  logic [47:0] response_destination,
 
+  input  logic        snapshot_valid,
+  input  logic [7:0]  snapshot_byte,
+  input  logic        snapshot_last,
+  output logic        snapshot_ready,
+
   output logic        payload_valid,
   output logic [7:0]  payload_byte,
   output logic        payload_last,
@@ -23,61 +28,83 @@ module link_arbiter (
   output logic [47:0] payload_destination,
   input  logic        frame_start,
 
+  output logic        record_start,
+  output logic        snapshot_start,
   output logic        record_frame_sent
 );
 
-  typedef enum logic [1:0] {FREE, RECORD_FRAME, RESPONSE_FRAME} owner_t;
+  typedef enum logic [1:0] {FREE, RECORD_FRAME, RESPONSE_FRAME, SNAPSHOT_FRAME} owner_t;
 
   owner_t owner;
-  logic   offer;
-  logic   pick_response;
-  logic   take_response;
+  owner_t pick;
+  owner_t source;
   logic   response_last_sent;
 
-  // Choose from registered flags. A stream keeps its valid until a byte is
-  // taken, which happens only after the frame has started, so a choice made
-  // a cycle early still holds.
+  // Choose from registered flags, then start only while the chosen stream
+  // still offers its frame. A record frame can be withdrawn before it
+  // starts, when a pause sends it to the ring or a reference loss empties
+  // the ring.
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      offer              <= 1'b0;
-      pick_response      <= 1'b0;
+      pick               <= FREE;
       response_last_sent <= 1'b0;
     end else begin
-      offer         <= response_valid || record_valid;
       // A waiting response wins at a frame boundary, but not twice in a row
-      // while a record frame waits
-      pick_response <= response_valid && !(response_last_sent && record_valid);
+      // while a record frame waits. Snapshots go last.
+      if (response_valid && !(response_last_sent && record_valid))
+        pick <= RESPONSE_FRAME;
+      else if (record_valid)
+        pick <= RECORD_FRAME;
+      else if (snapshot_valid)
+        pick <= SNAPSHOT_FRAME;
+      else
+        pick <= FREE;
       if (owner == FREE && frame_start)
-        response_last_sent <= pick_response;
+        response_last_sent <= pick == RESPONSE_FRAME;
     end
 
-  assign take_response = owner == RESPONSE_FRAME || (owner == FREE && pick_response);
+  assign source = owner == FREE ? pick : owner;
 
   always_comb begin
-    if (take_response) begin
-      payload_byte        = response_byte;
-      payload_last        = response_last;
-      payload_destination = response_destination;
-    end else begin
-      payload_byte        = record_byte;
-      payload_last        = record_last;
-      payload_destination = dest_mac;
-    end
-    case (owner)
-      FREE:           payload_valid = offer;
-      RESPONSE_FRAME: payload_valid = response_valid;
-      default:        payload_valid = record_valid;
+    case (source)
+      RESPONSE_FRAME: begin
+        payload_valid       = response_valid;
+        payload_byte        = response_byte;
+        payload_last        = response_last;
+        payload_destination = response_destination;
+      end
+      SNAPSHOT_FRAME: begin
+        payload_valid       = snapshot_valid;
+        payload_byte        = snapshot_byte;
+        payload_last        = snapshot_last;
+        payload_destination = dest_mac;
+      end
+      RECORD_FRAME: begin
+        payload_valid       = record_valid;
+        payload_byte        = record_byte;
+        payload_last        = record_last;
+        payload_destination = dest_mac;
+      end
+      default: begin
+        payload_valid       = 1'b0;
+        payload_byte        = record_byte;
+        payload_last        = record_last;
+        payload_destination = dest_mac;
+      end
     endcase
   end
 
   assign response_ready = owner == RESPONSE_FRAME && payload_ready;
   assign record_ready   = owner == RECORD_FRAME && payload_ready;
+  assign snapshot_ready = owner == SNAPSHOT_FRAME && payload_ready;
+  assign record_start   = owner == FREE && frame_start && pick == RECORD_FRAME;
+  assign snapshot_start = owner == FREE && frame_start && pick == SNAPSHOT_FRAME;
 
   always_ff @(posedge link_clk)
     if (link_rst)
       owner <= FREE;
     else if (owner == FREE && frame_start)
-      owner <= pick_response ? RESPONSE_FRAME : RECORD_FRAME;
+      owner <= pick;
     else if (payload_valid && payload_ready && payload_last)
       owner <= FREE;
 

@@ -74,6 +74,7 @@ module sdram_model #(
   realtime last_input_change = 0.0;
   realtime last_dq_change    = 0.0;
   realtime last_rise         = -1.0e9;
+  realtime previous_rise     = -1.0e9;
   bit      write_edge        = 1'b0;
 
   always @(cmd_pin, ba_pin, a_pin, cke_pin, dqm_pin) begin
@@ -155,8 +156,9 @@ module sdram_model #(
     if (cke_pin && now - last_input_change < T_IS * NS)
       violation("setup", $sformatf("input changed %0.2f ns before the clock",
                                    (now - last_input_change) / NS));
-    last_rise  = now;
-    write_edge = 1'b0;
+    previous_rise = last_rise;
+    last_rise     = now;
+    write_edge    = 1'b0;
 
     // Shift the read pipeline and drive the word whose latency is up
     if (driving)
@@ -177,7 +179,9 @@ module sdram_model #(
 
     // A low CKE is taken as a loss of the supply or of refresh: the part
     // needs a new initialization and forgets its contents
-    if (!cke_pin) begin
+    // A clock that stopped is taken the same way, because it stops only
+    // with the reference, and the controller starts again from reset
+    if (!cke_pin || now - previous_rise > 1.5 * T_CK * NS) begin
       if (state != POWER_UP) begin
         for (int i = 0; i < 2**STORE_BITS; i++)
           store_valid[i] = 1'b0;
@@ -185,7 +189,8 @@ module sdram_model #(
           open_bank[i] = 1'b0;
       end
       state       = POWER_UP;
-      clock_since = -1.0;
+      clock_since = cke_pin ? now : -1.0;
+      edges_since_mode++;
     end else begin
       if (clock_since < 0.0)
         clock_since = now;

@@ -72,4 +72,55 @@ for pair in "1 2" "3 4" "5 6" "7 8" "9"; do
   done
 done
 
+# Ring bench: pause and drain, the outbound cases of the protocol model
+# and random traffic, in Verilator
+ring_sources="$root/rtl/courante_pkg.sv $root/rtl/cdc_fifo.sv $root/rtl/sync_bit.sv $root/rtl/crc32.sv
+  $root/rtl/outbound_parse.sv $root/rtl/ring_slot_reader.sv $root/rtl/ring_slots.sv
+  $root/rtl/outbound_ring.sv $root/rtl/sdram_ring_port.sv $root/rtl/sdram_controller.sv
+  $root/rtl/sdram_ring.sv $root/rtl/sdram_io.sv $root/rtl/link_arbiter.sv $root/rtl/mac_tx.sv
+  $root/sim/ecp5/ODDRX1F.v $root/sim/ecp5/IDDRX1F.v $root/sim/ecp5/BB.v
+  $root/tb/common/sdram_model.sv $root/tb/unit/sdram/ring_tb.sv"
+cases=$(ls "$root"/tests/cases/protocol/outbound_*.txt | tr '\n' ',' | sed 's/,$//')
+
+echo "sdram: compiling the ring bench"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --timescale 1ps/1ps --top-module ring_tb -Mdir "$build/ring_obj" -I"$root/tb/unit/sdram" \
+  $ring_sources > "$build/ring_compile.log" 2>&1 || {
+  grep -E '%Error' "$build/ring_compile.log" | head -n 20
+  exit 1
+}
+
+ring() {
+  name=$1
+  shift
+  "$build/ring_obj/Vring_tb" "$@" > "$build/$name.log" 2>&1 || true
+  grep -E '^ring: case' "$build/$name.log" | sed 's|/.*/||; s|^|sdram: |' || true
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$name.log" || true)
+  echo "sdram: $name: ${summary:-no summary line}"
+  case "$summary" in
+    *" 0 failed") return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+ring ring "+cases=$cases" || {
+  grep -E '^FAIL|VIOLATION' "$build/ring.log" | head -n 20
+  status=1
+}
+
+# Planted faults in the bench's expectations, each caught by its check
+for fault in 1 2; do
+  case $fault in
+    1) check="running count" ;;
+    2) check="balance" ;;
+  esac
+  ring "ring_fault$fault" "+fault=$fault" || true
+  if grep -q "^FAIL: $check" "$build/ring_fault$fault.log"; then
+    echo "sdram: ring fault $fault caught by \"$check\""
+  else
+    echo "sdram: ring fault $fault was not caught by \"$check\""
+    status=1
+  fi
+done
+
 exit $status

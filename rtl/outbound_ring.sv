@@ -1,0 +1,677 @@
+// Outbound stage with the record and snapshot rings
+module outbound_ring #(
+  parameter int RECORD_RING_BASE    = 'h000000,
+  parameter int RECORD_RING_WORDS   = 'hC00000,
+  parameter int SNAPSHOT_RING_BASE  = 'hC00000,
+  parameter int SNAPSHOT_RING_WORDS = 'h400000,
+  parameter int FRAME_WORDS_MAX     = 384
+) (
+  input  logic            link_clk,
+  input  logic            link_rst,
+
+  // Record frames from the frame assembler, payload byte 0 first
+  input  logic            frame_valid,
+  input  logic [7:0]      frame_byte,
+  input  logic            frame_last,
+  output logic            frame_ready,
+
+  // Snapshot frames
+  input  logic            snapshot_valid,
+  input  logic [7:0]      snapshot_byte,
+  input  logic            snapshot_last,
+  output logic            snapshot_ready,
+
+  input  logic            paused,
+  input  logic [23:0]     ring_frame_limit,
+
+  // Record frames towards the arbiter, with the running count in bytes 4-7
+  output logic            record_valid,
+  output logic [7:0]      record_byte,
+  output logic            record_last,
+  input  logic            record_ready,
+  input  logic            record_start,
+
+  // Snapshot frames towards the arbiter
+  output logic            snapshot_out_valid,
+  output logic [7:0]      snapshot_out_byte,
+  output logic            snapshot_out_last,
+  input  logic            snapshot_out_ready,
+  input  logic            snapshot_out_start,
+
+  // Counts
+  output logic            records_sent_valid,
+  output logic [1:0][7:0] records_sent,
+  output logic            drop_add_valid,
+  output logic [1:0][31:0] drop_add,
+  output logic            snapshot_discarded,
+  output logic            snapshot_block,
+  output logic            snapshot_sent,
+  output logic [23:0]     ring_frames,
+  output logic            ring_holds_frames,
+
+  // Command FIFO towards ref_clk
+  output logic            command_valid,
+  input  logic            command_ready,
+  output logic [33:0]     command_data,
+  input  logic            command_open,
+
+  // Completed reads from ref_clk
+  input  logic            done_valid,
+  output logic            done_ready,
+  input  logic [33:0]     done_data,
+  input  logic            done_open,
+
+  input  logic            sdram_ready,
+
+  // Read slots
+  output logic [9:0]      record_slot_address,
+  input  logic [31:0]     record_slot_data,
+  output logic [8:0]      snapshot_slot_address,
+  input  logic [31:0]     snapshot_slot_data
+);
+
+  localparam logic [1:0] KIND_START = 2'd0;
+  localparam logic [1:0] KIND_DATA  = 2'd1;
+  localparam logic [1:0] KIND_DESC  = 2'd2;
+  localparam logic [1:0] KIND_READ  = 2'd3;
+
+  localparam logic [1:0] SLOT_FREE    = 2'd0;
+  localparam logic [1:0] SLOT_READING = 2'd1;
+  localparam logic [1:0] SLOT_READY   = 2'd2;
+  localparam logic [1:0] SLOT_SENDING = 2'd3;
+
+  typedef logic [23:0] word_t;
+
+  function automatic word_t wrap(input logic [24:0] offset, input logic [24:0] ring_words);
+    return offset >= ring_words ? 24'(offset - ring_words) : offset[23:0];
+  endfunction
+
+  function automatic logic [8:0] frame_words(input logic [10:0] bytes);
+    return 9'((bytes + 11'd3) >> 2);
+  endfunction
+
+  // SDRAM ready from ref_clk
+  logic ready_seen;
+
+  sync_bit ready_sync (
+    .clk (link_clk),
+    .in  (sdram_ready),
+    .out (ready_seen)
+  );
+
+  // Ring state. The ring goes down when either FIFO port closes, which a
+  // ref_clk reset always causes, and comes back once both have reopened.
+  logic ring_up;
+  logic flush;
+
+  assign flush = ring_up && (!command_open || !done_open);
+
+  // Record ring pointers and counts
+  word_t             write_pointer;
+  word_t             read_pointer;
+  logic [24:0]       used_words;
+  logic [23:0]       stored;
+  logic [23:0]       unread;
+  logic [1:0][31:0]  stored_records;
+  logic              read_in_flight;
+  logic [1:0][1:0]   slot_state;
+  logic [1:0][31:0]  slot_descriptor;
+  logic              issue_slot;
+  logic              send_slot;
+
+  // Snapshot ring pointers and counts
+  word_t             snapshot_write_pointer;
+  word_t             snapshot_read_pointer;
+  logic [24:0]       snapshot_used;
+  logic [23:0]       snapshot_unread;
+  logic              snapshot_read_in_flight;
+  logic [1:0]        snapshot_slot_state;
+  logic [10:0]       snapshot_bytes;
+
+  logic record_room;
+  logic snapshot_room;
+
+  assign record_room   = used_words + 25'(FRAME_WORDS_MAX + 1) <= 25'(RECORD_RING_WORDS) &&
+                         stored < ring_frame_limit;
+  assign snapshot_room = snapshot_used + 25'(FRAME_WORDS_MAX + 1) <= 25'(SNAPSHOT_RING_WORDS);
+
+  // Record intake: a frame at the head of the assembler goes to the MAC
+  // when the MAC starts it, to the ring, or is discarded
+  typedef enum logic [1:0] {IN_IDLE, IN_BYPASS, IN_RING, IN_DROP} intake_t;
+  typedef enum logic [1:0] {SN_IDLE, SN_RING, SN_DROP} snapshot_intake_t;
+  typedef enum logic [1:0] {PORT_FREE, PORT_RECORD, PORT_SNAPSHOT} port_t;
+  typedef enum logic [1:0] {OUT_IDLE, OUT_BYPASS, OUT_SLOT} output_t;
+
+  intake_t          intake;
+  snapshot_intake_t snapshot_intake;
+  port_t            port;
+  output_t          out_state;
+  logic             snapshot_out_busy;
+
+  logic bypass_candidate;
+  logic to_ring;
+  logic start_record_write;
+  logic start_record_drop;
+  logic issue_record_read;
+  logic start_snapshot_write;
+  logic start_snapshot_drop;
+  logic issue_snapshot_read;
+  logic port_idle;
+
+  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored == 0 &&
+                            out_state == OUT_IDLE;
+  assign to_ring          = intake == IN_IDLE && frame_valid && (paused || stored != 0);
+  assign port_idle        = port == PORT_FREE && !flush;
+
+  assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
+  assign start_record_write = to_ring && !start_record_drop && port_idle;
+
+  assign issue_record_read = port_idle && !start_record_write && ring_up && unread != 0 &&
+                             !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
+
+  assign start_snapshot_drop  = snapshot_intake == SN_IDLE && snapshot_valid &&
+                                (flush || !ring_up || !snapshot_room);
+  assign start_snapshot_write = snapshot_intake == SN_IDLE && snapshot_valid && !start_snapshot_drop &&
+                                port_idle && !start_record_write && !issue_record_read;
+
+  assign issue_snapshot_read = port_idle && !start_record_write && !issue_record_read &&
+                               !start_snapshot_write && ring_up && snapshot_unread != 0 &&
+                               !snapshot_read_in_flight && snapshot_slot_state == SLOT_FREE;
+
+  // Word packing for the ring write in progress
+  logic        pack_take;
+  logic [7:0]  pack_byte;
+  logic        pack_last;
+  logic [31:0] pack_word;
+  logic [1:0]  pack_count;
+  logic [10:0] pack_bytes;
+  logic        word_pending;
+  logic        descriptor_pending;
+  logic [31:0] descriptor_word;
+
+  // Parsers of the intake streams and of the frames leaving for the MAC
+  logic            record_take;
+  logic            snapshot_take;
+  logic            out_take;
+  logic [1:0][7:0] intake_records;
+  logic            intake_snapshot_block;
+  logic [10:0]     out_position;
+  logic [15:0]     out_record_total;
+  logic [1:0][7:0] out_records;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  outbound_parse intake_parse (
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .take           (record_take),
+    .data           (frame_byte),
+    .last           (frame_last),
+    .position       (),
+    .frame_type     (),
+    .record_total   (),
+    .block_records  (intake_records),
+    .snapshot_block ()
+  );
+
+  outbound_parse snapshot_parse (
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .take           (snapshot_take),
+    .data           (snapshot_byte),
+    .last           (snapshot_last),
+    .position       (),
+    .frame_type     (),
+    .record_total   (),
+    .block_records  (),
+    .snapshot_block (intake_snapshot_block)
+  );
+
+  outbound_parse out_parse (
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .take           (out_take),
+    .data           (record_byte),
+    .last           (record_last),
+    .position       (out_position),
+    .frame_type     (),
+    .record_total   (out_record_total),
+    .block_records  (out_records),
+    .snapshot_block ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Intake handshakes
+  always_comb begin
+    case (intake)
+      IN_BYPASS: frame_ready = record_ready;
+      IN_RING:   frame_ready = port == PORT_RECORD && !word_pending && !descriptor_pending;
+      IN_DROP:   frame_ready = 1'b1;
+      default:   frame_ready = 1'b0;
+    endcase
+    case (snapshot_intake)
+      SN_RING: snapshot_ready = port == PORT_SNAPSHOT && !word_pending && !descriptor_pending;
+      SN_DROP: snapshot_ready = 1'b1;
+      default: snapshot_ready = 1'b0;
+    endcase
+  end
+
+  assign record_take   = frame_valid && frame_ready;
+  assign snapshot_take = snapshot_valid && snapshot_ready;
+
+  assign pack_take = port == PORT_RECORD ? (intake == IN_RING && record_take) :
+                     port == PORT_SNAPSHOT ? (snapshot_intake == SN_RING && snapshot_take) : 1'b0;
+  assign pack_byte = port == PORT_RECORD ? frame_byte : snapshot_byte;
+  assign pack_last = port == PORT_RECORD ? frame_last : snapshot_last;
+
+  // Command of this cycle
+  logic command_fire;
+
+  always_comb begin
+    command_valid = 1'b0;
+    command_data  = {KIND_DATA, pack_word};
+    if (port == PORT_RECORD || port == PORT_SNAPSHOT) begin
+      command_valid = !flush && (word_pending || descriptor_pending);
+      command_data  = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
+    end else if (start_record_write) begin
+      command_valid = 1'b1;
+      command_data  = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
+    end else if (issue_record_read) begin
+      command_valid = 1'b1;
+      command_data  = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
+    end else if (start_snapshot_write) begin
+      command_valid = 1'b1;
+      command_data  = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
+    end else if (issue_snapshot_read) begin
+      command_valid = 1'b1;
+      command_data  = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
+    end
+  end
+
+  assign command_fire = command_valid && command_ready;
+  assign done_ready   = 1'b1;
+
+  // Completions, with the ring in bit 33 and the slot in bit 32. One that
+  // arrives while the ring is down was issued before the flush, because the
+  // done FIFO may close a few cycles after the command FIFO.
+  logic        done_record;
+  logic        done_snapshot;
+  logic        done_slot;
+  logic [8:0]  done_words;
+
+  assign done_record   = done_valid && ring_up && !done_data[33];
+  assign done_snapshot = done_valid && ring_up && done_data[33];
+  assign done_slot     = done_data[32];
+  assign done_words    = frame_words(done_data[26:16]);
+
+  // Ring writes that close in this cycle, and a write cut by the flush
+  logic close_record;
+  logic close_snapshot;
+  logic cut_record_closed;
+  logic cut_snapshot_closed;
+
+  assign close_record        = port == PORT_RECORD && command_fire && !word_pending && descriptor_pending;
+  assign close_snapshot      = port == PORT_SNAPSHOT && command_fire && !word_pending && descriptor_pending;
+  assign cut_record_closed   = flush && intake == IN_RING && descriptor_pending;
+  assign cut_snapshot_closed = flush && snapshot_intake == SN_RING && descriptor_pending;
+
+  // Frames towards the MAC
+  logic       reader_start;
+  logic       reader_valid;
+  logic [7:0] reader_byte;
+  logic       reader_last;
+  logic       take_slot;
+  logic       take_bypass;
+  logic [31:0] tx_count;
+  logic [7:0] source_byte;
+
+  assign take_slot   = record_start && out_state == OUT_IDLE && slot_state[send_slot] == SLOT_READY && !flush;
+  assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_candidate;
+
+  always_comb begin
+    case (out_state)
+      OUT_BYPASS: begin
+        record_valid = frame_valid;
+        source_byte  = frame_byte;
+        record_last  = frame_last;
+      end
+      OUT_SLOT: begin
+        record_valid = reader_valid;
+        source_byte  = reader_byte;
+        record_last  = reader_last;
+      end
+      default: begin
+        record_valid = bypass_candidate || (slot_state[send_slot] == SLOT_READY && !flush);
+        source_byte  = frame_byte;
+        record_last  = 1'b0;
+      end
+    endcase
+    // The running count replaces bytes 4-7 as the frame leaves
+    case (out_position)
+      11'd4:   record_byte = tx_count[31:24];
+      11'd5:   record_byte = tx_count[23:16];
+      11'd6:   record_byte = tx_count[15:8];
+      11'd7:   record_byte = tx_count[7:0];
+      default: record_byte = source_byte;
+    endcase
+  end
+
+  assign out_take     = out_state != OUT_IDLE && record_valid && record_ready;
+  assign reader_start = take_slot;
+
+  ring_slot_reader #(.ADDRESS_BITS(10)) record_reader (
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .start          (reader_start),
+    .base           ({send_slot, 9'd0}),
+    .bytes          (slot_descriptor[send_slot][26:16]),
+    .busy           (),
+    .memory_address (record_slot_address),
+    .memory_data    (record_slot_data),
+    .out_valid      (reader_valid),
+    .out_byte       (reader_byte),
+    .out_last       (reader_last),
+    .out_ready      (record_ready && out_state == OUT_SLOT)
+  );
+
+  logic snapshot_take_slot;
+  logic snapshot_out_valid_reader;
+
+  assign snapshot_take_slot = snapshot_out_start && !snapshot_out_busy &&
+                              snapshot_slot_state == SLOT_READY && !flush;
+
+  ring_slot_reader #(.ADDRESS_BITS(9)) snapshot_reader (
+    .link_clk       (link_clk),
+    .link_rst       (link_rst),
+    .start          (snapshot_take_slot),
+    .base           (9'd0),
+    .bytes          (snapshot_bytes),
+    .busy           (),
+    .memory_address (snapshot_slot_address),
+    .memory_data    (snapshot_slot_data),
+    .out_valid      (snapshot_out_valid_reader),
+    .out_byte       (snapshot_out_byte),
+    .out_last       (snapshot_out_last),
+    .out_ready      (snapshot_out_ready)
+  );
+
+  assign snapshot_out_valid = snapshot_out_busy ? snapshot_out_valid_reader :
+                              snapshot_slot_state == SLOT_READY && !flush;
+
+  // Drops of this cycle, added up into one report
+  logic [1:0][31:0] drop_now;
+  logic             drop_any;
+  logic             record_frame_done;
+
+  assign record_frame_done = record_take && frame_last;
+
+  always_comb begin
+    drop_now = '0;
+    drop_any = 1'b0;
+    if ((intake == IN_DROP && record_frame_done) || cut_record_closed) begin
+      drop_now[0] = 32'(intake_records[0]);
+      drop_now[1] = 32'(intake_records[1]);
+      drop_any    = 1'b1;
+    end
+    if (flush) begin
+      drop_now[0] = drop_now[0] + stored_records[0];
+      drop_now[1] = drop_now[1] + stored_records[1];
+      drop_any    = drop_any || stored_records != '0;
+    end
+  end
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      drop_add_valid     <= 1'b0;
+      drop_add           <= '0;
+      records_sent_valid <= 1'b0;
+      records_sent       <= '0;
+      snapshot_discarded <= 1'b0;
+      snapshot_block     <= 1'b0;
+      snapshot_sent      <= 1'b0;
+    end else begin
+      drop_add_valid     <= drop_any;
+      drop_add           <= drop_now;
+      records_sent_valid <= out_take && record_last;
+      records_sent       <= out_records;
+      snapshot_discarded <= (snapshot_intake == SN_DROP && snapshot_take && snapshot_last) ||
+                            cut_snapshot_closed;
+      snapshot_block     <= intake_snapshot_block;
+      snapshot_sent      <= snapshot_out_busy && snapshot_out_valid && snapshot_out_ready && snapshot_out_last;
+    end
+
+  assign ring_frames       = stored;
+  assign ring_holds_frames = stored != 0;
+
+  // Changes of the ring counts in this cycle
+  logic [24:0]      used_delta_add;
+  logic [24:0]      used_delta_free;
+  logic [24:0]      snapshot_delta_add;
+  logic [24:0]      snapshot_delta_free;
+  logic             record_read_fire;
+  logic             snapshot_read_fire;
+
+  assign record_read_fire    = issue_record_read && command_fire;
+  assign snapshot_read_fire  = issue_snapshot_read && command_fire;
+  assign used_delta_add      = close_record ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
+  assign used_delta_free     = done_record ? 25'(done_words) + 25'd1 : '0;
+  assign snapshot_delta_add  = close_snapshot ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
+  assign snapshot_delta_free = done_snapshot ? 25'(done_words) + 25'd1 : '0;
+
+  // Sequence the streams, the ring pointers and the slots
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      ring_up                 <= 1'b0;
+      intake                  <= IN_IDLE;
+      snapshot_intake         <= SN_IDLE;
+      port                    <= PORT_FREE;
+      out_state               <= OUT_IDLE;
+      snapshot_out_busy       <= 1'b0;
+      write_pointer           <= '0;
+      read_pointer            <= '0;
+      used_words              <= '0;
+      stored                  <= '0;
+      unread                  <= '0;
+      stored_records          <= '0;
+      read_in_flight          <= 1'b0;
+      slot_state              <= '0;
+      slot_descriptor         <= '0;
+      issue_slot              <= 1'b0;
+      send_slot               <= 1'b0;
+      snapshot_write_pointer  <= '0;
+      snapshot_read_pointer   <= '0;
+      snapshot_used           <= '0;
+      snapshot_unread         <= '0;
+      snapshot_read_in_flight <= 1'b0;
+      snapshot_slot_state     <= SLOT_FREE;
+      snapshot_bytes          <= '0;
+      pack_word               <= '0;
+      pack_count              <= '0;
+      pack_bytes              <= '0;
+      word_pending            <= 1'b0;
+      descriptor_pending      <= 1'b0;
+      descriptor_word         <= '0;
+      tx_count                <= '0;
+    end else begin
+      // Ring up and down
+      if (flush)
+        ring_up <= 1'b0;
+      else if (!ring_up && command_open && done_open && ready_seen)
+        ring_up <= 1'b1;
+
+      // Record intake. A ring write cut by the flush is discarded, counted
+      // once its last byte has passed.
+      case (intake)
+        IN_IDLE:
+          if (take_bypass)
+            intake <= IN_BYPASS;
+          else if (start_record_drop)
+            intake <= IN_DROP;
+          else if (start_record_write && command_fire)
+            intake <= IN_RING;
+        IN_BYPASS, IN_DROP:
+          if (record_frame_done)
+            intake <= IN_IDLE;
+        default:
+          if (cut_record_closed || close_record)
+            intake <= IN_IDLE;
+          else if (flush)
+            intake <= record_frame_done ? IN_IDLE : IN_DROP;
+      endcase
+
+      // Snapshot intake
+      case (snapshot_intake)
+        SN_IDLE:
+          if (start_snapshot_drop)
+            snapshot_intake <= SN_DROP;
+          else if (start_snapshot_write && command_fire)
+            snapshot_intake <= SN_RING;
+        SN_DROP:
+          if (snapshot_take && snapshot_last)
+            snapshot_intake <= SN_IDLE;
+        default:
+          if (cut_snapshot_closed || close_snapshot)
+            snapshot_intake <= SN_IDLE;
+          else if (flush)
+            snapshot_intake <= snapshot_take && snapshot_last ? SN_IDLE : SN_DROP;
+      endcase
+
+      // Pack the bytes of a ring write into words and close with the
+      // descriptor: length in bytes and the records of each block
+      if (flush) begin
+        port               <= PORT_FREE;
+        word_pending       <= 1'b0;
+        descriptor_pending <= 1'b0;
+        pack_count         <= '0;
+        pack_bytes         <= '0;
+      end else begin
+        if (start_record_write && command_fire)
+          port <= PORT_RECORD;
+        else if (start_snapshot_write && command_fire)
+          port <= PORT_SNAPSHOT;
+        else if (close_record || close_snapshot)
+          port <= PORT_FREE;
+
+        if (command_fire && port != PORT_FREE) begin
+          if (word_pending)
+            word_pending <= 1'b0;
+          else
+            descriptor_pending <= 1'b0;
+        end
+
+        if (pack_take) begin
+          pack_count <= pack_last ? 2'd0 : pack_count + 1'b1;
+          pack_bytes <= pack_last ? 11'd0 : pack_bytes + 1'b1;
+          // Align a short last word to the top
+          case (pack_count)
+            2'd0:    pack_word <= {pack_byte, 24'd0};
+            2'd1:    pack_word <= {pack_word[31:24], pack_byte, 16'd0};
+            2'd2:    pack_word <= {pack_word[31:16], pack_byte, 8'd0};
+            default: pack_word <= {pack_word[31:8], pack_byte};
+          endcase
+          if (pack_count == 2'd3 || pack_last)
+            word_pending <= 1'b1;
+          if (pack_last) begin
+            descriptor_pending <= 1'b1;
+            descriptor_word    <= port == PORT_RECORD ?
+                                  {5'd0, pack_bytes + 1'b1, intake_records[1], intake_records[0]} :
+                                  {5'd0, pack_bytes + 1'b1, 16'd0};
+          end
+        end
+      end
+
+      // Record ring bookkeeping
+      if (flush) begin
+        write_pointer  <= '0;
+        read_pointer   <= '0;
+        used_words     <= '0;
+        stored         <= '0;
+        unread         <= '0;
+        stored_records <= '0;
+        read_in_flight <= 1'b0;
+        issue_slot     <= out_state == OUT_SLOT ? !send_slot : send_slot;
+        for (int s = 0; s < 2; s++)
+          if (slot_state[s] != SLOT_SENDING)
+            slot_state[s] <= SLOT_FREE;
+        snapshot_write_pointer  <= '0;
+        snapshot_read_pointer   <= '0;
+        snapshot_used           <= '0;
+        snapshot_unread         <= '0;
+        snapshot_read_in_flight <= 1'b0;
+        if (snapshot_slot_state != SLOT_SENDING)
+          snapshot_slot_state <= SLOT_FREE;
+      end else begin
+        // A ring write counts as stored from its first command, and leaves
+        // the count when the MAC takes it from its slot
+        stored <= stored + 24'(start_record_write && command_fire) - 24'(take_slot);
+        unread <= unread + 24'(close_record) - 24'(record_read_fire);
+        used_words <= used_words + used_delta_add - used_delta_free;
+        for (int b = 0; b < 2; b++)
+          stored_records[b] <= stored_records[b] +
+                               (close_record ? 32'(descriptor_word[8*b +: 8]) : 32'd0) -
+                               (take_slot ? 32'(slot_descriptor[send_slot][8*b +: 8]) : 32'd0);
+        if (close_record)
+          write_pointer <= wrap(25'(write_pointer) + used_delta_add, 25'(RECORD_RING_WORDS));
+
+        // Reads of the record ring, one in flight at a time
+        if (record_read_fire) begin
+          read_in_flight         <= 1'b1;
+          slot_state[issue_slot] <= SLOT_READING;
+          issue_slot             <= !issue_slot;
+        end
+        if (done_record) begin
+          read_in_flight             <= 1'b0;
+          slot_state[done_slot]      <= SLOT_READY;
+          slot_descriptor[done_slot] <= done_data[31:0];
+          read_pointer               <= wrap(25'(read_pointer) + used_delta_free, 25'(RECORD_RING_WORDS));
+        end
+        if (take_slot)
+          slot_state[send_slot] <= SLOT_SENDING;
+
+        // Snapshot ring
+        snapshot_unread <= snapshot_unread + 24'(close_snapshot) - 24'(snapshot_read_fire);
+        snapshot_used   <= snapshot_used + snapshot_delta_add - snapshot_delta_free;
+        if (close_snapshot)
+          snapshot_write_pointer <= wrap(25'(snapshot_write_pointer) + snapshot_delta_add,
+                                         25'(SNAPSHOT_RING_WORDS));
+        if (snapshot_read_fire) begin
+          snapshot_read_in_flight <= 1'b1;
+          snapshot_slot_state     <= SLOT_READING;
+        end
+        if (done_snapshot) begin
+          snapshot_read_in_flight <= 1'b0;
+          snapshot_slot_state     <= SLOT_READY;
+          snapshot_bytes          <= done_data[26:16];
+          snapshot_read_pointer   <= wrap(25'(snapshot_read_pointer) + snapshot_delta_free,
+                                          25'(SNAPSHOT_RING_WORDS));
+        end
+        if (snapshot_take_slot)
+          snapshot_slot_state <= SLOT_SENDING;
+      end
+
+      // Frames towards the MAC
+      case (out_state)
+        OUT_IDLE:
+          if (take_slot)
+            out_state <= OUT_SLOT;
+          else if (take_bypass)
+            out_state <= OUT_BYPASS;
+        default:
+          if (out_take && record_last) begin
+            out_state <= OUT_IDLE;
+            tx_count  <= tx_count + 32'(out_record_total);
+            if (out_state == OUT_SLOT) begin
+              slot_state[send_slot] <= SLOT_FREE;
+              send_slot             <= !send_slot;
+            end
+          end
+      endcase
+
+      if (snapshot_take_slot)
+        snapshot_out_busy <= 1'b1;
+      else if (snapshot_out_busy && snapshot_out_valid && snapshot_out_ready && snapshot_out_last) begin
+        snapshot_out_busy   <= 1'b0;
+        snapshot_slot_state <= SLOT_FREE;
+      end
+    end
+
+endmodule

@@ -1,0 +1,194 @@
+// Ring commands in ref_clk
+module sdram_ring_port #(
+  parameter int RECORD_RING_BASE    = 'h000000,
+  parameter int RECORD_RING_WORDS   = 'hC00000,
+  parameter int SNAPSHOT_RING_BASE  = 'hC00000,
+  parameter int SNAPSHOT_RING_WORDS = 'h400000
+) (
+  input  logic        ref_clk,
+  input  logic        ref_rst,
+
+  // Commands from link_clk, served in order
+  input  logic        command_valid,
+  output logic        command_ready,
+  input  logic [33:0] command_data,
+  input  logic        command_open,
+
+  // Completed reads towards link_clk
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic [33:0] done_data,
+
+  // Slot memories
+  output logic        record_slot_write,
+  output logic        snapshot_slot_write,
+  output logic [9:0]  slot_address,
+  output logic [31:0] slot_data,
+
+  // Controller
+  output logic        request_valid,
+  input  logic        request_ready,
+  output logic        request_write,
+  output logic [23:0] request_address,
+  output logic [31:0] request_wdata,
+  input  logic        read_valid,
+  input  logic [31:0] read_data,
+  input  logic        sdram_ready
+);
+
+  localparam logic [1:0] KIND_START = 2'd0;
+  localparam logic [1:0] KIND_DATA  = 2'd1;
+  localparam logic [1:0] KIND_DESC  = 2'd2;
+  localparam logic [1:0] KIND_READ  = 2'd3;
+
+  typedef enum logic [2:0] {IDLE, WRITING, READ_DESC, READ_WORDS, COMPLETE, ABORT} state_t;
+
+  state_t      state;
+  logic        ring;
+  logic        slot;
+  logic [23:0] base;
+  logic [23:0] address;
+  logic [31:0] descriptor;
+  logic [8:0]  words;
+  logic [8:0]  issued;
+  logic [8:0]  returned;
+  logic [9:0]  outstanding;
+
+  logic [1:0]  kind;
+  logic [31:0] payload;
+
+  assign kind    = command_data[33:32];
+  assign payload = command_data[31:0];
+
+  // Next word of the ring, wrapping at its end
+  function automatic logic [23:0] next_word(input logic [23:0] word, input logic in_snapshot);
+    if (in_snapshot)
+      return word == 24'(SNAPSHOT_RING_BASE + SNAPSHOT_RING_WORDS - 1) ? 24'(SNAPSHOT_RING_BASE) : word + 1'b1;
+    return word == 24'(RECORD_RING_BASE + RECORD_RING_WORDS - 1) ? 24'(RECORD_RING_BASE) : word + 1'b1;
+  endfunction
+
+  // Controller requests come straight from the command at the FIFO head
+  // for writes, and from the read counter for reads
+  always_comb begin
+    request_valid   = 1'b0;
+    request_write   = 1'b0;
+    request_address = address;
+    request_wdata   = payload;
+    command_ready   = 1'b0;
+    case (state)
+      IDLE:
+        if (command_valid && command_open && sdram_ready) begin
+          if (kind == KIND_READ) begin
+            // Read the descriptor first
+            request_valid   = 1'b1;
+            request_address = payload[23:0];
+            command_ready   = request_ready;
+          end else if (kind == KIND_START) begin
+            command_ready = 1'b1;
+          end else begin
+            // Words of a write that was cut short
+            command_ready = 1'b1;
+          end
+        end
+      WRITING:
+        if (command_valid && command_open) begin
+          request_valid   = kind == KIND_DATA || kind == KIND_DESC;
+          request_write   = 1'b1;
+          request_address = kind == KIND_DESC ? base : address;
+          command_ready   = request_valid && request_ready;
+        end
+      READ_WORDS:
+        if (command_open) begin
+          request_valid = issued != words;
+        end
+      default: ;
+    endcase
+  end
+
+  assign done_valid = state == COMPLETE;
+  assign done_data  = {ring, slot, descriptor};
+
+  always_ff @(posedge ref_clk)
+    if (ref_rst) begin
+      state       <= IDLE;
+      ring        <= 1'b0;
+      slot        <= '0;
+      base        <= '0;
+      address     <= '0;
+      descriptor  <= '0;
+      words       <= '0;
+      issued      <= '0;
+      returned    <= '0;
+      outstanding <= '0;
+    end else begin
+      // Count the reads still coming back from the controller
+      outstanding <= outstanding + 10'(request_valid && request_ready && !request_write) - 10'(read_valid);
+
+      case (state)
+        IDLE:
+          if (command_valid && command_open && sdram_ready && command_ready) begin
+            ring <= payload[31];
+            base <= payload[23:0];
+            if (kind == KIND_START) begin
+              address <= next_word(payload[23:0], payload[31]);
+              state   <= WRITING;
+            end else if (kind == KIND_READ) begin
+              slot    <= payload[29];
+              address <= next_word(payload[23:0], payload[31]);
+              state   <= READ_DESC;
+            end
+          end
+        WRITING:
+          if (!command_open) begin
+            state <= ABORT;
+          end else if (command_valid) begin
+            // A new command without the descriptor ends the write
+            if (kind == KIND_START || kind == KIND_READ)
+              state <= IDLE;
+            else if (command_ready && kind == KIND_DATA)
+              address <= next_word(address, ring);
+            else if (command_ready)
+              state <= IDLE;
+          end
+        READ_DESC:
+          if (!command_open) begin
+            state <= ABORT;
+          end else if (read_valid) begin
+            // A slot holds 511 words at most
+            descriptor <= read_data;
+            words      <= read_data[26:16] > 11'd2044 ? 9'd511 : 9'((read_data[26:16] + 11'd3) >> 2);
+            issued     <= '0;
+            returned   <= '0;
+            state      <= READ_WORDS;
+          end
+        READ_WORDS:
+          if (!command_open) begin
+            state <= ABORT;
+          end else begin
+            if (request_valid && request_ready) begin
+              issued  <= issued + 1'b1;
+              address <= next_word(address, ring);
+            end
+            if (read_valid)
+              returned <= returned + 1'b1;
+            if (returned == words && issued == words)
+              state <= COMPLETE;
+          end
+        COMPLETE:
+          // A closed FIFO takes nothing, so the completion is dropped
+          if (done_ready || !command_open)
+            state <= IDLE;
+        default:
+          // Wait for the reads already issued, then take commands again
+          if (outstanding == 0 && !read_valid)
+            state <= IDLE;
+      endcase
+    end
+
+  // Write the returning words into the slot
+  assign slot_address        = {slot, returned};
+  assign slot_data           = read_data;
+  assign record_slot_write   = state == READ_WORDS && read_valid && !ring;
+  assign snapshot_slot_write = state == READ_WORDS && read_valid && ring;
+
+endmodule
