@@ -30,14 +30,22 @@
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
 ../rtl/nn_multiply.sv
+../rtl/outbound_parse.sv
+../rtl/outbound_ring.sv
 ../rtl/prep_normalize.sv
 ../rtl/prep_queue.sv
 ../rtl/prep_watermark.sv
 ../rtl/register_engine.sv
-../rtl/register_file.sv
 ../rtl/register_extension.sv
-../rtl/record_frame_tally.sv
+../rtl/register_file.sv
 ../rtl/reset_sync.sv
+../rtl/ring_registers.sv
+../rtl/ring_slot_reader.sv
+../rtl/ring_slots.sv
+../rtl/sdram_controller.sv
+../rtl/sdram_io.sv
+../rtl/sdram_ring.sv
+../rtl/sdram_ring_port.sv
 ../rtl/sync_bit.sv
 ../rtl/timebase.sv
 ../rtl/courante_top.sv

@@ -7,6 +7,8 @@ from decimal import Decimal, getcontext
 
 import numpy as np
 
+from model import ring
+
 # Time base in 2 ns units, as in the admission rule
 UNIT_NS = 2
 TICK_UNITS = 5
@@ -304,6 +306,33 @@ def print_case(result, analytic, compare=True):
     return rho
 
 
+def ring_drain(rng, pause_ms):
+    # Drain of the record ring after a pause at the full record rate of both
+    # blocks, against the bound P * live / (link - live)
+    failures = []
+    log(f"\n## Record ring, pause of {pause_ms:g} ms at {2 * NETWORK_RATE:,.0f} records/s")
+    start_us = 2000.0
+    pause = [(start_us, start_us + pause_ms * 1000.0)]
+    seconds = (start_us + 3.0 * pause_ms * 1000.0) * 1e-6
+    for label, record_bytes, frame_records in (("records", ring.RECORD_BYTES, ring.FRAME_RECORDS),
+                                               ("calibration", ring.CALIBRATION_BYTES,
+                                                ring.CALIBRATION_FRAME_RECORDS)):
+        times = ring.poisson_times(rng, 2 * NETWORK_RATE, seconds)
+        frames = ring.make_frames(times, frame_records=frame_records)
+        result = ring.simulate(frames, pause, record_bytes=record_bytes)
+        problems = ring.check(result, len(times))
+        bound = ring.drain_factor(2 * NETWORK_RATE, record_bytes)
+        live = ring.live_wire_fraction(2 * NETWORK_RATE, record_bytes)
+        drain = result.drain_us[0] / (pause_ms * 1000.0) if result.drain_us else float("nan")
+        log(f"{label}: live traffic at most {live * 1000:.0f} Mb/s, drain bound {bound:.2f} P, "
+            f"simulated {drain:.2f} P, {result.peak_stored} frames stored at the peak, "
+            f"{len(frames)} frames, {len(times)} records")
+        failures += [f"ring {label}: {problem}" for problem in problems]
+        if not result.drain_us or not drain <= bound:
+            failures.append(f"ring {label}: drain {drain:.2f} P above the bound {bound:.2f} P")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seconds", type=float, default=20.0)
@@ -311,6 +340,7 @@ def main():
     parser.add_argument("--overload-window", type=int, default=8)
     parser.add_argument("--overload-holdoff", type=int, default=0)
     parser.add_argument("--admit-limit", type=int, default=ADMIT_LIMIT)
+    parser.add_argument("--pause-ms", type=float, default=10.0)
     arguments = parser.parse_args()
     rng = np.random.default_rng(arguments.seed)
     failures = []
@@ -358,6 +388,8 @@ def main():
         failures.append("admission does not match the events-ahead rule")
     if overload.dropped == 0:
         failures.append("overload produced no drops")
+
+    failures += ring_drain(rng, arguments.pause_ms)
 
     for failure in failures:
         log(f"FAIL: {failure}")

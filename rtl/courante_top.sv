@@ -7,7 +7,11 @@ module courante_top
   parameter int LOCK_CYCLES      = 256,
   parameter int CAPTURE_TRAIN_WORDS  = 64,
   parameter int CAPTURE_SETTLE_WORDS = 256,
-  parameter int OUTBOUND_BUFFER_LOG2 = 12
+  parameter int OUTBOUND_BUFFER_LOG2 = 12,
+  // SDRAM clock 6 ns after ref_clk, from the interface budget of the SDRAM
+  // document
+  parameter int SDRAM_PHASE_STEPS    = 24,
+  parameter int RING_FRAME_LIMIT     = 'hFFFFFF
 ) (
   // ADC A, bank 7
   input  logic [15:0] adc_a_data_p,
@@ -68,9 +72,10 @@ module courante_top
   logic main_locked, link_locked;
 
   clock_reset #(
-    .POR_CYCLES       (POR_CYCLES),
-    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .LOCK_CYCLES      (LOCK_CYCLES)
+    .POR_CYCLES        (POR_CYCLES),
+    .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
+    .LOCK_CYCLES       (LOCK_CYCLES),
+    .SDRAM_PHASE_STEPS (SDRAM_PHASE_STEPS)
   ) clocks (
     .ref_in      (ref_clk_p),
     .phy_clk_in  (phy_clk),
@@ -257,39 +262,44 @@ module courante_top
   // Management is not used yet: MDC low, MDIO only listened to
   assign phy_mdc = 1'b0;
 
-  // SDRAM held idle. The clock runs from power-up, because the part needs a
-  // stable clock with CKE low before its initialization.
-  ODDRX1F sdram_ck_cell (
-    .SCLK (sdram_clk),
-    .RST  (1'b0),
-    .D0   (1'b1),
-    .D1   (1'b0),
-    .Q    (sdram_ck)
-  );
-
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-
-  // Hold the data bus in high impedance. The buffers are instantiated
-  // because the SystemVerilog front end does not infer tristates.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // SDRAM clock, command, address and data in the I/O cells
+  logic        sdram_cke_next;
+  logic        sdram_cs_n_next;
+  logic        sdram_ras_n_next;
+  logic        sdram_cas_n_next;
+  logic        sdram_we_n_next;
+  logic [1:0]  sdram_ba_next;
+  logic [12:0] sdram_a_next;
+  logic [3:0]  sdram_dqm_next;
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_drive;
   logic [31:0] sdram_dq_in;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_buffer
-    BB buffer (
-      .I (1'b0),
-      .T (1'b1),
-      .O (sdram_dq_in[bit_index]),
-      .B (sdram_dq[bit_index])
-    );
-  end
+  sdram_io sdram_cells (
+    .ref_clk     (ref_clk),
+    .sdram_clk   (sdram_clk),
+    .cke         (sdram_cke_next),
+    .cs_n        (sdram_cs_n_next),
+    .ras_n       (sdram_ras_n_next),
+    .cas_n       (sdram_cas_n_next),
+    .we_n        (sdram_we_n_next),
+    .ba          (sdram_ba_next),
+    .a           (sdram_a_next),
+    .dqm         (sdram_dqm_next),
+    .dq_out      (sdram_dq_out),
+    .dq_drive    (sdram_dq_drive),
+    .dq_in       (sdram_dq_in),
+    .sdram_ck    (sdram_ck),
+    .sdram_cke   (sdram_cke),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_ba    (sdram_ba),
+    .sdram_a     (sdram_a),
+    .sdram_dq    (sdram_dq),
+    .sdram_dqm   (sdram_dqm)
+  );
 
   // Settings and status from the link side
   block_config_t [1:0]         block_config;
@@ -575,7 +585,7 @@ module courante_top
   assign slave_rdata[3]  = '0;
   assign slave_status[3] = '0;
 
-  register_extension #(.PRESENT(4'b0000)) extension (
+  register_extension #(.PRESENT(4'b0100)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -590,13 +600,18 @@ module courante_top
   );
 
   // Merge, frames, MAC and registers
-  link_engine #(.OUTBOUND_BUFFER_LOG2(OUTBOUND_BUFFER_LOG2)) link (
+  link_engine #(
+    .OUTBOUND_BUFFER_LOG2 (OUTBOUND_BUFFER_LOG2),
+    .RING_FRAME_LIMIT     (RING_FRAME_LIMIT)
+  ) link (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .rx_clk            (rx_clk),
     .rx_rst            (rx_rst),
+    .ref_clk           (ref_clk),
+    .ref_rst           (ref_rst),
     .chain_rst         (chain_rst),
     .record_valid      (record_valid),
     .record_ready      (record_ready),
@@ -641,8 +656,24 @@ module courante_top
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),
     .ring_register_status  (slave_status[2]),
+    .snapshot_valid    (1'b0),
+    .snapshot_byte     (8'd0),
+    .snapshot_last     (1'b0),
+    .snapshot_ready    (),
+    .snapshot_discarded (),
+    .snapshot_block    (),
+    .sdram_cke         (sdram_cke_next),
+    .sdram_cs_n        (sdram_cs_n_next),
+    .sdram_ras_n       (sdram_ras_n_next),
+    .sdram_cas_n       (sdram_cas_n_next),
+    .sdram_we_n        (sdram_we_n_next),
+    .sdram_ba          (sdram_ba_next),
+    .sdram_a           (sdram_a_next),
+    .sdram_dqm         (sdram_dqm_next),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_drive    (sdram_dq_drive),
+    .sdram_dq_in       (sdram_dq_in),
     .reference_present (1'b0),
-    .sdram_ready       (1'b0),
     .txd               (txd),
     .tx_en             (tx_en),
     .tx_er             (tx_er),

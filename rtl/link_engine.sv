@@ -1,7 +1,11 @@
 // Merge and Ethernet link
 module link_engine
   import courante_pkg::*;
-#(parameter int OUTBOUND_BUFFER_LOG2 = 12)
+#(
+  parameter int OUTBOUND_BUFFER_LOG2 = 12,
+  parameter int RING_FRAME_LIMIT     = 'hFFFFFF,
+  parameter int SDRAM_INIT_CYCLES    = 20000
+)
 (
   input  logic                        proc_clk,
   input  logic                        proc_rst,
@@ -9,6 +13,8 @@ module link_engine
   input  logic                        link_rst,
   input  logic                        rx_clk,
   input  logic                        rx_rst,
+  input  logic                        ref_clk,
+  input  logic                        ref_rst,
   input  logic [1:0]                  chain_rst,
 
   // Records and watermarks, proc_clk
@@ -63,16 +69,34 @@ module link_engine
   input  logic [2:0]                  extension_status,
 
   // Ring registers, a slave of the extension decoder, link_clk
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        ring_register_request,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                        ring_register_done,
   output logic [31:0]                 ring_register_rdata,
   output logic [2:0]                  ring_register_status,
 
+  // Snapshot frames, link_clk
+  input  logic                        snapshot_valid,
+  input  logic [7:0]                  snapshot_byte,
+  input  logic                        snapshot_last,
+  output logic                        snapshot_ready,
+  output logic                        snapshot_discarded,
+  output logic                        snapshot_block,
+
+  // SDRAM command, address and data towards the I/O cells, ref_clk
+  output logic                        sdram_cke,
+  output logic                        sdram_cs_n,
+  output logic                        sdram_ras_n,
+  output logic                        sdram_cas_n,
+  output logic                        sdram_we_n,
+  output logic [1:0]                  sdram_ba,
+  output logic [12:0]                 sdram_a,
+  output logic [3:0]                  sdram_dqm,
+  output logic [31:0]                 sdram_dq_out,
+  output logic                        sdram_dq_drive,
+  input  logic [31:0]                 sdram_dq_in,
+
   // Status, asynchronous
   input  logic                        reference_present,
-  input  logic                        sdram_ready,
 
   // RGMII cells
   output logic [7:0]                  txd,
@@ -182,6 +206,8 @@ module link_engine
   logic [1:0][31:0]     output_add;
   logic                 records_sent_valid;
   logic [1:0][7:0]      records_sent;
+  logic                 drop_add_valid;
+  logic [1:0][31:0]     drop_add;
 
   link_accounting accounting (
     .proc_clk           (proc_clk),
@@ -205,8 +231,8 @@ module link_engine
     .fifo_read_block    (outbound_data[BLOCK_BIT]),
     .records_sent_valid (records_sent_valid),
     .records_sent       (records_sent),
-    .drop_add_valid     (1'b0),
-    .drop_add           ('0),
+    .drop_add_valid     (drop_add_valid),
+    .drop_add           (drop_add),
     .count_amount       (count_amount),
     .records_add        (records_add),
     .output_add         (output_add)
@@ -325,37 +351,98 @@ module link_engine
   logic        record_frame_sent;
   logic        link_paused;
 
+  // Outbound stage: straight to the MAC, or through the record ring while
+  // the link is paused or the ring holds frames. Snapshots always go
+  // through their own ring.
+  logic        record_valid_out;
+  logic [7:0]  record_byte_out;
+  logic        record_last_out;
+  logic        record_ready_out;
+  logic        record_start;
+  logic        snapshot_out_valid;
+  logic [7:0]  snapshot_out_byte;
+  logic        snapshot_out_last;
+  logic        snapshot_out_ready;
+  logic        snapshot_out_start;
+  logic        snapshot_sent;
+  logic [23:0] ring_frames;
+  logic        ring_holds_frames;
+  logic        sdram_ready;
+
+  sdram_ring #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) ring (
+    .link_clk           (link_clk),
+    .link_rst           (link_rst),
+    .ref_clk            (ref_clk),
+    .ref_rst            (ref_rst),
+    .frame_valid        (frame_valid),
+    .frame_byte         (frame_byte),
+    .frame_last         (frame_last),
+    .frame_ready        (frame_ready),
+    .snapshot_valid     (snapshot_valid),
+    .snapshot_byte      (snapshot_byte),
+    .snapshot_last      (snapshot_last),
+    .snapshot_ready     (snapshot_ready),
+    .paused             (link_paused),
+    .ring_frame_limit   (24'(RING_FRAME_LIMIT)),
+    .record_valid       (record_valid_out),
+    .record_byte        (record_byte_out),
+    .record_last        (record_last_out),
+    .record_ready       (record_ready_out),
+    .record_start       (record_start),
+    .snapshot_out_valid (snapshot_out_valid),
+    .snapshot_out_byte  (snapshot_out_byte),
+    .snapshot_out_last  (snapshot_out_last),
+    .snapshot_out_ready (snapshot_out_ready),
+    .snapshot_out_start (snapshot_out_start),
+    .records_sent_valid (records_sent_valid),
+    .records_sent       (records_sent),
+    .drop_add_valid     (drop_add_valid),
+    .drop_add           (drop_add),
+    .snapshot_discarded (snapshot_discarded),
+    .snapshot_block     (snapshot_block),
+    .snapshot_sent      (snapshot_sent),
+    .ring_frames        (ring_frames),
+    .ring_holds_frames  (ring_holds_frames),
+    .sdram_ready        (sdram_ready),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_ba           (sdram_ba),
+    .sdram_a            (sdram_a),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_drive     (sdram_dq_drive),
+    .sdram_dq_in        (sdram_dq_in)
+  );
+
   link_arbiter arbiter (
     .link_clk             (link_clk),
     .link_rst             (link_rst),
     .dest_mac             (dest_mac),
-    .record_valid         (frame_valid),
-    .record_byte          (frame_byte),
-    .record_last          (frame_last),
-    .record_ready         (frame_ready),
+    .record_valid         (record_valid_out),
+    .record_byte          (record_byte_out),
+    .record_last          (record_last_out),
+    .record_ready         (record_ready_out),
     .response_valid       (response_valid),
     .response_byte        (response_byte),
     .response_last        (response_last),
     .response_ready       (response_ready),
     .response_destination (response_destination),
+    .snapshot_valid       (snapshot_out_valid),
+    .snapshot_byte        (snapshot_out_byte),
+    .snapshot_last        (snapshot_out_last),
+    .snapshot_ready       (snapshot_out_ready),
     .payload_valid        (payload_valid),
     .payload_byte         (payload_byte),
     .payload_last         (payload_last),
     .payload_ready        (payload_ready),
     .payload_destination  (payload_destination),
     .frame_start          (frame_start),
+    .record_start         (record_start),
+    .snapshot_start       (snapshot_out_start),
     .record_frame_sent    (record_frame_sent)
-  );
-
-  // Records of each block in the record frames that the transmitter takes
-  record_frame_tally sent_tally (
-    .link_clk           (link_clk),
-    .link_rst           (link_rst),
-    .byte_valid         (frame_valid && frame_ready),
-    .byte_data          (frame_byte),
-    .byte_last          (frame_last),
-    .records_sent_valid (records_sent_valid),
-    .records_sent       (records_sent)
   );
 
   mac_tx transmitter (
@@ -376,13 +463,19 @@ module link_engine
     .tx_er               (tx_er)
   );
 
-  // The rings are not built, so their registers stay unclaimed
-  logic ring_holds_frames;
-
-  assign ring_holds_frames    = 1'b0;
-  assign ring_register_done   = 1'b0;
-  assign ring_register_rdata  = '0;
-  assign ring_register_status = '0;
+  // RING_FRAMES, RING_PEAK and SNAPSHOT_FRAMES
+  ring_registers ring_status (
+    .link_clk      (link_clk),
+    .link_rst      (link_rst),
+    .request       (ring_register_request),
+    .write         (extension_write),
+    .address       (extension_address),
+    .done          (ring_register_done),
+    .rdata         (ring_register_rdata),
+    .status        (ring_register_status),
+    .ring_frames   (ring_frames),
+    .snapshot_sent (snapshot_sent)
+  );
 
   // Registers
   register_file registers (

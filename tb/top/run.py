@@ -20,13 +20,15 @@ TB = ROOT / "tb" / "top"
 HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 STREAM_START_TAG = 1000
-TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "tb_top.sv"]
+RING_FRAMES_SHORT = 8
+TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "../common/sdram_model.sv",
+              "tb_top.sv"]
 
 FRAME_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_header", "record_count",
                 "running_count", "padding", "record_order", "record_match", "tx_error", "frame_gap"]
 RUN_CHECKS = ["first_access", "power_up", "response", "setup_response", "sample_clock",
               "latency", "counter_identity", "counter_records_sent", "counters_model",
-              "frames_sent", "frames_bad", "pauses_received"]
+              "frames_sent", "frames_bad", "pauses_received", "sdram_timing"]
 SEQUENCE_CHECKS = ["response_time", "sequence_reject", "sequence_replay", "replay_needs_tag",
                    "replay_not_executed",
                    "active_set_write", "bad_fcs_ignored", "reset_reject", "reset_hello",
@@ -94,6 +96,8 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
         command += [f"-DCAPTURE_TRAIN_WORDS={train_words}", f"-DCAPTURE_SETTLE_WORDS={4 * train_words}"]
     if buffer_log2:
         command.append(f"-DOUTBOUND_BUFFER_LOG2={buffer_log2}")
+        # Hold few frames in the record ring, so that a short pause fills it
+        command.append(f"-DRING_FRAME_LIMIT={RING_FRAMES_SHORT}")
     build_dir.mkdir(parents=True, exist_ok=True)
     log(f"build: verilator{' with line coverage' if coverage else ''}"
         f"{f', lane training of {train_words} words' if train_words else ''}"

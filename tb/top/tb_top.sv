@@ -92,6 +92,9 @@ module tb_top;
 `ifdef OUTBOUND_BUFFER_LOG2
     , .OUTBOUND_BUFFER_LOG2 (`OUTBOUND_BUFFER_LOG2)
 `endif
+`ifdef RING_FRAME_LIMIT
+    , .RING_FRAME_LIMIT     (`RING_FRAME_LIMIT)
+`endif
   ) dut (
     .adc_a_data_p       (adc_a_data),
     .adc_a_frame_p      (adc_a_frame),
@@ -131,6 +134,20 @@ module tb_top;
     .sdram_a            (sdram_a),
     .sdram_dq           (sdram_dq),
     .sdram_dqm          (sdram_dqm)
+  );
+
+  // SDRAM part with its timing checks
+  sdram_model sdram (
+    .ck    (sdram_ck),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dq    (sdram_dq),
+    .dqm   (sdram_dqm)
   );
 
   // ADC models

@@ -375,6 +375,8 @@
           $sformatf("%0d symbols with TX_ER", host_rx.error_symbols));
     check("frame_gap", host_rx.short_gaps == 0,
           $sformatf("%0d gaps shorter than 12 bytes", host_rx.short_gaps));
+    check("sdram_timing", sdram.violations == 0,
+          $sformatf("%0d SDRAM timing violations", sdram.violations));
     report_latency();
     $display("tb: %0d record frames, %0d + %0d records, %0d + %0d missing, %0d + %0d unchecked",
              record_frames, received[0], received[1], missing[0], missing[1], unchecked[0],

@@ -24,6 +24,15 @@ module link_tb;
   end
   always #3997 rx_clk = ~rx_clk;
 
+  // Reference for the SDRAM ring, with the SDRAM clock 6 ns behind it
+  logic ref_clk   = 1'b0;
+  logic sdram_clk = 1'b0;
+  logic ref_rst   = 1'b1;
+
+  always #5000 ref_clk = ~ref_clk;
+  always @(ref_clk) sdram_clk <= #6000 ref_clk;
+  initial #200000 ref_rst = 1'b0;
+
   logic proc_rst = 1'b1;
   logic link_rst = 1'b1;
   logic rx_rst   = 1'b1;
@@ -60,8 +69,39 @@ module link_tb;
 
   logic                        extension_request;
 
-  link_engine dut (
+  // SDRAM behind the record ring, initialized in 3 us instead of 200 us
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_drive;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  logic [31:0] sdram_dq_out, sdram_dq_in;
+  logic        pin_ck, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [3:0]  pin_dqm;
+  wire  [31:0] pin_dq;
+
+  sdram_io sdram_cells (
+    .ref_clk, .sdram_clk, .cke (sdram_cke), .cs_n (sdram_cs_n), .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n), .we_n (sdram_we_n), .ba (sdram_ba), .a (sdram_a), .dqm (sdram_dqm),
+    .dq_out (sdram_dq_out), .dq_drive (sdram_dq_drive), .dq_in (sdram_dq_in),
+    .sdram_ck (pin_ck), .sdram_cke (pin_cke), .sdram_cs_n (pin_cs_n), .sdram_ras_n (pin_ras_n),
+    .sdram_cas_n (pin_cas_n), .sdram_we_n (pin_we_n), .sdram_ba (pin_ba), .sdram_a (pin_a),
+    .sdram_dq (pin_dq), .sdram_dqm (pin_dqm)
+  );
+
+  sdram_model #(.T_INIT(2900.0)) sdram (
+    .ck (pin_ck), .cke (pin_cke), .cs_n (pin_cs_n), .ras_n (pin_ras_n), .cas_n (pin_cas_n),
+    .we_n (pin_we_n), .ba (pin_ba), .a (pin_a), .dq (pin_dq), .dqm (pin_dqm)
+  );
+
+  link_engine #(.SDRAM_INIT_CYCLES(300)) dut (
     .proc_clk, .proc_rst, .link_clk, .link_rst, .rx_clk, .rx_rst, .chain_rst ({2{proc_rst}}),
+    .ref_clk, .ref_rst,
+    .snapshot_valid (1'b0), .snapshot_byte ('0), .snapshot_last (1'b0), .snapshot_ready (),
+    .snapshot_discarded (), .snapshot_block (),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq_out, .sdram_dq_drive, .sdram_dq_in,
     .record_valid, .record_ready, .record_data, .record_time, .watermark,
     .count_drop_output,
     .count_trigger, .count_pileup, .count_record,
@@ -76,7 +116,7 @@ module link_tb;
     .extension_done (extension_request), .extension_rdata ('0), .extension_status (3'd2),
     .ring_register_request (1'b0), .ring_register_done (), .ring_register_rdata (),
     .ring_register_status (),
-    .reference_present (1'b1), .sdram_ready (1'b0),
+    .reference_present (1'b1),
     .txd, .tx_en, .tx_er, .rxd, .rx_dv, .rx_er
   );
 
@@ -521,7 +561,7 @@ module link_tb;
       @(posedge proc_clk);
     repeat (200) @(posedge link_clk);
     send_pause(16'h0000);
-    repeat (30000) @(posedge link_clk);
+    repeat (100000) @(posedge link_clk);
     operations = {};
     push_bytes(operations, 40'h01_00001017, 5);
     push_bytes(operations, 40'h01_00001417, 5);

@@ -7,10 +7,14 @@ mkdir -p "$build"
 
 sources="$root/rtl/courante_pkg.sv $root/rtl/sync_bit.sv $root/rtl/reset_sync.sv
   $root/rtl/cdc_fifo.sv $root/rtl/crc32.sv $root/rtl/link_count_cross.sv $root/rtl/link_count_source.sv $root/rtl/link_counters.sv
-  $root/rtl/link_accounting.sv $root/rtl/record_frame_tally.sv
+  $root/rtl/link_accounting.sv $root/rtl/outbound_parse.sv $root/rtl/outbound_ring.sv
+  $root/rtl/ring_registers.sv $root/rtl/ring_slot_reader.sv $root/rtl/ring_slots.sv $root/rtl/sdram_controller.sv
+  $root/rtl/sdram_ring.sv $root/rtl/sdram_ring_port.sv
   $root/rtl/link_config_copy.sv $root/rtl/link_status_fetch.sv $root/rtl/merge.sv
   $root/rtl/frame_assembler.sv $root/rtl/link_arbiter.sv $root/rtl/mac_tx.sv $root/rtl/mac_rx.sv
   $root/rtl/register_file.sv $root/rtl/register_extension.sv $root/rtl/link_engine.sv
+  $root/rtl/sdram_io.sv $root/sim/ecp5/ODDRX1F.v $root/sim/ecp5/IDDRX1F.v $root/sim/ecp5/BB.v
+  $root/tb/common/sdram_model.sv
   $root/tb/unit/link/register_engine_standin.sv $root/tb/unit/link/link_tb.sv"
 
 # Elaborate the units as synthesis reads them

@@ -214,7 +214,9 @@
 
   // Long pause with a loaded ring, then the drain
   task automatic pause_and_drain();
-    int stored_peak;
+    int      stored_peak;
+    realtime drain_start;
+    longint  drain_bytes;
     restart();
     set_pause(16'hFFFF);
     for (int i = 0; i < 150; i++)
@@ -228,6 +230,13 @@
     check("status bit ring holds frames", ring_holds_frames, "not set with frames in the ring");
     send_response();
     set_pause(0);
+    drain_start = $realtime;
+    drain_bytes = wire_bytes;
+    while (ring_holds_frames)
+      @(posedge link_clk);
+    $display("ring: %0d frames drained in %0.1f us, %0.1f %% of the link", stored_peak,
+             ($realtime - drain_start) / 1.0e6,
+             100.0 * (wire_bytes - drain_bytes) * 8.0e3 / ($realtime - drain_start));
     for (int i = 0; i < 20; i++)
       send_records(5, 2);
     wait_quiet(2000000);

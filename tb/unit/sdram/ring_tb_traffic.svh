@@ -230,6 +230,15 @@
       end
     end
 
+  // Bytes on the wire, with preamble, header, FCS and gap
+  longint wire_bytes = 0;
+
+  always @(posedge link_clk)
+    if (tx_en)
+      wire_bytes++;
+    else if (transmitter.state == transmitter.GAP)
+      wire_bytes++;
+
   always @(posedge link_clk)
     if (link_rst)
       payload.delete();

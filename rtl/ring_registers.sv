@@ -1,0 +1,58 @@
+// Ring registers
+module ring_registers (
+  input  logic        link_clk,
+  input  logic        link_rst,
+
+  // One operation from the extension decoder, address and write held
+  input  logic        request,
+  input  logic        write,
+  input  logic [23:0] address,
+  output logic        done,
+  output logic [31:0] rdata,
+  output logic [2:0]  status,
+
+  input  logic [23:0] ring_frames,
+  input  logic        snapshot_sent
+);
+
+  localparam logic [23:0] RING_FRAMES     = 24'h000048;
+  localparam logic [23:0] RING_PEAK       = 24'h000049;
+  localparam logic [23:0] SNAPSHOT_FRAMES = 24'h00004A;
+  localparam logic [2:0]  STATUS_DONE     = 3'd0;
+  localparam logic [2:0]  STATUS_BAD      = 3'd2;
+
+  // SNAPSHOT_FRAMES is a counter, cleared at power-up only
+  logic [31:0] snapshot_frames = '0;
+  logic [23:0] peak;
+
+  always_ff @(posedge link_clk)
+    if (snapshot_sent)
+      snapshot_frames <= snapshot_frames + 1'b1;
+
+  // A read of RING_PEAK starts the next peak from the present count
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      peak <= '0;
+    else if (request && !write && address == RING_PEAK)
+      peak <= ring_frames;
+    else if (ring_frames > peak)
+      peak <= ring_frames;
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      done   <= 1'b0;
+      rdata  <= '0;
+      status <= STATUS_DONE;
+    end else begin
+      done   <= request;
+      rdata  <= '0;
+      status <= write ? STATUS_BAD : STATUS_DONE;
+      case (address)
+        RING_FRAMES:     rdata <= 32'(ring_frames);
+        RING_PEAK:       rdata <= 32'(ring_frames > peak ? ring_frames : peak);
+        SNAPSHOT_FRAMES: rdata <= snapshot_frames;
+        default:         status <= STATUS_BAD;
+      endcase
+    end
+
+endmodule
