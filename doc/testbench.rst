@@ -42,19 +42,26 @@ Run the short cases and the planted faults, as CI does, with::
 
     make test-top
 
-The target builds the bench into ``build/tb_top/short``, writes the
-stimulus of every case with ``model.stimulus``, runs two cases at a time and
-ends with the line ``N passed, M failed``. Each case prints its progress, and
-its full log is in ``build/tb_top/short/runs/<case>/tb.log``.
+The target builds the bench once into ``build/tb_top/short``, writes the
+stimulus of every case with ``model.stimulus``, runs ``TOP_JOBS`` cases at a
+time (3 by default) and ends with the line ``N passed, M failed``. Each case
+prints its progress, and its full log is in
+``build/tb_top/short/runs/<case>/tb.log``.
 
-Run the long case with::
+Run the long cases with::
 
-    make long LONG_US=5000
+    make long LONG_RUNS=8 LONG_US=1250
 
-It builds with the lane training of the RTL defaults and streams ``LONG_US``
-microseconds at 1,000,000 triggers per second per block. The latency of every
-record goes to ``build/tb_top/long/runs/long/latency.txt``, and the run ends
-with the median, the 90, 99 and 99.9 % points and the maximum.
+It builds with the lane training of the RTL defaults and runs ``LONG_RUNS``
+cases side by side, each streaming ``LONG_US`` microseconds at 1,000,000
+triggers per second per block with its own seed. The latency of every
+record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
+with the latency distribution over all records, the counters of each block
+summed over the runs with their identity and the clean events lost
+(DROPS_QUEUE, DROPS_RESET and DROPS_OUTPUT), and the same rates from the
+rate model of ``model/rate.py`` for one second at the same arrival rate. It
+fails if any case fails, if a record is later than 100 us, if the identity
+breaks or if a clean event is lost.
 
 Measure the RTL line coverage of the short cases with::
 
@@ -74,9 +81,9 @@ are left out. The target fails below 90 %.
    * - ``--cases``
      - all short cases
      - names of the cases to run
-   * - ``--long``, ``--duration-us``
-     - off, 2000
-     - the long case and its stream length
+   * - ``--long``, ``--runs``, ``--duration-us``
+     - off, 1, 2000
+     - the long cases, how many side by side, and the stream length of each
    * - ``--coverage``
      - off
      - build with line coverage into ``build/tb_top/coverage``
@@ -97,7 +104,7 @@ are left out. The target fails below 90 %.
      - time allowed from power-up until STATUS shows both PLLs and both ADCs
    * - ``--jobs``
      - 2
-     - runs at the same time, at most 2
+     - runs at the same time, and Verilator build threads up to 8
    * - ``--wall-limit-s``
      - 1800
      - stop a run that takes longer, which fails it
@@ -273,21 +280,25 @@ Checks
    * - ``record_count``, ``padding``
      - 1 to 61 records, payload exactly the records or 46 bytes, padding zero
    * - ``running_count``
-     - each frame's running count equals the records of all earlier frames
+     - each frame's running count equals the records of all earlier frames since the last link_clk reset
+   * - ``running_restart``, ``frame_cut``
+     - the first record frame after a link_clk reset has running count 0, and at most one frame with a bad FCS ends between the reset and the first access after it
    * - ``record_order``
      - timestamps rise across both blocks, block A first on a tie
    * - ``record_match``
      - every record equals the next one of the model's merged stream, all 24 bytes, allowing only for records that the image counted as dropped
    * - ``records_complete``, ``output_drops``
-     - no expected record missing, and DROPS_OUTPUT of each block equals the records of that block that did not arrive
+     - no expected record missing, and DROPS_OUTPUT of each block plus its records counted in RECORDS but not received equals the records of that block that did not arrive
    * - ``latency``
      - every record leaves within 100 us of its timestamp, measured to the end of its frame on the wire, with the mean, maximum and a 5 us histogram in the log
    * - ``counter_identity``
      - TRIGGERS = RECORDS + PILEUPS + the five drop counters, modulo 2\ :sup:`32`, per block
    * - ``counter_records_sent``
-     - RECORDS equals the records of that block on the wire
+     - RECORDS equals the records of that block on the wire, plus at most the records of a frame that a link_clk reset cut off
    * - ``counters_model``
-     - all eight counters of each block equal the model's
+     - TRIGGERS, PILEUPS and the coarse, queue, fine and reset drops of each block equal the model's, and RECORDS plus DROPS_OUTPUT equals the model's RECORDS
+   * - ``counters_read``, ``counters_kept``
+     - the counter response is complete, and a link_clk reset leaves every counter as it was
    * - ``frames_sent``, ``frames_bad``, ``pauses_received``
      - FRAMES_SENT equals the record frames seen, FRAMES_BAD the bad frames sent and PAUSES_RECEIVED the PAUSE frames sent
    * - ``first_access``, ``power_up``
@@ -295,7 +306,7 @@ Checks
    * - ``response``, ``setup_response``
      - every response byte except the FCS, with request status, number, host tag and expected number
    * - ``sample_clock``
-     - both forwarded sample clocks high on even ticks only
+     - both forwarded sample clocks high on even ticks only, counted from the first rising edge after power-up or a ref_clk reset
    * - ``response_time``
      - a STATUS read during the stream is answered within 30 us of the end of the request
    * - ``sequence_reject``, ``sequence_replay``, ``replay_needs_tag``, ``replay_not_executed``
@@ -306,22 +317,35 @@ Checks
      - a request with a bad FCS gets no response
    * - ``reset_reject``, ``reset_hello``
      - after a link_clk reset, a repeat of the last request is rejected with expected number 0, and an empty request with number 0 is executed
+   * - ``reset_refused``
+     - during a reset, a CAPTURE_STATUS read gets operation status 3 (proc_clk), or a request gets no response (rx_clk, link_clk, osc_clk)
+   * - ``first_access_after_reset``
+     - the access made when the reset ends, see "Resets of one domain"
    * - ``pause_quiet``, ``pause_resume``, ``pause_drops``
      - no frame starts from 13 us after a PAUSE until a PAUSE of 0 quanta, the first frame follows that resume within 15 us, and the pause was long enough to make output drops
    * - ``outage_seen``, ``realign``
-     - STATUS bit 2 clears while ADC A is silent, and STATUS bits 3 to 0 return afterwards
+     - the ADC's STATUS aligned bit clears while its output is stopped, and STATUS bits 3 to 0 return afterwards
 
 Each record that arrives must equal the next expected record of the merged
 stream. Expected records may be skipped, and every skipped record counts as
 missing for its block, which ``records_complete`` and ``output_drops`` then
-judge. In the reset case block A's records born from 3 us before the outage
-are not matched, and block A's counters are checked for the identity only.
-In the pause case RECORDS plus DROPS_OUTPUT must equal the model's RECORDS,
-and the other counters the model's.
+judge. After an ADC outage that block's records born from 3 us before the
+outage are not matched, and after a reset of proc_clk, ref_clk or osc_clk
+those of both blocks born from 100 us before the reset, because they may
+still have been inside the chain. Such records are checked for order only,
+and the block's counters for the identity only. The model loses nothing in
+the outbound path, so RECORDS plus DROPS_OUTPUT is compared with the
+model's RECORDS in every case, and ``output_drops`` judges the drops. A run
+that prints ``%Error`` anywhere in a line (an RTL assertion) fails.
 
 
 Cases
 -----
+
+The cases are rows of ``SHORT_CASES`` in ``tb/top/run.py``: name, stream
+length, seed, plusargs, the checks that must report and the checks that
+must fail. You add a case by adding a row. ``make test-top`` runs
+``TOP_JOBS`` cases at a time (3 by default).
 
 .. list-table::
    :header-rows: 1
@@ -331,22 +355,65 @@ Cases
      - Steps
    * - ``normal``
      - 250 us at 1.15 x 10\ :sup:`6` interactions per second per block (about 1,000,000 triggers and 400,000 events in the coarse window per second), seed 1
-     - at 30 % of the stream: STATUS read, REQUESTS_RECEIVED read, a request five numbers ahead, a repeat of the last request with its own tag and with another one, REQUESTS_RECEIVED read, a block write to the active set, a request with a bad FCS. After the counters, the PHY clock stops for 3 us, which resets link_clk, and the repeat and the empty request follow.
+     - at 30 % of the stream: STATUS read, REQUESTS_RECEIVED read, a request five numbers ahead, a repeat of the last request with its own tag and with another one, REQUESTS_RECEIVED read, a block write to the active set, a request with a bad FCS. After the counters, the PHY clock stops for 3 us, which resets link_clk, the repeat and the empty request follow, and the counters are read again.
    * - ``pause``
      - 300 us, seed 2
      - at 30 %: PAUSE of 120 us, the same PAUSE again 60 us later, a PAUSE of 0 quanta 96 us after that. Records born from 100 us before the pause until 156 us after the resume are left out of the latency check.
-   * - ``reset``
-     - 250 us, seed 3
-     - at 40 %: ADC A's output stops for 4 us, STATUS is read throughout, then the bench waits for the lanes to realign. Block A's records born from 3 us before the outage on are checked for order only.
+   * - ``reset``, ``reset_b``
+     - 250 us, seeds 3 and 8
+     - at 40 %: ADC A's (B's) output and bit clock stop for 4 us, which resets its gearing domain, STATUS is read throughout, then the bench waits for the lanes to realign.
+   * - ``reset_proc``, ``reset_ref``, ``reset_link``, ``reset_rx``, ``reset_osc``
+     - 250 us, seeds 9, 10, 11, 13 and 14
+     - at 40 %: the domain is held in reset for 10 us through its reset hook, a request is made during the reset, and an access follows when the reset ends
+   * - ``link_stop``
+     - 250 us, seed 12
+     - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
    * - ``faults``
      - 80 us, seed 4
      - the normal steps with three planted faults, see below
    * - ``checks``
      - 60 us, seed 5
-     - no run: crafted frames and counters go straight into the checkers, see below
-   * - ``long``
-     - ``LONG_US``, seed 7
+     - no run: crafted frames, responses and values go straight into the checkers, see below
+   * - ``long1`` to ``longN``
+     - ``LONG_US`` each, seeds 7 onwards
      - the normal steps, full lane training, every latency written out
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+No port resets a single domain, so the bench holds the reset request of the
+domain in ``clock_reset`` (``ref_request``, ``proc_request``,
+``link_request``, ``rx_request``, or ``power_on`` for osc_clk) with a
+``force``, as the clock monitor will through the hold inputs. These hooks
+and the wait for the domain's reset to end are the only places where the
+bench reaches inside the image. ``link_stop`` and the ADC outages use the
+ports alone. The access when the reset ends is made through the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Access when the reset ends
+     - Expected
+   * - ref_clk
+     - a zeroing pulse that rises half a tick after the first reference edge after ref_rst ends
+     - STATUS bit 4 (unsynchronized) clear 1 us later
+   * - proc_clk
+     - a CAPTURE_STATUS read of both blocks sent when proc_rst ends
+     - operation status 0
+   * - link_clk, osc_clk
+     - an empty request with number 0 sent when link_rst ends
+     - executed, and the first record frame after it has running count 0
+   * - rx_clk
+     - a read of ID whose preamble starts on the first RXC edge after rx_rst ends
+     - executed with the next sequence number
+   * - ADC gearing
+     - the samples after realignment, taken by the front end
+     - STATUS bits 3 to 0 return
+
+The accounting is judged in every one of these cases by
+``counter_identity``, ``counter_records_sent`` and, where the records stay
+exact, ``output_drops``.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -363,18 +430,24 @@ each makes its own check fail:
   ``running_count``, ``records_complete`` and ``output_drops`` fail as well.
 
 The ``checks`` case (``+case=checks``) loads the stimulus and, before the
-image is out of reset, feeds the frame checker with crafted record frames: a
-bad preamble, a bad FCS, a 60-byte frame, another EtherType, a wrong source
-address, a wrong running count, padding that is not zero, two records out of
-order, a record that the model does not have, a record 150 us late, a frame
-inside a pause window and a count of 62. It then raises the TX_ER, short gap
-and sample clock counters, compares a response that differs in one byte, and
-checks a counter response that breaks the identity and every other counter
-rule. The case passes only if each of the 24 checks that these inputs
-address fails. The TX_ER, gap and sample clock steps raise the counters
-directly, so they show the reporting and not the detection. The checks of
-the register sequence, the pause timing and the outage have no planted
-fault in the bench.
+image is out of reset, feeds every checker with a bad input: record frames
+with a bad preamble, a bad FCS, 60 bytes, another EtherType, a wrong source
+address, a wrong running count, padding that is not zero, two records out
+of order, a record that the model does not have, a record 150 us late, a
+frame inside a pause window and a count of 62, two frames cut off by one
+link reset and a frame after it that does not restart the running count.
+It drives symbols with TX_ER and a gap of 5 symbols into a second RGMII
+decoder, and gives the sample clock check both pins high on an odd tick. It
+compares a response that differs in one byte under the name of every check
+that compares responses, and gives every judgement of the run sequence
+(power-up, response time, replay, request count, operation status, unanswered
+request, reset reject, synchronization after a ref_clk reset, pause resume
+and drops, outage, realignment) a value that breaks it. Last it checks a
+counter response that breaks the identity and every other counter rule,
+two counter responses that differ, and a counter response that is too
+short. The case passes only if each of the 46 checks in
+``SELF_TEST_CHECKS`` fails. The only check without a planted input is
+``timeout``, which reports a failure whenever it reports at all.
 
 
 Results

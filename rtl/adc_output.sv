@@ -23,7 +23,9 @@ module adc_output (
   // tag_base is held from before tag_valid rises until the next capture reset
   sync_bit tag_sync (.clk(proc_clk), .in(tag_valid), .out(tag_ready));
 
-  assign read_ready = started;
+  // Take at most one vector every other cycle. The FIFO fills while the tag
+  // is measured, and the front end needs a free cycle after every sample.
+  assign read_ready = started && !sample_valid;
 
   always_ff @(posedge proc_clk) begin
     if (rst) begin
@@ -32,17 +34,17 @@ module adc_output (
       sample_valid  <= 1'b0;
       capture_ready <= 1'b0;
     end else begin
-      sample_valid  <= read_valid && started;
+      sample_valid  <= read_valid && read_ready;
       capture_ready <= started;
       if (!started && tag_ready) begin
         started  <= 1'b1;
         next_tag <= tag_base;
-      end else if (read_valid && started) begin
+      end else if (read_valid && read_ready) begin
         next_tag <= next_tag + 48'd2;
       end
     end
 
-    if (read_valid && started) begin
+    if (read_valid && read_ready) begin
       samples    <= read_data;
       sample_tag <= next_tag;
     end

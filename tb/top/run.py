@@ -36,7 +36,12 @@ SELF_TEST_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_head
                     "pause_quiet", "record_count", "tx_error", "frame_gap", "sample_clock",
                     "response", "counter_identity", "counter_records_sent", "counters_model",
                     "output_drops", "frames_sent", "frames_bad", "pauses_received",
-                    "records_complete"]
+                    "records_complete", "frame_cut", "running_restart", "first_access",
+                    "setup_response", "sequence_reject", "replay_needs_tag", "reset_hello",
+                    "first_access_after_reset", "power_up", "response_time", "pause_resume",
+                    "pause_drops", "outage_seen", "realign", "sequence_replay",
+                    "replay_not_executed", "active_set_write", "reset_refused",
+                    "bad_fcs_ignored", "reset_reject", "counters_kept", "counters_read"]
 
 
 @dataclass
@@ -50,20 +55,43 @@ class Case:
     timeout_us: float = 5000.0
 
 
+RESET_CHECKS = ["first_access_after_reset", "counter_identity"]
+
+# Short cases, one row each: name, stream in us, seed, plusargs, checks that
+# must report, checks that must fail (planted faults) and the simulated time
+# limit in us. Rows may be added in any order.
+SHORT_CASES = [
+    ("normal", 250, 1, ["+case=normal", "+first_access_edge=3"],
+     ["records_complete", "output_drops"] + SEQUENCE_CHECKS, [], 5000),
+    ("pause", 300, 2, ["+case=pause", "+first_access_edge=4", "+pause_us=120"],
+     ["pause_quiet", "pause_resume", "pause_drops", "output_drops"], [], 5000),
+    ("reset", 250, 3, ["+case=reset", "+first_access_edge=5", "+outage_us=4"],
+     ["records_complete", "outage_seen", "realign", "output_drops"], [], 6000),
+    ("reset_b", 250, 8, ["+case=reset", "+first_access_edge=5", "+outage_us=4", "+outage_block=1"],
+     ["records_complete", "outage_seen", "realign", "output_drops"], [], 6000),
+    ("reset_proc", 250, 9, ["+case=domain_reset", "+reset_domain=proc", "+reset_us=10"],
+     RESET_CHECKS + ["reset_refused"], [], 5000),
+    ("reset_ref", 250, 10, ["+case=domain_reset", "+reset_domain=ref", "+reset_us=10"],
+     RESET_CHECKS, [], 5000),
+    ("reset_link", 250, 11, ["+case=domain_reset", "+reset_domain=link", "+reset_us=10"],
+     RESET_CHECKS + ["reset_refused", "running_restart", "output_drops"], [], 5000),
+    ("link_stop", 250, 12, ["+case=domain_reset", "+reset_domain=link_stop", "+reset_us=3"],
+     RESET_CHECKS + ["reset_refused", "running_restart", "output_drops"], [], 5000),
+    ("reset_rx", 250, 13, ["+case=domain_reset", "+reset_domain=rx", "+reset_us=10"],
+     RESET_CHECKS + ["reset_refused", "records_complete", "output_drops"], [], 5000),
+    ("reset_osc", 250, 14, ["+case=domain_reset", "+reset_domain=osc", "+reset_us=10"],
+     RESET_CHECKS + ["reset_refused"], [], 5000),
+    ("faults", 80, 4, ["+case=normal", "+first_access_edge=6", "+inject_record",
+                       "+inject_counter", "+inject_fcs"],
+     [], ["record_match", "counters_model", "fcs"], 5000),
+    ("checks", 60, 5, ["+case=checks"], [], SELF_TEST_CHECKS, 5000),
+]
+
+
 def short_cases():
-    return {
-        "normal": Case(250, 1.15e6, 1, ["+case=normal", "+first_access_edge=3"],
-                       ["records_complete", "output_drops"] + SEQUENCE_CHECKS),
-        "pause": Case(300, 1.15e6, 2, ["+case=pause", "+first_access_edge=4", "+pause_us=120"],
-                      ["pause_quiet", "pause_resume", "pause_drops", "output_drops"]),
-        "reset": Case(250, 1.15e6, 3, ["+case=reset", "+first_access_edge=5", "+outage_us=4"],
-                      ["records_complete", "outage_seen", "realign", "output_drops"],
-                      timeout_us=6000.0),
-        "faults": Case(80, 1.15e6, 4, ["+case=normal", "+first_access_edge=6", "+inject_record",
-                                       "+inject_counter", "+inject_fcs"],
-                       must_fail=["record_match", "counters_model", "fcs"]),
-        "checks": Case(60, 1.15e6, 5, ["+case=checks"], must_fail=SELF_TEST_CHECKS),
-    }
+    return {name: Case(duration, 1.15e6, seed, list(plusargs), list(checks), list(must_fail),
+                       float(timeout))
+            for name, duration, seed, plusargs, checks, must_fail, timeout in SHORT_CASES}
 
 
 def log(message):
@@ -247,7 +275,7 @@ def run_case(name, case, binary, directory, options, printer):
             elif re.match(r"tb: \d+ checks passed, \d+ failed", line):
                 summary = line
                 printer(f"{name}: {line[4:]}")
-            elif line.startswith("%Error"):
+            elif "%Error" in line:
                 assertions += 1
                 if assertions <= 3:
                     printer(f"{name}: {line}")
@@ -288,12 +316,16 @@ def run_case(name, case, binary, directory, options, printer):
     return ok, checks
 
 
-def latency_report(path):
+def latency_report(paths):
     values = []
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if len(words) == 3:
-            values.append(float(words[2]) / 1000.0)
+    for path in paths:
+        if not Path(path).exists():
+            log(f"long: {path} is missing")
+            return False
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) == 3:
+                values.append(float(words[2]) / 1000.0)
     if not values:
         log("long: no latencies recorded")
         return False
@@ -307,6 +339,56 @@ def latency_report(path):
     return over == 0
 
 
+COUNTER_LINE = re.compile(r"tb: block ([AB]) counters \(module/model\):(.*)")
+
+
+def long_report(folders, duration_us):
+    # Sum the counters of every run, per block, and compare with the rate model
+    totals = {block: {} for block in "AB"}
+    for folder in folders:
+        found = 0
+        for line in (folder / "tb.log").read_text().splitlines() if (folder / "tb.log").exists() else []:
+            match = COUNTER_LINE.match(line)
+            if match:
+                found += 1
+                for name, module, _ in re.findall(r"(\w+) (\d+)/(\d+)", match.group(2)):
+                    totals[match.group(1)][name] = totals[match.group(1)].get(name, 0) + int(module)
+        if found < 2:
+            log(f"long: {folder.name} reported no counters")
+            return False
+    stream_s = len(folders) * duration_us * 1e-6
+    ok = latency_report([folder / "latency.txt" for folder in folders])
+    log(f"long: {len(folders)} runs, {stream_s * 1e3:g} ms of stream per block in total")
+    for block, counters in totals.items():
+        outcomes = sum(value for name, value in counters.items() if name != "TRIGGERS")
+        lost = counters["DROPS_QUEUE"] + counters["DROPS_RESET"] + counters["DROPS_OUTPUT"]
+        log(f"long: block {block}: " + ", ".join(f"{name} {value}" for name, value in counters.items()))
+        log(f"long: block {block}: identity {counters['TRIGGERS']} = {outcomes}, "
+            f"clean events lost {lost}")
+        log(f"long: block {block}: {counters['TRIGGERS'] / stream_s:,.0f} triggers/s, "
+            f"{counters['PILEUPS'] / stream_s:,.0f} pile-up counts/s, "
+            f"{(counters['RECORDS'] + counters['DROPS_FINE']) / stream_s:,.0f} events/s "
+            f"through the network")
+        ok = ok and outcomes == counters["TRIGGERS"] and lost == 0
+
+    # The event-level rate model at the same arrival rate, for comparison
+    from model import rate
+    import numpy as np
+    analytic = rate.front_end_analytic(rate.TRIGGER_RATE)
+    result = rate.run_case(np.random.default_rng(7), "rate model", rate.TRIGGER_RATE,
+                           rate.NETWORK_RATE, 1.0)
+    latency = result.wait_us + rate.fixed_latency_us()
+    log(f"long: rate model, 1 s at {rate.TRIGGER_RATE:,.0f} arrivals/s: "
+        f"{result.front.triggers:,.0f} triggers/s (analytic {analytic['triggers']:,.0f}), "
+        f"{result.front.pileups:,.0f} pile-up counts/s, {result.admitted:,.0f} events/s "
+        f"through the network, {result.dropped} dropped")
+    log(f"long: rate model latency to the record: median {np.percentile(latency, 50):.2f} us, "
+        f"99 % {np.percentile(latency, 99):.2f} us, 99.9 % {np.percentile(latency, 99.9):.2f} us, "
+        f"max {latency.max():.2f} us")
+    log(f"long: {'PASS' if ok else 'FAIL'}")
+    return ok
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="tb/top/run.py")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "tb_top")
@@ -314,7 +396,9 @@ def main(argv=None):
     parser.add_argument("--long", action="store_true",
                         help="one long run at 1,000,000 triggers per second per block")
     parser.add_argument("--duration-us", type=float, default=2000.0,
-                        help="stream length of the long run")
+                        help="stream length of each long run")
+    parser.add_argument("--runs", type=int, default=1,
+                        help="long runs side by side, each with its own seed")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
     parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
@@ -336,10 +420,12 @@ def main(argv=None):
 
     cases = short_cases()
     if arguments.long:
-        cases = {"long": Case(arguments.duration_us, 1.15e6, 7,
-                              ["+case=normal", "+latency_file=latency.txt"],
-                              ["records_complete", "output_drops"] + SEQUENCE_CHECKS,
-                              timeout_us=arguments.duration_us * 1.2 + 8000.0)}
+        cases = {f"long{index + 1}": Case(arguments.duration_us, 1.15e6, 7 + index,
+                                          ["+case=normal", "+latency_file=latency.txt"],
+                                          ["records_complete", "output_drops"] + SEQUENCE_CHECKS,
+                                          timeout_us=arguments.duration_us * 1.2 + 8000.0)
+                 for index in range(arguments.runs)}
+        arguments.jobs = max(arguments.jobs, arguments.runs)
         arguments.align_timeout_us = max(arguments.align_timeout_us, 6000.0)
         arguments.wall_limit_s = max(arguments.wall_limit_s, arguments.duration_us * 2.0 + 3600.0)
     elif arguments.cases:
@@ -363,12 +449,12 @@ def main(argv=None):
             binary = None
     else:
         binary = build(build_dir, arguments.rtl_list.resolve(), arguments.coverage, train_words,
-                       buffer_log2, min(arguments.jobs, 2))
+                       buffer_log2, max(2, min(arguments.jobs, 8)))
     if binary is None:
         log(f"0 passed, {len(cases)} failed")
         return 1
 
-    # Run the cases, at most two at a time
+    # Run the cases, up to --jobs at a time
     results = {}
     lock = threading.Lock()
 
@@ -393,14 +479,16 @@ def main(argv=None):
 
     queue = list(cases)
     threads = [threading.Thread(target=worker, args=(queue,))
-               for _ in range(max(1, min(arguments.jobs, 2)))]
+               for _ in range(max(1, arguments.jobs))]
     for thread in threads:
         thread.start()
     for thread in threads:
         thread.join()
 
-    if arguments.long and results.get("long"):
-        results["long"] = latency_report(build_dir / "runs" / "long" / "latency.txt")
+    if arguments.long:
+        folders = [build_dir / "runs" / name for name in cases]
+        if not long_report(folders, arguments.duration_us):
+            results["long1"] = False
 
     passed = sum(1 for ok in results.values() if ok)
     failed = len(cases) - passed

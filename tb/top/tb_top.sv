@@ -49,6 +49,9 @@ module tb_top;
   real     align_timeout_us;
   real     pause_us;
   real     outage_us;
+  int      outage_block;
+  string   reset_domain;
+  real     reset_us;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
@@ -175,6 +178,17 @@ module tb_top;
     .tx_ctl (rgmii_tx_ctl)
   );
 
+  // A second decoder that only the checker self-test drives
+  logic       probe_txc = 1'b0;
+  logic [3:0] probe_txd = '0;
+  logic       probe_ctl = 1'b0;
+
+  rgmii_monitor probe_rx (
+    .txc    (probe_txc),
+    .txd    (probe_txd),
+    .tx_ctl (probe_ctl)
+  );
+
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
   initial
@@ -229,9 +243,50 @@ module tb_top;
       pause_us = 120.0;
     if (!$value$plusargs("outage_us=%f", outage_us))
       outage_us = 4.0;
+    if (!$value$plusargs("outage_block=%d", outage_block))
+      outage_block = 0;
+    if (!$value$plusargs("reset_domain=%s", reset_domain))
+      reset_domain = "";
+    if (!$value$plusargs("reset_us=%f", reset_us))
+      reset_us = 10.0;
     if (!$value$plusargs("show=%d", show_limit))
       show_limit = 5;
   endfunction
+
+  // Testbench-only hooks: hold the reset request of one domain as the clock
+  // monitor will, because no port can reset a domain alone. Everything
+  // else the bench does goes through the ports.
+  task automatic hold_domain(input string domain, input bit hold);
+    if (hold)
+      case (domain)
+        "ref":  force dut.clocks.ref_request = 1'b1;
+        "proc": force dut.clocks.proc_request = 1'b1;
+        "link": force dut.clocks.link_request = 1'b1;
+        "rx":   force dut.clocks.rx_request = 1'b1;
+        "osc":  force dut.clocks.power_on = 1'b1;
+        default: $fatal(1, "tb: no reset hook for domain %s", domain);
+      endcase
+    else
+      case (domain)
+        "ref":  release dut.clocks.ref_request;
+        "proc": release dut.clocks.proc_request;
+        "link": release dut.clocks.link_request;
+        "rx":   release dut.clocks.rx_request;
+        "osc":  release dut.clocks.power_on;
+        default: ;
+      endcase
+  endtask
+
+  // Watch the domain resets, only to time the first access after each one
+  task automatic wait_reset_end(input string domain);
+    case (domain)
+      "ref":   wait (dut.ref_rst === 1'b0);
+      "proc":  wait (dut.proc_rst === 1'b0);
+      "link":  wait (dut.link_rst === 1'b0);
+      "rx":    wait (dut.rx_rst === 1'b0);
+      default: wait (dut.osc_rst === 1'b0);
+    endcase
+  endtask
 
   `include "tb_top_stream.svh"
   `include "tb_top_frames.svh"

@@ -15,6 +15,14 @@
   int              previous_block   = -1;
   int              inject_frame     = -1;
 
+  // A link_clk reset may cut off the frame on the wire, and the running
+  // count starts again at 0 after it
+  realtime         cut_from         = -1.0;
+  realtime         cut_to           = -1.0;
+  int              frames_cut       = 0;
+  int              cut_records [2]  = '{0, 0};
+  bit              running_restart  = 0;
+
   // Latency of every checked record, in 5 us bins up to 100 us
   realtime         latency_max      = 0.0;
   real             latency_sum      = 0.0;
@@ -83,6 +91,16 @@
       end
     end
 
+    if (!fcs_good(frame) && cut_from >= 0.0 && finish >= cut_from && finish <= cut_to) begin
+      frames_cut++;
+      check("frame_cut", frames_cut == 1, $sformatf("%0d frames cut off by the link reset", frames_cut));
+      if (frame.size() > HEADER && frame[HEADER] == 8'h01)
+        for (int index = 0; HEADER + 12 + 24 * index + 11 < frame.size() - 4; index++)
+          cut_records[frame[HEADER + 12 + 24 * index + 11] & 1]++;
+      $display("tb: frame of %0d bytes cut off by the link reset, %0d + %0d records in it",
+               frame.size(), cut_records[0], cut_records[1]);
+      return;
+    end
     if (!fcs_good(frame)) begin
       check("fcs", 0, $sformatf("frame of %0d bytes: %s", frame.size(),
                                bytes_hex(frame, 0, frame.size())));
@@ -130,6 +148,12 @@
     check("record_count", count >= 1 && count <= 61, $sformatf("%0d records", count));
 
     running = field(frame, HEADER + 4, 4);
+    if (running_restart) begin
+      check("running_restart", running == 0,
+            $sformatf("running count %0d in the first frame after the link reset", running));
+      running_count   = 0;
+      running_restart = 0;
+    end
     check("running_count", running == running_count,
           $sformatf("running count %0d where %0d was expected", running, running_count));
     running_count = (running + count) % 64'h1_0000_0000;

@@ -122,10 +122,6 @@
                           input int expected_number, input string check_name,
                           input realtime limit, output bit answered,
                           output byte_queue_t response, input int tag = -1);
-    byte_queue_t data;
-    byte_queue_t mask;
-    string       why;
-    bit          same;
     if (tag < 0)
       tag = host_tag;
     send_request(name, number, 0, tag);
@@ -134,11 +130,21 @@
       check(check_name, 0, $sformatf("no response to %s (sequence %0d)", name, number));
       return;
     end
+    judge_response(check_name, name, response, pattern, number, tag, expected_number);
+  endtask
+
+  // Compare a response with the pattern of a named request
+  function automatic void judge_response(input string check_name, input string name,
+                                         input byte_queue_t response, input string pattern,
+                                         input int number, input int tag,
+                                         input int expected_number);
+    byte_queue_t data;
+    byte_queue_t mask;
+    string       why;
     hex_pattern(expect_text[pattern], data, mask);
     patch_pattern(data, number, tag, expected_number);
-    same = response_matches(response, data, mask, why);
-    check(check_name, same, {name, ": ", why});
-  endtask
+    check(check_name, response_matches(response, data, mask, why), {name, ": ", why});
+  endfunction
 
   // Execute a request with the next sequence number
   task automatic execute(input string name, input string check_name, output byte_queue_t response);

@@ -40,6 +40,27 @@
       data[first + index] = 8'(value >> (24 - 8 * index));
   endfunction
 
+  // Checks that compare a response with a pattern
+  localparam string PATTERN_CHECKS [6] = '{"first_access", "setup_response", "sequence_reject",
+                                           "replay_needs_tag", "reset_hello",
+                                           "first_access_after_reset"};
+
+  // Drive symbols into the spare decoder, TX_CTL on the rising and the
+  // falling edge of TXC
+  task automatic probe_symbols(input int count, input logic rise, input logic fall);
+    repeat (count) begin
+      probe_txd = 4'h5;
+      probe_ctl = rise;
+      #(2000);
+      probe_txc = 1'b1;
+      #(2000);
+      probe_ctl = fall;
+      #(2000);
+      probe_txc = 1'b0;
+      #(2000);
+    end
+  endtask
+
   // Each step below must make one check fail
   task automatic self_test();
     byte_queue_t  frame;
@@ -103,18 +124,53 @@
     quiet_from = -1.0;
     check_frame(record_frame_of('{expected[9]}, 106, 62), finish, finish, 0);
 
-    // Decoder and clock counters, as the decoder would report them
-    host_rx.error_symbols++;
-    host_rx.short_gaps++;
-    clock_errors++;
+    // Two frames cut off at a link reset, then a frame that does not start
+    // the running count again
+    cut_from = finish - US;
+    cut_to   = finish + US;
+    frame = record_frame_of('{expected[9]}, 107, 1);
+    frame[frame.size() - 1] = ~frame[frame.size() - 1];
+    check_frame(frame, finish, finish, 0);
+    check_frame(frame, finish, finish, 0);
+    cut_from = -1.0;
+    running_restart = 1;
+    check_frame(record_frame_of('{expected[9]}, 5, 1), finish, finish, 0);
 
-    // A response that differs in one byte
+    // Symbols with TX_ER and a short gap into the spare decoder, and sample
+    // clocks high on an odd tick
+    probe_symbols(20, 1'b0, 1'b0);
+    probe_symbols(64, 1'b1, 1'b1);
+    probe_symbols(5, 1'b0, 1'b0);
+    probe_symbols(30, 1'b1, 1'b1);
+    probe_symbols(1, 1'b1, 1'b0);
+    probe_symbols(30, 1'b1, 1'b1);
+    probe_symbols(20, 1'b0, 1'b0);
+    judge_sample_clock(1'b1, 1'b1, 3);
+
+    // A response that differs in one byte, for every check that compares one
     hex_pattern(expect_text["hello"], data, mask);
     patch_pattern(data, 0, host_tag, 1);
     response = data;
     response[RESPONSE_STATUS] = 8'd2;
     same = response_matches(response, data, mask, why);
     check("response", same, why);
+    foreach (PATTERN_CHECKS[index])
+      judge_response(PATTERN_CHECKS[index], "hello", response, "hello", 0, host_tag, 1);
+
+    // Run checks on values that break them
+    judge_power_up(64'h7);
+    judge_response_time(31.0 * US);
+    judge_pause_resume(20.0 * US, 0.0);
+    judge_pause_drops(0);
+    judge_outage(1'b0);
+    judge_realign(64'h3);
+    judge_replay(1'b1, response, data);
+    judge_request_count(10, 15);
+    judge_operation_status("active_set_write", response, 2);
+    judge_operation_status("reset_refused", response, 3);
+    judge_unanswered("bad_fcs_ignored", 1'b1);
+    judge_reset_reject(1'b1, data);
+    judge_synchronized(64'h1F);
 
     // Counters that break the identity and disagree with everything else
     response.delete();
@@ -127,6 +183,15 @@
     put_word(response, RESPONSE_RESULTS + 76, record_frames + 99);
     put_word(response, RESPONSE_RESULTS + 84, bad_frames_sent + 5);
     put_word(response, RESPONSE_RESULTS + 88, pauses_sent + 5);
+    check_counters(response);
+
+    // Counters that changed over a link reset, and a counter response too short
+    data = response;
+    data[RESPONSE_RESULTS + 4] = ~data[RESPONSE_RESULTS + 4];
+    judge_counters_kept(data, response);
+    response.delete();
+    repeat (RESPONSE_RESULTS + 10)
+      response.push_back(8'h00);
     check_counters(response);
     check_complete();
     finish_run();

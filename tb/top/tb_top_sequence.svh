@@ -4,6 +4,88 @@
   int      bad_frames_sent = 0;
   bit      finished        = 0;
 
+  // Judgements of the run checks, also fed with bad inputs by the self-test
+  function automatic void judge_power_up(input longint unsigned status);
+    check("power_up", (status & 64'hF) == 64'hF,
+          $sformatf("STATUS %08x after %0.0f us", status, align_timeout_us));
+  endfunction
+
+  function automatic void judge_response_time(input realtime time_taken);
+    check("response_time", time_taken <= RESPONSE_LIMIT,
+          $sformatf("STATUS answered %0.2f us after the request", time_taken / US));
+  endfunction
+
+  function automatic void judge_pause_resume(input realtime first_start, input realtime resume);
+    check("pause_resume", first_start >= 0.0 && first_start - resume <= 15.0 * US,
+          first_start < 0.0 ? "no frame after the resume"
+          : $sformatf("first frame %0.2f us after the resume", (first_start - resume) / US));
+  endfunction
+
+  function automatic void judge_pause_drops(input longint unsigned drops);
+    check("pause_drops", drops > 0, "the pause was too short to fill the outbound buffer");
+  endfunction
+
+  function automatic void judge_outage(input bit seen_down);
+    check("outage_seen", seen_down, "the STATUS aligned bit stayed set while the ADC was stopped");
+  endfunction
+
+  function automatic void judge_realign(input longint unsigned status);
+    check("realign", (status & 64'hF) == 64'hF, $sformatf("STATUS %08x", status));
+  endfunction
+
+  function automatic void judge_replay(input bit answered, input byte_queue_t response,
+                                       input byte_queue_t stored);
+    byte_queue_t data;
+    byte_queue_t mask;
+    string       why;
+    bit          same;
+    data = stored;
+    foreach (data[index])
+      mask.push_back(8'hFF);
+    if (data.size() > RESPONSE_STATUS)
+      data[RESPONSE_STATUS] = 8'd1;
+    same = answered && response_matches(response, data, mask, why);
+    check("sequence_replay", same, answered ? why : "no response");
+  endfunction
+
+  function automatic void judge_request_count(input longint unsigned count_old,
+                                              input longint unsigned count_new);
+    check("replay_not_executed", count_new == count_old + 4,
+          $sformatf("REQUESTS_RECEIVED went from %0d to %0d over four requests", count_old,
+                    count_new));
+  endfunction
+
+  function automatic void judge_operation_status(input string name, input byte_queue_t response,
+                                                 input int status);
+    check(name, response.size() > RESPONSE_RESULTS + 1 && response[RESPONSE_RESULTS + 1] == 8'(status),
+          $sformatf("operation status %0d, not %0d",
+                    response.size() > RESPONSE_RESULTS + 1 ? response[RESPONSE_RESULTS + 1] : -1,
+                    status));
+  endfunction
+
+  function automatic void judge_unanswered(input string name, input bit answered);
+    check(name, !answered, "a request that must go unanswered was answered");
+  endfunction
+
+  function automatic void judge_reset_reject(input bit answered, input byte_queue_t response);
+    check("reset_reject", answered && response.size() > RESPONSE_STATUS
+          && response[RESPONSE_STATUS] == 8'd2 && field(response, RESPONSE_EXPECTED, 2) == 0,
+          answered ? $sformatf("status %0d, expected number %0d", response[RESPONSE_STATUS],
+                               field(response, RESPONSE_EXPECTED, 2))
+          : "no response after the link reset");
+  endfunction
+
+  function automatic void judge_synchronized(input longint unsigned status);
+    check("first_access_after_reset", (status & 64'h10) == 0,
+          $sformatf("STATUS %08x after a zeroing pulse in the first cycle", status));
+  endfunction
+
+  function automatic void judge_counters_kept(input byte_queue_t now_read,
+                                              input byte_queue_t earlier);
+    check("counters_kept", same_counters(now_read, earlier),
+          "the counters changed over the link reset");
+  endfunction
+
   // Patch the quanta into the PAUSE frame and send it
   task automatic send_pause(input int quanta);
     byte_queue_t frame;
@@ -84,8 +166,7 @@
     byte_queue_t     response;
     longint unsigned status;
     wait_status(64'hF, 10.0 * US, status);
-    check("power_up", (status & 64'hF) == 64'hF,
-          $sformatf("STATUS %08x after %0.0f us", status, align_timeout_us));
+    judge_power_up(status);
     $display("tb: STATUS %08x at %0.3f us", status, now_us());
     if ((status & 64'hF) != 64'hF)
       finish_run();
@@ -118,8 +199,7 @@
   task automatic traffic_read();
     byte_queue_t response;
     execute("status", "response", response);
-    check("response_time", response_time <= RESPONSE_LIMIT,
-          $sformatf("STATUS answered %0.2f us after the request", response_time / US));
+    judge_response_time(response_time);
     $display("tb: STATUS read during the stream answered in %0.2f us", response_time / US);
   endtask
 
@@ -151,9 +231,7 @@
     $display("tb: PAUSE of 0 quanta sent at %0.3f us", now_us());
 
     #(20.0 * US);
-    check("pause_resume", first_start_after >= 0.0 && first_start_after - resume <= 15.0 * US,
-          first_start_after < 0.0 ? "no frame after the resume"
-          : $sformatf("first frame %0.2f us after the resume", (first_start_after - resume) / US));
+    judge_pause_resume(first_start_after, resume);
   endtask
 
   // Stop block A's ADC output for a while
@@ -163,25 +241,123 @@
     realtime         outage;
     bit              seen_down;
     wait_stream_fraction(40);
-    outage          = $realtime;
-    inexact_from[0] = outage - 3.0 * US;
-    adc_enable[0]   = 1'b0;
-    $display("tb: ADC A output stopped at %0.3f us for %0.1f us", now_us(), outage_us);
+    outage                     = $realtime;
+    inexact_from[outage_block] = outage - 3.0 * US;
+    adc_enable[outage_block]   = 1'b0;
+    $display("tb: ADC %s output stopped at %0.3f us for %0.1f us", outage_block ? "B" : "A",
+             now_us(), outage_us);
 
     // STATUS during the outage, then wait for the lanes to come back
     seen_down = 0;
     while ($realtime < outage + outage_us * US) begin
       execute("status", "response", response);
-      if ((read_value(response) & 64'h4) == 0)
+      if ((read_value(response) & (64'h4 << outage_block)) == 0)
         seen_down = 1;
     end
-    adc_enable[0] = 1'b1;
-    $display("tb: ADC A output restarted at %0.3f us", now_us());
-    check("outage_seen", seen_down, "STATUS bit 2 stayed set while ADC A was stopped");
+    adc_enable[outage_block] = 1'b1;
+    $display("tb: ADC output restarted at %0.3f us", now_us());
+    judge_outage(seen_down);
 
     wait_status(64'hF, 2.0 * US, status);
-    check("realign", (status & 64'hF) == 64'hF, $sformatf("STATUS %08x", status));
+    judge_realign(status);
     $display("tb: STATUS %08x at %0.3f us after the outage", status, now_us());
+  endtask
+
+  // Reset of one domain in mid-traffic, then an access in the first cycle
+  // after the reset ends. The reset comes from a hook on the domain's reset
+  // request, or from stopping the PHY clock for link_stop.
+  task automatic domain_reset_case();
+    byte_queue_t response;
+    bit          answered;
+    realtime     outage;
+    string       domain;
+    bit          link_side;
+    bit          chain_side;
+
+    domain     = reset_domain == "link_stop" ? "link" : reset_domain;
+    link_side  = domain == "link" || domain == "osc";
+    chain_side = domain == "proc" || domain == "ref" || domain == "osc";
+    wait_stream_fraction(40);
+    outage = $realtime;
+    // Records born within the latency bound before the reset may still be
+    // inside the chain, so they are checked for order only
+    if (chain_side) begin
+      inexact_from[0] = outage - LATENCY_LIMIT;
+      inexact_from[1] = outage - LATENCY_LIMIT;
+    end
+    if (link_side) begin
+      cut_from        = outage;
+      cut_to          = outage + reset_us * US + 30.0 * US;
+      running_restart = 1;
+    end
+    if (reset_domain == "link_stop")
+      phy_running = 1'b0;
+    else
+      hold_domain(domain, 1'b1);
+    $display("tb: %s reset at %0.3f us for %0.1f us", reset_domain, now_us(), reset_us);
+
+    // A request during the reset
+    if (domain == "proc") begin
+      send_request("capture_status", next_sequence);
+      take_response(RESPONSE_LIMIT, answered, response);
+      if (answered)
+        judge_operation_status("reset_refused", response, 3);
+      else
+        check("reset_refused", 0, "no response to a CAPTURE_STATUS read during the reset");
+      if (answered)
+        next_sequence = (next_sequence + 1) % 65536;
+    end else if (domain == "rx" || link_side) begin
+      send_request("read_id", next_sequence);
+      take_response(0.5 * reset_us * US, answered, response);
+      judge_unanswered("reset_refused", answered);
+    end
+    wait ($realtime >= outage + reset_us * US);
+    if (reset_domain == "link_stop")
+      phy_running = 1'b1;
+    else
+      hold_domain(domain, 1'b0);
+
+    // First access after the reset, timed from the reset itself. After an
+    // osc_clk reset the link side waits for the PLL locks again.
+    wait_reset_end(domain);
+    if (domain == "osc")
+      wait_reset_end("link");
+    $display("tb: %s reset ended at %0.3f us", domain, now_us());
+    case (domain)
+      "ref": begin
+        @(negedge ref_clk_p);
+        sync_p = 1'b1;
+        repeat (16)
+          @(negedge ref_clk_p);
+        sync_p = 1'b0;
+        #(1.0 * US);
+        execute("status", "response", response);
+        judge_synchronized(read_value(response));
+      end
+      "rx": begin
+        @(posedge rgmii_rxc);
+        exchange("read_id", next_sequence, "read_id", (next_sequence + 1) % 65536,
+                 "first_access_after_reset", RESPONSE_LIMIT, answered, response);
+        if (answered)
+          next_sequence = (next_sequence + 1) % 65536;
+      end
+      "proc": begin
+        exchange("capture_status", next_sequence, "capture_status", (next_sequence + 1) % 65536,
+                 "first_access_after_reset", RESPONSE_LIMIT, answered, response);
+        if (answered) begin
+          next_sequence = (next_sequence + 1) % 65536;
+          $display("tb: CAPTURE_STATUS A %08x, B %08x after the reset", read_value(response, 0),
+                   read_value(response, 1));
+        end
+      end
+      default: begin
+        exchange("hello", 0, "hello", 1, "first_access_after_reset", RESPONSE_LIMIT, answered,
+                 response);
+        next_sequence = 1;
+      end
+    endcase
+    if (link_side)
+      cut_to = $realtime;
   endtask
 
   // Sequence numbers, replay, a refused write and a bad FCS
@@ -208,13 +384,7 @@
     // The stored response comes back with status replayed
     send_request(last_name, last_sequence);
     take_response(RESPONSE_LIMIT, answered, response);
-    data = last_response;
-    mask.delete();
-    foreach (data[index])
-      mask.push_back(8'hFF);
-    data[RESPONSE_STATUS] = 8'd1;
-    same = answered && response_matches(response, data, mask, why);
-    check("sequence_replay", same, answered ? why : "no response");
+    judge_replay(answered, response, last_response);
 
     // A replay needs the tag of the stored response
     exchange(last_name, last_sequence, "rejected", next_sequence, "replay_needs_tag",
@@ -222,21 +392,16 @@
 
     execute("read_requests", "response", response);
     count_after = read_value(response);
-    check("replay_not_executed", count_after == count_before + 4,
-          $sformatf("REQUESTS_RECEIVED went from %0d to %0d over four requests", count_before,
-                    count_after));
+    judge_request_count(count_before, count_after);
 
     // Only the shadow set may be written, so the records stay exact
     execute("active_write", "response", response);
-    check("active_set_write", response.size() > RESPONSE_RESULTS + 1
-          && response[RESPONSE_RESULTS + 1] == 8'd2,
-          $sformatf("a block write to the active weight set got status %0d, not 2",
-                    response.size() > RESPONSE_RESULTS + 1 ? response[RESPONSE_RESULTS + 1] : -1));
+    judge_operation_status("active_set_write", response, 2);
 
     send_request("read_id", next_sequence, 1);
     bad_frames_sent++;
     take_response(20.0 * US, answered, response);
-    check("bad_fcs_ignored", !answered, "a request with a bad FCS was answered");
+    judge_unanswered("bad_fcs_ignored", answered);
   endtask
 
   // A link reset between two requests invalidates the stored response
@@ -254,18 +419,13 @@
       send_request(last_name, last_sequence);
       take_response(5.0 * US, answered, response);
     end
-    check("reset_reject", answered && response.size() > RESPONSE_STATUS
-          && response[RESPONSE_STATUS] == 8'd2 && field(response, RESPONSE_EXPECTED, 2) == 0,
-          answered ? $sformatf("status %0d, expected number %0d", response[RESPONSE_STATUS],
-                               field(response, RESPONSE_EXPECTED, 2))
-          : "no response after the link reset");
+    judge_reset_reject(answered, response);
     exchange("hello", 0, "hello", 1, "reset_hello", 100.0 * US, answered, response);
     next_sequence = 1;
 
     // Counters are cleared at power-up only
     execute("counters", "response", response);
-    check("counters_kept", same_counters(response, counters_before),
-          "the counters changed over the link reset");
+    judge_counters_kept(response, counters_before);
   endtask
 
   // Counters over the link, against the model and the identity
@@ -316,32 +476,31 @@
       check("counter_identity", ((value[block][0] - total) & 64'hFFFF_FFFF) == 0,
             $sformatf("block %0d: %0d triggers, %0d records, pile-ups and drops", block,
                       value[block][0], total));
-      check("counter_records_sent", value[block][1] == received[block],
-            $sformatf("block %0d: RECORDS %0d, %0d records on the wire", block,
-                      value[block][1], received[block]));
+      // A frame that a link reset cut off counts either in RECORDS or in
+      // DROPS_OUTPUT, as long as it counts once
+      check("counter_records_sent", value[block][1] >= received[block]
+            && value[block][1] <= received[block] + cut_records[block],
+            $sformatf("block %0d: RECORDS %0d, %0d records on the wire, %0d in a cut frame", block,
+                      value[block][1], received[block], cut_records[block]));
       if (inexact_from[block] < 0.0)
-        check("output_drops", value[block][7] == missing[block],
+        check("output_drops", value[block][7] + value[block][1] - received[block] == missing[block],
               $sformatf("block %0d: DROPS_OUTPUT %0d, %0d records missing", block,
                         value[block][7], missing[block]));
 
-      // Compare with the model where the case allows it
+      // Compare with the model where the case allows it. The model loses
+      // nothing in the outbound path, so its records are the module's
+      // records and output drops, and output_drops judges the drops.
       equal = 1;
-      if (run_case == "pause") begin
+      if (inexact_from[block] < 0.0)
         for (int index = 0; index < 7; index++)
           if (index == 1 ? value[block][1] + value[block][7] != model_counter[block][1]
                          : value[block][index] != model_counter[block][index])
             equal = 0;
-      end else if (inexact_from[block] < 0.0) begin
-        for (int index = 0; index < 8; index++)
-          if (value[block][index] != model_counter[block][index])
-            equal = 0;
-      end
       check("counters_model", equal, $sformatf("block %0d differs from the model", block));
     end
 
     if (run_case == "pause")
-      check("pause_drops", value[0][7] + value[1][7] > 0,
-            "the pause was too short to fill the outbound buffer");
+      judge_pause_drops(value[0][7] + value[1][7]);
     global_at = RESPONSE_RESULTS + 76;
     check("frames_sent", field(response, global_at, 4) == record_frames,
           $sformatf("FRAMES_SENT %0d, %0d record frames seen", field(response, global_at, 4),
@@ -359,7 +518,7 @@
     for (int index = expected_next; index < expected.size(); index++)
       skip_expected(index);
     expected_next = expected.size();
-    check("records_complete", missing[0] + missing[1] == 0 || run_case == "pause",
+    check("records_complete", missing[0] + missing[1] == 0 || run_case == "pause" || cut_from >= 0.0,
           $sformatf("%0d + %0d records missing", missing[0], missing[1]));
   endfunction
 
@@ -371,10 +530,10 @@
     finished = 1;
     check_pass["sample_clock"] = int'(clock_checks - clock_errors);
     check_fail["sample_clock"] = clock_errors;
-    check("tx_error", host_rx.error_symbols == 0,
-          $sformatf("%0d symbols with TX_ER", host_rx.error_symbols));
-    check("frame_gap", host_rx.short_gaps == 0,
-          $sformatf("%0d gaps shorter than 12 bytes", host_rx.short_gaps));
+    check("tx_error", host_rx.error_symbols + probe_rx.error_symbols == 0,
+          $sformatf("%0d symbols with TX_ER", host_rx.error_symbols + probe_rx.error_symbols));
+    check("frame_gap", host_rx.short_gaps + probe_rx.short_gaps == 0,
+          $sformatf("%0d gaps shorter than 12 bytes", host_rx.short_gaps + probe_rx.short_gaps));
     report_latency();
     $display("tb: %0d record frames, %0d + %0d records, %0d + %0d missing, %0d + %0d unchecked",
              record_frames, received[0], received[1], missing[0], missing[1], unchecked[0],
@@ -446,9 +605,10 @@
     start_stream();
 
     case (run_case)
-      "pause":  pause_case();
-      "reset":  reset_case();
-      default:  sequence_case();
+      "pause":        pause_case();
+      "reset":        reset_case();
+      "domain_reset": domain_reset_case();
+      default:        sequence_case();
     endcase
 
     // Wait for the stream to end and its records to leave

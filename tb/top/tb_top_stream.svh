@@ -117,9 +117,20 @@
   realtime zero_time     = 0.0;
   int      clock_errors  = 0;
   longint  clock_checks  = 0;
+  longint  image_offset  = 0;
+  bit      image_restart = 0;
+  bit      image_stopped = 0;
 
   always @(posedge ref_clk_p)
     last_ref_rise = $realtime;
+
+  // Watch the image's ref_clk reset, which only the reset hooks cause after
+  // power-up, to know when its local time restarts
+  always @(posedge dut.ref_rst)
+    if (local_time >= 0) begin
+      image_restart = 1;
+      image_stopped = 0;
+    end
 
   always @(negedge ref_clk_p) begin
     if (local_time < 0) begin
@@ -131,12 +142,19 @@
     end else begin
       local_time++;
       tick_start = last_ref_rise;
-      clock_checks++;
-      if (adc_a_sample_clk != !local_time[0] || adc_b_sample_clk != !local_time[0]) begin
-        clock_errors++;
-        if (clock_errors <= show_limit)
-          $display("tb: FAIL sample_clock at %0.3f us: pins %b %b at local time %0d",
-                   now_us(), adc_a_sample_clk, adc_b_sample_clk, local_time);
+
+      // After a ref_clk reset the image's local time starts again at 2 on
+      // the first rising edge, and the bench keeps its own count
+      if (image_restart) begin
+        if (!adc_a_sample_clk)
+          image_stopped = 1;
+        else if (image_stopped) begin
+          image_offset  = local_time - 2;
+          image_restart = 0;
+          $display("tb: sample clocks restarted at %0.3f us", now_us());
+        end
+      end else begin
+        judge_sample_clock(adc_a_sample_clk, adc_b_sample_clk, local_time - image_offset);
       end
     end
     if (local_time == zero_tick)
@@ -148,6 +166,18 @@
       analog[1] = sample_at(1, local_time + 1);
     end
   end
+
+  // Both sample clocks are high exactly while local time is even
+  function automatic void judge_sample_clock(input logic pin_a, input logic pin_b,
+                                             input longint image_time);
+    clock_checks++;
+    if (pin_a !== !image_time[0] || pin_b !== !image_time[0]) begin
+      clock_errors++;
+      if (clock_errors <= show_limit)
+        $display("tb: FAIL sample_clock at %0.3f us: pins %b %b at local time %0d", now_us(),
+                 pin_a, pin_b, image_time);
+    end
+  endfunction
 
   function automatic logic [191:0] sample_at(input int block, input longint tag);
     longint index;

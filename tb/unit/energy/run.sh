@@ -31,7 +31,7 @@ if [ -z "$summary" ]; then
   echo "energy: no summary line"
   exit 1
 fi
-if grep -q '^%Error' "$build/energy.log"; then
+if grep -q '%Error' "$build/energy.log"; then
   echo "energy: assertion failed"
   exit 1
 fi

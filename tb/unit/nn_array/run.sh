@@ -36,7 +36,7 @@ for outputs in 3 4; do
     echo "nn_array: no summary line"
     exit 1
   fi
-  if grep -q '^%Error' "$work/nn_array.log"; then
+  if grep -q '%Error' "$work/nn_array.log"; then
     echo "nn_array: assertion failed"
     exit 1
   fi

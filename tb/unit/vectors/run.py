@@ -542,7 +542,7 @@ def build(name, build_root, vectors):
     if result.returncode != 0 or not binary.exists():
         log(f"{name}: build failed after {seconds:.0f} s, see {build_root / name / 'build.log'}")
         lines = (build_root / name / "build.log").read_text().splitlines()
-        errors = [line for line in lines if line.startswith("%Error")]
+        errors = [line for line in lines if "%Error" in line]
         for line in (errors[:6] if errors else lines[-15:]):
             log(f"  {line}")
         return None
@@ -571,7 +571,7 @@ def run_once(name, binary, data, seed, log_path):
               and summary["mismatches"] == 0 and summary["violations"] == 0
               and f"{name}: PASS" in output and "%Error" not in output)
     findings = [line for line in output.splitlines()
-                if line.startswith(("MISMATCH", "VIOLATION", "%Error", "%Warning"))
+                if line.startswith(("MISMATCH", "VIOLATION")) or "%Error" in line or "%Warning" in line
                 or "time-out" in line]
     if summary is None:
         findings.append(f"no RESULT line, exit status {code}")
