@@ -52,7 +52,8 @@ Run the long cases with::
 
     make long LONG_RUNS=8 LONG_US=1250
 
-It builds with the lane training of the RTL defaults and runs ``LONG_RUNS``
+It builds with the lane training of the RTL defaults, or with
+``LONG_TRAIN`` training words if you give it, and runs ``LONG_RUNS``
 cases side by side, each streaming ``LONG_US`` microseconds at 1,000,000
 triggers per second per block with its own seed. The latency of every
 record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
@@ -298,7 +299,7 @@ Checks
    * - ``counters_model``
      - TRIGGERS, PILEUPS and the coarse, queue, fine and reset drops of each block equal the model's, and RECORDS plus DROPS_OUTPUT equals the model's RECORDS
    * - ``counters_read``, ``counters_kept``
-     - the counter response is complete, and a link_clk reset leaves every counter as it was
+     - the counter response is complete, and a link_clk reset leaves every counter but REQUESTS_RECEIVED as it was
    * - ``frames_sent``, ``frames_bad``, ``pauses_received``
      - FRAMES_SENT equals the record frames seen, FRAMES_BAD the bad frames sent and PAUSES_RECEIVED the PAUSE frames sent
    * - ``first_access``, ``power_up``

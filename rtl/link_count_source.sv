@@ -20,13 +20,17 @@ module link_count_source #(
   logic [BITS-1:0] source_gray  = '0;
   logic [BITS-1:0] source_next;
   logic            step;
+  logic signed [AMOUNT_BITS+1:0] change;
   logic [BITS-1:0] gray_chain [3] = '{default: '0};
 
   assign step        = !dest_absent && (amount != '0 || backlog != '0);
   assign source_next = source_count + 1'b1;
 
+  // Form the small net change first, so that the backlog needs one adder
+  assign change = $signed({2'b00, amount}) - $signed((AMOUNT_BITS+2)'(step));
+
   always_ff @(posedge source_clk) begin
-    backlog <= backlog + 32'(amount) - 32'(step);
+    backlog <= backlog + 32'(change);
     if (step) begin
       source_count <= source_next;
       source_gray  <= source_next ^ (source_next >> 1);

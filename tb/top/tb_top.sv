@@ -52,6 +52,7 @@ module tb_top;
   int      outage_block;
   string   reset_domain;
   real     reset_us;
+  bit      reset_paused;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
@@ -249,6 +250,7 @@ module tb_top;
       reset_domain = "";
     if (!$value$plusargs("reset_us=%f", reset_us))
       reset_us = 10.0;
+    reset_paused = $test$plusargs("reset_paused");
     if (!$value$plusargs("show=%d", show_limit))
       show_limit = 5;
   endfunction

@@ -277,13 +277,25 @@
     domain     = reset_domain == "link_stop" ? "link" : reset_domain;
     link_side  = domain == "link" || domain == "osc";
     chain_side = domain == "proc" || domain == "ref" || domain == "osc";
-    wait_stream_fraction(40);
+
+    // With +reset_paused the link is paused from 20 % of the stream, so the
+    // outbound buffer and FIFO are full when the reset comes
+    if (reset_paused) begin
+      wait_stream_fraction(20);
+      send_pause(65535);
+      exempt_from = host_tx.last_frame_end - LATENCY_LIMIT;
+      exempt_to   = host_tx.last_frame_end + 1000.0 * US;
+      $display("tb: PAUSE of 65535 quanta sent at %0.3f us", now_us());
+      wait_stream_fraction(70);
+    end else begin
+      wait_stream_fraction(40);
+    end
     outage = $realtime;
     // Records born within the latency bound before the reset may still be
     // inside the chain, so they are checked for order only
     if (chain_side) begin
-      inexact_from[0] = outage - LATENCY_LIMIT;
-      inexact_from[1] = outage - LATENCY_LIMIT;
+      inexact_from[0] = reset_paused ? exempt_from : outage - LATENCY_LIMIT;
+      inexact_from[1] = inexact_from[0];
     end
     if (link_side) begin
       cut_from        = outage;
@@ -296,8 +308,8 @@
       hold_domain(domain, 1'b1);
     $display("tb: %s reset at %0.3f us for %0.1f us", reset_domain, now_us(), reset_us);
 
-    // A request during the reset
-    if (domain == "proc") begin
+    // A request during the reset, unless a pause would hold its response
+    if (!reset_paused && domain == "proc") begin
       send_request("capture_status", next_sequence);
       take_response(RESPONSE_LIMIT, answered, response);
       if (answered)
@@ -306,7 +318,7 @@
         check("reset_refused", 0, "no response to a CAPTURE_STATUS read during the reset");
       if (answered)
         next_sequence = (next_sequence + 1) % 65536;
-    end else if (domain == "rx" || link_side) begin
+    end else if (!reset_paused && (domain == "rx" || link_side)) begin
       send_request("read_id", next_sequence);
       take_response(0.5 * reset_us * US, answered, response);
       judge_unanswered("reset_refused", answered);
@@ -316,6 +328,10 @@
       phy_running = 1'b1;
     else
       hold_domain(domain, 1'b0);
+    if (reset_paused) begin
+      send_pause(0);
+      $display("tb: PAUSE of 0 quanta sent at %0.3f us", now_us());
+    end
 
     // First access after the reset, timed from the reset itself. After an
     // osc_clk reset the link side waits for the PLL locks again.
@@ -431,13 +447,17 @@
   // Counters over the link, against the model and the identity
   byte_queue_t counters_before;
 
-  // Compare the counter words of two counter responses
+  // Compare the counter words of two counter responses, all but
+  // REQUESTS_RECEIVED, which counts the requests in between
   function automatic bit same_counters(input byte_queue_t left, input byte_queue_t right);
     if (left.size() < RESPONSE_RESULTS + 92 || right.size() < RESPONSE_RESULTS + 92)
       return 0;
     for (int index = RESPONSE_RESULTS; index < RESPONSE_RESULTS + 92; index++)
-      if (left[index] != right[index])
+      if (left[index] != right[index] && (index < RESPONSE_RESULTS + 80 || index >= RESPONSE_RESULTS + 84)) begin
+        $display("tb: counter response byte %0d is %02x, was %02x", index - RESPONSE_RESULTS,
+                 left[index], right[index]);
         return 0;
+      end
     return 1;
   endfunction
 
