@@ -71,7 +71,8 @@ def main():
         for n in range(EVENTS):
             flags = BLOCK | int(sets[n]) << 1 | int(unsynchronized[n]) << 2 | int(clamped[n]) << 3
             record = frames.Record(
-                int(tag[n] - offset[n]) * 1024 - int(back[n]), int(corrected[n]), flags,
+                (int(tag[n] - offset[n]) & chain.TAG_MASK) * 1024 - int(back[n]),
+                int(corrected[n]), flags,
                 int(positions[n, 0]), int(positions[n, 1]), int(positions[n, 2]),
                 max(int(energy[n]), 0))
             data = int.from_bytes(frames.encode_record(record), "big")
