@@ -202,8 +202,10 @@ module link_engine
 
   assign outbound_valid = &half_read_valid;
 
-  // Accounting of every record from the energy stage to the wire
-  localparam int BLOCK_BIT = RECORD_BITS - 8 * 12;
+  // Accounting of every record from the energy stage to the wire. The block
+  // flag is bit 0 of record byte 11, and the record fills the top of the
+  // 64-byte field under the kind bit.
+  localparam int BLOCK_BIT = CAL_RECORD_BITS - 8 * 12;
 
   logic [1:0][6:0][9:0] count_amount;
   logic [1:0][7:0]      records_add;
