@@ -21,7 +21,12 @@ start-up and reset), ``adc_gearbox.sv`` (slip and word per lane),
 ``adc_align.sv`` (training and word search in sclk), ``adc_spi.sv`` (register
 writes to the ADC), ``adc_tag.sv`` (ref_clk measurement) and
 ``adc_output.sv`` (proc_clk output). The vectors cross to proc_clk in a
-``cdc_fifo`` of 16 entries.
+``cdc_fifo`` of 16 entries, written through its write register
+(``WRITE_STAGE``, clocks document, section "Dual-clock FIFO"), so that the
+write term of a strobe drives one register and not the 48 memory cells. The
+output loads ``samples`` and ``sample_tag`` on every proc_clk cycle, because
+they count only in the cycle of ``sample_valid``, and only the tag counter
+waits for the read term.
 
 
 Ports
@@ -424,7 +429,7 @@ Clock crossings
      - valid through two flip-flops, base held from one ref_clk cycle before valid until the next capture reset
    * - sclk to proc_clk
      - vectors
-     - cdc_fifo
+     - cdc_fifo with its write register
    * - sclk, osc_clk to proc_clk
      - status fields
      - two flip-flops per bit

@@ -257,6 +257,16 @@ For the ports this means:
   are zero.
 * ``write_open`` and ``read_open`` tell each side when its port is open.
 
+With ``WRITE_STAGE`` set, an accepted word is written into the memory and
+counted in the write pointer one cycle later, from a register. The accept
+term then drives that one register, and neither the memory enables nor the
+pointer wait for it. The full flag is registered from the write pointer, the
+word in that register and the seen read pointer, and it assumes that a word
+is accepted in the current cycle as well, so it never depends on the accept
+term. The FIFO then holds one word less than its depth at full write rate,
+and a word reaches the read side one write cycle later. Capture uses this
+form for its vector FIFO.
+
 The gray codes need a routed delay on every crossing below the shorter of the
 two clock periods. nextpnr has no constraint for that, so
 ``scripts/clock_report.py`` compares the worst path of every crossing in the
@@ -341,8 +351,11 @@ mid-traffic, and offers a word in the first cycle after every write reset.
 It checks that the words of each open period arrive complete and in order,
 that no stale word arrives after a reset, that no port moves a word during
 its own reset or after the window above, and that no control output is
-unknown. It fails when a side ignores the other's reset (writes while the
-read side is held in reset) or does not zero its pointer (stale words).
+unknown. It runs every ratio once with ``WRITE_STAGE`` clear and once with
+it set. It fails when a side ignores the other's reset (writes while the
+read side is held in reset) or does not zero its pointer (stale words), and
+with ``WRITE_STAGE`` set it fails (332 failures at the first ratio) when the
+full flag rises one word later than it must.
 
 Not covered: the PLL and I/O cell models are written from the primitive
 descriptions, not checked against silicon. In particular the one-cycle latency

@@ -227,7 +227,9 @@ module adc_capture
     assign vector[SAMPLE_BITS*c +: SAMPLE_BITS] = words[c];
   end
 
-  cdc_fifo #(.WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4)) vectors (
+  // Write through a register, so that the accept term of the gearing clock
+  // drives one register and neither the LUT RAM enables nor the pointers
+  cdc_fifo #(.WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4), .WRITE_STAGE(1'b1)) vectors (
     .write_clk   (sclk),
     .write_rst   (sclk_rst),
     .write_valid (write_valid),

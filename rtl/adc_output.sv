@@ -41,11 +41,13 @@ module adc_output (
         next_tag <= next_tag + 48'd2;
       end
     end
+  end
 
-    if (read_valid && started) begin
-      samples    <= read_data;
-      sample_tag <= next_tag;
-    end
+  // Load the vector and its tag on every cycle, because they count only
+  // with sample_valid. Only the tag counter then waits for the read term.
+  always_ff @(posedge proc_clk) begin
+    samples    <= read_data;
+    sample_tag <= next_tag;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 module cdc_fifo #(
   parameter int WIDTH       = 8,
   parameter int DEPTH_LOG2  = 4,
-  parameter int SYNC_STAGES = 2
+  parameter int SYNC_STAGES = 2,
+  parameter bit WRITE_STAGE = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -68,7 +69,6 @@ module cdc_fifo #(
   logic                write_fire;
   logic                write_zero;
   logic                full = 1'b0;
-  logic [PTR_BITS-1:0] write_gray_next;
 
   // Read side
   logic [1:0]          read_state;
@@ -121,26 +121,65 @@ module cdc_fifo #(
   assign write_fire     = write_valid && write_ready;
   assign write_zero     = write_state == CLOSING && closing(read_state_seen);
 
-  // Register the full flag from the next write pointer and the read pointer
-  // seen now. The read pointer only moves on, so the flag can only be early,
-  // never late, and the write enable no longer waits for the compare.
-  assign write_gray_next = write_zero ? '0 : write_fire ? to_gray(write_binary + 1'b1) : write_gray;
+  // Words go into the memory in the cycle they are accepted, or with
+  // WRITE_STAGE one cycle later from a register, so that the accept term
+  // drives one register and no memory enable or pointer.
+  logic                store_fire;
+  logic [WIDTH-1:0]    store_data;
 
-  always_ff @(posedge write_clk)
-    full <= write_gray_next == {~read_gray_seen[PTR_BITS-1 -: 2], read_gray_seen[PTR_BITS-3:0]};
+  if (WRITE_STAGE) begin : staged_write
+    logic                stored = 1'b0;
+    logic [WIDTH-1:0]    stored_data;
+    logic [PTR_BITS-1:0] read_binary_seen;
+    logic [PTR_BITS-1:0] used;
+
+    always_ff @(posedge write_clk) begin
+      stored      <= write_fire;
+      stored_data <= write_data;
+    end
+
+    assign store_fire = stored;
+    assign store_data = stored_data;
+
+    // Convert the seen read pointer and count the words stored or on their
+    // way. The flag assumes a word accepted in this cycle, so it never needs
+    // the accept term and the FIFO holds at most one word less.
+    always_comb
+      for (int i = 0; i < PTR_BITS; i++)
+        read_binary_seen[i] = ^(read_gray_seen >> i);
+
+    assign used = write_binary - read_binary_seen + PTR_BITS'(store_fire);
+
+    always_ff @(posedge write_clk)
+      full <= used >= PTR_BITS'(2**DEPTH_LOG2 - 1);
+  end else begin : direct_write
+    logic [PTR_BITS-1:0] write_gray_next;
+
+    assign store_fire = write_fire;
+    assign store_data = write_data;
+
+    // Register the full flag from the next write pointer and the read
+    // pointer seen now. The read pointer only moves on, so the flag can only
+    // be early, never late, and the write enable no longer waits for the
+    // compare.
+    assign write_gray_next = write_zero ? '0 : write_fire ? to_gray(write_binary + 1'b1) : write_gray;
+
+    always_ff @(posedge write_clk)
+      full <= write_gray_next == {~read_gray_seen[PTR_BITS-1 -: 2], read_gray_seen[PTR_BITS-3:0]};
+  end
 
   always_ff @(posedge write_clk)
     if (write_zero) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_fire) begin
+    end else if (store_fire) begin
       write_binary <= write_binary + 1'b1;
       write_gray   <= to_gray(write_binary + 1'b1);
     end
 
   always_ff @(posedge write_clk)
-    if (write_fire)
-      memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+    if (store_fire)
+      memory[write_binary[DEPTH_LOG2-1:0]] <= store_data;
 
   // Read port
   assign read_state_next = port_next(read_state, read_rst, write_state_seen);

@@ -6,6 +6,7 @@ module cdc_fifo_tb;
   parameter real    READ_PERIOD  = 10300.0;
   parameter int     SEED         = 1;
   parameter int     RESETS       = 200;
+  parameter bit     WRITE_STAGE  = 1'b0;
 
   localparam int DEPTH_LOG2  = 3;
   localparam int SYNC_STAGES = 2;
@@ -37,7 +38,8 @@ module cdc_fifo_tb;
   reset_sync write_reset (.clk(write_clk), .request(write_request), .rst(write_rst));
   reset_sync read_reset  (.clk(read_clk),  .request(read_request),  .rst(read_rst));
 
-  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SYNC_STAGES(SYNC_STAGES)) dut (.*);
+  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SYNC_STAGES(SYNC_STAGES),
+             .WRITE_STAGE(WRITE_STAGE)) dut (.*);
 
   task automatic check(input bit condition, input string what);
     if (condition)
@@ -137,8 +139,8 @@ module cdc_fifo_tb;
 
   initial begin
     random_state = SEED;
-    $display("cdc_fifo: write period %0.1f ns, read period %0.1f ns, seed %0d",
-             WRITE_PERIOD / 1000.0, READ_PERIOD / 1000.0, SEED);
+    $display("cdc_fifo: write period %0.1f ns, read period %0.1f ns, seed %0d, write stage %0d",
+             WRITE_PERIOD / 1000.0, READ_PERIOD / 1000.0, SEED, WRITE_STAGE);
     #(50 * READ_PERIOD);
     write_request = 1'b0;
     read_request  = 1'b0;
