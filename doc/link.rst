@@ -376,7 +376,11 @@ Every setting that proc_clk uses is copied as one set of 891 bits: both
 ``block_config_t``, CONTROL, the four layer-shift words, both capture
 latencies, a toggle per block for CAPTURE_TRAIN and the active sets. The link
 side raises a request after every change, proc_clk takes the whole set in one
-cycle once the request has passed its synchronizer, and acknowledges. Register
+cycle once the request has passed its synchronizer, and acknowledges. The
+proc_clk copy is loaded in four slices, each enabled by its own register that
+is high in exactly the cycle of the update (in simulation the copy stops with
+an error otherwise), so no enable net spans the whole set. On the link side
+each block's settings take the written field from their own register. Register
 writes wait while the request is high, which is about 6 cycles, so proc_clk
 never takes a half-written set. The set must reach the proc_clk registers
 within two proc_clk cycles of routing delay, which is a constraint on
@@ -394,8 +398,8 @@ Counters
 --------
 
 Each of the 18 proc_clk increments (the pile-up increment of 2 has its own)
-drives an 8-bit gray count that crosses into link_clk through three register
-stages. The proc_clk reset flag crosses in two, so a count that jumps back to
+is registered once where it enters the register file and then drives an
+8-bit gray count that crosses into link_clk through three register stages. The proc_clk reset flag crosses in two, so a count that jumps back to
 zero at a reset is never used. The three receive counts cross the same way
 from rx_clk. A round-robin pass visits the 22 counts in link_clk, one per
 cycle, and adds the step since the last visit to the counter word in a

@@ -1,7 +1,8 @@
 // Settings copy across clocks
 module link_config_copy #(
   parameter int               WIDTH       = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter int               SLICES      = 1
 ) (
   input  logic             source_clk,
   input  logic             source_hold,
@@ -69,11 +70,34 @@ module link_config_copy #(
 
   assign dest_update = request_seen && !ack;
 
-  // Keep the last copy through a hold that comes from the source side
+  // Give each slice of the set its own copy of the update, registered from
+  // the values one cycle ahead (ack always follows request_seen), so that
+  // it is high in the cycle of dest_update. No enable net then spans the
+  // whole set.
+  logic [SLICES-1:0] slice_update;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+    localparam int LOW  = slice * WIDTH / SLICES;
+    localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+    (* keep *) always_ff @(posedge dest_clk or posedge dest_hold)
+      if (dest_hold)
+        slice_update[slice] <= 1'b0;
+      else
+        slice_update[slice] <= request_meta && !request_seen;
+
+    // Keep the last copy through a hold that comes from the source side
+    always_ff @(posedge dest_clk)
+      if (dest_rst)
+        dest_data[HIGH:LOW] <= RESET_VALUE[HIGH:LOW];
+      else if (slice_update[slice])
+        dest_data[HIGH:LOW] <= source_data[HIGH:LOW];
+  end
+
+`ifndef SYNTHESIS
   always_ff @(posedge dest_clk)
-    if (dest_rst)
-      dest_data <= RESET_VALUE;
-    else if (dest_update)
-      dest_data <= source_data;
+    if (!dest_hold && slice_update != {SLICES{dest_update}})
+      $error("link_config_copy: a slice update differs from dest_update");
+`endif
 
 endmodule

@@ -193,7 +193,8 @@ module register_file
 
   link_config_copy #(
     .WIDTH       ($bits(settings_t)),
-    .RESET_VALUE (SETTINGS_RESET)
+    .RESET_VALUE (SETTINGS_RESET),
+    .SLICES      (4)
   ) settings_copy (
     .source_clk     (link_clk),
     .source_hold    (link_hold),
@@ -305,17 +306,18 @@ module register_file
     .source_word  (status_proc)
   );
 
-  // Event counters
+  // Event counters. The increments come from both chains, so they are
+  // registered once before they reach the counting flip-flops.
   logic [1:0][8:0] proc_events;
   logic [4:0]      counter_index;
   logic [31:0]     counter_value;
   logic            counters_ready;
 
-  always_comb
+  always_ff @(posedge proc_clk)
     for (int b = 0; b < 2; b++)
-      proc_events[b] = {count_pileup[b][1], count_drop_output[b], count_drop_reset[b],
-                        count_drop_fine[b], count_drop_queue[b], count_drop_coarse[b],
-                        count_pileup[b][0], count_record[b], count_trigger[b]};
+      proc_events[b] <= {count_pileup[b][1], count_drop_output[b], count_drop_reset[b],
+                         count_drop_fine[b], count_drop_queue[b], count_drop_coarse[b],
+                         count_pileup[b][0], count_record[b], count_trigger[b]};
 
   link_counters counters (
     .link_clk          (link_clk),
@@ -682,12 +684,12 @@ module register_file
   // request follows one cycle later as well.
   logic [23:0]      field;
   logic [1:0][31:0] field_late_enable;
-  logic [23:0]      field_late;
+  logic [1:0][23:0] field_late;
 
   assign field = mirror_write_word;
 
   logic             block_written_late;
-  logic             train_bit_late;
+  logic [1:0]       train_bit_late;
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
@@ -698,9 +700,12 @@ module register_file
       block_written_late <= write_done && is_block;
     end
 
-  always_ff @(posedge link_clk) begin
-    field_late     <= field;
-    train_bit_late <= request_data[0];
+  // Keep one copy of the field per block, each next to its own settings
+  for (genvar b = 0; b < 2; b++) begin : field_copies
+    (* keep *) always_ff @(posedge link_clk) begin
+      field_late[b]     <= field;
+      train_bit_late[b] <= request_data[0];
+    end
   end
 
   // Bus operations
@@ -760,34 +765,34 @@ module register_file
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < CHANNELS; i++)
           if (field_late_enable[b][16 + i])
-            settings_held.blocks[b].gain[i] <= field_late[15:0];
+            settings_held.blocks[b].gain[i] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_THRESHOLD[4:0]])
-          settings_held.blocks[b].trigger_threshold <= field_late[11:0];
+          settings_held.blocks[b].trigger_threshold <= field_late[b][11:0];
         if (field_late_enable[b][OFFSET_HYSTERESIS[4:0]])
-          settings_held.blocks[b].trigger_hysteresis <= field_late[11:0];
+          settings_held.blocks[b].trigger_hysteresis <= field_late[b][11:0];
         if (field_late_enable[b][OFFSET_WINDOW_LENGTH[4:0]])
-          settings_held.blocks[b].window_length <= field_late[5:0];
+          settings_held.blocks[b].window_length <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_HOLDOFF[4:0]])
-          settings_held.blocks[b].holdoff <= field_late[5:0];
+          settings_held.blocks[b].holdoff <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_BASELINE_SHIFT[4:0]])
-          settings_held.blocks[b].baseline_shift <= field_late[3:0];
+          settings_held.blocks[b].baseline_shift <= field_late[b][3:0];
         if (field_late_enable[b][OFFSET_COARSE_LOW[4:0]])
-          settings_held.blocks[b].coarse_low <= field_late[21:0];
+          settings_held.blocks[b].coarse_low <= field_late[b][21:0];
         if (field_late_enable[b][OFFSET_COARSE_HIGH[4:0]])
-          settings_held.blocks[b].coarse_high <= field_late[21:0];
+          settings_held.blocks[b].coarse_high <= field_late[b][21:0];
         if (field_late_enable[b][OFFSET_FINE_LOW[4:0]])
-          settings_held.blocks[b].fine_low <= field_late[23:0];
+          settings_held.blocks[b].fine_low <= field_late[b][23:0];
         if (field_late_enable[b][OFFSET_FINE_HIGH[4:0]])
-          settings_held.blocks[b].fine_high <= field_late[23:0];
+          settings_held.blocks[b].fine_high <= field_late[b][23:0];
         if (field_late_enable[b][OFFSET_ADMIT_LIMIT[4:0]])
-          settings_held.blocks[b].admit_limit <= field_late[5:0];
+          settings_held.blocks[b].admit_limit <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_SHIFTS_SET0[4:0]])
-          settings_held.shifts[b][0] <= field_late[15:0];
+          settings_held.shifts[b][0] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_SHIFTS_SET1[4:0]])
-          settings_held.shifts[b][1] <= field_late[15:0];
+          settings_held.shifts[b][1] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_CAPTURE_LATENCY[4:0]])
-          settings_held.capture_latency[b] <= field_late[15:0];
-        if (field_late_enable[b][OFFSET_CAPTURE_TRAIN[4:0]] && train_bit_late)
+          settings_held.capture_latency[b] <= field_late[b][15:0];
+        if (field_late_enable[b][OFFSET_CAPTURE_TRAIN[4:0]] && train_bit_late[b])
           settings_held.train_toggle[b] <= !settings_held.train_toggle[b];
       end
 
