@@ -354,7 +354,7 @@ its own reset or after the window above, and that no control output is
 unknown. It runs every ratio once with ``WRITE_STAGE`` clear and once with
 it set. It fails when a side ignores the other's reset (writes while the
 read side is held in reset) or does not zero its pointer (stale words), and
-with ``WRITE_STAGE`` set it fails (332 failures at the first ratio) when the
+with ``WRITE_STAGE`` set it fails (168 failures at the first ratio) when the
 full flag rises one word later than it must.
 
 Not covered: the PLL and I/O cell models are written from the primitive

@@ -141,12 +141,13 @@ module cdc_fifo #(
     assign store_fire = stored;
     assign store_data = stored_data;
 
-    // Convert the seen read pointer and count the words stored or on their
-    // way. The flag assumes a word accepted in this cycle, so it never needs
-    // the accept term and the FIFO holds at most one word less.
-    always_comb
+    // Convert the seen read pointer in a register of its own, which only
+    // delays it, and count the words stored or on their way. The flag
+    // assumes a word accepted in this cycle, so it never needs the accept
+    // term and the FIFO holds at most one word less.
+    always_ff @(posedge write_clk)
       for (int i = 0; i < PTR_BITS; i++)
-        read_binary_seen[i] = ^(read_gray_seen >> i);
+        read_binary_seen[i] <= ^(read_gray_seen >> i);
 
     assign used = write_binary - read_binary_seen + PTR_BITS'(store_fire);
 
