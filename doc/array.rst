@@ -184,7 +184,12 @@ the reader, so back-to-back frames are the worst case.
 
 The array recomputes these margins when it is elaborated and stops the build
 for any skew outside 6 to 45 cycles, or for a write latency that does not
-match the layer pipeline.
+match the layer pipeline. A margin of zero counts as a failure, so no entry
+is ever read in the cycle in which it is written. The buffers rely on this:
+their memories carry the ``no_rw_check`` attribute, and Yosys then builds no
+bypass for a read that meets a write. For the EBR of the layer 2 to 3
+buffer that removes a multiplexer on every output bit, which sat between the
+EBR output and the activation registers, and 38 flip-flops.
 
 
 Event interval and latency

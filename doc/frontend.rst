@@ -164,7 +164,12 @@ free. The last activation write commits the slot, 52 cycles after the start.
 
 The network queue has 64 slots in EBR, 16 activation words and three
 36-bit side words each. A committed slot is read into the output register in
-20 cycles and freed, so the register is a 65th place. ``net_valid`` then
+20 cycles and freed, so the register is a 65th place. A slot is written only
+before its commit and read only after it, so no word is read in the cycle it
+is written. The queue memories therefore carry the ``no_rw_check``
+attribute, and Yosys builds no collision bypass after their EBR outputs. In
+simulation the queue stops with an error when a word is written while it is
+read. ``net_valid`` then
 stays high until the array takes the event, and it is forced low during
 ``proc_rst``.
 

@@ -44,7 +44,8 @@ module nn_array
   localparam int FIFO_DEPTH = 2;
 
   // Check every entry of a ping-pong buffer: written before its first read
-  // one frame later, and rewritten two frames later only after its last read
+  // one frame later, and rewritten two frames later only after its last
+  // read, never in the same cycle, which the buffers rely on
   function automatic bit buffer_safe(input int writer_start, input int rows,
                                      input int group_inputs, input int groups,
                                      input int outputs, input int latency,
@@ -60,7 +61,7 @@ module nn_array
         write      = writer_start + group_inputs * (group + 1) + row + latency;
         first_read = PERIOD + reader_start + index % reader_inputs;
         last_read  = first_read + reader_inputs * (reader_groups - 1);
-        if (index < outputs && (write > first_read || write + 2 * PERIOD <= last_read))
+        if (index < outputs && (write >= first_read || write + 2 * PERIOD <= last_read))
           return 1'b0;
       end
     return 1'b1;
@@ -199,31 +200,42 @@ module nn_array
 
   assign late_start = start_delay[SKEW-1];
 
-  // Move the events one layer on. The set is sampled as the event enters layer 1.
-  always_ff @(posedge proc_clk)
+  // Give the wide loads their own copies of both starts, kept apart in
+  // synthesis. The copies have no reset, so they may load during a reset,
+  // which only the valid bits would see, and those are reset.
+  logic frame_load;
+  logic late_load;
+
+  (* keep *) always_ff @(posedge proc_clk) frame_load <= start_next;
+  (* keep *) always_ff @(posedge proc_clk) late_load  <= start_delay[SKEW-2];
+
+  // Move the events one layer on. The set is sampled as the event enters
+  // layer 1. Only the valid bits are reset, so that the reset does not join
+  // the load enables of the side words.
+  always_ff @(posedge proc_clk) begin
+    if (frame_load) begin
+      token_1 <= '{valid: staged_valid, set: active_local, side: staged_side};
+      handoff <= token_1;
+    end
+    if (late_load) begin
+      token_2 <= handoff;
+      token_3 <= token_2;
+      token_4 <= token_3;
+    end
     if (proc_rst) begin
       token_1.valid <= 1'b0;
       token_2.valid <= 1'b0;
       token_3.valid <= 1'b0;
       token_4.valid <= 1'b0;
       handoff.valid <= 1'b0;
-    end else begin
-      if (frame_start) begin
-        token_1 <= '{valid: staged_valid, set: active_local, side: staged_side};
-        handoff <= token_1;
-      end
-      if (late_start) begin
-        token_2 <= handoff;
-        token_3 <= token_2;
-        token_4 <= token_3;
-      end
     end
+  end
 
   // Layer 1 input, held for the whole frame
   logic [CHANNELS-1:0][ACT_BITS-1:0] operand;
 
   always_ff @(posedge proc_clk)
-    if (frame_start)
+    if (frame_load)
       operand <= staged_act;
 
   // Memory writes from link_clk, address offset within the block window

@@ -21,9 +21,12 @@ module nn_buffer #(
     $fatal(1, "nn_buffer needs a power-of-two DEPTH");
   end
 
-  // One bank per reading column, both halves in one LUT memory
+  // One bank per reading column, both halves in one memory. The frame
+  // schedule never reads an entry in the cycle it is written (nn_array
+  // checks the margins at elaboration), so Yosys need not build a collision
+  // bypass after an EBR.
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
-    logic [15:0] entries [2*DEPTH];
+    (* no_rw_check *) logic [15:0] entries [2*DEPTH];
     logic        selected;
 
     assign selected = 32'(write_index) / DEPTH == bank;

@@ -30,9 +30,13 @@ module prep_queue
 
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // Activations, 16 words per slot, and the side in three 36-bit words
-  logic [ACT_BITS-1:0] act_memory  [SLOTS*16];
-  logic [35:0]         side_memory [SLOTS*4];
+  // Activations, 16 words per slot, and the side in three 36-bit words. A
+  // slot is written only between its reservation and its commit and read
+  // only after it, so no word is read in the cycle it is written. The
+  // attribute tells Yosys so, and it then builds no collision bypass after
+  // the EBR output (checked in simulation below).
+  (* no_rw_check *) logic [ACT_BITS-1:0] act_memory  [SLOTS*16];
+  (* no_rw_check *) logic [35:0]         side_memory [SLOTS*4];
 
   always_ff @(posedge clk) begin
     if (act_write)
@@ -131,6 +135,10 @@ module prep_queue
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (act_write && reading && act_address == {read_slot, word[3:0]})
+      $error("prep_queue: activation word %0d written while it is read", act_address);
+    if (side_write && reading && word < 5'd3 && side_address == {read_slot, word[1:0]})
+      $error("prep_queue: side word %0d written while it is read", side_address);
     if (!rst) begin
       if (reserve && !space)
         $error("prep_queue: reserve with no free slot");
