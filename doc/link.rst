@@ -399,7 +399,11 @@ Every setting that proc_clk uses is copied as one set of 891 bits: both
 ``block_config_t``, CONTROL, the four layer-shift words, both capture
 latencies, a toggle per block for CAPTURE_TRAIN and the active sets. The link
 side raises a request after every change, proc_clk takes the whole set in one
-cycle once the request has passed its synchronizer, and acknowledges. Register
+cycle once the request has passed its synchronizer, and acknowledges. The
+proc_clk copy is loaded in four slices, each enabled by its own register that
+is high in exactly the cycle of the update (in simulation the copy stops with
+an error otherwise), so no enable net spans the whole set. On the link side
+each block's settings take the written field from their own register. Register
 writes wait while the request is high, which is about 6 cycles, so proc_clk
 never takes a half-written set. The set must reach the proc_clk registers
 within two proc_clk cycles of routing delay, which is a constraint on
