@@ -486,8 +486,10 @@ The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
   3).
 
 ``run.sh`` runs each bench, then plants bad inputs and requires failures:
-the check bench with a marker moved by two ticks (11,000 failures) and with
-a RESYNC offset off by one (6,100), the register bench with a wrong marker
+the check bench with a marker moved by two ticks (11,000 failures), with a
+checked marker left out (58,211), with a RESYNC offset off by one (6,100)
+and with module B released together with A (the split-marker check fails),
+the register bench with a wrong marker
 number in the accepted RESYNC, with the reference loss left out of the
 straddling case, and with the reference kept during the lost case, each of
 which must fail its named check. These figures come from the runs of the

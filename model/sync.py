@@ -305,6 +305,9 @@ def corrupt(epochs, kind):
         # Move one checked marker by two ticks in the stimulus only
         index = first.pulses.index((4000, 4))
         first.pulses[index] = (4002, 4)
+    elif kind == "missing":
+        # Leave out one checked marker in the stimulus only
+        first.pulses.remove((5000, 4))
     elif kind == "resync":
         # Write a different global time than the expected states assume
         index = next(i for i, command in enumerate(first.commands) if command.resync)
@@ -349,7 +352,7 @@ def write_vectors(out, epochs, expected_epochs=None, note="curated set"):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Sync check vectors for the unit testbench")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--corrupt", choices=("marker", "resync"),
+    parser.add_argument("--corrupt", choices=("marker", "missing", "resync"),
                         help="write a stimulus that the expected states do not match")
     arguments = parser.parse_args(argv)
     epochs = curated()

@@ -27,7 +27,7 @@ vvp -n "$build/sync_check_tb.vvp" +vectors="$root/tests/cases/sync" | tee "$buil
 summary_ok "$build/sync_check.log"
 
 # Each planted fault must make the bench fail
-for fault in marker resync; do
+for fault in marker missing resync; do
   echo "sync: planted fault $fault"
   (cd "$root" && $python -m model.sync --out "$build/fault_$fault" --corrupt "$fault") > /dev/null
   vvp -n "$build/sync_check_tb.vvp" +vectors="$build/fault_$fault" > "$build/fault_$fault.log"
@@ -39,6 +39,15 @@ for fault in marker resync; do
   fi
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/fault_$fault.log" | sed "s/^/sync: fault $fault: /"
 done
+
+# Module B released with A must fail the check of the split marker
+echo "sync: planted fault arming"
+vvp -n "$build/sync_check_tb.vvp" +vectors="$root/tests/cases/sync" +fault=arming > "$build/fault_arming.log"
+if ! grep -q "^FAIL module B missed the marker" "$build/fault_arming.log"; then
+  echo "sync: planted fault arming was not reported"
+  exit 1
+fi
+echo "sync: fault arming: $(grep -c '^FAIL' "$build/fault_arming.log") failures"
 
 echo "sync: compiling the register bench"
 iverilog -g2012 -Wall -Wno-timescale -o "$build/sync_registers_tb.vvp" \

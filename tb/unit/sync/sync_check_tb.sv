@@ -47,10 +47,14 @@ module sync_check_tb;
   logic [1:0][31:0] sync_errors;
   logic [1:0]  resync_toggle;
 
+  // With +fault=arming module B leaves reset together with A, a bad input
+  // for the check that B misses the marker at its release
+  bit arming_fault = 1'b0;
+
   always @(posedge ref_clk)
     ref_rst_late <= ref_rst;
 
-  assign module_rst = {ref_rst_late, ref_rst};
+  assign module_rst = {arming_fault ? ref_rst : ref_rst_late, ref_rst};
 
   logic offer;
   logic offer_resync;
@@ -300,6 +304,7 @@ module sync_check_tb;
   endtask
 
   initial begin
+    arming_fault = $test$plusargs("fault=arming");
     if (!$value$plusargs("vectors=%s", vector_dir))
       $fatal(1, "sync: give +vectors=<directory>");
     load_stimulus();
