@@ -62,6 +62,7 @@ module capture_tb #(
     .proc_rst        (proc_rst),
     .osc_clk         (osc_clk),
     .osc_rst         (osc_rst),
+    .clock_hold      (1'b0),
     .adc_spi_cs_n    (spi_cs_n),
     .adc_spi_sclk    (spi_sclk),
     .adc_spi_mosi    (spi_mosi),
