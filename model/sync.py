@@ -89,6 +89,7 @@ def run_epoch(epoch):
     unsynchronized = True
     expected = 0
     catching_up = False
+    moved = False
     misplaced_seen = missing_seen = zero_seen = False
     toggle = False
     number = 0
@@ -119,7 +120,7 @@ def run_epoch(epoch):
         good = checking and marker and in_window
         misplaced = checking and marker and not in_window
         # Starts are known two cycles late
-        overdue = (checking and late and since >= LATE_LIMIT + 2 and not marker
+        overdue = (checking and not moved and late and since >= LATE_LIMIT + 2 and not marker
                    and not (measuring and since < OPEN_LIMIT))
         missing = overdue or (checking and invalid and in_window)
 
@@ -135,26 +136,34 @@ def run_epoch(epoch):
             next_period = command.period
         else:
             next_period = period
+        was_moved, moved = moved, False
         if zero:
             offset, unsynchronized = pulse_time, False
             expected = (pulse_time + period) & TIME_MASK
+            moved = True
             catching_up = True
             misplaced_seen = missing_seen = False
             zero_seen = True
         elif resync_now:
             offset, unsynchronized = command.offset, False
             expected = (command.marker_time + command.period) & TIME_MASK
+            moved = True
             catching_up = True
             misplaced_seen = missing_seen = False
             toggle = not toggle
         elif catching_up:
-            if late and since >= 2:
+            # One step in every second cycle, as the distance is a cycle old
+            if was_moved:
+                pass
+            elif late and since >= 2:
                 expected = (expected + period) & TIME_MASK
+                moved = True
             else:
                 catching_up = False
         else:
             if good:
                 expected = (expected + period) & TIME_MASK
+                moved = True
             if misplaced or missing:
                 unsynchronized = True
             misplaced_seen |= misplaced

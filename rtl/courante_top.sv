@@ -138,6 +138,7 @@ module courante_top
   logic        invalid_pulse;
   logic [47:0] pulse_time;
   logic        pulse_open;
+  logic [47:0] open_start;
   logic        sync_level;
   logic        adc_clock;
 
@@ -151,7 +152,8 @@ module courante_top
     .marker_pulse  (marker_pulse),
     .invalid_pulse (invalid_pulse),
     .pulse_time    (pulse_time),
-    .pulse_open    (pulse_open)
+    .pulse_open    (pulse_open),
+    .open_start    (open_start)
   );
 
   // Marker check, with period and global-time writes from link_clk
@@ -176,6 +178,7 @@ module courante_top
     .invalid_pulse       (invalid_pulse),
     .pulse_time          (pulse_time),
     .pulse_open          (pulse_open),
+    .open_start          (open_start),
     .command_valid       (sync_command_valid),
     .command_ready       (sync_command_ready),
     .command_resync      (sync_command_resync),

@@ -12,6 +12,7 @@ module sync_check #(
   input  logic        invalid_pulse,
   input  logic [47:0] pulse_time,
   input  logic        pulse_open,
+  input  logic [47:0] open_start,
 
   // Period and global-time writes from link_clk
   input  logic        command_valid,
@@ -44,7 +45,11 @@ module sync_check #(
   logic        checking;
   logic        resync_now;
   logic [47:0] since_expected;
-  logic        pulse_in_window;
+  logic        start_in_window;
+  logic        since_at_least_1;
+  logic        since_at_least_3;
+  logic        since_below_35;
+  logic        expected_moved;
   logic        good_marker;
   logic        misplaced;
   logic        overdue;
@@ -55,21 +60,32 @@ module sync_check #(
   assign command_ready = !zero_pulse;
   assign resync_now    = command_valid && command_ready && command_resync;
 
-  // Place pulses against the window of the expected marker
-  assign since_expected  = local_time - expected;
-  assign pulse_in_window = pulse_time - expected + 48'd1 < 48'd3;
+  // Compare with the expected marker one cycle ahead, to keep the 48-bit
+  // subtractions off the decision. This is exact for the window, because a
+  // pulse start is known at least one cycle before its class and the
+  // expected marker does not move between two classifications. The distance
+  // to the expected marker is one cycle old, so every decision on it waits
+  // for a cycle in which the expected marker did not move.
+  assign since_expected = local_time - expected;
+
+  always_ff @(posedge ref_clk) begin
+    start_in_window  <= open_start - expected + 48'd1 < 48'd3;
+    since_at_least_1 <= !since_expected[47] && since_expected >= 48'd1;
+    since_at_least_3 <= !since_expected[47] && since_expected >= 48'd3;
+    since_below_35   <= since_expected[47] || since_expected < OPEN_LIMIT - 48'd1;
+  end
 
   // Judge markers while synchronized, outside a zeroing or RESYNC cycle
   assign checking    = !unsynchronized && !catching_up && !zero_pulse && !resync_now;
-  assign good_marker = checking && marker_pulse && pulse_in_window;
-  assign misplaced   = checking && marker_pulse && !pulse_in_window;
+  assign good_marker = checking && marker_pulse && start_in_window;
+  assign misplaced   = checking && marker_pulse && !start_in_window;
 
   // A marker is missing when no pulse has started within two ticks after the
   // expected one. Starts are known two cycles late, and a pulse still high
   // then is classified first.
-  assign overdue     = checking && !since_expected[47] && since_expected >= 48'd4 &&
-                       !marker_pulse && !(pulse_open && since_expected < OPEN_LIMIT);
-  assign missing     = overdue || (checking && invalid_pulse && pulse_in_window);
+  assign overdue     = checking && !expected_moved && since_at_least_3 &&
+                       !marker_pulse && !(pulse_open && since_below_35);
+  assign missing     = overdue || (checking && invalid_pulse && start_in_window);
 
   // Number every marker and keep its start
   always_ff @(posedge ref_clk)
@@ -96,11 +112,13 @@ module sync_check #(
       unsynchronized <= 1'b1;
       expected       <= '0;
       catching_up    <= 1'b0;
+      expected_moved <= 1'b0;
       misplaced_seen <= 1'b0;
       missing_seen   <= 1'b0;
       zero_seen      <= 1'b0;
       resync_toggle  <= 1'b0;
     end else begin
+      expected_moved <= 1'b0;
       if (command_valid && command_ready)
         period <= command_period;
 
@@ -108,6 +126,7 @@ module sync_check #(
         offset         <= pulse_time;
         unsynchronized <= 1'b0;
         expected       <= pulse_time + 48'(period);
+        expected_moved <= 1'b1;
         catching_up    <= 1'b1;
         misplaced_seen <= 1'b0;
         missing_seen   <= 1'b0;
@@ -116,20 +135,26 @@ module sync_check #(
         offset         <= command_offset;
         unsynchronized <= 1'b0;
         expected       <= command_marker_time + 48'(command_period);
+        expected_moved <= 1'b1;
         catching_up    <= 1'b1;
         misplaced_seen <= 1'b0;
         missing_seen   <= 1'b0;
         resync_toggle  <= !resync_toggle;
 
-      // Step over windows that began before checking could see them
-      end else if (catching_up) begin
-        if (!since_expected[47] && since_expected >= 48'd2)
-          expected <= expected + 48'(period);
-        else
+      // Step over windows that began before checking could see them, one
+      // period in every second cycle
+      end else if (catching_up && !expected_moved) begin
+        if (since_at_least_1) begin
+          expected       <= expected + 48'(period);
+          expected_moved <= 1'b1;
+        end else begin
           catching_up <= 1'b0;
-      end else begin
-        if (good_marker)
-          expected <= expected + 48'(period);
+        end
+      end else if (!catching_up) begin
+        if (good_marker) begin
+          expected       <= expected + 48'(period);
+          expected_moved <= 1'b1;
+        end
         if (misplaced || missing)
           unsynchronized <= 1'b1;
         if (misplaced)

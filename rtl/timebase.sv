@@ -17,7 +17,10 @@ module timebase #(
   output logic        marker_pulse,
   output logic        invalid_pulse,
   output logic [47:0] pulse_time,
-  output logic        pulse_open
+
+  // Pulse being measured and its start, known two cycles after it
+  output logic        pulse_open,
+  output logic [47:0] open_start
 );
 
   // The IDDRX1F presents its sample one cycle after taking it, so a pulse
@@ -61,6 +64,7 @@ module timebase #(
     end
 
   assign pulse_open = measuring;
+  assign open_start = pulse_start;
 
   // Classify each pulse at its falling edge
   always_ff @(posedge ref_clk)

@@ -35,7 +35,7 @@ module sync_check_tb;
   logic [1:0]  adc_clock;
   logic [1:0][47:0] local_time;
   logic [1:0]  zero_pulse, marker_pulse, invalid_pulse, pulse_open;
-  logic [1:0][47:0] pulse_time;
+  logic [1:0][47:0] pulse_time, open_start;
   logic [1:0]  command_valid, command_ready, command_resync;
   logic [23:0] command_period;
   logic [47:0] command_offset, command_marker_time;
@@ -75,7 +75,8 @@ module sync_check_tb;
       .marker_pulse  (marker_pulse[m]),
       .invalid_pulse (invalid_pulse[m]),
       .pulse_time    (pulse_time[m]),
-      .pulse_open    (pulse_open[m])
+      .pulse_open    (pulse_open[m]),
+      .open_start    (open_start[m])
     );
 
     sync_check marker_check (
@@ -87,6 +88,7 @@ module sync_check_tb;
       .invalid_pulse       (invalid_pulse[m]),
       .pulse_time          (pulse_time[m]),
       .pulse_open          (pulse_open[m]),
+      .open_start          (open_start[m]),
       .command_valid       (command_valid[m]),
       .command_ready       (command_ready[m]),
       .command_resync      (command_resync[m]),

@@ -29,7 +29,7 @@ module sync_registers_tb;
   logic        sync_level;
   logic [47:0] local_time;
   logic        zero_pulse, marker_pulse, invalid_pulse, pulse_open;
-  logic [47:0] pulse_time;
+  logic [47:0] pulse_time, open_start;
   logic        command_valid, command_ready, command_resync;
   logic [23:0] command_period;
   logic [47:0] command_offset, command_marker_time;
@@ -67,7 +67,8 @@ module sync_registers_tb;
     .marker_pulse  (marker_pulse),
     .invalid_pulse (invalid_pulse),
     .pulse_time    (pulse_time),
-    .pulse_open    (pulse_open)
+    .pulse_open    (pulse_open),
+    .open_start    (open_start)
   );
 
   sync_check marker_check (.*);

@@ -17,6 +17,7 @@ module timebase_tb;
   logic        invalid_pulse;
   logic [47:0] pulse_time;
   logic        pulse_open;
+  logic [47:0] open_start;
 
   int passed = 0;
   int failed = 0;
@@ -53,6 +54,7 @@ module timebase_tb;
     .invalid_pulse       (invalid_pulse),
     .pulse_time          (pulse_time),
     .pulse_open          (pulse_open),
+    .open_start          (open_start),
     .command_valid       (1'b0),
     .command_ready       (),
     .command_resync      (1'b0),
