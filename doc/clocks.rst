@@ -176,10 +176,17 @@ started by ``E + 2``. A pulse that is still high then is waited for until
 ``E + 36``, which covers the longest width that the time base counts (31).
 
 After a zeroing pulse or a RESYNC the check steps ``E`` forward by one period
-per cycle while ``E`` lies two or more ticks in the past, and it judges no
-marker meanwhile. A RESYNC that names a marker a second old, with the
-default period, takes about 1,000 cycles (10 us) to catch up. Every
-comparison is a 48-bit subtraction in ref_clk, which wraps with local time.
+while ``E`` lies two or more ticks in the past, and it judges no marker
+meanwhile. Every comparison is a 48-bit subtraction in ref_clk, which wraps
+with local time. To keep the subtractions off the decisions, the window test
+uses the pulse start of the cycle before the class is known, and the
+distance ``local time - E`` is registered, so it is one cycle old. The start
+is known at least one cycle before the class, and ``E`` never moves between
+two classifications while markers are checked, so the window test is exact.
+A decision on the distance is taken only in a cycle in which ``E`` did not
+move, so the missing test is exact too and catching up steps once in every
+second cycle. A RESYNC that names a marker a second old, with the default
+period, takes about 2,000 cycles (20 us) to catch up.
 
 Every rule of the interface document, section "Marker check", is in
 ``model/sync.py``, which steps the time base and the check tick by tick. The
