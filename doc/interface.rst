@@ -273,7 +273,8 @@ MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS get status 3. MARKER_TIME_HIGH,
 MARKER_TIME_LOW, REFERENCE_LOSSES and SYNC_PERIOD always answer.
 REFERENCE_LOSSES counts every restart of local time after power-up, which is
 a loss of the reference seen by the clock monitor or an unlock of the main
-PLL. MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS restart at 0 with local time.
+PLL. MARKER_NUMBER and SYNC_ERRORS restart at 0 with local time, and
+SYNC_STATUS at 1 (unsynchronized).
 A link_clk reset clears the latched marker, and SYNC_PERIOD and
 REFERENCE_LOSSES are cleared at power-up only.
 
@@ -586,7 +587,7 @@ Global registers
    * - 0x0039
      - SYNC_STATUS
      - RO
-     - 0
+     - 1
      - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned
    * - 0x003A
      - SYNC_ERRORS

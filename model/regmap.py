@@ -47,7 +47,7 @@ GLOBAL_REGISTERS = (
     Register("REFERENCE_LOSSES", 0x0033, "RO", 0),
     Register("RESYNC", 0x0034, "WO", None),
     Register("SYNC_PERIOD", 0x0038, "RW", 100000),
-    Register("SYNC_STATUS", 0x0039, "RO", 0),
+    Register("SYNC_STATUS", 0x0039, "RO", 1),
     Register("SYNC_ERRORS", 0x003A, "RO", 0),
     Register("CLOCKS", 0x0040, "RO", None),
 ) + tuple(Register(f"CLOCK_COUNT{c}", 0x0041 + c, "RO", None) for c in range(6)) + (

@@ -23,11 +23,12 @@ case "$summary" in
 esac
 
 echo "clocking: compiling the clock monitor bench"
+rm -f "$build/clock_monitor_tb.vvp"
 iverilog -g2012 -Wall -Wno-timescale -o "$build/clock_monitor_tb.vvp" \
   "$root/tb/unit/clocking/clock_monitor_tb.sv" \
   "$root/rtl/clocking.sv" "$root/rtl/clock_monitor.sv" "$root/rtl/monitor_registers.sv" \
   "$root/rtl/link_status_fetch.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
-  "$root/sim/ecp5/EHXPLLL.v" "$root/sim/ecp5/OSCG.v" 2>&1 | { grep -v "sorry: constant selects" || true; }
+  "$root/sim/ecp5/EHXPLLL.v" "$root/sim/ecp5/OSCG.v"
 
 echo "clocking: clock monitor"
 vvp -n "$build/clock_monitor_tb.vvp" | tee "$build/clock_monitor.log"

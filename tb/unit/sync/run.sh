@@ -17,6 +17,7 @@ summary_ok() {
 }
 
 echo "sync: compiling the check bench"
+rm -f "$build/sync_check_tb.vvp"
 iverilog -g2012 -Wall -Wno-timescale -o "$build/sync_check_tb.vvp" \
   "$root/tb/unit/sync/sync_check_tb.sv" \
   "$root/rtl/timebase.sv" "$root/rtl/sync_check.sv" \
@@ -49,12 +50,19 @@ if ! grep -q "^FAIL module B missed the marker" "$build/fault_arming.log"; then
 fi
 echo "sync: fault arming: $(grep -c '^FAIL' "$build/fault_arming.log") failures"
 
+# Icarus reports every constant select in cdc_fifo, so only other lines are shown
 echo "sync: compiling the register bench"
+rm -f "$build/sync_registers_tb.vvp"
 iverilog -g2012 -Wall -Wno-timescale -o "$build/sync_registers_tb.vvp" \
   "$root/tb/unit/sync/sync_registers_tb.sv" \
   "$root/rtl/timebase.sv" "$root/rtl/sync_check.sv" "$root/rtl/sync_registers.sv" \
   "$root/rtl/cdc_fifo.sv" "$root/rtl/sync_bit.sv" \
-  "$root/sim/ecp5/IDDRX1F.v" 2>&1 | { grep -v "sorry: constant selects" || true; }
+  "$root/sim/ecp5/IDDRX1F.v" > "$build/sync_registers_compile.log" 2>&1 || {
+  grep -v "sorry: constant selects" "$build/sync_registers_compile.log"
+  echo "sync: register bench compile failed"
+  exit 1
+}
+grep -v "sorry: constant selects" "$build/sync_registers_compile.log" || true
 
 echo "sync: register cases"
 vvp -n "$build/sync_registers_tb.vvp" | tee "$build/sync_registers.log"
