@@ -7,7 +7,11 @@ module courante_top
   parameter int LOCK_CYCLES      = 256,
   parameter int CAPTURE_TRAIN_WORDS  = 64,
   parameter int CAPTURE_SETTLE_WORDS = 256,
-  parameter int OUTBOUND_BUFFER_LOG2 = 12
+  parameter int OUTBOUND_BUFFER_LOG2 = 12,
+  // SDRAM clock 6 ns after ref_clk, from the interface budget of the SDRAM
+  // document
+  parameter int SDRAM_PHASE_STEPS    = 24,
+  parameter int RING_FRAME_LIMIT     = 'hFFFFFF
 ) (
   // ADC A, bank 7
   input  logic [15:0] adc_a_data_p,
@@ -69,9 +73,10 @@ module courante_top
   logic hold_ref, hold_proc, hold_link, hold_rx;
 
   clock_reset #(
-    .POR_CYCLES       (POR_CYCLES),
-    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .LOCK_CYCLES      (LOCK_CYCLES)
+    .POR_CYCLES        (POR_CYCLES),
+    .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
+    .LOCK_CYCLES       (LOCK_CYCLES),
+    .SDRAM_PHASE_STEPS (SDRAM_PHASE_STEPS)
   ) clocks (
     .ref_in      (ref_clk_p),
     .phy_clk_in  (phy_clk),
@@ -325,39 +330,44 @@ module courante_top
   // Management is not used yet: MDC low, MDIO only listened to
   assign phy_mdc = 1'b0;
 
-  // SDRAM held idle. The clock runs from power-up, because the part needs a
-  // stable clock with CKE low before its initialization.
-  ODDRX1F sdram_ck_cell (
-    .SCLK (sdram_clk),
-    .RST  (1'b0),
-    .D0   (1'b1),
-    .D1   (1'b0),
-    .Q    (sdram_ck)
-  );
-
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-
-  // Hold the data bus in high impedance. The buffers are instantiated
-  // because the SystemVerilog front end does not infer tristates.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // SDRAM clock, command, address and data in the I/O cells
+  logic        sdram_cke_next;
+  logic        sdram_cs_n_next;
+  logic        sdram_ras_n_next;
+  logic        sdram_cas_n_next;
+  logic        sdram_we_n_next;
+  logic [1:0]  sdram_ba_next;
+  logic [12:0] sdram_a_next;
+  logic [3:0]  sdram_dqm_next;
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_drive;
   logic [31:0] sdram_dq_in;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_buffer
-    BB buffer (
-      .I (1'b0),
-      .T (1'b1),
-      .O (sdram_dq_in[bit_index]),
-      .B (sdram_dq[bit_index])
-    );
-  end
+  sdram_io sdram_cells (
+    .ref_clk     (ref_clk),
+    .sdram_clk   (sdram_clk),
+    .cke         (sdram_cke_next),
+    .cs_n        (sdram_cs_n_next),
+    .ras_n       (sdram_ras_n_next),
+    .cas_n       (sdram_cas_n_next),
+    .we_n        (sdram_we_n_next),
+    .ba          (sdram_ba_next),
+    .a           (sdram_a_next),
+    .dqm         (sdram_dqm_next),
+    .dq_out      (sdram_dq_out),
+    .dq_drive    (sdram_dq_drive),
+    .dq_in       (sdram_dq_in),
+    .sdram_ck    (sdram_ck),
+    .sdram_cke   (sdram_cke),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_ba    (sdram_ba),
+    .sdram_a     (sdram_a),
+    .sdram_dq    (sdram_dq),
+    .sdram_dqm   (sdram_dqm)
+  );
 
   // Settings and status from the link side
   block_config_t [1:0]         block_config;
@@ -381,7 +391,7 @@ module courante_top
   // Records and counter increments of both blocks
   logic [1:0]                  record_valid;
   logic [1:0]                  record_ready;
-  logic [1:0][RECORD_BITS-1:0] record_data;
+  logic [1:0][RECORD_WORD_BITS-1:0] record_data;
   logic [1:0][TIME_BITS-1:0]   record_time;
   logic [1:0][TAG_BITS-1:0]    watermark;
   logic [1:0]                  count_trigger;
@@ -391,6 +401,7 @@ module courante_top
   logic [1:0]                  count_drop_queue;
   logic [1:0]                  count_drop_fine;
   logic [1:0]                  count_drop_reset;
+  logic [1:0]                  chain_rst;
 
   // ADC pins of both blocks
   logic [1:0]                  bit_clk_pin;
@@ -412,6 +423,24 @@ module courante_top
   assign adc_b_spi_cs_n = spi_cs_n[1];
   assign adc_b_spi_sclk = spi_sclk[1];
   assign adc_b_spi_mosi = spi_mosi[1];
+
+  // Snapshot rings and histograms of both blocks, towards link_clk
+  logic [1:0]                  snapshot_held;
+  logic [1:0]                  snapshot_taken;
+  logic [1:0][63:0]            snapshot_timestamp;
+  logic [1:0]                  snapshot_unsynchronized;
+  logic [1:0][4:0]             snapshot_read_sample;
+  logic [1:0][3:0]             snapshot_read_channel;
+  logic [1:0][SAMPLE_BITS-1:0] snapshot_read_code;
+  logic [1:0][15:0]            snapshot_divider;
+  logic [1:0]                  histogram_enable;
+  logic [1:0][3:0]             histogram_shift;
+  logic [1:0]                  histogram_request;
+  logic                        histogram_clear;
+  logic                        histogram_position;
+  logic [9:0]                  histogram_bin;
+  logic [1:0]                  histogram_acknowledge;
+  logic [1:0][31:0]            histogram_value;
 
   // Block chains, A on the left and B on the right
   for (genvar block = 0; block < 2; block++) begin : chain
@@ -451,6 +480,16 @@ module courante_top
     layer_shifts_t [1:0]                 shifts_local;
     logic                                acquire_near;
     logic                                acquire_local;
+    logic                                calibration_near;
+    logic                                calibration_local;
+    logic                                snapshot_near;
+    logic                                snapshot_local;
+    logic [15:0]                         divider_near;
+    logic [15:0]                         divider_local;
+    logic                                count_near;
+    logic                                count_local;
+    logic [3:0]                          shift_near;
+    logic [3:0]                          shift_local;
 
     // Give each large unit its own copy of the reset, two stages from the
     // synchronizer, because one flop cannot reach every unit of the die
@@ -475,6 +514,9 @@ module courante_top
     assign network_link_rst = network_link_stage[1];
     assign energy_link_rst  = energy_link_stage[1];
 
+    // Every unit of the chain in reset, when the accounting counts its losses
+    assign chain_rst[block] = frontend_rst && prepare_rst && network_rst && energy_rst;
+
     always_ff @(posedge proc_clk) begin
       config_near   <= block_config[block];
       config_local  <= config_near;
@@ -482,6 +524,16 @@ module courante_top
       shifts_local  <= shifts_near;
       acquire_near  <= control[0];
       acquire_local <= acquire_near;
+      calibration_near  <= control[1];
+      calibration_local <= calibration_near;
+      snapshot_near     <= control[2];
+      snapshot_local    <= snapshot_near;
+      divider_near      <= snapshot_divider[block];
+      divider_local     <= divider_near;
+      count_near        <= histogram_enable[block];
+      count_local       <= count_near;
+      shift_near        <= histogram_shift[block];
+      shift_local       <= shift_near;
     end
 
     adc_capture #(
@@ -595,6 +647,10 @@ module courante_top
       .in_side         (position_side),
       .offset          (offset_proc),
       .unsynchronized  (unsynchronized_proc),
+      .calibration     (calibration_local),
+      .admit_taken     (event_valid && event_ready),
+      .admit_integrals (event_integrals),
+      .admit_refused   (count_drop_coarse[block] || count_drop_queue[block]),
       .record_valid    (record_valid[block]),
       .record_ready    (record_ready[block]),
       .record_data     (record_data[block]),
@@ -609,15 +665,55 @@ module courante_top
       .map_data        (map_data[block]),
       .map_ready       ()
     );
+
+    snapshot_capture snapshot (
+      .proc_clk            (proc_clk),
+      .proc_rst            (frontend_rst),
+      .enable              (snapshot_local),
+      .divider             (divider_local),
+      .sample_valid        (sample_valid),
+      .samples             (samples),
+      .capture_ready       (capture_ready[block]),
+      .trigger_push        (trigger_push),
+      .trigger_tag         (trigger_tag),
+      .offset              (offset_proc),
+      .unsynchronized      (unsynchronized_proc),
+      .held                (snapshot_held[block]),
+      .taken               (snapshot_taken[block]),
+      .held_timestamp      (snapshot_timestamp[block]),
+      .held_unsynchronized (snapshot_unsynchronized[block]),
+      .read_sample         (snapshot_read_sample[block]),
+      .read_channel        (snapshot_read_channel[block]),
+      .read_code           (snapshot_read_code[block])
+    );
+
+    // Positions of the records handed to the merge, bytes 12 to 15
+    localparam int X_BIT = RECORD_WORD_BITS - 2 - 8 * 12;
+
+    histogram histograms (
+      .proc_clk         (proc_clk),
+      .proc_rst         (energy_rst),
+      .count_enable     (count_local),
+      .energy_shift     (shift_local),
+      .energy_valid     (event_valid && event_ready),
+      .energy           (event_side.energy),
+      .position_valid   (count_record[block]),
+      .position_x       (record_data[block][X_BIT -: 16]),
+      .position_y       (record_data[block][X_BIT - 16 -: 16]),
+      .request          (histogram_request[block]),
+      .request_clear    (histogram_clear),
+      .request_position (histogram_position),
+      .request_bin      (histogram_bin),
+      .acknowledge      (histogram_acknowledge[block]),
+      .read_value       (histogram_value[block])
+    );
   end
 
   // Registers outside the register file, decoded to their units
   logic        extension_request;
   logic [23:0] extension_address;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        extension_write;
   logic [31:0] extension_wdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        extension_done;
   logic [31:0] extension_rdata;
   logic [2:0]  extension_status;
@@ -629,12 +725,61 @@ module courante_top
   logic [3:0][31:0] slave_rdata;
   logic [3:0][2:0]  slave_status;
 
-  // Mode registers are not built yet
-  assign slave_done[3]   = 1'b0;
-  assign slave_rdata[3]  = '0;
-  assign slave_status[3] = '0;
+  // Snapshot frames and the mode registers
+  logic [15:0]      frame_module_id;
+  logic             snapshot_valid;
+  logic [7:0]       snapshot_byte;
+  logic             snapshot_last;
+  logic             snapshot_ready;
+  logic             snapshot_discarded;
+  logic             snapshot_block;
+  logic [1:0][31:0] snapshot_count;
 
-  register_extension #(.PRESENT(4'b0011)) extension (
+  snapshot_source snapshots (
+    .link_clk            (link_clk),
+    .link_rst            (link_rst),
+    .module_id           (frame_module_id),
+    .held                (snapshot_held),
+    .taken               (snapshot_taken),
+    .held_timestamp      (snapshot_timestamp),
+    .held_unsynchronized (snapshot_unsynchronized),
+    .read_sample         (snapshot_read_sample),
+    .read_channel        (snapshot_read_channel),
+    .read_code           (snapshot_read_code),
+    .snapshot_valid      (snapshot_valid),
+    .snapshot_byte       (snapshot_byte),
+    .snapshot_last       (snapshot_last),
+    .snapshot_ready      (snapshot_ready),
+    .snapshot_count      (snapshot_count)
+  );
+
+  mode_registers modes (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .proc_clk              (proc_clk),
+    .proc_rst              (proc_rst),
+    .request               (slave_request[3]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[3]),
+    .rdata                 (slave_rdata[3]),
+    .status                (slave_status[3]),
+    .snapshot_count        (snapshot_count),
+    .snapshot_discarded    (snapshot_discarded),
+    .snapshot_block        (snapshot_block),
+    .snapshot_divider      (snapshot_divider),
+    .histogram_enable      (histogram_enable),
+    .histogram_shift       (histogram_shift),
+    .histogram_request     (histogram_request),
+    .histogram_clear       (histogram_clear),
+    .histogram_position    (histogram_position),
+    .histogram_bin         (histogram_bin),
+    .histogram_acknowledge (histogram_acknowledge),
+    .histogram_value       (histogram_value)
+  );
+
+  register_extension #(.PRESENT(4'b1111)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -693,13 +838,19 @@ module courante_top
   );
 
   // Merge, frames, MAC and registers
-  link_engine #(.OUTBOUND_BUFFER_LOG2(OUTBOUND_BUFFER_LOG2)) link (
+  link_engine #(
+    .OUTBOUND_BUFFER_LOG2 (OUTBOUND_BUFFER_LOG2),
+    .RING_FRAME_LIMIT     (RING_FRAME_LIMIT)
+  ) link (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .rx_clk            (rx_clk),
     .rx_rst            (rx_rst),
+    .ref_clk           (ref_clk),
+    .ref_rst           (ref_rst),
+    .chain_rst         (chain_rst),
     .record_valid      (record_valid),
     .record_ready      (record_ready),
     .record_data       (record_data),
@@ -739,12 +890,29 @@ module courante_top
     .extension_done    (extension_done),
     .extension_rdata   (extension_rdata),
     .extension_status  (extension_status),
+    .frame_module_id   (frame_module_id),
     .ring_register_request (slave_request[2]),
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),
     .ring_register_status  (slave_status[2]),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_byte     (snapshot_byte),
+    .snapshot_last     (snapshot_last),
+    .snapshot_ready    (snapshot_ready),
+    .snapshot_discarded (snapshot_discarded),
+    .snapshot_block    (snapshot_block),
+    .sdram_cke         (sdram_cke_next),
+    .sdram_cs_n        (sdram_cs_n_next),
+    .sdram_ras_n       (sdram_ras_n_next),
+    .sdram_cas_n       (sdram_cas_n_next),
+    .sdram_we_n        (sdram_we_n_next),
+    .sdram_ba          (sdram_ba_next),
+    .sdram_a           (sdram_a_next),
+    .sdram_dqm         (sdram_dqm_next),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_drive    (sdram_dq_drive),
+    .sdram_dq_in       (sdram_dq_in),
     .reference_present (reference_present),
-    .sdram_ready       (1'b0),
     .txd               (txd),
     .tx_en             (tx_en),
     .tx_er             (tx_er),
