@@ -176,10 +176,17 @@ started by ``E + 2``. A pulse that is still high then is waited for until
 ``E + 36``, which covers the longest width that the time base counts (31).
 
 After a zeroing pulse or a RESYNC the check steps ``E`` forward by one period
-per cycle while ``E`` lies two or more ticks in the past, and it judges no
-marker meanwhile. A RESYNC that names a marker a second old, with the
-default period, takes about 1,000 cycles (10 us) to catch up. Every
-comparison is a 48-bit subtraction in ref_clk, which wraps with local time.
+while ``E`` lies two or more ticks in the past, and it judges no marker
+meanwhile. Every comparison is a 48-bit subtraction in ref_clk, which wraps
+with local time. To keep the subtractions off the decisions, the window test
+uses the pulse start of the cycle before the class is known, and the
+distance ``local time - E`` is registered, so it is one cycle old. The start
+is known at least one cycle before the class, and ``E`` never moves between
+two classifications while markers are checked, so the window test is exact.
+A decision on the distance is taken only in a cycle in which ``E`` did not
+move, so the missing test is exact too and catching up steps once in every
+second cycle. A RESYNC that names a marker a second old, with the default
+period, takes about 2,000 cycles (20 us) to catch up.
 
 Every rule of the interface document, section "Marker check", is in
 ``model/sync.py``, which steps the time base and the check tick by tick. The
@@ -496,8 +503,10 @@ The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
   3).
 
 ``run.sh`` runs each bench, then plants bad inputs and requires failures:
-the check bench with a marker moved by two ticks (11,000 failures) and with
-a RESYNC offset off by one (6,100), the register bench with a wrong marker
+the check bench with a marker moved by two ticks (11,000 failures), with a
+checked marker left out (58,211), with a RESYNC offset off by one (6,100)
+and with module B released together with A (the split-marker check fails),
+the register bench with a wrong marker
 number in the accepted RESYNC, with the reference loss left out of the
 straddling case, and with the reference kept during the lost case, each of
 which must fail its named check. These figures come from the runs of the

@@ -35,7 +35,7 @@ module sync_check_tb;
   logic [1:0]  adc_clock;
   logic [1:0][47:0] local_time;
   logic [1:0]  zero_pulse, marker_pulse, invalid_pulse, pulse_open;
-  logic [1:0][47:0] pulse_time;
+  logic [1:0][47:0] pulse_time, open_start;
   logic [1:0]  command_valid, command_ready, command_resync;
   logic [23:0] command_period;
   logic [47:0] command_offset, command_marker_time;
@@ -47,10 +47,14 @@ module sync_check_tb;
   logic [1:0][31:0] sync_errors;
   logic [1:0]  resync_toggle;
 
+  // With +fault=arming module B leaves reset together with A, a bad input
+  // for the check that B misses the marker at its release
+  bit arming_fault = 1'b0;
+
   always @(posedge ref_clk)
     ref_rst_late <= ref_rst;
 
-  assign module_rst = {ref_rst_late, ref_rst};
+  assign module_rst = {arming_fault ? ref_rst : ref_rst_late, ref_rst};
 
   logic offer;
   logic offer_resync;
@@ -71,7 +75,8 @@ module sync_check_tb;
       .marker_pulse  (marker_pulse[m]),
       .invalid_pulse (invalid_pulse[m]),
       .pulse_time    (pulse_time[m]),
-      .pulse_open    (pulse_open[m])
+      .pulse_open    (pulse_open[m]),
+      .open_start    (open_start[m])
     );
 
     sync_check marker_check (
@@ -83,6 +88,7 @@ module sync_check_tb;
       .invalid_pulse       (invalid_pulse[m]),
       .pulse_time          (pulse_time[m]),
       .pulse_open          (pulse_open[m]),
+      .open_start          (open_start[m]),
       .command_valid       (command_valid[m]),
       .command_ready       (command_ready[m]),
       .command_resync      (command_resync[m]),
@@ -300,6 +306,7 @@ module sync_check_tb;
   endtask
 
   initial begin
+    arming_fault = $test$plusargs("fault=arming");
     if (!$value$plusargs("vectors=%s", vector_dir))
       $fatal(1, "sync: give +vectors=<directory>");
     load_stimulus();
