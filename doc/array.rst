@@ -281,12 +281,16 @@ per 208 cycles, so one event at a time is enough.
    * - 3 to 8
      - ``max(E, 0) x MAP`` as two 11 x 16 products through one DSP, then their sum
    * - 9
-     - fine window, record and merge key built with the offset and flag taken in cycle 8
+     - fine window, record and merge key built with the offset, flag and calibration mode taken in cycle 8
    * - 10
      - record offered, or fine drop counted
 
 ``max(E, 0)`` is below 2**22 and the map value below 2**16, so the product is
 below 2**38 and ``Ec`` below 2**24, and the clamp of the formula never acts.
+
+The stage also holds the integrals FIFO of calibration mode and takes an
+event only once the event's integrals have been fetched from it, which the
+modes document describes. Its record output is the 513-bit record word.
 
 Map writes cross from link_clk through a 64-entry FIFO of their own and are
 applied in proc_clk, one per cycle, in every cycle without a lookup. A lookup

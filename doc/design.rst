@@ -25,6 +25,11 @@ The chain of one block is:
 8. The merge releases records of both blocks in time order, frames are
    assembled and sent.
 
+Beside this path, calibration mode carries the sixteen integrals of every
+event from admission to the record in a FIFO of their own, a ring in each
+block keeps the raw samples for snapshots, and each block counts an energy
+and a position histogram. These are described in the modes document.
+
 Every figure that the RTL must reproduce is defined in `Processing
 arithmetic`_. The Python model in ``model/`` implements the same definitions,
 and the testbench compares every record bit for bit.
@@ -413,14 +418,18 @@ proc_clk with the synchronous active-high reset ``proc_rst``.
      - in
      -
      - from ``nn_array``
-   * - offset, unsynchronized
+   * - offset, unsynchronized, calibration
      - in
-     - 48, 1
-     - proc_clk copies from the time base
+     - 48, 1, 1
+     - proc_clk copies from the time base, CONTROL bit 1
+   * - admit_taken, admit_integrals, admit_refused
+     - in
+     - 1, 16x18, 1
+     - every event handed to ``block_prepare`` with its integrals, and its coarse or queue drop one cycle later
    * - record_valid, record_ready, record_data, record_time
      - out
-     - 1, 1, 192, 58
-     - record in wire order (byte 0 in bits 191:184) and its merge key
+     - 1, 1, 513, 58
+     - record word (kind in bit 512, byte 0 in bits 511:504, a plain record padded with zeros) and its merge key
    * - count_record, count_drop_fine, fate_pop
      - out
      - 1
@@ -562,8 +571,10 @@ A record frame adds 50 bytes of preamble, headers, FCS and gap, and 12 bytes
 of payload header, to its 24-byte records. At 800,000 records per second with
 a 5 us flush, a frame carries about five records, so the link carries about
 230 Mb/s, of which 154 Mb/s is record payload. A full frame of 61 records
-is 1,514 bytes on the wire, or 12.1 us. Calibration mode, with sixteen
-integrals per record, uses about 400 Mb/s.
+is 1,514 bytes on the wire, or 12.1 us. Calibration mode, with 64-byte
+records, uses 409.6 Mb/s of records and 80 Mb/s of overhead, about 490 Mb/s
+(modes document, section "Link load"). A full calibration frame of 23
+records is 1,522 bytes on the wire, or 12.2 us.
 
 SDRAM
 ~~~~~
@@ -594,6 +605,8 @@ with the synchronizer and the bound on the routed delay:
      - link, section "Clock crossings"
    * - weight and bias writes (dual-clock EBR), correction map writes
      - array, and ``energy_record``'s own gray-pointer FIFO
+   * - mode settings, histogram requests, held snapshots and their ring reads
+     - modes, section "Clock crossings"
 
 Every multi-bit crossing is a gray-pointer FIFO, a gray count, a dual-clock
 memory read only behind a synchronized pointer, or a request and
@@ -640,10 +653,11 @@ Resources
      - 130: 124 in the arrays, 4 normalization, 2 energy
 
 The design uses fewer LUTs and EBRs than planned mainly because the SDRAM
-controller, snapshot and calibration modes, the sync and clock monitors and
-the histograms are not built yet, and because the normalization and
-leading-edge fit need fewer multipliers than the estimate (two and none per
-block).
+controller and the sync and clock monitors are not built yet, and because
+the normalization and leading-edge fit need fewer multipliers than the
+estimate (two and none per block). The modes document gives what
+calibration mode, the snapshot rings and the histograms add, from a
+synthesis of the whole design without place and route.
 
 
 Contradictions between figures
@@ -667,3 +681,9 @@ Where two figures of the specification disagree, the external one is kept.
   full record rate, and 0.67 P in calibration mode, and records born during
   the drain wait behind the backlog. Time order and ride-through are kept,
   and the 100 us bound applies to records born once the ring is empty.
+* The plan gives calibration mode about 400 Mb/s. With the 50 bytes of
+  overhead of each of the 200,000 frames per second it needs about
+  490 Mb/s, so a pause of length P takes 490 / (1000 - 490) P = 0.96 P to
+  drain in calibration mode rather than 0.67 P. The frame layout of the
+  interface document is kept, and the larger figure is the one to plan
+  with.

@@ -103,6 +103,12 @@ instead.
      - 48, 1
      - tag of the last sample through stage B, cleared while capture is down
 
+The snapshot ring of a block (``snapshot_capture``) registers the same
+samples and uses ``trigger_push`` and ``trigger_tag`` as its trigger, and
+the energy histogram counts every event at the handshake between
+``block_frontend`` and ``block_prepare``. Both are described in the modes
+document and add no load to the front end beyond these ports.
+
 Capture reset and proc_rst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -150,6 +150,26 @@ sixteen channels from 8 samples before the trigger sample to 23 samples
 after it. Snapshots go through the SDRAM snapshot ring and leave after
 record frames at frame boundaries.
 
+The following rules settle the details.
+
+* Only block triggers count, not pile-up triggers. The first block trigger
+  after the enable is set, or after a proc_clk reset, is due. After a
+  snapshot, the next block trigger due is SNAPSHOT_DIVIDER + 1 triggers
+  later. A due trigger that finds the buffer busy leaves the following
+  trigger due.
+* The buffer is busy from the trigger of a snapshot until the snapshot has
+  been handed on whole and 8 new samples have arrived, and it is also busy
+  until 8 samples have arrived after capture came up. A trigger sample
+  therefore always has its 8 earlier samples from the same stream.
+* A capture reset abandons a snapshot that is still being filled. A
+  proc_clk reset also abandons it, but keeps a complete snapshot that waits
+  in the buffer, and that snapshot is sent.
+* The timestamp and the unsynchronized flag are those in force at the
+  trigger.
+* The snapshot number counts the snapshots of the block handed on whole
+  since power-up, so it equals SNAPSHOTS before this snapshot. A snapshot
+  cut by a link_clk reset is sent again whole with the same number.
+
 .. list-table::
    :header-rows: 1
 
@@ -386,6 +406,8 @@ Outcome when requests meet
      - The read returns the value before or after the increment. The order is free, and no increment is lost.
    * - Histogram clear and events
      - Events during the clear are not counted. A read during the clear returns the old value or zero.
+   * - Histogram clear and a read of the same block
+     - The read waits until the clear is done and returns zero or a later count.
    * - Mode change and the open frame
      - The open frame is closed when a record of the other kind arrives, and the new record starts a new frame.
    * - Global-time write and a reference loss after the marker reading
@@ -686,22 +708,22 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - SNAPSHOTS
      - RO
      - 0
-     - snapshots taken into the front-end buffer
+     - snapshots handed on whole from the front-end buffer towards the snapshot ring. Cleared at power-up only
    * - 0x19
      - SNAPSHOT_DROPS
      - RO
      - 0
-     - snapshots discarded because the snapshot ring was full or down
+     - snapshots discarded because the snapshot ring was full or down. Cleared at power-up only
    * - 0x1A
      - SNAPSHOT_DIVIDER
      - RW
      - 999
-     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1
+     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1, 16 bits
    * - 0x1B
      - HISTOGRAM_CONTROL
      - RW
      - 1
-     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done
+     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done. A write with bit 1 set reports status 3 while proc_clk is in reset and changes nothing
    * - 0x1C
      - HISTOGRAM_SHIFT
      - RW
@@ -752,6 +774,12 @@ histograms are read-only, and a write reports bad access.
    * - ``0xD000 + 32 * ybin + xbin``
      - position histogram of every record sent to the merge, ``xbin = clamp((x + 4096) >> 8, 0, 31)`` and the same for y, 2 mm bins over +-32 mm
      - count, saturating at 2**32 - 1
+
+The histograms count while HISTOGRAM_CONTROL bit 0 is set. Both are zero
+after configuration, and a proc_clk reset keeps them. A histogram read
+reports status 3 while proc_clk is in reset. SNAPSHOT_DIVIDER,
+HISTOGRAM_CONTROL and HISTOGRAM_SHIFT are cleared at power-up only, so a
+link_clk reset keeps them, like the counters.
 
 The weight memories follow the lanes of the array. Memories 0 to 2 serve the
 first layer, 3 to 12 the second, 13 to 15 the third and 16 the output layer.

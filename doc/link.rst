@@ -13,7 +13,7 @@ Records flow through these units:
 
 1. ``merge`` (proc_clk) releases the head records of both record FIFOs in time
    order.
-2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record and
+2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record word and
    written and read together, take them to link_clk.
 3. ``frame_assembler`` (link_clk) writes them into record frames in the
    outbound buffer and hands complete frames to the transmitter as a byte
@@ -50,7 +50,7 @@ is synchronous to the clock in the second column.
    * - record_valid, record_ready, record_data, record_time
      - proc_clk
      - in, out, in, in
-     - 2, 2, 2 x 192, 2 x 58
+     - 2, 2, 2 x 513, 2 x 58
      - head of each record FIFO and its merge key
    * - watermark
      - proc_clk
@@ -107,6 +107,11 @@ is synchronous to the clock in the second column.
      - in
      - 2 x 32
      - CAPTURE_STATUS, each bit synchronized on its own
+   * - frame_module_id
+     - link_clk
+     - out
+     - 16
+     - MODULE_ID, for the snapshot frame source
    * - txd, tx_en, tx_er
      - link_clk
      - out
@@ -156,10 +161,10 @@ cycles.
 Record frames
 -------------
 
-The frame assembler takes one record at a time into an input register and
-writes it as six 32-bit words into the outbound buffer, payload byte 0 in
-bits 31 to 24. The first record of a frame reserves three header words, which
-are written when the frame closes:
+The frame assembler takes one record word at a time into an input register
+and writes it as six 32-bit words into the outbound buffer, or sixteen for a
+calibration record, payload byte 0 in bits 31 to 24. The first record of a
+frame reserves three header words, which are written when the frame closes:
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +172,15 @@ are written when the frame closes:
    * - Word
      - Contents
    * - 0
-     - 0x01, version 0x01, MODULE_ID
+     - 0x01 or 0x02 by the kind of the frame, version 0x01, MODULE_ID
    * - 1
      - running record count, the records of all earlier frames since link_rst
    * - 2
      - number of records in bits 31 to 16, reserved zero
 
-A frame closes when it holds 61 records, or FLUSH_TIME cycles after its first
+A frame holds one kind of record. It closes when it holds 61 records (23
+calibration records), when the record at the input is of the other kind, or
+FLUSH_TIME cycles after its first
 record was taken into the buffer (the cycle in which its last word is
 written). If another record is being written at that moment, the frame closes
 after it, at most 5 cycles later. A FLUSH_TIME below 4 closes the frame 4
@@ -184,9 +191,12 @@ from the next frame.
 
 The outbound buffer holds 4,096 words (16 KiB, eight block RAMs of
 4,096 x 4). A record enters it only when at least 14 words are free in an
-open frame, or 17 words when it starts a frame. Below 17 free words the
-assembler reports ``buffer_full``. The margins cover the pointer moves of the
-two cycles that the room check runs ahead.
+open frame, or 17 words when it starts a frame, and a calibration record
+needs 24 and 27 words. Below 27 free words the assembler reports
+``buffer_full``, so that the merge drops rather than waits for a record that
+cannot enter. The margins cover the pointer moves of the two cycles that the
+room check runs ahead. The reader takes the kind from header word 0 and the
+body length from the record count in word 2.
 
 
 Transmit
@@ -435,7 +445,7 @@ Clock crossings
      - Bound
    * - records
      - proc_clk, link_clk
-     - two ``cdc_fifo`` of 16 x 96 bits in step
+     - two ``cdc_fifo`` of 16 x 256 and 16 x 257 bits in step
      - gray pointers
    * - ``buffer_full``
      - link_clk, proc_clk
@@ -496,8 +506,8 @@ full rate of 800,000 records per second the link carries at most
 800,000 x 24 x 8 = 153.6 Mb/s of records and 200,000 x 50 x 8 = 80 Mb/s of
 overhead, 233.6 Mb/s or 23 % of the link. Padding adds 10 bytes only to a
 frame of one record. A full frame of 61 records is 1,514 bytes on the wire
-(12.1 us). Calibration frames are not built, because the interface document
-does not yet give their record layout.
+(12.1 us). Calibration mode needs about 490 Mb/s (modes document, section
+"Link load").
 
 Outbound buffer in time
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +517,8 @@ At the full record rate the buffer takes 800,000 x 6 words of records and
 words last 0.76 ms. With full frames of 61 records it lasts 0.85 ms, and the
 outbound FIFO adds 16 records (20 us). A PAUSE quantum is 64 cycles (0.512 us),
 so at the full rate a pause longer than about 1,480 quanta turns records into
-output drops.
+output drops. In calibration mode the buffer takes 13.4 million words per
+second and lasts 0.31 ms, about 600 quanta.
 
 Flush timer
 ~~~~~~~~~~~

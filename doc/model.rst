@@ -210,6 +210,19 @@ The weight set of an event is either fixed for the run or taken from a list
 of switch times in the 2 ns units of the admission schedule, applied at the
 event's first-layer start.
 
+Calibration mode is one flag for the run or one per event (``calibration``
+of ``chain.run``). A calibration record carries the event's sixteen
+integrals, and ``frames.encode_record`` then writes the 64-byte layout.
+``frames.pack_records`` closes a frame at a change of kind.
+
+``chain.energy_histogram`` and ``chain.position_histogram`` give the bins of
+the interface document from the clean events and from the records.
+``chain.snapshot_choice`` picks the snapshot triggers of a block from its
+block triggers, ``SNAPSHOT_DIVIDER`` and a function that tells whether the
+buffer is free at each trigger, and ``chain.snapshot_samples`` cuts the 32
+samples of a trigger. ``frames.encode_snapshot_payload`` and
+``frames.decode_snapshot_payload`` write and read the type 0x03 payload.
+
 What is not modelled
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -217,7 +230,8 @@ What is not modelled
   drop counters are always 0.
 * Frame boundaries, which depend on the flush timer in link_clk. The record
   stream is exact, and frames are packed greedily or at given sizes.
-* Calibration and snapshot frames, whose payload is not yet specified.
+* Which triggers find the snapshot buffer busy, because that depends on the
+  link side. ``chain.snapshot_choice`` takes it as a function.
 * Acquisition switched off in the middle of a stream. ``run_frontend`` takes
   one ``acquire`` value for the whole stream.
 
@@ -330,10 +344,12 @@ inputs are all zero, all 4096 and four one-hot vectors.
      - cell (10 bits), map value (Q2.14)
    * - ``inputs.txt``
      - weight set, ``x``, ``y``, depth, tag, back, fit clamped, ``E``,
-       offset (48 bits), unsynchronized (1)
+       offset (48 bits), unsynchronized (1), calibration mode (1),
+       ``I[0]`` to ``I[15]`` (18 bits)
    * - ``outputs.txt``
-     - fate, merge key ``tag * 1024 - back`` (58 bits), record (zero if
-       dropped)
+     - fate, merge key ``tag * 1024 - back`` (58 bits), record word (513
+       bits: the kind, then 64 bytes, a plain record padded with zeros; zero
+       if dropped)
 
 .. list-table:: Merge (``merge/``)
    :header-rows: 1
@@ -363,6 +379,7 @@ and only its newest sample tag moves its watermark.
      - MAC addresses, module number, flush time, first running count
    * - ``records.txt``
      - link_clk cycle at which the record reaches the frame assembler, record
+       word (513 bits)
    * - ``frames.txt``
      - one frame, from the destination address to the FCS
 
@@ -370,7 +387,28 @@ Records arrive in bursts of 1, 2, 61, 62, 5, 122 and 1, four cycles apart,
 with four flush times between bursts. Three more records then
 arrive at 0, 525 and 725 cycles, so that the flush timer closes a frame of
 two. No record arrives within 100 cycles of a flush, so the frame
-boundaries do not depend on how the RTL counts the flush time.
+boundaries do not depend on how the RTL counts the flush time. Calibration
+records follow, eight flush times apart: bursts of 1, 23 and 24, then 5
+calibration, 4 plain and 3 calibration records, and 2 plain and 46
+calibration records, each burst without a gap between the kinds.
+
+.. list-table:: Histograms (``histogram/``)
+   :header-rows: 1
+
+   * - File
+     - Fields per line
+   * - ``config.txt``
+     - the two shifts of the bench (7 and 3), the bin preloaded and its count
+   * - ``energies.txt``
+     - ``E`` (23 bits) of every clean event of both front-end blocks, then
+       the bin edges of both shifts and both limits
+   * - ``positions.txt``
+     - ``x`` and ``y`` (16 bits): every cell edge and clamp, then random
+       positions beyond the crystal
+   * - ``energy_shift7.txt``, ``energy_shift3.txt``
+     - 1,024 bins, the first with the preloaded count added and saturated
+   * - ``position.txt``
+     - 1,024 bins, ``32 * ybin + xbin``
 
 
 Top-level stimulus
@@ -438,12 +476,14 @@ to this model and take about 4 s together.
        trigger and absorb boundaries, pile-up counting, fit clamp cases,
        normalization at ``U = 0`` and around 2**16 and 2**17, admission under
        overload, map cells, merge tie-break, counter identity on a broken
-       counter, a two-block run
+       counter, a two-block run, histogram bins and clamps, the snapshot due
+       rule, calibration records
    * - ``tests/test_frames.py``
      - FCS of a known Ethernet frame (Network Engineering Stack Exchange,
        "Calculate the FCS number from a frame ethernet"), CRC check value and
        residue, record layout, padding, the 61-record limit, running counts,
-       damaged frames, register and PAUSE frames
+       damaged frames, register and PAUSE frames, the calibration record
+       layout, the 23-record limit, a kind change closing the frame
    * - ``tests/test_regmap.py``
      - register tables against the interface document, weight image round
        trip through the lane placement, map image

@@ -338,6 +338,9 @@ Cases
    * - ``reset``
      - 250 us, seed 3
      - at 40 %: ADC A's output stops for 4 us, STATUS is read throughout, then the bench waits for the lanes to realign. Block A's records born from 3 us before the outage on are checked for order only.
+   * - ``calibration``
+     - 120 us, seed 6, calibration mode (CONTROL = 3)
+     - the normal steps. Only type 0x02 frames are accepted, and ``calibration_integrals`` compares the integrals of every matched record with the model's. ``+inject_integral`` flips one bit of the second expected record's integrals, and the check must then fail
    * - ``faults``
      - 80 us, seed 4
      - the normal steps with three planted faults, see below
@@ -451,7 +454,7 @@ What is not covered
   bench cannot see those resets end, and it sends its requests back to back
   instead. Only the first request after the receive reset is placed on a
   chosen edge.
-* Calibration and snapshot frames, the SDRAM, resynchronization after a lost
+* Snapshot frames, histograms, the SDRAM, resynchronization after a lost
   sync, and the directed cases of "Protocol models", which the
   bench does not replay.
 * The flush timer on its own. It is covered only through the latency bound.

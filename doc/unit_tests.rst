@@ -58,6 +58,9 @@ run the full set, export it and point the target at it::
      - off
      - plant every listed fault in turn and require its own check to report it
 
+An RTL assertion stops the run with an ``%Error`` line, which the driver
+counts as a finding, so a planted fault can name the assertion text.
+
 A bench prints its progress, a ``MISMATCH`` line for each of the first twelve
 differences with the item and the expected and received values, a
 ``VIOLATION`` line for a broken interface rule, and the line ``RESULT <bench>
@@ -234,7 +237,11 @@ Energy correction and record
 
 The bench loads the correction map through the link_clk write port, the first
 cell in the first link cycle after link_rst, and sets the fine window and
-``BLOCK`` from the vectors.
+``BLOCK`` from the vectors. Before it offers an event it admits the event's
+integrals on the admission port, and one admission in four is a refused one
+with random integrals, which must not enter the integrals FIFO. An event is
+offered 28 cycles after its admission at the earliest. ``calibration`` is
+set to each event's mode as the event is taken.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +252,8 @@ cell in the first link cycle after link_rst, and sets the fine window and
    * - 1
      - every event with its own offset and unsynchronized flag, changed only
        while the unit holds no event
-     - every record (24 bytes) and merge key in order, totals of
-       ``count_record``, ``count_drop_fine`` and ``fate_pop``
+     - every record word (the kind and 64 bytes) and merge key in order,
+       totals of ``count_record``, ``count_drop_fine`` and ``fate_pop``
    * - 2
      - events back to back with one offset and the flag set, proc_rst with an
        event offered through the reset, while the whole map is rewritten and
@@ -258,7 +265,11 @@ cell in the first link cycle after link_rst, and sets the fine window and
 
 The link reset case is the one of the network bench, on map cell 0 (the
 crafted events) and the cell of the first random event. Pass 2 leaves out the
-events on these two cells.
+events on these two cells. After every proc_rst the bench admits the
+integrals of every event still waiting to be offered again, because the
+reset empties the FIFO. The reset sweep admits the integrals of each event in
+the first cycle after the reset and asserts the next reset k + 1 cycles
+after the event is taken.
 
 
 Merge
@@ -318,12 +329,81 @@ loads of 0 to 10 quanta at random, about one in 500 cycles.
      - every frame, with the running count of the first frame taken from the
        wire and the expected FCS computed again by the bench
 
+The records are the record bursts and trickle of before, then calibration
+records alone, in a burst of 23 and 24, and in bursts that change kind twice
+without a gap, so that a kind change closes the open frame in both
+directions.
+
 A frame must start at least 12 cycles after the last one ended and at least
 ``64 q - 2`` cycles after a pause of ``q`` quanta took effect, which is at
 the end of the frame in progress or at the load when the link is idle. The
 bench allows two cycles for the output register. How much later than that a
 frame starts is not checked.
 
+
+Histograms
+----------
+
+The bench joins ``mode_registers`` to one ``histogram`` per block and works
+on the registers through the extension handshake. Only block B is fed. It
+feeds the energies and positions of the vectors with gaps of 10 to 30
+cycles, and reads every bin through the memory window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Stimulus
+     - Checks
+   * - reset values
+     - reads and writes after the power-up clear
+     - SNAPSHOT_DIVIDER, HISTOGRAM_CONTROL, HISTOGRAM_SHIFT, SNAPSHOTS,
+       SNAPSHOT_DROPS, status 2 for writes to RO registers and the window,
+       a gap in the window and offset 0x1D, a 16-bit divider in proc_clk
+   * - 1
+     - one bin preloaded to 2**32 - 2 through the hierarchy, all energies and
+       positions with a read during counting
+     - all 1,024 bins of both histograms of block B at shift 7, the
+       saturated bin, and block A at zero
+   * - 2
+     - shift 3 and a clear, then all energies and positions again
+     - every bin zero after the clear, then every bin of both
+   * - 3
+     - counting off, all energies again
+     - every energy bin unchanged
+   * - resets
+     - proc_rst, then link_rst
+     - status 3 for a window read and a clear during proc_rst, the settings
+       readable, the first read after the reset ends and then every bin kept,
+       the settings kept by link_rst
+
+Snapshots
+---------
+
+The bench runs ``block_frontend`` and ``snapshot_capture`` for both blocks
+on the front-end sample streams, with samples 2 and 3 cycles apart, and one
+``snapshot_source`` behind them. The model gives the block triggers and the
+32 samples around each. The receiver takes the bytes with random stalls,
+splits them into frames at ``snapshot_last`` and finds each snapshot's
+trigger from its timestamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - every due trigger free
+     - the smallest divider (12 for the curated vectors) whose snapshots are
+       at least 1,000 samples apart, ready high except for stalls
+     - the snapshots due by the model's rule and no others, every header
+       field, every sample, the numbers from 0, SNAPSHOTS
+   * - busy buffer and a cut frame
+     - divider 1, ready 60 % of the cycles, link_rst once 300 bytes of a
+       frame are in
+     - every snapshot at least two triggers after the last, every header
+       field and sample, the cut frame sent again with the same number,
+       SNAPSHOTS
 
 Planted faults
 --------------
@@ -362,10 +442,20 @@ run.
    * - merge
      - one record, the drop count, a guard after reset
      - the record and drop comparisons, the reset rule
+   * - energy (calibration)
+     - one integral of a calibration record, refusals not signalled
+     - the record comparison
    * - record frames
-     - one frame byte, the pause quantum, the reset window, a guard after
-       reset
+     - one frame byte, one integral of the first calibration frame, the
+       pause quantum, the reset window, a guard after reset
      - the frame comparison, the pause rule, the ``tx_en`` and reset rules
+   * - histogram
+     - one energy bin, the saturated bin, one position bin, increments two
+       cycles apart
+     - the bin comparisons, the RTL assertion on overlapping increments
+   * - snapshot
+     - one sample of a due snapshot, the divider, one trigger tag
+     - the sample comparison, the due rule, the timestamp search
 
 A guard after reset extends the reset rule over the first cycles after the
 reset ends, so that the input the bench offers there counts as a violation.
@@ -388,3 +478,8 @@ What the benches do not check
   stream.
 * The running count of the first record frame after a link reset, which the
   interface document does not give.
+* A capture reset while a snapshot fills, a proc_clk reset with a held
+  snapshot, and the snapshot frame that link_rst can duplicate at the end of
+  a frame.
+* Saturation of a histogram bin other than the preloaded one, and the
+  position histogram at saturation.

@@ -1,0 +1,412 @@
+Calibration mode, snapshots and histograms
+==========================================
+
+Three functions sit beside the record path of each block. Calibration mode
+adds the sixteen integrals of every event to its record. Snapshot mode keeps
+the raw samples of one block trigger in a front-end ring and sends them in a
+snapshot frame. Two histograms count the energy of every clean event and the
+position of every record. Their registers are served by ``mode_registers`` on
+the register extension port. The frames, records and registers that you see
+are specified in the interface document, and this document describes how the
+units produce them.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - File
+     - Clock
+     - Function
+   * - ``energy_record.sv``
+     - proc_clk
+     - integrals FIFO and the calibration record
+   * - ``merge.sv``, ``link_engine.sv``, ``frame_assembler.sv``
+     - proc_clk, link_clk
+     - 513-bit record word, calibration frames
+   * - ``histogram.sv``
+     - proc_clk
+     - energy and position histograms of one block
+   * - ``snapshot_capture.sv``
+     - proc_clk
+     - sample ring and snapshot choice of one block
+   * - ``snapshot_source.sv``
+     - link_clk
+     - snapshot payload of both blocks as a byte stream
+   * - ``mode_registers.sv``
+     - link_clk
+     - block offsets 0x18 to 0x1C, the histogram window, the settings copy
+
+
+Calibration records
+-------------------
+
+The integrals of an event are known in the front end, but its record is
+built in the energy stage about 7 us later, after normalization, the network
+queue and the array. The integrals travel beside that path in a FIFO inside
+``energy_record``, so that neither the queue nor the array carries them.
+
+* Every event that the front end hands to ``block_prepare`` is held for one
+  cycle. If it was not refused for the coarse window or by admission
+  control, its 16 x 18 bits are written as eight 36-bit words.
+* The energy stage takes the head entry for every event that reaches it,
+  whether it becomes a record or a fine-window drop, so the FIFO stays in
+  step with the admitted section of the tag FIFO.
+* The head entry is fetched ahead into a register, and the stage takes an
+  event only once its integrals are there. An event reaches the stage at
+  least 52 + 4 x 208 cycles after its admission, and the write and fetch
+  take 20 cycles, so in the chain this never holds an event back.
+
+The FIFO has 128 entries, the depth of the admitted section of the tag FIFO,
+because both hold exactly the events between admission and the energy stage.
+At most 70 of them are in ``block_prepare`` (two in the FIFO, three in
+normalization, 64 in the queue and one in the output register), which leaves
+58 for the array and the energy stage (front end and preparation document,
+section "Sizes and margins"). The memory is 1,024 x 36 bits, two EBRs per
+block.
+
+CONTROL bit 1 reaches proc_clk with the other settings and is taken by the
+energy stage with the offset, in the cycle before the record is built. The
+record word from the energy stage to the frame assembler is 513 bits: the
+kind in bit 512, then the 64 bytes of a calibration record, or a 24-byte
+record followed by zeros. The merge carries the word unchanged, and the two
+outbound FIFOs of 16 entries carry 256 and 257 bits of it.
+
+The frame assembler writes 6 or 16 words per record and closes the open
+frame when it is full (61 or 23 records), when its flush time is over, or
+when the next record is of the other kind. The header word 0 carries type
+0x01 or 0x02, and the reader takes the body length from the type and the
+record count. A record enters the buffer only when 14 words (24 for a
+calibration record) are free in an open frame, or 17 (27) when it starts a
+frame, and ``buffer_full`` is raised below 27 free words, so the merge never
+waits for a record that cannot enter.
+
+Link load
+~~~~~~~~~
+
+At 800,000 records per second with a 5 us flush, frames carry about four
+records. Calibration records take 800,000 x 64 x 8 = 409.6 Mb/s, and
+200,000 frames of 50 bytes of overhead add 80 Mb/s, so calibration mode
+needs about 490 Mb/s, 49 % of the link, against 234 Mb/s without it. The
+plan's figure of about 400 Mb/s leaves out the frame overhead. A ring that
+drains at the link rate less the live rate then takes 490 / 510 = 0.96 P to
+drain after a pause of length P. The outbound buffer of 4,096 words lasts
+4,096 / (800,000 x 16 + 200,000 x 3) = 0.31 ms in calibration mode.
+
+
+Histograms
+----------
+
+Each block has one ``histogram`` with two memories of 1,024 x 32 bits, two
+EBRs each. The energy histogram counts every event that the front end hands
+to ``block_prepare``, which is every event built without pile-up, before the
+coarse window. The position histogram counts every record that the energy
+stage hands to the merge, with x and y taken from the record word. The bins
+are those of the interface document.
+
+An increment takes four cycles: the bin is registered, the EBR is read, its
+output is registered, and the saturated sum is written. No bypass is needed,
+because two increments of one histogram are never in flight together. A
+front-end event is handed over at most once in ten cycles (five output steps
+and five decision steps), and the energy stage offers a record at most once
+in ten cycles, both far above the four cycles of one increment. An assertion
+in each pipeline stops the simulation if an increment arrives while the last
+one is in flight, and a planted fault in the histogram bench shows that it
+fires.
+
+Reads and clears come from link_clk as a request with its fields held stable
+(clear, histogram, bin), synchronized into proc_clk, and are answered with an
+acknowledge and a value held stable until the request falls. A read is served
+in a cycle in which its histogram has no increment in flight or arriving, so
+it returns the count before or after any increment. A clear waits until
+neither histogram has an increment in flight, then writes zero into every bin
+of both, one per cycle, and drops every increment meanwhile. It takes 1,024
+proc_clk cycles. The same sweep runs once when proc_clk first leaves reset
+after configuration, so that the counts start at zero in every simulator as
+on the device.
+
+``mode_registers`` answers a histogram read with status 3 while proc_clk is
+in reset, also when the reset arrives while the read waits. A read takes
+about 14 link_clk cycles, so a block read of 256 bins takes about 29 us.
+
+
+Snapshots
+---------
+
+``snapshot_capture`` registers the same samples as the front end and writes
+every sample vector into a ring of 32 vectors in LUT RAM (192 bits wide).
+The trigger sample is written two cycles before ``trigger_push`` of the
+front end, and the next sample at the earliest in that cycle, so the write
+pointer less one is the trigger sample at ``trigger_push``.
+
+A down-counter decides which block triggers are due. It is zero after the
+enable is set and after proc_rst, it is loaded with SNAPSHOT_DIVIDER when a
+snapshot starts, and every other block trigger counts it down. A trigger
+starts a snapshot when it is due and the ring is free: no snapshot filling
+or held, the acknowledge from link_clk low, and 9 samples written since the
+ring was released or capture came up, the trigger sample among them. The
+unit then takes the timestamp ``tag - offset`` and the unsynchronized flag,
+and after the 23rd sample behind the trigger it stops writing the ring. The
+32 entries then hold exactly the samples from 8 before to 23 after the
+trigger, starting at the write pointer.
+
+``snapshot_source`` in link_clk serves the held rings of both blocks, the
+other block first after each frame. It issues one payload byte per cycle
+into a four-byte queue in front of the registered output: the 24 header bytes
+from the held fields, MODULE_ID and the snapshot count of the block, then
+two bytes per sample, channel by channel. A sample is read from the ring
+through an asynchronous LUT RAM read with an address from link_clk, which is
+safe because the ring is not written while it is held. After the last byte
+has been taken the source counts the snapshot in SNAPSHOTS and raises the
+block's acknowledge. proc_clk sees it, releases the ring and drops the held
+flag, and the source drops the acknowledge once it sees the flag fall.
+
+A held snapshot is kept through proc_rst and sent afterwards. A link_clk
+reset cuts the frame in progress, and the source sends the same snapshot
+again whole with the same number. If link_rst comes in the few cycles
+between the end of a frame and the release of the ring, the snapshot is sent
+twice, the second time with the next number.
+
+The snapshot ring of the SDRAM is not built yet, so ``snapshot_ready`` is
+tied low in the top level and snapshots wait in their buffers. Every block
+then holds its first snapshot, and SNAPSHOTS stays 0.
+
+
+Mode registers
+--------------
+
+``mode_registers`` is the extension slave for block offsets 0x18 to 0x1C and
+for offsets 0xC000 to 0xDFFF of both memory windows. Offsets 0x1D to 0x1F do
+not reach it, and the decoder answers them with status 2. Inside the window,
+0xC000 to 0xC3FF is the energy histogram and 0xD000 to 0xD3FF the position
+histogram. Every other offset and every write to the window reports status
+2, and so does a write to SNAPSHOTS or SNAPSHOT_DROPS.
+
+SNAPSHOT_DIVIDER (16 bits), the count enable and HISTOGRAM_SHIFT (4 bits) of
+both blocks are registers with power-up values that no reset clears, and
+SNAPSHOT_DROPS counts ``snapshot_discarded`` of the outbound stage. The
+settings reach proc_clk through their own ``link_config_copy`` of 42 bits,
+restarted after a reset of either side. A settings write waits while a copy
+is in flight, as in the register file. A write of HISTOGRAM_CONTROL with bit
+1 set updates the enable, sends the clear request and answers at once, and
+bit 1 reads 1 until proc_clk acknowledges the clear. A histogram read of a
+block waits until a clear of that block is done.
+
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Method
+     - Bound
+   * - settings, 42 bits
+     - link_clk, proc_clk
+     - ``link_config_copy``, request and acknowledge, data held stable
+     - data must arrive within two proc_clk cycles
+   * - histogram request and its fields (13 bits)
+     - link_clk, proc_clk
+     - level through two stages, fields held while the request is high
+     - fields settle before the synchronized request, about two cycles
+   * - histogram acknowledge and value (33 bits)
+     - proc_clk, link_clk
+     - level through two stages, value held while the acknowledge is high
+     - the same
+   * - snapshot held flag, timestamp, flag
+     - proc_clk, link_clk
+     - level through two stages, fields written at the trigger, 58 samples before the flag rises
+     - quasi-static
+   * - snapshot ring read
+     - proc_clk memory, link_clk register
+     - asynchronous LUT RAM read of a ring that is not written while held
+     - one link_clk cycle from the address register, a same-clock path
+   * - snapshot acknowledge
+     - link_clk, proc_clk
+     - level through two stages
+     - level
+   * - ``proc_rst``
+     - proc_clk, link_clk
+     - two-stage synchronizer
+     - level
+
+The data paths of the settings, the histogram request and answer and the
+held snapshot fields are unconstrained in nextpnr. Like the other held-data
+crossings they must be bounded in the routed delays by the clock report.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - proc_rst
+     - The integrals FIFO empties with the chain. An increment in flight may be lost, the histograms keep their counts, and a read or clear waiting for proc_clk reports status 3. A snapshot being filled is abandoned and a held one is kept. The due count restarts. The proc_clk copy of the settings returns to its reset values until the copy arrives.
+   * - link_rst
+     - Registers and counts of ``mode_registers`` are kept. A histogram request in flight is dropped, and the next one waits until the old acknowledge has fallen. A snapshot frame in progress is cut and sent again.
+   * - capture reset
+     - A snapshot being filled is abandoned, and the ring needs 9 new samples before the next one.
+
+
+Resources and latency
+---------------------
+
+A Yosys synthesis of the whole design (``make synth``) with these units, set
+against the same synthesis of the parent commit on the main line, gives the
+figures below. The snapshot ring and source are left out of it, because
+their output is not connected until the snapshot ring of the SDRAM exists,
+so Yosys removes them. Their figures, and those of each unit, come from
+``synth_ecp5 -nowidelut`` of the unit alone.
+
+.. list-table:: Whole design
+   :header-rows: 1
+
+   * - Cells
+     - Parent
+     - With these units
+     - Added
+   * - LUT4
+     - 20,575
+     - 22,748
+     - 2,173
+   * - CCU2C
+     - 6,174
+     - 6,340
+     - 166
+   * - TRELLIS_FF
+     - 39,125
+     - 44,022
+     - 4,897
+   * - DP16KD
+     - 62
+     - 74
+     - 12: 2 x 2 integrals FIFO, 2 x 4 histograms
+   * - TRELLIS_DPR16X4
+     - 838
+     - 919
+     - 81: the wider outbound FIFOs
+
+Most of the added flip-flops hold the wider record word (the energy stage
+output, the merge heads and output, the stage in front of the outbound FIFOs
+and the input register of the frame assembler, 321 more bits each) and the
+three 288-bit integral registers of each energy stage.
+
+.. list-table:: Each unit alone
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - DPR16X4
+     - DP16KD
+   * - ``histogram`` (one block)
+     - 420
+     - 65
+     - 314
+     - 0
+     - 4
+   * - ``snapshot_capture`` (one block)
+     - 374
+     - 45
+     - 283
+     - 96
+     - 0
+   * - ``snapshot_source``
+     - 304
+     - 26
+     - 157
+     - 2
+     - 0
+   * - ``mode_registers``
+     - 307
+     - 16
+     - 227
+     - 0
+     - 0
+
+Each of the four units was also placed and routed alone (``make ooc
+UNIT=<unit> FREQ=167``, nextpnr-ecp5 with the static placer, seed 1), with
+every clock at 167 MHz, a third above the 125 MHz of the design. Only seed 1
+was run, and the units were not placed and routed inside the whole design.
+
+.. list-table:: Out of context at 167 MHz, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - proc_clk Fmax
+     - link_clk Fmax
+   * - ``histogram``
+     - 189.8 MHz
+     -
+   * - ``snapshot_capture``
+     - 178.3 MHz
+     -
+   * - ``snapshot_source``
+     -
+     - 192.5 MHz
+   * - ``mode_registers``
+     - 498.5 MHz
+     - 262.9 MHz
+
+The first run of ``histogram`` reached 155.9 MHz. Its worst path ran from
+the EBR output (4.26 ns clock to output) through the collision logic that
+Yosys adds to a memory read and written in one cycle, and through the
+select between the two histograms, into the read value register. The read
+of a bin being written is never used (an increment and a read of one
+histogram never share a cycle), so the memory carries ``no_rw_check``, and
+both EBR outputs are registered before the select. The two crossings of
+``mode_registers`` route in 1.12 ns and 0.94 ns. The asynchronous ring read
+of ``snapshot_capture`` is an input of the unit alone and was not timed
+as the link_clk path that it is in the design.
+
+Calibration mode adds no latency to a record before the outbound buffer. A
+calibration record takes 16 cycles instead of 6 to enter it, and a frame of
+23 calibration records is 1,522 bytes on the wire including preamble and
+gap (12.2 us), below the largest response of 1,538 bytes. The latency budget
+of the design document therefore holds in calibration mode as well.
+
+
+Verification
+------------
+
+The vector benches of the unit test document run these units against the
+model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+   * - energy
+     - every record and calibration record byte, with integrals over the
+       whole 18-bit range, the mode switching in runs, and one admission in
+       four refused, through three passes, resets of both sides and a reset
+       sweep
+   * - frames
+     - calibration frames of 1, 23 and 24 records, a mode change inside a
+       burst in both directions, and every frame byte
+   * - histogram
+     - every bin of both histograms of block B after counting, after a clear
+       with a new shift, with counting off, after proc_rst, a saturated bin,
+       the register reset values, bad addresses and accesses, status 3 in
+       proc_rst and settings kept by link_rst
+   * - snapshot
+     - both front ends and snapshot rings on the model streams and one
+       source: the due triggers, every sample, timestamp, flag and number
+       of every snapshot and SNAPSHOTS, once with every due trigger finding
+       the ring free and once with a busy ring, output stalls and a frame
+       cut by link_rst
+
+Run ``tb/unit/vectors/run.py --only energy frames histogram snapshot`` to run
+them, and add ``--corrupt-each`` to plant their faults. The figures of the
+last run are in the unit test document.
+
+Not verified: snapshots inside the top level (no snapshot ring exists, so
+none is sent), histograms inside the top level, a capture reset while a
+snapshot fills, a proc_clk reset with a held snapshot, saturation beyond one
+preloaded bin, and the duplicate snapshot after a link reset at the end of a
+frame.

@@ -21,6 +21,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
@@ -108,9 +109,12 @@ Not built yet:
 * SDRAM controller, the record and snapshot rings and pause ride-through
   beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
   SDRAM pins are placed and held idle.
-* Snapshot and calibration modes (the calibration record is not specified).
+* Snapshot frames leave nothing until the snapshot ring exists: the
+  snapshot source in the top level has its ready tied low, so every block
+  holds its first snapshot and SNAPSHOTS stays 0. Capture, choice and frame
+  building are built and pass their unit bench (doc/modes.rst).
 * Sync marker checking, the marker and RESYNC registers and
   resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low) and histograms.
+* Clock monitors (their reset hold inputs are tied low).
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
