@@ -398,15 +398,18 @@ model:
      - both front ends and snapshot rings on the model streams and one
        source: the due triggers, every sample, timestamp, flag and number
        of every snapshot and SNAPSHOTS, once with every due trigger finding
-       the ring free and once with a busy ring, output stalls and a frame
-       cut by link_rst
+       the ring free and a snapshot abandoned by a capture reset, and once
+       with a busy ring, output stalls, a frame cut by link_rst and a held
+       snapshot kept through proc_rst
 
 Run ``tb/unit/vectors/run.py --only energy frames histogram snapshot`` to run
 them, and add ``--corrupt-each`` to plant their faults. The figures of the
 last run are in the unit test document.
 
+The top-level testbench has a ``calibration`` case, which checks every
+record and its integrals against the model (testbench document).
+
 Not verified: snapshots inside the top level (no snapshot ring exists, so
-none is sent), histograms inside the top level, a capture reset while a
-snapshot fills, a proc_clk reset with a held snapshot, saturation beyond one
-preloaded bin, and the duplicate snapshot after a link reset at the end of a
-frame.
+none is sent), histograms inside the top level, a proc_clk reset while a
+snapshot fills, saturation beyond one preloaded bin, and the duplicate
+snapshot after a link reset at the end of a frame.

@@ -383,7 +383,8 @@ Snapshots
 The bench runs ``block_frontend`` and ``snapshot_capture`` for both blocks
 on the front-end sample streams, with samples 2 and 3 cycles apart, and one
 ``snapshot_source`` behind them. The model gives the block triggers and the
-32 samples around each. The receiver takes the bytes with random stalls,
+32 samples around each, with the front end run again from the first sample
+after a capture or proc_clk reset. The receiver takes the bytes with random stalls,
 splits them into frames at ``snapshot_last`` and finds each snapshot's
 trigger from its timestamp.
 
@@ -395,15 +396,20 @@ trigger from its timestamp.
      - Checks
    * - every due trigger free
      - the smallest divider (12 for the curated vectors) whose snapshots are
-       at least 1,000 samples apart, ready high except for stalls
-     - the snapshots due by the model's rule and no others, every header
-       field, every sample, the numbers from 0, SNAPSHOTS
+       at least 1,000 samples apart, ready high except for stalls, block A's
+       capture down for 20 samples from 10 samples after the trigger of its
+       first snapshot
+     - the snapshots due by the model's rule and no others, the first of
+       block A abandoned and the count going on from it, every header field,
+       every sample, the numbers from 0, SNAPSHOTS
    * - busy buffer and a cut frame
      - divider 1, ready 60 % of the cycles, link_rst once 300 bytes of a
-       frame are in
-     - every snapshot at least two triggers after the last, every header
-       field and sample, the cut frame sent again with the same number,
-       SNAPSHOTS
+       frame are in, proc_rst between two samples at 60 % of the stream
+       with ready low from 600 samples before it to 60 after
+     - every snapshot at least two triggers after the last (the count
+       restarting at the reset), every header field and sample, the cut
+       frame sent again with the same number, the snapshot held at the
+       reset sent first after it in both blocks, SNAPSHOTS
 
 Planted faults
 --------------
@@ -454,7 +460,8 @@ run.
        cycles apart
      - the bin comparisons, the RTL assertion on overlapping increments
    * - snapshot
-     - one sample of a due snapshot, the divider, one trigger tag
+     - one sample of a due snapshot, the divider, the capture reset left
+       out, one trigger tag
      - the sample comparison, the due rule, the timestamp search
 
 A guard after reset extends the reset rule over the first cycles after the
@@ -478,8 +485,7 @@ What the benches do not check
   stream.
 * The running count of the first record frame after a link reset, which the
   interface document does not give.
-* A capture reset while a snapshot fills, a proc_clk reset with a held
-  snapshot, and the snapshot frame that link_rst can duplicate at the end of
-  a frame.
+* The snapshot frame that link_rst can duplicate at the end of a frame, and
+  a proc_clk reset while a snapshot fills.
 * Saturation of a histogram bin other than the preloaded one, and the
   position histogram at saturation.

@@ -554,17 +554,35 @@ SNAPSHOT_OFFSET = 0x123456
 SNAPSHOT_BUSY_SAMPLES = 1000
 
 
-def snapshot_triggers(folder, letter, config):
+def snapshot_stream(folder, letter):
     rows = read_lines(folder / f"samples_{letter}.txt")
     tags = np.array([int(row[0], 16) for row in rows], dtype=np.int64)
     samples = np.array([[int(v, 16) for v in row[1:17]] for row in rows], dtype=np.int64).T
-    front = chain.run_frontend(samples, tags, config)
-    indices = [int((tag - tags[0]) // 2) for tag in front.trigger_tags]
-    return samples, front.trigger_tags, indices
+    return samples, tags
 
 
-def full_window(index, samples):
-    return index >= chain.SNAPSHOT_BEFORE and index + 24 <= samples.shape[1]
+def snapshot_triggers(samples, tags, config, cut=None):
+    # Block triggers with their sample index and the first sample of the
+    # stretch they belong to. A cut (stop, restart) ends the first stretch
+    # before sample stop and starts the front end again at sample restart.
+    stretches = [(0, samples.shape[1])] if cut is None else [(0, cut[0]),
+                                                            (cut[1], samples.shape[1])]
+    triggers = []
+    for first, last in stretches:
+        front = chain.run_frontend(samples[:, first:], tags[first:], config)
+        for tag in front.trigger_tags:
+            position = int((tag - tags[0]) // 2)
+            if position < last:
+                triggers.append((int(tag), position, first))
+    return triggers
+
+
+def snapshot_free(triggers, samples):
+    # A trigger needs eight samples since its stretch began, and its window
+    def free(k):
+        _, position, first = triggers[k]
+        return position - first >= chain.SNAPSHOT_BEFORE and position + 24 <= samples.shape[1]
+    return free
 
 
 def prepare_snapshot(vectors, folder, exact):
@@ -574,43 +592,61 @@ def prepare_snapshot(vectors, folder, exact):
     streams = []
     for letter in "ab":
         copy_vectors(source / f"samples_{letter}.txt", folder / f"samples_{letter}.txt")
-        streams.append(snapshot_triggers(folder, letter, config))
+        streams.append(snapshot_stream(folder, letter))
+    count = streams[0][0].shape[1]
+    settings = {"offset": SNAPSHOT_OFFSET, "exact": int(exact),
+                "ready_percent": 100 if exact else 60, "cut_after": 0 if exact else 300,
+                "proc_reset_at": -1, "ready_off_at": -1, "ready_on_at": -1,
+                "capture_down_at": -1, "capture_down_samples": 0}
 
     # In the exact run every due trigger finds the buffer free, so pick the
     # smallest divider that keeps the snapshots far enough apart
+    triggers = [snapshot_triggers(samples, tags, config) for samples, tags in streams]
     divider = 1
     if exact:
         for divider in range(1, 100):
             spaced = True
-            for samples, _, indices in streams:
-                chosen = chain.snapshot_choice(indices, divider,
-                                               lambda k: full_window(indices[k], samples))
-                gaps = np.diff([indices[k] for k in chosen])
-                spaced &= bool(np.all(gaps >= SNAPSHOT_BUSY_SAMPLES))
+            for (samples, _), listed in zip(streams, triggers):
+                chosen = chain.snapshot_choice(listed, divider, snapshot_free(listed, samples))
+                spaced &= bool(np.all(np.diff([listed[k][1] for k in chosen])
+                                      >= SNAPSHOT_BUSY_SAMPLES))
             if spaced:
                 break
         else:
             raise RuntimeError("snapshot: no divider keeps the snapshots apart")
 
-    for letter, (samples, trigger_tags, indices) in zip("ab", streams):
-        chosen = chain.snapshot_choice(indices, divider,
-                                       lambda k: full_window(indices[k], samples))
+    # Exact run: block A's capture goes down ten samples after the trigger of
+    # its first snapshot, which is abandoned. Other run: proc_rst at 60 % of
+    # the stream with the output held off around it.
+    abandoned = set()
+    if exact:
+        samples, tags = streams[0]
+        first = chain.snapshot_choice(triggers[0], divider,
+                                      snapshot_free(triggers[0], samples))[0]
+        down = triggers[0][first][1] + 10
+        settings.update(capture_down_at=down, capture_down_samples=20)
+        triggers[0] = snapshot_triggers(samples, tags, config, (down, down + 20))
+        abandoned = {(0, triggers[0][first][0])}
+    else:
+        reset = int(0.6 * count)
+        settings.update(proc_reset_at=reset, ready_off_at=reset - 600, ready_on_at=reset + 60)
+        triggers = [snapshot_triggers(samples, tags, config, (reset, reset))
+                    for samples, tags in streams]
+
+    for block, (letter, (samples, _), listed) in enumerate(zip("ab", streams, triggers)):
+        chosen = chain.snapshot_choice(listed, divider, snapshot_free(listed, samples))
         lines = []
-        for k, (tag, index) in enumerate(zip(trigger_tags, indices)):
-            if full_window(index, samples):
-                codes = chain.snapshot_samples(samples, index).reshape(-1)
+        for k, (tag, position, _) in enumerate(listed):
+            if position >= chain.SNAPSHOT_BEFORE and position + 24 <= samples.shape[1]:
+                codes = chain.snapshot_samples(samples, position).reshape(-1)
             else:
                 codes = np.zeros(512, dtype=np.int64)
-            lines.append(" ".join([str(int(exact and k in chosen)), hexfield(tag, TAG_BITS)]
+            delivered = exact and k in chosen and (block, tag) not in abandoned
+            lines.append(" ".join([str(int(delivered)), hexfield(tag, TAG_BITS)]
                                   + [hexfield(c, 12) for c in codes]))
         write_lines(folder / f"snapshots_{letter}.txt", lines)
-    write_settings(folder, {
-        "divider": divider,
-        "offset": SNAPSHOT_OFFSET,
-        "exact": int(exact),
-        "ready_percent": 100 if exact else 60,
-        "cut_after": 0 if exact else 300,
-    })
+    settings["divider"] = divider
+    write_settings(folder, settings)
 
 
 SNAPSHOT_FAULTS = (
@@ -620,6 +656,8 @@ SNAPSHOT_FAULTS = (
                                if r[0] == "1"), 100)),
     ("due trigger", "was not the one due",
      lambda f: bump_setting(f, "divider", 1)),
+    ("capture reset left out", "was not the one due",
+     lambda f: bump_setting(f, "capture_down_samples", -20)),
     ("timestamp", "no block trigger at timestamp",
      lambda f: bump_field(f / "snapshots_a.txt",
                           next(i for i, r in enumerate(read_lines(f / "snapshots_a.txt"))

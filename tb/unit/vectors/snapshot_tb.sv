@@ -22,6 +22,7 @@ module snapshot_tb;
   logic [15:0]                     module_id    = 16'h0BEE;
 
   logic [1:0]                      sample_valid = '0;
+  logic [1:0]                      capture_ready = 2'b11;
   logic [1:0][CHANNELS*SAMPLE_BITS-1:0] samples = '0;
   logic [1:0][TAG_BITS-1:0]        sample_tag   = '0;
   logic [1:0]                      held;
@@ -45,7 +46,7 @@ module snapshot_tb;
       .sample_valid     (sample_valid[b]),
       .samples          (samples[b]),
       .sample_tag       (sample_tag[b]),
-      .capture_ready    (1'b1),
+      .capture_ready    (capture_ready[b]),
       .block_config     (block_config),
       .acquire          (1'b1),
       .event_valid      (event_valid),
@@ -69,7 +70,7 @@ module snapshot_tb;
       .divider             (divider),
       .sample_valid        (sample_valid[b]),
       .samples             (samples[b]),
-      .capture_ready       (1'b1),
+      .capture_ready       (capture_ready[b]),
       .trigger_push        (trigger_push[b]),
       .trigger_tag         (trigger_tag[b]),
       .offset              (offset),
@@ -170,15 +171,37 @@ module snapshot_tb;
     $fclose(handle);
   endtask
 
-  // Samples alternately two and three cycles apart
-  task automatic drive_stream(input int b);
-    foreach (stream_tag[b][n]) begin
+  // Samples of both blocks alternately two and three cycles apart. Block A's
+  // capture goes down for a stretch of samples, and proc_rst comes between
+  // two samples, with the snapshot output held off around it.
+  bit ready_off = 1'b0;
+  int reset_held [2] = '{0, 0};
+  int reset_sample;
+
+  task automatic drive_stream();
+    reset_sample = setting("proc_reset_at");
+    foreach (stream_tag[0][n]) begin
+      if (n == setting("ready_off_at"))
+        ready_off = 1'b1;
+      if (n == setting("ready_on_at"))
+        ready_off = 1'b0;
+      if (n == reset_sample) begin
+        for (int b = 0; b < 2; b++)
+          reset_held[b] = int'(held[b]);
+        proc_rst <= 1'b1;
+        repeat (8) @(posedge proc_clk);
+        proc_rst <= 1'b0;
+      end
       @(posedge proc_clk);
-      sample_valid[b] <= 1'b1;
-      samples[b]      <= stream_row[b][n];
-      sample_tag[b]   <= stream_tag[b][n];
+      capture_ready[0] <= !(n >= setting("capture_down_at")
+                            && n < setting("capture_down_at") + setting("capture_down_samples"));
+      for (int b = 0; b < 2; b++) begin
+        sample_valid[b] <= 1'b1;
+        samples[b]      <= stream_row[b][n];
+        sample_tag[b]   <= stream_tag[b][n];
+      end
       @(posedge proc_clk);
-      sample_valid[b] <= 1'b0;
+      sample_valid <= '0;
       if (n % 2 == 1)
         @(posedge proc_clk);
     end
@@ -197,7 +220,7 @@ module snapshot_tb;
       stall <= stall - 1;
     else if (chance(2))
       stall <= pick(1, 40);
-    snapshot_ready <= stall == 0 && chance(setting("ready_percent"));
+    snapshot_ready <= stall == 0 && !ready_off && chance(setting("ready_percent"));
   end
 
   function automatic logic [63:0] field(input int first, input int count);
@@ -239,6 +262,12 @@ module snapshot_tb;
     for (int k = 0; k < 512; k++)
       got[k] = {payload[24 + 2*k][3:0], payload[25 + 2*k]};
 
+    // The due count restarts at proc_rst, so the spacing rule starts again
+    if (index >= 0 && last_index[b] >= 0 && reset_sample >= 0
+        && trigger_tags[b][last_index[b]] < stream_tag[b][reset_sample]
+        && trigger_tags[b][index] >= stream_tag[b][reset_sample])
+      last_index[b] = -1;
+
     if (index < 0)
       difference = $sformatf("no block trigger at timestamp %0h", timestamp);
     else if (setting("exact") != 0 && (frames_seen[b] >= expected_taken[b].size()
@@ -258,11 +287,19 @@ module snapshot_tb;
                                  k % 32, trigger_window[b][index][k], got[k]);
           break;
         end
+    // A snapshot held through proc_rst arrives first after it
+    if (difference == "" && reset_held[b] == 1) begin
+      if (64'(trigger_tags[b][index]) >= 64'(stream_tag[b][reset_sample]))
+        difference = $sformatf("snapshot held through proc_rst lost, trigger %0d came first",
+                               index);
+      reset_held[b] = 3;
+    end
     note_item($sformatf("block %0d snapshot", b), frames_seen[b], difference);
     frames_seen[b]++;
     next_number[b]++;
     if (index >= 0)
       last_index[b] = index;
+
   endtask
 
   always @(posedge link_clk) begin
@@ -317,8 +354,7 @@ module snapshot_tb;
     link_rst <= 1'b0;
     enable   <= 1'b1;
     fork
-      drive_stream(0);
-      drive_stream(1);
+      drive_stream();
       if (setting("cut_after") > 0)
         cut_frame(setting("cut_after"));
     join
@@ -331,6 +367,10 @@ module snapshot_tb;
       expect_count($sformatf("block %0d SNAPSHOTS", b), frames_seen[b], snapshot_count[b]);
     end
     expect_count("frames cut by the link reset", setting("cut_after") > 0, cut_frames);
+    if (setting("proc_reset_at") >= 0)
+      for (int b = 0; b < 2; b++)
+        expect_count($sformatf("block %0d snapshot held through proc_rst and sent", b), 3,
+                     reset_held[b]);
     $display("snapshot: %0d and %0d snapshots received, %0d cut", frames_seen[0],
              frames_seen[1], cut_frames);
     finish_bench();
