@@ -180,14 +180,14 @@ frame reserves three header words, which are written when the frame closes:
 
 A frame holds one kind of record. It closes when it holds 61 records (23
 calibration records), when the record at the input is of the other kind, or
-FLUSH_TIME cycles after its first
-record was taken into the buffer (the cycle in which its last word is
-written). If another record is being written at that moment, the frame closes
-after it, at most 5 cycles later. A FLUSH_TIME below 4 closes the frame 4
-cycles after the first record. Closing writes the header in 3 cycles, and the
-frame reaches the transmitter about 8 cycles later. MODULE_ID, DEST_MAC,
-SOURCE_MAC and FLUSH_TIME are taken when they are used, so a change applies
-from the next frame.
+FLUSH_TIME cycles after its first record was taken into the buffer (the cycle
+in which its last word is written). If another record is being written at
+that moment, the frame closes after it, at most 5 cycles later (15 for a
+calibration record). A FLUSH_TIME below 4 closes the frame 4 cycles after the
+first record. Closing writes the header in 3 cycles, and the frame reaches
+the transmitter about 8 cycles later. MODULE_ID, DEST_MAC, SOURCE_MAC and
+FLUSH_TIME are taken when they are used, so a change applies from the next
+frame.
 
 The outbound buffer holds 4,096 words (16 KiB, eight block RAMs of
 4,096 x 4). A record enters it only when at least 14 words are free in an
@@ -524,8 +524,9 @@ Flush timer
 ~~~~~~~~~~~
 
 FLUSH_TIME = 625 cycles of 8 ns is 5.0 us. A record that waits for the timer
-leaves the assembler at most FLUSH_TIME + 5 cycles after it was taken and
-reaches the MAC about 8 cycles later.
+leaves the assembler at most FLUSH_TIME + 5 cycles (FLUSH_TIME + 15 in
+calibration mode) after it was taken and reaches the MAC about 8 cycles
+later.
 
 Latency
 ~~~~~~~
