@@ -412,6 +412,11 @@ proceed at a time on this machine.
      - 230 s
      - block B 86 of 86, block A 35 before the outage
      - DROPS_RESET 1 in block A, lanes trained again 1.12 ms after the outage
+   * - ``calibration``
+     - pass, 36 checks
+     - 166 s
+     - 80 of 80 exact, with their integrals
+     - latency mean 15.0 us, maximum 19.8 us, 19 calibration frames. With ``+inject_integral`` only ``calibration_integrals`` fails
    * - ``faults``
      - pass, the three planted faults fail their checks
      - 139 s
@@ -425,6 +430,12 @@ proceed at a time on this machine.
 
 With the build (about 80 s) the short cases take 7.5 to 8.5 minutes. The
 reset case is the longest because the lanes train a second time.
+
+The ``calibration`` row comes from ``make test-top`` at commit 75cefeb, in
+which all six short cases passed (``normal`` 179 s, ``pause`` 188 s,
+``calibration`` 166 s, ``reset`` 297 s, ``faults`` 157 s, ``checks`` 2 s,
+after a build of 263 s), and from one more run of the case with
+``--plusargs +inject_integral``.
 
 The long case ran for a 600 us stream (``run.py --long --duration-us 600``)
 with the RTL of the flow's file list and full lane training, which ended
