@@ -328,7 +328,7 @@ three 288-bit integral registers of each energy stage.
      - 0
      - 0
 
-Each of the four units was also placed and routed alone (``make ooc
+Each of these units was also placed and routed alone (``make ooc
 UNIT=<unit> FREQ=167``, nextpnr-ecp5 with the static placer, seed 1), with
 every clock at 167 MHz, a third above the 125 MHz of the design. Only seed 1
 was run, and the units were not placed and routed inside the whole design.
@@ -351,6 +351,19 @@ was run, and the units were not placed and routed inside the whole design.
    * - ``mode_registers``
      - 498.5 MHz
      - 262.9 MHz
+   * - ``energy_record``, with the integrals FIFO
+     - 195.9 MHz
+     - 186.7 MHz
+   * - ``frame_assembler``, with calibration frames
+     -
+     - 176.3 MHz
+
+``energy_record`` alone now uses 3 EBRs (one for the map, two for the
+integrals), 409 LUT4, 152 CCU2C and 1,777 flip-flops, against 670 LUT4 and
+carry cells and 559 flip-flops before. Its first run reached 181.8 MHz, with
+the same collision logic on the integrals memory as described below, which
+``no_rw_check`` removed, because the write slot is never the head being read
+except in a full FIFO, which an assertion reports.
 
 The first run of ``histogram`` reached 155.9 MHz. Its worst path ran from
 the EBR output (4.26 ns clock to output) through the collision logic that

@@ -236,6 +236,9 @@ module energy_record
 
   typedef logic [INTEGRAL_EVENTS_LOG2:0] event_pointer_t;
 
+  // The write slot is never the head that is read, except in a full FIFO,
+  // which an assertion reports, so the memory needs no collision logic
+  (* no_rw_check *)
   logic [PAIR_BITS-1:0]                integral_memory [2**INTEGRAL_EVENTS_LOG2 * INTEGRAL_WORDS];
   logic [CHANNELS*INTEGRAL_BITS-1:0]   admit_held;
   logic                                admit_check;
