@@ -255,15 +255,14 @@ Counters
 ~~~~~~~~
 
 Per block: triggers, records, pile-ups, and drops by reason (coarse, queue,
-fine, reset, output). A record is counted when the energy stage builds it.
-An output drop is a record that was built and then lost because the
-outbound buffer was full, so it is part of the record count. Once a block is
-idle and its records have left::
+fine, reset, output). A record is counted once the transmitter has started
+its frame. A record that was built and then lost in the outbound path is an
+output drop instead. Once a block is idle and its records have left::
 
-    triggers = records + pileups + drops_coarse + drops_queue + drops_fine + drops_reset
-    records on the wire = records - drops_output
+    triggers = records + pileups + drops_coarse + drops_queue + drops_fine
+             + drops_reset + drops_output
 
-The counters are 32 bits and wrap, so both identities hold modulo 2**32.
+The counters are 32 bits and wrap, so the identity holds modulo 2**32.
 
 
 Unit interfaces
@@ -385,11 +384,11 @@ proc_clk with the synchronous active-high reset ``proc_rst``.
    * - in_valid, in_ready, in_act, in_side
      - in, out, in, in
      - 1, 1, 16x16, SIDE_BITS
-     - one event, at most one every 208 cycles
+     - one event, at most one every 208 cycles, ``in_ready`` from the credit register
    * - active_set
      - in
      - 1
-     - synchronized weight-set select, sampled at first-layer entry
+     - synchronized weight-set select, staged twice and sampled at first-layer entry
    * - set_in_use
      - out
      - 2
@@ -547,7 +546,7 @@ Latency budget
      - 1.2 us
    * - Network queue wait, bounded by admission control
      - 61.6 us
-   * - Network pipeline, 4 x D
+   * - Network pipeline, 4 x D (762 cycles from the transfer into the array to its output)
      - 6.7 us
    * - Energy correction and record
      - 0.2 us

@@ -7,7 +7,11 @@ module courante_top
   parameter int LOCK_CYCLES      = 256,
   parameter int CAPTURE_TRAIN_WORDS  = 64,
   parameter int CAPTURE_SETTLE_WORDS = 256,
-  parameter int OUTBOUND_BUFFER_LOG2 = 12
+  parameter int OUTBOUND_BUFFER_LOG2 = 12,
+  // SDRAM clock 6 ns after ref_clk, from the interface budget of the SDRAM
+  // document
+  parameter int SDRAM_PHASE_STEPS    = 24,
+  parameter int RING_FRAME_LIMIT     = 'hFFFFFF
 ) (
   // ADC A, bank 7
   input  logic [15:0] adc_a_data_p,
@@ -66,19 +70,21 @@ module courante_top
   logic osc_clk, ref_clk, proc_clk, sdram_clk, link_clk, link_txc, rx_clk;
   logic osc_rst, ref_rst, proc_rst, link_rst, rx_rst;
   logic main_locked, link_locked;
+  logic hold_ref, hold_proc, hold_link, hold_rx;
 
   clock_reset #(
-    .POR_CYCLES       (POR_CYCLES),
-    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .LOCK_CYCLES      (LOCK_CYCLES)
+    .POR_CYCLES        (POR_CYCLES),
+    .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
+    .LOCK_CYCLES       (LOCK_CYCLES),
+    .SDRAM_PHASE_STEPS (SDRAM_PHASE_STEPS)
   ) clocks (
     .ref_in      (ref_clk_p),
     .phy_clk_in  (phy_clk),
     .rgmii_rxc   (rgmii_rxc),
-    .hold_ref    (1'b0),
-    .hold_proc   (1'b0),
-    .hold_link   (1'b0),
-    .hold_rx     (1'b0),
+    .hold_ref    (hold_ref),
+    .hold_proc   (hold_proc),
+    .hold_link   (hold_link),
+    .hold_rx     (hold_rx),
     .osc_clk     (osc_clk),
     .ref_clk     (ref_clk),
     .proc_clk    (proc_clk),
@@ -96,34 +102,98 @@ module courante_top
     .phy_reset_n (phy_reset_n)
   );
 
+  // Clock monitors on the oscillator. The reference and the ADC bit clocks
+  // are watched at their pins, so that a free-running PLL or a capture held
+  // in reset does not hide their loss.
+  logic [5:0]       clock_present;
+  logic [5:0][15:0] clock_count;
+  logic [31:0]      clock_losses;
+  logic [1:0]       capture_clock_hold;
+  logic             reference_present;
+  logic [15:0]      reference_losses_gray;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             reference_lost;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_monitor monitor (
+    .osc_clk               (osc_clk),
+    .osc_rst               (osc_rst),
+    .watched               ({adc_b_bit_clk_p, adc_a_bit_clk_p, rx_clk, link_clk, proc_clk, ref_clk_p}),
+    .main_locked           (main_locked),
+    .present               (clock_present),
+    .edge_count            (clock_count),
+    .losses                (clock_losses),
+    .hold_ref              (hold_ref),
+    .hold_proc             (hold_proc),
+    .hold_link             (hold_link),
+    .hold_rx               (hold_rx),
+    .capture_hold          (capture_clock_hold),
+    .reference_present     (reference_present),
+    .reference_lost        (reference_lost),
+    .reference_losses_gray (reference_losses_gray)
+  );
+
   // Local time, sync and ADC sample clocks
   logic [47:0] local_time;
   logic [47:0] offset;
   logic        unsynchronized;
 
-  // The pulse outputs wait for the marker check and resynchronization
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        zero_pulse;
   logic        marker_pulse;
   logic        invalid_pulse;
   logic [47:0] pulse_time;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  logic        pulse_open;
   logic        sync_level;
   logic        adc_clock;
 
   timebase time_base (
-    .ref_clk        (ref_clk),
-    .ref_rst        (ref_rst),
-    .sync_level     (sync_level),
-    .adc_clock      (adc_clock),
-    .local_time     (local_time),
-    .offset         (offset),
-    .unsynchronized (unsynchronized),
-    .zero_pulse     (zero_pulse),
-    .marker_pulse   (marker_pulse),
-    .invalid_pulse  (invalid_pulse),
-    .pulse_time     (pulse_time)
+    .ref_clk       (ref_clk),
+    .ref_rst       (ref_rst),
+    .sync_level    (sync_level),
+    .adc_clock     (adc_clock),
+    .local_time    (local_time),
+    .zero_pulse    (zero_pulse),
+    .marker_pulse  (marker_pulse),
+    .invalid_pulse (invalid_pulse),
+    .pulse_time    (pulse_time),
+    .pulse_open    (pulse_open)
+  );
+
+  // Marker check, with period and global-time writes from link_clk
+  logic        sync_command_valid;
+  logic        sync_command_ready;
+  logic        sync_command_resync;
+  logic [23:0] sync_command_period;
+  logic [47:0] sync_command_offset;
+  logic [47:0] sync_command_marker_time;
+  logic [31:0] marker_number;
+  logic [47:0] marker_time;
+  logic [3:0]  sync_status;
+  logic [31:0] sync_errors;
+  logic        resync_toggle;
+
+  sync_check marker_check (
+    .ref_clk             (ref_clk),
+    .ref_rst             (ref_rst),
+    .local_time          (local_time),
+    .zero_pulse          (zero_pulse),
+    .marker_pulse        (marker_pulse),
+    .invalid_pulse       (invalid_pulse),
+    .pulse_time          (pulse_time),
+    .pulse_open          (pulse_open),
+    .command_valid       (sync_command_valid),
+    .command_ready       (sync_command_ready),
+    .command_resync      (sync_command_resync),
+    .command_period      (sync_command_period),
+    .command_offset      (sync_command_offset),
+    .command_marker_time (sync_command_marker_time),
+    .offset              (offset),
+    .unsynchronized      (unsynchronized),
+    .marker_number       (marker_number),
+    .marker_time         (marker_time),
+    .sync_status         (sync_status),
+    .sync_errors         (sync_errors),
+    .resync_toggle       (resync_toggle)
   );
 
   // Sample the sync pair in the I/O cell, so that the sampling point does
@@ -257,39 +327,44 @@ module courante_top
   // Management is not used yet: MDC low, MDIO only listened to
   assign phy_mdc = 1'b0;
 
-  // SDRAM held idle. The clock runs from power-up, because the part needs a
-  // stable clock with CKE low before its initialization.
-  ODDRX1F sdram_ck_cell (
-    .SCLK (sdram_clk),
-    .RST  (1'b0),
-    .D0   (1'b1),
-    .D1   (1'b0),
-    .Q    (sdram_ck)
-  );
-
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-
-  // Hold the data bus in high impedance. The buffers are instantiated
-  // because the SystemVerilog front end does not infer tristates.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // SDRAM clock, command, address and data in the I/O cells
+  logic        sdram_cke_next;
+  logic        sdram_cs_n_next;
+  logic        sdram_ras_n_next;
+  logic        sdram_cas_n_next;
+  logic        sdram_we_n_next;
+  logic [1:0]  sdram_ba_next;
+  logic [12:0] sdram_a_next;
+  logic [3:0]  sdram_dqm_next;
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_drive;
   logic [31:0] sdram_dq_in;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : dq_buffer
-    BB buffer (
-      .I (1'b0),
-      .T (1'b1),
-      .O (sdram_dq_in[bit_index]),
-      .B (sdram_dq[bit_index])
-    );
-  end
+  sdram_io sdram_cells (
+    .ref_clk     (ref_clk),
+    .sdram_clk   (sdram_clk),
+    .cke         (sdram_cke_next),
+    .cs_n        (sdram_cs_n_next),
+    .ras_n       (sdram_ras_n_next),
+    .cas_n       (sdram_cas_n_next),
+    .we_n        (sdram_we_n_next),
+    .ba          (sdram_ba_next),
+    .a           (sdram_a_next),
+    .dqm         (sdram_dqm_next),
+    .dq_out      (sdram_dq_out),
+    .dq_drive    (sdram_dq_drive),
+    .dq_in       (sdram_dq_in),
+    .sdram_ck    (sdram_ck),
+    .sdram_cke   (sdram_cke),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_ba    (sdram_ba),
+    .sdram_a     (sdram_a),
+    .sdram_dq    (sdram_dq),
+    .sdram_dqm   (sdram_dqm)
+  );
 
   // Settings and status from the link side
   block_config_t [1:0]         block_config;
@@ -323,6 +398,7 @@ module courante_top
   logic [1:0]                  count_drop_queue;
   logic [1:0]                  count_drop_fine;
   logic [1:0]                  count_drop_reset;
+  logic [1:0]                  chain_rst;
 
   // ADC pins of both blocks
   logic [1:0]                  bit_clk_pin;
@@ -435,6 +511,9 @@ module courante_top
     assign network_link_rst = network_link_stage[1];
     assign energy_link_rst  = energy_link_stage[1];
 
+    // Every unit of the chain in reset, when the accounting counts its losses
+    assign chain_rst[block] = frontend_rst && prepare_rst && network_rst && energy_rst;
+
     always_ff @(posedge proc_clk) begin
       config_near   <= block_config[block];
       config_local  <= config_near;
@@ -469,6 +548,7 @@ module courante_top
       .proc_rst        (proc_rst),
       .osc_clk         (osc_clk),
       .osc_rst         (osc_rst),
+      .clock_hold      (capture_clock_hold[block]),
       .adc_spi_cs_n    (spi_cs_n[block]),
       .adc_spi_sclk    (spi_sclk[block]),
       .adc_spi_mosi    (spi_mosi[block]),
@@ -642,22 +722,14 @@ module courante_top
   logic [3:0][31:0] slave_rdata;
   logic [3:0][2:0]  slave_status;
 
-  // Sync and monitor registers are not built yet
-  assign slave_done[0]   = 1'b0;
-  assign slave_rdata[0]  = '0;
-  assign slave_status[0] = '0;
-  assign slave_done[1]   = 1'b0;
-  assign slave_rdata[1]  = '0;
-  assign slave_status[1] = '0;
-
   // Snapshot frames and the mode registers
   logic [15:0]      frame_module_id;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic             snapshot_valid;
   logic [7:0]       snapshot_byte;
   logic             snapshot_last;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic             snapshot_ready;
+  logic             snapshot_discarded;
+  logic             snapshot_block;
   logic [1:0][31:0] snapshot_count;
 
   snapshot_source snapshots (
@@ -678,9 +750,6 @@ module courante_top
     .snapshot_count      (snapshot_count)
   );
 
-  // The snapshot ring is not built, so snapshots wait in their buffers
-  assign snapshot_ready = 1'b0;
-
   mode_registers modes (
     .link_clk              (link_clk),
     .link_rst              (link_rst),
@@ -694,8 +763,8 @@ module courante_top
     .rdata                 (slave_rdata[3]),
     .status                (slave_status[3]),
     .snapshot_count        (snapshot_count),
-    .snapshot_discarded    (1'b0),
-    .snapshot_block        (1'b0),
+    .snapshot_discarded    (snapshot_discarded),
+    .snapshot_block        (snapshot_block),
     .snapshot_divider      (snapshot_divider),
     .histogram_enable      (histogram_enable),
     .histogram_shift       (histogram_shift),
@@ -707,7 +776,7 @@ module courante_top
     .histogram_value       (histogram_value)
   );
 
-  register_extension #(.PRESENT(4'b1000)) extension (
+  register_extension #(.PRESENT(4'b1111)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -721,14 +790,64 @@ module courante_top
     .slave_status  (slave_status)
   );
 
+  // Sync and clock monitor registers
+  sync_registers sync_slave (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .request               (slave_request[0]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[0]),
+    .rdata                 (slave_rdata[0]),
+    .status                (slave_status[0]),
+    .reference_present     (reference_present),
+    .reference_losses_gray (reference_losses_gray),
+    .ref_clk               (ref_clk),
+    .ref_rst               (ref_rst),
+    .command_valid         (sync_command_valid),
+    .command_ready         (sync_command_ready),
+    .command_resync        (sync_command_resync),
+    .command_period        (sync_command_period),
+    .command_offset        (sync_command_offset),
+    .command_marker_time   (sync_command_marker_time),
+    .marker_number         (marker_number),
+    .marker_time           (marker_time),
+    .sync_status           (sync_status),
+    .sync_errors           (sync_errors),
+    .resync_toggle         (resync_toggle)
+  );
+
+  monitor_registers monitor_slave (
+    .link_clk   (link_clk),
+    .link_rst   (link_rst),
+    .request    (slave_request[1]),
+    .write      (extension_write),
+    .address    (extension_address),
+    .done       (slave_done[1]),
+    .rdata      (slave_rdata[1]),
+    .status     (slave_status[1]),
+    .osc_clk    (osc_clk),
+    .osc_rst    (osc_rst),
+    .present    (clock_present),
+    .edge_count (clock_count),
+    .losses     (clock_losses)
+  );
+
   // Merge, frames, MAC and registers
-  link_engine #(.OUTBOUND_BUFFER_LOG2(OUTBOUND_BUFFER_LOG2)) link (
+  link_engine #(
+    .OUTBOUND_BUFFER_LOG2 (OUTBOUND_BUFFER_LOG2),
+    .RING_FRAME_LIMIT     (RING_FRAME_LIMIT)
+  ) link (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .rx_clk            (rx_clk),
     .rx_rst            (rx_rst),
+    .ref_clk           (ref_clk),
+    .ref_rst           (ref_rst),
+    .chain_rst         (chain_rst),
     .record_valid      (record_valid),
     .record_ready      (record_ready),
     .record_data       (record_data),
@@ -773,8 +892,24 @@ module courante_top
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),
     .ring_register_status  (slave_status[2]),
-    .reference_present (1'b0),
-    .sdram_ready       (1'b0),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_byte     (snapshot_byte),
+    .snapshot_last     (snapshot_last),
+    .snapshot_ready    (snapshot_ready),
+    .snapshot_discarded (snapshot_discarded),
+    .snapshot_block    (snapshot_block),
+    .sdram_cke         (sdram_cke_next),
+    .sdram_cs_n        (sdram_cs_n_next),
+    .sdram_ras_n       (sdram_ras_n_next),
+    .sdram_cas_n       (sdram_cas_n_next),
+    .sdram_we_n        (sdram_we_n_next),
+    .sdram_ba          (sdram_ba_next),
+    .sdram_a           (sdram_a_next),
+    .sdram_dqm         (sdram_dqm_next),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_drive    (sdram_dq_drive),
+    .sdram_dq_in       (sdram_dq_in),
+    .reference_present (reference_present),
     .txd               (txd),
     .tx_en             (tx_en),
     .tx_er             (tx_er),

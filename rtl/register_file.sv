@@ -54,15 +54,9 @@ module register_file
   output logic                     config_valid,
   input  logic [1:0][1:0]          set_in_use,
 
-  input  logic [1:0]               count_trigger,
-  input  logic [1:0][1:0]          count_pileup,
-  input  logic [1:0]               count_record,
-  input  logic [1:0]               count_drop_coarse,
-  input  logic [1:0]               count_drop_queue,
-  input  logic [1:0]               count_drop_fine,
-  input  logic [1:0]               count_drop_reset,
-  input  logic [1:0]               count_drop_output,
-
+  input  logic [1:0][6:0][9:0]     count_amount,
+  input  logic [1:0][7:0]          records_add,
+  input  logic [1:0][31:0]         output_add,
   // Registers served outside the file
   output logic                     extension_request,
   output logic                     extension_write,
@@ -166,12 +160,24 @@ module register_file
     blocks:          {2{BLOCK_RESET}}
   };
 
-  settings_t  settings_held;
+  settings_t  settings_held = SETTINGS_RESET;
   settings_t  settings;
   logic [1:0] active = '0;
   settings_t  settings_proc;
 
-  // The active bits live apart, because a link_clk reset keeps them
+  // Settings and the active bits are cleared at power-up only, so a
+  // link_clk reset keeps them
+  logic [47:0] dest_mac_held   = DEST_MAC_RESET;
+  logic [47:0] source_mac_held = SOURCE_MAC_RESET;
+  logic [15:0] flush_time_held = FLUSH_TIME_RESET;
+  logic [15:0] module_id_held  = MODULE_ID_RESET;
+
+  assign dest_mac   = dest_mac_held;
+  assign source_mac = source_mac_held;
+  assign flush_time = flush_time_held;
+  assign module_id  = module_id_held;
+
+  // The active bits live apart from the copied set
   always_comb begin
     settings             = settings_held;
     settings.active_sets = active;
@@ -258,10 +264,13 @@ module register_file
     end
 
   // Status word of each block: the set that proc_clk uses and the sets in
-  // use. An event may show in set_in_use a few cycles after it took the old
-  // set, so the old set counts as in use for GUARD cycles after a switch.
-  localparam int GUARD = 4;
+  // use. The array takes a switch ACTIVE_STAGES cycles late and set_in_use
+  // passes two registers here, so the old set counts as in use in the cycle
+  // of the switch and for GUARD cycles after it (derived in the link
+  // document).
+  localparam int GUARD = ACTIVE_STAGES + 1;
 
+  logic [1:0][1:0] in_use_near;
   logic [1:0][1:0] in_use_proc;
   logic [1:0]      active_previous;
   logic [1:0][2:0] guard;
@@ -272,11 +281,13 @@ module register_file
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
+      in_use_near     <= '0;
       in_use_proc     <= '0;
       active_previous <= '0;
       guard           <= '0;
     end else begin
-      in_use_proc     <= set_in_use;
+      in_use_near     <= set_in_use;
+      in_use_proc     <= in_use_near;
       active_previous <= settings_proc.active_sets;
       for (int b = 0; b < 2; b++)
         if (active_previous[b] != settings_proc.active_sets[b])
@@ -289,9 +300,19 @@ module register_file
     for (int b = 0; b < 2; b++) begin
       status_proc[b][2]   = settings_proc.active_sets[b];
       status_proc[b][1:0] = in_use_proc[b];
-      if (guard[b] != 0)
+      if (guard[b] != 0 || active_previous[b] != settings_proc.active_sets[b])
         status_proc[b][{1'b0, !settings_proc.active_sets[b]}] = 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // A set that an event carries must never show as free
+  always_ff @(posedge proc_clk)
+    for (int b = 0; b < 2; b++)
+      for (int set = 0; set < 2; set++)
+        if (!proc_rst && set_in_use[b][set] && status_proc[b][2] != 1'(set)
+            && !status_proc[b][set])
+          $error("register_file: block %0d set %0d shows free while an event carries it", b, set);
+`endif
 
   link_status_fetch #(.WIDTH(6)) status_fetch (
     .request_clk  (link_clk),
@@ -305,26 +326,20 @@ module register_file
   );
 
   // Event counters
-  logic [1:0][8:0] proc_events;
   logic [4:0]      counter_index;
   logic [31:0]     counter_value;
   logic            counters_ready;
-
-  always_comb
-    for (int b = 0; b < 2; b++)
-      proc_events[b] = {count_pileup[b][1], count_drop_output[b], count_drop_reset[b],
-                        count_drop_fine[b], count_drop_queue[b], count_drop_coarse[b],
-                        count_pileup[b][0], count_record[b], count_trigger[b]};
 
   link_counters counters (
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .proc_clk          (proc_clk),
-    .proc_rst          (proc_rst),
-    .proc_events       (proc_events),
+    .proc_amount       (count_amount),
     .link_counts_gray  (rx_counts),
     .link_counts_valid (rx_counts_valid),
     .record_frame_sent (record_frame_sent),
+    .records_add       (records_add),
+    .output_add        (output_add),
     .read_index        (counter_index),
     .read_value        (counter_value),
     .ready             (counters_ready)
@@ -442,8 +457,8 @@ module register_file
   logic        mirror_write;
   logic [5:0]  mirror_write_index;
   logic [23:0] mirror_write_word;
-  logic        clearing;
-  logic [5:0]  clear_index;
+  logic        clearing    = 1'b1;
+  logic [5:0]  clear_index = '0;
 
   function automatic logic [23:0] field_mask(input logic [4:0] index);
     if (index[4])
@@ -487,11 +502,9 @@ module register_file
     if (mirror_write)
       mirror[mirror_write_index] <= mirror_write_word;
 
+  // Fill the read copy once after power-up
   always_ff @(posedge link_clk)
-    if (link_rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
+    if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == 6'(MIRROR_WORDS - 1))
         clearing <= 1'b0;
@@ -566,9 +579,26 @@ module register_file
 
   assign bus_execute = execute_next || extension_finish;
 
+  // Hold a commit until the last weight or bias write has landed. The array
+  // writes its memories on the fifth link_clk edge after weight_write, so a
+  // commit that starts WRITE_SETTLE cycles later changes the active bits
+  // only after every write of the set is in place.
+  localparam int WRITE_SETTLE = 4;
+
+  logic [2:0] write_settle;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      write_settle <= '0;
+    else if (weight_write != '0)
+      write_settle <= 3'(WRITE_SETTLE);
+    else if (write_settle != '0)
+      write_settle <= write_settle - 1'b1;
+
   // A commit sets the active bits at once and answers when a status word
   // asked for after it shows that proc_clk uses the new sets
-  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending;
+  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending
+                         && write_settle == '0;
   assign commit_finish = commit_waiting &&
                          (proc_held || (status_valid &&
                           (!commit_mask[0] || status_link[0][2] == active[0]) &&
@@ -743,11 +773,6 @@ module register_file
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      settings_held         <= SETTINGS_RESET;
-      dest_mac         <= DEST_MAC_RESET;
-      source_mac       <= SOURCE_MAC_RESET;
-      flush_time       <= FLUSH_TIME_RESET;
-      module_id        <= MODULE_ID_RESET;
       bus_done         <= 1'b0;
       bus_rdata        <= '0;
       bus_status       <= STATUS_DONE;
@@ -780,12 +805,12 @@ module register_file
             settings_held.control <= request_data[2:0];
             settings_written <= 1'b1;
           end
-          ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
-          ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
-          ADDRESS_SOURCE_MAC_HIGH: source_mac[47:32] <= request_data[15:0];
-          ADDRESS_SOURCE_MAC_LOW:  source_mac[31:0]  <= request_data;
-          ADDRESS_FLUSH_TIME:      flush_time        <= request_data[15:0];
-          ADDRESS_MODULE_ID:       module_id         <= request_data[15:0];
+          ADDRESS_DEST_MAC_HIGH:   dest_mac_held[47:32]   <= request_data[15:0];
+          ADDRESS_DEST_MAC_LOW:    dest_mac_held[31:0]    <= request_data;
+          ADDRESS_SOURCE_MAC_HIGH: source_mac_held[47:32] <= request_data[15:0];
+          ADDRESS_SOURCE_MAC_LOW:  source_mac_held[31:0]  <= request_data;
+          ADDRESS_FLUSH_TIME:      flush_time_held        <= request_data[15:0];
+          ADDRESS_MODULE_ID:       module_id_held         <= request_data[15:0];
           default: ;
         endcase
 

@@ -117,12 +117,13 @@ Not built yet:
 * SDRAM controller, the record and snapshot rings and pause ride-through
   beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
   SDRAM pins are placed and held idle.
-* Snapshot frames leave nothing until the snapshot ring exists: the
-  snapshot source in the top level has its ready tied low, so every block
-  holds its first snapshot and SNAPSHOTS stays 0. Capture, choice and frame
-  building are built and pass their unit bench (doc/modes.rst).
-* Sync marker checking, the marker and RESYNC registers and
-  resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low).
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
+* Top-level cases of snapshot frames and histogram reads. Both pass their
+  unit benches (doc/modes.rst).
+* Place and route of the whole design with the clock monitors, which clock
+  small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
