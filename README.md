@@ -21,6 +21,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
@@ -69,6 +70,7 @@ parameters of the top level.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
 | Trigger identity, every counter equal to the model | all short cases, including a pause with output drops | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
@@ -102,18 +104,25 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
+* A link_clk reset in the few cycles between the end of a snapshot frame
+  and the release of its buffer sends that snapshot twice, the second time
+  with the next number (doc/modes.rst).
+* Calibration mode needs about 490 Mb/s of the link, not the plan's
+  400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
+* The histogram, snapshot and mode register units have been placed and
+  routed only alone, on one seed (doc/modes.rst).
 
 Not built yet:
 
 * SDRAM controller, the record and snapshot rings and pause ride-through
   beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
   SDRAM pins are placed and held idle.
-* Snapshot and calibration modes (the calibration record is not specified).
-* Histograms.
 * Top-level cases of marker checking, resynchronization and a reference
   loss. The marker check, the sync and monitor registers and the clock
   monitors are built and pass their unit benches (doc/clocks.rst), and the
   bench can stop the reference and send markers.
+* Top-level cases of snapshot frames and histogram reads. Both pass their
+  unit benches (doc/modes.rst).
 * Place and route of the whole design with the clock monitors, which clock
   small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
