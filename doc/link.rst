@@ -400,7 +400,10 @@ link_clk is out of reset. The gray count crosses into link_clk through three
 register stages. While link_rst is asserted, seen in proc_clk through two
 stages, the backlog holds the increments, so nothing is lost however long
 the PHY clock is missing. The three receive counts cross the same way from
-rx_clk, without a backlog. RECORDS and the link_clk share of DROPS_OUTPUT
+rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
+of them. While link_clk is stopped they may move by at most 255 before it
+returns, which a host that keeps sending to a module without a PHY clock can
+exceed. RECORDS and the link_clk share of DROPS_OUTPUT
 are amounts in link_clk, which wait in a 32-bit register per counter until
 their slot is visited.
 

@@ -39,7 +39,10 @@ It runs the Verilator lint, the model's tests, the pin-plan check, the unit
 testbenches, the short top-level testbench cases, the synthesis of the whole
 design with packing for the device, and the planted-fault checks. `.ci/run`
 installs the packages it needs, checks that Yosys, nextpnr-ecp5, ecppack,
-Verilator and Icarus Verilog are present, and calls it.
+Verilator and Icarus Verilog are present, and calls it as
+`make -k -j 6 --output-sync=line test` with the cores shared out between
+the stages (`TOP_JOBS`, `UNIT_JOBS` and `MUTANT_JOBS`, see `.ci/run`). A
+plain `make test` runs the stages one after another.
 
 Other targets, run outside CI:
 
@@ -47,7 +50,8 @@ Other targets, run outside CI:
 |---|---|
 | `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
-| `make long LONG_US=n` | top-level testbench at 1,000,000 triggers per second per block |
+| `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
+| `make coverage-top` | RTL line coverage of the short top-level cases |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make vectors` | export the full set of unit vectors from the model |
