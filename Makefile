@@ -8,9 +8,9 @@ export TMPDIR ?= /tmp
 .PHONY: test test-model test-units test-top lint synth pnr full model vectors long
 
 # Run what CI runs. The stages do not depend on each other, so make -j runs
-# them side by side, and TOP_JOBS, UNIT_JOBS and MUTANT_JOBS share out the
-# cores inside them (see .ci/run).
-test: lint test-model test-pins test-timebase test-clocking test-cdc-fifo test-units test-top pack mutants
+# them side by side, longest first, and TOP_JOBS, UNIT_JOBS and MUTANT_JOBS
+# share out the cores inside them (see .ci/run).
+test: test-top pack mutants test-units lint test-model test-pins test-timebase test-clocking test-cdc-fifo
 	@echo "make test: all stages finished"
 
 # Check the model and its figures

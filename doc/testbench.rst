@@ -513,18 +513,23 @@ figure, because the run used the parameterized copies. The lowest file is
 What is not covered
 -------------------
 
-* A reset of ref_clk or proc_clk. The top level ties the hold inputs low,
-  and the only way in is a reference loss, which the model cannot follow.
-* The records of block A after the capture outage. The lanes need about
-  1.1 ms to train again, and the short stream has ended by then, so block A
-  sends none. The bench would check them for order and count them only,
-  because they depend on where the front end restarts.
-* A link_clk reset in mid-traffic. The link reset step runs after the last
-  record.
-* An access in the first cycle after the link_clk and capture resets. The
-  bench cannot see those resets end, and it sends its requests back to back
-  instead. Only the first request after the receive reset is placed on a
-  chosen edge.
+* A reset of one domain through the clock monitor. The hooks hold the
+  reset requests inside ``clock_reset`` until the monitor drives the hold
+  inputs, and the loss of the reference itself is not driven, because the
+  model cannot follow local time across it.
+* The records after a reset of proc_clk, ref_clk or osc_clk, and after an
+  ADC outage. The lanes train again after each of them (CAPTURE_STATUS
+  0x0003f808 right after a proc_clk reset), which takes about 1.1 ms, and
+  the short stream has ended by then. Those cases judge the counters for
+  the identity only.
+* The first cycle after a proc_clk or link_clk reset exactly. A request
+  reaches the register engine about 1 us after the bench starts it, so the
+  access follows the end of the reset by that much. The rx_clk and ref_clk
+  accesses start on the first edge after the reset.
+* A record frame cut off at the moment of a link_clk reset. The bench
+  accepts its records in RECORDS or in DROPS_OUTPUT, because the stand-in
+  tally of the link engine counts them in DROPS_OUTPUT and the interface
+  document in RECORDS.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
   sync, and the directed cases of "Protocol models", which the
   bench does not replay.

@@ -26,6 +26,8 @@ def main(argv=None):
     parser.add_argument("paths", nargs="+", type=Path,
                         help="coverage.dat files, or folders to search for them")
     parser.add_argument("--minimum", type=float, help="fail below this line coverage in percent")
+    parser.add_argument("--toggle-files", nargs="*", default=[],
+                        help="also report the toggle coverage of the signals in these RTL files")
     arguments = parser.parse_args(argv)
 
     files = []
@@ -71,10 +73,37 @@ def main(argv=None):
         print(f"{str(name):<32} {hit:>5} of {total:>5}  {100.0 * hit / total:5.1f} %")
     percent = 100.0 * total_hit / total_points
     print(f"{'RTL total':<32} {total_hit:>5} of {total_points:>5}  {percent:5.1f} %")
+    if arguments.toggle_files and not toggle_report(files, arguments.toggle_files):
+        return 1
     if arguments.minimum is not None and percent < arguments.minimum:
         print(f"coverage: {percent:.1f} % is below {arguments.minimum:g} %")
         return 1
     return 0
+
+
+def toggle_report(files, names):
+    # Each signal bit of the named files that rose and fell in some run
+    points = {}
+    for path in files:
+        for fields, count in read_points(path):
+            if not fields.get("page", "").startswith("v_toggle"):
+                continue
+            name = Path(fields.get("f", "")).name
+            if name not in names:
+                continue
+            key = (name, fields.get("l"), fields.get("o"), fields.get("h"))
+            points[key] = points.get(key, 0) + count
+    if not points:
+        print(f"coverage: no toggle points for {' '.join(names)}")
+        return False
+    for name in names:
+        mine = [count for key, count in points.items() if key[0] == name]
+        if not mine:
+            print(f"coverage: no toggle points for {name}")
+            return False
+        hit = sum(1 for count in mine if count > 0)
+        print(f"{'toggle ' + name:<32} {hit:>5} of {len(mine):>5}  {100.0 * hit / len(mine):5.1f} %")
+    return True
 
 
 if __name__ == "__main__":

@@ -124,12 +124,14 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
                f"-I{TB}"]
     if coverage:
         command.append("--coverage-line")
+    if coverage == "toggle":
+        command.append("--coverage-toggle")
     if train_words:
         command += [f"-DCAPTURE_TRAIN_WORDS={train_words}", f"-DCAPTURE_SETTLE_WORDS={4 * train_words}"]
     if buffer_log2:
         command.append(f"-DOUTBOUND_BUFFER_LOG2={buffer_log2}")
     build_dir.mkdir(parents=True, exist_ok=True)
-    log(f"build: verilator{' with line coverage' if coverage else ''}"
+    log(f"build: verilator{f' with {coverage} coverage' if coverage else ''}"
         f"{f', lane training of {train_words} words' if train_words else ''}"
         f"{f', outbound buffer of {4 << buffer_log2} bytes' if buffer_log2 else ''} into {build_dir}")
     begin = time.time()
@@ -406,6 +408,8 @@ def main(argv=None):
     parser.add_argument("--runs", type=int, default=1,
                         help="long runs side by side, each with its own seed")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--toggle", action="store_true",
+                        help="build with line and toggle coverage into build/tb_top/toggle")
     parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--train-words", type=int,
@@ -446,7 +450,9 @@ def main(argv=None):
     buffer_log2 = arguments.buffer_log2
     if buffer_log2 is None and not arguments.long:
         buffer_log2 = 9
-    variant = "coverage" if arguments.coverage else "long" if arguments.long else "short"
+    variant = ("toggle" if arguments.toggle else "coverage" if arguments.coverage
+               else "long" if arguments.long else "short")
+    coverage = "toggle" if arguments.toggle else "line" if arguments.coverage else None
     build_dir = arguments.build_dir / variant
     if arguments.no_build:
         binary = build_dir / "obj" / "tb_top"
@@ -454,7 +460,7 @@ def main(argv=None):
             log(f"build: {binary} does not exist")
             binary = None
     else:
-        binary = build(build_dir, arguments.rtl_list.resolve(), arguments.coverage, train_words,
+        binary = build(build_dir, arguments.rtl_list.resolve(), coverage, train_words,
                        buffer_log2, max(2, min(arguments.jobs, 8)))
     if binary is None:
         log(f"0 passed, {len(cases)} failed")
