@@ -446,6 +446,30 @@ DSP. The output register of the EBR cell would shorten these paths, but the
 flow reads the cell library without parameters, so the memories are inferred.
 The products leave the DSP through its own output register.
 
+The figures above are those of the array before its input, write ports and
+activations were pipelined. In the netlist of the pipelined array all 20
+EBRs still have REGMODE NOREG on both ports. The pipelined array (``make ooc UNIT=nn_array
+FREQ=167``) reaches these figures, recorded in ``runs/ooc-units.md``:
+
+.. list-table:: Pipelined array at 167 MHz
+   :header-rows: 1
+
+   * - Seed
+     - proc_clk Fmax
+     - link_clk Fmax
+     - Worst proc_clk path
+   * - 1
+     - 185.0 MHz
+     - 286.9 MHz
+     - weight EBR to the register next to it, 5.40 ns
+   * - 2
+     - 179.2 MHz
+     - 299.9 MHz
+     - layer 2 to 3 buffer EBR to an activation register, 5.58 ns
+
+It uses 10,001 flip-flops (7,188 before), 3,262 LUT4 and 1,103 CCU2C, and
+the same memories and multipliers.
+
 The energy stage alone, on seed 1 with the same settings, reaches 203.6 MHz
 on proc_clk and 193.8 MHz on link_clk. It uses 670 LUT4 and carry cells, 559
 flip-flops, 1 EBR, 1 MULT18X18D and 28 LUT RAM cells. Its two gray-pointer

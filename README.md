@@ -76,7 +76,7 @@ parameters of the top level.
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz | 178.7 to 185.8 MHz on four seeds | runs/ooc-units.md |
+| Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 
 ### Known issues
@@ -90,9 +90,18 @@ Misses:
   paths join parts of one unit that the placer put far apart. No bitstream
   has been packed from a run that meets timing.
 * nextpnr-ecp5 reports no hold slack, so hold is unchecked.
-* The preparation unit alone reaches 166.9 MHz on one of four seeds against
-  the 167 MHz unit target, and capture's gearing logic alone reached
-  200 MHz on one of three seeds (runs/ooc-units.md).
+* Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
+  on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The pipelined RTL (input credit, staged weight writes, activation tree,
+  capture write register, settings and counter stages) has been timed only
+  unit by unit, not yet placed and routed at full size.
+* No testbench runs a weight-set commit through the register file and the
+  array together, so the in-use guard and the hold of a commit after weight
+  writes rest on their derivation (doc/link.rst) and on simulation
+  assertions that no case reaches.
+* The EBRs do not use their output registers, because the flow gives
+  Yosys the cell without parameters. Every EBR read is followed by a fabric
+  register instead.
 * A proc_clk reset loses up to about 20 records that are already counted in
   RECORDS (in the merge and its FIFOs) without counting them as drops.
 * Counters live in link_clk, so increments from proc_clk are lost while the

@@ -40,3 +40,66 @@ the capture's gearing logic at 200 MHz on two of three seeds, limited then
 by the FIFO full compare that is now registered. The capture unit's DELAYF
 and IDDRX2F cannot be placed out of context, so they were removed after
 synthesis, and the 300 MHz edge clock was not timed alone.
+
+## Pipelined units
+
+The array, the preparation unit and capture were timed alone again after
+their long nets were pipelined. Each run names the commit whose unit it
+synthesized. The array and the preparation unit used `make ooc UNIT=name
+FREQ=167` (the second seed by running nextpnr-ecp5 again on the same netlist
+with `--seed`). Capture used the steps of the first capture runs, which
+remove the DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF cells after synthesis,
+with `--placer static`, sclk at 200 MHz and proc_clk at 167 MHz. The "before"
+runs of the preparation unit and capture were made in the same way on commit
+0b44fd1, so the table compares one flow. The array's "before" figures are
+the first runs above, made on bbb8930, whose array RTL is that of 0b44fd1.
+
+| Unit | Clock | Target MHz | Seed | Before | After |
+|---|---|---|---|---|---|
+| nn_array | proc_clk | 167 | 1 | 185.8 | 170.8 (18ca31d), 185.0 (ceb2260) |
+| nn_array | proc_clk | 167 | 2 | 178.7 | 165.1 miss (18ca31d), 179.2 (ceb2260) |
+| nn_array | link_clk | 167 | 1 | 243.9 | 285.9 (18ca31d), 286.9 (ceb2260) |
+| nn_array | link_clk | 167 | 2 | 246.7 | 266.0 (18ca31d), 299.9 (ceb2260) |
+| block_prepare | proc_clk | 167 | 1 | 167.6 | 173.1 (ceb2260) |
+| block_prepare | proc_clk | 167 | 4 | 178.8 | 177.2 (ceb2260) |
+| adc_capture | sclk | 200 | 1 | 173.0 miss | 219.7 (54e9ac3) |
+| adc_capture | sclk | 200 | 2 | 180.6 miss | 199.5 miss (54e9ac3) |
+| adc_capture | proc_clk | 167 | 1 | 159.5 miss | 206.4 (54e9ac3) |
+| adc_capture | proc_clk | 167 | 2 | 198.7 | 222.7 (54e9ac3) |
+
+The first pipelining step of the array (18ca31d) missed 167 MHz on seed 2.
+Its worst path ran from the layer 2 to 3 buffer EBR through a multiplexer
+into the activation registers:
+
+    proc_clk 6.06 ns (seed 2): buffer_2 EBR clk-to-q 4.26 ns
+        -> routing 1.23 ns -> layer_3.activation LUT 0.18 ns
+        -> routing 0.39 ns -> layer_3.activation_group
+
+The multiplexer and 38 flip-flops were Yosys's bypass for a read that meets
+a write in the same cycle, which the frame schedule never does. With the
+buffer and queue memories marked `no_rw_check` (ceb2260) the path is the EBR
+output into its register, 5.58 ns on seed 2, and the preparation unit's worst
+path moved from its queue into the normalization multiplier. The router of
+the seed 2 run of 18ca31d needed 2,170 s to resolve congestion; the others
+took a few minutes.
+
+Capture's gearing logic before the change was limited by the loop from the
+FIFO full flag through `write_ready` and the write term back into the full
+compare (5.78 ns on seed 1). With the write register (1cdb621) the worst path
+became the conversion of the seen read pointer into the staged full count
+(5.86 ns), and with that conversion registered (54e9ac3) it is the count
+itself, 5.01 ns on seed 2, which misses 200 MHz by 0.01 ns, so the third of
+margin over the 150 MHz of the design holds on seed 1 and just fails on
+seed 2. On proc_clk the output no
+longer waits for the read term on 240 flip-flops.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|
+| nn_array, ceb2260 | 3,262 | 1,103 | 10,001 (7,188 before) | 134 | 20 | 62 |
+| block_prepare, ceb2260 | 1,552 (1,605) | 264 | 1,903 (2,019) | 126 | 4 | 2 |
+| adc_capture, 54e9ac3 | 1,067 (1,061) | 114 (109) | 1,796 (1,727) | 48 | 0 | 0 |
+
+Not timed alone again: `register_file` and `link_config_copy` (counter
+stage, settings copy slices, field copies), which run only inside
+`link_engine`, and `energy_record`, which is unchanged. Hold was not
+checked, because nextpnr-ecp5 does not report it.
