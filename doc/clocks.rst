@@ -488,7 +488,9 @@ The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
   marker number and words out of order (status 2), a RESYNC straddling a
   reference loss with the old and with the new loss count (status 4), reads
   and a RESYNC while the reference is lost (status 3), a link_clk reset
-  keeping SYNC_PERIOD and REFERENCE_LOSSES, the period sent again after a
+  keeping SYNC_PERIOD and REFERENCE_LOSSES, reads in the first cycle after
+  that reset (SYNC_PERIOD answered, MARKER_NUMBER status 3 while ref_clk is
+  still in reset), the period sent again after a
   ref_clk reset, and a reference loss while a RESYNC is carried out (status
   3).
 
@@ -504,14 +506,15 @@ commit that adds this text.
 
 The clock monitor test (second bench of ``tb/unit/clocking/run.sh``) runs
 ``clock_reset``, ``clock_monitor`` and ``monitor_registers`` with the PLL and
-oscillator models and checks 46 conditions: no clock present and no hold
+oscillator models and checks 47 conditions: no clock present and no hold
 before 4,096 cycles, CLOCKS and every CLOCK_COUNT within 2 of the expected
 value after one window, the loss of the reference, PHY clock, rx_clk and
 each ADC bit clock 64 to 80 cycles after it stops, the holds of that domain
 alone, presence again 4,096 to 4,120 cycles after it resumes, the release of
 every domain, REFERENCE_LOSSES and CLOCK_LOSSES (the reference counts two
-with proc_clk), and a 0.5 us gap in the reference that is no loss but
-restarts local time. It must fail with the reference at 90 MHz and with an
+with proc_clk), a CLOCK_LOSSES read in the first cycle after a link_clk
+reset, and a 0.5 us gap in the reference that is no loss but restarts local
+time. It must fail with the reference at 90 MHz and with an
 outage too short to be a loss, and ``run.sh`` checks both.
 
 The FIFO test (``tb/unit/cdc_fifo/run.sh``, Icarus) runs five clock ratios

@@ -246,6 +246,14 @@ module clock_monitor_tb;
     check(result == 0 && value == 32'd6, "clock_losses", $sformatf("CLOCK_LOSSES %0d", value));
     check(losses_count() == restarts_before + 1, "reference_losses", "only reference outages count");
 
+    $display("clock monitor: read in the first cycle after a link_clk reset");
+    force link_rst = 1'b1;
+    repeat (5) @(negedge link_clk);
+    release link_rst;
+    read_register(24'h47, value, result);
+    check(result == 0 && value == 32'd6, "first_access_after_reset",
+          $sformatf("CLOCK_LOSSES %0d status %0d", value, result));
+
     $display("clock monitor: short reference gap");
     restarts_before = losses_count();
     losses_before = losses;

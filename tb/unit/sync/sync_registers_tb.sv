@@ -326,6 +326,11 @@ module sync_registers_tb;
     link_rst = 1'b1;
     repeat (5) @(negedge link_clk);
     link_rst = 1'b0;
+
+    // An access in the first cycle after the reset, and one that needs
+    // ref_clk, which is still in reset
+    read_expect(24'h38, 32'(PERIOD), 0, "first_access_after_reset");
+    read_expect(24'h30, 32'd0, 3, "first_access_after_reset");
     @(negedge ref_clk);
     ref_rst = 1'b0;
     reference_present = 1'b1;
