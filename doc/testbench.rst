@@ -382,6 +382,9 @@ must fail. You add a case by adding a row. ``make test-top`` runs
    * - ``link_stop``
      - 250 us, seed 12
      - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
+   * - ``calibration``
+     - 120 us, seed 6, calibration mode (CONTROL = 3)
+     - the normal steps. Only type 0x02 frames are accepted, and ``calibration_integrals`` compares the integrals of every matched record with the model's. ``+inject_integral`` flips one bit of the second expected record's integrals, and the check must then fail
    * - ``faults``
      - 80 us, seed 4
      - the normal steps with three planted faults, see below
@@ -496,6 +499,11 @@ proceed at a time on this machine.
      - 230 s
      - block B 86 of 86, block A 35 before the outage
      - DROPS_RESET 1 in block A, lanes trained again 1.12 ms after the outage
+   * - ``calibration``
+     - pass, 36 checks
+     - 166 s
+     - 80 of 80 exact, with their integrals
+     - latency mean 15.0 us, maximum 19.8 us, 19 calibration frames. With ``+inject_integral`` only ``calibration_integrals`` fails
    * - ``faults``
      - pass, the three planted faults fail their checks
      - 139 s
@@ -509,6 +517,12 @@ proceed at a time on this machine.
 
 With the build (about 80 s) the short cases take 7.5 to 8.5 minutes. The
 reset case is the longest because the lanes train a second time.
+
+The ``calibration`` row comes from ``make test-top`` at commit 75cefeb, in
+which all six short cases passed (``normal`` 179 s, ``pause`` 188 s,
+``calibration`` 166 s, ``reset`` 297 s, ``faults`` 157 s, ``checks`` 2 s,
+after a build of 263 s), and from one more run of the case with
+``--plusargs +inject_integral``.
 
 The long case ran for a 600 us stream (``run.py --long --duration-us 600``)
 with the RTL of the flow's file list and full lane training, which ended
@@ -526,19 +540,24 @@ figure, because the run used the parameterized copies. The lowest file is
 What is not covered
 -------------------
 
-* A reset of ref_clk or proc_clk. The bench can stop the reference, which
-  makes the clock monitor hold both domains, but no short case does yet.
-* The records of block A after the capture outage. The lanes need about
-  1.1 ms to train again, and the short stream has ended by then, so block A
-  sends none. The bench would check them for order and count them only,
-  because they depend on where the front end restarts.
-* A link_clk reset in mid-traffic. The link reset step runs after the last
-  record.
-* An access in the first cycle after the link_clk and capture resets. The
-  bench cannot see those resets end, and it sends its requests back to back
-  instead. Only the first request after the receive reset is placed on a
-  chosen edge.
-* Calibration and snapshot frames, the SDRAM, marker checking and
-  resynchronization after a lost sync or reference, and the directed cases of "Protocol models", which the
+* A reset of one domain through the clock monitor. The hooks hold the
+  reset requests inside ``clock_reset`` until the monitor drives the hold
+  inputs, and the loss of the reference itself is not driven, because the
+  model cannot follow local time across it.
+* The records after a reset of proc_clk, ref_clk or osc_clk, and after an
+  ADC outage. The lanes train again after each of them (CAPTURE_STATUS
+  0x0003f808 right after a proc_clk reset), which takes about 1.1 ms, and
+  the short stream has ended by then. Those cases judge the counters for
+  the identity only.
+* The first cycle after a proc_clk or link_clk reset exactly. A request
+  reaches the register engine about 1 us after the bench starts it, so the
+  access follows the end of the reset by that much. The rx_clk and ref_clk
+  accesses start on the first edge after the reset.
+* A record frame cut off at the moment of a link_clk reset. The bench
+  accepts its records in RECORDS or in DROPS_OUTPUT, because the stand-in
+  tally of the link engine counts them in DROPS_OUTPUT and the interface
+  document in RECORDS.
+* Calibration and snapshot frames, the SDRAM, resynchronization after a lost
+  sync, and the directed cases of "Protocol models", which the
   bench does not replay.
 * The flush timer on its own. It is covered only through the latency bound.
