@@ -165,9 +165,10 @@ again whole with the same number. If link_rst comes in the few cycles
 between the end of a frame and the release of the ring, the snapshot is sent
 twice, the second time with the next number.
 
-The snapshot ring of the SDRAM is not built yet, so ``snapshot_ready`` is
-tied low in the top level and snapshots wait in their buffers. Every block
-then holds its first snapshot, and SNAPSHOTS stays 0.
+In the top level the byte stream goes to the outbound stage of the link
+engine, which writes it to the snapshot ring of the SDRAM and reports a
+discarded snapshot with its block (``snapshot_discarded``,
+``snapshot_block``), and ``mode_registers`` counts it in SNAPSHOT_DROPS.
 
 
 Mode registers
@@ -254,12 +255,13 @@ Resets
 Resources and latency
 ---------------------
 
-A Yosys synthesis of the whole design (``make synth``) with these units, set
-against the same synthesis of the parent commit on the main line, gives the
-figures below. The snapshot ring and source are left out of it, because
-their output is not connected until the snapshot ring of the SDRAM exists,
-so Yosys removes them. Their figures, and those of each unit, come from
-``synth_ecp5 -nowidelut`` of the unit alone.
+A Yosys synthesis of the whole design (``make synth``) was run on the
+working tree just before commit 5bfc395, with every unit of this document
+joined in the top level but the histogram read select not yet registered,
+and set against the same synthesis of the main line at 77ea98b. The
+snapshot stream was not yet connected to a snapshot ring, so Yosys removed
+the snapshot ring and source. Their figures, like those of each unit, come
+from ``synth_ecp5 -nowidelut`` of the unit alone.
 
 .. list-table:: Whole design
    :header-rows: 1
