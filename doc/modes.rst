@@ -125,7 +125,10 @@ on the device.
 
 ``mode_registers`` answers a histogram read with status 3 while proc_clk is
 in reset, also when the reset arrives while the read waits. A read takes
-about 14 link_clk cycles, so a block read of 256 bins takes about 29 us.
+about 15 link_clk cycles in ``mode_registers`` and the histogram. In a
+top-level simulation with block reads of 256 words, a histogram of 1,024
+bins took 187 us to read, about 23 link_clk cycles per word with the
+register engine, so reading all four histograms takes about 0.75 ms.
 
 
 Snapshots
