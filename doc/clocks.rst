@@ -194,7 +194,9 @@ no glitch reaches an asynchronous input.
      - set by the capture unit
 
 The hold inputs are for the clock monitor, which is not built yet, and are
-tied low. Each request enters a three-stage ``reset_sync`` in its domain. The
+tied low. The top-level testbench reaches the reset requests behind them
+with a testbench-only hook (testbench document, section "Resets of one
+domain"). Each request enters a three-stage ``reset_sync`` in its domain. The
 reset asserts at once, even while the clock is stopped, and releases on the
 third clock edge after the request ends. Most units use the result as a
 synchronous reset. ``cdc_fifo`` also uses it asynchronously for its port
@@ -217,10 +219,14 @@ Reset of one domain alone
    * - proc_clk
      - The proc_clk copies of local time and offset return to 0 with the flag
        set, until the time crossing reopens a few cycles after the reset ends.
-       ref_clk is not affected.
+       ref_clk is not affected. The events inside the chains are counted in
+       DROPS_RESET and the records between the energy stage and the link side
+       in DROPS_OUTPUT ("Merge and Ethernet link", section "Accounting").
    * - link_clk
      - The RGMII transmit cells keep running from the link PLL and send what
        the link side drives during its reset. The PLLs are not affected.
+       Registers and counters are kept, and proc_clk holds its counts until
+       the reset ends.
    * - rx_clk
      - The RGMII receive cells keep sampling. Only the receive logic behind
        them is reset.

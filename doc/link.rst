@@ -688,6 +688,37 @@ logic. Its inputs and outputs are therefore timed as register endpoints.
    * - TRELLIS_RAMW, one per 16 x 4 distributed RAM
      - 133
 
+The counters and the accounting were later synthesized alone with Yosys
+(``synth_ecp5 -nowidelut``), without place and route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+   * - ``link_counters`` before the backlogs and link_clk amounts
+     - 522
+     - 102
+     - 887
+   * - ``link_counters``
+     - 872
+     - 398
+     - 1,394
+   * - ``link_accounting``
+     - 542
+     - 122
+     - 197
+   * - ``record_frame_tally``
+     - 45
+     - 15
+     - 44
+
+Most of the increase is the 14 backlogs of 32 bits, which keep the counts
+of proc_clk while link_clk is missing. Both versions of ``link_counters``
+also use 36 TRELLIS_DPR16X4.
+
 Hold times and the paths between clocks were not analysed in these runs.
 The slowest paths are the record write and flush logic of the frame
 assembler and the register decode in link_clk, the head comparison of the

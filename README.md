@@ -40,7 +40,7 @@ testbenches, the short top-level testbench cases, the synthesis of the whole
 design with packing for the device, and the planted-fault checks. `.ci/run`
 installs the packages it needs, checks that Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog are present, and calls it as
-`make -k -j 6 --output-sync=line test` with the cores shared out between
+`make -k -j 6 test` with the cores shared out between
 the stages (`TOP_JOBS`, `UNIT_JOBS` and `MUTANT_JOBS`, see `.ci/run`). A
 plain `make test` runs the stages one after another.
 
@@ -97,15 +97,23 @@ Misses:
 * The preparation unit alone reaches 166.9 MHz on one of four seeds against
   the 167 MHz unit target, and capture's gearing logic alone reached
   200 MHz on one of three seeds (runs/ooc-units.md).
-* A proc_clk reset loses up to about 20 records that are already counted in
-  RECORDS (in the merge and its FIFOs) without counting them as drops.
-* Counters live in link_clk, so increments from proc_clk are lost while the
-  PHY clock is absent.
-* The top-level testbench does not drive a ref_clk or proc_clk reset, a
-  link_clk reset in mid-traffic, or the directed protocol cases, and some of
-  its checks have not yet been seen to fail (doc/testbench.rst).
-* The long run lasted 600 us of stream, not the length of a real
-  acquisition.
+* `make test-model` fails in `tests/test_regmap.py`, because
+  `model/regmap.py` does not yet hold the global registers 0x0030 to 0x004A
+  and the block registers 0x18 to 0x1C that the interface document now
+  specifies. The units behind them are not built yet.
+* RECORDS comes from a parse of the transmitted record frames that stands
+  in for the outbound stage and counts a frame at its last byte. A record
+  frame that a link_clk reset cuts off is therefore counted in DROPS_OUTPUT,
+  where the interface document counts it in RECORDS.
+* A proc_clk reset alone makes both captures train their lanes again, so no
+  block sends records for about 1.1 ms with the short training of the
+  testbench (3.2 ms with the RTL defaults). The interface document does not
+  ask for this.
+* The receive counts (REQUESTS_RECEIVED, FRAMES_BAD, PAUSES_RECEIVED) wrap
+  if more than 255 of one kind arrive while link_clk is stopped.
+* The top-level testbench resets one domain through testbench-only hooks on
+  the reset requests until the clock monitors exist, and does not replay the
+  directed protocol cases (doc/testbench.rst).
 
 Not built yet:
 
