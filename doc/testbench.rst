@@ -454,11 +454,10 @@ short. The case passes only if each of the 46 checks in
 Results
 -------
 
-The short cases and the coverage build were run with the three short-run
-parameters added to ``courante_top`` and passed on to ``frame_assembler``
-through ``link_engine``. The committed top level does not have them yet, so
-``make test-top`` stops at the build with ``Parameter not found``. Two runs
-proceed at a time on this machine.
+The short cases below come from one run of ``.ci/run`` on a fresh clone of
+commit 4c8ed80 with ``CI_CORES=8`` (4 cases at a time) on a shared machine
+with a load average of 20 to 25. Wall times are those of that run, so they
+are about twice those of a quiet machine.
 
 .. list-table:: Short cases
    :header-rows: 1
@@ -466,48 +465,81 @@ proceed at a time on this machine.
    * - Case
      - Result
      - Wall time
-     - Records
-     - Notes
+     - Counters of block A (B), and records
    * - ``normal``
-     - pass, 35 checks
-     - 127 s
-     - 173 of 173 exact
-     - latency mean 14.2 us, maximum 21.0 us
+     - pass, 36 checks
+     - 293 s
+     - TRIGGERS 262 = RECORDS 84 + PILEUPS 147 + coarse 26 + fine 5, all equal to the model, 173 of 173 records exact, latency mean 14.2 us, maximum 21.0 us
    * - ``pause``
-     - fail: ``counter_identity``, ``counter_records_sent``, ``counters_model``
-     - 131 s
-     - 192 exact, 46 output drops
-     - RECORDS counts the dropped records as well, so TRIGGERS (330) is less than RECORDS + PILEUPS + drops (357) in block A
+     - pass, 29 checks
+     - 297 s
+     - 330 = 99 + 167 + 35 + 2 + DROPS_OUTPUT 27 (B: 305 = 93 + 155 + 30 + 8 + 19), RECORDS equal to the records on the wire
    * - ``reset``
      - pass, 28 checks
-     - 230 s
-     - block B 86 of 86, block A 35 before the outage
-     - DROPS_RESET 1 in block A, lanes trained again 1.12 ms after the outage
+     - 494 s
+     - DROPS_RESET 1 in block A, block B 86 of 86 exact, lanes trained again after the outage
+   * - ``reset_b``
+     - pass, 28 checks
+     - 495 s
+     - block A 85 of 85 exact, block B identity 96 = 39 + 43 + 12 + 2
+   * - ``reset_proc``
+     - pass, 27 checks
+     - 434 s
+     - 107 = 28 + 58 + 15 + 4 + DROPS_RESET 2 (B: DROPS_RESET 3), CAPTURE_STATUS read during the reset answered with status 3
+   * - ``reset_ref``
+     - pass, 26 checks
+     - 449 s
+     - identity in both blocks (B: DROPS_RESET 1), records built during the reset carry the unsynchronized flag, STATUS bit 4 clear after the zeroing pulse in the first cycle
+   * - ``reset_link``
+     - pass, 29 checks
+     - 408 s
+     - DROPS_OUTPUT 3 (6) equal to the records that did not arrive, running count 0 in the first frame after the reset
+   * - ``link_stop``
+     - pass, 30 checks
+     - 415 s
+     - DROPS_OUTPUT 2 (6) equal to the records that did not arrive, one frame of 38 bytes cut off
+   * - ``reset_rx``
+     - pass, 28 checks
+     - 359 s
+     - all 193 records exact, counters equal to the model
+   * - ``reset_osc``
+     - pass, 27 checks
+     - 357 s
+     - 96 = 36 + 42 + 12 + 1 + DROPS_RESET 2 + DROPS_OUTPUT 3 (B: 104 = 26 + 59 + 14 + 4 + 1)
+   * - ``reset_proc_paused``
+     - pass, 26 checks
+     - 402 s
+     - 164 = 51 + 71 + 21 + 5 + DROPS_RESET 4 + DROPS_OUTPUT 12 (B: DROPS_OUTPUT 17), with the outbound FIFO full at the reset
+   * - ``reset_link_paused``
+     - pass, 28 checks
+     - 323 s
+     - DROPS_OUTPUT 62 (47) equal to the records that did not arrive, the outbound buffer full at the reset
    * - ``faults``
      - pass, the three planted faults fail their checks
-     - 139 s
-     - 55 received, 6 lost with the corrupted frame
+     - 229 s
      - ``record_match``, ``counters_model`` and ``fcs`` fail
    * - ``checks``
-     - pass, all 24 addressed checks fail
-     - 1 s
+     - pass, all 46 checks fail
+     - 2 s
      -
-     -
 
-With the build (about 80 s) the short cases take 7.5 to 8.5 minutes. The
-reset case is the longest because the lanes train a second time.
+The build took 441 s of that run. The same stage took about 130 s and the
+cases 130 to 350 s on a quieter machine earlier the same day.
 
-The long case ran for a 600 us stream (``run.py --long --duration-us 600``)
-with the RTL of the flow's file list and full lane training, which ended
-3.25 ms after power-up. It passed all 35 checks in 353 s. The 422 records were exact, and their
-latency had a median of 13.9 us, a 99 % point of 19.3 us and a maximum of
-21.0 us. Longer runs have not been made.
+The long cases are recorded in ``runs/long-run-1.md``.
 
-The coverage build (``run.py --coverage`` and ``coverage.py``, before the
-``checks`` case existed) reached 1,988 of 2,139 line and branch points in
-``rtl/`` (92.9 %). ``courante_top.sv`` and ``link_engine.sv`` are not in this
-figure, because the run used the parameterized copies. The lowest file is
-``register_file.sv`` (79.0 %).
+The coverage build (``make coverage-top``, the 12 short cases of commit
+023710d, before ``reset_proc_paused`` and ``reset_link_paused``) reached
+2,145 of 2,306 line and branch points in ``rtl/`` (93.0 %), every file
+included. Verilator puts line points only on procedural code, so
+``courante_top.sv`` (18 points) and ``link_engine.sv`` (9 points) are
+counted by their reset stages and stage registers, and their port wiring
+and continuous assignments are measured by ``make coverage-toggle``. The
+lowest files are ``register_extension.sv`` (66.7 %, no extension unit
+answers yet) and ``register_file.sv`` (78.8 %). In ``link_count_cross.sv``
+(87.5 %) and ``link_counters.sv`` (88.3 %) the source reset and the restart
+of a receive count are no longer reached, because every count now runs
+from power-up.
 
 
 What is not covered

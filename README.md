@@ -62,11 +62,12 @@ checkout if you want results to survive a fresh clone.
 
 ## Status
 
-Each figure names the record or document that made it. The testbench and
-coverage figures come from runs on commit 8bc9669, whose RTL is that of this
-commit. The full-size place and route figures come from the netlist of
-commit aafac20, whose RTL differs from this commit only in two testbench
-parameters of the top level.
+Each figure names the record or document that made it. The short
+testbench cases come from a CI run on commit 4c8ed80 and the coverage from
+commit 023710d, whose RTL differs from 4c8ed80 only in the adder of the
+counter backlog. The full-size place and route figures come from the
+netlist of commit aafac20, whose RTL is older than the accounting, the
+capture output pacing and the array pipelining of this commit.
 
 ### Met
 
@@ -74,14 +75,15 @@ parameters of the top level.
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
-| Trigger identity, every counter equal to the model | all short cases, including a pause with output drops | doc/testbench.rst |
+| Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | No loss of the 400,000 clean events per second per block (rate model, 1,000,000 arrivals per second) | 0 of 8.0 million lost | runs/rate-model.md |
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Network array alone at 167 MHz | 178.7 to 185.8 MHz on four seeds | runs/ooc-units.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
+| RTL line and branch coverage of the top-level testbench, 90 % | 93.0 % over every file of `rtl/` | doc/testbench.rst |
 
 ### Known issues
 
@@ -97,6 +99,12 @@ Misses:
 * The preparation unit alone reaches 166.9 MHz on one of four seeds against
   the 167 MHz unit target, and capture's gearing logic alone reached
   200 MHz on one of three seeds (runs/ooc-units.md).
+* The twenty-minute CI time is not shown. One run of `.ci/run` on a fresh
+  clone of commit 4c8ed80 took 29.6 minutes with `CI_CORES=8` (4 top-level
+  cases at a time) on a machine shared with other work, at a load average of
+  20 to 25. The top-level stage was the longest (a 441 s build and 14 cases
+  of 229 to 495 s each), and synthesis took 384 s. A run alone on 15 cores
+  has not been made.
 * `make test-model` fails in `tests/test_regmap.py`, because
   `model/regmap.py` does not yet hold the global registers 0x0030 to 0x004A
   and the block registers 0x18 to 0x1C that the interface document now
