@@ -41,7 +41,7 @@ testbenches, the short top-level testbench cases, the synthesis of the whole
 design with packing for the device, and the planted-fault checks. `.ci/run`
 installs the packages it needs, checks that Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog are present, and calls it as
-`make -k -j 6 --output-sync=line test` with the cores shared out between
+`make -k -j 6 test` with the cores shared out between
 the stages (`TOP_JOBS`, `UNIT_JOBS` and `MUTANT_JOBS`, see `.ci/run`). A
 plain `make test` runs the stages one after another.
 
@@ -63,11 +63,12 @@ checkout if you want results to survive a fresh clone.
 
 ## Status
 
-Each figure names the record or document that made it. The testbench and
-coverage figures come from runs on commit 8bc9669, whose RTL is that of this
-commit. The full-size place and route figures come from the netlist of
-commit aafac20, whose RTL differs from this commit only in two testbench
-parameters of the top level.
+Each figure names the record or document that made it. The short
+testbench cases come from a CI run on commit 4c8ed80 and the coverage from
+commit 023710d, whose RTL differs from 4c8ed80 only in the adder of the
+counter backlog. The full-size place and route figures come from the
+netlist of commit aafac20, whose RTL is older than the accounting, the
+capture output pacing and the array pipelining of this commit.
 
 ### Met
 
@@ -76,7 +77,8 @@ parameters of the top level.
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
-| Trigger identity, every counter equal to the model | all short cases, including a pause with output drops | doc/testbench.rst |
+| Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | No loss of the 400,000 clean events per second per block (rate model, 1,000,000 arrivals per second) | 0 of 8.0 million lost | runs/rate-model.md |
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
