@@ -462,3 +462,57 @@ def decode_response(frame):
     return Response(int.from_bytes(payload[4:6], "big"), int.from_bytes(payload[8:10], "big"),
                     payload[10], results, module_id, payload[11],
                     int.from_bytes(payload[6:8], "big"))
+
+
+# Calibration records and snapshot frames
+
+CALIBRATION_RECORD_BYTES = 64
+MAX_CALIBRATION_RECORDS = 23
+INTEGRAL_FIELD_BITS = 20
+SNAPSHOT_HEADER_BYTES = 24
+SNAPSHOT_SAMPLES = 32
+
+
+def encode_integrals(integrals):
+    # Sixteen signed 20-bit fields, channel 0 in the most significant bits
+    if len(integrals) != 16:
+        raise FrameError("a calibration record holds sixteen integrals")
+    packed = 0
+    for value in integrals:
+        value = int(value)
+        if not -(1 << (INTEGRAL_FIELD_BITS - 1)) <= value < 1 << (INTEGRAL_FIELD_BITS - 1):
+            raise FrameError(f"integral {value} does not fit {INTEGRAL_FIELD_BITS} signed bits")
+        packed = (packed << INTEGRAL_FIELD_BITS) | (value & ((1 << INTEGRAL_FIELD_BITS) - 1))
+    return packed.to_bytes(16 * INTEGRAL_FIELD_BITS // 8, "big")
+
+
+def decode_integrals(data):
+    packed = int.from_bytes(bytes(data), "big")
+    values = []
+    for channel in range(16):
+        field_value = (packed >> (INTEGRAL_FIELD_BITS * (15 - channel))) & 0xFFFFF
+        values.append(field_value - (1 << INTEGRAL_FIELD_BITS) if field_value >> 19 else field_value)
+    return values
+
+
+def encode_calibration_record(record, integrals):
+    body = record if isinstance(record, (bytes, bytearray)) else encode_record(record)
+    return bytes(body) + encode_integrals(integrals)
+
+
+def decode_snapshot_frame(frame):
+    # Header fields and the 16 x 32 sample codes of one snapshot
+    ethernet = parse_ethernet(frame)
+    module_id = parse_common(ethernet, TYPE_SNAPSHOT)
+    payload = ethernet.payload
+    count = int.from_bytes(payload[6:8], "big")
+    used = SNAPSHOT_HEADER_BYTES + 2 * 16 * count
+    if len(payload) < used:
+        raise FrameError("snapshot frame is shorter than its samples")
+    samples = [[int.from_bytes(payload[SNAPSHOT_HEADER_BYTES + 2 * (count * channel + index):][:2],
+                               "big") for index in range(count)] for channel in range(16)]
+    return {"module_id": module_id, "block": int.from_bytes(payload[4:6], "big"),
+            "samples_per_channel": count,
+            "timestamp": int.from_bytes(payload[8:16], "big", signed=True),
+            "flags": payload[16], "number": int.from_bytes(payload[20:24], "big"),
+            "samples": samples}

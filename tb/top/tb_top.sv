@@ -52,6 +52,9 @@ module tb_top;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
+  bit      ref_running = 1'b1;
+  bit      ref_phase   = 1'b0;
+  bit      awaiting_restart = 1'b0;
   logic    adc_enable [2] = '{1'b1, 1'b1};
 
   int      show_limit = 5;
@@ -177,10 +180,12 @@ module tb_top;
 
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
+  // A stopped reference stays low and returns in phase with its grid.
   initial
     forever begin
       #4999;
-      ref_clk_p = !ref_clk_p;
+      ref_phase = !ref_phase;
+      ref_clk_p = ref_phase && ref_running;
       #1;
     end
 
@@ -238,5 +243,12 @@ module tb_top;
   `include "tb_top_requests.svh"
   `include "tb_top_sequence.svh"
   `include "tb_top_selftest.svh"
+  `include "tb_top_units.svh"
+  `include "tb_top_sync.svh"
+  `include "tb_top_modes.svh"
+  `include "tb_top_ring.svh"
+  `include "tb_top_clocks.svh"
+  `include "tb_top_replay.svh"
+  `include "tb_top_unit_selftest.svh"
 
 endmodule

@@ -83,6 +83,8 @@
       end
     end
 
+    if (!replay_frame_seen(frame))
+      return;
     if (!fcs_good(frame)) begin
       check("fcs", 0, $sformatf("frame of %0d bytes: %s", frame.size(),
                                bytes_hex(frame, 0, frame.size())));
@@ -110,7 +112,8 @@
         responses_received++;
       end
       default:
-        check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
+        if (!unit_frame(frame, finish))
+          check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
     endcase
   endfunction
 
@@ -173,7 +176,8 @@
 
     // Order across both blocks: time, then block A on a tie
     check("record_order", previous_block < 0 || $signed(time_field) > $signed(previous_time)
-          || (time_field == previous_time && previous_block == 0 && block == 1),
+          || (time_field == previous_time && previous_block == 0 && block == 1)
+          || order_exempt(record),
           $sformatf("block %0d time %0d after block %0d time %0d", block, $signed(time_field),
                     previous_block, $signed(previous_time)));
     previous_time  = time_field;
@@ -183,7 +187,7 @@
     latency = finish - birth;
     if (latency_handle != 0)
       $fdisplay(latency_handle, "%0d %0d %0.1f", block, $signed(time_field), latency / 1000.0);
-    if (birth >= exempt_from && birth <= exempt_to)
+    if ((birth >= exempt_from && birth <= exempt_to) || latency_exempt_record(record))
       latency_exempt++;
     else begin
       latency_count++;
@@ -205,7 +209,7 @@
     end
     found = -1;
     for (int index = expected_next; index < expected.size() && index < expected_next + 4096; index++)
-      if (expected[index] == record) begin
+      if (record_equal(expected[index], record)) begin
         found = index;
         break;
       end
@@ -216,6 +220,7 @@
       return;
     end
     check("record_match", 1);
+    record_matched(found, record, finish);
     for (int index = expected_next; index < found; index++)
       skip_expected(index);
     expected_next = found + 1;

@@ -308,7 +308,7 @@
 
       // Compare with the model where the case allows it
       equal = 1;
-      if (run_case == "pause") begin
+      if (drops_allowed() && inexact_from[block] < 0.0) begin
         for (int index = 0; index < 7; index++)
           if (value[block][index] != model_counter[block][index])
             equal = 0;
@@ -340,7 +340,7 @@
     for (int index = expected_next; index < expected.size(); index++)
       skip_expected(index);
     expected_next = expected.size();
-    check("records_complete", missing[0] + missing[1] == 0 || run_case == "pause",
+    check("records_complete", missing[0] + missing[1] == 0 || drops_allowed(),
           $sformatf("%0d + %0d records missing", missing[0], missing[1]));
   endfunction
 
@@ -421,15 +421,23 @@
 
     if (run_case == "checks")
       self_test();
+    if (run_case == "unit_checks")
+      unit_self_test();
     power_up();
     load_settings();
     wait_aligned();
+    if (unit_case())
+      unit_setup();
     start_stream();
 
     case (run_case)
       "pause":  pause_case();
       "reset":  reset_case();
-      default:  sequence_case();
+      default:
+        if (unit_case())
+          unit_steps();
+        else
+          sequence_case();
     endcase
 
     // Wait for the stream to end and its records to leave
@@ -441,6 +449,8 @@
     $display("tb: stream done at %0.3f us", now_us());
 
     read_counters();
+    if (unit_case())
+      unit_finish();
     if (run_case == "normal")
       link_reset_case();
     finish_run();

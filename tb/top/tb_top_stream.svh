@@ -123,7 +123,7 @@
 
   always @(negedge ref_clk_p) begin
     if (local_time < 0) begin
-      if (adc_a_sample_clk) begin
+      if (adc_a_sample_clk && !awaiting_restart) begin
         local_time = 2;
         tick_start = last_ref_rise;
         $display("tb: sample clocks started at %0.3f us", now_us());

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+# Stimulus variants of the top-level unit cases
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import chain, frames, regmap, synth  # noqa: E402
+from model import run as model_run  # noqa: E402
+from model import stimulus as base  # noqa: E402
+from model.textfiles import TAG_BITS, TIME_BITS, hexfield, record_line, sample_lines, write  # noqa: E402
+
+GENERATOR = "tb/top/case_stimulus.py"
+VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses")
+SECOND_SEED_STEP = 50
+GAP_SEED_STEP = 100
+HISTOGRAM_SHIFT = 7
+HISTOGRAM_BINS = 1024
+PULSE_LEVEL = 200
+PULSE_AT = 100
+PULSE_SAMPLES = 400
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def energy_histogram(events, shift=HISTOGRAM_SHIFT):
+    bins = np.clip(np.asarray(events["energy"], dtype=np.int64) >> shift, 0, HISTOGRAM_BINS - 1)
+    return np.bincount(bins, minlength=HISTOGRAM_BINS)
+
+
+def position_histogram(records):
+    xbin = np.clip((np.asarray(records["x"], dtype=np.int64) + 4096) >> 8, 0, 31)
+    ybin = np.clip((np.asarray(records["y"], dtype=np.int64) + 4096) >> 8, 0, 31)
+    return np.bincount(32 * ybin + xbin, minlength=HISTOGRAM_BINS)
+
+
+def merged_integrals(results):
+    # Integrals of every record, in the merge order of chain.merge
+    times, blocks, integrals = [], [], []
+    for result in results:
+        kept = result.fates == chain.FATE_PASSED
+        times.append(result.records["time"])
+        blocks.append(result.records["block"])
+        integrals.append(result.frontend.events["integrals"][kept])
+    times = np.concatenate(times)
+    blocks = np.concatenate(blocks)
+    integrals = np.concatenate(integrals)
+    order = np.lexsort((blocks, times))
+    return integrals[order]
+
+
+def pulse_streams(start_tag, at, count):
+    # Flat, noise-free block A with one pulse at sample at, block B flat
+    x, y, z = np.array([3.0]), np.array([-2.0]), np.array([6.0])
+    amplitude = synth.light.expected_channels(x, y, z, np.array([511.0]))[0]
+    amplitude = amplitude * synth.codes_per_photoelectron()
+    times = (np.arange(count) - at) * synth.SAMPLE_PERIOD_NS
+    pulse = amplitude[:, None] * synth.pulse_shape(times)[None, :]
+    samples = np.clip(np.floor(PULSE_LEVEL + pulse + 0.5), 0, synth.ADC_MAX).astype(np.int64)
+    flat = np.full((chain.CHANNELS, count), PULSE_LEVEL, dtype=np.int64)
+    tags = start_tag + 2 * np.arange(count, dtype=np.int64)
+    empty = np.zeros(0, dtype=synth.EVENT_DTYPE)
+    return [synth.BlockStream(samples, tags, empty), synth.BlockStream(flat, tags, empty)]
+
+
+def write_pulse(out, arguments, note):
+    # The pulse that a replayed trigger plays, with its record. The record
+    # of a pulse one sample later must differ only in its timestamp.
+    config = model_run.config_from(arguments)
+    network, _ = model_run.network_from(arguments)
+    energy_map = base.varied_map(arguments.seed)
+    records = []
+    for at in (PULSE_AT, PULSE_AT + 1):
+        streams = pulse_streams(arguments.start_tag, at, PULSE_SAMPLES)
+        results, merged = chain.run(streams, config, (network, network), energy_map,
+                                    active_set=arguments.active_set)
+        if len(merged) != 1:
+            raise SystemExit(f"the replay pulse gives {len(merged)} records, not 1")
+        records.append((streams, results, merged[0]))
+    first, second = records[0][2], records[1][2]
+    if (int(second["timestamp"]) - int(first["timestamp"]) != 2048
+            or record_line(first)[16:] != record_line(second)[16:]):
+        raise SystemExit("the replay pulse record depends on more than its time")
+    streams, results, record = records[0]
+    write(out / "pulse.txt", GENERATOR, sample_lines(streams[0].samples, streams[0].tags), note)
+    write(out / "pulse_record.txt", GENERATOR, [record_line(record)], note)
+    write(out / "pulse_counters.txt", GENERATOR,
+          (f"{result.block} {regmap.COUNTER_REGISTERS[name]} {result.counters[name]:08x}"
+           for result in results for name in chain.COUNTER_NAMES), note)
+    log(f"replay pulse: record {record_line(record)}")
+
+
+def make_streams(arguments):
+    variant = arguments.variant
+    if variant == "pulses":
+        count = int(round(arguments.duration_us * 1e3 / synth.SAMPLE_PERIOD_NS))
+        flat = pulse_streams(arguments.start_tag, count + 100, count)
+        return [flat[1], flat[1]], None
+    if variant in ("plain", "segments"):
+        return synth.generate(arguments.seed, arguments.duration_us, arguments.rate,
+                              arguments.start_tag), None
+    if variant == "idle_b":
+        busy = synth.generate(arguments.seed, arguments.duration_us, arguments.rate,
+                              arguments.start_tag)
+        quiet = synth.generate(arguments.seed, arguments.duration_us, 0.0, arguments.start_tag)
+        return [busy[0], quiet[1]], None
+
+    # Arrivals in two parts with a quiet gap between them
+    first_us = arguments.part_us
+    gap_us = arguments.gap_us
+    second_us = arguments.duration_us - first_us - gap_us
+    if second_us <= 10.0:
+        raise SystemExit("the gap variant needs a second part of more than 10 us")
+    first = synth.generate(arguments.seed, first_us + gap_us, arguments.rate, arguments.start_tag,
+                           active_until_us=first_us)
+    second_tag = arguments.start_tag + 2 * len(first[0].tags)
+    second = synth.generate(arguments.seed + GAP_SEED_STEP, second_us, arguments.rate, second_tag)
+    streams = []
+    for one, two in zip(first, second):
+        streams.append(synth.BlockStream(np.concatenate([one.samples, two.samples], axis=1),
+                                         np.concatenate([one.tags, two.tags]),
+                                         np.concatenate([one.events, two.events])))
+    return streams, second_tag
+
+
+def write_stimulus(out, arguments, streams, second_tag, note):
+    config = model_run.config_from(arguments)
+    network, source = model_run.network_from(arguments)
+    energy_map = base.varied_map(arguments.seed)
+    log(f"weights: {source}")
+    results, merged = chain.run(streams, config, (network, network), energy_map,
+                                active_set=arguments.active_set, offset=arguments.offset)
+    model_run.report(results, merged, arguments.duration_us, log)
+
+    # Samples, records, counters and settings, as model.stimulus writes them
+    for block, stream in enumerate(streams):
+        write(out / f"samples_{'ab'[block]}.txt", GENERATOR,
+              sample_lines(stream.samples, stream.tags), note)
+    write(out / "records.txt", GENERATOR,
+          (f"{int(row['block'])} {hexfield(row['time'], TIME_BITS)} {record_line(row)}"
+           for row in merged), note)
+    write(out / "counters.txt", GENERATOR,
+          (f"{result.block} {regmap.COUNTER_REGISTERS[name]} {result.counters[name]:08x}"
+           for result in results for name in chain.COUNTER_NAMES), note)
+    write(out / "config.txt", GENERATOR,
+          [f"START_TAG {hexfield(arguments.start_tag, TAG_BITS)}",
+           f"SAMPLES {len(streams[0].tags):x}",
+           f"OFFSET {hexfield(arguments.offset, TAG_BITS)}",
+           "UNSYNCHRONIZED 0",
+           f"ACTIVE_SET {arguments.active_set}",
+           f"HOST_MAC {base.HOST_MAC.replace(':', '')}"]
+          + ([f"SECOND_PART {hexfield(second_tag, TAG_BITS)}"] if second_tag else []), note)
+
+    # Integrals of each merged record, for calibration frames
+    write(out / "calibration.txt", GENERATOR,
+          (frames.encode_integrals(values).hex() for values in merged_integrals(results)), note)
+
+    # Block triggers of each block, for snapshot frames
+    for result in results:
+        write(out / f"triggers_{'ab'[result.block]}.txt", GENERATOR,
+              (hexfield(tag, TAG_BITS) for tag in result.frontend.trigger_tags), note)
+
+    # Both histograms of each block over the first part, or over the stream
+    lines = []
+    for result in results:
+        events = result.frontend.events
+        records = result.records
+        if second_tag:
+            events = events[events["tag"] < second_tag]
+            records = records[records["tag"] < second_tag]
+        for kind, counts in (("energy", energy_histogram(events)),
+                             ("position", position_histogram(records))):
+            lines += [f"{kind} {result.block} {index:03x} {int(count):08x}"
+                      for index, count in enumerate(counts) if count]
+    write(out / "histograms.txt", GENERATOR, lines, note)
+
+    # Register setup
+    operations = base.setup_operations(config, network, energy_map, arguments.active_set)
+    write(out / "setup.txt", GENERATOR,
+          (line for operation in operations for line in base.operation_line(operation)), note)
+    module = frames.mac_bytes(regmap.global_register("SOURCE_MAC_HIGH").reset << 32
+                              | regmap.global_register("SOURCE_MAC_LOW").reset)
+    host = frames.mac_bytes(base.HOST_MAC)
+    module_id = regmap.global_register("MODULE_ID").reset
+    requests = base.requests_from(operations, arguments.first_sequence, module_id)
+    write(out / "requests.txt", GENERATOR,
+          (frames.encode_request(request, module, host).hex() for request in requests), note)
+    write(out / "responses.txt", GENERATOR,
+          (frames.encode_response(base.expected_response(request, arguments.active_set),
+                                  host, module).hex() for request in requests), note)
+    log(f"wrote {len(merged)} records into {out}")
+    return merged
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="tb/top/case_stimulus.py")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--variant", choices=VARIANTS, default="plain")
+    parser.add_argument("--part-us", type=float, default=100.0,
+                        help="arrivals of the first part of the gap variant")
+    parser.add_argument("--gap-us", type=float, default=400.0,
+                        help="quiet gap of the gap variant")
+    parser.add_argument("--first-sequence", type=int, default=0)
+    model_run.add_arguments(parser)
+    parser.set_defaults(fine_low=45000, fine_high=115000)
+    arguments = parser.parse_args(argv)
+    note = (f" ({arguments.variant}, seed {arguments.seed}, {arguments.duration_us:g} us,"
+            f" rate {arguments.rate:g}/s). Do not edit.")
+
+    try:
+        streams, second_tag = make_streams(arguments)
+        merged = write_stimulus(arguments.out, arguments, streams, second_tag, note)
+
+        # The segments variant adds an independent second stream after a
+        # reference loss, with its own lead-in
+        if arguments.variant == "pulses":
+            write_pulse(arguments.out, arguments, note)
+        if arguments.variant == "segments":
+            arguments.seed += SECOND_SEED_STEP
+            streams, _ = make_streams(arguments)
+            second = write_stimulus(arguments.out / "second", arguments, streams, None, note)
+            log(f"merged records: {len(merged) + len(second)}")
+        else:
+            log(f"merged records: {len(merged)}")
+    except chain.IdentityError as error:
+        print(f"FAIL: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,156 @@
+// Checker self-test of the unit cases
+
+  function automatic void push_header(ref byte_queue_t frame, input int frame_type);
+    push_word(frame, DEST_MAC, 6);
+    push_word(frame, MODULE_MAC, 6);
+    push_word(frame, 'h88B5, 2);
+    frame.push_back(8'(frame_type));
+    frame.push_back(8'h01);
+    push_word(frame, 1, 2);
+  endfunction
+
+  function automatic void close_frame(ref byte_queue_t frame);
+    while (frame.size() < HEADER + 46)
+      frame.push_back(8'h00);
+    repeat (4)
+      frame.push_back(8'h00);
+    refresh_fcs(frame);
+  endfunction
+
+  // Calibration frame of expected records with the given integrals
+  function automatic byte_queue_t calibration_frame_of(input int first, input int count,
+                                                       input longint unsigned running,
+                                                       input int count_field,
+                                                       input int flip_bit = -1);
+    byte_queue_t frame;
+    push_header(frame, 'h02);
+    push_word(frame, running, 4);
+    push_word(frame, count_field, 2);
+    push_word(frame, 0, 2);
+    for (int index = first; index < first + count; index++) begin
+      logic [CALIBRATION_BITS-1:0] integrals;
+      integrals = expected_integrals[index];
+      if (flip_bit >= 0 && index == first)
+        integrals[flip_bit] = !integrals[flip_bit];
+      for (int position = 0; position < 24; position++)
+        frame.push_back(expected[index][191 - 8 * position -: 8]);
+      for (int position = 0; position < 40; position++)
+        frame.push_back(integrals[CALIBRATION_BITS - 1 - 8 * position -: 8]);
+    end
+    close_frame(frame);
+    return frame;
+  endfunction
+
+  // Snapshot frame of the bench's own samples around a model tag
+  function automatic byte_queue_t snapshot_frame_of(input int block, input longint timestamp,
+                                                    input longint number, input int count,
+                                                    input int wrong_sample = -1);
+    byte_queue_t frame;
+    push_header(frame, 'h03);
+    push_word(frame, block, 2);
+    push_word(frame, count, 2);
+    push_word(frame, timestamp, 8);
+    push_word(frame, 0, 4);
+    push_word(frame, number, 4);
+    for (int channel = 0; channel < 16; channel++)
+      for (int index = 0; index < 32; index++) begin
+        int code;
+        code = sample_code(block, timestamp + 2 * (index - 8), channel);
+        if (32 * channel + index == wrong_sample)
+          code ^= 1;
+        push_word(frame, code, 2);
+      end
+    close_frame(frame);
+    return frame;
+  endfunction
+
+  // Each step below must make its own check fail
+  task automatic unit_self_test();
+    byte_queue_t     frame;
+    realtime         finish;
+    longint          trigger;
+    longint unsigned counts [6];
+    longint unsigned value [2][8];
+    longint unsigned histogram_bins [1024];
+    string           why;
+    logic [191:0]    record;
+
+    $display("tb: unit checker self-test on crafted frames and values");
+    calibration_load();
+    snapshot_load();
+    histogram_load();
+    if (expected.size() < 10 || snapshot_triggers[0].size() < 3 * (snapshot_divider + 2))
+      $fatal(1, "tb: the unit self-test needs at least 10 records and %0d triggers of block A",
+             3 * (snapshot_divider + 2));
+    zero_time = $realtime;
+    finish    = birth_time(expected[3]) + 10.0 * US;
+
+    // Calibration: a good frame, then integrals, count and padding wrong
+    check_frame(calibration_frame_of(0, 2, 0, 2), finish, finish, 0);
+    check_frame(calibration_frame_of(2, 1, 2, 1, 77), finish, finish, 0);
+    frame = calibration_frame_of(3, 1, 3, 1);
+    frame[HEADER + 9] = 8'd24;
+    refresh_fcs(frame);
+    check_frame(frame, finish, finish, 0);
+    frame = calibration_frame_of(4, 1, 4, 1);
+    repeat (4)
+      frame.insert(frame.size() - 4, 8'h00);
+    refresh_fcs(frame);
+    check_frame(frame, finish, finish, 0);
+
+    // Snapshots: a good one, then samples, header, trigger, number, divider
+    trigger = snapshot_triggers[0][1];
+    check_frame(snapshot_frame_of(0, trigger, 0, 32), finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_triggers[0][snapshot_divider + 2], 1, 32, 100),
+                finish, finish, 0);
+    check_frame(snapshot_frame_of(1, snapshot_triggers[1][0], 0, 31), finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_triggers[0][2 * snapshot_divider + 3] + 2, 2, 32),
+                finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_triggers[0][2 * snapshot_divider + 4], 5, 32),
+                finish, finish, 0);
+
+    // Unsynchronized flag: set where it must be clear, and late while set
+    sync_flag_case   = 1;
+    unsync_set_low   = birth_time(expected[expected.size() - 1]) + 2.0 * LATENCY_LIMIT;
+    unsync_set_high  = unsync_set_low + 1.0 * US;
+    record = expected[5];
+    record[RECORD_FLAG_UNSYNC] = 1'b1;
+    sync_record(expected[5], record, finish);
+    unsync_set_low  = birth_time(expected[6]) - 50.0 * US;
+    unsync_set_high = birth_time(expected[6]) - 40.0 * US;
+    record = expected[6];
+    record[RECORD_FLAG_UNSYNC] = 1'b1;
+    sync_record(expected[6], record, birth_time(expected[6]) + 150.0 * US);
+    sync_flag_case = 0;
+
+    // Histograms: one bin off the model, and a cleared one not zero
+    histogram_bins = histogram_model[0][0];
+    histogram_bins[300] += 1;
+    compare_histogram("histogram_first_part", 0, 0, 0, histogram_bins, 1);
+    histogram_bins = histogram_model[1][1];
+    histogram_bins[5] += 1;
+    compare_histogram("histogram_first_part", 1, 1, 0, histogram_bins, 1);
+    foreach (histogram_bins[index])
+      histogram_bins[index] = 0;
+    histogram_bins[1023] = 1;
+    compare_histogram("histogram_clear", 0, 0, 1, histogram_bins, 1);
+
+    // Counters that break the identity
+    foreach (value[block, index])
+      value[block][index] = 10;
+    value[0][0] = 80;
+    check("trigger_identity", trigger_identity(value, 0, why), why);
+
+    // Clock counts with proc_clk 2 % slow
+    foreach (counts[index])
+      counts[index] = longint'(clock_mhz[index] * COUNT_WINDOW / OSC_MHZ_NOMINAL / 8.0 + 0.5);
+    counts[1] = counts[1] * 98 / 100;
+    check("clock_count", clock_counts_plausible(counts, why), {"crafted:", why});
+
+    // A record born after the drain that waited 120 us
+    ring_empty_at = birth_time(expected[7]) - 1.0 * US;
+    ring_record(expected[7], birth_time(expected[7]) + 120.0 * US);
+    check_drain_latency();
+
+    finish_run();
+  endtask

@@ -1,0 +1,387 @@
+// Requests, counters and hooks of the unit cases
+
+  localparam logic [47:0] HOST_MAC           = 48'h0200_0000_00FE;
+  localparam int          RECORD_FLAG_UNSYNC = 98;
+  localparam int          RECORD_FLAG_BLOCK  = 96;
+
+  // Global registers
+  localparam longint unsigned CONTROL_ADDRESS          = 'h0002;
+  localparam longint unsigned STATUS_ADDRESS           = 'h0003;
+  localparam longint unsigned MARKER_NUMBER_ADDRESS    = 'h0030;
+  localparam longint unsigned MARKER_TIME_HIGH_ADDRESS = 'h0031;
+  localparam longint unsigned REFERENCE_LOSSES_ADDRESS = 'h0033;
+  localparam longint unsigned RESYNC_ADDRESS           = 'h0034;
+  localparam longint unsigned SYNC_PERIOD_ADDRESS      = 'h0038;
+  localparam longint unsigned SYNC_STATUS_ADDRESS      = 'h0039;
+  localparam longint unsigned SYNC_ERRORS_ADDRESS      = 'h003A;
+  localparam longint unsigned CLOCKS_ADDRESS           = 'h0040;
+  localparam longint unsigned RING_FRAMES_ADDRESS      = 'h0048;
+  localparam longint unsigned SNAPSHOT_FRAMES_ADDRESS  = 'h004A;
+
+  // Block registers, as offsets
+  localparam longint unsigned TRIGGERS_OFFSET          = 'h10;
+  localparam longint unsigned SNAPSHOTS_OFFSET         = 'h18;
+  localparam longint unsigned SNAPSHOT_DIVIDER_OFFSET  = 'h1A;
+  localparam longint unsigned HISTOGRAM_CONTROL_OFFSET = 'h1B;
+  localparam longint unsigned HISTOGRAM_SHIFT_OFFSET   = 'h1C;
+  localparam longint unsigned ENERGY_HISTOGRAM_OFFSET  = 'hC000;
+  localparam longint unsigned POSITION_HISTOGRAM_OFFSET = 'hD000;
+
+  // State shared by the unit cases and the frame checker
+  bit          sync_flag_case  = 0;
+  bit          previous_unsync = 0;
+  int          last_matched    = -1;
+  int          lost_records    = 0;
+
+  function automatic longint unsigned block_address(input int block, input longint unsigned offset);
+    return (block ? 'h1400 : 'h1000) + offset;
+  endfunction
+
+  function automatic longint unsigned memory_address(input int block, input longint unsigned offset);
+    return 'h10_0000 + 'h1_0000 * block + offset;
+  endfunction
+
+  // Operations of the next request
+  byte_queue_t unit_operations;
+  int          unit_operation_count = 0;
+  int          unit_requests_sent   = 0;
+
+  function automatic void push_word(ref byte_queue_t data, input longint unsigned value,
+                                    input int bytes = 4);
+    for (int index = bytes - 1; index >= 0; index--)
+      data.push_back(8'(value >> (8 * index)));
+  endfunction
+
+  function automatic void operations_clear();
+    unit_operations.delete();
+    unit_operation_count = 0;
+  endfunction
+
+  function automatic void operation_read(input longint unsigned address);
+    unit_operations.push_back(8'h01);
+    push_word(unit_operations, address);
+    unit_operation_count++;
+  endfunction
+
+  function automatic void operation_write(input longint unsigned address,
+                                          input longint unsigned value);
+    unit_operations.push_back(8'h02);
+    push_word(unit_operations, address);
+    push_word(unit_operations, value);
+    unit_operation_count++;
+  endfunction
+
+  function automatic void operation_block_read(input longint unsigned address, input int count);
+    unit_operations.push_back(8'h04);
+    push_word(unit_operations, address);
+    push_word(unit_operations, count, 2);
+    unit_operation_count++;
+  endfunction
+
+  function automatic void operation_block_write(input longint unsigned address,
+                                                input longint unsigned values [$]);
+    unit_operations.push_back(8'h03);
+    push_word(unit_operations, address);
+    push_word(unit_operations, values.size(), 2);
+    foreach (values[index])
+      push_word(unit_operations, values[index]);
+    unit_operation_count++;
+  endfunction
+
+  // Request frame around the operations, with room for the FCS
+  function automatic byte_queue_t request_of_operations();
+    byte_queue_t frame;
+    push_word(frame, MODULE_MAC, 6);
+    push_word(frame, HOST_MAC, 6);
+    push_word(frame, 'h88B5, 2);
+    push_word(frame, 'h2001_0001, 4);
+    push_word(frame, 0, 4);
+    frame.push_back(8'h00);
+    frame.push_back(8'(unit_operation_count));
+    foreach (unit_operations[index])
+      frame.push_back(unit_operations[index]);
+    while (frame.size() < HEADER + 46)
+      frame.push_back(8'h00);
+    repeat (4)
+      frame.push_back(8'h00);
+    return frame;
+  endfunction
+
+  // Send the operations with the next number. The response header is
+  // checked here, each operation's status by the caller.
+  task automatic transact(input string what, output byte_queue_t response, output bit ok);
+    byte_queue_t frame;
+    string       name;
+    bit          answered;
+    frame = request_of_operations();
+    name  = $sformatf("unit%0d", unit_requests_sent++);
+    request_text[name] = bytes_hex(frame, 0, frame.size());
+    send_request(name, next_sequence);
+    take_response(100.0 * US, answered, response);
+    ok = answered && response.size() > RESPONSE_RESULTS && response[RESPONSE_STATUS] == 8'd0
+         && field(response, RESPONSE_NUMBER, 2) == next_sequence
+         && field(response, RESPONSE_TAG, 2) == host_tag
+         && field(response, RESPONSE_EXPECTED, 2) == (next_sequence + 1) % 65536
+         && response[RESPONSE_RESULTS - 1] == 8'(unit_operation_count);
+    check("unit_response", ok, !answered ? $sformatf("%s: no response", what)
+          : $sformatf("%s: %s", what, bytes_hex(response, HEADER, 16)));
+    request_text.delete(name);
+    if (!answered)
+      return;
+    if (response[RESPONSE_STATUS] == 8'd2) begin
+      next_sequence = int'(field(response, RESPONSE_EXPECTED, 2));
+      return;
+    end
+    last_response = response;
+    last_sequence = next_sequence;
+    last_name     = "";
+    next_sequence = (next_sequence + 1) % 65536;
+  endtask
+
+  // Walk the results of a response to the one asked for
+  function automatic int result_at(input byte_queue_t response, input int index);
+    int position;
+    position = RESPONSE_RESULTS;
+    if (response.size() <= RESPONSE_RESULTS || index >= response[RESPONSE_RESULTS - 1])
+      return -1;
+    for (int result = 0; result < index; result++) begin
+      if (position + 2 > response.size())
+        return -1;
+      case (response[position])
+        8'h01:   position += 6;
+        8'h02:   position += 2;
+        8'h03:   position += 4;
+        8'h04:   position += 4 + 4 * int'(field(response, position + 2, 2));
+        8'h05:   position += 3;
+        default: return -1;
+      endcase
+    end
+    return position + 2 <= response.size() ? position : -1;
+  endfunction
+
+  function automatic int result_status(input byte_queue_t response, input int index);
+    int position;
+    position = result_at(response, index);
+    return position < 0 ? -1 : int'(response[position + 1]);
+  endfunction
+
+  // Value of a read, or one word of a block read
+  function automatic longint unsigned result_word(input byte_queue_t response, input int index,
+                                                  input int word = 0);
+    int position;
+    position = result_at(response, index);
+    if (position < 0)
+      return 64'hFFFF_FFFF_FFFF_FFFF;
+    if (response[position] == 8'h01)
+      return position + 6 <= response.size() ? field(response, position + 2, 4)
+                                             : 64'hFFFF_FFFF_FFFF_FFFF;
+    if (position + 8 + 4 * word > response.size()
+        || word >= int'(field(response, position + 2, 2)))
+      return 64'hFFFF_FFFF_FFFF_FFFF;
+    return field(response, position + 4 + 4 * word, 4);
+  endfunction
+
+  task automatic read_register(input longint unsigned address, output longint unsigned value,
+                               output int status);
+    byte_queue_t response;
+    bit          ok;
+    operations_clear();
+    operation_read(address);
+    transact($sformatf("read of %05x", address), response, ok);
+    status = result_status(response, 0);
+    value  = result_word(response, 0);
+  endtask
+
+  task automatic write_register(input longint unsigned address, input longint unsigned value,
+                                output int status);
+    byte_queue_t response;
+    bit          ok;
+    operations_clear();
+    operation_write(address, value);
+    transact($sformatf("write of %05x", address), response, ok);
+    status = result_status(response, 0);
+  endtask
+
+  // Write and require status 0, for the settings of a case
+  task automatic setting(input string name, input longint unsigned address,
+                         input longint unsigned value);
+    int status;
+    write_register(address, value, status);
+    check("unit_setting", status == 0, $sformatf("%s (%05x) = %0d: status %0d", name, address,
+                                                 value, status));
+    $display("tb: %s = %0d written, status %0d", name, value, status);
+  endtask
+
+  // Counters of both blocks in one request
+  task automatic read_block_counters(output longint unsigned value [2][8], output bit ok);
+    byte_queue_t response;
+    operations_clear();
+    operation_block_read(block_address(0, TRIGGERS_OFFSET), 8);
+    operation_block_read(block_address(1, TRIGGERS_OFFSET), 8);
+    transact("counters", response, ok);
+    for (int block = 0; block < 2; block++) begin
+      ok &= result_status(response, block) == 0;
+      for (int index = 0; index < 8; index++)
+        value[block][index] = result_word(response, block, index);
+    end
+  endtask
+
+  // The trigger identity as specified: output drops are outcomes of their
+  // own, and RECORDS counts only records in frames that were started
+  function automatic bit trigger_identity(input longint unsigned value [2][8], input int block,
+                                          output string why);
+    longint unsigned total;
+    total = 0;
+    for (int index = 1; index < 8; index++)
+      total += value[block][index];
+    why = $sformatf("block %s: TRIGGERS %0d, RECORDS + PILEUPS + drops %0d", block ? "B" : "A",
+                    value[block][0], total & 64'hFFFF_FFFF);
+    return ((value[block][0] - total) & 64'hFFFF_FFFF) == 0;
+  endfunction
+
+  task automatic check_unit_counters();
+    longint unsigned value [2][8];
+    bit              ok;
+    string           why;
+    read_block_counters(value, ok);
+    for (int block = 0; block < 2; block++) begin
+      check("trigger_identity", ok && trigger_identity(value, block, why), why);
+      check("records_counted", ok && value[block][1] == received[block]
+            + (block == 0 ? lost_records : 0),
+            $sformatf("block %s: RECORDS %0d, %0d records received and %0d lost on the wire",
+                      block ? "B" : "A", value[block][1], received[block],
+                      block == 0 ? lost_records : 0));
+      $display("tb: block %s: TRIGGERS %0d RECORDS %0d PILEUPS %0d DROPS_RESET %0d DROPS_OUTPUT %0d",
+               block ? "B" : "A", value[block][0], value[block][1], value[block][2],
+               value[block][6], value[block][7]);
+    end
+  endtask
+
+  // Wait until local time reaches a tag of the model stream
+  task automatic wait_model_tag(input longint tag);
+    wait (stream_tag >= 0 && local_time >= stream_tag + tag - model_start_tag);
+  endtask
+
+  // Hooks called from the frame checker and the run sequence
+
+  // Records compared without the unsynchronized flag, and without the
+  // timestamp while the flag is set
+  function automatic bit record_equal(input logic [191:0] want, input logic [191:0] got);
+    logic [191:0] mask;
+    if (!sync_flag_case)
+      return want == got;
+    mask = '1;
+    mask[RECORD_FLAG_UNSYNC] = 1'b0;
+    if (got[RECORD_FLAG_UNSYNC])
+      mask[191:128] = '0;
+    return ((want ^ got) & mask) == '0;
+  endfunction
+
+  function automatic void record_matched(input int index, input logic [191:0] record,
+                                         input realtime finish);
+    last_matched = index;
+    if (sync_flag_case)
+      sync_record(expected[index], record, finish);
+    if (run_case == "ring_long")
+      ring_record(record, finish);
+  endfunction
+
+  function automatic bit order_exempt(input logic [191:0] record);
+    bit exempt;
+    exempt          = sync_flag_case && (record[RECORD_FLAG_UNSYNC] || previous_unsync);
+    previous_unsync = record[RECORD_FLAG_UNSYNC];
+    return exempt;
+  endfunction
+
+  function automatic bit latency_exempt_record(input logic [191:0] record);
+    return sync_flag_case && record[RECORD_FLAG_UNSYNC];
+  endfunction
+
+  // Cases in which records can be lost without a fault
+  function automatic bit drops_allowed();
+    return run_case inside {"pause", "clocks", "ring_loss", "replay"};
+  endfunction
+
+  // Frame types other than records and responses
+  function automatic bit unit_frame(input byte_queue_t frame, input realtime finish);
+    case (frame[HEADER])
+      8'h02: begin
+        check("frame_type", run_case == "calibration" || run_case == "unit_checks",
+              "calibration frame outside calibration mode");
+        calibration_frame(frame, finish);
+        return 1;
+      end
+      8'h03: begin
+        check("frame_type", run_case == "snapshot" || run_case == "unit_checks",
+              "snapshot frame without snapshot enable");
+        snapshot_frame(frame, finish);
+        return 1;
+      end
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  // Settings of the case, written after the model's setup
+  task automatic unit_setup();
+    case (run_case)
+      "sync_lost", "rejoin": sync_setup();
+      "calibration":         calibration_setup();
+      "snapshot":            snapshot_setup();
+      "histograms":          histogram_setup();
+      "replay":              replay_setup();
+      default: ;
+    endcase
+  endtask
+
+  // Steps of the case while the stream plays
+  task automatic unit_steps();
+    case (run_case)
+      "sync_lost":   sync_lost_case();
+      "rejoin":      rejoin_case();
+      "histograms":  histogram_case();
+      "clocks":      clock_case();
+      "ring_loss":   ring_loss_case();
+      "ring_long":   ring_long_case();
+      "replay":      replay_case();
+      default: ;
+    endcase
+  endtask
+
+  // Steps after the stream and the counters
+  task automatic unit_finish();
+    case (run_case)
+      "rejoin", "clocks", "replay":
+        check_unit_counters();
+      "sync_lost": begin
+        check_unit_counters();
+        sync_lost_finish();
+      end
+      "calibration": begin
+        check_unit_counters();
+        calibration_finish();
+      end
+      "ring_loss": begin
+        check_unit_counters();
+        ring_loss_finish();
+      end
+      "ring_long": begin
+        check_unit_counters();
+        ring_long_finish();
+      end
+      "snapshot": begin
+        check_unit_counters();
+        snapshot_finish();
+      end
+      "histograms": begin
+        check_unit_counters();
+        histogram_finish();
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit unit_case();
+    return run_case inside {"sync_lost", "rejoin", "calibration", "snapshot", "histograms",
+                            "clocks", "ring_loss", "ring_long", "replay"};
+  endfunction

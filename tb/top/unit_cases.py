@@ -1,0 +1,150 @@
+# Top-level cases of synchronization, the record ring, modes and clock monitors
+
+COUNTER_CHECKS = ["trigger_identity", "records_counted"]
+MARKER_CHECKS = ["marker_read", "marker_number", "marker_time", "reference_losses",
+                 "resync_done", "sync_rejoined", "sync_before"]
+SYNC_LOST_CHECKS = (["unit_setting", "unit_response", "sync_lost_seen", "status_unsynchronized",
+                     "sync_errors", "sync_flag", "unsync_latency", "sync_flow",
+                     "records_complete", "output_drops"] + MARKER_CHECKS + COUNTER_CHECKS)
+REJOIN_CHECKS = (["unit_setting", "unit_response", "first_segment", "marker_read_in_reset",
+                  "resync_in_reset", "reference_absent", "reference_back", "resync_stale",
+                  "realign", "sync_after_loss", "records_complete", "output_drops"]
+                 + MARKER_CHECKS + COUNTER_CHECKS)
+CALIBRATION_CHECKS = ["unit_setting", "calibration_match", "calibration_only",
+                      "records_complete", "output_drops"] + COUNTER_CHECKS
+SNAPSHOT_CHECKS = ["unit_setting", "snapshot_header", "snapshot_trigger", "snapshot_samples",
+                   "snapshot_number", "snapshot_divider", "snapshot_frames", "snapshot_counters",
+                   "snapshot_count", "records_complete", "output_drops"] + COUNTER_CHECKS
+HISTOGRAM_CHECKS = ["unit_setting", "histogram_registers", "histogram_energy",
+                    "histogram_position", "histogram_clear_done", "histogram_clear",
+                    "histogram_in_gap", "histogram_enable", "records_complete",
+                    "output_drops"] + COUNTER_CHECKS
+CLOCK_CHECKS = ["clocks_present", "clock_count", "link_back", "clock_losses",
+                "output_drops"] + COUNTER_CHECKS
+RING_LOSS_CHECKS = ["pause_quiet", "ring_emptied", "ring_status", "ring_drops"] + COUNTER_CHECKS
+RING_LONG_CHECKS = ["pause_quiet", "drain_time", "ring_emptied", "latency_after_drain",
+                    "records_complete", "output_drops"] + COUNTER_CHECKS
+SELF_TEST_CHECKS = ["calibration_match", "record_count", "padding", "snapshot_samples",
+                    "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
+                    "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
+                    "histogram_clear", "trigger_identity", "clock_count", "latency_after_drain"]
+
+HISTOGRAM_PART_US = 100
+HISTOGRAM_GAP_US = 800
+
+
+def unit_cases(case_type, cases_dir):
+    # Cases outside make test-top, run with run.py --units or --cases
+    rate = 1.15e6
+    return {**replay_cases(case_type, cases_dir), **{
+        "sync_lost": case_type(450, rate, 11, ["+case=sync_lost", "+first_access_edge=3",
+                                               "+sync_period=2000"], SYNC_LOST_CHECKS,
+                               generator=["--variant", "idle_b"]),
+        "rejoin": case_type(150, rate, 12, ["+case=rejoin", "+first_access_edge=4",
+                                            "+sync_period=2000"], REJOIN_CHECKS,
+                            timeout_us=8000.0, generator=["--variant", "segments"]),
+        "calibration": case_type(250, rate, 13, ["+case=calibration", "+first_access_edge=5"],
+                                 CALIBRATION_CHECKS, generator=["--variant", "plain"]),
+        "snapshot": case_type(300, rate, 14, ["+case=snapshot", "+first_access_edge=6",
+                                              "+snapshot_divider=24"], SNAPSHOT_CHECKS,
+                              generator=["--variant", "plain"]),
+        "histograms": case_type(HISTOGRAM_PART_US + HISTOGRAM_GAP_US + 100, rate, 15,
+                                ["+case=histograms", "+first_access_edge=3",
+                                 f"+part_us={HISTOGRAM_PART_US}", f"+gap_us={HISTOGRAM_GAP_US}"],
+                                HISTOGRAM_CHECKS,
+                                generator=["--variant", "gap", "--part-us", str(HISTOGRAM_PART_US),
+                                           "--gap-us", str(HISTOGRAM_GAP_US)]),
+        "clocks": case_type(250, rate, 16, ["+case=clocks", "+first_access_edge=4"], CLOCK_CHECKS,
+                            generator=["--variant", "plain"]),
+        "ring_loss": case_type(250, rate, 17, ["+case=ring_loss", "+first_access_edge=5"],
+                               RING_LOSS_CHECKS, timeout_us=6000.0,
+                               generator=["--variant", "plain"]),
+        "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
+                                 generator=["--variant", "plain"]),
+    }}
+
+
+def ring_long_case(case_type, pause_us):
+    # A pause of pause_us, then a drain of about 0.3 P and live records
+    duration = (1.4 * pause_us + 400.0) / 0.9
+    return case_type(duration, 1.15e6, 19, ["+case=ring_long", "+first_access_edge=6",
+                                            f"+ring_pause_us={pause_us:g}"], RING_LONG_CHECKS,
+                     timeout_us=duration * 1.5 + 6000.0, generator=["--variant", "plain"])
+
+
+# Replays of the outbound path cases of the protocol model
+REPLAY_CHECKS = ["unit_setting", "replay_frame", "replay_balance", "replay_triggers"]
+REPLAY_DELAYS = 3
+
+
+def replay_cases(case_type, cases_dir):
+    cases = {}
+    for path in sorted(cases_dir.glob("outbound_*.txt")):
+        steps = replay_steps(path)
+        checks = list(REPLAY_CHECKS)
+        for step, check in (("expect_response", "replay_response"),
+                            ("expect_drops", "replay_drops")):
+            if any(line.startswith(step) for line in steps):
+                checks.append(check)
+        cases["replay_" + path.stem[len("outbound_"):]] = case_type(
+            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4"], checks,
+            timeout_us=15000.0, generator=["--variant", "pulses"], steps=steps)
+    return cases
+
+
+def replay_steps(path):
+    # Translate a case into bench steps, running the case once for each of
+    # a few delays of its sweep, and return the lines
+    steps = []
+    sweep_at = None
+    delays = [0]
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        words = text.split("#")[0].split()
+        if not words or words[0] in ("source", "check", "config"):
+            continue
+        options = dict(word.split("=", 1) for word in words[1:] if "=" in word)
+        if words[0] == "sweep":
+            low, high = (int(value) for value in options["cycles"].split(".."))
+            sweep_at = len(steps)
+            delays = sorted({low + (high - low) * index // (REPLAY_DELAYS - 1)
+                             for index in range(REPLAY_DELAYS)})
+            continue
+        step = replay_step(words, options, f"{path.name}:{number}")
+
+        # A frame to lose is the first of the trigger before it, which may
+        # already be on the wire when that trigger step ends
+        if step == "lose_frame" and steps and steps[-1].startswith("trigger"):
+            steps.insert(len(steps) - 1, step)
+        else:
+            steps.append(step)
+    lines = []
+    for delay in delays:
+        lines.append("iteration")
+        if sweep_at is None:
+            lines += steps
+        else:
+            lines += steps[:sweep_at] + [f"delay {delay}"] + steps[sweep_at:]
+    return lines
+
+
+def replay_step(words, options, where):
+    name = " ".join(word for word in words if "=" not in word)
+    if name in ("pause", "resume", "lose_frame"):
+        return name
+    if name == "trigger":
+        return f"trigger {int(options.get('count', '1'))}"
+    if name in ("reference lost", "reference returns"):
+        return name.replace(" ", "_")
+    if name == "send":
+        if options.get("op") != "none":
+            raise ValueError(f"{where}: only empty requests are replayed at the top level")
+        return f"send {int(options['tag'], 0)}"
+    if name == "expect frame":
+        return f"expect_frame {int(options['record'])} {int(options['count'])}"
+    if name == "expect response":
+        return "expect_response"
+    if name == "expect drops":
+        return f"expect_drops {int(options['value'])}"
+    if name == "expect balance":
+        return "expect_balance"
+    raise ValueError(f"{where}: step '{name}' is not replayed at the top level")
