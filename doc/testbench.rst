@@ -452,6 +452,7 @@ What is not covered
   instead. Only the first request after the receive reset is placed on a
   chosen edge.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
-  sync, and the directed cases of "Protocol models", which the
-  bench does not replay.
+  sync, and the directed cases of "Protocol models" in the short cases.
+  They have cases of their own, outside ``make test-top``, in "Top-level
+  cases of synchronization, the record ring, modes and clock monitors".
 * The flush timer on its own. It is covered only through the latency bound.

@@ -1,0 +1,208 @@
+Top-level cases of synchronization, the record ring, modes and clock monitors
+=============================================================================
+
+These cases run on the top-level testbench of "Top-level testbench" and use
+its models, checks and run sequence. Every expectation comes from the
+interface specification ("Interface of the event-processing image"), the
+protocol model document ("Protocol models") and the reference model in
+``model/``, never from the RTL. Each case adds its own settings after the
+model's setup, its own steps while the stream plays and its own checks
+after the counters.
+
+Run all of them, two at a time, with::
+
+    make test-top-units
+
+or one of them with ``tb/top/run.py --cases NAME``. They are outside
+``make test-top`` and so outside CI, because most of the units that they
+test are not in the design yet (see `Results`_). The long pause case has its
+own target::
+
+    make ring-long RING_PAUSE_US=1000
+
+It builds the bench with the default outbound buffer of 16 KB into
+``build/tb_top/ring`` and pauses the link for ``RING_PAUSE_US``.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/top/unit_cases.py``
+     - case table, required checks, translation of the protocol cases into bench steps
+   * - ``tb/top/case_stimulus.py``
+     - stimulus variants, with the integrals, block triggers, histograms and replay pulse that the model predicts
+   * - ``tb/top/tb_top_units.svh``
+     - requests built at run time, counters, the trigger identity and the hooks into the frame checker and the run sequence
+   * - ``tb/top/tb_top_sync.svh``
+     - sync markers, reference loss, marker readings, RESYNC and the unsynchronized flag
+   * - ``tb/top/tb_top_modes.svh``
+     - calibration frames, snapshot frames and histograms
+   * - ``tb/top/tb_top_ring.svh``
+     - reference loss while paused, and the long pause with its drain
+   * - ``tb/top/tb_top_clocks.svh``
+     - clock monitor registers and the PHY clock stop
+   * - ``tb/top/tb_top_replay.svh``
+     - replay of the outbound cases in ``tests/cases/protocol/``
+   * - ``tb/top/tb_top_unit_selftest.svh``
+     - crafted inputs that each new check must fail on
+
+
+Backplane model
+---------------
+
+The bench now sends sync markers in every case, as the backplane does. A
+marker is 4 ticks wide and rises half a tick before the reference edge at
+which global time is a multiple of SYNC_PERIOD, from the first period after
+the zeroing pulse on. Global time counts reference ticks from the zeroing
+edge and goes on while the module has lost its reference. Cases that do not
+write SYNC_PERIOD get markers every 100,000 ticks (the reset value), so that
+streams longer than 1 ms stay synchronized.
+
+A reference loss stops ``ref_clk_p`` low, and it restarts in phase with the
+reference grid. The bench drops its copy of local time 2 us after the stop
+and takes it up again at the first rising edge of the sample clock, which
+is local time 2 ("Clocks and resets", section "ADC sample clock"). Markers
+are numbered by the bench in the same way as in the module: from 1 after
+each return of the reference, counting the markers that it sent while it
+followed local time.
+
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Case
+     - Stream
+     - Steps and checks
+   * - ``sync_lost``
+     - 450 us, block B idle, seed 11
+     - SYNC_PERIOD 2,000 ticks. At 20 % of the stream the markers stop after the next one. SYNC_STATUS must show bits 0 and 2, STATUS bit 4, and SYNC_ERRORS must grow by exactly 1. At 70 % the markers return, the bench reads MARKER_NUMBER, MARKER_TIME and REFERENCE_LOSSES, checks them against its own count and local time, and writes RESYNC with the global time of that marker, which must get status 0 and clear SYNC_STATUS bit 0. Every record of block A must equal the model's in every byte except the flag and, while the flag is set, the timestamp (``sync_flag``). The flag must be clear on records born more than 100 us before the first moment at which the missing marker can be seen, set on records born between the last such moment and 100 us before the RESYNC, and clear on records born after the RESYNC was answered. Records with the flag must meet 100 us, measured from the model's timestamp.
+   * - ``rejoin``
+     - 150 us, then a second stream of 150 us (seed 62), seed 12
+     - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for 8 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. The second stream must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
+   * - ``calibration``
+     - 250 us, seed 13
+     - CONTROL 3. Every frame must be of type 0x02 with 1 to 23 records of 64 bytes, the running count of record frames, the first 24 bytes of each record equal to the model's record and the 40 bytes of integrals equal to the model's sixteen integrals.
+   * - ``snapshot``
+     - 300 us, seed 14
+     - SNAPSHOT_DIVIDER 24 for both blocks, CONTROL 5. Every snapshot frame must have the specified header (block, 32 samples, flags 0, reserved zero, 1,048 payload bytes), a timestamp that is a block trigger of the model, and samples equal to the bench's own ADC samples from 8 before to 23 after the trigger sample. Snapshot numbers of a block must count on by one, and consecutive snapshots of a block must be exactly 25 block triggers apart. SNAPSHOT_FRAMES must equal the frames seen, SNAPSHOTS the frames seen plus SNAPSHOT_DROPS, and SNAPSHOTS one in every 25 triggers of the model, rounded either way.
+   * - ``histograms``
+     - 100 us of arrivals, 800 us quiet, 100 us of arrivals, seed 15 and 115
+     - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0.
+   * - ``clocks``
+     - 250 us, seed 16
+     - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1 and CLOCKS must read 0x3F again. Records lost meanwhile must be in DROPS_OUTPUT.
+   * - ``ring_loss``
+     - 250 us, seed 17
+     - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 5 us, and after its return a PAUSE of 0 quanta. RING_FRAMES must then read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
+   * - ``ring_long``
+     - ``(1.4 P + 400 us) / 0.9``, seed 19
+     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). After the resume STATUS is read every 5 us until bit 8 clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+   * - ``replay_*``
+     - 20 us flat stream, seed 20
+     - one case per outbound case of "Protocol models", section "Directed cases", see below
+   * - ``unit_checks``
+     - 150 us, seed 18
+     - no run: crafted frames and values go straight into the new checks, see below
+
+In every case the counters after the stream must meet the trigger identity
+as specified, with DROPS_OUTPUT as an outcome of its own
+(``trigger_identity``), and RECORDS must equal the records of that block
+received plus those lost on the wire (``records_counted``). The checks of
+"Top-level testbench" keep running alongside.
+
+
+Replayed protocol cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``unit_cases.py`` translates each ``outbound_*.txt`` case into a list of bench
+steps. A trigger plays a noise-free pulse into block A at the next even tick.
+The pulse and its record come from ``case_stimulus.py``, which also checks in
+the model that the same pulse one sample later gives the same record with a
+timestamp 2,048 higher. The bench expects that record with the timestamp of
+the global time at which it played the pulse. A trigger step waits 8.4 us
+for each pulse and 10 us after the last, so that its record frame has left
+the frame assembler. FLUSH_TIME is set to 10 cycles, so every record has a
+frame of its own.
+
+.. list-table:: Steps at the top level
+   :header-rows: 1
+
+   * - Step of the case
+     - What the bench does
+   * - ``pause``, ``resume``
+     - PAUSE of 65,535 quanta, PAUSE of 0 quanta
+   * - ``reference lost``, ``reference returns``
+     - stop and restart the reference. After the return the bench waits until STATUS shows the reference present and both ADCs aligned, or for 1.5 ms while the link is paused, because nothing is answered then
+   * - ``send``
+     - an empty request with the case's host tag and the next sequence number, without waiting for its response
+   * - ``lose_frame``
+     - discard the next record frame in the receiver, and take its records out of the expected stream. The step is moved ahead of the trigger before it, because that trigger's first frame can be on the wire before the step ends
+   * - ``expect frame``, ``expect response``
+     - the next logged frame (record frames, and responses that carry a case's tag) must be that record frame with that running count, or a response
+   * - ``expect drops``
+     - DROPS_OUTPUT of block A must have grown by that number in this iteration
+   * - ``expect balance``
+     - 100 us later the triggers of block A in this iteration must equal the pulses played, and the records received plus those lost on the wire plus the growth of DROPS_OUTPUT
+   * - ``sweep cycles=A..B``
+     - the case runs three times, with a delay of ``A``, the middle and ``B`` link_clk cycles before the next step, and each run is judged on its own counts
+
+After a reference loss the module is unsynchronized until it rejoins, and
+the replay does not rejoin. Records born from the loss on are therefore
+compared without the flag and the timestamp. The ``config ring_frames``
+line is not applied. The cases then run on the ring of the design's own
+size, which none of the eight fills. A top-level bench cannot place a step
+on an exact cycle, so the sweep only samples the cycles that the model
+found. These cases belong in a unit testbench of the outbound path as well.
+
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The ``unit_checks`` case loads the plain stimulus and, before the image is
+out of reset, feeds the new checks with crafted inputs. It passes only if
+each of the 16 checks below fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Crafted input
+   * - ``calibration_match``
+     - a calibration frame whose integrals differ in bit 77
+   * - ``record_count``, ``padding``
+     - a calibration frame with a count of 24, and one with four bytes more than its record
+   * - ``snapshot_samples``
+     - a snapshot with one sample code off by one
+   * - ``snapshot_header``
+     - a snapshot of 31 samples per channel
+   * - ``snapshot_trigger``
+     - a snapshot at a tick that is not a block trigger
+   * - ``snapshot_number``, ``snapshot_divider``
+     - a snapshot numbered 5 after 2, and 26 triggers after the last
+   * - ``sync_flag``, ``unsync_latency``
+     - a record with the flag where it must be clear, and a flagged record 150 us old
+   * - ``histogram_energy``, ``histogram_position``, ``histogram_clear``
+     - one bin one above the model in an energy and a position histogram, and a cleared histogram with one count
+   * - ``trigger_identity``
+     - 80 triggers against 70 outcomes
+   * - ``clock_count``
+     - proc_clk counted 2 % slow
+   * - ``latency_after_drain``
+     - a record born after the drain and sent 120 us later
+
+The checks of marker number and time, RESYNC status, SYNC_STATUS and
+SYNC_ERRORS, the ring registers, the snapshot counters, the replay steps and
+``drain_time`` compare a register or a frame with a single value. They have
+no planted fault, so their reporting has been seen to work only where a run
+made them fail (see `Results`_).
+
+
+Results
+-------
+
+Not run yet.

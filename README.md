@@ -27,6 +27,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/model.rst | the reference model, synthetic events, vectors and stimulus |
 | doc/unit_tests.rst | unit testbenches against the model vectors |
 | doc/testbench.rst | the top-level testbench |
+| doc/top_cases.rst | top-level cases of synchronization, the record ring, modes and clock monitors |
 | doc/mutation.rst | planted faults that CI must catch |
 
 ## Build and test
@@ -48,6 +49,8 @@ Other targets, run outside CI:
 | `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
 | `make long LONG_US=n` | top-level testbench at 1,000,000 triggers per second per block |
+| `make test-top-units` | top-level cases of synchronization, the record ring, modes, clock monitors and the outbound protocol cases |
+| `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make vectors` | export the full set of unit vectors from the model |
