@@ -54,14 +54,22 @@ module register_file
   output logic                     config_valid,
   input  logic [1:0][1:0]          set_in_use,
 
-  input  logic [1:0]               count_trigger,
-  input  logic [1:0][1:0]          count_pileup,
-  input  logic [1:0]               count_record,
-  input  logic [1:0]               count_drop_coarse,
-  input  logic [1:0]               count_drop_queue,
-  input  logic [1:0]               count_drop_fine,
-  input  logic [1:0]               count_drop_reset,
-  input  logic [1:0]               count_drop_output
+  input  logic [1:0][6:0][9:0]     count_amount,
+  input  logic [1:0][7:0]          records_add,
+  input  logic [1:0][31:0]         output_add,
+  // Registers served outside the file
+  output logic                     extension_request,
+  output logic                     extension_write,
+  output logic [23:0]              extension_address,
+  output logic [31:0]              extension_wdata,
+  input  logic                     extension_done,
+  input  logic [31:0]              extension_rdata,
+  input  logic [2:0]               extension_status,
+
+  // Status from other units
+  input  logic                     reference_present,
+  input  logic                     sdram_ready,
+  input  logic                     ring_holds_frames
 );
 
   // Reset values
@@ -152,12 +160,24 @@ module register_file
     blocks:          {2{BLOCK_RESET}}
   };
 
-  settings_t  settings_held;
+  settings_t  settings_held = SETTINGS_RESET;
   settings_t  settings;
   logic [1:0] active = '0;
   settings_t  settings_proc;
 
-  // The active bits live apart, because a link_clk reset keeps them
+  // Settings and the active bits are cleared at power-up only, so a
+  // link_clk reset keeps them
+  logic [47:0] dest_mac_held   = DEST_MAC_RESET;
+  logic [47:0] source_mac_held = SOURCE_MAC_RESET;
+  logic [15:0] flush_time_held = FLUSH_TIME_RESET;
+  logic [15:0] module_id_held  = MODULE_ID_RESET;
+
+  assign dest_mac   = dest_mac_held;
+  assign source_mac = source_mac_held;
+  assign flush_time = flush_time_held;
+  assign module_id  = module_id_held;
+
+  // The active bits live apart from the copied set
   always_comb begin
     settings             = settings_held;
     settings.active_sets = active;
@@ -291,26 +311,20 @@ module register_file
   );
 
   // Event counters
-  logic [1:0][8:0] proc_events;
   logic [4:0]      counter_index;
   logic [31:0]     counter_value;
   logic            counters_ready;
-
-  always_comb
-    for (int b = 0; b < 2; b++)
-      proc_events[b] = {count_pileup[b][1], count_drop_output[b], count_drop_reset[b],
-                        count_drop_fine[b], count_drop_queue[b], count_drop_coarse[b],
-                        count_pileup[b][0], count_record[b], count_trigger[b]};
 
   link_counters counters (
     .link_clk          (link_clk),
     .link_rst          (link_rst),
     .proc_clk          (proc_clk),
-    .proc_rst          (proc_rst),
-    .proc_events       (proc_events),
+    .proc_amount       (count_amount),
     .link_counts_gray  (rx_counts),
     .link_counts_valid (rx_counts_valid),
     .record_frame_sent (record_frame_sent),
+    .records_add       (records_add),
+    .output_add        (output_add),
     .read_index        (counter_index),
     .read_value        (counter_value),
     .ready             (counters_ready)
@@ -324,6 +338,14 @@ module register_file
     .clk (link_clk),
     .in  ({unsynchronized, adc_aligned, link_locked, main_locked}),
     .out (status_seen)
+  );
+
+  logic [1:0] unit_status_seen;
+
+  sync_bit #(.WIDTH(2)) unit_status_sync (
+    .clk (link_clk),
+    .in  ({sdram_ready, reference_present}),
+    .out (unit_status_seen)
   );
 
   sync_bit #(.WIDTH(64)) capture_status_sync (
@@ -386,6 +408,16 @@ module register_file
   assign block_offset   = request_address[9:0];
   assign memory_offset  = request_address[15:0];
 
+  // Forward the sync, monitor and ring registers, the snapshot and
+  // histogram block registers and the histogram memories
+  logic is_extension;
+
+  always_ff @(posedge link_clk)
+    is_extension <= (request_address[23:7] == '0 && request_address[6:0] >= 7'h30 &&
+                     request_address[6:0] <= 7'h4F) ||
+                    (request_address[23:11] == 13'd2 && request_address[9:3] == 7'h03) ||
+                    (request_address[23:17] == 7'd8 && request_address[15:13] == 3'b110);
+
   always_ff @(posedge link_clk) begin
     is_global      <= request_address[23:6] == '0;
     global_address <= request_address[5:0];
@@ -410,8 +442,8 @@ module register_file
   logic        mirror_write;
   logic [5:0]  mirror_write_index;
   logic [23:0] mirror_write_word;
-  logic        clearing;
-  logic [5:0]  clear_index;
+  logic        clearing    = 1'b1;
+  logic [5:0]  clear_index = '0;
 
   function automatic logic [23:0] field_mask(input logic [4:0] index);
     if (index[4])
@@ -455,11 +487,9 @@ module register_file
     if (mirror_write)
       mirror[mirror_write_index] <= mirror_write_word;
 
+  // Fill the read copy once after power-up
   always_ff @(posedge link_clk)
-    if (link_rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
+    if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (clear_index == 6'(MIRROR_WORDS - 1))
         clearing <= 1'b0;
@@ -494,13 +524,45 @@ module register_file
       write_next   <= 1'b0;
     end else begin
       execute_next <= request_held && request_age != 0 && !bus_execute && !clearing &&
-                      counters_ready && !(request_write && copy_pending);
+                      !is_extension && counters_ready && !(request_write && copy_pending);
       write_next   <= request_held && request_age != 0 && !bus_execute && !clearing &&
+                      !is_extension &&
                       counters_ready && !(request_write && copy_pending) &&
                       request_write && write_status == STATUS_DONE;
     end
 
-  assign bus_execute = execute_next;
+  // Issue a forwarded request once and finish it on its done pulse
+  logic        extension_issued;
+  logic        extension_finish;
+  logic [31:0] extension_value;
+  logic [2:0]  extension_result;
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      extension_request <= 1'b0;
+      extension_issued  <= 1'b0;
+      extension_finish  <= 1'b0;
+    end else begin
+      extension_request <= request_held && request_age != 0 && is_extension &&
+                           !extension_issued && !clearing;
+      extension_finish  <= extension_done && extension_issued;
+      if (!request_held)
+        extension_issued <= 1'b0;
+      else if (extension_request)
+        extension_issued <= 1'b1;
+    end
+
+  always_ff @(posedge link_clk)
+    if (extension_done) begin
+      extension_value  <= extension_rdata;
+      extension_result <= extension_status;
+    end
+
+  assign extension_write   = request_write;
+  assign extension_address = request_address;
+  assign extension_wdata   = request_data;
+
+  assign bus_execute = execute_next || extension_finish;
 
   // A commit sets the active bits at once and answers when a status word
   // asked for after it shows that proc_clk uses the new sets
@@ -567,7 +629,8 @@ module register_file
     read_candidate[READ_ID]             = ID_VALUE;
     read_candidate[READ_VERSION]        = VERSION_VALUE;
     read_candidate[READ_CONTROL]        = 32'(settings_held.control);
-    read_candidate[READ_STATUS]         = {26'd0, link_paused, status_seen};
+    read_candidate[READ_STATUS]         = {23'd0, ring_holds_frames, unit_status_seen,
+                                           link_paused, status_seen};
     read_candidate[READ_DEST_HIGH]      = 32'(dest_mac[47:32]);
     read_candidate[READ_DEST_LOW]       = dest_mac[31:0];
     read_candidate[READ_SOURCE_HIGH]    = 32'(source_mac[47:32]);
@@ -678,11 +741,6 @@ module register_file
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      settings_held         <= SETTINGS_RESET;
-      dest_mac         <= DEST_MAC_RESET;
-      source_mac       <= SOURCE_MAC_RESET;
-      flush_time       <= FLUSH_TIME_RESET;
-      module_id        <= MODULE_ID_RESET;
       bus_done         <= 1'b0;
       bus_rdata        <= '0;
       bus_status       <= STATUS_DONE;
@@ -700,7 +758,10 @@ module register_file
       settings_written <= 1'b0;
 
 
-      if (bus_execute) begin
+      if (extension_finish) begin
+        bus_rdata  <= request_write ? 32'd0 : extension_value;
+        bus_status <= extension_result;
+      end else if (bus_execute) begin
         bus_rdata  <= request_write ? 32'd0 : read_value_late;
         bus_status <= request_write ? write_status_late : read_status_late;
       end
@@ -712,12 +773,12 @@ module register_file
             settings_held.control <= request_data[2:0];
             settings_written <= 1'b1;
           end
-          ADDRESS_DEST_MAC_HIGH:   dest_mac[47:32]   <= request_data[15:0];
-          ADDRESS_DEST_MAC_LOW:    dest_mac[31:0]    <= request_data;
-          ADDRESS_SOURCE_MAC_HIGH: source_mac[47:32] <= request_data[15:0];
-          ADDRESS_SOURCE_MAC_LOW:  source_mac[31:0]  <= request_data;
-          ADDRESS_FLUSH_TIME:      flush_time        <= request_data[15:0];
-          ADDRESS_MODULE_ID:       module_id         <= request_data[15:0];
+          ADDRESS_DEST_MAC_HIGH:   dest_mac_held[47:32]   <= request_data[15:0];
+          ADDRESS_DEST_MAC_LOW:    dest_mac_held[31:0]    <= request_data;
+          ADDRESS_SOURCE_MAC_HIGH: source_mac_held[47:32] <= request_data[15:0];
+          ADDRESS_SOURCE_MAC_LOW:  source_mac_held[31:0]  <= request_data;
+          ADDRESS_FLUSH_TIME:      flush_time_held        <= request_data[15:0];
+          ADDRESS_MODULE_ID:       module_id_held         <= request_data[15:0];
           default: ;
         endcase
 
