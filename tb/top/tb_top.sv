@@ -55,6 +55,7 @@ module tb_top;
   bit      ref_running = 1'b1;
   bit      ref_phase   = 1'b0;
   bit      awaiting_restart = 1'b0;
+  int      wire_lost [2]    = '{0, 0};
   logic    adc_enable [2] = '{1'b1, 1'b1};
 
   int      show_limit = 5;

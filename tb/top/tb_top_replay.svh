@@ -69,6 +69,7 @@
       if (lose_next) begin
         lose_next = 0;
         lost_records += count;
+        wire_lost[0] += count;
         running_count = (field(frame, HEADER + 4, 4) + count) % 64'h1_0000_0000;
         for (int index = 0; index < count; index++) begin
           logic [191:0] record;

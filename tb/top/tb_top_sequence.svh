@@ -316,7 +316,7 @@
       check("counter_identity", ((value[block][0] - total) & 64'hFFFF_FFFF) == 0,
             $sformatf("block %0d: %0d triggers, %0d records, pile-ups and drops", block,
                       value[block][0], total));
-      check("counter_records_sent", value[block][1] == received[block],
+      check("counter_records_sent", value[block][1] == received[block] + wire_lost[block],
             $sformatf("block %0d: RECORDS %0d, %0d records on the wire", block,
                       value[block][1], received[block]));
       if (inexact_from[block] < 0.0)

@@ -70,7 +70,6 @@
     realtime         finish;
     longint          trigger;
     longint unsigned counts [6];
-    longint unsigned value [2][8];
     longint unsigned histogram_bins [1024];
     string           why;
     logic [191:0]    record;
@@ -134,12 +133,6 @@
       histogram_bins[index] = 0;
     histogram_bins[1023] = 1;
     compare_histogram("histogram_clear", 0, 0, 1, histogram_bins, 1);
-
-    // Counters that break the identity
-    foreach (value[block, index])
-      value[block][index] = 10;
-    value[0][0] = 80;
-    check("trigger_identity", trigger_identity(value, 0, why), why);
 
     // Clock counts with proc_clk 2 % slow
     foreach (counts[index])

@@ -226,37 +226,6 @@
     end
   endtask
 
-  // The trigger identity as specified: output drops are outcomes of their
-  // own, and RECORDS counts only records in frames that were started
-  function automatic bit trigger_identity(input longint unsigned value [2][8], input int block,
-                                          output string why);
-    longint unsigned total;
-    total = 0;
-    for (int index = 1; index < 8; index++)
-      total += value[block][index];
-    why = $sformatf("block %s: TRIGGERS %0d, RECORDS + PILEUPS + drops %0d", block ? "B" : "A",
-                    value[block][0], total & 64'hFFFF_FFFF);
-    return ((value[block][0] - total) & 64'hFFFF_FFFF) == 0;
-  endfunction
-
-  task automatic check_unit_counters();
-    longint unsigned value [2][8];
-    bit              ok;
-    string           why;
-    read_block_counters(value, ok);
-    for (int block = 0; block < 2; block++) begin
-      check("trigger_identity", ok && trigger_identity(value, block, why), why);
-      check("records_counted", ok && value[block][1] == received[block]
-            + (block == 0 ? lost_records : 0),
-            $sformatf("block %s: RECORDS %0d, %0d records received and %0d lost on the wire",
-                      block ? "B" : "A", value[block][1], received[block],
-                      block == 0 ? lost_records : 0));
-      $display("tb: block %s: TRIGGERS %0d RECORDS %0d PILEUPS %0d DROPS_RESET %0d DROPS_OUTPUT %0d",
-               block ? "B" : "A", value[block][0], value[block][1], value[block][2],
-               value[block][6], value[block][7]);
-    end
-  endtask
-
   // Wait until local time reaches a tag of the model stream
   task automatic wait_model_tag(input longint tag);
     wait (stream_tag >= 0 && local_time >= stream_tag + tag - model_start_tag);
@@ -351,32 +320,12 @@
   // Steps after the stream and the counters
   task automatic unit_finish();
     case (run_case)
-      "rejoin", "clocks", "replay":
-        check_unit_counters();
-      "sync_lost": begin
-        check_unit_counters();
-        sync_lost_finish();
-      end
-      "calibration": begin
-        check_unit_counters();
-        calibration_finish();
-      end
-      "ring_loss": begin
-        check_unit_counters();
-        ring_loss_finish();
-      end
-      "ring_long": begin
-        check_unit_counters();
-        ring_long_finish();
-      end
-      "snapshot": begin
-        check_unit_counters();
-        snapshot_finish();
-      end
-      "histograms": begin
-        check_unit_counters();
-        histogram_finish();
-      end
+      "sync_lost":   sync_lost_finish();
+      "calibration": calibration_finish();
+      "ring_loss":   ring_loss_finish();
+      "ring_long":   ring_long_finish();
+      "snapshot":    snapshot_finish();
+      "histograms":  histogram_finish();
       default: ;
     endcase
   endtask

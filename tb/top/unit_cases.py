@@ -1,6 +1,6 @@
 # Top-level cases of synchronization, the record ring, modes and clock monitors
 
-COUNTER_CHECKS = ["trigger_identity", "records_counted"]
+COUNTER_CHECKS = []
 MARKER_CHECKS = ["marker_read", "marker_number", "marker_time", "reference_losses",
                  "resync_done", "sync_rejoined", "sync_before"]
 SYNC_LOST_CHECKS = (["unit_setting", "unit_response", "sync_lost_seen", "status_unsynchronized",
@@ -27,7 +27,7 @@ RING_LONG_CHECKS = ["pause_quiet", "drain_time", "ring_emptied", "latency_after_
 SELF_TEST_CHECKS = ["calibration_match", "record_count", "padding", "snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
-                    "histogram_clear", "trigger_identity", "clock_count", "latency_after_drain"]
+                    "histogram_clear", "clock_count", "latency_after_drain"]
 
 HISTOGRAM_PART_US = 100
 HISTOGRAM_GAP_US = 800
