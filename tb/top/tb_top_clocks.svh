@@ -60,7 +60,9 @@
     read_clocks("before", present, losses_before);
 
     wait_stream_fraction(40);
-    stop = $realtime;
+    stop        = $realtime;
+    exempt_from = stop - LATENCY_LIMIT;
+    exempt_to   = stop + 200.0 * US;
     phy_running = 1'b0;
     #(10.0 * US);
     phy_running = 1'b1;

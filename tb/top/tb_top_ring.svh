@@ -45,9 +45,9 @@
     stream_last = -10;
     #(5.0 * US);
     start_reference();
-    wait_status(64'h41, 10.0 * US, value);
 
-    // Resume, then the ring must be empty and its records counted
+    // Resume, since nothing is answered during a pause, then the ring must
+    // be empty and its records counted
     send_pause(0);
     quiet_to = host_tx.last_frame_end - 0.5 * US;
     $display("tb: PAUSE of 0 quanta sent at %0.3f us", now_us());
@@ -96,13 +96,14 @@
     quiet_to       = ring_resume_at - 0.5 * US;
     $display("tb: PAUSE of 0 quanta sent at %0.3f us", now_us());
 
-    // STATUS bit 8 clears when the ring and its FIFOs are empty
-    status = -1;
-    value  = 'h100;
+    // STATUS bit 8 clears when the ring and its FIFOs are empty. It must
+    // be set at first, or the pause never reached the ring.
+    read_register(STATUS_ADDRESS, value, status);
+    check("ring_filled", status == 0 && (value & 'h100) != 0,
+          $sformatf("STATUS %08x, status %0d, at the resume", value, status));
     while ((value & 'h100) != 0 && $realtime < ring_resume_at + ring_pause_us * US) begin
+      #(5.0 * US);
       read_register(STATUS_ADDRESS, value, status);
-      if ((value & 'h100) != 0)
-        #(5.0 * US);
     end
     ring_empty_at = $realtime;
     exempt_to     = ring_empty_at;
@@ -131,5 +132,8 @@
     int              status;
     check_drain_latency();
     read_register(RING_FRAMES_ADDRESS + 1, value, status);
-    $display("tb: RING_PEAK %0d, status %0d", value, status);
+    check("ring_peak", status == 0 && value > 0,
+          $sformatf("RING_PEAK %0d, status %0d, after a pause past the on-chip buffer", value,
+                    status));
+    $display("tb: RING_PEAK %0d frames", value);
   endtask

@@ -272,9 +272,12 @@
     logic [191:0] first_expected [$];
     longint       first_counter [2][8];
     logic [191:0] first_lead [2];
+    logic [191:0] first_analog [2];
 
-    // Reuse the loaders on the second directory and restore the first
+    // Reuse the loaders on the second directory and restore the first. No
+    // time passes in between, so the ADC never converts the other lead-in.
     saved          = stimulus_dir;
+    first_analog   = analog;
     first_stream   = stream;
     first_expected = expected;
     first_counter  = model_counter;
@@ -291,6 +294,7 @@
     expected        = first_expected;
     model_counter   = first_counter;
     lead_in         = first_lead;
+    analog          = first_analog;
     stimulus_dir    = saved;
   endtask
 

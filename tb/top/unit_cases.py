@@ -22,7 +22,8 @@ HISTOGRAM_CHECKS = ["unit_setting", "histogram_registers", "histogram_energy",
 CLOCK_CHECKS = ["clocks_present", "clock_count", "link_back", "clock_losses",
                 "output_drops"] + COUNTER_CHECKS
 RING_LOSS_CHECKS = ["pause_quiet", "ring_emptied", "ring_status", "ring_drops"] + COUNTER_CHECKS
-RING_LONG_CHECKS = ["pause_quiet", "drain_time", "ring_emptied", "latency_after_drain",
+RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
+                    "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["calibration_match", "record_count", "padding", "snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
