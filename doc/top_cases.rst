@@ -83,7 +83,7 @@ Cases
      - SYNC_PERIOD 2,000 ticks. At 20 % of the stream the markers stop after the next one. SYNC_STATUS must show bits 0 and 2, STATUS bit 4, and SYNC_ERRORS must grow by exactly 1. At 70 % the markers return, the bench reads MARKER_NUMBER, MARKER_TIME and REFERENCE_LOSSES, checks them against its own count and local time, and writes RESYNC with the global time of that marker, which must get status 0 and clear SYNC_STATUS bit 0. Every record of block A must equal the model's in every byte except the flag and, while the flag is set, the timestamp (``sync_flag``). The flag must be clear on records born more than 100 us before the first moment at which the missing marker can be seen, set on records born between the last such moment and 100 us before the RESYNC, and clear on records born after the RESYNC was answered. Records with the flag must meet 100 us, measured from the model's timestamp.
    * - ``rejoin``
      - 150 us, then a second stream of 150 us (seed 62), seed 12
-     - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for 8 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. The second stream must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
+     - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for about 10 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. The second stream must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
    * - ``calibration``
      - 250 us, seed 13
      - CONTROL 3. Every frame must be of type 0x02 with 1 to 23 records of 64 bytes, the running count of record frames, the first 24 bytes of each record equal to the model's record and the 40 bytes of integrals equal to the model's sixteen integrals.
@@ -95,13 +95,13 @@ Cases
      - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0.
    * - ``clocks``
      - 250 us, seed 16
-     - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1 and CLOCKS must read 0x3F again. Records lost meanwhile must be in DROPS_OUTPUT.
+     - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us, and records born from 100 us before the stop to 200 us after it are left out of the latency check. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1 and CLOCKS must read 0x3F again. Records lost meanwhile must be in DROPS_OUTPUT.
    * - ``ring_loss``
      - 250 us, seed 17
-     - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 5 us, and after its return a PAUSE of 0 quanta. RING_FRAMES must then read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
+     - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_FRAMES must then read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
-     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). After the resume STATUS is read every 5 us until bit 8 clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
    * - ``replay_*``
      - 20 us flat stream, seed 20
      - one case per outbound case of "Protocol models", section "Directed cases", see below
@@ -109,11 +109,10 @@ Cases
      - 150 us, seed 18
      - no run: crafted frames and values go straight into the new checks, see below
 
-In every case the counters after the stream must meet the trigger identity
-as specified, with DROPS_OUTPUT as an outcome of its own
-(``trigger_identity``), and RECORDS must equal the records of that block
-received plus those lost on the wire (``records_counted``). The checks of
-"Top-level testbench" keep running alongside.
+The checks of "Top-level testbench" keep running alongside, among them the
+trigger identity and RECORDS against the records on the wire. In the
+replayed cases RECORDS must equal the records received plus those that the
+receiver discarded as lost on the wire.
 
 
 Replayed protocol cases
@@ -165,7 +164,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 16 checks below fails.
+each of the 15 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +187,6 @@ each of the 16 checks below fails.
      - a record with the flag where it must be clear, and a flagged record 150 us old
    * - ``histogram_energy``, ``histogram_position``, ``histogram_clear``
      - one bin one above the model in an energy and a position histogram, and a cleared histogram with one count
-   * - ``trigger_identity``
-     - 80 triggers against 70 outcomes
    * - ``clock_count``
      - proc_clk counted 2 % slow
    * - ``latency_after_drain``

@@ -16,6 +16,7 @@
     bit  ok;
     ok  = counts[0] > 0;
     why = "";
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++) begin
       nominal = clock_mhz[index] * COUNT_WINDOW / OSC_MHZ_NOMINAL / 8.0;
       ratio   = counts[0] > 0 ? real'(counts[index]) / real'(counts[0]) : 0.0;
@@ -39,6 +40,7 @@
     ok &= result_status(response, 0) == 0;
     present = result_word(response, 0, 0);
     losses  = result_word(response, 0, 7);
+    /*verilator unroll_disable*/
     for (int index = 0; index < 6; index++)
       counts[index] = result_word(response, 0, index + 1);
     check("clocks_present", ok && present == 'h3F,

@@ -84,14 +84,17 @@
       return;
 
     // The record part goes through the record checker, the integrals after it
+    /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
       logic [191:0]                record;
       logic [CALIBRATION_BITS-1:0] integrals;
       int                          first;
       first = HEADER + 12 + 64 * index;
+      /*verilator unroll_disable*/
       for (int position = 0; position < 24; position++)
         record[191 - 8 * position -: 8] = frame[first + position];
       integrals = '0;
+      /*verilator unroll_disable*/
       for (int position = 24; position < 64; position++)
         integrals = (integrals << 8) | CALIBRATION_BITS'(frame[first + position]);
       last_matched = -1;
@@ -186,19 +189,19 @@
     // 8 samples before the trigger sample to 23 after, channel by channel
     wrong = 0;
     first_wrong = "";
-    for (int channel = 0; channel < 16; channel++)
-      for (int index = 0; index < 32; index++) begin
-        int got;
-        int want;
-        got  = int'(field(frame, HEADER + 24 + 2 * (32 * channel + index), 2));
-        want = sample_code(block, timestamp + 2 * (index - 8), channel);
-        if (got != want) begin
-          if (wrong == 0)
-            first_wrong = $sformatf("channel %0d sample %0d is %03x where %03x was expected",
-                                    channel, index, got, want);
-          wrong++;
-        end
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 16 * 32; position++) begin
+      int got;
+      int want;
+      got  = int'(field(frame, HEADER + 24 + 2 * position, 2));
+      want = sample_code(block, timestamp + 2 * (position % 32 - 8), position / 32);
+      if (got != want) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("channel %0d sample %0d is %03x where %03x was expected",
+                                  position / 32, position % 32, got, want);
+        wrong++;
       end
+    end
     check("snapshot_samples", wrong == 0,
           $sformatf("block %s snapshot at %0d: %0d samples differ, %s", block ? "B" : "A",
                     timestamp, wrong, first_wrong));
@@ -302,6 +305,7 @@
     byte_queue_t response;
     bit          answered;
     ok = 1;
+    /*verilator unroll_disable*/
     for (int part = 0; part < 4; part++) begin
       operations_clear();
       operation_block_read(memory_address(block, (kind ? POSITION_HISTOGRAM_OFFSET
@@ -310,6 +314,7 @@
       transact($sformatf("%s histogram of block %s", kind ? "position" : "energy",
                          block ? "B" : "A"), response, answered);
       ok &= answered && result_status(response, 0) == 0;
+      /*verilator unroll_disable*/
       for (int bin = 0; bin < 256; bin++)
         values[256 * part + bin] = result_word(response, 0, bin);
     end

@@ -34,6 +34,7 @@
     read_lines("pulse.txt", lines);
     foreach (lines[index]) begin
       logic [191:0] word;
+      /*verilator unroll_disable*/
       for (int channel = 0; channel < 16; channel++)
         word[12*channel +: 12] = 12'(hex_value(lines[index], 13 + 4 * channel, 3));
       pulse_stream.push_back(word);
@@ -45,6 +46,7 @@
     read_lines("pulse_counters.txt", lines);
     foreach (lines[index]) begin
       split(lines[index], words);
+      /*verilator unroll_disable*/
       for (int counter = 0; counter < 8; counter++)
         if (words[0] == "0" && words[1] == counter_names[counter])
           pulse_counter[counter] = longint'(hex_value(words[2], 0, 8));
@@ -64,6 +66,7 @@
       return 1;
     if (frame[HEADER] == 8'h01) begin
       count = int'(field(frame, HEADER + 8, 2));
+      /*verilator unroll_disable*/
       for (int position = 0; position < 24; position++)
         first[191 - 8 * position -: 8] = frame[HEADER + 12 + position];
       if (lose_next) begin
@@ -71,8 +74,10 @@
         lost_records += count;
         wire_lost[0] += count;
         running_count = (field(frame, HEADER + 4, 4) + count) % 64'h1_0000_0000;
+        /*verilator unroll_disable*/
         for (int index = 0; index < count; index++) begin
           logic [191:0] record;
+          /*verilator unroll_disable*/
           for (int position = 0; position < 24; position++)
             record[191 - 8 * position -: 8] = frame[HEADER + 12 + 24 * index + position];
           for (int search = expected_next; search < expected.size(); search++)
@@ -120,6 +125,7 @@
     record[191:128] = record[191:128] + (start_global - model_start_tag) * 1024;
     expected.push_back(record);
     pulse_records.push_back(record);
+    /*verilator unroll_disable*/
     for (int counter = 0; counter < 8; counter++)
       model_counter[0][counter] += pulse_counter[counter];
     #(2.0 * real'(pulse_stream.size() + 20) * TICK);

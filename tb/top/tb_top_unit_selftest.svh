@@ -32,8 +32,10 @@
       integrals = expected_integrals[index];
       if (flip_bit >= 0 && index == first)
         integrals[flip_bit] = !integrals[flip_bit];
+      /*verilator unroll_disable*/
       for (int position = 0; position < 24; position++)
         frame.push_back(expected[index][191 - 8 * position -: 8]);
+      /*verilator unroll_disable*/
       for (int position = 0; position < 40; position++)
         frame.push_back(integrals[CALIBRATION_BITS - 1 - 8 * position -: 8]);
     end
@@ -52,14 +54,14 @@
     push_word(frame, timestamp, 8);
     push_word(frame, 0, 4);
     push_word(frame, number, 4);
-    for (int channel = 0; channel < 16; channel++)
-      for (int index = 0; index < 32; index++) begin
-        int code;
-        code = sample_code(block, timestamp + 2 * (index - 8), channel);
-        if (32 * channel + index == wrong_sample)
-          code ^= 1;
-        push_word(frame, code, 2);
-      end
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 16 * 32; position++) begin
+      int code;
+      code = sample_code(block, timestamp + 2 * (position % 32 - 8), position / 32);
+      if (position == wrong_sample)
+        code ^= 1;
+      push_word(frame, code, 2);
+    end
     close_frame(frame);
     return frame;
   endfunction

@@ -108,8 +108,33 @@
   endfunction
 
   // Send the operations with the next number. The response header is
-  // checked here, each operation's status by the caller.
+  // checked here, each operation's status by the caller. One process does
+  // every exchange, because Verilator inlines a task at each call.
+  string       server_what;
+  byte_queue_t server_response;
+  bit          server_ok;
+  bit          server_request = 0;
+  bit          server_done    = 0;
+
+  initial
+    forever begin
+      wait (server_request);
+      server_request = 0;
+      exchange_operations(server_what, server_response, server_ok);
+      server_done = 1;
+    end
+
   task automatic transact(input string what, output byte_queue_t response, output bit ok);
+    server_what    = what;
+    server_done    = 0;
+    server_request = 1;
+    wait (server_done);
+    response = server_response;
+    ok       = server_ok;
+  endtask
+
+  task automatic exchange_operations(input string what, output byte_queue_t response,
+                                     output bit ok);
     byte_queue_t frame;
     string       name;
     bit          answered;
@@ -221,6 +246,7 @@
     transact("counters", response, ok);
     for (int block = 0; block < 2; block++) begin
       ok &= result_status(response, block) == 0;
+      /*verilator unroll_disable*/
       for (int index = 0; index < 8; index++)
         value[block][index] = result_word(response, block, index);
     end
