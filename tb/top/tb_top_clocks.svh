@@ -45,7 +45,8 @@
       counts[index] = result_word(response, 0, index + 1);
     check("clocks_present", ok && present == 'h3F,
           $sformatf("%s: CLOCKS %02x, status %0d", label, present, result_status(response, 0)));
-    check("clock_count", ok && clock_counts_plausible(counts, why), {label, ": CLOCK_COUNT", why});
+    ok &= clock_counts_plausible(counts, why);
+    check("clock_count", ok, {label, ": CLOCK_COUNT", why});
     $display("tb: %s: CLOCKS %02x, CLOCK_COUNT%s, CLOCK_LOSSES %0d", label, present, why, losses);
   endtask
 

@@ -311,7 +311,7 @@
       operation_block_read(memory_address(block, (kind ? POSITION_HISTOGRAM_OFFSET
                                                        : ENERGY_HISTOGRAM_OFFSET) + 256 * part),
                            256);
-      transact($sformatf("%s histogram of block %s", kind ? "position" : "energy",
+      transact($sformatf("%s histogram of block %s", histogram_name(kind),
                          block ? "B" : "A"), response, answered);
       ok &= answered && result_status(response, 0) == 0;
       /*verilator unroll_disable*/
@@ -319,6 +319,10 @@
         values[256 * part + bin] = result_word(response, 0, bin);
     end
   endtask
+
+  function automatic string histogram_name(input int kind);
+    return kind ? "position" : "energy";
+  endfunction
 
   // Compare every bin with the model, or with zero
   function automatic void compare_histogram(input string name, input int block, input int kind,
@@ -342,9 +346,9 @@
     end
     check(zero ? name : kind ? "histogram_position" : "histogram_energy", ok && wrong == 0,
           $sformatf("%s: block %s %s histogram: %0d bins differ, %s", name, block ? "B" : "A",
-                    kind ? "position" : "energy", wrong, ok ? first_wrong : "read failed"));
+                    histogram_name(kind), wrong, ok ? first_wrong : "read failed"));
     $display("tb: %s: block %s %s histogram holds %0d counts, %0d bins differ", name,
-             block ? "B" : "A", kind ? "position" : "energy", total, wrong);
+             block ? "B" : "A", histogram_name(kind), total, wrong);
   endfunction
 
   task automatic check_histograms(input string name, input bit zero);

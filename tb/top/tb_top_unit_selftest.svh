@@ -74,6 +74,7 @@
     longint unsigned counts [6];
     longint unsigned histogram_bins [1024];
     string           why;
+    bit              same;
     logic [191:0]    record;
 
     $display("tb: unit checker self-test on crafted frames and values");
@@ -83,7 +84,7 @@
     if (expected.size() < 10 || snapshot_triggers[0].size() < 3 * (snapshot_divider + 2))
       $fatal(1, "tb: the unit self-test needs at least 10 records and %0d triggers of block A",
              3 * (snapshot_divider + 2));
-    zero_time = $realtime;
+    zero_time = $realtime + 1000.0 * US;
     finish    = birth_time(expected[3]) + 10.0 * US;
 
     // Calibration: a good frame, then integrals, count and padding wrong
@@ -140,7 +141,8 @@
     foreach (counts[index])
       counts[index] = longint'(clock_mhz[index] * COUNT_WINDOW / OSC_MHZ_NOMINAL / 8.0 + 0.5);
     counts[1] = counts[1] * 98 / 100;
-    check("clock_count", clock_counts_plausible(counts, why), {"crafted:", why});
+    same = clock_counts_plausible(counts, why);
+    check("clock_count", same, {"crafted:", why});
 
     // A record born after the drain that waited 120 us
     ring_empty_at = birth_time(expected[7]) - 1.0 * US;
