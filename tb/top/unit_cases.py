@@ -37,7 +37,7 @@ HISTOGRAM_GAP_US = 800
 def unit_cases(case_type, cases_dir):
     # Cases outside make test-top, run with run.py --units or --cases
     rate = 1.15e6
-    return {**replay_cases(case_type, cases_dir), **{
+    return {**{
         "sync_lost": case_type(450, rate, 11, ["+case=sync_lost", "+first_access_edge=3",
                                                "+sync_period=2000"], SYNC_LOST_CHECKS,
                                generator=["--variant", "idle_b"]),
@@ -62,7 +62,7 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
-    }}
+    }, **replay_cases(case_type, cases_dir)}
 
 
 def ring_long_case(case_type, pause_us):
