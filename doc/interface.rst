@@ -204,10 +204,13 @@ within SYNC_PERIOD + 2 ticks of the expected one, sets the unsynchronized
 flag and counts in SYNC_ERRORS. Invalid pulses count in SYNC_ERRORS and are
 otherwise ignored. While unsynchronized, every record and snapshot carries
 the unsynchronized flag and its timestamp is not valid, but records keep
-flowing in time order, because the merge uses local time.
+flowing in time order, because the merge uses local time. A record whose
+trigger came less than 100 us before the flag was set or cleared may carry
+either state, and every record of a later trigger carries the new one.
 
-Markers are numbered from 1 after the reference returns. To rejoin without a
-zeroing pulse:
+Markers are numbered from 1 after the reference returns. Only pulses of
+marker width are numbered, not the zeroing pulse or invalid pulses. To
+rejoin without a zeroing pulse:
 
 1. Read MARKER_NUMBER. The read latches the local time of that marker in
    MARKER_TIME_HIGH and MARKER_TIME_LOW.
@@ -471,7 +474,7 @@ Global registers
      - FRAMES_SENT
      - RO
      - 0
-     - record frames sent
+     - record frames sent, of type 0x01 or 0x02
    * - 0x0021
      - REQUESTS_RECEIVED
      - RO
