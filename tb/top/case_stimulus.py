@@ -129,10 +129,10 @@ def make_streams(arguments):
     return streams, second_tag
 
 
-def write_stimulus(out, arguments, streams, second_tag, note):
+def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
     config = model_run.config_from(arguments)
     network, source = model_run.network_from(arguments)
-    energy_map = base.varied_map(arguments.seed)
+    energy_map = base.varied_map(map_seed)
     log(f"weights: {source}")
     results, merged = chain.run(streams, config, (network, network), energy_map,
                                 active_set=arguments.active_set, offset=arguments.offset)
@@ -215,16 +215,20 @@ def main(argv=None):
 
     try:
         streams, second_tag = make_streams(arguments)
-        merged = write_stimulus(arguments.out, arguments, streams, second_tag, note)
+        map_seed = arguments.seed
+        merged = write_stimulus(arguments.out, arguments, streams, second_tag, note, map_seed)
 
-        # The segments variant adds an independent second stream after a
-        # reference loss, with its own lead-in
         if arguments.variant == "pulses":
             write_pulse(arguments.out, arguments, note)
+
+        # The segments variant adds an independent second stream after a
+        # reference loss, with its own lead-in. The module keeps the
+        # settings and maps of the first, so the model does too.
         if arguments.variant == "segments":
             arguments.seed += SECOND_SEED_STEP
             streams, _ = make_streams(arguments)
-            second = write_stimulus(arguments.out / "second", arguments, streams, None, note)
+            second = write_stimulus(arguments.out / "second", arguments, streams, None, note,
+                                    map_seed)
             log(f"merged records: {len(merged) + len(second)}")
         else:
             log(f"merged records: {len(merged)}")
