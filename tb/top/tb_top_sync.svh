@@ -54,13 +54,25 @@
   end
 
   // Follow local time again after a reference loss. The first rising edge
-  // of the sample clock comes at local time 2, and the tracker counts on by
-  // one half a tick later.
+  // of the sample clock comes at local time 2, and the second at 4. The
+  // second is awaited, because the pin can pulse once while the PLL relocks
+  // and ref_rst is still held, and the tracker counts on by one half a tick
+  // later.
+  realtime restart_edge = -1.0;
+
   always @(posedge adc_a_sample_clk)
     if (awaiting_restart) begin
-      awaiting_restart = 0;
-      local_time       = 1;
-      $display("tb: sample clocks restarted at %0.3f us", now_us());
+      if (restart_edge >= 0.0 && $realtime - restart_edge > 2.0 * TICK - 500.0
+          && $realtime - restart_edge < 2.0 * TICK + 500.0) begin
+        awaiting_restart = 0;
+        local_time       = 3;
+        $display("tb: sample clocks restarted at %0.3f us", restart_edge / US);
+      end else begin
+        if (restart_edge >= 0.0)
+          $display("tb: single sample clock pulse at %0.3f us after the reference returned",
+                   restart_edge / US);
+        restart_edge = $realtime;
+      end
     end
 
   function automatic longint global_at(input realtime when);
@@ -76,6 +88,7 @@
     $display("tb: reference stopped at %0.3f us (loss %0d)", now_us(), reference_epoch);
     #(2.0 * US);
     local_time       = -1;
+    restart_edge     = -1.0;
     awaiting_restart = 1;
   endtask
 
