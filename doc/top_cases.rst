@@ -98,7 +98,7 @@ Cases
      - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us, and records born from 100 us before the stop to 200 us after it are left out of the latency check. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1 and CLOCKS must read 0x3F again. Records lost meanwhile must be in DROPS_OUTPUT.
    * - ``ring_loss``
      - 250 us, seed 17
-     - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_FRAMES must then read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
+     - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_PEAK must then be above 0 (``ring_peak``), because the ring held frames, RING_FRAMES must read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
      - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).

@@ -51,6 +51,9 @@
     send_pause(0);
     quiet_to = host_tx.last_frame_end - 0.5 * US;
     $display("tb: PAUSE of 0 quanta sent at %0.3f us", now_us());
+    read_register(RING_FRAMES_ADDRESS + 1, value, status);
+    check("ring_peak", status == 0 && value > 0,
+          $sformatf("RING_PEAK %0d, status %0d, after a pause with records", value, status));
     read_register(RING_FRAMES_ADDRESS, value, status);
     check("ring_emptied", status == 0 && value == 0,
           $sformatf("RING_FRAMES %0d, status %0d, after the reference loss", value, status));

@@ -21,7 +21,8 @@ HISTOGRAM_CHECKS = ["unit_setting", "histogram_registers", "histogram_energy",
                     "output_drops"] + COUNTER_CHECKS
 CLOCK_CHECKS = ["clocks_present", "clock_count", "link_back", "clock_losses",
                 "output_drops"] + COUNTER_CHECKS
-RING_LOSS_CHECKS = ["pause_quiet", "ring_emptied", "ring_status", "ring_drops"] + COUNTER_CHECKS
+RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
+                    "ring_drops"] + COUNTER_CHECKS
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
