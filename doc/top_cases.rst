@@ -119,7 +119,9 @@ Replayed protocol cases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``unit_cases.py`` translates each ``outbound_*.txt`` case into a list of bench
-steps. A trigger plays a noise-free pulse into block A at the next even tick.
+steps. Before them the bench plays one pulse on the idle link, so that every
+case has a record whose latency is judged. Records born from 100 us before a
+pause until its resume are left out of the latency check. A trigger plays a noise-free pulse into block A at the next even tick.
 The pulse and its record come from ``case_stimulus.py``, which also checks in
 the model that the same pulse one sample later gives the same record with a
 timestamp 2,048 higher. The bench expects that record with the timestamp of

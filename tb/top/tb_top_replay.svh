@@ -231,6 +231,11 @@
     $fclose(handle);
     wait (local_time >= stream_last);
 
+    // One pulse on an idle link first, so that every case has a record
+    // whose latency is judged
+    replay_pulse();
+    #(10.0 * US);
+
     foreach (lines[index]) begin
       split(lines[index], words);
       $display("tb: replay step %0d at %0.3f us: %s", index, now_us(), lines[index].substr(0,
@@ -241,13 +246,13 @@
         "pause": begin
           send_pause(PAUSE_QUANTA_MAX);
           replay_paused = 1;
-          if (exempt_from < 0.0)
-            exempt_from = $realtime - LATENCY_LIMIT;
-          exempt_to = 1.0e18;
+          exempt_from   = $realtime - LATENCY_LIMIT;
+          exempt_to     = 1.0e18;
         end
         "resume": begin
           send_pause(0);
           replay_paused = 0;
+          exempt_to     = $realtime;
         end
         "trigger": begin
           for (int count = 0; count < words[1].atoi(); count++)
