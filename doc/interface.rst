@@ -91,7 +91,7 @@ Record
      - Format
    * - 0-7
      - Timestamp
-     - signed 64 bits in 1/1024 of a 10 ns tick, ``(tag - offset) * 1024 - back``
+     - signed 64 bits in 1/1024 of a 10 ns tick, ``((tag - offset) mod 2**48) * 1024 - back``
    * - 8-10
      - Energy
      - unsigned 24 bits, corrected energy ``Ec``
@@ -149,6 +149,26 @@ it free and is due takes its place. A snapshot holds the raw samples of all
 sixteen channels from 8 samples before the trigger sample to 23 samples
 after it. Snapshots go through the SDRAM snapshot ring and leave after
 record frames at frame boundaries.
+
+The following rules settle the details.
+
+* Only block triggers count, not pile-up triggers. The first block trigger
+  after the enable is set, or after a proc_clk reset, is due. After a
+  snapshot, the next block trigger due is SNAPSHOT_DIVIDER + 1 triggers
+  later. A due trigger that finds the buffer busy leaves the following
+  trigger due.
+* The buffer is busy from the trigger of a snapshot until the snapshot has
+  been handed on whole and 8 new samples have arrived, and it is also busy
+  until 8 samples have arrived after capture came up. A trigger sample
+  therefore always has its 8 earlier samples from the same stream.
+* A capture reset abandons a snapshot that is still being filled. A
+  proc_clk reset also abandons it, but keeps a complete snapshot that waits
+  in the buffer, and that snapshot is sent.
+* The timestamp and the unsynchronized flag are those in force at the
+  trigger.
+* The snapshot number counts the snapshots of the block handed on whole
+  since power-up, so it equals SNAPSHOTS before this snapshot. A snapshot
+  cut by a link_clk reset is sent again whole with the same number.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +244,67 @@ with status 3 while the reference is lost. A reference loss restarts local
 time and the marker numbers, sets the unsynchronized flag, and increments
 REFERENCE_LOSSES.
 
+Marker check
+~~~~~~~~~~~~
+
+A pulse is dated by the tick of its first high sample and classified by its
+width when it ends (2 to 7 ticks a marker, 12 to 20 a zeroing pulse, any
+other width invalid). The module expects markers at whole periods after the
+last zeroing pulse or after the marker named in the last accepted RESYNC.
+Because the backplane sends its markers at multiples of SYNC_PERIOD in
+global time, this is the rule above, provided that the global time you write
+is a multiple of SYNC_PERIOD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, while synchronized
+     - Outcome
+   * - A marker that starts within one tick of the expected tick
+     - The next marker is expected one period after the expected tick, not after the marker.
+   * - A marker that starts elsewhere, including two ticks late
+     - Misplaced: flag set, SYNC_STATUS bit 1, one count in SYNC_ERRORS.
+   * - No pulse starts by two ticks after the expected tick, or the pulse that starts within one tick of it is invalid
+     - Missing: flag set, SYNC_STATUS bit 2, one count in SYNC_ERRORS. A pulse that is still high then is classified first, for up to 36 ticks after the expected tick.
+   * - An invalid pulse, synchronized or not
+     - One count in SYNC_ERRORS. An invalid pulse in the marker window counts a second time as the missing marker.
+   * - A zeroing pulse
+     - Offset, flag and expected marker are set again. SYNC_STATUS bits 1 and 2 are cleared.
+
+Every marker is numbered and its start kept for MARKER_NUMBER, whether it is
+checked or not. Once the flag is set, markers are not checked until a
+zeroing pulse or a RESYNC. After either, the module skips every expected
+marker whose window has already begun, so a RESYNC may name a marker of any
+age. A SYNC_PERIOD write takes effect after the marker that is expected at
+the time of the write.
+
+The RESYNC words must arrive in order as single writes to 0x0034, 0x0035,
+0x0036 and 0x0037, which is what a block write of four words issues. The
+first three are collected with status 0. A write to 0x0035-0x0037 out of this
+order, or any other access to 0x0030-0x003A between them, gets status 2 and
+drops the collected words. The fourth word is answered once ref_clk has taken
+the new offset, and it is checked in this order: status 3 while the
+reference is lost or the ref_clk domain is in reset, status 4 when the loss
+count written or the one at the MARKER_NUMBER read differs from
+REFERENCE_LOSSES, status 2 when the marker number differs from the latched
+one or is 0. A RESYNC that meets a reference loss before ref_clk takes it is
+refused with status 3. A RESYNC that reaches ref_clk in the cycle of a
+zeroing pulse is carried out in the next cycle, so the RESYNC decides.
+
+While the reference is lost or the ref_clk domain is in reset, reads of
+MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS get status 3. MARKER_TIME_HIGH,
+MARKER_TIME_LOW, REFERENCE_LOSSES and SYNC_PERIOD always answer.
+REFERENCE_LOSSES counts every restart of local time after power-up, which is
+a loss of the reference seen by the clock monitor or an unlock of the main
+PLL. MARKER_NUMBER and SYNC_ERRORS restart at 0 with local time, and
+SYNC_STATUS at 1 (unsynchronized).
+A link_clk reset clears the latched marker, and SYNC_PERIOD and
+REFERENCE_LOSSES are cleared at power-up only.
+
+A record takes the offset and flag that reach proc_clk when its energy stage
+builds it, a few ticks after ref_clk changed them. A record built just after
+a change of offset or flag can therefore be older than the change.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 
@@ -232,6 +313,16 @@ bit clocks from its own on-chip oscillator. A clock counts as lost when it
 has not toggled for 64 oscillator cycles (about 1 us), and as present again
 after 4,096 cycles of toggling (about 66 us). CLOCKS shows the present
 clocks, and CLOCK_LOSSES counts every loss.
+
+Each clock is divided by 8 in its own domain, so CLOCK_COUNT reads about
+3,300 for the reference, 4,130 for a 125 MHz clock and 9,910 for a 300 MHz
+bit clock with the oscillator at its nominal 62 MHz. The oscillator is not
+trimmed, so these figures move with it. The reference and the ADC bit clocks
+are watched at their pins. A lost reference stops the main PLL, so proc_clk
+is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
+of its clock until the clock is present again. A clock that has not yet been
+present since power-up holds nothing, because the power-on count and the PLL
+locks hold the domains then.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +480,8 @@ Outcome when requests meet
      - The read returns the value before or after the increment. The order is free, and no increment is lost.
    * - Histogram clear and events
      - Events during the clear are not counted. A read during the clear returns the old value or zero.
+   * - Histogram clear and a read of the same block
+     - The read waits until the clear is done and returns zero or a later count.
    * - Mode change and the open frame
      - The open frame is closed when a record of the other kind arrives, and the new record starts a new frame.
    * - Global-time write and a reference loss after the marker reading
@@ -523,7 +616,7 @@ Global registers
    * - 0x0039
      - SYNC_STATUS
      - RO
-     - 0
+     - 1
      - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned
    * - 0x003A
      - SYNC_ERRORS
@@ -693,22 +786,22 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - SNAPSHOTS
      - RO
      - 0
-     - snapshots taken into the front-end buffer
+     - snapshots handed on whole from the front-end buffer towards the snapshot ring. Cleared at power-up only
    * - 0x19
      - SNAPSHOT_DROPS
      - RO
      - 0
-     - snapshots discarded because the snapshot ring was full or down
+     - snapshots discarded because the snapshot ring was full or down. Cleared at power-up only
    * - 0x1A
      - SNAPSHOT_DIVIDER
      - RW
      - 999
-     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1
+     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1, 16 bits
    * - 0x1B
      - HISTOGRAM_CONTROL
      - RW
      - 1
-     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done
+     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done. A write with bit 1 set reports status 3 while proc_clk is in reset and changes nothing
    * - 0x1C
      - HISTOGRAM_SHIFT
      - RW
@@ -779,6 +872,12 @@ histograms are read-only, and a write reports bad access.
    * - ``0xD000 + 32 * ybin + xbin``
      - position histogram of every record sent to the merge, ``xbin = clamp((x + 4096) >> 8, 0, 31)`` and the same for y, 2 mm bins over +-32 mm
      - count, saturating at 2**32 - 1
+
+The histograms count while HISTOGRAM_CONTROL bit 0 is set. Both are zero
+after configuration, and a proc_clk reset keeps them. A histogram read
+reports status 3 while proc_clk is in reset. SNAPSHOT_DIVIDER,
+HISTOGRAM_CONTROL and HISTOGRAM_SHIFT are cleared at power-up only, so a
+link_clk reset keeps them, like the counters.
 
 The weight memories follow the lanes of the array. Memories 0 to 2 serve the
 first layer, 3 to 12 the second, 13 to 15 the third and 16 the output layer.

@@ -19,7 +19,6 @@ VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses")
 SECOND_SEED_STEP = 50
 GAP_SEED_STEP = 100
 HISTOGRAM_SHIFT = 7
-HISTOGRAM_BINS = 1024
 PULSE_LEVEL = 200
 PULSE_AT = 100
 PULSE_SAMPLES = 400
@@ -27,32 +26,6 @@ PULSE_SAMPLES = 400
 
 def log(message):
     print(message, flush=True)
-
-
-def energy_histogram(events, shift=HISTOGRAM_SHIFT):
-    bins = np.clip(np.asarray(events["energy"], dtype=np.int64) >> shift, 0, HISTOGRAM_BINS - 1)
-    return np.bincount(bins, minlength=HISTOGRAM_BINS)
-
-
-def position_histogram(records):
-    xbin = np.clip((np.asarray(records["x"], dtype=np.int64) + 4096) >> 8, 0, 31)
-    ybin = np.clip((np.asarray(records["y"], dtype=np.int64) + 4096) >> 8, 0, 31)
-    return np.bincount(32 * ybin + xbin, minlength=HISTOGRAM_BINS)
-
-
-def merged_integrals(results):
-    # Integrals of every record, in the merge order of chain.merge
-    times, blocks, integrals = [], [], []
-    for result in results:
-        kept = result.fates == chain.FATE_PASSED
-        times.append(result.records["time"])
-        blocks.append(result.records["block"])
-        integrals.append(result.frontend.events["integrals"][kept])
-    times = np.concatenate(times)
-    blocks = np.concatenate(blocks)
-    integrals = np.concatenate(integrals)
-    order = np.lexsort((blocks, times))
-    return integrals[order]
 
 
 def pulse_streams(start_tag, at, count):
@@ -157,14 +130,15 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
            f"HOST_MAC {base.HOST_MAC.replace(':', '')}"]
           + ([f"SECOND_PART {hexfield(second_tag, TAG_BITS)}"] if second_tag else []), note)
 
-    # Integrals of each merged record, for calibration frames
-    write(out / "calibration.txt", GENERATOR,
-          (frames.encode_integrals(values).hex() for values in merged_integrals(results)), note)
-
-    # Block triggers of each block, for snapshot frames
+    # Block triggers of each block, and those that the model snapshots at
+    # the case's divider while the buffer is always free
     for result in results:
+        tags = result.frontend.trigger_tags
         write(out / f"triggers_{'ab'[result.block]}.txt", GENERATOR,
-              (hexfield(tag, TAG_BITS) for tag in result.frontend.trigger_tags), note)
+              (hexfield(tag, TAG_BITS) for tag in tags), note)
+        chosen = chain.snapshot_choice(tags, arguments.snapshot_divider)
+        write(out / f"snapshots_{'ab'[result.block]}.txt", GENERATOR,
+              (hexfield(tags[index], TAG_BITS) for index in chosen), note)
 
     # Both histograms of each block over the first part, or over the stream
     lines = []
@@ -174,8 +148,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
         if second_tag:
             events = events[events["tag"] < second_tag]
             records = records[records["tag"] < second_tag]
-        for kind, counts in (("energy", energy_histogram(events)),
-                             ("position", position_histogram(records))):
+        for kind, counts in (("energy", chain.energy_histogram(events, HISTOGRAM_SHIFT)),
+                             ("position", chain.position_histogram(records))):
             lines += [f"{kind} {result.block} {index:03x} {int(count):08x}"
                       for index, count in enumerate(counts) if count]
     write(out / "histograms.txt", GENERATOR, lines, note)
@@ -206,6 +180,7 @@ def main(argv=None):
                         help="arrivals of the first part of the gap variant")
     parser.add_argument("--gap-us", type=float, default=400.0,
                         help="quiet gap of the gap variant")
+    parser.add_argument("--snapshot-divider", type=int, default=24)
     parser.add_argument("--first-sequence", type=int, default=0)
     model_run.add_arguments(parser)
     parser.set_defaults(fine_low=45000, fine_high=115000)

@@ -44,16 +44,19 @@ module tb_top;
   bit      inject_record;
   bit      inject_counter;
   bit      inject_fcs;
+  bit      calibration;
   string   latency_file;
   int      first_access_edge;
   real     align_timeout_us;
   real     pause_us;
   real     outage_us;
+  int      outage_block;
+  string   reset_domain;
+  real     reset_us;
+  bit      reset_paused;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
-  bit      ref_running = 1'b1;
-  bit      ref_phase   = 1'b0;
   bit      awaiting_restart = 1'b0;
   int      wire_lost [2]    = '{0, 0};
   logic    adc_enable [2] = '{1'b1, 1'b1};
@@ -96,6 +99,9 @@ module tb_top;
 `ifdef OUTBOUND_BUFFER_LOG2
     , .OUTBOUND_BUFFER_LOG2 (`OUTBOUND_BUFFER_LOG2)
 `endif
+`ifdef RING_FRAME_LIMIT
+    , .RING_FRAME_LIMIT     (`RING_FRAME_LIMIT)
+`endif
   ) dut (
     .adc_a_data_p       (adc_a_data),
     .adc_a_frame_p      (adc_a_frame),
@@ -135,6 +141,20 @@ module tb_top;
     .sdram_a            (sdram_a),
     .sdram_dq           (sdram_dq),
     .sdram_dqm          (sdram_dqm)
+  );
+
+  // SDRAM part with its timing checks
+  sdram_model sdram (
+    .ck    (sdram_ck),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dq    (sdram_dq),
+    .dqm   (sdram_dqm)
   );
 
   // ADC models
@@ -179,16 +199,38 @@ module tb_top;
     .tx_ctl (rgmii_tx_ctl)
   );
 
+  // A second decoder that only the checker self-test drives
+  logic       probe_txc = 1'b0;
+  logic [3:0] probe_txd = '0;
+  logic       probe_ctl = 1'b0;
+
+  rgmii_monitor probe_rx (
+    .txc    (probe_txc),
+    .txd    (probe_txd),
+    .tx_ctl (probe_ctl)
+  );
+
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
-  // A stopped reference stays low and returns in phase with its grid.
-  initial
+  // Clearing ref_running holds the pin low while backplane time and the
+  // markers run on.
+  bit     ref_running    = 1'b1;
+  longint backplane_tick = 0;
+
+  initial begin
+    bit phase;
+    phase = 1'b0;
     forever begin
       #4999;
-      ref_phase = !ref_phase;
-      ref_clk_p = ref_phase && ref_running;
+      phase     = !phase;
+      ref_clk_p = phase && ref_running;
+      if (phase)
+        backplane_tick++;
+      else
+        marker_step();
       #1;
     end
+  end
 
   // PHY clock, 125 MHz off by a few ppm. Stopping it unlocks the link PLL.
   initial begin
@@ -225,6 +267,7 @@ module tb_top;
     inject_record  = $test$plusargs("inject_record");
     inject_counter = $test$plusargs("inject_counter");
     inject_fcs     = $test$plusargs("inject_fcs");
+    calibration    = $test$plusargs("calibration");
     if (!$value$plusargs("latency_file=%s", latency_file))
       latency_file = "";
     if (!$value$plusargs("first_access_edge=%d", first_access_edge))
@@ -235,9 +278,51 @@ module tb_top;
       pause_us = 120.0;
     if (!$value$plusargs("outage_us=%f", outage_us))
       outage_us = 4.0;
+    if (!$value$plusargs("outage_block=%d", outage_block))
+      outage_block = 0;
+    if (!$value$plusargs("reset_domain=%s", reset_domain))
+      reset_domain = "";
+    if (!$value$plusargs("reset_us=%f", reset_us))
+      reset_us = 10.0;
+    reset_paused = $test$plusargs("reset_paused");
     if (!$value$plusargs("show=%d", show_limit))
       show_limit = 5;
   endfunction
+
+  // Testbench-only hooks: hold the reset request of one domain as the clock
+  // monitor will, because no port can reset a domain alone. Everything
+  // else the bench does goes through the ports.
+  task automatic hold_domain(input string domain, input bit hold);
+    if (hold)
+      case (domain)
+        "ref":  force dut.clocks.ref_request = 1'b1;
+        "proc": force dut.clocks.proc_request = 1'b1;
+        "link": force dut.clocks.link_request = 1'b1;
+        "rx":   force dut.clocks.rx_request = 1'b1;
+        "osc":  force dut.clocks.power_on = 1'b1;
+        default: $fatal(1, "tb: no reset hook for domain %s", domain);
+      endcase
+    else
+      case (domain)
+        "ref":  release dut.clocks.ref_request;
+        "proc": release dut.clocks.proc_request;
+        "link": release dut.clocks.link_request;
+        "rx":   release dut.clocks.rx_request;
+        "osc":  release dut.clocks.power_on;
+        default: ;
+      endcase
+  endtask
+
+  // Watch the domain resets, only to time the first access after each one
+  task automatic wait_reset_end(input string domain);
+    case (domain)
+      "ref":   wait (dut.ref_rst === 1'b0);
+      "proc":  wait (dut.proc_rst === 1'b0);
+      "link":  wait (dut.link_rst === 1'b0);
+      "rx":    wait (dut.rx_rst === 1'b0);
+      default: wait (dut.osc_rst === 1'b0);
+    endcase
+  endtask
 
   `include "tb_top_stream.svh"
   `include "tb_top_frames.svh"

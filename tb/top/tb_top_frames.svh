@@ -10,10 +10,19 @@
   int              unchecked [2]    = '{0, 0};
   realtime         inexact_from [2] = '{-1.0, -1.0};
   int              record_frames    = 0;
+  int              last_match       = -1;
   longint unsigned running_count    = 0;
   logic [63:0]     previous_time    = '0;
   int              previous_block   = -1;
   int              inject_frame     = -1;
+
+  // A link_clk reset may cut off the frame on the wire, and the running
+  // count starts again at 0 after it
+  realtime         cut_from         = -1.0;
+  realtime         cut_to           = -1.0;
+  int              frames_cut       = 0;
+  int              cut_records [2]  = '{0, 0};
+  bit              running_restart  = 0;
 
   // Latency of every checked record, in 5 us bins up to 100 us
   realtime         latency_max      = 0.0;
@@ -85,6 +94,16 @@
 
     if (!replay_frame_seen(frame))
       return;
+    if (!fcs_good(frame) && cut_from >= 0.0 && finish >= cut_from && finish <= cut_to) begin
+      frames_cut++;
+      check("frame_cut", frames_cut == 1, $sformatf("%0d frames cut off by the link reset", frames_cut));
+      if (frame.size() > HEADER && frame[HEADER] == 8'h01)
+        for (int index = 0; HEADER + 12 + 24 * index + 11 < frame.size() - 4; index++)
+          cut_records[frame[HEADER + 12 + 24 * index + 11] & 1]++;
+      $display("tb: frame of %0d bytes cut off by the link reset, %0d + %0d records in it",
+               frame.size(), cut_records[0], cut_records[1]);
+      return;
+    end
     if (!fcs_good(frame)) begin
       check("fcs", 0, $sformatf("frame of %0d bytes: %s", frame.size(),
                                bytes_hex(frame, 0, frame.size())));
@@ -99,8 +118,9 @@
     end
 
     case (frame[HEADER])
-      8'h01: begin
-        check("frame_type", 1);
+      8'h01, 8'h02: begin
+        check("frame_type", (frame[HEADER] == 8'h02) == calibration,
+              $sformatf("frame type %02x with calibration mode %0d", frame[HEADER], calibration));
         record_frame(frame, finish);
       end
       8'h10: begin
@@ -119,6 +139,7 @@
 
   function automatic void record_frame(input byte_queue_t frame, input realtime finish);
     int              count;
+    int              size;
     int              used;
     int              payload;
     longint unsigned running;
@@ -129,16 +150,24 @@
           && field(frame, HEADER + 10, 2) == 0,
           $sformatf("header %s", bytes_hex(frame, 0, HEADER + 12)));
 
+    size  = frame[HEADER] == 8'h02 ? 64 : 24;
     count = int'(field(frame, HEADER + 8, 2));
-    check("record_count", count >= 1 && count <= 61, $sformatf("%0d records", count));
+    check("record_count", count >= 1 && count <= (size == 64 ? 23 : 61),
+          $sformatf("%0d records", count));
 
     running = field(frame, HEADER + 4, 4);
+    if (running_restart) begin
+      check("running_restart", running == 0,
+            $sformatf("running count %0d in the first frame after the link reset", running));
+      running_count   = 0;
+      running_restart = 0;
+    end
     check("running_count", running == running_count,
           $sformatf("running count %0d where %0d was expected", running, running_count));
     running_count = (running + count) % 64'h1_0000_0000;
 
     // Payload holds the header and records, padded with zeros to 46 bytes
-    used    = 12 + 24 * count;
+    used    = 12 + size * count;
     payload = frame.size() - HEADER - 4;
     padding_zero = 1;
     for (int index = HEADER + used; index < frame.size() - 4; index++)
@@ -151,9 +180,19 @@
 
     for (int index = 0; index < count; index++) begin
       logic [191:0] record;
+      logic [319:0] integrals;
       for (int position = 0; position < 24; position++)
-        record[191 - 8 * position -: 8] = frame[HEADER + 12 + 24 * index + position];
+        record[191 - 8 * position -: 8] = frame[HEADER + 12 + size * index + position];
       check_record(record, finish);
+
+      // The integrals of a calibration record against the matched record
+      if (size == 64 && last_match >= 0) begin
+        for (int position = 0; position < 40; position++)
+          integrals[319 - 8 * position -: 8] = frame[HEADER + 12 + size * index + 24 + position];
+        check("calibration_integrals", integrals == expected_integrals[last_match],
+              $sformatf("record %0d: %080x where %080x was expected", last_match, integrals,
+                        expected_integrals[last_match]));
+      end
     end
     record_frames++;
   endfunction
@@ -203,6 +242,7 @@
     end
 
     // Match against the model, skipping records that the module dropped
+    last_match = -1;
     if (!record_exact(block, birth)) begin
       unchecked[block]++;
       return;
@@ -220,6 +260,7 @@
       return;
     end
     check("record_match", 1);
+    last_match = found;
     record_matched(found, record, finish);
     for (int index = expected_next; index < found; index++)
       skip_expected(index);

@@ -1,11 +1,7 @@
-// Calibration, snapshot and histogram cases
-
-  localparam int CALIBRATION_BITS = 320;
-
-  logic [CALIBRATION_BITS-1:0] expected_integrals [$];
-  int calibration_frames = 0;
+// Snapshot and histogram cases
 
   longint snapshot_triggers [2][$];
+  longint snapshot_chosen [2][$];
   int     snapshot_divider      = 24;
   int     snapshot_frames_seen  = 0;
   int     snapshots_seen [2]    = '{0, 0};
@@ -28,93 +24,6 @@
     $fclose(handle);
   endtask
 
-  // Calibration mode
-
-  task automatic calibration_setup();
-    calibration_load();
-    setting("CONTROL", CONTROL_ADDRESS, 'h3);
-  endtask
-
-  task automatic calibration_load();
-    string lines [$];
-    read_lines("calibration.txt", lines);
-    foreach (lines[index]) begin
-      byte_queue_t data;
-      logic [CALIBRATION_BITS-1:0] value;
-      data = hex_bytes(lines[index]);
-      if (data.size() != CALIBRATION_BITS / 8)
-        $fatal(1, "tb: bad calibration line: %s", lines[index]);
-      value = '0;
-      foreach (data[position])
-        value = (value << 8) | CALIBRATION_BITS'(data[position]);
-      expected_integrals.push_back(value);
-    end
-    if (expected_integrals.size() != expected.size())
-      $fatal(1, "tb: %0d integral lines for %0d records", expected_integrals.size(),
-             expected.size());
-  endtask
-
-  function automatic void calibration_frame(input byte_queue_t frame, input realtime finish);
-    int              count;
-    int              used;
-    int              payload;
-    longint unsigned running;
-    bit              padding_zero;
-
-    check("frame_header", field(frame, 0, 6) == DEST_MAC && field(frame, 6, 6) == MODULE_MAC
-          && frame[HEADER + 1] == 8'h01 && field(frame, HEADER + 2, 2) == 1
-          && field(frame, HEADER + 10, 2) == 0,
-          $sformatf("calibration header %s", bytes_hex(frame, 0, HEADER + 12)));
-    count = int'(field(frame, HEADER + 8, 2));
-    check("record_count", count >= 1 && count <= 23, $sformatf("%0d records", count));
-    running = field(frame, HEADER + 4, 4);
-    check("running_count", running == running_count,
-          $sformatf("running count %0d where %0d was expected", running, running_count));
-    running_count = (running + count) % 64'h1_0000_0000;
-
-    used    = 12 + 64 * count;
-    payload = frame.size() - HEADER - 4;
-    padding_zero = 1;
-    for (int index = HEADER + used; index < frame.size() - 4; index++)
-      if (frame[index] != 0)
-        padding_zero = 0;
-    check("padding", payload == (used > 46 ? used : 46) && padding_zero,
-          $sformatf("payload %0d bytes for %0d calibration records", payload, count));
-    if (payload < used)
-      return;
-
-    // The record part goes through the record checker, the integrals after it
-    /*verilator unroll_disable*/
-    for (int index = 0; index < count; index++) begin
-      logic [191:0]                record;
-      logic [CALIBRATION_BITS-1:0] integrals;
-      int                          first;
-      first = HEADER + 12 + 64 * index;
-      /*verilator unroll_disable*/
-      for (int position = 0; position < 24; position++)
-        record[191 - 8 * position -: 8] = frame[first + position];
-      integrals = '0;
-      /*verilator unroll_disable*/
-      for (int position = 24; position < 64; position++)
-        integrals = (integrals << 8) | CALIBRATION_BITS'(frame[first + position]);
-      last_matched = -1;
-      check_record(record, finish);
-      if (last_matched >= 0 && last_matched < expected_integrals.size())
-        check("calibration_match", integrals == expected_integrals[last_matched],
-              $sformatf("integrals of record %0d: %080x where %080x was expected", last_matched,
-                        integrals, expected_integrals[last_matched]));
-    end
-    record_frames++;
-    calibration_frames++;
-  endfunction
-
-  task automatic calibration_finish();
-    check("calibration_only", calibration_frames > 0 && calibration_frames == record_frames,
-          $sformatf("%0d calibration frames among %0d record frames", calibration_frames,
-                    record_frames));
-    $display("tb: %0d calibration frames", calibration_frames);
-  endtask
-
   // Snapshot mode
 
   task automatic snapshot_setup();
@@ -132,6 +41,9 @@
       read_lines(block ? "triggers_b.txt" : "triggers_a.txt", lines);
       foreach (lines[index])
         snapshot_triggers[block].push_back(longint'(hex_value(lines[index], 0, 12)));
+      read_lines(block ? "snapshots_b.txt" : "snapshots_a.txt", lines);
+      foreach (lines[index])
+        snapshot_chosen[block].push_back(longint'(hex_value(lines[index], 0, 12)));
     end
     if ($value$plusargs("snapshot_divider=%d", snapshot_divider))
       ;
@@ -156,6 +68,7 @@
     longint      timestamp;
     longint      number;
     int          found;
+    bit          chosen;
     int          wrong;
     bit          reserved_zero;
     string       first_wrong;
@@ -177,14 +90,18 @@
     snapshot_frames_seen++;
     snapshots_seen[block]++;
 
-    // The trigger sample is a block trigger of the model
+    // The trigger sample is a block trigger that the model snapshots
     found = -1;
     foreach (snapshot_triggers[block][index])
       if (snapshot_triggers[block][index] == timestamp)
         found = index;
-    check("snapshot_trigger", found >= 0,
-          $sformatf("block %s snapshot at %0d is not a block trigger", block ? "B" : "A",
-                    timestamp));
+    chosen = 0;
+    foreach (snapshot_chosen[block][index])
+      if (snapshot_chosen[block][index] == timestamp)
+        chosen = 1;
+    check("snapshot_trigger", found >= 0 && chosen,
+          $sformatf("block %s snapshot at %0d is not a trigger that the model snapshots",
+                    block ? "B" : "A", timestamp));
 
     // 8 samples before the trigger sample to 23 after, channel by channel
     wrong = 0;
@@ -246,12 +163,11 @@
             $sformatf("block %s: SNAPSHOTS %0d, SNAPSHOT_DROPS %0d, %0d frames seen",
                       block ? "B" : "A", taken, dropped, snapshots_seen[block]));
 
-      // One in every divider + 1 triggers, the first due one taken or the last
-      due = snapshot_triggers[block].size() / (snapshot_divider + 1);
-      check("snapshot_count", ok && (taken == due || taken == due + 1) && taken > 0,
-            $sformatf("block %s: SNAPSHOTS %0d for %0d triggers at divider %0d",
-                      block ? "B" : "A", taken, snapshot_triggers[block].size(),
-                      snapshot_divider));
+      // One in every divider + 1 triggers from the first, as in the model
+      due = snapshot_chosen[block].size();
+      check("snapshot_count", ok && taken == due && taken > 0,
+            $sformatf("block %s: SNAPSHOTS %0d, the model takes %0d of %0d triggers",
+                      block ? "B" : "A", taken, due, snapshot_triggers[block].size()));
       $display("tb: block %s: %0d snapshots taken, %0d dropped, %0d frames seen",
                block ? "B" : "A", taken, dropped, snapshots_seen[block]);
     end

@@ -117,7 +117,7 @@
     end
     tick = local_time + 20;
     tick = tick + tick % 2;
-    start_global = global_at(tick_start) + (tick - local_time);
+    start_global = global_now() + (tick - local_time);
     stream[0]   = pulse_stream;
     stream_tag  = tick;
     stream_last = tick + 2 * (pulse_stream.size() - 1);
@@ -260,7 +260,7 @@
           #(10.0 * US);
         end
         "reference_lost": begin
-          stop_reference();
+          reference_lost();
           stream_tag = -1;
           replay_aligned = 0;
           if (unsync_set_low < 0.0) begin
@@ -269,7 +269,7 @@
           end
         end
         "reference_returns": begin
-          start_reference();
+          reference_returns();
           if (replay_paused)
             #(1500.0 * US);
           else begin

@@ -40,11 +40,11 @@
     loss = $realtime;
     inexact_from[0] = loss - LATENCY_LIMIT;
     inexact_from[1] = loss - LATENCY_LIMIT;
-    stop_reference();
+    reference_lost();
     stream_tag  = -1;
     stream_last = -10;
     #(5.0 * US);
-    start_reference();
+    reference_returns();
 
     // Resume, since nothing is answered during a pause, then the ring must
     // be empty and its records counted

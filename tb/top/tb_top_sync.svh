@@ -2,8 +2,6 @@
 
   localparam realtime TICK = 10000.0;
 
-  int      sync_period      = 100000;
-  bit      markers_on       = 1;
   int      reference_epoch  = 0;
 
   // Every marker sent: global time, local time of its first high tick
@@ -27,31 +25,19 @@
   longint          reading_global;
   longint          reading_local;
 
-  // Markers of 4 ticks on the grid of global time, from the first period
-  // after the zeroing pulse. The backplane keeps sending them while the
-  // module has lost its reference.
-  initial begin
-    realtime marker_edge;
-    longint  global_time;
-    if ($value$plusargs("sync_period=%d", sync_period))
-      $display("tb: sync period %0d ticks", sync_period);
-    wait (zero_tick >= 0 && local_time > zero_tick);
-    for (longint period = 1; ; period++) begin
-      global_time = period * sync_period;
-      marker_edge = zero_time + real'(global_time) * TICK;
-      if (marker_edge - 4000.0 > $realtime)
-        #(marker_edge - 4000.0 - $realtime);
-      if (!markers_on)
-        continue;
-      sync_p = 1'b1;
+  // Note every marker that the backplane model sends. It rises half a tick
+  // before the reference edge of global time backplane_tick - zero_backplane,
+  // and local time is read once that edge has passed. The backplane keeps
+  // sending markers while the module has lost its reference.
+  always @(posedge sync_p)
+    if (marker_left == 4) begin
+      longint global_time;
+      global_time = backplane_tick - zero_backplane;
       #(9500.0);
       marker_global.push_back(global_time);
       marker_local.push_back(ref_running && !awaiting_restart ? local_time : -1);
       marker_epoch.push_back(reference_epoch);
-      #(4.0 * TICK - 9500.0);
-      sync_p = 1'b0;
     end
-  end
 
   // Follow local time again after a reference loss. The first rising edge
   // of the sample clock comes at local time 2, and the second at 4. The
@@ -75,24 +61,27 @@
       end
     end
 
-  function automatic longint global_at(input realtime when);
-    return longint'($floor((when - zero_time) / TICK + 0.5));
+  // Global time of the present tick, from the backplane model
+  function automatic longint global_now();
+    return backplane_tick - zero_backplane - 1;
   endfunction
 
   // Stop the backplane reference. Local time is dropped once the PLL can no
-  // longer run the sample clock.
-  task automatic stop_reference();
+  // longer run the sample clock, and the bench follows it again on its own
+  // instead of through the ref_clk reset watch of the domain reset cases.
+  task automatic reference_lost();
     ref_running = 1'b0;
     reference_epoch++;
     zero_tick = -2;
     $display("tb: reference stopped at %0.3f us (loss %0d)", now_us(), reference_epoch);
     #(2.0 * US);
     local_time       = -1;
+    image_restart    = 0;
     restart_edge     = -1.0;
     awaiting_restart = 1;
   endtask
 
-  task automatic start_reference();
+  task automatic reference_returns();
     ref_running = 1'b1;
     $display("tb: reference restarted at %0.3f us", now_us());
   endtask
@@ -120,7 +109,7 @@
 
   task automatic sync_setup();
     sync_flag_case = run_case == "sync_lost";
-    setting("SYNC_PERIOD", SYNC_PERIOD_ADDRESS, sync_period);
+    setting("SYNC_PERIOD", SYNC_PERIOD_ADDRESS, marker_period);
   endtask
 
   // Marker reading: the number latches the time, then time and losses
@@ -236,8 +225,8 @@
     markers_on  = 0;
     last_global = marker_global[marker_global.size() - 1];
     last_edge   = zero_time + real'(last_global) * TICK;
-    unsync_set_low  = last_edge + real'(sync_period + 1) * TICK;
-    unsync_set_high = last_edge + real'(2 * sync_period + 2) * TICK + 1.0 * US;
+    unsync_set_low  = last_edge + real'(marker_period + 1) * TICK;
+    unsync_set_high = last_edge + real'(2 * marker_period + 2) * TICK + 1.0 * US;
     $display("tb: markers stopped after global time %0d at %0.3f us", last_global, now_us());
 
     #(unsync_set_high + 5.0 * US - $realtime);
@@ -354,7 +343,7 @@
           $sformatf("SYNC_STATUS %08x, status %0d before the loss", value, status));
 
     // First loss, with the second stream's lead-in waiting for the return
-    stop_reference();
+    reference_lost();
     stream_tag = -1;
     lead_in    = '{second_stream[0][0], second_stream[1][0]};
     #(3.0 * US);
@@ -368,7 +357,7 @@
     check("reference_absent", status == 0 && (value & 'h40) == 0,
           $sformatf("STATUS %08x while the reference is lost", value));
     #(5.0 * US);
-    start_reference();
+    reference_returns();
     wait_reference_back("after the first loss");
 
     // A reading, then a second loss before its RESYNC
@@ -377,9 +366,9 @@
     stale_number = reading_number;
     stale_losses = reading_losses;
     stale_global = reading_global;
-    stop_reference();
+    reference_lost();
     #(5.0 * US);
-    start_reference();
+    reference_returns();
     wait_reference_back("after the second loss");
     resync_write(stale_number, stale_losses, stale_global, status);
     check("resync_stale", status == 4,

@@ -17,32 +17,6 @@
     refresh_fcs(frame);
   endfunction
 
-  // Calibration frame of expected records with the given integrals
-  function automatic byte_queue_t calibration_frame_of(input int first, input int count,
-                                                       input longint unsigned running,
-                                                       input int count_field,
-                                                       input int flip_bit = -1);
-    byte_queue_t frame;
-    push_header(frame, 'h02);
-    push_word(frame, running, 4);
-    push_word(frame, count_field, 2);
-    push_word(frame, 0, 2);
-    for (int index = first; index < first + count; index++) begin
-      logic [CALIBRATION_BITS-1:0] integrals;
-      integrals = expected_integrals[index];
-      if (flip_bit >= 0 && index == first)
-        integrals[flip_bit] = !integrals[flip_bit];
-      /*verilator unroll_disable*/
-      for (int position = 0; position < 24; position++)
-        frame.push_back(expected[index][191 - 8 * position -: 8]);
-      /*verilator unroll_disable*/
-      for (int position = 0; position < 40; position++)
-        frame.push_back(integrals[CALIBRATION_BITS - 1 - 8 * position -: 8]);
-    end
-    close_frame(frame);
-    return frame;
-  endfunction
-
   // Snapshot frame of the bench's own samples around a model tag
   function automatic byte_queue_t snapshot_frame_of(input int block, input longint timestamp,
                                                     input longint number, input int count,
@@ -70,7 +44,6 @@
   task automatic unit_self_test();
     byte_queue_t     frame;
     realtime         finish;
-    longint          trigger;
     longint unsigned counts [6];
     longint unsigned histogram_bins [1024];
     string           why;
@@ -78,36 +51,20 @@
     logic [191:0]    record;
 
     $display("tb: unit checker self-test on crafted frames and values");
-    calibration_load();
     snapshot_load();
     histogram_load();
-    if (expected.size() < 10 || snapshot_triggers[0].size() < 3 * (snapshot_divider + 2))
+    if (expected.size() < 10 || snapshot_chosen[0].size() < 3 || snapshot_chosen[1].size() < 1
+        || snapshot_triggers[0].size() < 2 * snapshot_divider + 5)
       $fatal(1, "tb: the unit self-test needs at least 10 records and %0d triggers of block A",
              3 * (snapshot_divider + 2));
     zero_time = $realtime + 1000.0 * US;
     finish    = birth_time(expected[3]) + 10.0 * US;
 
-    // Calibration: a good frame, then integrals, count and padding wrong
-    check_frame(calibration_frame_of(0, 2, 0, 2), finish, finish, 0);
-    check_frame(calibration_frame_of(2, 1, 2, 1, 77), finish, finish, 0);
-    frame = calibration_frame_of(3, 1, 3, 1);
-    frame[HEADER + 9] = 8'd24;
-    refresh_fcs(frame);
-    check_frame(frame, finish, finish, 0);
-    frame = calibration_frame_of(4, 1, 4, 1);
-    repeat (4)
-      frame.insert(frame.size() - 4, 8'h00);
-    refresh_fcs(frame);
-    check_frame(frame, finish, finish, 0);
-
     // Snapshots: a good one, then samples, header, trigger, number, divider
-    trigger = snapshot_triggers[0][1];
-    check_frame(snapshot_frame_of(0, trigger, 0, 32), finish, finish, 0);
-    check_frame(snapshot_frame_of(0, snapshot_triggers[0][snapshot_divider + 2], 1, 32, 100),
-                finish, finish, 0);
-    check_frame(snapshot_frame_of(1, snapshot_triggers[1][0], 0, 31), finish, finish, 0);
-    check_frame(snapshot_frame_of(0, snapshot_triggers[0][2 * snapshot_divider + 3] + 2, 2, 32),
-                finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_chosen[0][0], 0, 32), finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_chosen[0][1], 1, 32, 100), finish, finish, 0);
+    check_frame(snapshot_frame_of(1, snapshot_chosen[1][0], 0, 31), finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_chosen[0][2] + 2, 2, 32), finish, finish, 0);
     check_frame(snapshot_frame_of(0, snapshot_triggers[0][2 * snapshot_divider + 4], 5, 32),
                 finish, finish, 0);
 

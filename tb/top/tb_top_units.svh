@@ -297,15 +297,9 @@
     return run_case inside {"pause", "clocks", "ring_loss", "replay"};
   endfunction
 
-  // Frame types other than records and responses
+  // Snapshot frames
   function automatic bit unit_frame(input byte_queue_t frame, input realtime finish);
     case (frame[HEADER])
-      8'h02: begin
-        check("frame_type", run_case == "calibration" || run_case == "unit_checks",
-              "calibration frame outside calibration mode");
-        calibration_frame(frame, finish);
-        return 1;
-      end
       8'h03: begin
         check("frame_type", run_case == "snapshot" || run_case == "unit_checks",
               "snapshot frame without snapshot enable");
@@ -321,7 +315,6 @@
   task automatic unit_setup();
     case (run_case)
       "sync_lost", "rejoin": sync_setup();
-      "calibration":         calibration_setup();
       "snapshot":            snapshot_setup();
       "histograms":          histogram_setup();
       "replay":              replay_setup();
@@ -347,7 +340,6 @@
   task automatic unit_finish();
     case (run_case)
       "sync_lost":   sync_lost_finish();
-      "calibration": calibration_finish();
       "ring_loss":   ring_loss_finish();
       "ring_long":   ring_long_finish();
       "snapshot":    snapshot_finish();
@@ -357,6 +349,6 @@
   endtask
 
   function automatic bit unit_case();
-    return run_case inside {"sync_lost", "rejoin", "calibration", "snapshot", "histograms",
+    return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
                             "clocks", "ring_loss", "ring_long", "replay"};
   endfunction

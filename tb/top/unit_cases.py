@@ -10,8 +10,6 @@ REJOIN_CHECKS = (["unit_setting", "unit_response", "first_segment", "marker_read
                   "resync_in_reset", "reference_absent", "reference_back", "resync_stale",
                   "realign", "sync_after_loss", "records_complete", "output_drops"]
                  + MARKER_CHECKS + COUNTER_CHECKS)
-CALIBRATION_CHECKS = ["unit_setting", "calibration_match", "calibration_only",
-                      "records_complete", "output_drops"] + COUNTER_CHECKS
 SNAPSHOT_CHECKS = ["unit_setting", "snapshot_header", "snapshot_trigger", "snapshot_samples",
                    "snapshot_number", "snapshot_divider", "snapshot_frames", "snapshot_counters",
                    "snapshot_count", "records_complete", "output_drops"] + COUNTER_CHECKS
@@ -26,12 +24,16 @@ RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
-SELF_TEST_CHECKS = ["calibration_match", "record_count", "padding", "snapshot_samples",
+SELF_TEST_CHECKS = ["snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
                     "histogram_clear", "clock_count", "latency_after_drain"]
 
 HISTOGRAM_PART_US = 100
+
+# The backplane sends markers at the reset value of SYNC_PERIOD, so that a
+# stream longer than one period stays synchronized
+MARKERS = "+marker_period=100000"
 HISTOGRAM_GAP_US = 800
 
 
@@ -40,25 +42,23 @@ def unit_cases(case_type, cases_dir):
     rate = 1.15e6
     return {**{
         "sync_lost": case_type(450, rate, 11, ["+case=sync_lost", "+first_access_edge=3",
-                                               "+sync_period=2000"], SYNC_LOST_CHECKS,
+                                               "+marker_period=2000"], SYNC_LOST_CHECKS,
                                generator=["--variant", "idle_b"]),
         "rejoin": case_type(150, rate, 12, ["+case=rejoin", "+first_access_edge=4",
-                                            "+sync_period=2000"], REJOIN_CHECKS,
+                                            "+marker_period=2000"], REJOIN_CHECKS,
                             timeout_us=8000.0, generator=["--variant", "segments"]),
-        "calibration": case_type(250, rate, 13, ["+case=calibration", "+first_access_edge=5"],
-                                 CALIBRATION_CHECKS, generator=["--variant", "plain"]),
-        "snapshot": case_type(300, rate, 14, ["+case=snapshot", "+first_access_edge=6",
+        "snapshot": case_type(300, rate, 14, ["+case=snapshot", "+first_access_edge=6", MARKERS,
                                               "+snapshot_divider=24"], SNAPSHOT_CHECKS,
-                              generator=["--variant", "plain"]),
+                              generator=["--variant", "plain", "--snapshot-divider", "24"]),
         "histograms": case_type(HISTOGRAM_PART_US + HISTOGRAM_GAP_US + 100, rate, 15,
-                                ["+case=histograms", "+first_access_edge=3",
+                                ["+case=histograms", "+first_access_edge=3", MARKERS,
                                  f"+part_us={HISTOGRAM_PART_US}", f"+gap_us={HISTOGRAM_GAP_US}"],
                                 HISTOGRAM_CHECKS,
                                 generator=["--variant", "gap", "--part-us", str(HISTOGRAM_PART_US),
                                            "--gap-us", str(HISTOGRAM_GAP_US)]),
-        "clocks": case_type(250, rate, 16, ["+case=clocks", "+first_access_edge=4"], CLOCK_CHECKS,
+        "clocks": case_type(250, rate, 16, ["+case=clocks", "+first_access_edge=4", MARKERS], CLOCK_CHECKS,
                             generator=["--variant", "plain"]),
-        "ring_loss": case_type(250, rate, 17, ["+case=ring_loss", "+first_access_edge=5"],
+        "ring_loss": case_type(250, rate, 17, ["+case=ring_loss", "+first_access_edge=5", MARKERS],
                                RING_LOSS_CHECKS, timeout_us=6000.0,
                                generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
@@ -69,7 +69,7 @@ def unit_cases(case_type, cases_dir):
 def ring_long_case(case_type, pause_us):
     # A pause of pause_us, then a drain of about 0.3 P and live records
     duration = (1.4 * pause_us + 400.0) / 0.9
-    return case_type(duration, 1.15e6, 19, ["+case=ring_long", "+first_access_edge=6",
+    return case_type(duration, 1.15e6, 19, ["+case=ring_long", "+first_access_edge=6", MARKERS,
                                             f"+ring_pause_us={pause_us:g}"], RING_LONG_CHECKS,
                      timeout_us=duration * 1.5 + 6000.0, generator=["--variant", "plain"])
 
@@ -89,7 +89,7 @@ def replay_cases(case_type, cases_dir):
             if any(line.startswith(step) for line in steps):
                 checks.append(check)
         cases["replay_" + path.stem[len("outbound_"):]] = case_type(
-            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4"], checks,
+            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", MARKERS], checks,
             timeout_us=15000.0, generator=["--variant", "pulses"], steps=steps)
     return cases
 

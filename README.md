@@ -21,6 +21,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
@@ -40,7 +41,10 @@ It runs the Verilator lint, the model's tests, the pin-plan check, the unit
 testbenches, the short top-level testbench cases, the synthesis of the whole
 design with packing for the device, and the planted-fault checks. `.ci/run`
 installs the packages it needs, checks that Yosys, nextpnr-ecp5, ecppack,
-Verilator and Icarus Verilog are present, and calls it.
+Verilator and Icarus Verilog are present, and calls it as
+`make -k -j 6 --output-sync=line test` with the cores shared out between
+the stages (`TOP_JOBS`, `UNIT_JOBS` and `MUTANT_JOBS`, see `.ci/run`). A
+plain `make test` runs the stages one after another.
 
 Other targets, run outside CI:
 
@@ -48,8 +52,9 @@ Other targets, run outside CI:
 |---|---|
 | `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
-| `make long LONG_US=n` | top-level testbench at 1,000,000 triggers per second per block |
-| `make test-top-units` | top-level cases of synchronization, the record ring, modes, clock monitors and the outbound protocol cases |
+| `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
+| `make coverage-top` | RTL line coverage of the short top-level cases |
+| `make test-top-units` | top-level cases of synchronization, the record ring, snapshots, histograms, clock monitors and the outbound protocol cases |
 | `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
@@ -72,6 +77,7 @@ parameters of the top level.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
 | Trigger identity, every counter equal to the model | all short cases, including a pause with output drops | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
@@ -105,15 +111,26 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
+* A link_clk reset in the few cycles between the end of a snapshot frame
+  and the release of its buffer sends that snapshot twice, the second time
+  with the next number (doc/modes.rst).
+* Calibration mode needs about 490 Mb/s of the link, not the plan's
+  400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
+* The histogram, snapshot and mode register units have been placed and
+  routed only alone, on one seed (doc/modes.rst).
 
 Not built yet:
 
 * SDRAM controller, the record and snapshot rings and pause ride-through
   beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
   SDRAM pins are placed and held idle.
-* Snapshot and calibration modes (the calibration record is not specified).
-* Sync marker checking, the marker and RESYNC registers and
-  resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low) and histograms.
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
+* Top-level cases of snapshot frames and histogram reads. Both pass their
+  unit benches (doc/modes.rst).
+* Place and route of the whole design with the clock monitors, which clock
+  small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
