@@ -2,7 +2,8 @@ Top-level cases of synchronization, the record ring, modes and clock monitors
 =============================================================================
 
 These cases run on the top-level testbench of "Top-level testbench" and use
-its models, checks and run sequence. Every expectation comes from the
+its models, checks and run sequence. Calibration frames are checked by the
+``calibration`` case of ``make test-top``. Every expectation comes from the
 interface specification ("Interface of the event-processing image"), the
 protocol model document ("Protocol models") and the reference model in
 ``model/``, never from the RTL. Each case adds its own settings after the
@@ -31,13 +32,13 @@ It builds the bench with the default outbound buffer of 16 KB into
    * - ``tb/top/unit_cases.py``
      - case table, required checks, translation of the protocol cases into bench steps
    * - ``tb/top/case_stimulus.py``
-     - stimulus variants, with the integrals, block triggers, histograms and replay pulse that the model predicts
+     - stimulus variants, with the block triggers, snapshots, histograms and replay pulse that the model predicts
    * - ``tb/top/tb_top_units.svh``
      - requests built at run time, counters, the trigger identity and the hooks into the frame checker and the run sequence
    * - ``tb/top/tb_top_sync.svh``
      - sync markers, reference loss, marker readings, RESYNC and the unsynchronized flag
    * - ``tb/top/tb_top_modes.svh``
-     - calibration frames, snapshot frames and histograms
+     - snapshot frames and histograms
    * - ``tb/top/tb_top_ring.svh``
      - reference loss while paused, and the long pause with its drain
    * - ``tb/top/tb_top_clocks.svh``
@@ -48,24 +49,23 @@ It builds the bench with the default outbound buffer of 16 KB into
      - crafted inputs that each new check must fail on
 
 
-Backplane model
----------------
+Backplane and reference loss
+----------------------------
 
-The bench now sends sync markers in every case, as the backplane does. A
-marker is 4 ticks wide and rises half a tick before the reference edge at
-which global time is a multiple of SYNC_PERIOD, from the first period after
-the zeroing pulse on. Global time counts reference ticks from the zeroing
-edge and goes on while the module has lost its reference. Cases that do not
-write SYNC_PERIOD get markers every 100,000 ticks (the reset value), so that
-streams longer than 1 ms stay synchronized.
+The cases use the backplane model of the bench (``+marker_period``). The sync
+cases set SYNC_PERIOD and the marker period to 2,000 ticks, and every other
+case sends markers at the reset value of SYNC_PERIOD, 100,000 ticks, so that
+a stream longer than one period stays synchronized. The bench notes the
+global time of every marker it sends and, while it follows local time, the
+local time of the tick that first samples it. Markers are numbered by the
+bench as in the module, from 1 after each return of the reference.
 
-A reference loss stops ``ref_clk_p`` low, and it restarts in phase with the
-reference grid. The bench drops its copy of local time 2 us after the stop
-and takes it up again at the first rising edge of the sample clock, which
-is local time 2 ("Clocks and resets", section "ADC sample clock"). Markers
-are numbered by the bench in the same way as in the module: from 1 after
-each return of the reference, counting the markers that it sent while it
-followed local time.
+A reference loss stops ``ref_clk_p`` low while backplane time and the markers
+run on. The bench drops its copy of local time 2 us after the stop and takes
+it up again at the second rising edge of the sample clock after the return,
+20 ns after the first, which is local time 2 ("Clocks and resets", section
+"ADC sample clock"). The first edge alone is not enough, because the pin can
+pulse once while the PLL relocks (see `Results`_).
 
 
 Cases
@@ -84,12 +84,9 @@ Cases
    * - ``rejoin``
      - 150 us, then a second stream of 150 us (seed 62), seed 12
      - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for about 10 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. The second stream must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
-   * - ``calibration``
-     - 250 us, seed 13
-     - CONTROL 3. Every frame must be of type 0x02 with 1 to 23 records of 64 bytes, the running count of record frames, the first 24 bytes of each record equal to the model's record and the 40 bytes of integrals equal to the model's sixteen integrals.
    * - ``snapshot``
      - 300 us, seed 14
-     - SNAPSHOT_DIVIDER 24 for both blocks, CONTROL 5. Every snapshot frame must have the specified header (block, 32 samples, flags 0, reserved zero, 1,048 payload bytes), a timestamp that is a block trigger of the model, and samples equal to the bench's own ADC samples from 8 before to 23 after the trigger sample. Snapshot numbers of a block must count on by one, and consecutive snapshots of a block must be exactly 25 block triggers apart. SNAPSHOT_FRAMES must equal the frames seen, SNAPSHOTS the frames seen plus SNAPSHOT_DROPS, and SNAPSHOTS one in every 25 triggers of the model, rounded either way.
+     - SNAPSHOT_DIVIDER 24 for both blocks, CONTROL 5. Every snapshot frame must have the specified header (block, 32 samples, flags 0, reserved zero, 1,048 payload bytes), a timestamp that is a block trigger which the model's snapshot choice (``chain.snapshot_choice``) takes, and samples equal to the bench's own ADC samples from 8 before to 23 after the trigger sample. Snapshot numbers of a block must count on by one, and consecutive snapshots of a block must be exactly 25 block triggers apart. SNAPSHOT_FRAMES must equal the frames seen, SNAPSHOTS the frames seen plus SNAPSHOT_DROPS, and SNAPSHOTS the number of snapshots that the model takes.
    * - ``histograms``
      - 100 us of arrivals, 800 us quiet, 100 us of arrivals, seed 15 and 115
      - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0.
@@ -166,17 +163,13 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 15 checks below fails.
+each of the 12 checks below fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Crafted input
-   * - ``calibration_match``
-     - a calibration frame whose integrals differ in bit 77
-   * - ``record_count``, ``padding``
-     - a calibration frame with a count of 24, and one with four bytes more than its record
    * - ``snapshot_samples``
      - a snapshot with one sample code off by one
    * - ``snapshot_header``
