@@ -78,7 +78,8 @@ largest record frame is 1,514 bytes on the wire including preamble and
 inter-frame gap, or 12.1 us. The largest frame of any type (a register
 response with a 1,500-byte payload) is 1,538 bytes, or 12.3 us. Because the running count covers every record frame, you
 find frames lost on the wire from a gap between the count of one frame plus
-its number of records and the count of the next.
+its number of records and the count of the next. A link_clk reset restarts
+the count at 0, so a count of 0 after a link outage is not a gap.
 
 Record
 ~~~~~~

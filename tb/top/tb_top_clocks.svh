@@ -63,10 +63,13 @@
     read_clocks("before", present, losses_before);
 
     wait_stream_fraction(40);
-    stop        = $realtime;
-    exempt_from = stop - LATENCY_LIMIT;
-    exempt_to   = stop + 200.0 * US;
-    phy_running = 1'b0;
+    stop            = $realtime;
+    exempt_from     = stop - LATENCY_LIMIT;
+    exempt_to       = stop + 200.0 * US;
+    cut_from        = stop;
+    cut_to          = stop + 300.0 * US;
+    running_restart = 1;
+    phy_running     = 1'b0;
     #(10.0 * US);
     phy_running = 1'b1;
     $display("tb: PHY clock stopped for 10 us, restarted at %0.3f us", now_us());
@@ -84,6 +87,7 @@
           : "no response within 300 us of the restart");
     $display("tb: link answered again %0.1f us after the PHY clock stopped", ($realtime - stop) / US);
     next_sequence = 1;
+    cut_to        = $realtime;
     read_clocks("after", present, losses_after);
     check("clock_losses", losses_after == losses_before + 1,
           $sformatf("CLOCK_LOSSES went from %0d to %0d over one PHY clock stop", losses_before,
