@@ -78,7 +78,8 @@ largest record frame is 1,514 bytes on the wire including preamble and
 inter-frame gap, or 12.1 us. The largest frame of any type (a register
 response with a 1,500-byte payload) is 1,538 bytes, or 12.3 us. Because the running count covers every record frame, you
 find frames lost on the wire from a gap between the count of one frame plus
-its number of records and the count of the next.
+its number of records and the count of the next. A link_clk reset restarts
+the count at 0, so a count of 0 after a link outage is not a gap.
 
 Record
 ~~~~~~
@@ -224,10 +225,13 @@ within SYNC_PERIOD + 2 ticks of the expected one, sets the unsynchronized
 flag and counts in SYNC_ERRORS. Invalid pulses count in SYNC_ERRORS and are
 otherwise ignored. While unsynchronized, every record and snapshot carries
 the unsynchronized flag and its timestamp is not valid, but records keep
-flowing in time order, because the merge uses local time.
+flowing in time order, because the merge uses local time. A record whose
+trigger came less than 100 us before the flag was set or cleared may carry
+either state, and every record of a later trigger carries the new one.
 
-Markers are numbered from 1 after the reference returns. To rejoin without a
-zeroing pulse:
+Markers are numbered from 1 after the reference returns. Only pulses of
+marker width are numbered, not the zeroing pulse or invalid pulses. To
+rejoin without a zeroing pulse:
 
 1. Read MARKER_NUMBER. The read latches the local time of that marker in
    MARKER_TIME_HIGH and MARKER_TIME_LOW.
@@ -564,7 +568,7 @@ Global registers
      - FRAMES_SENT
      - RO
      - 0
-     - record frames sent
+     - record frames sent, of type 0x01 or 0x02
    * - 0x0021
      - REQUESTS_RECEIVED
      - RO

@@ -57,6 +57,8 @@ module tb_top;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
+  bit      awaiting_restart = 1'b0;
+  int      wire_lost [2]    = '{0, 0};
   logic    adc_enable [2] = '{1'b1, 1'b1};
 
   int      show_limit = 5;
@@ -327,5 +329,12 @@ module tb_top;
   `include "tb_top_requests.svh"
   `include "tb_top_sequence.svh"
   `include "tb_top_selftest.svh"
+  `include "tb_top_units.svh"
+  `include "tb_top_sync.svh"
+  `include "tb_top_modes.svh"
+  `include "tb_top_ring.svh"
+  `include "tb_top_clocks.svh"
+  `include "tb_top_replay.svh"
+  `include "tb_top_unit_selftest.svh"
 
 endmodule

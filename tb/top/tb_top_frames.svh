@@ -92,6 +92,8 @@
       end
     end
 
+    if (!replay_frame_seen(frame))
+      return;
     if (!fcs_good(frame) && cut_from >= 0.0 && finish >= cut_from && finish <= cut_to) begin
       frames_cut++;
       check("frame_cut", frames_cut == 1, $sformatf("%0d frames cut off by the link reset", frames_cut));
@@ -130,7 +132,8 @@
         responses_received++;
       end
       default:
-        check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
+        if (!unit_frame(frame, finish))
+          check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
     endcase
   endfunction
 
@@ -212,7 +215,8 @@
 
     // Order across both blocks: time, then block A on a tie
     check("record_order", previous_block < 0 || $signed(time_field) > $signed(previous_time)
-          || (time_field == previous_time && previous_block == 0 && block == 1),
+          || (time_field == previous_time && previous_block == 0 && block == 1)
+          || order_exempt(record),
           $sformatf("block %0d time %0d after block %0d time %0d", block, $signed(time_field),
                     previous_block, $signed(previous_time)));
     previous_time  = time_field;
@@ -222,7 +226,7 @@
     latency = finish - birth;
     if (latency_handle != 0)
       $fdisplay(latency_handle, "%0d %0d %0.1f", block, $signed(time_field), latency / 1000.0);
-    if (birth >= exempt_from && birth <= exempt_to)
+    if ((birth >= exempt_from && birth <= exempt_to) || latency_exempt_record(record))
       latency_exempt++;
     else begin
       latency_count++;
@@ -245,7 +249,7 @@
     end
     found = -1;
     for (int index = expected_next; index < expected.size() && index < expected_next + 4096; index++)
-      if (expected[index] == record) begin
+      if (record_equal(expected[index], record)) begin
         found = index;
         break;
       end
@@ -257,6 +261,7 @@
     end
     check("record_match", 1);
     last_match = found;
+    record_matched(found, record, finish);
     for (int index = expected_next; index < found; index++)
       skip_expected(index);
     expected_next = found + 1;

@@ -498,12 +498,13 @@
                       value[block][0], total));
       // A frame that a link reset cut off counts either in RECORDS or in
       // DROPS_OUTPUT, as long as it counts once
-      check("counter_records_sent", value[block][1] >= received[block]
-            && value[block][1] <= received[block] + cut_records[block],
+      check("counter_records_sent", value[block][1] >= received[block] + wire_lost[block]
+            && value[block][1] <= received[block] + wire_lost[block] + cut_records[block],
             $sformatf("block %0d: RECORDS %0d, %0d records on the wire, %0d in a cut frame", block,
                       value[block][1], received[block], cut_records[block]));
       if (inexact_from[block] < 0.0)
-        check("output_drops", value[block][7] + value[block][1] - received[block] == missing[block],
+        check("output_drops", value[block][7] + value[block][1] - received[block] - wire_lost[block]
+              == missing[block],
               $sformatf("block %0d: DROPS_OUTPUT %0d, %0d records missing", block,
                         value[block][7], missing[block]));
 
@@ -538,7 +539,8 @@
     for (int index = expected_next; index < expected.size(); index++)
       skip_expected(index);
     expected_next = expected.size();
-    check("records_complete", missing[0] + missing[1] == 0 || run_case == "pause" || cut_from >= 0.0,
+    check("records_complete", missing[0] + missing[1] == 0 || run_case == "pause" || cut_from >= 0.0
+          || drops_allowed(),
           $sformatf("%0d + %0d records missing", missing[0], missing[1]));
   endfunction
 
@@ -621,16 +623,24 @@
 
     if (run_case == "checks")
       self_test();
+    if (run_case == "unit_checks")
+      unit_self_test();
     power_up();
     load_settings();
     wait_aligned();
+    if (unit_case())
+      unit_setup();
     start_stream();
 
     case (run_case)
       "pause":        pause_case();
       "reset":        reset_case();
       "domain_reset": domain_reset_case();
-      default:        sequence_case();
+      default:
+        if (unit_case())
+          unit_steps();
+        else
+          sequence_case();
     endcase
 
     // Wait for the stream to end and its records to leave
@@ -642,6 +652,8 @@
     $display("tb: stream done at %0.3f us", now_us());
 
     read_counters();
+    if (unit_case())
+      unit_finish();
     if (run_case == "normal")
       link_reset_case();
     finish_run();
