@@ -363,7 +363,9 @@ X + k + s - 1. The status word marks it in cycle X, in which the copy and its
 one-cycle delayed value differ, and for GUARD = k + s - 1 = 3 cycles after
 it. A word sampled in any cycle thus shows every event that carries the old
 set. In simulation the register file stops with an error when ``set_in_use``
-shows a set that the status word reports as neither active nor in use.
+shows a set that the status word reports as neither active nor in use. The
+weight-set bench (unit test document) drives events into layer 1 around the
+switch and fails without the guard, and also without its first cycle.
 
 The active bits are cleared at power-up only. A link_clk reset keeps them and
 invalidates the status copy.

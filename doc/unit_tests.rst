@@ -84,6 +84,26 @@ target, so ``make test`` runs them once.
      - its ``run.sh``, from the target
    * - ``tb/unit/link``
      - its ``run.sh``, from the target
+   * - ``tb/unit/weight_sets``
+     - its ``run.sh``, from the target
+
+The weight-set bench joins ``register_file`` to one ``nn_array`` and drives
+the register operations as the register engine issues them. It loads two
+random networks into the two sets, then commits 40 switches while events
+run back to back and 400 switches with the array idle and one event offered
+0 to 39 cycles after the commit, so that some events enter layer 1 within
+three cycles of the proc_clk switch (29 in the committed run, 9 of them with
+the old set after it). After every switch it writes the first words of the
+set it left, retrying while the answer is busy. It checks every result
+against the network of its set, the operation status, and the assertions of
+both units. It then runs twice with a fault planted in the in-use guard of
+the register file: with no guard, the register file's assertion reports a
+set that shows free under an event, and with the guard counter but without
+the cycle of the switch itself, which the guard left out before the array
+input was pipelined, a write lands in a set that an event carries and the
+array's assertion reports it. The hold of a commit after weight writes is not seen
+to fail here, because the settings copy alone delays the switch beyond the
+last write.
 
 ``tb/unit/capture`` has no run script and is not included.
 

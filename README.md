@@ -95,10 +95,9 @@ Misses:
 * The pipelined RTL (input credit, staged weight writes, activation tree,
   capture write register, settings and counter stages) has been timed only
   unit by unit, not yet placed and routed at full size.
-* No testbench runs a weight-set commit through the register file and the
-  array together, so the in-use guard and the hold of a commit after weight
-  writes rest on their derivation (doc/link.rst) and on simulation
-  assertions that no case reaches.
+* The top-level testbench commits no weight set. The unit bench that joins
+  the register file and one array covers the in-use guard, but not the hold
+  of a commit after weight writes, which no case can make fail.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. Every EBR read is followed by a fabric
   register instead.

@@ -99,7 +99,24 @@ longer waits for the read term on 240 flip-flops.
 | block_prepare, ceb2260 | 1,552 (1,605) | 264 | 1,903 (2,019) | 126 | 4 | 2 |
 | adc_capture, 54e9ac3 | 1,067 (1,061) | 114 (109) | 1,796 (1,727) | 48 | 0 | 0 |
 
-Not timed alone again: `register_file` and `link_config_copy` (counter
-stage, settings copy slices, field copies), which run only inside
-`link_engine`, and `energy_record`, which is unchanged. Hold was not
+`link_engine`, which holds the register file with its counter stage,
+settings copy slices and field copies, was timed with the real register
+engine by `make ooc UNIT=link_engine FREQ=167` on 0b44fd1 and on 92b44bd.
+link_clk misses 167 MHz in all four runs, on the same path from the receive
+queue's last-byte flag through the register engine's request parsing
+(6.19 ns on seed 1 before the change and on seed 2 after it). Neither unit
+on that path was changed here.
+
+| Unit | Clock | Target MHz | Seed | Before | After |
+|---|---|---|---|---|---|
+| link_engine | link_clk | 167 | 1 | 161.7 miss | 138.1 miss |
+| link_engine | link_clk | 167 | 2 | 154.0 miss | 161.6 miss |
+| link_engine | proc_clk | 167 | 1 | 174.6 | 200.0 |
+| link_engine | proc_clk | 167 | 2 | 180.0 | 188.0 |
+| link_engine | rx_clk | 167 | 1 | 200.7 | 189.8 |
+| link_engine | rx_clk | 167 | 2 | 203.5 | 200.3 |
+
+On seed 1 after the change the same path is 7.24 ns, because its register
+engine cells were placed further apart. `energy_record` is unchanged and
+was not timed again. Hold was not
 checked, because nextpnr-ecp5 does not report it.
