@@ -274,8 +274,8 @@ registers: the port register, the address decode, one copy per layer and one
 copy per memory, which nextpnr can place next to its EBR or LUT RAM. A write
 offered in link_clk cycle ``n`` is therefore in the memory from cycle
 ``n + 5``, for weights and biases alike. No write net drives more than the
-memories of one layer. The register file starts a commit no sooner than
-4 cycles after its last weight or bias write (link document, section
+memories of one layer. The register file starts a commit no earlier than
+cycle ``n + 5`` of its last weight or bias write (link document, section
 "Weight sets"), so every write of a set has landed before any event can take
 it. The weight and bias memories are written in link_clk, so writes land
 while proc_clk is in reset as well.

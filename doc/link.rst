@@ -338,11 +338,12 @@ uses and the two in-use bits. link_clk asks for it again and again with a
 request and an acknowledge, so every word was sampled after it was asked for.
 A commit sets the active bits at once, invalidates the copy, and is answered
 when a word asked for after the commit shows the named sets. A commit that
-is still waiting when proc_clk enters reset is answered at once. A commit
-starts no sooner than 4 link_clk cycles after the last weight or bias write.
-The array writes its memories on the fifth edge after ``weight_write``, so
-the active bits change only after every write of the set has landed, without
-any help from the latency of the settings copy.
+is still waiting when proc_clk enters reset is answered at once. A weight
+or bias write with ``weight_write`` high in link_clk cycle ``n`` is in the
+array's memory from cycle ``n + 5``, and a commit starts in that cycle at
+the earliest. The active bits therefore change only after every write of
+the set has landed, without any help from the latency of the settings
+copy.
 
 The in-use bits lag the array, so proc_clk also reports the old set as in
 use for a few cycles after every switch. The guard follows from the stages

@@ -519,10 +519,10 @@ module register_file
 
   assign bus_execute = execute_next;
 
-  // Hold a commit until the last weight or bias write has landed. The array
-  // writes its memories on the fifth link_clk edge after weight_write, so a
-  // commit that starts WRITE_SETTLE cycles later changes the active bits
-  // only after every write of the set is in place.
+  // Hold a commit until the last weight or bias write has landed. A word
+  // written in cycle n is in the array's memory from cycle n + 5, and the
+  // counter lets a commit start in that cycle at the earliest, so the
+  // active bits change only after every write of the set is in place.
   localparam int WRITE_SETTLE = 4;
 
   logic [2:0] write_settle;
