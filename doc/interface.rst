@@ -240,7 +240,7 @@ Outcome when requests meet
    * - Requests that meet
      - Outcome
    * - Block write to a weight set and a commit of that set
-     - Requests run one at a time in arrival order. A write after the commit hits the active set and is refused. A write before it completes first.
+     - Requests run one at a time in arrival order. A write after the commit hits the active set and is refused. A write before it is in the weight memory before the commit switches the set, because the commit waits for the write pipeline to empty.
    * - Counter read and a counter increment in the same cycle
      - The read returns the value before or after the increment. The order is free, and no increment is lost.
    * - Correction map write and a lookup of the same cell
