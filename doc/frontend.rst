@@ -369,13 +369,20 @@ estimate of 16 x 450 + 3,500 = 10,700. The preparation unit uses about
 normalization alone. It holds two EBRs for the queue and two for the tag
 FIFO. The leading-edge fit uses no multiplier.
 
-The front end meets 167 MHz on every seed. The preparation unit misses it on
-seed 4 by 0.01 ns. That path runs from the queue EBR, whose output leaves
+The front end meets 167 MHz on every seed. The preparation unit missed it
+on seed 4 by 0.01 ns. That path ran from the queue EBR, whose output leaves
 the array unregistered 4.26 ns after the clock, to a fabric register 14 rows
 away. Each EBR read is followed by two registers so that the first one can
 sit next to the array, which brought seeds 1 and 3 from 163.1 and 159.9 MHz
 to their present values. The EBR output register would remove the path, but
 Yosys does not use it when it maps a memory.
+
+Yosys also placed a collision bypass behind each queue EBR, a multiplexer
+per output bit and 116 flip-flops, for a read that meets a write, which the
+queue never does. With the queue memories marked ``no_rw_check`` the unit
+reaches 173.1 and 177.2 MHz on seeds 1 and 4 with ``make ooc`` (167.6 and
+178.8 MHz before, in the same flow), and its worst path is the
+normalization multiplier (runs/ooc-units.md).
 
 
 Verification
