@@ -59,10 +59,14 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the record or document that made it. The testbench and
-coverage figures come from runs on commit 8bc9669, whose RTL is that of this
-commit. The full-size place and route figures come from the netlist of
-commit aafac20, whose RTL differs from this commit only in two testbench
-parameters of the top level.
+coverage figures come from runs on commit 8bc9669, and the full-size place
+and route figures from the netlist of commit aafac20. The RTL has since been
+pipelined for timing (array input, weight writes, activations, capture FIFO,
+settings and counters). With the RTL of commit ceb2260, which later
+commits change only in comments, the five short top-level cases pass again
+(the `normal` case with 173 records exact, none missing, and at most
+21.0 us of latency), but coverage, the long run and the full-size runs have
+not been repeated.
 
 ### Met
 
