@@ -555,6 +555,13 @@ The merge wait is not added, because a record waits at most until the
 slowest older event of the other block is done, and that event is itself
 inside the same budget.
 
+The registers added for timing sit inside these rows. The capture FIFO's
+write register adds one sclk cycle (6.7 ns) to capture, and the transfer
+into the array adds 2 proc_clk cycles (16 ns) before the first layer, which
+the 762 cycles of the network row include. The activation tree, the
+weight-write stages, the settings slices and the counter stage add nothing
+to the path of an event.
+
 Link bandwidth
 ~~~~~~~~~~~~~~
 
