@@ -80,7 +80,7 @@ a write in the same cycle, which the frame schedule never does. With the
 buffer and queue memories marked `no_rw_check` (ceb2260) the path is the EBR
 output into its register, 5.58 ns on seed 2, and the preparation unit's worst
 path moved from its queue into the normalization multiplier. The router of
-the seed 2 run of 18ca31d needed 2,170 s to resolve congestion; the others
+the seed 2 run of 18ca31d needed 2,170 s to resolve congestion, and the others
 took a few minutes.
 
 Capture's gearing logic before the change was limited by the loop from the
