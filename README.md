@@ -96,6 +96,11 @@ Misses:
 * nextpnr-ecp5 reports no hold slack, so hold is unchecked.
 * Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
   on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The link engine alone with the real register engine misses 167 MHz on
+  link_clk (138.1 to 161.7 MHz on two seeds before and after the
+  pipelining), on a path from the receive queue into the register engine's
+  request parsing (runs/ooc-units.md). The correction map writes still reach
+  the energy stage without a register stage of their own.
 * The pipelined RTL (input credit, staged weight writes, activation tree,
   capture write register, settings and counter stages) has been timed only
   unit by unit, not yet placed and routed at full size.
