@@ -568,10 +568,11 @@ SDRAM
 ~~~~~
 
 The SDRAM is assumed to be a 16M x 32 SDR part with CAS latency 3 at
-100 MHz, 400 MB/s peak and about 300 MB/s after refresh and row changes. The
-record ring takes 48 MB of whole frames, about 1.9 s at the full record rate
-and 1 s in calibration mode. The snapshot ring takes the other 16 MB. The
-traffic during a drain is at most 190 MB/s.
+100 MHz, 400 MB/s peak. The record ring takes 48 MB of whole frames, about
+2.2 s at the full record rate and 0.9 s in calibration mode. The snapshot
+ring takes the other 16 MB. During a drain at the full rate the SDRAM
+carries at most 125 MB/s of reads and 22.4 MB/s of writes. The SDRAM
+document gives the controller, the rings and the interface timing budget.
 
 Clocks, resets and crossings
 ----------------------------
@@ -591,6 +592,8 @@ with the synchronizer and the bound on the routed delay:
      - capture, section "Clock crossings"
    * - records, settings copy, weight-set status, counters, PAUSE, requests
      - link, section "Clock crossings"
+   * - ring commands, read completions, read slots, SDRAM ready
+     - SDRAM, section "Clock crossings"
    * - weight and bias writes (dual-clock EBR), correction map writes
      - array, and ``energy_record``'s own gray-pointer FIFO
 
@@ -662,7 +665,9 @@ Where two figures of the specification disagree, the external one is kept.
   100 us bound is kept, so each block has 62 lanes and D = 208.
 * Time order and ride-through of link pauses conflict with the 100 us bound
   just after a pause. The ring drains at the link rate less the live rate, so
-  a pause of length P takes 230 / (1000 - 230) P = 0.3 P to drain at the
-  full record rate, and 0.67 P in calibration mode, and records born during
-  the drain wait behind the backlog. Time order and ride-through are kept,
+  a pause of length P takes 233.6 / (1000 - 233.6) P = 0.30 P to drain at
+  the full record rate, and records born during the drain wait behind the
+  backlog. In calibration mode the live traffic is 490 Mb/s with the frame
+  overhead, not 400 Mb/s, so the drain takes up to 0.96 P and not 0.67 P
+  (SDRAM document, section "Sizes and margins"). Time order and ride-through are kept,
   and the 100 us bound applies to records born once the ring is empty.

@@ -171,8 +171,10 @@ record frames at frame boundaries.
      - 16 x 32 samples, 2 bytes each, channel 0 first and oldest sample first, 12-bit code in bits 11-0
 
 A snapshot that finds the snapshot ring full or down is discarded and
-counted in SNAPSHOT_DROPS of its block. Snapshots do not enter the running
-record count or the trigger identity.
+counted in SNAPSHOT_DROPS of its block, and so is a snapshot that a
+reference loss cuts off while it is written into the ring. Snapshots that
+are already in the ring at a reference loss are lost without a count.
+Snapshots do not enter the running record count or the trigger identity.
 
 PAUSE
 ~~~~~
@@ -380,6 +382,8 @@ Outcome when requests meet
      - A frame closed while the link is paused, or while the record ring holds a frame, goes to the record ring, and frames leave the ring in order. A frame that finds the ring full or down is discarded and its records are counted in DROPS_OUTPUT of their blocks. Direct sending resumes only once the ring and every FIFO behind it are empty.
    * - Reference loss with frames in the record ring
      - The SDRAM loses refresh, so the ring is emptied. Every record of the stored frames is counted in DROPS_OUTPUT of its block. A frame that the transmitter has already started is sent whole.
+   * - Record frames and an SDRAM that is not ready
+     - The ring counts as down from power-up and from every reference loss until the SDRAM is initialized again, about 200 us after the reference returns (STATUS bit 7). A frame that would go to the ring meanwhile, because the link is paused, is discarded as for a full ring.
    * - Snapshot frames and record frames
      - At a frame boundary a waiting record frame or register response goes before a snapshot frame.
    * - Histogram read and an increment of the same bin

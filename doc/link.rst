@@ -16,16 +16,21 @@ Records flow through these units:
 2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record and
    written and read together, take them to link_clk.
 3. ``frame_assembler`` (link_clk) writes them into record frames in the
-   outbound buffer and hands complete frames to the transmitter as a byte
-   stream.
-4. ``link_arbiter`` picks a record frame or a register response at every frame
-   boundary, and ``mac_tx`` sends it.
+   outbound buffer and hands complete frames on as a byte stream.
+4. ``sdram_ring``, the outbound stage, passes each frame to the transmitter
+   or, while the link is paused or the record ring holds frames, through the
+   record ring in the SDRAM. It writes the running count into every record
+   frame as it leaves, and carries snapshot frames through their own ring.
+   The SDRAM document describes it.
+5. ``link_arbiter`` picks a register response, a record frame or a snapshot
+   frame at every frame boundary, and ``mac_tx`` sends it.
 
 Requests flow through ``mac_rx``, which checks every frame in rx_clk and
 hands good requests to the register engine in link_clk, and the engine works
 on ``register_file``. The other files are ``crc32.sv``, ``link_count_cross.sv``, ``link_count_source.sv``
-and ``link_counters.sv`` (counters), ``link_accounting.sv`` and
-``record_frame_tally.sv`` (accounting), ``link_config_copy.sv`` (settings copy)
+and ``link_counters.sv`` (counters), ``link_accounting.sv`` (accounting),
+``ring_registers.sv`` (RING_FRAMES, RING_PEAK and SNAPSHOT_FRAMES),
+``link_config_copy.sv`` (settings copy)
 and ``link_status_fetch.sv`` (weight set status).
 
 
@@ -108,6 +113,26 @@ is synchronous to the clock in the second column.
      - in
      - 2 x 32
      - CAPTURE_STATUS, each bit synchronized on its own
+   * - ref_clk, ref_rst
+     - own
+     - in
+     - 1 each
+     - SDRAM controller and the ref_clk side of the rings
+   * - snapshot_valid, snapshot_byte, snapshot_last, snapshot_ready
+     - link_clk
+     - in, in, in, out
+     - 1, 8, 1, 1
+     - snapshot frames from payload byte 0, into the snapshot ring
+   * - snapshot_discarded, snapshot_block
+     - link_clk
+     - out
+     - 1, 1
+     - one cycle for each snapshot discarded at a full or down snapshot ring, with its block
+   * - sdram_cke to sdram_dq_drive, sdram_dq_in
+     - ref_clk
+     - out, in
+     - 27 + 32 + 1, 32
+     - command, address, masks, write data and output enable towards ``sdram_io``, and the read data from it
    * - txd, tx_en, tx_er
      - link_clk
      - out
@@ -196,8 +221,14 @@ Transmit
 At every frame boundary the arbiter sends a waiting register response, unless
 the previous frame was a response and a record frame is waiting. A response
 therefore waits behind at most one record frame, and at most one response is
-sent between two record frames. Record frames go to DEST_MAC, responses to
-the source address of their request.
+sent between two record frames. A snapshot frame goes only when neither a
+response nor a record frame waits. Record and snapshot frames go to
+DEST_MAC, responses to the source address of their request.
+
+The arbiter chooses from registered flags, and the MAC starts the chosen
+frame only while its source still offers it. The outbound stage withdraws a
+record frame that has not started when a pause sends it to the ring, or
+when a reference loss empties the slot that held it.
 
 ``mac_tx`` sends seven 0x55 bytes, the SFD, the destination and source
 addresses, EtherType 0x88B5, the payload, zeros up to 46 payload bytes and
@@ -464,14 +495,15 @@ closed holds every record written before it closed and none written after
 it reopened. Two such snapshots in a row settle the tally, and the records
 written and never read are the ones that the reset discarded.
 
-The records sent per block come from ``record_frame_tally``, which follows
-the payload of every record frame that the transmitter takes and reports
-the records of each block with the last byte of the frame. The frame type
-gives 24 or 64 bytes per record, and bit 0 of record byte 11 the block.
-Because it reports at the end of the frame, the records of a frame that a
-link_clk reset cuts off are counted in DROPS_OUTPUT, where the interface
-document counts them in RECORDS. ``drop_add`` from the outbound path is an
-input of the accounting and tied to zero until the record ring exists.
+The records sent per block come from the outbound stage, which follows the
+payload of every record frame that the transmitter takes and reports the
+records of each block with the last byte of the frame. The frame type gives
+24 or 64 bytes per record, and bit 0 of record byte 11 the block. Because it
+reports at the end of the frame, the records of a frame that a link_clk
+reset cuts off are counted in DROPS_OUTPUT, where the interface document
+counts them in RECORDS. ``drop_add`` from the outbound stage carries the
+records of frames discarded at a full or down ring and of a ring emptied by
+a reference loss.
 
 
 Resets
@@ -485,7 +517,7 @@ Resets
    * - proc_rst
      - Merge heads, output stages and outbound FIFOs are cleared. Their records are counted in DROPS_OUTPUT and the events inside the chains in DROPS_RESET. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
    * - link_rst
-     - Registers, the active sets and the counters are kept. The outbound buffer is emptied, its records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
+     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
    * - rx_rst
      - The frame being received is lost and so are the requests waiting in the ring. A request that is being handed to the engine is finished first, and the receive side restarts behind it.
 
@@ -544,6 +576,10 @@ Clock crossings
      - any, link_clk
      - two-stage synchronizer per bit
      - quasi-static, fields may tear
+   * - ring commands, completions, slot words, SDRAM ready
+     - link_clk, ref_clk
+     - see the SDRAM document, section "Clock crossings"
+     -
 
 The settings, status word and PAUSE quanta paths are unconstrained in
 nextpnr and must be bounded in the routed delays.

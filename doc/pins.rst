@@ -134,12 +134,13 @@ MDC is held low, because the PHY is run with its strap settings. The PHY
 reset is held low for the first 2\ :sup:`20` osc_clk cycles, about 17 ms at
 62 MHz, against an assumed PHY requirement of at most 10 ms.
 
-The SDRAM pins are idle: CKE low, CS_N, RAS_N, CAS_N and WE_N high, bank and
-address 0 and all masks high. The data bus is held in high impedance through
-instantiated bidirectional buffers with the output disabled. The SDRAM clock
-runs from power-up through an ODDRX1F on sdram_clk, because the part needs a
-stable clock with CKE low before its initialization, and because this lets
-place and route time the clock pin path now. The SDRAM outputs use
+The SDRAM controller drives every SDRAM pin through an I/O cell register
+(``sdram_io``): command, address and masks through ODDRX1F cells on
+ref_clk, and the data bus through an ODDRX1F, an instantiated BB buffer and
+an IDDRX1F on ref_clk per pin. The SDRAM clock runs from power-up through an
+ODDRX1F on sdram_clk, because the part needs a stable clock before its
+initialization. The SDRAM document gives the timing budget. The SDRAM
+outputs use
 ``DRIVE=8`` and ``SLEWRATE=FAST``. Trellis sets a drive strength only on
 3.3 V pins, so the 2.5 V outputs keep the default.
 

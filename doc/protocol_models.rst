@@ -554,7 +554,8 @@ The steps between ``trigger`` and ``drain`` must finish while the event is
 still in the array, at least 4 x D = 6.7 us, so send them back to back. A
 counterexample that needs two things in one cycle (a reference loss as the
 MAC takes the ring head, a commit as proc_clk leaves reset) is reached with
-``sweep``. A top-level testbench cannot place it on an exact cycle, and
-these cases belong in a unit testbench of the outbound path as well.
+``sweep``. A top-level testbench cannot place it on an exact cycle, so the
+ring bench of the SDRAM document replays every outbound case at the unit
+level as well, once for each delay of its sweep.
 ``formal/replay_cases.py`` checks every case against the rules at the frame
 level and prints ``N passed, M failed``.

@@ -110,11 +110,16 @@ the simulation crashes, reaches its simulated or wall-clock time limit,
 prints no summary, reports an RTL assertion (``%Error``) or leaves a required
 check unreported.
 
-The short build sets three top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
+The short build sets four top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
 16 and ``CAPTURE_SETTLE_WORDS`` 64, because with the RTL defaults the lane
 training alone takes about 3.2 ms of simulated time. ``OUTBOUND_BUFFER_LOG2``
-is 9 (2 KB), so that the pause case overflows the buffer within 150 us. The
-long case keeps all three defaults.
+is 9 (2 KB), and ``RING_FRAME_LIMIT`` is 8, so that the pause case fills the
+record ring within 150 us and makes output drops. The long case keeps all
+four defaults.
+
+The SDRAM pins drive ``tb/common/sdram_model.sv``, the part model of the
+SDRAM document, with its assumed board delays. It initializes in the 200 us
+of the RTL default, which pass during the lane training.
 
 
 Stimulus
@@ -308,6 +313,8 @@ Checks
      - after a link_clk reset, a repeat of the last request is rejected with expected number 0, and an empty request with number 0 is executed
    * - ``pause_quiet``, ``pause_resume``, ``pause_drops``
      - no frame starts from 13 us after a PAUSE until a PAUSE of 0 quanta, the first frame follows that resume within 15 us, and the pause was long enough to make output drops
+   * - ``sdram_timing``
+     - the SDRAM model reported no timing violation
    * - ``outage_seen``, ``realign``
      - STATUS bit 2 clears while ADC A is silent, and STATUS bits 3 to 0 return afterwards
 

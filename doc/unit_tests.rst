@@ -84,6 +84,8 @@ target, so ``make test`` runs them once.
      - its ``run.sh``, from the target
    * - ``tb/unit/link``
      - its ``run.sh``, from the target
+   * - ``tb/unit/sdram``
+     - its ``run.sh``, from the target: the SDRAM controller with nine planted faults and the rings (SDRAM document, section "Verification")
 
 ``tb/unit/capture`` has no run script and is not included.
 

@@ -111,6 +111,8 @@ module outbound_ring #(
   word_t             read_pointer;
   logic [24:0]       used_words;
   logic [23:0]       stored;
+  logic [23:0]       stored_next;
+  logic              stored_zero;
   logic [23:0]       unread;
   logic [1:0][31:0]  stored_records;
   logic              read_in_flight;
@@ -158,9 +160,9 @@ module outbound_ring #(
   logic issue_snapshot_read;
   logic port_idle;
 
-  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored == 0 &&
+  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
                             out_state == OUT_IDLE;
-  assign to_ring          = intake == IN_IDLE && frame_valid && (paused || stored != 0);
+  assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
   assign port_idle        = port == PORT_FREE && !flush;
 
   assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
@@ -440,7 +442,14 @@ module outbound_ring #(
     end
 
   assign ring_frames       = stored;
-  assign ring_holds_frames = stored != 0;
+  assign ring_holds_frames = !stored_zero;
+
+  // A ring write counts as stored from its first command, and leaves the
+  // count when the MAC takes it from its slot. The zero flag is registered
+  // with the count, because it decides the route in the same cycle as the
+  // MAC start.
+  assign stored_next = flush ? 24'd0 :
+                       stored + 24'(start_record_write && command_fire) - 24'(take_slot);
 
   // Changes of the ring counts in this cycle
   logic [24:0]      used_delta_add;
@@ -470,6 +479,7 @@ module outbound_ring #(
       read_pointer            <= '0;
       used_words              <= '0;
       stored                  <= '0;
+      stored_zero             <= 1'b1;
       unread                  <= '0;
       stored_records          <= '0;
       read_in_flight          <= 1'b0;
@@ -492,6 +502,9 @@ module outbound_ring #(
       descriptor_word         <= '0;
       tx_count                <= '0;
     end else begin
+      stored      <= stored_next;
+      stored_zero <= stored_next == 0;
+
       // Ring up and down
       if (flush)
         ring_up <= 1'b0;
@@ -584,7 +597,6 @@ module outbound_ring #(
         write_pointer  <= '0;
         read_pointer   <= '0;
         used_words     <= '0;
-        stored         <= '0;
         unread         <= '0;
         stored_records <= '0;
         read_in_flight <= 1'b0;
@@ -600,9 +612,6 @@ module outbound_ring #(
         if (snapshot_slot_state != SLOT_SENDING)
           snapshot_slot_state <= SLOT_FREE;
       end else begin
-        // A ring write counts as stored from its first command, and leaves
-        // the count when the MAC takes it from its slot
-        stored <= stored + 24'(start_record_write && command_fire) - 24'(take_slot);
         unread <= unread + 24'(close_record) - 24'(record_read_fire);
         used_words <= used_words + used_delta_add - used_delta_free;
         for (int b = 0; b < 2; b++)

@@ -20,8 +20,8 @@ module sdram_model #(
   parameter real T_HZ       = 5.4,
   parameter real T_IS       = 1.5,
   parameter real T_IH       = 0.8,
-  // Assumed board: FPGA clock-to-output and flight to the part, and flight
-  // back to the FPGA, the same for every pin
+  // Assumed board: FPGA clock-to-output and flight to the part, the same
+  // for every pin, and flight back to the FPGA
   parameter real BOARD_IN   = 5.3,
   parameter real BOARD_OUT  = 0.8,
   // Words held, the rest of the address is kept as a tag
@@ -41,22 +41,26 @@ module sdram_model #(
 
   localparam real NS = 1000.0;
 
-  // Pins as the part sees them, after the board delay
-  logic        ck_pin   = 1'b0;
-  logic        cke_pin  = 1'b0;
-  logic [3:0]  cmd_pin  = 4'b1111;
-  logic [1:0]  ba_pin   = '0;
-  logic [12:0] a_pin    = '0;
-  logic [3:0]  dqm_pin  = '1;
-  logic [31:0] dq_pin   = '0;
+  // Pins as the part sees them. The clock and every input have the same
+  // board delay, so the model takes them as they are and adds that delay
+  // to its read data instead.
+  logic        ck_pin;
+  logic        cke_pin;
+  logic [3:0]  cmd_pin;
+  logic [1:0]  ba_pin;
+  logic [12:0] a_pin;
+  logic [3:0]  dqm_pin;
+  logic [31:0] dq_pin;
 
-  always @(ck)                        ck_pin  <= #(BOARD_IN * NS) ck;
-  always @(cke)                       cke_pin <= #(BOARD_IN * NS) cke;
-  always @(cs_n, ras_n, cas_n, we_n)  cmd_pin <= #(BOARD_IN * NS) {cs_n, ras_n, cas_n, we_n};
-  always @(ba)                        ba_pin  <= #(BOARD_IN * NS) ba;
-  always @(a)                         a_pin   <= #(BOARD_IN * NS) a;
-  always @(dqm)                       dqm_pin <= #(BOARD_IN * NS) dqm;
-  always @(dq)                        dq_pin  <= #(BOARD_IN * NS) dq;
+  assign ck_pin  = ck;
+  assign cke_pin = cke;
+  assign cmd_pin = {cs_n, ras_n, cas_n, we_n};
+  assign ba_pin  = ba;
+  assign a_pin   = a;
+  assign dqm_pin = dqm;
+  assign dq_pin  = dq;
+
+  localparam real ROUND_TRIP = BOARD_IN + BOARD_OUT;
 
   // Violations, counted and reported by name
   int violations = 0;
@@ -123,21 +127,44 @@ module sdram_model #(
   endfunction
 
   // Read pipeline, one entry per clock edge
-  bit          read_pipe  [CAS_LATENCY];
-  logic [31:0] data_pipe  [CAS_LATENCY];
-  bit          driving    = 1'b0;
+  bit          read_pipe  [CAS_LATENCY + 1];
+  logic [31:0] data_pipe  [CAS_LATENCY + 1];
   logic [31:0] drive_data = '0;
   bit          output_on  = 1'b0;
 
   assign dq = output_on ? drive_data : 'z;
 
   initial
-    for (int i = 0; i < CAS_LATENCY; i++)
+    for (int i = 0; i <= CAS_LATENCY; i++)
       read_pipe[i] = 1'b0;
 
   function automatic logic [31:0] garbage(input logic [31:0] word);
     return ~word ^ 32'h5A5A_0F0F;
   endfunction
+
+  // Drive a read word one clock after its CAS latency. With the round trip
+  // of the board the word reaches the FPGA that much later, and every
+  // change of the bus then falls inside one clock period, so one process
+  // per edge drives it. The parameters must keep
+  // T_CK <= T_AC + ROUND_TRIP and T_OH + ROUND_TRIP < 2 T_CK.
+  event        drive_event;
+  bit          due;
+  logic [31:0] due_word;
+
+  always @(drive_event) begin : drive_process
+    logic [31:0] word;
+    word = due_word;
+    if (due) begin
+      #((T_AC + ROUND_TRIP - T_CK) * NS);
+      drive_data = word;
+      output_on  = 1'b1;
+      #((T_OH - T_AC + T_CK) * NS);
+      drive_data = garbage(word);
+    end else if (output_on) begin
+      #((T_HZ + ROUND_TRIP - T_CK) * NS);
+      output_on = 1'b0;
+    end
+  end
 
   // Take one command on every rising edge
   always @(posedge ck_pin) begin : edge_process
@@ -161,17 +188,10 @@ module sdram_model #(
     write_edge    = 1'b0;
 
     // Shift the read pipeline and drive the word whose latency is up
-    if (driving)
-      drive_data <= #((T_OH + BOARD_OUT) * NS) garbage(drive_data);
-    if (read_pipe[CAS_LATENCY - 1]) begin
-      driving = 1'b1;
-      output_on <= #((T_OH + BOARD_OUT) * NS) 1'b1;
-      drive_data <= #((T_AC + BOARD_OUT) * NS) data_pipe[CAS_LATENCY - 1];
-    end else if (driving) begin
-      driving = 1'b0;
-      output_on <= #((T_HZ + BOARD_OUT) * NS) 1'b0;
-    end
-    for (int i = CAS_LATENCY - 1; i > 0; i--) begin
+    due      = read_pipe[CAS_LATENCY];
+    due_word = data_pipe[CAS_LATENCY];
+    -> drive_event;
+    for (int i = CAS_LATENCY; i > 0; i--) begin
       read_pipe[i] = read_pipe[i - 1];
       data_pipe[i] = data_pipe[i - 1];
     end

@@ -30,7 +30,7 @@ module link_tb;
   logic ref_rst   = 1'b1;
 
   always #5000 ref_clk = ~ref_clk;
-  always @(ref_clk) sdram_clk <= #6000 ref_clk;
+  always @(ref_clk) sdram_clk <= #1000 !ref_clk;
   initial #200000 ref_rst = 1'b0;
 
   logic proc_rst = 1'b1;

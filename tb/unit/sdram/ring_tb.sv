@@ -26,8 +26,10 @@ module ring_tb;
       end
     end
 
+  // A delay of 6 ns is more than half a period, so it is made as the
+  // inverted clock 1 ns late
   always @(ref_clk)
-    sdram_clk <= #6000 ref_clk;
+    sdram_clk <= #1000 !ref_clk;
 
   // Checks by name
   int passed = 0;

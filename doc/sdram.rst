@@ -1,0 +1,413 @@
+SDRAM controller and rings
+==========================
+
+The SDRAM holds two rings. The record ring rides out link pauses: while the
+link is paused, or while the ring still holds frames, every record frame
+goes into it and leaves from it in order. The snapshot ring carries every
+snapshot frame, so that snapshots never delay records. The ring pointers,
+counts and routing live in link_clk (``outbound_ring``), and the controller
+and the order of SDRAM commands in ref_clk (``sdram_ring_port`` and
+``sdram_controller``). ``sdram_ring`` joins them with two ``cdc_fifo`` and
+two dual-clock slot memories, and ``sdram_io`` holds the I/O cells in the
+top level.
+
+
+The part
+--------
+
+No part is chosen yet. The controller is written for a 16M x 32 SDR SDRAM
+(4 banks, 8,192 rows, 512 columns, 64 MB) at 100 MHz with CAS latency 3.
+The figures below are assumed until the part is chosen, and the controller
+parameters and the testbench model take them from this table.
+
+.. list-table:: Assumed part figures
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+     - Controller, ref_clk cycles of 10 ns
+   * - CAS latency
+     - 3 cycles at 100 MHz
+     - 3
+   * - tRCD, ACTIVE to READ or WRITE
+     - 18 ns
+     - 2
+   * - tRP, PRECHARGE to ACTIVE or REFRESH
+     - 18 ns
+     - 2
+   * - tRAS, ACTIVE to PRECHARGE
+     - 42 ns to 100 us
+     - 5, and a row is never open longer than a refresh interval
+   * - tRC, ACTIVE to ACTIVE
+     - 60 ns
+     - 6
+   * - tRFC, REFRESH to ACTIVE or REFRESH
+     - 66 ns
+     - 7
+   * - tWR, last write data to PRECHARGE
+     - 12 ns
+     - 2
+   * - tMRD, mode register to the next command
+     - 2 cycles
+     - 2
+   * - Refresh
+     - 8,192 rows in 64 ms, one REFRESH every 7.8125 us
+     - one every 760 cycles
+   * - Power-up wait with a stable clock
+     - 200 us
+     - 20,000
+   * - tAC, clock to read data, CAS latency 3
+     - 5.4 ns at most
+     -
+   * - tOH, read data held after the next clock
+     - 2.5 ns at least
+     -
+   * - tHZ, clock to high impedance after a read
+     - 5.4 ns at most
+     -
+   * - tIS and tDS, input setup
+     - 1.5 ns
+     -
+   * - tIH and tDH, input hold
+     - 0.8 ns
+     -
+
+
+Controller
+----------
+
+``sdram_controller`` runs in ref_clk. After ref_rst it raises CKE with the
+clock already running, waits 20,000 cycles, precharges all banks, issues
+eight refreshes and loads the mode register with burst length 1,
+sequential order, CAS latency 3 and single-word writes (0x030). It then
+sets ``ready``, which is STATUS bit 7.
+
+Every access is one word. A request is taken when the row of its address
+is open in its bank and tRCD has passed, so consecutive words of a row go
+at one per cycle, and each READ or WRITE names its own column. Only one row
+is open at a time. A request for another row closes the open row (after
+tRAS and tWR) and opens the new one (after tRP, tRC and tRFC). A refresh is
+requested every 760 cycles and is served before the next request: the row
+is closed and the REFRESH follows. The longest wait behind a row that must
+close is 7 cycles, so the interval stays below 7.8125 us. A WRITE waits 7
+cycles after a READ, so that the part has released the bus before the
+controller drives it.
+
+The word address is bank (bits 23-22), row (bits 21-9) and column (bits
+8-0).
+
+.. list-table:: Controller ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - request_valid, request_write, request_address, request_wdata
+     - in
+     - one word access, held until request_ready
+   * - request_ready
+     - out
+     - the access is issued in this cycle
+   * - read_valid, read_data
+     - out
+     - read words in request order, 8 cycles after the READ
+   * - ready
+     - out
+     - initialization done
+   * - sdram_cke ... dq_drive, dq_in
+     - out, in
+     - registered command, address, masks and data towards ``sdram_io``
+
+I/O cells
+~~~~~~~~~
+
+Command, address, CKE and masks leave through ODDRX1F cells on ref_clk
+with both data inputs tied together, and the SDRAM clock through an
+ODDRX1F on sdram_clk. The data pins have an ODDRX1F for the output, a BB
+buffer and an IDDRX1F on ref_clk for the input, packed into one IOLOGIC
+site per pin. Every pin of the interface is therefore launched or taken in
+its I/O cell, and the budget below does not depend on placement. The output
+enable of the data pins comes from a fabric register. It turns on one
+cycle before a write can reach the pins and turns off at the READ, so its
+path has a whole cycle.
+
+A READ leaves the controller's register in cycle 0, the ODDRX1F in cycle 1,
+and its word is taken by the IDDRX1F at the rising edge of cycle 6 and
+reaches ``read_data`` in cycle 8.
+
+
+Interface timing budget
+-----------------------
+
+The SDRAM clock comes from CLKOS2 of the main PLL, which has the VCO and
+the feedback of ref_clk. ``SDRAM_PHASE_STEPS`` of ``clock_reset`` delays it
+in steps of 250 ps, and the top level sets 24 steps, so the SDRAM clock
+rises 6.0 ns after ref_clk. The FPGA and board figures are assumed, like the
+part's.
+
+.. list-table:: Assumed FPGA and board figures
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+   * - Output cell clock-to-pad, LVCMOS33, 8 mA, fast slew
+     - 2.5 to 4.5 ns
+   * - Skew between an output cell on ref_clk and the clock cell on sdram_clk, both in bank 4, with the clock trees
+     - 0.5 ns
+   * - The same for the data cells in bank 6
+     - 1.0 ns
+   * - Input cell setup and hold at the pin, no input delay
+     - 0.5 ns and 1.0 ns
+   * - Flight time, every trace
+     - 0.8 ns, matched within 0.2 ns
+
+Commands, addresses and write data are launched by a ref_clk edge and
+taken by the SDRAM clock edge 6.0 ns later. Because the clock pin has the
+same kind of output cell, its clock-to-pad cancels and only the skew and
+the trace mismatch remain.
+
+.. list-table:: Budget at the SDRAM pins
+   :header-rows: 1
+
+   * - Path
+     - Setup margin
+     - Hold margin
+   * - Command and address (bank 4)
+     - 6.0 - 0.5 - 0.2 - 1.5 = 3.8 ns
+     - 10.0 - 6.0 - 0.5 - 0.2 - 0.8 = 2.5 ns
+   * - Write data and masks (bank 6)
+     - 6.0 - 1.0 - 0.2 - 1.5 = 3.3 ns
+     - 10.0 - 6.0 - 1.0 - 0.2 - 0.8 = 2.0 ns
+
+Read data comes back through the full clock-to-pad of the clock cell and
+two flight times. Counted from the ref_clk edge that launches the READ from
+the ODDRX1F, the word is valid at the FPGA pins from
+6.0 + 4.5 + 1.0 + 30 + 5.4 + 1.0 = 47.9 ns (latest clock and data) to
+6.0 + 2.5 + 0.6 + 40 + 2.5 + 0.6 = 52.2 ns (earliest clock and data). The
+IDDRX1F takes it on the rising edge at 50 ns.
+
+.. list-table:: Budget at the FPGA pins
+   :header-rows: 1
+
+   * - Path
+     - Setup margin
+     - Hold margin
+   * - Read data, taken at 50 ns
+     - 50.0 - 0.5 - 47.9 - 0.5 = 1.1 ns
+     - 52.2 - 50.0 - 0.5 - 1.0 = 0.7 ns
+
+The read window is 4.3 ns wide and its centre lies at 50.05 ns, so 24 steps
+is the best setting for reads, and the command paths keep more than 2 ns on
+either side. Every step of 250 ps moves the read window by the same amount,
+and a different part or board needs the sum above done again with its own
+figures. The I/O figures of the FPGA have not been checked against the
+device data sheet in this project.
+
+
+Rings
+-----
+
+The record ring takes words 0 to 0xBFFFFF (48 MB) and the snapshot ring the
+16 MB behind it. Each frame is stored whole, as a descriptor word followed by
+its payload words, payload byte 0 in bits 31-24. The descriptor holds the
+frame length in bytes (bits 26-16) and its records of block B (bits 15-8)
+and block A (bits 7-0). A frame wraps from the end of its ring to the start.
+
+.. list-table:: Ring state in link_clk
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - write pointer, read pointer
+     - word offset of the next frame to write, and of the oldest frame not yet read
+   * - used words
+     - words of frames written and not yet read back
+   * - stored count
+     - record frames on the ring side: being written, in the command FIFO, in the SDRAM, in a read slot or waiting for the MAC. RING_FRAMES, and STATUS bit 8 while not zero
+   * - stored records
+     - records of each block in the stored frames
+   * - unread count
+     - frames written and not yet read
+
+Routing
+~~~~~~~
+
+The rules are those of the protocol model document, section "Outbound
+record path". The outbound buffer of the frame assembler serves as the
+bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
+while the link is not paused and the stored count is 0. While the link is
+paused or the stored count is not 0, the head frame goes to the ring
+instead: it is written if the ring is up, has room for the longest frame
+(385 words) and holds fewer frames than the limit, and is otherwise
+discarded with its records added to DROPS_OUTPUT. A frame that waits for
+neither stays in the buffer, so a frame that is ready when a pause begins
+goes to the ring behind nothing.
+
+A ring write sends a start command with the ring address, the payload
+words packed from the byte stream, and the descriptor with the length and
+the records of each block counted as the bytes passed. The stored count
+rises with the start command. The write pointer, the used words, the unread
+count and the stored records move when the descriptor is pushed.
+
+Reads
+~~~~~
+
+A read is issued for the oldest unread frame when no write holds the
+command FIFO, no other read of the ring is in flight and the next read slot
+is free. The read returns the descriptor first and then the payload into
+the slot, and a completion with the descriptor crosses back to link_clk.
+Only then is the next frame's address known, so one read per ring is in
+flight at a time. The record ring has two slots of 512 words, so the next
+frame is read while one is sent, and the snapshot ring one. A slot is free
+again when the last byte of its frame has left.
+
+When the MAC starts a frame from a slot, the stored count and the stored
+records fall by that frame. At a frame boundary a slot frame and a frame
+for the MAC from the assembler never meet, because the assembler frame
+needs a stored count of 0.
+
+Reference loss
+~~~~~~~~~~~~~~
+
+The ring is down until both FIFO ports are open and ``ready`` has been seen
+in link_clk. A ref_clk reset always closes both ports, and link_clk flushes
+the rings in the first cycle in which either port is seen closed: the
+stored records are reported as output drops, and every pointer and count
+returns to 0. In that cycle no frame is taken from a slot. A slot frame that
+the MAC has already started is sent whole. A ring write that the flush cuts
+off is discarded, and its records are reported once its last byte has
+passed. A completion that arrives while the ring is down was issued before
+the flush and is dropped. The ring comes up again once the ports have
+reopened and the controller has initialized the part again, 200 us after
+the reference returns.
+
+Frames towards the MAC
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bytes 4-7 of every record frame are replaced by the running count as the
+frame leaves, the records in all record frames that the transmitter started
+since link_rst. The records of each block are counted from the frame
+itself and reported with its last byte (``records_sent``). Snapshot frames
+go to the arbiter's snapshot port, which has the lowest priority, and each
+one that leaves counts in SNAPSHOT_FRAMES.
+
+.. list-table:: Ring registers (``ring_registers``, extension slave 2)
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Source
+   * - 0x0048
+     - RING_FRAMES
+     - stored count
+   * - 0x0049
+     - RING_PEAK
+     - largest stored count since the last read of RING_PEAK, which restarts it from the present count
+   * - 0x004A
+     - SNAPSHOT_FRAMES
+     - snapshot frames whose last byte left, cleared at power-up only
+
+
+Sizes and margins
+-----------------
+
+At the full record rate of both blocks (800,000 records per second, at most
+200,000 frames per second) a frame in the ring costs its payload and a
+descriptor word, at most 800,000 x 24 + 200,000 x 16 = 22.4 MB/s. The
+50.3 MB of the record ring last 2.2 s. Calibration records of 64 bytes need
+54.4 MB/s, and the ring lasts 0.9 s.
+
+The live traffic on the wire at the full rate is at most 233.6 Mb/s, so a
+pause of length P drains in at most 233.6 / (1000 - 233.6) P = 0.30 P. With
+calibration records it is 490 Mb/s with the frame overhead, and the drain
+takes at most 0.96 P, not the 0.67 P that the plan gives for 400 Mb/s
+without the overhead. ``model/rate.py`` follows every frame of a 10 ms pause
+at the full rate through the bypass and the ring (``model/ring.py``): time
+order and the record count hold, and the ring drains in 0.28 P, or 0.89 P
+with calibration records (``python3 -m model.rate --seconds 2``).
+
+The controller moves one word per cycle within a row, 400 MB/s. Refresh
+takes 1 % of the cycles, and every ring command costs up to about 20 cycles
+for its row change and the descriptor. During a drain at the full rate the
+SDRAM carries at most 125 MB/s of reads and 22.4 MB/s of writes. In the
+ring bench a drain of 150 frames of 1 to 61 records used 98.3 % of the
+link.
+
+The command FIFO has 16 entries and the completion FIFO 4. Both are
+``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
+
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Method
+     - Bound
+   * - ring commands and write words, 34 bits
+     - link_clk, ref_clk
+     - ``cdc_fifo``, 16 entries
+     - gray pointers
+   * - read completions, 34 bits
+     - ref_clk, link_clk
+     - ``cdc_fifo``, 4 entries
+     - gray pointers
+   * - slot words
+     - ref_clk, link_clk
+     - dual-clock block RAM, read only behind the completion of its frame
+     - the completion is pushed after the last word is written
+   * - ``ready``
+     - ref_clk, link_clk
+     - two-stage synchronizer
+     - level, only used to bring the ring up after its ports have reopened
+
+A link_clk reset closes the command FIFO. ``sdram_ring_port`` then drops
+the command in progress, waits for the reads it has issued and takes
+commands again once the FIFO reopens, so a completion of the old read
+never reaches the new link side.
+
+
+Verification
+------------
+
+``tb/unit/sdram/run.sh`` runs two benches and is part of ``make
+test-units``. Both use ``tb/common/sdram_model.sv``, which the top-level
+testbench uses as well. The model delays every input by the assumed
+clock-to-pad and flight time (5.3 ns) and its read data by a flight time
+(0.8 ns), drives a different word outside the valid window of each read, and
+reports a violation of setup and hold at its pins, tRCD, tRP, tRAS, tRC,
+tRFC, tWR, tMRD, the refresh interval, the 200 us wait, the order of the
+initialization and the mode register. A low CKE or a stopped clock makes it
+forget its contents and expect a new initialization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Contents
+     - Result
+   * - controller (Icarus)
+     - sequential words across rows and banks, random reads and writes over 1,024 addresses, 60 us of light traffic, a ref_clk reset in traffic
+     - 5,358 writes and 5,543 reads, every read compared, no violation
+   * - controller with a planted fault
+     - nine runs: tRCD 1, tRP 1, tRAS 3, tRFC 5, refresh every 800 cycles, CAS latency 2, wait of 150 us, tWR 1, clock phase 0
+     - each run fails the timing check with its own violation (for phase 0 a hold violation)
+   * - rings (Verilator)
+     - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
+     - 36,536 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+   * - rings with a planted fault
+     - a wrong expected running count, one more expected record
+     - caught by the running count and balance checks
+
+The bench replays the protocol cases with a ring of 1 to 4 frames at the
+unit level, where a sweep places a step on every cycle of its range. A
+trigger there is one frame of one record, sent at once.
+
+Not covered: bus contention at a turnaround is not checked by the model,
+the budget figures of the FPGA are not from a data sheet, snapshots with
+the snapshot source of the front end have not run through the ring in the
+top-level testbench, and the whole design with the rings has not been
+placed and routed.

@@ -21,6 +21,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/sdram.rst | SDRAM controller, record and snapshot rings, SDRAM timing budget |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
@@ -102,12 +103,18 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
+* The SDRAM interface budget rests on assumed FPGA I/O figures that have not
+  been checked against the device data sheet, and the design with the
+  SDRAM controller and rings has not been placed and routed
+  (doc/sdram.rst).
+* In calibration mode a pause of length P drains in up to 0.96 P, not the
+  0.67 P of the plan, because the frame overhead brings the live traffic to
+  490 Mb/s (doc/sdram.rst).
+* Snapshot frames have run through the snapshot ring only in the ring
+  bench, because the snapshot source is not connected to it yet.
 
 Not built yet:
 
-* SDRAM controller, the record and snapshot rings and pause ride-through
-  beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
-  SDRAM pins are placed and held idle.
 * Snapshot and calibration modes (the calibration record is not specified).
 * Sync marker checking, the marker and RESYNC registers and
   resynchronization after a reference loss. Zeroing works.
