@@ -13,7 +13,7 @@ Records flow through these units:
 
 1. ``merge`` (proc_clk) releases the head records of both record FIFOs in time
    order.
-2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record and
+2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record word and
    written and read together, take them to link_clk.
 3. ``frame_assembler`` (link_clk) writes them into record frames in the
    outbound buffer and hands complete frames on as a byte stream.
@@ -56,7 +56,7 @@ is synchronous to the clock in the second column.
    * - record_valid, record_ready, record_data, record_time
      - proc_clk
      - in, out, in, in
-     - 2, 2, 2 x 192, 2 x 58
+     - 2, 2, 2 x 513, 2 x 58
      - head of each record FIFO and its merge key
    * - watermark
      - proc_clk
@@ -133,6 +133,11 @@ is synchronous to the clock in the second column.
      - out, in
      - 27 + 32 + 1, 32
      - command, address, masks, write data and output enable towards ``sdram_io``, and the read data from it
+   * - frame_module_id
+     - link_clk
+     - out
+     - 16
+     - MODULE_ID, for the snapshot frame source
    * - txd, tx_en, tx_er
      - link_clk
      - out
@@ -182,10 +187,10 @@ cycles.
 Record frames
 -------------
 
-The frame assembler takes one record at a time into an input register and
-writes it as six 32-bit words into the outbound buffer, payload byte 0 in
-bits 31 to 24. The first record of a frame reserves three header words, which
-are written when the frame closes:
+The frame assembler takes one record word at a time into an input register
+and writes it as six 32-bit words into the outbound buffer, or sixteen for a
+calibration record, payload byte 0 in bits 31 to 24. The first record of a
+frame reserves three header words, which are written when the frame closes:
 
 .. list-table::
    :header-rows: 1
@@ -193,26 +198,31 @@ are written when the frame closes:
    * - Word
      - Contents
    * - 0
-     - 0x01, version 0x01, MODULE_ID
+     - 0x01 or 0x02 by the kind of the frame, version 0x01, MODULE_ID
    * - 1
      - running record count, the records of all earlier frames since link_rst
    * - 2
      - number of records in bits 31 to 16, reserved zero
 
-A frame closes when it holds 61 records, or FLUSH_TIME cycles after its first
-record was taken into the buffer (the cycle in which its last word is
-written). If another record is being written at that moment, the frame closes
-after it, at most 5 cycles later. A FLUSH_TIME below 4 closes the frame 4
-cycles after the first record. Closing writes the header in 3 cycles, and the
-frame reaches the transmitter about 8 cycles later. MODULE_ID, DEST_MAC,
-SOURCE_MAC and FLUSH_TIME are taken when they are used, so a change applies
-from the next frame.
+A frame holds one kind of record. It closes when it holds 61 records (23
+calibration records), when the record at the input is of the other kind, or
+FLUSH_TIME cycles after its first record was taken into the buffer (the cycle
+in which its last word is written). If another record is being written at
+that moment, the frame closes after it, at most 5 cycles later (15 for a
+calibration record). A FLUSH_TIME below 4 closes the frame 4 cycles after the
+first record. Closing writes the header in 3 cycles, and the frame reaches
+the transmitter about 8 cycles later. MODULE_ID, DEST_MAC, SOURCE_MAC and
+FLUSH_TIME are taken when they are used, so a change applies from the next
+frame.
 
 The outbound buffer holds 4,096 words (16 KiB, eight block RAMs of
 4,096 x 4). A record enters it only when at least 14 words are free in an
-open frame, or 17 words when it starts a frame. Below 17 free words the
-assembler reports ``buffer_full``. The margins cover the pointer moves of the
-two cycles that the room check runs ahead.
+open frame, or 17 words when it starts a frame, and a calibration record
+needs 24 and 27 words. Below 27 free words the assembler reports
+``buffer_full``, so that the merge drops rather than waits for a record that
+cannot enter. The margins cover the pointer moves of the two cycles that the
+room check runs ahead. The reader takes the kind from header word 0 and the
+body length from the record count in word 2.
 
 
 Transmit
@@ -392,9 +402,32 @@ uses and the two in-use bits. link_clk asks for it again and again with a
 request and an acknowledge, so every word was sampled after it was asked for.
 A commit sets the active bits at once, invalidates the copy, and is answered
 when a word asked for after the commit shows the named sets. A commit that
-is still waiting when proc_clk enters reset is answered at once.
-``set_in_use`` may show an event a few cycles after the event took its set,
-so proc_clk reports the old set as in use for 4 cycles after every switch.
+is still waiting when proc_clk enters reset is answered at once. A commit
+starts no sooner than 4 link_clk cycles after the last weight or bias write.
+The array writes its memories on the fifth edge after ``weight_write``, so
+the active bits change only after every write of the set has landed, without
+any help from the latency of the settings copy.
+
+The in-use bits lag the array, so proc_clk also reports the old set as in
+use for a few cycles after every switch. The guard follows from the stages
+between the settings copy and the array. Let the proc_clk copy of the active
+bit change on edge X, so that the status word shows the new set from
+cycle X.
+
+* The array takes ``active_set`` through ``ACTIVE_STAGES`` = k = 2
+  registers, so a frame start in cycle X + k - 1 is the last one that can
+  give an event the old set.
+* That event raises ``set_in_use`` from cycle X + k.
+* The register file passes ``set_in_use`` through s = 2 registers (one of
+  them for the distance), so the status word shows the event from cycle
+  X + k + s.
+
+The old set must therefore count as in use in every cycle from X to
+X + k + s - 1. The status word marks it in cycle X, in which the copy and its
+one-cycle delayed value differ, and for GUARD = k + s - 1 = 3 cycles after
+it. A word sampled in any cycle thus shows every event that carries the old
+set. In simulation the register file stops with an error when ``set_in_use``
+shows a set that the status word reports as neither active nor in use.
 
 The active bits are cleared at power-up only. A link_clk reset keeps them and
 invalidates the status copy.
@@ -407,7 +440,11 @@ Every setting that proc_clk uses is copied as one set of 891 bits: both
 ``block_config_t``, CONTROL, the four layer-shift words, both capture
 latencies, a toggle per block for CAPTURE_TRAIN and the active sets. The link
 side raises a request after every change, proc_clk takes the whole set in one
-cycle once the request has passed its synchronizer, and acknowledges. Register
+cycle once the request has passed its synchronizer, and acknowledges. The
+proc_clk copy is loaded in four slices, each enabled by its own register that
+is high in exactly the cycle of the update (in simulation the copy stops with
+an error otherwise), so no enable net spans the whole set. On the link side
+each block's settings take the written field from their own register. Register
 writes wait while the request is high, which is about 6 cycles, so proc_clk
 never takes a half-written set. The set must reach the proc_clk registers
 within two proc_clk cycles of routing delay, which is a constraint on
@@ -431,7 +468,10 @@ link_clk is out of reset. The gray count crosses into link_clk through three
 register stages. While link_rst is asserted, seen in proc_clk through two
 stages, the backlog holds the increments, so nothing is lost however long
 the PHY clock is missing. The three receive counts cross the same way from
-rx_clk, without a backlog. RECORDS and the link_clk share of DROPS_OUTPUT
+rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
+of them. While link_clk is stopped they may move by at most 255 before it
+returns, which a host that keeps sending to a module without a PHY clock can
+exceed. RECORDS and the link_clk share of DROPS_OUTPUT
 are amounts in link_clk, which wait in a 32-bit register per counter until
 their slot is visited.
 
@@ -534,7 +574,7 @@ Clock crossings
      - Bound
    * - records
      - proc_clk, link_clk
-     - two ``cdc_fifo`` of 16 x 96 bits in step
+     - two ``cdc_fifo`` of 16 x 256 and 16 x 257 bits in step
      - gray pointers
    * - ``buffer_full``
      - link_clk, proc_clk
@@ -599,8 +639,8 @@ full rate of 800,000 records per second the link carries at most
 800,000 x 24 x 8 = 153.6 Mb/s of records and 200,000 x 50 x 8 = 80 Mb/s of
 overhead, 233.6 Mb/s or 23 % of the link. Padding adds 10 bytes only to a
 frame of one record. A full frame of 61 records is 1,514 bytes on the wire
-(12.1 us). Calibration frames are not built, because the interface document
-does not yet give their record layout.
+(12.1 us). Calibration mode needs about 490 Mb/s (modes document, section
+"Link load").
 
 Outbound buffer in time
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,14 +650,16 @@ At the full record rate the buffer takes 800,000 x 6 words of records and
 words last 0.76 ms. With full frames of 61 records it lasts 0.85 ms, and the
 outbound FIFO adds 16 records (20 us). A PAUSE quantum is 64 cycles (0.512 us),
 so at the full rate a pause longer than about 1,480 quanta turns records into
-output drops.
+output drops. In calibration mode the buffer takes 13.4 million words per
+second and lasts 0.31 ms, about 600 quanta.
 
 Flush timer
 ~~~~~~~~~~~
 
 FLUSH_TIME = 625 cycles of 8 ns is 5.0 us. A record that waits for the timer
-leaves the assembler at most FLUSH_TIME + 5 cycles after it was taken and
-reaches the MAC about 8 cycles later.
+leaves the assembler at most FLUSH_TIME + 5 cycles (FLUSH_TIME + 15 in
+calibration mode) after it was taken and reaches the MAC about 8 cycles
+later.
 
 Latency
 ~~~~~~~
@@ -697,6 +739,37 @@ logic. Its inputs and outputs are therefore timed as register endpoints.
      - 10
    * - TRELLIS_RAMW, one per 16 x 4 distributed RAM
      - 133
+
+The counters and the accounting were later synthesized alone with Yosys
+(``synth_ecp5 -nowidelut``), without place and route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+   * - ``link_counters`` before the backlogs and link_clk amounts
+     - 522
+     - 102
+     - 887
+   * - ``link_counters``
+     - 872
+     - 398
+     - 1,394
+   * - ``link_accounting``
+     - 542
+     - 122
+     - 197
+   * - ``record_frame_tally``
+     - 45
+     - 15
+     - 44
+
+Most of the increase is the 14 backlogs of 32 bits, which keep the counts
+of proc_clk while link_clk is missing. Both versions of ``link_counters``
+also use 36 TRELLIS_DPR16X4.
 
 Hold times and the paths between clocks were not analysed in these runs.
 The slowest paths are the record write and flush logic of the frame

@@ -42,19 +42,27 @@ Run the short cases and the planted faults, as CI does, with::
 
     make test-top
 
-The target builds the bench into ``build/tb_top/short``, writes the
-stimulus of every case with ``model.stimulus``, runs two cases at a time and
-ends with the line ``N passed, M failed``. Each case prints its progress, and
-its full log is in ``build/tb_top/short/runs/<case>/tb.log``.
+The target builds the bench once into ``build/tb_top/short``, writes the
+stimulus of every case with ``model.stimulus``, runs ``TOP_JOBS`` cases at a
+time (3 by default) and ends with the line ``N passed, M failed``. Each case
+prints its progress, and its full log is in
+``build/tb_top/short/runs/<case>/tb.log``.
 
-Run the long case with::
+Run the long cases with::
 
-    make long LONG_US=5000
+    make long LONG_RUNS=8 LONG_US=1250
 
-It builds with the lane training of the RTL defaults and streams ``LONG_US``
-microseconds at 1,000,000 triggers per second per block. The latency of every
-record goes to ``build/tb_top/long/runs/long/latency.txt``, and the run ends
-with the median, the 90, 99 and 99.9 % points and the maximum.
+It builds with the lane training of the RTL defaults, or with
+``LONG_TRAIN`` training words if you give it, and runs ``LONG_RUNS``
+cases side by side, each streaming ``LONG_US`` microseconds at 1,000,000
+triggers per second per block with its own seed. The latency of every
+record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
+with the latency distribution over all records, the counters of each block
+summed over the runs with their identity and the clean events lost
+(DROPS_QUEUE, DROPS_RESET and DROPS_OUTPUT), and the same rates from the
+rate model of ``model/rate.py`` for one second at the same arrival rate. It
+fails if any case fails, if a record is later than 100 us, if the identity
+breaks or if a clean event is lost.
 
 Measure the RTL line coverage of the short cases with::
 
@@ -74,9 +82,9 @@ are left out. The target fails below 90 %.
    * - ``--cases``
      - all short cases
      - names of the cases to run
-   * - ``--long``, ``--duration-us``
-     - off, 2000
-     - the long case and its stream length
+   * - ``--long``, ``--runs``, ``--duration-us``
+     - off, 1, 2000
+     - the long cases, how many side by side, and the stream length of each
    * - ``--coverage``
      - off
      - build with line coverage into ``build/tb_top/coverage``
@@ -97,7 +105,7 @@ are left out. The target fails below 90 %.
      - time allowed from power-up until STATUS shows both PLLs and both ADCs
    * - ``--jobs``
      - 2
-     - runs at the same time, at most 2
+     - runs at the same time, and Verilator build threads up to 8
    * - ``--wall-limit-s``
      - 1800
      - stop a run that takes longer, which fails it
@@ -152,6 +160,19 @@ The stream then starts at tag ``Z + 1000``. A record timestamp is
 ``(tag - Z) * 1024 - back``, which is the model's timestamp for a stream
 that starts at tag 1000 with offset 0. The admission schedule and the merge
 order depend only on differences of tags, so every record is the same.
+
+The bench keeps backplane time in reference ticks, and it runs on while
+``stop_reference`` holds the reference pin low. With ``+marker_period=N``
+the bench sends a marker 4 ticks wide every ``N`` ticks of backplane time
+after the last zeroing pulse, so that its timestamp is a multiple of ``N``.
+``marker_shift`` moves every marker and ``markers_on`` stops them, for
+misplaced and missing markers. ``stop_reference`` also makes the bench
+follow local time again from the sample clock, which restarts at local time
+2 after the reference returns. No short case uses these controls yet. A run
+of the ``normal`` case with ``+marker_period=1000`` and the default
+SYNC_PERIOD of 100,000 failed as it should: the first marker is misplaced,
+every later record carries the unsynchronized flag, and ``record_match``
+fails on flag byte 0x06 where the model has 0x02.
 
 Lead-in
 ~~~~~~~
@@ -278,21 +299,25 @@ Checks
    * - ``record_count``, ``padding``
      - 1 to 61 records, payload exactly the records or 46 bytes, padding zero
    * - ``running_count``
-     - each frame's running count equals the records of all earlier frames
+     - each frame's running count equals the records of all earlier frames since the last link_clk reset
+   * - ``running_restart``, ``frame_cut``
+     - the first record frame after a link_clk reset has running count 0, and at most one frame with a bad FCS ends between the reset and the first access after it
    * - ``record_order``
      - timestamps rise across both blocks, block A first on a tie
    * - ``record_match``
      - every record equals the next one of the model's merged stream, all 24 bytes, allowing only for records that the image counted as dropped
    * - ``records_complete``, ``output_drops``
-     - no expected record missing, and DROPS_OUTPUT of each block equals the records of that block that did not arrive
+     - no expected record missing, and DROPS_OUTPUT of each block plus its records counted in RECORDS but not received equals the records of that block that did not arrive
    * - ``latency``
      - every record leaves within 100 us of its timestamp, measured to the end of its frame on the wire, with the mean, maximum and a 5 us histogram in the log
    * - ``counter_identity``
      - TRIGGERS = RECORDS + PILEUPS + the five drop counters, modulo 2\ :sup:`32`, per block
    * - ``counter_records_sent``
-     - RECORDS equals the records of that block on the wire
+     - RECORDS equals the records of that block on the wire, plus at most the records of a frame that a link_clk reset cut off
    * - ``counters_model``
-     - all eight counters of each block equal the model's
+     - TRIGGERS, PILEUPS and the coarse, queue, fine and reset drops of each block equal the model's, and RECORDS plus DROPS_OUTPUT equals the model's RECORDS
+   * - ``counters_read``, ``counters_kept``
+     - the counter response is complete, and a link_clk reset leaves every counter but REQUESTS_RECEIVED as it was
    * - ``frames_sent``, ``frames_bad``, ``pauses_received``
      - FRAMES_SENT equals the record frames seen, FRAMES_BAD the bad frames sent and PAUSES_RECEIVED the PAUSE frames sent
    * - ``first_access``, ``power_up``
@@ -300,7 +325,7 @@ Checks
    * - ``response``, ``setup_response``
      - every response byte except the FCS, with request status, number, host tag and expected number
    * - ``sample_clock``
-     - both forwarded sample clocks high on even ticks only
+     - both forwarded sample clocks high on even ticks only, counted from the first rising edge after power-up or a ref_clk reset
    * - ``response_time``
      - a STATUS read during the stream is answered within 30 us of the end of the request
    * - ``sequence_reject``, ``sequence_replay``, ``replay_needs_tag``, ``replay_not_executed``
@@ -311,24 +336,37 @@ Checks
      - a request with a bad FCS gets no response
    * - ``reset_reject``, ``reset_hello``
      - after a link_clk reset, a repeat of the last request is rejected with expected number 0, and an empty request with number 0 is executed
+   * - ``reset_refused``
+     - during a reset, a CAPTURE_STATUS read gets operation status 3 (proc_clk), or a request gets no response (rx_clk, link_clk, osc_clk)
+   * - ``first_access_after_reset``
+     - the access made when the reset ends, see "Resets of one domain"
    * - ``pause_quiet``, ``pause_resume``, ``pause_drops``
      - no frame starts from 13 us after a PAUSE until a PAUSE of 0 quanta, the first frame follows that resume within 15 us, and the pause was long enough to make output drops
    * - ``sdram_timing``
      - the SDRAM model reported no timing violation
    * - ``outage_seen``, ``realign``
-     - STATUS bit 2 clears while ADC A is silent, and STATUS bits 3 to 0 return afterwards
+     - the ADC's STATUS aligned bit clears while its output is stopped, and STATUS bits 3 to 0 return afterwards
 
 Each record that arrives must equal the next expected record of the merged
 stream. Expected records may be skipped, and every skipped record counts as
 missing for its block, which ``records_complete`` and ``output_drops`` then
-judge. In the reset case block A's records born from 3 us before the outage
-are not matched, and block A's counters are checked for the identity only.
-In the pause case RECORDS plus DROPS_OUTPUT must equal the model's RECORDS,
-and the other counters the model's.
+judge. After an ADC outage that block's records born from 3 us before the
+outage are not matched, and after a reset of proc_clk, ref_clk or osc_clk
+those of both blocks born from 100 us before the reset, because they may
+still have been inside the chain. Such records are checked for order only,
+and the block's counters for the identity only. The model loses nothing in
+the outbound path, so RECORDS plus DROPS_OUTPUT is compared with the
+model's RECORDS in every case, and ``output_drops`` judges the drops. A run
+that prints ``%Error`` anywhere in a line (an RTL assertion) fails.
 
 
 Cases
 -----
+
+The cases are rows of ``SHORT_CASES`` in ``tb/top/run.py``: name, stream
+length, seed, plusargs, the checks that must report and the checks that
+must fail. You add a case by adding a row. ``make test-top`` runs
+``TOP_JOBS`` cases at a time (3 by default).
 
 .. list-table::
    :header-rows: 1
@@ -338,22 +376,68 @@ Cases
      - Steps
    * - ``normal``
      - 250 us at 1.15 x 10\ :sup:`6` interactions per second per block (about 1,000,000 triggers and 400,000 events in the coarse window per second), seed 1
-     - at 30 % of the stream: STATUS read, REQUESTS_RECEIVED read, a request five numbers ahead, a repeat of the last request with its own tag and with another one, REQUESTS_RECEIVED read, a block write to the active set, a request with a bad FCS. After the counters, the PHY clock stops for 3 us, which resets link_clk, and the repeat and the empty request follow.
+     - at 30 % of the stream: STATUS read, REQUESTS_RECEIVED read, a request five numbers ahead, a repeat of the last request with its own tag and with another one, REQUESTS_RECEIVED read, a block write to the active set, a request with a bad FCS. After the counters, the PHY clock stops for 3 us, which resets link_clk, the repeat and the empty request follow, and the counters are read again.
    * - ``pause``
      - 300 us, seed 2
      - at 30 %: PAUSE of 120 us, the same PAUSE again 60 us later, a PAUSE of 0 quanta 96 us after that. Records born from 100 us before the pause until 156 us after the resume are left out of the latency check.
-   * - ``reset``
-     - 250 us, seed 3
-     - at 40 %: ADC A's output stops for 4 us, STATUS is read throughout, then the bench waits for the lanes to realign. Block A's records born from 3 us before the outage on are checked for order only.
+   * - ``reset``, ``reset_b``
+     - 250 us, seeds 3 and 8
+     - at 40 %: ADC A's (B's) output and bit clock stop for 4 us, which resets its gearing domain, STATUS is read throughout, then the bench waits for the lanes to realign.
+   * - ``reset_proc``, ``reset_ref``, ``reset_link``, ``reset_rx``, ``reset_osc``
+     - 250 us, seeds 9, 10, 11, 13 and 14
+     - at 40 %: the domain is held in reset for 10 us through its reset hook, a request is made during the reset, and an access follows when the reset ends
+   * - ``link_stop``
+     - 250 us, seed 12
+     - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
+   * - ``calibration``
+     - 120 us, seed 6, calibration mode (CONTROL = 3)
+     - the normal steps. Only type 0x02 frames are accepted, and ``calibration_integrals`` compares the integrals of every matched record with the model's. ``+inject_integral`` flips one bit of the second expected record's integrals, and the check must then fail
    * - ``faults``
      - 80 us, seed 4
      - the normal steps with three planted faults, see below
    * - ``checks``
      - 60 us, seed 5
-     - no run: crafted frames and counters go straight into the checkers, see below
-   * - ``long``
-     - ``LONG_US``, seed 7
+     - no run: crafted frames, responses and values go straight into the checkers, see below
+   * - ``long1`` to ``longN``
+     - ``LONG_US`` each, seeds 7 onwards
      - the normal steps, full lane training, every latency written out
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+No port resets a single domain, so the bench holds the reset request of the
+domain in ``clock_reset`` (``ref_request``, ``proc_request``,
+``link_request``, ``rx_request``, or ``power_on`` for osc_clk) with a
+``force``, as the clock monitor will through the hold inputs. These hooks
+and the wait for the domain's reset to end are the only places where the
+bench reaches inside the image. ``link_stop`` and the ADC outages use the
+ports alone. The access when the reset ends is made through the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Access when the reset ends
+     - Expected
+   * - ref_clk
+     - a zeroing pulse that rises half a tick after the first reference edge after ref_rst ends
+     - STATUS bit 4 (unsynchronized) clear 1 us later
+   * - proc_clk
+     - a CAPTURE_STATUS read of both blocks sent when proc_rst ends
+     - operation status 0
+   * - link_clk, osc_clk
+     - an empty request with number 0 sent when link_rst ends
+     - executed, and the first record frame after it has running count 0
+   * - rx_clk
+     - a read of ID whose preamble starts on the first RXC edge after rx_rst ends
+     - executed with the next sequence number
+   * - ADC gearing
+     - the samples after realignment, taken by the front end
+     - STATUS bits 3 to 0 return
+
+The accounting is judged in every one of these cases by
+``counter_identity``, ``counter_records_sent`` and, where the records stay
+exact, ``output_drops``.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -370,28 +454,33 @@ each makes its own check fail:
   ``running_count``, ``records_complete`` and ``output_drops`` fail as well.
 
 The ``checks`` case (``+case=checks``) loads the stimulus and, before the
-image is out of reset, feeds the frame checker with crafted record frames: a
-bad preamble, a bad FCS, a 60-byte frame, another EtherType, a wrong source
-address, a wrong running count, padding that is not zero, two records out of
-order, a record that the model does not have, a record 150 us late, a frame
-inside a pause window and a count of 62. It then raises the TX_ER, short gap
-and sample clock counters, compares a response that differs in one byte, and
-checks a counter response that breaks the identity and every other counter
-rule. The case passes only if each of the 24 checks that these inputs
-address fails. The TX_ER, gap and sample clock steps raise the counters
-directly, so they show the reporting and not the detection. The checks of
-the register sequence, the pause timing and the outage have no planted
-fault in the bench.
+image is out of reset, feeds every checker with a bad input: record frames
+with a bad preamble, a bad FCS, 60 bytes, another EtherType, a wrong source
+address, a wrong running count, padding that is not zero, two records out
+of order, a record that the model does not have, a record 150 us late, a
+frame inside a pause window and a count of 62, two frames cut off by one
+link reset and a frame after it that does not restart the running count.
+It drives symbols with TX_ER and a gap of 5 symbols into a second RGMII
+decoder, and gives the sample clock check both pins high on an odd tick. It
+compares a response that differs in one byte under the name of every check
+that compares responses, and gives every judgement of the run sequence
+(power-up, response time, replay, request count, operation status, unanswered
+request, reset reject, synchronization after a ref_clk reset, pause resume
+and drops, outage, realignment) a value that breaks it. Last it checks a
+counter response that breaks the identity and every other counter rule,
+two counter responses that differ, and a counter response that is too
+short. The case passes only if each of the 46 checks in
+``SELF_TEST_CHECKS`` fails. The only check without a planted input is
+``timeout``, which reports a failure whenever it reports at all.
 
 
 Results
 -------
 
-The short cases and the coverage build were run with the three short-run
-parameters added to ``courante_top`` and passed on to ``frame_assembler``
-through ``link_engine``. The committed top level does not have them yet, so
-``make test-top`` stops at the build with ``Parameter not found``. Two runs
-proceed at a time on this machine.
+The short cases below come from one run of ``.ci/run`` on a fresh clone of
+commit 4c8ed80 with ``CI_CORES=8`` (4 cases at a time) on a shared machine
+with a load average of 20 to 25. Wall times are those of that run, so they
+are about twice those of a quiet machine.
 
 .. list-table:: Short cases
    :header-rows: 1
@@ -399,66 +488,105 @@ proceed at a time on this machine.
    * - Case
      - Result
      - Wall time
-     - Records
-     - Notes
+     - Counters of block A (B), and records
    * - ``normal``
-     - pass, 35 checks
-     - 127 s
-     - 173 of 173 exact
-     - latency mean 14.2 us, maximum 21.0 us
+     - pass, 36 checks
+     - 293 s
+     - TRIGGERS 262 = RECORDS 84 + PILEUPS 147 + coarse 26 + fine 5, all equal to the model, 173 of 173 records exact, latency mean 14.2 us, maximum 21.0 us
    * - ``pause``
-     - fail: ``counter_identity``, ``counter_records_sent``, ``counters_model``
-     - 131 s
-     - 192 exact, 46 output drops
-     - RECORDS counts the dropped records as well, so TRIGGERS (330) is less than RECORDS + PILEUPS + drops (357) in block A
+     - pass, 29 checks
+     - 297 s
+     - 330 = 99 + 167 + 35 + 2 + DROPS_OUTPUT 27 (B: 305 = 93 + 155 + 30 + 8 + 19), RECORDS equal to the records on the wire
    * - ``reset``
      - pass, 28 checks
-     - 230 s
-     - block B 86 of 86, block A 35 before the outage
-     - DROPS_RESET 1 in block A, lanes trained again 1.12 ms after the outage
+     - 494 s
+     - DROPS_RESET 1 in block A, block B 86 of 86 exact, lanes trained again after the outage
+   * - ``reset_b``
+     - pass, 28 checks
+     - 495 s
+     - block A 85 of 85 exact, block B identity 96 = 39 + 43 + 12 + 2
+   * - ``reset_proc``
+     - pass, 27 checks
+     - 434 s
+     - 107 = 28 + 58 + 15 + 4 + DROPS_RESET 2 (B: DROPS_RESET 3), CAPTURE_STATUS read during the reset answered with status 3
+   * - ``reset_ref``
+     - pass, 26 checks
+     - 449 s
+     - identity in both blocks (B: DROPS_RESET 1), records built during the reset carry the unsynchronized flag, STATUS bit 4 clear after the zeroing pulse in the first cycle
+   * - ``reset_link``
+     - pass, 29 checks
+     - 408 s
+     - DROPS_OUTPUT 3 (6) equal to the records that did not arrive, running count 0 in the first frame after the reset
+   * - ``link_stop``
+     - pass, 30 checks
+     - 415 s
+     - DROPS_OUTPUT 2 (6) equal to the records that did not arrive, one frame of 38 bytes cut off
+   * - ``reset_rx``
+     - pass, 28 checks
+     - 359 s
+     - all 193 records exact, counters equal to the model
+   * - ``reset_osc``
+     - pass, 27 checks
+     - 357 s
+     - 96 = 36 + 42 + 12 + 1 + DROPS_RESET 2 + DROPS_OUTPUT 3 (B: 104 = 26 + 59 + 14 + 4 + 1)
+   * - ``reset_proc_paused``
+     - pass, 26 checks
+     - 402 s
+     - 164 = 51 + 71 + 21 + 5 + DROPS_RESET 4 + DROPS_OUTPUT 12 (B: DROPS_OUTPUT 17), with the outbound FIFO full at the reset
+   * - ``reset_link_paused``
+     - pass, 28 checks
+     - 323 s
+     - DROPS_OUTPUT 62 (47) equal to the records that did not arrive, the outbound buffer full at the reset
    * - ``faults``
      - pass, the three planted faults fail their checks
-     - 139 s
-     - 55 received, 6 lost with the corrupted frame
+     - 229 s
      - ``record_match``, ``counters_model`` and ``fcs`` fail
    * - ``checks``
-     - pass, all 24 addressed checks fail
-     - 1 s
+     - pass, all 46 checks fail
+     - 2 s
      -
-     -
 
-With the build (about 80 s) the short cases take 7.5 to 8.5 minutes. The
-reset case is the longest because the lanes train a second time.
+The build took 441 s of that run. The same stage took about 130 s and the
+cases 130 to 350 s on a quieter machine earlier the same day.
 
-The long case ran for a 600 us stream (``run.py --long --duration-us 600``)
-with the RTL of the flow's file list and full lane training, which ended
-3.25 ms after power-up. It passed all 35 checks in 353 s. The 422 records were exact, and their
-latency had a median of 13.9 us, a 99 % point of 19.3 us and a maximum of
-21.0 us. Longer runs have not been made.
+The long cases are recorded in ``runs/long-run-1.md``.
 
-The coverage build (``run.py --coverage`` and ``coverage.py``, before the
-``checks`` case existed) reached 1,988 of 2,139 line and branch points in
-``rtl/`` (92.9 %). ``courante_top.sv`` and ``link_engine.sv`` are not in this
-figure, because the run used the parameterized copies. The lowest file is
-``register_file.sv`` (79.0 %).
+The coverage build (``make coverage-top``, the 12 short cases of commit
+023710d, before ``reset_proc_paused`` and ``reset_link_paused``) reached
+2,145 of 2,306 line and branch points in ``rtl/`` (93.0 %), every file
+included. Verilator puts line points only on procedural code, so
+``courante_top.sv`` (18 points) and ``link_engine.sv`` (9 points) are
+counted by their reset stages and stage registers, and their port wiring
+and continuous assignments are measured by ``make coverage-toggle``. The
+lowest files are ``register_extension.sv`` (66.7 %, no extension unit
+answers yet) and ``register_file.sv`` (78.8 %). In ``link_count_cross.sv``
+(87.5 %) and ``link_counters.sv`` (88.3 %) the source reset and the restart
+of a receive count are no longer reached, because every count now runs
+from power-up.
 
 
 What is not covered
 -------------------
 
-* A reset of ref_clk or proc_clk. The top level ties the hold inputs low,
-  and the only way in is a reference loss, which the model cannot follow.
-* The records of block A after the capture outage. The lanes need about
-  1.1 ms to train again, and the short stream has ended by then, so block A
-  sends none. The bench would check them for order and count them only,
-  because they depend on where the front end restarts.
-* A link_clk reset in mid-traffic. The link reset step runs after the last
-  record.
-* An access in the first cycle after the link_clk and capture resets. The
-  bench cannot see those resets end, and it sends its requests back to back
-  instead. Only the first request after the receive reset is placed on a
-  chosen edge.
+* A reset of one domain through the clock monitor. The hooks hold the
+  reset requests inside ``clock_reset`` until the monitor drives the hold
+  inputs, and the loss of the reference itself is not driven, because the
+  model cannot follow local time across it.
+* The records after a reset of proc_clk, ref_clk or osc_clk, and after an
+  ADC outage. The lanes train again after each of them (CAPTURE_STATUS
+  0x0003f808 right after a proc_clk reset), which takes about 1.1 ms, and
+  the short stream has ended by then. Those cases judge the counters for
+  the identity only.
+* The first cycle after a proc_clk or link_clk reset exactly. A request
+  reaches the register engine about 1 us after the bench starts it, so the
+  access follows the end of the reset by that much. The rx_clk and ref_clk
+  accesses start on the first edge after the reset.
+* A record frame cut off at the moment of a link_clk reset. The bench
+  accepts its records in RECORDS or in DROPS_OUTPUT, because the stand-in
+  tally of the link engine counts them in DROPS_OUTPUT and the interface
+  document in RECORDS.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
-  sync, and the directed cases of "Protocol models", which the
-  bench does not replay.
+  sync, and the directed cases of "Protocol models" in the short cases.
+  They have cases of their own, outside ``make test-top``, in "Top-level
+  cases of synchronization, the record ring, modes and clock monitors".
 * The flush timer on its own. It is covered only through the latency bound.

@@ -9,6 +9,7 @@
 ../rtl/block_frontend.sv
 ../rtl/block_prepare.sv
 ../rtl/cdc_fifo.sv
+../rtl/clock_monitor.sv
 ../rtl/clocking.sv
 ../rtl/crc32.sv
 ../rtl/energy_record.sv
@@ -16,6 +17,7 @@
 ../rtl/fe_leading_edge.sv
 ../rtl/frame_assembler.sv
 ../rtl/link_accounting.sv
+../rtl/histogram.sv
 ../rtl/link_arbiter.sv
 ../rtl/link_config_copy.sv
 ../rtl/link_count_cross.sv
@@ -26,6 +28,8 @@
 ../rtl/mac_rx.sv
 ../rtl/mac_tx.sv
 ../rtl/merge.sv
+../rtl/monitor_registers.sv
+../rtl/mode_registers.sv
 ../rtl/nn_array.sv
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
@@ -39,6 +43,8 @@
 ../rtl/register_extension.sv
 ../rtl/register_file.sv
 ../rtl/reset_sync.sv
+../rtl/snapshot_capture.sv
+../rtl/snapshot_source.sv
 ../rtl/ring_registers.sv
 ../rtl/ring_slot_reader.sv
 ../rtl/ring_slots.sv
@@ -47,5 +53,7 @@
 ../rtl/sdram_ring.sv
 ../rtl/sdram_ring_port.sv
 ../rtl/sync_bit.sv
+../rtl/sync_check.sv
+../rtl/sync_registers.sv
 ../rtl/timebase.sv
 ../rtl/courante_top.sv

@@ -25,6 +25,7 @@ module adc_capture
 
   input  logic                            osc_clk,
   input  logic                            osc_rst,
+  input  logic                            clock_hold,
 
   output logic                            adc_spi_cs_n,
   output logic                            adc_spi_sclk,
@@ -124,7 +125,7 @@ module adc_capture
   adc_sequencer sequencer (
     .osc_clk          (osc_clk),
     .osc_rst          (osc_rst),
-    .ref_rst          (ref_rst),
+    .ref_rst          (ref_rst || clock_hold),
     .proc_rst         (proc_rst),
     .fault            (fault),
     .fault_cause      (fault_cause),
@@ -227,7 +228,9 @@ module adc_capture
     assign vector[SAMPLE_BITS*c +: SAMPLE_BITS] = words[c];
   end
 
-  cdc_fifo #(.WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4)) vectors (
+  // Write through a register, so that the accept term of the gearing clock
+  // drives one register and neither the LUT RAM enables nor the pointers
+  cdc_fifo #(.WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4), .WRITE_STAGE(1'b1)) vectors (
     .write_clk   (sclk),
     .write_rst   (sclk_rst),
     .write_valid (write_valid),

@@ -70,6 +70,7 @@ module courante_top
   logic osc_clk, ref_clk, proc_clk, sdram_clk, link_clk, link_txc, rx_clk;
   logic osc_rst, ref_rst, proc_rst, link_rst, rx_rst;
   logic main_locked, link_locked;
+  logic hold_ref, hold_proc, hold_link, hold_rx;
 
   clock_reset #(
     .POR_CYCLES        (POR_CYCLES),
@@ -80,10 +81,10 @@ module courante_top
     .ref_in      (ref_clk_p),
     .phy_clk_in  (phy_clk),
     .rgmii_rxc   (rgmii_rxc),
-    .hold_ref    (1'b0),
-    .hold_proc   (1'b0),
-    .hold_link   (1'b0),
-    .hold_rx     (1'b0),
+    .hold_ref    (hold_ref),
+    .hold_proc   (hold_proc),
+    .hold_link   (hold_link),
+    .hold_rx     (hold_rx),
     .osc_clk     (osc_clk),
     .ref_clk     (ref_clk),
     .proc_clk    (proc_clk),
@@ -101,34 +102,101 @@ module courante_top
     .phy_reset_n (phy_reset_n)
   );
 
+  // Clock monitors on the oscillator. The reference and the ADC bit clocks
+  // are watched at their pins, so that a free-running PLL or a capture held
+  // in reset does not hide their loss.
+  logic [5:0]       clock_present;
+  logic [5:0][15:0] clock_count;
+  logic [31:0]      clock_losses;
+  logic [1:0]       capture_clock_hold;
+  logic             reference_present;
+  logic [15:0]      reference_losses_gray;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             reference_lost;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_monitor monitor (
+    .osc_clk               (osc_clk),
+    .osc_rst               (osc_rst),
+    .watched               ({adc_b_bit_clk_p, adc_a_bit_clk_p, rx_clk, link_clk, proc_clk, ref_clk_p}),
+    .main_locked           (main_locked),
+    .present               (clock_present),
+    .edge_count            (clock_count),
+    .losses                (clock_losses),
+    .hold_ref              (hold_ref),
+    .hold_proc             (hold_proc),
+    .hold_link             (hold_link),
+    .hold_rx               (hold_rx),
+    .capture_hold          (capture_clock_hold),
+    .reference_present     (reference_present),
+    .reference_lost        (reference_lost),
+    .reference_losses_gray (reference_losses_gray)
+  );
+
   // Local time, sync and ADC sample clocks
   logic [47:0] local_time;
   logic [47:0] offset;
   logic        unsynchronized;
 
-  // The pulse outputs wait for the marker check and resynchronization
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        zero_pulse;
   logic        marker_pulse;
   logic        invalid_pulse;
   logic [47:0] pulse_time;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  logic        pulse_open;
+  logic [47:0] open_start;
   logic        sync_level;
   logic        adc_clock;
 
   timebase time_base (
-    .ref_clk        (ref_clk),
-    .ref_rst        (ref_rst),
-    .sync_level     (sync_level),
-    .adc_clock      (adc_clock),
-    .local_time     (local_time),
-    .offset         (offset),
-    .unsynchronized (unsynchronized),
-    .zero_pulse     (zero_pulse),
-    .marker_pulse   (marker_pulse),
-    .invalid_pulse  (invalid_pulse),
-    .pulse_time     (pulse_time)
+    .ref_clk       (ref_clk),
+    .ref_rst       (ref_rst),
+    .sync_level    (sync_level),
+    .adc_clock     (adc_clock),
+    .local_time    (local_time),
+    .zero_pulse    (zero_pulse),
+    .marker_pulse  (marker_pulse),
+    .invalid_pulse (invalid_pulse),
+    .pulse_time    (pulse_time),
+    .pulse_open    (pulse_open),
+    .open_start    (open_start)
+  );
+
+  // Marker check, with period and global-time writes from link_clk
+  logic        sync_command_valid;
+  logic        sync_command_ready;
+  logic        sync_command_resync;
+  logic [23:0] sync_command_period;
+  logic [47:0] sync_command_offset;
+  logic [47:0] sync_command_marker_time;
+  logic [31:0] marker_number;
+  logic [47:0] marker_time;
+  logic [3:0]  sync_status;
+  logic [31:0] sync_errors;
+  logic        resync_toggle;
+
+  sync_check marker_check (
+    .ref_clk             (ref_clk),
+    .ref_rst             (ref_rst),
+    .local_time          (local_time),
+    .zero_pulse          (zero_pulse),
+    .marker_pulse        (marker_pulse),
+    .invalid_pulse       (invalid_pulse),
+    .pulse_time          (pulse_time),
+    .pulse_open          (pulse_open),
+    .open_start          (open_start),
+    .command_valid       (sync_command_valid),
+    .command_ready       (sync_command_ready),
+    .command_resync      (sync_command_resync),
+    .command_period      (sync_command_period),
+    .command_offset      (sync_command_offset),
+    .command_marker_time (sync_command_marker_time),
+    .offset              (offset),
+    .unsynchronized      (unsynchronized),
+    .marker_number       (marker_number),
+    .marker_time         (marker_time),
+    .sync_status         (sync_status),
+    .sync_errors         (sync_errors),
+    .resync_toggle       (resync_toggle)
   );
 
   // Sample the sync pair in the I/O cell, so that the sampling point does
@@ -323,7 +391,7 @@ module courante_top
   // Records and counter increments of both blocks
   logic [1:0]                  record_valid;
   logic [1:0]                  record_ready;
-  logic [1:0][RECORD_BITS-1:0] record_data;
+  logic [1:0][RECORD_WORD_BITS-1:0] record_data;
   logic [1:0][TIME_BITS-1:0]   record_time;
   logic [1:0][TAG_BITS-1:0]    watermark;
   logic [1:0]                  count_trigger;
@@ -355,6 +423,24 @@ module courante_top
   assign adc_b_spi_cs_n = spi_cs_n[1];
   assign adc_b_spi_sclk = spi_sclk[1];
   assign adc_b_spi_mosi = spi_mosi[1];
+
+  // Snapshot rings and histograms of both blocks, towards link_clk
+  logic [1:0]                  snapshot_held;
+  logic [1:0]                  snapshot_taken;
+  logic [1:0][63:0]            snapshot_timestamp;
+  logic [1:0]                  snapshot_unsynchronized;
+  logic [1:0][4:0]             snapshot_read_sample;
+  logic [1:0][3:0]             snapshot_read_channel;
+  logic [1:0][SAMPLE_BITS-1:0] snapshot_read_code;
+  logic [1:0][15:0]            snapshot_divider;
+  logic [1:0]                  histogram_enable;
+  logic [1:0][3:0]             histogram_shift;
+  logic [1:0]                  histogram_request;
+  logic                        histogram_clear;
+  logic                        histogram_position;
+  logic [9:0]                  histogram_bin;
+  logic [1:0]                  histogram_acknowledge;
+  logic [1:0][31:0]            histogram_value;
 
   // Block chains, A on the left and B on the right
   for (genvar block = 0; block < 2; block++) begin : chain
@@ -394,6 +480,16 @@ module courante_top
     layer_shifts_t [1:0]                 shifts_local;
     logic                                acquire_near;
     logic                                acquire_local;
+    logic                                calibration_near;
+    logic                                calibration_local;
+    logic                                snapshot_near;
+    logic                                snapshot_local;
+    logic [15:0]                         divider_near;
+    logic [15:0]                         divider_local;
+    logic                                count_near;
+    logic                                count_local;
+    logic [3:0]                          shift_near;
+    logic [3:0]                          shift_local;
 
     // Give each large unit its own copy of the reset, two stages from the
     // synchronizer, because one flop cannot reach every unit of the die
@@ -428,6 +524,16 @@ module courante_top
       shifts_local  <= shifts_near;
       acquire_near  <= control[0];
       acquire_local <= acquire_near;
+      calibration_near  <= control[1];
+      calibration_local <= calibration_near;
+      snapshot_near     <= control[2];
+      snapshot_local    <= snapshot_near;
+      divider_near      <= snapshot_divider[block];
+      divider_local     <= divider_near;
+      count_near        <= histogram_enable[block];
+      count_local       <= count_near;
+      shift_near        <= histogram_shift[block];
+      shift_local       <= shift_near;
     end
 
     adc_capture #(
@@ -445,6 +551,7 @@ module courante_top
       .proc_rst        (proc_rst),
       .osc_clk         (osc_clk),
       .osc_rst         (osc_rst),
+      .clock_hold      (capture_clock_hold[block]),
       .adc_spi_cs_n    (spi_cs_n[block]),
       .adc_spi_sclk    (spi_sclk[block]),
       .adc_spi_mosi    (spi_mosi[block]),
@@ -540,6 +647,10 @@ module courante_top
       .in_side         (position_side),
       .offset          (offset_proc),
       .unsynchronized  (unsynchronized_proc),
+      .calibration     (calibration_local),
+      .admit_taken     (event_valid && event_ready),
+      .admit_integrals (event_integrals),
+      .admit_refused   (count_drop_coarse[block] || count_drop_queue[block]),
       .record_valid    (record_valid[block]),
       .record_ready    (record_ready[block]),
       .record_data     (record_data[block]),
@@ -554,15 +665,55 @@ module courante_top
       .map_data        (map_data[block]),
       .map_ready       ()
     );
+
+    snapshot_capture snapshot (
+      .proc_clk            (proc_clk),
+      .proc_rst            (frontend_rst),
+      .enable              (snapshot_local),
+      .divider             (divider_local),
+      .sample_valid        (sample_valid),
+      .samples             (samples),
+      .capture_ready       (capture_ready[block]),
+      .trigger_push        (trigger_push),
+      .trigger_tag         (trigger_tag),
+      .offset              (offset_proc),
+      .unsynchronized      (unsynchronized_proc),
+      .held                (snapshot_held[block]),
+      .taken               (snapshot_taken[block]),
+      .held_timestamp      (snapshot_timestamp[block]),
+      .held_unsynchronized (snapshot_unsynchronized[block]),
+      .read_sample         (snapshot_read_sample[block]),
+      .read_channel        (snapshot_read_channel[block]),
+      .read_code           (snapshot_read_code[block])
+    );
+
+    // Positions of the records handed to the merge, bytes 12 to 15
+    localparam int X_BIT = RECORD_WORD_BITS - 2 - 8 * 12;
+
+    histogram histograms (
+      .proc_clk         (proc_clk),
+      .proc_rst         (energy_rst),
+      .count_enable     (count_local),
+      .energy_shift     (shift_local),
+      .energy_valid     (event_valid && event_ready),
+      .energy           (event_side.energy),
+      .position_valid   (count_record[block]),
+      .position_x       (record_data[block][X_BIT -: 16]),
+      .position_y       (record_data[block][X_BIT - 16 -: 16]),
+      .request          (histogram_request[block]),
+      .request_clear    (histogram_clear),
+      .request_position (histogram_position),
+      .request_bin      (histogram_bin),
+      .acknowledge      (histogram_acknowledge[block]),
+      .read_value       (histogram_value[block])
+    );
   end
 
   // Registers outside the register file, decoded to their units
   logic        extension_request;
   logic [23:0] extension_address;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        extension_write;
   logic [31:0] extension_wdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        extension_done;
   logic [31:0] extension_rdata;
   logic [2:0]  extension_status;
@@ -574,18 +725,61 @@ module courante_top
   logic [3:0][31:0] slave_rdata;
   logic [3:0][2:0]  slave_status;
 
-  // Sync, monitor and mode registers are not built yet
-  assign slave_done[0]   = 1'b0;
-  assign slave_rdata[0]  = '0;
-  assign slave_status[0] = '0;
-  assign slave_done[1]   = 1'b0;
-  assign slave_rdata[1]  = '0;
-  assign slave_status[1] = '0;
-  assign slave_done[3]   = 1'b0;
-  assign slave_rdata[3]  = '0;
-  assign slave_status[3] = '0;
+  // Snapshot frames and the mode registers
+  logic [15:0]      frame_module_id;
+  logic             snapshot_valid;
+  logic [7:0]       snapshot_byte;
+  logic             snapshot_last;
+  logic             snapshot_ready;
+  logic             snapshot_discarded;
+  logic             snapshot_block;
+  logic [1:0][31:0] snapshot_count;
 
-  register_extension #(.PRESENT(4'b0100)) extension (
+  snapshot_source snapshots (
+    .link_clk            (link_clk),
+    .link_rst            (link_rst),
+    .module_id           (frame_module_id),
+    .held                (snapshot_held),
+    .taken               (snapshot_taken),
+    .held_timestamp      (snapshot_timestamp),
+    .held_unsynchronized (snapshot_unsynchronized),
+    .read_sample         (snapshot_read_sample),
+    .read_channel        (snapshot_read_channel),
+    .read_code           (snapshot_read_code),
+    .snapshot_valid      (snapshot_valid),
+    .snapshot_byte       (snapshot_byte),
+    .snapshot_last       (snapshot_last),
+    .snapshot_ready      (snapshot_ready),
+    .snapshot_count      (snapshot_count)
+  );
+
+  mode_registers modes (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .proc_clk              (proc_clk),
+    .proc_rst              (proc_rst),
+    .request               (slave_request[3]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[3]),
+    .rdata                 (slave_rdata[3]),
+    .status                (slave_status[3]),
+    .snapshot_count        (snapshot_count),
+    .snapshot_discarded    (snapshot_discarded),
+    .snapshot_block        (snapshot_block),
+    .snapshot_divider      (snapshot_divider),
+    .histogram_enable      (histogram_enable),
+    .histogram_shift       (histogram_shift),
+    .histogram_request     (histogram_request),
+    .histogram_clear       (histogram_clear),
+    .histogram_position    (histogram_position),
+    .histogram_bin         (histogram_bin),
+    .histogram_acknowledge (histogram_acknowledge),
+    .histogram_value       (histogram_value)
+  );
+
+  register_extension #(.PRESENT(4'b1111)) extension (
     .link_clk      (link_clk),
     .link_rst      (link_rst),
     .request       (extension_request),
@@ -597,6 +791,50 @@ module courante_top
     .slave_done    (slave_done),
     .slave_rdata   (slave_rdata),
     .slave_status  (slave_status)
+  );
+
+  // Sync and clock monitor registers
+  sync_registers sync_slave (
+    .link_clk              (link_clk),
+    .link_rst              (link_rst),
+    .request               (slave_request[0]),
+    .write                 (extension_write),
+    .address               (extension_address),
+    .wdata                 (extension_wdata),
+    .done                  (slave_done[0]),
+    .rdata                 (slave_rdata[0]),
+    .status                (slave_status[0]),
+    .reference_present     (reference_present),
+    .reference_losses_gray (reference_losses_gray),
+    .ref_clk               (ref_clk),
+    .ref_rst               (ref_rst),
+    .command_valid         (sync_command_valid),
+    .command_ready         (sync_command_ready),
+    .command_resync        (sync_command_resync),
+    .command_period        (sync_command_period),
+    .command_offset        (sync_command_offset),
+    .command_marker_time   (sync_command_marker_time),
+    .marker_number         (marker_number),
+    .marker_time           (marker_time),
+    .sync_status           (sync_status),
+    .sync_errors           (sync_errors),
+    .resync_toggle         (resync_toggle)
+  );
+
+  monitor_registers monitor_slave (
+    .link_clk   (link_clk),
+    .link_rst   (link_rst),
+    .request    (slave_request[1]),
+    .write      (extension_write),
+    .address    (extension_address),
+    .done       (slave_done[1]),
+    .rdata      (slave_rdata[1]),
+    .status     (slave_status[1]),
+    .osc_clk    (osc_clk),
+    .osc_rst    (osc_rst),
+    .present    (clock_present),
+    .edge_count (clock_count),
+    .losses     (clock_losses)
   );
 
   // Merge, frames, MAC and registers
@@ -652,16 +890,17 @@ module courante_top
     .extension_done    (extension_done),
     .extension_rdata   (extension_rdata),
     .extension_status  (extension_status),
+    .frame_module_id   (frame_module_id),
     .ring_register_request (slave_request[2]),
     .ring_register_done    (slave_done[2]),
     .ring_register_rdata   (slave_rdata[2]),
     .ring_register_status  (slave_status[2]),
-    .snapshot_valid    (1'b0),
-    .snapshot_byte     (8'd0),
-    .snapshot_last     (1'b0),
-    .snapshot_ready    (),
-    .snapshot_discarded (),
-    .snapshot_block    (),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_byte     (snapshot_byte),
+    .snapshot_last     (snapshot_last),
+    .snapshot_ready    (snapshot_ready),
+    .snapshot_discarded (snapshot_discarded),
+    .snapshot_block    (snapshot_block),
     .sdram_cke         (sdram_cke_next),
     .sdram_cs_n        (sdram_cs_n_next),
     .sdram_ras_n       (sdram_ras_n_next),
@@ -673,7 +912,7 @@ module courante_top
     .sdram_dq_out      (sdram_dq_out),
     .sdram_dq_drive    (sdram_dq_drive),
     .sdram_dq_in       (sdram_dq_in),
-    .reference_present (1'b0),
+    .reference_present (reference_present),
     .txd               (txd),
     .tx_en             (tx_en),
     .tx_er             (tx_er),

@@ -213,7 +213,8 @@ module register_file
 
   link_config_copy #(
     .WIDTH       ($bits(settings_t)),
-    .RESET_VALUE (SETTINGS_RESET)
+    .RESET_VALUE (SETTINGS_RESET),
+    .SLICES      (4)
   ) settings_copy (
     .source_clk     (link_clk),
     .source_hold    (link_hold),
@@ -264,10 +265,13 @@ module register_file
     end
 
   // Status word of each block: the set that proc_clk uses and the sets in
-  // use. An event may show in set_in_use a few cycles after it took the old
-  // set, so the old set counts as in use for GUARD cycles after a switch.
-  localparam int GUARD = 4;
+  // use. The array takes a switch ACTIVE_STAGES cycles late and set_in_use
+  // passes two registers here, so the old set counts as in use in the cycle
+  // of the switch and for GUARD cycles after it (derived in the link
+  // document).
+  localparam int GUARD = ACTIVE_STAGES + 1;
 
+  logic [1:0][1:0] in_use_near;
   logic [1:0][1:0] in_use_proc;
   logic [1:0]      active_previous;
   logic [1:0][2:0] guard;
@@ -278,11 +282,13 @@ module register_file
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
+      in_use_near     <= '0;
       in_use_proc     <= '0;
       active_previous <= '0;
       guard           <= '0;
     end else begin
-      in_use_proc     <= set_in_use;
+      in_use_near     <= set_in_use;
+      in_use_proc     <= in_use_near;
       active_previous <= settings_proc.active_sets;
       for (int b = 0; b < 2; b++)
         if (active_previous[b] != settings_proc.active_sets[b])
@@ -295,9 +301,19 @@ module register_file
     for (int b = 0; b < 2; b++) begin
       status_proc[b][2]   = settings_proc.active_sets[b];
       status_proc[b][1:0] = in_use_proc[b];
-      if (guard[b] != 0)
+      if (guard[b] != 0 || active_previous[b] != settings_proc.active_sets[b])
         status_proc[b][{1'b0, !settings_proc.active_sets[b]}] = 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // A set that an event carries must never show as free
+  always_ff @(posedge proc_clk)
+    for (int b = 0; b < 2; b++)
+      for (int set = 0; set < 2; set++)
+        if (!proc_rst && set_in_use[b][set] && status_proc[b][2] != 1'(set)
+            && !status_proc[b][set])
+          $error("register_file: block %0d set %0d shows free while an event carries it", b, set);
+`endif
 
   link_status_fetch #(.WIDTH(6)) status_fetch (
     .request_clk  (link_clk),
@@ -564,9 +580,26 @@ module register_file
 
   assign bus_execute = execute_next || extension_finish;
 
+  // Hold a commit until the last weight or bias write has landed. The array
+  // writes its memories on the fifth link_clk edge after weight_write, so a
+  // commit that starts WRITE_SETTLE cycles later changes the active bits
+  // only after every write of the set is in place.
+  localparam int WRITE_SETTLE = 4;
+
+  logic [2:0] write_settle;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      write_settle <= '0;
+    else if (weight_write != '0)
+      write_settle <= 3'(WRITE_SETTLE);
+    else if (write_settle != '0)
+      write_settle <= write_settle - 1'b1;
+
   // A commit sets the active bits at once and answers when a status word
   // asked for after it shows that proc_clk uses the new sets
-  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending;
+  assign commit_start  = commit_request && !commit_done && !commit_waiting && !copy_pending
+                         && write_settle == '0;
   assign commit_finish = commit_waiting &&
                          (proc_held || (status_valid &&
                           (!commit_mask[0] || status_link[0][2] == active[0]) &&
@@ -713,12 +746,12 @@ module register_file
   // request follows one cycle later as well.
   logic [23:0]      field;
   logic [1:0][31:0] field_late_enable;
-  logic [23:0]      field_late;
+  logic [1:0][23:0] field_late;
 
   assign field = mirror_write_word;
 
   logic             block_written_late;
-  logic             train_bit_late;
+  logic [1:0]       train_bit_late;
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
@@ -729,9 +762,12 @@ module register_file
       block_written_late <= write_done && is_block;
     end
 
-  always_ff @(posedge link_clk) begin
-    field_late     <= field;
-    train_bit_late <= request_data[0];
+  // Keep one copy of the field per block, each next to its own settings
+  for (genvar b = 0; b < 2; b++) begin : field_copies
+    (* keep *) always_ff @(posedge link_clk) begin
+      field_late[b]     <= field;
+      train_bit_late[b] <= request_data[0];
+    end
   end
 
   // Bus operations
@@ -789,34 +825,34 @@ module register_file
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < CHANNELS; i++)
           if (field_late_enable[b][16 + i])
-            settings_held.blocks[b].gain[i] <= field_late[15:0];
+            settings_held.blocks[b].gain[i] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_THRESHOLD[4:0]])
-          settings_held.blocks[b].trigger_threshold <= field_late[11:0];
+          settings_held.blocks[b].trigger_threshold <= field_late[b][11:0];
         if (field_late_enable[b][OFFSET_HYSTERESIS[4:0]])
-          settings_held.blocks[b].trigger_hysteresis <= field_late[11:0];
+          settings_held.blocks[b].trigger_hysteresis <= field_late[b][11:0];
         if (field_late_enable[b][OFFSET_WINDOW_LENGTH[4:0]])
-          settings_held.blocks[b].window_length <= field_late[5:0];
+          settings_held.blocks[b].window_length <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_HOLDOFF[4:0]])
-          settings_held.blocks[b].holdoff <= field_late[5:0];
+          settings_held.blocks[b].holdoff <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_BASELINE_SHIFT[4:0]])
-          settings_held.blocks[b].baseline_shift <= field_late[3:0];
+          settings_held.blocks[b].baseline_shift <= field_late[b][3:0];
         if (field_late_enable[b][OFFSET_COARSE_LOW[4:0]])
-          settings_held.blocks[b].coarse_low <= field_late[21:0];
+          settings_held.blocks[b].coarse_low <= field_late[b][21:0];
         if (field_late_enable[b][OFFSET_COARSE_HIGH[4:0]])
-          settings_held.blocks[b].coarse_high <= field_late[21:0];
+          settings_held.blocks[b].coarse_high <= field_late[b][21:0];
         if (field_late_enable[b][OFFSET_FINE_LOW[4:0]])
-          settings_held.blocks[b].fine_low <= field_late[23:0];
+          settings_held.blocks[b].fine_low <= field_late[b][23:0];
         if (field_late_enable[b][OFFSET_FINE_HIGH[4:0]])
-          settings_held.blocks[b].fine_high <= field_late[23:0];
+          settings_held.blocks[b].fine_high <= field_late[b][23:0];
         if (field_late_enable[b][OFFSET_ADMIT_LIMIT[4:0]])
-          settings_held.blocks[b].admit_limit <= field_late[5:0];
+          settings_held.blocks[b].admit_limit <= field_late[b][5:0];
         if (field_late_enable[b][OFFSET_SHIFTS_SET0[4:0]])
-          settings_held.shifts[b][0] <= field_late[15:0];
+          settings_held.shifts[b][0] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_SHIFTS_SET1[4:0]])
-          settings_held.shifts[b][1] <= field_late[15:0];
+          settings_held.shifts[b][1] <= field_late[b][15:0];
         if (field_late_enable[b][OFFSET_CAPTURE_LATENCY[4:0]])
-          settings_held.capture_latency[b] <= field_late[15:0];
-        if (field_late_enable[b][OFFSET_CAPTURE_TRAIN[4:0]] && train_bit_late)
+          settings_held.capture_latency[b] <= field_late[b][15:0];
+        if (field_late_enable[b][OFFSET_CAPTURE_TRAIN[4:0]] && train_bit_late[b])
           settings_held.train_toggle[b] <= !settings_held.train_toggle[b];
       end
 

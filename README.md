@@ -22,12 +22,14 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
 | doc/sdram.rst | SDRAM controller, record and snapshot rings, SDRAM timing budget |
+| doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
 | doc/model.rst | the reference model, synthetic events, vectors and stimulus |
 | doc/unit_tests.rst | unit testbenches against the model vectors |
 | doc/testbench.rst | the top-level testbench |
+| doc/top_cases.rst | top-level cases of synchronization, the record ring, modes and clock monitors |
 | doc/mutation.rst | planted faults that CI must catch |
 
 ## Build and test
@@ -40,7 +42,10 @@ It runs the Verilator lint, the model's tests, the pin-plan check, the unit
 testbenches, the short top-level testbench cases, the synthesis of the whole
 design with packing for the device, and the planted-fault checks. `.ci/run`
 installs the packages it needs, checks that Yosys, nextpnr-ecp5, ecppack,
-Verilator and Icarus Verilog are present, and calls it.
+Verilator and Icarus Verilog are present, and calls it as
+`make -k -j 6 test` with the cores shared out between
+the stages (`TOP_JOBS`, `UNIT_JOBS` and `MUTANT_JOBS`, see `.ci/run`). A
+plain `make test` runs the stages one after another.
 
 Other targets, run outside CI:
 
@@ -48,7 +53,10 @@ Other targets, run outside CI:
 |---|---|
 | `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
-| `make long LONG_US=n` | top-level testbench at 1,000,000 triggers per second per block |
+| `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
+| `make coverage-top` | RTL line coverage of the short top-level cases |
+| `make test-top-units` | top-level cases of synchronization, the record ring, snapshots, histograms, clock monitors and the outbound protocol cases |
+| `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make vectors` | export the full set of unit vectors from the model |
@@ -59,25 +67,28 @@ checkout if you want results to survive a fresh clone.
 
 ## Status
 
-Each figure names the record or document that made it. The testbench and
-coverage figures come from runs on commit 8bc9669, whose RTL is that of this
-commit. The full-size place and route figures come from the netlist of
-commit aafac20, whose RTL differs from this commit only in two testbench
-parameters of the top level.
+Each figure names the record or document that made it. The short
+testbench cases come from a CI run on commit 4c8ed80 and the coverage from
+commit 023710d, whose RTL differs from 4c8ed80 only in the adder of the
+counter backlog. The full-size place and route figures come from the
+netlist of commit aafac20, whose RTL is older than the accounting, the
+capture output pacing and the array pipelining of this commit.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
-| Trigger identity, every counter equal to the model | all short cases, including a pause with output drops | doc/testbench.rst |
+| Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | No loss of the 400,000 clean events per second per block (rate model, 1,000,000 arrivals per second) | 0 of 8.0 million lost | runs/rate-model.md |
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz | 178.7 to 185.8 MHz on four seeds | runs/ooc-units.md |
+| Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 
 ### Known issues
@@ -91,9 +102,18 @@ Misses:
   paths join parts of one unit that the placer put far apart. No bitstream
   has been packed from a run that meets timing.
 * nextpnr-ecp5 reports no hold slack, so hold is unchecked.
-* The preparation unit alone reaches 166.9 MHz on one of four seeds against
-  the 167 MHz unit target, and capture's gearing logic alone reached
-  200 MHz on one of three seeds (runs/ooc-units.md).
+* Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
+  on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The pipelined RTL (input credit, staged weight writes, activation tree,
+  capture write register, settings and counter stages) has been timed only
+  unit by unit, not yet placed and routed at full size.
+* No testbench runs a weight-set commit through the register file and the
+  array together, so the in-use guard and the hold of a commit after weight
+  writes rest on their derivation (doc/link.rst) and on simulation
+  assertions that no case reaches.
+* The EBRs do not use their output registers, because the flow gives
+  Yosys the cell without parameters. Every EBR read is followed by a fabric
+  register instead.
 * A proc_clk reset loses up to about 20 records that are already counted in
   RECORDS (in the merge and its FIFOs) without counting them as drops.
 * Counters live in link_clk, so increments from proc_clk are lost while the
@@ -103,21 +123,27 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
+* A link_clk reset in the few cycles between the end of a snapshot frame
+  and the release of its buffer sends that snapshot twice, the second time
+  with the next number (doc/modes.rst).
+* Calibration mode needs about 490 Mb/s of the link, not the plan's
+  400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
+* The histogram, snapshot and mode register units have been placed and
+  routed only alone, on one seed (doc/modes.rst).
 * The SDRAM interface budget rests on assumed FPGA I/O figures that have not
   been checked against the device data sheet, and the design with the
   SDRAM controller and rings has not been placed and routed
   (doc/sdram.rst).
-* In calibration mode a pause of length P drains in up to 0.96 P, not the
-  0.67 P of the plan, because the frame overhead brings the live traffic to
-  490 Mb/s (doc/sdram.rst).
-* Snapshot frames have run through the snapshot ring only in the ring
-  bench, because the snapshot source is not connected to it yet.
 
 Not built yet:
 
-* Snapshot and calibration modes (the calibration record is not specified).
-* Sync marker checking, the marker and RESYNC registers and
-  resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low) and histograms.
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
+* Top-level cases of snapshot frames and histogram reads. Both pass their
+  unit benches (doc/modes.rst).
+* Place and route of the whole design with the clock monitors, which clock
+  small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
