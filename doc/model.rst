@@ -464,6 +464,24 @@ the given offset, so if your testbench zeroes the time base at another local
 time, compare records with the timestamp taken out, or pass that offset.
 
 
+Outbound ring
+-------------
+
+``model/ring.py`` follows record frames from the frame assembler to the
+wire, one frame at a time, for a given record stream and list of pauses.
+It builds frames with the flush rule of the interface document, routes each
+frame when it closes (straight to the MAC while the link is not paused and
+the ring is empty, into the ring otherwise, or a drop when a ring of
+``ring_frames`` frames is full), and lets the MAC send frames in closing
+order, finishing a frame in progress when a pause begins. For every frame
+it gives the route, the start and end on the wire and the running count,
+and for every pause the drain time from its end until the ring is empty.
+``check`` returns what a testbench must see: frames and records in time
+order, every record sent once or dropped once, and running counts without a
+gap. ``rate.py`` uses it for the drain after a 10 ms pause (SDRAM document,
+section "Sizes and margins").
+
+
 Tests
 -----
 
@@ -488,6 +506,11 @@ to this model and take about 4 s together.
        residue, record layout, padding, the 61-record limit, running counts,
        damaged frames, register and PAUSE frames, the calibration record
        layout, the 23-record limit, a kind change closing the frame
+   * - ``tests/test_ring.py``
+     - frame flush and the 61-record limit, no pause sends every frame
+       directly, a pause keeps order and drains within the bound, a full ring
+       drops whole frames and counts them, the check sees a record out of
+       order, the live wire share at the full rate
    * - ``tests/test_regmap.py``
      - register tables against the interface document, weight image round
        trip through the lane placement, map image

@@ -375,9 +375,11 @@ Verification
 
 ``tb/unit/sdram/run.sh`` runs two benches and is part of ``make
 test-units``. Both use ``tb/common/sdram_model.sv``, which the top-level
-testbench uses as well. The model delays every input by the assumed
-clock-to-pad and flight time (5.3 ns) and its read data by a flight time
-(0.8 ns), drives a different word outside the valid window of each read, and
+testbench uses as well. The model takes its inputs as they arrive, because
+the clock and every input share the board delay, and returns each read word
+after the round trip of the board (5.3 ns of clock-to-pad and flight to the
+part, 0.8 ns back), so that it reaches the FPGA pins in the window of the
+budget above. It drives a different word outside the valid window, and
 reports a violation of setup and hold at its pins, tRCD, tRP, tRAS, tRC,
 tRFC, tWR, tMRD, the refresh interval, the 200 us wait, the order of the
 initialization and the mode register. A low CKE or a stopped clock makes it
