@@ -93,6 +93,9 @@ benches.
      - its ``run.sh``, from the target
    * - ``tb/unit/weight_sets``
      - its ``run.sh``, from the target
+   * - ``tb/unit/sdram``
+     - its ``run.sh``, from the target: the SDRAM controller with nine planted faults and the rings (SDRAM document, section "Verification")
+
 
 The weight-set bench joins ``register_file`` to one ``nn_array`` and drives
 the register operations as the register engine issues them. It loads two

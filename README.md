@@ -21,6 +21,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/sdram.rst | SDRAM controller, record and snapshot rings, SDRAM timing budget |
 | doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
@@ -133,12 +134,13 @@ Misses:
   400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
 * The histogram, snapshot and mode register units have been placed and
   routed only alone, on one seed (doc/modes.rst).
+* The SDRAM interface budget rests on assumed FPGA I/O figures that have not
+  been checked against the device data sheet, and the design with the
+  SDRAM controller and rings has not been placed and routed
+  (doc/sdram.rst).
 
 Not built yet:
 
-* SDRAM controller, the record and snapshot rings and pause ride-through
-  beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
-  SDRAM pins are placed and held idle.
 * Top-level cases of marker checking, resynchronization and a reference
   loss. The marker check, the sync and monitor registers and the clock
   monitors are built and pass their unit benches (doc/clocks.rst), and the
