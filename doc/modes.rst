@@ -427,6 +427,19 @@ last run are in the unit test document.
 The top-level testbench has a ``calibration`` case, which checks every
 record and its integrals against the model (testbench document).
 
+A top-level simulation with snapshot mode on (CONTROL 5, SNAPSHOT_DIVIDER
+24, 300 us of stream), with a monitor on the byte stream into the outbound
+stage, showed 17 snapshots of 1,048 bytes entering it, each with type 0x03,
+its block, 32 samples and numbers counting from 0 in each block. The six
+that the outbound stage did not discard left the snapshot ring with a first
+byte of 0xA4 to 0xA6 and lengths of 445 to 1,939 bytes, so the receiver
+rejected them. The fault lies after the snapshot input of the outbound stage
+and is listed in the README. The same simulation with calibration mode on
+passed, with every record and its integrals equal to the model, and a
+simulation of all four histograms read in a quiet gap gave every bin equal
+to the model's except for records of the next stretch of the stream, which
+the slow reads (above) let in.
+
 Not verified: snapshots inside the top level (no snapshot ring exists, so
 none is sent), histograms inside the top level, a proc_clk reset while a
 snapshot fills, saturation beyond one preloaded bin, and the duplicate

@@ -104,6 +104,12 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
+* Snapshot frames leave the snapshot ring malformed. In a top-level
+  simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
+  the outbound stage as 1,048 bytes with the right header and number, but
+  the frames read back from the ring began with 0xA4 to 0xA6 and were 445
+  to 1,939 bytes long (doc/modes.rst). The cause lies behind the outbound
+  stage's snapshot input and has not been found.
 * A link_clk reset in the few cycles between the end of a snapshot frame
   and the release of its buffer sends that snapshot twice, the second time
   with the next number (doc/modes.rst).
