@@ -435,10 +435,12 @@ that the outbound stage did not discard left the snapshot ring with a first
 byte of 0xA4 to 0xA6 and lengths of 445 to 1,939 bytes, so the receiver
 rejected them. The fault lies after the snapshot input of the outbound stage
 and is listed in the README. The same simulation with calibration mode on
-passed, with every record and its integrals equal to the model, and a
-simulation of all four histograms read in a quiet gap gave every bin equal
-to the model's except for records of the next stretch of the stream, which
-the slow reads (above) let in.
+passed, with every record and its integrals equal to the model. A
+simulation that reads all four histograms in an 800 us quiet gap of the
+stream found three of them equal to the model's. The fourth (position, block
+B) differed in two bins. One holds a record of the next stretch of the
+stream, which started before the slow reads (above) had ended, and the
+other was not traced.
 
 Not verified: snapshots inside the top level (no snapshot ring exists, so
 none is sent), histograms inside the top level, a proc_clk reset while a
