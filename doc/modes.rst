@@ -438,9 +438,9 @@ and is listed in the README. The same simulation with calibration mode on
 passed, with every record and its integrals equal to the model. A
 simulation that reads all four histograms in an 800 us quiet gap of the
 stream found three of them equal to the model's. The fourth (position, block
-B) differed in two bins. One holds a record of the next stretch of the
-stream, which started before the slow reads (above) had ended, and the
-other was not traced.
+B) differed in two bins, the first of them 882. The next stretch of the
+stream started before the slow reads (above) had ended, and the two records
+of it that were built before their bins were read fall in bins 882 and 890.
 
 Not verified: snapshots inside the top level (no snapshot ring exists, so
 none is sent), histograms inside the top level, a proc_clk reset while a
