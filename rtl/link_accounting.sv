@@ -47,7 +47,7 @@ module link_accounting
   // and are emptied while the units are held in reset, when every increment
   // is zero.
   logic [1:0]                    fifo_write;
-  logic [1:0]                    stage_lost;
+  logic [1:0]                    stage_lost = '0;
   logic signed [10:0]            chain_tally [2] = '{default: '0};
   logic signed [10:0]            chain_next [2];
   logic signed [5:0]             merge_tally [2] = '{default: '0};
