@@ -27,13 +27,14 @@
 
   // Note every marker that the backplane model sends. It rises half a tick
   // before the reference edge of global time backplane_tick - zero_backplane,
-  // and local time is read once that edge has passed. The backplane keeps
-  // sending markers while the module has lost its reference.
+  // and local time is read once the tracker has counted that tick, half a
+  // tick after the edge. The backplane keeps sending markers while the
+  // module has lost its reference.
   always @(posedge sync_p)
     if (marker_left == 4) begin
       longint global_time;
       global_time = backplane_tick - zero_backplane;
-      #(9500.0);
+      #(10500.0);
       marker_global.push_back(global_time);
       marker_local.push_back(ref_running && !awaiting_restart ? local_time : -1);
       marker_epoch.push_back(reference_epoch);
@@ -246,7 +247,8 @@
     markers_on = 1;
     wait_marker();
     marker_reading("rejoin");
-    unsync_clear_low = $realtime;
+    unsync_clear_low  = $realtime;
+    unsync_clear_high = 1.0e18;
     resync_write(reading_number, reading_losses, reading_global, status);
     unsync_clear_high = $realtime;
     check("resync_done", status == 0, $sformatf("RESYNC status %0d", status));
