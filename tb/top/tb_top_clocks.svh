@@ -88,6 +88,10 @@
     $display("tb: link answered again %0.1f us after the PHY clock stopped", ($realtime - stop) / US);
     next_sequence = 1;
     cut_to        = $realtime;
+
+    // Count again once a whole window of 16,384 oscillator cycles (about
+    // 264 us) has passed since the restart
+    #(stop + 10.0 * US + 300.0 * US - $realtime);
     read_clocks("after", present, losses_after);
     check("clock_losses", losses_after == losses_before + 1,
           $sformatf("CLOCK_LOSSES went from %0d to %0d over one PHY clock stop", losses_before,
