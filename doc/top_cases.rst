@@ -88,8 +88,8 @@ Cases
      - 300 us, seed 14
      - SNAPSHOT_DIVIDER 24 for both blocks, CONTROL 5. Every snapshot frame must have the specified header (block, 32 samples, flags 0, reserved zero, 1,048 payload bytes), a timestamp that is a block trigger which the model's snapshot choice (``chain.snapshot_choice``) takes, and samples equal to the bench's own ADC samples from 8 before to 23 after the trigger sample. Snapshot numbers of a block must count on by one, and consecutive snapshots of a block must be exactly 25 block triggers apart. SNAPSHOT_FRAMES must equal the frames seen, SNAPSHOTS the frames seen plus SNAPSHOT_DROPS, and SNAPSHOTS the number of snapshots that the model takes.
    * - ``histograms``
-     - 100 us of arrivals, 800 us quiet, 100 us of arrivals, seed 15 and 115
-     - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0.
+     - 100 us of arrivals, 2,200 us quiet, 100 us of arrivals, seed 15 and 115
+     - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0. Every read must end inside the quiet gap (``histogram_in_gap``), because a block read of 256 bins took about 47 us in the first run.
    * - ``clocks``
      - 250 us, seed 16
      - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us, and records born from 100 us before the stop to 200 us after it are left out of the latency check. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1, and 300 us after the restart, once a whole counting window has passed, CLOCKS must read 0x3F and the counts must be plausible again. The first record frame after the outage must have running count 0. Records lost meanwhile must be in DROPS_OUTPUT.

@@ -286,6 +286,9 @@
     wait_model_tag(model_start_tag + longint'((histogram_part_us + 100.0) * 100.0));
     $display("tb: first part done at %0.3f us, reading the histograms", now_us());
     check_histograms("histogram_first_part", 0);
+    check("histogram_in_gap", local_time < stream_tag
+          + longint'((histogram_part_us + histogram_gap_us) * 100.0) - 100,
+          $sformatf("the first reads ran into the second part at %0.3f us", now_us()));
 
     // Clear both blocks and wait for the clear to finish
     for (int block = 0; block < 2; block++) begin

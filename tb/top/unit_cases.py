@@ -34,7 +34,7 @@ HISTOGRAM_PART_US = 100
 # The backplane sends markers at the reset value of SYNC_PERIOD, so that a
 # stream longer than one period stays synchronized
 MARKERS = "+marker_period=100000"
-HISTOGRAM_GAP_US = 800
+HISTOGRAM_GAP_US = 2200
 
 
 def unit_cases(case_type, cases_dir):
