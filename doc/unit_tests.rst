@@ -96,7 +96,6 @@ benches.
    * - ``tb/unit/sdram``
      - its ``run.sh``, from the target: the SDRAM controller with nine planted faults and the rings (SDRAM document, section "Verification")
 
-
 The weight-set bench joins ``register_file`` to one ``nn_array`` and drives
 the register operations as the register engine issues them. It loads two
 random networks into the two sets, then commits 40 switches while events
