@@ -349,9 +349,12 @@ Map writes cross from link_clk through a 64-entry FIFO of their own and are
 applied in proc_clk, one per cycle, in every cycle without a lookup. A lookup
 therefore never meets a write, and a lookup sees every write applied before
 its cycle. The FIFO pointers start at zero on configuration and are never
-reset. A write is refused only during link_rst or when the FIFO is full, so a
-write in the first link cycle after a reset lands, and a proc_clk reset loses
-no write. Like the weights, the map is configuration, and writes are applied
+reset. A taken write passes one link_clk register before it enters the FIFO,
+so the write port from the register file ends on a register. A write is
+refused only during link_rst or when the FIFO has fewer than two free
+entries (the room flag is registered and keeps one entry for the write in
+that register), so a write in the first link cycle after a reset lands, and
+a proc_clk reset loses no write. Like the weights, the map is configuration, and writes are applied
 while proc_clk is in reset. ``map_ready`` shows when a write is taken. At one
 write per link cycle the FIFO fills only if link_clk runs more than 6 % faster
 than proc_clk for a whole map, and in simulation the stage stops with an

@@ -76,8 +76,8 @@ module energy_record
 
   // Map writes cross from link_clk through a FIFO of their own, with gray
   // pointers that start at zero on configuration and are never reset. A
-  // write is refused only during link_rst or when the FIFO is full, so a
-  // write in the first link cycle after a reset lands, and a proc_clk reset
+  // write is refused only during link_rst or when the FIFO has fewer than
+  // two free entries, so a write in the first link cycle after a reset lands, and a proc_clk reset
   // loses no write. The map is configuration like the weights, so writes are
   // also applied while proc_clk is in reset.
   localparam int MAP_FIFO_BITS = 6;
@@ -105,13 +105,36 @@ module energy_record
     .out (map_read_gray_seen)
   );
 
-  assign map_ready  = !link_rst && map_write_gray
-                      != {~map_read_gray_seen[MAP_FIFO_BITS -: 2], map_read_gray_seen[MAP_FIFO_BITS-2:0]};
-  assign map_accept = map_write && map_ready;
+  // Take each accepted write into a register first and write the FIFO from
+  // it, so that the write port from the register file ends on a register.
+  // The room flag is registered and assumes a write in the current cycle,
+  // so it keeps one entry free for the write in that register.
+  logic                   map_staged = 1'b0;
+  logic [25:0]            map_staged_entry;
+  logic                   map_room   = 1'b0;
+  logic [MAP_FIFO_BITS:0] map_read_binary_seen;
+  logic [MAP_FIFO_BITS:0] map_used;
 
   always_ff @(posedge link_clk)
-    if (map_accept) begin
-      map_fifo[map_write_binary[MAP_FIFO_BITS-1:0]] <= {map_address, map_data};
+    for (int i = 0; i <= MAP_FIFO_BITS; i++)
+      map_read_binary_seen[i] <= ^(map_read_gray_seen >> i);
+
+  assign map_used = map_write_binary - map_read_binary_seen + (MAP_FIFO_BITS+1)'(map_staged);
+
+  always_ff @(posedge link_clk)
+    map_room <= map_used <= (MAP_FIFO_BITS+1)'(2**MAP_FIFO_BITS - 2);
+
+  assign map_ready  = !link_rst && map_room;
+  assign map_accept = map_write && map_ready;
+
+  always_ff @(posedge link_clk) begin
+    map_staged       <= map_accept;
+    map_staged_entry <= {map_address, map_data};
+  end
+
+  always_ff @(posedge link_clk)
+    if (map_staged) begin
+      map_fifo[map_write_binary[MAP_FIFO_BITS-1:0]] <= map_staged_entry;
       map_write_binary <= map_write_binary + 1'b1;
       map_write_gray   <= to_gray(map_write_binary + 1'b1);
     end

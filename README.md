@@ -99,11 +99,11 @@ Misses:
 * The link engine alone with the real register engine misses 167 MHz on
   link_clk (138.1 to 161.7 MHz on two seeds before and after the
   pipelining), on a path from the receive queue into the register engine's
-  request parsing (runs/ooc-units.md). The correction map writes still reach
-  the energy stage without a register stage of their own.
+  request parsing (runs/ooc-units.md).
 * The pipelined RTL (input credit, staged weight writes, activation tree,
-  capture write register, settings and counter stages) has been timed only
-  unit by unit, not yet placed and routed at full size.
+  capture write register, settings, counter and map write stages) has been
+  timed only unit by unit, not yet placed and routed at full size with a
+  floorplan.
 * The top-level testbench commits no weight set. The unit bench that joins
   the register file and one array covers the in-use guard, but not the hold
   of a commit after weight writes, which no case can make fail.

@@ -117,6 +117,21 @@ on that path was changed here.
 | link_engine | rx_clk | 167 | 2 | 203.5 | 200.3 |
 
 On seed 1 after the change the same path is 7.24 ns, because its register
-engine cells were placed further apart. `energy_record` is unchanged and
-was not timed again. Hold was not
+engine cells were placed further apart.
+
+`energy_record` takes each map write into a register before its crossing
+FIFO, with a registered room flag. Timed alone with `make ooc` on 0b44fd1
+and after the change, it meets 167 MHz on both clocks in all four runs. Its
+worst link_clk path on seed 2 after the change is the room flag's count
+(5.28 ns), which the long map write net from the register file no longer
+joins.
+
+| Unit | Clock | Target MHz | Seed | Before | After |
+|---|---|---|---|---|---|
+| energy_record | link_clk | 167 | 1 | 193.8 | 207.7 |
+| energy_record | link_clk | 167 | 2 | 193.8 | 189.3 |
+| energy_record | proc_clk | 167 | 1 | 203.6 | 203.2 |
+| energy_record | proc_clk | 167 | 2 | 203.5 | 202.9 |
+
+It uses 594 flip-flops (559 before), 194 LUT4 (176) and 147 CCU2C (140). Hold was not
 checked, because nextpnr-ecp5 does not report it.
