@@ -336,6 +336,27 @@ link.
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
 
+.. list-table:: ``sdram_ring`` synthesized alone (Yosys ``synth_ecp5 -nowidelut``)
+   :header-rows: 1
+
+   * - Resource
+     - Used
+   * - LUT4
+     - 1,568
+   * - CCU2C (carry, two LUT4 each)
+     - 408
+   * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
+     - 33
+   * - TRELLIS_FF
+     - 1,209
+   * - DP16KD
+     - 3
+
+The estimate gives the SDRAM controller and buffer 1,800 LUTs and 6 block
+RAMs. The unit takes about 2,400 LUT4 with the carry cells, mostly for the
+pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
+block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
+
 
 Clock crossings
 ---------------

@@ -104,7 +104,15 @@ module outbound_ring #(
   logic ring_up;
   logic flush;
 
-  assign flush = ring_up && (!command_open || !done_open);
+  // The port state is registered once more, so that the flush drives no
+  // logic straight from the FIFO states. In the cycle between, a closed
+  // port takes no command and delivers no completion.
+  logic ports_closed;
+
+  always_ff @(posedge link_clk)
+    ports_closed <= !command_open || !done_open;
+
+  assign flush = ring_up && ports_closed;
 
   // Record ring pointers and counts
   word_t             write_pointer;
@@ -160,10 +168,18 @@ module outbound_ring #(
   logic issue_snapshot_read;
   logic port_idle;
 
+  // Command register in front of the FIFO. Every decision below is taken
+  // when it can be loaded, and its bookkeeping is done at once.
+  logic        command_free;
+  logic        command_load;
+  logic [33:0] command_next;
+
+  assign command_free = !command_valid || command_ready;
+
   assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
                             out_state == OUT_IDLE;
   assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
-  assign port_idle        = port == PORT_FREE && !flush;
+  assign port_idle        = port == PORT_FREE && !flush && command_free;
 
   assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
   assign start_record_write = to_ring && !start_record_drop && port_idle;
@@ -266,30 +282,39 @@ module outbound_ring #(
   assign pack_last = port == PORT_RECORD ? frame_last : snapshot_last;
 
   // Command of this cycle
-  logic command_fire;
+  logic move_word;
+
+  assign move_word = (port == PORT_RECORD || port == PORT_SNAPSHOT) && command_free && !flush &&
+                     (word_pending || descriptor_pending);
 
   always_comb begin
-    command_valid = 1'b0;
-    command_data  = {KIND_DATA, pack_word};
-    if (port == PORT_RECORD || port == PORT_SNAPSHOT) begin
-      command_valid = !flush && (word_pending || descriptor_pending);
-      command_data  = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
-    end else if (start_record_write) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
-    end else if (issue_record_read) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
-    end else if (start_snapshot_write) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
-    end else if (issue_snapshot_read) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
-    end
+    command_load = 1'b1;
+    command_next = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
+    if (move_word)
+      ;
+    else if (start_record_write)
+      command_next = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
+    else if (issue_record_read)
+      command_next = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
+    else if (start_snapshot_write)
+      command_next = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
+    else if (issue_snapshot_read)
+      command_next = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
+    else
+      command_load = 1'b0;
   end
 
-  assign command_fire = command_valid && command_ready;
+  always_ff @(posedge link_clk)
+    if (link_rst || flush)
+      command_valid <= 1'b0;
+    else if (command_load)
+      command_valid <= 1'b1;
+    else if (command_ready)
+      command_valid <= 1'b0;
+
+  always_ff @(posedge link_clk)
+    if (command_load)
+      command_data <= command_next;
   assign done_ready   = 1'b1;
 
   // Completions, with the ring in bit 33 and the slot in bit 32. One that
@@ -311,8 +336,8 @@ module outbound_ring #(
   logic cut_record_closed;
   logic cut_snapshot_closed;
 
-  assign close_record        = port == PORT_RECORD && command_fire && !word_pending && descriptor_pending;
-  assign close_snapshot      = port == PORT_SNAPSHOT && command_fire && !word_pending && descriptor_pending;
+  assign close_record        = port == PORT_RECORD && move_word && !word_pending;
+  assign close_snapshot      = port == PORT_SNAPSHOT && move_word && !word_pending;
   assign cut_record_closed   = flush && intake == IN_RING && descriptor_pending;
   assign cut_snapshot_closed = flush && snapshot_intake == SN_RING && descriptor_pending;
 
@@ -449,7 +474,7 @@ module outbound_ring #(
   // with the count, because it decides the route in the same cycle as the
   // MAC start.
   assign stored_next = flush ? 24'd0 :
-                       stored + 24'(start_record_write && command_fire) - 24'(take_slot);
+                       stored + 24'(start_record_write) - 24'(take_slot);
 
   // Changes of the ring counts in this cycle
   logic [24:0]      used_delta_add;
@@ -459,8 +484,8 @@ module outbound_ring #(
   logic             record_read_fire;
   logic             snapshot_read_fire;
 
-  assign record_read_fire    = issue_record_read && command_fire;
-  assign snapshot_read_fire  = issue_snapshot_read && command_fire;
+  assign record_read_fire    = issue_record_read;
+  assign snapshot_read_fire  = issue_snapshot_read;
   assign used_delta_add      = close_record ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
   assign used_delta_free     = done_record ? 25'(done_words) + 25'd1 : '0;
   assign snapshot_delta_add  = close_snapshot ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
@@ -519,7 +544,7 @@ module outbound_ring #(
             intake <= IN_BYPASS;
           else if (start_record_drop)
             intake <= IN_DROP;
-          else if (start_record_write && command_fire)
+          else if (start_record_write)
             intake <= IN_RING;
         IN_BYPASS, IN_DROP:
           if (record_frame_done)
@@ -536,7 +561,7 @@ module outbound_ring #(
         SN_IDLE:
           if (start_snapshot_drop)
             snapshot_intake <= SN_DROP;
-          else if (start_snapshot_write && command_fire)
+          else if (start_snapshot_write)
             snapshot_intake <= SN_RING;
         SN_DROP:
           if (snapshot_take && snapshot_last)
@@ -557,14 +582,14 @@ module outbound_ring #(
         pack_count         <= '0;
         pack_bytes         <= '0;
       end else begin
-        if (start_record_write && command_fire)
+        if (start_record_write)
           port <= PORT_RECORD;
-        else if (start_snapshot_write && command_fire)
+        else if (start_snapshot_write)
           port <= PORT_SNAPSHOT;
         else if (close_record || close_snapshot)
           port <= PORT_FREE;
 
-        if (command_fire && port != PORT_FREE) begin
+        if (move_word) begin
           if (word_pending)
             word_pending <= 1'b0;
           else

@@ -54,11 +54,30 @@ module sdram_ring_port #(
   logic [8:0]  returned;
   logic [9:0]  outstanding;
 
+  // Hold the command at the FIFO head in a register, so that the
+  // controller decides from registers and not from the FIFO memory
+  logic        head_valid;
+  logic [33:0] head_data;
+  logic        head_take;
   logic [1:0]  kind;
   logic [31:0] payload;
 
-  assign kind    = command_data[33:32];
-  assign payload = command_data[31:0];
+  assign command_ready = command_open && (!head_valid || head_take);
+
+  always_ff @(posedge ref_clk)
+    if (ref_rst || !command_open)
+      head_valid <= 1'b0;
+    else if (command_valid && command_ready)
+      head_valid <= 1'b1;
+    else if (head_take)
+      head_valid <= 1'b0;
+
+  always_ff @(posedge ref_clk)
+    if (command_valid && command_ready)
+      head_data <= command_data;
+
+  assign kind    = head_data[33:32];
+  assign payload = head_data[31:0];
 
   // Next word of the ring, wrapping at its end
   function automatic logic [23:0] next_word(input logic [23:0] word, input logic in_snapshot);
@@ -67,35 +86,35 @@ module sdram_ring_port #(
     return word == 24'(RECORD_RING_BASE + RECORD_RING_WORDS - 1) ? 24'(RECORD_RING_BASE) : word + 1'b1;
   endfunction
 
-  // Controller requests come straight from the command at the FIFO head
-  // for writes, and from the read counter for reads
+  // Controller requests come from the command at the head for writes, and
+  // from the read counter for reads
   always_comb begin
     request_valid   = 1'b0;
     request_write   = 1'b0;
     request_address = address;
     request_wdata   = payload;
-    command_ready   = 1'b0;
+    head_take   = 1'b0;
     case (state)
       IDLE:
-        if (command_valid && command_open && sdram_ready) begin
+        if (head_valid && command_open && sdram_ready) begin
           if (kind == KIND_READ) begin
             // Read the descriptor first
             request_valid   = 1'b1;
             request_address = payload[23:0];
-            command_ready   = request_ready;
+            head_take   = request_ready;
           end else if (kind == KIND_START) begin
-            command_ready = 1'b1;
+            head_take = 1'b1;
           end else begin
             // Words of a write that was cut short
-            command_ready = 1'b1;
+            head_take = 1'b1;
           end
         end
       WRITING:
-        if (command_valid && command_open) begin
+        if (head_valid && command_open) begin
           request_valid   = kind == KIND_DATA || kind == KIND_DESC;
           request_write   = 1'b1;
           request_address = kind == KIND_DESC ? base : address;
-          command_ready   = request_valid && request_ready;
+          head_take   = request_valid && request_ready;
         end
       READ_WORDS:
         if (command_open) begin
@@ -126,7 +145,7 @@ module sdram_ring_port #(
 
       case (state)
         IDLE:
-          if (command_valid && command_open && sdram_ready && command_ready) begin
+          if (head_valid && command_open && sdram_ready && head_take) begin
             ring <= payload[31];
             base <= payload[23:0];
             if (kind == KIND_START) begin
@@ -141,13 +160,13 @@ module sdram_ring_port #(
         WRITING:
           if (!command_open) begin
             state <= ABORT;
-          end else if (command_valid) begin
+          end else if (head_valid) begin
             // A new command without the descriptor ends the write
             if (kind == KIND_START || kind == KIND_READ)
               state <= IDLE;
-            else if (command_ready && kind == KIND_DATA)
+            else if (head_take && kind == KIND_DATA)
               address <= next_word(address, ring);
-            else if (command_ready)
+            else if (head_take)
               state <= IDLE;
           end
         READ_DESC:

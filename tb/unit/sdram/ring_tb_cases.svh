@@ -1,7 +1,9 @@
   // Directed cases of the protocol model and random traffic
 
+  // A PAUSE frame takes effect after its 72 bytes on the wire and about 10
+  // cycles in the receiver, as at the top level
   task automatic set_pause(input int quanta);
-    @(posedge link_clk);
+    repeat (82) @(posedge link_clk);
     pause_load   <= 1'b1;
     pause_quanta <= 16'(quanta);
     @(posedge link_clk);

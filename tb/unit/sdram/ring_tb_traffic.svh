@@ -369,3 +369,24 @@
       if (ring.outbound.close_snapshot)
         $display("trace %0t: snapshot written at %06x", $time, ring.outbound.snapshot_write_pointer);
     end
+
+  always @(ring.command_open, ring.done_open, ring.outbound.ring_up, ref_rst)
+    if ($test$plusargs("trace"))
+      $display("trace %0t: command port %0d, done port %0d, ring up %0d, ref_rst %0d", $time, ring.command_open,
+               ring.done_open, ring.outbound.ring_up, ref_rst);
+
+  always @(posedge link_clk)
+    if (!link_rst && $test$plusargs("trace")) begin
+      if (ring.outbound.start_record_write)
+        $display("trace %0t: record ring write starts, stored %0d", $time, ring.outbound.stored);
+      if (ring.outbound.close_record)
+        $display("trace %0t: record ring write closes", $time);
+      if (ring.outbound.start_record_drop)
+        $display("trace %0t: record frame discarded", $time);
+      if (ring.outbound.take_bypass)
+        $display("trace %0t: record frame straight to the MAC", $time);
+      if (ring.outbound.take_slot)
+        $display("trace %0t: record frame from a slot", $time);
+      if (drop_add_valid)
+        $display("trace %0t: drop add %0d %0d", $time, drop_add[0], drop_add[1]);
+    end
