@@ -271,10 +271,12 @@ Reference loss
 
 The ring is down until both FIFO ports are open and ``ready`` has been seen
 in link_clk. A ref_clk reset always closes both ports, and link_clk flushes
-the rings in the first cycle in which either port is seen closed: the
-stored records are reported as output drops, and every pointer and count
-returns to 0. In that cycle no frame is taken from a slot. A slot frame that
-the MAC has already started is sent whole. A ring write that the flush cuts
+the rings one cycle after it sees either port closed: the stored records
+are reported as output drops, and every pointer and count returns to 0. In
+that cycle no frame is taken from a slot. A slot frame that the MAC has
+already started is sent whole, and so is one that it starts in the cycle
+before the flush, because a closed port takes no command and delivers no
+completion. A ring write that the flush cuts
 off is discarded, and its records are reported once its last byte has
 passed. A completion that arrives while the ring is down was issued before
 the flush and is dropped. The ring comes up again once the ports have
@@ -420,14 +422,15 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,536 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,112 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks
 
 The bench replays the protocol cases with a ring of 1 to 4 frames at the
 unit level, where a sweep places a step on every cycle of its range. A
-trigger there is one frame of one record, sent at once.
+trigger there is one frame of one record, sent at once, and a PAUSE takes
+effect 82 cycles after its step, as a PAUSE frame does at the receiver.
 
 Not covered: bus contention at a turnaround is not checked by the model,
 the budget figures of the FPGA are not from a data sheet, snapshots with

@@ -472,9 +472,11 @@ module outbound_ring #(
   // A ring write counts as stored from its first command, and leaves the
   // count when the MAC takes it from its slot. The zero flag is registered
   // with the count, because it decides the route in the same cycle as the
-  // MAC start.
-  assign stored_next = flush ? 24'd0 :
-                       stored + 24'(start_record_write) - 24'(take_slot);
+  // MAC start, and follows the steps of the count rather than its sum.
+  logic stored_add;
+
+  assign stored_add  = start_record_write;
+  assign stored_next = flush ? 24'd0 : stored + 24'(stored_add) - 24'(take_slot);
 
   // Changes of the ring counts in this cycle
   logic [24:0]      used_delta_add;
@@ -528,7 +530,8 @@ module outbound_ring #(
       tx_count                <= '0;
     end else begin
       stored      <= stored_next;
-      stored_zero <= stored_next == 0;
+      stored_zero <= flush || (stored_zero ? !(stored_add && !take_slot)
+                                           : take_slot && !stored_add && stored == 24'd1);
 
       // Ring up and down
       if (flush)

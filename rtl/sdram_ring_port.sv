@@ -55,7 +55,9 @@ module sdram_ring_port #(
   logic [9:0]  outstanding;
 
   // Hold the command at the FIFO head in a register, so that the
-  // controller decides from registers and not from the FIFO memory
+  // controller decides from registers and not from the FIFO memory. The
+  // register empties a cycle after the port closes, and a word taken in
+  // that cycle only reaches a ring that the link side has emptied.
   logic        head_valid;
   logic [33:0] head_data;
   logic        head_take;
@@ -96,7 +98,7 @@ module sdram_ring_port #(
     head_take   = 1'b0;
     case (state)
       IDLE:
-        if (head_valid && command_open && sdram_ready) begin
+        if (head_valid && sdram_ready) begin
           if (kind == KIND_READ) begin
             // Read the descriptor first
             request_valid   = 1'b1;
@@ -110,16 +112,14 @@ module sdram_ring_port #(
           end
         end
       WRITING:
-        if (head_valid && command_open) begin
+        if (head_valid) begin
           request_valid   = kind == KIND_DATA || kind == KIND_DESC;
           request_write   = 1'b1;
           request_address = kind == KIND_DESC ? base : address;
           head_take   = request_valid && request_ready;
         end
       READ_WORDS:
-        if (command_open) begin
-          request_valid = issued != words;
-        end
+        request_valid = issued != words;
       default: ;
     endcase
   end
@@ -145,7 +145,7 @@ module sdram_ring_port #(
 
       case (state)
         IDLE:
-          if (head_valid && command_open && sdram_ready && head_take) begin
+          if (head_valid && sdram_ready && head_take) begin
             ring <= payload[31];
             base <= payload[23:0];
             if (kind == KIND_START) begin
