@@ -237,8 +237,9 @@ record path". The outbound buffer of the frame assembler serves as the
 bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
 while the link is not paused and the stored count is 0. While the link is
 paused or the stored count is not 0, the head frame goes to the ring
-instead: it is written if the ring is up, has room for the longest frame
-(385 words) and holds fewer frames than the limit, and is otherwise
+instead: it is written if the ring is up, has room for two of the longest
+frames (2 x 385 words, because the room is judged a cycle late) and holds
+fewer frames than the limit, and is otherwise
 discarded with its records added to DROPS_OUTPUT. A frame that waits for
 neither stays in the buffer, so a frame that is ready when a pause begins
 goes to the ring behind nothing.

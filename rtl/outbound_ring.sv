@@ -141,9 +141,14 @@ module outbound_ring #(
   logic record_room;
   logic snapshot_room;
 
-  assign record_room   = used_words + 25'(FRAME_WORDS_MAX + 1) <= 25'(RECORD_RING_WORDS) &&
-                         stored < ring_frame_limit;
-  assign snapshot_room = snapshot_used + 25'(FRAME_WORDS_MAX + 1) <= 25'(SNAPSHOT_RING_WORDS);
+  // Judge the room a cycle late from the counts. A write may start in the
+  // cycle after the previous one closed, before its words are counted, so
+  // the room must hold two of the longest frames.
+  always_ff @(posedge link_clk) begin
+    record_room   <= used_words + 25'(2 * (FRAME_WORDS_MAX + 1)) <= 25'(RECORD_RING_WORDS) &&
+                     stored < ring_frame_limit;
+    snapshot_room <= snapshot_used + 25'(2 * (FRAME_WORDS_MAX + 1)) <= 25'(SNAPSHOT_RING_WORDS);
+  end
 
   // Record intake: a frame at the head of the assembler goes to the MAC
   // when the MAC starts it, to the ring, or is discarded
