@@ -174,12 +174,15 @@ module outbound_ring #(
   logic port_idle;
 
   // Command register in front of the FIFO. Every decision below is taken
-  // when it can be loaded, and its bookkeeping is done at once.
+  // when it is empty, and its bookkeeping is done at once. It is loaded
+  // only when empty, so that no decision waits on the FIFO's full flag. A
+  // command every other cycle is twice the rate at which the words of a
+  // frame arrive.
   logic        command_free;
   logic        command_load;
   logic [33:0] command_next;
 
-  assign command_free = !command_valid || command_ready;
+  assign command_free = !command_valid;
 
   assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
                             out_state == OUT_IDLE;
