@@ -332,11 +332,19 @@ module outbound_ring #(
   logic        done_snapshot;
   logic        done_slot;
   logic [8:0]  done_words;
+  logic        done_held;
+  logic [33:0] done_word;
 
-  assign done_record   = done_valid && ring_up && !done_data[33];
-  assign done_snapshot = done_valid && ring_up && done_data[33];
-  assign done_slot     = done_data[32];
-  assign done_words    = frame_words(done_data[26:16]);
+  // Take every completion into a register first, away from the FIFO memory
+  always_ff @(posedge link_clk) begin
+    done_held <= done_valid && !link_rst;
+    done_word <= done_data;
+  end
+
+  assign done_record   = done_held && ring_up && !done_word[33];
+  assign done_snapshot = done_held && ring_up && done_word[33];
+  assign done_slot     = done_word[32];
+  assign done_words    = frame_words(done_word[26:16]);
 
   // Ring writes that close in this cycle, and a write cut by the flush
   logic close_record;
@@ -666,7 +674,7 @@ module outbound_ring #(
         if (done_record) begin
           read_in_flight             <= 1'b0;
           slot_state[done_slot]      <= SLOT_READY;
-          slot_descriptor[done_slot] <= done_data[31:0];
+          slot_descriptor[done_slot] <= done_word[31:0];
           read_pointer               <= wrap(25'(read_pointer) + used_delta_free, 25'(RECORD_RING_WORDS));
         end
         if (take_slot)
@@ -685,7 +693,7 @@ module outbound_ring #(
         if (done_snapshot) begin
           snapshot_read_in_flight <= 1'b0;
           snapshot_slot_state     <= SLOT_READY;
-          snapshot_bytes          <= done_data[26:16];
+          snapshot_bytes          <= done_word[26:16];
           snapshot_read_pointer   <= wrap(25'(snapshot_read_pointer) + snapshot_delta_free,
                                           25'(SNAPSHOT_RING_WORDS));
         end
