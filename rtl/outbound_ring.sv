@@ -122,6 +122,7 @@ module outbound_ring #(
   logic [23:0]       stored_next;
   logic              stored_zero;
   logic [23:0]       unread;
+  logic              unread_any;
   logic [1:0][31:0]  stored_records;
   logic              read_in_flight;
   logic [1:0][1:0]   slot_state;
@@ -134,6 +135,7 @@ module outbound_ring #(
   word_t             snapshot_read_pointer;
   logic [24:0]       snapshot_used;
   logic [23:0]       snapshot_unread;
+  logic              snapshot_unread_any;
   logic              snapshot_read_in_flight;
   logic [1:0]        snapshot_slot_state;
   logic [10:0]       snapshot_bytes;
@@ -192,7 +194,7 @@ module outbound_ring #(
   assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
   assign start_record_write = to_ring && !start_record_drop && port_idle;
 
-  assign issue_record_read = port_idle && !start_record_write && ring_up && unread != 0 &&
+  assign issue_record_read = port_idle && !start_record_write && ring_up && unread_any &&
                              !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
 
   assign start_snapshot_drop  = snapshot_intake == SN_IDLE && snapshot_valid &&
@@ -201,7 +203,7 @@ module outbound_ring #(
                                 port_idle && !start_record_write && !issue_record_read;
 
   assign issue_snapshot_read = port_idle && !start_record_write && !issue_record_read &&
-                               !start_snapshot_write && ring_up && snapshot_unread != 0 &&
+                               !start_snapshot_write && ring_up && snapshot_unread_any &&
                                !snapshot_read_in_flight && snapshot_slot_state == SLOT_FREE;
 
   // Word packing for the ring write in progress
@@ -524,6 +526,7 @@ module outbound_ring #(
       stored                  <= '0;
       stored_zero             <= 1'b1;
       unread                  <= '0;
+      unread_any              <= 1'b0;
       stored_records          <= '0;
       read_in_flight          <= 1'b0;
       slot_state              <= '0;
@@ -534,6 +537,7 @@ module outbound_ring #(
       snapshot_read_pointer   <= '0;
       snapshot_used           <= '0;
       snapshot_unread         <= '0;
+      snapshot_unread_any     <= 1'b0;
       snapshot_read_in_flight <= 1'b0;
       snapshot_slot_state     <= SLOT_FREE;
       snapshot_bytes          <= '0;
@@ -642,6 +646,7 @@ module outbound_ring #(
         read_pointer   <= '0;
         used_words     <= '0;
         unread         <= '0;
+        unread_any     <= 1'b0;
         stored_records <= '0;
         read_in_flight <= 1'b0;
         issue_slot     <= out_state == OUT_SLOT ? !send_slot : send_slot;
@@ -652,11 +657,17 @@ module outbound_ring #(
         snapshot_read_pointer   <= '0;
         snapshot_used           <= '0;
         snapshot_unread         <= '0;
+        snapshot_unread_any     <= 1'b0;
         snapshot_read_in_flight <= 1'b0;
         if (snapshot_slot_state != SLOT_SENDING)
           snapshot_slot_state <= SLOT_FREE;
       end else begin
         unread <= unread + 24'(close_record) - 24'(record_read_fire);
+        // Step the flag with the count, so that no decision waits on its sum
+        if (close_record && !record_read_fire)
+          unread_any <= 1'b1;
+        else if (record_read_fire && !close_record)
+          unread_any <= unread != 24'd1;
         used_words <= used_words + used_delta_add - used_delta_free;
         for (int b = 0; b < 2; b++)
           stored_records[b] <= stored_records[b] +
@@ -682,6 +693,10 @@ module outbound_ring #(
 
         // Snapshot ring
         snapshot_unread <= snapshot_unread + 24'(close_snapshot) - 24'(snapshot_read_fire);
+        if (close_snapshot && !snapshot_read_fire)
+          snapshot_unread_any <= 1'b1;
+        else if (snapshot_read_fire && !close_snapshot)
+          snapshot_unread_any <= snapshot_unread != 24'd1;
         snapshot_used   <= snapshot_used + snapshot_delta_add - snapshot_delta_free;
         if (close_snapshot)
           snapshot_write_pointer <= wrap(25'(snapshot_write_pointer) + snapshot_delta_add,
