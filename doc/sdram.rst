@@ -339,19 +339,19 @@ link.
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
 
-.. list-table:: ``sdram_ring`` synthesized alone (Yosys ``synth_ecp5 -nowidelut``)
+.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, runs/sdram-rings.md)
    :header-rows: 1
 
    * - Resource
      - Used
    * - LUT4
-     - 1,568
+     - 1,554
    * - CCU2C (carry, two LUT4 each)
-     - 408
+     - 410
    * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
      - 33
    * - TRELLIS_FF
-     - 1,209
+     - 1,315
    * - DP16KD
      - 3
 
@@ -359,6 +359,12 @@ The estimate gives the SDRAM controller and buffer 1,800 LUTs and 6 block
 RAMs. The unit takes about 2,400 LUT4 with the carry cells, mostly for the
 pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
+
+Placed and routed alone with every clock at 167 MHz, the unit reaches
+113.0 to 115.4 MHz in link_clk and 100.1 to 106.7 MHz in ref_clk on seeds 1
+and 2, against 125 and 100 MHz (runs/sdram-rings.md). link_clk misses its
+clock. The longest paths run through the chain of routing and read
+decisions that share the command register, into the 24-bit counts.
 
 
 Clock crossings
@@ -436,5 +442,5 @@ effect 82 cycles after its step, as a PAUSE frame does at the receiver.
 Not covered: bus contention at a turnaround is not checked by the model,
 the budget figures of the FPGA are not from a data sheet, snapshots with
 the snapshot source of the front end have not run through the ring in the
-top-level testbench, and the whole design with the rings has not been
-placed and routed.
+top-level testbench, the ring's unit timing misses link_clk, and the whole
+design with the rings has not been placed and routed.
