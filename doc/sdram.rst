@@ -237,8 +237,9 @@ record path". The outbound buffer of the frame assembler serves as the
 bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
 while the link is not paused and the stored count is 0. While the link is
 paused or the stored count is not 0, the head frame goes to the ring
-instead: it is written if the ring is up, has room for the longest frame
-(385 words) and holds fewer frames than the limit, and is otherwise
+instead: it is written if the ring is up, has room for two of the longest
+frames (2 x 385 words, because the room is judged a cycle late) and holds
+fewer frames than the limit, and is otherwise
 discarded with its records added to DROPS_OUTPUT. A frame that waits for
 neither stays in the buffer, so a frame that is ready when a pause begins
 goes to the ring behind nothing.
@@ -271,10 +272,12 @@ Reference loss
 
 The ring is down until both FIFO ports are open and ``ready`` has been seen
 in link_clk. A ref_clk reset always closes both ports, and link_clk flushes
-the rings in the first cycle in which either port is seen closed: the
-stored records are reported as output drops, and every pointer and count
-returns to 0. In that cycle no frame is taken from a slot. A slot frame that
-the MAC has already started is sent whole. A ring write that the flush cuts
+the rings one cycle after it sees either port closed: the stored records
+are reported as output drops, and every pointer and count returns to 0. In
+that cycle no frame is taken from a slot. A slot frame that the MAC has
+already started is sent whole, and so is one that it starts in the cycle
+before the flush, because a closed port takes no command and delivers no
+completion. A ring write that the flush cuts
 off is discarded, and its records are reported once its last byte has
 passed. A completion that arrives while the ring is down was issued before
 the flush and is dropped. The ring comes up again once the ports have
@@ -335,6 +338,33 @@ link.
 
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
+
+.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, runs/sdram-rings.md)
+   :header-rows: 1
+
+   * - Resource
+     - Used
+   * - LUT4
+     - 1,554
+   * - CCU2C (carry, two LUT4 each)
+     - 410
+   * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
+     - 33
+   * - TRELLIS_FF
+     - 1,315
+   * - DP16KD
+     - 3
+
+The estimate gives the SDRAM controller and buffer 1,800 LUTs and 6 block
+RAMs. The unit takes about 2,400 LUT4 with the carry cells, mostly for the
+pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
+block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
+
+Placed and routed alone with every clock at 167 MHz, the unit reaches
+113.0 to 115.4 MHz in link_clk and 100.1 to 106.7 MHz in ref_clk on seeds 1
+and 2, against 125 and 100 MHz (runs/sdram-rings.md). link_clk misses its
+clock. The longest paths run through the chain of routing and read
+decisions that share the command register, into the 24-bit counts.
 
 
 Clock crossings
@@ -399,17 +429,18 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,536 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,112 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks
 
 The bench replays the protocol cases with a ring of 1 to 4 frames at the
 unit level, where a sweep places a step on every cycle of its range. A
-trigger there is one frame of one record, sent at once.
+trigger there is one frame of one record, sent at once, and a PAUSE takes
+effect 82 cycles after its step, as a PAUSE frame does at the receiver.
 
 Not covered: bus contention at a turnaround is not checked by the model,
 the budget figures of the FPGA are not from a data sheet, snapshots with
 the snapshot source of the front end have not run through the ring in the
-top-level testbench, and the whole design with the rings has not been
-placed and routed.
+top-level testbench, the ring's unit timing misses link_clk, and the whole
+design with the rings has not been placed and routed.

@@ -104,7 +104,15 @@ module outbound_ring #(
   logic ring_up;
   logic flush;
 
-  assign flush = ring_up && (!command_open || !done_open);
+  // The port state is registered once more, so that the flush drives no
+  // logic straight from the FIFO states. In the cycle between, a closed
+  // port takes no command and delivers no completion.
+  logic ports_closed;
+
+  always_ff @(posedge link_clk)
+    ports_closed <= !command_open || !done_open;
+
+  assign flush = ring_up && ports_closed;
 
   // Record ring pointers and counts
   word_t             write_pointer;
@@ -114,6 +122,7 @@ module outbound_ring #(
   logic [23:0]       stored_next;
   logic              stored_zero;
   logic [23:0]       unread;
+  logic              unread_any;
   logic [1:0][31:0]  stored_records;
   logic              read_in_flight;
   logic [1:0][1:0]   slot_state;
@@ -126,6 +135,7 @@ module outbound_ring #(
   word_t             snapshot_read_pointer;
   logic [24:0]       snapshot_used;
   logic [23:0]       snapshot_unread;
+  logic              snapshot_unread_any;
   logic              snapshot_read_in_flight;
   logic [1:0]        snapshot_slot_state;
   logic [10:0]       snapshot_bytes;
@@ -133,9 +143,14 @@ module outbound_ring #(
   logic record_room;
   logic snapshot_room;
 
-  assign record_room   = used_words + 25'(FRAME_WORDS_MAX + 1) <= 25'(RECORD_RING_WORDS) &&
-                         stored < ring_frame_limit;
-  assign snapshot_room = snapshot_used + 25'(FRAME_WORDS_MAX + 1) <= 25'(SNAPSHOT_RING_WORDS);
+  // Judge the room a cycle late from the counts. A write may start in the
+  // cycle after the previous one closed, before its words are counted, so
+  // the room must hold two of the longest frames.
+  always_ff @(posedge link_clk) begin
+    record_room   <= used_words + 25'(2 * (FRAME_WORDS_MAX + 1)) <= 25'(RECORD_RING_WORDS) &&
+                     stored < ring_frame_limit;
+    snapshot_room <= snapshot_used + 25'(2 * (FRAME_WORDS_MAX + 1)) <= 25'(SNAPSHOT_RING_WORDS);
+  end
 
   // Record intake: a frame at the head of the assembler goes to the MAC
   // when the MAC starts it, to the ring, or is discarded
@@ -160,15 +175,26 @@ module outbound_ring #(
   logic issue_snapshot_read;
   logic port_idle;
 
+  // Command register in front of the FIFO. Every decision below is taken
+  // when it is empty, and its bookkeeping is done at once. It is loaded
+  // only when empty, so that no decision waits on the FIFO's full flag. A
+  // command every other cycle is twice the rate at which the words of a
+  // frame arrive.
+  logic        command_free;
+  logic        command_load;
+  logic [33:0] command_next;
+
+  assign command_free = !command_valid;
+
   assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
                             out_state == OUT_IDLE;
   assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
-  assign port_idle        = port == PORT_FREE && !flush;
+  assign port_idle        = port == PORT_FREE && !flush && command_free;
 
   assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
   assign start_record_write = to_ring && !start_record_drop && port_idle;
 
-  assign issue_record_read = port_idle && !start_record_write && ring_up && unread != 0 &&
+  assign issue_record_read = port_idle && !start_record_write && ring_up && unread_any &&
                              !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
 
   assign start_snapshot_drop  = snapshot_intake == SN_IDLE && snapshot_valid &&
@@ -177,7 +203,7 @@ module outbound_ring #(
                                 port_idle && !start_record_write && !issue_record_read;
 
   assign issue_snapshot_read = port_idle && !start_record_write && !issue_record_read &&
-                               !start_snapshot_write && ring_up && snapshot_unread != 0 &&
+                               !start_snapshot_write && ring_up && snapshot_unread_any &&
                                !snapshot_read_in_flight && snapshot_slot_state == SLOT_FREE;
 
   // Word packing for the ring write in progress
@@ -266,30 +292,39 @@ module outbound_ring #(
   assign pack_last = port == PORT_RECORD ? frame_last : snapshot_last;
 
   // Command of this cycle
-  logic command_fire;
+  logic move_word;
+
+  assign move_word = (port == PORT_RECORD || port == PORT_SNAPSHOT) && command_free && !flush &&
+                     (word_pending || descriptor_pending);
 
   always_comb begin
-    command_valid = 1'b0;
-    command_data  = {KIND_DATA, pack_word};
-    if (port == PORT_RECORD || port == PORT_SNAPSHOT) begin
-      command_valid = !flush && (word_pending || descriptor_pending);
-      command_data  = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
-    end else if (start_record_write) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
-    end else if (issue_record_read) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
-    end else if (start_snapshot_write) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
-    end else if (issue_snapshot_read) begin
-      command_valid = 1'b1;
-      command_data  = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
-    end
+    command_load = 1'b1;
+    command_next = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
+    if (move_word)
+      ;
+    else if (start_record_write)
+      command_next = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
+    else if (issue_record_read)
+      command_next = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
+    else if (start_snapshot_write)
+      command_next = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
+    else if (issue_snapshot_read)
+      command_next = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
+    else
+      command_load = 1'b0;
   end
 
-  assign command_fire = command_valid && command_ready;
+  always_ff @(posedge link_clk)
+    if (link_rst || flush)
+      command_valid <= 1'b0;
+    else if (command_load)
+      command_valid <= 1'b1;
+    else if (command_ready)
+      command_valid <= 1'b0;
+
+  always_ff @(posedge link_clk)
+    if (command_load)
+      command_data <= command_next;
   assign done_ready   = 1'b1;
 
   // Completions, with the ring in bit 33 and the slot in bit 32. One that
@@ -299,11 +334,19 @@ module outbound_ring #(
   logic        done_snapshot;
   logic        done_slot;
   logic [8:0]  done_words;
+  logic        done_held;
+  logic [33:0] done_word;
 
-  assign done_record   = done_valid && ring_up && !done_data[33];
-  assign done_snapshot = done_valid && ring_up && done_data[33];
-  assign done_slot     = done_data[32];
-  assign done_words    = frame_words(done_data[26:16]);
+  // Take every completion into a register first, away from the FIFO memory
+  always_ff @(posedge link_clk) begin
+    done_held <= done_valid && !link_rst;
+    done_word <= done_data;
+  end
+
+  assign done_record   = done_held && ring_up && !done_word[33];
+  assign done_snapshot = done_held && ring_up && done_word[33];
+  assign done_slot     = done_word[32];
+  assign done_words    = frame_words(done_word[26:16]);
 
   // Ring writes that close in this cycle, and a write cut by the flush
   logic close_record;
@@ -311,8 +354,8 @@ module outbound_ring #(
   logic cut_record_closed;
   logic cut_snapshot_closed;
 
-  assign close_record        = port == PORT_RECORD && command_fire && !word_pending && descriptor_pending;
-  assign close_snapshot      = port == PORT_SNAPSHOT && command_fire && !word_pending && descriptor_pending;
+  assign close_record        = port == PORT_RECORD && move_word && !word_pending;
+  assign close_snapshot      = port == PORT_SNAPSHOT && move_word && !word_pending;
   assign cut_record_closed   = flush && intake == IN_RING && descriptor_pending;
   assign cut_snapshot_closed = flush && snapshot_intake == SN_RING && descriptor_pending;
 
@@ -447,9 +490,11 @@ module outbound_ring #(
   // A ring write counts as stored from its first command, and leaves the
   // count when the MAC takes it from its slot. The zero flag is registered
   // with the count, because it decides the route in the same cycle as the
-  // MAC start.
-  assign stored_next = flush ? 24'd0 :
-                       stored + 24'(start_record_write && command_fire) - 24'(take_slot);
+  // MAC start, and follows the steps of the count rather than its sum.
+  logic stored_add;
+
+  assign stored_add  = start_record_write;
+  assign stored_next = flush ? 24'd0 : stored + 24'(stored_add) - 24'(take_slot);
 
   // Changes of the ring counts in this cycle
   logic [24:0]      used_delta_add;
@@ -459,8 +504,8 @@ module outbound_ring #(
   logic             record_read_fire;
   logic             snapshot_read_fire;
 
-  assign record_read_fire    = issue_record_read && command_fire;
-  assign snapshot_read_fire  = issue_snapshot_read && command_fire;
+  assign record_read_fire    = issue_record_read;
+  assign snapshot_read_fire  = issue_snapshot_read;
   assign used_delta_add      = close_record ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
   assign used_delta_free     = done_record ? 25'(done_words) + 25'd1 : '0;
   assign snapshot_delta_add  = close_snapshot ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
@@ -481,6 +526,7 @@ module outbound_ring #(
       stored                  <= '0;
       stored_zero             <= 1'b1;
       unread                  <= '0;
+      unread_any              <= 1'b0;
       stored_records          <= '0;
       read_in_flight          <= 1'b0;
       slot_state              <= '0;
@@ -491,6 +537,7 @@ module outbound_ring #(
       snapshot_read_pointer   <= '0;
       snapshot_used           <= '0;
       snapshot_unread         <= '0;
+      snapshot_unread_any     <= 1'b0;
       snapshot_read_in_flight <= 1'b0;
       snapshot_slot_state     <= SLOT_FREE;
       snapshot_bytes          <= '0;
@@ -503,7 +550,8 @@ module outbound_ring #(
       tx_count                <= '0;
     end else begin
       stored      <= stored_next;
-      stored_zero <= stored_next == 0;
+      stored_zero <= flush || (stored_zero ? !(stored_add && !take_slot)
+                                           : take_slot && !stored_add && stored == 24'd1);
 
       // Ring up and down
       if (flush)
@@ -519,7 +567,7 @@ module outbound_ring #(
             intake <= IN_BYPASS;
           else if (start_record_drop)
             intake <= IN_DROP;
-          else if (start_record_write && command_fire)
+          else if (start_record_write)
             intake <= IN_RING;
         IN_BYPASS, IN_DROP:
           if (record_frame_done)
@@ -536,7 +584,7 @@ module outbound_ring #(
         SN_IDLE:
           if (start_snapshot_drop)
             snapshot_intake <= SN_DROP;
-          else if (start_snapshot_write && command_fire)
+          else if (start_snapshot_write)
             snapshot_intake <= SN_RING;
         SN_DROP:
           if (snapshot_take && snapshot_last)
@@ -557,14 +605,14 @@ module outbound_ring #(
         pack_count         <= '0;
         pack_bytes         <= '0;
       end else begin
-        if (start_record_write && command_fire)
+        if (start_record_write)
           port <= PORT_RECORD;
-        else if (start_snapshot_write && command_fire)
+        else if (start_snapshot_write)
           port <= PORT_SNAPSHOT;
         else if (close_record || close_snapshot)
           port <= PORT_FREE;
 
-        if (command_fire && port != PORT_FREE) begin
+        if (move_word) begin
           if (word_pending)
             word_pending <= 1'b0;
           else
@@ -598,6 +646,7 @@ module outbound_ring #(
         read_pointer   <= '0;
         used_words     <= '0;
         unread         <= '0;
+        unread_any     <= 1'b0;
         stored_records <= '0;
         read_in_flight <= 1'b0;
         issue_slot     <= out_state == OUT_SLOT ? !send_slot : send_slot;
@@ -608,11 +657,17 @@ module outbound_ring #(
         snapshot_read_pointer   <= '0;
         snapshot_used           <= '0;
         snapshot_unread         <= '0;
+        snapshot_unread_any     <= 1'b0;
         snapshot_read_in_flight <= 1'b0;
         if (snapshot_slot_state != SLOT_SENDING)
           snapshot_slot_state <= SLOT_FREE;
       end else begin
         unread <= unread + 24'(close_record) - 24'(record_read_fire);
+        // Step the flag with the count, so that no decision waits on its sum
+        if (close_record && !record_read_fire)
+          unread_any <= 1'b1;
+        else if (record_read_fire && !close_record)
+          unread_any <= unread != 24'd1;
         used_words <= used_words + used_delta_add - used_delta_free;
         for (int b = 0; b < 2; b++)
           stored_records[b] <= stored_records[b] +
@@ -630,7 +685,7 @@ module outbound_ring #(
         if (done_record) begin
           read_in_flight             <= 1'b0;
           slot_state[done_slot]      <= SLOT_READY;
-          slot_descriptor[done_slot] <= done_data[31:0];
+          slot_descriptor[done_slot] <= done_word[31:0];
           read_pointer               <= wrap(25'(read_pointer) + used_delta_free, 25'(RECORD_RING_WORDS));
         end
         if (take_slot)
@@ -638,6 +693,10 @@ module outbound_ring #(
 
         // Snapshot ring
         snapshot_unread <= snapshot_unread + 24'(close_snapshot) - 24'(snapshot_read_fire);
+        if (close_snapshot && !snapshot_read_fire)
+          snapshot_unread_any <= 1'b1;
+        else if (snapshot_read_fire && !close_snapshot)
+          snapshot_unread_any <= snapshot_unread != 24'd1;
         snapshot_used   <= snapshot_used + snapshot_delta_add - snapshot_delta_free;
         if (close_snapshot)
           snapshot_write_pointer <= wrap(25'(snapshot_write_pointer) + snapshot_delta_add,
@@ -649,7 +708,7 @@ module outbound_ring #(
         if (done_snapshot) begin
           snapshot_read_in_flight <= 1'b0;
           snapshot_slot_state     <= SLOT_READY;
-          snapshot_bytes          <= done_data[26:16];
+          snapshot_bytes          <= done_word[26:16];
           snapshot_read_pointer   <= wrap(25'(snapshot_read_pointer) + snapshot_delta_free,
                                           25'(SNAPSHOT_RING_WORDS));
         end
