@@ -63,8 +63,9 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the record or document that made it. The short
-testbench cases come from a CI run on commit 4c8ed80 and the coverage from
-commit 023710d, whose RTL differs from 4c8ed80 only in the adder of the
+testbench cases come from a CI run on commit 4c8ed80, the long run from
+commit b562888 with the RTL of 4c8ed80, and the coverage from commit
+023710d, whose RTL differs from 4c8ed80 only in the adder of the
 counter backlog. The full-size place and route figures come from the
 netlist of commit aafac20, whose RTL is older than the accounting, the
 capture output pacing and the array pipelining of this commit.
@@ -74,7 +75,8 @@ capture output pacing and the array pipelining of this commit.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 25.64 us over 7,358 records in 10 ms of stream per block at 1,000,000 triggers per second per block | runs/long-run-1.md |
+| No loss of the clean events in the top-level testbench at the full trigger rate | 0 queue, reset and output drops in 10 ms of stream per block, every record exact | runs/long-run-1.md |
 | Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
