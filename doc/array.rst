@@ -184,7 +184,12 @@ the reader, so back-to-back frames are the worst case.
 
 The array recomputes these margins when it is elaborated and stops the build
 for any skew outside 6 to 45 cycles, or for a write latency that does not
-match the layer pipeline.
+match the layer pipeline. A margin of zero counts as a failure, so no entry
+is ever read in the cycle in which it is written. The buffers rely on this:
+their memories carry the ``no_rw_check`` attribute, and Yosys then builds no
+bypass for a read that meets a write. For the EBR of the layer 2 to 3
+buffer that removes a multiplexer on every output bit, which sat between the
+EBR output and the activation registers, and 38 flip-flops.
 
 
 Event interval and latency
@@ -269,8 +274,8 @@ registers: the port register, the address decode, one copy per layer and one
 copy per memory, which nextpnr can place next to its EBR or LUT RAM. A write
 offered in link_clk cycle ``n`` is therefore in the memory from cycle
 ``n + 5``, for weights and biases alike. No write net drives more than the
-memories of one layer. The register file starts a commit no sooner than
-4 cycles after its last weight or bias write (link document, section
+memories of one layer. The register file starts a commit no earlier than
+cycle ``n + 5`` of its last weight or bias write (link document, section
 "Weight sets"), so every write of a set has landed before any event can take
 it. The weight and bias memories are written in link_clk, so writes land
 while proc_clk is in reset as well.
@@ -333,12 +338,16 @@ per 208 cycles, so one event at a time is enough.
    * - 3 to 8
      - ``max(E, 0) x MAP`` as two 11 x 16 products through one DSP, then their sum
    * - 9
-     - fine window, record and merge key built with the offset and flag taken in cycle 8
+     - fine window, record and merge key built with the offset, flag and calibration mode taken in cycle 8
    * - 10
      - record offered, or fine drop counted
 
 ``max(E, 0)`` is below 2**22 and the map value below 2**16, so the product is
 below 2**38 and ``Ec`` below 2**24, and the clamp of the formula never acts.
+
+The stage also holds the integrals FIFO of calibration mode and takes an
+event only once the event's integrals have been fetched from it, which the
+modes document describes. Its record output is the 513-bit record word.
 
 Map writes cross from link_clk through a 64-entry FIFO of their own and are
 applied in proc_clk, one per cycle, in every cycle without a lookup. A lookup
@@ -440,6 +449,30 @@ place next to it, and the weights pass a second register on their way to the
 DSP. The output register of the EBR cell would shorten these paths, but the
 flow reads the cell library without parameters, so the memories are inferred.
 The products leave the DSP through its own output register.
+
+The figures above are those of the array before its input, write ports and
+activations were pipelined. In the netlist of the pipelined array all 20
+EBRs still have REGMODE NOREG on both ports. The pipelined array (``make ooc UNIT=nn_array
+FREQ=167``) reaches these figures, recorded in ``runs/ooc-units.md``:
+
+.. list-table:: Pipelined array at 167 MHz
+   :header-rows: 1
+
+   * - Seed
+     - proc_clk Fmax
+     - link_clk Fmax
+     - Worst proc_clk path
+   * - 1
+     - 185.0 MHz
+     - 286.9 MHz
+     - weight EBR to the register next to it, 5.40 ns
+   * - 2
+     - 179.2 MHz
+     - 299.9 MHz
+     - layer 2 to 3 buffer EBR to an activation register, 5.58 ns
+
+It uses 10,001 flip-flops (7,188 before), 3,262 LUT4 and 1,103 CCU2C, and
+the same memories and multipliers.
 
 The energy stage alone, on seed 1 with the same settings, reaches 203.6 MHz
 on proc_clk and 193.8 MHz on link_clk. It uses 670 LUT4 and carry cells, 559

@@ -103,6 +103,12 @@ instead.
      - 48, 1
      - tag of the last sample through stage B, cleared while capture is down
 
+The snapshot ring of a block (``snapshot_capture``) registers the same
+samples and uses ``trigger_push`` and ``trigger_tag`` as its trigger, and
+the energy histogram counts every event at the handshake between
+``block_frontend`` and ``block_prepare``. Both are described in the modes
+document and add no load to the front end beyond these ports.
+
 Capture reset and proc_rst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -164,7 +170,12 @@ free. The last activation write commits the slot, 52 cycles after the start.
 
 The network queue has 64 slots in EBR, 16 activation words and three
 36-bit side words each. A committed slot is read into the output register in
-20 cycles and freed, so the register is a 65th place. ``net_valid`` then
+20 cycles and freed, so the register is a 65th place. A slot is written only
+before its commit and read only after it, so no word is read in the cycle it
+is written. The queue memories therefore carry the ``no_rw_check``
+attribute, and Yosys builds no collision bypass after their EBR outputs. In
+simulation the queue stops with an error when a word is written while it is
+read. ``net_valid`` then
 stays high until the array takes the event, and it is forced low during
 ``proc_rst``.
 
@@ -364,13 +375,20 @@ estimate of 16 x 450 + 3,500 = 10,700. The preparation unit uses about
 normalization alone. It holds two EBRs for the queue and two for the tag
 FIFO. The leading-edge fit uses no multiplier.
 
-The front end meets 167 MHz on every seed. The preparation unit misses it on
-seed 4 by 0.01 ns. That path runs from the queue EBR, whose output leaves
+The front end meets 167 MHz on every seed. The preparation unit missed it
+on seed 4 by 0.01 ns. That path ran from the queue EBR, whose output leaves
 the array unregistered 4.26 ns after the clock, to a fabric register 14 rows
 away. Each EBR read is followed by two registers so that the first one can
 sit next to the array, which brought seeds 1 and 3 from 163.1 and 159.9 MHz
 to their present values. The EBR output register would remove the path, but
 Yosys does not use it when it maps a memory.
+
+Yosys also placed a collision bypass behind each queue EBR, a multiplexer
+per output bit and 116 flip-flops, for a read that meets a write, which the
+queue never does. With the queue memories marked ``no_rw_check`` the unit
+reaches 173.1 and 177.2 MHz on seeds 1 and 4 with ``make ooc`` (167.6 and
+178.8 MHz before, in the same flow), and its worst path is the
+normalization multiplier (runs/ooc-units.md).
 
 
 Verification

@@ -78,7 +78,8 @@ largest record frame is 1,514 bytes on the wire including preamble and
 inter-frame gap, or 12.1 us. The largest frame of any type (a register
 response with a 1,500-byte payload) is 1,538 bytes, or 12.3 us. Because the running count covers every record frame, you
 find frames lost on the wire from a gap between the count of one frame plus
-its number of records and the count of the next.
+its number of records and the count of the next. A link_clk reset restarts
+the count at 0, so a count of 0 after a link outage is not a gap.
 
 Record
 ~~~~~~
@@ -91,7 +92,7 @@ Record
      - Format
    * - 0-7
      - Timestamp
-     - signed 64 bits in 1/1024 of a 10 ns tick, ``(tag - offset) * 1024 - back``
+     - signed 64 bits in 1/1024 of a 10 ns tick, ``((tag - offset) mod 2**48) * 1024 - back``
    * - 8-10
      - Energy
      - unsigned 24 bits, corrected energy ``Ec``
@@ -150,6 +151,26 @@ sixteen channels from 8 samples before the trigger sample to 23 samples
 after it. Snapshots go through the SDRAM snapshot ring and leave after
 record frames at frame boundaries.
 
+The following rules settle the details.
+
+* Only block triggers count, not pile-up triggers. The first block trigger
+  after the enable is set, or after a proc_clk reset, is due. After a
+  snapshot, the next block trigger due is SNAPSHOT_DIVIDER + 1 triggers
+  later. A due trigger that finds the buffer busy leaves the following
+  trigger due.
+* The buffer is busy from the trigger of a snapshot until the snapshot has
+  been handed on whole and 8 new samples have arrived, and it is also busy
+  until 8 samples have arrived after capture came up. A trigger sample
+  therefore always has its 8 earlier samples from the same stream.
+* A capture reset abandons a snapshot that is still being filled. A
+  proc_clk reset also abandons it, but keeps a complete snapshot that waits
+  in the buffer, and that snapshot is sent.
+* The timestamp and the unsynchronized flag are those in force at the
+  trigger.
+* The snapshot number counts the snapshots of the block handed on whole
+  since power-up, so it equals SNAPSHOTS before this snapshot. A snapshot
+  cut by a link_clk reset is sent again whole with the same number.
+
 .. list-table::
    :header-rows: 1
 
@@ -171,8 +192,10 @@ record frames at frame boundaries.
      - 16 x 32 samples, 2 bytes each, channel 0 first and oldest sample first, 12-bit code in bits 11-0
 
 A snapshot that finds the snapshot ring full or down is discarded and
-counted in SNAPSHOT_DROPS of its block. Snapshots do not enter the running
-record count or the trigger identity.
+counted in SNAPSHOT_DROPS of its block, and so is a snapshot that a
+reference loss cuts off while it is written into the ring. Snapshots that
+are already in the ring at a reference loss are lost without a count.
+Snapshots do not enter the running record count or the trigger identity.
 
 PAUSE
 ~~~~~
@@ -204,10 +227,13 @@ within SYNC_PERIOD + 2 ticks of the expected one, sets the unsynchronized
 flag and counts in SYNC_ERRORS. Invalid pulses count in SYNC_ERRORS and are
 otherwise ignored. While unsynchronized, every record and snapshot carries
 the unsynchronized flag and its timestamp is not valid, but records keep
-flowing in time order, because the merge uses local time.
+flowing in time order, because the merge uses local time. A record whose
+trigger came less than 100 us before the flag was set or cleared may carry
+either state, and every record of a later trigger carries the new one.
 
-Markers are numbered from 1 after the reference returns. To rejoin without a
-zeroing pulse:
+Markers are numbered from 1 after the reference returns. Only pulses of
+marker width are numbered, not the zeroing pulse or invalid pulses. To
+rejoin without a zeroing pulse:
 
 1. Read MARKER_NUMBER. The read latches the local time of that marker in
    MARKER_TIME_HIGH and MARKER_TIME_LOW.
@@ -221,6 +247,67 @@ with status 3 while the reference is lost. A reference loss restarts local
 time and the marker numbers, sets the unsynchronized flag, and increments
 REFERENCE_LOSSES.
 
+Marker check
+~~~~~~~~~~~~
+
+A pulse is dated by the tick of its first high sample and classified by its
+width when it ends (2 to 7 ticks a marker, 12 to 20 a zeroing pulse, any
+other width invalid). The module expects markers at whole periods after the
+last zeroing pulse or after the marker named in the last accepted RESYNC.
+Because the backplane sends its markers at multiples of SYNC_PERIOD in
+global time, this is the rule above, provided that the global time you write
+is a multiple of SYNC_PERIOD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, while synchronized
+     - Outcome
+   * - A marker that starts within one tick of the expected tick
+     - The next marker is expected one period after the expected tick, not after the marker.
+   * - A marker that starts elsewhere, including two ticks late
+     - Misplaced: flag set, SYNC_STATUS bit 1, one count in SYNC_ERRORS.
+   * - No pulse starts by two ticks after the expected tick, or the pulse that starts within one tick of it is invalid
+     - Missing: flag set, SYNC_STATUS bit 2, one count in SYNC_ERRORS. A pulse that is still high then is classified first, for up to 36 ticks after the expected tick.
+   * - An invalid pulse, synchronized or not
+     - One count in SYNC_ERRORS. An invalid pulse in the marker window counts a second time as the missing marker.
+   * - A zeroing pulse
+     - Offset, flag and expected marker are set again. SYNC_STATUS bits 1 and 2 are cleared.
+
+Every marker is numbered and its start kept for MARKER_NUMBER, whether it is
+checked or not. Once the flag is set, markers are not checked until a
+zeroing pulse or a RESYNC. After either, the module skips every expected
+marker whose window has already begun, so a RESYNC may name a marker of any
+age. A SYNC_PERIOD write takes effect after the marker that is expected at
+the time of the write.
+
+The RESYNC words must arrive in order as single writes to 0x0034, 0x0035,
+0x0036 and 0x0037, which is what a block write of four words issues. The
+first three are collected with status 0. A write to 0x0035-0x0037 out of this
+order, or any other access to 0x0030-0x003A between them, gets status 2 and
+drops the collected words. The fourth word is answered once ref_clk has taken
+the new offset, and it is checked in this order: status 3 while the
+reference is lost or the ref_clk domain is in reset, status 4 when the loss
+count written or the one at the MARKER_NUMBER read differs from
+REFERENCE_LOSSES, status 2 when the marker number differs from the latched
+one or is 0. A RESYNC that meets a reference loss before ref_clk takes it is
+refused with status 3. A RESYNC that reaches ref_clk in the cycle of a
+zeroing pulse is carried out in the next cycle, so the RESYNC decides.
+
+While the reference is lost or the ref_clk domain is in reset, reads of
+MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS get status 3. MARKER_TIME_HIGH,
+MARKER_TIME_LOW, REFERENCE_LOSSES and SYNC_PERIOD always answer.
+REFERENCE_LOSSES counts every restart of local time after power-up, which is
+a loss of the reference seen by the clock monitor or an unlock of the main
+PLL. MARKER_NUMBER and SYNC_ERRORS restart at 0 with local time, and
+SYNC_STATUS at 1 (unsynchronized).
+A link_clk reset clears the latched marker, and SYNC_PERIOD and
+REFERENCE_LOSSES are cleared at power-up only.
+
+A record takes the offset and flag that reach proc_clk when its energy stage
+builds it, a few ticks after ref_clk changed them. A record built just after
+a change of offset or flag can therefore be older than the change.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 
@@ -229,6 +316,16 @@ bit clocks from its own on-chip oscillator. A clock counts as lost when it
 has not toggled for 64 oscillator cycles (about 1 us), and as present again
 after 4,096 cycles of toggling (about 66 us). CLOCKS shows the present
 clocks, and CLOCK_LOSSES counts every loss.
+
+Each clock is divided by 8 in its own domain, so CLOCK_COUNT reads about
+3,300 for the reference, 4,130 for a 125 MHz clock and 9,910 for a 300 MHz
+bit clock with the oscillator at its nominal 62 MHz. The oscillator is not
+trimmed, so these figures move with it. The reference and the ADC bit clocks
+are watched at their pins. A lost reference stops the main PLL, so proc_clk
+is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
+of its clock until the clock is present again. A clock that has not yet been
+present since power-up holds nothing, because the power-on count and the PLL
+locks hold the domains then.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +460,7 @@ Outcome when requests meet
    * - Requests that meet
      - Outcome
    * - Block write to a weight set and a commit of that set
-     - Requests run one at a time in arrival order. A write after the commit hits the active set and is refused. A write before it completes first.
+     - Requests run one at a time in arrival order. A write after the commit hits the active set and is refused. A write before it is in the weight memory before the commit switches the set, because the commit waits for the write pipeline to empty.
    * - Counter read and a counter increment in the same cycle
      - The read returns the value before or after the increment. The order is free, and no increment is lost.
    * - Correction map write and a lookup of the same cell
@@ -380,12 +477,16 @@ Outcome when requests meet
      - A frame closed while the link is paused, or while the record ring holds a frame, goes to the record ring, and frames leave the ring in order. A frame that finds the ring full or down is discarded and its records are counted in DROPS_OUTPUT of their blocks. Direct sending resumes only once the ring and every FIFO behind it are empty.
    * - Reference loss with frames in the record ring
      - The SDRAM loses refresh, so the ring is emptied. Every record of the stored frames is counted in DROPS_OUTPUT of its block. A frame that the transmitter has already started is sent whole.
+   * - Record frames and an SDRAM that is not ready
+     - The ring counts as down from power-up and from every reference loss until the SDRAM is initialized again, about 200 us after the reference returns (STATUS bit 7). A frame that would go to the ring meanwhile, because the link is paused, is discarded as for a full ring.
    * - Snapshot frames and record frames
      - At a frame boundary a waiting record frame or register response goes before a snapshot frame.
    * - Histogram read and an increment of the same bin
      - The read returns the value before or after the increment. The order is free, and no increment is lost.
    * - Histogram clear and events
      - Events during the clear are not counted. A read during the clear returns the old value or zero.
+   * - Histogram clear and a read of the same block
+     - The read waits until the clear is done and returns zero or a later count.
    * - Mode change and the open frame
      - The open frame is closed when a record of the other kind arrives, and the new record starts a new frame.
    * - Global-time write and a reference loss after the marker reading
@@ -471,7 +572,7 @@ Global registers
      - FRAMES_SENT
      - RO
      - 0
-     - record frames sent
+     - record frames sent, of type 0x01 or 0x02
    * - 0x0021
      - REQUESTS_RECEIVED
      - RO
@@ -520,7 +621,7 @@ Global registers
    * - 0x0039
      - SYNC_STATUS
      - RO
-     - 0
+     - 1
      - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned
    * - 0x003A
      - SYNC_ERRORS
@@ -690,22 +791,22 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - SNAPSHOTS
      - RO
      - 0
-     - snapshots taken into the front-end buffer
+     - snapshots handed on whole from the front-end buffer towards the snapshot ring. Cleared at power-up only
    * - 0x19
      - SNAPSHOT_DROPS
      - RO
      - 0
-     - snapshots discarded because the snapshot ring was full or down
+     - snapshots discarded because the snapshot ring was full or down. Cleared at power-up only
    * - 0x1A
      - SNAPSHOT_DIVIDER
      - RW
      - 999
-     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1
+     - a snapshot of one trigger in every SNAPSHOT_DIVIDER + 1, 16 bits
    * - 0x1B
      - HISTOGRAM_CONTROL
      - RW
      - 1
-     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done
+     - bit 0 count enable. Writing 1 to bit 1 clears both histograms, and bit 1 reads 1 until the clear is done. A write with bit 1 set reports status 3 while proc_clk is in reset and changes nothing
    * - 0x1C
      - HISTOGRAM_SHIFT
      - RW
@@ -776,6 +877,12 @@ histograms are read-only, and a write reports bad access.
    * - ``0xD000 + 32 * ybin + xbin``
      - position histogram of every record sent to the merge, ``xbin = clamp((x + 4096) >> 8, 0, 31)`` and the same for y, 2 mm bins over +-32 mm
      - count, saturating at 2**32 - 1
+
+The histograms count while HISTOGRAM_CONTROL bit 0 is set. Both are zero
+after configuration, and a proc_clk reset keeps them. A histogram read
+reports status 3 while proc_clk is in reset. SNAPSHOT_DIVIDER,
+HISTOGRAM_CONTROL and HISTOGRAM_SHIFT are cleared at power-up only, so a
+link_clk reset keeps them, like the counters.
 
 The weight memories follow the lanes of the array. Memories 0 to 2 serve the
 first layer, 3 to 12 the second, 13 to 15 the third and 16 the output layer.

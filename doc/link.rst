@@ -13,19 +13,24 @@ Records flow through these units:
 
 1. ``merge`` (proc_clk) releases the head records of both record FIFOs in time
    order.
-2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record and
+2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record word and
    written and read together, take them to link_clk.
 3. ``frame_assembler`` (link_clk) writes them into record frames in the
-   outbound buffer and hands complete frames to the transmitter as a byte
-   stream.
-4. ``link_arbiter`` picks a record frame or a register response at every frame
-   boundary, and ``mac_tx`` sends it.
+   outbound buffer and hands complete frames on as a byte stream.
+4. ``sdram_ring``, the outbound stage, passes each frame to the transmitter
+   or, while the link is paused or the record ring holds frames, through the
+   record ring in the SDRAM. It writes the running count into every record
+   frame as it leaves, and carries snapshot frames through their own ring.
+   The SDRAM document describes it.
+5. ``link_arbiter`` picks a register response, a record frame or a snapshot
+   frame at every frame boundary, and ``mac_tx`` sends it.
 
 Requests flow through ``mac_rx``, which checks every frame in rx_clk and
 hands good requests to the register engine in link_clk, and the engine works
 on ``register_file``. The other files are ``crc32.sv``, ``link_count_cross.sv``, ``link_count_source.sv``
-and ``link_counters.sv`` (counters), ``link_accounting.sv`` and
-``record_frame_tally.sv`` (accounting), ``link_config_copy.sv`` (settings copy)
+and ``link_counters.sv`` (counters), ``link_accounting.sv`` (accounting),
+``ring_registers.sv`` (RING_FRAMES, RING_PEAK and SNAPSHOT_FRAMES),
+``link_config_copy.sv`` (settings copy)
 and ``link_status_fetch.sv`` (weight set status).
 
 
@@ -51,7 +56,7 @@ is synchronous to the clock in the second column.
    * - record_valid, record_ready, record_data, record_time
      - proc_clk
      - in, out, in, in
-     - 2, 2, 2 x 192, 2 x 58
+     - 2, 2, 2 x 513, 2 x 58
      - head of each record FIFO and its merge key
    * - watermark
      - proc_clk
@@ -108,6 +113,31 @@ is synchronous to the clock in the second column.
      - in
      - 2 x 32
      - CAPTURE_STATUS, each bit synchronized on its own
+   * - ref_clk, ref_rst
+     - own
+     - in
+     - 1 each
+     - SDRAM controller and the ref_clk side of the rings
+   * - snapshot_valid, snapshot_byte, snapshot_last, snapshot_ready
+     - link_clk
+     - in, in, in, out
+     - 1, 8, 1, 1
+     - snapshot frames from payload byte 0, into the snapshot ring
+   * - snapshot_discarded, snapshot_block
+     - link_clk
+     - out
+     - 1, 1
+     - one cycle for each snapshot discarded at a full or down snapshot ring, with its block
+   * - sdram_cke to sdram_dq_drive, sdram_dq_in
+     - ref_clk
+     - out, in
+     - 27 + 32 + 1, 32
+     - command, address, masks, write data and output enable towards ``sdram_io``, and the read data from it
+   * - frame_module_id
+     - link_clk
+     - out
+     - 16
+     - MODULE_ID, for the snapshot frame source
    * - txd, tx_en, tx_er
      - link_clk
      - out
@@ -157,10 +187,10 @@ cycles.
 Record frames
 -------------
 
-The frame assembler takes one record at a time into an input register and
-writes it as six 32-bit words into the outbound buffer, payload byte 0 in
-bits 31 to 24. The first record of a frame reserves three header words, which
-are written when the frame closes:
+The frame assembler takes one record word at a time into an input register
+and writes it as six 32-bit words into the outbound buffer, or sixteen for a
+calibration record, payload byte 0 in bits 31 to 24. The first record of a
+frame reserves three header words, which are written when the frame closes:
 
 .. list-table::
    :header-rows: 1
@@ -168,26 +198,31 @@ are written when the frame closes:
    * - Word
      - Contents
    * - 0
-     - 0x01, version 0x01, MODULE_ID
+     - 0x01 or 0x02 by the kind of the frame, version 0x01, MODULE_ID
    * - 1
      - running record count, the records of all earlier frames since link_rst
    * - 2
      - number of records in bits 31 to 16, reserved zero
 
-A frame closes when it holds 61 records, or FLUSH_TIME cycles after its first
-record was taken into the buffer (the cycle in which its last word is
-written). If another record is being written at that moment, the frame closes
-after it, at most 5 cycles later. A FLUSH_TIME below 4 closes the frame 4
-cycles after the first record. Closing writes the header in 3 cycles, and the
-frame reaches the transmitter about 8 cycles later. MODULE_ID, DEST_MAC,
-SOURCE_MAC and FLUSH_TIME are taken when they are used, so a change applies
-from the next frame.
+A frame holds one kind of record. It closes when it holds 61 records (23
+calibration records), when the record at the input is of the other kind, or
+FLUSH_TIME cycles after its first record was taken into the buffer (the cycle
+in which its last word is written). If another record is being written at
+that moment, the frame closes after it, at most 5 cycles later (15 for a
+calibration record). A FLUSH_TIME below 4 closes the frame 4 cycles after the
+first record. Closing writes the header in 3 cycles, and the frame reaches
+the transmitter about 8 cycles later. MODULE_ID, DEST_MAC, SOURCE_MAC and
+FLUSH_TIME are taken when they are used, so a change applies from the next
+frame.
 
 The outbound buffer holds 4,096 words (16 KiB, eight block RAMs of
 4,096 x 4). A record enters it only when at least 14 words are free in an
-open frame, or 17 words when it starts a frame. Below 17 free words the
-assembler reports ``buffer_full``. The margins cover the pointer moves of the
-two cycles that the room check runs ahead.
+open frame, or 17 words when it starts a frame, and a calibration record
+needs 24 and 27 words. Below 27 free words the assembler reports
+``buffer_full``, so that the merge drops rather than waits for a record that
+cannot enter. The margins cover the pointer moves of the two cycles that the
+room check runs ahead. The reader takes the kind from header word 0 and the
+body length from the record count in word 2.
 
 
 Transmit
@@ -196,8 +231,14 @@ Transmit
 At every frame boundary the arbiter sends a waiting register response, unless
 the previous frame was a response and a record frame is waiting. A response
 therefore waits behind at most one record frame, and at most one response is
-sent between two record frames. Record frames go to DEST_MAC, responses to
-the source address of their request.
+sent between two record frames. A snapshot frame goes only when neither a
+response nor a record frame waits. Record and snapshot frames go to
+DEST_MAC, responses to the source address of their request.
+
+The arbiter chooses from registered flags, and the MAC starts the chosen
+frame only while its source still offers it. The outbound stage withdraws a
+record frame that has not started when a pause sends it to the ring, or
+when a reference loss empties the slot that held it.
 
 ``mac_tx`` sends seven 0x55 bytes, the SFD, the destination and source
 addresses, EtherType 0x88B5, the payload, zeros up to 46 payload bytes and
@@ -361,11 +402,12 @@ uses and the two in-use bits. link_clk asks for it again and again with a
 request and an acknowledge, so every word was sampled after it was asked for.
 A commit sets the active bits at once, invalidates the copy, and is answered
 when a word asked for after the commit shows the named sets. A commit that
-is still waiting when proc_clk enters reset is answered at once. A commit
-starts no sooner than 4 link_clk cycles after the last weight or bias write.
-The array writes its memories on the fifth edge after ``weight_write``, so
-the active bits change only after every write of the set has landed, without
-any help from the latency of the settings copy.
+is still waiting when proc_clk enters reset is answered at once. A weight
+or bias write with ``weight_write`` high in link_clk cycle ``n`` is in the
+array's memory from cycle ``n + 5``, and a commit starts in that cycle at
+the earliest. The active bits therefore change only after every write of
+the set has landed, without any help from the latency of the settings
+copy.
 
 The in-use bits lag the array, so proc_clk also reports the old set as in
 use for a few cycles after every switch. The guard follows from the stages
@@ -386,7 +428,9 @@ X + k + s - 1. The status word marks it in cycle X, in which the copy and its
 one-cycle delayed value differ, and for GUARD = k + s - 1 = 3 cycles after
 it. A word sampled in any cycle thus shows every event that carries the old
 set. In simulation the register file stops with an error when ``set_in_use``
-shows a set that the status word reports as neither active nor in use.
+shows a set that the status word reports as neither active nor in use. The
+weight-set bench (unit test document) drives events into layer 1 around the
+switch and fails without the guard, and also without its first cycle.
 
 The active bits are cleared at power-up only. A link_clk reset keeps them and
 invalidates the status copy.
@@ -399,7 +443,11 @@ Every setting that proc_clk uses is copied as one set of 891 bits: both
 ``block_config_t``, CONTROL, the four layer-shift words, both capture
 latencies, a toggle per block for CAPTURE_TRAIN and the active sets. The link
 side raises a request after every change, proc_clk takes the whole set in one
-cycle once the request has passed its synchronizer, and acknowledges. Register
+cycle once the request has passed its synchronizer, and acknowledges. The
+proc_clk copy is loaded in four slices, each enabled by its own register that
+is high in exactly the cycle of the update (in simulation the copy stops with
+an error otherwise), so no enable net spans the whole set. On the link side
+each block's settings take the written field from their own register. Register
 writes wait while the request is high, which is about 6 cycles, so proc_clk
 never takes a half-written set. The set must reach the proc_clk registers
 within two proc_clk cycles of routing delay, which is a constraint on
@@ -490,14 +538,15 @@ closed holds every record written before it closed and none written after
 it reopened. Two such snapshots in a row settle the tally, and the records
 written and never read are the ones that the reset discarded.
 
-The records sent per block come from ``record_frame_tally``, which follows
-the payload of every record frame that the transmitter takes and reports
-the records of each block with the last byte of the frame. The frame type
-gives 24 or 64 bytes per record, and bit 0 of record byte 11 the block.
-Because it reports at the end of the frame, the records of a frame that a
-link_clk reset cuts off are counted in DROPS_OUTPUT, where the interface
-document counts them in RECORDS. ``drop_add`` from the outbound path is an
-input of the accounting and tied to zero until the record ring exists.
+The records sent per block come from the outbound stage, which follows the
+payload of every record frame that the transmitter takes and reports the
+records of each block with the last byte of the frame. The frame type gives
+24 or 64 bytes per record, and bit 0 of record byte 11 the block. Because it
+reports at the end of the frame, the records of a frame that a link_clk
+reset cuts off are counted in DROPS_OUTPUT, where the interface document
+counts them in RECORDS. ``drop_add`` from the outbound stage carries the
+records of frames discarded at a full or down ring and of a ring emptied by
+a reference loss.
 
 
 Resets
@@ -511,7 +560,7 @@ Resets
    * - proc_rst
      - Merge heads, output stages and outbound FIFOs are cleared. Their records are counted in DROPS_OUTPUT and the events inside the chains in DROPS_RESET. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
    * - link_rst
-     - Registers, the active sets and the counters are kept. The outbound buffer is emptied, its records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
+     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
    * - rx_rst
      - The frame being received is lost and so are the requests waiting in the ring. A request that is being handed to the engine is finished first, and the receive side restarts behind it.
 
@@ -528,7 +577,7 @@ Clock crossings
      - Bound
    * - records
      - proc_clk, link_clk
-     - two ``cdc_fifo`` of 16 x 96 bits in step
+     - two ``cdc_fifo`` of 16 x 256 and 16 x 257 bits in step
      - gray pointers
    * - ``buffer_full``
      - link_clk, proc_clk
@@ -570,6 +619,10 @@ Clock crossings
      - any, link_clk
      - two-stage synchronizer per bit
      - quasi-static, fields may tear
+   * - ring commands, completions, slot words, SDRAM ready
+     - link_clk, ref_clk
+     - see the SDRAM document, section "Clock crossings"
+     -
 
 The settings, status word and PAUSE quanta paths are unconstrained in
 nextpnr and must be bounded in the routed delays.
@@ -589,8 +642,8 @@ full rate of 800,000 records per second the link carries at most
 800,000 x 24 x 8 = 153.6 Mb/s of records and 200,000 x 50 x 8 = 80 Mb/s of
 overhead, 233.6 Mb/s or 23 % of the link. Padding adds 10 bytes only to a
 frame of one record. A full frame of 61 records is 1,514 bytes on the wire
-(12.1 us). Calibration frames are not built, because the interface document
-does not yet give their record layout.
+(12.1 us). Calibration mode needs about 490 Mb/s (modes document, section
+"Link load").
 
 Outbound buffer in time
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,14 +653,16 @@ At the full record rate the buffer takes 800,000 x 6 words of records and
 words last 0.76 ms. With full frames of 61 records it lasts 0.85 ms, and the
 outbound FIFO adds 16 records (20 us). A PAUSE quantum is 64 cycles (0.512 us),
 so at the full rate a pause longer than about 1,480 quanta turns records into
-output drops.
+output drops. In calibration mode the buffer takes 13.4 million words per
+second and lasts 0.31 ms, about 600 quanta.
 
 Flush timer
 ~~~~~~~~~~~
 
 FLUSH_TIME = 625 cycles of 8 ns is 5.0 us. A record that waits for the timer
-leaves the assembler at most FLUSH_TIME + 5 cycles after it was taken and
-reaches the MAC about 8 cycles later.
+leaves the assembler at most FLUSH_TIME + 5 cycles (FLUSH_TIME + 15 in
+calibration mode) after it was taken and reaches the MAC about 8 cycles
+later.
 
 Latency
 ~~~~~~~

@@ -118,11 +118,16 @@ the simulation crashes, reaches its simulated or wall-clock time limit,
 prints no summary, reports an RTL assertion (``%Error``) or leaves a required
 check unreported.
 
-The short build sets three top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
+The short build sets four top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
 16 and ``CAPTURE_SETTLE_WORDS`` 64, because with the RTL defaults the lane
 training alone takes about 3.2 ms of simulated time. ``OUTBOUND_BUFFER_LOG2``
-is 9 (2 KB), so that the pause case overflows the buffer within 150 us. The
-long case keeps all three defaults.
+is 9 (2 KB), and ``RING_FRAME_LIMIT`` is 8, so that the pause case fills the
+record ring within 150 us and makes output drops. The long case keeps all
+four defaults.
+
+The SDRAM pins drive ``tb/common/sdram_model.sv``, the part model of the
+SDRAM document, with its assumed board delays. It initializes in the 200 us
+of the RTL default, which pass during the lane training.
 
 
 Stimulus
@@ -155,6 +160,19 @@ The stream then starts at tag ``Z + 1000``. A record timestamp is
 ``(tag - Z) * 1024 - back``, which is the model's timestamp for a stream
 that starts at tag 1000 with offset 0. The admission schedule and the merge
 order depend only on differences of tags, so every record is the same.
+
+The bench keeps backplane time in reference ticks, and it runs on while
+``stop_reference`` holds the reference pin low. With ``+marker_period=N``
+the bench sends a marker 4 ticks wide every ``N`` ticks of backplane time
+after the last zeroing pulse, so that its timestamp is a multiple of ``N``.
+``marker_shift`` moves every marker and ``markers_on`` stops them, for
+misplaced and missing markers. ``stop_reference`` also makes the bench
+follow local time again from the sample clock, which restarts at local time
+2 after the reference returns. No short case uses these controls yet. A run
+of the ``normal`` case with ``+marker_period=1000`` and the default
+SYNC_PERIOD of 100,000 failed as it should: the first marker is misplaced,
+every later record carries the unsynchronized flag, and ``record_match``
+fails on flag byte 0x06 where the model has 0x02.
 
 Lead-in
 ~~~~~~~
@@ -324,6 +342,8 @@ Checks
      - the access made when the reset ends, see "Resets of one domain"
    * - ``pause_quiet``, ``pause_resume``, ``pause_drops``
      - no frame starts from 13 us after a PAUSE until a PAUSE of 0 quanta, the first frame follows that resume within 15 us, and the pause was long enough to make output drops
+   * - ``sdram_timing``
+     - the SDRAM model reported no timing violation
    * - ``outage_seen``, ``realign``
      - the ADC's STATUS aligned bit clears while its output is stopped, and STATUS bits 3 to 0 return afterwards
 
@@ -369,6 +389,9 @@ must fail. You add a case by adding a row. ``make test-top`` runs
    * - ``link_stop``
      - 250 us, seed 12
      - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
+   * - ``calibration``
+     - 120 us, seed 6, calibration mode (CONTROL = 3)
+     - the normal steps. Only type 0x02 frames are accepted, and ``calibration_integrals`` compares the integrals of every matched record with the model's. ``+inject_integral`` flips one bit of the second expected record's integrals, and the check must then fail
    * - ``faults``
      - 80 us, seed 4
      - the normal steps with three planted faults, see below
@@ -563,6 +586,7 @@ What is not covered
   tally of the link engine counts them in DROPS_OUTPUT and the interface
   document in RECORDS.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
-  sync, and the directed cases of "Protocol models", which the
-  bench does not replay.
+  sync, and the directed cases of "Protocol models" in the short cases.
+  They have cases of their own, outside ``make test-top``, in "Top-level
+  cases of synchronization, the record ring, modes and clock monitors".
 * The flush timer on its own. It is covered only through the latency bound.

@@ -12,6 +12,8 @@ BIAS_BASE = 0x4000
 BIAS_SET_STRIDE = 0x100
 MAP_BASE = 0x8000
 MAP_CELLS = 1024
+ENERGY_HISTOGRAM_BASE = 0xC000
+POSITION_HISTOGRAM_BASE = 0xD000
 WEIGHT_MEMORIES = 17
 WEIGHT_WORDS = 256
 LANES_PER_MEMORY = 4
@@ -46,6 +48,15 @@ GLOBAL_REGISTERS = (
     Register("MARKER_TIME_LOW", 0x0032, "RO", 0),
     Register("REFERENCE_LOSSES", 0x0033, "RO", 0),
     Register("RESYNC", 0x0034, "WO", None),
+    Register("SYNC_PERIOD", 0x0038, "RW", 100000),
+    Register("SYNC_STATUS", 0x0039, "RO", 1),
+    Register("SYNC_ERRORS", 0x003A, "RO", 0),
+    Register("CLOCKS", 0x0040, "RO", None),
+) + tuple(Register(f"CLOCK_COUNT{c}", 0x0041 + c, "RO", None) for c in range(6)) + (
+    Register("CLOCK_LOSSES", 0x0047, "RO", 0),
+    Register("RING_FRAMES", 0x0048, "RO", 0),
+    Register("RING_PEAK", 0x0049, "RO", 0),
+    Register("SNAPSHOT_FRAMES", 0x004A, "RO", 0),
 )
 
 # Offsets from the block base
@@ -73,6 +84,11 @@ BLOCK_REGISTERS = (
     Register("DROPS_FINE", 0x15, "RO", 0),
     Register("DROPS_RESET", 0x16, "RO", 0),
     Register("DROPS_OUTPUT", 0x17, "RO", 0),
+    Register("SNAPSHOTS", 0x18, "RO", 0),
+    Register("SNAPSHOT_DROPS", 0x19, "RO", 0),
+    Register("SNAPSHOT_DIVIDER", 0x1A, "RW", 999),
+    Register("HISTOGRAM_CONTROL", 0x1B, "RW", 1),
+    Register("HISTOGRAM_SHIFT", 0x1C, "RW", 7),
 ) + tuple(Register(f"GAIN{channel}", 0x20 + channel, "RW", 16384)
           for channel in range(16))
 

@@ -44,6 +44,7 @@ module tb_top;
   bit      inject_record;
   bit      inject_counter;
   bit      inject_fcs;
+  bit      calibration;
   string   latency_file;
   int      first_access_edge;
   real     align_timeout_us;
@@ -56,6 +57,8 @@ module tb_top;
   real     phy_ppm;
 
   bit      phy_running = 1'b1;
+  bit      awaiting_restart = 1'b0;
+  int      wire_lost [2]    = '{0, 0};
   logic    adc_enable [2] = '{1'b1, 1'b1};
 
   int      show_limit = 5;
@@ -96,6 +99,9 @@ module tb_top;
 `ifdef OUTBOUND_BUFFER_LOG2
     , .OUTBOUND_BUFFER_LOG2 (`OUTBOUND_BUFFER_LOG2)
 `endif
+`ifdef RING_FRAME_LIMIT
+    , .RING_FRAME_LIMIT     (`RING_FRAME_LIMIT)
+`endif
   ) dut (
     .adc_a_data_p       (adc_a_data),
     .adc_a_frame_p      (adc_a_frame),
@@ -135,6 +141,20 @@ module tb_top;
     .sdram_a            (sdram_a),
     .sdram_dq           (sdram_dq),
     .sdram_dqm          (sdram_dqm)
+  );
+
+  // SDRAM part with its timing checks
+  sdram_model sdram (
+    .ck    (sdram_ck),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dq    (sdram_dq),
+    .dqm   (sdram_dqm)
   );
 
   // ADC models
@@ -192,12 +212,25 @@ module tb_top;
 
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
-  initial
+  // Clearing ref_running holds the pin low while backplane time and the
+  // markers run on.
+  bit     ref_running    = 1'b1;
+  longint backplane_tick = 0;
+
+  initial begin
+    bit phase;
+    phase = 1'b0;
     forever begin
       #4999;
-      ref_clk_p = !ref_clk_p;
+      phase     = !phase;
+      ref_clk_p = phase && ref_running;
+      if (phase)
+        backplane_tick++;
+      else
+        marker_step();
       #1;
     end
+  end
 
   // PHY clock, 125 MHz off by a few ppm. Stopping it unlocks the link PLL.
   initial begin
@@ -234,6 +267,7 @@ module tb_top;
     inject_record  = $test$plusargs("inject_record");
     inject_counter = $test$plusargs("inject_counter");
     inject_fcs     = $test$plusargs("inject_fcs");
+    calibration    = $test$plusargs("calibration");
     if (!$value$plusargs("latency_file=%s", latency_file))
       latency_file = "";
     if (!$value$plusargs("first_access_edge=%d", first_access_edge))
@@ -295,5 +329,12 @@ module tb_top;
   `include "tb_top_requests.svh"
   `include "tb_top_sequence.svh"
   `include "tb_top_selftest.svh"
+  `include "tb_top_units.svh"
+  `include "tb_top_sync.svh"
+  `include "tb_top_modes.svh"
+  `include "tb_top_ring.svh"
+  `include "tb_top_clocks.svh"
+  `include "tb_top_replay.svh"
+  `include "tb_top_unit_selftest.svh"
 
 endmodule

@@ -10,6 +10,7 @@
   int              unchecked [2]    = '{0, 0};
   realtime         inexact_from [2] = '{-1.0, -1.0};
   int              record_frames    = 0;
+  int              last_match       = -1;
   longint unsigned running_count    = 0;
   logic [63:0]     previous_time    = '0;
   int              previous_block   = -1;
@@ -91,6 +92,8 @@
       end
     end
 
+    if (!replay_frame_seen(frame))
+      return;
     if (!fcs_good(frame) && cut_from >= 0.0 && finish >= cut_from && finish <= cut_to) begin
       frames_cut++;
       check("frame_cut", frames_cut == 1, $sformatf("%0d frames cut off by the link reset", frames_cut));
@@ -115,8 +118,9 @@
     end
 
     case (frame[HEADER])
-      8'h01: begin
-        check("frame_type", 1);
+      8'h01, 8'h02: begin
+        check("frame_type", (frame[HEADER] == 8'h02) == calibration,
+              $sformatf("frame type %02x with calibration mode %0d", frame[HEADER], calibration));
         record_frame(frame, finish);
       end
       8'h10: begin
@@ -128,12 +132,14 @@
         responses_received++;
       end
       default:
-        check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
+        if (!unit_frame(frame, finish))
+          check("frame_type", 0, $sformatf("frame type %02x", frame[HEADER]));
     endcase
   endfunction
 
   function automatic void record_frame(input byte_queue_t frame, input realtime finish);
     int              count;
+    int              size;
     int              used;
     int              payload;
     longint unsigned running;
@@ -144,8 +150,10 @@
           && field(frame, HEADER + 10, 2) == 0,
           $sformatf("header %s", bytes_hex(frame, 0, HEADER + 12)));
 
+    size  = frame[HEADER] == 8'h02 ? 64 : 24;
     count = int'(field(frame, HEADER + 8, 2));
-    check("record_count", count >= 1 && count <= 61, $sformatf("%0d records", count));
+    check("record_count", count >= 1 && count <= (size == 64 ? 23 : 61),
+          $sformatf("%0d records", count));
 
     running = field(frame, HEADER + 4, 4);
     if (running_restart) begin
@@ -159,7 +167,7 @@
     running_count = (running + count) % 64'h1_0000_0000;
 
     // Payload holds the header and records, padded with zeros to 46 bytes
-    used    = 12 + 24 * count;
+    used    = 12 + size * count;
     payload = frame.size() - HEADER - 4;
     padding_zero = 1;
     for (int index = HEADER + used; index < frame.size() - 4; index++)
@@ -172,9 +180,19 @@
 
     for (int index = 0; index < count; index++) begin
       logic [191:0] record;
+      logic [319:0] integrals;
       for (int position = 0; position < 24; position++)
-        record[191 - 8 * position -: 8] = frame[HEADER + 12 + 24 * index + position];
+        record[191 - 8 * position -: 8] = frame[HEADER + 12 + size * index + position];
       check_record(record, finish);
+
+      // The integrals of a calibration record against the matched record
+      if (size == 64 && last_match >= 0) begin
+        for (int position = 0; position < 40; position++)
+          integrals[319 - 8 * position -: 8] = frame[HEADER + 12 + size * index + 24 + position];
+        check("calibration_integrals", integrals == expected_integrals[last_match],
+              $sformatf("record %0d: %080x where %080x was expected", last_match, integrals,
+                        expected_integrals[last_match]));
+      end
     end
     record_frames++;
   endfunction
@@ -197,7 +215,8 @@
 
     // Order across both blocks: time, then block A on a tie
     check("record_order", previous_block < 0 || $signed(time_field) > $signed(previous_time)
-          || (time_field == previous_time && previous_block == 0 && block == 1),
+          || (time_field == previous_time && previous_block == 0 && block == 1)
+          || order_exempt(record),
           $sformatf("block %0d time %0d after block %0d time %0d", block, $signed(time_field),
                     previous_block, $signed(previous_time)));
     previous_time  = time_field;
@@ -207,7 +226,7 @@
     latency = finish - birth;
     if (latency_handle != 0)
       $fdisplay(latency_handle, "%0d %0d %0.1f", block, $signed(time_field), latency / 1000.0);
-    if (birth >= exempt_from && birth <= exempt_to)
+    if ((birth >= exempt_from && birth <= exempt_to) || latency_exempt_record(record))
       latency_exempt++;
     else begin
       latency_count++;
@@ -223,13 +242,14 @@
     end
 
     // Match against the model, skipping records that the module dropped
+    last_match = -1;
     if (!record_exact(block, birth)) begin
       unchecked[block]++;
       return;
     end
     found = -1;
     for (int index = expected_next; index < expected.size() && index < expected_next + 4096; index++)
-      if (expected[index] == record) begin
+      if (record_equal(expected[index], record)) begin
         found = index;
         break;
       end
@@ -240,6 +260,8 @@
       return;
     end
     check("record_match", 1);
+    last_match = found;
+    record_matched(found, record, finish);
     for (int index = expected_next; index < found; index++)
       skip_expected(index);
     expected_next = found + 1;

@@ -21,12 +21,15 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
+| doc/sdram.rst | SDRAM controller, record and snapshot rings, SDRAM timing budget |
+| doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
 | doc/network.rst | the network, its training and fixed-point arithmetic |
 | doc/model.rst | the reference model, synthetic events, vectors and stimulus |
 | doc/unit_tests.rst | unit testbenches against the model vectors |
 | doc/testbench.rst | the top-level testbench |
+| doc/top_cases.rst | top-level cases of synchronization, the record ring, modes and clock monitors |
 | doc/mutation.rst | planted faults that CI must catch |
 
 ## Build and test
@@ -52,6 +55,8 @@ Other targets, run outside CI:
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
 | `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
 | `make coverage-top` | RTL line coverage of the short top-level cases |
+| `make test-top-units` | top-level cases of synchronization, the record ring, snapshots, histograms, clock monitors and the outbound protocol cases |
+| `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make vectors` | export the full set of unit vectors from the model |
@@ -75,6 +80,7 @@ capture output pacing and the array pipelining of this commit.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 25.64 us over 7,358 records in 10 ms of stream per block at 1,000,000 triggers per second per block | runs/long-run-1.md |
 | No loss of the clean events in the top-level testbench at the full trigger rate | 0 queue, reset and output drops in 10 ms of stream per block, every record exact | runs/long-run-1.md |
 | Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
@@ -84,8 +90,8 @@ capture output pacing and the array pipelining of this commit.
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz | 178.7 to 185.8 MHz on four seeds | runs/ooc-units.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 93.0 % over every file of `rtl/` | doc/testbench.rst |
+| Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
+| RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 
 ### Known issues
 
@@ -98,41 +104,63 @@ Misses:
   paths join parts of one unit that the placer put far apart. No bitstream
   has been packed from a run that meets timing.
 * nextpnr-ecp5 reports no hold slack, so hold is unchecked.
-* The preparation unit alone reaches 166.9 MHz on one of four seeds against
-  the 167 MHz unit target, and capture's gearing logic alone reached
-  200 MHz on one of three seeds (runs/ooc-units.md).
+* Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
+  on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The link engine alone with the real register engine misses 167 MHz on
+  link_clk (138.1 to 161.7 MHz on two seeds before and after the
+  pipelining), on a path from the receive queue into the register engine's
+  request parsing (runs/ooc-units.md). The correction map writes still reach
+  the energy stage without a register stage of their own.
+* The pipelined RTL (input credit, staged weight writes, activation tree,
+  capture write register, settings and counter stages) has been timed only
+  unit by unit, not yet placed and routed at full size.
+* The top-level testbench commits no weight set. The unit bench that joins
+  the register file and one array covers the in-use guard, but not the hold
+  of a commit after weight writes, which no case can make fail.
+* The EBRs do not use their output registers, because the flow gives
+  Yosys the cell without parameters. Every EBR read is followed by a fabric
+  register instead.
 * The twenty-minute CI time is not shown. One run of `.ci/run` on a fresh
   clone of commit 4c8ed80 took 29.6 minutes with `CI_CORES=8` (4 top-level
   cases at a time) on a machine shared with other work, at a load average of
   20 to 25. The top-level stage was the longest (a 441 s build and 14 cases
   of 229 to 495 s each), and synthesis took 384 s. A run alone on 15 cores
   has not been made.
-* `make test-model` fails in `tests/test_regmap.py`, because
-  `model/regmap.py` does not yet hold the global registers 0x0030 to 0x004A
-  and the block registers 0x18 to 0x1C that the interface document now
-  specifies. The units behind them are not built yet.
-* RECORDS comes from a parse of the transmitted record frames that stands
-  in for the outbound stage and counts a frame at its last byte. A record
-  frame that a link_clk reset cuts off is therefore counted in DROPS_OUTPUT,
-  where the interface document counts it in RECORDS.
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
   ask for this.
 * The receive counts (REQUESTS_RECEIVED, FRAMES_BAD, PAUSES_RECEIVED) wrap
   if more than 255 of one kind arrive while link_clk is stopped.
-* The top-level testbench resets one domain through testbench-only hooks on
-  the reset requests until the clock monitors exist, and does not replay the
-  directed protocol cases (doc/testbench.rst).
+* The top-level testbench resets one domain alone through testbench-only
+  hooks on the reset requests (doc/testbench.rst).
+* Snapshot frames leave the snapshot ring malformed. In a top-level
+  simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
+  the outbound stage as 1,048 bytes with the right header and number, but
+  the frames read back from the ring began with 0xA4 to 0xA6 and were 445
+  to 1,939 bytes long (doc/modes.rst). The cause lies behind the outbound
+  stage's snapshot input and has not been found.
+* A link_clk reset in the few cycles between the end of a snapshot frame
+  and the release of its buffer sends that snapshot twice, the second time
+  with the next number (doc/modes.rst).
+* Calibration mode needs about 490 Mb/s of the link, not the plan's
+  400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
+* The histogram, snapshot and mode register units have been placed and
+  routed only alone, on one seed (doc/modes.rst).
+* The SDRAM interface budget rests on assumed FPGA I/O figures that have not
+  been checked against the device data sheet, and the design with the
+  SDRAM controller and rings has not been placed and routed
+  (doc/sdram.rst).
 
 Not built yet:
 
-* SDRAM controller, the record and snapshot rings and pause ride-through
-  beyond the on-chip outbound buffer (about 0.76 ms at the full rate). The
-  SDRAM pins are placed and held idle.
-* Snapshot and calibration modes (the calibration record is not specified).
-* Sync marker checking, the marker and RESYNC registers and
-  resynchronization after a reference loss. Zeroing works.
-* Clock monitors (their reset hold inputs are tied low) and histograms.
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
+* Top-level cases of snapshot frames and histogram reads. Both pass their
+  unit benches (doc/modes.rst).
+* Place and route of the whole design with the clock monitors, which clock
+  small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
   netlist, a four-state Icarus run of the top level.
