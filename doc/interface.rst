@@ -756,7 +756,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - RECORDS
      - RO
      - 0
-     - records in record frames started by the transmitter, including a frame that a link_clk reset cuts off
+     - records in record frames that the transmitter has sent to their last byte
    * - 0x12
      - PILEUPS
      - RO
@@ -840,7 +840,7 @@ or in link_clk in DROPS_OUTPUT.
      - DROPS_OUTPUT
    * - record in the outbound FIFO at a reset of proc_clk or link_clk
      - DROPS_OUTPUT
-   * - record on the link side, not yet in a frame that the transmitter started, at a link_clk reset
+   * - record on the link side at a link_clk reset, including the records of a frame that the reset cuts off on the wire
      - DROPS_OUTPUT
    * - record released by the merge while the outbound FIFO is closed or the buffer is full
      - DROPS_OUTPUT

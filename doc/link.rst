@@ -543,8 +543,8 @@ payload of every record frame that the transmitter takes and reports the
 records of each block with the last byte of the frame. The frame type gives
 24 or 64 bytes per record, and bit 0 of record byte 11 the block. Because it
 reports at the end of the frame, the records of a frame that a link_clk
-reset cuts off are counted in DROPS_OUTPUT, where the interface document
-counts them in RECORDS. ``drop_add`` from the outbound stage carries the
+reset cuts off are counted in DROPS_OUTPUT, as the interface document
+says, since the host receives that frame damaged. ``drop_add`` from the outbound stage carries the
 records of frames discarded at a full or down ring and of a ring emptied by
 a reference loss.
 
@@ -765,10 +765,6 @@ The counters and the accounting were later synthesized alone with Yosys
      - 542
      - 122
      - 197
-   * - ``record_frame_tally``
-     - 45
-     - 15
-     - 44
 
 Most of the increase is the 14 backlogs of 32 bits, which keep the counts
 of proc_clk while link_clk is missing. Both versions of ``link_counters``

@@ -307,13 +307,13 @@ Checks
    * - ``record_match``
      - every record equals the next one of the model's merged stream, all 24 bytes, allowing only for records that the image counted as dropped
    * - ``records_complete``, ``output_drops``
-     - no expected record missing, and DROPS_OUTPUT of each block plus its records counted in RECORDS but not received equals the records of that block that did not arrive
+     - no expected record missing, and DROPS_OUTPUT of each block equals the records of that block that did not arrive
    * - ``latency``
      - every record leaves within 100 us of its timestamp, measured to the end of its frame on the wire, with the mean, maximum and a 5 us histogram in the log
    * - ``counter_identity``
      - TRIGGERS = RECORDS + PILEUPS + the five drop counters, modulo 2\ :sup:`32`, per block
    * - ``counter_records_sent``
-     - RECORDS equals the records of that block on the wire, plus at most the records of a frame that a link_clk reset cut off
+     - RECORDS equals the records of that block on the wire, so the records of a frame that a link_clk reset cut off count in DROPS_OUTPUT
    * - ``counters_model``
      - TRIGGERS, PILEUPS and the coarse, queue, fine and reset drops of each block equal the model's, and RECORDS plus DROPS_OUTPUT equals the model's RECORDS
    * - ``counters_read``, ``counters_kept``
@@ -389,6 +389,9 @@ must fail. You add a case by adding a row. ``make test-top`` runs
    * - ``link_stop``
      - 250 us, seed 12
      - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
+   * - ``reset_proc_paused``, ``reset_link_paused``
+     - 250 us, seeds 15 and 16
+     - a PAUSE of 65,535 quanta at 20 %, so that the outbound buffer and FIFO fill, then at 70 % the proc_clk (link_clk) reset of 10 us, a PAUSE of 0 quanta when the hook is released, and the access when the reset ends. No request is made during the reset, because the pause would hold its response
    * - ``calibration``
      - 120 us, seed 6, calibration mode (CONTROL = 3)
      - the normal steps. Only type 0x02 frames are accepted, and ``calibration_integrals`` compares the integrals of every matched record with the model's. ``+inject_integral`` flips one bit of the second expected record's integrals, and the check must then fail
@@ -581,10 +584,6 @@ What is not covered
   reaches the register engine about 1 us after the bench starts it, so the
   access follows the end of the reset by that much. The rx_clk and ref_clk
   accesses start on the first edge after the reset.
-* A record frame cut off at the moment of a link_clk reset. The bench
-  accepts its records in RECORDS or in DROPS_OUTPUT, because the stand-in
-  tally of the link engine counts them in DROPS_OUTPUT and the interface
-  document in RECORDS.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
   sync, and the directed cases of "Protocol models" in the short cases.
   They have cases of their own, outside ``make test-top``, in "Top-level

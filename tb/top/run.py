@@ -470,6 +470,9 @@ def main(argv=None):
         cases = {"ring_long": ring_long_case(Case, arguments.ring_long_us)}
     elif arguments.units:
         cases = unit_cases(Case, PROTOCOL_CASES)
+    elif (arguments.coverage or arguments.toggle) and not arguments.cases:
+        # Coverage takes every short case and every unit case
+        cases = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
     elif arguments.cases:
         known = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
         unknown = [name for name in arguments.cases if name not in known]

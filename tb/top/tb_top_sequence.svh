@@ -496,10 +496,8 @@
       check("counter_identity", ((value[block][0] - total) & 64'hFFFF_FFFF) == 0,
             $sformatf("block %0d: %0d triggers, %0d records, pile-ups and drops", block,
                       value[block][0], total));
-      // A frame that a link reset cut off counts either in RECORDS or in
-      // DROPS_OUTPUT, as long as it counts once
-      check("counter_records_sent", value[block][1] >= received[block] + wire_lost[block]
-            && value[block][1] <= received[block] + wire_lost[block] + cut_records[block],
+      // A frame that a link reset cut off counts in DROPS_OUTPUT
+      check("counter_records_sent", value[block][1] == received[block] + wire_lost[block],
             $sformatf("block %0d: RECORDS %0d, %0d records on the wire, %0d in a cut frame", block,
                       value[block][1], received[block], cut_records[block]));
       if (inexact_from[block] < 0.0)
