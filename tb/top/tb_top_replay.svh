@@ -53,6 +53,7 @@
     end
     sync_flag_case = 1;
     setting("FLUSH_TIME", 'h0008, FLUSH_REPLAY);
+    setting("SYNC_PERIOD", SYNC_PERIOD_ADDRESS, marker_period);
     $display("tb: replay pulse of %0d samples, record %048x", pulse_stream.size(), pulse_record);
   endtask
 
@@ -73,6 +74,7 @@
         lose_next = 0;
         lost_records += count;
         wire_lost[0] += count;
+        record_frames++;
         running_count = (field(frame, HEADER + 4, 4) + count) % 64'h1_0000_0000;
         /*verilator unroll_disable*/
         for (int index = 0; index < count; index++) begin
@@ -99,6 +101,7 @@
       log_running.push_back(-1);
       log_first.push_back('0);
       log_tag.push_back(int'(field(frame, HEADER + 6, 2)));
+      return 0;
     end
     return 1;
   endfunction
@@ -109,12 +112,13 @@
     longint       start_global;
     logic [191:0] record;
     wait (local_time >= 0 && !awaiting_restart);
-    if (!replay_aligned && !replay_paused) begin
-      longint unsigned status;
-      wait_status(64'h4F, 10.0 * US, status);
-      check("replay_realign", (status & 64'h4F) == 64'h4F, $sformatf("STATUS %08x", status));
-      replay_aligned = 1;
-    end
+    if (!replay_aligned && !replay_paused)
+      replay_rejoin();
+
+    // Take local and global time in the same tick, after the tracker has
+    // counted it
+    @(negedge ref_clk_p);
+    #1;
     tick = local_time + 20;
     tick = tick + tick % 2;
     start_global = global_now() + (tick - local_time);
@@ -129,6 +133,22 @@
     for (int counter = 0; counter < 8; counter++)
       model_counter[0][counter] += pulse_counter[counter];
     #(2.0 * real'(pulse_stream.size() + 20) * TICK);
+  endtask
+
+  // After a reference loss wait for the lanes, then rejoin through RESYNC,
+  // so that later records carry valid timestamps again
+  task automatic replay_rejoin();
+    longint unsigned value;
+    int              status;
+    wait_status(64'h4F, 10.0 * US, value);
+    check("replay_realign", (value & 64'h4F) == 64'h4F, $sformatf("STATUS %08x", value));
+    wait_marker();
+    marker_reading("replay");
+    resync_write(reading_number, reading_losses, reading_global, status);
+    check("replay_resync", status == 0, $sformatf("RESYNC status %0d", status));
+    replay_aligned = 1;
+    unsync_clear_low  = $realtime;
+    unsync_clear_high = $realtime;
   endtask
 
   task automatic replay_iteration();
@@ -171,7 +191,6 @@
 
   task automatic replay_expect_response();
     realtime deadline;
-    int      length;
     deadline = $realtime + REPLAY_WAIT;
     while (log_taken >= log_kind.size() && $realtime < deadline)
       #(1.0 * US);
@@ -181,14 +200,6 @@
     end
     check("replay_response", log_kind[log_taken] == 2,
           $sformatf("a record frame came where the response was expected"));
-    if (log_kind[log_taken] == 2) begin
-      // Take the response out of the request queue as well
-      length = response_lengths.pop_front();
-      void'(response_ends.pop_front());
-      for (int index = 0; index < length; index++)
-        void'(response_bytes.pop_front());
-      responses_taken++;
-    end
     log_taken++;
   endtask
 
@@ -272,11 +283,8 @@
           reference_returns();
           if (replay_paused)
             #(1500.0 * US);
-          else begin
-            wait_status(64'h4F, 10.0 * US, value);
-            replay_aligned = (value & 64'h4F) == 64'h4F;
-            check("replay_realign", replay_aligned, $sformatf("STATUS %08x", value));
-          end
+          else
+            replay_rejoin();
         end
         "send": begin
           byte_queue_t frame;
@@ -288,6 +296,11 @@
           case_tags.push_back(words[1].atoi());
           send_request(name, next_sequence, 0, words[1].atoi());
           next_sequence = (next_sequence + 1) % 65536;
+
+          // Let the module take the request, since its response cannot be
+          // seen during a pause
+          if (replay_paused)
+            #(20.0 * US);
         end
         "lose_frame":
           lose_next = 1;

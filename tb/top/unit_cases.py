@@ -90,7 +90,8 @@ def replay_cases(case_type, cases_dir):
             if any(line.startswith(step) for line in steps):
                 checks.append(check)
         cases["replay_" + path.stem[len("outbound_"):]] = case_type(
-            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", MARKERS], checks,
+            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", "+marker_period=20000"],
+            checks,
             timeout_us=15000.0, generator=["--variant", "pulses"], steps=steps)
     return cases
 
