@@ -243,7 +243,10 @@ the next frame. The parameter ``OUTPUTS`` takes 3 or 4.
 The output FIFO holds two results. A frame that moves an event into layer 4
 starts only while the FIFO entries plus the events already bound for it are
 fewer than two, so a stalled ``out_ready`` stops the frames and loses
-nothing.
+nothing. A result taken by ``out_valid`` and ``out_ready`` is removed from
+the FIFO and from that count one cycle later, from a register, and
+``out_valid`` is low in that cycle. ``out_ready`` therefore drives only that
+register, and results leave at most every second cycle.
 
 
 Weight sets

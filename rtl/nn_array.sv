@@ -471,6 +471,7 @@ module nn_array
   logic [OUTPUTS-1:0][15:0] position_done;
   logic                     push;
   logic                     pop;
+  logic                     popped;
 
   always_comb begin
     position_done              = position;
@@ -483,6 +484,15 @@ module nn_array
 
   assign push = write_valid_4 && write_index_4 == 8'(OUTPUTS - 1);
   assign pop  = out_valid && out_ready;
+
+  // Apply a pop to the FIFO one cycle later, so that out_ready, which comes
+  // from the energy stage, reaches only this register. out_valid is low in
+  // that cycle, so a result leaves at most every second cycle.
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      popped <= 1'b0;
+    else
+      popped <= pop;
 
   // Output FIFO
   typedef struct packed {
@@ -503,15 +513,15 @@ module nn_array
       fifo_count <= '0;
     end else begin
       fifo_write <= fifo_write ^ push;
-      fifo_read  <= fifo_read ^ pop;
-      fifo_count <= fifo_count + push - pop;
+      fifo_read  <= fifo_read ^ popped;
+      fifo_count <= fifo_count + push - popped;
     end
 
   always_ff @(posedge proc_clk)
     if (push)
       fifo[fifo_write] <= '{position: position_done, set: token_4.set, side: token_4.side};
 
-  assign out_valid    = !proc_rst && fifo_count != '0;
+  assign out_valid    = !proc_rst && fifo_count != '0 && !popped;
   assign out_position = fifo[fifo_read].position;
   assign out_set      = fifo[fifo_read].set;
   assign out_side     = fifo[fifo_read].side;
@@ -521,7 +531,7 @@ module nn_array
     if (proc_rst)
       reserved <= '0;
     else
-      reserved <= reserved + (frame_start && token_3.valid) - pop;
+      reserved <= reserved + (frame_start && token_3.valid) - popped;
 
   // Count events per weight set from layer-1 entry to the output. The
   // in-use bits are registered from the next count, so they leave the array
@@ -585,7 +595,7 @@ module nn_array
   always_ff @(posedge proc_clk)
     if (!proc_rst && push && !token_4.valid)
       $error("nn_array: layer 4 finished without an event");
-    else if (!proc_rst && push && fifo_count == 2'(FIFO_DEPTH) && !pop)
+    else if (!proc_rst && push && fifo_count == 2'(FIFO_DEPTH) && !popped)
       $error("nn_array: output FIFO overflow");
 `endif
 
