@@ -101,16 +101,19 @@ would otherwise merge registers with identical inputs back into one.
      - two weight registers, one next to the memory and one next to the DSP, and two activation registers, the second of them one copy per lane
    * - c + 4 to c + 6
      - DSP input, pipeline and output registers
-   * - c + 7 (c + 10 in layer 2)
-     - accumulator, after three adder-tree levels in layer 2
-   * - c + 8 to c + 15 (c + 11 to c + 18)
+   * - c + 7 (c + 11 in layer 2)
+     - accumulator, in layer 2 after a product register next to each DSP and three adder-tree levels
+   * - c + 8 to c + 15 (c + 12 to c + 19)
      - after the last input of a group: hold chain, bias read, bias register,
        bias term, sum, shift, saturation and the buffer write of the first
        output
 
 Output ``j = r + R k`` of a layer with ``R`` rows and ``G`` inputs per group is
 thus written ``G (k + 1) + r + L`` cycles after the layer starts its frame,
-with a write latency ``L`` of 14 cycles (17 in layer 2).
+with a write latency ``L`` of 14 cycles (18 in layer 2). The eight lanes of
+a layer 2 row sit in DSP cells that can lie far apart, so each product is
+registered next to its own DSP before the adder tree, which costs layer 2
+one cycle of write latency and no cycle of event latency.
 
 Activations pass between the layers in ping-pong buffers. A layer writes the
 half of its own frame parity and reads the other half.
@@ -176,14 +179,14 @@ the reader, so back-to-back frames are the worst case.
      - 18
      - 21
    * - layer 2 to 3
-     - 43
-     - 112
+     - 42
+     - 113
    * - layer 3 to 4
      - 24
      - 221 (189 with four outputs)
 
 The array recomputes these margins when it is elaborated and stops the build
-for any skew outside 6 to 45 cycles, or for a write latency that does not
+for any skew outside 7 to 45 cycles, or for a write latency that does not
 match the layer pipeline. A margin of zero counts as a failure, so no entry
 is ever read in the cycle in which it is written. The buffers rely on this:
 their memories carry the ``no_rw_check`` attribute, and Yosys then builds no
@@ -465,15 +468,15 @@ FREQ=167``) reaches these figures, recorded in ``runs/ooc-units.md``:
      - link_clk Fmax
      - Worst proc_clk path
    * - 1
-     - 185.0 MHz
-     - 286.9 MHz
-     - weight EBR to the register next to it, 5.40 ns
+     - 180.9 MHz
+     - 257.7 MHz
+     - layer 3 control word to a row accumulator, 5.53 ns
    * - 2
-     - 179.2 MHz
-     - 299.9 MHz
-     - layer 2 to 3 buffer EBR to an activation register, 5.58 ns
+     - 184.8 MHz
+     - 283.0 MHz
+     - weight EBR to the register next to it, 5.41 ns
 
-It uses 10,001 flip-flops (7,188 before), 3,262 LUT4 and 1,103 CCU2C, and
+It uses 11,062 flip-flops (7,188 before), 3,264 LUT4 and 1,103 CCU2C, and
 the same memories and multipliers.
 
 The energy stage alone, on seed 1 with the same settings, reaches 203.6 MHz

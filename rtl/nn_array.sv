@@ -38,7 +38,7 @@ module nn_array
   localparam int PERIOD     = EVENT_INTERVAL;
   localparam int SKEW       = 24;
   localparam int LATENCY_1  = 14;
-  localparam int LATENCY_2  = 17;
+  localparam int LATENCY_2  = 18;
   localparam int LATENCY_3  = 14;
   localparam int LATENCY_4  = 14;
   localparam int FIFO_DEPTH = 2;

@@ -48,9 +48,11 @@ module nn_layer #(
   localparam int SUM_BITS     = PRODUCT_BITS + TREE_LEVELS;
 
   // The product of counter value c is in the accumulator after edge
-  // c + ACC_STAGE: memory, two weight registers, three DSP registers, the
-  // tree levels and the accumulator itself.
-  localparam int ACC_STAGE    = 7 + TREE_LEVELS;
+  // c + ACC_STAGE: memory, two weight registers, three DSP registers, a
+  // product register where a row sums several lanes, the tree levels and
+  // the accumulator itself.
+  localparam int PRODUCT_STAGE = COLUMNS > 1 ? 1 : 0;
+  localparam int ACC_STAGE     = 7 + PRODUCT_STAGE + TREE_LEVELS;
 
   // Check the figures that the frame schedule is built on
   if (WRITE_LATENCY != ACC_STAGE + 7) begin : latency_check
@@ -234,14 +236,21 @@ module nn_layer #(
     );
   end
 
-  // Sum each row over its columns, then accumulate over the group
+  // Sum each row over its columns, then accumulate over the group. The
+  // lanes of a row sit in DSP cells far apart, so each product is first
+  // registered next to its own DSP.
   logic signed [31:0] accumulator [ROWS];
 
   for (genvar row = 0; row < ROWS; row++) begin : rows
     logic signed [SUM_BITS-1:0] tree [TREE_LEVELS+1][COLUMNS];
 
     for (genvar column = 0; column < COLUMNS; column++) begin : leaves
-      assign tree[0][column] = SUM_BITS'($signed(product[row*COLUMNS + column][PRODUCT_BITS-1:0]));
+      if (PRODUCT_STAGE != 0) begin : near
+        always_ff @(posedge clk)
+          tree[0][column] <= SUM_BITS'($signed(product[row*COLUMNS + column][PRODUCT_BITS-1:0]));
+      end else begin : direct
+        assign tree[0][column] = SUM_BITS'($signed(product[row*COLUMNS + column][PRODUCT_BITS-1:0]));
+      end
     end
 
     for (genvar level = 1; level <= TREE_LEVELS; level++) begin : levels

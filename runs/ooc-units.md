@@ -60,6 +60,10 @@ the first runs above, made on bbb8930, whose array RTL is that of 0b44fd1.
 | nn_array | proc_clk | 167 | 2 | 178.7 | 165.1 miss (18ca31d), 179.2 (ceb2260) |
 | nn_array | link_clk | 167 | 1 | 243.9 | 285.9 (18ca31d), 286.9 (ceb2260) |
 | nn_array | link_clk | 167 | 2 | 246.7 | 266.0 (18ca31d), 299.9 (ceb2260) |
+| nn_array | proc_clk | 167 | 1 | 185.8 | 176.8 (ce1c47f), 180.9 (product register) |
+| nn_array | proc_clk | 167 | 2 | 178.7 | 184.8 (product register) |
+| nn_array | link_clk | 167 | 1 | 243.9 | 301.2 (ce1c47f), 257.7 (product register) |
+| nn_array | link_clk | 167 | 2 | 246.7 | 283.0 (product register) |
 | block_prepare | proc_clk | 167 | 1 | 167.6 | 173.1 (ceb2260) |
 | block_prepare | proc_clk | 167 | 4 | 178.8 | 177.2 (ceb2260) |
 | adc_capture | sclk | 200 | 1 | 173.0 miss | 219.7 (54e9ac3) |
@@ -82,6 +86,13 @@ output into its register, 5.58 ns on seed 2, and the preparation unit's worst
 path moved from its queue into the normalization multiplier. The router of
 the seed 2 run of 18ca31d needed 2,170 s to resolve congestion, and the others
 took a few minutes.
+
+On seed 1 the array of ce1c47f was limited by a layer 2 product routed from
+its DSP at (18,10) to its row's adder tree at (56,11), 3.70 ns of wire. Each
+layer 2 product now passes a register next to its DSP first (the commit
+that adds this line, "product register" in the table). With it the worst
+path on seed 1 is the layer 3 control word into a row accumulator (5.53 ns).
+The ce1c47f run on seed 2 was stopped for the core budget.
 
 Capture's gearing logic before the change was limited by the loop from the
 FIFO full flag through `write_ready` and the write term back into the full
