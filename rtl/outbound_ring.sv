@@ -191,20 +191,43 @@ module outbound_ring #(
   assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
   assign port_idle        = port == PORT_FREE && !flush && command_free;
 
-  assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
-  assign start_record_write = to_ring && !start_record_drop && port_idle;
+  // The command register goes to the snapshot ring only in every other
+  // cycle, and only when the record ring did not ask for it in the cycle
+  // before, so that no snapshot decision waits on a record decision. A
+  // record command waits at most one cycle for it.
+  logic record_wants;
+  logic record_quiet;
+  logic snapshot_phase;
+  logic snapshot_turn;
 
-  assign issue_record_read = port_idle && !start_record_write && ring_up && unread_any &&
-                             !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
+  assign snapshot_turn = snapshot_phase && record_quiet;
+
+  assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
+  assign start_record_write = to_ring && !start_record_drop && port_idle && !snapshot_turn;
+
+  assign issue_record_read = port_idle && !snapshot_turn && !start_record_write && ring_up &&
+                             unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
+
+  assign record_wants = (to_ring && !start_record_drop) ||
+                        (ring_up && unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE);
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      snapshot_phase <= 1'b0;
+      record_quiet   <= 1'b0;
+    end else begin
+      snapshot_phase <= !snapshot_phase;
+      record_quiet   <= !record_wants;
+    end
 
   assign start_snapshot_drop  = snapshot_intake == SN_IDLE && snapshot_valid &&
                                 (flush || !ring_up || !snapshot_room);
   assign start_snapshot_write = snapshot_intake == SN_IDLE && snapshot_valid && !start_snapshot_drop &&
-                                port_idle && !start_record_write && !issue_record_read;
+                                port_idle && snapshot_turn;
 
-  assign issue_snapshot_read = port_idle && !start_record_write && !issue_record_read &&
-                               !start_snapshot_write && ring_up && snapshot_unread_any &&
-                               !snapshot_read_in_flight && snapshot_slot_state == SLOT_FREE;
+  assign issue_snapshot_read = port_idle && snapshot_turn && !start_snapshot_write && ring_up &&
+                               snapshot_unread_any && !snapshot_read_in_flight &&
+                               snapshot_slot_state == SLOT_FREE;
 
   // Word packing for the ring write in progress
   logic        pack_take;
