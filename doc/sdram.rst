@@ -239,23 +239,29 @@ while the link is not paused and the stored count is 0. While the link is
 paused or the stored count is not 0, the head frame goes to the ring
 instead: it is written if the ring is up, has room for two of the longest
 frames (2 x 385 words, because the room is judged a cycle late) and holds
-fewer frames than the limit, and is otherwise
-discarded with its records added to DROPS_OUTPUT. A frame that waits for
-neither stays in the buffer, so a frame that is ready when a pause begins
-goes to the ring behind nothing.
+fewer frames than the limit, and is otherwise discarded with its records
+added to DROPS_OUTPUT. While neither happens, the frame stays in the
+buffer. A frame that is waiting when a pause begins therefore goes to the
+ring, and no later frame can pass it.
 
 A ring write sends a start command with the ring address, the payload
 words packed from the byte stream, and the descriptor with the length and
 the records of each block counted as the bytes passed. The stored count
 rises with the start command. The write pointer, the used words, the unread
-count and the stored records move when the descriptor is pushed.
+count and the stored records move when the descriptor is loaded.
+
+Every command is loaded into one register in front of the command FIFO,
+and only while that register is empty. A record write goes first, then a
+record read. The snapshot ring may load the register only in every other
+cycle, and only after a cycle in which the record ring did not ask for it,
+so a record command waits at most one cycle behind a snapshot command.
 
 Reads
 ~~~~~
 
 A read is issued for the oldest unread frame when no write holds the
-command FIFO, no other read of the ring is in flight and the next read slot
-is free. The read returns the descriptor first and then the payload into
+command register, no other read of the ring is in flight and the next read
+slot is free. The read returns the descriptor first and then the payload into
 the slot, and a completion with the descriptor crosses back to link_clk.
 Only then is the next frame's address known, so one read per ring is in
 flight at a time. The record ring has two slots of 512 words, so the next
@@ -345,13 +351,13 @@ The command FIFO has 16 entries and the completion FIFO 4. Both are
    * - Resource
      - Used
    * - LUT4
-     - 1,554
+     - 1,562
    * - CCU2C (carry, two LUT4 each)
      - 410
    * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
      - 33
    * - TRELLIS_FF
-     - 1,315
+     - 1,317
    * - DP16KD
      - 3
 
@@ -361,10 +367,13 @@ pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
-113.0 to 115.4 MHz in link_clk and 100.1 to 106.7 MHz in ref_clk on seeds 1
-and 2, against 125 and 100 MHz (runs/sdram-rings.md). link_clk misses its
-clock. The longest paths run through the chain of routing and read
-decisions that share the command register, into the 24-bit counts.
+126.5 and 125.6 MHz in link_clk and 104.7 and 117.8 MHz in ref_clk on seeds
+1 and 2 (runs/sdram-rings.md). That meets 125 and 100 MHz, but without the
+third of slack that the other units were given. To get there, the flush,
+the ring command and the read completions are registered, the zero and
+unread flags follow the steps of their counts, the room is judged a cycle
+late, and the snapshot ring takes the command register only in alternate
+cycles after a cycle in which the record ring did not ask for it.
 
 
 Clock crossings
@@ -429,7 +438,7 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,112 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,126 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks
@@ -442,5 +451,6 @@ effect 82 cycles after its step, as a PAUSE frame does at the receiver.
 Not covered: bus contention at a turnaround is not checked by the model,
 the budget figures of the FPGA are not from a data sheet, snapshots with
 the snapshot source of the front end have not run through the ring in the
-top-level testbench, the ring's unit timing misses link_clk, and the whole
-design with the rings has not been placed and routed.
+top-level testbench, the ring's unit timing has no slack beyond its
+clocks, and the whole design with the rings has not been placed and
+routed.

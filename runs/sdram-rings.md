@@ -28,19 +28,20 @@ was run on seed 1:
 | ae7b6a1 | command register loaded only when empty | 112.1 | 111.1 |
 | 7687dfc | completions registered | 117.5 | 116.4 |
 | 295cec9 | unread flags stepped | 115.4 | 100.1 |
+| 8838a06 | snapshot commands in alternate cycles after a quiet record cycle | 126.5 | 104.7 |
 
 The spread between neighbouring rows is partly placement: the ref_clk
-logic did not change between 7687dfc and 295cec9.
+logic did not change after 7687dfc. On seed 2, commit 295cec9 gave
+113.0 MHz in link_clk and 106.7 MHz in ref_clk, and commit 8838a06
+125.6 MHz and 117.8 MHz.
 
-Commit 295cec9 on seed 2 gave 113.0 MHz in link_clk and 106.7 MHz in
-ref_clk. link_clk misses its 125 MHz. The worst path is now the chain of
-decisions that share the command register (record write, record read,
-snapshot write, snapshot read) into the 24-bit snapshot count. A next step
-is to decide the snapshot commands a cycle later, from registered record
-requests.
+Commit 8838a06 meets 125 MHz in link_clk and 100 MHz in ref_clk on both
+seeds, but without the third of slack that the other units were given.
+The worst link_clk path now runs from a registered completion through the
+read pointer wrap. Seeds 3 and 4 were not run.
 
-Resources of commit 295cec9: 1,554 LUT4, 410 CCU2C, 33 TRELLIS_DPR16X4,
-1,315 TRELLIS_FF, 3 DP16KD.
+Resources of commit 8838a06: 1,562 LUT4, 410 CCU2C, 33 TRELLIS_DPR16X4,
+1,317 TRELLIS_FF, 3 DP16KD.
 
 ## Top-level runs
 
@@ -54,6 +55,8 @@ Verilator lost edges on it. Commit 32cc6c7 takes the pins without a delay
 and delays the read data by the round trip instead. On commit b86e94e
 both cases passed, `pause` with 105 records counted as output drops at a
 ring of 8 frames and STATUS 0x000000df (SDRAM ready).
+
+The same two cases passed again on commit be276b0 (RTL of 295cec9).
 
 Not run: the other top-level cases, `make test` as a whole, place and
 route of the whole design with the rings.
