@@ -56,7 +56,15 @@ and delays the read data by the round trip instead. On commit b86e94e
 both cases passed, `pause` with 105 records counted as output drops at a
 ring of 8 frames and STATUS 0x000000df (SDRAM ready).
 
-The same two cases passed again on commit be276b0 (RTL of 295cec9).
+The same two cases passed again on commit be276b0 (RTL of 295cec9) and on
+commit 23bcb8d (RTL of 8838a06), with the same counters: in `pause` block A
+lost 60 and block B 45 records at the full ring, and DROPS_OUTPUT equals
+the records missing on the wire.
+
+On commit 23bcb8d `tb/unit/sdram/run.sh` passed (controller bench 41
+checks, nine planted faults each caught by its violation, ring bench 36,126
+checks, two planted bench faults caught), and `tb/unit/link/run.sh`
+passed with 1,787 checks.
 
 Not run: the other top-level cases, `make test` as a whole, place and
 route of the whole design with the rings.
