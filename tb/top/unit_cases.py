@@ -34,7 +34,7 @@ HISTOGRAM_PART_US = 100
 # The backplane sends markers at the reset value of SYNC_PERIOD, so that a
 # stream longer than one period stays synchronized
 MARKERS = "+marker_period=100000"
-HISTOGRAM_GAP_US = 800
+HISTOGRAM_GAP_US = 2200
 
 
 def unit_cases(case_type, cases_dir):
@@ -63,6 +63,7 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
+        "ring_long": ring_long_case(case_type, 1000.0),
     }, **replay_cases(case_type, cases_dir)}
 
 
@@ -89,7 +90,8 @@ def replay_cases(case_type, cases_dir):
             if any(line.startswith(step) for line in steps):
                 checks.append(check)
         cases["replay_" + path.stem[len("outbound_"):]] = case_type(
-            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", MARKERS], checks,
+            20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", "+marker_period=20000"],
+            checks,
             timeout_us=15000.0, generator=["--variant", "pulses"], steps=steps)
     return cases
 

@@ -68,8 +68,9 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the record or document that made it. The short
-testbench cases come from a CI run on commit 4c8ed80 and the coverage from
-commit 023710d, whose RTL differs from 4c8ed80 only in the adder of the
+testbench cases come from a CI run on commit 4c8ed80, the long run from
+commit b562888 with the RTL of 4c8ed80, and the coverage from commit
+023710d, whose RTL differs from 4c8ed80 only in the adder of the
 counter backlog. The full-size place and route figures come from the
 netlist of commit aafac20, whose RTL is older than the accounting, the
 capture output pacing and the array pipelining of this commit.
@@ -80,7 +81,8 @@ capture output pacing and the array pipelining of this commit.
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 25.64 us over 7,358 records in 10 ms of stream per block at 1,000,000 triggers per second per block | runs/long-run-1.md |
+| No loss of the clean events in the top-level testbench at the full trigger rate | 0 queue, reset and output drops in 10 ms of stream per block, every record exact | runs/long-run-1.md |
 | Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
@@ -104,25 +106,40 @@ Misses:
 * nextpnr-ecp5 reports no hold slack, so hold is unchecked.
 * Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
   on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The link engine alone with the real register engine misses 167 MHz on
+  link_clk (138.1 to 161.7 MHz on two seeds before and after the
+  pipelining), on a path from the receive queue into the register engine's
+  request parsing (runs/ooc-units.md).
 * The pipelined RTL (input credit, staged weight writes, activation tree,
-  capture write register, settings and counter stages) has been timed only
-  unit by unit, not yet placed and routed at full size.
-* No testbench runs a weight-set commit through the register file and the
-  array together, so the in-use guard and the hold of a commit after weight
-  writes rest on their derivation (doc/link.rst) and on simulation
-  assertions that no case reaches.
+  capture write register, settings, counter and map write stages) has been
+  timed only unit by unit, not yet placed and routed at full size with a
+  floorplan.
+* The top-level testbench commits no weight set. The unit bench that joins
+  the register file and one array covers the in-use guard, but not the hold
+  of a commit after weight writes, which no case can make fail.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. Every EBR read is followed by a fabric
   register instead.
-* A proc_clk reset loses up to about 20 records that are already counted in
-  RECORDS (in the merge and its FIFOs) without counting them as drops.
-* Counters live in link_clk, so increments from proc_clk are lost while the
-  PHY clock is absent.
-* The top-level testbench does not drive a ref_clk or proc_clk reset, a
-  link_clk reset in mid-traffic, or the directed protocol cases, and some of
-  its checks have not yet been seen to fail (doc/testbench.rst).
-* The long run lasted 600 us of stream, not the length of a real
-  acquisition.
+* The twenty-minute CI time is not shown. One run of `.ci/run` on a fresh
+  clone of commit 4c8ed80 took 29.6 minutes with `CI_CORES=8` (4 top-level
+  cases at a time) on a machine shared with other work, at a load average of
+  20 to 25. The top-level stage was the longest (a 441 s build and 14 cases
+  of 229 to 495 s each), and synthesis took 384 s. A run alone on 15 cores
+  has not been made.
+* A proc_clk reset alone makes both captures train their lanes again, so no
+  block sends records for about 1.1 ms with the short training of the
+  testbench (3.2 ms with the RTL defaults). The interface document does not
+  ask for this.
+* The receive counts (REQUESTS_RECEIVED, FRAMES_BAD, PAUSES_RECEIVED) wrap
+  if more than 255 of one kind arrive while link_clk is stopped.
+* The top-level testbench resets one domain alone through testbench-only
+  hooks on the reset requests (doc/testbench.rst).
+* Snapshot frames leave the snapshot ring malformed. In a top-level
+  simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
+  the outbound stage as 1,048 bytes with the right header and number, but
+  the frames read back from the ring began with 0xA4 to 0xA6 and were 445
+  to 1,939 bytes long (doc/modes.rst). The cause lies behind the outbound
+  stage's snapshot input and has not been found.
 * A link_clk reset in the few cycles between the end of a snapshot frame
   and the release of its buffer sends that snapshot twice, the second time
   with the next number (doc/modes.rst).
