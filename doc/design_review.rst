@@ -29,13 +29,13 @@ Serious findings
    * - R2
      - A missing sync marker stopped the timestamp counter. An idle block's watermark stopped with it, so the other block's records were never released.
      - Local time never stops. Tags, watermarks and merge order use it, and the timestamp is local time less an offset.
-     - The sync check bench (``tb/unit/sync``) runs local time on through missing and misplaced markers and checks the flag on every tick against the model. The top-level bench can stop the reference and send markers, but the case with sync lost in mid-traffic, one block idle, then zeroing and rejoining, is not written.
-     - unit test passes, top-level case not written
+     - The sync check bench (``tb/unit/sync``) runs local time on through missing and misplaced markers and checks the flag on every tick against the model. The top-level case ``sync_lost`` stops the markers in mid-traffic with block B idle, checks the flag and latency of every record of block A, and rejoins with a RESYNC. It passed all 42 checks in a run on commit db0a907. It is outside CI (``make test-top-units``).
+     - passes
    * - R3
      - The zeroing pulse arrived at a late local time, so every timestamp kept that local time as an error.
      - The offset is latched at the zeroing pulse, and a module rejoins from a numbered marker whose global time the host writes.
-     - Time base unit test (a zeroing pulse at a known tick reads 0 there), every top-level case, which zeroes after alignment and compares every timestamp with the model, the sync register bench (after a misplaced marker a RESYNC sets the offset to the marker time less the global time, and later markers keep it synchronized), and a model test of a global time far above local time, which showed that the record timestamp must take the tag less the offset modulo 2**48. The top-level case with a reference loss and rejoining is not written.
-     - unit tests pass, top-level rejoin not written
+     - Time base unit test (a zeroing pulse at a known tick reads 0 there), every top-level case, which zeroes after alignment and compares every timestamp with the model, the sync register bench (after a misplaced marker a RESYNC sets the offset to the marker time less the global time, and later markers keep it synchronized), and a model test of a global time far above local time, which showed that the record timestamp must take the tag less the offset modulo 2**48. The top-level case ``rejoin`` zeroes about 1.1 ms after power-up, loses the reference, sees RESYNC refused with status 3 and 4, rejoins, and receives a second stream bit-exact in global time. It passed all 44 checks in a run on commit db0a907, outside CI (``make test-top-units``).
+     - passes
    * - R4
      - A record's time is extrapolated back from its trigger tag, so a record of one block could leave after a younger record of the other block.
      - The fit is clamped to three samples, and every watermark is the oldest tag less six ticks.

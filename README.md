@@ -82,6 +82,7 @@ capture output pacing and the array pipelining of this commit.
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
 | Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
+| Losing the sync or the reference flags records until the module resynchronizes, without reconfiguration | `sync_lost` (42 checks) and `rejoin` (44 checks) pass at commit db0a907, outside CI. The marker check matches the model on every tick of 55,000 | doc/design_review.rst, doc/clocks.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in the `faults` case | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | No loss of the 400,000 clean events per second per block (rate model, 1,000,000 arrivals per second) | 0 of 8.0 million lost | runs/rate-model.md |
@@ -147,10 +148,6 @@ Misses:
 
 Not built yet:
 
-* Top-level cases of marker checking, resynchronization and a reference
-  loss. The marker check, the sync and monitor registers and the clock
-  monitors are built and pass their unit benches (doc/clocks.rst), and the
-  bench can stop the reference and send markers.
 * Top-level cases of snapshot frames and histogram reads. Both pass their
   unit benches (doc/modes.rst).
 * Place and route of the whole design with the clock monitors, which clock
