@@ -320,9 +320,13 @@ clocks, and CLOCK_LOSSES counts every loss.
 Each clock is divided by 8 in its own domain, so CLOCK_COUNT reads about
 3,300 for the reference, 4,130 for a 125 MHz clock and 9,910 for a 300 MHz
 bit clock with the oscillator at its nominal 62 MHz. The oscillator is not
-trimmed, so these figures move with it. The reference and the ADC bit clocks
-are watched at their pins. A lost reference stops the main PLL, so proc_clk
-is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
+trimmed, so these figures move with it. The edges are counted in fixed
+windows of 16,384 oscillator cycles (about 264 us), and CLOCK_COUNT shows the
+last complete window. A read therefore reflects a window that ended up to
+one window before it, and a change of a clock, such as an outage, shows in
+the counts until two windows (about 530 us) after it. The reference and the
+ADC bit clocks are watched at their pins. A lost reference stops the main
+PLL, so proc_clk is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
 of its clock until the clock is present again. A clock that has not yet been
 present since power-up holds nothing, because the power-on count and the PLL
 locks hold the domains then.
@@ -637,7 +641,7 @@ Global registers
      - CLOCK_COUNT[0..5]
      - RO
      -
-     - edges of each clock of CLOCKS, in that order, divided by 8 and counted over the last 16,384 osc_clk cycles
+     - edges of each clock of CLOCKS, in that order, divided by 8 and counted over the last complete window of 16,384 osc_clk cycles
    * - 0x0047
      - CLOCK_LOSSES
      - RO
