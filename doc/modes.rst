@@ -421,28 +421,27 @@ model:
        snapshot kept through proc_rst
 
 Run ``tb/unit/vectors/run.py --only energy frames histogram snapshot`` to run
-them, and add ``--corrupt-each`` to plant their faults. The figures of the
-last run are in the unit test document.
+them, and add ``--corrupt-each`` to plant their faults. At commit db0a907
+they passed with 151, 52, 8,223 and 16 compared items, and all 21 of their
+planted faults (energy 8, frames 5, histogram 4, snapshot 4) were caught.
 
 The top-level testbench has a ``calibration`` case, which checks every
 record and its integrals against the model (testbench document).
 
-A top-level simulation with snapshot mode on (CONTROL 5, SNAPSHOT_DIVIDER
-24, 300 us of stream), with a monitor on the byte stream into the outbound
-stage, showed 17 snapshots of 1,048 bytes entering it, each with type 0x03,
-its block, 32 samples and numbers counting from 0 in each block. The six
-that the outbound stage did not discard left the snapshot ring with a first
-byte of 0xA4 to 0xA6 and lengths of 445 to 1,939 bytes, so the receiver
-rejected them. The fault lies after the snapshot input of the outbound stage
-and is listed in the README. The same simulation with calibration mode on
-passed, with every record and its integrals equal to the model. A
-simulation that reads all four histograms in an 800 us quiet gap of the
-stream found three of them equal to the model's. The fourth (position, block
-B) differed in two bins, the first of them 882. The next stretch of the
-stream started before the slow reads (above) had ended, and the two records
-of it that were built before their bins were read fall in bins 882 and 890.
+The top-level cases ``snapshot`` and ``histograms`` of ``make
+test-top-units`` (top-level case document) ran at commit db0a907 and passed.
+In ``snapshot`` (CONTROL 5, SNAPSHOT_DIVIDER 24, 300 us of stream) 9 and 8
+snapshots of blocks A and B were taken, none was discarded, and every frame
+had the right header, trigger, samples and number, 25 block triggers after
+the one before. In ``histograms`` all four histograms read in a quiet gap of
+the stream equalled the model's, read zero after a clear, and stayed zero
+with counting off through the rest of the stream (36 checks, 665 s).
 
-Not verified: snapshots inside the top level (no snapshot ring exists, so
-none is sent), histograms inside the top level, a proc_clk reset while a
-snapshot fills, saturation beyond one preloaded bin, and the duplicate
-snapshot after a link reset at the end of a frame.
+An earlier run of the snapshot case with an older model of the SDRAM board
+path, and a monitor on the byte stream into the outbound stage, showed every
+snapshot entering the outbound stage whole and correct while the frames read
+back from the ring were malformed. The case passes with the present model.
+
+Not verified: a proc_clk reset while a snapshot fills, saturation beyond one
+preloaded bin, and the duplicate snapshot after a link reset at the end of a
+frame.

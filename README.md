@@ -79,6 +79,7 @@ capture output pacing and the array pipelining of this commit.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Snapshot frames and both histograms at the top level | `snapshot` case: 9 + 8 snapshots sent whole, every sample and number right; `histograms` case: all four histograms equal to the model, then cleared and held with counting off, at commit db0a907 | doc/modes.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 21.0 us over 422 records in a 600 us run at 1,000,000 triggers per second per block | doc/testbench.rst |
 | Trigger identity, every counter equal to the model | all 14 short cases, including a pause with output drops and the reset of each clock domain alone in mid-traffic | doc/testbench.rst |
@@ -127,12 +128,6 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
-* Snapshot frames leave the snapshot ring malformed. In a top-level
-  simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
-  the outbound stage as 1,048 bytes with the right header and number, but
-  the frames read back from the ring began with 0xA4 to 0xA6 and were 445
-  to 1,939 bytes long (doc/modes.rst). The cause lies behind the outbound
-  stage's snapshot input and has not been found.
 * A link_clk reset in the few cycles between the end of a snapshot frame
   and the release of its buffer sends that snapshot twice, the second time
   with the next number (doc/modes.rst).
@@ -151,8 +146,6 @@ Not built yet:
   loss. The marker check, the sync and monitor registers and the clock
   monitors are built and pass their unit benches (doc/clocks.rst), and the
   bench can stop the reference and send markers.
-* Top-level cases of snapshot frames and histogram reads. Both pass their
-  unit benches (doc/modes.rst).
 * Place and route of the whole design with the clock monitors, which clock
   small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
