@@ -164,9 +164,9 @@ flag, and the source drops the acknowledge once it sees the flag fall.
 
 A held snapshot is kept through proc_rst and sent afterwards. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot
-again whole with the same number. If link_rst comes in the few cycles
-between the end of a frame and the release of the ring, the snapshot is sent
-twice, the second time with the next number.
+again whole with the same number. The acknowledge of a snapshot that has
+been sent whole is not cleared by link_rst, only by the fall of the held
+flag, so a reset just after the end of a frame cannot send it twice.
 
 In the top level the byte stream goes to the outbound stage of the link
 engine, which writes it to the snapshot ring of the SDRAM and reports a
@@ -250,7 +250,7 @@ Resets
    * - proc_rst
      - The integrals FIFO empties with the chain. An increment in flight may be lost, the histograms keep their counts, and a read or clear waiting for proc_clk reports status 3. A snapshot being filled is abandoned and a held one is kept. The due count restarts. The proc_clk copy of the settings returns to its reset values until the copy arrives.
    * - link_rst
-     - Registers and counts of ``mode_registers`` are kept. A histogram request in flight is dropped, and the next one waits until the old acknowledge has fallen. A snapshot frame in progress is cut and sent again.
+     - Registers and counts of ``mode_registers`` are kept. A histogram request in flight is dropped, and the next one waits until the old acknowledge has fallen. A snapshot frame in progress is cut and sent again, and a snapshot already sent whole keeps its acknowledge.
    * - capture reset
      - A snapshot being filled is abandoned, and the ring needs 9 new samples before the next one.
 
@@ -424,6 +424,8 @@ Run ``tb/unit/vectors/run.py --only energy frames histogram snapshot`` to run
 them, and add ``--corrupt-each`` to plant their faults. At commit db0a907
 they passed with 151, 52, 8,223 and 16 compared items, and all 21 of their
 planted faults (energy 8, frames 5, histogram 4, snapshot 4) were caught.
+The snapshot bench passed again, with its four faults caught, after the
+acknowledge change described under "Snapshots".
 
 The top-level testbench has a ``calibration`` case, which checks every
 record and its integrals against the model (testbench document).
@@ -443,5 +445,6 @@ snapshot entering the outbound stage whole and correct while the frames read
 back from the ring were malformed. The case passes with the present model.
 
 Not verified: a proc_clk reset while a snapshot fills, saturation beyond one
-preloaded bin, and the duplicate snapshot after a link reset at the end of a
-frame.
+preloaded bin, and a link reset in the very cycle in which a frame ends (the
+snapshot bench resets the link side in the cycle after the end of its second
+frame and sees no repeat).

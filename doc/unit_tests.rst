@@ -430,8 +430,9 @@ trigger from its timestamp.
        every sample, the numbers from 0, SNAPSHOTS
    * - busy buffer and a cut frame
      - divider 1, ready 60 % of the cycles, link_rst once 300 bytes of a
-       frame are in, proc_rst between two samples at 60 % of the stream
-       with ready low from 600 samples before it to 60 after
+       frame are in and again in the cycle after the second frame ends,
+       proc_rst between two samples at 60 % of the stream with ready low
+       from 600 samples before it to 60 after
      - every snapshot at least two triggers after the last (the count
        restarting at the reset), every header field and sample, the cut
        frame sent again with the same number, the snapshot held at the
@@ -511,7 +512,7 @@ What the benches do not check
   stream.
 * The running count of the first record frame after a link reset, which the
   interface document does not give.
-* The snapshot frame that link_rst can duplicate at the end of a frame, and
-  a proc_clk reset while a snapshot fills.
+* A proc_clk reset while a snapshot fills, and a link_rst in the very cycle
+  in which a snapshot frame ends.
 * Saturation of a histogram bin other than the preloaded one, and the
   position histogram at saturation.

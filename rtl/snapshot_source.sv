@@ -155,15 +155,9 @@ module snapshot_source
       last_block  <= 1'b1;
       issue_index <= '0;
       issue_done  <= 1'b0;
-      taken       <= '0;
       in_flight   <= '0;
     end else begin
       in_flight <= in_flight + 2'(issue) - 2'(fetched_valid);
-
-      // Release a block once its held flag has dropped
-      for (int b = 0; b < 2; b++)
-        if (taken[b] && !held_seen[b])
-          taken[b] <= 1'b0;
 
       if (!sending) begin
         if (waiting != 2'b00) begin
@@ -179,12 +173,24 @@ module snapshot_source
             issue_done <= 1'b1;
         end
         if (frame_done) begin
-          sending      <= 1'b0;
-          last_block   <= block;
-          taken[block] <= 1'b1;
+          sending    <= 1'b0;
+          last_block <= block;
         end
       end
     end
+
+  // Keep a sent snapshot taken through link_rst until its held flag drops,
+  // so that a reset just after the frame cannot send it a second time
+  logic [1:0] taken_flags = '0;
+
+  assign taken = taken_flags;
+
+  always_ff @(posedge link_clk)
+    for (int b = 0; b < 2; b++)
+      if (!link_rst && frame_done && block == 1'(b))
+        taken_flags[b] <= 1'b1;
+      else if (taken_flags[b] && !held_seen[b])
+        taken_flags[b] <= 1'b0;
 
   // Count once the whole frame has been handed on
   always_ff @(posedge link_clk)

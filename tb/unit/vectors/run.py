@@ -596,6 +596,7 @@ def prepare_snapshot(vectors, folder, exact):
     count = streams[0][0].shape[1]
     settings = {"offset": SNAPSHOT_OFFSET, "exact": int(exact),
                 "ready_percent": 100 if exact else 60, "cut_after": 0 if exact else 300,
+                "cut_after_frame": 0 if exact else 2,
                 "proc_reset_at": -1, "ready_off_at": -1, "ready_on_at": -1,
                 "capture_down_at": -1, "capture_down_samples": 0}
 

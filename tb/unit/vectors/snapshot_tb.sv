@@ -328,6 +328,15 @@ module snapshot_tb;
     link_rst <= 1'b0;
   endtask
 
+  // Reset the link side in the first cycle after the last byte of a frame
+  task automatic cut_after_frame(input int frame);
+    while (frames_seen[0] + frames_seen[1] < frame)
+      @(posedge link_clk);
+    link_rst <= 1'b1;
+    repeat (5) @(posedge link_clk);
+    link_rst <= 1'b0;
+  endtask
+
   task automatic wait_quiet();
     int quiet = 0;
     for (int k = 0; k < 200000 && quiet < 3000; k++) begin
@@ -357,6 +366,8 @@ module snapshot_tb;
       drive_stream();
       if (setting("cut_after") > 0)
         cut_frame(setting("cut_after"));
+      if (setting("cut_after_frame") > 0)
+        cut_after_frame(setting("cut_after_frame"));
     join
     wait_quiet();
 

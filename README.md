@@ -128,9 +128,6 @@ Misses:
   its checks have not yet been seen to fail (doc/testbench.rst).
 * The long run lasted 600 us of stream, not the length of a real
   acquisition.
-* A link_clk reset in the few cycles between the end of a snapshot frame
-  and the release of its buffer sends that snapshot twice, the second time
-  with the next number (doc/modes.rst).
 * Calibration mode needs about 490 Mb/s of the link, not the plan's
   400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
 * The histogram, snapshot and mode register units have been placed and
