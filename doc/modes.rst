@@ -164,9 +164,9 @@ flag, and the source drops the acknowledge once it sees the flag fall.
 
 A held snapshot is kept through proc_rst and sent afterwards. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot
-again whole with the same number. If link_rst comes in the few cycles
-between the end of a frame and the release of the ring, the snapshot is sent
-twice, the second time with the next number.
+again whole with the same number. The acknowledge of a snapshot that has
+been sent whole is not cleared by link_rst, only by the fall of the held
+flag, so a reset just after the end of a frame cannot send it twice.
 
 In the top level the byte stream goes to the outbound stage of the link
 engine, which writes it to the snapshot ring of the SDRAM and reports a
@@ -250,7 +250,7 @@ Resets
    * - proc_rst
      - The integrals FIFO empties with the chain. An increment in flight may be lost, the histograms keep their counts, and a read or clear waiting for proc_clk reports status 3. A snapshot being filled is abandoned and a held one is kept. The due count restarts. The proc_clk copy of the settings returns to its reset values until the copy arrives.
    * - link_rst
-     - Registers and counts of ``mode_registers`` are kept. A histogram request in flight is dropped, and the next one waits until the old acknowledge has fallen. A snapshot frame in progress is cut and sent again.
+     - Registers and counts of ``mode_registers`` are kept. A histogram request in flight is dropped, and the next one waits until the old acknowledge has fallen. A snapshot frame in progress is cut and sent again, and a snapshot already sent whole keeps its acknowledge.
    * - capture reset
      - A snapshot being filled is abandoned, and the ring needs 9 new samples before the next one.
 
@@ -421,28 +421,30 @@ model:
        snapshot kept through proc_rst
 
 Run ``tb/unit/vectors/run.py --only energy frames histogram snapshot`` to run
-them, and add ``--corrupt-each`` to plant their faults. The figures of the
-last run are in the unit test document.
+them, and add ``--corrupt-each`` to plant their faults. At commit db0a907
+they passed with 151, 52, 8,223 and 16 compared items, and all 21 of their
+planted faults (energy 8, frames 5, histogram 4, snapshot 4) were caught.
+The snapshot bench passed again, with its four faults caught, after the
+acknowledge change described under "Snapshots".
 
 The top-level testbench has a ``calibration`` case, which checks every
 record and its integrals against the model (testbench document).
 
-A top-level simulation with snapshot mode on (CONTROL 5, SNAPSHOT_DIVIDER
-24, 300 us of stream), with a monitor on the byte stream into the outbound
-stage, showed 17 snapshots of 1,048 bytes entering it, each with type 0x03,
-its block, 32 samples and numbers counting from 0 in each block. The six
-that the outbound stage did not discard left the snapshot ring with a first
-byte of 0xA4 to 0xA6 and lengths of 445 to 1,939 bytes, so the receiver
-rejected them. The fault lies after the snapshot input of the outbound stage
-and is listed in the README. The same simulation with calibration mode on
-passed, with every record and its integrals equal to the model. A
-simulation that reads all four histograms in an 800 us quiet gap of the
-stream found three of them equal to the model's. The fourth (position, block
-B) differed in two bins, the first of them 882. The next stretch of the
-stream started before the slow reads (above) had ended, and the two records
-of it that were built before their bins were read fall in bins 882 and 890.
+The top-level cases ``snapshot`` and ``histograms`` of ``make
+test-top-units`` (top-level case document) ran at commit db0a907 and passed.
+In ``snapshot`` (CONTROL 5, SNAPSHOT_DIVIDER 24, 300 us of stream) 9 and 8
+snapshots of blocks A and B were taken, none was discarded, and every frame
+had the right header, trigger, samples and number, 25 block triggers after
+the one before. In ``histograms`` all four histograms read in a quiet gap of
+the stream equalled the model's, read zero after a clear, and stayed zero
+with counting off through the rest of the stream (36 checks, 665 s).
 
-Not verified: snapshots inside the top level (no snapshot ring exists, so
-none is sent), histograms inside the top level, a proc_clk reset while a
-snapshot fills, saturation beyond one preloaded bin, and the duplicate
-snapshot after a link reset at the end of a frame.
+An earlier run of the snapshot case with an older model of the SDRAM board
+path, and a monitor on the byte stream into the outbound stage, showed every
+snapshot entering the outbound stage whole and correct while the frames read
+back from the ring were malformed. The case passes with the present model.
+
+Not verified: a proc_clk reset while a snapshot fills, saturation beyond one
+preloaded bin, and a link reset in the very cycle in which a frame ends (the
+snapshot bench resets the link side in the cycle after the end of its second
+frame and sees no repeat).

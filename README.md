@@ -80,6 +80,7 @@ capture output pacing and the array pipelining of this commit.
 | Target | Figure | Record |
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
+| Snapshot frames and both histograms at the top level | `snapshot` case: 9 + 8 snapshots sent whole, every sample and number right; `histograms` case: all four histograms equal to the model, then cleared and held with counting off, at commit db0a907 | doc/modes.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case at commit 75cefeb | doc/testbench.rst |
 | Records within 100 us of the photon while the link is not paused | maximum 25.64 us over 7,358 records in 10 ms of stream per block at 1,000,000 triggers per second per block | runs/long-run-1.md |
 | No loss of the clean events in the top-level testbench at the full trigger rate | 0 queue, reset and output drops in 10 ms of stream per block, every record exact | runs/long-run-1.md |
@@ -144,6 +145,15 @@ Misses:
 * A link_clk reset in the few cycles between the end of a snapshot frame
   and the release of its buffer sends that snapshot twice, the second time
   with the next number (doc/modes.rst).
+* A proc_clk reset loses up to about 20 records that are already counted in
+  RECORDS (in the merge and its FIFOs) without counting them as drops.
+* Counters live in link_clk, so increments from proc_clk are lost while the
+  PHY clock is absent.
+* The top-level testbench does not drive a ref_clk or proc_clk reset, a
+  link_clk reset in mid-traffic, or the directed protocol cases, and some of
+  its checks have not yet been seen to fail (doc/testbench.rst).
+* The long run lasted 600 us of stream, not the length of a real
+  acquisition.
 * Calibration mode needs about 490 Mb/s of the link, not the plan's
   400 Mb/s, so a pause of length P drains in 0.96 P (doc/design.rst).
 * The histogram, snapshot and mode register units have been placed and
@@ -157,6 +167,10 @@ Not built yet:
 
 * Top-level cases of snapshot frames and histogram reads. Both pass their
   unit benches (doc/modes.rst).
+* Top-level cases of marker checking, resynchronization and a reference
+  loss. The marker check, the sync and monitor registers and the clock
+  monitors are built and pass their unit benches (doc/clocks.rst), and the
+  bench can stop the reference and send markers.
 * Place and route of the whole design with the clock monitors, which clock
   small counters from the reference and ADC bit clock pins.
 * Release checks: timing on four seeds, a smoke test of the synthesized
