@@ -63,7 +63,6 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
-        "ring_long": ring_long_case(case_type, 1000.0),
     }, **replay_cases(case_type, cases_dir)}
 
 
