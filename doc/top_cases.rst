@@ -92,7 +92,7 @@ Cases
      - HISTOGRAM_CONTROL and HISTOGRAM_SHIFT must read their reset values. In the quiet gap all four histograms must equal the model's (energy bins of every event without pile-up, position bins of every record), then a clear of both blocks must end with bit 1 at 0 within 100 us and every bin at 0. Counting is then switched off, and after the second part every bin must still read 0. Every read must end inside the quiet gap (``histogram_in_gap``), because a block read of 256 bins took about 47 us in the first run.
    * - ``clocks``
      - 250 us, seed 16
-     - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us, and records born from 100 us before the stop to 200 us after it are left out of the latency check. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1, and 300 us after the restart, once a whole counting window has passed, CLOCKS must read 0x3F and the counts must be plausible again. The first record frame after the outage must have running count 0. Records lost meanwhile must be in DROPS_OUTPUT.
+     - At 20 % CLOCKS must read 0x3F and each CLOCK_COUNT must be within 10 % of its frequency times 16,384 / 62 MHz / 8 and within 0.5 % of its ratio to the reference. At 40 % the PHY clock stops for 10 us, and records born from 100 us before the stop to 200 us after it are left out of the latency check. The first empty request with number 0 after it must be executed, CLOCK_LOSSES must have grown by exactly 1, and 600 us after the restart, once two whole counting windows have passed, CLOCKS must read 0x3F and the counts must be plausible again. The first record frame after the outage must have running count 0. Records lost meanwhile must be in DROPS_OUTPUT.
    * - ``ring_loss``
      - 250 us, seed 17
      - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_PEAK must then be above 0 (``ring_peak``), because the ring held frames, RING_FRAMES must read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.

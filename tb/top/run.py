@@ -467,7 +467,10 @@ def main(argv=None):
         arguments.align_timeout_us = max(arguments.align_timeout_us, 6000.0)
         arguments.wall_limit_s = max(arguments.wall_limit_s, arguments.duration_us * 2.0 + 3600.0)
     elif arguments.ring_long_us:
-        cases = {"ring_long": ring_long_case(Case, arguments.ring_long_us)}
+        # Other cases named with --cases run on the same build
+        known = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
+        cases = {"ring_long": ring_long_case(Case, arguments.ring_long_us),
+                 **{name: known[name] for name in arguments.cases or [] if name in known}}
     elif arguments.units:
         cases = unit_cases(Case, PROTOCOL_CASES)
     elif arguments.cases:

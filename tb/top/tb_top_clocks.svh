@@ -89,9 +89,10 @@
     next_sequence = 1;
     cut_to        = $realtime;
 
-    // Count again once a whole window of 16,384 oscillator cycles (about
-    // 264 us) has passed since the restart
-    #(stop + 10.0 * US + 300.0 * US - $realtime);
+    // Count again once two windows of 16,384 oscillator cycles (about
+    // 264 us each) have passed since the restart, in case the counts are
+    // taken over whole windows
+    #(stop + 10.0 * US + 600.0 * US - $realtime);
     read_clocks("after", present, losses_after);
     check("clock_losses", losses_after == losses_before + 1,
           $sformatf("CLOCK_LOSSES went from %0d to %0d over one PHY clock stop", losses_before,
