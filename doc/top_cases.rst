@@ -197,4 +197,81 @@ made them fail (see `Results`_).
 Results
 -------
 
-Not run yet.
+The cases were run on the short build (16 training words, a 2 KB outbound
+buffer and a record ring of 8 frames), two at a time, on commit c4c9575,
+whose design is that of main after the synchronization, SDRAM ring, modes
+and accounting units landed.
+
+.. list-table:: Short build, commit c4c9575
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``sync_lost``
+     - pass
+     - 330 s
+     - 147 records of block A exact, 65 of them with the flag, all within 100 us. SYNC_ERRORS grew by 1, RESYNC of marker 7 with global time 34,000 got status 0.
+   * - ``rejoin``
+     - pass
+     - 580 s
+     - status 3 during the loss, status 4 for the reading that straddled the second loss, status 0 for marker 61 at global time 160,000. The 124 records of the second stream were exact with global-time timestamps, and the sample clocks ran again 66 us after each return.
+   * - ``ring_loss``
+     - pass
+     - 301 s
+     - RING_PEAK above 0 and RING_FRAMES 0 after the loss. DROPS_OUTPUT 29 and 24, DROPS_RESET 3 and 5, and the identity held in both blocks (147 = 36 + 63 + 15 + 1 + 3 + 29 in block A).
+   * - ``snapshot``
+     - pass
+     - 286 s
+     - 9 and 8 snapshots, as the model chooses, every sample exact, none dropped
+   * - ``clocks``
+     - fail: ``clock_count``
+     - 307 s
+     - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value over a window with the stop in it (see below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
+   * - ``unit_checks``
+     - pass, the 12 planted faults fail their checks
+     - 3 s
+     -
+   * - ``ring_long``
+     - not valid on this build
+     - 594 s
+     - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long``.
+
+The cases were also run on earlier states of the design. Before the
+synchronization unit landed every sync and RESYNC check failed with status 2,
+as expected. On commit 89d1ac5 snapshot frames left the SDRAM ring with
+payload byte 0 reading 0xA4 to 0xA6 instead of 0x03 and one frame of 1,957
+bytes, while the SDRAM model reported 7,082 timing violations. That is gone
+on c4c9575.
+
+Three faults of the bench were found by those runs and fixed: a marker's
+local time was taken one tick early, the replay pulses were timed a tick late
+when played between a reference edge and the tracker's count, and the
+histogram reads ran into the second part of the stream.
+
+After a reference loss the sample clock pin pulsed once, about 0.34 us after
+the reference returned and before the PLL lock and the ref_clk reset
+released it (``rejoin`` on commit adbabc6, before the clock monitor, and
+``replay_count_at_framing`` on commit db0a907). The bench therefore waits for
+the second edge. Whether the ADC may take that pulse as a conversion is not
+judged here.
+
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* The zeroing pulse comes about 1.1 ms after power-up, so MARKER_TIME_HIGH
+  and the wrap of local time are never reached.
+* Snapshot frames are not checked to follow record frames at frame
+  boundaries, and the busy front-end buffer and a full snapshot ring are
+  never reached (no snapshot was dropped).
+* The histograms are read with HISTOGRAM_SHIFT 7 only. Saturation and a
+  clear while events arrive are not driven.
+* The clock case stops the PHY clock only. Losses of rx_clk and the ADC bit
+  clocks are not driven, and CLOCK_LOSSES is not read in the cases that drop
+  the reference.
+* ``ring_status`` and ``ring_drops`` would pass on a design without the ring
+  (STATUS bit 8 low, some output drops). They are meaningful only together
+  with ``ring_peak``.
+* ``drain_time`` is measured by polling STATUS every 5 us.
