@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 .PHONY: test test-model test-units test-top lint synth pnr full model vectors long
 
 # Run what CI runs
-test: lint test-model test-pins test-timebase test-clocking test-cdc-fifo test-units test-top pack mutants
+test: lint test-model test-pins test-timebase test-clocking test-cdc-fifo test-units test-top pack test-crossings mutants
 	@echo "make test: all stages finished"
 
 # Check the model and its figures

@@ -9,14 +9,16 @@ mkdir -p "$out"
 echo "pnr: pin plan"
 python3 scripts/check_pins.py --lpf constraints/courante.lpf --netlist "$netlist"
 
-# Dump the placement before routing, so that a run that misses timing, and
-# therefore writes no netlist, still has its picture.
+# Place with HeAP inside the floorplan regions. The static placer ignores
+# regions until legalisation (doc/floorplan.rst). Dump the placement before
+# routing, so that a run that misses timing, and therefore writes no
+# netlist, still has its picture.
 echo "pnr: nextpnr, seed $seed"
 status=0
 PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/courante.lpf \
-  --placer static --router router2 --seed "$seed" \
-  --pre-route scripts/placement_dump.py \
+  --placer heap --router router2 --seed "$seed" \
+  --pre-place flow/floorplan.py --pre-route scripts/placement_dump.py \
   --textcfg "$out/courante.config" --report "$out/report.json" \
   --log "$out/nextpnr.log" -q || status=$?
 

@@ -1,0 +1,169 @@
+# Floorplan regions, run by nextpnr before placement
+import os
+import sys
+from collections import Counter
+
+# Regions in tile coordinates (x0, y0, x1, y1), inclusive. Y grows downwards,
+# so y 0 is the top edge with the RGMII pins. doc/floorplan.rst derives them.
+REGIONS = {
+    "capture_a": (2, 14, 13, 50),
+    "capture_b": (112, 14, 124, 50),
+    "block_a": (2, 2, 63, 93),
+    "block_b": (56, 2, 124, 93),
+    "link": (44, 2, 100, 36),
+}
+
+# Regions that leave out the rectangle of another, so that a large region
+# does not fill a small one that overlaps it
+EXCLUDE = {
+    "block_a": "capture_a",
+    "block_b": "capture_b",
+}
+
+# Cell name prefixes, first match wins
+ASSIGNMENTS = [
+    ("chain[0].capture.", "capture_a"),
+    ("chain[1].capture.", "capture_b"),
+    ("chain[0].", "block_a"),
+    ("chain[1].", "block_b"),
+    ("link.", "link"),
+]
+
+# Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
+# sites that the packer and the pin plan give them.
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+# Leave this share of each site type free, so that the legaliser can move
+LIMIT = float(os.environ.get("FLOORPLAN_LIMIT", "0.92"))
+
+
+
+def inside(rectangle, loc):
+    x0, y0, x1, y1 = rectangle
+    return x0 <= loc.x <= x1 and y0 <= loc.y <= y1
+
+
+# Collect the sites of each region
+sites = {name: Counter() for name in REGIONS}
+bels = {name: [] for name in REGIONS}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind not in FABRIC:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for name, rectangle in REGIONS.items():
+        if inside(rectangle, loc) and not (name in EXCLUDE and inside(REGIONS[EXCLUDE[name]], loc)):
+            sites[name][kind] += 1
+            bels[name].append(bel)
+
+# Assign cells by name
+region_of = {}
+for name, cell in ctx.cells:
+    if str(cell.type) not in FABRIC or cell.bel:
+        continue
+    for prefix, region in ASSIGNMENTS:
+        if name.startswith(prefix):
+            region_of[name] = region
+            break
+
+# The packer keeps carry chains, distributed RAM halves and each flip-flop
+# with the LUT that feeds it alone in one cluster, whatever their names say.
+# A cluster whose members lie in two regions cannot be legalised, so every
+# cluster takes the region of most of its members. Flip-flops carry the
+# name of the register they implement, so they count twice. The packer
+# renames carry cells ($nextpnr_CCU2C), so these vote with the regions of
+# the cells that drive them.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    parent.setdefault(second, second)
+    parent[root(first)] = root(second)
+
+
+for name, cell in ctx.cells:
+    kind = str(cell.type)
+    for pin, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or not str(port.type).endswith("PORT_IN"):
+            continue
+        source = net.driver.cell
+        if str(source.type) not in FABRIC or str(source.type) in ("DP16KD", "MULT18X18D", "ALU54B"):
+            continue
+        if kind == "TRELLIS_COMB" and pin in ("FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"):
+            join(name, source.name)
+        elif kind == "TRELLIS_FF" and pin in ("DI", "M") and len(net.users) == 1:
+            join(name, source.name)
+
+clusters = {}
+for name in parent:
+    clusters.setdefault(root(name), []).append(name)
+moved = 0
+for cluster in clusters.values():
+    votes = Counter()
+    for name in cluster:
+        cell = ctx.cells[name]
+        if not name.startswith("$"):
+            votes[region_of.get(name)] += 2 if str(cell.type) == "TRELLIS_FF" else 1
+            continue
+        for pin, port in cell.ports:
+            net = port.net
+            if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
+                if not net.driver.cell.name.startswith("$"):
+                    votes[region_of.get(net.driver.cell.name)] += 1
+    if not votes:
+        continue
+    region = votes.most_common(1)[0][0]
+    for name in cluster:
+        if region_of.get(name) != region:
+            moved += 1
+            if region is None:
+                region_of.pop(name, None)
+            else:
+                region_of[name] = region
+unassigned = 0
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC and not cell.bel and name not in region_of:
+        unassigned += 1
+print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to the region of their cluster, "
+      f"{unassigned} fabric cells without a region")
+
+members = {name: [] for name in REGIONS}
+for name, cell in ctx.cells:
+    if name in region_of:
+        members[region_of[name]].append((name, str(cell.type)))
+
+# Check that each region holds what is assigned to it
+failures = []
+print("floorplan: region, cells per site type against sites")
+for region, cells in members.items():
+    used = Counter(kind for _, kind in cells)
+    line = []
+    for kind in sorted(used):
+        available = sites[region][kind]
+        line.append(f"{kind} {used[kind]}/{available}")
+        if used[kind] > LIMIT * available:
+            failures.append(f"{region}: {used[kind]} {kind} cells against {available} sites")
+    print(f"floorplan:   {region:10} {REGIONS[region]}  " + ", ".join(line))
+for failure in failures:
+    print(f"floorplan: FAIL {failure}")
+if failures:
+    sys.exit(1)
+
+# Create the regions and constrain the cells
+for region in REGIONS:
+    # Start from the tile of the first site and add the others one by one,
+    # because a region cannot be created empty from Python
+    first = ctx.getBelLocation(bels[region][0])
+    ctx.createRectangularRegion(region, first.x, first.y, first.x, first.y)
+    for bel in bels[region]:
+        ctx.addBelToRegion(region, bel)
+    for name, _ in members[region]:
+        ctx.constrainCellToRegion(name, region)
+print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(REGIONS)} regions")
