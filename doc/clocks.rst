@@ -110,7 +110,8 @@ has no phase shift, and each CPHASE step adds 2 ns, each FPHASE step 250 ps.
 The SDRAM clock phase is the parameter ``SDRAM_PHASE_STEPS`` of
 ``clock_reset`` in steps of 250 ps. It stays 0 until the SDRAM timing budget
 sets it. proc_clk and ref_clk come from one VCO, but every path between them
-goes through a synchronizer, so their phase does not matter.
+goes through a synchronizer, so their phase does not matter. nextpnr does not
+relate the two (see Timing of the crossings below).
 
 
 ADC sample clock
@@ -289,6 +290,110 @@ Crossings in these units
      - ref_clk
      - backplane sync
      - IDDRX1F, sampled once (the sync is assumed synchronous to the reference)
+
+
+Crossings of the whole design
+-----------------------------
+
+Every crossing of the synthesized netlist is named in
+``flow/crossings.csv``, which is shown below. ``scripts/crossings.py`` walks
+the netlist from every flip-flop, memory and input pin through the LUTs and
+carry cells, and groups every timed input that is reached from another clock
+by its launch clock, its capture clock and the instance it belongs to (with
+indices replaced by ``*``). A block RAM whose write and read ports run on
+different clocks counts as a crossing through its contents, and so does a
+LUT RAM read in another domain. The check fails when a group matches no row,
+or a row matches no group. ``make test-crossings`` runs it in CI on the
+synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
+On the netlist of commit 0b44fd1 it finds 2,513 crossing endpoint bits in
+102 groups, all named by the 62 rows.
+
+Names come from Yosys, which names a flip-flop after the net it drives. A
+register that drives an input port of another unit can therefore carry that
+unit's name, and the table says so where it happens.
+
+.. csv-table::
+   :file: ../flow/crossings.csv
+   :header-rows: 1
+   :widths: 14 14 30 8 34
+
+The kinds are:
+
+* reset: an asynchronous reset assertion into a ``reset_sync``, released
+  synchronously.
+* bit: a level, a toggle or a gray code through ``sync_bit``.
+* fifo: the pointers, port states and read data of a ``cdc_fifo``. The read
+  data leaves a LUT RAM written in the other clock and is used only behind
+  the synchronized write pointer.
+* gray: other gray-coded pointers and counters.
+* handshake: a data word held stable from before its synchronized request
+  until the acknowledge (``link_config_copy``, ``link_status_fetch``, the
+  capture tag).
+* memory: EBR or LUT RAM contents written in link_clk or rx_clk and read in
+  the other clock only where the protocol keeps the two apart (the shadow
+  weight set, the receive ring behind its descriptors).
+* static: a setting that is not synchronized. The ADC latency reaches
+  ref_clk from the proc_clk copy of the settings and is taken when the first
+  frame mark arrives after alignment. A write to that register during an
+  alignment can give a torn tag base. This is listed as a weakness.
+* pin: an output pin driven by a flip-flop.
+
+Timing of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr relates two clocks only when both are driven from one common net
+through combinational cells, and then times the paths between them with the
+clock delay difference. The outputs of a PLL are different nets driven by
+the PLL cell itself, so nextpnr treats ref_clk and proc_clk (CLKOP and CLKOS
+of the main PLL), and link_clk and link_txc, as unrelated. It prints a
+``Max delay`` line for each crossing between them and checks nothing. A
+probe (``tests/cases/timing/hold_probe.sv``, placed and routed by
+``scripts/timing_cases.sh``) shows both cases: the 125 MHz and 100 MHz
+outputs of one PLL get only ``Max delay posedge fast_clk -> posedge
+main_clk: 0.77 ns``, while a clock delayed through eight LUTs from
+``main_clk`` is related to it and gets a setup check, a clock-to-clock delay
+and a hold check.
+
+If the two PLL outputs were related, the closest launch and capture edges
+would be 2 ns apart once in every 40 ns (the VCO aligns both every 40 ns),
+and every synchronizer input between ref_clk and proc_clk would have to
+settle in 2 ns. Because they are unrelated, the first stage of each synchronizer has no
+setup requirement in nextpnr, and only ``scripts/clock_report.py`` bounds
+these paths. It compares the data path delay of the worst path of every
+clock pair that nextpnr reports with the shorter of the two periods and
+fails above it, and it fails when the endpoint of that path lies in an
+instance that ``flow/crossings.csv`` does not name for that clock pair.
+nextpnr reports only the worst path of each pair, so the netlist check above
+is what covers every path.
+
+
+Checks of the timing report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.py`` reads the report and the log of every place and
+route run and fails when:
+
+* a clock net has no constraint, or is timed at another frequency than its
+  constraint,
+* a clock misses its target, or a check between related clocks fails,
+* the log has no routing result, or a clock of the report has no
+  ``Max frequency`` line after routing,
+* any line after routing mentions a hold or min-delay violation,
+* any line after routing fits none of the forms it knows,
+* a crossing's worst data path exceeds the shorter period of its clocks, or
+  ends in an instance that ``flow/crossings.csv`` does not name,
+* the report, the log or the table cannot be read (exit status 2).
+
+``tests/test_clock_report.py`` runs it in CI (``make test-model``) on the logs
+and reports in ``tests/cases/timing``, which ``scripts/timing_cases.sh``
+makes from the probe design (``make timing-cases``). The clean probe passes.
+The probe with the short path between related clocks fails on its hold
+lines, the clean log without the ``fast_clk`` Fmax line fails on the missing
+line, the clean log with one altered Fmax line fails on the unparsed line, a
+table without the ``fast_clk`` to ``main_clk`` row fails on the crossing,
+and a missing log fails to run. The same test runs ``scripts/crossings.py``
+on two netlists of ``crossing_probe.sv``: the one whose crossing passes a
+synchronizer passes, and the one with a second, direct crossing fails.
 
 
 External timing assumptions

@@ -6,19 +6,19 @@ from collections import Counter
 # Regions in tile coordinates (x0, y0, x1, y1), inclusive. Y grows downwards,
 # so y 0 is the top edge with the RGMII pins. doc/floorplan.rst derives them.
 REGIONS = {
-    "capture_a": (2, 14, 13, 50),
-    "capture_b": (112, 14, 124, 50),
-    "block_a": (2, 2, 63, 93),
-    "block_b": (56, 2, 124, 93),
-    "link": (44, 2, 100, 36),
+    "capture_a": (2, 11, 12, 57),
+    "capture_b": (113, 11, 124, 57),
+    "block_a": (13, 2, 60, 93),
+    "block_b": (61, 2, 112, 93),
 }
 
-# Regions that leave out the rectangle of another, so that a large region
-# does not fill a small one that overlaps it
-EXCLUDE = {
-    "block_a": "capture_a",
-    "block_b": "capture_b",
+# Multiplier and EBR sites outside a region's rectangle that it also takes.
+# These sit in rows of their own, so no logic cell is drawn there.
+HARD_SITES = {
+    "block_a": (2, 2, 12, 93),
+    "block_b": (113, 2, 124, 93),
 }
+HARD = {"DP16KD", "MULT18X18D", "ALU54B"}
 
 # Cell name prefixes, first match wins
 ASSIGNMENTS = [
@@ -26,7 +26,6 @@ ASSIGNMENTS = [
     ("chain[1].capture.", "capture_b"),
     ("chain[0].", "block_a"),
     ("chain[1].", "block_b"),
-    ("link.", "link"),
 ]
 
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
@@ -52,7 +51,7 @@ for bel in ctx.getBels():
         continue
     loc = ctx.getBelLocation(bel)
     for name, rectangle in REGIONS.items():
-        if inside(rectangle, loc) and not (name in EXCLUDE and inside(REGIONS[EXCLUDE[name]], loc)):
+        if inside(rectangle, loc) or (kind in HARD and name in HARD_SITES and inside(HARD_SITES[name], loc)):
             sites[name][kind] += 1
             bels[name].append(bel)
 
@@ -94,11 +93,11 @@ for name, cell in ctx.cells:
         if net is None or net.driver.cell is None or not str(port.type).endswith("PORT_IN"):
             continue
         source = net.driver.cell
-        if str(source.type) not in FABRIC or str(source.type) in ("DP16KD", "MULT18X18D", "ALU54B"):
+        if str(source.type) not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
             continue
         if kind == "TRELLIS_COMB" and pin in ("FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"):
             join(name, source.name)
-        elif kind == "TRELLIS_FF" and pin in ("DI", "M") and len(net.users) == 1:
+        elif kind == "TRELLIS_FF" and pin in ("DI", "M"):
             join(name, source.name)
 
 clusters = {}
@@ -166,4 +165,5 @@ for region in REGIONS:
         ctx.addBelToRegion(region, bel)
     for name, _ in members[region]:
         ctx.constrainCellToRegion(name, region)
+        ctx.cells[name].setAttr("floorplan_region", region)
 print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(REGIONS)} regions")

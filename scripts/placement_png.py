@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Placement picture of a routed design
 import argparse
+import ast
 import json
 import re
 import struct
@@ -25,6 +26,9 @@ BACKGROUND = (24, 24, 24)
 GRID = (40, 40, 40)
 IO_COLOUR = (200, 200, 200)
 CLOCK_COLOUR = (255, 255, 0)
+OUTLINE = (255, 255, 255)
+IO_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
+CLOCK_TYPES = ("DCCA", "EHXPLLL", "OSCG", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF")
 
 
 def write_png(path, image):
@@ -41,6 +45,15 @@ def write_png(path, image):
                            + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def regions_of(path):
+    """Rectangles of the REGIONS table in a floorplan script."""
+    tree = ast.parse(Path(path).read_text())
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and any(getattr(t, "id", "") == "REGIONS" for t in node.targets):
+            return ast.literal_eval(node.value)
+    raise ValueError(f"{path} has no REGIONS table")
+
+
 def group_of(name):
     """Top-level instance that a flattened cell name belongs to."""
     name = name.lstrip("\\")
@@ -53,21 +66,25 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the placement of a nextpnr --write JSON as a PNG.")
     parser.add_argument("placed", help="placed netlist from nextpnr --write")
     parser.add_argument("png", help="output picture")
+    parser.add_argument("--regions", help="floorplan script whose region outlines are drawn")
     arguments = parser.parse_args()
 
     try:
         netlist = json.loads(Path(arguments.placed).read_text())
         modules = list(netlist["modules"].values())
-    except (OSError, ValueError, KeyError) as error:
+        regions = regions_of(arguments.regions) if arguments.regions else {}
+    except (OSError, ValueError, KeyError, SyntaxError) as error:
         print(f"placement_png: cannot run: {error}")
         return 2
 
     placed = []
     for module in modules:
         for name, cell in module.get("cells", {}).items():
-            match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+            attributes = cell.get("attributes", {})
+            match = BEL.match(attributes.get("NEXTPNR_BEL", ""))
             if match:
-                placed.append((name, cell["type"], int(match[1]), int(match[2])))
+                group = attributes.get("floorplan_region") or group_of(name) or "(top)"
+                placed.append((group, cell["type"], int(match[1]), int(match[2])))
     if not placed:
         print("placement_png: no placed cells found")
         return 1
@@ -79,17 +96,18 @@ def main():
     image[::SCALE * 10, :] = GRID
     image[:, ::SCALE * 10] = GRID
 
-    # Count cells per tile and instance, then colour each tile by its
-    # most frequent instance
-    groups = []
+    # Count cells per tile and group, then colour each tile by its most
+    # frequent group. A group is the floorplan region of a cell, or its
+    # top-level instance where it has none.
+    groups = sorted({group for group, kind, _, _ in placed if kind not in IO_TYPES + CLOCK_TYPES})
     tiles = {}
     for name, kind, x, y in placed:
-        if kind in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+        if kind in IO_TYPES:
             colour = IO_COLOUR
-        elif kind in ("DCCA", "EHXPLLL", "OSCG", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF"):
+        elif kind in CLOCK_TYPES:
             colour = CLOCK_COLOUR
         else:
-            group = group_of(name) or "(top)"
+            group = name
             if group not in groups:
                 groups.append(group)
             colour = PALETTE[groups.index(group) % len(PALETTE)]
@@ -99,6 +117,15 @@ def main():
         colour = colours.most_common(1)[0][0]
         image[y * SCALE + 1:(y + 1) * SCALE, x * SCALE + 1:(x + 1) * SCALE] = colour
 
+    # Outline each region
+    for x0, y0, x1, y1 in regions.values():
+        top, bottom = y0 * SCALE, (y1 + 1) * SCALE - 1
+        left, right = x0 * SCALE, (x1 + 1) * SCALE - 1
+        image[top, left:right + 1] = OUTLINE
+        image[bottom, left:right + 1] = OUTLINE
+        image[top:bottom + 1, left] = OUTLINE
+        image[top:bottom + 1, right] = OUTLINE
+
     write_png(arguments.png, image)
 
     # Legend beside the picture
@@ -106,6 +133,8 @@ def main():
     lines = [f"{width} x {height} tiles, {len(placed)} placed cells, {SCALE} pixels per tile"]
     lines.append(f"rgb{IO_COLOUR} I/O cells")
     lines.append(f"rgb{CLOCK_COLOUR} clock cells")
+    if regions:
+        lines.append(f"rgb{OUTLINE} region outlines")
     for index, group in enumerate(groups):
         lines.append(f"rgb{PALETTE[index % len(PALETTE)]} {group}")
     legend.write_text("\n".join(lines) + "\n")

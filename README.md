@@ -17,6 +17,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/design_review.rst | review findings with their fix and test |
 | doc/pins.rst | pin and bank plan |
 | doc/clocks.rst | clocks, resets and crossings |
+| doc/floorplan.rst | placement regions, their sites and the placer |
 | doc/capture.rst | ADC lane capture, training, alignment and tags |
 | doc/frontend.rst | channel front ends, event builder, normalization, admission, watermark |
 | doc/array.rst | network array and energy correction stage |
@@ -89,7 +90,14 @@ Misses:
   167 MHz against 150 on different seeds (runs/full-run-2.md). The worst
   paths join parts of one unit that the placer put far apart. No bitstream
   has been packed from a run that meets timing.
-* nextpnr-ecp5 reports no hold slack, so hold is unchecked.
+* Hold is checked by nextpnr-ecp5 0.11.1. A planted short path between a
+  clock and its copy through eight LUTs (`tests/cases/timing/hold_probe.sv`,
+  run by `scripts/timing_cases.sh`) makes it print `1 Hold/min time
+  violations` and stop with an error, and `scripts/clock_report.py` fails on
+  any such line. Paths between unrelated clocks get neither a hold nor a
+  setup check, and nextpnr does not relate the outputs of one PLL, so paths
+  between ref_clk and proc_clk are bounded only by the crossing check
+  (doc/clocks.rst).
 * The preparation unit alone reaches 166.9 MHz on one of four seeds against
   the 167 MHz unit target, and capture's gearing logic alone reached
   200 MHz on one of three seeds (runs/ooc-units.md).
