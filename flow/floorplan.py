@@ -68,10 +68,13 @@ for name, cell in ctx.cells:
 # The packer keeps carry chains, distributed RAM halves and each flip-flop
 # with the LUT that feeds it alone in one cluster, whatever their names say.
 # A cluster whose members lie in two regions cannot be legalised, so every
-# cluster takes the region of most of its members. Flip-flops carry the
-# name of the register they implement, so they count twice. The packer
-# renames carry cells ($nextpnr_CCU2C), so these vote with the regions of
-# the cells that drive them.
+# cluster takes one region. Flip-flops carry the name of the register they
+# implement and decide it. Yosys merges identical logic of the two chains,
+# so one LUT can feed flip-flops of both blocks. Such a cluster is left
+# without a region, because either choice would pull a register across the
+# die. Clusters without named flip-flops follow most of their LUTs, and the
+# packer's renamed carry cells ($nextpnr_CCU2C) vote with the regions of the
+# cells that drive them.
 parent = {}
 
 
@@ -104,21 +107,30 @@ clusters = {}
 for name in parent:
     clusters.setdefault(root(name), []).append(name)
 moved = 0
+split = 0
 for cluster in clusters.values():
-    votes = Counter()
-    for name in cluster:
-        cell = ctx.cells[name]
-        if not name.startswith("$"):
-            votes[region_of.get(name)] += 2 if str(cell.type) == "TRELLIS_FF" else 1
+    flip_flops = {region_of.get(name) for name in cluster
+                  if not name.startswith("$") and str(ctx.cells[name].type) == "TRELLIS_FF"}
+    if len(flip_flops) > 1:
+        region = None
+        split += 1
+    elif flip_flops:
+        region = flip_flops.pop()
+    else:
+        votes = Counter()
+        for name in cluster:
+            cell = ctx.cells[name]
+            if not name.startswith("$"):
+                votes[region_of.get(name)] += 1
+                continue
+            for pin, port in cell.ports:
+                net = port.net
+                if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
+                    if not net.driver.cell.name.startswith("$"):
+                        votes[region_of.get(net.driver.cell.name)] += 1
+        if not votes:
             continue
-        for pin, port in cell.ports:
-            net = port.net
-            if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
-                if not net.driver.cell.name.startswith("$"):
-                    votes[region_of.get(net.driver.cell.name)] += 1
-    if not votes:
-        continue
-    region = votes.most_common(1)[0][0]
+        region = votes.most_common(1)[0][0]
     for name in cluster:
         if region_of.get(name) != region:
             moved += 1
@@ -131,7 +143,7 @@ for name, cell in ctx.cells:
     if str(cell.type) in FABRIC and not cell.bel and name not in region_of:
         unassigned += 1
 print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to the region of their cluster, "
-      f"{unassigned} fabric cells without a region")
+      f"{split} clusters over two regions left free, {unassigned} fabric cells without a region")
 
 members = {name: [] for name in REGIONS}
 for name, cell in ctx.cells:

@@ -185,11 +185,14 @@ def main():
         endpoint = steps[-1]["to"]["cell"]
         if destination == "<async>":
             endpoint = "pin " + re.sub(r"(\[\d+\])?\$.*$", "", endpoint)
+        elif endpoint.endswith("$IOL"):
+            # nextpnr names packed I/O logic after its pin
+            endpoint = "iologic " + re.sub(r"(\[\d+\])?\$.*$", "", endpoint)
         print(f"{source + ' -> ' + destination:60} {delay:9.2f} {bound:9.2f}  {endpoint}")
         if periods and delay > bound:
             failures.append(f"{source} -> {destination}: crossing delay {delay:.2f} ns exceeds {bound:.2f} ns")
         if arguments.crossings:
-            instance = endpoint if endpoint.startswith("pin ") else instance_of(endpoint)
+            instance = endpoint if endpoint.startswith(("pin ", "iologic ")) else instance_of(endpoint)
             named = (aliases.get(source, source), aliases.get(destination, destination))
             if not any(matches(a, named[0]) and matches(b, named[1]) and matches(c, instance) for a, b, c in rows):
                 failures.append(f"{source} -> {destination} into {instance} is not in the crossing table")

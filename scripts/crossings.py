@@ -247,8 +247,10 @@ def main():
         else:
             failures.append(f"{launch} -> {capture} into {instance} ({group['endpoints']} bits, "
                             f"{group['example']}) is not in the table")
+    # Rows for packed I/O logic name the cells as nextpnr does, after their
+    # pins, and have no match in the netlist
     for index, (source, destination, endpoint) in enumerate(patterns):
-        if index not in used:
+        if index not in used and not endpoint.startswith("iologic "):
             failures.append(f"table row {source} -> {destination} {endpoint} matches no crossing")
     for failure in failures:
         print(f"FAIL {failure}")
