@@ -37,16 +37,26 @@ x 125 in rows 20 to 44.
      - 113, 11, 124, 57
      - ``chain[1].capture.*``
      - beside the ADC B lanes and clock pins
+   * - link_reset
+     - 56, 8, 76, 24
+     - ``clocks.link_reset_sync.*``
+     - three flip-flops, held where the link settles
 
 The link (merge, frame assembly, MAC, register file and engine) has no
 region. HeAP pulls it towards the RGMII I/O cells at the top and the two
 blocks that it serves. Clocking, the time base, the time crossing and a few
-top-level registers are placed freely too.
+top-level registers are placed freely too, apart from the link reset
+synchronizer. Its last flip-flop drives the reset of every link_clk unit,
+and in run 4 the placer put it at x 113 between its loads in both blocks, 4
+ns of routing away from the link.
 
-Every region is a rectangle of logic sites that no other region shares.
-HeAP spreads and clamps a cell by the bounding box of its region, so a
-region with a hole, or two regions sharing sites, leaves cells where they
-cannot be legalised (runs/full-run-3.md has the four ways this failed).
+Every large region is a rectangle of logic sites that no other region
+shares. HeAP spreads and clamps a cell by the bounding box of its region,
+so a region with a hole, or two regions sharing sites, leaves cells where
+they cannot be legalised (runs/full-run-3.md has the four ways this
+failed). The link_reset region is the exception: it shares its sites with
+both blocks, but it holds three flip-flops, and the blocks fill less than
+half of the slices there.
 
 
 Sites and demand
@@ -110,25 +120,28 @@ Assignment of packed cells
 --------------------------
 
 Cells are assigned by name, and Yosys names each cell after the net that it
-drives, so the name follows the hierarchy of the register or signal.
-Two rules correct what a name alone gets wrong:
+drives, so the name follows the hierarchy of the register or signal. Three
+rules correct what a name alone gets wrong:
 
 * The packer keeps each flip-flop with the LUT on its data input, and each
   carry chain and each distributed RAM with its write port LUTs, in one
-  cluster. A LUT is sometimes named after a signal of another unit (the
-  capture training request of block A is computed by a LUT named after
-  block B), and a cluster split over two regions makes HeAP stop with
-  ``Unable to find legal placement``. Every cluster therefore takes the
-  region of most of its members, with flip-flops counted twice because
-  they carry the name of the register they implement.
-* The packer renames carry cells (``$nextpnr_CCU2C_*``). These vote with
-  the regions of the cells that drive their inputs.
+  cluster, and a cluster split over two regions makes HeAP stop with
+  ``Unable to find legal placement``. A LUT is sometimes named after a
+  signal of another unit, so every cluster takes the region of its
+  flip-flops, which carry the name of the register they implement.
+* Yosys merges identical logic of the two chains, so one LUT can feed a
+  flip-flop of each block. Such a cluster has no right region, and it is
+  left free. Giving it the region of the majority moved block A's alignment
+  and tag registers into capture B's region in run 4.
+* A cluster without named flip-flops follows most of its LUTs. The packer
+  renames carry cells (``$nextpnr_CCU2C_*``), and these vote with the
+  regions of the cells that drive them.
 
-The script prints how many cells it moves and how many fabric cells keep no
-region. It marks each constrained cell with the attribute
-``floorplan_region``, and ``scripts/placement_dump.py`` writes it into the
-placement dump, so that ``scripts/placement_png.py`` colours every tile by
-region and draws the region outlines.
+The script prints how many cells it moves, how many clusters it leaves free
+and how many fabric cells keep no region. It marks each constrained cell
+with the attribute ``floorplan_region``, and ``scripts/placement_dump.py``
+writes it into the placement dump, so that ``scripts/placement_png.py``
+colours every tile by region and draws the region outlines.
 
 
 Placer

@@ -10,6 +10,11 @@ REGIONS = {
     "capture_b": (113, 11, 124, 57),
     "block_a": (13, 2, 60, 93),
     "block_b": (61, 2, 112, 93),
+    # The link reset synchronizer drives every link_clk unit through one
+    # flip-flop, so it is held under the RGMII pins where the link settles.
+    # This region shares logic sites with both blocks, but it holds three
+    # flip-flops and the blocks leave most slices there free.
+    "link_reset": (56, 8, 76, 24),
 }
 
 # Multiplier and EBR sites outside a region's rectangle that it also takes.
@@ -26,6 +31,7 @@ ASSIGNMENTS = [
     ("chain[1].capture.", "capture_b"),
     ("chain[0].", "block_a"),
     ("chain[1].", "block_b"),
+    ("clocks.link_reset_sync.", "link_reset"),
 ]
 
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the

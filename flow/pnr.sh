@@ -6,6 +6,11 @@ out=${2:?output folder}
 seed=${3:-1}
 mkdir -p "$out"
 
+# Further nextpnr options for a trial, recorded in the run record
+if [ -n "${PNR_OPTIONS:-}" ]; then
+  echo "pnr: extra options $PNR_OPTIONS"
+fi
+
 echo "pnr: pin plan"
 python3 scripts/check_pins.py --lpf constraints/courante.lpf --netlist "$netlist"
 
@@ -23,6 +28,7 @@ status=0
 PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/courante.lpf \
   --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
+  ${PNR_OPTIONS:-} \
   --pre-place flow/floorplan.py --pre-route scripts/placement_dump.py \
   --textcfg "$out/courante.config" --report "$out/report.json" \
   --log "$out/nextpnr.log" -q || status=$?
