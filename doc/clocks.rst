@@ -313,7 +313,10 @@ by its launch clock, its capture clock and the instance it belongs to (with
 indices replaced by ``*``). A block RAM whose write and read ports run on
 different clocks counts as a crossing through its contents, and so does a
 LUT RAM read in another domain. The check fails when a group matches no row,
-or a row matches no group. ``make test-crossings`` runs it in CI on the
+or a row matches no group. Rows marked ``nextpnr`` in the column ``seen in``
+name cells as nextpnr's reports do (packed I/O logic after its pin, a
+divider reset as an endpoint without clock) and are used by the report
+check only. ``make test-crossings`` runs it in CI on the
 synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
 On the netlist of commit 0b44fd1 it finds 2,513 crossing endpoint bits in
 102 groups, all named by the 62 rows.
@@ -325,7 +328,7 @@ unit's name, and the table says so where it happens.
 .. csv-table::
    :file: ../flow/crossings.csv
    :header-rows: 1
-   :widths: 14 14 30 8 34
+   :widths: 13 13 26 8 8 32
 
 The kinds are:
 

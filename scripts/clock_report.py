@@ -84,7 +84,9 @@ def main():
         rows = []
         if arguments.crossings:
             with open(arguments.crossings, newline="") as handle:
-                rows = [(row["from"], row["to"], row["endpoint"]) for row in csv.DictReader(handle)]
+                rows = list(csv.DictReader(handle))
+                for row in rows:
+                    row["from"], row["to"], row["endpoint"]
     except (OSError, ValueError, KeyError, csv.Error) as error:
         print(f"clock_report: cannot run: {error}")
         return 2
@@ -170,7 +172,7 @@ def main():
 
     # Worst data path of each crossing against the shorter period of its
     # clocks, and its endpoint against the crossing table
-    print(f"{'crossing':60} {'delay ns':>9} {'bound ns':>9}  endpoint")
+    print(f"{'crossing':60} {'delay ns':>9} {'bound ns':>9}  endpoint, table kind")
     for path in paths:
         source, destination = clock_name(path["from"]), clock_name(path["to"])
         if source == destination:
@@ -183,19 +185,24 @@ def main():
         periods = [1000.0 / constraints[net] for net in (source, destination) if net in constraints]
         bound = min(periods) if periods else float("nan")
         endpoint = steps[-1]["to"]["cell"]
-        if destination == "<async>":
+        if destination == "<async>" and "$tr_io" in endpoint:
             endpoint = "pin " + re.sub(r"(\[\d+\])?\$.*$", "", endpoint)
         elif endpoint.endswith("$IOL"):
             # nextpnr names packed I/O logic after its pin
             endpoint = "iologic " + re.sub(r"(\[\d+\])?\$.*$", "", endpoint)
-        print(f"{source + ' -> ' + destination:60} {delay:9.2f} {bound:9.2f}  {endpoint}")
-        if periods and delay > bound:
-            failures.append(f"{source} -> {destination}: crossing delay {delay:.2f} ns exceeds {bound:.2f} ns")
+        kind = ""
         if arguments.crossings:
             instance = endpoint if endpoint.startswith(("pin ", "iologic ")) else instance_of(endpoint)
             named = (aliases.get(source, source), aliases.get(destination, destination))
-            if not any(matches(a, named[0]) and matches(b, named[1]) and matches(c, instance) for a, b, c in rows):
+            found = [row for row in rows if matches(row["from"], named[0]) and matches(row["to"], named[1])
+                     and matches(row["endpoint"], instance)]
+            if found:
+                kind = f", {found[0]['kind']}"
+            else:
                 failures.append(f"{source} -> {destination} into {instance} is not in the crossing table")
+        print(f"{source + ' -> ' + destination:60} {delay:9.2f} {bound:9.2f}  {endpoint}{kind}")
+        if periods and delay > bound:
+            failures.append(f"{source} -> {destination}: crossing delay {delay:.2f} ns exceeds {bound:.2f} ns")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -247,10 +247,10 @@ def main():
         else:
             failures.append(f"{launch} -> {capture} into {instance} ({group['endpoints']} bits, "
                             f"{group['example']}) is not in the table")
-    # Rows for packed I/O logic name the cells as nextpnr does, after their
-    # pins, and have no match in the netlist
+    # Rows seen only in nextpnr's reports name cells as nextpnr does and
+    # have no match in the netlist
     for index, (source, destination, endpoint) in enumerate(patterns):
-        if index not in used and not endpoint.startswith("iologic "):
+        if index not in used and rows[index].get("seen in", "both") != "nextpnr":
             failures.append(f"table row {source} -> {destination} {endpoint} matches no crossing")
     for failure in failures:
         print(f"FAIL {failure}")

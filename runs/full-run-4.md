@@ -26,8 +26,10 @@ Run 2's column takes the best seed of each clock, not one run. No hold
 violation line was printed (`0 hold violation lines` in `clocks.txt`), and no
 related-clock check was reported. Every reported crossing path was within the
 shorter period of its clocks and ended in an instance that
-`flow/crossings.csv` names, once the table had a row for the lane resets as
-nextpnr names their I/O logic (`iologic adc_*_data_p`).
+`flow/crossings.csv` names, once the table had rows for two endpoints that
+nextpnr names otherwise than the netlist: the lane resets in the packed I/O
+logic (`iologic adc_*_data_p`) and the gearing divider reset, which nextpnr
+times as an endpoint without clock.
 
 ## Cause
 
