@@ -3,7 +3,8 @@ Floorplan
 
 Each block's chain is placed in its own half of the die, with its capture
 unit in a strip beside its ADC pins. Four rectangular regions hold the
-fabric cells (LUTs, flip-flops, distributed RAM, EBR and multipliers). I/O
+fabric cells (LUTs, flip-flops, distributed RAM, EBR and multipliers) of the
+two chains, and a small fifth one holds the link reset synchronizer. I/O
 cells, I/O logic, edge clocks, dividers and PLLs keep the sites that the pin
 plan and the packer give them. ``flow/floorplan.py`` creates the regions and
 constrains the cells before placement (nextpnr ``--pre-place``), and
@@ -40,7 +41,7 @@ x 125 in rows 20 to 44.
    * - link_reset
      - 56, 8, 76, 24
      - ``clocks.link_reset_sync.*``
-     - three flip-flops, held where the link settles
+     - the synchronizer's flip-flops, held where the link settles
 
 The link (merge, frame assembly, MAC, register file and engine) has no
 region. HeAP pulls it towards the RGMII I/O cells at the top and the two
@@ -55,8 +56,8 @@ shares. HeAP spreads and clamps a cell by the bounding box of its region,
 so a region with a hole, or two regions sharing sites, leaves cells where
 they cannot be legalised (runs/full-run-3.md has the four ways this
 failed). The link_reset region is the exception: it shares its sites with
-both blocks, but it holds three flip-flops, and the blocks fill less than
-half of the slices there.
+both blocks, but it holds two or three flip-flops (the cluster rule below
+may free one), and the blocks fill less than half of the slices there.
 
 
 Sites and demand
