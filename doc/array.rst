@@ -274,8 +274,8 @@ registers: the port register, the address decode, one copy per layer and one
 copy per memory, which nextpnr can place next to its EBR or LUT RAM. A write
 offered in link_clk cycle ``n`` is therefore in the memory from cycle
 ``n + 5``, for weights and biases alike. No write net drives more than the
-memories of one layer. The register file starts a commit no sooner than
-4 cycles after its last weight or bias write (link document, section
+memories of one layer. The register file starts a commit no earlier than
+cycle ``n + 5`` of its last weight or bias write (link document, section
 "Weight sets"), so every write of a set has landed before any event can take
 it. The weight and bias memories are written in link_clk, so writes land
 while proc_clk is in reset as well.
@@ -445,6 +445,30 @@ place next to it, and the weights pass a second register on their way to the
 DSP. The output register of the EBR cell would shorten these paths, but the
 flow reads the cell library without parameters, so the memories are inferred.
 The products leave the DSP through its own output register.
+
+The figures above are those of the array before its input, write ports and
+activations were pipelined. In the netlist of the pipelined array all 20
+EBRs still have REGMODE NOREG on both ports. The pipelined array (``make ooc UNIT=nn_array
+FREQ=167``) reaches these figures, recorded in ``runs/ooc-units.md``:
+
+.. list-table:: Pipelined array at 167 MHz
+   :header-rows: 1
+
+   * - Seed
+     - proc_clk Fmax
+     - link_clk Fmax
+     - Worst proc_clk path
+   * - 1
+     - 185.0 MHz
+     - 286.9 MHz
+     - weight EBR to the register next to it, 5.40 ns
+   * - 2
+     - 179.2 MHz
+     - 299.9 MHz
+     - layer 2 to 3 buffer EBR to an activation register, 5.58 ns
+
+It uses 10,001 flip-flops (7,188 before), 3,262 LUT4 and 1,103 CCU2C, and
+the same memories and multipliers.
 
 The energy stage alone, on seed 1 with the same settings, reaches 203.6 MHz
 on proc_clk and 193.8 MHz on link_clk. It uses 670 LUT4 and carry cells, 559

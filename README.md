@@ -60,10 +60,14 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the record or document that made it. The testbench and
-coverage figures come from runs on commit 8bc9669, whose RTL is that of this
-commit. The full-size place and route figures come from the netlist of
-commit aafac20, whose RTL differs from this commit only in two testbench
-parameters of the top level.
+coverage figures come from runs on commit 8bc9669, and the full-size place
+and route figures from the netlist of commit aafac20. The RTL has since been
+pipelined for timing (array input, weight writes, activations, capture FIFO,
+settings and counters). With the RTL of commit ceb2260, which later
+commits change only in comments, the five short top-level cases pass again
+(the `normal` case with 173 records exact, none missing, and at most
+21.0 us of latency), but coverage, the long run and the full-size runs have
+not been repeated.
 
 ### Met
 
@@ -77,7 +81,7 @@ parameters of the top level.
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz | 178.7 to 185.8 MHz on four seeds | runs/ooc-units.md |
+| Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 
 ### Known issues
@@ -98,9 +102,17 @@ Misses:
   setup check, and nextpnr does not relate the outputs of one PLL, so paths
   between ref_clk and proc_clk are bounded only by the crossing check
   (doc/clocks.rst).
-* The preparation unit alone reaches 166.9 MHz on one of four seeds against
-  the 167 MHz unit target, and capture's gearing logic alone reached
-  200 MHz on one of three seeds (runs/ooc-units.md).
+* Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
+  on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
+* The pipelined RTL (input credit, staged weight writes, activation tree,
+  capture write register, settings and counter stages) has been timed only
+  unit by unit, not yet placed and routed at full size.
+* The top-level testbench commits no weight set. The unit bench that joins
+  the register file and one array covers the in-use guard, but not the hold
+  of a commit after weight writes, which no case can make fail.
+* The EBRs do not use their output registers, because the flow gives
+  Yosys the cell without parameters. Every EBR read is followed by a fabric
+  register instead.
 * A proc_clk reset loses up to about 20 records that are already counted in
   RECORDS (in the merge and its FIFOs) without counting them as drops.
 * Counters live in link_clk, so increments from proc_clk are lost while the
