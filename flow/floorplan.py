@@ -71,6 +71,27 @@ for name, cell in ctx.cells:
             region_of[name] = region
             break
 
+# A register is named after the net it drives, and a net that leaves a unit
+# through a port can carry that unit's name. The proc_clk reset, for
+# example, is named chain[0].capture.proc_rst although most of its loads are
+# in the link. A flip-flop with more than 16 loads of which fewer than half
+# lie in its region is therefore left free. The link reset region is meant
+# to hold its flip-flops away from their loads and is exempt.
+loads = {}
+for name, cell in ctx.cells:
+    for pin, port in cell.ports:
+        net = port.net
+        if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
+            loads.setdefault(net.driver.cell.name, Counter())[region_of.get(name)] += 1
+freed = 0
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_FF" and region_of.get(name, "link_reset") != "link_reset" and name in loads:
+        total = sum(loads[name].values())
+        if total > 16 and 2 * loads[name][region_of[name]] < total:
+            del region_of[name]
+            freed += 1
+print(f"floorplan: {freed} flip-flops whose loads lie mostly outside their region left free")
+
 # The packer keeps carry chains, distributed RAM halves and each flip-flop
 # with the LUT that feeds it alone in one cluster, whatever their names say.
 # A cluster whose members lie in two regions cannot be legalised, so every
