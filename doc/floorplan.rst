@@ -121,8 +121,14 @@ Assignment of packed cells
 --------------------------
 
 Cells are assigned by name, and Yosys names each cell after the net that it
-drives, so the name follows the hierarchy of the register or signal. Three
+drives, so the name follows the hierarchy of the register or signal. Four
 rules correct what a name alone gets wrong:
+
+* A net that leaves a unit through a port can carry that unit's name. The
+  proc_clk reset is named ``chain[0].capture.proc_rst`` although 1,665 of
+  its 1,796 loads are in the link, and run 5 held it at the left edge. A
+  flip-flop with more than 16 loads of which fewer than half lie in its
+  region is left free (four flip-flops in the netlist of run 6).
 
 * The packer keeps each flip-flop with the LUT on its data input, and each
   carry chain and each distributed RAM with its write port LUTs, in one
