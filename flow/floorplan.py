@@ -10,11 +10,6 @@ REGIONS = {
     "capture_b": (113, 11, 124, 57),
     "block_a": (13, 2, 60, 93),
     "block_b": (61, 2, 112, 93),
-    # The link reset synchronizer drives every link_clk unit through one
-    # flip-flop, so it is held under the RGMII pins where the link settles.
-    # This region shares logic sites with both blocks, but it holds three
-    # flip-flops and the blocks leave most slices there free.
-    "link_reset": (56, 8, 76, 24),
 }
 
 # Multiplier and EBR sites outside a region's rectangle that it also takes.
@@ -31,7 +26,6 @@ ASSIGNMENTS = [
     ("chain[1].capture.", "capture_b"),
     ("chain[0].", "block_a"),
     ("chain[1].", "block_b"),
-    ("clocks.link_reset_sync.", "link_reset"),
 ]
 
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
@@ -75,8 +69,7 @@ for name, cell in ctx.cells:
 # through a port can carry that unit's name. The proc_clk reset, for
 # example, is named chain[0].capture.proc_rst although most of its loads are
 # in the link. A flip-flop with more than 16 loads of which fewer than half
-# lie in its region is therefore left free. The link reset region is meant
-# to hold its flip-flops away from their loads and is exempt.
+# lie in its region is therefore left free.
 loads = {}
 for name, cell in ctx.cells:
     for pin, port in cell.ports:
@@ -85,7 +78,7 @@ for name, cell in ctx.cells:
             loads.setdefault(net.driver.cell.name, Counter())[region_of.get(name)] += 1
 freed = 0
 for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_FF" and region_of.get(name, "link_reset") != "link_reset" and name in loads:
+    if str(cell.type) == "TRELLIS_FF" and name in region_of and name in loads:
         total = sum(loads[name].values())
         if total > 16 and 2 * loads[name][region_of[name]] < total:
             del region_of[name]
