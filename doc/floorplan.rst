@@ -4,7 +4,7 @@ Floorplan
 Each block's chain is placed in its own half of the die, with its capture
 unit in a strip beside its ADC pins. Four rectangular regions hold the
 fabric cells (LUTs, flip-flops, distributed RAM, EBR and multipliers) of the
-two chains, and a small fifth one holds the link reset synchronizer. I/O
+two chains. I/O
 cells, I/O logic, edge clocks, dividers and PLLs keep the sites that the pin
 plan and the packer give them. ``flow/floorplan.py`` creates the regions and
 constrains the cells before placement (nextpnr ``--pre-place``), and
@@ -38,26 +38,22 @@ x 125 in rows 20 to 44.
      - 113, 11, 124, 57
      - ``chain[1].capture.*``
      - beside the ADC B lanes and clock pins
-   * - link_reset
-     - 56, 8, 76, 24
-     - ``clocks.link_reset_sync.*``
-     - the synchronizer's flip-flops, held where the link settles
 
 The link (merge, frame assembly, MAC, register file and engine) has no
 region. HeAP pulls it towards the RGMII I/O cells at the top and the two
 blocks that it serves. Clocking, the time base, the time crossing and a few
-top-level registers are placed freely too, apart from the link reset
-synchronizer. Its last flip-flop drives the reset of every link_clk unit,
-and in run 4 the placer put it at x 113 between its loads in both blocks, 4
-ns of routing away from the link.
+top-level registers are placed freely too.
 
-Every large region is a rectangle of logic sites that no other region
-shares. HeAP spreads and clamps a cell by the bounding box of its region,
-so a region with a hole, or two regions sharing sites, leaves cells where
-they cannot be legalised (runs/full-run-3.md has the four ways this
-failed). The link_reset region is the exception: it shares its sites with
-both blocks, but it holds two or three flip-flops (the cluster rule below
-may free one), and the blocks fill less than half of the slices there.
+Every region is a rectangle of logic sites that no other region shares.
+HeAP spreads and clamps a cell by the bounding box of its region, so a
+region with a hole, or two regions sharing sites, leaves cells where they
+cannot be legalised (runs/full-run-3.md has the four ways this failed).
+A small region for the link reset synchronizer inside the block rectangles
+was tried in runs 6 and 7. Three of the four seeds that had it stopped
+making progress in the annealing refinement that follows HeAP, whose search
+for a new site loops until it finds one inside the cell's region, and none
+of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The link reset is therefore left
+to the RTL.
 
 
 Sites and demand
