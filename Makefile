@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 # Run what CI runs. The stages do not depend on each other, so make -j runs
 # them side by side, longest first, and TOP_JOBS, UNIT_JOBS and MUTANT_JOBS
 # share out the cores inside them (see .ci/run).
-test: test-top pack mutants test-units lint test-model test-pins test-timebase test-clocking test-cdc-fifo
+test: test-top pack mutants test-units lint test-model test-pins test-timebase test-clocking test-cdc-fifo test-crossings
 	@echo "make test: all stages finished"
 
 # Check the model and its figures

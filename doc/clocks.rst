@@ -111,7 +111,8 @@ The SDRAM clock phase is the parameter ``SDRAM_PHASE_STEPS`` of
 ``clock_reset`` in steps of 250 ps. The top level sets 24 steps, so
 sdram_clk rises 6.0 ns after ref_clk, from the interface budget of the SDRAM
 document. proc_clk and ref_clk come from one VCO, but every path between them
-goes through a synchronizer, so their phase does not matter.
+goes through a synchronizer, so their phase does not matter. nextpnr does not
+relate the two (see Timing of the crossings below).
 
 
 ADC sample clock
@@ -431,6 +432,293 @@ Crossings in these units
      - capture osc_clk logic
      - ``capture_hold``
      - same clock, then the sequencer's ``reset_sync``
+
+
+Crossings of the whole design
+-----------------------------
+
+Every crossing of the synthesized netlist is named in
+``flow/crossings.csv``, which is shown below. ``scripts/crossings.py`` walks
+the netlist from every flip-flop, memory and input pin through the LUTs and
+carry cells, and groups every timed input that is reached from another clock
+by its launch clock, its capture clock and the instance it belongs to (with
+indices replaced by ``*``). A block RAM whose write and read ports run on
+different clocks counts as a crossing through its contents, and so does a
+LUT RAM read in another domain. The check fails when a group matches no row,
+or a row matches no group. Rows marked ``nextpnr`` in the column ``seen in``
+name cells as nextpnr's reports do (packed I/O logic after its pin, a
+divider reset as an endpoint without clock) and are used by the report
+check only. ``make test-crossings`` runs it in CI on the
+synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
+On the netlist of commit 0b44fd1 it finds 2,513 crossing endpoint bits in
+102 groups, all named by the 62 rows.
+
+Names come from Yosys, which names a flip-flop after the net it drives. A
+register that drives an input port of another unit can therefore carry that
+unit's name, and the table says so where it happens.
+
+.. csv-table::
+   :file: ../flow/crossings.csv
+   :header-rows: 1
+   :widths: 13 13 26 8 8 32
+
+The kinds are:
+
+* reset: an asynchronous reset assertion into a ``reset_sync``, released
+  synchronously.
+* bit: a level, a toggle or a gray code through ``sync_bit``.
+* fifo: the pointers, port states and read data of a ``cdc_fifo``. The read
+  data leaves a LUT RAM written in the other clock and is used only behind
+  the synchronized write pointer.
+* gray: other gray-coded pointers and counters.
+* handshake: a data word held stable from before its synchronized request
+  until the acknowledge (``link_config_copy``, ``link_status_fetch``, the
+  capture tag).
+* memory: EBR or LUT RAM contents written in link_clk or rx_clk and read in
+  the other clock only where the protocol keeps the two apart (the shadow
+  weight set, the receive ring behind its descriptors).
+* static: a setting that is not synchronized. The ADC latency reaches
+  ref_clk from the proc_clk copy of the settings and is taken when the first
+  frame mark arrives after alignment. A write to that register during an
+  alignment can give a torn tag base. This is listed as a weakness.
+* pin: an output pin driven by a flip-flop.
+
+Timing of the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr relates two clocks only when both are driven from one common net
+through combinational cells, and then times the paths between them with the
+clock delay difference. The outputs of a PLL are different nets driven by
+the PLL cell itself, so nextpnr treats ref_clk and proc_clk (CLKOP and CLKOS
+of the main PLL), and link_clk and link_txc, as unrelated. It prints a
+``Max delay`` line for each crossing between them and checks nothing. A
+probe (``tests/cases/timing/hold_probe.sv``, placed and routed by
+``scripts/timing_cases.sh``) shows both cases: the 125 MHz and 100 MHz
+outputs of one PLL get only ``Max delay posedge fast_clk -> posedge
+main_clk: 0.77 ns``, while a clock delayed through eight LUTs from
+``main_clk`` is related to it and gets a setup check, a clock-to-clock delay
+and a hold check.
+
+If the two PLL outputs were related, the closest launch and capture edges
+would be 2 ns apart once in every 40 ns (the VCO aligns both every 40 ns),
+and every synchronizer input between ref_clk and proc_clk would have to
+settle in 2 ns. Because they are unrelated, the first stage of each synchronizer has no
+setup requirement in nextpnr, and only ``scripts/clock_report.py`` bounds
+these paths. It compares the data path delay of the worst path of every
+clock pair that nextpnr reports with the shorter of the two periods and
+fails above it, and it fails when the endpoint of that path lies in an
+instance that ``flow/crossings.csv`` does not name for that clock pair.
+nextpnr reports only the worst path of each pair, so the netlist check above
+is what covers every path.
+
+
+Crossings reported by nextpnr
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below lists every pair of unrelated clocks for which nextpnr
+reported a path in full-size run 5, seed 2 (netlist of commit b3af0e6),
+with the data path delay of the worst path, the bound that
+``scripts/clock_report.py`` applies, the endpoint of that path and the row
+of ``flow/crossings.csv`` that it matched. ``<async>`` stands for a pin.
+rx_clk appears under its pin name ``rgmii_rxc``. The PLL-only clocks
+sdram_clk and link_txc drive only I/O cells and have no paths. Every
+reported path stayed below its bound, the closest being proc_clk to osc_clk
+(7.27 of 8.00 ns, a reset assertion into the capture sequencer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Data path ns
+     - Bound ns
+     - Endpoint of the worst path
+     - Entered by
+   * - chain[0].capture.sclk
+     - <async>
+     - 1.54
+     - 6.67
+     - ``pin adc_a_spi_cs_n``
+     - ADC SPI outputs, registered in the gearing domain
+   * - chain[0].capture.sclk
+     - osc_clk
+     - 4.86
+     - 6.67
+     - ``chain[0].capture.sequencer.request_sync.chain``
+     - sync_bit of the training requests and results, levels held until answered
+   * - chain[0].capture.sclk
+     - proc_clk
+     - 4.74
+     - 6.67
+     - ``chain[0].capture.sclk_status_sync.chain``
+     - sync_bit of alignment status levels
+   * - chain[0].capture.sclk
+     - ref_clk
+     - 2.01
+     - 6.67
+     - ``chain[0].capture.ref_side_rst_LUT4_Z_C``
+     - last stage of the same reset_sync, named after the capture reset it drives
+   * - chain[1].capture.sclk
+     - <async>
+     - 1.55
+     - 6.67
+     - ``pin adc_b_spi_cs_n``
+     - ADC SPI outputs, registered in the gearing domain
+   * - chain[1].capture.sclk
+     - osc_clk
+     - 1.02
+     - 6.67
+     - ``chain[1].capture.sequencer.request_sync.chain``
+     - sync_bit of the training requests and results, levels held until answered
+   * - chain[1].capture.sclk
+     - proc_clk
+     - 1.22
+     - 6.67
+     - ``chain[1].capture.proc_capture_sync.chain``
+     - reset_sync of the capture reset into ref_clk and proc_clk
+   * - chain[1].capture.sclk
+     - ref_clk
+     - 2.42
+     - 6.67
+     - ``chain[1].capture.ref_capture_sync.chain``
+     - reset_sync of the capture reset into ref_clk and proc_clk
+   * - link_clk
+     - proc_clk
+     - 3.42
+     - 8.00
+     - ``link.registers.proc_join.chain``
+     - reset_sync that holds the proc_clk side of the register file with link_rst
+   * - link_clk
+     - rgmii_rxc
+     - 3.37
+     - 8.00
+     - ``link.receiver.rx_join.chain``
+     - reset_sync that holds the receiver with link_rst
+   * - osc_clk
+     - <async>
+     - 2.62
+     - 16.13
+     - ``pin phy_reset_n``
+     - PHY reset output
+   * - osc_clk
+     - chain[0].capture.sclk
+     - 2.53
+     - 6.67
+     - ``iologic adc_a_data_p``
+     - the same IDDRX2F resets as nextpnr names them, after the lane pins
+   * - osc_clk
+     - chain[1].capture.sclk
+     - 1.93
+     - 6.67
+     - ``iologic adc_b_data_p``
+     - the same IDDRX2F resets as nextpnr names them, after the lane pins
+   * - osc_clk
+     - link_clk
+     - 2.66
+     - 8.00
+     - ``link.registers.status_sync.chain``
+     - sync_bit of the PLL lock levels
+   * - osc_clk
+     - proc_clk
+     - 2.69
+     - 8.00
+     - ``chain[0].capture.proc_rst``
+     - last stage of the ref_clk or proc_clk reset_sync, named after the capture input it drives
+   * - osc_clk
+     - ref_clk
+     - 2.50
+     - 10.00
+     - ``chain[0].capture.ref_rst``
+     - last stage of the ref_clk or proc_clk reset_sync, named after the capture input it drives
+   * - osc_clk
+     - rgmii_rxc
+     - 1.15
+     - 8.00
+     - ``clocks.rx_reset_sync.rst``
+     - reset_sync of the domain, asserted at once, released after three edges
+   * - proc_clk
+     - chain[0].capture.sclk
+     - 1.36
+     - 6.67
+     - ``chain[0].capture.vectors.read_gray_chain``
+     - gray read pointer of the sample cdc_fifo
+   * - proc_clk
+     - chain[1].capture.sclk
+     - 1.11
+     - 6.67
+     - ``chain[1].capture.vectors.read_gray_chain``
+     - gray read pointer of the sample cdc_fifo
+   * - proc_clk
+     - link_clk
+     - 6.05
+     - 8.00
+     - ``link.registers.link_join.chain``
+     - reset_sync that holds the link_clk side of the register file with proc_rst
+   * - proc_clk
+     - osc_clk
+     - 7.27
+     - 8.00
+     - ``chain[1].capture.sequencer.ref_hold_sync.chain_TRELLIS_FF_DI_Q``
+     - reset_sync that reports a held ref_clk or proc_clk domain to the sequencer
+   * - proc_clk
+     - ref_clk
+     - 3.87
+     - 8.00
+     - ``chain[0].capture.tag.tag_base``
+     - latency setting from the settings copy, used unsynchronized when the first frame mark arrives
+   * - ref_clk
+     - link_clk
+     - 1.02
+     - 8.00
+     - ``link.registers.status_sync.chain``
+     - sync_bit of the unsynchronized flag
+   * - ref_clk
+     - osc_clk
+     - 5.33
+     - 10.00
+     - ``chain[1].capture.sequencer.ref_hold_sync.chain_TRELLIS_FF_DI``
+     - reset_sync that reports a held ref_clk domain to the sequencer
+   * - ref_clk
+     - proc_clk
+     - 5.68
+     - 8.00
+     - ``chain[0].capture.out.tag_sync.chain``
+     - sync_bit of tag_valid, which qualifies tag_base
+   * - rgmii_rxc
+     - link_clk
+     - 2.23
+     - 8.00
+     - ``link.receiver.event_count[2].crossing.reset_sync.chain``
+     - sync_bit of the counter source reset in link_count_cross
+
+
+Checks of the timing report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.py`` reads the report and the log of every place and
+route run and fails when:
+
+* a clock net has no constraint, or is timed at another frequency than its
+  constraint,
+* a clock misses its target, or a check between related clocks fails,
+* the log has no routing result, or a clock of the report has no
+  ``Max frequency`` line after routing,
+* any line after routing mentions a hold or min-delay violation,
+* any line after routing fits none of the forms it knows,
+* a crossing's worst data path exceeds the shorter period of its clocks, or
+  ends in an instance that ``flow/crossings.csv`` does not name,
+* the report, the log or the table cannot be read (exit status 2).
+
+``tests/test_clock_report.py`` runs it in CI (``make test-model``) on the logs
+and reports in ``tests/cases/timing``, which ``scripts/timing_cases.sh``
+makes from the probe design (``make timing-cases``). The clean probe passes.
+The probe with the short path between related clocks fails on its hold
+lines, the clean log without the ``fast_clk`` Fmax line fails on the missing
+line, the clean log with one altered Fmax line fails on the unparsed line, a
+table without the ``fast_clk`` to ``main_clk`` row fails on the crossing,
+and a missing log fails to run. The same test runs ``scripts/crossings.py``
+on two netlists of ``crossing_probe.sv``: the one whose crossing passes a
+synchronizer passes, and the one with a second, direct crossing fails.
 
 
 External timing assumptions

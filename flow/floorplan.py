@@ -1,0 +1,201 @@
+# Floorplan regions, run by nextpnr before placement
+import os
+import sys
+from collections import Counter
+
+# Regions in tile coordinates (x0, y0, x1, y1), inclusive. Y grows downwards,
+# so y 0 is the top edge with the RGMII pins. doc/floorplan.rst derives them.
+REGIONS = {
+    "capture_a": (2, 11, 12, 57),
+    "capture_b": (113, 11, 124, 57),
+    "block_a": (13, 2, 60, 93),
+    "block_b": (61, 2, 112, 93),
+}
+
+# Multiplier and EBR sites outside a region's rectangle that it also takes.
+# These sit in rows of their own, so no logic cell is drawn there.
+HARD_SITES = {
+    "block_a": (2, 2, 12, 93),
+    "block_b": (113, 2, 124, 93),
+}
+HARD = {"DP16KD", "MULT18X18D", "ALU54B"}
+
+# Cell name prefixes, first match wins
+ASSIGNMENTS = [
+    ("chain[0].capture.", "capture_a"),
+    ("chain[1].capture.", "capture_b"),
+    ("chain[0].", "block_a"),
+    ("chain[1].", "block_b"),
+]
+
+# Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
+# sites that the packer and the pin plan give them.
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+# Leave this share of each site type free, so that the legaliser can move
+LIMIT = float(os.environ.get("FLOORPLAN_LIMIT", "0.92"))
+
+
+
+def inside(rectangle, loc):
+    x0, y0, x1, y1 = rectangle
+    return x0 <= loc.x <= x1 and y0 <= loc.y <= y1
+
+
+# Collect the sites of each region
+sites = {name: Counter() for name in REGIONS}
+bels = {name: [] for name in REGIONS}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind not in FABRIC:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for name, rectangle in REGIONS.items():
+        if inside(rectangle, loc) or (kind in HARD and name in HARD_SITES and inside(HARD_SITES[name], loc)):
+            sites[name][kind] += 1
+            bels[name].append(bel)
+
+# Assign cells by name
+region_of = {}
+for name, cell in ctx.cells:
+    if str(cell.type) not in FABRIC or cell.bel:
+        continue
+    for prefix, region in ASSIGNMENTS:
+        if name.startswith(prefix):
+            region_of[name] = region
+            break
+
+# A register is named after the net it drives, and a net that leaves a unit
+# through a port can carry that unit's name. The proc_clk reset, for
+# example, is named chain[0].capture.proc_rst although most of its loads are
+# in the link. A flip-flop with more than 16 loads of which fewer than half
+# lie in its region is therefore left free.
+loads = {}
+for name, cell in ctx.cells:
+    for pin, port in cell.ports:
+        net = port.net
+        if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
+            loads.setdefault(net.driver.cell.name, Counter())[region_of.get(name)] += 1
+freed = 0
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_FF" and name in region_of and name in loads:
+        total = sum(loads[name].values())
+        if total > 16 and 2 * loads[name][region_of[name]] < total:
+            del region_of[name]
+            freed += 1
+print(f"floorplan: {freed} flip-flops whose loads lie mostly outside their region left free")
+
+# The packer keeps carry chains, distributed RAM halves and each flip-flop
+# with the LUT that feeds it alone in one cluster, whatever their names say.
+# A cluster whose members lie in two regions cannot be legalised, so every
+# cluster takes one region. Flip-flops carry the name of the register they
+# implement and decide it. Yosys merges identical logic of the two chains,
+# so one LUT can feed flip-flops of both blocks. Such a cluster is left
+# without a region, because either choice would pull a register across the
+# die. Clusters without named flip-flops follow most of their LUTs, and the
+# packer's renamed carry cells ($nextpnr_CCU2C) vote with the regions of the
+# cells that drive them.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    parent.setdefault(second, second)
+    parent[root(first)] = root(second)
+
+
+for name, cell in ctx.cells:
+    kind = str(cell.type)
+    for pin, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or not str(port.type).endswith("PORT_IN"):
+            continue
+        source = net.driver.cell
+        if str(source.type) not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            continue
+        if kind == "TRELLIS_COMB" and pin in ("FCI", "WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"):
+            join(name, source.name)
+        elif kind == "TRELLIS_FF" and pin in ("DI", "M"):
+            join(name, source.name)
+
+clusters = {}
+for name in parent:
+    clusters.setdefault(root(name), []).append(name)
+moved = 0
+split = 0
+for cluster in clusters.values():
+    flip_flops = {region_of.get(name) for name in cluster
+                  if not name.startswith("$") and str(ctx.cells[name].type) == "TRELLIS_FF"}
+    if len(flip_flops) > 1:
+        region = None
+        split += 1
+    elif flip_flops:
+        region = flip_flops.pop()
+    else:
+        votes = Counter()
+        for name in cluster:
+            cell = ctx.cells[name]
+            if not name.startswith("$"):
+                votes[region_of.get(name)] += 1
+                continue
+            for pin, port in cell.ports:
+                net = port.net
+                if net is not None and net.driver.cell is not None and str(port.type).endswith("PORT_IN"):
+                    if not net.driver.cell.name.startswith("$"):
+                        votes[region_of.get(net.driver.cell.name)] += 1
+        if not votes:
+            continue
+        region = votes.most_common(1)[0][0]
+    for name in cluster:
+        if region_of.get(name) != region:
+            moved += 1
+            if region is None:
+                region_of.pop(name, None)
+            else:
+                region_of[name] = region
+unassigned = 0
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC and not cell.bel and name not in region_of:
+        unassigned += 1
+print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to the region of their cluster, "
+      f"{split} clusters over two regions left free, {unassigned} fabric cells without a region")
+
+members = {name: [] for name in REGIONS}
+for name, cell in ctx.cells:
+    if name in region_of:
+        members[region_of[name]].append((name, str(cell.type)))
+
+# Check that each region holds what is assigned to it
+failures = []
+print("floorplan: region, cells per site type against sites")
+for region, cells in members.items():
+    used = Counter(kind for _, kind in cells)
+    line = []
+    for kind in sorted(used):
+        available = sites[region][kind]
+        line.append(f"{kind} {used[kind]}/{available}")
+        if used[kind] > LIMIT * available:
+            failures.append(f"{region}: {used[kind]} {kind} cells against {available} sites")
+    print(f"floorplan:   {region:10} {REGIONS[region]}  " + ", ".join(line))
+for failure in failures:
+    print(f"floorplan: FAIL {failure}")
+if failures:
+    sys.exit(1)
+
+# Create the regions and constrain the cells
+for region in REGIONS:
+    # Start from the tile of the first site and add the others one by one,
+    # because a region cannot be created empty from Python
+    first = ctx.getBelLocation(bels[region][0])
+    ctx.createRectangularRegion(region, first.x, first.y, first.x, first.y)
+    for bel in bels[region]:
+        ctx.addBelToRegion(region, bel)
+    for name, _ in members[region]:
+        ctx.constrainCellToRegion(name, region)
+        ctx.cells[name].setAttr("floorplan_region", region)
+print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(REGIONS)} regions")
