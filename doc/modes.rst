@@ -437,7 +437,9 @@ snapshots of blocks A and B were taken, none was discarded, and every frame
 had the right header, trigger, samples and number, 25 block triggers after
 the one before. In ``histograms`` all four histograms read in a quiet gap of
 the stream equalled the model's, read zero after a clear, and stayed zero
-with counting off through the rest of the stream (36 checks, 665 s).
+with counting off through the rest of the stream (36 checks, 665 s). The
+``snapshot`` case passed again, with the same figures, on the RTL of commit
+b4f74d9.
 
 An earlier run of the snapshot case with an older model of the SDRAM board
 path, and a monitor on the byte stream into the outbound stage, showed every
