@@ -46,7 +46,15 @@ Before that was built, two trial designs, kept outside the repository,
 checked that nextpnr accepts it: a 4-bit counter on the ADC A bit clock pin
 (P6) beside its ECLKSYNCB, CLKDIVF and an IDDRX2F, and one on the reference
 pin (AD32) beside the main PLL input. Both placed and routed on the first
-try and met 300 and 100 MHz (735.8 and 768.6 MHz). The whole design has not
-been placed and routed with the monitor.
+try and met 300 and 100 MHz (735.8 and 768.6 MHz).
+
+One full-size run with the monitor (`make pnr SEED=1`, netlist of the tree
+at commit eda6d57) placed the whole design, and nextpnr's estimate after
+placement gave the pin counters 882.6 MHz (ADC A bit clock), 724.1 MHz (ADC B
+bit clock) and 591.4 MHz (reference) against 300 and 100 MHz. The same
+estimate put ref_clk at 72.6, proc_clk at 42.2 and link_clk at 31.0 MHz,
+which are not routed figures. Routing was stopped by hand after 16 iterations
+with 3,613 wires still overused, about 110 minutes into the run, so the
+design with the monitor has no routed timing yet.
 
 Not checked: hold, which nextpnr-ecp5 does not report, and the other seeds.
