@@ -61,6 +61,9 @@ commit 23bcb8d (RTL of 8838a06), with the same counters: in `pause` block A
 lost 60 and block B 45 records at the full ring, and DROPS_OUTPUT equals
 the records missing on the wire.
 
+After merging main (commit 0d4eae3), the cases `pause`, `reset_ref`,
+`reset_link_paused` and `reset_proc_paused` passed.
+
 On commit 23bcb8d `tb/unit/sdram/run.sh` passed (controller bench 41
 checks, nine planted faults each caught by its violation, ring bench 36,126
 checks, two planted bench faults caught), and `tb/unit/link/run.sh`
