@@ -433,8 +433,10 @@ stage, showed 17 snapshots of 1,048 bytes entering it, each with type 0x03,
 its block, 32 samples and numbers counting from 0 in each block. The six
 that the outbound stage did not discard left the snapshot ring with a first
 byte of 0xA4 to 0xA6 and lengths of 445 to 1,939 bytes, so the receiver
-rejected them. The fault lies after the snapshot input of the outbound stage
-and is listed in the README. The same simulation with calibration mode on
+rejected them. That is the pattern that the SDRAM model drives outside a
+valid read window: the model lost clock edges then, and after its fix the
+top-level ``snapshot`` case passed with all 17 snapshot frames through the
+ring (SDRAM document, section "Verification"). The same simulation with calibration mode on
 passed, with every record and its integrals equal to the model. A
 simulation that reads all four histograms in an 800 us quiet gap of the
 stream found three of them equal to the model's. The fourth (position, block

@@ -134,12 +134,6 @@ Misses:
   if more than 255 of one kind arrive while link_clk is stopped.
 * The top-level testbench resets one domain alone through testbench-only
   hooks on the reset requests (doc/testbench.rst).
-* Snapshot frames leave the snapshot ring malformed. In a top-level
-  simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
-  the outbound stage as 1,048 bytes with the right header and number, but
-  the frames read back from the ring began with 0xA4 to 0xA6 and were 445
-  to 1,939 bytes long (doc/modes.rst). The cause lies behind the outbound
-  stage's snapshot input and has not been found.
 * A link_clk reset in the few cycles between the end of a snapshot frame
   and the release of its buffer sends that snapshot twice, the second time
   with the next number (doc/modes.rst).

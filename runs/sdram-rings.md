@@ -62,7 +62,13 @@ lost 60 and block B 45 records at the full ring, and DROPS_OUTPUT equals
 the records missing on the wire.
 
 After merging main (commit 0d4eae3), the cases `pause`, `reset_ref`,
-`reset_link_paused` and `reset_proc_paused` passed.
+`reset_link_paused` and `reset_proc_paused` passed, and so did `snapshot`
+(17 snapshot frames through the snapshot ring, each checked against the
+ADC samples) and `ring_loss`. Malformed snapshot frames read back from the
+ring, starting with 0xA4 to 0xA6, had been seen before in the `snapshot`
+case. They have the pattern that the SDRAM model drives outside a valid
+read window, which is what the model's lost clock edges produced before
+commit 32cc6c7.
 
 On commit 23bcb8d `tb/unit/sdram/run.sh` passed (controller bench 41
 checks, nine planted faults each caught by its violation, ring bench 36,126
