@@ -448,9 +448,13 @@ unit level, where a sweep places a step on every cycle of its range. A
 trigger there is one frame of one record, sent at once, and a PAUSE takes
 effect 82 cycles after its step, as a PAUSE frame does at the receiver.
 
+The top-level testbench connects the same model. Its ``normal``, ``pause``,
+``reset_ref``, ``reset_link_paused``, ``reset_proc_paused``, ``snapshot``
+and ``ring_loss`` cases passed with the rings (runs/sdram-rings.md), the
+``pause`` case with a ring of 8 frames that overflows.
+
 Not covered: bus contention at a turnaround is not checked by the model,
-the budget figures of the FPGA are not from a data sheet, snapshots with
-the snapshot source of the front end have not run through the ring in the
-top-level testbench, the ring's unit timing has no slack beyond its
-clocks, and the whole design with the rings has not been placed and
-routed.
+the budget figures of the FPGA are not from a data sheet, the ring's unit
+timing has no slack beyond its clocks, the other top-level cases and
+``make test`` as a whole were not run on the last commit, and the whole
+design with the rings has not been placed and routed.
