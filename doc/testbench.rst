@@ -554,18 +554,40 @@ cases 130 to 350 s on a quieter machine earlier the same day.
 
 The long cases are recorded in ``runs/long-run-1.md``.
 
-The coverage build (``make coverage-top``, the 12 short cases of commit
-023710d, before ``reset_proc_paused`` and ``reset_link_paused``) reached
-2,145 of 2,306 line and branch points in ``rtl/`` (93.0 %), every file
-included. Verilator puts line points only on procedural code, so
-``courante_top.sv`` (18 points) and ``link_engine.sv`` (9 points) are
-counted by their reset stages and stage registers, and their port wiring
-and continuous assignments are measured by ``make coverage-toggle``. The
-lowest files are ``register_extension.sv`` (66.7 %, no extension unit
-answers yet) and ``register_file.sv`` (78.8 %). In ``link_count_cross.sv``
-(87.5 %) and ``link_counters.sv`` (88.3 %) the source reset and the restart
-of a receive count are no longer reached, because every count now runs
-from power-up.
+The coverage figure comes from the coverage build of commit 86f9113, which
+holds the record ring, the clock monitors, synchronization and the modes.
+``make coverage-top`` runs every short case and every unit case of
+"Top-level cases of synchronization, the record ring, modes and clock
+monitors". On this loaded machine that run was cut short after 3 of its
+cases, and these 14 were then run on the same build (``run.py --coverage
+--no-build``): ``checks``, ``normal``, ``pause``, ``reset_proc``,
+``reset_ref``, ``link_stop``, ``reset_link_paused``, ``calibration``,
+``snapshot``, ``histograms``, ``clocks``, ``sync_lost``, ``ring_loss`` and
+``rejoin``. ``coverage.py`` over the 17 runs found 3,344 of 3,616 line and
+branch points in ``rtl/`` hit (92.5 %), every file included. Verilator puts
+line points only on procedural code, so ``courante_top.sv`` (18 of 18) and
+``link_engine.sv`` (9 of 9) are counted by their reset stages and stage
+registers. Their port wiring and continuous assignments are left to
+``make coverage-toggle``, which has not been run. The lowest files are
+``mode_registers.sv`` (77.9 %), ``snapshot_source.sv`` (72.6 %),
+``sdram_ring_port.sv`` (75.4 %) and ``register_file.sv`` (82.9 %). In
+``link_counters.sv`` (88.3 %) and ``link_count_cross.sv`` the source reset
+and the restart of a receive count are no longer reached, because every
+count now runs from power-up.
+
+In that coverage run every listed case passed except ``clocks``, whose
+``clock_count`` failed (one CLOCK_COUNT of 3,969 where 4,129 was expected
+after the PHY clock stop). Of the three cases of the cut run,
+``replay_count_at_sdram_read`` failed ``record_match``, ``replay_frame``
+and ``output_drops`` (timestamps one tick from the model's),
+``replay_count_at_framing`` failed ``frames_sent`` and ``unsync_latency``,
+and ``replay_records_before_response`` failed its response and replay
+checks. These unit cases are not part of ``make test-top``. On the same
+build ``normal``, ``pause``, ``reset_proc``, ``reset_ref``, ``link_stop``
+and ``reset_link_paused`` kept the identity with the record ring in place
+(``link_stop``: DROPS_OUTPUT 22 and 34, equal to the records that did not
+arrive, because the clock monitor holds link_clk for 66 us after the PHY
+clock returns).
 
 
 What is not covered

@@ -67,11 +67,11 @@ checkout if you want results to survive a fresh clone.
 
 ## Status
 
-Each figure names the record or document that made it. The short
-testbench cases come from a CI run on commit 4c8ed80, the long run from
-commit b562888 with the RTL of 4c8ed80, and the coverage from commit
-023710d, whose RTL differs from 4c8ed80 only in the adder of the
-counter backlog. The full-size place and route figures come from the
+Each figure names the record or document that made it. The 14 short
+testbench cases and the CI time come from a CI run on commit 4c8ed80 and
+the long run from commit b562888 with the RTL of 4c8ed80, both before the
+record ring, the clock monitors, synchronization and the modes were
+merged. The coverage comes from commit 86f9113, which holds them. The full-size place and route figures come from the
 netlist of commit aafac20, whose RTL is older than the accounting, the
 capture output pacing and the array pipelining of this commit.
 
@@ -91,7 +91,7 @@ capture output pacing and the array pipelining of this commit.
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
+| RTL line and branch coverage of the top-level testbench, 90 % | 92.5 % over every file of `rtl/`, 17 runs on commit 86f9113 | doc/testbench.rst |
 
 ### Known issues
 
@@ -134,6 +134,9 @@ Misses:
   if more than 255 of one kind arrive while link_clk is stopped.
 * The top-level testbench resets one domain alone through testbench-only
   hooks on the reset requests (doc/testbench.rst).
+* The toggle coverage of `courante_top` and `link_engine`, whose wiring
+  line coverage does not instrument, has not been measured
+  (`make coverage-toggle`).
 * Snapshot frames leave the snapshot ring malformed. In a top-level
   simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
   the outbound stage as 1,048 bytes with the right header and number, but
