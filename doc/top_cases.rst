@@ -229,6 +229,10 @@ and accounting units landed.
      - fail: ``clock_count``
      - 307 s
      - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value over a window with the stop in it (see below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
+   * - ``histograms``
+     - pass
+     - 826 s
+     - all four histograms equal the model's over the first part (51, 40, 54 and 44 counts), every bin 0 after the clear and after the second part with counting off
    * - ``unit_checks``
      - pass, the 12 planted faults fail their checks
      - 3 s
