@@ -137,11 +137,11 @@ frame of its own.
    * - ``reference lost``, ``reference returns``
      - stop and restart the reference. After the return the bench waits until STATUS shows the reference present and both ADCs aligned, or for 1.5 ms while the link is paused, because nothing is answered then
    * - ``send``
-     - an empty request with the case's host tag and the next sequence number, without waiting for its response
+     - an empty request with the case's host tag and the next sequence number, without waiting for its response, then 20 us while the link is paused so that the module has taken it
    * - ``lose_frame``
      - discard the next record frame in the receiver, and take its records out of the expected stream. The step is moved ahead of the trigger before it, because that trigger's first frame can be on the wire before the step ends
    * - ``expect frame``, ``expect response``
-     - the next logged frame (record frames, and responses that carry a case's tag) must be that record frame with that running count, or a response
+     - the next logged frame (record frames, and responses that carry a case's tag) must be that record frame with that running count, or a response. One record frame may go ahead of the response, because the bench's own counter read before the pause makes the frame before it a response ("Protocol models", section "Outbound record path", rule "Register responses")
    * - ``expect drops``
      - DROPS_OUTPUT of block A must have grown by that number in this iteration
    * - ``expect balance``
@@ -149,9 +149,10 @@ frame of its own.
    * - ``sweep cycles=A..B``
      - the case runs three times, with a delay of ``A``, the middle and ``B`` link_clk cycles before the next step, and each run is judged on its own counts
 
-After a reference loss the module is unsynchronized until it rejoins, and
-the replay does not rejoin. Records born from the loss on are therefore
-compared without the flag and the timestamp. The ``config ring_frames``
+After a reference loss the module is unsynchronized until it rejoins. The
+replay rejoins through RESYNC before the next pulse, at a marker period of
+20,000 ticks, so that the identical pulses can still be told apart by their
+timestamps. The ``config ring_frames``
 line is not applied. The cases then run on the ring of the design's own
 size, which none of the eight fills. A top-level bench cannot place a step
 on an exact cycle, so the sweep only samples the cycles that the model
