@@ -113,7 +113,9 @@ thus written ``G (k + 1) + r + L`` cycles after the layer starts its frame,
 with a write latency ``L`` of 14 cycles (18 in layer 2). The eight lanes of
 a layer 2 row sit in DSP cells that can lie far apart, so each product is
 registered next to its own DSP before the adder tree, which costs layer 2
-one cycle of write latency and no cycle of event latency.
+one cycle of write latency and no cycle of event latency. Each row also
+takes its own registered copy of the group start that clears its
+accumulator.
 
 Activations pass between the layers in ping-pong buffers. A layer writes the
 half of its own frame parity and reads the other half.
@@ -468,15 +470,15 @@ FREQ=167``) reaches these figures, recorded in ``runs/ooc-units.md``:
      - link_clk Fmax
      - Worst proc_clk path
    * - 1
-     - 180.9 MHz
-     - 257.7 MHz
-     - layer 3 control word to a row accumulator, 5.53 ns
+     - 182.5 MHz
+     - 276.1 MHz
+     - weight EBR to the register next to it, 5.48 ns
    * - 2
-     - 184.8 MHz
-     - 283.0 MHz
-     - weight EBR to the register next to it, 5.41 ns
+     - 174.3 MHz
+     - 294.0 MHz
+     - layer 2 bias EBR to its register 17 rows away, 5.74 ns
 
-It uses 11,062 flip-flops (7,188 before), 3,264 LUT4 and 1,103 CCU2C, and
+It uses 11,085 flip-flops (7,188 before), 3,264 LUT4 and 1,103 CCU2C, and
 the same memories and multipliers.
 
 The energy stage alone, on seed 1 with the same settings, reaches 203.6 MHz

@@ -260,9 +260,15 @@ module nn_layer #(
       end
     end
 
+    // Give each row its own copy of the group start, next to its
+    // accumulator, because the rows spread with their DSP cells
+    logic first;
+
+    (* keep *) always_ff @(posedge clk)
+      first <= control[ACC_STAGE-2].first;
+
     always_ff @(posedge clk)
-      accumulator[row] <= (control[ACC_STAGE-1].first ? 32'sd0 : accumulator[row])
-                          + 32'($signed(tree[TREE_LEVELS][0]));
+      accumulator[row] <= (first ? 32'sd0 : accumulator[row]) + 32'($signed(tree[TREE_LEVELS][0]));
   end
 
   // Serialize the finished sums of a group, output j = group * ROWS + row.

@@ -80,7 +80,7 @@ not been repeated.
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz, with its pipelined input, write ports, activations and products | 180.9 and 184.8 MHz on two seeds | runs/ooc-units.md |
+| Network array alone at 167 MHz, with its pipelined input, write ports, activations and products | 182.5 and 174.3 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 
 ### Known issues

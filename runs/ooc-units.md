@@ -64,6 +64,10 @@ the first runs above, made on bbb8930, whose array RTL is that of 0b44fd1.
 | nn_array | proc_clk | 167 | 2 | 178.7 | 184.8 (product register) |
 | nn_array | link_clk | 167 | 1 | 243.9 | 301.2 (ce1c47f), 257.7 (product register) |
 | nn_array | link_clk | 167 | 2 | 246.7 | 283.0 (product register) |
+| nn_array | proc_clk | 167 | 1 | 185.8 | 182.5 (row copies of the group start) |
+| nn_array | proc_clk | 167 | 2 | 178.7 | 174.3 (row copies of the group start) |
+| nn_array | link_clk | 167 | 1 | 243.9 | 276.1 (row copies of the group start) |
+| nn_array | link_clk | 167 | 2 | 246.7 | 294.0 (row copies of the group start) |
 | block_prepare | proc_clk | 167 | 1 | 167.6 | 173.1 (ceb2260) |
 | block_prepare | proc_clk | 167 | 4 | 178.8 | 177.2 (ceb2260) |
 | adc_capture | sclk | 200 | 1 | 173.0 miss | 219.7 (54e9ac3) |
@@ -92,7 +96,12 @@ its DSP at (18,10) to its row's adder tree at (56,11), 3.70 ns of wire. Each
 layer 2 product now passes a register next to its DSP first (the commit
 that adds this line, "product register" in the table). With it the worst
 path on seed 1 is the layer 3 control word into a row accumulator (5.53 ns).
-The ce1c47f run on seed 2 was stopped for the core budget.
+The ce1c47f run on seed 2 was stopped for the core budget. Each row then
+took its own copy of the group start (the last commit of this series, "row
+copies" in the table). The worst paths of both seeds are now EBR outputs
+into their first registers: a weight EBR on seed 1 (5.48 ns) and the
+layer 2 bias EBR into a register 17 rows away on seed 2 (5.74 ns), which is
+why seed 2 fell from 184.8 to 174.3 MHz.
 
 Capture's gearing logic before the change was limited by the loop from the
 FIFO full flag through `write_ready` and the write term back into the full
