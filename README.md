@@ -62,11 +62,10 @@ Each figure names the record or document that made it. The testbench and
 coverage figures come from runs on commit 8bc9669, and the full-size place
 and route figures from the netlist of commit aafac20. The RTL has since been
 pipelined for timing (array input, weight writes, activations, capture FIFO,
-settings and counters). With the RTL of commit ceb2260, which later
-commits change only in comments, the five short top-level cases pass again
-(the `normal` case with 173 records exact, none missing, and at most
-21.0 us of latency), but coverage, the long run and the full-size runs have
-not been repeated.
+settings, counters and map writes). With the RTL of commit 21a34db the
+five short top-level cases pass again (the `normal` case with 173 records
+exact, none missing, and at most 21.0 us of latency), but coverage, the long
+run and the full-size runs with a floorplan have not been repeated.
 
 ### Met
 
