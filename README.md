@@ -75,6 +75,14 @@ record ring, the clock monitors, synchronization and the modes were
 merged. The coverage comes from commit 86f9113, which holds them. The full-size place and route figures come from the
 netlist of commit aafac20, whose RTL is older than the accounting, the
 capture output pacing and the array pipelining of this commit.
+Each figure names the record or document that made it. The testbench and
+coverage figures come from runs on commit 8bc9669, and the full-size place
+and route figures from the netlist of commit aafac20. The RTL has since been
+pipelined for timing (array input, weight writes, activations, capture FIFO,
+settings, counters and map writes). With the RTL of commit 21a34db the
+five short top-level cases pass again (the `normal` case with 173 records
+exact, none missing, and at most 21.0 us of latency), but coverage, the long
+run and the full-size runs with a floorplan have not been repeated.
 
 ### Met
 
@@ -93,7 +101,7 @@ capture output pacing and the array pipelining of this commit.
 | Admitted events wait at most 37 event intervals in overload | 61.57 us longest wait | runs/rate-model.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Network array alone at 167 MHz, with its pipelined input, write ports, activations and products | 180.9 and 184.8 MHz on two seeds | runs/ooc-units.md |
+| Network array alone at 167 MHz, with its pipelined input, write ports, activations and products | 182.5 and 174.3 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
 | Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.5 % over every file of `rtl/`, 17 runs on commit 86f9113 | doc/testbench.rst |
