@@ -6,7 +6,10 @@ out=${2:?output folder}
 seed=${3:-1}
 mkdir -p "$out"
 
-# Further nextpnr options for a trial, recorded in the run record
+# Further nextpnr options and another floorplan for a trial, recorded in
+# the run record
+floorplan=${FLOORPLAN:-flow/floorplan.py}
+echo "pnr: floorplan $floorplan"
 if [ -n "${PNR_OPTIONS:-}" ]; then
   echo "pnr: extra options $PNR_OPTIONS"
 fi
@@ -29,12 +32,12 @@ PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --spe
   --json "$netlist" --lpf constraints/courante.lpf \
   --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
   ${PNR_OPTIONS:-} \
-  --pre-place flow/floorplan.py --pre-route scripts/placement_dump.py \
+  --pre-place "$floorplan" --pre-route scripts/placement_dump.py \
   --textcfg "$out/courante.config" --report "$out/report.json" \
   --log "$out/nextpnr.log" -q || status=$?
 
 echo "pnr: placement picture"
-python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png" --regions flow/floorplan.py || status=1
+python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png" --regions "$floorplan" || status=1
 
 echo "pnr: clocks and crossings"
 python3 scripts/clock_report.py "$out/report.json" "$out/nextpnr.log" \
