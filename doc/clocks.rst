@@ -384,14 +384,15 @@ Crossings reported by nextpnr
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below lists every pair of unrelated clocks for which nextpnr
-reported a path in full-size run 5, seed 2 (netlist of commit b3af0e6),
+reported a path in full-size run 7, seed 4 (netlist of commit 97e2b73),
 with the data path delay of the worst path, the bound that
 ``scripts/clock_report.py`` applies, the endpoint of that path and the row
 of ``flow/crossings.csv`` that it matched. ``<async>`` stands for a pin.
 rx_clk appears under its pin name ``rgmii_rxc``. The PLL-only clocks
 sdram_clk and link_txc drive only I/O cells and have no paths. Every
-reported path stayed below its bound, the closest being proc_clk to osc_clk
-(7.27 of 8.00 ns, a reset assertion into the capture sequencer).
+reported path stayed below its bound, the closest being link_clk to rx_clk
+(6.15 of 8.00 ns, the asynchronous set of the descriptor FIFO's write-side
+reset).
 
 .. list-table::
    :header-rows: 1
@@ -404,100 +405,100 @@ reported path stayed below its bound, the closest being proc_clk to osc_clk
      - Entered by
    * - chain[0].capture.sclk
      - <async>
-     - 1.54
+     - 2.12
      - 6.67
-     - ``pin adc_a_spi_cs_n``
+     - ``pin adc_a_spi_sclk``
      - ADC SPI outputs, registered in the gearing domain
    * - chain[0].capture.sclk
      - osc_clk
-     - 4.86
+     - 0.94
      - 6.67
      - ``chain[0].capture.sequencer.request_sync.chain``
      - sync_bit of the training requests and results, levels held until answered
    * - chain[0].capture.sclk
      - proc_clk
-     - 4.74
+     - 1.40
      - 6.67
-     - ``chain[0].capture.sclk_status_sync.chain``
-     - sync_bit of alignment status levels
+     - ``chain[0].capture.proc_capture_sync.chain``
+     - reset_sync of the capture reset into ref_clk and proc_clk
    * - chain[0].capture.sclk
      - ref_clk
-     - 2.01
+     - 1.20
      - 6.67
-     - ``chain[0].capture.ref_side_rst_LUT4_Z_C``
-     - last stage of the same reset_sync, named after the capture reset it drives
+     - ``chain[0].capture.tag.mark_sync.chain``
+     - sync_bit of the frame mark toggle
    * - chain[1].capture.sclk
      - <async>
-     - 1.55
+     - 1.60
      - 6.67
-     - ``pin adc_b_spi_cs_n``
+     - ``pin adc_b_spi_sclk``
      - ADC SPI outputs, registered in the gearing domain
    * - chain[1].capture.sclk
      - osc_clk
-     - 1.02
+     - 1.57
      - 6.67
      - ``chain[1].capture.sequencer.request_sync.chain``
      - sync_bit of the training requests and results, levels held until answered
    * - chain[1].capture.sclk
      - proc_clk
-     - 1.22
+     - 1.19
      - 6.67
-     - ``chain[1].capture.proc_capture_sync.chain``
-     - reset_sync of the capture reset into ref_clk and proc_clk
+     - ``chain[1].capture.vectors.write_gray_chain``
+     - gray write pointer of the sample cdc_fifo
    * - chain[1].capture.sclk
      - ref_clk
-     - 2.42
+     - 1.13
      - 6.67
-     - ``chain[1].capture.ref_capture_sync.chain``
-     - reset_sync of the capture reset into ref_clk and proc_clk
+     - ``chain[1].capture.ref_side_rst_LUT4_Z_C``
+     - last stage of the same reset_sync, named after the capture reset it drives
    * - link_clk
      - proc_clk
-     - 3.42
+     - 3.61
      - 8.00
      - ``link.registers.proc_join.chain``
      - reset_sync that holds the proc_clk side of the register file with link_rst
    * - link_clk
      - rgmii_rxc
-     - 3.37
+     - 6.15
      - 8.00
-     - ``link.receiver.rx_join.chain``
-     - reset_sync that holds the receiver with link_rst
+     - ``link.receiver.descriptors.write_rst``
+     - gray read pointer of the receive descriptor cdc_fifo, and the asynchronous set of its write-side reset
    * - osc_clk
      - <async>
-     - 2.62
+     - 2.95
      - 16.13
      - ``pin phy_reset_n``
      - PHY reset output
    * - osc_clk
      - chain[0].capture.sclk
-     - 2.53
+     - 3.95
      - 6.67
      - ``iologic adc_a_data_p``
      - the same IDDRX2F resets as nextpnr names them, after the lane pins
    * - osc_clk
      - chain[1].capture.sclk
-     - 1.93
+     - 2.65
      - 6.67
      - ``iologic adc_b_data_p``
      - the same IDDRX2F resets as nextpnr names them, after the lane pins
    * - osc_clk
      - link_clk
-     - 2.66
+     - 2.71
      - 8.00
      - ``link.registers.status_sync.chain``
      - sync_bit of the PLL lock levels
    * - osc_clk
      - proc_clk
-     - 2.69
+     - 1.76
      - 8.00
-     - ``chain[0].capture.proc_rst``
-     - last stage of the ref_clk or proc_clk reset_sync, named after the capture input it drives
+     - ``clocks.proc_reset_sync.chain``
+     - reset_sync of the domain, asserted at once, released after three edges
    * - osc_clk
      - ref_clk
-     - 2.50
+     - 1.39
      - 10.00
-     - ``chain[0].capture.ref_rst``
-     - last stage of the ref_clk or proc_clk reset_sync, named after the capture input it drives
+     - ``clocks.ref_reset_sync.chain``
+     - reset_sync of the domain, asserted at once, released after three edges
    * - osc_clk
      - rgmii_rxc
      - 1.15
@@ -506,33 +507,33 @@ reported path stayed below its bound, the closest being proc_clk to osc_clk
      - reset_sync of the domain, asserted at once, released after three edges
    * - proc_clk
      - chain[0].capture.sclk
-     - 1.36
+     - 1.41
      - 6.67
      - ``chain[0].capture.vectors.read_gray_chain``
      - gray read pointer of the sample cdc_fifo
    * - proc_clk
      - chain[1].capture.sclk
-     - 1.11
+     - 1.20
      - 6.67
      - ``chain[1].capture.vectors.read_gray_chain``
      - gray read pointer of the sample cdc_fifo
    * - proc_clk
      - link_clk
-     - 6.05
+     - 4.02
      - 8.00
-     - ``link.registers.link_join.chain``
-     - reset_sync that holds the link_clk side of the register file with proc_rst
+     - ``link.registers.counters.block_events[1].event_count[8].crossing.reset_sync.chain``
+     - sync_bit of the counter source reset in link_count_cross
    * - proc_clk
      - osc_clk
-     - 7.27
+     - 3.72
      - 8.00
-     - ``chain[1].capture.sequencer.ref_hold_sync.chain_TRELLIS_FF_DI_Q``
+     - ``chain[1].capture.sequencer.proc_hold_sync.chain``
      - reset_sync that reports a held ref_clk or proc_clk domain to the sequencer
    * - proc_clk
      - ref_clk
-     - 3.87
+     - 3.77
      - 8.00
-     - ``chain[0].capture.tag.tag_base``
+     - ``chain[1].capture.tag.tag_base``
      - latency setting from the settings copy, used unsynchronized when the first frame mark arrives
    * - ref_clk
      - link_clk
@@ -542,19 +543,19 @@ reported path stayed below its bound, the closest being proc_clk to osc_clk
      - sync_bit of the unsynchronized flag
    * - ref_clk
      - osc_clk
-     - 5.33
+     - 4.16
      - 10.00
-     - ``chain[1].capture.sequencer.ref_hold_sync.chain_TRELLIS_FF_DI``
+     - ``chain[1].capture.sequencer.ref_hold_sync.chain``
      - reset_sync that reports a held ref_clk domain to the sequencer
    * - ref_clk
      - proc_clk
-     - 5.68
+     - 2.04
      - 8.00
-     - ``chain[0].capture.out.tag_sync.chain``
-     - sync_bit of tag_valid, which qualifies tag_base
+     - ``chain[0].capture.out.next_tag``
+     - tag_base, held from before tag_valid rises until the next capture reset
    * - rgmii_rxc
      - link_clk
-     - 2.23
+     - 2.02
      - 8.00
      - ``link.receiver.event_count[2].crossing.reset_sync.chain``
      - sync_bit of the counter source reset in link_count_cross
