@@ -61,7 +61,8 @@ checkout if you want results to survive a fresh clone.
 
 Each figure names the record or document that made it. The testbench and
 coverage figures come from runs on commit 8bc9669, and the full-size place
-and route figures from the netlist of commit aafac20. The RTL has since been
+and route figures from the netlist of commit 97e2b73 (runs/full-run-7.md),
+whose RTL later commits change only in comments. The RTL has since been
 pipelined for timing (array input, weight writes, activations, capture FIFO,
 settings and counters). With the RTL of commit ceb2260, which later
 commits change only in comments, the five short top-level cases pass again
@@ -83,17 +84,31 @@ not been repeated.
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
+| ADC gearing clocks, ref_clk, rgmii_rxc and osc_clk meet their targets at full size | 160.1, 172.0, 131.1, 185.8 and 97.4 MHz on one seed | runs/full-run-7.md |
+| No hold violation after routing | no hold line on any routed seed of runs 4, 5 and 7 | runs/full-run-7.md |
+| Every clock crossing of the netlist named with what it enters | 2,513 endpoint bits in 102 groups, 64 table rows, checked in CI | doc/clocks.rst |
 
 ### Known issues
 
 Misses:
 
-* Timing is not closed at full size. Over three static-placer seeds and one
-  HeAP seed of the same netlist the best proc_clk was 98.6 MHz and the best
-  link_clk 110.4 MHz against 125, and the ADC gearing clocks reached 142 to
-  167 MHz against 150 on different seeds (runs/full-run-2.md). The worst
-  paths join parts of one unit that the placer put far apart. No bitstream
-  has been packed from a run that meets timing.
+* Timing is not closed at full size. The best run so far, seed 4 of
+  run 7, meets both ADC gearing clocks (160.1 and 172.0 MHz against 150),
+  ref_clk (131.1 against 100), rgmii_rxc and osc_clk, with no hold
+  violation, but reaches proc_clk 112.7 MHz and link_clk 108.5 MHz against
+  125 (runs/full-run-7.md). proc_clk is limited by the gain multiplier of
+  the normalization, which uses neither its input nor its output registers
+  and sits 25 rows from its registers, and link_clk by the link reset,
+  which drives the register file's held settings spread over the die. Both
+  need RTL changes (registers inside the MULT18X18D, reset copies or no
+  reset on the held settings). No bitstream has been packed from a run that
+  meets timing. The floorplan, the placer and the causes of each run are in
+  doc/floorplan.rst and runs/full-run-3.md to runs/full-run-7.md.
+* Full-size runs take 50 to 70 minutes on the shared machine (HeAP, then
+  about as long in nextpnr's annealing refinement, then router2), so fewer
+  than four seeds were routed per run. A small placement region inside the
+  block regions stalled the refinement on three of four seeds
+  (runs/full-run-6.md).
 * Hold is checked by nextpnr-ecp5 0.11.1. A planted short path between a
   clock and its copy through eight LUTs (`tests/cases/timing/hold_probe.sv`,
   run by `scripts/timing_cases.sh`) makes it print `1 Hold/min time
@@ -105,8 +120,8 @@ Misses:
 * Capture's gearing logic alone reaches 219.7 MHz on seed 1 and 199.5 MHz
   on seed 2 against its 200 MHz unit target (runs/ooc-units.md).
 * The pipelined RTL (input credit, staged weight writes, activation tree,
-  capture write register, settings and counter stages) has been timed only
-  unit by unit, not yet placed and routed at full size.
+  capture write register, settings and counter stages) was placed and
+  routed at full size in runs 5 to 7, on one to two seeds each.
 * The top-level testbench commits no weight set. The unit bench that joins
   the register file and one array covers the in-use guard, but not the hold
   of a commit after weight writes, which no case can make fail.
