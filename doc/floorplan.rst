@@ -76,9 +76,9 @@ site. The dividing line at x 60 gives each block two of the four centre
 columns and 78 multiplier sites, which covers block B's need as the plan
 allows.
 
-The counts below are those that ``flow/floorplan.py`` prints in every run
-(here full-size run 4). COMB counts LUT4 and carry halves, and FF counts
-flip-flops. Each COMB site and each FF site is half a slice.
+The counts below are those that ``flow/floorplan.py`` printed in full-size
+run 8 (netlist of commit 97e2b73). COMB counts LUT4 and carry halves, and FF
+counts flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +91,23 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,602 of 3,872 (41 %)
-     - 1,696 of 3,872 (44 %)
+     - 1,622 of 3,872 (42 %)
+     - 1,766 of 3,872 (46 %)
    * - block_a
      - 65 of 78 (83 %)
      - 25 of 104 (24 %)
-     - 15,525 of 32,640 (48 %)
-     - 14,108 of 32,640 (43 %)
+     - 15,467 of 32,640 (47 %)
+     - 16,720 of 32,640 (51 %)
    * - block_b
      - 65 of 78 (83 %)
      - 25 of 104 (24 %)
-     - 15,525 of 35,360 (44 %)
-     - 14,158 of 35,360 (40 %)
+     - 15,445 of 35,360 (44 %)
+     - 16,770 of 35,360 (47 %)
    * - capture_b
      - none
      - none
-     - 1,597 of 4,224 (38 %)
-     - 1,729 of 4,224 (41 %)
+     - 1,629 of 4,224 (39 %)
+     - 1,772 of 4,224 (42 %)
 
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``).
