@@ -52,8 +52,8 @@ A small region for the link reset synchronizer inside the block rectangles
 was tried in runs 6 and 7. Three of the four seeds that had it stopped
 making progress in the annealing refinement that follows HeAP, whose search
 for a new site loops until it finds one inside the cell's region, and none
-of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The link reset is therefore left
-to the RTL.
+of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The
+link reset is therefore left to the RTL.
 
 
 Sites and demand
@@ -156,8 +156,9 @@ the nextpnr sources, read, not run here). Only its strict legaliser tests the
 region of a cell, and it searches outwards from the position that the
 solver chose, with a radius that grows by one tile every ten tries. A cell
 whose solver position lies far outside its region therefore needs thousands
-of tries and rips up other cells on the way, which is how the static placer
-stalled with a region on a small test before. HeAP clamps every solved
+of tries and rips up other cells on the way. This explains the stall that an
+earlier trial saw with a region on a small test (runs/full-run-1.md), but the
+static placer was not run with these regions. HeAP clamps every solved
 position to the bounding box of the cell's region and picks its legalisation
 candidates inside it (``common/place/placer_heap.cc``).
 
