@@ -8,8 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-# Clock pin of each sequential input and output; None marks a port that
-# the cell passes on combinationally
+# Clock pin of each sequential input and output; None marks a port that no
+# clock times (a pin input)
 SEQUENTIAL = {
     "TRELLIS_FF": {"DI": "CLK", "CE": "CLK", "LSR": "CLK", "Q": "CLK"},
     "IDDRX1F": {"D": None, "RST": "SCLK", "Q0": "SCLK", "Q1": "SCLK"},
@@ -44,10 +44,21 @@ def port_clock(cell_type, port, parameters):
             return "CLKB" if reads else "CLKA"
         return f"CLK{side[2]}"
     if cell_type == "MULT18X18D":
-        if port in ("CLK0", "CLK1", "CLK2", "CLK3"):
+        if port in ("CLK0", "CLK1", "CLK2", "CLK3") or unregistered(parameters):
             return None
-        return parameters.get("REG_INPUTA_CLK", "NONE").replace("NONE", "CLK0")
+        return "CLK0"
     return None
+
+
+def unregistered(parameters):
+    """Whether a multiplier uses none of its registers."""
+    return all(parameters.get(f"REG_{stage}_CLK", "NONE") == "NONE"
+               for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT"))
+
+
+def combinational(cell):
+    """Whether a cell passes its inputs to its outputs without a register."""
+    return cell["type"] in COMBINATIONAL or (cell["type"] == "MULT18X18D" and unregistered(cell["parameters"]))
 
 
 def integer(value):
@@ -160,7 +171,7 @@ def main():
         for name, port in sinks[bit]:
             cell = cells[name]
             kind = cell["type"]
-            if kind not in COMBINATIONAL or (kind == "TRELLIS_DPR16X4" and port != "RAD"):
+            if not combinational(cell) or (kind == "TRELLIS_DPR16X4" and port != "RAD"):
                 continue
             for out_port, bits in cell["connections"].items():
                 if cell["port_directions"].get(out_port) != "output":
