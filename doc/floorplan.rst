@@ -52,8 +52,8 @@ A small region for the link reset synchronizer inside the block rectangles
 was tried in runs 6 and 7. Three of the four seeds that had it stopped
 making progress in the annealing refinement that follows HeAP, whose search
 for a new site loops until it finds one inside the cell's region, and none
-of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The link reset is therefore left
-to the RTL.
+of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The
+link reset is therefore left to the RTL.
 
 
 Sites and demand
@@ -76,9 +76,9 @@ site. The dividing line at x 60 gives each block two of the four centre
 columns and 78 multiplier sites, which covers block B's need as the plan
 allows.
 
-The counts below are those that ``flow/floorplan.py`` prints in every run
-(here full-size run 4). COMB counts LUT4 and carry halves, and FF counts
-flip-flops. Each COMB site and each FF site is half a slice.
+The counts below are those that ``flow/floorplan.py`` printed in full-size
+run 8 (netlist of commit 97e2b73). COMB counts LUT4 and carry halves, and FF
+counts flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +91,23 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,602 of 3,872 (41 %)
-     - 1,696 of 3,872 (44 %)
+     - 1,622 of 3,872 (42 %)
+     - 1,766 of 3,872 (46 %)
    * - block_a
      - 65 of 78 (83 %)
      - 25 of 104 (24 %)
-     - 15,525 of 32,640 (48 %)
-     - 14,108 of 32,640 (43 %)
+     - 15,467 of 32,640 (47 %)
+     - 16,720 of 32,640 (51 %)
    * - block_b
      - 65 of 78 (83 %)
      - 25 of 104 (24 %)
-     - 15,525 of 35,360 (44 %)
-     - 14,158 of 35,360 (40 %)
+     - 15,445 of 35,360 (44 %)
+     - 16,770 of 35,360 (47 %)
    * - capture_b
      - none
      - none
-     - 1,597 of 4,224 (38 %)
-     - 1,729 of 4,224 (41 %)
+     - 1,629 of 4,224 (39 %)
+     - 1,772 of 4,224 (42 %)
 
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``).
@@ -156,8 +156,9 @@ the nextpnr sources, read, not run here). Only its strict legaliser tests the
 region of a cell, and it searches outwards from the position that the
 solver chose, with a radius that grows by one tile every ten tries. A cell
 whose solver position lies far outside its region therefore needs thousands
-of tries and rips up other cells on the way, which is how the static placer
-stalled with a region on a small test before. HeAP clamps every solved
+of tries and rips up other cells on the way. This explains the stall that an
+earlier trial saw with a region on a small test (runs/full-run-1.md), but the
+static placer was not run with these regions. HeAP clamps every solved
 position to the bounding box of the cell's region and picks its legalisation
 candidates inside it (``common/place/placer_heap.cc``).
 
