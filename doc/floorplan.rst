@@ -51,9 +51,9 @@ cannot be legalised (runs/full-run-3.md has the four ways this failed).
 A small region for the link reset synchronizer inside the block rectangles
 was tried in runs 6 and 7. Three of the four seeds that had it stopped
 making progress in the annealing refinement that follows HeAP, whose search
-for a new site loops until it finds one inside the cell's region, and none
-of the four seeds of runs 4 and 5 without it did (runs/full-run-6.md). The
-link reset is therefore left to the RTL.
+for a new site loops until it finds one inside the cell's region. None of
+the four seeds of runs 4 and 5 and the three of run 8, all without it,
+stalled (runs/full-run-6.md). The link reset is therefore left to the RTL.
 
 
 Sites and demand

@@ -24,7 +24,9 @@ of the right type, inside the cell's region and not locked, in a window
 around the cell that shrinks as the refinement converges. The runs did not
 show which cell found no such site. The four seeds of runs 4 and 5, without
 the link reset region, did not stall, so the region was dropped in commit
-789ef21 and the link reset left to the RTL.
+789ef21 and the link reset left to the RTL. The three seeds of run 8, on the
+same netlist without the region, went through the refinement (more than 30
+iterations each) without stalling.
 
 ## Not checked
 
