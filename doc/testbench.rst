@@ -567,8 +567,14 @@ cases, and these 14 were then run on the same build (``run.py --coverage
 branch points in ``rtl/`` hit (92.5 %), every file included. Verilator puts
 line points only on procedural code, so ``courante_top.sv`` (18 of 18) and
 ``link_engine.sv`` (9 of 9) are counted by their reset stages and stage
-registers. Their port wiring and continuous assignments are left to
-``make coverage-toggle``, which has not been run. The lowest files are
+registers. Their port wiring and continuous assignments were measured with
+``make coverage-toggle`` on the same commit (cases ``normal``,
+``reset_proc`` and ``link_stop``, all passed): 4,229 of 8,702 signal bits
+of ``courante_top.sv`` (48.6 %) and 1,367 of 3,366 of ``link_engine.sv``
+(40.6 %) rose and fell. A toggle point is one bit of one signal, and the
+upper bits of timestamps, counters, addresses and record words never move
+in 250 us, so the figure shows which nets carry traffic and has no
+threshold. The lowest files are
 ``mode_registers.sv`` (77.9 %), ``snapshot_source.sv`` (72.6 %),
 ``sdram_ring_port.sv`` (75.4 %) and ``register_file.sv`` (82.9 %). In
 ``link_counters.sv`` (88.3 %) and ``link_count_cross.sv`` the source reset

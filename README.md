@@ -134,9 +134,9 @@ Misses:
   if more than 255 of one kind arrive while link_clk is stopped.
 * The top-level testbench resets one domain alone through testbench-only
   hooks on the reset requests (doc/testbench.rst).
-* The toggle coverage of `courante_top` and `link_engine`, whose wiring
-  line coverage does not instrument, has not been measured
-  (`make coverage-toggle`).
+* The wiring of `courante_top` and `link_engine`, which line coverage does
+  not instrument, was measured only by toggle coverage over three cases:
+  48.6 % and 40.6 % of their signal bits toggled (doc/testbench.rst).
 * Snapshot frames leave the snapshot ring malformed. In a top-level
   simulation with CONTROL 5 and SNAPSHOT_DIVIDER 24, every snapshot entered
   the outbound stage as 1,048 bytes with the right header and number, but
