@@ -243,6 +243,18 @@ and accounting units landed.
      - 594 s
      - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long``.
 
+The replayed protocol cases ran on commit db0a907 with three faults of the
+bench, so those results do not count. After the fixes (commit c4c9575) two of
+them ran on the build of ``make ring-long``, whose record ring has its full
+size. ``replay_count_at_framing`` passed in 653 s (the stored record became
+one output drop, the rejoined records were exact, and the frame discarded by
+the receiver left a gap of one in the running count).
+``replay_records_before_response`` failed, because a record frame went ahead
+of the response after the resume, which the rule allows when the frame
+before the pause was the bench's own counter response. The step now allows
+one record frame first (commit after c4c9575), and that has not been run. The
+other six replayed cases have not been run on the fixed bench.
+
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,
 as expected. On commit 89d1ac5 snapshot frames left the SDRAM ring with
