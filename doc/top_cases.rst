@@ -245,14 +245,14 @@ and accounting units landed.
 
 The replayed protocol cases ran on commit db0a907 with three faults of the
 bench, so those results do not count. After the fixes (commit c4c9575) two of
-them ran on the build of ``make ring-long``, whose record ring has its full
+them ran on the build of ``make ring-long`` at commit bc17017, whose record ring has its full
 size. ``replay_count_at_framing`` passed in 653 s (the stored record became
 one output drop, the rejoined records were exact, and the frame discarded by
 the receiver left a gap of one in the running count).
 ``replay_records_before_response`` failed, because a record frame went ahead
 of the response after the resume, which the rule allows when the frame
 before the pause was the bench's own counter response. The step now allows
-one record frame first (commit after c4c9575), and that has not been run. The
+one record frame first (commit e3fa1be), and that has not been run. The
 other six replayed cases have not been run on the fixed bench.
 
 The cases were also run on earlier states of the design. Before the
