@@ -229,7 +229,7 @@ and accounting units landed.
    * - ``clocks``
      - fail: ``clock_count``
      - 307 s
-     - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value over a window with the stop in it (see below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
+     - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value of a window with the stop in it, because the counts are taken over whole windows. The bench now reads 600 us after the restart, and that run passed (below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
    * - ``histograms``
      - pass
      - 826 s
@@ -241,7 +241,26 @@ and accounting units landed.
    * - ``ring_long``
      - not valid on this build
      - 594 s
-     - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long``.
+     - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long`` (below).
+
+``make ring-long`` and the fixed clock case ran on commit bc17017, whose
+design is that of c4c9575, with the record ring at its full size.
+
+.. list-table:: Build of make ring-long, commit bc17017
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``ring_long``, P = 1,000 us
+     - pass
+     - 641 s
+     - RING_PEAK 159 frames, no output drop, all 1,507 records exact and in time order. STATUS bit 8 cleared 307.9 us after the resume, which is 0.308 P, above the plan's 0.3 P but within the check's 20 us allowance for the 5 us polling. The 371 records born after that met 100 us, with a maximum of 23.2 us.
+   * - ``clocks``
+     - pass
+     - 367 s
+     - 600 us after the restart CLOCK_COUNT read 3304, 4129, 4129, 4129, 9910 and 9910, and CLOCK_LOSSES 1
 
 The replayed protocol cases ran on commit db0a907 with three faults of the
 bench, so those results do not count. After the fixes (commit c4c9575) two of
