@@ -281,15 +281,16 @@ payload byte 0 reading 0xA4 to 0xA6 instead of 0x03 and one frame of 1,957
 bytes, while the SDRAM model reported 7,082 timing violations. That is gone
 on c4c9575.
 
-Three faults of the bench were found by those runs and fixed: a marker's
-local time was taken one tick early, the replay pulses were timed a tick late
-when played between a reference edge and the tracker's count, and the
-histogram reads ran into the second part of the stream.
+Faults of the bench that those runs showed were fixed, among them a marker's
+local time taken one tick early, replay pulses timed a tick late when played
+between a reference edge and the tracker's count, a second rejoin stream
+with another correction map than the module held, and histogram reads that
+ran into the second part of the stream.
 
 After a reference loss the sample clock pin pulsed once, about 0.34 us after
-the reference returned and before the PLL lock and the ref_clk reset
-released it (``rejoin`` on commit adbabc6, before the clock monitor, and
-``replay_count_at_framing`` on commit db0a907). The bench therefore waits for
+the reference returned, while the regular clock started only 66 us later
+(``rejoin`` on commit adbabc6, before the clock monitor, and
+``replay_count_at_framing`` on commits db0a907 and bc17017). The bench therefore waits for
 the second edge. Whether the ADC may take that pulse as a conversion is not
 judged here.
 
