@@ -29,13 +29,13 @@ Serious findings
    * - R2
      - A missing sync marker stopped the timestamp counter. An idle block's watermark stopped with it, so the other block's records were never released.
      - Local time never stops. Tags, watermarks and merge order use it, and the timestamp is local time less an offset.
-     - The sync check bench (``tb/unit/sync``) runs local time on through missing and misplaced markers and checks the flag on every tick against the model. The top-level bench can stop the reference and send markers, but the case with sync lost in mid-traffic, one block idle, then zeroing and rejoining, is not written.
-     - unit test passes, top-level case not written
+     - The sync check bench (``tb/unit/sync``) runs local time on through missing and misplaced markers and checks the flag on every tick against the model. The top-level ``sync_lost`` case stops the markers in mid-traffic with block B idle, checks every record of block A for order, flag and latency, and rejoins through RESYNC ("Top-level cases of synchronization, the record ring, modes and clock monitors"). It does not zero again after the rejoin.
+     - unit test and top-level case pass
    * - R3
      - The zeroing pulse arrived at a late local time, so every timestamp kept that local time as an error.
      - The offset is latched at the zeroing pulse, and a module rejoins from a numbered marker whose global time the host writes.
-     - Time base unit test (a zeroing pulse at a known tick reads 0 there), every top-level case, which zeroes after alignment and compares every timestamp with the model, the sync register bench (after a misplaced marker a RESYNC sets the offset to the marker time less the global time, and later markers keep it synchronized), and a model test of a global time far above local time, which showed that the record timestamp must take the tag less the offset modulo 2**48. The top-level case with a reference loss and rejoining is not written.
-     - unit tests pass, top-level rejoin not written
+     - Time base unit test (a zeroing pulse at a known tick reads 0 there), every top-level case, which zeroes after alignment and compares every timestamp with the model, the sync register bench (after a misplaced marker a RESYNC sets the offset to the marker time less the global time, and later markers keep it synchronized), and a model test of a global time far above local time, which showed that the record timestamp must take the tag less the offset modulo 2**48. The top-level ``rejoin`` case loses the reference twice, refuses the RESYNC with status 3 and 4, rejoins from a numbered marker and checks a second stream with timestamps in global time. It zeroes about 1.1 ms after power-up only.
+     - unit tests and top-level case pass
    * - R4
      - A record's time is extrapolated back from its trigger tag, so a record of one block could leave after a younger record of the other block.
      - The fit is clamped to three samples, and every watermark is the oldest tag less six ticks.
@@ -44,13 +44,13 @@ Serious findings
    * - R5
      - A reference loss during a long pause dropped or replayed the SDRAM ring without counting its records.
      - The ring pointers and count live in link_clk, and a ref_clk reset empties the ring into the drop count.
-     - Outbound path model (Murphi, ``make model``) with a reference loss while records are stored. The SDRAM ring is not built.
-     - model passes, RTL not built
+     - Outbound path model (Murphi, ``make model``) with a reference loss while records are stored, and the top-level ``ring_loss`` case (ring emptied into DROPS_OUTPUT, identity held).
+     - model and top-level case pass
    * - R6
      - After a pause, records wait behind the stored backlog, so the 100 us bound cannot hold for records born during the drain.
      - The specification keeps time order and pause ride-through and states the bound for records born once the ring is empty.
-     - Pause run with drain time against 0.3 P. The SDRAM ring is not built, so there is no drain yet.
-     - not built
+     - ``make ring-long``: a pause of 1,000 us drained in 0.308 P, and records born after the ring was empty met 100 us (maximum 23.2 us). Longer pauses have not been run.
+     - passes, drain above 0.3 P by 8 us
    * - R7
      - After a restart of either end the sequence numbers disagree, every request is rejected, and a repeat could replay a response that does not exist.
      - A reject carries the expected number, and a reset marks the stored response invalid.
