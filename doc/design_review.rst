@@ -44,13 +44,13 @@ Serious findings
    * - R5
      - A reference loss during a long pause dropped or replayed the SDRAM ring without counting its records.
      - The ring pointers and count live in link_clk, and a ref_clk reset empties the ring into the drop count.
-     - Outbound path model (Murphi, ``make model``) with a reference loss while records are stored. The SDRAM ring is not built.
-     - model passes, RTL not built
+     - Outbound path model (Murphi, ``make model``) with a reference loss while records are stored, and the top-level ``ring_loss`` case (ring emptied into DROPS_OUTPUT, identity held).
+     - model and top-level case pass
    * - R6
      - After a pause, records wait behind the stored backlog, so the 100 us bound cannot hold for records born during the drain.
      - The specification keeps time order and pause ride-through and states the bound for records born once the ring is empty.
-     - Pause run with drain time against 0.3 P. The SDRAM ring is not built, so there is no drain yet.
-     - not built
+     - ``make ring-long``: a pause of 1,000 us drained in 0.308 P, and records born after the ring was empty met 100 us (maximum 23.2 us). Longer pauses have not been run.
+     - passes, drain above 0.3 P by 8 us
    * - R7
      - After a restart of either end the sequence numbers disagree, every request is rejected, and a repeat could replay a response that does not exist.
      - A reject carries the expected number, and a reset marks the stored response invalid.

@@ -229,7 +229,7 @@ and accounting units landed.
    * - ``clocks``
      - fail: ``clock_count``
      - 307 s
-     - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value over a window with the stop in it (see below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
+     - before the stop CLOCK_COUNT read 3303, 4129, 4129, 4130, 9910 and 9910 against 3303, 4129, 4129, 4129, 9910 and 9910. 300 us after the restart the link_clk count still read 3969, the value of a window with the stop in it, because the counts are taken over whole windows. The bench now reads 600 us after the restart, and that run passed (below). CLOCK_LOSSES grew by 1, the first frame after the outage had running count 0, and the 40 + 29 records lost were in DROPS_OUTPUT.
    * - ``histograms``
      - pass
      - 826 s
@@ -241,7 +241,38 @@ and accounting units landed.
    * - ``ring_long``
      - not valid on this build
      - 594 s
-     - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long``.
+     - the short build's ring holds 8 frames, so 377 + 341 records were dropped during the pause. The case now runs only with ``make ring-long`` (below).
+
+``make ring-long`` and the fixed clock case ran on commit bc17017, whose
+design is that of c4c9575, with the record ring at its full size.
+
+.. list-table:: Build of make ring-long, commit bc17017
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``ring_long``, P = 1,000 us
+     - pass
+     - 641 s
+     - RING_PEAK 159 frames, no output drop, all 1,507 records exact and in time order. STATUS bit 8 cleared 307.9 us after the resume, which is 0.308 P, above the plan's 0.3 P but within the check's 20 us allowance for the 5 us polling. The 371 records born after that met 100 us, with a maximum of 23.2 us.
+   * - ``clocks``
+     - pass
+     - 367 s
+     - 600 us after the restart CLOCK_COUNT read 3304, 4129, 4129, 4129, 9910 and 9910, and CLOCK_LOSSES 1
+
+The replayed protocol cases ran on commit db0a907 with three faults of the
+bench, so those results do not count. After the fixes (commit c4c9575) two of
+them ran on the build of ``make ring-long`` at commit bc17017, whose record ring has its full
+size. ``replay_count_at_framing`` passed in 653 s (the stored record became
+one output drop, the rejoined records were exact, and the frame discarded by
+the receiver left a gap of one in the running count).
+``replay_records_before_response`` failed, because a record frame went ahead
+of the response after the resume, which the rule allows when the frame
+before the pause was the bench's own counter response. The step now allows
+one record frame first (commit e3fa1be), and that has not been run. The
+other six replayed cases have not been run on the fixed bench.
 
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,
@@ -250,15 +281,16 @@ payload byte 0 reading 0xA4 to 0xA6 instead of 0x03 and one frame of 1,957
 bytes, while the SDRAM model reported 7,082 timing violations. That is gone
 on c4c9575.
 
-Three faults of the bench were found by those runs and fixed: a marker's
-local time was taken one tick early, the replay pulses were timed a tick late
-when played between a reference edge and the tracker's count, and the
-histogram reads ran into the second part of the stream.
+Faults of the bench that those runs showed were fixed, among them a marker's
+local time taken one tick early, replay pulses timed a tick late when played
+between a reference edge and the tracker's count, a second rejoin stream
+with another correction map than the module held, and histogram reads that
+ran into the second part of the stream.
 
 After a reference loss the sample clock pin pulsed once, about 0.34 us after
-the reference returned and before the PLL lock and the ref_clk reset
-released it (``rejoin`` on commit adbabc6, before the clock monitor, and
-``replay_count_at_framing`` on commit db0a907). The bench therefore waits for
+the reference returned, while the regular clock started only 66 us later
+(``rejoin`` on commit adbabc6, before the clock monitor, and
+``replay_count_at_framing`` on commits db0a907 and bc17017). The bench therefore waits for
 the second edge. Whether the ADC may take that pulse as a conversion is not
 judged here.
 
