@@ -61,8 +61,8 @@ checkout if you want results to survive a fresh clone.
 
 Each figure names the record or document that made it. The testbench and
 coverage figures come from runs on commit 8bc9669, and the full-size place
-and route figures from the netlist of commit 97e2b73 (runs/full-run-7.md),
-whose RTL later commits change only in comments. The RTL has since been
+and route figures from the netlist of commit 97e2b73 (runs/full-run-7.md and
+runs/full-run-8.md), whose RTL later commits change only in comments. The RTL has since been
 pipelined for timing (array input, weight writes, activations, capture FIFO,
 settings and counters). With the RTL of commit ceb2260, which later
 commits change only in comments, the five short top-level cases pass again
@@ -84,26 +84,30 @@ not been repeated.
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Network array alone at 167 MHz, with its pipelined input, write ports and activations | 185.0 and 179.2 MHz on two seeds | runs/ooc-units.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.9 % (without `courante_top` and `link_engine`) | doc/testbench.rst |
-| ADC gearing clocks, ref_clk, rgmii_rxc and osc_clk meet their targets at full size | 160.1, 172.0, 131.1, 185.8 and 97.4 MHz on one seed | runs/full-run-7.md |
-| No hold violation after routing | no hold line on any routed seed of runs 4, 5 and 7 | runs/full-run-7.md |
+| Every clock but proc_clk meets its target at full size | seed 2 of run 8: link_clk 128.2, ADC gearing 172.2 and 175.6, ref_clk 131.3, rgmii_rxc 154.1, osc_clk 89.1 MHz | runs/full-run-8.md |
+| No hold violation after routing | no hold line on any routed seed of runs 4, 5, 7 and 8 | runs/full-run-8.md |
 | Every clock crossing of the netlist named with what it enters | 2,513 endpoint bits in 102 groups, 64 table rows, checked in CI | doc/clocks.rst |
 
 ### Known issues
 
 Misses:
 
-* Timing is not closed at full size. The best run so far, seed 4 of
-  run 7, meets both ADC gearing clocks (160.1 and 172.0 MHz against 150),
-  ref_clk (131.1 against 100), rgmii_rxc and osc_clk, with no hold
-  violation, but reaches proc_clk 112.7 MHz and link_clk 108.5 MHz against
-  125 (runs/full-run-7.md). proc_clk is limited by the gain multiplier of
-  the normalization, which uses neither its input nor its output registers
-  and sits 25 rows from its registers, and link_clk by the link reset,
-  which drives the register file's held settings spread over the die. Both
-  need RTL changes (registers inside the MULT18X18D, reset copies or no
-  reset on the held settings). No bitstream has been packed from a run that
-  meets timing. The floorplan, the placer and the causes of each run are in
-  doc/floorplan.rst and runs/full-run-3.md to runs/full-run-7.md.
+* Timing is not closed at full size. The best run, seed 2 of run 8, meets
+  every clock but proc_clk, which reaches 114.2 MHz against 125, with no
+  hold violation (runs/full-run-8.md). Over the three seeds of run 8
+  proc_clk reached 90.8 to 114.2 MHz and link_clk 95.6 to 128.2 MHz. The
+  worst proc_clk path of every seed is trigger setting logic that Yosys
+  builds once and shares between the sixteen channel front ends, and the
+  next is the gain multiplier of the normalization, which uses neither its
+  input nor its output registers (runs/full-run-7.md). link_clk misses on
+  two seeds on the link reset, which drives the register file's held
+  settings spread over the die. All three need RTL changes: a registered
+  copy of the combined setting per channel, registers inside the
+  MULT18X18D, and reset copies or no reset on the held settings. Three
+  floorplan and placer attempts with their causes are in runs/full-run-4.md,
+  runs/full-run-7.md and runs/full-run-8.md, and doc/floorplan.rst has the
+  floorplan. No bitstream has been packed from a run that meets timing, and
+  the release rule of four reported seeds was not run.
 * Full-size runs take 50 to 70 minutes on the shared machine (HeAP, then
   about as long in nextpnr's annealing refinement, then router2), so fewer
   than four seeds were routed per run. A small placement region inside the
