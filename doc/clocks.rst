@@ -316,10 +316,10 @@ LUT RAM read in another domain. The check fails when a group matches no row,
 or a row matches no group. Rows marked ``nextpnr`` in the column ``seen in``
 name cells as nextpnr's reports do (packed I/O logic after its pin, a
 divider reset as an endpoint without clock) and are used by the report
-check only. ``make test-crossings`` runs it in CI on the
-synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
-On the netlist of commit 0b44fd1 it finds 2,513 crossing endpoint bits in
-102 groups, all named by the 62 rows.
+check only. ``make test-crossings`` runs the check in CI on the synthesized
+design, and ``flow/pnr.sh`` runs it before every full-size run. On the
+netlist of commit 97e2b73 it finds 2,513 crossing endpoint bits in 102
+groups, all named by the 64 rows.
 
 Names come from Yosys, which names a flip-flop after the net it drives. A
 register that drives an input port of another unit can therefore carry that
@@ -370,8 +370,9 @@ and a hold check.
 If the two PLL outputs were related, the closest launch and capture edges
 would be 2 ns apart once in every 40 ns (the VCO aligns both every 40 ns),
 and every synchronizer input between ref_clk and proc_clk would have to
-settle in 2 ns. Because they are unrelated, the first stage of each synchronizer has no
-setup requirement in nextpnr, and only ``scripts/clock_report.py`` bounds
+settle in 2 ns. Because they are unrelated, the first stage of each
+synchronizer has no setup requirement in nextpnr, and only
+``scripts/clock_report.py`` bounds
 these paths. It compares the data path delay of the worst path of every
 clock pair that nextpnr reports with the shorter of the two periods and
 fails above it, and it fails when the endpoint of that path lies in an
