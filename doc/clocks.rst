@@ -450,12 +450,17 @@ name cells as nextpnr's reports do (packed I/O logic after its pin, a
 divider reset as an endpoint without clock) and are used by the report
 check only. ``make test-crossings`` runs it in CI on the
 synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
-On the netlist of commit 0b44fd1 it finds 2,513 crossing endpoint bits in
-102 groups, all named by the 62 rows.
+On the netlist of commit 6f06036 it finds 3,869 crossing endpoint bits in
+147 groups, all named by the 99 rows. With the ``monitor.toggle_sync`` row
+taken out of the table, the same run fails on the five groups of that
+synchronizer and exits with status 1.
 
 Names come from Yosys, which names a flip-flop after the net it drives. A
 register that drives an input port of another unit can therefore carry that
-unit's name, and the table says so where it happens.
+unit's name, and the table says so where it happens. Yosys also merges
+synchronizers that take the same input in the same clock, so one row can
+stand for the copies in two units (``reference_present`` and ``proc_rst``
+into link_clk).
 
 .. csv-table::
    :file: ../flow/crossings.csv
@@ -473,15 +478,24 @@ The kinds are:
 * gray: other gray-coded pointers and counters.
 * handshake: a data word held stable from before its synchronized request
   until the acknowledge (``link_config_copy``, ``link_status_fetch``, the
-  capture tag).
-* memory: EBR or LUT RAM contents written in link_clk or rx_clk and read in
-  the other clock only where the protocol keeps the two apart (the shadow
-  weight set, the receive ring behind its descriptors).
+  capture tag, the histogram requests and values, the held snapshot).
+* memory: EBR or LUT RAM contents written in one clock and read in the other
+  only where the protocol keeps the two apart (the shadow weight set, the
+  receive ring behind its descriptors, the SDRAM read slots behind the
+  completion FIFO).
 * static: a setting that is not synchronized. The ADC latency reaches
   ref_clk from the proc_clk copy of the settings and is taken when the first
   frame mark arrives after alignment. A write to that register during an
   alignment can give a torn tag base. This is listed as a weakness.
 * pin: an output pin driven by a flip-flop.
+
+The histogram handshake also depends on the length of a proc_clk reset. The
+mode registers drop a histogram request as soon as they see proc_rst, and
+they can raise the next one two link_clk cycles after proc_rst ends. The
+dropped request must therefore have left the proc_clk synchronizer before the
+histogram leaves reset, which takes about four cycles. Every proc_clk reset
+request lasts at least 256 oscillator cycles (the lock qualification), so
+this holds. No testbench checks it.
 
 Timing of the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
