@@ -451,9 +451,9 @@ divider reset as an endpoint without clock) and are used by the report
 check only. ``make test-crossings`` runs it in CI on the
 synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
 On the netlist of commit 6f06036 it finds 3,869 crossing endpoint bits in
-147 groups, all named by the 99 rows. With the ``monitor.toggle_sync`` row
-taken out of the table, the same run fails on the five groups of that
-synchronizer and exits with status 1.
+147 groups, all named by the 101 rows. With the row of the reference pin
+toggle (ref_clk_p into ``monitor.toggle_sync``) taken out of the table, the
+same run fails on that group and exits with status 1.
 
 Names come from Yosys, which names a flip-flop after the net it drives. A
 register that drives an input port of another unit can therefore carry that
