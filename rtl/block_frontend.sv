@@ -59,20 +59,28 @@ module block_frontend
 
   // Clamp the baseline shift to its legal range 3 to 10, kept as k - 3
   logic [2:0] shift;
+  logic [2:0] shift_clamped;
 
   always_comb begin
     if (block_config.baseline_shift < 4'd3)
-      shift = 3'd0;
+      shift_clamped = 3'd0;
     else if (block_config.baseline_shift > 4'd10)
-      shift = 3'd7;
+      shift_clamped = 3'd7;
     else
-      shift = 3'(block_config.baseline_shift - 4'd3);
+      shift_clamped = 3'(block_config.baseline_shift - 4'd3);
+  end
+
+  // Register the combined settings once here and again in every channel,
+  // so that no combinational net from the settings spans the block
+  always_ff @(posedge proc_clk) begin
+    threshold <= $signed({2'b00, block_config.trigger_threshold});
+    rearm     <= $signed({2'b00, block_config.trigger_threshold}) -
+                 $signed({2'b00, block_config.trigger_hysteresis});
+    shift     <= shift_clamped;
   end
 
   assign a_live    = index == 3'd5;
   assign a_init    = index == 3'd4;
-  assign threshold = $signed({2'b00, block_config.trigger_threshold});
-  assign rearm     = $signed({2'b00, block_config.trigger_threshold}) - $signed({2'b00, block_config.trigger_hysteresis});
 
   always_ff @(posedge proc_clk) begin
     if (proc_rst || !in_ready)

@@ -40,6 +40,18 @@ module fe_channel
   logic signed [20:0]     step;
   logic signed [ACC_BITS-1:0] accumulator;
 
+  // Keep a copy of the settings in every channel. The keep attribute stops
+  // Yosys from merging the sixteen copies back into one.
+  logic signed [13:0] threshold_local;
+  logic signed [13:0] rearm_local;
+  logic [2:0]         shift_local;
+
+  (* keep *) always_ff @(posedge clk) begin
+    threshold_local <= threshold;
+    rearm_local     <= rearm;
+    shift_local     <= shift;
+  end
+
   // Compare against the baseline left by the previous sample
   logic signed [12:0] level;
 
@@ -58,9 +70,9 @@ module fe_channel
       for (int i = 1; i < PRE_SAMPLES; i++)
         delay_line[i] <= delay_line[i-1];
       term       <= difference_now;
-      step       <= (difference_now >>> 3) >>> shift;
+      step       <= (difference_now >>> 3) >>> shift_local;
       difference <= level;
-      below      <= 14'(level) < rearm;
+      below      <= 14'(level) < rearm_local;
     end
   end
 
@@ -69,7 +81,7 @@ module fe_channel
   // value that stage B would see.
   always_ff @(posedge clk) begin
     if (a_valid)
-      ready_to_fire <= 14'(level) >= threshold && armed;
+      ready_to_fire <= 14'(level) >= threshold_local && armed;
   end
 
   // Stage B: trigger with hysteresis
