@@ -268,11 +268,12 @@ them ran on the build of ``make ring-long`` at commit bc17017, whose record ring
 size. ``replay_count_at_framing`` passed in 653 s (the stored record became
 one output drop, the rejoined records were exact, and the frame discarded by
 the receiver left a gap of one in the running count).
-``replay_records_before_response`` failed, because a record frame went ahead
-of the response after the resume, which the rule allows when the frame
-before the pause was the bench's own counter response. The step now allows
-one record frame first (commit e3fa1be), and that has not been run. The
-other six replayed cases have not been run on the fixed bench.
+``replay_records_before_response`` failed there, because a record frame went
+ahead of the response after the resume, which the rule allows when the frame
+before the pause was the bench's own counter response. With one record frame
+allowed first (commit e3fa1be, build of ``make ring-long`` at commit cd50c5f)
+it passed in 272 s, and ``replay_split_command_queues`` passed in 272 s in the
+same run. The other five replayed cases have not been run on the fixed bench.
 
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,
