@@ -9,8 +9,9 @@ with the four changed numbers). The block regions then hold 62 % and 67 %
 of their flip-flop sites instead of 47 % and 51 %.
 
 HeAP (1,092 s) and the refinement (1,315 s) finished, and the estimate
-before routing gave proc_clk 114.5 MHz against 105.6 to 114.2 MHz before
-routing on the seeds of run 8. Router2 did not converge:
+before routing gave proc_clk 114.5 MHz, where seed 2 of run 8 had 115.3 MHz
+before routing, so the shorter regions gained nothing on that clock. Router2
+did not converge:
 
     run 8, seed 2: iter=10 overused=412    iter=20 overused=14
     run 9, seed 1: iter=10 overused=3631   iter=20 overused=2020   iter=31 overused=3528
