@@ -105,8 +105,9 @@ Misses:
   copy of the combined setting per channel, registers inside the
   MULT18X18D, and reset copies or no reset on the held settings. Three
   floorplan and placer attempts with their causes are in runs/full-run-4.md,
-  runs/full-run-7.md and runs/full-run-8.md, and doc/floorplan.rst has the
-  floorplan. No bitstream has been packed from a run that meets timing, and
+  runs/full-run-7.md and runs/full-run-8.md, a fourth with shorter block
+  regions congested the router (runs/full-run-9.md), and doc/floorplan.rst
+  has the floorplan. No bitstream has been packed from a run that meets timing, and
   the release rule of four reported seeds was not run.
 * Full-size runs take 50 to 70 minutes on the shared machine (HeAP, then
   about as long in nextpnr's annealing refinement, then router2), so fewer
