@@ -643,30 +643,33 @@ Resources
    * - Resource
      - Device
      - Plan
-     - Full-size run 2
-   * - LUT4 equivalents (LUT4 + 2 x CCU2C)
+     - Whole design, FINAL_RUN_RECORD
+   * - LUT4 and carry cells (TRELLIS_COMB)
      - 83,640
      - about 55,000
-     - about 32,900
+     - 53,552
    * - Flip-flops
      - 83,640
      -
-     - 39,100
+     - 55,547
+   * - LUT RAM (TRELLIS_RAMW)
+     - 10,455
+     -
+     - 1,207
    * - EBR
      - 208
      - 134
-     - 62
+     - 77
    * - MULT18X18D
      - 156
      - 134
      - 130: 124 in the arrays, 4 normalization, 2 energy
 
-The design uses fewer LUTs and EBRs than planned mainly because the SDRAM
-controller and the sync and clock monitors are not built yet, and because
-the normalization and leading-edge fit need fewer multipliers than the
-estimate (two and none per block). The modes document gives what
-calibration mode, the snapshot rings and the histograms add, from a
-synthesis of the whole design without place and route.
+The normalization and the leading-edge fit need fewer multipliers than the
+estimate (two and none per block). The EBR count was not compared with the
+estimate unit by unit. The flip-flop count is high for the LUT count,
+because the arrays, the settings copies and the crossings are pipelined for
+timing.
 
 
 Contradictions between figures
