@@ -275,6 +275,49 @@ allowed first (commit e3fa1be, build of ``make ring-long`` at commit cd50c5f)
 it passed in 272 s, and ``replay_split_command_queues`` passed in 272 s in the
 same run. The other five replayed cases have not been run on the fixed bench.
 
+The five replayed cases that had not run on the fixed bench ran on commit
+388910d, side by side with ``ring_long`` on the build of ``make ring-long``::
+
+    python3 tb/top/run.py --ring-long-us 1000 --cases replay_count_at_sdram_read \
+      replay_count_at_sdram_read_loss replay_loss_by_level replay_ring_before_bypass \
+      replay_take_during_flush
+
+.. list-table:: Build of make ring-long, commit 388910d
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``ring_long``, P = 1,000 us
+     - pass, 34 checks
+     - 683 s
+     - ring empty 307.9 us after the resume (0.308 P), RING_PEAK 159, 1,507 records exact, the 371 born after the drain within 23.22 us
+   * - ``replay_ring_before_bypass``
+     - pass, 34 checks
+     - 366 s
+     -
+   * - ``replay_count_at_sdram_read``
+     - pass, 33 checks
+     - 386 s
+     -
+   * - ``replay_count_at_sdram_read_loss``
+     - fail, 33 checks passed and ``replay_frame`` never ran
+     - 1,199 s
+     - the steps of the case hold no frame expectation, so ``replay_frame`` never runs, while the case lists it, and the runner fails a listed check that did not run. Every iteration counted its record in DROPS_OUTPUT and kept the balance
+   * - ``replay_loss_by_level``
+     - fail, the same way
+     - 1,193 s
+     - as above
+   * - ``replay_take_during_flush``
+     - fail, the same way, 38 checks passed
+     - 1,151 s
+     - no frame expectation either. The iterations lost no record and kept the balance
+
+The three failures are in the case definitions, which list ``replay_frame``
+for cases whose steps never expect a frame. They stay listed as
+failures until the cases are changed and run again.
+
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,
 as expected. On commit 89d1ac5 snapshot frames left the SDRAM ring with
