@@ -72,9 +72,10 @@ module weight_sets_tb;
     .weight_write, .weight_address, .weight_data, .map_write, .map_address, .map_data,
     .block_config, .control, .layer_shifts, .capture_latency, .capture_train, .active_set,
     .config_valid, .set_in_use,
-    .count_trigger ('0), .count_pileup ('0), .count_record ('0), .count_drop_coarse ('0),
-    .count_drop_queue ('0), .count_drop_fine ('0), .count_drop_reset ('0),
-    .count_drop_output ('0)
+    .count_amount ('0), .records_add ('0), .output_add ('0),
+    .extension_request (), .extension_write (), .extension_address (), .extension_wdata (),
+    .extension_done (1'b0), .extension_rdata ('0), .extension_status ('0),
+    .reference_present (1'b1), .sdram_ready (1'b0), .ring_holds_frames (1'b0)
   );
 
   logic                              in_valid = 1'b0;
