@@ -643,7 +643,7 @@ Resources
    * - Resource
      - Device
      - Plan
-     - Whole design, FINAL_RUN_RECORD
+     - Whole design, full-size run 10
    * - LUT4 and carry cells (TRELLIS_COMB)
      - 83,640
      - about 55,000

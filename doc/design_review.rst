@@ -107,8 +107,8 @@ Minor findings
    * - M8
      - The record ring capacity counted all 64 MB at payload rate.
      - 48 MB of frames, about 1.9 s at the full record rate.
-     - A pause long enough to fill the ring. The SDRAM ring is not built.
-     - not built
+     - The ring is built with 48 MB of frames. Filling it takes about 1.9 s of stream, too long for the testbench, so the full-ring rule (the frame is discarded and its records are counted in DROPS_OUTPUT) is tested with the ring limited to 8 frames (``RING_FRAME_LIMIT``) in the short top-level ``pause`` case and in the ring bench (SDRAM document, section "Verification").
+     - passes with a limited ring, the full capacity not run
    * - M9
      - The multiplier count left the estimate without a reason, and 72 multipliers lie right of centre against block B's 67.
      - Two, two and one time-shared multipliers per block outside the arrays, and block B may use the centre DSP group.

@@ -70,13 +70,15 @@ checkout if you want results to survive a fresh clone.
 
 Each figure names the run or document that made it, and the commit whose
 RTL it used. The CI figures come from a clean-clone run of `.ci/run` on
-commit CI_COMMIT. The top-level cases outside CI ran on commits c4c9575,
-bc17017, cd50c5f and 388910d, whose RTL differs from this commit only in
-the per-channel trigger settings (commit 88bfa95). The long run and the
+commit 884b8ba. The top-level cases outside CI ran on commits c4c9575,
+bc17017 and cd50c5f, whose RTL is older than this commit's in eight files
+(the per-channel trigger settings, the later array, ring and map write
+pipelining, and the snapshot acknowledge), and on commit 388910d, whose RTL
+is that of this commit (doc/top_cases.rst). The long run and the
 coverage ran on commits b562888 and 86f9113, before and after the SDRAM
 ring, synchronization, clock monitors and modes were merged. The
 full-size place and route figures come from the netlists of commits
-97e2b73 (runs/full-run-8.md) and FINAL_RUN_COMMITS (FINAL_RUN_RECORD).
+97e2b73 (runs/full-run-8.md) and 4ad3a2f (runs/full-run-10.md).
 
 ### Met
 
@@ -98,23 +100,41 @@ full-size place and route figures come from the netlists of commits
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Every clock crossing of the netlist named with what it enters | 3,869 endpoint bits in 147 groups, named by 101 table rows, checked in CI | doc/clocks.rst |
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7 and 8 printed a hold violation | runs/full-run-8.md, doc/floorplan.rst |
-| ADC gearing, ref_clk, link_clk, rgmii_rxc and osc_clk at full size | met on seed 2 of run 8 (172.2, 175.6, 131.3, 128.2, 154.1 and 89.1 MHz) | runs/full-run-8.md |
+| ADC gearing, ref_clk, link_clk, rgmii_rxc and osc_clk at full size | met on seed 2 of run 8 (172.2, 175.6, 131.3, 128.2, 154.1 and 89.1 MHz), on the netlist of 97e2b73 without the units merged later | runs/full-run-8.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.5 % over every file of `rtl/`, 17 runs | doc/testbench.rst |
 
-Resources of the whole design, from the placement of FINAL_RUN_RECORD:
+Resources of the whole design, from the placement of run 10 (netlist
+4ad3a2f, runs/full-run-10.md):
 53,552 LUT4 and carry cells of 83,640 (64 %), 55,547 flip-flops (66 %),
-1,207 LUT RAMs, 77 EBR of 208 and 130 MULT18X18D of 156 (83 %). The
-estimate was about 54,500 LUTs, 148 RAMs and 116 multipliers, and the
-design document explains the differences.
+1,207 LUT RAMs, 77 EBR of 208 and 130 MULT18X18D of 156 (83 %), against
+the estimate of about 54,500 LUTs, 148 RAMs and 116 multipliers (design
+document, section "Resources").
 
 ### Known issues
 
 Misses:
 
-TIMING_PARAGRAPH
+* Timing is not closed at full size. The best routed run, seed 2 of run 8
+  (netlist 97e2b73, before the SDRAM rings, synchronization, clock
+  monitors, modes and accounting were merged), meets every clock but
+  proc_clk (114.2 MHz against 125), with no hold violation
+  (runs/full-run-8.md). Its worst proc_clk path, the shared trigger
+  settings, is registered in every channel since commit 88bfa95. The next
+  path is the normalization gain multiplier, which uses neither its input
+  nor its output registers. The whole design with every unit (run 10,
+  netlist 4ad3a2f) did not route in the time available: after placement
+  nextpnr estimated proc_clk and link_clk at about 44 MHz, and router2 was
+  stopped with 23,583 wires overused (runs/full-run-10.md). The next
+  attempt gives the link, the SDRAM rings and the new top-level units
+  regions of their own and pipelines what crosses between them. No
+  bitstream has been packed from a run that meets timing.
 * Four seeds have not been reported on one netlist, so the release rule
   (the committed seed and one of three others) has not been tried.
-CI_PARAGRAPH
+* CI took 21.1 minutes, against the twenty-minute aim, in one run of
+  `.ci/run` on a clean clone of commit 884b8ba with an empty environment,
+  on all 15 cores while two place-and-route runs shared the machine. The
+  top-level testbench build alone took 567 s, and the 15 short cases
+  279 to 520 s each, eight at a time.
 * Units alone: the link engine with the real register engine reaches
   138.1 and 161.6 MHz on link_clk against 167 (request parsing of the
   register engine), the SDRAM rings reach 126.5 and 125.6 MHz on link_clk,
@@ -129,6 +149,10 @@ CI_PARAGRAPH
   about 0.96 P there (doc/design.rst).
 * The top-level cases of synchronization, the ring, modes, clock monitors
   and the replays (`make test-top-units`, `make ring-long`) run outside CI.
+* Three replayed outbound cases (`replay_count_at_sdram_read_loss`,
+  `replay_loss_by_level` and `replay_take_during_flush`) fail on commit
+  388910d. Every check that runs in them passes, but their case definitions
+  list `replay_frame`, which none of their steps calls (doc/top_cases.rst).
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
