@@ -6,26 +6,31 @@ from collections import Counter
 # Regions in tile coordinates (x0, y0, x1, y1), inclusive. Y grows downwards,
 # so y 0 is the top edge with the RGMII pins. doc/floorplan.rst derives them.
 REGIONS = {
-    "capture_a": (2, 11, 12, 57),
-    "capture_b": (113, 11, 124, 57),
-    "block_a": (13, 2, 60, 93),
-    "block_b": (61, 2, 112, 93),
+    "capture_a": (2, 11, 7, 69),
+    "capture_b": (119, 11, 124, 69),
+    "block_a": (8, 2, 60, 74),
+    "block_b": (61, 2, 118, 74),
+    "link": (2, 75, 124, 93),
 }
 
-# Multiplier and EBR sites outside a region's rectangle that it also takes.
-# These sit in rows of their own, so no logic cell is drawn there.
-HARD_SITES = {
-    "block_a": (2, 2, 12, 93),
-    "block_b": (113, 2, 124, 93),
-}
-HARD = {"DP16KD", "MULT18X18D", "ALU54B"}
-
-# Cell name prefixes, first match wins
+# Cell name prefixes, first match wins. The link region also takes the
+# top-level units that hang on the register extension bus and the time base,
+# which runs from the reference at the lower right.
 ASSIGNMENTS = [
     ("chain[0].capture.", "capture_a"),
     ("chain[1].capture.", "capture_b"),
     ("chain[0].", "block_a"),
     ("chain[1].", "block_b"),
+    ("link.", "link"),
+    ("sync_slave.", "link"),
+    ("marker_check.", "link"),
+    ("monitor.", "link"),
+    ("monitor_slave.", "link"),
+    ("modes.", "link"),
+    ("snapshots.", "link"),
+    ("extension.", "link"),
+    ("time_base.", "link"),
+    ("sdram_cells.", "link"),
 ]
 
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
@@ -51,7 +56,7 @@ for bel in ctx.getBels():
         continue
     loc = ctx.getBelLocation(bel)
     for name, rectangle in REGIONS.items():
-        if inside(rectangle, loc) or (kind in HARD and name in HARD_SITES and inside(HARD_SITES[name], loc)):
+        if inside(rectangle, loc):
             sites[name][kind] += 1
             bels[name].append(bel)
 

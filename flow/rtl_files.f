@@ -34,6 +34,7 @@
 ../rtl/nn_buffer.sv
 ../rtl/nn_layer.sv
 ../rtl/nn_multiply.sv
+../rtl/unsigned_multiply.sv
 ../rtl/outbound_parse.sv
 ../rtl/outbound_ring.sv
 ../rtl/prep_normalize.sv

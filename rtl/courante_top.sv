@@ -273,12 +273,20 @@ module courante_top
   logic       tx_en;
   logic       tx_er;
 
+  // Carry the transmit bytes to the top edge in two register stages,
+  // because the link sits beside the SDRAM pins at the bottom of the die
+  // (doc/floorplan.rst). The stages add 16 ns to every frame.
+  logic [1:0][9:0] tx_pipe;
+
+  always_ff @(posedge link_clk)
+    tx_pipe <= {tx_pipe[0], tx_en, tx_en ^ tx_er, txd};
+
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : tx_data
     ODDRX1F txd_cell (
       .SCLK (link_clk),
       .RST  (1'b0),
-      .D0   (txd[bit_index]),
-      .D1   (txd[bit_index + 4]),
+      .D0   (tx_pipe[1][bit_index]),
+      .D1   (tx_pipe[1][bit_index + 4]),
       .Q    (rgmii_txd[bit_index])
     );
   end
@@ -286,8 +294,8 @@ module courante_top
   ODDRX1F tx_ctl_cell (
     .SCLK (link_clk),
     .RST  (1'b0),
-    .D0   (tx_en),
-    .D1   (tx_en ^ tx_er),
+    .D0   (tx_pipe[1][9]),
+    .D1   (tx_pipe[1][8]),
     .Q    (rgmii_tx_ctl)
   );
 
@@ -301,6 +309,7 @@ module courante_top
 
   // RGMII receive, with the receive delay inside the PHY
   logic [7:0] rxd;
+  logic [7:0] rxd_cells;
   logic       rx_dv;
   logic       rx_er;
   logic       rx_ctl_rise;
@@ -311,8 +320,8 @@ module courante_top
       .D    (rgmii_rxd[bit_index]),
       .SCLK (rx_clk),
       .RST  (1'b0),
-      .Q0   (rxd[bit_index]),
-      .Q1   (rxd[bit_index + 4])
+      .Q0   (rxd_cells[bit_index]),
+      .Q1   (rxd_cells[bit_index + 4])
     );
   end
 
@@ -324,8 +333,15 @@ module courante_top
     .Q1   (rx_ctl_fall)
   );
 
-  assign rx_dv = rx_ctl_rise;
-  assign rx_er = rx_ctl_rise ^ rx_ctl_fall;
+  // Carry the received bytes down to the link in two register stages
+  logic [1:0][9:0] rx_pipe;
+
+  always_ff @(posedge rx_clk)
+    rx_pipe <= {rx_pipe[0], rx_ctl_rise, rx_ctl_fall, rxd_cells};
+
+  assign rxd   = rx_pipe[1][7:0];
+  assign rx_dv = rx_pipe[1][9];
+  assign rx_er = rx_pipe[1][9] ^ rx_pipe[1][8];
 
   // Management is not used yet: MDC low, MDIO only listened to
   assign phy_mdc = 1'b0;

@@ -100,51 +100,44 @@ module prep_normalize
     m0_gain     <= gain[issue_channel];
   end
 
-  // Gain products of max(I, 0)
-  logic                 m1_valid;
-  logic                 m1_first;
-  logic                 m1_last;
-  logic [3:0]           m1_channel;
-  logic [1:0]           m1_bank;
-  logic [SLOT_BITS-1:0] m1_slot;
-  logic [U_BITS-1:0]    m1_integral;
-  logic [15:0]          m1_gain;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      m1_valid <= 1'b0;
-    else
-      m1_valid <= m0_valid;
-    m1_first    <= m0_first;
-    m1_last     <= m0_last;
-    m1_channel  <= m0_channel;
-    m1_bank     <= m0_bank;
-    m1_slot     <= m0_slot;
-    m1_integral <= m0_integral < 0 ? '0 : U_BITS'(m0_integral);
-    m1_gain     <= m0_gain;
-  end
-
-  logic                 m2_valid;
-  logic                 m2_first;
-  logic                 m2_last;
-  logic [3:0]           m2_channel;
-  logic [1:0]           m2_bank;
-  logic [SLOT_BITS-1:0] m2_slot;
+  // Gain products of max(I, 0) in the input, pipeline and output registers
+  // of a DSP cell, three cycles after m0
+  logic [U_BITS-1:0] gain_input;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]          m2_product;
+  logic [35:0]       gain_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign gain_input = m0_integral < 0 ? '0 : U_BITS'(m0_integral);
+
+  unsigned_multiply gain_multiply (
+    .clk     (clk),
+    .a       ({1'b0, gain_input}),
+    .b       ({2'b0, m0_gain}),
+    .product (gain_product)
+  );
+
+  typedef struct packed {
+    logic                 valid;
+    logic                 first;
+    logic                 last;
+    logic [3:0]           channel;
+    logic [1:0]           bank;
+    logic [SLOT_BITS-1:0] slot;
+  } gain_side_t;
+
+  gain_side_t [2:0] gain_side;
+
   always_ff @(posedge clk) begin
+    gain_side[0].first   <= m0_first;
+    gain_side[0].last    <= m0_last;
+    gain_side[0].channel <= m0_channel;
+    gain_side[0].bank    <= m0_bank;
+    gain_side[0].slot    <= m0_slot;
+    gain_side[2:1]       <= gain_side[1:0];
     if (rst)
-      m2_valid <= 1'b0;
+      {gain_side[2].valid, gain_side[1].valid, gain_side[0].valid} <= '0;
     else
-      m2_valid <= m1_valid;
-    m2_first   <= m1_first;
-    m2_last    <= m1_last;
-    m2_channel <= m1_channel;
-    m2_bank    <= m1_bank;
-    m2_slot    <= m1_slot;
-    m2_product <= m1_integral * m1_gain;
+      gain_side[0].valid <= m0_valid;
   end
 
   // Saturate
@@ -160,13 +153,13 @@ module prep_normalize
     if (rst)
       m3_valid <= 1'b0;
     else
-      m3_valid <= m2_valid;
-    m3_first   <= m2_first;
-    m3_last    <= m2_last;
-    m3_channel <= m2_channel;
-    m3_bank    <= m2_bank;
-    m3_slot    <= m2_slot;
-    m3_scaled  <= m2_product[32:31] != '0 ? U_MAX : m2_product[30:14];
+      m3_valid <= gain_side[2].valid;
+    m3_first   <= gain_side[2].first;
+    m3_last    <= gain_side[2].last;
+    m3_channel <= gain_side[2].channel;
+    m3_bank    <= gain_side[2].bank;
+    m3_slot    <= gain_side[2].slot;
+    m3_scaled  <= gain_product[32:31] != '0 ? U_MAX : gain_product[30:14];
   end
 
   // Keep u[c] for the final products, and sum U
@@ -381,47 +374,44 @@ module prep_normalize
     n1_amount     <= final_amount;
   end
 
-  logic                 n2_valid;
-  logic                 n2_last;
-  logic [3:0]           n2_channel;
-  logic [SLOT_BITS-1:0] n2_slot;
-  logic [U_BITS-1:0]    n2_shifted;
-  logic [U_BITS:0]      n2_reciprocal;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      n2_valid <= 1'b0;
-    else
-      n2_valid <= n1_valid;
-    n2_last       <= n1_last;
-    n2_channel    <= n1_channel;
-    n2_slot       <= n1_slot;
-    n2_shifted    <= n1_right ? n1_scaled >> n1_amount : U_BITS'(n1_scaled << n1_amount);
-    n2_reciprocal <= n1_reciprocal;
-  end
-
-  logic                 n3_valid;
-  logic                 n3_last;
-  logic [3:0]           n3_channel;
-  logic [SLOT_BITS-1:0] n3_slot;
+  // Final products in the registers of a DSP cell, three cycles after n1
+  logic [U_BITS-1:0] final_input;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0]          n3_product;
+  logic [35:0]       final_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign final_input = n1_right ? n1_scaled >> n1_amount : U_BITS'(n1_scaled << n1_amount);
+
+  unsigned_multiply final_multiply (
+    .clk     (clk),
+    .a       ({1'b0, final_input}),
+    .b       (n1_reciprocal),
+    .product (final_product)
+  );
+
+  typedef struct packed {
+    logic                 valid;
+    logic                 last;
+    logic [3:0]           channel;
+    logic [SLOT_BITS-1:0] slot;
+  } final_side_t;
+
+  final_side_t [2:0] final_side;
+
   always_ff @(posedge clk) begin
+    final_side[0].last    <= n1_last;
+    final_side[0].channel <= n1_channel;
+    final_side[0].slot    <= n1_slot;
+    final_side[2:1]       <= final_side[1:0];
     if (rst)
-      n3_valid <= 1'b0;
+      {final_side[2].valid, final_side[1].valid, final_side[0].valid} <= '0;
     else
-      n3_valid <= n2_valid;
-    n3_last    <= n2_last;
-    n3_channel <= n2_channel;
-    n3_slot    <= n2_slot;
-    n3_product <= n2_shifted * n2_reciprocal;
+      final_side[0].valid <= n1_valid;
   end
 
-  assign act_write   = n3_valid;
-  assign act_address = {n3_slot, n3_channel};
-  assign act_data    = ACT_BITS'(n3_product[34:21]);
-  assign commit      = n3_valid && n3_last;
+  assign act_write   = final_side[2].valid;
+  assign act_address = {final_side[2].slot, final_side[2].channel};
+  assign act_data    = ACT_BITS'(final_product[34:21]);
+  assign commit      = final_side[2].valid && final_side[2].last;
 
 endmodule

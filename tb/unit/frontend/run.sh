@@ -17,6 +17,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
   "$rtl/prep_watermark.sv" \
   "$rtl/prep_queue.sv" \
   "$rtl/prep_normalize.sv" \
+  "$rtl/unsigned_multiply.sv" \
   "$rtl/block_prepare.sv" \
   "$root/tb/unit/frontend/frontend_tb.sv" > "$build/compile.log" 2>&1 || {
   cat "$build/compile.log"
