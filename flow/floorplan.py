@@ -14,8 +14,7 @@ REGIONS = {
 }
 
 # Cell name prefixes, first match wins. The link region also takes the
-# top-level units that hang on the register extension bus and the time base,
-# which runs from the reference at the lower right.
+# top-level units that hang on the register extension bus.
 ASSIGNMENTS = [
     ("chain[0].capture.", "capture_a"),
     ("chain[1].capture.", "capture_b"),
@@ -29,7 +28,6 @@ ASSIGNMENTS = [
     ("modes.", "link"),
     ("snapshots.", "link"),
     ("extension.", "link"),
-    ("time_base.", "link"),
     ("sdram_cells.", "link"),
 ]
 

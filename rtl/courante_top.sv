@@ -145,7 +145,7 @@ module courante_top
   logic        pulse_open;
   logic [47:0] open_start;
   logic        sync_level;
-  logic        adc_clock;
+  logic [1:0]  adc_clock;
 
   timebase time_base (
     .ref_clk       (ref_clk),
@@ -213,16 +213,16 @@ module courante_top
   ODDRX1F sample_clock_a_cell (
     .SCLK (ref_clk),
     .RST  (1'b0),
-    .D0   (adc_clock),
-    .D1   (adc_clock),
+    .D0   (adc_clock[0]),
+    .D1   (adc_clock[0]),
     .Q    (adc_a_sample_clk_p)
   );
 
   ODDRX1F sample_clock_b_cell (
     .SCLK (ref_clk),
     .RST  (1'b0),
-    .D0   (adc_clock),
-    .D1   (adc_clock),
+    .D0   (adc_clock[1]),
+    .D1   (adc_clock[1]),
     .Q    (adc_b_sample_clk_p)
   );
 

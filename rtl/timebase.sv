@@ -10,7 +10,7 @@ module timebase #(
 
   // Rising-edge output (Q0) of the IDDRX1F on the sync pair
   input  logic        sync_level,
-  output logic        adc_clock,
+  output logic [1:0]  adc_clock,
 
   output logic [47:0] local_time,
   output logic        zero_pulse,
@@ -32,15 +32,25 @@ module timebase #(
   logic [4:0]  width;
   logic [47:0] pulse_start;
 
-  // Count ticks and toggle the ADC clock
+  // Count ticks
   always_ff @(posedge ref_clk)
-    if (ref_rst) begin
+    if (ref_rst)
       local_time <= '0;
-      adc_clock  <= 1'b0;
-    end else begin
+    else
       local_time <= local_time + 1'b1;
-      adc_clock  <= ~adc_clock;
-    end
+
+  // Toggle one copy of the ADC clock for each ADC, so that each copy can sit
+  // beside its own output cell at its edge of the die. Both copies leave
+  // reset together, so they are equal on every tick.
+  (* keep *) logic [1:0] adc_toggle;
+
+  always_ff @(posedge ref_clk)
+    if (ref_rst)
+      adc_toggle <= '0;
+    else
+      adc_toggle <= ~adc_toggle;
+
+  assign adc_clock = adc_toggle;
 
   // Measure pulse widths. The previous level starts high, so a pulse that is
   // already running when reset ends is ignored.

@@ -32,7 +32,7 @@ module sync_check_tb;
   logic        ref_rst_late = 1'b1;
   logic [1:0]  module_rst;
   logic [1:0]  sync_level;
-  logic [1:0]  adc_clock;
+  logic [1:0][1:0] adc_clock;
   logic [1:0][47:0] local_time;
   logic [1:0]  zero_pulse, marker_pulse, invalid_pulse, pulse_open;
   logic [1:0][47:0] pulse_time, open_start;

@@ -28,7 +28,7 @@ module timebase_tb;
   int invalid_count = 0;
 
   logic        sync_level;
-  logic        adc_clock;
+  logic [1:0]  adc_clock;
 
   // Same I/O cells around the time base as in the top level
   IDDRX1F sync_cell (
@@ -39,8 +39,8 @@ module timebase_tb;
     .Q1   ()
   );
 
-  ODDRX1F sample_clock_a_cell (.SCLK(ref_clk), .RST(1'b0), .D0(adc_clock), .D1(adc_clock), .Q(sample_clock_a));
-  ODDRX1F sample_clock_b_cell (.SCLK(ref_clk), .RST(1'b0), .D0(adc_clock), .D1(adc_clock), .Q(sample_clock_b));
+  ODDRX1F sample_clock_a_cell (.SCLK(ref_clk), .RST(1'b0), .D0(adc_clock[0]), .D1(adc_clock[0]), .Q(sample_clock_a));
+  ODDRX1F sample_clock_b_cell (.SCLK(ref_clk), .RST(1'b0), .D0(adc_clock[1]), .D1(adc_clock[1]), .Q(sample_clock_b));
 
   timebase dut (.*);
 
