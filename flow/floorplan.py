@@ -6,12 +6,19 @@ from collections import Counter
 # Regions in tile coordinates (x0, y0, x1, y1), inclusive. Y grows downwards,
 # so y 0 is the top edge with the RGMII pins. doc/floorplan.rst derives them.
 REGIONS = {
-    "capture_a": (2, 11, 7, 69),
-    "capture_b": (119, 11, 124, 69),
-    "block_a": (8, 2, 60, 74),
-    "block_b": (61, 2, 118, 74),
-    "link": (2, 75, 124, 93),
+    "capture_a": (2, 11, 9, 67),
+    "capture_b": (117, 11, 124, 67),
+    "block_a": (10, 2, 60, 69),
+    "block_b": (61, 2, 116, 69),
+    "link": (2, 70, 124, 93),
 }
+
+# Multiplier sites outside a region's rectangle that it also takes. They sit
+# in rows of their own, so no logic cell is drawn there.
+HARD_SITES = {
+    "block_a": (8, 2, 9, 69),
+}
+HARD = {"MULT18X18D"}
 
 # Cell name prefixes, first match wins. The link region also takes the
 # top-level units that hang on the register extension bus.
@@ -54,7 +61,7 @@ for bel in ctx.getBels():
         continue
     loc = ctx.getBelLocation(bel)
     for name, rectangle in REGIONS.items():
-        if inside(rectangle, loc):
+        if inside(rectangle, loc) or (kind in HARD and name in HARD_SITES and inside(HARD_SITES[name], loc)):
             sites[name][kind] += 1
             bels[name].append(bel)
 
@@ -175,6 +182,31 @@ for name, cell in ctx.cells:
 
 # Check that each region holds what is assigned to it
 failures = []
+
+# Check that every carry chain fits across its region. A chain runs to the
+# right, eight carry halves to a tile, and HeAP would search for ever for a
+# chain wider than its region once the attempt limit is lifted.
+chain_next = {}
+for name, cell in ctx.cells:
+    for pin, port in cell.ports:
+        if pin == "FCI" and port.net is not None and port.net.driver.cell is not None:
+            chain_next[port.net.driver.cell.name] = name
+followers = set(chain_next.values())
+chain_heads = [name for name in chain_next if name not in followers]
+for head in chain_heads:
+    length = 1
+    name = head
+    while name in chain_next:
+        name = chain_next[name]
+        length += 1
+    region = region_of.get(head)
+    if region is None:
+        continue
+    x0, _, x1, _ = REGIONS[region]
+    tiles = -(-length // 8)
+    if tiles > x1 - x0 + 1:
+        failures.append(f"{region}: carry chain of {length} cells from {head} needs {tiles} tiles "
+                        f"across, the region has {x1 - x0 + 1}")
 print("floorplan: region, cells per site type against sites")
 for region, cells in members.items():
     used = Counter(kind for _, kind in cells)
