@@ -2,18 +2,22 @@ Floorplan
 =========
 
 Each block's chain is placed in its own half of the die, with its capture
-unit in a strip beside its ADC pins. Four rectangular regions hold the
-fabric cells (LUTs, flip-flops, distributed RAM, EBR and multipliers) of the
-two chains. I/O
-cells, I/O logic, edge clocks, dividers and PLLs keep the sites that the pin
-plan and the packer give them. ``flow/floorplan.py`` creates the regions and
+unit in a strip beside its ADC pins. The link, with the SDRAM rings and the
+units on the register extension bus, has a band of its own along the bottom
+edge, next to both SDRAM banks. Five rectangular regions hold the fabric
+cells (LUTs, flip-flops, distributed RAM, EBR and multipliers). I/O cells,
+I/O logic, edge clocks, dividers and PLLs keep the sites that the pin plan
+and the packer give them. ``flow/floorplan.py`` creates the regions and
 constrains the cells before placement (nextpnr ``--pre-place``), and
 ``flow/pnr.sh`` places with HeAP.
 
-The die is a grid of 126 by 95 tiles. In nextpnr's coordinates x grows to
-the right and y grows downwards, so y 0 is the top edge with banks 0 and 1,
-and the ADC pins of block A (bank 7) and block B (bank 2) lie on x 0 and
-x 125 in rows 20 to 44.
+The die is a grid of 126 by 95 tiles, with logic in columns 2 to 124 and
+rows 2 to 93. In nextpnr's coordinates x grows to the right and y grows
+downwards, so y 0 is the top edge with banks 0 and 1. The ADC pins of
+block A (bank 7) and block B (bank 2) lie on x 0 and x 125 in rows 11 to
+44, the RGMII pins on the top edge at x 71 to 92, the SDRAM command and
+address pins on the bottom edge at x 96 to 119 and the SDRAM data pins on
+the left edge in rows 68 to 92.
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +27,40 @@ x 125 in rows 20 to 44.
      - Cells
      - Reason
    * - capture_a
-     - 2, 11, 12, 57
+     - 2, 11, 9, 67
      - ``chain[0].capture.*``
-     - beside the ADC A lanes (rows 20 to 41) and clock pins (row 44)
+     - beside the ADC A lanes and clock pins
    * - block_a
-     - 13, 2, 60, 93
+     - 10, 2, 60, 69
      - every other ``chain[0].*`` cell
-     - left half, with the multiplier columns 58 and 59 of the centre group
+     - left half above the link band, with the multiplier columns 8 and 9
+       beside the strip and 58 and 59 of the centre group
    * - block_b
-     - 61, 2, 112, 93
+     - 61, 2, 116, 69
      - every other ``chain[1].*`` cell
-     - right half, with the centre columns 62 and 63
+     - right half above the link band, with the centre columns 62 and 63
    * - capture_b
-     - 113, 11, 124, 57
+     - 117, 11, 124, 67
      - ``chain[1].capture.*``
      - beside the ADC B lanes and clock pins
+   * - link
+     - 2, 70, 124, 93
+     - ``link.*`` and the sync, clock monitor, mode, snapshot and extension
+       units
+     - beside the SDRAM command pins (bottom) and data pins (lower left)
 
-The link (merge, frame assembly, MAC, register file and engine) has no
-region. HeAP pulls it towards the RGMII I/O cells at the top and the two
-blocks that it serves. Clocking, the time base, the time crossing and a few
-top-level registers are placed freely too.
+The link must reach the RGMII pins at the top edge and the SDRAM pins at the
+bottom and lower left. Placed freely, it spreads between them over both
+block regions, and run 10 left proc_clk and link_clk near 45 MHz after
+placement (runs/full-run-10.md). The SDRAM side has the wider interface
+(57 pins in one ref_clk cycle, and the ring's slot memories and FIFOs), so
+the link sits beside it. The RGMII bytes cross the die in two register
+stages in each direction (``tx_pipe`` and ``rx_pipe`` in
+``courante_top``), which are placed freely between the band and the top
+edge. Clocking, the time base, the time crossing and a few top-level
+registers are placed freely too. The time base drives one copy of the ADC
+clock toggle for each ADC, so that each copy can sit beside its output cell
+at its own edge.
 
 Every region is a rectangle of logic sites that no other region shares.
 HeAP spreads and clamps a cell by the bounding box of its region, so a
@@ -51,9 +69,15 @@ cannot be legalised (runs/full-run-3.md has the four ways this failed).
 A small region for the link reset synchronizer inside the block rectangles
 was tried in runs 6 and 7. Three of the four seeds that had it stopped
 making progress in the annealing refinement that follows HeAP, whose search
-for a new site loops until it finds one inside the cell's region. None of
-the four seeds of runs 4 and 5 and the three of run 8, all without it,
-stalled (runs/full-run-6.md). The link reset is therefore left to the RTL.
+for a new site loops until it finds one inside the cell's region. The link
+reset is therefore left to the RTL.
+
+A carry chain runs to the right at eight carry halves a tile, so a region
+must be wider than its longest chain. The tag conversion of each capture
+unit is a chain of 52 halves (seven tiles). A capture strip of six columns
+could not hold it, and run 11 stalled in its first HeAP iteration
+(runs/full-run-11.md). ``flow/floorplan.py`` fails before placement on any
+chain wider than its region.
 
 
 Sites and demand
@@ -67,18 +91,18 @@ and right of it 24 (72 sites). The four columns at x 58, 59, 62 and 63 form
 the centre group of 12 sites.
 
 One block needs 65 multipliers (62 in the network array, 2 in preparation
-and 1 in energy correction) and 25 EBR (20 in the array, 4 in preparation
-and 1 in energy correction). A block rectangle between its capture strip
-and the centre holds only 66 multiplier sites, so each block region also
-takes the multiplier and EBR sites in the columns of its capture strip.
-They are in their own rows and hold no logic, so this adds no shared logic
-site. The dividing line at x 60 gives each block two of the four centre
-columns and 78 multiplier sites, which covers block B's need as the plan
-allows.
+and 1 in energy correction) and 31 EBR. The multiplier columns at x 4 and 5
+lie under capture A's strip, which a carry chain needs eight columns wide,
+and a rectangle from x 10 to the centre holds only 66 multiplier sites. Block
+A therefore also takes the multiplier sites of columns 8 and 9, which sit in
+rows of their own and add no shared logic site. The dividing line at x 60
+gives each block two of the four centre columns and 72 multiplier sites,
+which covers block B's need as the plan allows. The link band holds the
+EBR rows 70 and 82 and no multiplier.
 
 The counts below are those that ``flow/floorplan.py`` printed in full-size
-run 8 (netlist of commit 97e2b73). COMB counts LUT4 and carry halves, and FF
-counts flip-flops. Each COMB site and each FF site is half a slice.
+run 12 (netlist of commit b1f5561). COMB counts LUT4 and carry halves, and
+FF counts flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
    :header-rows: 1
@@ -91,26 +115,32 @@ counts flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,622 of 3,872 (42 %)
-     - 1,766 of 3,872 (46 %)
+     - 1,639 of 3,392 (48 %)
+     - 1,774 of 3,392 (52 %)
    * - block_a
-     - 65 of 78 (83 %)
-     - 25 of 104 (24 %)
-     - 15,467 of 32,640 (47 %)
-     - 16,720 of 32,640 (51 %)
+     - 65 of 72 (90 %)
+     - 31 of 46 (67 %)
+     - 17,450 of 25,704 (68 %)
+     - 19,814 of 25,704 (77 %)
    * - block_b
-     - 65 of 78 (83 %)
-     - 25 of 104 (24 %)
-     - 15,445 of 35,360 (44 %)
-     - 16,770 of 35,360 (47 %)
+     - 65 of 72 (90 %)
+     - 31 of 48 (65 %)
+     - 17,448 of 28,224 (62 %)
+     - 19,868 of 28,224 (70 %)
    * - capture_b
      - none
      - none
-     - 1,629 of 4,224 (39 %)
-     - 1,772 of 4,224 (42 %)
+     - 1,639 of 3,392 (48 %)
+     - 1,772 of 3,392 (52 %)
+   * - link
+     - none
+     - 15 of 104 (14 %)
+     - 14,927 of 21,648 (69 %)
+     - 12,647 of 21,648 (58 %)
 
 The script fails the run before placement if any region holds more than 92 %
-of its sites of one type (``FLOORPLAN_LIMIT``).
+of its sites of one type (``FLOORPLAN_LIMIT``). About 1,000 fabric cells keep
+no region.
 
 
 Assignment of packed cells
@@ -165,6 +195,6 @@ candidates inside it (``common/place/placer_heap.cc``).
 HeAP's strict legaliser gives up on a cell after 10,000 random tries by
 default. Next to the multiplier rows a block region is crowded, and one of
 four seeds of run 4 stopped there on an array flip-flop. ``flow/pnr.sh``
-therefore passes ``--placer-heap-cell-placement-timeout 0``, which lifts the
-limit. The legaliser still stops once it has placed cells, including the ones
-it ripped up, more than eight times as often as the design has cells.
+therefore passes ``--placer-heap-cell-placement-timeout 200000``. The limit
+is not lifted (0), because a cell that can never be placed in its region
+then stalls the run, as in run 11, instead of failing it.
