@@ -62,6 +62,9 @@ module sync_registers #(
   logic [47:0]             push_marker_time;
   logic                    command_write_ready;
   logic                    command_write_open;
+  logic                    crossing_valid;
+  logic [COMMAND_BITS-1:0] crossing_word;
+  logic                    command_held;
   logic [COMMAND_BITS-1:0] command_word;
 
   logic [23:0] period = PERIOD_RESET;
@@ -75,12 +78,28 @@ module sync_registers #(
     .write_open  (command_write_open),
     .read_clk    (ref_clk),
     .read_rst    (ref_rst),
-    .read_valid  (command_valid),
-    .read_ready  (command_ready),
-    .read_data   (command_word),
+    .read_valid  (crossing_valid),
+    .read_ready  (!command_held),
+    .read_data   (crossing_word),
     .read_open   ()
   );
 
+  // Hold each command in a register, so that the marker check decides on a
+  // register beside it and not on the crossing's memory. A command waits a
+  // cycle longer, and the next one is taken in the cycle after it is used.
+  always_ff @(posedge ref_clk)
+    if (ref_rst)
+      command_held <= 1'b0;
+    else if (!command_held)
+      command_held <= crossing_valid;
+    else if (command_ready)
+      command_held <= 1'b0;
+
+  always_ff @(posedge ref_clk)
+    if (!command_held)
+      command_word <= crossing_word;
+
+  assign command_valid = command_held;
   assign {command_resync, command_period, command_offset, command_marker_time} = command_word;
 
   // Marker state back into link_clk. A word is offered in every ref_clk
