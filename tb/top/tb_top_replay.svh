@@ -213,22 +213,42 @@
     log_taken++;
   endtask
 
+  // Judge the counts of one iteration once every frame has arrived
+  function automatic void replay_judge_balance(input bit ok, input longint unsigned triggers,
+                                               input int pulses, input int records,
+                                               input int lost, input longint unsigned drops);
+    check("replay_triggers", ok && triggers == pulses,
+          $sformatf("%0d triggers for %0d pulses", triggers, pulses));
+    check("replay_balance", ok && triggers == records + lost + drops,
+          $sformatf("%0d triggers, %0d records received, %0d lost on the wire, %0d output drops",
+                    triggers, records, lost, drops));
+  endfunction
+
+  function automatic void replay_judge_drops(input int status, input longint unsigned grown,
+                                             input int wanted);
+    check("replay_drops", status == 0 && grown == wanted,
+          $sformatf("DROPS_OUTPUT of block A grew by %0d, %0d expected", grown, wanted));
+  endfunction
+
+  // RING_FRAMES counts the ring and its FIFOs, so it must read 0 once every
+  // frame has arrived, and also after a reference loss emptied the ring
+  function automatic void replay_judge_ring(input int status, input longint unsigned frames);
+    check("replay_ring_empty", status == 0 && frames == 0,
+          $sformatf("RING_FRAMES %0d, status %0d, after every frame arrived", frames, status));
+  endfunction
+
   task automatic replay_expect_balance();
     longint unsigned value [2][8];
+    longint unsigned frames;
     bit              ok;
-    longint unsigned triggers;
-    longint unsigned drops;
-    int              sent;
+    int              status;
     #(100.0 * US);
     read_block_counters(value, ok);
-    triggers = value[0][0] - base_triggers;
-    drops    = value[0][7] - base_drops;
-    sent     = received[0] - base_received + lost_records - base_lost;
-    check("replay_triggers", ok && triggers == pulse_records.size() - base_pulse,
-          $sformatf("%0d triggers for %0d pulses", triggers, pulse_records.size() - base_pulse));
-    check("replay_balance", ok && triggers == sent + drops,
-          $sformatf("%0d triggers, %0d records received, %0d lost on the wire, %0d output drops",
-                    triggers, received[0] - base_received, lost_records - base_lost, drops));
+    replay_judge_balance(ok, value[0][0] - base_triggers, pulse_records.size() - base_pulse,
+                         received[0] - base_received, lost_records - base_lost,
+                         value[0][7] - base_drops);
+    read_register(RING_FRAMES_ADDRESS, frames, status);
+    replay_judge_ring(status, frames);
   endtask
 
   // Run the steps written by run.py from the case file
@@ -320,9 +340,7 @@
           replay_expect_response();
         "expect_drops": begin
           read_register(block_address(0, TRIGGERS_OFFSET + 7), value, status);
-          check("replay_drops", status == 0 && value - base_drops == words[1].atoi(),
-                $sformatf("DROPS_OUTPUT of block A grew by %0d, %0d expected", value - base_drops,
-                          words[1].atoi()));
+          replay_judge_drops(status, value - base_drops, words[1].atoi());
         end
         "expect_balance":
           replay_expect_balance();

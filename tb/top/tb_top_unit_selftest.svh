@@ -106,5 +106,12 @@
     ring_record(expected[7], birth_time(expected[7]) + 120.0 * US);
     check_drain_latency();
 
+    // Replay counts of the loss variants: a stored frame missing from the
+    // drops, a frame both sent and dropped, a stored count left behind
+    replay_judge_drops(0, 0, 1);
+    replay_judge_balance(1, 1, 1, 1, 0, 1);
+    replay_judge_balance(1, 0, 1, 0, 0, 0);
+    replay_judge_ring(0, 1);
+
     finish_run();
   endtask

@@ -27,7 +27,8 @@ RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", 
 SELF_TEST_CHECKS = ["snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
-                    "histogram_clear", "clock_count", "latency_after_drain"]
+                    "histogram_clear", "clock_count", "latency_after_drain",
+                    "replay_drops", "replay_balance", "replay_triggers", "replay_ring_empty"]
 
 HISTOGRAM_PART_US = 100
 
@@ -74,20 +75,32 @@ def ring_long_case(case_type, pause_us):
                      timeout_us=duration * 1.5 + 6000.0, generator=["--variant", "plain"])
 
 
-# Replays of the outbound path cases of the protocol model
-REPLAY_CHECKS = ["unit_setting", "replay_frame", "replay_balance", "replay_triggers"]
+# Replays of the outbound path cases of the protocol model. A case must
+# report the checks of the steps that it holds, and no others, because a
+# record lost to the reference is judged by the drop count and not by a frame.
+REPLAY_CHECKS = ["unit_setting"]
+REPLAY_STEP_CHECKS = {
+    "expect_frame": ["replay_frame"],
+    "expect_response": ["replay_response"],
+    "expect_drops": ["replay_drops"],
+    "expect_balance": ["replay_triggers", "replay_balance", "replay_ring_empty"],
+}
 REPLAY_DELAYS = 3
+
+
+def replay_checks(steps):
+    checks = list(REPLAY_CHECKS)
+    for step, names in REPLAY_STEP_CHECKS.items():
+        if any(line.split()[0] == step for line in steps):
+            checks += names
+    return checks
 
 
 def replay_cases(case_type, cases_dir):
     cases = {}
     for path in sorted(cases_dir.glob("outbound_*.txt")):
         steps = replay_steps(path)
-        checks = list(REPLAY_CHECKS)
-        for step, check in (("expect_response", "replay_response"),
-                            ("expect_drops", "replay_drops")):
-            if any(line.startswith(step) for line in steps):
-                checks.append(check)
+        checks = replay_checks(steps)
         cases["replay_" + path.stem[len("outbound_"):]] = case_type(
             20, 1.15e6, 20, ["+case=replay", "+first_access_edge=4", "+marker_period=20000"],
             checks,
