@@ -133,7 +133,7 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
     sources = rtl_files(listing) + sorted(str(path) for path in (ROOT / "sim" / "ecp5").iterdir()
                                    if path.suffix in (".v", ".sv"))
     sources += [str(TB / name) for name in TB_SOURCES]
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-O3",
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", str(jobs), "-O3",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ps/1ps",
                "--top-module", "tb_top", "-Mdir", str(build_dir / "obj"), "-o", "tb_top",
                f"-I{TB}"]
@@ -154,6 +154,24 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
     begin = time.time()
     with open(build_dir / "build.log", "w") as handle:
         result = subprocess.run(command + sources, stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode == 0:
+            lists, sequence = class_lists(build_dir / "obj")
+            if not lists["VM_CLASSES_FAST"]:
+                log("build: no fast class list in Vtb_top_classes.mk")
+                return None
+            log(f"build: verilated in {time.time() - begin:.0f} s, compiling with {jobs} jobs, "
+                f"{len(sequence)} files of the bench sequence without optimization")
+            handle.flush()
+
+            # Link the whole archive, fast files first. The linker keeps the
+            # first copy of each library template that it loads, and on
+            # demand it could load an unoptimized copy from a slow file, which
+            # made a case about 13 % slower.
+            result = subprocess.run(["make", "-C", str(build_dir / "obj"), "-f", "Vtb_top.mk",
+                                     "-j", str(jobs), "USER_LDFLAGS=-Wl,--whole-archive",
+                                     "LOADLIBES=-Wl,--no-whole-archive"]
+                                    + [f"{name}={' '.join(names)}" for name, names in lists.items()],
+                                    stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         errors = [line for line in (build_dir / "build.log").read_text().splitlines()
                   if line.startswith("%Error")]
@@ -163,6 +181,32 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
         return None
     log(f"build: done in {time.time() - begin:.0f} s")
     return build_dir / "obj" / "tb_top"
+
+
+# Verilator inlines every task and function of the bench into its initial
+# blocks, and the largest of them is one C++ function of about 90,000 lines
+# that takes four minutes at -Os and bounds the parallel compile. Those files
+# run only the bench sequence, so they move to Verilator's slow class list,
+# which is compiled at OPT_SLOW (-O0).
+CLASS_LIST = r"{} \+= \\\n((?:  \S+ \\\n)*)"
+FUNCTION = re.compile(r"^\w.*\b(\w+)\(.*\) \{$")
+
+
+def class_lists(obj):
+    text = (obj / "Vtb_top_classes.mk").read_text()
+    lists = {}
+    for name in ("VM_CLASSES_FAST", "VM_CLASSES_SLOW"):
+        found = re.search(CLASS_LIST.format(name), text)
+        lists[name] = [word for word in found.group(1).split() if word != "\\"] if found else []
+    sequence = []
+    for name in lists["VM_CLASSES_FAST"]:
+        functions = [match.group(1) for line in (obj / f"{name}.cpp").read_text().splitlines()
+                     if (match := FUNCTION.match(line))]
+        if functions and all("_eval_initial__TOP__Vtiming" in function for function in functions):
+            sequence.append(name)
+    lists["VM_CLASSES_FAST"] = [name for name in lists["VM_CLASSES_FAST"] if name not in sequence]
+    lists["VM_CLASSES_SLOW"] += sequence
+    return lists, sequence
 
 
 def masked(frame, ranges):
