@@ -48,6 +48,19 @@ time (3 by default) and ends with the line ``N passed, M failed``. Each case
 prints its progress, and its full log is in
 ``build/tb_top/short/runs/<case>/tb.log``.
 
+The build verilates first and then compiles with as many jobs as cases run
+at a time, between 2 and 8. Verilator inlines every task and function of the
+bench into the initial block that calls it, so the run sequence becomes a
+few C++ functions of up to about 90,000 lines. At -Os the largest took
+257 s to compile on its own, while every other file took under 50 s.
+``run.py`` therefore moves the files that hold nothing but initial blocks
+with timing to Verilator's slow class list, which is compiled at -O0, and
+links the model archive whole (``--whole-archive``). The second step
+matters, because a linker that loads archive members on demand can keep the
+unoptimized copy of a library template from a slow file for the whole
+model. That made the ``normal`` case about 13 % slower until the archive was
+linked whole. The design and every other file are compiled as before.
+
 Run the long cases with::
 
     make long LONG_RUNS=8 LONG_US=1250
@@ -551,6 +564,42 @@ are about twice those of a quiet machine.
 
 The build took 441 s of that run. The same stage took about 130 s and the
 cases 130 to 350 s on a quieter machine earlier the same day.
+
+The build of the short cases was timed again before and after the bench
+sequence moved to -O0, back to back with 5 jobs on the shared machine (load
+average 9 to 12). The same ``normal`` case was then run on both binaries,
+two of each side by side (load average 14 to 20). The "before" build used
+the sources and flags of commit c84820b, and the "after" build those of
+commit e0831f1.
+
+.. list-table:: Short build and the ``normal`` case
+   :header-rows: 1
+
+   * - Step
+     - Before (c84820b)
+     - After (e0831f1)
+   * - Verilation
+     - 77 s
+     - 74 s
+   * - Compile and link
+     - 240 s
+     - 69 s
+   * - Whole build
+     - 317 s
+     - 143 s
+   * - Compile of the largest sequence file
+     - 232 s at -Os
+     - 37 s at -O0, timed alone
+   * - ``normal``, two runs side by side
+     - 366 s and 386 s
+     - 382 s and 388 s
+
+The largest sequence file at -O0 was timed alone in an earlier build. The
+longest compile left at -Os is an RTL function of about 10,000 lines (46 s).
+In a build whose link loaded the archive on demand, and so kept the
+unoptimized template copies, ``normal`` took 406 s and 421 s against 362 s
+and 368 s, which is why the archive is linked whole. The whole of ``make test`` and ``.ci/run`` was not timed
+after the change.
 
 The long cases are recorded in ``runs/long-run-1.md``.
 

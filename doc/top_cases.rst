@@ -145,18 +145,47 @@ frame of its own.
    * - ``expect drops``
      - DROPS_OUTPUT of block A must have grown by that number in this iteration
    * - ``expect balance``
-     - 100 us later the triggers of block A in this iteration must equal the pulses played, and the records received plus those lost on the wire plus the growth of DROPS_OUTPUT
+     - 100 us later the triggers of block A in this iteration must equal the pulses played (``replay_triggers``), and the records received plus those lost on the wire plus the growth of DROPS_OUTPUT (``replay_balance``). RING_FRAMES must then read 0 (``replay_ring_empty``)
    * - ``sweep cycles=A..B``
      - the case runs three times, with a delay of ``A``, the middle and ``B`` link_clk cycles before the next step, and each run is judged on its own counts
+
+A replayed case requires the checks of the steps that it holds, and no
+others: ``replay_frame`` for ``expect frame``, ``replay_response`` for
+``expect response``, ``replay_drops`` for ``expect drops``, and
+``replay_triggers``, ``replay_balance`` and ``replay_ring_empty`` for
+``expect balance`` (``REPLAY_STEP_CHECKS`` in ``unit_cases.py``). Every case
+also requires ``unit_setting``. The five cases with frame steps therefore
+require ``replay_frame``, and the three below, whose record is not expected
+as a frame, do not. In these three the record is judged by the counters,
+because the model's counterexample is about how a record stored at the
+reference loss is accounted for.
+
+.. list-table:: Replays with a reference loss
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Case
+     - Counterexample of the model
+     - What the case checks at the ports and registers
+   * - ``replay_count_at_sdram_read_loss``
+     - COUNT_AT_SDRAM_READ. The stored count dropped when the frame was read from the SDRAM, so a reference loss forgot the frame waiting in the read FIFO.
+     - The frame is stored during the pause and the reference is lost before the resume, so the MAC never takes it. DROPS_OUTPUT must grow by exactly 1, the trigger must be balanced by that drop with no record received, and RING_FRAMES must read 0. With the rejected rule DROPS_OUTPUT stays put and the balance fails.
+   * - ``replay_loss_by_level``
+     - LOSS_BY_LEVEL. link_clk missed a ref_clk reset shorter than its synchronizer and read a frame from the SDRAM after it had lost its contents.
+     - The same three checks. A frame read back after the loss would arrive as a record that the model does not know (``record_match``) or break the balance, and its drop would be missing. The reference stops for at least 2 us at the top level, and the clock monitor holds ref_clk in reset until the PLL relocks, so the short pulse itself is reached only in the ring bench of the SDRAM document.
+   * - ``replay_take_during_flush``
+     - TAKE_DURING_FLUSH. In the cycle that emptied the ring, the MAC took the ring head and the drop count added it as well.
+     - The record must leave or be dropped, never both. With one trigger the balance allows exactly one of the two, and RING_FRAMES must read 0. The case has no ``expect drops``, because which of the two happens depends on the cycle.
 
 After a reference loss the module is unsynchronized until it rejoins. The
 replay rejoins through RESYNC before the next pulse, at a marker period of
 20,000 ticks, so that the identical pulses can still be told apart by their
-timestamps. The ``config ring_frames``
-line is not applied. The cases then run on the ring of the design's own
-size, which none of the eight fills. A top-level bench cannot place a step
-on an exact cycle, so the sweep only samples the cycles that the model
-found. These cases belong in a unit testbench of the outbound path as well.
+timestamps. The ``config ring_frames`` line is not applied. The cases then
+run on the ring of the build, 8 frames in the short build and the design's
+own size in the build of ``make ring-long``, and none of the eight fills
+either. A top-level bench cannot place a step on an exact cycle, so the
+sweep only samples the cycles that the model found. These cases belong in a
+unit testbench of the outbound path as well.
 
 
 Planted faults
@@ -164,7 +193,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 12 checks below fails.
+each of the 16 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -187,21 +216,112 @@ each of the 12 checks below fails.
      - proc_clk counted 2 % slow
    * - ``latency_after_drain``
      - a record born after the drain and sent 120 us later
+   * - ``replay_drops``
+     - DROPS_OUTPUT grown by 0 where 1 is expected, as with COUNT_AT_SDRAM_READ
+   * - ``replay_balance``
+     - one trigger, one record received and one output drop, as with TAKE_DURING_FLUSH
+   * - ``replay_triggers``
+     - no trigger for one pulse
+   * - ``replay_ring_empty``
+     - RING_FRAMES 1 after every frame arrived
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
-SYNC_ERRORS, the ring registers, the snapshot counters, the replay steps and
-``drain_time`` compare a register or a frame with a single value. They have
-no planted fault, so their reporting has been seen to work only where a run
-made them fail (see `Results`_).
+SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
+snapshot counters, ``replay_frame``, ``replay_response`` and ``drain_time``
+compare a register or a frame with a single value. They have no planted
+fault, so their reporting has been seen to work only where a run made them
+fail (see `Results`_).
 
 
 Results
 -------
 
-The cases were run on the short build (16 training words, a 2 KB outbound
-buffer and a record ring of 8 frames), two at a time, on commit c4c9575,
-whose design is that of main after the synchronization, SDRAM ring, modes
-and accounting units landed.
+All fifteen cases of ``make test-top-units`` ran on commit e0831f1, whose
+RTL is that of commit c84820b, five at a time on the short build (16
+training words, a 2 KB outbound buffer and a record ring of 8 frames)::
+
+    python3 tb/top/run.py --units --jobs 5
+
+Every case passed. The machine was shared, with a load average of 14 to 25,
+so the wall times are longer than on a quiet machine.
+
+.. list-table:: Short build, commit e0831f1
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``sync_lost``
+     - pass, 42 checks
+     - 317 s
+     - 147 records of block A exact, RESYNC of marker 7 with global time 34,000 got status 0
+   * - ``rejoin``
+     - pass, 44 checks
+     - 667 s
+     - RESYNC of marker 61 with global time 160,000 got status 0, 117 + 124 records received over both streams and none missing
+   * - ``snapshot``
+     - pass, 37 checks
+     - 250 s
+     - 9 and 8 snapshots, as the model chooses, none dropped
+   * - ``histograms``
+     - pass, 36 checks
+     - 543 s
+     - 51, 40, 54 and 44 counts over the first part, all equal to the model
+   * - ``clocks``
+     - pass, 33 checks
+     - 262 s
+     - CLOCK_COUNT 3304, 4129, 4129, 4129, 9910 and 9910 after the restart, CLOCK_LOSSES 1, the 40 + 29 records lost in DROPS_OUTPUT
+   * - ``ring_loss``
+     - pass, 32 checks
+     - 377 s
+     - DROPS_OUTPUT 29 and 24, DROPS_RESET 3 and 5, identity held in both blocks
+   * - ``unit_checks``
+     - pass, the 16 planted faults fail their checks
+     - 2 s
+     -
+   * - ``replay_count_at_framing``
+     - pass, 41 checks
+     - 771 s
+     -
+   * - ``replay_count_at_sdram_read``
+     - pass, 34 checks
+     - 439 s
+     -
+   * - ``replay_count_at_sdram_read_loss``
+     - pass, 34 checks
+     - 1,487 s
+     - in each of the three iterations DROPS_OUTPUT grew by 1, no record of the iteration arrived and RING_FRAMES read 0
+   * - ``replay_loss_by_level``
+     - pass, 34 checks
+     - 1,485 s
+     - as above
+   * - ``replay_records_before_response``
+     - pass, 35 checks
+     - 397 s
+     -
+   * - ``replay_ring_before_bypass``
+     - pass, 35 checks
+     - 471 s
+     -
+   * - ``replay_split_command_queues``
+     - pass, 34 checks
+     - 404 s
+     -
+   * - ``replay_take_during_flush``
+     - pass, 39 checks
+     - 1,039 s
+     - the record left in every iteration and none was dropped, RING_FRAMES read 0, and the module rejoined after each loss
+
+The replays ran here on the short build, whose record ring holds 8 frames,
+and earlier on the build of ``make ring-long``. No case stores more than 3
+frames, so neither ring fills. ``replay_take_during_flush`` never reached the
+cycle in which the record is dropped instead of sent, which only the ring
+bench places exactly.
+
+The runs below are older. The cases were run on the short build, two at a
+time, on commit c4c9575, whose design is that of main after the
+synchronization, SDRAM ring, modes and accounting units landed.
 
 .. list-table:: Short build, commit c4c9575
    :header-rows: 1
@@ -314,9 +434,10 @@ The five replayed cases that had not run on the fixed bench ran on commit
      - 1,151 s
      - no frame expectation either. The iterations lost no record and kept the balance
 
-The three failures are in the case definitions, which list ``replay_frame``
-for cases whose steps never expect a frame. They stay listed as
-failures until the cases are changed and run again.
+These three failures were in the case definitions, which listed
+``replay_frame`` for cases whose steps never expect a frame. The cases now
+require the checks of their steps (see `Replayed protocol cases`_), and all
+three passed on commit e0831f1 (above).
 
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,

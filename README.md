@@ -74,7 +74,9 @@ commit 884b8ba. The top-level cases outside CI ran on commits c4c9575,
 bc17017 and cd50c5f, whose RTL is older than this commit's in eight files
 (the per-channel trigger settings, the later array, ring and map write
 pipelining, and the snapshot acknowledge), and on commit 388910d, whose RTL
-is that of this commit (doc/top_cases.rst). The long run and the
+is that of this commit (doc/top_cases.rst). All fifteen cases of
+`make test-top-units` ran again on commit e0831f1, whose RTL is that of
+commit c84820b (doc/top_cases.rst). The long run and the
 coverage ran on commits b562888 and 86f9113, before and after the SDRAM
 ring, synchronization, clock monitors and modes were merged. The
 full-size place and route figures come from the netlists of commits
@@ -92,9 +94,9 @@ full-size place and route figures come from the netlists of commits
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic | doc/testbench.rst |
 | Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time) | doc/top_cases.rst |
 | Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long`: a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.2 us. `ring_loss`: the ring emptied into DROPS_OUTPUT and the identity held | doc/top_cases.rst |
-| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps; five of eight pass at the top level, and the three with a reference loss are listed below | doc/sdram.rst, doc/top_cases.rst |
+| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on commit e0831f1, the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
-| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 12 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 16 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
@@ -134,7 +136,13 @@ Misses:
   `.ci/run` on a clean clone of commit 884b8ba with an empty environment,
   on all 15 cores while two place-and-route runs shared the machine. The
   top-level testbench build alone took 567 s, and the 15 short cases
-  279 to 520 s each, eight at a time.
+  279 to 520 s each, eight at a time. One file of the bench sequence
+  bounded that build. Since commit e0831f1 those files compile at -O0,
+  and with 5 jobs on the shared machine the build took 143 s against
+  317 s for the sources of commit c84820b, while `normal` ran in 382 and
+  388 s against 366 and 386 s (doc/testbench.rst). Only these stages were
+  timed. The whole `.ci/run` was not timed again, so the twenty minutes
+  are not shown to be met.
 * Units alone: the link engine with the real register engine reaches
   138.1 and 161.6 MHz on link_clk against 167 (request parsing of the
   register engine), the SDRAM rings reach 126.5 and 125.6 MHz on link_clk,
@@ -149,10 +157,6 @@ Misses:
   about 0.96 P there (doc/design.rst).
 * The top-level cases of synchronization, the ring, modes, clock monitors
   and the replays (`make test-top-units`, `make ring-long`) run outside CI.
-* Three replayed outbound cases (`replay_count_at_sdram_read_loss`,
-  `replay_loss_by_level` and `replay_take_during_flush`) fail on commit
-  388910d. Every check that runs in them passes, but their case definitions
-  list `replay_frame`, which none of their steps calls (doc/top_cases.rst).
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
@@ -172,7 +176,10 @@ Misses:
 * Checked by reasoning only: the histogram read handshake needs a proc_clk
   reset of at least 256 oscillator cycles, and the ADC latency setting
   reaches ref_clk without a synchronizer, as a static value (doc/clocks.rst).
-* Not exercised: a link_clk reset in the very cycle a snapshot frame ends,
+* Not exercised: a reference loss in the very cycle the MAC takes the ring
+  head, which only the ring bench places (`replay_take_during_flush` sent
+  its record in every iteration at the top level), a link_clk reset in the
+  very cycle a snapshot frame ends,
   a proc_clk reset while a snapshot fills, histogram saturation beyond one
   bin, MARKER_TIME_HIGH and local-time wrap, losses of rx_clk or an ADC bit
   clock at the top level, and bus contention at the SDRAM read and write
