@@ -598,7 +598,12 @@ The largest sequence file at -O0 was timed alone in an earlier build. The
 longest compile left at -Os is an RTL function of about 10,000 lines (46 s).
 In a build whose link loaded the archive on demand, and so kept the
 unoptimized template copies, ``normal`` took 406 s and 421 s against 362 s
-and 368 s, which is why the archive is linked whole. The whole of ``make test`` and ``.ci/run`` was not timed
+and 368 s, which is why the archive is linked whole.
+
+The fifteen short cases then ran on the build of commit e0831f1 (``run.py
+--jobs 5 --no-build``), five at a time, and all passed with the same check
+counts as in the CI run of commit 884b8ba, in 218 to 407 s each (load
+average 10 to 14). The whole of ``make test`` and ``.ci/run`` was not timed
 after the change.
 
 The long cases are recorded in ``runs/long-run-1.md``.
