@@ -82,12 +82,23 @@ module outbound_ring #(
 
   typedef logic [23:0] word_t;
 
-  function automatic word_t wrap(input logic [24:0] offset, input logic [24:0] ring_words);
-    return offset >= ring_words ? 24'(offset - ring_words) : offset[23:0];
+  // Words of a stored frame with its descriptor, and the same less the
+  // ring size, modulo 2^25. Both come from one adder on the byte count,
+  // because 4 x the ring size is a multiple of four.
+  function automatic logic [9:0] span_words(input logic [10:0] bytes);
+    return 10'((12'(bytes) + 12'd7) >> 2);
   endfunction
 
-  function automatic logic [8:0] frame_words(input logic [10:0] bytes);
-    return 9'((bytes + 11'd3) >> 2);
+  function automatic logic [24:0] span_back(input logic [10:0] bytes, input int ring_words);
+    return 25'((27'(bytes) + 27'(7 - 4 * ring_words)) >> 2);
+  endfunction
+
+  // Move a pointer on by a span. Both sums are formed side by side, and the
+  // one less the ring size is taken unless it went below zero (bit 24).
+  function automatic word_t advance(input word_t pointer, input logic [9:0] span, input logic [24:0] back);
+    logic [24:0] over;
+    over = 25'(pointer) + back;
+    return over[24] ? pointer + 24'(span) : over[23:0];
   endfunction
 
   // SDRAM ready from ref_clk
@@ -104,26 +115,26 @@ module outbound_ring #(
   logic ring_up;
   logic flush;
 
-  // The port state is registered once more, so that the flush drives no
-  // logic straight from the FIFO states. In the cycle between, a closed
-  // port takes no command and delivers no completion.
-  logic ports_closed;
-
+  // Flush in the cycle after a port is seen closed, from a register, so
+  // that the flush drives no logic straight from the FIFO states. In the
+  // cycle between, a closed port takes no command and delivers no
+  // completion.
   always_ff @(posedge link_clk)
-    ports_closed <= !command_open || !done_open;
-
-  assign flush = ring_up && ports_closed;
+    if (link_rst)
+      flush <= 1'b0;
+    else
+      flush <= ring_up && !flush && (!command_open || !done_open);
 
   // Record ring pointers and counts
   word_t             write_pointer;
   word_t             read_pointer;
   logic [24:0]       used_words;
   logic [23:0]       stored;
-  logic [23:0]       stored_next;
   logic              stored_zero;
   logic [23:0]       unread;
   logic              unread_any;
-  logic [1:0][31:0]  stored_records;
+  logic [1:0][31:0]  records_written;
+  logic [1:0][31:0]  records_taken;
   logic              read_in_flight;
   logic [1:0][1:0]   slot_state;
   logic [1:0][31:0]  slot_descriptor;
@@ -143,9 +154,10 @@ module outbound_ring #(
   logic record_room;
   logic snapshot_room;
 
-  // Judge the room a cycle late from the counts. A write may start in the
-  // cycle after the previous one closed, before its words are counted, so
-  // the room must hold two of the longest frames.
+  // Judge the room from registered counts, which take in a closed write two
+  // cycles after it closes. The next write may start before that, so the
+  // room must hold two of the longest frames. A write lasts far longer than
+  // the lag, so no third frame can be missing from the count.
   always_ff @(posedge link_clk) begin
     record_room   <= used_words + 25'(2 * (FRAME_WORDS_MAX + 1)) <= 25'(RECORD_RING_WORDS) &&
                      stored < ring_frame_limit;
@@ -239,14 +251,19 @@ module outbound_ring #(
   logic        word_pending;
   logic        descriptor_pending;
   logic [31:0] descriptor_word;
+  logic [9:0]  descriptor_span;
+  logic [24:0] descriptor_back;
 
   // Parsers of the intake streams and of the frames leaving for the MAC
   logic            record_take;
   logic            snapshot_take;
   logic            out_take;
+  logic            parse_take;
+  logic [7:0]      parse_byte;
+  logic            parse_last;
+  logic [3:0]      out_header;
   logic [1:0][7:0] intake_records;
   logic            intake_snapshot_block;
-  logic [10:0]     out_position;
   logic [15:0]     out_record_total;
   logic [1:0][7:0] out_records;
 
@@ -280,10 +297,10 @@ module outbound_ring #(
   outbound_parse out_parse (
     .link_clk       (link_clk),
     .link_rst       (link_rst),
-    .take           (out_take),
-    .data           (record_byte),
-    .last           (record_last),
-    .position       (out_position),
+    .take           (parse_take),
+    .data           (parse_byte),
+    .last           (parse_last),
+    .position       (),
     .frame_type     (),
     .record_total   (out_record_total),
     .block_records  (out_records),
@@ -356,20 +373,24 @@ module outbound_ring #(
   logic        done_record;
   logic        done_snapshot;
   logic        done_slot;
-  logic [8:0]  done_words;
   logic        done_held;
   logic [33:0] done_word;
+  logic [9:0]  done_span;
+  logic [24:0] done_back;
 
-  // Take every completion into a register first, away from the FIFO memory
+  // Take every completion into a register first, away from the FIFO memory,
+  // with the span of its frame
   always_ff @(posedge link_clk) begin
     done_held <= done_valid && !link_rst;
     done_word <= done_data;
+    done_span <= span_words(done_data[26:16]);
+    done_back <= done_data[33] ? span_back(done_data[26:16], SNAPSHOT_RING_WORDS) :
+                                 span_back(done_data[26:16], RECORD_RING_WORDS);
   end
 
   assign done_record   = done_held && ring_up && !done_word[33];
   assign done_snapshot = done_held && ring_up && done_word[33];
   assign done_slot     = done_word[32];
-  assign done_words    = frame_words(done_word[26:16]);
 
   // Ring writes that close in this cycle, and a write cut by the flush
   logic close_record;
@@ -414,16 +435,32 @@ module outbound_ring #(
       end
     endcase
     // The running count replaces bytes 4-7 as the frame leaves
-    case (out_position)
-      11'd4:   record_byte = tx_count[31:24];
-      11'd5:   record_byte = tx_count[23:16];
-      11'd6:   record_byte = tx_count[15:8];
-      11'd7:   record_byte = tx_count[7:0];
+    case (out_header)
+      4'd4:    record_byte = tx_count[31:24];
+      4'd5:    record_byte = tx_count[23:16];
+      4'd6:    record_byte = tx_count[15:8];
+      4'd7:    record_byte = tx_count[7:0];
       default: record_byte = source_byte;
     endcase
   end
 
   assign out_take     = out_state != OUT_IDLE && record_valid && record_ready;
+
+  // Parse the frames towards the MAC a cycle behind the bytes. The record
+  // counts are complete at the flags byte of the last record, long before
+  // the last byte, so they are final when the frame ends. The position of
+  // the running count is counted here without the parser.
+  always_ff @(posedge link_clk) begin
+    parse_take <= out_take && !link_rst;
+    parse_byte <= source_byte;
+    parse_last <= record_last;
+  end
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      out_header <= '0;
+    else if (out_take)
+      out_header <= record_last ? 4'd0 : out_header[3] ? out_header : out_header + 1'b1;
   assign reader_start = take_slot;
 
   ring_slot_reader #(.ADDRESS_BITS(10)) record_reader (
@@ -465,26 +502,40 @@ module outbound_ring #(
   assign snapshot_out_valid = snapshot_out_busy ? snapshot_out_valid_reader :
                               snapshot_slot_state == SLOT_READY && !flush;
 
-  // Drops of this cycle, added up into one report
+  // Drops, reported through a pipeline. A frame dropped at the intake is
+  // registered with its records. The records stored at a flush are those
+  // written less those taken since the last flush, formed a cycle after it.
+  // The report adds whatever is due in its cycle.
+  logic             record_frame_done;
+  logic             intake_dropped;
+  logic [1:0][7:0]  intake_dropped_records;
+  logic             flush_seen;
+  logic [1:0][31:0] flush_written;
+  logic [1:0][31:0] flush_taken;
+  logic             flush_due;
+  logic [1:0][31:0] flush_records;
   logic [1:0][31:0] drop_now;
   logic             drop_any;
-  logic             record_frame_done;
 
   assign record_frame_done = record_take && frame_last;
 
+  always_ff @(posedge link_clk) begin
+    intake_dropped         <= !link_rst && ((intake == IN_DROP && record_frame_done) || cut_record_closed);
+    intake_dropped_records <= intake_records;
+    flush_seen             <= !link_rst && flush;
+    flush_written          <= records_written;
+    flush_taken            <= records_taken;
+    flush_due              <= !link_rst && flush_seen;
+    for (int b = 0; b < 2; b++)
+      flush_records[b] <= flush_written[b] - flush_taken[b];
+  end
+
   always_comb begin
     drop_now = '0;
-    drop_any = 1'b0;
-    if ((intake == IN_DROP && record_frame_done) || cut_record_closed) begin
-      drop_now[0] = 32'(intake_records[0]);
-      drop_now[1] = 32'(intake_records[1]);
-      drop_any    = 1'b1;
-    end
-    if (flush) begin
-      drop_now[0] = drop_now[0] + stored_records[0];
-      drop_now[1] = drop_now[1] + stored_records[1];
-      drop_any    = drop_any || stored_records != '0;
-    end
+    for (int b = 0; b < 2; b++)
+      drop_now[b] = (intake_dropped ? 32'(intake_dropped_records[b]) : 32'd0) +
+                    (flush_due ? flush_records[b] : 32'd0);
+    drop_any = intake_dropped || (flush_due && flush_records != '0);
   end
 
   always_ff @(posedge link_clk)
@@ -510,29 +561,73 @@ module outbound_ring #(
   assign ring_frames       = stored;
   assign ring_holds_frames = !stored_zero;
 
+  // Step a count by one up, one down or not at all, with a single adder
+  function automatic logic [23:0] step(input logic [23:0] count, input logic up, input logic down);
+    return count + (up && !down ? 24'd1 : !up && down ? '1 : 24'd0);
+  endfunction
+
+  // Whether a count is 1 once the steps still due are taken
+  function automatic logic single(input logic [23:0] count, input logic up, input logic down);
+    if (up == down)
+      return count == 24'd1;
+    return up ? count == 24'd0 : count == 24'd2;
+  endfunction
+
   // A ring write counts as stored from its first command, and leaves the
-  // count when the MAC takes it from its slot. The zero flag is registered
-  // with the count, because it decides the route in the same cycle as the
-  // MAC start, and follows the steps of the count rather than its sum.
+  // count when the MAC takes it from its slot. The stored, unread and
+  // snapshot unread counts take the steps of the cycle before, from
+  // registers, so that no decision drives their adders. Their flags are
+  // registered and follow the steps of this cycle. The stored flag decides
+  // the route in the same cycle as the MAC start.
   logic stored_add;
+  logic record_read_fire;
+  logic snapshot_read_fire;
+  logic stored_up;
+  logic stored_down;
+  logic unread_up;
+  logic unread_down;
+  logic snapshot_unread_up;
+  logic snapshot_unread_down;
 
-  assign stored_add  = start_record_write;
-  assign stored_next = flush ? 24'd0 : stored + 24'(stored_add) - 24'(take_slot);
+  assign stored_add         = start_record_write;
+  assign record_read_fire   = issue_record_read;
+  assign snapshot_read_fire = issue_snapshot_read;
 
-  // Changes of the ring counts in this cycle
-  logic [24:0]      used_delta_add;
-  logic [24:0]      used_delta_free;
-  logic [24:0]      snapshot_delta_add;
-  logic [24:0]      snapshot_delta_free;
-  logic             record_read_fire;
-  logic             snapshot_read_fire;
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      stored_up            <= 1'b0;
+      stored_down          <= 1'b0;
+      unread_up            <= 1'b0;
+      unread_down          <= 1'b0;
+      snapshot_unread_up   <= 1'b0;
+      snapshot_unread_down <= 1'b0;
+    end else begin
+      stored_up            <= stored_add;
+      stored_down          <= take_slot;
+      unread_up            <= close_record;
+      unread_down          <= record_read_fire;
+      snapshot_unread_up   <= close_snapshot;
+      snapshot_unread_down <= snapshot_read_fire;
+    end
 
-  assign record_read_fire    = issue_record_read;
-  assign snapshot_read_fire  = issue_snapshot_read;
-  assign used_delta_add      = close_record ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
-  assign used_delta_free     = done_record ? 25'(done_words) + 25'd1 : '0;
-  assign snapshot_delta_add  = close_snapshot ? 25'(frame_words(descriptor_word[26:16])) + 25'd1 : '0;
-  assign snapshot_delta_free = done_snapshot ? 25'(done_words) + 25'd1 : '0;
+  // Register the changes of the used words before they reach the counts
+  logic [9:0]       used_add;
+  logic [9:0]       used_free;
+  logic [9:0]       snapshot_add;
+  logic [9:0]       snapshot_free;
+
+  always_ff @(posedge link_clk)
+    if (link_rst || flush) begin
+      used_add      <= '0;
+      used_free     <= '0;
+      snapshot_add  <= '0;
+      snapshot_free <= '0;
+    end else begin
+      used_add      <= close_record ? descriptor_span : '0;
+      used_free     <= done_record ? done_span : '0;
+      snapshot_add  <= close_snapshot ? descriptor_span : '0;
+      snapshot_free <= done_snapshot ? done_span : '0;
+    end
 
   // Sequence the streams, the ring pointers and the slots
   always_ff @(posedge link_clk)
@@ -550,7 +645,8 @@ module outbound_ring #(
       stored_zero             <= 1'b1;
       unread                  <= '0;
       unread_any              <= 1'b0;
-      stored_records          <= '0;
+      records_written         <= '0;
+      records_taken           <= '0;
       read_in_flight          <= 1'b0;
       slot_state              <= '0;
       slot_descriptor         <= '0;
@@ -570,11 +666,13 @@ module outbound_ring #(
       word_pending            <= 1'b0;
       descriptor_pending      <= 1'b0;
       descriptor_word         <= '0;
+      descriptor_span         <= '0;
+      descriptor_back         <= '0;
       tx_count                <= '0;
     end else begin
-      stored      <= stored_next;
+      stored      <= flush ? 24'd0 : step(stored, stored_up, stored_down);
       stored_zero <= flush || (stored_zero ? !(stored_add && !take_slot)
-                                           : take_slot && !stored_add && stored == 24'd1);
+                                           : take_slot && !stored_add && single(stored, stored_up, stored_down));
 
       // Ring up and down
       if (flush)
@@ -659,6 +757,9 @@ module outbound_ring #(
             descriptor_word    <= port == PORT_RECORD ?
                                   {5'd0, pack_bytes + 1'b1, intake_records[1], intake_records[0]} :
                                   {5'd0, pack_bytes + 1'b1, 16'd0};
+            descriptor_span    <= span_words(pack_bytes + 1'b1);
+            descriptor_back    <= port == PORT_RECORD ? span_back(pack_bytes + 1'b1, RECORD_RING_WORDS) :
+                                                        span_back(pack_bytes + 1'b1, SNAPSHOT_RING_WORDS);
           end
         end
       end
@@ -670,7 +771,8 @@ module outbound_ring #(
         used_words     <= '0;
         unread         <= '0;
         unread_any     <= 1'b0;
-        stored_records <= '0;
+        records_written <= '0;
+        records_taken   <= '0;
         read_in_flight <= 1'b0;
         issue_slot     <= out_state == OUT_SLOT ? !send_slot : send_slot;
         for (int s = 0; s < 2; s++)
@@ -685,19 +787,21 @@ module outbound_ring #(
         if (snapshot_slot_state != SLOT_SENDING)
           snapshot_slot_state <= SLOT_FREE;
       end else begin
-        unread <= unread + 24'(close_record) - 24'(record_read_fire);
+        unread <= step(unread, unread_up, unread_down);
         // Step the flag with the count, so that no decision waits on its sum
         if (close_record && !record_read_fire)
           unread_any <= 1'b1;
         else if (record_read_fire && !close_record)
-          unread_any <= unread != 24'd1;
-        used_words <= used_words + used_delta_add - used_delta_free;
-        for (int b = 0; b < 2; b++)
-          stored_records[b] <= stored_records[b] +
-                               (close_record ? 32'(descriptor_word[8*b +: 8]) : 32'd0) -
-                               (take_slot ? 32'(slot_descriptor[send_slot][8*b +: 8]) : 32'd0);
+          unread_any <= !single(unread, unread_up, unread_down);
+        used_words <= used_words + 25'(used_add) - 25'(used_free);
+        for (int b = 0; b < 2; b++) begin
+          if (close_record)
+            records_written[b] <= records_written[b] + 32'(descriptor_word[8*b +: 8]);
+          if (take_slot)
+            records_taken[b] <= records_taken[b] + 32'(slot_descriptor[send_slot][8*b +: 8]);
+        end
         if (close_record)
-          write_pointer <= wrap(25'(write_pointer) + used_delta_add, 25'(RECORD_RING_WORDS));
+          write_pointer <= advance(write_pointer, descriptor_span, descriptor_back);
 
         // Reads of the record ring, one in flight at a time
         if (record_read_fire) begin
@@ -709,21 +813,20 @@ module outbound_ring #(
           read_in_flight             <= 1'b0;
           slot_state[done_slot]      <= SLOT_READY;
           slot_descriptor[done_slot] <= done_word[31:0];
-          read_pointer               <= wrap(25'(read_pointer) + used_delta_free, 25'(RECORD_RING_WORDS));
+          read_pointer               <= advance(read_pointer, done_span, done_back);
         end
         if (take_slot)
           slot_state[send_slot] <= SLOT_SENDING;
 
         // Snapshot ring
-        snapshot_unread <= snapshot_unread + 24'(close_snapshot) - 24'(snapshot_read_fire);
+        snapshot_unread <= step(snapshot_unread, snapshot_unread_up, snapshot_unread_down);
         if (close_snapshot && !snapshot_read_fire)
           snapshot_unread_any <= 1'b1;
         else if (snapshot_read_fire && !close_snapshot)
-          snapshot_unread_any <= snapshot_unread != 24'd1;
-        snapshot_used   <= snapshot_used + snapshot_delta_add - snapshot_delta_free;
+          snapshot_unread_any <= !single(snapshot_unread, snapshot_unread_up, snapshot_unread_down);
+        snapshot_used   <= snapshot_used + 25'(snapshot_add) - 25'(snapshot_free);
         if (close_snapshot)
-          snapshot_write_pointer <= wrap(25'(snapshot_write_pointer) + snapshot_delta_add,
-                                         25'(SNAPSHOT_RING_WORDS));
+          snapshot_write_pointer <= advance(snapshot_write_pointer, descriptor_span, descriptor_back);
         if (snapshot_read_fire) begin
           snapshot_read_in_flight <= 1'b1;
           snapshot_slot_state     <= SLOT_READING;
@@ -732,8 +835,7 @@ module outbound_ring #(
           snapshot_read_in_flight <= 1'b0;
           snapshot_slot_state     <= SLOT_READY;
           snapshot_bytes          <= done_word[26:16];
-          snapshot_read_pointer   <= wrap(25'(snapshot_read_pointer) + snapshot_delta_free,
-                                          25'(SNAPSHOT_RING_WORDS));
+          snapshot_read_pointer   <= advance(snapshot_read_pointer, done_span, done_back);
         end
         if (snapshot_take_slot)
           snapshot_slot_state <= SLOT_SENDING;

@@ -43,15 +43,6 @@ module sdram_controller #(
   input  logic [31:0] dq_in
 );
 
-  // Commands as {CS_N, RAS_N, CAS_N, WE_N}
-  localparam logic [3:0] COMMAND_NOP       = 4'b0111;
-  localparam logic [3:0] COMMAND_ACTIVE    = 4'b0011;
-  localparam logic [3:0] COMMAND_READ      = 4'b0101;
-  localparam logic [3:0] COMMAND_WRITE     = 4'b0100;
-  localparam logic [3:0] COMMAND_PRECHARGE = 4'b0010;
-  localparam logic [3:0] COMMAND_REFRESH   = 4'b0001;
-  localparam logic [3:0] COMMAND_MODE      = 4'b0000;
-
   // Burst length 1, sequential, CAS latency 3, single-word writes
   localparam logic [12:0] MODE_WORD = 13'(CAS_LATENCY << 4);
 
@@ -72,7 +63,8 @@ module sdram_controller #(
   logic [REFRESH_BITS-1:0] refresh_count;
   logic                    refresh_pending;
 
-  // Cycles since each kind of command, saturating
+  // Cycles since each kind of command, saturating, and a registered flag
+  // for each wait that the command decisions test
   logic [SINCE_BITS-1:0] since_active;
   logic [SINCE_BITS-1:0] since_precharge;
   logic [SINCE_BITS-1:0] since_refresh;
@@ -80,94 +72,127 @@ module sdram_controller #(
   logic [SINCE_BITS-1:0] since_read;
   logic [SINCE_BITS-1:0] since_mode;
 
+  logic rcd_done;
+  logic rc_done;
+  logic ras_done;
+  logic rp_done;
+  logic rfc_done;
+  logic wr_done;
+  logic mrd_done;
+  logic read_turned;
+
   logic        row_open;
   logic [1:0]  open_bank;
   logic [12:0] open_row;
+
+  // Request register. A request is taken into it when it is empty or when
+  // its access is issued, and the row comparison is made on the way in, so
+  // that no command waits on it. A READ or WRITE leaves the open row as it
+  // is, and an empty register sees no ACTIVE, so only a PRECHARGE in the
+  // same cycle can make the comparison stale.
+  logic        held_valid;
+  logic        held_write;
+  logic [23:0] held_address;
+  logic [31:0] held_wdata;
+  logic        held_hit;
+  logic        row_match;
 
   logic [1:0]  request_bank;
   logic [12:0] request_row;
   logic [8:0]  request_column;
 
-  assign request_bank   = request_address[23:22];
-  assign request_row    = request_address[21:9];
-  assign request_column = request_address[8:0];
+  assign request_bank   = held_address[23:22];
+  assign request_row    = held_address[21:9];
+  assign request_column = held_address[8:0];
 
-  // Choose the command of this cycle
-  logic [3:0]  command;
-  logic [1:0]  command_bank;
-  logic [12:0] command_address;
+  // Choose the command of this cycle, one flag per command
+  logic        issue_active;
+  logic        issue_read;
+  logic        issue_write;
+  logic        issue_precharge;
+  logic        issue_refresh;
+  logic        issue_mode;
   logic        take;
-  logic        row_hit;
   logic        may_activate;
   logic        may_precharge;
   logic        may_refresh;
+  logic [1:0]  command_bank;
+  logic [12:0] command_address;
 
-  assign row_hit       = row_open && open_bank == request_bank && open_row == request_row;
-  assign may_activate  = since_precharge >= SINCE_BITS'(T_RP) && since_active >= SINCE_BITS'(T_RC) &&
-                         since_refresh >= SINCE_BITS'(T_RFC) && since_mode >= SINCE_BITS'(T_MRD);
-  assign may_precharge = since_active >= SINCE_BITS'(T_RAS) && since_write >= SINCE_BITS'(T_WR);
-  assign may_refresh   = since_precharge >= SINCE_BITS'(T_RP) && since_refresh >= SINCE_BITS'(T_RFC);
+  assign row_match     = row_open && open_bank == request_address[23:22] && open_row == request_address[21:9];
+  assign may_activate  = rp_done && rc_done && rfc_done && mrd_done;
+  assign may_precharge = ras_done && wr_done;
+  assign may_refresh   = rp_done && rfc_done;
 
+  // The power-up wait ends with init_count at 0, so the first precharge
+  // goes at once
   always_comb begin
-    command         = COMMAND_NOP;
-    command_bank    = request_bank;
-    command_address = request_row;
-    take            = 1'b0;
+    issue_active    = 1'b0;
+    issue_read      = 1'b0;
+    issue_write     = 1'b0;
+    issue_precharge = 1'b0;
+    issue_refresh   = 1'b0;
+    issue_mode      = 1'b0;
     case (phase)
       INIT_PRECHARGE:
-        if (init_count == 0) begin
-          command         = COMMAND_PRECHARGE;
-          command_address = 13'h0400;
-        end
+        issue_precharge = 1'b1;
       INIT_REFRESH:
-        if (may_refresh && init_refreshes != 0)
-          command = COMMAND_REFRESH;
+        issue_refresh = may_refresh && init_refreshes != 0;
       INIT_MODE:
-        if (since_refresh >= SINCE_BITS'(T_RFC)) begin
-          command         = COMMAND_MODE;
-          command_bank    = 2'd0;
-          command_address = MODE_WORD;
-        end
+        issue_mode = rfc_done;
       RUNNING:
         if (refresh_pending) begin
           // Close the row, then refresh
-          if (row_open) begin
-            if (may_precharge) begin
-              command      = COMMAND_PRECHARGE;
-              command_bank = open_bank;
-              command_address = 13'h0000;
-            end
-          end else if (may_refresh) begin
-            command = COMMAND_REFRESH;
-          end
-        end else if (request_valid) begin
-          if (row_hit) begin
-            command_address = {4'd0, request_column};
-            if (request_write) begin
-              if (since_active >= SINCE_BITS'(T_RCD) && since_read >= SINCE_BITS'(READ_TO_WRITE)) begin
-                command = COMMAND_WRITE;
-                take    = 1'b1;
-              end
-            end else if (since_active >= SINCE_BITS'(T_RCD)) begin
-              command = COMMAND_READ;
-              take    = 1'b1;
-            end
-          end else if (row_open) begin
-            if (may_precharge) begin
-              command         = COMMAND_PRECHARGE;
-              command_bank    = open_bank;
-              command_address = 13'h0000;
-            end
-          end else if (may_activate) begin
-            command = COMMAND_ACTIVE;
-          end
+          issue_precharge = row_open && may_precharge;
+          issue_refresh   = !row_open && may_refresh;
+        end else if (held_valid) begin
+          issue_read      = held_hit && !held_write && rcd_done;
+          issue_write     = held_hit && held_write && rcd_done && read_turned;
+          issue_precharge = !held_hit && row_open && may_precharge;
+          issue_active    = !held_hit && !row_open && may_activate;
         end
       default: ;
     endcase
   end
 
-  assign request_ready = take;
+  assign take = issue_read || issue_write;
+
+  always_comb begin
+    command_bank    = request_bank;
+    command_address = request_row;
+    if (issue_mode) begin
+      command_bank    = 2'd0;
+      command_address = MODE_WORD;
+    end else if (issue_precharge) begin
+      command_bank    = open_bank;
+      command_address = phase == RUNNING ? 13'h0000 : 13'h0400;
+    end else if (issue_read || issue_write) begin
+      command_address = {4'd0, request_column};
+    end
+  end
+
+  assign request_ready = !held_valid || take;
   assign ready         = phase == RUNNING;
+
+  always_ff @(posedge ref_clk)
+    if (ref_rst) begin
+      held_valid <= 1'b0;
+      held_hit   <= 1'b0;
+    end else if (request_ready) begin
+      held_valid <= request_valid;
+      held_hit   <= row_match && !issue_precharge;
+    end else if (issue_active) begin
+      held_hit <= 1'b1;
+    end else if (issue_precharge) begin
+      held_hit <= 1'b0;
+    end
+
+  always_ff @(posedge ref_clk)
+    if (request_ready) begin
+      held_write   <= request_write;
+      held_address <= request_address;
+      held_wdata   <= request_wdata;
+    end
 
   // Sequence the initialization
   always_ff @(posedge ref_clk)
@@ -183,16 +208,15 @@ module sdram_controller #(
             phase <= INIT_PRECHARGE;
         end
         INIT_PRECHARGE:
-          if (command == COMMAND_PRECHARGE)
-            phase <= INIT_REFRESH;
+          phase <= INIT_REFRESH;
         INIT_REFRESH:
-          if (command == COMMAND_REFRESH) begin
+          if (issue_refresh) begin
             init_refreshes <= init_refreshes - 1'b1;
             if (init_refreshes == 1)
               phase <= INIT_MODE;
           end
         INIT_MODE:
-          if (command == COMMAND_MODE)
+          if (issue_mode)
             phase <= RUNNING;
         default: ;
       endcase
@@ -210,7 +234,7 @@ module sdram_controller #(
         refresh_pending <= 1'b1;
       end else begin
         refresh_count <= refresh_count + 1'b1;
-        if (command == COMMAND_REFRESH)
+        if (issue_refresh)
           refresh_pending <= 1'b0;
       end
     end
@@ -222,6 +246,13 @@ module sdram_controller #(
     return since == '1 ? since : since + 1'b1;
   endfunction
 
+  // Whether a wait has passed in the next cycle, from the count of this one
+  function automatic logic waited(input logic [SINCE_BITS-1:0] since, input logic issued, input int cycles);
+    if (issued)
+      return cycles <= 1;
+    return since >= SINCE_BITS'(cycles - 1);
+  endfunction
+
   always_ff @(posedge ref_clk)
     if (ref_rst) begin
       since_active    <= '1;
@@ -230,21 +261,37 @@ module sdram_controller #(
       since_write     <= '1;
       since_read      <= '1;
       since_mode      <= '1;
+      rcd_done        <= 1'b1;
+      rc_done         <= 1'b1;
+      ras_done        <= 1'b1;
+      rp_done         <= 1'b1;
+      rfc_done        <= 1'b1;
+      wr_done         <= 1'b1;
+      mrd_done        <= 1'b1;
+      read_turned     <= 1'b1;
       row_open        <= 1'b0;
       open_bank       <= '0;
       open_row        <= '0;
     end else begin
-      since_active    <= step(since_active, command == COMMAND_ACTIVE);
-      since_precharge <= step(since_precharge, command == COMMAND_PRECHARGE);
-      since_refresh   <= step(since_refresh, command == COMMAND_REFRESH);
-      since_write     <= step(since_write, command == COMMAND_WRITE);
-      since_read      <= step(since_read, command == COMMAND_READ);
-      since_mode      <= step(since_mode, command == COMMAND_MODE);
-      if (command == COMMAND_ACTIVE) begin
+      since_active    <= step(since_active, issue_active);
+      since_precharge <= step(since_precharge, issue_precharge);
+      since_refresh   <= step(since_refresh, issue_refresh);
+      since_write     <= step(since_write, issue_write);
+      since_read      <= step(since_read, issue_read);
+      since_mode      <= step(since_mode, issue_mode);
+      rcd_done        <= waited(since_active, issue_active, T_RCD);
+      rc_done         <= waited(since_active, issue_active, T_RC);
+      ras_done        <= waited(since_active, issue_active, T_RAS);
+      rp_done         <= waited(since_precharge, issue_precharge, T_RP);
+      rfc_done        <= waited(since_refresh, issue_refresh, T_RFC);
+      wr_done         <= waited(since_write, issue_write, T_WR);
+      mrd_done        <= waited(since_mode, issue_mode, T_MRD);
+      read_turned     <= waited(since_read, issue_read, READ_TO_WRITE);
+      if (issue_active) begin
         row_open  <= 1'b1;
-        open_bank <= command_bank;
-        open_row  <= command_address;
-      end else if (command == COMMAND_PRECHARGE) begin
+        open_bank <= request_bank;
+        open_row  <= request_row;
+      end else if (issue_precharge) begin
         row_open <= 1'b0;
       end
     end
@@ -263,19 +310,25 @@ module sdram_controller #(
       sdram_dqm   <= '1;
       dq_drive    <= 1'b0;
     end else begin
-      sdram_cke <= 1'b1;
-      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
-      sdram_ba  <= command_bank;
-      sdram_a   <= command_address;
-      sdram_dqm <= phase == RUNNING ? 4'b0000 : 4'b1111;
+      sdram_cke   <= 1'b1;
+      // Encode the command: RAS for ACTIVE, PRECHARGE, REFRESH and MODE,
+      // CAS for READ, WRITE, REFRESH and MODE, WE for WRITE, PRECHARGE and
+      // MODE, and a NOP with none of them
+      sdram_cs_n  <= 1'b0;
+      sdram_ras_n <= !(issue_active || issue_precharge || issue_refresh || issue_mode);
+      sdram_cas_n <= !(issue_read || issue_write || issue_refresh || issue_mode);
+      sdram_we_n  <= !(issue_write || issue_precharge || issue_mode);
+      sdram_ba    <= command_bank;
+      sdram_a     <= command_address;
+      sdram_dqm   <= phase == RUNNING ? 4'b0000 : 4'b1111;
       // Release the bus for every read and take it back a cycle before a
       // write may follow, so the enable is never on the critical edge
-      dq_drive  <= command != COMMAND_READ && since_read >= SINCE_BITS'(READ_TO_WRITE - 1);
+      dq_drive    <= !issue_read && since_read >= SINCE_BITS'(READ_TO_WRITE - 1);
     end
 
   always_ff @(posedge ref_clk)
-    if (command == COMMAND_WRITE)
-      dq_out <= request_wdata;
+    if (issue_write)
+      dq_out <= held_wdata;
 
   // Take each read word READ_DELAY cycles after its command
   logic [READ_DELAY:0] read_pipe;
@@ -284,7 +337,7 @@ module sdram_controller #(
     if (ref_rst)
       read_pipe <= '0;
     else
-      read_pipe <= {read_pipe[READ_DELAY-1:0], command == COMMAND_READ};
+      read_pipe <= {read_pipe[READ_DELAY-1:0], issue_read};
 
   always_ff @(posedge ref_clk)
     if (ref_rst)

@@ -50,21 +50,28 @@ module sdram_ring_port #(
   logic [23:0] address;
   logic [31:0] descriptor;
   logic [8:0]  words;
-  logic [8:0]  issued;
+  logic [8:0]  issue_left;
+  logic        issue_more;
   logic [8:0]  returned;
   logic [9:0]  outstanding;
+  logic        read_issued;
 
   // Hold the command at the FIFO head in a register, so that the
   // controller decides from registers and not from the FIFO memory. The
   // register empties a cycle after the port closes, and a word taken in
-  // that cycle only reaches a ring that the link side has emptied.
+  // that cycle only reaches a ring that the link side has emptied. It is
+  // loaded only while empty, so that the FIFO read does not wait on the
+  // controller. A command every other cycle is still faster than the words
+  // of a frame arrive from link_clk.
   logic        head_valid;
-  logic [33:0] head_data;
   logic        head_take;
-  logic [1:0]  kind;
+  logic        head_start;
+  logic        head_word;
+  logic        head_descriptor;
+  logic        head_read;
   logic [31:0] payload;
 
-  assign command_ready = command_open && (!head_valid || head_take);
+  assign command_ready = command_open && !head_valid;
 
   always_ff @(posedge ref_clk)
     if (ref_rst || !command_open)
@@ -74,12 +81,15 @@ module sdram_ring_port #(
     else if (head_take)
       head_valid <= 1'b0;
 
+  // Decode the kind as the command is loaded
   always_ff @(posedge ref_clk)
-    if (command_valid && command_ready)
-      head_data <= command_data;
-
-  assign kind    = head_data[33:32];
-  assign payload = head_data[31:0];
+    if (command_valid && command_ready) begin
+      payload         <= command_data[31:0];
+      head_start      <= command_data[33:32] == KIND_START;
+      head_word       <= command_data[33:32] == KIND_DATA;
+      head_descriptor <= command_data[33:32] == KIND_DESC;
+      head_read       <= command_data[33:32] == KIND_READ;
+    end
 
   // Next word of the ring, wrapping at its end
   function automatic logic [23:0] next_word(input logic [23:0] word, input logic in_snapshot);
@@ -99,27 +109,25 @@ module sdram_ring_port #(
     case (state)
       IDLE:
         if (head_valid && sdram_ready) begin
-          if (kind == KIND_READ) begin
+          if (head_read) begin
             // Read the descriptor first
             request_valid   = 1'b1;
             request_address = payload[23:0];
             head_take   = request_ready;
-          end else if (kind == KIND_START) begin
-            head_take = 1'b1;
           end else begin
-            // Words of a write that was cut short
+            // A start, or words of a write that was cut short
             head_take = 1'b1;
           end
         end
       WRITING:
         if (head_valid) begin
-          request_valid   = kind == KIND_DATA || kind == KIND_DESC;
+          request_valid   = head_word || head_descriptor;
           request_write   = 1'b1;
-          request_address = kind == KIND_DESC ? base : address;
+          request_address = head_descriptor ? base : address;
           head_take   = request_valid && request_ready;
         end
       READ_WORDS:
-        request_valid = issued != words;
+        request_valid = issue_more;
       default: ;
     endcase
   end
@@ -136,22 +144,26 @@ module sdram_ring_port #(
       address     <= '0;
       descriptor  <= '0;
       words       <= '0;
-      issued      <= '0;
+      issue_left  <= '0;
+      issue_more  <= 1'b0;
       returned    <= '0;
       outstanding <= '0;
+      read_issued <= 1'b0;
     end else begin
-      // Count the reads still coming back from the controller
-      outstanding <= outstanding + 10'(request_valid && request_ready && !request_write) - 10'(read_valid);
+      // Count the reads still coming back from the controller, a cycle late.
+      // A word returns at least 8 cycles after its read is taken.
+      read_issued <= request_valid && request_ready && !request_write;
+      outstanding <= outstanding + 10'(read_issued) - 10'(read_valid);
 
       case (state)
         IDLE:
           if (head_valid && sdram_ready && head_take) begin
             ring <= payload[31];
             base <= payload[23:0];
-            if (kind == KIND_START) begin
+            if (head_start) begin
               address <= next_word(payload[23:0], payload[31]);
               state   <= WRITING;
-            end else if (kind == KIND_READ) begin
+            end else if (head_read) begin
               slot    <= payload[29];
               address <= next_word(payload[23:0], payload[31]);
               state   <= READ_DESC;
@@ -162,9 +174,9 @@ module sdram_ring_port #(
             state <= ABORT;
           end else if (head_valid) begin
             // A new command without the descriptor ends the write
-            if (kind == KIND_START || kind == KIND_READ)
+            if (head_start || head_read)
               state <= IDLE;
-            else if (head_take && kind == KIND_DATA)
+            else if (head_take && head_word)
               address <= next_word(address, ring);
             else if (head_take)
               state <= IDLE;
@@ -176,7 +188,8 @@ module sdram_ring_port #(
             // A slot holds 511 words at most
             descriptor <= read_data;
             words      <= read_data[26:16] > 11'd2044 ? 9'd511 : 9'((read_data[26:16] + 11'd3) >> 2);
-            issued     <= '0;
+            issue_left <= read_data[26:16] > 11'd2044 ? 9'd511 : 9'((read_data[26:16] + 11'd3) >> 2);
+            issue_more <= read_data[26:16] != 11'd0;
             returned   <= '0;
             state      <= READ_WORDS;
           end
@@ -185,12 +198,13 @@ module sdram_ring_port #(
             state <= ABORT;
           end else begin
             if (request_valid && request_ready) begin
-              issued  <= issued + 1'b1;
-              address <= next_word(address, ring);
+              issue_left <= issue_left - 1'b1;
+              issue_more <= issue_left != 9'd1;
+              address    <= next_word(address, ring);
             end
             if (read_valid)
               returned <= returned + 1'b1;
-            if (returned == words && issued == words)
+            if (returned == words && !issue_more)
               state <= COMPLETE;
           end
         COMPLETE:
@@ -199,7 +213,7 @@ module sdram_ring_port #(
             state <= IDLE;
         default:
           // Wait for the reads already issued, then take commands again
-          if (outstanding == 0 && !read_valid)
+          if (outstanding == 0 && !read_issued && !read_valid)
             state <= IDLE;
       endcase
     end
