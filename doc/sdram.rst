@@ -82,16 +82,19 @@ eight refreshes and loads the mode register with burst length 1,
 sequential order, CAS latency 3 and single-word writes (0x030). It then
 sets ``ready``, which is STATUS bit 7.
 
-Every access is one word. A request is taken when the row of its address
-is open in its bank and tRCD has passed, so consecutive words of a row go
-at one per cycle, and each READ or WRITE names its own column. Only one row
-is open at a time. A request for another row closes the open row (after
-tRAS and tWR) and opens the new one (after tRP, tRC and tRFC). A refresh is
-requested every 760 cycles and is served before the next request: the row
-is closed and the REFRESH follows. The longest wait behind a row that must
-close is 7 cycles, so the interval stays below 7.8125 us. A WRITE waits 7
-cycles after a READ, so that the part has released the bus before the
-controller drives it.
+Every access is one word. The controller holds up to two requests in
+registers and chooses its commands for the older one. A request is issued
+when the row of its address is open in its bank and tRCD has passed, so
+consecutive words of a row go at one per cycle, and each READ or WRITE
+names its own column. Whether a request hits the open row is found as it
+becomes the older one, so no command decision waits on the row comparison.
+Only one row is open at a time. A request for another row closes the open
+row (after tRAS and tWR) and opens the new one (after tRP, tRC and tRFC). A
+refresh is requested every 760 cycles and is served before the next
+request: the row is closed and the REFRESH follows. The longest wait behind
+a row that must close is 7 cycles, so the interval stays below 7.8125 us. A
+WRITE waits 7 cycles after a READ, so that the part has released the bus
+before the controller drives it.
 
 The word address is bank (bits 23-22), row (bits 21-9) and column (bits
 8-0).
@@ -107,7 +110,7 @@ The word address is bank (bits 23-22), row (bits 21-9) and column (bits
      - one word access, held until request_ready
    * - request_ready
      - out
-     - the access is issued in this cycle
+     - registered, the access is taken in this cycle and issued in a later one
    * - read_valid, read_data
      - out
      - read words in request order, 8 cycles after the READ
@@ -238,7 +241,8 @@ bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
 while the link is not paused and the stored count is 0. While the link is
 paused or the stored count is not 0, the head frame goes to the ring
 instead: it is written if the ring is up, has room for two of the longest
-frames (2 x 385 words, because the room is judged a cycle late) and holds
+frames (2 x 385 words, because the room is judged from counts that take in
+a closed write only two cycles after it closes) and holds
 fewer frames than the limit, and is otherwise discarded with its records
 added to DROPS_OUTPUT. While neither happens, the frame stays in the
 buffer. A frame that is waiting when a pause begins therefore goes to the
@@ -351,29 +355,33 @@ The command FIFO has 16 entries and the completion FIFO 4. Both are
    * - Resource
      - Used
    * - LUT4
-     - 1,562
+     - 1,529
    * - CCU2C (carry, two LUT4 each)
-     - 410
+     - 512
    * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
      - 33
    * - TRELLIS_FF
-     - 1,317
+     - 1,896
    * - DP16KD
      - 3
 
 The estimate gives the SDRAM controller and buffer 1,800 LUTs and 6 block
-RAMs. The unit takes about 2,400 LUT4 with the carry cells, mostly for the
+RAMs. The unit takes about 2,550 LUT4 with the carry cells, mostly for the
 pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
-126.5 and 125.6 MHz in link_clk and 104.7 and 117.8 MHz in ref_clk on seeds
-1 and 2 (runs/sdram-rings.md). That meets 125 and 100 MHz, but without the
-third of slack that the other units were given. To get there, the flush,
-the ring command and the read completions are registered, the zero and
-unread flags follow the steps of their counts, the room is judged a cycle
-late, and the snapshot ring takes the command register only in alternate
-cycles after a cycle in which the record ring did not ask for it.
+189.0 and 180.0 MHz in link_clk and 203.8 and 215.9 MHz in ref_clk on seeds
+1 and 2 (runs/sdram-rings.md), a third above 125 and 100 MHz with room to
+spare. The spans and
+wrapped pointers of stored frames, the used words, the drops and the record
+sums go through registers, the stored and unread counts take their steps a
+cycle late behind exact flags, the flush is a register, and the frames
+towards the MAC are parsed a cycle behind their bytes. The snapshot ring
+takes the command register only in alternate cycles after a cycle in which
+the record ring did not ask for it. In ref_clk the port hands its requests
+to the controller through a register, and the controller holds two
+requests behind a registered ready and decides with one flag per command.
 
 
 Clock crossings
@@ -454,7 +462,7 @@ and ``ring_loss`` cases passed with the rings (runs/sdram-rings.md), the
 ``pause`` case with a ring of 8 frames that overflows.
 
 Not covered: bus contention at a turnaround is not checked by the model,
-the budget figures of the FPGA are not from a data sheet, the ring's unit
-timing has no slack beyond its clocks, the other top-level cases and
+the budget figures of the FPGA are not from a data sheet, the other
+top-level cases and
 ``make test`` as a whole were not run on the last commit, and the whole
 design with the rings has not been placed and routed.

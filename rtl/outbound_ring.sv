@@ -250,6 +250,8 @@ module outbound_ring #(
   logic [10:0] pack_bytes;
   logic        word_pending;
   logic        descriptor_pending;
+  logic        descriptor_due;
+  logic [10:0] pack_length;
   logic [31:0] descriptor_word;
   logic [9:0]  descriptor_span;
   logic [24:0] descriptor_back;
@@ -337,21 +339,23 @@ module outbound_ring #(
   assign move_word = (port == PORT_RECORD || port == PORT_SNAPSHOT) && command_free && !flush &&
                      (word_pending || descriptor_pending);
 
+  // The five sources exclude each other: a word moves only while the port
+  // is taken, the starts and reads only while it is free, the record ring
+  // and the snapshot ring take turns, and a read waits for a start of its
+  // own ring. The command is therefore an OR of masked sources, with no
+  // priority chain.
   always_comb begin
-    command_load = 1'b1;
-    command_next = word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word};
-    if (move_word)
-      ;
-    else if (start_record_write)
-      command_next = {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer};
-    else if (issue_record_read)
-      command_next = {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer};
-    else if (start_snapshot_write)
-      command_next = {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer};
-    else if (issue_snapshot_read)
-      command_next = {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer};
-    else
-      command_load = 1'b0;
+    command_load = move_word || start_record_write || issue_record_read || start_snapshot_write ||
+                   issue_snapshot_read;
+    command_next =
+      ({34{move_word}} & (word_pending ? {KIND_DATA, pack_word} : {KIND_DESC, descriptor_word})) |
+      ({34{start_record_write}} & {KIND_START, 1'b0, 7'd0, word_t'(RECORD_RING_BASE) + write_pointer}) |
+      ({34{issue_record_read}} &
+       {KIND_READ, 1'b0, 1'b0, issue_slot, 5'd0, word_t'(RECORD_RING_BASE) + read_pointer}) |
+      ({34{start_snapshot_write}} &
+       {KIND_START, 1'b1, 7'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_write_pointer}) |
+      ({34{issue_snapshot_read}} &
+       {KIND_READ, 1'b1, 2'd0, 5'd0, word_t'(SNAPSHOT_RING_BASE) + snapshot_read_pointer});
   end
 
   always_ff @(posedge link_clk)
@@ -665,6 +669,8 @@ module outbound_ring #(
       pack_bytes              <= '0;
       word_pending            <= 1'b0;
       descriptor_pending      <= 1'b0;
+      descriptor_due          <= 1'b0;
+      pack_length             <= '0;
       descriptor_word         <= '0;
       descriptor_span         <= '0;
       descriptor_back         <= '0;
@@ -719,10 +725,12 @@ module outbound_ring #(
 
       // Pack the bytes of a ring write into words and close with the
       // descriptor: length in bytes and the records of each block
+      pack_length <= pack_bytes + 1'b1;
       if (flush) begin
         port               <= PORT_FREE;
         word_pending       <= 1'b0;
         descriptor_pending <= 1'b0;
+        descriptor_due     <= 1'b0;
         pack_count         <= '0;
         pack_bytes         <= '0;
       end else begin
@@ -752,15 +760,21 @@ module outbound_ring #(
           endcase
           if (pack_count == 2'd3 || pack_last)
             word_pending <= 1'b1;
-          if (pack_last) begin
+          if (pack_last)
             descriptor_pending <= 1'b1;
-            descriptor_word    <= port == PORT_RECORD ?
-                                  {5'd0, pack_bytes + 1'b1, intake_records[1], intake_records[0]} :
-                                  {5'd0, pack_bytes + 1'b1, 16'd0};
-            descriptor_span    <= span_words(pack_bytes + 1'b1);
-            descriptor_back    <= port == PORT_RECORD ? span_back(pack_bytes + 1'b1, RECORD_RING_WORDS) :
-                                                        span_back(pack_bytes + 1'b1, SNAPSHOT_RING_WORDS);
-          end
+        end
+
+        // Fill in the descriptor a cycle after the last byte, from
+        // registers. It leaves behind the last word, two cycles after the
+        // last byte at the earliest, and the records of the frame stay in
+        // the parser until the port takes the next frame.
+        descriptor_due <= pack_take && pack_last;
+        if (descriptor_due) begin
+          descriptor_word <= port == PORT_RECORD ? {5'd0, pack_length, intake_records[1], intake_records[0]} :
+                                                   {5'd0, pack_length, 16'd0};
+          descriptor_span <= span_words(pack_length);
+          descriptor_back <= port == PORT_RECORD ? span_back(pack_length, RECORD_RING_WORDS) :
+                                                   span_back(pack_length, SNAPSHOT_RING_WORDS);
         end
       end
 

@@ -21,6 +21,7 @@ module ring_slot_reader #(
 );
 
   logic [10:0] bytes_left;
+  logic        at_last;
   logic [8:0]  words_left;
   logic        fetch_valid;
   logic        word_valid;
@@ -38,16 +39,17 @@ module ring_slot_reader #(
 
   assign issue = busy && words_left != 0 && queue_count + fetch_valid + word_valid <= 3;
   assign take  = out_valid && out_ready;
-  assign pop   = take && (byte_index == 2'd3 || bytes_left == 1);
+  assign pop   = take && (byte_index == 2'd3 || at_last);
 
   assign out_valid = busy && queue_count != 0;
   assign out_byte  = queue_word[queue_head][31 - 8*byte_index -: 8];
-  assign out_last  = bytes_left == 1;
+  assign out_last  = at_last;
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
       busy           <= 1'b0;
       bytes_left     <= '0;
+      at_last        <= 1'b0;
       words_left     <= '0;
       memory_address <= '0;
       fetch_valid    <= 1'b0;
@@ -64,6 +66,7 @@ module ring_slot_reader #(
       if (start) begin
         busy           <= 1'b1;
         bytes_left     <= bytes;
+        at_last        <= bytes == 11'd1;
         words_left     <= 9'((bytes + 11'd3) >> 2);
         memory_address <= base;
         queue_head     <= '0;
@@ -83,7 +86,8 @@ module ring_slot_reader #(
         if (take) begin
           byte_index <= pop ? 2'd0 : byte_index + 1'b1;
           bytes_left <= bytes_left - 1'b1;
-          if (bytes_left == 1)
+          at_last    <= bytes_left == 11'd2;
+          if (at_last)
             busy <= 1'b0;
         end
       end

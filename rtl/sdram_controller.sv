@@ -85,17 +85,26 @@ module sdram_controller #(
   logic [1:0]  open_bank;
   logic [12:0] open_row;
 
-  // Request register. A request is taken into it when it is empty or when
-  // its access is issued, and the row comparison is made on the way in, so
-  // that no command waits on it. A READ or WRITE leaves the open row as it
-  // is, and an empty register sees no ACTIVE, so only a PRECHARGE in the
-  // same cycle can make the comparison stale.
+  // Two request registers. The commands are chosen for the held request,
+  // and the next one waits behind it. request_ready is a register, so that
+  // the source never waits on a command decision. The row comparison of a
+  // request is made as it becomes the held one, so that no command waits on
+  // it either. A READ or WRITE leaves the open row as it is, and an empty
+  // register sees no ACTIVE, so only a PRECHARGE in the same cycle can make
+  // the comparison stale.
   logic        held_valid;
   logic        held_write;
   logic [23:0] held_address;
   logic [31:0] held_wdata;
   logic        held_hit;
+  logic        next_valid;
+  logic        next_write;
+  logic [23:0] next_address;
+  logic [31:0] next_wdata;
+  logic        room;
+  logic        accept;
   logic        row_match;
+  logic        next_match;
 
   logic [1:0]  request_bank;
   logic [12:0] request_row;
@@ -120,6 +129,7 @@ module sdram_controller #(
   logic [12:0] command_address;
 
   assign row_match     = row_open && open_bank == request_address[23:22] && open_row == request_address[21:9];
+  assign next_match    = row_open && open_bank == next_address[23:22] && open_row == next_address[21:9];
   assign may_activate  = rp_done && rc_done && rfc_done && mrd_done;
   assign may_precharge = ras_done && wr_done;
   assign may_refresh   = rp_done && rfc_done;
@@ -171,28 +181,52 @@ module sdram_controller #(
     end
   end
 
-  assign request_ready = !held_valid || take;
+  assign request_ready = room;
+  assign accept        = request_valid && room;
   assign ready         = phase == RUNNING;
 
+  // Move the next request up when the held one is issued or absent, and
+  // take a new request into whichever register is free. There is room
+  // while fewer than two requests will be held.
   always_ff @(posedge ref_clk)
     if (ref_rst) begin
       held_valid <= 1'b0;
       held_hit   <= 1'b0;
-    end else if (request_ready) begin
-      held_valid <= request_valid;
-      held_hit   <= row_match && !issue_precharge;
-    end else if (issue_active) begin
-      held_hit <= 1'b1;
-    end else if (issue_precharge) begin
-      held_hit <= 1'b0;
+      next_valid <= 1'b0;
+      room       <= 1'b1;
+    end else begin
+      if (!held_valid || take) begin
+        if (next_valid) begin
+          held_valid <= 1'b1;
+          held_hit   <= next_match;
+          next_valid <= 1'b0;
+        end else begin
+          held_valid <= accept;
+          held_hit   <= row_match && !issue_precharge;
+        end
+      end else begin
+        if (accept)
+          next_valid <= 1'b1;
+        if (issue_active)
+          held_hit <= 1'b1;
+        else if (issue_precharge)
+          held_hit <= 1'b0;
+      end
+      room <= next_valid ? take : !(held_valid && accept && !take);
     end
 
-  always_ff @(posedge ref_clk)
-    if (request_ready) begin
-      held_write   <= request_write;
-      held_address <= request_address;
-      held_wdata   <= request_wdata;
+  always_ff @(posedge ref_clk) begin
+    if (accept) begin
+      next_write   <= request_write;
+      next_address <= request_address;
+      next_wdata   <= request_wdata;
     end
+    if (!held_valid || take) begin
+      held_write   <= next_valid ? next_write : request_write;
+      held_address <= next_valid ? next_address : request_address;
+      held_wdata   <= next_valid ? next_wdata : request_wdata;
+    end
+  end
 
   // Sequence the initialization
   always_ff @(posedge ref_clk)

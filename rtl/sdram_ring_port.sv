@@ -99,21 +99,31 @@ module sdram_ring_port #(
   endfunction
 
   // Controller requests come from the command at the head for writes, and
-  // from the read counter for reads
+  // from the read counter for reads. Each leaves through a register, which
+  // takes the next request when it is empty or its request is accepted, so
+  // that nothing here waits on the controller's decisions.
+  logic        issue_valid;
+  logic        issue_write;
+  logic [23:0] issue_address;
+  logic        issue_load;
+  logic        issue_taken;
+
+  assign issue_load  = !request_valid || request_ready;
+  assign issue_taken = issue_valid && issue_load;
+
   always_comb begin
-    request_valid   = 1'b0;
-    request_write   = 1'b0;
-    request_address = address;
-    request_wdata   = payload;
-    head_take   = 1'b0;
+    issue_valid   = 1'b0;
+    issue_write   = 1'b0;
+    issue_address = address;
+    head_take     = 1'b0;
     case (state)
       IDLE:
         if (head_valid && sdram_ready) begin
           if (head_read) begin
             // Read the descriptor first
-            request_valid   = 1'b1;
-            request_address = payload[23:0];
-            head_take   = request_ready;
+            issue_valid   = 1'b1;
+            issue_address = payload[23:0];
+            head_take     = issue_load;
           end else begin
             // A start, or words of a write that was cut short
             head_take = 1'b1;
@@ -121,16 +131,29 @@ module sdram_ring_port #(
         end
       WRITING:
         if (head_valid) begin
-          request_valid   = head_word || head_descriptor;
-          request_write   = 1'b1;
-          request_address = head_descriptor ? base : address;
-          head_take   = request_valid && request_ready;
+          issue_valid   = head_word || head_descriptor;
+          issue_write   = 1'b1;
+          issue_address = head_descriptor ? base : address;
+          head_take     = issue_taken;
         end
       READ_WORDS:
-        request_valid = issue_more;
+        issue_valid = issue_more;
       default: ;
     endcase
   end
+
+  always_ff @(posedge ref_clk)
+    if (ref_rst)
+      request_valid <= 1'b0;
+    else if (issue_load)
+      request_valid <= issue_valid;
+
+  always_ff @(posedge ref_clk)
+    if (issue_load) begin
+      request_write   <= issue_write;
+      request_address <= issue_address;
+      request_wdata   <= payload;
+    end
 
   assign done_valid = state == COMPLETE;
   assign done_data  = {ring, slot, descriptor};
@@ -152,7 +175,7 @@ module sdram_ring_port #(
     end else begin
       // Count the reads still coming back from the controller, a cycle late.
       // A word returns at least 8 cycles after its read is taken.
-      read_issued <= request_valid && request_ready && !request_write;
+      read_issued <= issue_taken && !issue_write;
       outstanding <= outstanding + 10'(read_issued) - 10'(read_valid);
 
       case (state)
@@ -197,7 +220,7 @@ module sdram_ring_port #(
           if (!command_open) begin
             state <= ABORT;
           end else begin
-            if (request_valid && request_ready) begin
+            if (issue_taken) begin
               issue_left <= issue_left - 1'b1;
               issue_more <= issue_left != 9'd1;
               address    <= next_word(address, ring);
