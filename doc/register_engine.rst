@@ -69,8 +69,9 @@ Receiving a request
 -------------------
 
 ``request_ready`` is high whenever the request buffer is free. The engine
-then takes one byte per cycle into the buffer and parses the frame as it
-arrives. It keeps the sequence number, the host tag and the number of
+then takes one byte per cycle into a register and from there into the
+buffer, and parses the frame one cycle behind its arrival, so that the
+parser works from a register and not from the receive queue. It keeps the sequence number, the host tag and the number of
 operations, walks the operation list by the sizes of the interface document,
 and adds up the bytes that the results will need. Once the last byte is in,
 ``request_ready`` stays low until the engine no longer needs the buffer, so
@@ -266,9 +267,14 @@ Buffers and timing
 
 Both EBR reads are followed by a second register, because the EBR output
 leaves the block unregistered about 4.3 ns after the clock. The times below
-were measured in simulation with ``register_file`` behind the engine, from
-the cycle in which the last request byte is taken to the first response
-byte.
+count from the cycle in which the last request byte is taken to the first
+response byte. They were measured in simulation with ``register_file``
+behind the engine before the input register was added, and the register
+adds one cycle to each. The unit bench confirms the added cycle: with
+``+latency=`` it writes the time of every response, and between the engine
+without and with the register every one of the 66,735 responses came
+exactly one cycle later, except 485 in the tests whose access times or
+``response_ready`` are random (runs/ooc-units.md).
 
 .. list-table::
    :header-rows: 1
@@ -276,17 +282,17 @@ byte.
    * - Request
      - Cycles to the first response byte
    * - rejected, malformed or replayed
-     - 7
+     - 8
    * - executed, without operations
-     - 9
+     - 10
    * - one read or one write
-     - 30
+     - 31
    * - block read of 16 block registers
-     - 109
+     - 110
    * - block write of 370 weight words
-     - 1,879
+     - 1,880
    * - commit, proc_clk running
-     - 34
+     - 35
 
 A word of a block costs 5 cycles, the 4 of the register file and one for the
 engine. Writes of settings registers wait for the settings copy and take

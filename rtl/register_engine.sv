@@ -64,12 +64,36 @@ module register_engine (
   logic        front_full;
   logic        front_release;
 
-  assign request_ready = !front_full && !link_rst;
+  // Take each byte into a register before it is parsed, so that the parser
+  // works from registers and not from the receive queue. No byte is taken
+  // after the last one until the request is released, so request_ready
+  // falls in the same cycle as without the register.
+  logic        last_taken;
+  logic        byte_valid;
+  logic [7:0]  byte_data;
+  logic        byte_last;
+  logic [47:0] request_source_held;
+
+  assign request_ready = !last_taken && !link_rst;
   assign request_taken = request_valid && request_ready;
 
   always_ff @(posedge link_clk)
-    if (request_taken)
-      request_memory[receive_index] <= request_byte;
+    if (link_rst || front_release)
+      last_taken <= 1'b0;
+    else if (request_taken && request_last)
+      last_taken <= 1'b1;
+
+  always_ff @(posedge link_clk) begin
+    byte_valid <= request_taken;
+    byte_data  <= request_byte;
+    byte_last  <= request_last;
+    if (request_taken && request_last)
+      request_source_held <= request_source;
+  end
+
+  always_ff @(posedge link_clk)
+    if (byte_valid)
+      request_memory[receive_index] <= byte_data;
 
   // Parse while the request arrives
   typedef enum logic [1:0] {PARSE_HEADER, PARSE_CODE, PARSE_BODY, PARSE_DONE} parse_t;
@@ -78,7 +102,6 @@ module register_engine (
   logic [15:0] request_sequence;
   logic [15:0] request_tag;
   logic [7:0]  request_operations;
-  logic [47:0] request_source_held;
   logic [7:0]  parse_left;
   logic        parse_final;
   logic        block_operation;
@@ -98,7 +121,7 @@ module register_engine (
   logic [18:0] result_add;
   logic        result_full;
 
-  assign block_count   = {count_high, request_byte};
+  assign block_count   = {count_high, byte_data};
   assign count_byte    = parse == PARSE_BODY && body_index == 3'd5 && block_operation;
   assign values_follow = count_byte && block_write_operation && block_count != 16'd0;
   assign result_full   = result_length > 19'(RESULT_LIMIT);
@@ -106,7 +129,7 @@ module register_engine (
   always_comb begin
     result_add = '0;
     if (parse == PARSE_CODE)
-      case (request_byte)
+      case (byte_data)
         OP_READ:                      result_add = 19'd6;
         OP_WRITE:                     result_add = 19'd2;
         OP_BLOCK_WRITE, OP_BLOCK_READ: result_add = 19'd4;
@@ -132,7 +155,7 @@ module register_engine (
       request_sequence   <= '0;
       request_tag        <= '0;
       request_operations <= '0;
-    end else if (request_taken) begin
+    end else if (byte_valid) begin
       if (receive_index != '1)
         receive_index <= receive_index + 1'b1;
       if (receive_index == 11'(PAYLOAD_LIMIT))
@@ -142,35 +165,33 @@ module register_engine (
       if (!result_full)
         result_length <= result_length + result_add;
 
-      if (request_last) begin
-        front_full          <= 1'b1;
-        request_source_held <= request_source;
-      end
+      if (byte_last)
+        front_full <= 1'b1;
 
       case (parse)
         PARSE_HEADER: begin
           case (receive_index[3:0])
-            4'd4: request_sequence[15:8] <= request_byte;
-            4'd5: request_sequence[7:0]  <= request_byte;
-            4'd6: request_tag[15:8]      <= request_byte;
-            4'd7: request_tag[7:0]       <= request_byte;
+            4'd4: request_sequence[15:8] <= byte_data;
+            4'd5: request_sequence[7:0]  <= byte_data;
+            4'd6: request_tag[15:8]      <= byte_data;
+            4'd7: request_tag[7:0]       <= byte_data;
             default: ;
           endcase
           if (receive_index == 11'(REQUEST_HEADER - 1)) begin
-            request_operations <= request_byte;
-            parse_left         <= request_byte;
-            parse_final        <= request_byte == 8'd1;
-            parse              <= request_byte == 8'd0 ? PARSE_DONE : PARSE_CODE;
+            request_operations <= byte_data;
+            parse_left         <= byte_data;
+            parse_final        <= byte_data == 8'd1;
+            parse              <= byte_data == 8'd0 ? PARSE_DONE : PARSE_CODE;
           end
         end
 
         PARSE_CODE: begin
-          block_operation       <= request_byte == OP_BLOCK_WRITE || request_byte == OP_BLOCK_READ;
-          block_write_operation <= request_byte == OP_BLOCK_WRITE;
+          block_operation       <= byte_data == OP_BLOCK_WRITE || byte_data == OP_BLOCK_READ;
+          block_write_operation <= byte_data == OP_BLOCK_WRITE;
           body_index            <= '0;
           body_final            <= 1'b0;
           parse                 <= PARSE_BODY;
-          case (request_byte)
+          case (byte_data)
             OP_READ:                       body_left <= 18'd4;
             OP_WRITE:                      body_left <= 18'd8;
             OP_BLOCK_WRITE, OP_BLOCK_READ: body_left <= 18'd6;
@@ -186,7 +207,7 @@ module register_engine (
           if (body_index != 3'd7)
             body_index <= body_index + 1'b1;
           if (body_index == 3'd4)
-            count_high <= request_byte;
+            count_high <= byte_data;
 
           // Count down the body. A block write extends it by its values.
           if (values_follow) begin

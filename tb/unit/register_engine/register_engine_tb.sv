@@ -504,4 +504,38 @@ module register_engine_tb;
     $finish;
   end
 
+  // Cycles from each last request byte taken to the first byte of its
+  // response, written to the file named by +latency= when it is given.
+  // Responses leave in request order, so the times queue up.
+  int       latency_file = 0;
+  longint   cycle = 0;
+  longint   last_taken_at [$];
+  bit       in_response = 1'b0;
+  string    latency_path;
+
+  initial
+    if ($value$plusargs("latency=%s", latency_path))
+      latency_file = $fopen(latency_path, "w");
+
+  always @(posedge link_clk) begin
+    cycle++;
+    if (link_rst) begin
+      last_taken_at.delete();
+      in_response = 1'b0;
+    end else begin
+      if (request_valid && request_ready && request_last)
+        last_taken_at.push_back(cycle);
+      if (response_valid && !in_response && last_taken_at.size() != 0) begin
+        if (latency_file != 0)
+          $fdisplay(latency_file, "%s %0d", test_name, cycle - last_taken_at.pop_front());
+        else
+          void'(last_taken_at.pop_front());
+      end
+      if (response_valid && response_ready && response_last)
+        in_response = 1'b0;
+      else if (response_valid)
+        in_response = 1'b1;
+    end
+  end
+
 endmodule
