@@ -193,7 +193,7 @@ module sdram_controller #(
       held_valid <= 1'b0;
       held_hit   <= 1'b0;
       next_valid <= 1'b0;
-      room       <= 1'b1;
+      room       <= 1'b0;
     end else begin
       if (!held_valid || take) begin
         if (next_valid) begin
