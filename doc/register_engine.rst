@@ -319,27 +319,41 @@ Timing and resources
 
 ``register_engine`` was synthesized alone with ``synth_ecp5 -nowidelut`` and
 placed and routed with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --freq 167 --placer static`` on four seeds.
+--out-of-context --freq 167 --placer static``, first on four seeds before
+the input register, and then on seeds 1 and 2 with it (d72350d,
+runs/ooc-units.md).
 
 .. list-table::
    :header-rows: 1
 
-   * - LUT4 (logic)
+   * - Engine
+     - LUT4 (logic)
      - CCU2C
      - LUT RAM (DPR16X4)
      - FF
      - EBR
-     - Fmax, seeds 1 to 4 (MHz)
-   * - 914
+     - Fmax (MHz)
+   * - without the input register
+     - 914
      - 174
      - 8
      - 856
      - 2
-     - 178.8, 175.9, 170.4, 173.1
+     - 178.8, 175.9, 170.4, 173.1 on seeds 1 to 4
+   * - with the input register
+     - 911
+     - 174
+     - 8
+     - 867
+     - 2
+     - 180.2, 180.6 on seeds 1 and 2
 
-Every seed meets 167 MHz, with 0.1 to 0.4 ns to spare. The slowest paths
-lead into the load of the result writer, the result sum of the parser and
-the response fields.
+Without the input register every seed met 167 MHz with 0.1 to 0.4 ns to
+spare, and the slowest paths led into the load of the result writer, the
+result sum of the parser and the response fields. The same RTL placed on
+seed 2 in a later run reached only 166.4 MHz (runs/ooc-units.md). With the
+register the slowest paths are the output queue count into ``send_left``
+and the stage into ``words_done``.
 
 
 Verification

@@ -246,7 +246,9 @@ a closed write only two cycles after it closes) and holds
 fewer frames than the limit, and is otherwise discarded with its records
 added to DROPS_OUTPUT. While neither happens, the frame stays in the
 buffer. A frame that is waiting when a pause begins therefore goes to the
-ring, and no later frame can pass it.
+ring, and no later frame can pass it. The frame count is compared with the
+limit two cycles late as well, so a frame that arrives within two cycles
+after the MAC took a frame from a full ring is still discarded.
 
 A ring write sends a start command with the ring address, the payload
 words packed from the byte stream, and the descriptor with the length and
@@ -349,7 +351,7 @@ link.
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
 
-.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, runs/sdram-rings.md)
+.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, commit 6d37a21, runs/sdram-rings.md)
    :header-rows: 1
 
    * - Resource
@@ -372,8 +374,8 @@ block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
 189.0 and 180.0 MHz in link_clk and 203.8 and 215.9 MHz in ref_clk on seeds
-1 and 2 (runs/sdram-rings.md), a third above 125 and 100 MHz with room to
-spare. The spans and
+1 and 2 (commit 6d37a21, runs/sdram-rings.md), a third above 125 and
+100 MHz with room to spare. The spans and
 wrapped pointers of stored frames, the used words, the drops and the record
 sums go through registers, the stored and unread counts take their steps a
 cycle late behind exact flags, the flush is a register, and the frames
@@ -446,7 +448,7 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,126 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,493 checks passed on 6d37a21 (36,126 on 23bcb8d): time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks

@@ -155,3 +155,79 @@ joins.
 
 It uses 594 flip-flops (559 before), 194 LUT4 (176) and 147 CCU2C (140). Hold was not
 checked, because nextpnr-ecp5 does not report it.
+
+## Link engine with the pipelined rings
+
+`link_engine` and `register_engine` were timed alone again with the steps
+of `make ooc UNIT=name FREQ=167`, every clock at 167 MHz, on one netlist
+per commit placed on seeds 1 and 2 side by side. ref_clk needs only 133 MHz
+for its 100 MHz, but was timed at 167 MHz like the others. The "before"
+runs used the RTL of 142e738, where `link_engine` was placed on seed 1
+only, to keep within the cores of the run. The "after" runs used the RTL
+of d72350d (the rings of 914fc53 and the register engine with its input
+register).
+
+| Unit | Clock | Target MHz | Seed | 142e738 | d72350d |
+|---|---|---|---|---|---|
+| link_engine | link_clk | 167 | 1 | 79.7 miss | 81.4 miss |
+| link_engine | link_clk | 167 | 2 | not run | 80.6 miss |
+| link_engine | proc_clk | 167 | 1 | 85.4 miss | 73.3 miss |
+| link_engine | proc_clk | 167 | 2 | not run | 74.4 miss |
+| link_engine | ref_clk | 133 | 1 | 92.4 miss | 147.2 |
+| link_engine | ref_clk | 133 | 2 | not run | 163.4 |
+| link_engine | rx_clk | 167 | 1 | 165.3 miss | 174.8 |
+| link_engine | rx_clk | 167 | 2 | not run | 174.1 |
+| register_engine | link_clk | 167 | 1 | 178.8 | 180.2 |
+| register_engine | link_clk | 167 | 2 | 166.4 miss | 180.6 |
+
+The link engine figures of 138.1 and 161.6 MHz above were made before the
+accounting and the counters that survive resets were merged. Since then
+link_clk and proc_clk are limited by those, and not by request parsing or
+the rings. The worst link_clk path on seed 1 (12.29 ns) runs from a record
+FIFO's read pointer through the frame assembler's input flag into the
+accounting's `fifo_read`, the in-flight sum `flight_next` (two 32-bit carry
+chains in series) and the pending sum of the counter stage. The worst
+proc_clk path on seed 1 (13.64 ns) runs from a record FIFO's full flag
+through the accounting's `merge_next` into the `step` of a
+`link_count_source` and its 32-bit backlog adder:
+
+    clk-to-q  0.40   0.40 outbound[1].half.full_TRELLIS_FF_Q.Q
+    ...
+    logic     0.35   4.56 accounting.merge_next_CCU2C_S1_5$CCU2_COMB0.FCO
+    ...
+    routing   1.35  10.58 registers.counters.block_events[1].event_count[6].source.step
+    ...
+    setup     0.00  13.64 registers.counters.block_events[1].event_count[6].source.backlog_TRELLIS_FF_Q...
+    5.10 ns logic, 8.54 ns routing
+
+Both lie in `link_accounting.sv` and `link_count_source.sv`, which this
+work did not change. They need the treatment that the rings got: the
+increments registered ahead of the 32-bit sums, and the backlog step taken
+from a register. The difference between the proc_clk figures of the two
+commits is placement, because neither path changed.
+
+Inside the link engine the rings' ref_clk side reaches 147.2 and
+163.4 MHz, lower than alone (203.8 and 215.9) because the larger design
+spreads the port and the controller further (the worst path, 6.79 ns on
+seed 1, is the port's output register into its address enables, with
+5.14 ns of routing). It keeps the third of slack over 100 MHz.
+
+The register engine alone was limited on seed 1 of 142e738 by the request
+parser (the parse state into the result length, 5.59 ns). Its seed 2 miss
+came from the result chunk (`code` into `chunk_left`, 6.01 ns), which the
+input register does not touch, so the gain on seed 2 is placement. The
+worst paths of d72350d are the output queue count into `send_left`
+(5.55 ns) and the stage into `words_done` (5.54 ns). The engine takes 911
+LUT4, 174 CCU2C, 867 flip-flops, 8 LUT RAMs and 2 EBR (914, 174, 856, 8 and
+2 before), and the link engine 6,823 LUT4, 1,505 CCU2C and 11,560
+flip-flops (6,904, 1,403 and 10,970).
+
+The input register makes every response start one cycle later. The unit
+bench was run on the engine of 142e738 and of d72350d with `+latency=`,
+which writes the cycles from each last request byte to the first byte of
+its response. Of 66,735 responses, 66,250 came exactly one cycle later.
+The other 485 lie in `random_traffic_seed1` to `3` and one in
+`block_stops_at_first_failure`, whose access times or `response_ready`
+are drawn at random each cycle, so the shifted request meets other draws.
+`tb/unit/register_engine/run.sh` passed 42 tests on d72350d, and `run.sh
+faults` caught its planted byte.

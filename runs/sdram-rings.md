@@ -77,3 +77,105 @@ passed with 1,787 checks.
 
 Not run: the other top-level cases, `make test` as a whole, place and
 route of the whole design with the rings.
+
+## A third of slack
+
+The rule for a unit alone is about a third of slack over its clock, so
+`sdram_ring` must reach 167 MHz in link_clk (125 MHz) and 133 MHz in
+ref_clk (100 MHz). Every run below used the steps of `make ooc
+UNIT=sdram_ring FREQ=167` with every clock at 167 MHz. Each netlist was
+synthesized once and placed and routed on seeds 1 and 2 side by side
+(the target writes a single folder, so the same nextpnr-ecp5 command was
+run with `--seed 1` and `--seed 2` into two). Rows without a commit were
+working-tree states on the way to the commit below them, and their changes
+are part of it.
+
+| Commit | Change | link_clk seed 1 | link_clk seed 2 | ref_clk seed 1 | ref_clk seed 2 |
+|---|---|---|---|---|---|
+| 142e738 | start, the ring RTL of 8838a06 | 126.5 | 125.6 | 104.7 | 117.8 |
+| (not committed) | span of a stored frame registered with its completion or descriptor, pointers wrapped by two adders side by side, used-word changes and drops registered, record sums split into written and taken; controller request register with the row hit found on the way in; port head loaded only when empty | 131.2 | 138.4 | 154.2 | 158.9 |
+| (not committed) | frames towards the MAC parsed a cycle behind the bytes; command kinds decoded as the head loads, reads counted down | 155.6 | 144.9 | 153.3 | 154.0 |
+| 5ace765 | flush a register; stored and unread counts stepped a cycle late behind exact flags; one flag per SDRAM command and registered wait flags; reads in flight counted a cycle late | 158.8 | 172.4 | 148.5 | 169.4 |
+| (not committed) | two request registers in the controller behind a registered ready; descriptor filled a cycle after the last byte | 147.2 | 156.0 | 144.4 | 154.5 |
+| 914fc53 | port requests leave through a register; ring command an OR of its five exclusive sources; slot reader's last-byte flag registered | 189.0 | 180.0 | 203.8 | 215.9 |
+| 6d37a21 | controller's registered ready low during ref_rst | 189.0 | 180.0 | 203.8 | 215.9 |
+
+At the start the worst link_clk path ran from a registered completion
+through the frame length, the read pointer sum, the wrap compare and its
+subtraction (7.90 ns on seed 1), and on seed 2 from the port state through
+`frame_ready`, the intake parser and the drop sum (7.96 ns). The worst
+ref_clk path ran from the head register through the port's request
+multiplexer, the controller's row comparison and its command into the row
+registers (9.55 ns on seed 1):
+
+    clk-to-q  0.40   0.40 port.head_valid_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00   9.55 controller.open_bank_TRELLIS_FF_Q.CE
+    2.19 ns logic, 7.36 ns routing
+
+Most steps took a carry chain or a comparison out from behind a decision.
+After 5ace765 the ref_clk misses on seed 1 were the handshake itself: the
+controller's issue decision reached the port's address enables through
+`request_ready` (6.74 ns). The two request registers alone did not help,
+because the port's request multiplexer then drove the registered ready's
+accept term and the row comparison (6.93 ns and 6.47 ns in the row after
+5ace765). With the port's own output register (914fc53) no ref_clk path
+crosses between the port and the controller in one cycle. In link_clk the
+last misses were the chain from the command register state through the
+turn and read decisions into the command multiplexer (6.79 ns), which the
+OR of exclusive sources shortens.
+
+The worst paths of 914fc53 are 5.55 ns in link_clk on seed 2 (the flush
+through the close decision into the intake state, mostly routing) and
+4.91 ns in ref_clk on seed 1 (port state into the address enables):
+
+    clk-to-q  0.40   0.40 outbound.flush_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00   5.55 outbound.intake_TRELLIS_FF_Q_1.DI
+    1.29 ns logic, 4.26 ns routing
+
+Resources of 914fc53: 1,529 LUT4, 512 CCU2C, 33 TRELLIS_DPR16X4, 1,896
+TRELLIS_FF and 3 DP16KD (1,562, 410, 33, 1,317 and 3 at the start). The
+added flip-flops are the span and wrap registers, the split record sums,
+the drop pipeline and the second request register.
+
+Latency. Completions, drops and the counts reach their registers one or two
+link_clk cycles later, and a ring write's used words are counted two cycles
+after it closes, for which the room for two of the longest frames still
+holds. Each SDRAM request waits one cycle in the port's register and at
+least one in the controller's. Neither is seen at the ports of
+`sdram_ring` except as later SDRAM commands, and a drain of 150 frames
+took 879.0 us in the ring bench on 914fc53 against 878.9 us on 5ace765,
+98.3 % of the link in both.
+
+`tb/unit/sdram/run.sh` passed on 5ace765 (controller bench 41 checks,
+nine planted faults each caught by its violation, ring bench 36,314
+checks, both planted bench faults caught), on 914fc53 and on 6d37a21 (ring
+bench 36,493 checks, the rest the same). `tb/unit/link/run.sh` passed with
+1,787 checks on all three, and `run.sh faults` caught all six planted
+faults.
+
+The new pointer arithmetic is only exercised where a ring wraps. A monitor
+added to a copy of the ring bench for one run on 6d37a21, and not kept,
+counted two wraps of the write and the read pointer of each ring without a
+flush, in a run whose content checks all passed.
+
+The short top-level cases that use the ring passed on d72350d (the rings of
+914fc53 and the register engine's input register), with `python3
+tb/top/run.py --build-dir build/tb_top --jobs 3 --cases normal pause
+reset_ref reset_link_paused reset_proc_paused`: 37, 30, 27, 29 and 27
+checks. In `pause` the ring of 8 frames overflowed as before, and block A
+lost 60 and block B 45 records, each counted in DROPS_OUTPUT.
+
+The cases of `make test-top-units` ran on 6d37a21 with `python3
+tb/top/run.py --build-dir build/tb_top --units --jobs 3` (the target runs
+two at a time). Twelve passed: `sync_lost`, `rejoin`, `snapshot`,
+`histograms`, `clocks`, `ring_loss`, `unit_checks` and five replays. The
+three known failures failed as listed in the README, because their case
+definitions name `replay_frame`, which none of their steps calls. Every
+check that ran in them passed (`replay_count_at_sdram_read_loss` 33,
+`replay_loss_by_level` 33, `replay_take_during_flush` 38). `make test` as
+a whole, the other short cases and place and route of the whole design
+were not run.
+
+Seeds 3 and 4 were not run.
