@@ -142,11 +142,14 @@ the drop pipeline and the second request register.
 Latency. Completions, drops and the counts reach their registers one or two
 link_clk cycles later, and a ring write's used words are counted two cycles
 after it closes, for which the room for two of the longest frames still
-holds. Each SDRAM request waits one cycle in the port's register and at
-least one in the controller's. Neither is seen at the ports of
-`sdram_ring` except as later SDRAM commands, and a drain of 150 frames
-took 879.0 us in the ring bench on 914fc53 against 878.9 us on 5ace765,
-98.3 % of the link in both.
+holds. The frame count meets the ring's frame limit two cycles late, one
+more than before. Each SDRAM request waits one cycle in the port's
+register and at least one in the controller's. At the ports of
+`sdram_ring` this shows only as later SDRAM commands, drop reports and
+RING_FRAMES values, none of which the specification times to the cycle.
+The route flag, the order of frames and the running count are unchanged.
+A drain of 150 frames took 879.0 us in the ring bench on 914fc53 against
+878.9 us on 5ace765, 98.3 % of the link in both.
 
 `tb/unit/sdram/run.sh` passed on 5ace765 (controller bench 41 checks,
 nine planted faults each caught by its violation, ring bench 36,314
