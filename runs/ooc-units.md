@@ -162,21 +162,21 @@ checked, because nextpnr-ecp5 does not report it.
 of `make ooc UNIT=name FREQ=167`, every clock at 167 MHz, on one netlist
 per commit placed on seeds 1 and 2 side by side. ref_clk needs only 133 MHz
 for its 100 MHz, but was timed at 167 MHz like the others. The "before"
-runs used the RTL of 142e738, where `link_engine` was placed on seed 1
-only, to keep within the cores of the run. The "after" runs used the RTL
-of d72350d (the rings of 914fc53 and the register engine with its input
+runs used the RTL of 142e738 (seed 2 of `link_engine` was placed later
+than seed 1, on the same netlist). The "after" runs used the RTL of
+d72350d (the rings of 914fc53 and the register engine with its input
 register).
 
 | Unit | Clock | Target MHz | Seed | 142e738 | d72350d |
 |---|---|---|---|---|---|
 | link_engine | link_clk | 167 | 1 | 79.7 miss | 81.4 miss |
-| link_engine | link_clk | 167 | 2 | not run | 80.6 miss |
+| link_engine | link_clk | 167 | 2 | 77.0 miss | 80.6 miss |
 | link_engine | proc_clk | 167 | 1 | 85.4 miss | 73.3 miss |
-| link_engine | proc_clk | 167 | 2 | not run | 74.4 miss |
+| link_engine | proc_clk | 167 | 2 | 73.9 miss | 74.4 miss |
 | link_engine | ref_clk | 133 | 1 | 92.4 miss | 147.2 |
-| link_engine | ref_clk | 133 | 2 | not run | 163.4 |
+| link_engine | ref_clk | 133 | 2 | 94.1 miss | 163.4 |
 | link_engine | rx_clk | 167 | 1 | 165.3 miss | 174.8 |
-| link_engine | rx_clk | 167 | 2 | not run | 174.1 |
+| link_engine | rx_clk | 167 | 2 | 168.0 | 174.1 |
 | register_engine | link_clk | 167 | 1 | 178.8 | 180.2 |
 | register_engine | link_clk | 167 | 2 | 166.4 miss | 180.6 |
 
@@ -203,8 +203,8 @@ through the accounting's `merge_next` into the `step` of a
 Both lie in `link_accounting.sv` and `link_count_source.sv`, which this
 work did not change. They need the treatment that the rings got: the
 increments registered ahead of the 32-bit sums, and the backlog step taken
-from a register. The difference between the proc_clk figures of the two
-commits is placement, because neither path changed.
+from a register. The proc_clk figures differ between the runs by placement
+alone, because no proc_clk logic changed.
 
 Inside the link engine the rings' ref_clk side reaches 147.2 and
 163.4 MHz, lower than alone (203.8 and 215.9) because the larger design
