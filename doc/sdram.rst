@@ -411,7 +411,7 @@ Clock crossings
    * - ``ready``
      - ref_clk, link_clk
      - two-stage synchronizer
-     - level, only used to bring the ring up after its ports have reopened
+     - level, used to bring the ring up after its ports have reopened and passed on to the register file as STATUS bit 7, so that it crosses once
 
 A link_clk reset closes the command FIFO. ``sdram_ring_port`` then drops
 the command in progress, waits for the reads it has issued and takes

@@ -375,8 +375,10 @@ module link_engine
   logic        snapshot_sent;
   logic [23:0] ring_frames;
   logic        ring_holds_frames;
-  logic        sdram_ready;
+  logic        sdram_ready_seen;
 
+  // The register file takes the SDRAM ready level from the ring's own
+  // synchronizer, so that the level crosses into link_clk exactly once
   sdram_ring #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) ring (
     .link_clk           (link_clk),
     .link_rst           (link_rst),
@@ -411,7 +413,8 @@ module link_engine
     .snapshot_sent      (snapshot_sent),
     .ring_frames        (ring_frames),
     .ring_holds_frames  (ring_holds_frames),
-    .sdram_ready        (sdram_ready),
+    .sdram_ready        (),
+    .sdram_ready_seen   (sdram_ready_seen),
     .sdram_cke          (sdram_cke),
     .sdram_cs_n         (sdram_cs_n),
     .sdram_ras_n        (sdram_ras_n),
@@ -542,7 +545,7 @@ module link_engine
     .extension_rdata   (extension_rdata),
     .extension_status  (extension_status),
     .reference_present (reference_present),
-    .sdram_ready       (sdram_ready),
+    .sdram_ready       (sdram_ready_seen),
     .ring_holds_frames (ring_holds_frames)
   );
 

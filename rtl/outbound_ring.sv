@@ -62,6 +62,7 @@ module outbound_ring #(
   input  logic            done_open,
 
   input  logic            sdram_ready,
+  output logic            sdram_ready_seen,
 
   // Read slots
   output logic [9:0]      record_slot_address,
@@ -109,6 +110,8 @@ module outbound_ring #(
     .in  (sdram_ready),
     .out (ready_seen)
   );
+
+  assign sdram_ready_seen = ready_seen;
 
   // Ring state. The ring goes down when either FIFO port closes, which a
   // ref_clk reset always causes, and comes back once both have reopened.

@@ -45,8 +45,9 @@ module sdram_ring #(
   output logic [23:0]      ring_frames,
   output logic             ring_holds_frames,
 
-  // SDRAM ready, ref_clk
+  // SDRAM ready, in ref_clk and as seen in link_clk
   output logic             sdram_ready,
+  output logic             sdram_ready_seen,
 
   // Towards the SDRAM I/O cells, ref_clk
   output logic             sdram_cke,
@@ -193,6 +194,7 @@ module sdram_ring #(
     .done_data             (done_data),
     .done_open             (done_open),
     .sdram_ready           (sdram_ready),
+    .sdram_ready_seen      (sdram_ready_seen),
     .record_slot_address   (record_slot_address),
     .record_slot_data      (record_slot_data),
     .snapshot_slot_address (snapshot_slot_address),
