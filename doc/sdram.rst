@@ -351,13 +351,13 @@ link.
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
 
-.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, commit 6d37a21, runs/sdram-rings.md)
+.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, commit e51d82f, runs/sdram-rings.md)
    :header-rows: 1
 
    * - Resource
      - Used
    * - LUT4
-     - 1,529
+     - 1,539
    * - CCU2C (carry, two LUT4 each)
      - 512
    * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
@@ -373,9 +373,9 @@ pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
-189.0 and 180.0 MHz in link_clk and 203.8 and 215.9 MHz in ref_clk on seeds
-1 and 2 (commit 6d37a21, runs/sdram-rings.md), a third above 125 and
-100 MHz with room to spare. The spans and
+181.5 and 170.2 MHz in link_clk and 180.1 and 195.6 MHz in ref_clk on seeds
+1 and 2 (commit e51d82f, runs/sdram-rings.md), a third above 125 and
+100 MHz. The spans and
 wrapped pointers of stored frames, the used words, the drops and the record
 sums go through registers, the stored and unread counts take their steps a
 cycle late behind exact flags, the flush is a register, and the frames

@@ -99,6 +99,7 @@ are part of it.
 | (not committed) | two request registers in the controller behind a registered ready; descriptor filled a cycle after the last byte | 147.2 | 156.0 | 144.4 | 154.5 |
 | 914fc53 | port requests leave through a register; ring command an OR of its five exclusive sources; slot reader's last-byte flag registered | 189.0 | 180.0 | 203.8 | 215.9 |
 | 6d37a21 | controller's registered ready low during ref_rst | 189.0 | 180.0 | 203.8 | 215.9 |
+| e51d82f | SDRAM ready passed out as seen in link_clk | 181.5 | 170.2 | 180.1 | 195.6 |
 
 At the start the worst link_clk path ran from a registered completion
 through the frame length, the read pointer sum, the wrap compare and its
@@ -180,5 +181,20 @@ check that ran in them passed (`replay_count_at_sdram_read_loss` 33,
 `replay_loss_by_level` 33, `replay_take_during_flush` 38). `make test` as
 a whole, the other short cases and place and route of the whole design
 were not run.
+
+On 6d37a21 `make test-crossings` failed: the SDRAM ready level was
+synchronized both in the ring and in the register file, Yosys merged the
+two identical chains and now kept the register file's name, and that
+crossing was not in the table (`FAIL ref_clk -> link_clk into
+link.registers.unit_status_sync`). The commits from 5ace765 on are
+therefore not clean for CI. e51d82f passes the level that the ring has seen
+on to the register file, so it crosses once, and `make test-crossings`
+passes there (3,891 endpoint bits in 147 groups, each named by one of 101
+rows). On e51d82f `make lint` is clean and the SDRAM and link benches pass
+with all their planted faults. The extra output moved the placement: the
+worst paths are 5.88 ns in link_clk on seed 2 (the flush into the command
+register enables) and 5.55 ns in ref_clk on seed 1 (SDRAM ready into the
+port's address enables), and the unit takes 1,539 LUT4. The top-level
+cases were not run again on e51d82f.
 
 Seeds 3 and 4 were not run.
