@@ -82,16 +82,19 @@ eight refreshes and loads the mode register with burst length 1,
 sequential order, CAS latency 3 and single-word writes (0x030). It then
 sets ``ready``, which is STATUS bit 7.
 
-Every access is one word. A request is taken when the row of its address
-is open in its bank and tRCD has passed, so consecutive words of a row go
-at one per cycle, and each READ or WRITE names its own column. Only one row
-is open at a time. A request for another row closes the open row (after
-tRAS and tWR) and opens the new one (after tRP, tRC and tRFC). A refresh is
-requested every 760 cycles and is served before the next request: the row
-is closed and the REFRESH follows. The longest wait behind a row that must
-close is 7 cycles, so the interval stays below 7.8125 us. A WRITE waits 7
-cycles after a READ, so that the part has released the bus before the
-controller drives it.
+Every access is one word. The controller holds up to two requests in
+registers and chooses its commands for the older one. A request is issued
+when the row of its address is open in its bank and tRCD has passed, so
+consecutive words of a row go at one per cycle, and each READ or WRITE
+names its own column. Whether a request hits the open row is found as it
+becomes the older one, so no command decision waits on the row comparison.
+Only one row is open at a time. A request for another row closes the open
+row (after tRAS and tWR) and opens the new one (after tRP, tRC and tRFC). A
+refresh is requested every 760 cycles and is served before the next
+request: the row is closed and the REFRESH follows. The longest wait behind
+a row that must close is 7 cycles, so the interval stays below 7.8125 us. A
+WRITE waits 7 cycles after a READ, so that the part has released the bus
+before the controller drives it.
 
 The word address is bank (bits 23-22), row (bits 21-9) and column (bits
 8-0).
@@ -107,7 +110,7 @@ The word address is bank (bits 23-22), row (bits 21-9) and column (bits
      - one word access, held until request_ready
    * - request_ready
      - out
-     - the access is issued in this cycle
+     - registered, the access is taken in this cycle and issued in a later one
    * - read_valid, read_data
      - out
      - read words in request order, 8 cycles after the READ
@@ -238,11 +241,14 @@ bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
 while the link is not paused and the stored count is 0. While the link is
 paused or the stored count is not 0, the head frame goes to the ring
 instead: it is written if the ring is up, has room for two of the longest
-frames (2 x 385 words, because the room is judged a cycle late) and holds
+frames (2 x 385 words, because the room is judged from counts that take in
+a closed write only two cycles after it closes) and holds
 fewer frames than the limit, and is otherwise discarded with its records
 added to DROPS_OUTPUT. While neither happens, the frame stays in the
 buffer. A frame that is waiting when a pause begins therefore goes to the
-ring, and no later frame can pass it.
+ring, and no later frame can pass it. The frame count is compared with the
+limit two cycles late as well, so a frame that arrives within two cycles
+after the MAC took a frame from a full ring is still discarded.
 
 A ring write sends a start command with the ring address, the payload
 words packed from the byte stream, and the descriptor with the length and
@@ -345,35 +351,39 @@ link.
 The command FIFO has 16 entries and the completion FIFO 4. Both are
 ``cdc_fifo`` in distributed RAM. The slot memories take three block RAMs.
 
-.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, runs/sdram-rings.md)
+.. list-table:: ``sdram_ring`` synthesized alone (``make ooc UNIT=sdram_ring``, commit e51d82f, runs/sdram-rings.md)
    :header-rows: 1
 
    * - Resource
      - Used
    * - LUT4
-     - 1,562
+     - 1,539
    * - CCU2C (carry, two LUT4 each)
-     - 410
+     - 512
    * - TRELLIS_DPR16X4 (16 x 4 distributed RAM)
      - 33
    * - TRELLIS_FF
-     - 1,317
+     - 1,896
    * - DP16KD
      - 3
 
 The estimate gives the SDRAM controller and buffer 1,800 LUTs and 6 block
-RAMs. The unit takes about 2,400 LUT4 with the carry cells, mostly for the
+RAMs. The unit takes about 2,550 LUT4 with the carry cells, mostly for the
 pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
-126.5 and 125.6 MHz in link_clk and 104.7 and 117.8 MHz in ref_clk on seeds
-1 and 2 (runs/sdram-rings.md). That meets 125 and 100 MHz, but without the
-third of slack that the other units were given. To get there, the flush,
-the ring command and the read completions are registered, the zero and
-unread flags follow the steps of their counts, the room is judged a cycle
-late, and the snapshot ring takes the command register only in alternate
-cycles after a cycle in which the record ring did not ask for it.
+181.5 and 170.2 MHz in link_clk and 180.1 and 195.6 MHz in ref_clk on seeds
+1 and 2 (commit e51d82f, runs/sdram-rings.md), a third above 125 and
+100 MHz. The spans and
+wrapped pointers of stored frames, the used words, the drops and the record
+sums go through registers, the stored and unread counts take their steps a
+cycle late behind exact flags, the flush is a register, and the frames
+towards the MAC are parsed a cycle behind their bytes. The snapshot ring
+takes the command register only in alternate cycles after a cycle in which
+the record ring did not ask for it. In ref_clk the port hands its requests
+to the controller through a register, and the controller holds two
+requests behind a registered ready and decides with one flag per command.
 
 
 Clock crossings
@@ -401,7 +411,7 @@ Clock crossings
    * - ``ready``
      - ref_clk, link_clk
      - two-stage synchronizer
-     - level, only used to bring the ring up after its ports have reopened
+     - level, used to bring the ring up after its ports have reopened and passed on to the register file as STATUS bit 7, so that it crosses once
 
 A link_clk reset closes the command FIFO. ``sdram_ring_port`` then drops
 the command in progress, waits for the reads it has issued and takes
@@ -438,7 +448,7 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,126 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,493 checks passed on 6d37a21 (36,126 on 23bcb8d): time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks
@@ -454,7 +464,7 @@ and ``ring_loss`` cases passed with the rings (runs/sdram-rings.md), the
 ``pause`` case with a ring of 8 frames that overflows.
 
 Not covered: bus contention at a turnaround is not checked by the model,
-the budget figures of the FPGA are not from a data sheet, the ring's unit
-timing has no slack beyond its clocks, the other top-level cases and
+the budget figures of the FPGA are not from a data sheet, the other
+top-level cases and
 ``make test`` as a whole were not run on the last commit, and the whole
 design with the rings has not been placed and routed.
