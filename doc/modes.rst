@@ -125,10 +125,13 @@ on the device.
 
 ``mode_registers`` answers a histogram read with status 3 while proc_clk is
 in reset, also when the reset arrives while the read waits. A read takes
-about 15 link_clk cycles in ``mode_registers`` and the histogram. In a
-top-level simulation with block reads of 256 words, a histogram of 1,024
-bins took 187 us to read, about 23 link_clk cycles per word with the
-register engine, so reading all four histograms takes about 0.75 ms.
+about 18 link_clk cycles in the decoder, ``mode_registers`` and the
+histogram. In a top-level simulation with block reads of 256 words, a
+histogram of 1,024 bins took 187 us to read, about 23 link_clk cycles per
+word with the register engine, so reading all four histograms takes about
+0.75 ms. That figure was taken before the decoder, the mode registers and
+the histogram request each gained a register stage, which add three cycles
+to every word.
 
 
 Snapshots
@@ -183,6 +186,12 @@ not reach it, and the decoder answers them with status 2. Inside the window,
 0xC000 to 0xC3FF is the energy histogram and 0xD000 to 0xD3FF the position
 histogram. Every other offset and every write to the window reports status
 2, and so does a write to SNAPSHOTS or SNAPSHOT_DROPS.
+
+``register_extension`` registers the request and its slave before it passes
+the request on, and ``mode_registers`` registers it again with its decoded
+block, offset and window. The two stages add two link_clk cycles to every
+access of this unit. The histogram request and its
+fields are registered once more before they leave for the block regions.
 
 SNAPSHOT_DIVIDER (16 bits), the count enable and HISTOGRAM_SHIFT (4 bits) of
 both blocks are registers with power-up values that no reset clears, and

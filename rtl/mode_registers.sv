@@ -118,22 +118,39 @@ module mode_registers (
   assign histogram_enable = settings_proc.enable;
   assign histogram_shift  = settings_proc.shift;
 
-  // Decode: block registers carry the block in bit 10, the window in bit 16
+  // Register the request with its decode, a cycle behind the decoder. The
+  // address, write flag and data stay stable until done. Block registers
+  // carry the block in bit 10, the window in bit 16.
+  logic       taken;
   logic       is_register;
   logic       block;
   logic [4:0] offset;
   logic       is_energy;
   logic       is_position;
+  logic [9:0] bin;
 
-  assign is_register = address[23:11] == 13'd2;
-  assign block       = is_register ? address[10] : address[16];
-  assign offset      = address[4:0];
-  assign is_energy   = !is_register && address[15:10] == 6'b110000;
-  assign is_position = !is_register && address[15:10] == 6'b110100;
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      taken <= 1'b0;
+    else
+      taken <= request;
+
+  always_ff @(posedge link_clk) begin
+    is_register <= address[23:11] == 13'd2;
+    block       <= address[23:11] == 13'd2 ? address[10] : address[16];
+    offset      <= address[4:0];
+    is_energy   <= address[23:11] != 13'd2 && address[15:10] == 6'b110000;
+    is_position <= address[23:11] != 13'd2 && address[15:10] == 6'b110100;
+    bin         <= address[9:0];
+  end
 
   // Histogram handshake of each block: raise the request, wait for the
   // acknowledge, drop the request and wait for the acknowledge to fall
   logic [1:0] acknowledge_seen;
+  logic [1:0] requesting;
+  logic       request_clear;
+  logic       request_position;
+  logic [9:0] request_bin;
   logic [1:0] clear_pending;
   logic       channel_busy;
   logic       channel_block;
@@ -170,7 +187,7 @@ module mode_registers (
       state             <= BUS_IDLE;
       done              <= 1'b0;
       copy_send         <= 1'b0;
-      histogram_request <= '0;
+      requesting        <= '0;
       channel_busy      <= 1'b0;
       clear_pending     <= '0;
     end else begin
@@ -180,24 +197,24 @@ module mode_registers (
       // Drop a request once it is acknowledged, and free the channel once the
       // acknowledge has fallen
       for (int b = 0; b < 2; b++)
-        if (histogram_request[b] && acknowledge_seen[b]) begin
-          histogram_request[b] <= 1'b0;
-          clear_pending[b]     <= 1'b0;
+        if (requesting[b] && acknowledge_seen[b]) begin
+          requesting[b]    <= 1'b0;
+          clear_pending[b] <= 1'b0;
         end
-      if (channel_busy && !histogram_request[channel_block] && !acknowledge_seen[channel_block])
+      if (channel_busy && !requesting[channel_block] && !acknowledge_seen[channel_block])
         channel_busy <= 1'b0;
 
       // A reset of proc_clk cancels the request in flight
       if (proc_held) begin
-        histogram_request <= '0;
-        clear_pending     <= '0;
+        requesting    <= '0;
+        clear_pending <= '0;
         if (channel_busy && !acknowledge_seen[channel_block])
           channel_busy <= 1'b0;
       end
 
       case (state)
         BUS_IDLE:
-          if (request) begin
+          if (taken) begin
             answer        <= '0;
             answer_status <= STATUS_DONE;
             state         <= BUS_ANSWER;
@@ -252,7 +269,7 @@ module mode_registers (
           end else if (clear_start && !copy_pending) begin
             enable[block]            <= wdata[0];
             copy_send                <= 1'b1;
-            histogram_request[block] <= 1'b1;
+            requesting[block]        <= 1'b1;
             clear_pending[block]     <= 1'b1;
             channel_busy             <= 1'b1;
             channel_block            <= block;
@@ -264,7 +281,7 @@ module mode_registers (
             answer_status <= STATUS_IN_RESET;
             state         <= BUS_ANSWER;
           end else if (read_start) begin
-            histogram_request[block] <= 1'b1;
+            requesting[block]        <= 1'b1;
             channel_busy             <= 1'b1;
             channel_block            <= block;
             state                    <= BUS_READ_VALUE;
@@ -290,14 +307,30 @@ module mode_registers (
   // Fields of the histogram request, held while it is high
   always_ff @(posedge link_clk)
     if (state == BUS_CLEAR_WAIT && clear_start && !copy_pending && !proc_held) begin
-      histogram_clear    <= 1'b1;
-      histogram_position <= 1'b0;
-      histogram_bin      <= '0;
+      request_clear    <= 1'b1;
+      request_position <= 1'b0;
+      request_bin      <= '0;
     end else if (read_start && !proc_held) begin
-      histogram_clear    <= 1'b0;
-      histogram_position <= is_position;
-      histogram_bin      <= address[9:0];
+      request_clear    <= 1'b0;
+      request_position <= is_position;
+      request_bin      <= bin;
     end
+
+  // Copy the request and its fields once more before they leave the link
+  // band, so that the path to the block regions carries no logic. The fields
+  // move with the request, and the acknowledge cannot fall before the copy
+  // of the request has.
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      histogram_request <= '0;
+    else
+      histogram_request <= requesting;
+
+  always_ff @(posedge link_clk) begin
+    histogram_clear    <= request_clear;
+    histogram_position <= request_position;
+    histogram_bin      <= request_bin;
+  end
 
   assign rdata  = answer;
   assign status = answer_status;

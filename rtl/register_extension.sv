@@ -41,6 +41,20 @@ module register_extension #(
       target[MODES] = 1'b1;
   end
 
+  // Register the request with its target before the slaves see it. The
+  // address stays stable until done.
+  logic       request_taken;
+  logic [3:0] target_taken;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      request_taken <= 1'b0;
+    else
+      request_taken <= request;
+
+  always_ff @(posedge link_clk)
+    target_taken <= target & PRESENT;
+
   // Answer an address that no built slave claims at once
   logic unclaimed;
 
@@ -49,8 +63,8 @@ module register_extension #(
       slave_request <= '0;
       unclaimed     <= 1'b0;
     end else begin
-      slave_request <= request ? target & PRESENT : '0;
-      unclaimed     <= request && (target & PRESENT) == '0;
+      slave_request <= request_taken ? target_taken : '0;
+      unclaimed     <= request_taken && target_taken == '0;
     end
 
   always_comb begin
