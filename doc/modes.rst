@@ -102,12 +102,15 @@ coarse window. The position histogram counts every record that the energy
 stage hands to the merge, with x and y taken from the record word. The bins
 are those of the interface document.
 
-An increment takes four cycles: the bin is registered, the EBR is read, its
-output is registered, and the saturated sum is written. No bypass is needed,
-because two increments of one histogram are never in flight together. A
-front-end event is handed over at most once in ten cycles (five output steps
-and five decision steps), and the energy stage offers a record at most once
-in ten cycles, both far above the four cycles of one increment. An assertion
+An energy increment takes five cycles: the event is registered, the bin is
+registered, the EBR is read, its output is registered, and the saturated sum
+is written. The event register comes first because the front end and the
+normalization are placed away from the histogram. A position increment skips
+it and takes four cycles. No bypass is needed, because two increments of one
+histogram are never in flight together. A front-end event is handed over at
+most once in ten cycles (five output steps and five decision steps), and the
+energy stage offers a record at most once in ten cycles, both far above the
+five cycles of one increment. An assertion
 in each pipeline stops the simulation if an increment arrives while the last
 one is in flight, and a planted fault in the histogram bench shows that it
 fires.

@@ -42,16 +42,29 @@ module histogram
     return shifted[4:0];
   endfunction
 
+  // Take each event in before the scaling, because the front end and the
+  // normalization are placed away from the histogram
+  logic                          energy_taken;
+  logic signed [ENERGY_BITS-1:0] energy_near;
   logic signed [ENERGY_BITS-1:0] energy_scaled;
 
-  assign energy_scaled = energy >>> energy_shift;
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      energy_taken <= 1'b0;
+    else
+      energy_taken <= energy_valid && count_enable;
+
+  always_ff @(posedge proc_clk)
+    energy_near <= energy;
+
+  assign energy_scaled = energy_near >>> energy_shift;
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
       energy_pending   <= 1'b0;
       position_pending <= 1'b0;
     end else begin
-      energy_pending   <= energy_valid && count_enable;
+      energy_pending   <= energy_taken;
       position_pending <= position_valid && count_enable;
     end
 
