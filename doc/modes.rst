@@ -159,14 +159,52 @@ trigger, starting at the write pointer.
 
 ``snapshot_source`` in link_clk serves the held rings of both blocks, the
 other block first after each frame. It issues one payload byte per cycle
-into a four-byte queue in front of the registered output: the 24 header bytes
+into a 16-byte queue in front of the registered output: the 24 header bytes
 from the held fields, MODULE_ID and the snapshot count of the block, then
-two bytes per sample, channel by channel. A sample is read from the ring
-through an asynchronous LUT RAM read with an address from link_clk, which is
-safe because the ring is not written while it is held. After the last byte
-has been taken the source counts the snapshot in SNAPSHOTS and raises the
-block's acknowledge. proc_clk sees it, releases the ring and drops the held
-flag, and the source drops the acknowledge once it sees the flag fall.
+two bytes per sample, channel by channel. The held timestamp and flag are
+copied into link_clk registers every cycle, which is safe because they are
+written at the trigger and do not change until the acknowledge.
+
+A sample is read from the ring in link_clk inside ``snapshot_capture``,
+which is placed with its block. The read is safe because the ring is not
+written while it is held. The link band and the block regions are far
+apart, so every path between them runs from a register to a register, and
+the read takes these link_clk cycles from the issue of a byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Place
+   * - 1
+     - sample and channel address, header byte (``snapshot_source``)
+     - link band
+   * - 2
+     - sample and channel address (``snapshot_capture``)
+     - block region
+   * - 3
+     - ring address, the held start plus the sample
+     - block region
+   * - 4
+     - sample vector of 192 bits from the LUT RAM
+     - block region
+   * - 5
+     - code of the channel
+     - block region
+   * - 6
+     - codes of both blocks
+     - link band
+   * - 7
+     - payload byte, header or sample
+     - link band
+
+A byte therefore reaches the queue seven cycles after its issue, and the
+queue of 16 keeps one byte per cycle flowing. The end of the frame is
+registered before it acts. One cycle after the last byte has been taken the
+source counts the snapshot in SNAPSHOTS and raises the block's acknowledge.
+proc_clk sees it, releases the ring and drops the held flag, and the source
+drops the acknowledge once it sees the flag fall.
 
 A held snapshot is kept through proc_rst and sent afterwards. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot
@@ -231,10 +269,10 @@ Clock crossings
      - the same
    * - snapshot held flag, timestamp, flag
      - proc_clk, link_clk
-     - level through two stages, fields written at the trigger, 58 samples before the flag rises
+     - level through two stages, fields written at the trigger, 58 samples before the flag rises, copied every cycle
      - quasi-static
    * - snapshot ring read
-     - proc_clk memory, link_clk register
+     - proc_clk memory and held start, link_clk registers in ``snapshot_capture``
      - asynchronous LUT RAM read of a ring that is not written while held
      - one link_clk cycle from the address register, a same-clock path
    * - snapshot acknowledge

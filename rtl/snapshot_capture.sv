@@ -4,6 +4,7 @@ module snapshot_capture
 (
   input  logic                            proc_clk,
   input  logic                            proc_rst,
+  input  logic                            link_clk,
 
   input  logic                            enable,
   input  logic [15:0]                     divider,
@@ -23,7 +24,8 @@ module snapshot_capture
   output logic [63:0]                     held_timestamp,
   output logic                            held_unsynchronized,
 
-  // Read port for link_clk, valid only while held is high
+  // Read port in link_clk, four cycles from address to code, valid only
+  // while held is high
   input  logic [4:0]                      read_sample,
   input  logic [3:0]                      read_channel,
   output logic [SAMPLE_BITS-1:0]          read_code
@@ -37,17 +39,29 @@ module snapshot_capture
 
   assign held = holding;
 
-  // Input register, in step with the front end
+  // Local copy of the settings. The keep attribute stops Yosys from merging
+  // it with the copy of the other block, which sits on the far side of the die.
+  logic        enable_local;
+  logic [15:0] divider_local;
+
+  (* keep *) always_ff @(posedge proc_clk) begin
+    enable_local  <= enable;
+    divider_local <= divider;
+  end
+
+  // Input register, in step with the front end. It is kept apart from the
+  // front end's own copy of the same flag for the same reason.
   logic                            in_valid;
   logic [CHANNELS*SAMPLE_BITS-1:0] in_samples;
 
-  always_ff @(posedge proc_clk) begin
+  (* keep *) always_ff @(posedge proc_clk)
     if (proc_rst)
       in_valid <= 1'b0;
     else
       in_valid <= sample_valid && capture_ready;
+
+  always_ff @(posedge proc_clk)
     in_samples <= samples;
-  end
 
   logic [4:0] held_start;
 
@@ -55,20 +69,50 @@ module snapshot_capture
   // snapshot is held, so the link side reads it through its own address.
   logic [CHANNELS*SAMPLE_BITS-1:0] ring [RING_SAMPLES];
   logic [4:0]                      write_pointer = '0;
+  logic [4:0]                      memory_pointer = '0;
   logic                            ring_write;
+  logic                            memory_write;
+  logic                            holding_next;
 
-  assign ring_write = in_valid && !holding;
-
-  always_ff @(posedge proc_clk)
-    if (ring_write) begin
-      ring[write_pointer] <= in_samples;
-      write_pointer       <= write_pointer + 1'b1;
+  // Register the write enable, once for the control and once for the 96
+  // LUT RAM cells, so that neither copy carries the fanout of the other
+  (* keep *) always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      ring_write   <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      ring_write   <= sample_valid && capture_ready && !holding_next;
+      memory_write <= sample_valid && capture_ready && !holding_next;
     end
 
-  logic [CHANNELS*SAMPLE_BITS-1:0] read_vector;
+  always_ff @(posedge proc_clk)
+    if (ring_write)
+      write_pointer <= write_pointer + 1'b1;
 
-  assign read_vector = ring[held_start + read_sample];
-  assign read_code   = read_vector[SAMPLE_BITS*read_channel +: SAMPLE_BITS];
+  always_ff @(posedge proc_clk)
+    if (memory_write) begin
+      ring[memory_pointer] <= in_samples;
+      memory_pointer       <= memory_pointer + 1'b1;
+    end
+
+  // Read the ring in link_clk: take the address in from the link band,
+  // offset it, read the vector, then select the channel
+  logic [4:0]                      sample_near;
+  logic [3:0]                      channel_near;
+  logic [4:0]                      read_address;
+  logic [3:0]                      channel_address;
+  logic [CHANNELS*SAMPLE_BITS-1:0] read_vector;
+  logic [3:0]                      channel_vector;
+
+  always_ff @(posedge link_clk) begin
+    sample_near     <= read_sample;
+    channel_near    <= read_channel;
+    read_address    <= held_start + sample_near;
+    channel_address <= channel_near;
+    read_vector     <= ring[read_address];
+    channel_vector  <= channel_address;
+    read_code       <= read_vector[SAMPLE_BITS*channel_vector +: SAMPLE_BITS];
+  end
 
   // Samples written since capture came up or the ring was released. The
   // trigger sample needs eight before it.
@@ -103,15 +147,15 @@ module snapshot_capture
   );
 
   assign due   = wait_count == '0;
-  assign start = trigger_push && enable && due && !filling && !holding && !taken_seen
+  assign start = trigger_push && enable_local && due && !filling && !holding && !taken_seen
                  && history == 4'(BEFORE + 1);
 
   always_ff @(posedge proc_clk)
-    if (proc_rst || !enable) begin
+    if (proc_rst || !enable_local) begin
       wait_count <= '0;
     end else if (trigger_push) begin
       if (start)
-        wait_count <= divider;
+        wait_count <= divider_local;
       else if (!due)
         wait_count <= wait_count - 1'b1;
     end
@@ -139,11 +183,16 @@ module snapshot_capture
 
   assign trigger_address = write_pointer - 1'b1;
 
-  always_ff @(posedge proc_clk) begin
+  always_comb
     if (taken_seen)
-      holding <= 1'b0;
+      holding_next = 1'b0;
     else if (filling && capture_up && ring_write && remaining == 5'd1)
-      holding <= 1'b1;
+      holding_next = 1'b1;
+    else
+      holding_next = holding;
+
+  always_ff @(posedge proc_clk) begin
+    holding <= holding_next;
 
     if (start) begin
       held_start          <= trigger_address - 5'(BEFORE);

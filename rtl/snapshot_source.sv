@@ -53,24 +53,37 @@ module snapshot_source
 
   assign snapshot_count = count;
 
-  // Byte FIFO in front of the output, filled two cycles after each issue
-  logic [7:0]  queue_byte [4];
-  logic        queue_last [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic [1:0]  in_flight;
+  // Byte FIFO in front of the output. A byte arrives seven cycles after its
+  // issue, so the FIFO holds 16 to keep one byte per cycle.
+  localparam int READ_DELAY = 5;
+
+  logic [7:0]  queue_byte [16];
+  logic        queue_last [16];
+  logic [3:0]  queue_head;
+  logic [3:0]  queue_tail;
+  logic [4:0]  queue_count;
+  logic [3:0]  in_flight;
   logic        issue;
   logic        queue_pop;
 
-  assign issue = sending && !issue_done && queue_count + 3'(in_flight) < 3'd4;
+  assign issue = sending && !issue_done && queue_count + 5'(in_flight) < 5'd16;
+
+  // Copy the held fields into the link band, where they are stable by the
+  // time held is seen
+  logic [1:0][63:0] timestamp_near;
+  logic [1:0]       unsynchronized_near;
+
+  always_ff @(posedge link_clk) begin
+    timestamp_near      <= held_timestamp;
+    unsynchronized_near <= held_unsynchronized;
+  end
 
   // Issue stage: header field or the sample address
   logic        stage_valid;
-  logic [10:0] stage_index;
   logic        stage_header;
   logic [7:0]  stage_header_byte;
   logic        stage_low;
+  logic        stage_last;
   logic [8:0]  sample_word;
 
   assign sample_word = 9'((issue_index - 11'(HEADER_BYTES)) >> 1);
@@ -110,29 +123,58 @@ module snapshot_source
     else
       stage_valid <= issue;
 
-  always_ff @(posedge link_clk)
-    if (issue) begin
-      stage_index       <= issue_index;
-      stage_header      <= issue_index < 11'(HEADER_BYTES);
-      stage_header_byte <= header_byte(issue_index[4:0], block, module_id, held_timestamp[block],
-                                       held_unsynchronized[block], count[block]);
-      stage_low         <= issue_index[0];
-      read_sample[block]  <= sample_word[4:0];
-      read_channel[block] <= sample_word[8:5];
+  // Follow the issue index every cycle. Only issued bytes are marked valid,
+  // so the fields need no enable.
+  always_ff @(posedge link_clk) begin
+    stage_header      <= issue_index < 11'(HEADER_BYTES);
+    stage_header_byte <= header_byte(issue_index[4:0], block, module_id, timestamp_near[block],
+                                     unsynchronized_near[block], count[block]);
+    stage_low         <= issue_index[0];
+    stage_last        <= issue_index == 11'(PAYLOAD_BYTES - 1);
+  end
+
+  // Give each block its own copy of the sample address
+  (* keep *) always_ff @(posedge link_clk)
+    for (int b = 0; b < 2; b++) begin
+      read_sample[b]  <= sample_word[4:0];
+      read_channel[b] <= sample_word[8:5];
     end
 
-  // Sample stage: the ring read crosses from the proc_clk memory, which is
-  // frozen while the snapshot is held, so the read settles within the cycle
-  logic [SAMPLE_BITS-1:0] code;
-  logic [7:0]             fetched_byte;
-  logic                   fetched_last;
+  // Delay the issue fields while the ring read runs in the block regions
+  logic [READ_DELAY-1:0]      delay_valid;
+  logic [READ_DELAY-1:0]      delay_header;
+  logic [READ_DELAY-1:0][7:0] delay_header_byte;
+  logic [READ_DELAY-1:0]      delay_low;
+  logic [READ_DELAY-1:0]      delay_last;
 
-  assign code = read_code[block];
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      delay_valid <= '0;
+    else
+      delay_valid <= {delay_valid[READ_DELAY-2:0], stage_valid};
 
   always_ff @(posedge link_clk) begin
-    fetched_byte <= stage_header ? stage_header_byte
-                  : stage_low ? code[7:0] : {4'd0, code[11:8]};
-    fetched_last <= stage_index == 11'(PAYLOAD_BYTES - 1);
+    delay_header      <= {delay_header[READ_DELAY-2:0], stage_header};
+    delay_header_byte <= {delay_header_byte[READ_DELAY-2:0], stage_header_byte};
+    delay_low         <= {delay_low[READ_DELAY-2:0], stage_low};
+    delay_last        <= {delay_last[READ_DELAY-2:0], stage_last};
+  end
+
+  // Take the codes of both blocks into the link band before the select
+  logic [1:0][SAMPLE_BITS-1:0] code_near;
+  logic [SAMPLE_BITS-1:0]      code;
+  logic [7:0]                  fetched_byte;
+  logic                        fetched_last;
+
+  always_ff @(posedge link_clk)
+    code_near <= read_code;
+
+  assign code = code_near[block];
+
+  always_ff @(posedge link_clk) begin
+    fetched_byte <= delay_header[READ_DELAY-1] ? delay_header_byte[READ_DELAY-1]
+                  : delay_low[READ_DELAY-1] ? code[7:0] : {4'd0, code[11:8]};
+    fetched_last <= delay_last[READ_DELAY-1];
   end
 
   logic fetched_valid;
@@ -141,12 +183,19 @@ module snapshot_source
     if (link_rst)
       fetched_valid <= 1'b0;
     else
-      fetched_valid <= stage_valid;
+      fetched_valid <= delay_valid[READ_DELAY-1];
 
-  // Frame state
+  // Frame state. The end of a frame is registered before it acts, to keep
+  // the ready of the outbound stage off the counts and the acknowledges.
+  // It is decided in the cycle of the last byte, so a link_rst in the next
+  // cycle still lets the snapshot count as sent.
   logic frame_done;
+  logic frame_end;
 
   assign frame_done = snapshot_valid && snapshot_ready && snapshot_last;
+
+  always_ff @(posedge link_clk)
+    frame_end <= frame_done && !link_rst;
 
   always_ff @(posedge link_clk)
     if (link_rst) begin
@@ -157,7 +206,7 @@ module snapshot_source
       issue_done  <= 1'b0;
       in_flight   <= '0;
     end else begin
-      in_flight <= in_flight + 2'(issue) - 2'(fetched_valid);
+      in_flight <= in_flight + 4'(issue) - 4'(fetched_valid);
 
       if (!sending) begin
         if (waiting != 2'b00) begin
@@ -172,7 +221,7 @@ module snapshot_source
           if (issue_index == 11'(PAYLOAD_BYTES - 1))
             issue_done <= 1'b1;
         end
-        if (frame_done) begin
+        if (frame_end) begin
           sending    <= 1'b0;
           last_block <= block;
         end
@@ -187,14 +236,14 @@ module snapshot_source
 
   always_ff @(posedge link_clk)
     for (int b = 0; b < 2; b++)
-      if (!link_rst && frame_done && block == 1'(b))
+      if (frame_end && block == 1'(b))
         taken_flags[b] <= 1'b1;
       else if (taken_flags[b] && !held_seen[b])
         taken_flags[b] <= 1'b0;
 
   // Count once the whole frame has been handed on
   always_ff @(posedge link_clk)
-    if (!link_rst && frame_done)
+    if (frame_end)
       count[block] <= count[block] + 1'b1;
 
   // Registered byte output
@@ -214,7 +263,7 @@ module snapshot_source
         queue_tail <= queue_tail + 1'b1;
       if (queue_pop)
         queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(fetched_valid) - 3'(queue_pop);
+      queue_count <= queue_count + 5'(fetched_valid) - 5'(queue_pop);
       if (out_take)
         snapshot_valid <= 1'b1;
       else if (snapshot_ready)
