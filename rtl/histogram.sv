@@ -68,10 +68,11 @@ module histogram
       position_pending <= position_valid && count_enable;
     end
 
+  // Clamp by the sign and the bits above the bin, which needs no carry chain
   always_ff @(posedge proc_clk) begin
-    if (energy_scaled < 0)
+    if (energy_scaled[ENERGY_BITS-1])
       energy_bin <= '0;
-    else if (energy_scaled > ENERGY_BITS'(BINS - 1))
+    else if (|energy_scaled[ENERGY_BITS-2:10])
       energy_bin <= 10'(BINS - 1);
     else
       energy_bin <= energy_scaled[9:0];
