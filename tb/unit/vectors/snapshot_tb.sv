@@ -66,6 +66,7 @@ module snapshot_tb;
     snapshot_capture capture (
       .proc_clk            (proc_clk),
       .proc_rst            (proc_rst),
+      .link_clk            (link_clk),
       .enable              (enable),
       .divider             (divider),
       .sample_valid        (sample_valid[b]),
