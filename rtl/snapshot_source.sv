@@ -47,7 +47,9 @@ module snapshot_source
   logic        issue_done;
   logic [1:0]  waiting;
 
-  assign waiting = held_seen & ~taken;
+  logic [1:0] taken_flags = '0;
+
+  assign waiting = held_seen & ~taken_flags;
 
   logic [1:0][31:0] count = '0;
 
@@ -230,16 +232,20 @@ module snapshot_source
 
   // Keep a sent snapshot taken through link_rst until its held flag drops,
   // so that a reset just after the frame cannot send it a second time
-  logic [1:0] taken_flags = '0;
-
-  assign taken = taken_flags;
-
   always_ff @(posedge link_clk)
     for (int b = 0; b < 2; b++)
       if (frame_end && block == 1'(b))
         taken_flags[b] <= 1'b1;
       else if (taken_flags[b] && !held_seen[b])
         taken_flags[b] <= 1'b0;
+
+  // Copy the acknowledges once more before they leave for the block regions
+  logic [1:0] taken_copy = '0;
+
+  assign taken = taken_copy;
+
+  always_ff @(posedge link_clk)
+    taken_copy <= taken_flags;
 
   // Count once the whole frame has been handed on
   always_ff @(posedge link_clk)
