@@ -102,18 +102,17 @@ coarse window. The position histogram counts every record that the energy
 stage hands to the merge, with x and y taken from the record word. The bins
 are those of the interface document.
 
-An energy increment takes five cycles: the event is registered, the bin is
-registered, the EBR is read, its output is registered, and the saturated sum
-is written. The event register comes first because the front end and the
-normalization are placed away from the histogram. A position increment skips
-it and takes four cycles. No bypass is needed, because two increments of one
-histogram are never in flight together. A front-end event is handed over at
-most once in ten cycles (five output steps and five decision steps), and the
-energy stage offers a record at most once in ten cycles, both far above the
-five cycles of one increment. An assertion
-in each pipeline stops the simulation if an increment arrives while the last
-one is in flight, and a planted fault in the histogram bench shows that it
-fires.
+An increment takes five cycles: the event or record is registered, the bin
+is registered, the EBR is read, its output is registered, and the saturated
+sum is written. The input register comes first because the front end, the
+normalization and the merge are placed away from the histogram. No bypass
+is needed, because two increments of one histogram are never in flight
+together. A front-end event is handed over at most once in ten cycles (five
+output steps and five decision steps), and the energy stage offers a record
+at most once in ten cycles, both far above the five cycles of one
+increment. An assertion in each pipeline stops the simulation if an
+increment arrives while the last one is in flight, and a planted fault in
+the histogram bench shows that it fires.
 
 Reads and clears come from link_clk as a request with its fields held stable
 (clear, histogram, bin), synchronized into proc_clk, and are answered with an
@@ -202,9 +201,10 @@ the read takes these link_clk cycles from the issue of a byte:
 A byte therefore reaches the queue seven cycles after its issue, and the
 queue of 16 keeps one byte per cycle flowing. The end of the frame is
 registered before it acts. One cycle after the last byte has been taken the
-source counts the snapshot in SNAPSHOTS and raises the block's acknowledge.
-proc_clk sees it, releases the ring and drops the held flag, and the source
-drops the acknowledge once it sees the flag fall.
+source counts the snapshot in SNAPSHOTS and raises the block's acknowledge,
+which leaves for the block region through a copy register. proc_clk sees
+it, releases the ring and drops the held flag, and the source drops the
+acknowledge once it sees the flag fall.
 
 A held snapshot is kept through proc_rst and sent afterwards. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot

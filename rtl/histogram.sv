@@ -42,8 +42,9 @@ module histogram
     return shifted[4:0];
   endfunction
 
-  // Take each event in before the scaling, because the front end and the
-  // normalization are placed away from the histogram
+  // Take each event and record in before the bins are worked out, because
+  // the front end, the normalization and the merge are placed away from the
+  // histogram
   logic                          energy_taken;
   logic signed [ENERGY_BITS-1:0] energy_near;
   logic signed [ENERGY_BITS-1:0] energy_scaled;
@@ -57,6 +58,21 @@ module histogram
   always_ff @(posedge proc_clk)
     energy_near <= energy;
 
+  logic               position_taken;
+  logic signed [15:0] x_near;
+  logic signed [15:0] y_near;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      position_taken <= 1'b0;
+    else
+      position_taken <= position_valid;
+
+  always_ff @(posedge proc_clk) begin
+    x_near <= position_x;
+    y_near <= position_y;
+  end
+
   assign energy_scaled = energy_near >>> energy_shift;
 
   always_ff @(posedge proc_clk)
@@ -65,7 +81,7 @@ module histogram
       position_pending <= 1'b0;
     end else begin
       energy_pending   <= energy_taken;
-      position_pending <= position_valid && count_enable;
+      position_pending <= position_taken && count_enable;
     end
 
   // Clamp by the sign and the bits above the bin, which needs no carry chain
@@ -76,7 +92,7 @@ module histogram
       energy_bin <= 10'(BINS - 1);
     else
       energy_bin <= energy_scaled[9:0];
-    position_bin <= {position_cell(position_y), position_cell(position_x)};
+    position_bin <= {position_cell(y_near), position_cell(x_near)};
   end
 
   // Power-up clear once the first reset ends, so the counts start at zero
