@@ -362,7 +362,7 @@ slave may raise any number of cycles later with its read value and status.
 The decoder registers the request with its slave, and the slave sees it
 two cycles after ``extension_request``. An address that no slave claims, or
 whose slave is not built (the ``PRESENT`` parameter of the decoder), is
-answered with status 2 in the same cycle, two cycles after the request.
+answered with status 2 two cycles after the request.
 
 A write keeps the bits that the field holds and ignores the others.
 WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT take only values in the
