@@ -108,11 +108,14 @@ rows match nothing. The table itself is not changed in this series.
 | `tb/unit/vectors/run.py --only snapshot`, with `--corrupt-each` | b404947 | 16 items exact, all 4 faults caught |
 | `tb/unit/vectors/run.py --only histogram`, with `--corrupt-each` | 7a17918 | 8,223 items exact, all 4 faults caught |
 | top-level `normal`, `calibration`, `checks`, `snapshot`, `histograms` | b52540c | all 5 pass |
+| the same five cases | 7a17918 | all 5 pass |
+| top-level `unit_checks` | 7a17918 | all 12 planted faults caught |
 
 The top-level run on b52540c was built from the working tree just before
 that commit, which differed from it only in the alignment of a few lines of
 `mode_registers.sv`. It had 9 + 8 snapshots in `snapshot` with every frame
-exact, and 36 checks passed in `histograms`. The link bench does not
+exact, and 36 checks passed in `histograms`. The run on 7a17918 gave the
+same figures (`histograms` took 630 s). The link bench does not
 reach the decoder or the mode registers, so these are covered only by the
 top-level cases. A full-size placement of the new netlist was not run, so
 no placed or routed figure for these paths exists yet.
