@@ -102,15 +102,17 @@ coarse window. The position histogram counts every record that the energy
 stage hands to the merge, with x and y taken from the record word. The bins
 are those of the interface document.
 
-An increment takes four cycles: the bin is registered, the EBR is read, its
-output is registered, and the saturated sum is written. No bypass is needed,
-because two increments of one histogram are never in flight together. A
-front-end event is handed over at most once in ten cycles (five output steps
-and five decision steps), and the energy stage offers a record at most once
-in ten cycles, both far above the four cycles of one increment. An assertion
-in each pipeline stops the simulation if an increment arrives while the last
-one is in flight, and a planted fault in the histogram bench shows that it
-fires.
+An increment takes five cycles: the event or record is registered, the bin
+is registered, the EBR is read, its output is registered, and the saturated
+sum is written. The input register comes first because the front end, the
+normalization and the merge are placed away from the histogram. No bypass
+is needed, because two increments of one histogram are never in flight
+together. A front-end event is handed over at most once in ten cycles (five
+output steps and five decision steps), and the energy stage offers a record
+at most once in ten cycles, both far above the five cycles of one
+increment. An assertion in each pipeline stops the simulation if an
+increment arrives while the last one is in flight, and a planted fault in
+the histogram bench shows that it fires.
 
 Reads and clears come from link_clk as a request with its fields held stable
 (clear, histogram, bin), synchronized into proc_clk, and are answered with an
@@ -125,10 +127,13 @@ on the device.
 
 ``mode_registers`` answers a histogram read with status 3 while proc_clk is
 in reset, also when the reset arrives while the read waits. A read takes
-about 15 link_clk cycles in ``mode_registers`` and the histogram. In a
-top-level simulation with block reads of 256 words, a histogram of 1,024
-bins took 187 us to read, about 23 link_clk cycles per word with the
-register engine, so reading all four histograms takes about 0.75 ms.
+about 18 link_clk cycles in the decoder, ``mode_registers`` and the
+histogram. In a top-level simulation with block reads of 256 words, a
+histogram of 1,024 bins took 187 us to read, about 23 link_clk cycles per
+word with the register engine, so reading all four histograms takes about
+0.75 ms. That figure was taken before the decoder, the mode registers and
+the histogram request each gained a register stage, which add three cycles
+to every word.
 
 
 Snapshots
@@ -153,14 +158,53 @@ trigger, starting at the write pointer.
 
 ``snapshot_source`` in link_clk serves the held rings of both blocks, the
 other block first after each frame. It issues one payload byte per cycle
-into a four-byte queue in front of the registered output: the 24 header bytes
+into a 16-byte queue in front of the registered output: the 24 header bytes
 from the held fields, MODULE_ID and the snapshot count of the block, then
-two bytes per sample, channel by channel. A sample is read from the ring
-through an asynchronous LUT RAM read with an address from link_clk, which is
-safe because the ring is not written while it is held. After the last byte
-has been taken the source counts the snapshot in SNAPSHOTS and raises the
-block's acknowledge. proc_clk sees it, releases the ring and drops the held
-flag, and the source drops the acknowledge once it sees the flag fall.
+two bytes per sample, channel by channel. The held timestamp and flag are
+copied into link_clk registers every cycle, which is safe because they are
+written at the trigger and do not change until the acknowledge.
+
+A sample is read from the ring in link_clk inside ``snapshot_capture``,
+which is placed with its block. The read is safe because the ring is not
+written while it is held. The link band and the block regions are far
+apart, so every path between them runs from a register to a register, and
+the read takes these link_clk cycles from the issue of a byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Place
+   * - 1
+     - sample and channel address, header byte (``snapshot_source``)
+     - link band
+   * - 2
+     - sample and channel address (``snapshot_capture``)
+     - block region
+   * - 3
+     - ring address, the held start plus the sample
+     - block region
+   * - 4
+     - sample vector of 192 bits from the LUT RAM
+     - block region
+   * - 5
+     - code of the channel
+     - block region
+   * - 6
+     - codes of both blocks
+     - link band
+   * - 7
+     - payload byte, header or sample
+     - link band
+
+A byte therefore reaches the queue seven cycles after its issue, and the
+queue of 16 keeps one byte per cycle flowing. The end of the frame is
+registered before it acts. One cycle after the last byte has been taken the
+source counts the snapshot in SNAPSHOTS and raises the block's acknowledge,
+which leaves for the block region through a copy register. proc_clk sees
+it, releases the ring and drops the held flag, and the source drops the
+acknowledge once it sees the flag fall.
 
 A held snapshot is kept through proc_rst and sent afterwards. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot
@@ -183,6 +227,12 @@ not reach it, and the decoder answers them with status 2. Inside the window,
 0xC000 to 0xC3FF is the energy histogram and 0xD000 to 0xD3FF the position
 histogram. Every other offset and every write to the window reports status
 2, and so does a write to SNAPSHOTS or SNAPSHOT_DROPS.
+
+``register_extension`` registers the request and its slave before it passes
+the request on, and ``mode_registers`` registers it again with its decoded
+block, offset and window. The two stages add two link_clk cycles to every
+access of this unit. The histogram request and its
+fields are registered once more before they leave for the block regions.
 
 SNAPSHOT_DIVIDER (16 bits), the count enable and HISTOGRAM_SHIFT (4 bits) of
 both blocks are registers with power-up values that no reset clears, and
@@ -219,10 +269,10 @@ Clock crossings
      - the same
    * - snapshot held flag, timestamp, flag
      - proc_clk, link_clk
-     - level through two stages, fields written at the trigger, 58 samples before the flag rises
+     - level through two stages, fields written at the trigger, 58 samples before the flag rises, copied every cycle
      - quasi-static
    * - snapshot ring read
-     - proc_clk memory, link_clk register
+     - proc_clk memory and held start, link_clk registers in ``snapshot_capture``
      - asynchronous LUT RAM read of a ring that is not written while held
      - one link_clk cycle from the address register, a same-clock path
    * - snapshot acknowledge
