@@ -685,6 +685,7 @@ module courante_top
     snapshot_capture snapshot (
       .proc_clk            (proc_clk),
       .proc_rst            (frontend_rst),
+      .link_clk            (link_clk),
       .enable              (snapshot_local),
       .divider             (divider_local),
       .sample_valid        (sample_valid),
