@@ -55,6 +55,7 @@ module energy_record
   event_side_t              side;
   logic                     lookup;
   logic                     drop;
+  logic                     record_taken;
 
   // Take an event only once its integrals are fetched. They are written
   // about a thousand cycles before the event can arrive, so this only
@@ -73,7 +74,7 @@ module energy_record
       step <= STEP_CELL;
     end else if (busy && step != STEP_DECIDE + 1'b1) begin
       step <= step + 1'b1;
-    end else if (drop || count_record) begin
+    end else if (drop || record_taken) begin
       busy <= 1'b0;
       step <= '0;
     end
@@ -400,9 +401,17 @@ module energy_record
       record_time <= {side.tag, 10'd0} - TIME_BITS'(side.back);
     end
 
-  assign count_record    = record_valid && record_ready;
+  assign record_taken    = record_valid && record_ready;
   assign count_drop_fine = drop;
-  assign fate_pop        = count_record || drop;
+  assign fate_pop        = record_taken || drop;
+
+  // Register the record count, because record_ready comes from the merge.
+  // It is never reset, so a record that the merge took in the last cycle
+  // before a reset is still counted.
+  initial count_record = 1'b0;
+
+  always_ff @(posedge proc_clk)
+    count_record <= record_taken;
 
 `ifndef SYNTHESIS
   // A map write that the crossing refuses would be lost without a trace

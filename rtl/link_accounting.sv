@@ -41,51 +41,142 @@ module link_accounting
   // Every register here is cleared at power-up only, because it carries
   // counts across the resets that it accounts for.
 
-  // Events inside each chain, and records between the energy stage and the
-  // outbound FIFO. A reset destroys them, so they become reset and output
-  // drops. The tallies take exactly the increments that the counters take,
-  // and are emptied while the units are held in reset, when every increment
-  // is zero.
-  logic [1:0]                    fifo_write;
-  logic [1:0]                    stage_lost = '0;
-  logic signed [10:0]            chain_tally [2] = '{default: '0};
-  logic signed [10:0]            chain_next [2];
-  logic signed [5:0]             merge_tally [2] = '{default: '0};
-  logic signed [5:0]             merge_next [2];
-  logic [1:0][9:0]               reset_amount;
-  logic [1:0][9:0]               output_amount;
+  // Take every proc_clk input through two registers, and the record count,
+  // which the energy stage already registers, through one. The tallies then
+  // see increments and resets in their original alignment, only later, and
+  // the resets reach the adders from local registers.
+  logic [1:0]      trigger_near  = '0, trigger_held  = '0;
+  logic [1:0][1:0] pileup_near   = '0, pileup_held   = '0;
+  logic [1:0]      record_held   = '0;
+  logic [1:0]      coarse_near   = '0, coarse_held   = '0;
+  logic [1:0]      queue_near    = '0, queue_held    = '0;
+  logic [1:0]      fine_near     = '0, fine_held     = '0;
+  logic [1:0]      reset_near    = '0, reset_held    = '0;
+  logic [1:0]      chain_near    = '0, chain_held    = '0;
+  logic            proc_near     = 1'b0, proc_held   = 1'b0;
+  logic [1:0]      merge_near    = '0, merge_held    = '0;
+  logic [1:0]      written_near  = '0, written_held  = '0;
+  logic [1:0]      lost_near     = '0, lost_held     = '0;
+  logic [1:0]      fifo_write;
 
   assign fifo_write[0] = stage_write && stage_taken && !stage_block;
   assign fifo_write[1] = stage_write && stage_taken && stage_block;
 
-  // Count a stage write that the closing FIFO refused
-  always_ff @(posedge proc_clk)
+  // Count a stage write that the closing FIFO refused, from registered terms
+  logic stage_write_near = 1'b0;
+  logic stage_taken_near = 1'b0;
+  logic stage_block_near = 1'b0;
+
+  always_ff @(posedge proc_clk) begin
+    stage_write_near <= stage_write;
+    stage_taken_near <= stage_taken;
+    stage_block_near <= stage_block;
     for (int b = 0; b < 2; b++)
-      stage_lost[b] <= !proc_rst && stage_write && !stage_taken && stage_block == 1'(b);
+      lost_near[b] <= !proc_near && stage_write_near && !stage_taken_near &&
+                      stage_block_near == 1'(b);
+  end
+
+  always_ff @(posedge proc_clk) begin
+    trigger_near <= count_trigger;
+    pileup_near  <= count_pileup;
+    coarse_near  <= count_drop_coarse;
+    queue_near   <= count_drop_queue;
+    fine_near    <= count_drop_fine;
+    reset_near   <= count_drop_reset;
+    chain_near   <= chain_rst;
+    proc_near    <= proc_rst;
+    merge_near   <= merge_drop;
+    written_near <= fifo_write;
+
+    trigger_held <= trigger_near;
+    pileup_held  <= pileup_near;
+    record_held  <= count_record;
+    coarse_held  <= coarse_near;
+    queue_held   <= queue_near;
+    fine_held    <= fine_near;
+    reset_held   <= reset_near;
+    chain_held   <= chain_near;
+    proc_held    <= proc_near;
+    merge_held   <= merge_near;
+    written_held <= written_near;
+    lost_held    <= lost_near;
+  end
+
+  // Sum the increments of each tally one cycle ahead of the tally
+  logic signed [3:0] chain_change [2] = '{default: '0};
+  logic signed [3:0] chain_loss   [2] = '{default: '0};
+  logic signed [2:0] merge_change [2] = '{default: '0};
+  logic signed [2:0] merge_loss   [2] = '{default: '0};
+  logic [1:0][1:0]   output_base  = '0;
+  logic [1:0]        reset_step   = '0;
+  logic [1:0]        chain_step   = '0;
+  logic              proc_step    = 1'b0;
+  logic [1:0]        trigger_step = '0;
+  logic [1:0][1:0]   pileup_step  = '0;
+  logic [1:0]        coarse_step  = '0;
+  logic [1:0]        queue_step   = '0;
+  logic [1:0]        fine_step    = '0;
+
+  always_ff @(posedge proc_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      chain_change[b] <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(pileup_held[b])
+                       - 4'(coarse_held[b]) - 4'(queue_held[b]) - 4'(fine_held[b])
+                       - 4'(reset_held[b]);
+      chain_loss[b]   <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(pileup_held[b])
+                       - 4'(coarse_held[b]) - 4'(queue_held[b]) - 4'(fine_held[b]);
+      merge_change[b] <= 3'(record_held[b]) - 3'(written_held[b]) - 3'(merge_held[b])
+                       - 3'(lost_held[b]);
+      merge_loss[b]   <= 3'(record_held[b]) - 3'(written_held[b]);
+      output_base[b]  <= 2'(merge_held[b]) + 2'(lost_held[b]);
+    end
+    reset_step   <= reset_held;
+    chain_step   <= chain_held;
+    proc_step    <= proc_held;
+    trigger_step <= trigger_held;
+    pileup_step  <= pileup_held;
+    coarse_step  <= coarse_held;
+    queue_step   <= queue_held;
+    fine_step    <= fine_held;
+  end
+
+  // Events inside each chain, and records between the energy stage and the
+  // outbound FIFO. A reset destroys them, so they become reset and output
+  // drops. The tallies take exactly the increments that the counters take,
+  // and are emptied while the units are held in reset.
+  logic signed [10:0]   chain_tally [2] = '{default: '0};
+  logic signed [10:0]   chain_next [2];
+  logic signed [5:0]    merge_tally [2] = '{default: '0};
+  logic signed [5:0]    merge_next [2];
+  logic [1:0][6:0][9:0] amount = '0;
 
   always_comb
     for (int b = 0; b < 2; b++) begin
-      chain_next[b] = chain_tally[b] + 11'(count_trigger[b]) - 11'(count_record[b])
-                    - 11'(count_pileup[b]) - 11'(count_drop_coarse[b]) - 11'(count_drop_queue[b])
-                    - 11'(count_drop_fine[b]) - 11'(count_drop_reset[b]);
-      merge_next[b] = merge_tally[b] + 6'(count_record[b]) - 6'(fifo_write[b])
-                    - 6'(merge_drop[b]) - 6'(stage_lost[b]);
-      reset_amount[b]  = 10'(count_drop_reset[b]) + (chain_rst[b] ? 10'(chain_next[b]) : 10'd0);
-      output_amount[b] = 10'(merge_drop[b]) + 10'(stage_lost[b])
-                       + (proc_rst ? 10'(merge_next[b]) : 10'd0);
+      chain_next[b] = chain_tally[b] + 11'(chain_change[b]);
+      merge_next[b] = merge_tally[b] + 6'(merge_change[b]);
     end
 
   always_ff @(posedge proc_clk)
     for (int b = 0; b < 2; b++) begin
-      chain_tally[b] <= chain_rst[b] ? '0 : chain_next[b];
-      merge_tally[b] <= proc_rst ? '0 : merge_next[b];
+      chain_tally[b] <= chain_step[b] ? '0 : chain_next[b];
+      merge_tally[b] <= proc_step ? '0 : merge_next[b];
+    end
+
+  // Register every amount before it leaves for the counters
+  always_ff @(posedge proc_clk)
+    for (int b = 0; b < 2; b++) begin
+      amount[b][0] <= 10'(trigger_step[b]);
+      amount[b][1] <= 10'(pileup_step[b]);
+      amount[b][2] <= 10'(coarse_step[b]);
+      amount[b][3] <= 10'(queue_step[b]);
+      amount[b][4] <= 10'(fine_step[b]);
+      amount[b][5] <= chain_step[b] ? 10'(chain_tally[b] + 11'(chain_loss[b]))
+                                    : 10'(reset_step[b]);
+      amount[b][6] <= proc_step ? 10'(merge_tally[b] + 6'(merge_loss[b]))
+                                : 10'(output_base[b]);
     end
 
   always_comb
-    for (int b = 0; b < 2; b++)
-      count_amount[b] = {output_amount[b], reset_amount[b], 10'(count_drop_fine[b]),
-                         10'(count_drop_queue[b]), 10'(count_drop_coarse[b]),
-                         10'(count_pileup[b]), 10'(count_trigger[b])};
+    count_amount = amount;
 
   // Records written into the outbound FIFO, counted in link_clk. The write
   // port's open flag crosses in the same stages as the counts, and a write
@@ -96,9 +187,8 @@ module link_accounting
   logic [1:0][7:0] written_next;
   logic [1:0][7:0] written_gray   = '0;
   logic            write_open_held = 1'b0;
-  logic [16:0]     written_chain [3] = '{default: '0};
-  logic [1:0][7:0] written;
-  logic            closed_seen;
+  logic [1:0][7:0] written     = '0;
+  logic            closed_seen = 1'b1;
   logic            closed_before = 1'b0;
   logic            settled;
 
@@ -115,17 +205,22 @@ module link_accounting
       end
   end
 
+  // Cross in three stages, then one more, and decode into a fifth, so that
+  // the snapshot keeps its alignment with the link_clk inputs, which pass
+  // two registers here
+  logic [16:0] written_chain [4] = '{default: '0};
+
   always_ff @(posedge link_clk) begin
     written_chain[0] <= {write_open_held, written_gray};
-    written_chain[1] <= written_chain[0];
-    written_chain[2] <= written_chain[1];
+    for (int i = 1; i < 4; i++)
+      written_chain[i] <= written_chain[i-1];
   end
 
-  always_comb begin
-    closed_seen = !written_chain[2][16];
+  always_ff @(posedge link_clk) begin
+    closed_seen <= !written_chain[3][16];
     for (int b = 0; b < 2; b++)
       for (int i = 0; i < 8; i++)
-        written[b][i] = ^(written_chain[2][8*b +: 8] >> i);
+        written[b][i] <= ^(written_chain[3][8*b +: 8] >> i);
   end
 
   // A reset of either side empties the FIFO. Two snapshots in a row that
@@ -136,36 +231,74 @@ module link_accounting
 
   assign settled = closed_seen && closed_before;
 
+  // Take the link_clk inputs and a local copy of link_rst through one
+  // register, and form the net change of each tally in the next
+  logic [1:0]       entered_near = '0;
+  logic [1:0][7:0]  sent_near    = '0;
+  logic [1:0][31:0] drop_near    = '0;
+  logic             link_near    = 1'b0;
+
+  always_ff @(posedge link_clk) begin
+    link_near <= link_rst;
+    for (int b = 0; b < 2; b++) begin
+      entered_near[b] <= fifo_read && fifo_read_block == 1'(b);
+      sent_near[b]    <= records_sent_valid ? records_sent[b] : 8'd0;
+      drop_near[b]    <= drop_add_valid ? drop_add[b] : 32'd0;
+    end
+  end
+
+  logic [1:0]       entered_held = '0;
+  logic [1:0][7:0]  sent_held    = '0;
+  logic [1:0][31:0] drop_held    = '0;
+  logic [1:0][31:0] flight_change = '0;
+  logic             link_held    = 1'b0;
+
+  always_ff @(posedge link_clk) begin
+    link_held <= link_near;
+    for (int b = 0; b < 2; b++) begin
+      entered_held[b]  <= entered_near[b];
+      sent_held[b]     <= sent_near[b];
+      drop_held[b]     <= drop_near[b];
+      flight_change[b] <= 32'(entered_near[b]) - 32'(sent_near[b]) - drop_near[b];
+    end
+  end
+
   logic [1:0][7:0]  read_count = '0;
   logic [1:0][7:0]  discarded;
-  logic [1:0]       entered;
   logic [1:0][31:0] in_flight = '0;
   logic [1:0][31:0] flight_next;
-  logic [1:0][7:0]  sent;
 
   always_comb
     for (int b = 0; b < 2; b++) begin
-      entered[b]     = fifo_read && fifo_read_block == 1'(b);
-      sent[b]        = records_sent_valid ? records_sent[b] : 8'd0;
       discarded[b]   = settled ? written[b] - read_count[b] : 8'd0;
-      flight_next[b] = in_flight[b] + 32'(entered[b]) - 32'(sent[b])
-                     - (drop_add_valid ? drop_add[b] : 32'd0);
+      flight_next[b] = in_flight[b] + flight_change[b];
     end
 
   always_ff @(posedge link_clk)
     for (int b = 0; b < 2; b++) begin
-      read_count[b] <= settled ? written[b] : read_count[b] + 8'(entered[b]);
-      in_flight[b]  <= link_rst ? '0 : flight_next[b];
+      read_count[b] <= settled ? written[b] : read_count[b] + 8'(entered_held[b]);
+      in_flight[b]  <= link_held ? '0 : flight_next[b];
     end
 
   // Records that entered the link side and were neither sent nor dropped
-  // are lost to a link_clk reset
-  always_comb
+  // are lost to a link_clk reset. Add the loss in a second register stage.
+  logic [1:0][7:0]  sent_late   = '0;
+  logic [1:0][31:0] output_near = '0;
+  logic [1:0][31:0] flight_lost = '0;
+  logic [1:0][7:0]  records_out = '0;
+  logic [1:0][31:0] output_out  = '0;
+
+  always_ff @(posedge link_clk)
     for (int b = 0; b < 2; b++) begin
-      records_add[b] = sent[b];
-      output_add[b]  = (drop_add_valid ? drop_add[b] : 32'd0) + 32'(discarded[b])
-                     + (link_rst ? flight_next[b] : 32'd0);
+      sent_late[b]   <= sent_held[b];
+      output_near[b] <= drop_held[b] + 32'(discarded[b]);
+      flight_lost[b] <= link_held ? flight_next[b] : 32'd0;
+      records_out[b] <= sent_late[b];
+      output_out[b]  <= output_near[b] + flight_lost[b];
     end
+
+  assign records_add = records_out;
+  assign output_add  = output_out;
 
 `ifndef SYNTHESIS
   always_ff @(posedge proc_clk)

@@ -20,17 +20,34 @@ module link_count_source #(
   logic [BITS-1:0] source_gray  = '0;
   logic [BITS-1:0] source_next;
   logic            step;
-  logic signed [AMOUNT_BITS+1:0] change;
   logic [BITS-1:0] gray_chain [3] = '{default: '0};
 
-  assign step        = !dest_absent && (amount != '0 || backlog != '0);
-  assign source_next = source_count + 1'b1;
-
-  // Form the small net change first, so that the backlog needs one adder
-  assign change = $signed({2'b00, amount}) - $signed((AMOUNT_BITS+2)'(step));
+  // Register the amount, and the amount less one, at the entry. The backlog
+  // then takes one of two sums, both from registers, and a flag registered
+  // beside it tells whether it holds a count, so the step comes from two
+  // registers. An amount reaches the gray count two cycles later than it
+  // would without the entry register and the flag.
+  logic [AMOUNT_BITS-1:0] amount_held = '0;
+  logic [31:0]            amount_less = '1;
+  logic                   absent_held = 1'b1;
+  logic                   holding     = 1'b0;
+  logic [31:0]            backlog_plus;
+  logic [31:0]            backlog_less;
 
   always_ff @(posedge source_clk) begin
-    backlog <= backlog + 32'(change);
+    amount_held <= amount;
+    amount_less <= 32'(amount) - 32'd1;
+    absent_held <= dest_absent;
+  end
+
+  assign step         = !absent_held && holding;
+  assign source_next  = source_count + 1'b1;
+  assign backlog_plus = backlog + 32'(amount_held);
+  assign backlog_less = backlog + amount_less;
+
+  always_ff @(posedge source_clk) begin
+    backlog <= step ? backlog_less : backlog_plus;
+    holding <= step ? backlog_less != '0 : backlog_plus != '0;
     if (step) begin
       source_count <= source_next;
       source_gray  <= source_next ^ (source_next >> 1);

@@ -235,8 +235,12 @@ module link_counters #(
   assign ram_address = clearing ? clear_index : write_word;
   assign ram_write   = clearing || write_valid;
   assign ram_data    = clearing ? 32'd0 : write_base + write_amount;
-  assign read_value  = counter_ram[read_index];
   assign ready       = !clearing;
+
+  // Register the read. The index is held from the request onwards, and the
+  // register file takes the value two cycles after that.
+  always_ff @(posedge link_clk)
+    read_value <= counter_ram[read_index];
 
   always_ff @(posedge link_clk)
     if (ram_write)

@@ -625,6 +625,11 @@ module register_file
 
   logic [READ_SOURCES-1:0]        read_select;
   logic [READ_SOURCES-1:0][31:0]  read_candidate;
+  logic [31:0]                    capture_status_read;
+
+  // Pick the addressed block's capture status in the decode cycle
+  always_ff @(posedge link_clk)
+    capture_status_read <= capture_status_seen[request_address[10]];
 
   always_ff @(posedge link_clk) begin
     read_select <= '0;
@@ -673,7 +678,7 @@ module register_file
     read_candidate[READ_ACTIVE_SETS]    = 32'(active);
     read_candidate[READ_COUNTER]        = counter_value;
     read_candidate[READ_MIRROR]         = 32'(mirror_word);
-    read_candidate[READ_CAPTURE_STATUS] = 32'(capture_status_seen[block]);
+    read_candidate[READ_CAPTURE_STATUS] = capture_status_read;
   end
 
   always_comb begin
