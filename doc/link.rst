@@ -469,8 +469,12 @@ Every block counter except RECORDS counts proc_clk increments. Each of the
 and an 8-bit gray count takes one step of the backlog per cycle while
 link_clk is out of reset. The gray count crosses into link_clk through three
 register stages. While link_rst is asserted, seen in proc_clk through two
-stages, the backlog holds the increments, so nothing is lost however long
-the PHY clock is missing. The three receive counts cross the same way from
+stages and a third register in each source, the backlog holds the
+increments, so nothing is lost however long the PHY clock is missing. Each
+source registers its amount, and the amount less one, on entry. The backlog
+then takes one of the two sums, and a flag registered beside it says whether
+the backlog holds a count, so the step that drives the gray count comes from
+registers alone. The three receive counts cross the same way from
 rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
 of them. While link_clk is stopped they may move by at most 255 before it
 returns, which a host that keeps sending to a module without a PHY clock can
@@ -480,14 +484,16 @@ their slot is visited.
 
 A round-robin pass visits the 22 slots in link_clk, one per cycle, and adds
 the step since the last visit, or the waiting amount, to the counter word in
-a LUT RAM. A counter therefore lags its events by at most about 30 cycles
+a LUT RAM. A counter therefore lags its events by at most about 40 cycles
 plus its backlog, and between two visits a gray count moves by at most 23
 steps at equal clock rates, well below its range of 256. The pass, the
 words and the backlogs are cleared at power-up only. Neither proc_rst nor
 link_rst stops or clears them, so a counter read after either reset
 continues from its value before it. A counter read returns the value
 before or after an increment of the same cycle, and the increment is never
-lost.
+lost. The counter word is read into a register in the cycle after the
+request is taken, which is still a cycle before the register file selects
+the read value, so a read takes no longer than before.
 
 Accounting
 ~~~~~~~~~~
@@ -529,6 +535,28 @@ A tally takes exactly the increments that the counters take, and it is
 emptied only while the units behind it are held in reset, when all their
 increments are zero. Every loss is therefore counted once, and no outcome
 of a destroyed event can arrive after its tally was emptied.
+
+Every input of the accounting is registered where it is produced and again
+where it enters, because the chains sit in the block regions and the
+accounting in the link band. The front end, admission and fine-window counts
+are register outputs of their units, and the energy stage registers the
+record count itself (a record that the merge took in the cycle before a
+reset is still counted, because that register has no reset). The accounting
+takes every proc_clk input, including proc_rst and the chain resets,
+through two registers, and the record count through one. The tallies
+therefore see increments and resets in exactly their original alignment,
+three cycles late, and each reset reaches the tally adders from a local
+register. The net change of each tally is summed one cycle ahead, and every
+amount leaves for the counters from a register.
+
+The link_clk inputs and a local copy of link_rst pass two registers in the
+same way, and the gray count of records written passes two stages more than
+the three of its crossing (the last one decodes it), so the FIFO snapshot
+keeps its alignment with the reads. The amounts for RECORDS and
+DROPS_OUTPUT leave through two more registers. The records and drops
+therefore reach their counters about six link_clk cycles later than
+before, well inside the lag of 1 us that the interface document allows for
+a counter ("Block registers").
 
 The FIFO tally compares the records written, counted in proc_clk and
 carried to link_clk as a gray count, with the records read. The write
@@ -769,6 +797,41 @@ The counters and the accounting were later synthesized alone with Yosys
 Most of the increase is the 14 backlogs of 32 bits, which keep the counts
 of proc_clk while link_clk is missing. Both versions of ``link_counters``
 also use 36 TRELLIS_DPR16X4.
+
+The count paths were then cut with registers (commit 38b48e0). In the
+placement of full-size run 12 (netlist of commit b1f5561),
+``scripts/placed_paths.py`` estimated the paths below, which combined the
+record handshake, the tally adders and the backlog adder in one cycle and
+crossed between the block regions and the link band. After the change each
+unit was placed and routed alone with ``make ooc FREQ=167`` on commit
+38b48e0, seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Run 12 estimate
+     - Worst path of the unit alone, commit 38b48e0
+   * - merge head through the record count and tally to a backlog (proc_clk)
+     - 27.0 ns
+     - 3.82 ns in ``link_accounting``, 6.00 ns in ``link_counters``
+   * - backlog to backlog in a count source (proc_clk)
+     - 15.1 ns
+     - 6.00 ns in ``link_counters``
+   * - proc_rst to the counters and tallies (proc_clk)
+     - 22.4 ns
+     - 3.82 ns in ``link_accounting``
+   * - link_rst to the counters and the link-side tally (link_clk)
+     - 24.8 ns
+     - 5.04 ns in ``link_accounting``, 5.47 ns in ``link_counters``
+   * - capture status to the read value register (link_clk)
+     - 12.9 ns
+     - not run, because ``register_file`` was not placed alone
+
+``link_counters`` misses the 167 MHz of a unit alone by 0.02 ns on its
+backlog flag (the backlog sum and its 32-bit zero test). The full design was
+not placed again with these units, so the paths that cross between the
+regions are register to register by construction but not yet measured.
 
 Hold times and the paths between clocks were not analysed in these runs.
 The slowest paths are the record write and flush logic of the frame
