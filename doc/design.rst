@@ -432,7 +432,7 @@ proc_clk with the synchronous active-high reset ``proc_rst``.
    * - count_record, count_drop_fine, fate_pop
      - out
      - 1
-     - increments
+     - increments, count_record registered one cycle after the merge takes the record
    * - link_clk, link_rst, map_write, map_address, map_data
      - in
      - 1, 1, 1, 10, 16

@@ -91,15 +91,21 @@ module energy_tb;
   int records_seen = 0;
   int drops_seen = 0;
   int pops_seen = 0;
+  logic taken_before = 1'b0;
 
   always @(posedge proc_clk) begin
     if (count_drop_fine)
       drops_seen++;
     if (fate_pop)
       pops_seen++;
+
+    // Expect the record count one cycle after the merge takes the record
+    if (taken_before || count_record)
+      check(count_record && taken_before, "record counted");
+    taken_before <= record_valid && record_ready;
+
     if (record_valid && record_ready) begin
       records_seen++;
-      check(count_record, "record counted");
       if (expected.size() == 0)
         check(1'b0, "record without an event");
       else begin
