@@ -804,7 +804,7 @@ placement of full-size run 12 (netlist of commit b1f5561),
 record handshake, the tally adders and the backlog adder in one cycle and
 crossed between the block regions and the link band. After the change each
 unit was placed and routed alone with ``make ooc FREQ=167`` on commit
-38b48e0, seed 1.
+38b48e0, seed 1 (``register_file`` includes ``link_counters``).
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +817,7 @@ unit was placed and routed alone with ``make ooc FREQ=167`` on commit
      - 3.82 ns in ``link_accounting``, 6.00 ns in ``link_counters``
    * - backlog to backlog in a count source (proc_clk)
      - 15.1 ns
-     - 6.00 ns in ``link_counters``
+     - 6.00 ns in ``link_counters``, 6.09 ns in ``register_file``
    * - proc_rst to the counters and tallies (proc_clk)
      - 22.4 ns
      - 3.82 ns in ``link_accounting``
@@ -826,10 +826,12 @@ unit was placed and routed alone with ``make ooc FREQ=167`` on commit
      - 5.04 ns in ``link_accounting``, 5.47 ns in ``link_counters``
    * - capture status to the read value register (link_clk)
      - 12.9 ns
-     - not run, because ``register_file`` was not placed alone
+     - 5.45 ns for the worst link_clk path of ``register_file``
 
-``link_counters`` misses the 167 MHz of a unit alone by 0.02 ns on its
-backlog flag (the backlog sum and its 32-bit zero test). The full design was
+``link_counters`` misses the 167 MHz of a unit alone by 0.02 ns, and
+``register_file``, which contains it, by 0.1 ns, both on the flag of a count
+source (the backlog sum and its 32-bit zero test). Both meet the 8 ns of
+proc_clk. The full design was
 not placed again with these units, so the paths that cross between the
 regions are register to register by construction but not yet measured.
 
