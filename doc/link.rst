@@ -474,7 +474,9 @@ increments, so nothing is lost however long the PHY clock is missing. Each
 source registers its amount, and the amount less one, on entry. The backlog
 then takes one of the two sums, and a flag registered beside it says whether
 the backlog holds a count, so the step that drives the gray count comes from
-registers alone. The three receive counts cross the same way from
+registers alone. The flag compares the backlog with the two values at which
+the sums would be zero, which are registered with the amount, so it needs
+no adder. The three receive counts cross the same way from
 rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
 of them. While link_clk is stopped they may move by at most 255 before it
 returns, which a host that keeps sending to a module without a PHY clock can

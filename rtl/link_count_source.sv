@@ -27,16 +27,22 @@ module link_count_source #(
   // beside it tells whether it holds a count, so the step comes from two
   // registers. An amount reaches the gray count two cycles later than it
   // would without the entry register and the flag.
-  logic [AMOUNT_BITS-1:0] amount_held = '0;
-  logic [31:0]            amount_less = '1;
-  logic                   absent_held = 1'b1;
-  logic                   holding     = 1'b0;
+  logic [AMOUNT_BITS-1:0] amount_held  = '0;
+  logic [31:0]            amount_less  = '1;
+  logic [31:0]            plus_empty   = '0;
+  logic [31:0]            less_empty   = 32'd1;
+  logic                   absent_held  = 1'b1;
+  logic                   holding      = 1'b0;
   logic [31:0]            backlog_plus;
   logic [31:0]            backlog_less;
 
+  // Keep the backlog values at which each sum is zero, so that the flag
+  // takes two compares and no adder
   always_ff @(posedge source_clk) begin
     amount_held <= amount;
     amount_less <= 32'(amount) - 32'd1;
+    plus_empty  <= 32'd0 - 32'(amount);
+    less_empty  <= 32'd1 - 32'(amount);
     absent_held <= dest_absent;
   end
 
@@ -47,7 +53,7 @@ module link_count_source #(
 
   always_ff @(posedge source_clk) begin
     backlog <= step ? backlog_less : backlog_plus;
-    holding <= step ? backlog_less != '0 : backlog_plus != '0;
+    holding <= step ? backlog != less_empty : backlog != plus_empty;
     if (step) begin
       source_count <= source_next;
       source_gray  <= source_next ^ (source_next >> 1);
