@@ -800,42 +800,44 @@ Most of the increase is the 14 backlogs of 32 bits, which keep the counts
 of proc_clk while link_clk is missing. Both versions of ``link_counters``
 also use 36 TRELLIS_DPR16X4.
 
-The count paths were then cut with registers (commit 38b48e0). In the
-placement of full-size run 12 (netlist of commit b1f5561),
+The count paths were then cut with registers (commits 38b48e0 and
+92f6b63). In the placement of full-size run 12 (netlist of commit b1f5561),
 ``scripts/placed_paths.py`` estimated the paths below, which combined the
 record handshake, the tally adders and the backlog adder in one cycle and
 crossed between the block regions and the link band. After the change each
-unit was placed and routed alone with ``make ooc FREQ=167`` on commit
-38b48e0, seed 1 (``register_file`` includes ``link_counters``).
+unit was placed and routed alone with ``make ooc FREQ=167``, seed 1, on
+commit 38b48e0 (``link_accounting`` and ``register_file``, which contains
+the counters) and on commit 92f6b63 (``link_counters``).
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Run 12 estimate
-     - Worst path of the unit alone, commit 38b48e0
+     - Worst path of the unit alone
    * - merge head through the record count and tally to a backlog (proc_clk)
      - 27.0 ns
-     - 3.82 ns in ``link_accounting``, 6.00 ns in ``link_counters``
+     - 3.82 ns in ``link_accounting``, 5.40 ns in ``link_counters``
    * - backlog to backlog in a count source (proc_clk)
      - 15.1 ns
-     - 6.00 ns in ``link_counters``, 6.09 ns in ``register_file``
+     - 5.40 ns in ``link_counters``
    * - proc_rst to the counters and tallies (proc_clk)
      - 22.4 ns
      - 3.82 ns in ``link_accounting``
    * - link_rst to the counters and the link-side tally (link_clk)
      - 24.8 ns
-     - 5.04 ns in ``link_accounting``, 5.47 ns in ``link_counters``
+     - 5.04 ns in ``link_accounting``, 5.71 ns in ``link_counters``
    * - capture status to the read value register (link_clk)
      - 12.9 ns
      - 5.45 ns for the worst link_clk path of ``register_file``
 
-``link_counters`` misses the 167 MHz of a unit alone by 0.02 ns, and
-``register_file``, which contains it, by 0.1 ns, both on the flag of a count
-source (the backlog sum and its 32-bit zero test). Both meet the 8 ns of
-proc_clk. The full design was
-not placed again with these units, so the paths that cross between the
-regions are register to register by construction but not yet measured.
+On commit 38b48e0 the flag of a count source was set from the backlog sums
+and their 32-bit zero test. That path took 6.00 ns in ``link_counters`` and
+6.09 ns in ``register_file``, short of 167 MHz, and commit 92f6b63 replaced
+it with the compares. ``register_file`` was not placed again after that
+commit. The full design was not placed again with these units either, so
+the paths that cross between the regions are register to register by
+construction but not yet measured.
 
 Hold times and the paths between clocks were not analysed in these runs.
 The slowest paths are the record write and flush logic of the frame
