@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import frames, regmap  # noqa: E402
-from unit_cases import ring_long_case, unit_cases  # noqa: E402
+from unit_cases import MARKERS, ring_long_case, unit_cases  # noqa: E402
 
 TB = ROOT / "tb" / "top"
 PROTOCOL_CASES = ROOT / "tests" / "cases" / "protocol"
@@ -458,8 +458,10 @@ def main(argv=None):
 
     cases = short_cases()
     if arguments.long:
+        # Send markers at the reset SYNC_PERIOD. Without them the module
+        # flags every record born more than one period after the zeroing
         cases = {f"long{index + 1}": Case(arguments.duration_us, 1.15e6, 7 + index,
-                                          ["+case=normal", "+latency_file=latency.txt"],
+                                          ["+case=normal", "+latency_file=latency.txt", MARKERS],
                                           ["records_complete", "output_drops"] + SEQUENCE_CHECKS,
                                           timeout_us=arguments.duration_us * 1.2 + 8000.0)
                  for index in range(arguments.runs)}
