@@ -334,6 +334,7 @@ module tb_top;
   `include "tb_top_modes.svh"
   `include "tb_top_ring.svh"
   `include "tb_top_clocks.svh"
+  `include "tb_top_registers.svh"
   `include "tb_top_replay.svh"
   `include "tb_top_unit_selftest.svh"
 

@@ -49,6 +49,9 @@
     string           why;
     bit              same;
     logic [191:0]    record;
+    int              reads_status [$];
+    longint          reads_value [$];
+    byte_queue_t     reads;
 
     $display("tb: unit checker self-test on crafted frames and values");
     snapshot_load();
@@ -105,6 +108,18 @@
     ring_empty_at = birth_time(expected[7]) - 1.0 * US;
     ring_record(expected[7], birth_time(expected[7]) + 120.0 * US);
     check_drain_latency();
+
+    // A read of VERSION one off, and refusals answered with status 0
+    reads_status.push_back(0);
+    reads_value.push_back(VERSION_VALUE + 1);
+    reads_status.push_back(0);
+    reads_value.push_back(0);
+    reads = crafted_reads(reads_status, reads_value);
+    judge_result("crafted VERSION", reads, 0, 0, VERSION_VALUE);
+    judge_result("crafted refusal", reads, 1, 2, -1);
+    refusal_check = "resync_order";
+    judge_result("crafted RESYNC word", reads, 1, 2, -1);
+    refusal_check = "register_refusals";
 
     finish_run();
   endtask

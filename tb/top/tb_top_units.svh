@@ -318,6 +318,7 @@
       "snapshot":            snapshot_setup();
       "histograms":          histogram_setup();
       "replay":              replay_setup();
+      "registers":           registers_setup();
       default: ;
     endcase
   endtask
@@ -332,6 +333,7 @@
       "ring_loss":   ring_loss_case();
       "ring_long":   ring_long_case();
       "replay":      replay_case();
+      "registers":   registers_steps();
       default: ;
     endcase
   endtask
@@ -344,11 +346,12 @@
       "ring_long":   ring_long_finish();
       "snapshot":    snapshot_finish();
       "histograms":  histogram_finish();
+      "registers":   registers_finish();
       default: ;
     endcase
   endtask
 
   function automatic bit unit_case();
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
-                            "clocks", "ring_loss", "ring_long", "replay"};
+                            "clocks", "ring_loss", "ring_long", "replay", "registers"};
   endfunction

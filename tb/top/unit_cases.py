@@ -24,10 +24,13 @@ RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
+REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
+                   "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
-                    "histogram_clear", "clock_count", "latency_after_drain"]
+                    "histogram_clear", "clock_count", "latency_after_drain",
+                    "register_values", "register_refusals", "resync_order"]
 
 HISTOGRAM_PART_US = 100
 
@@ -61,6 +64,8 @@ def unit_cases(case_type, cases_dir):
         "ring_loss": case_type(250, rate, 17, ["+case=ring_loss", "+first_access_edge=5", MARKERS],
                                RING_LOSS_CHECKS, timeout_us=6000.0,
                                generator=["--variant", "plain"]),
+        "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
+                               REGISTER_CHECKS, generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
