@@ -28,6 +28,8 @@ def main(argv=None):
     parser.add_argument("--minimum", type=float, help="fail below this line coverage in percent")
     parser.add_argument("--toggle-files", nargs="*", default=[],
                         help="also report the toggle coverage of the signals in these RTL files")
+    parser.add_argument("--uncovered", nargs="*", metavar="FILE",
+                        help="list the points that no run hit, in these RTL files or in all")
     arguments = parser.parse_args(argv)
 
     files = []
@@ -73,12 +75,27 @@ def main(argv=None):
         print(f"{str(name):<32} {hit:>5} of {total:>5}  {100.0 * hit / total:5.1f} %")
     percent = 100.0 * total_hit / total_points
     print(f"{'RTL total':<32} {total_hit:>5} of {total_points:>5}  {percent:5.1f} %")
+    if arguments.uncovered is not None:
+        list_uncovered(points, arguments.uncovered)
     if arguments.toggle_files and not toggle_report(files, arguments.toggle_files):
         return 1
     if arguments.minimum is not None and percent < arguments.minimum:
         print(f"coverage: {percent:.1f} % is below {arguments.minimum:g} %")
         return 1
     return 0
+
+
+def list_uncovered(points, names):
+    # Print each point that no run hit with its source line
+    sources = {}
+    for key in sorted(points, key=lambda key: (str(key[0]), int(key[1] or 0), key[4] or "")):
+        if points[key] or (names and key[0].name not in names):
+            continue
+        if key[0] not in sources:
+            sources[key[0]] = (ROOT / key[0]).read_text().splitlines()
+        line = int(key[1] or 0)
+        text = sources[key[0]][line - 1].strip() if 0 < line <= len(sources[key[0]]) else ""
+        print(f"uncovered {key[0]}:{line} {key[4]}: {text[:80]}")
 
 
 def toggle_report(files, names):
