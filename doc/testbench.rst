@@ -50,12 +50,13 @@ prints its progress, and its full log is in
 
 Run the long cases with::
 
-    make long LONG_RUNS=8 LONG_US=1250
+    make long LONG_RUNS=6 LONG_US=1667
 
 It builds with the lane training of the RTL defaults, or with
 ``LONG_TRAIN`` training words if you give it, and runs ``LONG_RUNS``
 cases side by side, each streaming ``LONG_US`` microseconds at 1,000,000
-triggers per second per block with its own seed. The latency of every
+triggers per second per block with its own seed. Give ``LONG_RUNS`` no
+more than the cores you may use, because every case is one simulation. The latency of every
 record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
 with the latency distribution over all records, the counters of each block
 summed over the runs with their identity and the clean events lost
@@ -71,7 +72,9 @@ Measure the RTL line coverage of the short cases with::
 The build uses ``--coverage-line``. ``coverage.py`` counts every statement
 block and branch arm that Verilator instruments in ``rtl/`` and reports them
 by file. The testbench, the cell models in ``sim/`` and the models' own code
-are left out. The target fails below 90 %.
+are left out. The report is made even when a case fails, and the target
+then fails after it. It also fails below 90 %. Add ``--uncovered`` to a
+``coverage.py`` call to list the points that no run hit.
 
 .. list-table:: Options of ``tb/top/run.py``
    :header-rows: 1
@@ -168,7 +171,9 @@ after the last zeroing pulse, so that its timestamp is a multiple of ``N``.
 ``marker_shift`` moves every marker and ``markers_on`` stops them, for
 misplaced and missing markers. ``stop_reference`` also makes the bench
 follow local time again from the sample clock, which restarts at local time
-2 after the reference returns. No short case uses these controls yet. A run
+2 after the reference returns. No short case uses these controls. The
+long cases send markers every 100,000 ticks, the reset value of
+SYNC_PERIOD, because their streams outlast one period. A run
 of the ``normal`` case with ``+marker_period=1000`` and the default
 SYNC_PERIOD of 100,000 failed as it should: the first marker is misplaced,
 every later record carries the unsynchronized flag, and ``record_match``
@@ -403,7 +408,7 @@ must fail. You add a case by adding a row. ``make test-top`` runs
      - no run: crafted frames, responses and values go straight into the checkers, see below
    * - ``long1`` to ``longN``
      - ``LONG_US`` each, seeds 7 onwards
-     - the normal steps, full lane training, every latency written out
+     - the normal steps, full lane training, markers every 100,000 ticks, every latency written out
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -552,48 +557,117 @@ are about twice those of a quiet machine.
 The build took 441 s of that run. The same stage took about 130 s and the
 cases 130 to 350 s on a quieter machine earlier the same day.
 
-The long cases are recorded in ``runs/long-run-1.md``.
+The long cases are recorded in ``runs/long-run-1.md`` and
+``runs/long-run-2.md``. Run 2 (commit 9efac77, the RTL of 88bfa95) passed
+with six cases of 1,667 us: all 7,443 records exact, latency at most
+25.12 us, and no queue, reset or output drop.
 
-The coverage figure comes from the coverage build of commit 86f9113, which
-holds the record ring, the clock monitors, synchronization and the modes.
-``make coverage-top`` runs every short case and every unit case of
-"Top-level cases of synchronization, the record ring, modes and clock
-monitors". On this loaded machine that run was cut short after 3 of its
-cases, and these 14 were then run on the same build (``run.py --coverage
---no-build``): ``checks``, ``normal``, ``pause``, ``reset_proc``,
-``reset_ref``, ``link_stop``, ``reset_link_paused``, ``calibration``,
-``snapshot``, ``histograms``, ``clocks``, ``sync_lost``, ``ring_loss`` and
-``rejoin``. ``coverage.py`` over the 17 runs found 3,344 of 3,616 line and
-branch points in ``rtl/`` hit (92.5 %), every file included. Verilator puts
-line points only on procedural code, so ``courante_top.sv`` (18 of 18) and
-``link_engine.sv`` (9 of 9) are counted by their reset stages and stage
-registers. Their port wiring and continuous assignments were measured with
-``make coverage-toggle`` on the same commit (cases ``normal``,
-``reset_proc`` and ``link_stop``, all passed): 4,229 of 8,702 signal bits
-of ``courante_top.sv`` (48.6 %) and 1,367 of 3,366 of ``link_engine.sv``
-(40.6 %) rose and fell. A toggle point is one bit of one signal, and the
-upper bits of timestamps, counters, addresses and record words never move
-in 250 us, so the figure shows which nets carry traffic and has no
-threshold. The lowest files are
-``mode_registers.sv`` (77.9 %), ``snapshot_source.sv`` (72.6 %),
-``sdram_ring_port.sv`` (75.4 %) and ``register_file.sv`` (82.9 %). In
-``link_counters.sv`` (88.3 %) and ``link_count_cross.sv`` the source reset
-and the restart of a receive count are no longer reached, because every
-count now runs from power-up.
+Coverage
+~~~~~~~~
 
-In that coverage run every listed case passed except ``clocks``, whose
-``clock_count`` failed (one CLOCK_COUNT of 3,969 where 4,129 was expected
-after the PHY clock stop). Of the three cases of the cut run,
-``replay_count_at_sdram_read`` failed ``record_match``, ``replay_frame``
-and ``output_drops`` (timestamps one tick from the model's),
-``replay_count_at_framing`` failed ``frames_sent`` and ``unsync_latency``,
-and ``replay_records_before_response`` failed its response and replay
-checks. These unit cases are not part of ``make test-top``. On the same
-build ``normal``, ``pause``, ``reset_proc``, ``reset_ref``, ``link_stop``
-and ``reset_link_paused`` kept the identity with the record ring in place
-(``link_stop``: DROPS_OUTPUT 22 and 34, equal to the records that did not
-arrive, because the clock monitor holds link_clk for 66 us after the PHY
-clock returns).
+The coverage figures come from ``make coverage-top TOP_JOBS=6`` on commit
+2006b19, whose RTL is that of 88bfa95. It ran every short case and every
+unit case of "Top-level cases of synchronization, the record ring, modes and
+clock monitors", 31 in all, six at a time, in 48 minutes. 27 passed.
+``registers`` failed on ``resync_order`` (see that document), and
+``replay_count_at_sdram_read_loss``, ``replay_loss_by_level`` and
+``replay_take_during_flush`` failed because ``replay_frame`` never ran, as
+on commit 388910d. ``coverage.py`` over the 31 runs found 3,437 of 3,667
+line and branch points in ``rtl/`` hit (93.7 %), every file included. The
+same target on commit 9efac77, before the ``registers`` case was added, hit
+3,404 points (92.8 %) over 30 runs, with only the three replays failing.
+
+Verilator 5.046 never counts a branch arm inside a function when the arm
+ends in ``return``. The ``header_byte`` function of ``snapshot_source.sv``
+is entered 17,816 times in the ``snapshot`` case, whose every header field
+the bench checks, and yet none of its 20 arms is counted. A stand-alone
+module with the same pattern, outside the repository, showed the same: a
+case whose arms return constants counted 0 on every arm, and the same case
+assigning a variable counted every arm. 103 of the 230 points that no run
+hit are such arms. Without them the figure is 3,437 of 3,564 (96.4 %).
+Five more are in ``buffer_safe`` of ``nn_array.sv``, a check that runs only
+at elaboration. The figure above counts all of them as missed.
+
+.. list-table:: Files below 90 % in either run
+   :header-rows: 1
+
+   * - File
+     - Commit 9efac77, 30 runs
+     - Commit 2006b19, 31 runs
+     - Arms that end in ``return``
+   * - ``snapshot_source.sv``
+     - 56 of 76
+     - 56 of 76
+     - 20
+   * - ``sdram_ring_port.sv``
+     - 53 of 67
+     - 53 of 67
+     - 1
+   * - ``sync_registers.sv``
+     - 51 of 65
+     - 57 of 65
+     - 0
+   * - ``link_count_cross.sv``
+     - 7 of 8
+     - 7 of 8
+     - 0
+   * - ``link_counters.sv``
+     - 68 of 77
+     - 68 of 77
+     - 9
+   * - ``mode_registers.sv``
+     - 53 of 68
+     - 61 of 68
+     - 0
+   * - ``register_file.sv``
+     - 203 of 245
+     - 220 of 245
+     - 20
+   * - ``monitor_registers.sv``
+     - 12 of 15
+     - 14 of 15
+     - 0
+   * - All of ``rtl/``
+     - 3,404 of 3,667 (92.8 %)
+     - 3,437 of 3,667 (93.7 %)
+     - 103
+
+``coverage.py --uncovered`` lists every point that no run hit with its
+source line. Apart from the arms above, these regions are not reached:
+
+* ``sdram_ring_port.sv``: the wrap of both rings, which hold 48 MB and
+  16 MB, the stalls while the SDRAM command queue is closed, the clamp of an
+  over-long frame length read back from the ring, and the drain of
+  outstanding reads. The stalls are the contention between the record and
+  snapshot rings.
+* ``outbound_ring.sv``: a snapshot discarded because the snapshot ring is
+  full or down, and a ring flush after a reference loss that meets a record
+  or snapshot frame while it is taken in.
+* ``sync_registers.sv``: reads of SYNC_STATUS and SYNC_ERRORS while the
+  reference is lost, a RESYNC that meets a reference loss before ref_clk
+  takes it, and an out-of-range SYNC_PERIOD write. The register bench of
+  "Clocks and resets" drives these.
+* ``mode_registers.sv``: SNAPSHOT_DROPS counting, because no snapshot is
+  discarded, a histogram clear or read that waits when proc_clk enters
+  reset, and a setting write that waits for a copy in flight.
+* ``register_file.sv``: writes of SHIFTS_SET0 and CAPTURE_LATENCY, an
+  accepted CAPTURE_TRAIN write and a map write while proc_clk is in reset.
+* ``register_engine.sv``: malformed requests, a request longer than the
+  payload limit, a block operation of count 0 and the stalls of the write
+  store while the writer is busy.
+* ``link_count_cross.sv``: the reset of the source side.
+
+Verilator puts line points only on procedural code, so ``courante_top.sv``
+(18 of 18) and ``link_engine.sv`` (9 of 9) are counted by their reset
+stages and stage registers. Their port wiring and continuous assignments
+were measured with ``make coverage-toggle TOP_JOBS=6`` on commit 0a5806d,
+whose RTL is that of 88bfa95 (cases ``normal``, ``reset_proc`` and
+``link_stop``, all passed). 4,229 of 8,702 signal bits of
+``courante_top.sv`` (48.6 %) and 1,367 of 3,366 of ``link_engine.sv``
+(40.6 %) rose and fell, the same counts as on commit 86f9113. A toggle
+point is one bit of one signal, and the upper bits of timestamps,
+counters, addresses and record words never move in 250 us, so the figure
+shows which nets carry traffic and has no threshold.
 
 
 What is not covered

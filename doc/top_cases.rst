@@ -43,6 +43,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - reference loss while paused, and the long pause with its drain
    * - ``tb/top/tb_top_clocks.svh``
      - clock monitor registers and the PHY clock stop
+   * - ``tb/top/tb_top_registers.svh``
+     - identity registers, refused accesses, RESYNC word order and accesses during a proc_clk reset
    * - ``tb/top/tb_top_replay.svh``
      - replay of the outbound cases in ``tests/cases/protocol/``
    * - ``tb/top/tb_top_unit_selftest.svh``
@@ -99,6 +101,9 @@ Cases
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
      - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+   * - ``registers``
+     - 250 us, seed 21
+     - Before the stream, ID and the identity registers must read their reset values, ACTIVE_SETS 3 after the setup's commit of set 1, SYNC_PERIOD 100,000, SNAPSHOT_DIVIDER 999 and HISTOGRAM_SHIFT 7. DEST_MAC, SOURCE_MAC, MODULE_ID, SNAPSHOT_DIVIDER and HISTOGRAM_SHIFT are then each written, read back with only the bits of their field, and written back (``register_values``). At 30 % of the stream writes to VERSION, CLOCKS, SYNC_STATUS, SNAPSHOTS and CAPTURE_STATUS, reads of global address 0x3B, block offset 0x1D, CAPTURE_TRAIN, a weight memory, a correction map and offset 0xC800 of the mode window, a write to an energy histogram and out-of-range writes of WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT must each get status 2, with VERSION and every setting unchanged (``register_refusals``). Then RESYNC words arrive out of order: the first two, a read of SYNC_ERRORS, the third word, the last word and the second word alone, and a whole RESYNC of a marker that was not latched. Every access after the first two words must get status 2, and SYNC_STATUS must then read 8 (``resync_order``). After the counters, proc_clk is held in reset 10 us into a histogram block read, which must end with status 3. During the reset a histogram read, a histogram clear, a CAPTURE_TRAIN write, a CAPTURE_STATUS read, a weight write to the shadow set and a commit must get status 3, while HISTOGRAM_CONTROL and ACTIVE_SETS read unchanged. After it 256 energy bins of block A must equal their values before it.
    * - ``replay_*``
      - 20 us flat stream, seed 20
      - one case per outbound case of "Protocol models", section "Directed cases", see below
@@ -164,7 +169,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 12 checks below fails.
+each of the 15 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +192,10 @@ each of the 12 checks below fails.
      - proc_clk counted 2 % slow
    * - ``latency_after_drain``
      - a record born after the drain and sent 120 us later
+   * - ``register_values``
+     - a read of VERSION one above its reset value
+   * - ``register_refusals``, ``resync_order``
+     - a refused access answered with status 0
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers, the snapshot counters, the replay steps and
@@ -317,6 +326,28 @@ The five replayed cases that had not run on the fixed bench ran on commit
 The three failures are in the case definitions, which list ``replay_frame``
 for cases whose steps never expect a frame. They stay listed as
 failures until the cases are changed and run again.
+
+The ``registers`` case ran on the short build of commit 2006b19, whose RTL
+is that of 88bfa95, together with ``unit_checks``::
+
+    python3 tb/top/run.py --cases registers unit_checks --jobs 6
+
+``unit_checks`` passed, with all 15 planted faults caught. ``registers``
+failed on ``resync_order`` alone:
+
+    tb: FAIL resync_order at 1262.200 us: SYNC_ERRORS between RESYNC words:
+      status 0 where 2 was expected
+
+The RTL answers a read of SYNC_ERRORS between two RESYNC words with its
+value and status 0, where the interface document (section
+"Synchronization") asks for status 2. It does drop the collected words,
+because the third word after the read got status 2. The other four
+accesses of the check got status 2, all 23 refusals of
+``register_refusals`` got their status, the 55 comparisons of
+``register_values`` passed (the 256 energy bins held 83 counts and were
+kept over the reset), and all 177 records were exact. The coverage build
+of the same commit gave the same result. The case stays listed as a
+failure until the RTL or the interface document changes.
 
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,

@@ -55,7 +55,7 @@ Other targets, run outside CI:
 | `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
 | `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
-| `make coverage-top` | RTL line coverage of the short top-level cases |
+| `make coverage-top` | RTL line coverage of every short and unit case of the top level |
 | `make test-top-units` | top-level cases of synchronization, the record ring, snapshots, histograms, clock monitors and the outbound protocol cases |
 | `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
@@ -73,10 +73,10 @@ RTL it used. The CI figures come from a clean-clone run of `.ci/run` on
 commit 884b8ba. The top-level cases outside CI ran on commits c4c9575,
 bc17017 and cd50c5f, whose RTL is older than this commit's in eight files
 (the per-channel trigger settings, the later array, ring and map write
-pipelining, and the snapshot acknowledge), and on commit 388910d, whose RTL
-is that of this commit (doc/top_cases.rst). The long run and the
-coverage ran on commits b562888 and 86f9113, before and after the SDRAM
-ring, synchronization, clock monitors and modes were merged. The
+pipelining, and the snapshot acknowledge), and on commits 388910d and
+2006b19, whose RTL is that of this commit (doc/top_cases.rst). The long
+run ran on commit 9efac77 and the coverage on commit 2006b19, and both
+hold the RTL of this commit as well. The
 full-size place and route figures come from the netlists of commits
 97e2b73 (runs/full-run-8.md) and 4ad3a2f (runs/full-run-10.md).
 
@@ -87,21 +87,21 @@ full-size place and route figures come from the netlists of commits
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case | doc/testbench.rst |
 | Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 25.64 us over 7,358 records in 10 ms of stream per block at 1,000,000 triggers per second per block (RTL before the ring and the new units) | runs/long-run-1.md |
-| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact. Rate model: 0 of 8.0 million lost | runs/long-run-1.md, runs/rate-model.md |
+| Records within 100 us of the photon while the link is not paused | maximum 25.12 us, 99.9 % within 22.36 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block. A first attempt failed `record_match`, because the bench sent no sync markers | runs/long-run-2.md |
+| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact. Rate model: 0 of 8.0 million lost | runs/long-run-2.md, runs/rate-model.md |
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic | doc/testbench.rst |
 | Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time) | doc/top_cases.rst |
 | Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long`: a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.2 us. `ring_loss`: the ring emptied into DROPS_OUTPUT and the identity held | doc/top_cases.rst |
 | Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps; five of eight pass at the top level, and the three with a reference loss are listed below | doc/sdram.rst, doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
-| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 12 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 15 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
 | Every clock crossing of the netlist named with what it enters | 3,869 endpoint bits in 147 groups, named by 101 table rows, checked in CI | doc/clocks.rst |
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7 and 8 printed a hold violation | runs/full-run-8.md, doc/floorplan.rst |
 | ADC gearing, ref_clk, link_clk, rgmii_rxc and osc_clk at full size | met on seed 2 of run 8 (172.2, 175.6, 131.3, 128.2, 154.1 and 89.1 MHz), on the netlist of 97e2b73 without the units merged later | runs/full-run-8.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 92.5 % over every file of `rtl/`, 17 runs | doc/testbench.rst |
+| RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs, four of them failing (below). 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
 
 Resources of the whole design, from the placement of run 10 (netlist
 4ad3a2f, runs/full-run-10.md):
@@ -149,10 +149,18 @@ Misses:
   about 0.96 P there (doc/design.rst).
 * The top-level cases of synchronization, the ring, modes, clock monitors
   and the replays (`make test-top-units`, `make ring-long`) run outside CI.
+* The `registers` case fails on `resync_order` on commit 2006b19. A read of
+  SYNC_ERRORS between two RESYNC words is answered with its value and
+  status 0, where the interface document asks for status 2. The collected
+  words are dropped as specified. Every other check of the case passes
+  (doc/top_cases.rst).
 * Three replayed outbound cases (`replay_count_at_sdram_read_loss`,
-  `replay_loss_by_level` and `replay_take_during_flush`) fail on commit
-  388910d. Every check that runs in them passes, but their case definitions
-  list `replay_frame`, which none of their steps calls (doc/top_cases.rst).
+  `replay_loss_by_level` and `replay_take_during_flush`) fail on commits
+  388910d and 2006b19. Every check that runs in them passes, but their case
+  definitions list `replay_frame`, which none of their steps calls
+  (doc/top_cases.rst).
+* `make coverage-top` fails while these four cases fail, although its
+  coverage figure is above 90 %.
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
@@ -180,10 +188,13 @@ Misses:
   (doc/sdram.rst).
 * Toggle coverage of the wiring of `courante_top` and `link_engine`, which
   line coverage does not instrument, is 48.6 % and 40.6 % over three cases
-  (doc/testbench.rst).
-* The long run and the coverage predate the per-channel trigger settings,
-  and the long run also predates the ring, synchronization, clock monitors
-  and modes.
+  on commit 0a5806d (doc/testbench.rst).
+* The long run never pauses the link, resets no domain and leaves both
+  modes off, so the record ring stays out of it (runs/long-run-2.md).
+* Not reached by any top-level case: the wrap of both SDRAM rings, a
+  discarded snapshot, register accesses while the reference is lost, and
+  the register engine's malformed and over-long requests. The list is in
+  doc/testbench.rst.
 
 Not built or not run:
 

@@ -125,7 +125,7 @@ empty (RING_PEAK was not read).
 * 10 ms per block is about 10,000 triggers per block, so the queue tail of
   the rate model (waits above 40 us at 7.9 x 10^-9 of events) cannot show.
 * The link was never paused and no domain was reset during the stream, so
-  the record ring stayed empty. Calibration and snapshot modes were off.
+  the record ring was not used. Calibration and snapshot modes were off.
 * Synchronization was judged through the record flags only. SYNC_STATUS
   and SYNC_ERRORS were not read, and each stream saw exactly one marker.
 * The wall time reflects a loaded machine and is not a measure of the
