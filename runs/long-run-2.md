@@ -12,9 +12,9 @@ side by side, `long1` to `long6` with seeds 7 to 12, each streaming
 1,667 us per block (10.002 ms in all) at 1.15 x 10^6 interactions per
 second per block. The build kept the RTL defaults: full lane training
 (STATUS showed both ADCs aligned 3.24 to 3.25 ms after power-up), the
-16 KiB outbound buffer and the record ring at its full size. Each case takes the normal
-steps, with the register traffic at 30 % of the stream and the link reset
-after the counters.
+16 KiB outbound buffer and the record ring at its full size. Each case
+takes the normal steps, with the register traffic at 30 % of the stream
+and the link reset after the counters.
 
 ## First attempt: records flagged unsynchronized
 
@@ -49,7 +49,7 @@ ticks, the reset value of SYNC_PERIOD, as the unit cases already do
 
 All six cases passed all 37 of their checks, and the run ended with
 `long: PASS` and `6 passed, 0 failed`. The build was reused from the
-first attempt because no source had changed (340 s there), and the whole
+first attempt because no Verilog source had changed (340 s there), and the whole
 target took 18 min 39 s on the shared machine, whose load average was 16
 to 19 on 15 cores.
 
