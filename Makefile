@@ -21,6 +21,7 @@ test-model:
 -include formal/Makefile.inc
 -include tb/Makefile.inc
 -include tb/top/Makefile.inc
+-include tb/netlist/Makefile.inc
 -include mutate.mk
 
 # Export test vectors from the model

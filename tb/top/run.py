@@ -19,6 +19,7 @@ from unit_cases import ring_long_case, unit_cases  # noqa: E402
 
 TB = ROOT / "tb" / "top"
 PROTOCOL_CASES = ROOT / "tests" / "cases" / "protocol"
+YOSYS_CELLS = Path("/usr/local/share/yosys/ecp5")
 HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 STREAM_START_TAG = 1000
@@ -129,14 +130,23 @@ def rtl_files(listing):
     return names
 
 
-def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
-    sources = rtl_files(listing) + sorted(str(path) for path in (ROOT / "sim" / "ecp5").iterdir()
-                                   if path.suffix in (".v", ".sv"))
+def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=None):
+    models = sorted(path for path in (ROOT / "sim" / "ecp5").iterdir()
+                    if path.suffix in (".v", ".sv"))
+    design = [str(netlist)] if netlist else rtl_files(listing)
+    sources = design + [str(path) for path in models]
     sources += [str(TB / name) for name in TB_SOURCES]
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-O3",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ps/1ps",
                "--top-module", "tb_top", "-Mdir", str(build_dir / "obj"), "-o", "tb_top",
                f"-I{TB}"]
+    if netlist:
+        # The cell library is read as a library, so that a model of the
+        # project's own replaces a cell that Yosys ships as a black box
+        if not (YOSYS_CELLS / "cells_sim.v").exists():
+            log(f"build: {YOSYS_CELLS / 'cells_sim.v'} is missing")
+            return None
+        command += ["-DNETLIST", f"+incdir+{YOSYS_CELLS}", "-v", str(YOSYS_CELLS / "cells_sim.v")]
     if coverage:
         command.append("--coverage-line")
     if coverage == "toggle":
@@ -148,9 +158,12 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
         # Hold few frames in the record ring, so that a short pause fills it
         command.append(f"-DRING_FRAME_LIMIT={RING_FRAMES_SHORT}")
     build_dir.mkdir(parents=True, exist_ok=True)
-    log(f"build: verilator{f' with {coverage} coverage' if coverage else ''}"
-        f"{f', lane training of {train_words} words' if train_words else ''}"
-        f"{f', outbound buffer of {4 << buffer_log2} bytes' if buffer_log2 else ''} into {build_dir}")
+    if netlist:
+        log(f"build: verilator on the netlist {netlist}, with its own parameters, into {build_dir}")
+    else:
+        log(f"build: verilator{f' with {coverage} coverage' if coverage else ''}"
+            f"{f', lane training of {train_words} words' if train_words else ''}"
+            f"{f', outbound buffer of {4 << buffer_log2} bytes' if buffer_log2 else ''} into {build_dir}")
     begin = time.time()
     with open(build_dir / "build.log", "w") as handle:
         result = subprocess.run(command + sources, stdout=handle, stderr=subprocess.STDOUT)
@@ -161,6 +174,17 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs):
             log(f"build: {line}")
         log(f"build: failed, see {build_dir / 'build.log'}")
         return None
+    if netlist:
+        # Every cell defined twice must be one that the project models
+        own = set()
+        for path in models:
+            own.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
+        twice = set(re.findall(r"Duplicate declaration of module: '([^']+)'",
+                               (build_dir / "build.log").read_text()))
+        if twice - own:
+            log(f"build: cells defined twice without a model of ours: {' '.join(sorted(twice - own))}")
+            return None
+        log(f"build: cells taken from sim/ecp5 over the library: {' '.join(sorted(twice)) or 'none'}")
     log(f"build: done in {time.time() - begin:.0f} s")
     return build_dir / "obj" / "tb_top"
 
@@ -440,6 +464,8 @@ def main(argv=None):
                         help="build with line and toggle coverage into build/tb_top/toggle")
     parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--build-jobs", type=int,
+                        help="Verilator build threads (default: --jobs, at least 2, at most 8)")
     parser.add_argument("--train-words", type=int,
                         help="lane training words per tap (default 16, or the RTL default for --long)")
     parser.add_argument("--buffer-log2", type=int,
@@ -449,7 +475,10 @@ def main(argv=None):
     parser.add_argument("--align-timeout-us", type=float, default=2500.0,
                         help="time allowed for the PLLs and lane alignment")
     parser.add_argument("--rtl-list", type=Path, default=ROOT / "flow" / "rtl_files.f",
-                        help="design files to build, for example a synthesized netlist")
+                        help="design files to build instead of the flow's list")
+    parser.add_argument("--netlist", type=Path,
+                        help="a synthesized netlist to build in place of the RTL, with the "
+                             "ECP5 cell library, into build/tb_top/netlist")
     parser.add_argument("--plusargs", nargs="*", default=[], help="extra plusargs for every run")
     parser.add_argument("--wall-limit-s", type=float, default=1800.0,
                         help="stop a run that takes longer than this")
@@ -494,6 +523,10 @@ def main(argv=None):
     coverage = "toggle" if arguments.toggle else "line" if arguments.coverage else None
     if arguments.ring_long_us:
         variant = "ring"
+    if arguments.netlist:
+        variant = "netlist"
+        if arguments.coverage or arguments.toggle:
+            parser.error("--netlist does not take coverage")
     build_dir = arguments.build_dir / variant
     if arguments.no_build:
         binary = build_dir / "obj" / "tb_top"
@@ -502,7 +535,8 @@ def main(argv=None):
             binary = None
     else:
         binary = build(build_dir, arguments.rtl_list.resolve(), coverage, train_words,
-                       buffer_log2, max(2, min(arguments.jobs, 8)))
+                       buffer_log2, max(2, min(arguments.build_jobs or arguments.jobs, 8)),
+                       arguments.netlist.resolve() if arguments.netlist else None)
     if binary is None:
         log(f"0 passed, {len(cases)} failed")
         return 1

@@ -89,8 +89,11 @@ module tb_top;
 
   // Image under test. Short runs shorten the lane training, which
   // otherwise takes about 3 ms of simulated time after every alignment, and
-  // shrink the outbound buffer, so that a pause of 150 us overflows it.
-  courante_top #(
+  // shrink the outbound buffer, so that a pause of 150 us overflows it. A
+  // synthesized netlist has these values built in and takes no parameters.
+  courante_top
+`ifndef NETLIST
+  #(
     .PHY_RESET_CYCLES     (PHY_RESET_CYCLES)
 `ifdef CAPTURE_TRAIN_WORDS
     , .CAPTURE_TRAIN_WORDS  (`CAPTURE_TRAIN_WORDS)
@@ -102,7 +105,9 @@ module tb_top;
 `ifdef RING_FRAME_LIMIT
     , .RING_FRAME_LIMIT     (`RING_FRAME_LIMIT)
 `endif
-  ) dut (
+  )
+`endif
+  dut (
     .adc_a_data_p       (adc_a_data),
     .adc_a_frame_p      (adc_a_frame),
     .adc_a_bit_clk_p    (adc_a_bit_clk),
@@ -293,6 +298,27 @@ module tb_top;
   // monitor will, because no port can reset a domain alone. Everything
   // else the bench does goes through the ports.
   task automatic hold_domain(input string domain, input bit hold);
+`ifdef NETLIST
+    // The netlist is flat, and each request is the output net of its flop
+    if (hold)
+      case (domain)
+        "ref":  force dut.\clocks.ref_request  = 1'b1;
+        "proc": force dut.\clocks.proc_request  = 1'b1;
+        "link": force dut.\clocks.link_request  = 1'b1;
+        "rx":   force dut.\clocks.rx_request  = 1'b1;
+        "osc":  force dut.\clocks.power_on  = 1'b1;
+        default: $fatal(1, "tb: no reset hook for domain %s", domain);
+      endcase
+    else
+      case (domain)
+        "ref":  release dut.\clocks.ref_request ;
+        "proc": release dut.\clocks.proc_request ;
+        "link": release dut.\clocks.link_request ;
+        "rx":   release dut.\clocks.rx_request ;
+        "osc":  release dut.\clocks.power_on ;
+        default: ;
+      endcase
+`else
     if (hold)
       case (domain)
         "ref":  force dut.clocks.ref_request = 1'b1;
@@ -311,6 +337,7 @@ module tb_top;
         "osc":  release dut.clocks.power_on;
         default: ;
       endcase
+`endif
   endtask
 
   // Watch the domain resets, only to time the first access after each one
