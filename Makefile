@@ -22,6 +22,7 @@ test-model:
 -include tb/Makefile.inc
 -include tb/top/Makefile.inc
 -include tb/netlist/Makefile.inc
+-include tb/xcheck/Makefile.inc
 -include mutate.mk
 
 # Export test vectors from the model
