@@ -216,24 +216,31 @@ def main(argv=None):
     parser.add_argument("--end-us", type=float, default=200.0, help="simulated time of each run")
     parser.add_argument("--wall-limit-s", type=float, default=3600.0,
                         help="stop a run that takes longer, which fails it")
+    parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
     parser.add_argument("--skip-planted", action="store_true",
                         help="run the design only, without the planted copy")
     arguments = parser.parse_args(argv)
     build = arguments.build_dir.resolve()
 
-    # The design and the planted copy run side by side
+    # The design and the planted copy, side by side with --jobs 2
     runs = {"design": False} if arguments.skip_planted else {"design": False, "planted": True}
+    queue = list(runs)
     results = {}
 
-    def worker(name):
-        try:
-            results[name] = run(name, arguments.rtl_list.resolve(), build / name, arguments,
-                                expect_fail=runs[name])
-        except (OSError, subprocess.SubprocessError) as error:
-            log(f"{name}: FAIL, the run could not start: {error}")
-            results[name] = False
+    def worker():
+        while True:
+            with LOCK:
+                if not queue:
+                    return
+                name = queue.pop(0)
+            try:
+                results[name] = run(name, arguments.rtl_list.resolve(), build / name, arguments,
+                                    expect_fail=runs[name])
+            except (OSError, subprocess.SubprocessError) as error:
+                log(f"{name}: FAIL, the run could not start: {error}")
+                results[name] = False
 
-    threads = [threading.Thread(target=worker, args=(name,)) for name in runs]
+    threads = [threading.Thread(target=worker) for _ in range(max(1, arguments.jobs))]
     for thread in threads:
         thread.start()
     for thread in threads:
