@@ -232,8 +232,10 @@ module tb_xcheck;
     request(0);
     request(1);
 
-    // Stop the PHY clock for 3 us, which resets link_clk, then greet the
-    // module again when the domain comes back
+    // Once the clock monitor counts link_clk as present, stop the PHY clock
+    // for 3 us. The monitor then holds link_clk in reset until the clock has
+    // been back for its presence time. Greet the module again after that.
+    wait (dut.clock_present[2] === 1'b1);
     $display("xcheck: PHY clock stopped at %0.3f us", $realtime / US);
     phy_running = 1'b0;
     #(3.0 * US);
