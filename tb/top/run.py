@@ -175,18 +175,28 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=
         log(f"build: failed, see {build_dir / 'build.log'}")
         return None
     if netlist:
-        # Every cell defined twice must be one that the project models
-        own = set()
-        for path in models:
-            own.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
-        twice = set(re.findall(r"Duplicate declaration of module: '([^']+)'",
-                               (build_dir / "build.log").read_text()))
-        if twice - own:
-            log(f"build: cells defined twice without a model of ours: {' '.join(sorted(twice - own))}")
+        ours, foreign = duplicate_modules((build_dir / "build.log").read_text())
+        if foreign:
+            log(f"build: modules defined twice outside the cell library: {' '.join(sorted(foreign))}")
             return None
-        log(f"build: cells taken from sim/ecp5 over the library: {' '.join(sorted(twice)) or 'none'}")
+        log(f"build: cells of sim/ecp5 used over the library: {' '.join(sorted(ours)) or 'none'}")
     log(f"build: done in {time.time() - begin:.0f} s")
     return build_dir / "obj" / "tb_top"
+
+
+def duplicate_modules(text):
+    # A module defined twice must be one of ours over a library cell, or a
+    # cell that the library itself defines twice through its includes
+    ours, foreign = [], []
+    for block in re.split(r"(?=%Warning-MODDUP)", text)[1:]:
+        name = re.search(r"Duplicate declaration of module: '([^']+)'", block).group(1)
+        places = re.findall(r"(\S+):\d+:\d+: (?:Duplicate declaration|\.\.\. Location of original)",
+                            block)
+        if any(Path(place).parent == ROOT / "sim" / "ecp5" for place in places):
+            ours.append(name)
+        elif len(places) < 2 or any(Path(place).parent != YOSYS_CELLS for place in places):
+            foreign.append(name)
+    return ours, foreign
 
 
 def masked(frame, ranges):
