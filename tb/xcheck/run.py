@@ -60,7 +60,8 @@ def planted_listing(listing, folder):
     target = folder / PLANT_FILE
     text = target.read_text()
     if text.count(PLANT_TEXT) != 1:
-        raise SystemExit(f"xcheck: the planted fault no longer matches {PLANT_FILE}")
+        log(f"xcheck: the planted fault no longer matches {PLANT_FILE}")
+        return None
     target.write_text(text.replace(PLANT_TEXT, PLANT_WITH))
     log(f"xcheck: planted copy in {folder}, adc_clock in {PLANT_FILE} without its reset")
     listing = folder / "files.f"
@@ -138,6 +139,8 @@ def simulate(name, binary, folder, end_us, wall_limit_s):
                                     f"+end_us={end_us:g}"],
                                    cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True)
+        watchdog = threading.Timer(wall_limit_s, process.kill)
+        watchdog.start()
         try:
             for line in process.stdout:
                 handle.write(line)
@@ -152,13 +155,12 @@ def simulate(name, binary, folder, end_us, wall_limit_s):
                     log(f"{name}: {line[8:]}")
                 elif line.startswith("xcheck: ") or line.startswith("adc "):
                     log(f"{name}: {line[8:] if line.startswith('xcheck: ') else line}")
-                if time.time() - begin > wall_limit_s:
-                    process.kill()
-                    log(f"{name}: stopped after the wall-clock limit of {wall_limit_s:g} s")
-                    break
         finally:
             process.wait()
+            watchdog.cancel()
     seconds = time.time() - begin
+    if seconds >= wall_limit_s:
+        log(f"{name}: stopped after the wall-clock limit of {wall_limit_s:g} s")
     log(f"{name}: simulation took {seconds:.0f} s")
     return process.returncode, summary, checks
 
@@ -175,7 +177,7 @@ def run(name, listing, folder, options, expect_fail):
     folder.mkdir(parents=True)
     if expect_fail:
         listing = planted_listing(listing, folder / "rtl")
-    if not elaborate(listing, folder):
+    if listing is None or not elaborate(listing, folder):
         return False
     write_requests(folder / "requests.txt")
     binary = compile_bench(folder)
@@ -201,6 +203,9 @@ def run(name, listing, folder, options, expect_fail):
                else "not caught by " + " ".join(missed))
             + (f" ({'; '.join(problems)})" if problems else ""))
         return ok
+    absent = [f"response_{number}" for number in range(3) if f"response_{number}" not in checks]
+    if absent:
+        problems.append("no verdict for " + " ".join(absent))
     if failed:
         problems.append("failed: " + " ".join(failed))
     passed = len(checks) - len(failed)

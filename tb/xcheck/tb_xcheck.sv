@@ -283,6 +283,14 @@ module tb_xcheck;
   wire b_sclk = dut.\chain[1].capture .sclk;
   wire b_sclk_rst = dut.\chain[1].capture .sclk_rst;
 
+  // Stop a run whose sequence hangs, so that it ends without its verdicts
+  initial begin
+    #1;
+    #((end_us + 500.0) * US);
+    $display("xcheck: run sequence unfinished at %0.3f us", $realtime / US);
+    $finish;
+  end
+
   // Watched signals, by domain
   `define WATCH(name, width, clock, reset, value) \
     xcheck_watch #(.NAME(`"name`"), .WIDTH(width)) watch_``name \
