@@ -238,7 +238,10 @@ module sync_registers #(
           // Any access other than the next RESYNC word drops the collected words
           collected <= '0;
 
-          if (!held_write)
+          // Any other access between RESYNC words is refused
+          if (collected != '0 && (!held_write || held_address == ADDRESS_PERIOD))
+            status <= STATUS_BAD;
+          else if (!held_write)
             case (held_address)
               ADDRESS_MARKER_NUMBER:
                 if (!reference_ready)

@@ -285,7 +285,7 @@ module sync_registers_tb;
     check(result == 2, "resync_wrong_number", $sformatf("status %0d", result));
     write_expect(24'h37, 32'd0, 2, "resync_order");
     write_expect(24'h34, number, 0, "resync_order");
-    read_expect(24'h31, 32'(latched[47:32]), 0, "resync_order");
+    read_expect(24'h31, 32'd0, 2, "resync_order");
     write_expect(24'h35, 32'd0, 2, "resync_order");
 
     $display("sync registers: RESYNC straddling a reference loss");
