@@ -194,7 +194,14 @@ candidates inside it (``common/place/placer_heap.cc``).
 
 HeAP's strict legaliser gives up on a cell after 10,000 random tries by
 default. Next to the multiplier rows a block region is crowded, and one of
-four seeds of run 4 stopped there on an array flip-flop. ``flow/pnr.sh``
-therefore passes ``--placer-heap-cell-placement-timeout 200000``. The limit
-is not lifted (0), because a cell that can never be placed in its region
-then stalls the run, as in run 11, instead of failing it.
+four seeds of run 4 stopped there on an array flip-flop. nextpnr 0.11 caps
+the limit at the square of the cell count over eight, computed in an
+``int`` that overflows above 46,340 cells, so for this design it keeps
+10,000 whatever positive value is given (runs 12 and 13 passed 200,000 and
+printed 10,000). ``flow/pnr.sh`` therefore passes
+``--placer-heap-cell-placement-timeout 0``, which lifts the limit. A cell
+that can never be placed in its region then stalls the run, as in run 11,
+so ``flow/floorplan.py`` checks the one such case that was met, a carry
+chain wider than its region, before placement. The legaliser still stops
+once it has placed cells, including the ones it ripped up, more than eight
+times as often as the design has cells.

@@ -22,17 +22,18 @@ python3 scripts/crossings.py "$netlist" --table flow/crossings.csv
 
 # Place with HeAP inside the floorplan regions. The static placer ignores
 # regions until legalisation (doc/floorplan.rst). HeAP's legaliser gives up
-# on a cell after 10,000 tries by default, too few next to the crowded
-# multiplier rows of a region, so the limit is raised. It is not lifted,
-# because a cell that can never fit its region would then stall the run
-# instead of failing it. Dump the
+# on a cell after 10,000 tries, too few next to the crowded multiplier rows
+# of a region, and nextpnr 0.11 keeps that limit for any other positive
+# value because its cap overflows an int above 46,340 cells. The limit is
+# therefore lifted (0), and floorplan.py fails first on a carry chain wider
+# than its region, which would otherwise be searched for ever. Dump the
 # placement before routing, so that a run that misses timing, and therefore
 # writes no netlist, still has its picture.
 echo "pnr: nextpnr, seed $seed"
 status=0
 PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/courante.lpf \
-  --placer heap --placer-heap-cell-placement-timeout 200000 --router router2 --seed "$seed" \
+  --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
   ${PNR_OPTIONS:-} \
   --pre-place "$floorplan" --pre-route scripts/placement_dump.py \
   --textcfg "$out/courante.config" --report "$out/report.json" \
