@@ -112,6 +112,12 @@ are left out. The target fails below 90 %.
    * - ``--no-build``, ``--plusargs``
      -
      - reuse the last build, and pass plusargs to every run
+   * - ``--netlist``
+     - not given
+     - build on this synthesized netlist instead of the RTL, into ``build/tb_top/netlist``, see "Netlist smoke test"
+   * - ``--build-jobs``
+     - ``--jobs``
+     - Verilator build threads, at least 2 and at most 8
 
 Every check that a case needs must report at least once. A case fails when
 the simulation crashes, reaches its simulated or wall-clock time limit,
@@ -596,6 +602,227 @@ arrive, because the clock monitor holds link_clk for 66 us after the PHY
 clock returns).
 
 
+Release checks
+--------------
+
+Two checks of a release run outside CI. The smoke test runs one short case
+on the synthesized netlist, and the four-state run shows that no control
+output of the image is unknown after its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``flow/netlist.ys``
+     - synthesis of the whole design for the smoke test
+   * - ``tb/netlist/Makefile.inc``
+     - ``make netlist`` and ``make smoke-netlist``
+   * - ``sim/ecp5/DP16KD.v``, ``sim/ecp5/MULT18X18D.v``, ``sim/ecp5/TRELLIS_IO.v``
+     - cell models that the netlist needs beyond the Yosys library
+   * - ``tb/xcheck/tb_xcheck.sv``, ``xcheck_adc.sv``, ``xcheck_watch.sv``
+     - four-state bench, serial ADC pins and the watch of one signal
+   * - ``tb/xcheck/if_semantics.py``, ``xcheck_bwmux.v``
+     - statement behaviour of the elaborated design
+   * - ``tb/xcheck/run.py``, ``tb/xcheck/Makefile.inc``
+     - elaboration, build, runs and verdicts, ``make four-state``
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+Run it with::
+
+    make smoke-netlist
+
+``make netlist`` synthesizes the whole design with the commands of the
+flow (read_slang, ``synth_ecp5 -nowidelut``) and writes
+``build/netlist/courante.v``. It gives read_slang the parameters of the
+short build (``PHY_RESET_CYCLES`` 4096, ``CAPTURE_TRAIN_WORDS`` 16,
+``CAPTURE_SETTLE_WORDS`` 64, ``OUTBOUND_BUFFER_LOG2`` 9 and
+``RING_FRAME_LIMIT`` 8), so that the netlist is the one the short cases
+expect. ``run.py --netlist`` then builds the bench with ``-DNETLIST`` on
+that netlist in place of the RTL and runs ``SMOKE_CASE`` (``normal`` by
+default) with every check of that case. The netlist takes no parameters,
+so the bench gives none under ``NETLIST``.
+
+The cells come from the simulation library that Yosys installs
+(``/usr/local/share/yosys/ecp5/cells_sim.v``), which the build reads where
+it lies as a Verilator library, and from ``sim/ecp5``. A model of
+``sim/ecp5`` replaces a library cell of the same name. The library
+includes some of its files twice, so Verilator reports those cells as
+defined twice. The build fails where a module is defined twice and
+neither definition is a model of ``sim/ecp5`` nor both are in the library.
+It was seen to fail on a build log in which ``sdram_model`` was defined a
+second time.
+
+.. list-table:: Models of the project in the netlist
+   :header-rows: 1
+
+   * - Cell
+     - What the model covers
+     - Reason
+   * - ``DP16KD``
+     - widths 1, 2, 4, 9 and 18 on both ports alike, 36 bits written on
+       port A and read on port B, byte enables, the three write modes,
+       ``INITVAL``, no output registers
+     - a black box in the library
+   * - ``MULT18X18D``
+     - the product with the A, B, pipeline and output registers on
+       ``CLK0`` or without them, synchronous resets
+     - a black box in the library
+   * - ``TRELLIS_IO``
+     - input, output and bidirectional buffers
+     - the library model compares T with Z and does not build in Verilator
+   * - ``EHXPLLL``, ``OSCG``, ``IDDRX1F``, ``ODDRX1F``, ``DELAYF``,
+       ``IDDRX2F``, ``CLKDIVF``, ``ECLKSYNCB``
+     - the models of the RTL runs
+     - not in the library
+
+The bench reaches into the image only through the reset hooks and the
+watch of the domain resets (see "Resets of one domain"). Synthesis keeps
+the top-level reset wires (``ref_rst`` and the others) and the output nets
+of the request flops (``\clocks.ref_request`` and the others), so under
+``NETLIST`` the hooks name those nets and the bench builds unchanged
+otherwise. ``normal`` forces no hook. It only watches ``ref_rst``, which
+never rises after power-up in that case.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Run it with::
+
+    make four-state
+
+Icarus Verilog 13 cannot read the RTL as it is. It does not parse
+``'{default: ...}`` patterns (``link_accounting.sv``,
+``link_count_cross.sv``, ``link_count_source.sv``) or struct patterns with
+member names (``mode_registers.sv``, ``nn_array.sv``, ``nn_layer.sv``,
+``register_file.sv``). Once those were rewritten in a copy, it still
+stopped on a member select of an unpacked array element
+(``control[ACC_STAGE-2].first`` in ``nn_layer.sv``, ``fifo[fifo_read].position``
+in ``nn_array.sv``, an internal assertion of Icarus), an enum assigned from
+a ?: of two of its values (``block_frontend.sv``, ``register_engine.sv``),
+procedural and continuous writes to different elements of one array
+(``control`` in ``nn_layer.sv``), a member of a struct parameter
+(``BLOCK_RESET`` in ``register_file.sv``) and further constructs in
+``register_file.sv`` and ``nn_array.sv``. A copy rewritten for Icarus
+would no longer be a small change.
+
+The run therefore elaborates the RTL with read_slang, as synthesis does,
+with ``--keep-hierarchy`` and the short-case parameters, and writes it with
+``write_verilog`` before any optimization. The copy keeps every unit,
+register name and initial value. read_slang turns if and case statements
+into multiplexers, and a multiplexer passes an unknown select on as
+unknown where an if statement takes its else branch. ``if_semantics.py``
+gives every multiplexer that read_slang marks as coming from a statement
+the statement's behaviour (``S === 1'b1 ? B : A``), keeps each ?: operator
+as it is, and lets a write to an unknown index write nothing
+(``xcheck_bwmux``), as the RTL does. The copy then has the four-state
+behaviour of the RTL. A register without a reset or initial value starts
+unknown, and Icarus keeps it unknown until a known value is written.
+
+The bench drives the reference at 100 MHz, the PHY clock and RXC at
+125 MHz with the offsets of the Verilator bench, the SDRAM model, and a
+simple ADC model on each block's pins. The ADC follows the forwarded
+sample clock with a 16-sample latency, sends a frame lane and a data
+pattern with a jitter of up to 120 ps per word, and takes the test-mode
+register over SPI. The run then goes through these steps:
+
+1. Power-up, and a zeroing pulse of 16 ticks 2 us after the ref_clk reset.
+2. After the PHY reset, an empty request with number 0 and a read of
+   STATUS and ID, each of which must be answered within 20 us.
+3. Once the clock monitor counts link_clk as present, the PHY clock stops
+   for 3 us. The monitor holds link_clk in reset until the clock has been
+   back for its presence time, and an empty request with number 0 follows
+   the release.
+4. At ``FOUR_STATE_US`` (200 us) every watch reports.
+
+Each watched signal is sampled on both edges of its domain's clock while
+that domain's reset is low, and it fails on any X or Z bit. Only
+``sdram_dq`` may be Z. A qualified signal is judged only while its
+qualifier is 1, and the qualifier itself must be known. A signal whose
+domain never leaves reset fails, and the run fails unless all 83 watches
+report.
+
+.. list-table:: Watched signals
+   :header-rows: 1
+
+   * - Domain, reset
+     - Signals
+   * - osc_clk, ``osc_rst``
+     - ``phy_reset_n``, ``phy_mdc``, the four domain holds, ``capture_clock_hold``,
+       ``clock_present``, ``reference_present``
+   * - ref_clk, ``ref_rst``
+     - both ADC sample clock pins, every SDRAM pin, ``zero_pulse``, ``marker_pulse``,
+       ``invalid_pulse``, ``pulse_open``, ``unsynchronized``, ``resync_toggle``,
+       ``sync_command_valid`` and ``_ready``
+   * - proc_clk, ``proc_rst``
+     - ``time_read_valid`` and ``_open``, ``record_valid`` and ``_ready``,
+       ``chain_rst``, ``capture_ready``, ``snapshot_held``,
+       ``histogram_acknowledge``, and in each block ``sample_valid``,
+       ``event_valid`` and ``_ready``, ``trigger_push``, both fate pops,
+       ``newest_valid``, ``net_valid`` and ``_ready``, ``position_valid`` and ``_ready``
+   * - link_clk, ``link_rst``
+     - ``rgmii_txc`` (on link_txc), ``rgmii_txd``, ``rgmii_tx_ctl``,
+       ``extension_request``, ``_done`` and ``_write`` (while requested),
+       ``slave_request`` and ``_done``, ``weight_write``, ``map_write``,
+       ``snapshot_valid``, ``_ready``, ``_last`` (while valid) and ``_taken``,
+       ``histogram_request`` and ``_clear`` (while requested), ``capture_train``,
+       ``active_set``
+   * - ADC gearing of each block, ``sclk_rst``
+     - the three SPI pins of that ADC
+
+The run is made twice, side by side with ``FOUR_STATE_JOBS=2``: on the
+design, where every check must pass, and on a copy of the RTL in
+``build/xcheck/planted`` in which the forwarded ADC clock register of
+``timebase.sv`` has lost its reset. That copy passes only if both sample
+clock pins are reported unknown. The target ends with ``N passed, M failed``
+over the two runs.
+
+Results of the release checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smoke test ran as ``make smoke-netlist SMOKE_JOBS=3`` from the tree of
+commit 20e59a3 and is recorded in ``runs/netlist-smoke-1.md``. The
+four-state runs come from ``make four-state`` on commit b48654f, with the
+1,500 us run on commit c11f2c1, whose bench differs only in how a hanging
+run ends, and are recorded in ``runs/four-state-1.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - Netlist smoke test, ``normal``
+     - pass, 37 checks
+     - 93,140 cells (27,267 LUT4, 7,782 CCU2C, 56,466 TRELLIS_FF, 1,207
+       TRELLIS_DPR16X4, 77 DP16KD, 130 MULT18X18D). 173 of 173 records
+       exact, every counter of both blocks equal to the model, latency mean
+       14.18 us and maximum 21.04 us, the figures of the RTL run. Synthesis
+       about 7 min, Verilator build 4,629 s on 3 threads, simulation 559 s
+   * - Four-state run, design
+     - fail, 85 of 86 checks
+     - 82 of 83 watched signals known after their reset, three of three
+       responses. ``sdram_dq`` is unknown from 20 ns after the ref_clk
+       reset, because the SDRAM data register ``dq_out`` has no reset or
+       initial value and the bus is driven while no read is pending.
+       515 s
+   * - Four-state run, planted copy
+     - pass
+     - both sample clock pins unknown from the end of the ref_clk reset,
+       and the SPI pins never out of reset, 389 s
+   * - Four-state run, design, 1,500 us (``--end-us 1500 --skip-planted``)
+     - fail, 85 of 86 checks
+     - both ADCs aligned at 1,140 us and sent samples for the last 360 us,
+       again only ``sdram_dq`` unknown, 4,428 s
+
+Every domain left reset in the four-state run: osc_clk at 16.5 us,
+ref_clk, proc_clk and link_clk at 20.7 us, both ADC gearing domains at
+22.7 us, rx_clk at 66.1 us, and link_clk again at 152.0 us after the
+clock monitor's hold.
+
+
 What is not covered
 -------------------
 
@@ -617,3 +844,15 @@ What is not covered
   They have cases of their own, outside ``make test-top``, in "Top-level
   cases of synchronization, the record ring, modes and clock monitors".
 * The flush timer on its own. It is covered only through the latency bound.
+* On the netlist, only the ``normal`` case. The reset cases would force
+  the request flops of the netlist, which has not been tried. The netlist
+  is the one of the short parameters, not the one that place and route
+  takes, and its cells are simulated without delays.
+* In the four-state run, events and records in the chains. Acquisition
+  stays off and no weights are loaded, so beyond the samples of the
+  1,500 us run the handshakes of the chains are judged at their reset
+  values only. The lanes align only after about 1.1 ms, so the 200 us run
+  of ``make four-state`` sees no samples either. The rx_clk domain is
+  judged only through the responses. The run simulates
+  read_slang's elaboration of the RTL, and its statement semantics come
+  from the source attributes that read_slang writes.

@@ -59,6 +59,8 @@ Other targets, run outside CI:
 | `make test-top-units` | top-level cases of synchronization, the record ring, snapshots, histograms, clock monitors and the outbound protocol cases |
 | `make ring-long RING_PAUSE_US=n` | a link pause of n us past the on-chip buffer, with the drain time and the latency after it |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
+| `make smoke-netlist` | synthesize the whole design with the parameters of the short cases and run the `normal` case on the netlist |
+| `make four-state` | a four-state run of the top level in Icarus Verilog, and the same run on a copy with one reset taken out, which must fail |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make vectors` | export the full set of unit vectors from the model |
 | `python3 -m model.train_network` | regenerate the network weights |
@@ -101,6 +103,7 @@ full-size place and route figures come from the netlists of commits
 | Every clock crossing of the netlist named with what it enters | 3,869 endpoint bits in 147 groups, named by 101 table rows, checked in CI | doc/clocks.rst |
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7 and 8 printed a hold violation | runs/full-run-8.md, doc/floorplan.rst |
 | ADC gearing, ref_clk, link_clk, rgmii_rxc and osc_clk at full size | met on seed 2 of run 8 (172.2, 175.6, 131.3, 128.2, 154.1 and 89.1 MHz), on the netlist of 97e2b73 without the units merged later | runs/full-run-8.md |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model, on the netlist of the short parameters with the ECP5 cell library (build 4,629 s, run 559 s) | runs/netlist-smoke-1.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 92.5 % over every file of `rtl/`, 17 runs | doc/testbench.rst |
 
 Resources of the whole design, from the placement of run 10 (netlist
@@ -114,6 +117,17 @@ document, section "Resources").
 
 Misses:
 
+* The four-state run (`make four-state`, commit b48654f,
+  runs/four-state-1.md) finds `sdram_dq` unknown from 20 ns after the
+  ref_clk reset until the first SDRAM write. The data register `dq_out` of
+  `rtl/sdram_controller.sv` has neither a reset nor an initial value, and
+  the controller drives the bus whenever no read is pending. An initial
+  value of 0 removes it. The other 82 watched signals (every other output
+  port and the handshakes between the top-level units) stay known after
+  their domain's reset, and the copy with the planted fault is caught.
+  Icarus cannot read the RTL itself, so the run simulates read_slang's
+  elaboration of it with the RTL's behaviour for unknown conditions
+  (doc/testbench.rst).
 * Timing is not closed at full size. The best routed run, seed 2 of run 8
   (netlist 97e2b73, before the SDRAM rings, synchronization, clock
   monitors, modes and accounting were merged), meets every clock but
@@ -178,6 +192,9 @@ Misses:
   clock at the top level, and bus contention at the SDRAM read and write
   turnaround. The SDRAM interface budget rests on assumed FPGA I/O figures
   (doc/sdram.rst).
+* The netlist smoke test runs only `normal`, on the netlist of the short
+  parameters and with cells without delays. Its Verilator build takes
+  about 77 minutes on 3 threads (runs/netlist-smoke-1.md).
 * Toggle coverage of the wiring of `courante_top` and `link_engine`, which
   line coverage does not instrument, is 48.6 % and 40.6 % over three cases
   (doc/testbench.rst).
@@ -187,7 +204,5 @@ Misses:
 
 Not built or not run:
 
-* Release checks: a smoke test of the synthesized netlist and a four-state
-  Icarus run of the top level.
 * The fourth network output (scatter score), which the requirements add
   later. Its record field is reserved and reads 0.

@@ -1,17 +1,19 @@
 # Four-state run 1: the SDRAM data bus is driven unknown after reset
 
-The four-state run of the top level was made twice, each time as
+The four-state run of the top level elaborates the RTL with read_slang,
+gives the statement multiplexers the RTL's behaviour for an unknown
+condition, and simulates 200 us from power-up in Icarus Verilog 13, on the
+design and on the copy with the planted fault ("Top-level testbench",
+section "Four-state run"). It was made three times:
 
-    make four-state FOUR_STATE_JOBS=1
+    make four-state FOUR_STATE_JOBS=1    (commits 507a812 and c11f2c1)
+    make four-state                      (commit b48654f, both runs side by side)
 
-which elaborates the RTL with read_slang, gives the statement multiplexers
-the RTL's behaviour for an unknown condition, and simulates 200 us from
-power-up in Icarus Verilog 13, first on the design and then on the copy
-with the planted fault (testbench document, section "Four-state run").
-The first run, on commit 507a812, stopped the PHY clock at 70.6 us, before
-the clock monitor counted link_clk as present, so the monitor made no hold.
-Commit c11f2c1 waits for the presence first, and the second run, on that
-commit, is the one that counts. The RTL is the same in both.
+The first run stopped the PHY clock at 70.6 us, before the clock monitor
+counted link_clk as present, so the monitor made no hold. Commit c11f2c1
+waits for the presence first. Commit b48654f only makes a hanging run
+fail, and its run is the one that counts. The RTL is the same in all
+three.
 
 ## Result
 
@@ -30,14 +32,22 @@ commit, is the one that counts. The RTL is the same in both.
 | 507a812 | planted | 74 of 83 | 3 of 3 | 70.71 to 78.07 us, PLL relock only | 574 s | pass |
 | c11f2c1 | design | 82 of 83 | 3 of 3 | 82.69 to 152.02 us, monitor hold | 645 s | fail, `sdram_dq` |
 | c11f2c1 | planted | 74 of 83 | 3 of 3 | 82.69 to 152.02 us, monitor hold | 378 s | pass |
+| b48654f | design | 82 of 83 | 3 of 3 | 82.69 to 152.02 us, monitor hold | 515 s | fail, `sdram_dq` |
+| b48654f | planted | 74 of 83 | 3 of 3 | 82.69 to 152.02 us, monitor hold | 389 s | pass |
 
-In the run on c11f2c1 every domain left reset: osc_clk at 16.525 us,
+In the runs on c11f2c1 and b48654f every domain left reset: osc_clk at 16.525 us,
 link_clk, proc_clk and ref_clk at 20.69 us, both ADC gearing domains at
 22.737 us and rx_clk at 66.116 us. The PHY clock stopped at 82.610 us,
 once the monitor counted link_clk as present, and link_clk came out of
 the monitor's hold at 152.020 us. The empty request after it was answered
 at 155.164 us. The fewest samples of any watch were the 22,749 of the
 osc_clk signals. Neither ADC had aligned its lanes when the run ended.
+
+A longer run of the design alone on commit c11f2c1,
+`tb/xcheck/run.py --end-us 1500 --skip-planted`, took 4,428 s. Both ADCs
+aligned their lanes at 1,140.1 and 1,140.2 us, so samples reached both
+front ends for the last 360 us, and the result was the same: 85 of 86
+checks, only `sdram_dq` unknown (295,856 of 295,860 samples).
 
 In the planted copy the forwarded ADC clocks stay unknown, so the ADC
 models never convert and the bit clocks never start. The six SPI pins
@@ -64,8 +74,8 @@ The run must pass after that change.
 
 ## Not checked
 
-The stimulus leaves acquisition off (CONTROL 0) and loads no weights, and
-the lanes do not align within 200 us, so no sample, event or record moves
-through the chains. Their handshakes are watched at their reset values
-only. The rx_clk domain has no signal between top-level units and is
+The stimulus leaves acquisition off (CONTROL 0) and loads no weights, so
+no event or record moves through the chains, and in 200 us the lanes do
+not align, so no sample does either. Beyond the samples of the longer
+run, the handshakes of the chains are watched at their reset values only. The rx_clk domain has no signal between top-level units and is
 judged only through the three responses.
