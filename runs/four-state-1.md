@@ -68,9 +68,10 @@ unknown output, so it fails.
 ## Fix
 
 Not made here, because the RTL is being changed for timing at the same
-time. An initial value where `dq_out` is declared (`logic [31:0] dq_out =
-'0;`), or a clear in the controller's reset branch, removes the unknown.
-The run must pass after that change.
+time. `dq_out` is an output port of the controller (line 41), written in
+its own `always_ff` block (lines 276 to 278). An initial value on the port
+(`output logic [31:0] dq_out = '0`), or a clear on `ref_rst` in that
+block, removes the unknown. The run must pass after that change.
 
 ## Not checked
 
