@@ -360,8 +360,13 @@ module sdram_controller #(
       dq_drive    <= !issue_read && since_read >= SINCE_BITS'(READ_TO_WRITE - 1);
     end
 
+  // Clear the write data in reset, because the bus is driven whenever no
+  // read is pending and would otherwise carry an unknown word until the
+  // first write
   always_ff @(posedge ref_clk)
-    if (issue_write)
+    if (ref_rst)
+      dq_out <= '0;
+    else if (issue_write)
       dq_out <= held_wdata;
 
   // Take each read word READ_DELAY cycles after its command
