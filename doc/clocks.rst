@@ -450,10 +450,14 @@ name cells as nextpnr's reports do (packed I/O logic after its pin, a
 divider reset as an endpoint without clock) and are used by the report
 check only. ``make test-crossings`` runs it in CI on the
 synthesized design, and ``flow/pnr.sh`` runs it before every full-size run.
-On the netlist of commit 6f06036 it finds 3,869 crossing endpoint bits in
-147 groups, all named by the 101 rows. With the row of the reference pin
-toggle (ref_clk_p into ``monitor.toggle_sync``) taken out of the table, the
-same run fails on that group and exits with status 1.
+On the netlist of commit b4a807a it finds 4,090 crossing endpoint bits in
+149 groups, all named by the 104 rows. On the netlist of commit 6f06036 it
+found 3,869 bits in 147 groups, and with the row of the reference pin
+toggle (ref_clk_p into ``monitor.toggle_sync``) taken out of the table, that
+run failed on the group and exited with status 1. Because Yosys can rename a
+register from one netlist to the next, the two rows of the capture
+sequencer's held-domain reset stage end in ``*`` and match the stage under
+either of its names.
 
 Names come from Yosys, which names a flip-flop after the net it drives. A
 register that drives an input port of another unit can therefore carry that
