@@ -27,8 +27,8 @@ PARAMETERS = {"PHY_RESET_CYCLES": 4096, "CAPTURE_TRAIN_WORDS": 16, "CAPTURE_SETT
 
 # The planted fault: the forwarded ADC clock register loses its reset
 PLANT_FILE = "timebase.sv"
-PLANT_TEXT = "      local_time <= '0;\n      adc_clock  <= 1'b0;\n"
-PLANT_WITH = "      local_time <= '0;\n"
+PLANT_TEXT = "    if (ref_rst)\n      adc_toggle <= '0;\n    else\n      adc_toggle <= ~adc_toggle;\n"
+PLANT_WITH = "    adc_toggle <= ~adc_toggle;\n"
 PLANT_CAUGHT = ["adc_a_sample_clk_p", "adc_b_sample_clk_p"]
 
 
@@ -63,7 +63,7 @@ def planted_listing(listing, folder):
         log(f"xcheck: the planted fault no longer matches {PLANT_FILE}")
         return None
     target.write_text(text.replace(PLANT_TEXT, PLANT_WITH))
-    log(f"xcheck: planted copy in {folder}, adc_clock in {PLANT_FILE} without its reset")
+    log(f"xcheck: planted copy in {folder}, the ADC clock toggles in {PLANT_FILE} without their reset")
     listing = folder / "files.f"
     listing.write_text("\n".join(str(path) for path in copies) + "\n")
     return listing
