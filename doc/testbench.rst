@@ -617,8 +617,10 @@ counts as in the CI run of commit 884b8ba, in 218 to 407 s each (load
 average 10 to 14). The whole of ``make test`` and ``.ci/run`` was not timed
 after the change.
 
-The long cases are recorded in ``runs/long-run-1.md`` and
-``runs/long-run-2.md``. Run 2 (commit 9efac77, the RTL of 88bfa95) passed
+The long cases are recorded in ``runs/long-run-1.md``,
+``runs/long-run-2.md`` and ``runs/long-run-3.md``. Run 3 (commit 55de824,
+with the register stages of the timing work) gave the same 7,443 exact
+records and counters as run 2, with the latency at most 25.15 us. Run 2 (commit 9efac77, the RTL of 88bfa95) passed
 with six cases of 1,667 us: all 7,443 records exact, latency at most
 25.12 us, and no queue, reset or output drop.
 

@@ -245,7 +245,73 @@ fail (see `Results`_).
 Results
 -------
 
-All fifteen cases of ``make test-top-units`` ran on commit e0831f1, whose
+All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
+carries the register stages of the timing work (rings, snapshot read,
+register extension decode, accounting and counters, synchronization
+command hold) and refuses a read between RESYNC words with status 2,
+eight at a time on the short build::
+
+    python3 tb/top/run.py --units --jobs 8
+
+Every case passed, ``registers`` included, and ``unit_checks`` caught each
+of its planted faults.
+
+.. list-table:: Short build, commit 55de824
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+   * - ``clocks``
+     - pass
+     - 346 s
+   * - ``histograms``
+     - pass
+     - 653 s
+   * - ``registers``
+     - pass
+     - 287 s
+   * - ``rejoin``
+     - pass
+     - 562 s
+   * - ``replay_count_at_framing``
+     - pass
+     - 491 s
+   * - ``replay_count_at_sdram_read``
+     - pass
+     - 300 s
+   * - ``replay_count_at_sdram_read_loss``
+     - pass
+     - 1059 s
+   * - ``replay_loss_by_level``
+     - pass
+     - 1036 s
+   * - ``replay_records_before_response``
+     - pass
+     - 237 s
+   * - ``replay_ring_before_bypass``
+     - pass
+     - 275 s
+   * - ``replay_split_command_queues``
+     - pass
+     - 277 s
+   * - ``replay_take_during_flush``
+     - pass
+     - 994 s
+   * - ``ring_loss``
+     - pass
+     - 282 s
+   * - ``snapshot``
+     - pass
+     - 284 s
+   * - ``sync_lost``
+     - pass
+     - 325 s
+   * - ``unit_checks``
+     - pass
+     - 2 s
+
+The fifteen cases that existed then had also run on commit e0831f1, whose
 RTL is that of commit c84820b, five at a time on the short build (16
 training words, a 2 KB outbound buffer and a record ring of 8 frames)::
 
@@ -467,8 +533,9 @@ accesses of the check got status 2, all 23 refusals of
 ``register_refusals`` got their status, the 55 comparisons of
 ``register_values`` passed (the 256 energy bins held 83 counts and were
 kept over the reset), and all 177 records were exact. The coverage build
-of the same commit gave the same result. The case stays listed as a
-failure until the RTL or the interface document changes.
+of the same commit gave the same result. Commit 1f0706d makes the register
+file refuse such a read with status 2, and the case passed on commit
+55de824 (above).
 
 The cases were also run on earlier states of the design. Before the
 synchronization unit landed every sync and RESYNC check failed with status 2,
