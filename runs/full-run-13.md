@@ -31,8 +31,9 @@ Seeds 3 and 4 stopped in their first HeAP iteration:
 that overflows above 46,340 cells, and it keeps 10,000 for any positive
 value. Commit 55de824 lifts the limit again (0), which the carry chain
 check of run 11 makes safe against the one stall that was met. Seeds 3
-and 4 were started again with it and had not finished placement when this
-record was written.
+and 4 were started again with it. Their strict legalisation took 1,029 and
+2,710 s for the second HeAP iteration alone, in a link band 76 % full, and
+they were stopped there at the end of the session.
 
 ## After placement
 
@@ -73,7 +74,15 @@ link units local reset registers, and pipelines the reciprocal.
 
 ## Routing
 
-router2 ran on seeds 1 and 2 after placement; see the end of this record.
+router2 did not converge on either seed. On seed 1 the overused wires fell
+to 5,312 at iteration 15 and rose to 7,045 by iteration 23; on seed 2 they
+fell to 6,721 at iteration 14 and rose to 8,712 by iteration 21. Both were
+stopped there, so this run has no routed timing report, no hold figure and
+no bitstream. With 65 % of the LUTs and 70 % of the flip-flops of the
+device in regions that are 70 to 78 % full, the router has too little room;
+the next floorplan must trade some of the regions' compactness for it, or
+the design must shrink (the register stages of this round added about
+3,300 flip-flops).
 
 ## Placement
 
