@@ -946,6 +946,14 @@ run ends, and are recorded in ``runs/four-state-1.md``.
      - fail, 85 of 86 checks
      - both ADCs aligned at 1,140 us and sent samples for the last 360 us,
        again only ``sdram_dq`` unknown, 4,428 s
+   * - Four-state run, design, commit 9eff545
+     - pass, 86 of 86 checks
+     - the SDRAM write data cleared in reset since commit b216eac, 670 s
+       (``runs/four-state-2.md``)
+   * - Four-state run, planted copy, commit 9eff545
+     - pass
+     - the reset taken off both ADC clock toggles, both sample clock pins
+       unknown from 20.70 us, 535 s
 
 Every domain left reset in the four-state run: osc_clk at 16.5 us,
 ref_clk, proc_clk and link_clk at 20.7 us, both ADC gearing domains at
