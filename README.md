@@ -71,112 +71,99 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. The CI figures come from a clean-clone run of `.ci/run` on
-commit 884b8ba. The top-level cases outside CI ran on commits c4c9575,
-bc17017 and cd50c5f, whose RTL is older than this commit's in eight files
-(the per-channel trigger settings, the later array, ring and map write
-pipelining, and the snapshot acknowledge), and on commits 388910d and
-2006b19, whose RTL is that of commit c84820b (doc/top_cases.rst). All
-fifteen cases of `make test-top-units` ran again on commit e0831f1, whose
-RTL is also that of commit c84820b. The long run ran on commit 9efac77 and
-the coverage on commit 2006b19, both with the RTL of commit c84820b. The
-full-size place and route figures come from the netlists of commits
-97e2b73 (runs/full-run-8.md) and 4ad3a2f (runs/full-run-10.md).
+RTL it used. The RTL changed in this round of timing work (RGMII register
+stages, normalization products in the DSP registers, one ADC clock toggle
+per ADC, register stages in the rings, the snapshot read, the register
+extension decode, the accounting and counters, the synchronization command
+hold, the RESYNC refusal and the reset of the SDRAM write data). The CI
+figures come from clean-clone runs of `.ci/run` on commits 527bc31 and
+9eff545; the commits after 9eff545 change only documents and run records.
+The sixteen top-level unit cases (`make test-top-units`) ran on commit
+55de824, whose RTL differs from this commit's only in the reset of the
+SDRAM write data register. The long run and `make ring-long` ran on commit
+55de824 as well (runs/long-run-3.md). The coverage, the toggle coverage and
+the netlist smoke test ran on commits 2006b19, 0a5806d and 20e59a3, whose
+RTL is that of commit c84820b, before this round. The full-size place and
+route figures come from the netlists of commits 97e2b73
+(runs/full-run-8.md, the best routed run), 4ad3a2f (runs/full-run-10.md),
+b1f5561 (runs/full-run-12.md) and b4a807a (runs/full-run-13.md).
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase | doc/testbench.rst |
-| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case | doc/testbench.rst |
-| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 25.12 us, 99.9 % within 22.36 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block. A first attempt failed `record_match`, because the bench sent no sync markers | runs/long-run-2.md |
-| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact. Rate model: 0 of 8.0 million lost | runs/long-run-2.md, runs/rate-model.md |
-| Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic | doc/testbench.rst |
-| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time) | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long`: a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.2 us. `ring_loss`: the ring emptied into DROPS_OUTPUT and the identity held | doc/top_cases.rst |
-| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on commit e0831f1, the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
+| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase (CI) | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case (CI) | doc/testbench.rst |
+| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off (55de824) | doc/top_cases.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 25.15 us, 99.9 % within 22.39 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block (55de824) | runs/long-run-3.md |
+| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact. Rate model: 0 of 8.0 million lost | runs/long-run-3.md, runs/rate-model.md |
+| Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic (CI) | doc/testbench.rst |
+| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass on 55de824 (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time) | doc/top_cases.rst |
+| Register accesses answered as the interface document states | `registers` passes on 55de824: identity registers, 16 refused accesses, RESYNC words out of order (status 2 for a read between them), accesses while proc_clk is held in reset | doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long` (55de824): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.25 us. `ring_loss` (55de824): the ring emptied into DROPS_OUTPUT and the identity held | doc/top_cases.rst |
+| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on 55de824, the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 19 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 9eff545 in an empty environment in 1,132 s (18.9 min), with `CI_CORES=11` while a four-state run shared the machine. The top-level bench build takes 143 s since its sequence compiles at -O0 (doc/testbench.rst) | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 3,869 endpoint bits in 147 groups, named by 101 table rows, checked in CI | doc/clocks.rst |
+| Every clock crossing of the netlist named with what it enters | 4,090 endpoint bits in 149 groups, named by 104 table rows, checked in CI and before every full-size run | doc/clocks.rst |
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7 and 8 printed a hold violation | runs/full-run-8.md, doc/floorplan.rst |
-| ADC gearing, ref_clk, link_clk, rgmii_rxc and osc_clk at full size | met on seed 2 of run 8 (172.2, 175.6, 131.3, 128.2, 154.1 and 89.1 MHz), on the netlist of 97e2b73 without the units merged later | runs/full-run-8.md |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model, on the netlist of the short parameters with the ECP5 cell library (build 4,629 s, run 559 s) | runs/netlist-smoke-1.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs, four of them failing (below). 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model | runs/netlist-smoke-1.md |
+| No unknown control output after reset in a four-state run | `make four-state` on commit 9eff545: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-2.md |
+| RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs on 2006b19. 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 10 (netlist
-4ad3a2f, runs/full-run-10.md):
-53,552 LUT4 and carry cells of 83,640 (64 %), 55,547 flip-flops (66 %),
-1,207 LUT RAMs, 77 EBR of 208 and 130 MULT18X18D of 156 (83 %), against
-the estimate of about 54,500 LUTs, 148 RAMs and 116 multipliers (design
-document, section "Resources").
+Resources of the whole design, from the placement of run 13 (netlist
+b4a807a, runs/full-run-13.md): 54,785 LUT4 and carry cells of 83,640
+(65 %), 58,804 flip-flops (70 %), 1,208 LUT RAMs, 77 EBR of 208 and 130
+MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
+RAMs and 116 multipliers (design document, section "Resources").
 
 ### Known issues
 
 Misses:
 
-* The four-state run (`make four-state`, commit b48654f,
-  runs/four-state-1.md) finds `sdram_dq` unknown from 20 ns after the
-  ref_clk reset until the first SDRAM write. The data register `dq_out` of
-  `rtl/sdram_controller.sv` has neither a reset nor an initial value, and
-  the controller drives the bus whenever no read is pending. An initial
-  value of 0 removes it. The other 82 watched signals (every other output
-  port and the handshakes between the top-level units) stay known after
-  their domain's reset, and the copy with the planted fault is caught.
-  Icarus cannot read the RTL itself, so the run simulates read_slang's
-  elaboration of it with the RTL's behaviour for unknown conditions
-  (doc/testbench.rst).
-* Timing is not closed at full size. The best routed run, seed 2 of run 8
+* Timing is not closed at full size, and no bitstream has been packed from
+  a run that meets timing. The best routed run is still seed 2 of run 8
   (netlist 97e2b73, before the SDRAM rings, synchronization, clock
-  monitors, modes and accounting were merged), meets every clock but
-  proc_clk (114.2 MHz against 125), with no hold violation
-  (runs/full-run-8.md). Its worst proc_clk path, the shared trigger
-  settings, is registered in every channel since commit 88bfa95. The next
-  path is the normalization gain multiplier, which uses neither its input
-  nor its output registers. The whole design with every unit (run 10,
-  netlist 4ad3a2f) did not route in the time available: after placement
-  nextpnr estimated proc_clk and link_clk at about 44 MHz, and router2 was
-  stopped with 23,583 wires overused (runs/full-run-10.md). The next
-  attempt gives the link, the SDRAM rings and the new top-level units
-  regions of their own and pipelines what crosses between them. No
-  bitstream has been packed from a run that meets timing.
-* Four seeds have not been reported on one netlist, so the release rule
-  (the committed seed and one of three others) has not been tried.
-* CI took 21.1 minutes, against the twenty-minute aim, in one run of
-  `.ci/run` on a clean clone of commit 884b8ba with an empty environment,
-  on all 15 cores while two place-and-route runs shared the machine. The
-  top-level testbench build alone took 567 s, and the 15 short cases
-  279 to 520 s each, eight at a time. One file of the bench sequence
-  bounded that build. Since commit e0831f1 those files compile at -O0,
-  and with 5 jobs on the shared machine the build took 143 s against
-  317 s for the sources of commit c84820b, while `normal` ran in 382 and
-  388 s against 366 and 386 s (doc/testbench.rst). Only these stages were
-  timed. The whole `.ci/run` was not timed again, so the twenty minutes
-  are not shown to be met.
-* Units alone: the link engine with the real register engine reaches
-  138.1 and 161.6 MHz on link_clk against 167 (request parsing of the
-  register engine), the SDRAM rings reach 126.5 and 125.6 MHz on link_clk,
-  which meets 125 without the one-third margin, and capture's gearing
-  logic 199.5 MHz against 200 on one of two seeds (runs/ooc-units.md,
-  runs/sdram-rings.md).
+  monitors, modes and accounting were merged): every clock but proc_clk
+  (114.2 MHz against 125), with no hold violation (runs/full-run-8.md).
+  The whole design has not routed. With the link in a band of its own
+  along the bottom edge (doc/floorplan.rst), the paths that joined units in
+  one cycle registered, and the normalization products in the DSP
+  registers, nextpnr's estimate after placement rose from about 44 MHz to
+  84.9 and 93.8 MHz on proc_clk, 62.4 and 70.0 MHz on link_clk and 96.4
+  and 99.0 MHz on ref_clk (run 13, seeds 1 and 2). What limits link_clk is
+  the MAC's pause state deciding the arbiter and the ring in one cycle,
+  and the link_clk reset net. In the blocks it is the reciprocal stage of
+  the normalization and the trigger OR of the front end. The regions are
+  70 to 78 % full, and router2 did not converge on run 12
+  (runs/full-run-12.md), nor on run 13, whose overused wires fell to 5,312
+  and 6,721 and rose again (runs/full-run-13.md). The three attempts of this
+  round are in runs/full-run-11.md to full-run-13.md.
+* The release rule (the committed seed and one of three others, all four
+  reported) has not been met. Run 13 placed seeds 1 and 2. Seeds 3 and 4
+  first stopped on nextpnr's attempt limit and were placed again with it
+  lifted, and were stopped in HeAP at the end of the session. No seed of
+  the whole design has routed.
+* Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
+  180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
+  link engine reached 81.4 and 80.6 MHz on link_clk before the accounting
+  was registered and has not been timed alone since (runs/ooc-units.md).
+  Capture's gearing logic reached 199.5 MHz against 200 on one of two
+  seeds.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
-* The drain after a pause took 0.308 P against the plan's 0.3 P. Calibration
-  mode needs about 490 Mb/s of the link, not 400 Mb/s, so a pause drains in
-  about 0.96 P there (doc/design.rst).
-* The top-level cases of synchronization, the ring, modes, clock monitors
-  and the replays (`make test-top-units`, `make ring-long`) run outside CI.
-* The `registers` case fails on `resync_order` on commit 2006b19. A read of
-  SYNC_ERRORS between two RESYNC words is answered with its value and
-  status 0, where the interface document asks for status 2. The collected
-  words are dropped as specified. Every other check of the case passes
-  (doc/top_cases.rst).
-* `make coverage-top` fails while the `registers` case fails, although its
-  coverage figure is above 90 %.
+* The drain after a pause took 0.308 P against the plan's 0.3 P (`make
+  ring-long` on 55de824). Calibration mode needs about 490 Mb/s of the link,
+  not 400 Mb/s, so a pause drains in about 0.96 P there (doc/design.rst).
+* The top-level cases of synchronization, the ring, modes, clock monitors,
+  the registers and the replays (`make test-top-units`, `make ring-long`)
+  run outside CI.
+* The coverage, the toggle coverage and the netlist smoke test predate this
+  round's RTL changes.
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
@@ -199,20 +186,23 @@ Misses:
 * Not exercised: a reference loss in the very cycle the MAC takes the ring
   head, which only the ring bench places (`replay_take_during_flush` sent
   its record in every iteration at the top level), a link_clk reset in the
-  very cycle a snapshot frame ends,
-  a proc_clk reset while a snapshot fills, histogram saturation beyond one
-  bin, MARKER_TIME_HIGH and local-time wrap, losses of rx_clk or an ADC bit
-  clock at the top level, and bus contention at the SDRAM read and write
-  turnaround. The SDRAM interface budget rests on assumed FPGA I/O figures
-  (doc/sdram.rst).
+  very cycle a snapshot frame ends, a proc_clk reset while a snapshot
+  fills, histogram saturation beyond one bin, MARKER_TIME_HIGH and
+  local-time wrap, losses of rx_clk or an ADC bit clock at the top level,
+  and bus contention at the SDRAM read and write turnaround. The SDRAM
+  interface budget rests on assumed FPGA I/O figures (doc/sdram.rst).
 * The netlist smoke test runs only `normal`, on the netlist of the short
   parameters and with cells without delays. Its Verilator build takes
   about 77 minutes on 3 threads (runs/netlist-smoke-1.md).
+* Icarus cannot read the RTL itself, so the four-state run simulates
+  read_slang's elaboration of it with the RTL's behaviour for unknown
+  conditions, and its stimulus moves no event (runs/four-state-1.md,
+  runs/four-state-2.md).
 * Toggle coverage of the wiring of `courante_top` and `link_engine`, which
   line coverage does not instrument, is 48.6 % and 40.6 % over three cases
   on commit 0a5806d (doc/testbench.rst).
 * The long run never pauses the link, resets no domain and leaves both
-  modes off, so the record ring stays out of it (runs/long-run-2.md).
+  modes off, so the record ring stays out of it.
 * Not reached by any top-level case: the wrap of both SDRAM rings, a
   discarded snapshot, register accesses while the reference is lost, and
   the register engine's malformed and over-long requests. The list is in
