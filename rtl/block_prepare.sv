@@ -68,19 +68,24 @@ module block_prepare
   logic signed [SCHEDULE_BITS:0]  lateness;
   logic signed [ENERGY_BITS:0]    energy;
 
-  assign energy = {event_side.energy[ENERGY_BITS-1], event_side.energy};
+  // Register the energy at the input and test the window one cycle later.
+  // The front end holds its event until it is taken, so the register still
+  // holds the energy of the waiting event in DECIDE_FORM.
+  always_ff @(posedge proc_clk)
+    energy <= {event_side.energy[ENERGY_BITS-1], event_side.energy};
 
   always_ff @(posedge proc_clk) begin
     if (decide_state == DECIDE_WAIT) begin
-      coarse_pass <= energy >= $signed({2'b00, block_config.coarse_low})
-                  && energy <= $signed({2'b00, block_config.coarse_high});
       ready_time  <= (SCHEDULE_BITS'(event_side.tag) << 2) + SCHEDULE_BITS'(event_side.tag);
       earliest    <= last_start + SCHEDULE_BITS'(INTERVAL);
       limit       <= (16'(block_config.admit_limit) << 9) + (16'(block_config.admit_limit) << 8)
                    + (16'(block_config.admit_limit) << 6);
     end
-    if (decide_state == DECIDE_FORM)
-      lateness <= $signed({1'b0, earliest}) - $signed({1'b0, ready_time});
+    if (decide_state == DECIDE_FORM) begin
+      coarse_pass <= energy >= $signed({2'b00, block_config.coarse_low})
+                  && energy <= $signed({2'b00, block_config.coarse_high});
+      lateness    <= $signed({1'b0, earliest}) - $signed({1'b0, ready_time});
+    end
     if (decide_state == DECIDE_SCHEDULE) begin
       if (scheduled && lateness > 0) begin
         start_time <= earliest;
@@ -94,14 +99,40 @@ module block_prepare
       admit_pass <= wait_time <= SCHEDULE_BITS'(limit);
   end
 
-  // Take no event while in reset, including the first cycle of a reset
-  logic decided;
+  // Form the outcome one cycle ahead from the next state, the next FIFO
+  // count and the admission test, so that every handshake output and FIFO
+  // write enable starts at a register. The reset is applied last, because no
+  // event is taken in the first cycle of a reset either.
+  logic                 done_next;
+  logic                 pass_next;
+  logic                 space_next;
+  logic                 take_ready;
+  logic                 take_coarse;
+  logic                 take_queue;
+  logic                 take_admit;
+  logic [1:0]           take_slot;
+  logic                 fifo_head_next;
+  logic [1:0]           fifo_count_next;
 
-  assign decided     = decide_state == DECIDE_DONE && !proc_rst;
-  assign drop_coarse = decided && !coarse_pass;
-  assign drop_queue  = decided && coarse_pass && !admit_pass;
-  assign admit       = decided && coarse_pass && admit_pass && fifo_space;
-  assign event_ready = drop_coarse || drop_queue || admit;
+  assign done_next  = !proc_rst && (decide_state == DECIDE_CHECK
+                                    || (decide_state == DECIDE_DONE && !event_ready));
+  assign pass_next  = decide_state == DECIDE_CHECK ? wait_time <= SCHEDULE_BITS'(limit) : admit_pass;
+  assign space_next = fifo_count_next != 2'd2;
+
+  always_ff @(posedge proc_clk) begin
+    take_ready  <= done_next && (!coarse_pass || !pass_next || space_next);
+    take_coarse <= done_next && !coarse_pass;
+    take_queue  <= done_next && coarse_pass && !pass_next;
+    take_admit  <= done_next && coarse_pass && pass_next && space_next;
+    for (int k = 0; k < 2; k++)
+      take_slot[k] <= done_next && coarse_pass && pass_next && space_next
+                      && 1'(k) == (fifo_head_next ^ fifo_count_next[0]);
+  end
+
+  assign drop_coarse = take_coarse && !proc_rst;
+  assign drop_queue  = take_queue && !proc_rst;
+  assign admit       = take_admit && !proc_rst;
+  assign event_ready = take_ready && !proc_rst;
 
   always_ff @(posedge proc_clk) begin
     if (proc_rst) begin
@@ -134,20 +165,28 @@ module block_prepare
   logic [1:0]                        fifo_count;
   logic                              head_pop;
 
-  assign fifo_space = fifo_count != 2'd2;
+  assign fifo_space      = fifo_count != 2'd2;
+  assign fifo_head_next  = fifo_head ^ head_pop;
+  assign fifo_count_next = fifo_count + 2'(admit) - 2'(head_pop);
 
   always_ff @(posedge proc_clk) begin
     if (proc_rst) begin
       fifo_head  <= 1'b0;
       fifo_count <= '0;
     end else begin
-      if (head_pop)
-        fifo_head <= !fifo_head;
-      fifo_count <= fifo_count + 2'(admit) - 2'(head_pop);
+      fifo_head  <= fifo_head_next;
+      fifo_count <= fifo_count_next;
     end
-    if (admit) begin
-      fifo_integrals[fifo_head ^ fifo_count[0]] <= event_integrals;
-      fifo_side[fifo_head ^ fifo_count[0]]      <= event_side;
+  end
+
+  // Write the slots through their own enables, which may also fire in a
+  // reset cycle because the count is cleared then
+  for (genvar k = 0; k < 2; k++) begin : slot
+    always_ff @(posedge proc_clk) begin
+      if (take_slot[k]) begin
+        fifo_integrals[k] <= event_integrals;
+        fifo_side[k]      <= event_side;
+      end
     end
   end
 
@@ -207,9 +246,15 @@ module block_prepare
     .net_side     (net_side)
   );
 
-  // Tag FIFO and watermark
+  // Tag FIFO and watermark. The record pop is registered at the input,
+  // because it comes from the merge handshake in the same cycle. A late pop
+  // only holds the watermark back.
   logic [TAG_BITS-1:0] pending_head;
   logic                pending_empty;
+  logic                pop_record;
+
+  always_ff @(posedge proc_clk)
+    pop_record <= !proc_rst && fate_pop_record;
 
   prep_watermark #(.FRONT_END_LATENCY(FRONT_END_LATENCY)) tags (
     .clk           (proc_clk),
@@ -221,7 +266,7 @@ module block_prepare
     .decide_admit  (admit),
     .pending_head  (pending_head),
     .pending_empty (pending_empty),
-    .pop_oldest    (fate_pop_record),
+    .pop_oldest    (pop_record),
     .local_time    (local_time_proc),
     .capture_ready (capture_ready),
     .newest_tag    (newest_tag),
@@ -233,6 +278,12 @@ module block_prepare
   always_ff @(posedge proc_clk) begin
     if (!proc_rst && event_ready && (pending_empty || pending_head != event_side.tag))
       $error("block_prepare: decided event %0d is not the oldest pending tag", event_side.tag);
+    if (!proc_rst && decide_state == DECIDE_DONE
+        && (drop_coarse != !coarse_pass || drop_queue != (coarse_pass && !admit_pass)
+            || admit != (coarse_pass && admit_pass && fifo_space)))
+      $error("block_prepare: early decision out of step");
+    if (!proc_rst && decide_state != DECIDE_DONE && (take_ready || take_slot != '0))
+      $error("block_prepare: decision outside DECIDE_DONE");
   end
 `endif
 

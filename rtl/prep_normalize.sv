@@ -35,14 +35,12 @@ module prep_normalize
   logic [3:0]           gain_count;
   logic [1:0]           gain_bank;
   logic [SLOT_BITS-1:0] gain_slot;
-  logic [3:0]           issue_channel;
   logic                 issue;
   logic [3*36-1:0]      side_hold;
 
-  assign reserve       = head_valid && !gain_active && space;
-  assign issue         = reserve || gain_active;
-  assign issue_channel = gain_active ? gain_count : 4'd0;
-  assign head_pop      = gain_active && gain_count == 4'd15;
+  assign reserve  = head_valid && !gain_active && space;
+  assign issue    = reserve || gain_active;
+  assign head_pop = gain_active && gain_count == 4'd15;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,7 +74,32 @@ module prep_normalize
   assign side_address = {gain_slot, side_word};
   assign side_data    = side_hold[36*side_word +: 36];
 
-  // Select the integral and the gain
+  // Select the integral and the gain in two registered steps, by the low
+  // channel bits and then by the high ones. A 32-way multiplexer from the
+  // counter did not fit one cycle once the block was spread over its region.
+  // The count is zero whenever the stage is idle, so it is the channel of
+  // every issue, including the first one in the start cycle.
+  logic                            pick_valid;
+  logic [3:0]                      pick_channel;
+  logic [1:0]                      pick_bank;
+  logic [SLOT_BITS-1:0]            pick_slot;
+  logic [INTEGRAL_BITS-1:0]        pick_integral [4];
+  logic [15:0]                     pick_gain     [4];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pick_valid <= 1'b0;
+    else
+      pick_valid <= issue;
+    pick_channel <= gain_count;
+    pick_bank    <= gain_bank;
+    pick_slot    <= reserve ? reserve_slot : gain_slot;
+    for (int g = 0; g < 4; g++) begin
+      pick_integral[g] <= head_integrals[INTEGRAL_BITS*(4*g + 32'(gain_count[1:0])) +: INTEGRAL_BITS];
+      pick_gain[g]     <= gain[4*g + 32'(gain_count[1:0])];
+    end
+  end
+
   logic                            m0_valid;
   logic                            m0_first;
   logic                            m0_last;
@@ -90,14 +113,14 @@ module prep_normalize
     if (rst)
       m0_valid <= 1'b0;
     else
-      m0_valid <= issue;
-    m0_first    <= issue_channel == 4'd0;
-    m0_last     <= issue_channel == 4'd15;
-    m0_channel  <= issue_channel;
-    m0_bank     <= gain_bank;
-    m0_slot     <= reserve ? reserve_slot : gain_slot;
-    m0_integral <= $signed(head_integrals[INTEGRAL_BITS*issue_channel +: INTEGRAL_BITS]);
-    m0_gain     <= gain[issue_channel];
+      m0_valid <= pick_valid;
+    m0_first    <= pick_channel == 4'd0;
+    m0_last     <= pick_channel == 4'd15;
+    m0_channel  <= pick_channel;
+    m0_bank     <= pick_bank;
+    m0_slot     <= pick_slot;
+    m0_integral <= $signed(pick_integral[pick_channel[3:2]]);
+    m0_gain     <= pick_gain[pick_channel[3:2]];
   end
 
   // Gain products of max(I, 0) in the input, pipeline and output registers
