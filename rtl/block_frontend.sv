@@ -90,9 +90,9 @@ module block_frontend
   end
 
   // Stage B gates, formed a cycle early so that only the OR of the channel
-  // triggers is left for stage B. The busy flag and the absorb count only
-  // change in stage B or on an abort, so they already hold their stage-B
-  // values here.
+  // triggers is left for stage B. The busy flag and the absorb count change
+  // in the decision stage of the sample before, which can share this cycle,
+  // so the gates take the values that those registers load at its end.
   logic                b_valid;
   logic                b_armable;
   logic                b_fire_enable;
@@ -104,7 +104,8 @@ module block_frontend
   logic [TAG_BITS-1:0] b_tag;
   logic                b_ready;
   logic                busy;
-  logic                absorb_done;
+  logic                busy_ahead;
+  logic                absorb_ahead;
 
   always_ff @(posedge proc_clk) begin
     if (proc_rst) begin
@@ -121,11 +122,11 @@ module block_frontend
       b_valid        <= in_valid;
       b_armable      <= in_valid && a_live;
       b_fire_enable  <= in_valid && a_live && acquire;
-      b_trigger_gate <= in_valid && a_live && acquire && !busy;
-      b_pileup_gate  <= in_valid && a_live && acquire && busy && absorb_done;
+      b_trigger_gate <= in_valid && a_live && acquire && !busy_ahead;
+      b_pileup_gate  <= in_valid && a_live && acquire && busy_ahead && absorb_ahead;
       b_init         <= in_valid && a_init;
-      b_load         <= in_valid && (a_init || (a_live && !busy && !acquire));
-      b_load_quiet   <= in_valid && a_live && !busy && acquire;
+      b_load         <= in_valid && (a_init || (a_live && !busy_ahead && !acquire));
+      b_load_quiet   <= in_valid && a_live && !busy_ahead && acquire;
       b_ready        <= in_ready;
     end
     if (in_valid)
@@ -166,7 +167,37 @@ module block_frontend
     );
   end
 
-  // Stage B: block trigger, busy period and pile-up
+  // Stage B: OR each group of four channel triggers into a register and
+  // carry the gates along. The decision stage one cycle later takes the block
+  // decisions from these, so no path runs from the channels into the busy
+  // period and the counters. The baseline enables and the window start still
+  // use the whole OR in stage B, because the next sample needs them.
+  logic [3:0]          group_ready;
+  logic                decide_valid;
+  logic                decide_trigger_gate;
+  logic                decide_pileup_gate;
+  logic                decide_ready;
+  logic [TAG_BITS-1:0] decide_tag;
+
+  always_ff @(posedge proc_clk) begin
+    if (proc_rst) begin
+      group_ready         <= '0;
+      decide_valid        <= 1'b0;
+      decide_trigger_gate <= 1'b0;
+      decide_pileup_gate  <= 1'b0;
+      decide_ready        <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++)
+        group_ready[g] <= |ready[4*g +: 4];
+      decide_valid        <= b_valid;
+      decide_trigger_gate <= b_trigger_gate;
+      decide_pileup_gate  <= b_pileup_gate;
+      decide_ready        <= b_ready;
+    end
+    decide_tag <= b_tag;
+  end
+
+  // Decision stage: block trigger, busy period and pile-up
   localparam int SPAN_BITS = 7;
 
   logic [SPAN_BITS-1:0]  remaining;
@@ -183,11 +214,13 @@ module block_frontend
   // the trigger OR
   logic last_sample;
   logic window_open;
+  logic absorb_done;
 
   assign last_sample = remaining == SPAN_BITS'(1);
   assign absorb_done = elapsed == 3'(ABSORB_SAMPLES);
   assign window_open = window_left != '0;
 
+  logic any_fire;
   logic trigger_now;
   logic pileup_now;
   logic end_now;
@@ -196,30 +229,42 @@ module block_frontend
   // The baseline is frozen from the trigger sample to the end of the busy
   // period through b_load_quiet in the channels
   always_comb begin
-    trigger_now = b_trigger_gate && any_ready;
-    pileup_now  = b_pileup_gate && any_ready;
-    end_now     = b_valid && busy && last_sample && !pileup_now;
-    abort_now   = !b_ready && busy;
+    any_fire    = |group_ready;
+    trigger_now = decide_trigger_gate && any_fire;
+    pileup_now  = decide_pileup_gate && any_fire;
+    end_now     = decide_valid && busy && last_sample && !pileup_now;
+    abort_now   = !decide_ready && busy;
   end
 
-  logic busy_next;
+  logic       busy_next;
+  logic [2:0] elapsed_next;
 
   assign busy_next = busy ? !(abort_now || end_now) : trigger_now;
 
+  always_comb begin
+    if (!busy)
+      elapsed_next = 3'd0;
+    else if (decide_valid && !absorb_done)
+      elapsed_next = elapsed + 3'd1;
+    else
+      elapsed_next = elapsed;
+  end
+
+  assign busy_ahead   = !proc_rst && busy_next;
+  assign absorb_ahead = elapsed_next == 3'(ABSORB_SAMPLES);
+
   always_ff @(posedge proc_clk) begin
-    busy <= !proc_rst && busy_next;
+    busy    <= busy_ahead;
+    elapsed <= elapsed_next;
 
     // Load the event registers on every idle cycle, so that they hold the
     // trigger sample without hanging on the trigger decision
     if (!busy) begin
       remaining   <= span;
-      elapsed     <= 3'd0;
       window_left <= block_config.window_length - 6'd1;
-      event_tag   <= b_tag;
-    end else if (b_valid) begin
+      event_tag   <= decide_tag;
+    end else if (decide_valid) begin
       remaining <= remaining - SPAN_BITS'(1);
-      if (!absorb_done)
-        elapsed <= elapsed + 3'd1;
       if (window_open)
         window_left <= window_left - 6'd1;
     end else if (pileup_late && span >= remaining + SPAN_BITS'(1)) begin
@@ -240,13 +285,19 @@ module block_frontend
       piled <= 1'b1;
   end
 
-  // Window sums one stage later, off the baseline loop
+  // Window sums one stage later, off the baseline loop. The start repeats
+  // the block trigger on the whole OR a cycle ahead of the decision stage,
+  // because the term register holds this sample for one cycle only.
+  logic start_now;
+
+  assign start_now = b_trigger_gate && any_ready;
+
   always_ff @(posedge proc_clk) begin
     if (proc_rst) begin
       c_start <= 1'b0;
       c_add   <= 1'b0;
     end else begin
-      c_start <= trigger_now;
+      c_start <= start_now;
       c_add   <= b_valid && busy && window_open;
     end
   end
@@ -276,14 +327,14 @@ module block_frontend
       count_pileup     <= 2'(pileup_now) + 2'(end_now && piled);
       count_drop_reset <= abort_now || overrun;
       fate_pop         <= abort_now || overrun || (end_now && piled);
-      if (!b_ready)
+      if (!decide_ready)
         newest_valid <= 1'b0;
-      else if (b_valid)
+      else if (decide_valid)
         newest_valid <= 1'b1;
     end
-    if (b_valid) begin
-      trigger_tag <= b_tag;
-      newest_tag  <= b_tag;
+    if (decide_valid) begin
+      trigger_tag <= decide_tag;
+      newest_tag  <= decide_tag;
     end
   end
 
@@ -306,7 +357,7 @@ module block_frontend
       c_kill    <= 1'b0;
     end else begin
       c_valid   <= b_valid;
-      c_trigger <= trigger_now;
+      c_trigger <= start_now;
       c_kill    <= abort_now;
     end
   end
@@ -426,8 +477,10 @@ module block_frontend
   always_ff @(posedge proc_clk) begin
     if (!proc_rst && in_valid && sample_valid && capture_ready)
       $error("block_frontend: samples in consecutive cycles");
-    if (!proc_rst && b_valid && pileup_late)
-      $error("block_frontend: sample in stage B before the pile-up extension");
+    if (!proc_rst && decide_valid && pileup_late)
+      $error("block_frontend: sample in the decision stage before the pile-up extension");
+    if (!proc_rst && c_start != trigger_now)
+      $error("block_frontend: window start and block trigger disagree");
     if (!proc_rst && b_valid && (b_trigger_gate != (b_fire_enable && !busy)
         || b_pileup_gate != (b_fire_enable && busy && absorb_done)
         || b_load_quiet != (b_fire_enable && !busy)))

@@ -49,8 +49,28 @@ module snapshot_capture
     divider_local <= divider;
   end
 
-  // Input register, in step with the front end. It is kept apart from the
-  // front end's own copy of the same flag for the same reason.
+  // Delay the stream by one cycle, because the front end decides its block
+  // trigger one cycle after stage B. The ring then sees trigger_push at the
+  // same distance from its sample as it did when the decision was in stage B.
+  // The keep attribute stops Yosys from merging these flags with the front
+  // end's own input register, which fans out over all sixteen channels.
+  logic                            early_valid;
+  logic                            early_ready;
+  logic [CHANNELS*SAMPLE_BITS-1:0] early_samples;
+
+  (* keep *) always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      early_valid <= 1'b0;
+      early_ready <= 1'b0;
+    end else begin
+      early_valid <= sample_valid && capture_ready;
+      early_ready <= capture_ready;
+    end
+
+  always_ff @(posedge proc_clk)
+    early_samples <= samples;
+
+  // Input register, in step with the front end
   logic                            in_valid;
   logic [CHANNELS*SAMPLE_BITS-1:0] in_samples;
 
@@ -58,10 +78,10 @@ module snapshot_capture
     if (proc_rst)
       in_valid <= 1'b0;
     else
-      in_valid <= sample_valid && capture_ready;
+      in_valid <= early_valid;
 
   always_ff @(posedge proc_clk)
-    in_samples <= samples;
+    in_samples <= early_samples;
 
   logic [4:0] held_start;
 
@@ -81,8 +101,8 @@ module snapshot_capture
       ring_write   <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      ring_write   <= sample_valid && capture_ready && !holding_next;
-      memory_write <= sample_valid && capture_ready && !holding_next;
+      ring_write   <= early_valid && !holding_next;
+      memory_write <= early_valid && !holding_next;
     end
 
   always_ff @(posedge proc_clk)
@@ -124,7 +144,7 @@ module snapshot_capture
       history    <= '0;
       capture_up <= 1'b0;
     end else begin
-      capture_up <= capture_ready;
+      capture_up <= early_ready;
       if (!capture_up || holding)
         history <= '0;
       else if (ring_write && history != 4'(BEFORE + 1))
