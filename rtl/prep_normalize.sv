@@ -85,6 +85,11 @@ module prep_normalize
   logic [SLOT_BITS-1:0]            pick_slot;
   logic [INTEGRAL_BITS-1:0]        pick_integral [4];
   logic [15:0]                     pick_gain     [4];
+  logic [INTEGRAL_BITS-1:0]        head_channel  [CHANNELS];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    assign head_channel[c] = head_integrals[INTEGRAL_BITS*c +: INTEGRAL_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -95,8 +100,8 @@ module prep_normalize
     pick_bank    <= gain_bank;
     pick_slot    <= reserve ? reserve_slot : gain_slot;
     for (int g = 0; g < 4; g++) begin
-      pick_integral[g] <= head_integrals[INTEGRAL_BITS*(4*g + 32'(gain_count[1:0])) +: INTEGRAL_BITS];
-      pick_gain[g]     <= gain[4*g + 32'(gain_count[1:0])];
+      pick_integral[g] <= head_channel[{2'(g), gain_count[1:0]}];
+      pick_gain[g]     <= gain[{2'(g), gain_count[1:0]}];
     end
   end
 
