@@ -58,7 +58,6 @@ module block_prepare
   logic [SCHEDULE_BITS-1:0]       last_start;
   logic                           scheduled;
   logic [SCHEDULE_BITS-1:0]       start_time;
-  logic [SCHEDULE_BITS-1:0]       wait_time;
   logic                           fifo_space;
   logic                           admit_pass;
   logic                           drop_coarse;
@@ -86,47 +85,38 @@ module block_prepare
                   && energy <= $signed({2'b00, block_config.coarse_high});
       lateness    <= $signed({1'b0, earliest}) - $signed({1'b0, ready_time});
     end
+    // Test the wait against the limit in the same step. A wait of zero
+    // always passes, so only a positive lateness is compared.
     if (decide_state == DECIDE_SCHEDULE) begin
-      if (scheduled && lateness > 0) begin
-        start_time <= earliest;
-        wait_time  <= SCHEDULE_BITS'(lateness);
-      end else begin
-        start_time <= ready_time;
-        wait_time  <= '0;
-      end
+      start_time <= scheduled && lateness > 0 ? earliest : ready_time;
+      admit_pass <= !(scheduled && lateness > 0) || lateness <= $signed((SCHEDULE_BITS+1)'(limit));
     end
-    if (decide_state == DECIDE_CHECK)
-      admit_pass <= wait_time <= SCHEDULE_BITS'(limit);
   end
 
-  // Form the outcome one cycle ahead from the next state, the next FIFO
-  // count and the admission test, so that every handshake output and FIFO
-  // write enable starts at a register. The reset is applied last, because no
-  // event is taken in the first cycle of a reset either.
+  // Form the outcome one cycle ahead from the next state and the next FIFO
+  // count, so that every handshake output and the FIFO write start at a
+  // register. The reset is applied last, because no event is taken in the
+  // first cycle of a reset either.
   logic                 done_next;
-  logic                 pass_next;
   logic                 space_next;
   logic                 take_ready;
   logic                 take_coarse;
   logic                 take_queue;
   logic                 take_admit;
-  logic [1:0]           take_slot;
+  logic                 take_slot;
   logic                 fifo_head_next;
   logic [1:0]           fifo_count_next;
 
   assign done_next  = !proc_rst && (decide_state == DECIDE_CHECK
                                     || (decide_state == DECIDE_DONE && !event_ready));
-  assign pass_next  = decide_state == DECIDE_CHECK ? wait_time <= SCHEDULE_BITS'(limit) : admit_pass;
   assign space_next = fifo_count_next != 2'd2;
 
   always_ff @(posedge proc_clk) begin
-    take_ready  <= done_next && (!coarse_pass || !pass_next || space_next);
+    take_ready  <= done_next && (!coarse_pass || !admit_pass || space_next);
     take_coarse <= done_next && !coarse_pass;
-    take_queue  <= done_next && coarse_pass && !pass_next;
-    take_admit  <= done_next && coarse_pass && pass_next && space_next;
-    for (int k = 0; k < 2; k++)
-      take_slot[k] <= done_next && coarse_pass && pass_next && space_next
-                      && 1'(k) == (fifo_head_next ^ fifo_count_next[0]);
+    take_queue  <= done_next && coarse_pass && !admit_pass;
+    take_admit  <= done_next && coarse_pass && admit_pass && space_next;
+    take_slot   <= fifo_head_next ^ fifo_count_next[0];
   end
 
   assign drop_coarse = take_coarse && !proc_rst;
@@ -179,14 +169,12 @@ module block_prepare
     end
   end
 
-  // Write the slots through their own enables, which may also fire in a
-  // reset cycle because the count is cleared then
-  for (genvar k = 0; k < 2; k++) begin : slot
-    always_ff @(posedge proc_clk) begin
-      if (take_slot[k]) begin
-        fifo_integrals[k] <= event_integrals;
-        fifo_side[k]      <= event_side;
-      end
+  // Write from the registered outcome and slot. A write in the first cycle of
+  // a reset is harmless, because the reset clears the count.
+  always_ff @(posedge proc_clk) begin
+    if (take_admit) begin
+      fifo_integrals[take_slot] <= event_integrals;
+      fifo_side[take_slot]      <= event_side;
     end
   end
 
@@ -282,7 +270,7 @@ module block_prepare
         && (drop_coarse != !coarse_pass || drop_queue != (coarse_pass && !admit_pass)
             || admit != (coarse_pass && admit_pass && fifo_space)))
       $error("block_prepare: early decision out of step");
-    if (!proc_rst && decide_state != DECIDE_DONE && (take_ready || take_slot != '0))
+    if (!proc_rst && decide_state != DECIDE_DONE && (take_ready || take_admit))
       $error("block_prepare: decision outside DECIDE_DONE");
   end
 `endif
