@@ -538,11 +538,19 @@ module nn_array
   // from flip-flops without a cycle of delay.
   logic [2:0] set_count      [2];
   logic [2:0] set_count_next [2];
+  logic [1:0] set_enter;
+
+  // Form the layer-1 entry per set one cycle ahead, from the next frame
+  // start, the next input stage and the next active set, because the frame
+  // start itself fans out to every layer-1 lane
+  always_ff @(posedge proc_clk)
+    for (int set = 0; set < 2; set++)
+      set_enter[set] <= !proc_rst && start_next && (arrive || staged_valid)
+                        && active_stage[ACTIVE_STAGES-2] == 1'(set);
 
   always_comb
     for (int set = 0; set < 2; set++)
-      set_count_next[set] = set_count[set]
-                            + 3'(frame_start && staged_valid && active_local == 1'(set))
+      set_count_next[set] = set_count[set] + 3'(set_enter[set])
                             - 3'(push && token_4.set == 1'(set));
 
   always_ff @(posedge proc_clk)
@@ -590,6 +598,11 @@ module nn_array
   always_ff @(posedge proc_clk)
     if (!proc_rst && frame_start && staged_valid && set_written[active_local])
       $error("nn_array: an event took set %0d while a write to it was on its way", active_local);
+
+  // The early entry terms must match the frame start that they stand for
+  always_ff @(posedge proc_clk)
+    if (!proc_rst && set_enter != (frame_start && staged_valid ? 2'b01 << active_local : 2'b00))
+      $error("nn_array: early set entry out of step with the frame start");
 
   // The output must always have room for a finished event
   always_ff @(posedge proc_clk)
