@@ -542,7 +542,7 @@ Latency budget
      - Latency
    * - ADC conversion and capture (ADC latency assumed at most 20 clocks)
      - 0.5 us
-   * - Front end, event builder, coarse window, normalization (W + H = 24 samples and 83 cycles)
+   * - Front end, event builder, coarse window, normalization (W + H = 24 samples and 85 cycles)
      - 1.2 us
    * - Network queue wait, bounded by admission control
      - 61.6 us
@@ -566,7 +566,9 @@ inside the same budget.
 The registers added for timing sit inside these rows. The capture FIFO's
 write register adds one sclk cycle (6.7 ns) to capture, and the transfer
 into the array adds 2 proc_clk cycles (16 ns) before the first layer, which
-the 762 cycles of the network row include. The activation tree, the
+the 762 cycles of the network row include. The decision stage of the front
+end and the two-step input select of normalization add one cycle each to
+the 85 cycles of the front-end row. The activation tree, the
 weight-write stages, the settings slices and the counter stage add nothing
 to the path of an event.
 

@@ -15,8 +15,9 @@ Front end
 ---------
 
 A sample vector arrives at most every other cycle, 2.5 cycles apart on
-average. Each sample passes through three stages, one cycle each, and the
-next sample may enter stage A in the cycle after this one leaves it.
+average. Each sample passes through four stages, one cycle each. The next
+sample may enter stage A in the cycle after this one leaves it, which is the
+cycle of this sample's decision stage.
 
 .. list-table:: Stages of one sample
    :header-rows: 1
@@ -30,19 +31,30 @@ next sample may enter stage A in the cycle after this one leaves it.
        and the re-arm level, ``term = (xd << 8) - bl`` and ``term >> k``, and
        form the stage-B gates
    * - B
-     - OR the sixteen channel triggers, decide block trigger, pile-up, end and
-       abort, update ``armed`` and the baseline, count, push the tag
+     - OR the sixteen channel triggers for the baseline enables and the window
+       start, update ``armed`` and the baseline, register the OR of each group
+       of four channels
+   * - decision
+     - OR the four group registers, decide block trigger, pile-up, end and
+       abort, count, push the tag
    * - C
-     - add ``term`` to the window sums, extend the busy period after a
-       pile-up trigger
+     - add ``term`` to the window sums (in the cycle of the decision stage),
+       extend the busy period after a pile-up trigger
 
 The baseline is read in stage A and written in stage B, so each sample uses
 exactly its minimum of two cycles. The gates that stage B needs (sample valid,
 processing started, acquisition on, idle or busy, absorb time over) are
-registered in stage A, because the busy flag and the counters only change in
-stage B. Stage B then holds only the OR of the sixteen ``d >= THRESHOLD and
-armed`` flags and one LUT to the baseline clock enables. An assertion checks
-every early gate against its late value.
+registered in stage A. The busy flag and the absorb count change in the
+decision stage of the previous sample, which can fall in the same cycle as
+stage A, so the gates take the values that those registers load at the end
+of that cycle. Stage B then holds only the OR of the sixteen ``d >= THRESHOLD
+and armed`` flags and one LUT to the baseline clock enables, and the window
+start, which must reach stage C while ``term`` still holds the trigger
+sample, repeats the block trigger from the same OR. The busy period, the
+counts and the output take their decisions one cycle later from four
+registered group ORs, so no path runs from the channels into them. An
+assertion checks every early gate against its late value, and another checks
+the window start against the block trigger of the decision stage.
 
 Each window sum starts at 255 and adds ``(xd << 8) - B`` for the ``W``
 samples. The baseline is frozen over the whole window, so the sum is
@@ -58,8 +70,8 @@ clamp tests only pick the result. The fit is ready 16 cycles after it starts.
 
 When the busy period ends without pile-up, the output copies the sixteen
 integrals, sums ``E`` in two cycles and takes the fit result. ``event_valid``
-rises six cycles after stage B of the last sample when the fit is already
-done. A piled-up event leaves through ``count_pileup`` and ``fate_pop``
+rises six cycles after the decision stage of the last sample, seven after its
+stage B, when the fit is already done. A piled-up event leaves through ``count_pileup`` and ``fate_pop``
 instead.
 
 .. list-table:: Ports of ``block_frontend``
@@ -136,7 +148,9 @@ Event preparation
 
 ``block_prepare`` decides each event while the front end holds it. The coarse
 window and the admission schedule take four cycles, and ``event_ready`` rises
-in the fifth. Admission works in 53-bit unsigned units of 2 ns (``5 * tag``
+in the fifth. The energy is registered at the input before the window test,
+and the outcome (``event_ready``, the drop counts and the FIFO write) is formed
+one cycle before it is shown, so that each of these leaves a register. Admission works in 53-bit unsigned units of 2 ns (``5 * tag``
 needs 51 bits), with ``ADMIT_LIMIT * 832`` formed from shifts. A coarse or
 queue drop is counted and taken at once. An admitted event moves into a
 two-entry FIFO, and the front end is held only while that FIFO is full.
@@ -151,9 +165,10 @@ cycles per event and the stages work on different events.
      - Cycles
      - Work
    * - gain
-     - 16 issues, 5 to drain
-     - ``u[c]`` on the first MULT18X18D, saturate, sum ``U``, keep ``u[c]``
-       in one of four LUT RAM banks
+     - 16 issues, 6 to drain
+     - select ``I[c]`` and ``gain[c]`` in two register steps, ``u[c]`` on the
+       first MULT18X18D, saturate, sum ``U``, keep ``u[c]`` in one of four LUT
+       RAM banks
    * - reciprocal
      - 12
      - leading one, shift to ``U1``, ``3 * U1``, nine radix-4 steps of
@@ -165,7 +180,7 @@ cycles per event and the stages work on different events.
 
 The gain stage reserves a queue slot when it starts and writes the side
 words into it, so slots fill in event order. It starts only when a slot is
-free. The last activation write commits the slot, 52 cycles after the start.
+free. The last activation write commits the slot, 53 cycles after the start.
 ``U = 0`` gives ``R = 0`` and so ``n[c] = 0``.
 
 The network queue has 64 slots in EBR, 16 activation words and three
@@ -245,9 +260,11 @@ samples and ``local_time_proc - FRONT_END_LATENCY`` otherwise, in every case
 less ``BACK_TICKS``. The result is floored at
 zero and never decreases. The bound is formed over three registered steps.
 The EBR head takes three cycles to read, so the watermark holds for four
-cycles after any change to the admitted section. Every delay only makes the
-watermark later. It moves at the earliest eight cycles after the pop that
-allows it, by which time the record is in the record FIFO.
+cycles after any change to the admitted section. The pop from the energy
+stage is registered at the input, because it comes from the merge handshake.
+Every delay only makes the watermark later. It moves at the earliest nine
+cycles after the pop that allows it, by which time the record is in the
+record FIFO.
 
 
 Sizes and margins
@@ -316,20 +333,20 @@ hold events back.
    * - crossing into proc_clk through the capture FIFO and its output
        register (allowance, 5 cycles)
      - 4
-   * - front end to the pending tag FIFO, 5 cycles
-     - 4
+   * - front end to the pending tag FIFO, 6 cycles
+     - 5
    * - sum
-     - 57
+     - 58
    * - parameter value
      - 64
 
 ``local_time_proc`` lags local time by its own crossing, which only lowers
 the bound. The parameter is a parameter of ``block_prepare``.
 
-The path from the end of a busy period to ``net_valid`` takes 83 cycles with
-an empty queue (output 6, decision 5, normalization 52, queue readout 20).
+The path from the end of a busy period to ``net_valid`` takes 85 cycles with
+an empty queue (output 7, decision 5, normalization 53, queue readout 20).
 From the block trigger, the busy period of ``W + H - 1 = 23`` samples at the
-default settings adds about 58 cycles. The sum, about 1.13 us, is above the
+default settings adds about 58 cycles. The sum, about 1.14 us, is above the
 0.8 us that the latency budget gives to front end, event builder, coarse
 window and normalization.
 

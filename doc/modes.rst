@@ -141,9 +141,11 @@ Snapshots
 
 ``snapshot_capture`` registers the same samples as the front end and writes
 every sample vector into a ring of 32 vectors in LUT RAM (192 bits wide).
-The trigger sample is written two cycles before ``trigger_push`` of the
-front end, and the next sample at the earliest in that cycle, so the write
-pointer less one is the trigger sample at ``trigger_push``.
+It takes the samples through one more register than the front end, because
+the front end pushes its block trigger one cycle after stage B. The trigger
+sample is then written two cycles before ``trigger_push`` of the front end,
+and the next sample at the earliest in that cycle, so the write pointer less
+one is the trigger sample at ``trigger_push``.
 
 A down-counter decides which block triggers are due. It is zero after the
 enable is set and after proc_rst, it is loaded with SNAPSHOT_DIVIDER when a
