@@ -331,8 +331,10 @@ Energy and record stage
 -----------------------
 
 The energy stage takes one event at a time and offers its record, or counts
-a fine drop, 10 cycles after it accepts the event. At most one event arrives
-per 208 cycles, so one event at a time is enough.
+a fine drop, 11 cycles after it accepts the event. At most one event arrives
+per 208 cycles, so one event at a time is enough. The position, side and
+integral hold registers follow the offered event on every idle cycle, so
+they are enabled by the busy flag and not by the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +348,10 @@ per 208 cycles, so one event at a time is enough.
    * - 3 to 8
      - ``max(E, 0) x MAP`` as two 11 x 16 products through one DSP, then their sum
    * - 9
-     - fine window, record and merge key built with the offset, flag and calibration mode taken in cycle 8
+     - ``Ec`` and the fine window test registered, offset, flag and calibration mode taken
    * - 10
+     - record and merge key built
+   * - 11
      - record offered, or fine drop counted
 
 ``max(E, 0)`` is below 2**22 and the map value below 2**16, so the product is

@@ -568,7 +568,9 @@ write register adds one sclk cycle (6.7 ns) to capture, and the transfer
 into the array adds 2 proc_clk cycles (16 ns) before the first layer, which
 the 762 cycles of the network row include. The decision stage of the front
 end and the two-step input select of normalization add one cycle each to
-the 85 cycles of the front-end row. The activation tree, the
+the 85 cycles of the front-end row. The registered corrected energy adds
+one cycle to the energy stage, whose 11 cycles (88 ns) stay inside its row.
+The activation tree, the
 weight-write stages, the settings slices and the counter stage add nothing
 to the path of an event.
 

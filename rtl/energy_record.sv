@@ -46,7 +46,7 @@ module energy_record
   // Steps of one event, counted from its acceptance
   localparam logic [3:0] STEP_CELL   = 4'd1;
   localparam logic [3:0] STEP_LOOKUP = 4'd2;
-  localparam logic [3:0] STEP_DECIDE = 4'd9;
+  localparam logic [3:0] STEP_DECIDE = 4'd10;
 
   logic                     busy;
   logic [3:0]               step;
@@ -79,8 +79,10 @@ module energy_record
       step <= '0;
     end
 
+  // Follow the offered event on every idle cycle, so that the wide hold
+  // registers are enabled by the busy flag alone and not by the handshake
   always_ff @(posedge proc_clk)
-    if (in_valid && in_ready) begin
+    if (!busy) begin
       position   <= in_position;
       weight_set <= in_set;
       side       <= in_side;
@@ -246,8 +248,19 @@ module energy_record
     energy_product <= {product[26:0], 11'd0} + 38'(product_low);
   end
 
-  // The product is below 2**38, so the 24-bit clamp of the formula never acts
-  assign corrected = energy_product[37:14];
+  // The product is below 2**38, so the 24-bit clamp of the formula never acts.
+  // The sum is right for one cycle only, so take it and its window test into
+  // registers there, and decide one cycle later.
+  logic [23:0] corrected_sum;
+  logic        in_window;
+
+  assign corrected_sum = energy_product[37:14];
+
+  always_ff @(posedge proc_clk)
+    if (busy && step == STEP_DECIDE - 1'b1) begin
+      corrected <= corrected_sum;
+      in_window <= corrected_sum >= block_config.fine_low && corrected_sum <= block_config.fine_high;
+    end
 
   // Integrals FIFO beside the network path. Every admitted event writes its
   // sixteen integrals as eight words of two, and every event that reaches
@@ -348,7 +361,7 @@ module energy_record
   end
 
   always_ff @(posedge proc_clk)
-    if (head_take)
+    if (!busy)
       event_integrals <= head_integrals;
 
   // Take the time base and the mode as the record is built. The difference
@@ -373,13 +386,11 @@ module energy_record
       integral_fields[CAL_INTEGRAL_BITS*(CHANNELS-1-c) +: CAL_INTEGRAL_BITS] =
         CAL_INTEGRAL_BITS'($signed(event_integrals[INTEGRAL_BITS*c +: INTEGRAL_BITS]));
 
-  // Fine window, then build the record in wire order
-  logic        in_window;
+  // Build the record in wire order
   logic [15:0] scatter;
   logic [7:0]  flags;
   logic [63:0] timestamp;
 
-  assign in_window = corrected >= block_config.fine_low && corrected <= block_config.fine_high;
   assign scatter = OUTPUTS > 3 ? position[OUTPUTS - 1] : 16'd0;
   assign flags   = {4'd0, side.fit_clamped, unsynchronized_taken, weight_set, BLOCK != 0};
   assign timestamp = (64'(tag_offset) <<< 10) - 64'(side.back);
