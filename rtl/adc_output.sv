@@ -39,14 +39,16 @@ module adc_output (
       if (!started && tag_ready) begin
         started  <= 1'b1;
         next_tag <= tag_base;
-      end else if (read_valid && read_ready) begin
+      end else if (sample_valid) begin
         next_tag <= next_tag + 48'd2;
       end
     end
   end
 
   // Load the vector and its tag on every cycle, because they count only
-  // with sample_valid. Only the tag counter then waits for the read term.
+  // with sample_valid. The tag counter steps in the cycle after the read,
+  // with sample_valid, which is early enough because the next read waits
+  // for that cycle to pass.
   always_ff @(posedge proc_clk) begin
     samples    <= read_data;
     sample_tag <= next_tag;
