@@ -231,3 +231,102 @@ The other 485 lie in `random_traffic_seed1` to `3` and one in
 are drawn at random each cycle, so the shifted request meets other draws.
 `tb/unit/register_engine/run.sh` passed 42 tests on d72350d, and `run.sh
 faults` caught its planted byte.
+
+## Block paths of the full-size placement
+
+The placement estimates of run 13 (seed 2, netlist b4a807a, made with
+`scripts/placed_paths.py`) put the worst proc_clk paths of the block chains
+at 10 to 14.3 ns against 8 ns. Those inside normalization did not start in
+the reciprocal stage. They ran from the gain count through the channel
+select into `m0_integral` and `m0_gain`, a 32-way multiplexer over the two
+admission FIFO slots and a 16-way one over the gains:
+
+    14.29 ns  chain[1].prepare.normalize.gain_count (75,13)
+        -> issue_channel LUT (93,47) 5.89
+        -> fifo_integrals read (82,27) 9.73 -> 12.70 -> m0_integral (79,15)
+
+The others were the front end's OR of sixteen channel triggers into the busy
+period, the counts and the output state (up to 13.00 ns), the admission
+outcome into the tag FIFO, the energy stage and the histogram (up to
+12.58 ns), the front end's energy into the coarse window (11.75 ns), the
+merge handshake through the energy stage's record pop into the tag FIFO
+(12.83 ns), and the frame start of the array into its per-set event count
+(11.93 ns).
+
+These were changed:
+
+| Commit | Change | Added latency |
+|---|---|---|
+| 68375d7, 68564b7 | normalization selects the integral and the gain in two register steps, from the gain count | 1 cycle in normalization |
+| 68375d7, 40cc97c | the admission outcome (`event_ready`, the drops, the FIFO write) is formed one cycle ahead, the limit is tested in the schedule step, the coarse window reads a registered energy, the record pop is registered at the input | none on the event path, the watermark moves 1 cycle later |
+| d3baab2 | the front end registers the OR of each group of four channels in stage B and decides in a stage of its own one cycle later, and the snapshot ring takes its samples one register later to stay in step | 1 cycle in the front end |
+| bfbf46c | the array forms the layer-1 entry per weight set one cycle ahead | none |
+| 155efaf | the energy stage registers `Ec` and its fine window test in cycle 9 and decides in cycle 10, and its hold registers load on every idle cycle | 1 cycle in the energy stage (11 cycles) |
+| 19e94e0 | capture's output steps its tag counter with `sample_valid`, not with the FIFO read term | none |
+
+Each unit was synthesized once per commit with the steps of `make ooc
+UNIT=name FREQ=167`, from a clean export of that commit, and the netlist
+was placed and routed on seeds 1 and 2 side by side. The "before" runs used
+the RTL of abec051.
+
+| Unit | Clock | Target MHz | Seed | abec051 | After |
+|---|---|---|---|---|---|
+| block_prepare | proc_clk | 167 | 1 | 181.5 | 74.4 miss (68375d7), 175.1 (68564b7), 183.4 (bfbf46c) |
+| block_prepare | proc_clk | 167 | 2 | 176.4 | 74.0 miss (68375d7), 169.8 (68564b7), 175.7 (bfbf46c) |
+| block_frontend | proc_clk | 167 | 1 | 178.4 | 179.9 (d3baab2) |
+| block_frontend | proc_clk | 167 | 2 | 170.2 | 173.8 (d3baab2) |
+
+The first step (68375d7) wrote the select index as the channel times the
+integral width, and Yosys built a MULT18X18D for it in front of the
+multiplexers (13.44 ns on seed 1). The index is now taken from an array of
+channels (68564b7). On that commit the worst path of seed 2 was the 53-bit
+limit compare feeding the early outcome in the same cycle (5.89 ns), and the
+FIFO slots had turned into about 800 flip-flops because each had its own write
+enable. The compare now sits in the schedule step and the FIFO is written
+from a registered slot again (40cc97c). The unit takes 1,604 LUT4, 265
+CCU2C, 1,953 flip-flops and 126 LUT RAMs (1,552, 264, 1,829 and 126
+before). Its worst paths are now the tag FIFO's EBR output into its first
+register on seed 1 (5.45 ns) and the shift of `u[c]` into the final
+multiplier on seed 2 (5.69 ns, 5.67 ns before the change).
+
+The front end's worst path on seed 2 before the change was the trigger OR:
+
+    clk-to-q  0.40  channel[5].unit.ready_to_fire
+    routing   1.50  ready_to_fire_LUT4_D_Z[3] (64,7) -> (59,21)
+    routing   1.52  b_load_LUT4_B_D[1] (59,21) -> (45,30)
+    setup     0.00  count_pileup DI           5.88 ns, 4.76 ns routing
+
+After it, no path runs from a channel into the busy period, the counts or
+the output state, and the worst paths are a channel's baseline loop on
+seed 1 (5.56 ns) and the first energy sum of the output on seed 2
+(5.75 ns). The unit takes 2,478 LUT4, 1,203 CCU2C and 4,139 flip-flops
+(2,475, 1,203 and 4,083 before).
+
+`energy_record` was timed alone with `make ooc UNIT=energy_record FREQ=167`
+on seeds 1 and 2, on the RTL of 424eed9 (the same as abec051 for this unit)
+and of 155efaf. It meets 167 MHz on both clocks in all four runs.
+
+| Unit | Clock | Target MHz | Seed | 424eed9 | 155efaf |
+|---|---|---|---|---|---|
+| energy_record | proc_clk | 167 | 1 | 190.8 | 194.0 |
+| energy_record | proc_clk | 167 | 2 | 190.8 | 192.2 |
+| energy_record | link_clk | 167 | 1 | 196.1 | 186.4 |
+| energy_record | link_clk | 167 | 2 | 194.8 | 195.7 |
+
+Alone, the unit is limited before the change by the integrals EBR into
+`read_pair` (5.24 ns, of which 4.26 ns is the EBR clock-to-output), and
+after it by the same EBR on seed 2 (5.20 ns) and by `write_event` through
+the stored-event compare into the `read_word` enable on seed 1 (5.16 ns).
+The decision and take paths of the full-size placement do not show alone,
+so these runs only show that the change costs nothing. The unit takes 1,836
+flip-flops (1,811 before), 425 LUT4 (427) and 158 CCU2C. The link_clk
+figures differ by placement alone, because no link_clk logic changed.
+
+Not timed alone here: `nn_array` with the early entry term,
+`snapshot_capture` with its extra input register and `adc_capture` with the
+new tag counter enable. The snapshot's `capture_up` into `history`
+(11.20 ns), `wait_count` into `held_timestamp` (9.26 ns) and layer 1 of the
+array (9.46 ns) were not changed. Whether the changed paths, the energy
+stage's take (10.83 ns) and decision (9.54 ns) and capture's vectors into
+its output (9.58 ns) among them, now stay below 9.3 ns in the whole design
+needs a new full-size placement.
