@@ -376,6 +376,14 @@ term. The FIFO then holds one word less than its depth at full write rate,
 and a word reaches the read side one write cycle later. Capture uses this
 form for its vector FIFO.
 
+With ``EBR`` set, the memory is placed in EBR and ``read_data`` comes from
+the EBR read register. The EBR is read at the pointer that the coming edge
+loads, so ``read_data`` still shows the head entry with no cycle more. An
+entry becomes valid only after its gray pointer has crossed, so the read
+that first shows it comes at least two read cycles after its write. Without
+``EBR`` the memory is left to Yosys and read asynchronously. Capture's vector
+FIFO and the two outbound FIFOs of the link use EBR.
+
 The gray codes need a routed delay on every crossing below the shorter of the
 two clock periods. nextpnr has no constraint for that, so
 ``scripts/clock_report.py`` compares the worst path of every crossing in the
@@ -477,8 +485,8 @@ The kinds are:
   synchronously.
 * bit: a level, a toggle or a gray code through ``sync_bit``.
 * fifo: the pointers, port states and read data of a ``cdc_fifo``. The read
-  data leaves a LUT RAM written in the other clock and is used only behind
-  the synchronized write pointer.
+  data leaves a LUT RAM or EBR written in the other clock and is used only
+  behind the synchronized write pointer.
 * gray: other gray-coded pointers and counters.
 * handshake: a data word held stable from before its synchronized request
   until the acknowledge (``link_config_copy``, ``link_status_fetch``, the

@@ -3,7 +3,8 @@ module cdc_fifo #(
   parameter int WIDTH       = 8,
   parameter int DEPTH_LOG2  = 4,
   parameter int SYNC_STAGES = 2,
-  parameter bit WRITE_STAGE = 1'b0
+  parameter bit WRITE_STAGE = 1'b0,
+  parameter bit EBR         = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -54,7 +55,7 @@ module cdc_fifo #(
     $error("cdc_fifo needs DEPTH_LOG2 of at least 2");
   end
 
-  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+  (* ram_style = EBR ? "block" : "auto" *) logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   // Write side
   logic [1:0]          write_state;
@@ -213,7 +214,21 @@ module cdc_fifo #(
   assign read_valid      = read_open && read_gray != write_gray_seen;
   assign read_fire       = read_valid && read_ready;
   assign read_zero       = read_state == CLOSING && closing(write_state_seen);
-  assign read_data       = memory[read_binary[DEPTH_LOG2-1:0]];
+
+  // Read the EBR at the pointer that the edge will load, so that read_data
+  // still belongs to read_binary without a cycle more. An entry becomes
+  // valid only after its gray pointer has crossed, so the read that sees it
+  // was taken at least SYNC_STAGES read cycles after its write.
+  if (EBR) begin : registered_read
+    logic [DEPTH_LOG2-1:0] read_next;
+
+    assign read_next = read_zero ? '0 : read_binary[DEPTH_LOG2-1:0] + DEPTH_LOG2'(read_fire);
+
+    always_ff @(posedge read_clk)
+      read_data <= memory[read_next];
+  end else begin : direct_read
+    assign read_data = memory[read_binary[DEPTH_LOG2-1:0]];
+  end
 
   always_ff @(posedge read_clk)
     if (read_zero) begin

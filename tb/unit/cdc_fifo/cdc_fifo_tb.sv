@@ -7,6 +7,7 @@ module cdc_fifo_tb;
   parameter int     SEED         = 1;
   parameter int     RESETS       = 200;
   parameter bit     WRITE_STAGE  = 1'b0;
+  parameter bit     EBR          = 1'b0;
 
   localparam int DEPTH_LOG2  = 3;
   localparam int SYNC_STAGES = 2;
@@ -39,7 +40,7 @@ module cdc_fifo_tb;
   reset_sync read_reset  (.clk(read_clk),  .request(read_request),  .rst(read_rst));
 
   cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SYNC_STAGES(SYNC_STAGES),
-             .WRITE_STAGE(WRITE_STAGE)) dut (.*);
+             .WRITE_STAGE(WRITE_STAGE), .EBR(EBR)) dut (.*);
 
   task automatic check(input bit condition, input string what);
     if (condition)
@@ -139,8 +140,8 @@ module cdc_fifo_tb;
 
   initial begin
     random_state = SEED;
-    $display("cdc_fifo: write period %0.1f ns, read period %0.1f ns, seed %0d, write stage %0d",
-             WRITE_PERIOD / 1000.0, READ_PERIOD / 1000.0, SEED, WRITE_STAGE);
+    $display("cdc_fifo: write period %0.1f ns, read period %0.1f ns, seed %0d, write stage %0d, EBR %0d",
+             WRITE_PERIOD / 1000.0, READ_PERIOD / 1000.0, SEED, WRITE_STAGE, EBR);
     #(50 * READ_PERIOD);
     write_request = 1'b0;
     read_request  = 1'b0;
