@@ -21,9 +21,9 @@ start-up and reset), ``adc_gearbox.sv`` (slip and word per lane),
 ``adc_align.sv`` (training and word search in sclk), ``adc_spi.sv`` (register
 writes to the ADC), ``adc_tag.sv`` (ref_clk measurement) and
 ``adc_output.sv`` (proc_clk output). The vectors cross to proc_clk in a
-``cdc_fifo`` of 16 entries, written through its write register
-(``WRITE_STAGE``, clocks document, section "Dual-clock FIFO"), so that the
-write term of a strobe drives one register and not the 48 memory cells. The
+``cdc_fifo`` of 16 entries in six EBRs, written through its write register
+(``WRITE_STAGE`` and ``EBR``, clocks document, section "Dual-clock FIFO"), so
+that the write term of a strobe drives one register and not the memory. The
 output loads ``samples`` and ``sample_tag`` on every proc_clk cycle, because
 they count only in the cycle of ``sample_valid``, and only the tag counter
 waits for the read term.

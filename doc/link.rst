@@ -13,8 +13,8 @@ Records flow through these units:
 
 1. ``merge`` (proc_clk) releases the head records of both record FIFOs in time
    order.
-2. Two ``cdc_fifo`` of 16 entries, each carrying half of every record word and
-   written and read together, take them to link_clk.
+2. Two ``cdc_fifo`` of 16 entries in EBR, each carrying half of every record
+   word and written and read together, take them to link_clk.
 3. ``frame_assembler`` (link_clk) writes them into record frames in the
    outbound buffer and hands complete frames on as a byte stream.
 4. ``sdram_ring``, the outbound stage, passes each frame to the transmitter

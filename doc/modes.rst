@@ -140,7 +140,7 @@ Snapshots
 ---------
 
 ``snapshot_capture`` registers the same samples as the front end and writes
-every sample vector into a ring of 32 vectors in LUT RAM (192 bits wide).
+every sample vector into a ring of 32 vectors in six EBRs (192 bits wide).
 The trigger sample is written two cycles before ``trigger_push`` of the
 front end, and the next sample at the earliest in that cycle, so the write
 pointer less one is the trigger sample at ``trigger_push``.
@@ -183,10 +183,10 @@ the read takes these link_clk cycles from the issue of a byte:
      - sample and channel address (``snapshot_capture``)
      - block region
    * - 3
-     - ring address, the held start plus the sample
+     - EBR read register, addressed by the held start plus the sample
      - block region
    * - 4
-     - sample vector of 192 bits from the LUT RAM
+     - sample vector of 192 bits from the EBR output
      - block region
    * - 5
      - code of the channel
@@ -272,9 +272,9 @@ Clock crossings
      - level through two stages, fields written at the trigger, 58 samples before the flag rises, copied every cycle
      - quasi-static
    * - snapshot ring read
-     - proc_clk memory and held start, link_clk registers in ``snapshot_capture``
-     - asynchronous LUT RAM read of a ring that is not written while held
-     - one link_clk cycle from the address register, a same-clock path
+     - proc_clk memory and held start, link_clk EBR read port in ``snapshot_capture``
+     - EBR read in link_clk of a ring that is not written while held
+     - one link_clk cycle from the sample address register to the EBR address, a same-clock path
    * - snapshot acknowledge
      - link_clk, proc_clk
      - level through two stages

@@ -229,8 +229,10 @@ module adc_capture
   end
 
   // Write through a register, so that the accept term of the gearing clock
-  // drives one register and neither the LUT RAM enables nor the pointers
-  cdc_fifo #(.WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4), .WRITE_STAGE(1'b1)) vectors (
+  // drives one register and neither the memory enable nor the pointers
+  cdc_fifo #(
+    .WIDTH(CHANNELS*SAMPLE_BITS), .DEPTH_LOG2(4), .WRITE_STAGE(1'b1), .EBR(1'b1)
+  ) vectors (
     .write_clk   (sclk),
     .write_rst   (sclk_rst),
     .write_valid (write_valid),

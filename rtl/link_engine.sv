@@ -184,7 +184,7 @@ module link_engine
   for (genvar h = 0; h < 2; h++) begin : outbound
     localparam int WIDTH = h == 0 ? HALF : RECORD_WORD_BITS - HALF;
 
-    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) half (
+    cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .EBR(1'b1)) half (
       .write_clk   (proc_clk),
       .write_rst   (proc_rst),
       .write_valid (stage_write),

@@ -65,17 +65,17 @@ module snapshot_capture
 
   logic [4:0] held_start;
 
-  // Ring of the last 32 sample vectors in LUT RAM. It is not written while a
-  // snapshot is held, so the link side reads it through its own address.
-  logic [CHANNELS*SAMPLE_BITS-1:0] ring [RING_SAMPLES];
+  // Ring of the last 32 sample vectors in EBR. It is not written while a
+  // snapshot is held, so the link side reads it through its own port.
+  (* ram_style = "block" *) logic [CHANNELS*SAMPLE_BITS-1:0] ring [RING_SAMPLES];
   logic [4:0]                      write_pointer = '0;
   logic [4:0]                      memory_pointer = '0;
   logic                            ring_write;
   logic                            memory_write;
   logic                            holding_next;
 
-  // Register the write enable, once for the control and once for the 96
-  // LUT RAM cells, so that neither copy carries the fanout of the other
+  // Register the write enable, once for the control and once for the ring
+  // memory, so that neither copy carries the fanout of the other
   (* keep *) always_ff @(posedge proc_clk)
     if (proc_rst) begin
       ring_write   <= 1'b0;
@@ -96,20 +96,22 @@ module snapshot_capture
     end
 
   // Read the ring in link_clk: take the address in from the link band,
-  // offset it, read the vector, then select the channel
+  // read the vector at the offset address, register it, then select the
+  // channel. The EBR output goes straight into a register, because its
+  // clock-to-output leaves no time for the channel select.
   logic [4:0]                      sample_near;
   logic [3:0]                      channel_near;
-  logic [4:0]                      read_address;
   logic [3:0]                      channel_address;
+  logic [CHANNELS*SAMPLE_BITS-1:0] ring_vector;
   logic [CHANNELS*SAMPLE_BITS-1:0] read_vector;
   logic [3:0]                      channel_vector;
 
   always_ff @(posedge link_clk) begin
     sample_near     <= read_sample;
     channel_near    <= read_channel;
-    read_address    <= held_start + sample_near;
+    ring_vector     <= ring[held_start + sample_near];
     channel_address <= channel_near;
-    read_vector     <= ring[read_address];
+    read_vector     <= ring_vector;
     channel_vector  <= channel_address;
     read_code       <= read_vector[SAMPLE_BITS*channel_vector +: SAMPLE_BITS];
   end
