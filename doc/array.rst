@@ -142,7 +142,7 @@ half of its own frame parity and reads the other half.
    * - layer 3 to 4
      - 32
      - 1
-     - LUT RAM
+     - one EBR (Yosys moves the read register into it)
 
 
 Frame schedule

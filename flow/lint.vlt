@@ -21,3 +21,7 @@ lint_off -rule SYNCASYNCNET
 
 // Not every unit uses every shared constant
 lint_off -rule UNUSEDPARAM -file "*rtl/courante_pkg.sv"
+
+// The linter does not read attributes, so a parameter that only sets ram_style
+// looks unused
+lint_off -rule UNUSEDPARAM -file "*rtl/nn_buffer.sv" -match "*'EBR'*"

@@ -427,7 +427,7 @@ module nn_array
     .bias_value    (bias_value)
   );
 
-  nn_buffer #(.BANKS (1), .DEPTH (32)) buffer_3 (
+  nn_buffer #(.BANKS (1), .DEPTH (32), .EBR (1'b1)) buffer_3 (
     .clk         (proc_clk),
     .write_valid (write_valid_3),
     .write_half  (write_half_3),

@@ -1,7 +1,8 @@
 // Ping-pong activation buffer
 module nn_buffer #(
   parameter int BANKS = 1,
-  parameter int DEPTH = 64
+  parameter int DEPTH = 64,
+  parameter bit EBR   = 1'b0
 ) (
   input  logic                             clk,
 
@@ -24,9 +25,11 @@ module nn_buffer #(
   // One bank per reading column, both halves in one memory. The frame
   // schedule never reads an entry in the cycle it is written (nn_array
   // checks the margins at elaboration), so Yosys need not build a collision
-  // bypass after an EBR.
+  // bypass after an EBR. EBR forces the banks into EBR, which needs the
+  // reading layer to register read_data at once, so that Yosys can fold
+  // that register into the read port.
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
-    (* no_rw_check *) logic [15:0] entries [2*DEPTH];
+    (* no_rw_check, ram_style = EBR ? "block" : "auto" *) logic [15:0] entries [2*DEPTH];
     logic        selected;
 
     assign selected = 32'(write_index) / DEPTH == bank;
