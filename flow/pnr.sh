@@ -8,8 +8,25 @@ mkdir -p "$out"
 
 # Further nextpnr options and another floorplan for a trial, recorded in
 # the run record
+# FLOORPLAN=none places without regions. PLACER chooses nextpnr's placer
+# (heap or static); the static placer is only run without regions.
 floorplan=${FLOORPLAN:-flow/floorplan.py}
-echo "pnr: floorplan $floorplan"
+placer=${PLACER:-heap}
+echo "pnr: floorplan $floorplan, placer $placer"
+if [ "$placer" = static ] && [ "$floorplan" != none ]; then
+  echo "pnr: the static placer is run without regions (FLOORPLAN=none)"
+  exit 1
+fi
+placer_options="--placer $placer"
+if [ "$placer" = heap ]; then
+  placer_options="$placer_options --placer-heap-cell-placement-timeout 0"
+fi
+floorplan_options=""
+picture_options=""
+if [ "$floorplan" != none ]; then
+  floorplan_options="--pre-place $floorplan"
+  picture_options="--regions $floorplan"
+fi
 if [ -n "${PNR_OPTIONS:-}" ]; then
   echo "pnr: extra options $PNR_OPTIONS"
 fi
@@ -31,16 +48,40 @@ python3 scripts/crossings.py "$netlist" --table flow/crossings.csv
 # writes no netlist, still has its picture.
 echo "pnr: nextpnr, seed $seed"
 status=0
-PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-  --json "$netlist" --lpf constraints/courante.lpf \
-  --placer heap --placer-heap-cell-placement-timeout 0 --router router2 --seed "$seed" \
-  ${PNR_OPTIONS:-} \
-  --pre-place "$floorplan" --pre-route scripts/placement_dump.py \
-  --textcfg "$out/courante.config" --report "$out/report.json" \
-  --log "$out/nextpnr.log" -q || status=$?
+if [ "${ROUTE_TIMING_DRIVEN:-1}" = 1 ]; then
+  PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$netlist" --lpf constraints/courante.lpf \
+    $placer_options --router router2 --seed "$seed" \
+    ${PNR_OPTIONS:-} \
+    $floorplan_options --pre-route scripts/placement_dump.py \
+    --textcfg "$out/courante.config" --report "$out/report.json" \
+    --log "$out/nextpnr.log" -q || status=$?
+else
+  # Route for congestion alone (ROUTE_TIMING_DRIVEN=0). router2 scales the
+  # congestion cost of an arc by one less its squared criticality, so on a
+  # placement far from its clocks the critical arcs stop yielding wires and
+  # the overuse grows again. Placement stays timing-driven. nextpnr takes the
+  # settings stored in a placed netlist over its command line, so they are
+  # set in the netlist between the two steps.
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$netlist" --lpf constraints/courante.lpf \
+    $placer_options --seed "$seed" ${PNR_OPTIONS:-} $floorplan_options \
+    --no-route --write "$out/placed.json" --log "$out/place.log" -q || status=$?
+  if [ "$status" -eq 0 ]; then
+    python3 scripts/route_settings.py "$out/placed.json" "$out/placed_route.json" \
+      --router router2 --timing-driven 0 || status=1
+  fi
+  if [ "$status" -eq 0 ]; then
+    PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+      --json "$out/placed_route.json" --lpf constraints/courante.lpf --no-place \
+      --pre-route scripts/placement_dump.py \
+      --textcfg "$out/courante.config" --report "$out/report.json" \
+      --log "$out/nextpnr.log" -q || status=$?
+  fi
+fi
 
 echo "pnr: placement picture"
-python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png" --regions "$floorplan" || status=1
+python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png" $picture_options || status=1
 
 echo "pnr: clocks and crossings"
 python3 scripts/clock_report.py "$out/report.json" "$out/nextpnr.log" \

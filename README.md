@@ -142,6 +142,25 @@ Misses:
   (runs/full-run-12.md), nor on run 13, whose overused wires fell to 5,312
   and 6,721 and rose again (runs/full-run-13.md). The three attempts of this
   round are in runs/full-run-11.md to full-run-13.md.
+* Routing at full size was tried again on the netlist of commit abec051
+  without regions: the static placer on seeds 1 to 3 and HeAP on seed 1,
+  with and without a density limit of 0.7 (`--placer-heap-beta`). router2
+  converged on none of them. The least overuse was 4,225 wires (static,
+  seed 3, iteration 11), after which it rose to 18,747 by iteration 35. The
+  router2 heat maps of that seed put the overuse in the centre of the die
+  (x 36 to 96), on the H02, V02 and H06 wires, at about 62 % use of H02 and
+  V02 over the whole die. The busiest nets were `$PACKER_GND_NET` and the
+  wide enables of the front end, preparation and energy stages. router2
+  scales the congestion cost of an arc by one less its squared criticality,
+  so on a placement that misses its clocks by a third the critical arcs stop
+  yielding wires. `flow/pnr.sh` therefore has a mode that places
+  timing-driven and routes for congestion alone (`ROUTE_TIMING_DRIVEN=0`,
+  with `PLACER=static FLOORPLAN=none` for the static placer). It was started
+  on the static placements of seeds 1 and 3 at the end of the session and
+  has no result yet. The EBR memories (runs/ebr-memories.md) take 449 LUT RAM
+  cells and about 3,200 packed LUT cells out of the design, and the block
+  path changes (runs/ooc-units.md) register the longest proc_clk paths of
+  run 13. Neither has been placed at full size.
 * The release rule (the committed seed and one of three others, all four
   reported) has not been met. Run 13 placed seeds 1 and 2. Seeds 3 and 4
   first stopped on nextpnr's attempt limit and were placed again with it
@@ -153,6 +172,11 @@ Misses:
   was registered and has not been timed alone since (runs/ooc-units.md).
   Capture's gearing logic reached 199.5 MHz against 200 on one of two
   seeds.
+* The register paths of the link (the MAC's pause into the arbiter and ring,
+  local copies of the link_clk reset) were drafted but not landed: the
+  drafts reached link_engine 149.5 MHz alone (seed 1, against 167), but
+  their documents were wrong in two places and the vector and top-level
+  benches were not run on them.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
