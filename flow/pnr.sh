@@ -62,7 +62,9 @@ else
   # placement far from its clocks the critical arcs stop yielding wires and
   # the overuse grows again. Placement stays timing-driven. nextpnr takes the
   # settings stored in a placed netlist over its command line, so they are
-  # set in the netlist between the two steps.
+  # set in the netlist between the two steps. On the whole design nextpnr
+  # 0.11 stopped on an assertion in its packer when it read the placed
+  # netlist back, so this mode has not routed anything yet.
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/courante.lpf \
     $placer_options --seed "$seed" ${PNR_OPTIONS:-} $floorplan_options \

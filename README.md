@@ -155,9 +155,10 @@ Misses:
   so on a placement that misses its clocks by a third the critical arcs stop
   yielding wires. `flow/pnr.sh` therefore has a mode that places
   timing-driven and routes for congestion alone (`ROUTE_TIMING_DRIVEN=0`,
-  with `PLACER=static FLOORPLAN=none` for the static placer). It was started
-  on the static placements of seeds 1 and 3 at the end of the session and
-  has no result yet. The EBR memories (runs/ebr-memories.md) take 449 LUT RAM
+  with `PLACER=static FLOORPLAN=none` for the static placer). On the static
+  placements of seeds 1 and 3 its second step stopped at once, when nextpnr
+  read the placed netlist back (`Assertion failure: bel != BelId()`,
+  ecp5/pack.cc), so this mode does not work yet and has routed nothing. The EBR memories (runs/ebr-memories.md) take 449 LUT RAM
   cells and about 3,200 packed LUT cells out of the design, and the block
   path changes (runs/ooc-units.md) register the longest proc_clk paths of
   run 13. Neither has been placed at full size.
