@@ -138,6 +138,13 @@ FF counts flip-flops. Each COMB site and each FF site is half a slice.
      - 14,927 of 21,648 (69 %)
      - 12,647 of 21,648 (58 %)
 
+Since the capture units keep their sample vectors in EBR (six per capture),
+the capture strips are too small for them: capture A's strip holds six EBR
+sites and capture B's four, and run 14 stopped before placement on capture
+B. The EBRs of both captures therefore keep no region, and HeAP places them
+beside the cells that they connect to. The other fabric cells of a capture
+keep its strip.
+
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``). About 1,000 fabric cells keep
 no region.

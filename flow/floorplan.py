@@ -38,6 +38,13 @@ ASSIGNMENTS = [
     ("sdram_cells.", "link"),
 ]
 
+# Site types a region leaves free. The capture strips hold six and four EBR
+# sites, and each capture keeps its sample vectors in six EBRs.
+FREE_TYPES = {
+    "capture_a": {"DP16KD"},
+    "capture_b": {"DP16KD"},
+}
+
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
 # sites that the packer and the pin plan give them.
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
@@ -72,7 +79,8 @@ for name, cell in ctx.cells:
         continue
     for prefix, region in ASSIGNMENTS:
         if name.startswith(prefix):
-            region_of[name] = region
+            if str(cell.type) not in FREE_TYPES.get(region, ()):
+                region_of[name] = region
             break
 
 # A register is named after the net it drives, and a net that leaves a unit

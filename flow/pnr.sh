@@ -46,37 +46,52 @@ python3 scripts/crossings.py "$netlist" --table flow/crossings.csv
 # than its region, which would otherwise be searched for ever. Dump the
 # placement before routing, so that a run that misses timing, and therefore
 # writes no netlist, still has its picture.
-echo "pnr: nextpnr, seed $seed"
+# ROUTER chooses nextpnr's router. SEPARATE_ROUTE=1 writes the placed
+# netlist and routes it in a second nextpnr run, so that the same placement
+# can be routed again with other settings.
+router=${ROUTER:-router2}
+route_timing=${ROUTE_TIMING_DRIVEN:-1}
+separate=${SEPARATE_ROUTE:-0}
+if [ "$route_timing" = 0 ]; then
+  separate=1
+fi
+echo "pnr: nextpnr, seed $seed, $router, timing-driven route $route_timing"
 status=0
-if [ "${ROUTE_TIMING_DRIVEN:-1}" = 1 ]; then
+if [ "$separate" = 0 ]; then
   PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/courante.lpf \
-    $placer_options --router router2 --seed "$seed" \
+    $placer_options --router "$router" --seed "$seed" \
     ${PNR_OPTIONS:-} \
     $floorplan_options --pre-route scripts/placement_dump.py \
     --textcfg "$out/courante.config" --report "$out/report.json" \
     --log "$out/nextpnr.log" -q || status=$?
 else
-  # Route for congestion alone (ROUTE_TIMING_DRIVEN=0). router2 scales the
+  # Place, then route in a second run. With ROUTE_TIMING_DRIVEN=0 the route
+  # is for congestion alone. router2 scales the
   # congestion cost of an arc by one less its squared criticality, so on a
   # placement far from its clocks the critical arcs stop yielding wires and
   # the overuse grows again. Placement stays timing-driven. nextpnr takes the
   # settings stored in a placed netlist over its command line, so they are
-  # set in the netlist between the two steps. On the whole design nextpnr
-  # 0.11 stopped on an assertion in its packer when it read the placed
-  # netlist back, so this mode has not routed anything yet.
+  # set in the netlist between the two steps. The placed netlist is already
+  # packed, and nextpnr 0.11 stops on an assertion in its packer
+  # (ecp5/pack.cc, bel != BelId()) when it packs it again, so the second
+  # step runs with --no-pack. nextpnr's ECP5 route step assigns the cells'
+  # timing data again, as pack does, but the clock constraints of the LPF
+  # and of the packer are lost, so scripts/route_clocks.py sets them again
+  # from the placement log.
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/courante.lpf \
     $placer_options --seed "$seed" ${PNR_OPTIONS:-} $floorplan_options \
     --no-route --write "$out/placed.json" --log "$out/place.log" -q || status=$?
   if [ "$status" -eq 0 ]; then
     python3 scripts/route_settings.py "$out/placed.json" "$out/placed_route.json" \
-      --router router2 --timing-driven 0 || status=1
+      --router "$router" --timing-driven "$route_timing" || status=1
   fi
   if [ "$status" -eq 0 ]; then
-    PLACEMENT_DUMP="$out/placement.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-      --json "$out/placed_route.json" --lpf constraints/courante.lpf --no-place \
-      --pre-route scripts/placement_dump.py \
+    PLACE_LOG="$out/place.log" PLACEMENT_DUMP="$out/placement.json" \
+      nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+      --json "$out/placed_route.json" --lpf constraints/courante.lpf --no-pack --no-place \
+      --pre-route scripts/route_clocks.py \
       --textcfg "$out/courante.config" --report "$out/report.json" \
       --log "$out/nextpnr.log" -q || status=$?
   fi
@@ -86,7 +101,11 @@ echo "pnr: placement picture"
 python3 scripts/placement_png.py "$out/placement.json" "$out/placement.png" $picture_options || status=1
 
 echo "pnr: clocks and crossings"
-python3 scripts/clock_report.py "$out/report.json" "$out/nextpnr.log" \
+setup_log=""
+if [ "$separate" = 1 ]; then
+  setup_log="--setup-log $out/place.log"
+fi
+python3 scripts/clock_report.py "$out/report.json" "$out/nextpnr.log" $setup_log \
   --expect ref_clk_p ref_clk proc_clk sdram_clk link_clk link_txc osc_clk \
            phy_clk rgmii_rxc adc_a_bit_clk_p adc_b_bit_clk_p \
   --crossings flow/crossings.csv --alias rgmii_rxc=rx_clk \

@@ -67,6 +67,9 @@ def main():
     parser.add_argument("log", help="nextpnr log of a routed run")
     parser.add_argument("--expect", nargs="*", default=[], metavar="NET",
                         help="clock nets that must carry a constraint")
+    parser.add_argument("--setup-log", action="append", default=[], metavar="LOG",
+                        help="log of an earlier nextpnr run on the same netlist (the placement run of a "
+                             "separate route) whose clock constraints apply")
     parser.add_argument("--default-freq", type=float, metavar="MHZ",
                         help="target that nextpnr gives every clock without its own constraint (--freq)")
     parser.add_argument("--alias", nargs="*", default=[], metavar="NEXTPNR=TABLE",
@@ -79,6 +82,7 @@ def main():
     try:
         report = json.loads(Path(arguments.report).read_text())
         lines = Path(arguments.log).read_text().splitlines()
+        setup_lines = [line for log in arguments.setup_log for line in Path(log).read_text().splitlines()]
         fmax = report["fmax"]
         paths = report["critical_paths"]
         rows = []
@@ -93,7 +97,7 @@ def main():
 
     # Constraints that nextpnr applied, given or derived
     constraints = {}
-    for line in lines:
+    for line in setup_lines + lines:
         for net, frequency in CONSTRAINED.findall(line):
             constraints[net] = float(frequency)
         for frequency, net in DERIVED.findall(line):

@@ -50,6 +50,29 @@ for doctored in missing_fmax unparsed; do
     exit 1
   fi
 done
+# Route the clean probe in a second nextpnr run from its placed netlist,
+# once with the clock constraints set again from the placement log and once
+# without them
+echo "timing_cases: separate route of the clean probe"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/clean.json" \
+  --lpf $cases/hold_probe.lpf --seed 1 --no-route --write "$work/placed.json" \
+  --log "$work/separate_place.log" -q
+python3 scripts/route_settings.py "$work/placed.json" "$work/placed_route.json" \
+  --router router2 --timing-driven 1
+for variant in separate lost; do
+  hook=""
+  [ "$variant" = separate ] && hook="--pre-route scripts/route_clocks.py"
+  status=0
+  PLACE_LOG="$work/separate_place.log" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$work/placed_route.json" --lpf $cases/hold_probe.lpf --no-pack --no-place $hook \
+    --report "$work/$variant.report.json" --log "$work/$variant.log" -q || status=$?
+  echo "timing_cases: nextpnr exit status $status, $variant"
+  { echo "$note"; sed -n '/Running router/,$p' "$work/$variant.log"; } | sed "s#$work/##g" > $cases/$variant.log
+  python3 -c "import json, sys; json.dump(json.load(open(sys.argv[1])), open(sys.argv[2], 'w'), indent=1)" \
+    "$work/$variant.report.json" $cases/$variant.report.json
+done
+{ echo "$note"; cat "$work/separate_place.log"; } | sed "s#$work/##g" > $cases/separate_place.log
+
 # Netlists of the crossing probe, with and without the unsynchronized path,
 # reduced to the top module
 for variant in clean direct; do

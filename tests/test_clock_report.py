@@ -7,9 +7,11 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "timing"
 
 
-def clock_report(log, report="clean.report.json", table="crossings.csv"):
+def clock_report(log, report="clean.report.json", table="crossings.csv", setup_log=None):
     command = [sys.executable, str(ROOT / "scripts" / "clock_report.py"), str(CASES / report), str(CASES / log),
                "--crossings", str(CASES / table)]
+    if setup_log:
+        command += ["--setup-log", str(CASES / setup_log)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -52,6 +54,23 @@ def test_unlisted_crossing_fails(tmp_path):
     status, output = clock_report("clean.log", table=str(reduced))
     assert status == 1
     assert "FAIL fast_clk -> main_clk into (top) is not in the crossing table" in output
+
+
+def test_separate_route_passes():
+    status, output = clock_report("separate.log", report="separate.report.json", setup_log="separate_place.log")
+    assert status == 0, output
+
+
+def test_separate_route_without_constraints_fails():
+    status, output = clock_report("lost.log", report="lost.report.json", setup_log="separate_place.log")
+    assert status == 1
+    assert "FAIL main_clk: timed at 12.00 MHz, constrained to 100.00 MHz" in output
+
+
+def test_separate_route_without_setup_log_fails():
+    status, output = clock_report("separate.log", report="separate.report.json")
+    assert status == 1
+    assert "clock has no constraint" in output
 
 
 def test_missing_log_cannot_run():
