@@ -108,7 +108,8 @@ fi
 python3 scripts/clock_report.py "$out/report.json" "$out/nextpnr.log" $setup_log \
   --expect ref_clk_p ref_clk proc_clk sdram_clk link_clk link_txc osc_clk \
            phy_clk rgmii_rxc adc_a_bit_clk_p adc_b_bit_clk_p \
-  --crossings flow/crossings.csv --alias rgmii_rxc=rx_clk \
+  --crossings flow/crossings.csv \
+  --alias rgmii_rxc=rx_clk adc_a_bit_clk_p=bit_clk_pin adc_b_bit_clk_p=bit_clk_pin \
   > "$out/clocks.txt" || status=1
 cat "$out/clocks.txt"
 
