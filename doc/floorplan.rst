@@ -9,7 +9,9 @@ cells (LUTs, flip-flops, distributed RAM, EBR and multipliers). I/O cells,
 I/O logic, edge clocks, dividers and PLLs keep the sites that the pin plan
 and the packer give them. ``flow/floorplan.py`` creates the regions and
 constrains the cells before placement (nextpnr ``--pre-place``), and
-``flow/pnr.sh`` places with HeAP.
+``flow/pnr.sh`` places with HeAP and routes with router1. router2 did not
+converge on the whole design, even with timing-driven routing switched off
+(runs/full-run-14.md).
 
 The die is a grid of 126 by 95 tiles, with logic in columns 2 to 124 and
 rows 2 to 93. In nextpnr's coordinates x grows to the right and y grows

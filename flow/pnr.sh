@@ -46,10 +46,12 @@ python3 scripts/crossings.py "$netlist" --table flow/crossings.csv
 # than its region, which would otherwise be searched for ever. Dump the
 # placement before routing, so that a run that misses timing, and therefore
 # writes no netlist, still has its picture.
-# ROUTER chooses nextpnr's router. SEPARATE_ROUTE=1 writes the placed
+# ROUTER chooses nextpnr's router. router1 is the default, because router2
+# did not converge on the whole design, even when routing for congestion
+# alone (runs/full-run-14.md). SEPARATE_ROUTE=1 writes the placed
 # netlist and routes it in a second nextpnr run, so that the same placement
 # can be routed again with other settings.
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 route_timing=${ROUTE_TIMING_DRIVEN:-1}
 separate=${SEPARATE_ROUTE:-0}
 if [ "$route_timing" = 0 ]; then
