@@ -83,6 +83,7 @@ module cdc_fifo #(
   logic [SYNC_STAGES:0][PTR_BITS-1:0] write_gray_chain = '0;
   logic                read_fire;
   logic                read_zero;
+  logic                filled = 1'b0;
 
   // Set bit 0 at once on reset, which moves OPEN to CLOSING and WAITING to
   // ZEROED in a single bit, so the peer never samples a state that was not
@@ -155,7 +156,9 @@ module cdc_fifo #(
     always_ff @(posedge write_clk)
       full <= used >= PTR_BITS'(2**DEPTH_LOG2 - 1);
   end else begin : direct_write
-    logic [PTR_BITS-1:0] write_gray_next;
+    logic [PTR_BITS-1:0] read_gray_full;
+    logic                full_after_write;
+    logic                full_after_hold;
 
     assign store_fire = write_fire;
     assign store_data = write_data;
@@ -163,11 +166,14 @@ module cdc_fifo #(
     // Register the full flag from the next write pointer and the read
     // pointer seen now. The read pointer only moves on, so the flag can only
     // be early, never late, and the write enable no longer waits for the
-    // compare.
-    assign write_gray_next = write_zero ? '0 : write_fire ? to_gray(write_binary + 1'b1) : write_gray;
+    // compare. Both compares are prepared from registers, and the write
+    // term only selects one.
+    assign read_gray_full   = {~read_gray_seen[PTR_BITS-1 -: 2], read_gray_seen[PTR_BITS-3:0]};
+    assign full_after_write = to_gray(write_binary + 1'b1) == read_gray_full;
+    assign full_after_hold  = write_gray == read_gray_full;
 
     always_ff @(posedge write_clk)
-      full <= write_gray_next == {~read_gray_seen[PTR_BITS-1 -: 2], read_gray_seen[PTR_BITS-3:0]};
+      full <= write_zero ? read_gray_full == '0 : write_fire ? full_after_write : full_after_hold;
   end
 
   always_ff @(posedge write_clk)
@@ -211,9 +217,39 @@ module cdc_fifo #(
 
   assign write_gray_seen = write_gray_chain[SYNC_STAGES];
   assign read_open       = read_state == OPEN && !closing(write_state_seen);
-  assign read_valid      = read_open && read_gray != write_gray_seen;
+  assign read_valid      = read_open && filled;
   assign read_fire       = read_valid && read_ready;
   assign read_zero       = read_state == CLOSING && closing(write_state_seen);
+
+  // Compare the pointers that the coming edge loads, so that read_valid
+  // leaves a register and the read term does not wait for the compare. A
+  // read takes one of two compares prepared from registers. An
+  // asynchronous reset clears the flag together with the port state.
+  logic [PTR_BITS-1:0] write_gray_coming;
+  logic [PTR_BITS-1:0] read_binary_after;
+  logic [PTR_BITS-1:0] read_gray_after;
+  logic                filled_after_read;
+  logic                filled_after_hold;
+
+  assign write_gray_coming = read_state == OPEN ? write_gray_chain[SYNC_STAGES-1] : '0;
+  assign read_binary_after = read_binary + 1'b1;
+  assign read_gray_after   = to_gray(read_binary_after);
+  assign filled_after_read = read_gray_after != write_gray_coming;
+  assign filled_after_hold = read_gray != write_gray_coming;
+
+  always_ff @(posedge read_clk or posedge read_rst)
+    if (read_rst)
+      filled <= 1'b0;
+    else if (read_zero)
+      filled <= write_gray_coming != '0;
+    else
+      filled <= read_fire ? filled_after_read : filled_after_hold;
+
+`ifndef SYNTHESIS
+  always @(posedge read_clk)
+    if (!read_rst && read_open && filled != (read_gray != write_gray_seen))
+      $error("cdc_fifo: registered fill flag differs from the pointer compare");
+`endif
 
   // Read the EBR at the pointer that the edge will load, so that read_data
   // still belongs to read_binary without a cycle more. An entry becomes
@@ -222,7 +258,8 @@ module cdc_fifo #(
   if (EBR) begin : registered_read
     logic [DEPTH_LOG2-1:0] read_next;
 
-    assign read_next = read_zero ? '0 : read_binary[DEPTH_LOG2-1:0] + DEPTH_LOG2'(read_fire);
+    assign read_next = read_zero ? '0 : read_fire ? read_binary_after[DEPTH_LOG2-1:0] :
+                                                    read_binary[DEPTH_LOG2-1:0];
 
     always_ff @(posedge read_clk)
       read_data <= memory[read_next];
@@ -235,8 +272,8 @@ module cdc_fifo #(
       read_binary <= '0;
       read_gray   <= '0;
     end else if (read_fire) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray   <= to_gray(read_binary + 1'b1);
+      read_binary <= read_binary_after;
+      read_gray   <= read_gray_after;
     end
 
 endmodule

@@ -87,7 +87,8 @@ module frame_assembler
   logic        kind_change;
   logic        frame_full;
   logic                        held_valid;
-  logic [RECORD_WORD_BITS-1:0] held_data;
+  logic                        held_load;
+  logic [RECORD_WORD_BITS-2:0] held_words;
   logic        closing;
   logic [1:0]  close_step;
   logic [31:0] running_count;
@@ -130,7 +131,6 @@ module frame_assembler
     end
 
   // A frame holds one kind, so a record of the other kind closes it
-  assign held_calibration = held_data[RECORD_WORD_BITS-1];
   assign last_word        = held_calibration ? 4'(CAL_RECORD_WORDS - 1) : 4'(RECORD_WORDS - 1);
   assign kind_change      = held_valid && held_calibration != frame_calibration;
   assign frame_full       = record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS)
@@ -154,18 +154,31 @@ module frame_assembler
   // Hold one record at the input, so that the FIFO flags drive no wide logic
 
   assign record_ready = !link_rst && !held_valid;
+  assign held_load    = record_valid && record_ready;
 
   always_ff @(posedge link_clk)
     if (link_rst)
       held_valid <= 1'b0;
-    else if (record_valid && record_ready)
+    else if (held_load)
       held_valid <= 1'b1;
     else if (record_take)
       held_valid <= 1'b0;
 
-  always_ff @(posedge link_clk)
-    if (record_valid && record_ready)
-      held_data <= record_data;
+  // Rotate the held record up by a word a cycle after each word is
+  // written, so that the word to write is one of the top two and needs no
+  // wide multiplexer, and the enable comes from a register. A rotation
+  // rather than a shift leaves Yosys no constant to turn into a reset. A
+  // load wins over a rotation still due from the record before.
+  logic rotate_due;
+
+  always_ff @(posedge link_clk) begin
+    rotate_due <= record_step;
+    if (held_load)
+      held_calibration <= record_data[RECORD_WORD_BITS-1];
+    if (held_load || rotate_due)
+      held_words <= held_valid ? {held_words[RECORD_WORD_BITS-34:0], held_words[RECORD_WORD_BITS-2 -: 32]} :
+                                 record_data[RECORD_WORD_BITS-2:0];
+  end
 
   // Write records word by word, then the header at the reserved place
   assign record_step  = !link_rst && !closing && held_valid &&
@@ -174,7 +187,7 @@ module frame_assembler
   always_comb begin
     buffer_write  = 1'b0;
     write_address = write_pointer[BUFFER_LOG2-1:0];
-    write_word    = held_data[RECORD_WORD_BITS-2 - 32*word_index -: 32];
+    write_word    = rotate_due ? held_words[RECORD_WORD_BITS-34 -: 32] : held_words[RECORD_WORD_BITS-2 -: 32];
     record_take  = 1'b0;
     if (closing) begin
       buffer_write  = 1'b1;

@@ -24,9 +24,9 @@ module link_accounting
   input  logic                   stage_block,
   input  logic                   fifo_write_open,
 
-  // Outbound FIFO reads and the outbound path, link_clk
-  input  logic                   fifo_read,
-  input  logic                   fifo_read_block,
+  // Outbound FIFO reads of the cycle before, and the outbound path, link_clk
+  input  logic                   fifo_taken,
+  input  logic                   fifo_taken_block,
   input  logic                   records_sent_valid,
   input  logic [1:0][7:0]        records_sent,
   input  logic                   drop_add_valid,
@@ -55,14 +55,12 @@ module link_accounting
   logic [1:0]      chain_near    = '0, chain_held    = '0;
   logic            proc_near     = 1'b0, proc_held   = 1'b0;
   logic [1:0]      merge_near    = '0, merge_held    = '0;
-  logic [1:0]      written_near  = '0, written_held  = '0;
+  logic [1:0]      written_near;
+  logic [1:0]      written_held  = '0;
   logic [1:0]      lost_near     = '0, lost_held     = '0;
-  logic [1:0]      fifo_write;
 
-  assign fifo_write[0] = stage_write && stage_taken && !stage_block;
-  assign fifo_write[1] = stage_write && stage_taken && stage_block;
-
-  // Count a stage write that the closing FIFO refused, from registered terms
+  // Count FIFO writes, and stage writes that the closing FIFO refused, from
+  // registered terms
   logic stage_write_near = 1'b0;
   logic stage_taken_near = 1'b0;
   logic stage_block_near = 1'b0;
@@ -76,6 +74,9 @@ module link_accounting
                       stage_block_near == 1'(b);
   end
 
+  assign written_near[0] = stage_write_near && stage_taken_near && !stage_block_near;
+  assign written_near[1] = stage_write_near && stage_taken_near && stage_block_near;
+
   always_ff @(posedge proc_clk) begin
     trigger_near <= count_trigger;
     pileup_near  <= count_pileup;
@@ -86,7 +87,6 @@ module link_accounting
     chain_near   <= chain_rst;
     proc_near    <= proc_rst;
     merge_near   <= merge_drop;
-    written_near <= fifo_write;
 
     trigger_held <= trigger_near;
     pileup_held  <= pileup_near;
@@ -196,31 +196,36 @@ module link_accounting
     for (int b = 0; b < 2; b++)
       written_next[b] = written_binary[b] + 1'b1;
 
+  // The writes are counted a cycle late, from registered terms, and the
+  // open flag passes two registers to stay beside them
+  logic write_open_near = 1'b0;
+
   always_ff @(posedge proc_clk) begin
-    write_open_held <= fifo_write_open;
+    write_open_near <= fifo_write_open;
+    write_open_held <= write_open_near;
     for (int b = 0; b < 2; b++)
-      if (fifo_write[b]) begin
+      if (written_near[b]) begin
         written_binary[b] <= written_next[b];
         written_gray[b]   <= written_next[b] ^ (written_next[b] >> 1);
       end
   end
 
-  // Cross in three stages, then one more, and decode into a fifth, so that
+  // Cross in three stages, then two more, and decode into a sixth, so that
   // the snapshot keeps its alignment with the link_clk inputs, which pass
-  // two registers here
-  logic [16:0] written_chain [4] = '{default: '0};
+  // three registers
+  logic [16:0] written_chain [5] = '{default: '0};
 
   always_ff @(posedge link_clk) begin
     written_chain[0] <= {write_open_held, written_gray};
-    for (int i = 1; i < 4; i++)
+    for (int i = 1; i < 5; i++)
       written_chain[i] <= written_chain[i-1];
   end
 
   always_ff @(posedge link_clk) begin
-    closed_seen <= !written_chain[3][16];
+    closed_seen <= !written_chain[4][16];
     for (int b = 0; b < 2; b++)
       for (int i = 0; i < 8; i++)
-        written[b][i] <= ^(written_chain[3][8*b +: 8] >> i);
+        written[b][i] <= ^(written_chain[4][8*b +: 8] >> i);
   end
 
   // A reset of either side empties the FIFO. Two snapshots in a row that
@@ -231,19 +236,34 @@ module link_accounting
 
   assign settled = closed_seen && closed_before;
 
-  // Take the link_clk inputs and a local copy of link_rst through one
-  // register, and form the net change of each tally in the next
+  // Take the link_clk inputs and a local copy of link_rst through two
+  // registers, and form the net change of each tally in the next. The FIFO
+  // reads arrive through a register of the link engine and pass one more
+  // here.
   logic [1:0]       entered_near = '0;
   logic [1:0][7:0]  sent_near    = '0;
   logic [1:0][31:0] drop_near    = '0;
   logic             link_near    = 1'b0;
+  logic             sent_early   = 1'b0;
+  logic [1:0][7:0]  sent_value   = '0;
+  logic             drop_early   = 1'b0;
+  logic [1:0][31:0] drop_value   = '0;
+  logic             link_early   = 1'b0;
 
   always_ff @(posedge link_clk) begin
-    link_near <= link_rst;
+    link_early <= link_rst;
+    sent_early <= records_sent_valid;
+    sent_value <= records_sent;
+    drop_early <= drop_add_valid;
+    drop_value <= drop_add;
+  end
+
+  always_ff @(posedge link_clk) begin
+    link_near <= link_early;
     for (int b = 0; b < 2; b++) begin
-      entered_near[b] <= fifo_read && fifo_read_block == 1'(b);
-      sent_near[b]    <= records_sent_valid ? records_sent[b] : 8'd0;
-      drop_near[b]    <= drop_add_valid ? drop_add[b] : 32'd0;
+      entered_near[b] <= fifo_taken && fifo_taken_block == 1'(b);
+      sent_near[b]    <= sent_early ? sent_value[b] : 8'd0;
+      drop_near[b]    <= drop_early ? drop_value[b] : 32'd0;
     end
   end
 

@@ -207,6 +207,17 @@ module link_engine
   // 64-byte field under the kind bit.
   localparam int BLOCK_BIT = CAL_RECORD_BITS - 8 * 12;
 
+  // Register each FIFO read with its block bit, which comes straight from
+  // the EBR read register. Both are cleared at power-up only, like the
+  // accounting.
+  logic fifo_taken       = 1'b0;
+  logic fifo_taken_block = 1'b0;
+
+  always_ff @(posedge link_clk) begin
+    fifo_taken       <= outbound_valid && outbound_ready;
+    fifo_taken_block <= outbound_data[BLOCK_BIT];
+  end
+
   logic [1:0][6:0][9:0] count_amount;
   logic [1:0][7:0]      records_add;
   logic [1:0][31:0]     output_add;
@@ -233,8 +244,8 @@ module link_engine
     .stage_taken        (&half_write_ready),
     .stage_block        (stage_data[BLOCK_BIT]),
     .fifo_write_open    (|half_write_open),
-    .fifo_read          (outbound_valid && outbound_ready),
-    .fifo_read_block    (outbound_data[BLOCK_BIT]),
+    .fifo_taken         (fifo_taken),
+    .fifo_taken_block   (fifo_taken_block),
     .records_sent_valid (records_sent_valid),
     .records_sent       (records_sent),
     .drop_add_valid     (drop_add_valid),

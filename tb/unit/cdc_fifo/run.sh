@@ -24,6 +24,11 @@ for ebr in 0 1; do
         "") echo "cdc_fifo: no summary line"; status=1 ;;
         *) status=1 ;;
       esac
+      # The FIFO's own assertions print an error line without a failed check
+      if grep -q '^ERROR' "$log"; then
+        echo "cdc_fifo: $(grep -c '^ERROR' "$log") assertion errors"
+        status=1
+      fi
     done
   done
 done
