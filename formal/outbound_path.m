@@ -61,8 +61,10 @@ var
   drop_count : RecordCount;
   tx_count : RecordCount;
 
-  -- link_clk: synchronized inputs
+  -- link_clk: synchronized inputs. The routing takes the pause level from
+  -- a copy of the MAC's, which follows it after any number of steps.
   pause_seen : boolean;
+  pause_route : boolean;
   loss_seen : boolean;
 
   -- link_clk: MAC and register response arbitration
@@ -174,6 +176,7 @@ begin
   tx_count := 0;
 
   pause_seen := false;
+  pause_route := false;
   loss_seen := false;
 
   mac := MAC_IDLE;
@@ -277,7 +280,7 @@ ruleset finish : 0..2; arrive : boolean do
 
     -- Route the frame in the decision stage
     if decide_valid then
-      to_ring := pause_seen | stored != 0;
+      to_ring := pause_route | stored != 0;
       if !to_ring then
         if bypass_length < BYPASS_DEPTH then
           to_bypass := true;
@@ -505,6 +508,13 @@ rule "pause reaches link_clk"
 ==>
 begin
   pause_seen := pause;
+end;
+
+rule "pause reaches the routing"
+  pause_route != pause_seen
+==>
+begin
+  pause_route := pause_seen;
 end;
 
 rule "reference loss reaches link_clk"

@@ -5,6 +5,7 @@ module link_arbiter (
 
   input  logic [47:0] dest_mac,
 
+  input  logic        record_offer,
   input  logic        record_valid,
   input  logic [7:0]  record_byte,
   input  logic        record_last,
@@ -16,6 +17,7 @@ module link_arbiter (
   output logic        response_ready,
   input  logic [47:0] response_destination,
 
+  input  logic        snapshot_offer,
   input  logic        snapshot_valid,
   input  logic [7:0]  snapshot_byte,
   input  logic        snapshot_last,
@@ -26,6 +28,7 @@ module link_arbiter (
   output logic        payload_last,
   input  logic        payload_ready,
   output logic [47:0] payload_destination,
+  output logic        frame_offer,
   input  logic        frame_start,
 
   output logic        record_start,
@@ -40,10 +43,10 @@ module link_arbiter (
   owner_t source;
   logic   response_last_sent;
 
-  // Choose from registered flags, then start only while the chosen stream
-  // still offers its frame. A record frame can be withdrawn before it
-  // starts, when a pause sends it to the ring or a reference loss empties
-  // the ring.
+  // Choose from registered flags and offer the chosen frame to the MAC from
+  // them. A source keeps a frame that it offered for the next cycle, so the
+  // pick alone shows that the frame is still there, and the start waits for
+  // no source.
   always_ff @(posedge link_clk)
     if (link_rst) begin
       pick               <= FREE;
@@ -51,11 +54,11 @@ module link_arbiter (
     end else begin
       // A waiting response wins at a frame boundary, but not twice in a row
       // while a record frame waits. Snapshots go last.
-      if (response_valid && !(response_last_sent && record_valid))
+      if (response_valid && !(response_last_sent && record_offer))
         pick <= RESPONSE_FRAME;
-      else if (record_valid)
+      else if (record_offer)
         pick <= RECORD_FRAME;
-      else if (snapshot_valid)
+      else if (snapshot_offer)
         pick <= SNAPSHOT_FRAME;
       else
         pick <= FREE;
@@ -63,35 +66,35 @@ module link_arbiter (
         response_last_sent <= pick == RESPONSE_FRAME;
     end
 
-  assign source = owner == FREE ? pick : owner;
+  assign source      = owner == FREE ? pick : owner;
+  assign frame_offer = owner == FREE && pick != FREE;
 
+  // The bytes follow the owner alone, and only the destination follows the
+  // pick before the start, for the MAC's header
   always_comb begin
-    case (source)
+    case (owner)
       RESPONSE_FRAME: begin
-        payload_valid       = response_valid;
-        payload_byte        = response_byte;
-        payload_last        = response_last;
-        payload_destination = response_destination;
+        payload_valid = response_valid;
+        payload_byte  = response_byte;
+        payload_last  = response_last;
       end
       SNAPSHOT_FRAME: begin
-        payload_valid       = snapshot_valid;
-        payload_byte        = snapshot_byte;
-        payload_last        = snapshot_last;
-        payload_destination = dest_mac;
+        payload_valid = snapshot_valid;
+        payload_byte  = snapshot_byte;
+        payload_last  = snapshot_last;
       end
       RECORD_FRAME: begin
-        payload_valid       = record_valid;
-        payload_byte        = record_byte;
-        payload_last        = record_last;
-        payload_destination = dest_mac;
+        payload_valid = record_valid;
+        payload_byte  = record_byte;
+        payload_last  = record_last;
       end
       default: begin
-        payload_valid       = 1'b0;
-        payload_byte        = record_byte;
-        payload_last        = record_last;
-        payload_destination = dest_mac;
+        payload_valid = 1'b0;
+        payload_byte  = record_byte;
+        payload_last  = record_last;
       end
     endcase
+    payload_destination = source == RESPONSE_FRAME ? response_destination : dest_mac;
   end
 
   assign response_ready = owner == RESPONSE_FRAME && payload_ready;

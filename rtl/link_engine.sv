@@ -366,6 +366,7 @@ module link_engine
   logic        payload_last;
   logic        payload_ready;
   logic [47:0] payload_destination;
+  logic        frame_offer;
   logic        frame_start;
   logic        record_frame_sent;
   logic        link_paused;
@@ -373,11 +374,13 @@ module link_engine
   // Outbound stage: straight to the MAC, or through the record ring while
   // the link is paused or the ring holds frames. Snapshots always go
   // through their own ring.
+  logic        record_offer_out;
   logic        record_valid_out;
   logic [7:0]  record_byte_out;
   logic        record_last_out;
   logic        record_ready_out;
   logic        record_start;
+  logic        snapshot_out_offer;
   logic        snapshot_out_valid;
   logic [7:0]  snapshot_out_byte;
   logic        snapshot_out_last;
@@ -405,11 +408,13 @@ module link_engine
     .snapshot_ready     (snapshot_ready),
     .paused             (link_paused),
     .ring_frame_limit   (24'(RING_FRAME_LIMIT)),
+    .record_offer       (record_offer_out),
     .record_valid       (record_valid_out),
     .record_byte        (record_byte_out),
     .record_last        (record_last_out),
     .record_ready       (record_ready_out),
     .record_start       (record_start),
+    .snapshot_out_offer (snapshot_out_offer),
     .snapshot_out_valid (snapshot_out_valid),
     .snapshot_out_byte  (snapshot_out_byte),
     .snapshot_out_last  (snapshot_out_last),
@@ -443,6 +448,7 @@ module link_engine
     .link_clk             (link_clk),
     .link_rst             (link_rst),
     .dest_mac             (dest_mac),
+    .record_offer         (record_offer_out),
     .record_valid         (record_valid_out),
     .record_byte          (record_byte_out),
     .record_last          (record_last_out),
@@ -452,6 +458,7 @@ module link_engine
     .response_last        (response_last),
     .response_ready       (response_ready),
     .response_destination (response_destination),
+    .snapshot_offer       (snapshot_out_offer),
     .snapshot_valid       (snapshot_out_valid),
     .snapshot_byte        (snapshot_out_byte),
     .snapshot_last        (snapshot_out_last),
@@ -461,6 +468,7 @@ module link_engine
     .payload_last         (payload_last),
     .payload_ready        (payload_ready),
     .payload_destination  (payload_destination),
+    .frame_offer          (frame_offer),
     .frame_start          (frame_start),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
@@ -476,6 +484,7 @@ module link_engine
     .payload_last        (payload_last),
     .payload_ready       (payload_ready),
     .payload_destination (payload_destination),
+    .frame_offer         (frame_offer),
     .frame_start         (frame_start),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),

@@ -12,6 +12,7 @@ module mac_tx
   input  logic        payload_last,
   output logic        payload_ready,
   input  logic [47:0] payload_destination,
+  input  logic        frame_offer,
   output logic        frame_start,
 
   input  logic        pause_load,
@@ -59,9 +60,58 @@ module mac_tx
     .crc_out (crc_next)
   );
 
-  // Start a frame only between frames and while not paused
-  assign frame_start   = state == IDLE && payload_valid && !paused;
-  assign payload_ready = state == PAYLOAD_SEND;
+  // Start an offered frame only between frames and while not paused
+  assign frame_start = state == IDLE && frame_offer && !paused;
+
+  // Take the payload into a queue of four bytes from the start of the frame
+  // until its last byte, so that the ready flag and the byte leave
+  // registers here and the source has four bytes of slack. The room is
+  // judged for the next cycle.
+  localparam int PAYLOAD_QUEUE = 4;
+
+  logic [7:0] queue_byte [PAYLOAD_QUEUE];
+  logic       queue_last [PAYLOAD_QUEUE];
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic [2:0] queue_next;
+  logic       queue_valid;
+  logic       accepting;
+  logic       room;
+  logic       push;
+  logic       pop;
+
+  assign payload_ready = accepting && room;
+  assign push          = payload_valid && payload_ready;
+  assign queue_valid   = queue_count != 0;
+  assign pop           = state == PAYLOAD_SEND && queue_valid;
+  assign queue_next    = queue_count + 3'(push) - 3'(pop);
+
+  always_ff @(posedge link_clk)
+    if (link_rst) begin
+      accepting   <= 1'b0;
+      room        <= 1'b0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (frame_start)
+        accepting <= 1'b1;
+      else if (push && payload_last)
+        accepting <= 1'b0;
+      room        <= queue_next < 3'(PAYLOAD_QUEUE);
+      queue_count <= queue_next;
+      if (push)
+        queue_tail <= queue_tail + 1'b1;
+      if (pop)
+        queue_head <= queue_head + 1'b1;
+    end
+
+  always_ff @(posedge link_clk)
+    if (push) begin
+      queue_byte[queue_tail] <= payload_byte;
+      queue_last[queue_tail] <= payload_last;
+    end
 
   // Choose the next byte. The FCS bytes come from the CRC a stage later.
   always_comb begin
@@ -77,10 +127,10 @@ module mac_tx
         crc_take = 1'b1;
       end
       PAYLOAD_SEND: begin
-        // Send an error byte if the source falls behind, so the frame is discarded
-        byte_out  = payload_valid ? payload_byte : 8'h00;
-        error_out = !payload_valid;
-        crc_take  = payload_valid;
+        // Send an error byte if the queue runs dry, so the frame is discarded
+        byte_out  = queue_valid ? queue_byte[queue_head] : 8'h00;
+        error_out = !queue_valid;
+        crc_take  = queue_valid;
       end
       PAD_SEND:      crc_take = 1'b1;
       FCS_SEND:      ;
@@ -159,12 +209,12 @@ module mac_tx
           end
         end
         PAYLOAD_SEND:
-          if (payload_valid) begin
+          if (queue_valid) begin
             if (pad_left != 0) begin
               pad_left <= pad_left - 1'b1;
               pad_more <= pad_left > 2;
             end
-            if (payload_last)
+            if (queue_last[queue_head])
               state <= pad_more ? PAD_SEND : FCS_SEND;
             step <= '0;
           end

@@ -25,6 +25,7 @@ module outbound_ring #(
   input  logic [23:0]     ring_frame_limit,
 
   // Record frames towards the arbiter, with the running count in bytes 4-7
+  output logic            record_offer,
   output logic            record_valid,
   output logic [7:0]      record_byte,
   output logic            record_last,
@@ -32,6 +33,7 @@ module outbound_ring #(
   input  logic            record_start,
 
   // Snapshot frames towards the arbiter
+  output logic            snapshot_out_offer,
   output logic            snapshot_out_valid,
   output logic [7:0]      snapshot_out_byte,
   output logic            snapshot_out_last,
@@ -117,16 +119,29 @@ module outbound_ring #(
   // ref_clk reset always causes, and comes back once both have reopened.
   logic ring_up;
   logic flush;
+  logic flush_coming;
 
   // Flush in the cycle after a port is seen closed, from a register, so
   // that the flush drives no logic straight from the FIFO states. In the
   // cycle between, a closed port takes no command and delivers no
   // completion.
+  assign flush_coming = ring_up && !flush && (!command_open || !done_open);
+
   always_ff @(posedge link_clk)
     if (link_rst)
       flush <= 1'b0;
     else
-      flush <= ring_up && !flush && (!command_open || !done_open);
+      flush <= flush_coming;
+
+  // Route by a copy of the pause level registered here, one cycle after the
+  // MAC's own
+  logic paused_seen;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      paused_seen <= 1'b0;
+    else
+      paused_seen <= paused;
 
   // Record ring pointers and counts
   word_t             write_pointer;
@@ -201,9 +216,23 @@ module outbound_ring #(
 
   assign command_free = !command_valid;
 
-  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
+  // The arbiter starts a frame one cycle after it saw the offer, so an
+  // offered frame is kept for that cycle: a bypass frame does not go to the
+  // ring, and a slot is offered only when no flush follows.
+  logic bypass_offered;
+  logic slot_offered;
+
+  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused_seen && stored_zero &&
                             out_state == OUT_IDLE;
-  assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
+  assign slot_offered     = slot_state[send_slot] == SLOT_READY && !flush && !flush_coming;
+  assign to_ring          = intake == IN_IDLE && frame_valid && (paused_seen || !stored_zero) &&
+                            !bypass_offered;
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      bypass_offered <= 1'b0;
+    else
+      bypass_offered <= bypass_candidate;
   assign port_idle        = port == PORT_FREE && !flush && command_free;
 
   // The command register goes to the snapshot ring only in every other
@@ -421,7 +450,7 @@ module outbound_ring #(
   logic [7:0] source_byte;
 
   assign take_slot   = record_start && out_state == OUT_IDLE && slot_state[send_slot] == SLOT_READY && !flush;
-  assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_candidate;
+  assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_offered;
 
   always_comb begin
     case (out_state)
@@ -436,7 +465,7 @@ module outbound_ring #(
         record_last  = reader_last;
       end
       default: begin
-        record_valid = bypass_candidate || (slot_state[send_slot] == SLOT_READY && !flush);
+        record_valid = 1'b0;
         source_byte  = frame_byte;
         record_last  = 1'b0;
       end
@@ -451,6 +480,9 @@ module outbound_ring #(
     endcase
   end
 
+  // Offer a frame apart from the bytes of the frame in progress, so that the
+  // offer drives only the arbiter's pick
+  assign record_offer = out_state == OUT_IDLE && (bypass_candidate || slot_offered);
   assign out_take     = out_state != OUT_IDLE && record_valid && record_ready;
 
   // Parse the frames towards the MAC a cycle behind the bytes. The record
@@ -506,8 +538,9 @@ module outbound_ring #(
     .out_ready      (snapshot_out_ready)
   );
 
-  assign snapshot_out_valid = snapshot_out_busy ? snapshot_out_valid_reader :
-                              snapshot_slot_state == SLOT_READY && !flush;
+  assign snapshot_out_offer = !snapshot_out_busy && snapshot_slot_state == SLOT_READY && !flush &&
+                              !flush_coming;
+  assign snapshot_out_valid = snapshot_out_busy && snapshot_out_valid_reader;
 
   // Drops, reported through a pipeline. A frame dropped at the intake is
   // registered with its records. The records stored at a flush are those

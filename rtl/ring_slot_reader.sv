@@ -37,6 +37,19 @@ module ring_slot_reader #(
   logic        take;
   logic        pop;
 
+  // Take the start and its frame into registers first, so that the start
+  // decision of the arbiter drives no more than these. The frame begins a
+  // cycle later, long before the MAC needs its first payload byte.
+  logic                    starting;
+  logic [ADDRESS_BITS-1:0] start_base;
+  logic [10:0]             start_bytes;
+
+  always_ff @(posedge link_clk) begin
+    starting    <= start && !link_rst;
+    start_base  <= base;
+    start_bytes <= bytes;
+  end
+
   assign issue = busy && words_left != 0 && queue_count + fetch_valid + word_valid <= 3;
   assign take  = out_valid && out_ready;
   assign pop   = take && (byte_index == 2'd3 || at_last);
@@ -63,34 +76,34 @@ module ring_slot_reader #(
       fetch_valid <= issue;
       word_valid  <= fetch_valid;
 
-      if (start) begin
+      // The queue is empty between frames, because a frame fetches exactly
+      // its own words, so a start loads only the frame
+      if (starting) begin
         busy           <= 1'b1;
-        bytes_left     <= bytes;
-        at_last        <= bytes == 11'd1;
-        words_left     <= 9'((bytes + 11'd3) >> 2);
-        memory_address <= base;
-        queue_head     <= '0;
-        queue_tail     <= '0;
-        queue_count    <= '0;
-        byte_index     <= '0;
+        bytes_left     <= start_bytes;
+        at_last        <= start_bytes == 11'd1;
+        words_left     <= 9'((start_bytes + 11'd3) >> 2);
+        memory_address <= start_base;
       end else begin
         if (issue) begin
           words_left     <= words_left - 1'b1;
           memory_address <= memory_address + 1'b1;
         end
-        if (word_valid)
-          queue_tail <= queue_tail + 1'b1;
-        if (pop)
-          queue_head <= queue_head + 1'b1;
-        queue_count <= queue_count + 3'(word_valid) - 3'(pop);
         if (take) begin
-          byte_index <= pop ? 2'd0 : byte_index + 1'b1;
           bytes_left <= bytes_left - 1'b1;
           at_last    <= bytes_left == 11'd2;
           if (at_last)
             busy <= 1'b0;
         end
       end
+
+      if (word_valid)
+        queue_tail <= queue_tail + 1'b1;
+      if (pop)
+        queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + 3'(word_valid) - 3'(pop);
+      if (take)
+        byte_index <= pop ? 2'd0 : byte_index + 1'b1;
     end
 
   always_ff @(posedge link_clk) begin

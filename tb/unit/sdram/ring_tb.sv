@@ -58,11 +58,13 @@ module ring_tb;
   logic            paused;
   logic [23:0]     ring_frame_limit = 24'hFFFFFF;
 
+  logic            record_offer;
   logic            record_valid;
   logic [7:0]      record_byte;
   logic            record_last;
   logic            record_ready;
   logic            record_start;
+  logic            snapshot_out_offer;
   logic            snapshot_out_valid;
   logic [7:0]      snapshot_out_byte;
   logic            snapshot_out_last;
@@ -113,11 +115,13 @@ module ring_tb;
     .snapshot_ready     (snapshot_ready),
     .paused             (paused),
     .ring_frame_limit   (ring_frame_limit),
+    .record_offer       (record_offer),
     .record_valid       (record_valid),
     .record_byte        (record_byte),
     .record_last        (record_last),
     .record_ready       (record_ready),
     .record_start       (record_start),
+    .snapshot_out_offer (snapshot_out_offer),
     .snapshot_out_valid (snapshot_out_valid),
     .snapshot_out_byte  (snapshot_out_byte),
     .snapshot_out_last  (snapshot_out_last),
@@ -195,6 +199,7 @@ module ring_tb;
   logic        payload_last;
   logic        payload_ready;
   logic [47:0] payload_destination;
+  logic        frame_offer;
   logic        frame_start;
   logic        record_frame_sent;
   logic        pause_load   = 1'b0;
@@ -206,6 +211,7 @@ module ring_tb;
     .link_clk             (link_clk),
     .link_rst             (link_rst),
     .dest_mac             (48'hFFFF_FFFF_FFFF),
+    .record_offer         (record_offer),
     .record_valid         (record_valid),
     .record_byte          (record_byte),
     .record_last          (record_last),
@@ -215,6 +221,7 @@ module ring_tb;
     .response_last        (response_last),
     .response_ready       (response_ready),
     .response_destination (48'h0200_0000_00FE),
+    .snapshot_offer       (snapshot_out_offer),
     .snapshot_valid       (snapshot_out_valid),
     .snapshot_byte        (snapshot_out_byte),
     .snapshot_last        (snapshot_out_last),
@@ -224,6 +231,7 @@ module ring_tb;
     .payload_last         (payload_last),
     .payload_ready        (payload_ready),
     .payload_destination  (payload_destination),
+    .frame_offer          (frame_offer),
     .frame_start          (frame_start),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
@@ -239,6 +247,7 @@ module ring_tb;
     .payload_last        (payload_last),
     .payload_ready       (payload_ready),
     .payload_destination (payload_destination),
+    .frame_offer         (frame_offer),
     .frame_start         (frame_start),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),

@@ -55,6 +55,7 @@ module frames_tb;
     .payload_last        (frame_last),
     .payload_ready       (frame_ready),
     .payload_destination (dest_mac),
+    .frame_offer         (frame_valid),
     .frame_start         (),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),
