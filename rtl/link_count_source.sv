@@ -43,17 +43,29 @@ module link_count_source #(
     amount_less <= 32'(amount) - 32'd1;
     plus_empty  <= 32'd0 - 32'(amount);
     less_empty  <= 32'd1 - 32'(amount);
-    absent_held <= dest_absent;
   end
 
-  assign step         = !absent_held && holding;
-  assign source_next  = source_count + 1'b1;
-  assign backlog_plus = backlog + 32'(amount_held);
-  assign backlog_less = backlog + amount_less;
+  // Give every source its own copy of the absent flag. Yosys would merge
+  // the copies of all sources into one register, whose net then spans them.
+  (* keep *)
+  always_ff @(posedge source_clk)
+    absent_held <= dest_absent;
+
+  // Keep both compares whole, so that the step selects between them in the
+  // last LUT and does not run through the compare trees
+  (* keep *) logic left_after_less;
+  (* keep *) logic left_after_plus;
+
+  assign step            = !absent_held && holding;
+  assign source_next     = source_count + 1'b1;
+  assign backlog_plus    = backlog + 32'(amount_held);
+  assign backlog_less    = backlog + amount_less;
+  assign left_after_less = backlog != less_empty;
+  assign left_after_plus = backlog != plus_empty;
 
   always_ff @(posedge source_clk) begin
     backlog <= step ? backlog_less : backlog_plus;
-    holding <= step ? backlog != less_empty : backlog != plus_empty;
+    holding <= step ? left_after_less : left_after_plus;
     if (step) begin
       source_count <= source_next;
       source_gray  <= source_next ^ (source_next >> 1);

@@ -121,17 +121,30 @@ module link_counters #(
   // Link amounts wait in a register until their slot is visited
   logic [3:0][31:0] pending = '0;
   logic [3:0][31:0] pending_add;
-  logic [3:0]       pending_take;
+  logic [3:0]       pending_take = '0;
+  logic             clearing_next;
+  logic [4:0]       service_next;
 
   assign pending_add = {output_add[1], output_add[0], 32'(records_add[1]), 32'(records_add[0])};
 
-  always_comb
-    for (int k = 0; k < 4; k++)
-      pending_take[k] = !clearing && service == 5'(16 + k);
+  // Decide from the next visit a cycle ahead, so that the adders see a
+  // register
+  assign clearing_next = clearing && clear_index != 5'(WORDS - 1);
+  assign service_next  = clearing ? service : service == 5'(SLOTS - 1) ? '0 : service + 1'b1;
 
   always_ff @(posedge link_clk)
     for (int k = 0; k < 4; k++)
-      pending[k] <= (pending_take[k] ? 32'd0 : pending[k]) + pending_add[k];
+      pending_take[k] <= !clearing_next && service_next == 5'(16 + k);
+
+  // Take the amounts into a register here first, because the accounting
+  // that sends them is placed apart
+  logic [3:0][31:0] pending_in = '0;
+
+  always_ff @(posedge link_clk) begin
+    pending_in <= pending_add;
+    for (int k = 0; k < 4; k++)
+      pending[k] <= (pending_take[k] ? 32'd0 : pending[k]) + pending_in[k];
+  end
 
   // Visits run through five stages: a group of four slots, one slot, the
   // step since its last visit, the counter word read, and the write back
@@ -253,7 +266,7 @@ module link_counters #(
       if (clear_index == 5'(WORDS - 1))
         clearing <= 1'b0;
     end else begin
-      service <= service == 5'(SLOTS - 1) ? '0 : service + 1'b1;
+      service <= service_next;
     end
 
   // Remember a receive-side reset until its slot is next visited

@@ -292,9 +292,11 @@ module mac_rx
     read_gray_seen <= read_gray_meta;
   end
 
-  always_comb
+  // Convert in a register of its own. The read pointer only moves on, so
+  // the room is judged a cycle more on the safe side.
+  always_ff @(posedge rx_clk)
     for (int i = 0; i <= RING_LOG2; i++)
-      read_pointer_seen[i] = ^(read_gray_seen >> i);
+      read_pointer_seen[i] <= ^(read_gray_seen >> i);
 
   // Frame descriptors: source address and payload length
   cdc_fifo #(.WIDTH(59), .DEPTH_LOG2(2)) descriptors (

@@ -152,9 +152,12 @@ module merge
     else
       head_valid <= (head_valid & ~{release_b, release_a}) | head_load;
 
+  // Load an empty head in every cycle, so that its enable comes from a
+  // register and not from the handshake. An empty head takes part in no
+  // decision.
   always_ff @(posedge proc_clk)
     for (int b = 0; b < 2; b++)
-      if (head_load[b]) begin
+      if (!head_valid[b]) begin
         head_data[b] <= record_data[b];
         head_time[b] <= record_time[b];
       end

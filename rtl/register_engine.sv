@@ -671,7 +671,7 @@ module register_engine (
     end
 
   // Send the header from registers and the results from the buffer
-  localparam int OUT_DEPTH = 3;
+  localparam int OUT_DEPTH = 4;
 
   logic [10:0] send_position;
   logic [10:0] send_left;
@@ -688,7 +688,8 @@ module register_engine (
   logic [7:0]  result_read;
   logic [7:0]  result_held;
   logic [2:0]  out_count;
-  logic [1:0]  out_slot;
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
   logic [7:0]  out_byte [OUT_DEPTH];
   logic        out_last [OUT_DEPTH];
 
@@ -709,13 +710,12 @@ module register_engine (
       default: header_byte = 8'd0;
     endcase
 
-  // Keep the bytes in flight within the output queue, so that the stream
-  // never pauses inside a frame
+  // Keep the bytes in flight within the output queue, counted without the
+  // pop of this cycle, so that the fetch does not wait for the MAC. A queue
+  // of four then still never runs dry inside a frame.
   assign send_pop   = response_valid && response_ready;
   assign send_fetch = send_armed && send_left != 11'd0 &&
-                      out_count + 3'(pipe_valid[0]) + 3'(pipe_valid[1]) - 3'(send_pop) <
-                      3'(OUT_DEPTH);
-  assign out_slot   = 2'(out_count - 3'(send_pop));
+                      out_count + 3'(pipe_valid[0]) + 3'(pipe_valid[1]) < 3'(OUT_DEPTH);
 
   // Register the buffer output once more, because its clock-to-out takes most of a cycle
   always_ff @(posedge link_clk) begin
@@ -729,6 +729,8 @@ module register_engine (
       send_position <= '0;
       pipe_valid    <= '0;
       out_count     <= '0;
+      out_head      <= '0;
+      out_tail      <= '0;
     end else begin
       // Arm a cycle after sending rises, once send_total holds its new value
       if (!sending) begin
@@ -756,18 +758,19 @@ module register_engine (
 
       out_count <= out_count + 3'(pipe_valid[1]) - 3'(send_pop);
       if (send_pop)
-        for (int k = 0; k < OUT_DEPTH - 1; k++) begin
-          out_byte[k] <= out_byte[k + 1];
-          out_last[k] <= out_last[k + 1];
-        end
-      if (pipe_valid[1]) begin
-        out_byte[out_slot] <= pipe_header[1] ? pipe_byte[1] : result_held;
-        out_last[out_slot] <= pipe_last[1];
-      end
+        out_head <= out_head + 1'b1;
+      if (pipe_valid[1])
+        out_tail <= out_tail + 1'b1;
+    end
+
+  always_ff @(posedge link_clk)
+    if (pipe_valid[1]) begin
+      out_byte[out_tail] <= pipe_header[1] ? pipe_byte[1] : result_held;
+      out_last[out_tail] <= pipe_last[1];
     end
 
   assign response_valid = out_count != 3'd0 && !link_rst;
-  assign response_byte  = out_byte[0];
-  assign response_last  = out_last[0];
+  assign response_byte  = out_byte[out_head];
+  assign response_last  = out_last[out_head];
 
 endmodule

@@ -29,11 +29,24 @@ module ring_registers (
     if (snapshot_sent)
       snapshot_frames <= snapshot_frames + 1'b1;
 
+  // Decode the address a cycle ahead. It is held from before the request
+  // reaches the decoder, two cycles before it reaches this slave, until
+  // done.
+  logic names_frames;
+  logic names_peak;
+  logic names_snapshots;
+
+  always_ff @(posedge link_clk) begin
+    names_frames    <= address == RING_FRAMES;
+    names_peak      <= address == RING_PEAK;
+    names_snapshots <= address == SNAPSHOT_FRAMES;
+  end
+
   // A read of RING_PEAK starts the next peak from the present count
   always_ff @(posedge link_clk)
     if (link_rst)
       peak <= '0;
-    else if (request && !write && address == RING_PEAK)
+    else if (request && !write && names_peak)
       peak <= ring_frames;
     else if (ring_frames > peak)
       peak <= ring_frames;
@@ -45,14 +58,10 @@ module ring_registers (
       status <= STATUS_DONE;
     end else begin
       done   <= request;
-      rdata  <= '0;
-      status <= write ? STATUS_BAD : STATUS_DONE;
-      case (address)
-        RING_FRAMES:     rdata <= 32'(ring_frames);
-        RING_PEAK:       rdata <= 32'(ring_frames > peak ? ring_frames : peak);
-        SNAPSHOT_FRAMES: rdata <= snapshot_frames;
-        default:         status <= STATUS_BAD;
-      endcase
+      status <= write || !(names_frames || names_peak || names_snapshots) ? STATUS_BAD : STATUS_DONE;
+      rdata  <= ({32{names_frames}} & 32'(ring_frames)) |
+                ({32{names_peak}} & 32'(ring_frames > peak ? ring_frames : peak)) |
+                ({32{names_snapshots}} & snapshot_frames);
     end
 
 endmodule
