@@ -22,6 +22,14 @@ module frame_assembler
   output logic                   buffer_full
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int BUFFER_WORDS  = 2 ** BUFFER_LOG2;
   localparam int HEADER_WORDS  = 3;
   localparam int RECORD_WORDS  = RECORD_BITS / 32;
@@ -49,7 +57,7 @@ module frame_assembler
 
   // Write a cycle late, to keep the address path short
   always_ff @(posedge link_clk) begin
-    stored_write   <= buffer_write && !link_rst;
+    stored_write   <= buffer_write && !local_rst;
     stored_address <= write_address;
     stored_word    <= write_word;
   end
@@ -114,7 +122,7 @@ module frame_assembler
   assign buffer_used = write_pointer - read_pointer;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       used_late      <= '0;
       fits_open      <= 1'b0;
       fits_new       <= 1'b0;
@@ -143,7 +151,7 @@ module frame_assembler
   // Closing then starts FLUSH_TIME cycles after the take, because the
   // restart, the comparison and the close decision each take a cycle.
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       flush_limit   <= '0;
       timer_expired <= 1'b0;
     end else begin
@@ -153,11 +161,11 @@ module frame_assembler
 
   // Hold one record at the input, so that the FIFO flags drive no wide logic
 
-  assign record_ready = !link_rst && !held_valid;
+  assign record_ready = !local_rst && !held_valid;
   assign held_load    = record_valid && record_ready;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       held_valid <= 1'b0;
     else if (held_load)
       held_valid <= 1'b1;
@@ -181,7 +189,7 @@ module frame_assembler
   end
 
   // Write records word by word, then the header at the reserved place
-  assign record_step  = !link_rst && !closing && held_valid &&
+  assign record_step  = !local_rst && !closing && held_valid &&
                         (word_index != 0 || (!flush_due && record_fits));
 
   always_comb begin
@@ -207,7 +215,7 @@ module frame_assembler
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       write_pointer <= '0;
       frame_start   <= '0;
       committed     <= '0;
@@ -294,7 +302,7 @@ module frame_assembler
   assign read_last    = read_state == READ_BODY && body_left == 1;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       read_state   <= READ_IDLE;
       read_pointer <= '0;
       header_index <= '0;
@@ -358,7 +366,7 @@ module frame_assembler
   assign queue_pop   = out_take && byte_index == 2'd3;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;

@@ -36,6 +36,14 @@ module link_arbiter (
   output logic        record_frame_sent
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   typedef enum logic [1:0] {FREE, RECORD_FRAME, RESPONSE_FRAME, SNAPSHOT_FRAME} owner_t;
 
   owner_t owner;
@@ -48,7 +56,7 @@ module link_arbiter (
   // pick alone shows that the frame is still there, and the start waits for
   // no source.
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       pick               <= FREE;
       response_last_sent <= 1'b0;
     end else begin
@@ -104,7 +112,7 @@ module link_arbiter (
   assign snapshot_start = owner == FREE && frame_start && pick == SNAPSHOT_FRAME;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       owner <= FREE;
     else if (owner == FREE && frame_start)
       owner <= pick;
@@ -112,7 +120,7 @@ module link_arbiter (
       owner <= FREE;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       record_frame_sent <= 1'b0;
     else
       record_frame_sent <= owner == RECORD_FRAME && payload_valid && payload_ready && payload_last;

@@ -26,6 +26,15 @@ module mac_rx
   output logic [2:0]      rx_counts_valid
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. The link_clk logic below acts on it a cycle after
+  // link_rst, and only the crossings take link_rst itself.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int RING_BYTES  = 2 ** RING_LOG2;
   localparam int FRAME_MIN   = 64;
   localparam int FRAME_MAX   = 1518;
@@ -54,7 +63,7 @@ module mac_rx
   );
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       rx_restarting <= 1'b0;
     else if (rx_rst_seen)
       rx_restarting <= 1'b1;
@@ -364,7 +373,7 @@ module mac_rx
   assign read_pointer_next = read_pointer + 1'b1;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       reading        <= 1'b0;
       bytes_left     <= '0;
       request_source <= '0;

@@ -24,6 +24,15 @@ module mac_tx
   output logic        tx_er
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. All but the output stage act on it a cycle after
+  // link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int PREAMBLE_BYTES = 7;
   localparam int HEADER_BYTES   = 14;
   localparam int PAYLOAD_MIN    = 46;
@@ -88,7 +97,7 @@ module mac_tx
   assign queue_next    = queue_count + 3'(push) - 3'(pop);
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       accepting   <= 1'b0;
       room        <= 1'b0;
       queue_head  <= '0;
@@ -139,7 +148,7 @@ module mac_tx
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       stage_byte   <= '0;
       stage_enable <= 1'b0;
       stage_error  <= 1'b0;
@@ -155,7 +164,8 @@ module mac_tx
       stage_start  <= state == SFD_SEND;
     end
 
-  // Output stage and CRC
+  // Output stage and CRC. They take link_rst itself, so that tx_en falls
+  // from the first edge of the reset.
   always_ff @(posedge link_clk)
     if (link_rst) begin
       crc   <= '1;
@@ -175,7 +185,7 @@ module mac_tx
     end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       state    <= IDLE;
       step     <= '0;
       pad_left <= '0;
@@ -242,7 +252,7 @@ module mac_tx
 
   // Pause timer, loaded on every PAUSE and counted down between frames
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       pause_count <= '0;
       paused      <= 1'b0;
     end else if (pause_load) begin

@@ -73,6 +73,14 @@ module outbound_ring #(
   input  logic [31:0]     snapshot_slot_data
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam logic [1:0] KIND_START = 2'd0;
   localparam logic [1:0] KIND_DATA  = 2'd1;
   localparam logic [1:0] KIND_DESC  = 2'd2;
@@ -128,7 +136,7 @@ module outbound_ring #(
   assign flush_coming = ring_up && !flush && (!command_open || !done_open);
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       flush <= 1'b0;
     else
       flush <= flush_coming;
@@ -138,7 +146,7 @@ module outbound_ring #(
   logic paused_seen;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       paused_seen <= 1'b0;
     else
       paused_seen <= paused;
@@ -229,7 +237,7 @@ module outbound_ring #(
                             !bypass_offered;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       bypass_offered <= 1'b0;
     else
       bypass_offered <= bypass_candidate;
@@ -256,7 +264,7 @@ module outbound_ring #(
                         (ring_up && unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE);
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       snapshot_phase <= 1'b0;
       record_quiet   <= 1'b0;
     end else begin
@@ -304,7 +312,7 @@ module outbound_ring #(
   /* verilator lint_off PINCONNECTEMPTY */
   outbound_parse intake_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (record_take),
     .data           (frame_byte),
     .last           (frame_last),
@@ -317,7 +325,7 @@ module outbound_ring #(
 
   outbound_parse snapshot_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (snapshot_take),
     .data           (snapshot_byte),
     .last           (snapshot_last),
@@ -330,7 +338,7 @@ module outbound_ring #(
 
   outbound_parse out_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (parse_take),
     .data           (parse_byte),
     .last           (parse_last),
@@ -391,7 +399,7 @@ module outbound_ring #(
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst || flush)
+    if (local_rst || flush)
       command_valid <= 1'b0;
     else if (command_load)
       command_valid <= 1'b1;
@@ -417,7 +425,7 @@ module outbound_ring #(
   // Take every completion into a register first, away from the FIFO memory,
   // with the span of its frame
   always_ff @(posedge link_clk) begin
-    done_held <= done_valid && !link_rst;
+    done_held <= done_valid && !local_rst;
     done_word <= done_data;
     done_span <= span_words(done_data[26:16]);
     done_back <= done_data[33] ? span_back(done_data[26:16], SNAPSHOT_RING_WORDS) :
@@ -490,13 +498,13 @@ module outbound_ring #(
   // the last byte, so they are final when the frame ends. The position of
   // the running count is counted here without the parser.
   always_ff @(posedge link_clk) begin
-    parse_take <= out_take && !link_rst;
+    parse_take <= out_take && !local_rst;
     parse_byte <= source_byte;
     parse_last <= record_last;
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       out_header <= '0;
     else if (out_take)
       out_header <= record_last ? 4'd0 : out_header[3] ? out_header : out_header + 1'b1;
@@ -504,7 +512,7 @@ module outbound_ring #(
 
   ring_slot_reader #(.ADDRESS_BITS(10)) record_reader (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .start          (reader_start),
     .base           ({send_slot, 9'd0}),
     .bytes          (slot_descriptor[send_slot][26:16]),
@@ -525,7 +533,7 @@ module outbound_ring #(
 
   ring_slot_reader #(.ADDRESS_BITS(9)) snapshot_reader (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .start          (snapshot_take_slot),
     .base           (9'd0),
     .bytes          (snapshot_bytes),
@@ -560,12 +568,12 @@ module outbound_ring #(
   assign record_frame_done = record_take && frame_last;
 
   always_ff @(posedge link_clk) begin
-    intake_dropped         <= !link_rst && ((intake == IN_DROP && record_frame_done) || cut_record_closed);
+    intake_dropped         <= !local_rst && ((intake == IN_DROP && record_frame_done) || cut_record_closed);
     intake_dropped_records <= intake_records;
-    flush_seen             <= !link_rst && flush;
+    flush_seen             <= !local_rst && flush;
     flush_written          <= records_written;
     flush_taken            <= records_taken;
-    flush_due              <= !link_rst && flush_seen;
+    flush_due              <= !local_rst && flush_seen;
     for (int b = 0; b < 2; b++)
       flush_records[b] <= flush_written[b] - flush_taken[b];
   end
@@ -579,7 +587,7 @@ module outbound_ring #(
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       drop_add_valid     <= 1'b0;
       drop_add           <= '0;
       records_sent_valid <= 1'b0;
@@ -634,7 +642,7 @@ module outbound_ring #(
   assign snapshot_read_fire = issue_snapshot_read;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       stored_up            <= 1'b0;
       stored_down          <= 1'b0;
       unread_up            <= 1'b0;
@@ -657,7 +665,7 @@ module outbound_ring #(
   logic [9:0]       snapshot_free;
 
   always_ff @(posedge link_clk)
-    if (link_rst || flush) begin
+    if (local_rst || flush) begin
       used_add      <= '0;
       used_free     <= '0;
       snapshot_add  <= '0;
@@ -671,7 +679,7 @@ module outbound_ring #(
 
   // Sequence the streams, the ring pointers and the slots
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       ring_up                 <= 1'b0;
       intake                  <= IN_IDLE;
       snapshot_intake         <= SN_IDLE;

@@ -33,6 +33,14 @@ module register_engine (
   output logic [47:0] response_destination
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int REQUEST_HEADER  = 10;
   localparam int RESPONSE_HEADER = 13;
   localparam int PAYLOAD_LIMIT   = 1500;
@@ -74,11 +82,11 @@ module register_engine (
   logic        byte_last;
   logic [47:0] request_source_held;
 
-  assign request_ready = !last_taken && !link_rst;
+  assign request_ready = !last_taken && !local_rst;
   assign request_taken = request_valid && request_ready;
 
   always_ff @(posedge link_clk)
-    if (link_rst || front_release)
+    if (local_rst || front_release)
       last_taken <= 1'b0;
     else if (request_taken && request_last)
       last_taken <= 1'b1;
@@ -143,7 +151,7 @@ module register_engine (
   assign request_malformed = parse != PARSE_DONE || unknown_code || too_long || result_full;
 
   always_ff @(posedge link_clk)
-    if (link_rst || front_release) begin
+    if (local_rst || front_release) begin
       front_full    <= 1'b0;
       parse         <= PARSE_HEADER;
       receive_index <= '0;
@@ -257,7 +265,7 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst || fetch_restart) begin
+    if (local_rst || fetch_restart) begin
       fetch_position   <= fetch_restart ? restart_position : 11'd0;
       consume_position <= fetch_restart ? restart_position : 11'd0;
       fetched_valid    <= 1'b0;
@@ -299,7 +307,7 @@ module register_engine (
       response_memory[chunk_address] <= chunk[47:40];
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       chunk_left <= '0;
     end else if (chunk_load) begin
       chunk         <= chunk_data;
@@ -331,7 +339,7 @@ module register_engine (
   // Judge the request a cycle after it is complete, when its fields and the
   // sequence state have settled
   always_ff @(posedge link_clk) begin
-    request_checked   <= front_full && !front_release && !link_rst;
+    request_checked   <= front_full && !front_release && !local_rst;
     checked_malformed <= request_malformed;
     sequence_next     <= request_sequence == last + 16'd1 &&
                          (request_sequence != 16'd0 || request_operations == 8'd0);
@@ -443,7 +451,7 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       stage          <= IDLE;
       last           <= 16'hFFFF;
       stored_valid   <= 1'b0;
@@ -724,7 +732,7 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       send_armed    <= 1'b0;
       send_position <= '0;
       pipe_valid    <= '0;
@@ -769,7 +777,7 @@ module register_engine (
       out_last[out_tail] <= pipe_last[1];
     end
 
-  assign response_valid = out_count != 3'd0 && !link_rst;
+  assign response_valid = out_count != 3'd0 && !local_rst;
   assign response_byte  = out_byte[out_head];
   assign response_last  = out_last[out_head];
 

@@ -72,6 +72,15 @@ module register_file
   input  logic                     ring_holds_frames
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. The link_clk logic below acts on it a cycle after
+  // link_rst, and only the crossings take link_rst itself.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   // Reset values
   localparam logic [31:0] ID_VALUE              = 32'h43505431;
   localparam logic [31:0] VERSION_VALUE         = 32'h00010000;
@@ -383,7 +392,7 @@ module register_file
   logic [1:0]  request_age;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       request_held <= 1'b0;
     else if (bus_execute)
       request_held <= 1'b0;
@@ -535,7 +544,7 @@ module register_file
   logic write_next;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       execute_next <= 1'b0;
       write_next   <= 1'b0;
     end else begin
@@ -554,7 +563,7 @@ module register_file
   logic [2:0]  extension_result;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       extension_request <= 1'b0;
       extension_issued  <= 1'b0;
       extension_finish  <= 1'b0;
@@ -589,7 +598,7 @@ module register_file
   logic [2:0] write_settle;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       write_settle <= '0;
     else if (weight_write != '0)
       write_settle <= 3'(WRITE_SETTLE);
@@ -759,7 +768,7 @@ module register_file
   logic [1:0]       train_bit_late;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       field_late_enable  <= '0;
       block_written_late <= 1'b0;
     end else begin
@@ -781,7 +790,7 @@ module register_file
   assign write_done = write_next;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       bus_done         <= 1'b0;
       bus_rdata        <= '0;
       bus_status       <= STATUS_DONE;
@@ -883,7 +892,7 @@ module register_file
       active <= (active & ~commit_mask) | (commit_sets & commit_mask);
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       commit_waiting <= 1'b0;
       commit_done    <= 1'b0;
       commit_status  <= STATUS_DONE;

@@ -15,6 +15,14 @@ module ring_registers (
   input  logic        snapshot_sent
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam logic [23:0] RING_FRAMES     = 24'h000048;
   localparam logic [23:0] RING_PEAK       = 24'h000049;
   localparam logic [23:0] SNAPSHOT_FRAMES = 24'h00004A;
@@ -44,7 +52,7 @@ module ring_registers (
 
   // A read of RING_PEAK starts the next peak from the present count
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       peak <= '0;
     else if (request && !write && names_peak)
       peak <= ring_frames;
@@ -52,7 +60,7 @@ module ring_registers (
       peak <= ring_frames;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       done   <= 1'b0;
       rdata  <= '0;
       status <= STATUS_DONE;

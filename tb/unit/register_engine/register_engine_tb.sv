@@ -162,6 +162,10 @@ module register_engine_tb;
   logic        rst_seen      = 1'b1;
   longint      release_edge  = -1;
 
+  // The engine acts on its own copy of link_rst, one cycle behind it, and
+  // its ports follow that copy
+  logic        engine_rst    = 1'b1;
+
   always @(posedge link_clk) begin
     if (clear_received) begin
       received_bytes.delete();
@@ -171,9 +175,9 @@ module register_engine_tb;
     end
 
     // Check the port rules
-    if (link_rst && ((request_valid && request_ready) || (response_valid && response_ready))) begin
+    if (engine_rst && ((request_valid && request_ready) || (response_valid && response_ready))) begin
       rule_errors++;
-      $display("FAIL: %s: a port took a transfer during link_rst", test_name);
+      $display("FAIL: %s: a port took a transfer while the engine was in reset", test_name);
     end
     if (!link_rst && held_valid &&
         (!response_valid || response_byte != held_byte || response_last != held_last)) begin
@@ -188,9 +192,10 @@ module register_engine_tb;
     held_byte  = response_byte;
     held_last  = response_last;
 
-    if (rst_seen && !link_rst)
+    if (rst_seen && !engine_rst)
       release_edge = edge_count;
-    rst_seen = link_rst;
+    rst_seen   = engine_rst;
+    engine_rst = link_rst;
 
     // Collect the frame
     if (link_rst) begin

@@ -7,7 +7,7 @@ build=${BUILD:-$root/build/tb/register_engine}
 mkdir -p "$build"
 
 echo "register_engine: lint"
-verilator --lint-only -Wall "$root/rtl/register_engine.sv" --top-module register_engine \
+verilator --lint-only -Wall "$root/flow/lint.vlt" "$root/rtl/register_engine.sv" --top-module register_engine \
   > "$build/lint.log" 2>&1 || {
   cat "$build/lint.log"
   exit 1
