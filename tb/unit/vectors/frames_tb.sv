@@ -17,6 +17,7 @@ module frames_tb;
   logic [47:0]            dest_mac     = '0;
   logic [47:0]            source_mac   = '0;
   logic                   record_valid = 1'b0;
+  logic                   record_offered;
   logic                   record_ready;
   logic [RECORD_WORD_BITS-1:0] record_data = '0;
   logic                   frame_valid;
@@ -31,12 +32,17 @@ module frames_tb;
   logic                   tx_en;
   logic                   tx_er;
 
+  // The outbound FIFO closes its read port at once at link_rst, while the
+  // assembler acts on its own copy of the reset a cycle later, so the record
+  // source hides its record during link_rst as the FIFO does
+  assign record_offered = record_valid && !link_rst;
+
   frame_assembler assembler (
     .link_clk     (link_clk),
     .link_rst     (link_rst),
     .flush_time   (flush_time),
     .module_id    (module_id),
-    .record_valid (record_valid),
+    .record_valid (record_offered),
     .record_ready (record_ready),
     .record_data  (record_data),
     .frame_valid  (frame_valid),
@@ -148,7 +154,7 @@ module frames_tb;
     else if (guard > 0)
       guard <= guard - 1;
 
-    if (record_valid && record_ready) begin
+    if (record_offered && record_ready) begin
       if (link_rst || guard > 0)
         violation("record taken while the link side is in reset");
       next_record  <= next_record + 1;
