@@ -22,6 +22,14 @@ module frame_assembler
   output logic                   buffer_full
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int BUFFER_WORDS  = 2 ** BUFFER_LOG2;
   localparam int HEADER_WORDS  = 3;
   localparam int RECORD_WORDS  = RECORD_BITS / 32;
@@ -49,7 +57,7 @@ module frame_assembler
 
   // Write a cycle late, to keep the address path short
   always_ff @(posedge link_clk) begin
-    stored_write   <= buffer_write && !link_rst;
+    stored_write   <= buffer_write && !local_rst;
     stored_address <= write_address;
     stored_word    <= write_word;
   end
@@ -87,7 +95,8 @@ module frame_assembler
   logic        kind_change;
   logic        frame_full;
   logic                        held_valid;
-  logic [RECORD_WORD_BITS-1:0] held_data;
+  logic                        held_load;
+  logic [RECORD_WORD_BITS-2:0] held_words;
   logic        closing;
   logic [1:0]  close_step;
   logic [31:0] running_count;
@@ -113,7 +122,7 @@ module frame_assembler
   assign buffer_used = write_pointer - read_pointer;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       used_late      <= '0;
       fits_open      <= 1'b0;
       fits_new       <= 1'b0;
@@ -130,7 +139,6 @@ module frame_assembler
     end
 
   // A frame holds one kind, so a record of the other kind closes it
-  assign held_calibration = held_data[RECORD_WORD_BITS-1];
   assign last_word        = held_calibration ? 4'(CAL_RECORD_WORDS - 1) : 4'(RECORD_WORDS - 1);
   assign kind_change      = held_valid && held_calibration != frame_calibration;
   assign frame_full       = record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS)
@@ -143,7 +151,7 @@ module frame_assembler
   // Closing then starts FLUSH_TIME cycles after the take, because the
   // restart, the comparison and the close decision each take a cycle.
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       flush_limit   <= '0;
       timer_expired <= 1'b0;
     end else begin
@@ -153,28 +161,41 @@ module frame_assembler
 
   // Hold one record at the input, so that the FIFO flags drive no wide logic
 
-  assign record_ready = !link_rst && !held_valid;
+  assign record_ready = !local_rst && !held_valid;
+  assign held_load    = record_valid && record_ready;
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       held_valid <= 1'b0;
-    else if (record_valid && record_ready)
+    else if (held_load)
       held_valid <= 1'b1;
     else if (record_take)
       held_valid <= 1'b0;
 
-  always_ff @(posedge link_clk)
-    if (record_valid && record_ready)
-      held_data <= record_data;
+  // Rotate the held record up by a word a cycle after each word is
+  // written, so that the word to write is one of the top two and needs no
+  // wide multiplexer, and the enable comes from a register. A rotation
+  // rather than a shift leaves Yosys no constant to turn into a reset. A
+  // load wins over a rotation still due from the record before.
+  logic rotate_due;
+
+  always_ff @(posedge link_clk) begin
+    rotate_due <= record_step;
+    if (held_load)
+      held_calibration <= record_data[RECORD_WORD_BITS-1];
+    if (held_load || rotate_due)
+      held_words <= held_valid ? {held_words[RECORD_WORD_BITS-34:0], held_words[RECORD_WORD_BITS-2 -: 32]} :
+                                 record_data[RECORD_WORD_BITS-2:0];
+  end
 
   // Write records word by word, then the header at the reserved place
-  assign record_step  = !link_rst && !closing && held_valid &&
+  assign record_step  = !local_rst && !closing && held_valid &&
                         (word_index != 0 || (!flush_due && record_fits));
 
   always_comb begin
     buffer_write  = 1'b0;
     write_address = write_pointer[BUFFER_LOG2-1:0];
-    write_word    = held_data[RECORD_WORD_BITS-2 - 32*word_index -: 32];
+    write_word    = rotate_due ? held_words[RECORD_WORD_BITS-34 -: 32] : held_words[RECORD_WORD_BITS-2 -: 32];
     record_take  = 1'b0;
     if (closing) begin
       buffer_write  = 1'b1;
@@ -194,7 +215,7 @@ module frame_assembler
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       write_pointer <= '0;
       frame_start   <= '0;
       committed     <= '0;
@@ -281,7 +302,7 @@ module frame_assembler
   assign read_last    = read_state == READ_BODY && body_left == 1;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       read_state   <= READ_IDLE;
       read_pointer <= '0;
       header_index <= '0;
@@ -345,7 +366,7 @@ module frame_assembler
   assign queue_pop   = out_take && byte_index == 2'd3;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;

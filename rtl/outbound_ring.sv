@@ -25,6 +25,7 @@ module outbound_ring #(
   input  logic [23:0]     ring_frame_limit,
 
   // Record frames towards the arbiter, with the running count in bytes 4-7
+  output logic            record_offer,
   output logic            record_valid,
   output logic [7:0]      record_byte,
   output logic            record_last,
@@ -32,6 +33,7 @@ module outbound_ring #(
   input  logic            record_start,
 
   // Snapshot frames towards the arbiter
+  output logic            snapshot_out_offer,
   output logic            snapshot_out_valid,
   output logic [7:0]      snapshot_out_byte,
   output logic            snapshot_out_last,
@@ -70,6 +72,14 @@ module outbound_ring #(
   output logic [8:0]      snapshot_slot_address,
   input  logic [31:0]     snapshot_slot_data
 );
+
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
 
   localparam logic [1:0] KIND_START = 2'd0;
   localparam logic [1:0] KIND_DATA  = 2'd1;
@@ -117,16 +127,29 @@ module outbound_ring #(
   // ref_clk reset always causes, and comes back once both have reopened.
   logic ring_up;
   logic flush;
+  logic flush_coming;
 
   // Flush in the cycle after a port is seen closed, from a register, so
   // that the flush drives no logic straight from the FIFO states. In the
   // cycle between, a closed port takes no command and delivers no
   // completion.
+  assign flush_coming = ring_up && !flush && (!command_open || !done_open);
+
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       flush <= 1'b0;
     else
-      flush <= ring_up && !flush && (!command_open || !done_open);
+      flush <= flush_coming;
+
+  // Route by a copy of the pause level registered here, one cycle after the
+  // MAC's own
+  logic paused_seen;
+
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      paused_seen <= 1'b0;
+    else
+      paused_seen <= paused;
 
   // Record ring pointers and counts
   word_t             write_pointer;
@@ -201,9 +224,23 @@ module outbound_ring #(
 
   assign command_free = !command_valid;
 
-  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused && stored_zero &&
+  // The arbiter starts a frame one cycle after it saw the offer, so an
+  // offered frame is kept for that cycle: a bypass frame does not go to the
+  // ring, and a slot is offered only when no flush follows.
+  logic bypass_offered;
+  logic slot_offered;
+
+  assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused_seen && stored_zero &&
                             out_state == OUT_IDLE;
-  assign to_ring          = intake == IN_IDLE && frame_valid && (paused || !stored_zero);
+  assign slot_offered     = slot_state[send_slot] == SLOT_READY && !flush && !flush_coming;
+  assign to_ring          = intake == IN_IDLE && frame_valid && (paused_seen || !stored_zero) &&
+                            !bypass_offered;
+
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      bypass_offered <= 1'b0;
+    else
+      bypass_offered <= bypass_candidate;
   assign port_idle        = port == PORT_FREE && !flush && command_free;
 
   // The command register goes to the snapshot ring only in every other
@@ -227,7 +264,7 @@ module outbound_ring #(
                         (ring_up && unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE);
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       snapshot_phase <= 1'b0;
       record_quiet   <= 1'b0;
     end else begin
@@ -275,7 +312,7 @@ module outbound_ring #(
   /* verilator lint_off PINCONNECTEMPTY */
   outbound_parse intake_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (record_take),
     .data           (frame_byte),
     .last           (frame_last),
@@ -288,7 +325,7 @@ module outbound_ring #(
 
   outbound_parse snapshot_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (snapshot_take),
     .data           (snapshot_byte),
     .last           (snapshot_last),
@@ -301,7 +338,7 @@ module outbound_ring #(
 
   outbound_parse out_parse (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .take           (parse_take),
     .data           (parse_byte),
     .last           (parse_last),
@@ -362,7 +399,7 @@ module outbound_ring #(
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst || flush)
+    if (local_rst || flush)
       command_valid <= 1'b0;
     else if (command_load)
       command_valid <= 1'b1;
@@ -388,7 +425,7 @@ module outbound_ring #(
   // Take every completion into a register first, away from the FIFO memory,
   // with the span of its frame
   always_ff @(posedge link_clk) begin
-    done_held <= done_valid && !link_rst;
+    done_held <= done_valid && !local_rst;
     done_word <= done_data;
     done_span <= span_words(done_data[26:16]);
     done_back <= done_data[33] ? span_back(done_data[26:16], SNAPSHOT_RING_WORDS) :
@@ -421,7 +458,7 @@ module outbound_ring #(
   logic [7:0] source_byte;
 
   assign take_slot   = record_start && out_state == OUT_IDLE && slot_state[send_slot] == SLOT_READY && !flush;
-  assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_candidate;
+  assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_offered;
 
   always_comb begin
     case (out_state)
@@ -436,7 +473,7 @@ module outbound_ring #(
         record_last  = reader_last;
       end
       default: begin
-        record_valid = bypass_candidate || (slot_state[send_slot] == SLOT_READY && !flush);
+        record_valid = 1'b0;
         source_byte  = frame_byte;
         record_last  = 1'b0;
       end
@@ -451,6 +488,9 @@ module outbound_ring #(
     endcase
   end
 
+  // Offer a frame apart from the bytes of the frame in progress, so that the
+  // offer drives only the arbiter's pick
+  assign record_offer = out_state == OUT_IDLE && (bypass_candidate || slot_offered);
   assign out_take     = out_state != OUT_IDLE && record_valid && record_ready;
 
   // Parse the frames towards the MAC a cycle behind the bytes. The record
@@ -458,13 +498,13 @@ module outbound_ring #(
   // the last byte, so they are final when the frame ends. The position of
   // the running count is counted here without the parser.
   always_ff @(posedge link_clk) begin
-    parse_take <= out_take && !link_rst;
+    parse_take <= out_take && !local_rst;
     parse_byte <= source_byte;
     parse_last <= record_last;
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst)
+    if (local_rst)
       out_header <= '0;
     else if (out_take)
       out_header <= record_last ? 4'd0 : out_header[3] ? out_header : out_header + 1'b1;
@@ -472,7 +512,7 @@ module outbound_ring #(
 
   ring_slot_reader #(.ADDRESS_BITS(10)) record_reader (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .start          (reader_start),
     .base           ({send_slot, 9'd0}),
     .bytes          (slot_descriptor[send_slot][26:16]),
@@ -493,7 +533,7 @@ module outbound_ring #(
 
   ring_slot_reader #(.ADDRESS_BITS(9)) snapshot_reader (
     .link_clk       (link_clk),
-    .link_rst       (link_rst),
+    .link_rst       (local_rst),
     .start          (snapshot_take_slot),
     .base           (9'd0),
     .bytes          (snapshot_bytes),
@@ -506,8 +546,9 @@ module outbound_ring #(
     .out_ready      (snapshot_out_ready)
   );
 
-  assign snapshot_out_valid = snapshot_out_busy ? snapshot_out_valid_reader :
-                              snapshot_slot_state == SLOT_READY && !flush;
+  assign snapshot_out_offer = !snapshot_out_busy && snapshot_slot_state == SLOT_READY && !flush &&
+                              !flush_coming;
+  assign snapshot_out_valid = snapshot_out_busy && snapshot_out_valid_reader;
 
   // Drops, reported through a pipeline. A frame dropped at the intake is
   // registered with its records. The records stored at a flush are those
@@ -527,12 +568,12 @@ module outbound_ring #(
   assign record_frame_done = record_take && frame_last;
 
   always_ff @(posedge link_clk) begin
-    intake_dropped         <= !link_rst && ((intake == IN_DROP && record_frame_done) || cut_record_closed);
+    intake_dropped         <= !local_rst && ((intake == IN_DROP && record_frame_done) || cut_record_closed);
     intake_dropped_records <= intake_records;
-    flush_seen             <= !link_rst && flush;
+    flush_seen             <= !local_rst && flush;
     flush_written          <= records_written;
     flush_taken            <= records_taken;
-    flush_due              <= !link_rst && flush_seen;
+    flush_due              <= !local_rst && flush_seen;
     for (int b = 0; b < 2; b++)
       flush_records[b] <= flush_written[b] - flush_taken[b];
   end
@@ -546,7 +587,7 @@ module outbound_ring #(
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       drop_add_valid     <= 1'b0;
       drop_add           <= '0;
       records_sent_valid <= 1'b0;
@@ -601,7 +642,7 @@ module outbound_ring #(
   assign snapshot_read_fire = issue_snapshot_read;
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       stored_up            <= 1'b0;
       stored_down          <= 1'b0;
       unread_up            <= 1'b0;
@@ -624,7 +665,7 @@ module outbound_ring #(
   logic [9:0]       snapshot_free;
 
   always_ff @(posedge link_clk)
-    if (link_rst || flush) begin
+    if (local_rst || flush) begin
       used_add      <= '0;
       used_free     <= '0;
       snapshot_add  <= '0;
@@ -638,7 +679,7 @@ module outbound_ring #(
 
   // Sequence the streams, the ring pointers and the slots
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       ring_up                 <= 1'b0;
       intake                  <= IN_IDLE;
       snapshot_intake         <= SN_IDLE;

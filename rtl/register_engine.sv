@@ -33,6 +33,14 @@ module register_engine (
   output logic [47:0] response_destination
 );
 
+  // Local copy of link_rst, so that no logic here waits on the reset net
+  // of the whole link. Everything below acts on it a cycle after link_rst.
+  logic local_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    local_rst <= link_rst;
+
   localparam int REQUEST_HEADER  = 10;
   localparam int RESPONSE_HEADER = 13;
   localparam int PAYLOAD_LIMIT   = 1500;
@@ -74,11 +82,11 @@ module register_engine (
   logic        byte_last;
   logic [47:0] request_source_held;
 
-  assign request_ready = !last_taken && !link_rst;
+  assign request_ready = !last_taken && !local_rst;
   assign request_taken = request_valid && request_ready;
 
   always_ff @(posedge link_clk)
-    if (link_rst || front_release)
+    if (local_rst || front_release)
       last_taken <= 1'b0;
     else if (request_taken && request_last)
       last_taken <= 1'b1;
@@ -143,7 +151,7 @@ module register_engine (
   assign request_malformed = parse != PARSE_DONE || unknown_code || too_long || result_full;
 
   always_ff @(posedge link_clk)
-    if (link_rst || front_release) begin
+    if (local_rst || front_release) begin
       front_full    <= 1'b0;
       parse         <= PARSE_HEADER;
       receive_index <= '0;
@@ -257,7 +265,7 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst || fetch_restart) begin
+    if (local_rst || fetch_restart) begin
       fetch_position   <= fetch_restart ? restart_position : 11'd0;
       consume_position <= fetch_restart ? restart_position : 11'd0;
       fetched_valid    <= 1'b0;
@@ -299,7 +307,7 @@ module register_engine (
       response_memory[chunk_address] <= chunk[47:40];
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       chunk_left <= '0;
     end else if (chunk_load) begin
       chunk         <= chunk_data;
@@ -331,7 +339,7 @@ module register_engine (
   // Judge the request a cycle after it is complete, when its fields and the
   // sequence state have settled
   always_ff @(posedge link_clk) begin
-    request_checked   <= front_full && !front_release && !link_rst;
+    request_checked   <= front_full && !front_release && !local_rst;
     checked_malformed <= request_malformed;
     sequence_next     <= request_sequence == last + 16'd1 &&
                          (request_sequence != 16'd0 || request_operations == 8'd0);
@@ -443,7 +451,7 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       stage          <= IDLE;
       last           <= 16'hFFFF;
       stored_valid   <= 1'b0;
@@ -671,7 +679,7 @@ module register_engine (
     end
 
   // Send the header from registers and the results from the buffer
-  localparam int OUT_DEPTH = 3;
+  localparam int OUT_DEPTH = 4;
 
   logic [10:0] send_position;
   logic [10:0] send_left;
@@ -688,7 +696,8 @@ module register_engine (
   logic [7:0]  result_read;
   logic [7:0]  result_held;
   logic [2:0]  out_count;
-  logic [1:0]  out_slot;
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
   logic [7:0]  out_byte [OUT_DEPTH];
   logic        out_last [OUT_DEPTH];
 
@@ -709,13 +718,12 @@ module register_engine (
       default: header_byte = 8'd0;
     endcase
 
-  // Keep the bytes in flight within the output queue, so that the stream
-  // never pauses inside a frame
+  // Keep the bytes in flight within the output queue, counted without the
+  // pop of this cycle, so that the fetch does not wait for the MAC. A queue
+  // of four then still never runs dry inside a frame.
   assign send_pop   = response_valid && response_ready;
   assign send_fetch = send_armed && send_left != 11'd0 &&
-                      out_count + 3'(pipe_valid[0]) + 3'(pipe_valid[1]) - 3'(send_pop) <
-                      3'(OUT_DEPTH);
-  assign out_slot   = 2'(out_count - 3'(send_pop));
+                      out_count + 3'(pipe_valid[0]) + 3'(pipe_valid[1]) < 3'(OUT_DEPTH);
 
   // Register the buffer output once more, because its clock-to-out takes most of a cycle
   always_ff @(posedge link_clk) begin
@@ -724,11 +732,13 @@ module register_engine (
   end
 
   always_ff @(posedge link_clk)
-    if (link_rst) begin
+    if (local_rst) begin
       send_armed    <= 1'b0;
       send_position <= '0;
       pipe_valid    <= '0;
       out_count     <= '0;
+      out_head      <= '0;
+      out_tail      <= '0;
     end else begin
       // Arm a cycle after sending rises, once send_total holds its new value
       if (!sending) begin
@@ -756,18 +766,19 @@ module register_engine (
 
       out_count <= out_count + 3'(pipe_valid[1]) - 3'(send_pop);
       if (send_pop)
-        for (int k = 0; k < OUT_DEPTH - 1; k++) begin
-          out_byte[k] <= out_byte[k + 1];
-          out_last[k] <= out_last[k + 1];
-        end
-      if (pipe_valid[1]) begin
-        out_byte[out_slot] <= pipe_header[1] ? pipe_byte[1] : result_held;
-        out_last[out_slot] <= pipe_last[1];
-      end
+        out_head <= out_head + 1'b1;
+      if (pipe_valid[1])
+        out_tail <= out_tail + 1'b1;
     end
 
-  assign response_valid = out_count != 3'd0 && !link_rst;
-  assign response_byte  = out_byte[0];
-  assign response_last  = out_last[0];
+  always_ff @(posedge link_clk)
+    if (pipe_valid[1]) begin
+      out_byte[out_tail] <= pipe_header[1] ? pipe_byte[1] : result_held;
+      out_last[out_tail] <= pipe_last[1];
+    end
+
+  assign response_valid = out_count != 3'd0 && !local_rst;
+  assign response_byte  = out_byte[out_head];
+  assign response_last  = out_last[out_head];
 
 endmodule
