@@ -245,9 +245,74 @@ no glitch reaches an asynchronous input.
 The hold inputs come from the clock monitor, section "Clock monitors". Each
 request enters a three-stage ``reset_sync`` in its domain. The
 reset asserts at once, even while the clock is stopped, and releases on the
-third clock edge after the request ends. Most units use the result as a
-synchronous reset. ``cdc_fifo`` also uses it asynchronously for its port
-state.
+third clock edge after the request ends, so it is high for at least three
+edges. Most units use the result as a synchronous reset. ``cdc_fifo`` also
+uses it asynchronously for its port state.
+
+Reset copies
+~~~~~~~~~~~~
+
+The units of ``link_engine`` are spread over the link band, and one net from
+the link_clk ``reset_sync`` to all of their registers was the second longest
+path of the link in the placement estimate of full-size run 13 (16.5 ns
+into the register engine). Each of these
+units therefore takes link_rst through one register of its own, placed next
+to it, and acts on that copy. The copy is a plain register with a power-up
+value of 1, and each one has the ``keep`` attribute, because Yosys would
+otherwise merge the copies into one register. A unit acting on its copy is
+in reset from the second link_clk edge of link_rst until the edge after
+link_rst falls, one cycle later than link_rst at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Acts on its copy
+     - Takes link_rst itself
+   * - ``register_engine``
+     - everything, its ports included
+     -
+   * - ``register_file``
+     - the link_clk registers, the register bus included
+     - the requests of ``link_join`` and ``proc_join``, and the counters' absent flag
+   * - ``frame_assembler``
+     - everything, ``record_ready`` included
+     -
+   * - ``outbound_ring`` with its slot readers and parsers
+     - everything
+     - the link_clk ports of the command and completion FIFOs (in ``sdram_ring``)
+   * - ``link_arbiter``
+     - everything
+     -
+   * - ``mac_tx``
+     - the payload queue, the frame state, the pause counter and the byte stage
+     - the output stage (``txd``, ``tx_en``, ``tx_er``) and the CRC
+   * - ``mac_rx``
+     - the reader of the request ring and the restart flag
+     - the request of ``rx_join`` and the read port of the descriptor FIFO
+   * - ``ring_registers``
+     - everything
+     -
+   * - ``link_accounting``
+     - its tallies, through its own two register stages (Merge and Ethernet link, section "Accounting")
+     -
+
+Every interface between two of these units is on the same copy latency, so
+both ends see the reset in the same cycle. A unit that still runs in the
+first cycle of link_rst can only trade with units that run as well, or with
+a FIFO port, which closes at once. The units that keep link_rst itself do so
+for three reasons. A crossing must see link_rst at once (``cdc_fifo``,
+``reset_sync``, ``sync_bit``). The MAC's output stage clears ``tx_en`` from
+the first edge of link_rst, and because link_rst is high for at least three
+edges, the byte stage behind it is already in reset when the output stage
+leaves it. The counters run through resets and see link_rst only as the
+absent flag of their sources. No copy enters a crossing, so
+``flow/crossings.csv`` has no row for them, and ``make test-crossings``
+confirms that every crossing of the netlist is still named.
+
+The other link_clk units of the top level (the extension decoder and its
+slaves except ``ring_registers``, ``snapshot_source``, the link side of the
+arrays and of the energy stages) keep link_rst itself.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +430,16 @@ For the ports this means:
   the ports reopen only when both sides are out of reset and both pointers
   are zero.
 * ``write_open`` and ``read_open`` tell each side when its port is open.
+
+The read side keeps its fill flag in a register. The flag compares the read
+pointer and the seen write pointer that the coming edge loads, and a read
+only selects between two compares prepared from registers, so
+``read_valid`` comes from that register and the port state, and the read
+term waits for no pointer compare. An asynchronous reset clears the flag together with
+the port state. In simulation the FIFO stops with an error when the flag
+differs from the compare of the pointers themselves. Without
+``WRITE_STAGE`` the write side likewise prepares the full compares for a
+write and for none, and the write term selects one.
 
 With ``WRITE_STAGE`` set, an accepted word is written into the memory and
 counted in the write pointer one cycle later, from a register. The accept
@@ -859,7 +934,10 @@ unknown. It runs every ratio once with ``WRITE_STAGE`` clear and once with
 it set. It fails when a side ignores the other's reset (writes while the
 read side is held in reset) or does not zero its pointer (stale words), and
 with ``WRITE_STAGE`` set it fails (168 failures at the first ratio) when the
-full flag rises one word later than it must.
+full flag rises one word later than it must. ``run.sh`` also fails when the
+FIFO's own assertion prints an error. With the registered fill flag taken
+from the compare for no read, whatever the read term, the first ratio with
+``EBR`` set printed 403 assertion errors and failed 17 checks.
 
 Not covered: the PLL and I/O cell models are written from the primitive
 descriptions, not checked against silicon. In particular the one-cycle latency

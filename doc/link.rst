@@ -235,19 +235,36 @@ sent between two record frames. A snapshot frame goes only when neither a
 response nor a record frame waits. Record and snapshot frames go to
 DEST_MAC, responses to the source address of their request.
 
-The arbiter chooses from registered flags, and the MAC starts the chosen
-frame only while its source still offers it. The outbound stage withdraws a
-record frame that has not started when a pause sends it to the ring, or
-when a reference loss empties the slot that held it.
+The arbiter picks from the offers of the sources in the cycle before and
+offers the picked frame to the MAC (``frame_offer``), which starts it when it
+is idle and not paused. The start therefore comes from registers of the
+arbiter and the MAC alone. A source offers a frame apart from the bytes of
+the frame in progress, and keeps an offered frame for the cycle after the
+offer, so a pick still finds its frame:
+
+* The outbound stage sends a frame that it offered to the bypass into the
+  ring no earlier than the cycle after it stopped offering it.
+* It offers a record or snapshot slot only when no flush follows in the next
+  cycle (``flush_coming``), so a start never meets the flush.
+* The register engine withdraws a response only at its reset.
+
+A frame that a pause sends to the ring, or whose slot a reference loss
+empties, is no longer offered, and the next pick passes it by.
 
 ``mac_tx`` sends seven 0x55 bytes, the SFD, the destination and source
 addresses, EtherType 0x88B5, the payload, zeros up to 46 payload bytes and
 the FCS, and then keeps ``tx_en`` low for 12 cycles before the next frame.
-``txd``, ``tx_en`` and ``tx_er`` come from registers. A payload source must
-deliver one byte per cycle once its frame has started. If it falls behind,
-the MAC sends an error byte (``tx_en`` and ``tx_er`` high) in its place, so
-the receiver discards the frame. Neither the outbound buffer nor the stand-in
-engine of the smoke bench ever falls behind.
+``txd``, ``tx_en`` and ``tx_er`` come from registers. The MAC takes the
+payload into a queue of four bytes from the cycle after the start until the
+last byte, and ``payload_ready`` is high while the queue will have room in
+that cycle, judged from registers. The queue is full long before the
+payload follows the 22 bytes of preamble and header, so a source that
+delivers a byte in every cycle of ``payload_ready`` keeps it from running
+dry. If it runs dry inside the payload, the MAC sends an error byte
+(``tx_en`` and ``tx_er`` high) in its place, so the receiver discards the
+frame. Neither the outbound buffer nor the stand-in engine of the smoke
+bench ever falls behind. The arbiter frees the source, and counts a record
+frame as sent, when its last byte enters the queue.
 
 PAUSE
 ~~~~~
@@ -262,6 +279,14 @@ or ``q * 64`` cycles after the load when the link was idle. A new PAUSE
 frame loads the counter again, and ``q = 0`` ends the pause at once.
 STATUS bit 5 is set while the counter is not zero. A pause holds register
 responses as well as record frames.
+
+The MAC starts no frame from the cycle after the load. The outbound stage
+routes by its own copy of the pause level, registered a cycle after the
+MAC's, and keeps a frame that it offered for one more cycle, so a frame that
+waits at the head of the outbound buffer when a pause begins goes to the
+ring two cycles after the MAC has stopped at the earliest. The MAC never starts it
+meanwhile, and the order of the frames does not depend on when the routing
+sees the pause (protocol model document, section "Outbound path model").
 
 
 Receive
@@ -482,8 +507,11 @@ rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
 of them. While link_clk is stopped they may move by at most 255 before it
 returns, which a host that keeps sending to a module without a PHY clock can
 exceed. RECORDS and the link_clk share of DROPS_OUTPUT
-are amounts in link_clk, which wait in a 32-bit register per counter until
-their slot is visited.
+are amounts in link_clk, which enter through a register and wait in a
+32-bit register per counter until their slot is visited. Whether a visit
+takes the waiting amount is decided a cycle ahead, from the next slot. Each
+source keeps its own register of the absent flag, which Yosys would
+otherwise share between all fourteen.
 
 A round-robin pass visits the 22 slots in link_clk, one per cycle, and adds
 the step since the last visit, or the waiting amount, to the counter word in
@@ -552,14 +580,27 @@ three cycles late, and each reset reaches the tally adders from a local
 register. The net change of each tally is summed one cycle ahead, and every
 amount leaves for the counters from a register.
 
-The link_clk inputs and a local copy of link_rst pass two registers in the
-same way, and the gray count of records written passes two stages more than
-the three of its crossing (the last one decodes it), so the FIFO snapshot
-keeps its alignment with the reads. The amounts for RECORDS and
-DROPS_OUTPUT leave through two more registers. The records and drops
-therefore reach their counters about six link_clk cycles later than
-before, well inside the lag of 1 us that the interface document allows for
-a counter ("Block registers").
+The link_clk inputs and a local copy of link_rst pass three registers. The
+FIFO reads and their block bit take the first of them in ``link_engine``,
+straight from the FIFO's read flags and its EBR read register. The gray
+count of records written passes three stages more than the three of its
+crossing (the last one decodes it), so the FIFO snapshot keeps its
+alignment with the reads. In proc_clk the FIFO writes are counted from the
+registered stage terms, a cycle after the write, and the write port's open
+flag passes two registers to stay beside them. The amounts for RECORDS and
+DROPS_OUTPUT leave through two more registers, and the counters take them
+into a register of their own. The records and drops therefore reach their
+counters about eight link_clk cycles after they happen, well inside the lag
+of 1 us that the interface document allows for a counter ("Block
+registers").
+
+The units of the link side act on their own copies of link_rst, a cycle
+after link_rst (clocks document, section "Reset copies"), so the outbound
+stage may still report records sent or dropped in the first cycle of
+link_rst. In every cycle in which it empties, the link-side tally still
+takes the net change of that cycle, so those records are counted once, as
+sent or dropped, and the rest of the tally goes to DROPS_OUTPUT. No unit reports a record in the
+first cycle after link_rst, because its copy is still high then.
 
 The FIFO tally compares the records written, counted in proc_clk and
 carried to link_clk as a gray count, with the records read. The write
@@ -591,7 +632,7 @@ Resets
    * - proc_rst
      - Merge heads, output stages and outbound FIFOs are cleared. Their records are counted in DROPS_OUTPUT and the events inside the chains in DROPS_RESET. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
    * - link_rst
-     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends. The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
+     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends a cycle later. The other link_clk units act on their own copies of link_rst, from the second reset edge until the edge after link_rst falls (clocks document, section "Reset copies"). The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
    * - rx_rst
      - The frame being received is lost and so are the requests waiting in the ring. A request that is being handed to the engine is finished first, and the receive side restarts behind it.
 
@@ -847,6 +888,55 @@ merge and the outbound FIFO flags in proc_clk, and the request ring pointers
 in rx_clk. Every block RAM output goes straight into a register, because
 Yosys does not use the output register of the block RAM and its
 clock-to-output time is 4.26 ns.
+
+Registered link paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``link_engine``, with the real register engine, was placed and
+routed alone with the steps of ``make ooc UNIT=link_engine FREQ=167`` on
+seeds 1 and 2, before the registered link paths (commit 43e4c6e) and with
+them and the reset copies (commit d181a6b). runs/ooc-units.md gives the
+paths and the steps between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Seed
+     - 43e4c6e
+     - d181a6b
+   * - link_clk
+     - 1
+     - 119.1 MHz
+     - 156.4 MHz
+   * - link_clk
+     - 2
+     - 120.2 MHz
+     - 149.7 MHz
+   * - proc_clk
+     - 1
+     - 156.8 MHz
+     - 147.3 MHz
+   * - proc_clk
+     - 2
+     - 164.5 MHz
+     - 173.2 MHz
+   * - rx_clk
+     - 1
+     - 183.1 MHz
+     - 220.0 MHz
+   * - rx_clk
+     - 2
+     - 201.2 MHz
+     - 195.5 MHz
+
+link_clk and proc_clk still miss 167 MHz. The worst link_clk paths are an
+outbound FIFO EBR into the assembler's held record through one LUT
+(6.39 ns, of which 4.26 ns is the EBR clock-to-output), and the byte of a
+slot reader through the arbiter into the MAC's payload queue (6.68 ns). The
+worst proc_clk path is the accounting's sum of the chain increments
+(6.79 ns). Most of each is routing inside the unit. The reset copies show
+only in the whole design, where link_rst is one net from ``reset_sync``.
 
 
 Verification

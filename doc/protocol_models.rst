@@ -271,7 +271,10 @@ of 2 frames, a bypass FIFO of 1 frame, a command FIFO of 2 and a read FIFO
 of 1. A link_clk edge is one rule: every register reads its value from before
 the edge and all of them are written together. The ref_clk edge serves the
 oldest command. Pointer copies across the FIFOs, the pause level and the loss
-flag reach the other domain after any number of steps. Each edge chooses
+flag reach the other domain after any number of steps. The routing takes the
+pause level from a copy of its own, which follows the MAC's after any number
+of steps, because the outbound stage registers it a cycle after the MAC.
+Each edge chooses
 whether a frame arrives from the assembler and whether the frame on the wire
 ends, delivered or lost. The link partner can pause and resume, a register
 response can become ready, and the reference can drop and return at any
@@ -395,21 +398,22 @@ replay or is missing. Verifier outputs, with their traces, are in ``build/formal
      - Time
    * - register_protocol sequence
      - 17,706
-     - 25 s
+     - 21 s
    * - register_protocol weights
      - 753,020
-     - 94 s
+     - 92 s
    * - register_protocol marker
      - 58,800
      - 6 s
    * - outbound_path cycle
-     - 809,632
-     - 45 s
+     - 1,620,608
+     - 84 s
 
 The times are for two threads on this machine and include the liveness
-check, which takes most of it. The register protocol model used 125 s of its
-five minutes. The whole target, with the 17 variants and the cases, took
-477 s, most of it to compile the verifiers. The register protocol model uses symmetry
+check, which takes most of it. The register protocol model used 118 s of its
+five minutes and the outbound path model 84 s. The outbound model has twice
+the states it had before the routing took its own copy of the pause level
+(809,632 in 45 s). The register protocol model uses symmetry
 reduction on request identities and host tags, so its state count can change
 a little from run to run.
 

@@ -26,7 +26,7 @@ Ports
    * - link_clk, link_rst
      - in
      - 1, 1
-     - clock and its synchronous reset, asserted at once and released on the clock
+     - clock and its reset, asserted at once and released on the clock. The engine acts on its own copy of link_rst, a cycle later
    * - request_valid, request_byte, request_last, request_ready
      - in, in, in, out
      - 1, 8, 1, 1
@@ -233,9 +233,11 @@ value as the original response.
 The response goes to the source address of the request that it answers, which
 is the address of the repeat for a replay. Once ``response_valid`` is high,
 the engine offers a byte in every cycle until ``response_last``, because
-``mac_tx`` sends an error byte if its source falls behind. A three-byte output
+``mac_tx`` sends an error byte if its queue runs dry. A four-byte output
 queue behind two read stages keeps this up while ``response_ready`` stays
-high. With any other pattern of ``response_ready`` a byte stays offered until
+high. A byte is fetched while the queue and the two stages hold fewer than
+four bytes, counted without the pop of the same cycle, so that the fetch
+does not wait for the MAC, and the queue still never runs dry. With any other pattern of ``response_ready`` a byte stays offered until
 it is taken. ``mac_tx`` adds the padding.
 
 The engine takes in the next request while a response is being sent, but it
@@ -262,7 +264,7 @@ Buffers and timing
      - 8 bytes, LUT RAM
      - request bytes ahead of execution
    * - output queue
-     - 3 bytes, registers
+     - 4 bytes, registers
      - response bytes ahead of ``response_byte``
 
 Both EBR reads are followed by a second register, because the EBR output
@@ -303,15 +305,19 @@ starts, and the largest response, 1,500 bytes, is 12.3 us on the wire.
 Reset
 -----
 
-link_rst sets ``last`` to 0xFFFF and marks the stored response invalid, so
-a repeat of a request executed before the reset is rejected with expected
-number 0. ``request_ready`` and ``response_valid`` are gated by link_rst and
-are low from the moment it asserts, so no port moves a byte during the
-reset. ``bus_request`` and ``commit_request`` fall at the first clock edge of
-the reset, while the register file is held in the same reset. A request or
-response in progress is lost, and ``mac_rx`` and ``mac_tx`` lose theirs with
-the same reset. ``request_ready`` is high in the first cycle after link_rst
-ends.
+The engine takes link_rst through a register of its own and acts on that
+copy, a cycle after link_rst (clocks document, section "Reset copies"). The
+copy sets ``last`` to 0xFFFF and marks the stored response invalid, so a
+repeat of a request executed before the reset is rejected with expected
+number 0. ``request_ready`` and ``response_valid`` are gated by the copy, so
+no port moves a byte from the second cycle of link_rst until the first
+cycle after it. In the first cycle of link_rst the receive side and the
+arbiter still run on their own copies, so a byte that moves then is lost
+with the rest of the request or response. ``bus_request`` and
+``commit_request`` fall at the second clock edge of the reset, while the
+register file is held by its own copy. A request or response in progress is
+lost, and ``mac_rx`` and ``mac_tx`` lose theirs with the same reset.
+``request_ready`` is high from the second cycle after link_rst ends.
 
 
 Timing and resources
@@ -376,7 +382,8 @@ the responses with the encoder of ``model/frames.py``. The bench then compares
 every response byte and the destination, and checks these rules in every
 cycle:
 
-* no byte moves on a port while link_rst is high
+* no byte moves on a port while the engine's copy of link_rst is high, which
+  the bench follows a cycle behind link_rst
 * a response byte stays offered and unchanged until it is taken
 * with the MAC pattern of ``response_ready``, no cycle without a byte inside a frame
 * ``response_destination`` is constant within a frame
@@ -414,7 +421,7 @@ because they need the record path, the SDRAM ring and the MAC.
    * - reject_after_link_reset
      - repeat after the reset rejected with expected number 0 and not executed, number 0xFFFF with the old tag rejected, number 0 with operations rejected
    * - request_in_first_cycle_after_reset
-     - a request offered during link_rst is taken in the first cycle after it
+     - a request offered during link_rst is taken in the first cycle after the engine's copy falls, the second after link_rst
    * - back_to_back_requests
      - 21 requests queued at once, with repeats and wrong numbers
    * - response_ready_stalls

@@ -237,10 +237,13 @@ Routing
 
 The rules are those of the protocol model document, section "Outbound
 record path". The outbound buffer of the frame assembler serves as the
-bypass FIFO. The frame at its head goes to the MAC when the MAC starts it
-while the link is not paused and the stored count is 0. While the link is
-paused or the stored count is not 0, the head frame goes to the ring
-instead: it is written if the ring is up, has room for two of the longest
+bypass FIFO. The frame at its head is offered to the MAC while the link is
+not paused and the stored count is 0, and goes to the MAC when the MAC
+starts it. The outbound stage sees the pause level through a register of
+its own, a cycle after the MAC. While the link is paused or the stored
+count is not 0, the head frame goes to the ring instead, but no earlier
+than the cycle after it was last offered, because the arbiter may start an
+offered frame in that cycle: it is written if the ring is up, has room for two of the longest
 frames (2 x 385 words, because the room is judged from counts that take in
 a closed write only two cycles after it closes) and holds
 fewer frames than the limit, and is otherwise discarded with its records
@@ -286,10 +289,11 @@ The ring is down until both FIFO ports are open and ``ready`` has been seen
 in link_clk. A ref_clk reset always closes both ports, and link_clk flushes
 the rings one cycle after it sees either port closed: the stored records
 are reported as output drops, and every pointer and count returns to 0. In
-that cycle no frame is taken from a slot. A slot frame that the MAC has
-already started is sent whole, and so is one that it starts in the cycle
-before the flush, because a closed port takes no command and delivers no
-completion. A ring write that the flush cuts
+that cycle no frame is taken from a slot: a slot is offered only while no
+flush follows in the next cycle, and the arbiter starts only what was
+offered in the cycle before. A slot frame that the MAC has already started
+is sent whole, and so is one that it starts in the cycle before the flush,
+because a closed port takes no command and delivers no completion. A ring write that the flush cuts
 off is discarded, and its records are reported once its last byte has
 passed. A completion that arrives while the ring is down was issued before
 the flush and is dropped. The ring comes up again once the ports have
@@ -448,7 +452,7 @@ forget its contents and expect a new initialization.
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,493 checks passed on 6d37a21 (36,126 on 23bcb8d): time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,064 checks passed on d181a6b (36,493 on 6d37a21, 36,126 on 23bcb8d): time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks

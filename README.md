@@ -88,6 +88,16 @@ route figures come from the netlists of commits 97e2b73
 (runs/full-run-8.md, the best routed run), 4ad3a2f (runs/full-run-10.md),
 b1f5561 (runs/full-run-12.md) and b4a807a (runs/full-run-13.md).
 
+The registered link paths and the link_clk reset copies (commits dc9b674
+to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
+test-units` (the frames vector bench failed there and passed after
+c38c74d, which changes only that bench), the fifteen short top-level cases
+(`python3 tb/top/run.py --jobs 4`), the sixteen top-level unit cases,
+`make test-crossings` (2,897 endpoint bits in 149 groups, named by 103
+rows) and `make model` passed. `make test` as a whole, the planted-fault
+stage, the long run, `make ring-long`, the coverage, the four-state run,
+the netlist smoke test and a full-size placement were not run on them.
+
 ### Met
 
 | Target | Figure | Record |
@@ -169,15 +179,17 @@ Misses:
   the whole design has routed.
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
-  link engine reached 81.4 and 80.6 MHz on link_clk before the accounting
-  was registered and has not been timed alone since (runs/ooc-units.md).
-  Capture's gearing logic reached 199.5 MHz against 200 on one of two
-  seeds.
-* The register paths of the link (the MAC's pause into the arbiter and ring,
-  local copies of the link_clk reset) were drafted but not landed: the
-  drafts reached link_engine 149.5 MHz alone (seed 1, against 167), but
-  their documents were wrong in two places and the vector and top-level
-  benches were not run on them.
+  link engine, with the registered link paths and the reset copies
+  (commit d181a6b), reaches 156.4 and 149.7 MHz on link_clk and 147.3 and
+  173.2 MHz on proc_clk against 167 (119.1 and 120.2 MHz on link_clk before,
+  commit 43e4c6e). What is left is EBR clock-to-output into fabric logic,
+  the outbound stage's own state, the byte path into the MAC's queue, the
+  merge release and the accounting sums (runs/ooc-units.md). Capture's
+  gearing logic reached 199.5 MHz against 200 on one of two seeds.
+* The registered link paths and the link_clk reset copies
+  (doc/clocks.rst, section "Reset copies") have not been placed at full
+  size, so whether they remove the three link_clk paths of run 13 there is
+  not measured.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.

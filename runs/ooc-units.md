@@ -330,3 +330,91 @@ array (9.46 ns) were not changed. Whether the changed paths, the energy
 stage's take (10.83 ns) and decision (9.54 ns) and capture's vectors into
 its output (9.58 ns) among them, now stay below 9.3 ns in the whole design
 needs a new full-size placement.
+
+## Link engine with registered link paths
+
+Full-size run 13 named three link_clk paths in its placement estimate: the
+MAC's pause state through the outbound stage's routing (18.63 ns), the
+link_clk reset net into the register engine's `send_left` (16.50 ns) and
+the pause state through the arbiter's pick into its owner (15.55 ns).
+`link_engine` was then placed and routed alone with the steps of `make ooc
+UNIT=link_engine FREQ=167`, every clock at 167 MHz, one netlist per tree
+on seeds 1 and 2 side by side. On 43e4c6e, before this work, it reached
+119.1 and 120.2 MHz on link_clk, against 81.4 and 80.6 MHz on d72350d
+above.
+
+| Clock | Target MHz | Seed | 43e4c6e | d181a6b |
+|---|---|---|---|---|
+| link_clk | 167 | 1 | 119.1 miss | 156.4 miss |
+| link_clk | 167 | 2 | 120.2 miss | 149.7 miss |
+| proc_clk | 167 | 1 | 156.8 miss | 147.3 miss |
+| proc_clk | 167 | 2 | 164.5 miss | 173.2 |
+| ref_clk | 133 | 1 | 184.8 | 172.7 |
+| ref_clk | 133 | 2 | 180.5 | 162.6 |
+| rx_clk | 167 | 1 | 183.1 | 220.0 |
+| rx_clk | 167 | 2 | 201.2 | 195.5 |
+
+ref_clk was timed at 167 MHz like the other clocks and needs 133 MHz. No
+ref_clk logic changed, so its figures move by placement alone.
+
+The worst link_clk path of 43e4c6e was the read handshake of an outbound
+FIFO half, from its pointers through the assembler's ready and the other
+half's valid into the read address of the EBR:
+
+    link_clk 8.40 ns (seed 1): outbound[1].half.read_gray
+        -> assembler.held_valid LUTs -> accounting.fifo_read
+        -> read_next -> outbound[1].half.memory.0.5    6.57 ns routing
+
+The changes were made one after another, each run on the two seeds and
+the next one chosen from the routed reports. nextpnr reports only the
+worst path of each clock, so the runs were also made with
+`--detailed-timing-report` and the arrival time of every register input
+was read from it, which ranks the paths of one run. Commits dc9b674,
+01f1553, b08eeea and d181a6b hold the changes:
+
+| Change | Paths removed |
+|---|---|
+| FIFO fill flag and full flag from registers, assembler record rotated instead of a 16-way word select, accounting reads and writes from registers | FIFO read handshake into the EBR address, word select into `stored_word` (7.63 ns), read and write terms into the accounting |
+| start from registered offers, offers apart from the bytes, a four-byte payload queue in the MAC, a registered pause copy for the routing, registered slot reader starts | the loop from the MAC's pause and state through the arbiter into the ring and back, the byte handshake from the MAC state through the arbiter into the ring and the assembler |
+| engine fetch without the pop, counter entry register and take decided ahead, count source compares kept whole with their own absent copies, ring register address decoded ahead, receive pointer converted in a register, empty merge heads loaded every cycle | MAC pop into `send_left`, accounting into the pending amounts, the merged absent flag, address decode into `rdata`, the rx_clk ring room compare, the merge head load enable |
+| a link_rst copy per link unit | none alone, see below |
+
+The reset copies do not show out of context, where link_rst is a port of
+the unit. They are for the whole design, where one net from the
+`reset_sync` reached every link unit.
+
+One intermediate step set `WRITE_STAGE` on the outbound FIFO halves to take
+their EBR write enables from a register. Its full flag then lagged the
+stage register's room check by a cycle, and the link smoke bench lost
+records after a pause (99 failed checks, among them "all records sent"), so
+the step was taken back.
+
+## What limits it now
+
+After d181a6b the worst paths are:
+
+    link_clk 6.39 ns (seed 1): outbound[0].half.memory.0.1 EBR clk-to-q 4.26
+        -> held_words select LUT -> assembler.held_words        2.11 ns routing
+    link_clk 6.68 ns (seed 2): ring.outbound.record_reader pop
+        -> arbiter payload select -> transmitter.queue_byte     5.21 ns routing
+    proc_clk 6.79 ns (seed 1): accounting.pileup_held
+        -> chain_change sum -> accounting.chain_change         5.32 ns routing
+
+Both link_clk figures miss 167 MHz by 0.4 to 0.7 ns, and most of it is
+routing inside a unit of 7,254 LUT4 and 12,694 flip-flops that the static
+placer spreads. What remains on link_clk: every EBR read into fabric
+logic starts with 4.26 ns of clock-to-output, because the flow does not use
+the EBR output register, so the outbound FIFO data into the held record
+cannot carry a LUT; the outbound stage's own state (slot states, the stored
+flag, the command register and the frame parser enables, 5.8 to 6.4 ns);
+and the byte path from a source through the arbiter into the MAC queue. On
+proc_clk the merge's release decision into the head flags (5.8 to 7.0 ns
+over the runs) and the accounting's sums of seven increments are left.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR |
+|---|---|---|---|---|---|
+| link_engine, 43e4c6e | 7,108 | 1,851 | 12,467 | 126 | 31 |
+| link_engine, d181a6b | 7,254 | 1,853 | 12,694 | 130 | 31 |
+
+Not run: seeds 3 and 4, and the whole design with these units. Hold was
+not checked, because nextpnr-ecp5 does not report it.
