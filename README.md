@@ -85,8 +85,10 @@ SDRAM write data register. The long run and `make ring-long` ran on commit
 the netlist smoke test ran on commits 2006b19, 0a5806d and 20e59a3, whose
 RTL is that of commit c84820b, before this round. The full-size place and
 route figures come from the netlists of commits 97e2b73
-(runs/full-run-8.md, the best routed run), 4ad3a2f (runs/full-run-10.md),
-b1f5561 (runs/full-run-12.md) and b4a807a (runs/full-run-13.md).
+(runs/full-run-8.md), 4ad3a2f (runs/full-run-10.md), b1f5561
+(runs/full-run-12.md), b4a807a (runs/full-run-13.md) and 43e4c6e
+(runs/full-run-14.md, the best routed run). The RTL of 43e4c6e holds the
+EBR memories and the registered block paths, and not the link paths below.
 
 The registered link paths and the link_clk reset copies (commits dc9b674
 to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
@@ -96,7 +98,8 @@ c38c74d, which changes only that bench), the fifteen short top-level cases
 `make test-crossings` (2,897 endpoint bits in 149 groups, named by 103
 rows) and `make model` passed. `make test` as a whole, the planted-fault
 stage, the long run, `make ring-long`, the coverage, the four-state run,
-the netlist smoke test and a full-size placement were not run on them.
+the netlist smoke test and a full-size placement were not run on them
+then. The planted-fault stage then passed on 0332b73 (4 of 4 faults caught).
 
 ### Met
 
@@ -118,15 +121,15 @@ the netlist smoke test and a full-size placement were not run on them.
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 4,090 endpoint bits in 149 groups, named by 104 table rows, checked in CI and before every full-size run | doc/clocks.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7 and 8 printed a hold violation | runs/full-run-8.md, doc/floorplan.rst |
+| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 149 groups, named by 103 table rows (commit d181a6b), checked in CI and before every full-size run. Every crossing of the routed run 14 is named as well | doc/clocks.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8 and 14 printed a hold violation | runs/full-run-8.md, runs/full-run-14.md, doc/floorplan.rst |
 | Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model | runs/netlist-smoke-1.md |
 | No unknown control output after reset in a four-state run | `make four-state` on commit 9eff545: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-2.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs on 2006b19. 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 13 (netlist
-b4a807a, runs/full-run-13.md): 54,785 LUT4 and carry cells of 83,640
-(65 %), 58,804 flip-flops (70 %), 1,208 LUT RAMs, 77 EBR of 208 and 130
+Resources of the whole design, from the placement of run 14 (netlist
+43e4c6e, runs/full-run-14.md): 51,756 LUT4 and carry cells of 83,640
+(61 %), 59,512 flip-flops (71 %), 759 LUT RAMs, 119 EBR of 208 and 130
 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
 RAMs and 116 multipliers (design document, section "Resources").
 
@@ -135,48 +138,31 @@ RAMs and 116 multipliers (design document, section "Resources").
 Misses:
 
 * Timing is not closed at full size, and no bitstream has been packed from
-  a run that meets timing. The best routed run is still seed 2 of run 8
-  (netlist 97e2b73, before the SDRAM rings, synchronization, clock
-  monitors, modes and accounting were merged): every clock but proc_clk
-  (114.2 MHz against 125), with no hold violation (runs/full-run-8.md).
-  The whole design has not routed. With the link in a band of its own
-  along the bottom edge (doc/floorplan.rst), the paths that joined units in
-  one cycle registered, and the normalization products in the DSP
-  registers, nextpnr's estimate after placement rose from about 44 MHz to
-  84.9 and 93.8 MHz on proc_clk, 62.4 and 70.0 MHz on link_clk and 96.4
-  and 99.0 MHz on ref_clk (run 13, seeds 1 and 2). What limits link_clk is
-  the MAC's pause state deciding the arbiter and the ring in one cycle,
-  and the link_clk reset net. In the blocks it is the reciprocal stage of
-  the normalization and the trigger OR of the front end. The regions are
-  70 to 78 % full, and router2 did not converge on run 12
-  (runs/full-run-12.md), nor on run 13, whose overused wires fell to 5,312
-  and 6,721 and rose again (runs/full-run-13.md). The three attempts of this
-  round are in runs/full-run-11.md to full-run-13.md.
-* Routing at full size was tried again on the netlist of commit abec051
-  without regions: the static placer on seeds 1 to 3 and HeAP on seed 1,
-  with and without a density limit of 0.7 (`--placer-heap-beta`). router2
-  converged on none of them. The least overuse was 4,225 wires (static,
-  seed 3, iteration 11), after which it rose to 18,747 by iteration 35. The
-  router2 heat maps of that seed put the overuse in the centre of the die
-  (x 36 to 96), on the H02, V02 and H06 wires, at about 62 % use of H02 and
-  V02 over the whole die. The busiest nets were `$PACKER_GND_NET` and the
-  wide enables of the front end, preparation and energy stages. router2
-  scales the congestion cost of an arc by one less its squared criticality,
-  so on a placement that misses its clocks by a third the critical arcs stop
-  yielding wires. `flow/pnr.sh` therefore has a mode that places
-  timing-driven and routes for congestion alone (`ROUTE_TIMING_DRIVEN=0`,
-  with `PLACER=static FLOORPLAN=none` for the static placer). On the static
-  placements of seeds 1 and 3 its second step stopped at once, when nextpnr
-  read the placed netlist back (`Assertion failure: bel != BelId()`,
-  ecp5/pack.cc), so this mode does not work yet and has routed nothing. The EBR memories (runs/ebr-memories.md) take 449 LUT RAM
-  cells and about 3,200 packed LUT cells out of the design, and the block
-  path changes (runs/ooc-units.md) register the longest proc_clk paths of
-  run 13. Neither has been placed at full size.
+  a run that meets timing. The best routed run is run 14 with regions, seed
+  1 (netlist 43e4c6e, runs/full-run-14.md): every clock is met but
+  link_clk, at 95.7 MHz against 125 (proc_clk 139.5, ref_clk 112.6, the
+  gearing clocks 178.4 and 179.9 MHz), with no hold violation line and
+  every routed crossing named. What limits link_clk is the MAC's pause
+  state deciding the outbound ring's readers in the same cycle, 4.6 ns of
+  it on one net across the link band. HeAP without regions (seed 1) routed
+  at 118.4 MHz on proc_clk and 93.2 MHz on link_clk, and the static placer
+  (seed 2) at 75.9 and 96.7 MHz.
+* router2 does not converge on the whole design. It did not on runs 12 and
+  13, nor on the netlist of commit abec051 without regions (static placer
+  on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
+  run 14 with timing-driven routing switched off, with the default or the
+  alternative weights (least overuse 2,242 wires after 85 iterations).
+  `flow/pnr.sh` therefore routes with router1, which took 3,027 to 3,179 s
+  on each placement of run 14. A placed netlist routed in a second nextpnr
+  run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
+  `scripts/route_clocks.py` sets again from the placement log.
 * The release rule (the committed seed and one of three others, all four
-  reported) has not been met. Run 13 placed seeds 1 and 2. Seeds 3 and 4
-  first stopped on nextpnr's attempt limit and were placed again with it
-  lifted, and were stopped in HeAP at the end of the session. No seed of
-  the whole design has routed.
+  reported) has not been met. Run 14 routed seed 1 with regions. Seed 2
+  with regions took 112 minutes to place and was still routing at the end
+  of the session, with 51,069 arcs left after 5,017 s. Without regions,
+  router1 left 53,586 arcs after 3,267 s on seed 2 and was stopped. Seeds
+  3 and 4 with regions were not run. The placement of each seed with
+  regions takes about one to two hours, most of it in HeAP's legaliser.
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
   link engine, with the registered link paths and the reset copies
