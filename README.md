@@ -77,7 +77,10 @@ per ADC, register stages in the rings, the snapshot read, the register
 extension decode, the accounting and counters, the synchronization command
 hold, the RESYNC refusal and the reset of the SDRAM write data). The CI
 figures come from clean-clone runs of `.ci/run` on commits 527bc31 and
-9eff545; the commits after 9eff545 change only documents and run records.
+9eff545. `.ci/run` passed again in an empty environment on clean clones of
+9984751 and of 7443b52, the merge of the link paths (about 14 minutes on 15
+cores), and the commits after 7443b52 change only documents and run
+records.
 The sixteen top-level unit cases (`make test-top-units`) ran on commit
 55de824, whose RTL differs from this commit's only in the reset of the
 SDRAM write data register. The long run and `make ring-long` ran on commit
