@@ -162,7 +162,7 @@ Misses:
 * The release rule (the committed seed and one of three others, all four
   reported) has not been met. Run 14 routed seed 1 with regions. Seed 2
   with regions took 112 minutes to place and was still routing at the end
-  of the session, with 51,069 arcs left after 5,017 s. Without regions,
+  of the session, with 15,992 arcs left after 7,214 s. Without regions,
   router1 left 53,586 arcs after 3,267 s on seed 2 and was stopped. Seeds
   3 and 4 with regions were not run. The placement of each seed with
   regions takes about one to two hours, most of it in HeAP's legaliser.

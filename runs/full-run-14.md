@@ -93,7 +93,7 @@ into EBR. The capture EBRs now keep no region (doc/floorplan.rst).
 
 Only seed 1 with regions has been routed. Seed 2 with regions took 112
 minutes to place (estimate 85.4 MHz on proc_clk, 72.9 on link_clk), and
-router1 still had 51,069 of 250,697 arcs to route after 5,017 s when the
+router1 still had 15,992 of 250,697 arcs to route after 7,214 s when the
 session ended. HeAP without regions on seed 2 (estimate 82.8 and 68.0 MHz)
 left router1 with 53,586 arcs after 3,267 s, barely falling, and was
 stopped. Seeds 3 and 4 were not run. No bitstream was packed from this run,
