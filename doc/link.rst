@@ -187,8 +187,9 @@ cycles.
 Record frames
 -------------
 
-The frame assembler takes one record word at a time into an input register
-and writes it as six 32-bit words into the outbound buffer, or sixteen for a
+The frame assembler takes one record word at a time into an intake register,
+whose inputs are the FIFO read data alone, moves it into a held register
+when that is empty, and writes it as six 32-bit words into the outbound buffer, or sixteen for a
 calibration record, payload byte 0 in bits 31 to 24. The first record of a
 frame reserves three header words, which are written when the frame closes:
 
@@ -257,7 +258,10 @@ the FCS, and then keeps ``tx_en`` low for 12 cycles before the next frame.
 ``txd``, ``tx_en`` and ``tx_er`` come from registers. The MAC takes the
 payload into a queue of four bytes from the cycle after the start until the
 last byte, and ``payload_ready`` is high while the queue will have room in
-that cycle, judged from registers. The queue is full long before the
+that cycle, judged from registers. An accepted byte is written into the
+queue a cycle later from a stage register, so the source's byte path ends at
+a register; the queue counts a byte against its room when it is accepted and
+sends it only once it is written. The queue is full long before the
 payload follows the 22 bytes of preamble and header, so a source that
 delivers a byte in every cycle of ``payload_ready`` keeps it from running
 dry. If it runs dry inside the payload, the MAC sends an error byte
@@ -577,8 +581,10 @@ takes every proc_clk input, including proc_rst and the chain resets,
 through two registers, and the record count through one. The tallies
 therefore see increments and resets in exactly their original alignment,
 three cycles late, and each reset reaches the tally adders from a local
-register. The net change of each tally is summed one cycle ahead, and every
-amount leaves for the counters from a register.
+register. The four drops inside a chain (pile-up, coarse, queue and fine)
+are summed beside the second input registers, the net change of each tally
+from that sum one cycle ahead, and every amount leaves for the counters from
+a register.
 
 The link_clk inputs and a local copy of link_rst pass three registers. The
 FIFO reads and their block bit take the first of them in ``link_engine``,

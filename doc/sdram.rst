@@ -275,7 +275,10 @@ the slot, and a completion with the descriptor crosses back to link_clk.
 Only then is the next frame's address known, so one read per ring is in
 flight at a time. The record ring has two slots of 512 words, so the next
 frame is read while one is sent, and the snapshot ring one. A slot is free
-again when the last byte of its frame has left.
+again when the last byte of its frame has left. Each record slot keeps a
+flag for being read, ready and being sent, which one event each sets and
+clears, so that the start of a frame does not feed a state decode; the
+benches stop if a slot holds two flags at once.
 
 When the MAC starts a frame from a slot, the stored count and the stored
 records fall by that frame. At a frame boundary a slot frame and a frame

@@ -159,10 +159,32 @@ module frame_assembler
       timer_expired <= frame_open && age >= flush_limit;
     end
 
-  // Hold one record at the input, so that the FIFO flags drive no wide logic
+  // Take each record into an intake register first, whose inputs are the
+  // FIFO's read data alone, so that the long clock-to-output of the block
+  // RAM ends at a register without logic. The held record below is loaded
+  // from the intake, so neither the FIFO flags nor the RAM drive wide logic.
+  logic                        intake_valid;
+  logic                        intake_calibration;
+  logic [RECORD_WORD_BITS-2:0] intake_words;
+  logic                        intake_take;
 
-  assign record_ready = !local_rst && !held_valid;
-  assign held_load    = record_valid && record_ready;
+  assign record_ready = !local_rst && !intake_valid;
+  assign intake_take  = intake_valid && !held_valid;
+  assign held_load    = intake_take;
+
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      intake_valid <= 1'b0;
+    else if (record_valid && record_ready)
+      intake_valid <= 1'b1;
+    else if (intake_take)
+      intake_valid <= 1'b0;
+
+  always_ff @(posedge link_clk)
+    if (record_valid && record_ready) begin
+      intake_calibration <= record_data[RECORD_WORD_BITS-1];
+      intake_words       <= record_data[RECORD_WORD_BITS-2:0];
+    end
 
   always_ff @(posedge link_clk)
     if (local_rst)
@@ -182,10 +204,10 @@ module frame_assembler
   always_ff @(posedge link_clk) begin
     rotate_due <= record_step;
     if (held_load)
-      held_calibration <= record_data[RECORD_WORD_BITS-1];
+      held_calibration <= intake_calibration;
     if (held_load || rotate_due)
       held_words <= held_valid ? {held_words[RECORD_WORD_BITS-34:0], held_words[RECORD_WORD_BITS-2 -: 32]} :
-                                 record_data[RECORD_WORD_BITS-2:0];
+                                 intake_words;
   end
 
   // Write records word by word, then the header at the reserved place

@@ -58,6 +58,7 @@ module link_accounting
   logic [1:0]      written_near;
   logic [1:0]      written_held  = '0;
   logic [1:0]      lost_near     = '0, lost_held     = '0;
+  logic [1:0][2:0] chain_drop_held = '0;
 
   // Count FIFO writes, and stage writes that the closing FIFO refused, from
   // registered terms
@@ -95,6 +96,11 @@ module link_accounting
     queue_held   <= queue_near;
     fine_held    <= fine_near;
     reset_held   <= reset_near;
+    // The four drops inside a chain, summed beside their own registers so
+    // that the tally adds fewer terms
+    for (int b = 0; b < 2; b++)
+      chain_drop_held[b] <= 3'(pileup_near[b]) + 3'(coarse_near[b]) + 3'(queue_near[b]) +
+                      3'(fine_near[b]);
     chain_held   <= chain_near;
     proc_held    <= proc_near;
     merge_held   <= merge_near;
@@ -119,11 +125,9 @@ module link_accounting
 
   always_ff @(posedge proc_clk) begin
     for (int b = 0; b < 2; b++) begin
-      chain_change[b] <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(pileup_held[b])
-                       - 4'(coarse_held[b]) - 4'(queue_held[b]) - 4'(fine_held[b])
+      chain_change[b] <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(chain_drop_held[b])
                        - 4'(reset_held[b]);
-      chain_loss[b]   <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(pileup_held[b])
-                       - 4'(coarse_held[b]) - 4'(queue_held[b]) - 4'(fine_held[b]);
+      chain_loss[b]   <= 4'(trigger_held[b]) - 4'(record_held[b]) - 4'(chain_drop_held[b]);
       merge_change[b] <= 3'(record_held[b]) - 3'(written_held[b]) - 3'(merge_held[b])
                        - 3'(lost_held[b]);
       merge_loss[b]   <= 3'(record_held[b]) - 3'(written_held[b]);

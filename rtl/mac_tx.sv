@@ -75,7 +75,10 @@ module mac_tx
   // Take the payload into a queue of four bytes from the start of the frame
   // until its last byte, so that the ready flag and the byte leave
   // registers here and the source has four bytes of slack. The room is
-  // judged for the next cycle.
+  // judged for the next cycle. An accepted byte is written into the queue a
+  // cycle later from a stage register, so that the source's byte path ends
+  // at a register and drives no queue write. The queue counts a byte as
+  // taken when it is accepted and as readable when it is written.
   localparam int PAYLOAD_QUEUE = 4;
 
   logic [7:0] queue_byte [PAYLOAD_QUEUE];
@@ -84,43 +87,65 @@ module mac_tx
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
   logic [2:0] queue_next;
+  logic [2:0] queue_stored;
   logic       queue_valid;
   logic       accepting;
   logic       room;
   logic       push;
   logic       pop;
+  logic       store;
+  logic [1:0] store_tail;
+  logic [7:0] store_byte;
+  logic       store_last;
 
   assign payload_ready = accepting && room;
   assign push          = payload_valid && payload_ready;
-  assign queue_valid   = queue_count != 0;
+  assign queue_valid   = queue_stored != 0;
   assign pop           = state == PAYLOAD_SEND && queue_valid;
   assign queue_next    = queue_count + 3'(push) - 3'(pop);
 
   always_ff @(posedge link_clk)
     if (local_rst) begin
-      accepting   <= 1'b0;
-      room        <= 1'b0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
+      accepting    <= 1'b0;
+      room         <= 1'b0;
+      queue_head   <= '0;
+      queue_tail   <= '0;
+      queue_count  <= '0;
+      queue_stored <= '0;
+      store        <= 1'b0;
     end else begin
       if (frame_start)
         accepting <= 1'b1;
       else if (push && payload_last)
         accepting <= 1'b0;
-      room        <= queue_next < 3'(PAYLOAD_QUEUE);
-      queue_count <= queue_next;
+      room         <= queue_next < 3'(PAYLOAD_QUEUE);
+      queue_count  <= queue_next;
+      queue_stored <= queue_stored + 3'(store) - 3'(pop);
+      store        <= push;
       if (push)
         queue_tail <= queue_tail + 1'b1;
       if (pop)
         queue_head <= queue_head + 1'b1;
     end
 
+  always_ff @(posedge link_clk) begin
+    store_tail <= queue_tail;
+    store_byte <= payload_byte;
+    store_last <= payload_last;
+  end
+
   always_ff @(posedge link_clk)
-    if (push) begin
-      queue_byte[queue_tail] <= payload_byte;
-      queue_last[queue_tail] <= payload_last;
+    if (store) begin
+      queue_byte[store_tail] <= store_byte;
+      queue_last[store_tail] <= store_last;
     end
+
+`ifndef SYNTHESIS
+  // A byte is readable only after it was accepted
+  always @(posedge link_clk)
+    if (!local_rst && (queue_stored > queue_count || queue_count > 3'(PAYLOAD_QUEUE)))
+      $error("mac_tx: payload queue counts out of order");
+`endif
 
   // Choose the next byte. The FCS bytes come from the CRC a stage later.
   always_comb begin

@@ -162,7 +162,25 @@ module outbound_ring #(
   logic [1:0][31:0]  records_written;
   logic [1:0][31:0]  records_taken;
   logic              read_in_flight;
-  logic [1:0][1:0]   slot_state;
+  // Each record slot is free, being read, ready or being sent. The states
+  // are kept as a flag each, so that every event sets or clears one flag
+  // and no state decision feeds a wide next-state decode. A slot is free
+  // when no flag is set; no event can set a second flag, because each event
+  // needs the state that it leaves.
+  logic [1:0]        slot_reading;
+  logic [1:0]        slot_ready;
+  logic [1:0]        slot_sending;
+  logic [1:0]        slot_free;
+
+  assign slot_free = ~(slot_reading | slot_ready | slot_sending);
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst)
+      for (int s = 0; s < 2; s++)
+        if (32'(slot_reading[s]) + 32'(slot_ready[s]) + 32'(slot_sending[s]) > 1)
+          $error("outbound_ring: record slot %0d holds two states", s);
+`endif
   logic [1:0][31:0]  slot_descriptor;
   logic              issue_slot;
   logic              send_slot;
@@ -232,7 +250,7 @@ module outbound_ring #(
 
   assign bypass_candidate = intake == IN_IDLE && frame_valid && !paused_seen && stored_zero &&
                             out_state == OUT_IDLE;
-  assign slot_offered     = slot_state[send_slot] == SLOT_READY && !flush && !flush_coming;
+  assign slot_offered     = slot_ready[send_slot] && !flush && !flush_coming;
   assign to_ring          = intake == IN_IDLE && frame_valid && (paused_seen || !stored_zero) &&
                             !bypass_offered;
 
@@ -258,10 +276,10 @@ module outbound_ring #(
   assign start_record_write = to_ring && !start_record_drop && port_idle && !snapshot_turn;
 
   assign issue_record_read = port_idle && !snapshot_turn && !start_record_write && ring_up &&
-                             unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE;
+                             unread_any && !read_in_flight && slot_free[issue_slot];
 
   assign record_wants = (to_ring && !start_record_drop) ||
-                        (ring_up && unread_any && !read_in_flight && slot_state[issue_slot] == SLOT_FREE);
+                        (ring_up && unread_any && !read_in_flight && slot_free[issue_slot]);
 
   always_ff @(posedge link_clk)
     if (local_rst) begin
@@ -457,7 +475,7 @@ module outbound_ring #(
   logic [31:0] tx_count;
   logic [7:0] source_byte;
 
-  assign take_slot   = record_start && out_state == OUT_IDLE && slot_state[send_slot] == SLOT_READY && !flush;
+  assign take_slot   = record_start && out_state == OUT_IDLE && slot_ready[send_slot] && !flush;
   assign take_bypass = record_start && out_state == OUT_IDLE && !take_slot && bypass_offered;
 
   always_comb begin
@@ -696,7 +714,9 @@ module outbound_ring #(
       records_written         <= '0;
       records_taken           <= '0;
       read_in_flight          <= 1'b0;
-      slot_state              <= '0;
+      slot_reading            <= '0;
+      slot_ready              <= '0;
+      slot_sending            <= '0;
       slot_descriptor         <= '0;
       issue_slot              <= 1'b0;
       send_slot               <= 1'b0;
@@ -833,9 +853,8 @@ module outbound_ring #(
         records_taken   <= '0;
         read_in_flight <= 1'b0;
         issue_slot     <= out_state == OUT_SLOT ? !send_slot : send_slot;
-        for (int s = 0; s < 2; s++)
-          if (slot_state[s] != SLOT_SENDING)
-            slot_state[s] <= SLOT_FREE;
+        slot_reading   <= '0;
+        slot_ready     <= '0;
         snapshot_write_pointer  <= '0;
         snapshot_read_pointer   <= '0;
         snapshot_used           <= '0;
@@ -864,17 +883,20 @@ module outbound_ring #(
         // Reads of the record ring, one in flight at a time
         if (record_read_fire) begin
           read_in_flight         <= 1'b1;
-          slot_state[issue_slot] <= SLOT_READING;
+          slot_reading[issue_slot] <= 1'b1;
           issue_slot             <= !issue_slot;
         end
         if (done_record) begin
           read_in_flight             <= 1'b0;
-          slot_state[done_slot]      <= SLOT_READY;
+          slot_reading[done_slot]    <= 1'b0;
+          slot_ready[done_slot]      <= 1'b1;
           slot_descriptor[done_slot] <= done_word[31:0];
           read_pointer               <= advance(read_pointer, done_span, done_back);
         end
-        if (take_slot)
-          slot_state[send_slot] <= SLOT_SENDING;
+        if (take_slot) begin
+          slot_ready[send_slot]   <= 1'b0;
+          slot_sending[send_slot] <= 1'b1;
+        end
 
         // Snapshot ring
         snapshot_unread <= step(snapshot_unread, snapshot_unread_up, snapshot_unread_down);
@@ -911,7 +933,7 @@ module outbound_ring #(
             out_state <= OUT_IDLE;
             tx_count  <= tx_count + 32'(out_record_total);
             if (out_state == OUT_SLOT) begin
-              slot_state[send_slot] <= SLOT_FREE;
+              slot_sending[send_slot] <= 1'b0;
               send_slot             <= !send_slot;
             end
           end

@@ -418,3 +418,63 @@ over the runs) and the accounting's sums of seven increments are left.
 
 Not run: seeds 3 and 4, and the whole design with these units. Hold was
 not checked, because nextpnr-ecp5 does not report it.
+
+## Intake register, MAC byte stage, chain drop sum and slot flags
+
+The next step took the worst paths above one by one, again with the steps
+of `make ooc UNIT=link_engine FREQ=167`, seeds 1 and 2, placer static:
+
+- `frame_assembler` takes each record into an intake register whose inputs
+  are the FIFO read data alone, and loads the held record from it, so the
+  EBR clock-to-output ends at a register.
+- `mac_tx` writes an accepted payload byte into its queue a cycle later
+  from a stage register, so the byte path from the slot reader through the
+  arbiter ends at a register.
+- `link_accounting` sums the four drops inside a chain beside the second
+  input registers, so the tally adds four terms instead of seven.
+- `outbound_ring` keeps each record slot's state as three flags (being
+  read, ready, being sent), each set and cleared by one event.
+
+Step A holds the first two changes, step B all four, which is the commit
+that carries this record.
+
+| Clock | Seed | d181a6b | Step A | Step B |
+|---|---|---|---|---|
+| link_clk | 1 | 156.4 MHz | 160.3 MHz | 155.8 MHz |
+| link_clk | 2 | 149.7 MHz | 159.5 MHz | 137.9 MHz |
+| proc_clk | 1 | 147.3 MHz | 177.7 MHz | 182.0 MHz |
+| proc_clk | 2 | 173.2 MHz | 163.9 MHz | 162.0 MHz |
+| ref_clk | 1 | 162.6 MHz | 179.6 MHz | 168.6 MHz |
+| ref_clk | 2 | not given | 182.0 MHz | 189.6 MHz |
+| rx_clk | 1 | 220.0 MHz | 211.7 MHz | 210.7 MHz |
+| rx_clk | 2 | 195.5 MHz | 209.6 MHz | 182.6 MHz |
+
+The named paths are gone from the top of every report. What is left:
+
+    link_clk 6.24 ns (step A, seed 1): transmitter.state -> frame start
+        -> arbiter -> record_reader start -> slot state
+    link_clk 6.27 ns (step A, seed 2): assembler.frame_valid -> ring room
+        -> record read issue -> slot state
+    link_clk 6.42 ns (step B, seed 1): registers.bus_status -> engine
+        block read -> chunk count enable
+    link_clk 7.25 ns (step B, seed 2): outbound FIFO read state -> read
+        valid of both halves -> assembler intake -> FIFO read fire -> FIFO
+        read pointers, 4.9 ns of it routing
+    proc_clk 6.17 ns (step B, seed 2): outbound FIFO write state -> write
+        open of both halves -> FIFO write fire -> full flag, 4.9 ns of it
+        routing
+
+The slot flags removed the slot state from the top of both seeds. Step B's
+seed 2 is 22 MHz below step A's on a path that the step did not change:
+the read handshake of the two FIFO halves, as deep as before (the intake
+flag takes the place of the held flag), whose LUTs the static placer
+spread over 16 columns on that seed. The spread of the
+figures between seeds (up to 18 MHz) is as large as the gains of the step.
+
+| Unit | LUT4 | CCU2C | FF | LUT RAM | EBR |
+|---|---|---|---|---|---|
+| link_engine, step A | 7,265 | 1,855 | 13,223 | 130 | 31 |
+| link_engine, step B | 7,229 | 1,851 | 13,231 | 130 | 31 |
+
+Not run: seeds 3 and 4. Step B has 537 flip-flops more than d181a6b, most
+of them the intake register of a record word.
