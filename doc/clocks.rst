@@ -209,8 +209,9 @@ epoch that began after its checks.
 
 proc_clk receives local time, offset and the flag together as one word
 through a dual-clock FIFO that takes a new word on every ref_clk cycle. The
-copy lags by a few ticks and never runs ahead, so a watermark taken from it
-is safe. While the crossing is
+FIFO's flags and word pass a stage register before they load the copies,
+so that the FIFO's read flag drives no enable far from it. The copy lags by
+a few ticks and never runs ahead, so a watermark taken from it is safe. While the crossing is
 closed the copies hold their values and the flag is set.
 
 

@@ -255,7 +255,10 @@ empties, is no longer offered, and the next pick passes it by.
 ``mac_tx`` sends seven 0x55 bytes, the SFD, the destination and source
 addresses, EtherType 0x88B5, the payload, zeros up to 46 payload bytes and
 the FCS, and then keeps ``tx_en`` low for 12 cycles before the next frame.
-``txd``, ``tx_en`` and ``tx_er`` come from registers. The MAC takes the
+``txd``, ``tx_en`` and ``tx_er`` come from registers. Whether the MAC is
+idle and not paused is judged a cycle ahead into one register, so that a
+start reaches the arbiter and the outbound ring through a single LUT; a
+simulation check compares that register with the state in every cycle. The MAC takes the
 payload into a queue of four bytes from the cycle after the start until the
 last byte, and ``payload_ready`` is high while the queue will have room in
 that cycle, judged from registers. An accepted byte is written into the

@@ -256,15 +256,29 @@ module courante_top
     .read_open   (time_read_open)
   );
 
+  // Take the FIFO's flags and word into a stage register first, so that
+  // its read flag drives its own pointers and one register, not the enables
+  // of the copies, which sit far from it. The copies follow one proc_clk
+  // cycle later.
+  logic                      time_stage_open  = 1'b0;
+  logic                      time_stage_valid = 1'b0;
+  logic [TIME_WORD_BITS-1:0] time_stage_data;
+
+  always_ff @(posedge proc_clk) begin
+    time_stage_open  <= time_read_open;
+    time_stage_valid <= time_read_valid;
+    time_stage_data  <= time_read_data;
+  end
+
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
       local_time_proc     <= '0;
       offset_proc         <= '0;
       unsynchronized_proc <= 1'b1;
-    end else if (!time_read_open) begin
+    end else if (!time_stage_open) begin
       unsynchronized_proc <= 1'b1;
-    end else if (time_read_valid) begin
-      {local_time_proc, offset_proc, unsynchronized_proc} <= time_read_data;
+    end else if (time_stage_valid) begin
+      {local_time_proc, offset_proc, unsynchronized_proc} <= time_stage_data;
     end
 
   // RGMII transmit: data and control on link_clk, TXC from the 90 degree

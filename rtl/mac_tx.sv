@@ -69,8 +69,43 @@ module mac_tx
     .crc_out (crc_next)
   );
 
-  // Start an offered frame only between frames and while not paused
-  assign frame_start = state == IDLE && frame_offer && !paused;
+  // Start an offered frame only between frames and while not paused. Both
+  // conditions are judged a cycle ahead into one register, start_open, so
+  // that the start leaves the MAC through a single LUT and the state and
+  // pause registers drive no path into the arbiter and the outbound ring.
+  // start_open equals state == IDLE && !paused in every cycle out of reset,
+  // which the check below asserts in simulation.
+  logic start_open;
+  logic idle_next;
+  logic paused_next;
+
+  assign frame_start = start_open && frame_offer;
+
+  always_comb begin
+    case (state)
+      IDLE:    idle_next = !frame_start;
+      GAP:     idle_next = step == 4'(GAP_BYTES - 2);
+      default: idle_next = 1'b0;
+    endcase
+    if (pause_load)
+      paused_next = pause_quanta != 0;
+    else if (paused && (state == IDLE || state == GAP))
+      paused_next = pause_count != 1;
+    else
+      paused_next = paused;
+  end
+
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      start_open <= 1'b1;
+    else
+      start_open <= idle_next && !paused_next;
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && start_open != (state == IDLE && !paused))
+      $error("mac_tx: start_open differs from the idle and pause state");
+`endif
 
   // Take the payload into a queue of four bytes from the start of the frame
   // until its last byte, so that the ready flag and the byte leave
