@@ -89,9 +89,11 @@ the netlist smoke test ran on commits 2006b19, 0a5806d and 20e59a3, whose
 RTL is that of commit c84820b, before this round. The full-size place and
 route figures come from the netlists of commits 97e2b73
 (runs/full-run-8.md), 4ad3a2f (runs/full-run-10.md), b1f5561
-(runs/full-run-12.md), b4a807a (runs/full-run-13.md) and 43e4c6e
-(runs/full-run-14.md, the best routed run). The RTL of 43e4c6e holds the
-EBR memories and the registered block paths, and not the link paths below.
+(runs/full-run-12.md), b4a807a (runs/full-run-13.md), 43e4c6e
+(runs/full-run-14.md), 0472753 (runs/full-run-15.md) and 02a4968
+(runs/full-run-16.md, the best routed run). Commit fa68fb2 changed the
+RTL after run 16 (the MAC start judged a cycle ahead and a stage register
+after the time FIFO); runs/full-run-17.md gives its placement.
 
 The registered link paths and the link_clk reset copies (commits dc9b674
 to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
@@ -103,6 +105,16 @@ rows) and `make model` passed. `make test` as a whole, the planted-fault
 stage, the long run, `make ring-long`, the coverage, the four-state run,
 the netlist smoke test and a full-size placement were not run on them
 then. The planted-fault stage then passed on 0332b73 (4 of 4 faults caught).
+
+Commits 02a4968 and fa68fb2 changed the link RTL once more (runs/ooc-units.md,
+runs/full-run-16.md). On each, `make lint`, the link, SDRAM and vector
+benches, the fifteen short top-level cases and the sixteen top-level unit
+cases passed; on 02a4968 also `make model` and `make test-crossings`
+(2,897 endpoint bits in 148 groups on fa68fb2). The two new simulation
+checks (a record slot holding two states, the MAC's start register against
+its state) each stopped a bench on a copy with a planted fault. The long
+run, `make ring-long`, the coverage, the four-state run and the netlist
+smoke test were not run on them.
 
 ### Met
 
@@ -124,15 +136,15 @@ then. The planted-fault stage then passed on 0332b73 (4 of 4 faults caught).
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 149 groups, named by 103 table rows (commit d181a6b), checked in CI and before every full-size run. Every crossing of the routed run 14 is named as well | doc/clocks.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8 and 14 printed a hold violation | runs/full-run-8.md, runs/full-run-14.md, doc/floorplan.rst |
+| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 148 groups, named by 103 table rows (commit fa68fb2), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15 and 16 is named as well | doc/clocks.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15 and 16 printed a hold violation | runs/full-run-8.md, runs/full-run-16.md, doc/floorplan.rst |
 | Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model | runs/netlist-smoke-1.md |
 | No unknown control output after reset in a four-state run | `make four-state` on commit 9eff545: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-2.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs on 2006b19. 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 14 (netlist
-43e4c6e, runs/full-run-14.md): 51,756 LUT4 and carry cells of 83,640
-(61 %), 59,512 flip-flops (71 %), 759 LUT RAMs, 119 EBR of 208 and 130
+Resources of the whole design, from the placement of run 16 (netlist
+02a4968, runs/full-run-16.md): 51,947 LUT4 and carry cells of 83,640
+(62 %), 60,259 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
 RAMs and 116 multipliers (design document, section "Resources").
 
@@ -141,15 +153,18 @@ RAMs and 116 multipliers (design document, section "Resources").
 Misses:
 
 * Timing is not closed at full size, and no bitstream has been packed from
-  a run that meets timing. The best routed run is run 14 with regions, seed
-  1 (netlist 43e4c6e, runs/full-run-14.md): every clock is met but
-  link_clk, at 95.7 MHz against 125 (proc_clk 139.5, ref_clk 112.6, the
-  gearing clocks 178.4 and 179.9 MHz), with no hold violation line and
-  every routed crossing named. What limits link_clk is the MAC's pause
-  state deciding the outbound ring's readers in the same cycle, 4.6 ns of
-  it on one net across the link band. HeAP without regions (seed 1) routed
-  at 118.4 MHz on proc_clk and 93.2 MHz on link_clk, and the static placer
-  (seed 2) at 75.9 and 96.7 MHz.
+  a run that meets timing. The best routed run is run 16 with regions, seed
+  3 (netlist 02a4968, runs/full-run-16.md): link_clk 123.4 MHz and proc_clk
+  124.1 MHz against 125, every other clock met (ref_clk 121.0, rgmii_rxc
+  187.6, osc_clk 118.0, the gearing clocks 203.5 and 188.8 MHz), with no
+  hold violation line and every routed crossing named. The link_clk path is
+  the MAC's pause register through the frame start into the outbound
+  ring's snapshot slot, 3.4 ns of it on one net across the link band; the
+  proc_clk path is the time FIFO's read flag, whose LUT HeAP placed 48 rows
+  away beside the time copies. Commit fa68fb2 registers both; its
+  full-size placement is in runs/full-run-17.md. Run 15 (netlist 0472753)
+  routed seed 4 at 110.9 MHz on link_clk on the same path, and run 14
+  (43e4c6e) seed 1 at 95.7 MHz.
 * router2 does not converge on the whole design. It did not on runs 12 and
   13, nor on the netlist of commit abec051 without regions (static placer
   on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
@@ -160,25 +175,23 @@ Misses:
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
 * The release rule (the committed seed and one of three others, all four
-  reported) has not been met. Run 14 routed seed 1 with regions. Seed 2
-  with regions took 112 minutes to place and was still routing at the end
-  of the session, with 15,992 arcs left after 7,214 s. Without regions,
-  router1 left 53,586 arcs after 3,267 s on seed 2 and was stopped. Seeds
-  3 and 4 with regions were not run. The placement of each seed with
-  regions takes about one to two hours, most of it in HeAP's legaliser.
+  reported) has not been met. HeAP's strict legalisation with regions
+  decides the time of a run: it took 1,821 s on run 16 seed 3 and 9,294 s
+  on run 15 seed 4, and five other seeds of runs 15 and 16 were still in
+  its first pass after 2.5 to 3.4 hours and were stopped. Which cells it
+  searches for so long has not been measured (nextpnr's `--verbose` gives
+  the time per cell type). Run 14 routed one seed with regions, run 15
+  one and run 16 one, with a second still routing (runs/full-run-16.md).
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
-  link engine, with the registered link paths and the reset copies
-  (commit d181a6b), reaches 156.4 and 149.7 MHz on link_clk and 147.3 and
-  173.2 MHz on proc_clk against 167 (119.1 and 120.2 MHz on link_clk before,
-  commit 43e4c6e). What is left is EBR clock-to-output into fabric logic,
-  the outbound stage's own state, the byte path into the MAC's queue, the
-  merge release and the accounting sums (runs/ooc-units.md). Capture's
+  link engine of commit 02a4968 reaches 155.8 and 137.9 MHz on link_clk
+  and 182.0 and 162.0 MHz on proc_clk against 167 on seeds 1 and 2 (156.4
+  and 149.7 MHz on link_clk on d181a6b, 119.1 and 120.2 MHz on 43e4c6e);
+  the seeds differ by as much as the changes gain. What is left is the
+  read and write handshakes of the outbound FIFO halves, the frame start
+  into the outbound ring and the register engine's block read
+  (runs/ooc-units.md). Capture's
   gearing logic reached 199.5 MHz against 200 on one of two seeds.
-* The registered link paths and the link_clk reset copies
-  (doc/clocks.rst, section "Reset copies") have not been placed at full
-  size, so whether they remove the three link_clk paths of run 13 there is
-  not measured.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
