@@ -214,3 +214,17 @@ so ``flow/floorplan.py`` checks the one such case that was met, a carry
 chain wider than its region, before placement. The legaliser still stops
 once it has placed cells, including the ones it ripped up, more than eight
 times as often as the design has cells.
+
+The strict legaliser is also what takes the time. In runs 15 and 16 it took
+1,821 s, 5,717 s and 9,294 s on the three seeds that finished placement,
+and five other seeds were still in its first pass after 2.5 to 3.4 hours. Which
+cells it spent that time on was not measured. Once a cell's search radius
+exceeds the rip-up radius, which starts at two tiles, it may rip up a cell
+that is already placed, which goes back into the queue
+(``common/place/placer_heap.cc``, read). Multipliers near the crowded
+multiplier rows are one candidate for such exchanges. ``FLOORPLAN_PIN_MULT=1``
+makes ``flow/floorplan.py`` bind every multiplier of a block region to a
+site before placement, in name order onto the sites in row order, each
+onto the first site where nextpnr judges the DSP tile legal, so that HeAP
+treats them as fixed. It is a trial setting, off by default
+(runs/full-run-17.md).

@@ -242,3 +242,35 @@ for region in REGIONS:
         ctx.constrainCellToRegion(name, region)
         ctx.cells[name].setAttr("floorplan_region", region)
 print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(REGIONS)} regions")
+
+# FLOORPLAN_PIN_MULT=1 binds every multiplier of a block region to a site
+# before placement, so that HeAP's legaliser does not search for them. The
+# cells go in name order onto the region's multiplier sites in row order,
+# each onto the first site where nextpnr judges the DSP tile legal. This is
+# a trial setting (runs/full-run-17.md).
+if os.environ.get("FLOORPLAN_PIN_MULT", "0") == "1":
+    import re
+
+    def natural(name):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+    pinned = 0
+    for region in ("block_a", "block_b"):
+        cells = sorted((name for name, kind in members[region] if kind == "MULT18X18D"), key=natural)
+        free = sorted((bel for bel in bels[region] if str(ctx.getBelType(bel)) == "MULT18X18D"),
+                      key=lambda bel: (ctx.getBelLocation(bel).y, ctx.getBelLocation(bel).x,
+                                       ctx.getBelLocation(bel).z))
+        for name in cells:
+            cell = ctx.cells[name]
+            for bel in free:
+                if not ctx.checkBelAvail(bel):
+                    continue
+                ctx.bindBel(bel, cell, STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    pinned += 1
+                    break
+                ctx.unbindBel(bel)
+            else:
+                print(f"floorplan: FAIL no legal multiplier site for {name} in {region}")
+                sys.exit(1)
+    print(f"floorplan: {pinned} multipliers bound to sites before placement")

@@ -161,7 +161,8 @@ Misses:
   the MAC's pause register through the frame start into the outbound
   ring's snapshot slot, 3.4 ns of it on one net across the link band; the
   proc_clk path is the time FIFO's read flag, whose LUT HeAP placed 48 rows
-  away beside the time copies. Commit fa68fb2 registers both; its
+  away beside the time copies. Seed 2 routed at 116.5 and 123.3 MHz on the
+  same two paths. Commit fa68fb2 registers both; its
   full-size placement is in runs/full-run-17.md. Run 15 (netlist 0472753)
   routed seed 4 at 110.9 MHz on link_clk on the same path, and run 14
   (43e4c6e) seed 1 at 95.7 MHz.
@@ -176,12 +177,12 @@ Misses:
   `scripts/route_clocks.py` sets again from the placement log.
 * The release rule (the committed seed and one of three others, all four
   reported) has not been met. HeAP's strict legalisation with regions
-  decides the time of a run: it took 1,821 s on run 16 seed 3 and 9,294 s
-  on run 15 seed 4, and five other seeds of runs 15 and 16 were still in
+  decides the time of a run: it took 1,821 s and 5,717 s on run 16 seeds 3
+  and 2 and 9,294 s on run 15 seed 4, and five other seeds of runs 15 and 16 were still in
   its first pass after 2.5 to 3.4 hours and were stopped. Which cells it
   searches for so long has not been measured (nextpnr's `--verbose` gives
   the time per cell type). Run 14 routed one seed with regions, run 15
-  one and run 16 one, with a second still routing (runs/full-run-16.md).
+  one and run 16 two (runs/full-run-16.md).
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
   link engine of commit 02a4968 reaches 155.8 and 137.9 MHz on link_clk
