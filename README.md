@@ -78,9 +78,10 @@ extension decode, the accounting and counters, the synchronization command
 hold, the RESYNC refusal and the reset of the SDRAM write data). The CI
 figures come from clean-clone runs of `.ci/run` on commits 527bc31 and
 9eff545. `.ci/run` passed again in an empty environment on clean clones of
-9984751 and of 7443b52, the merge of the link paths (about 14 minutes on 15
-cores), and the commits after 7443b52 change only documents and run
-records.
+9984751, of 7443b52, the merge of the link paths (about 14 minutes on 15
+cores), of 01cdaa2 (13.3 minutes) and of b27131a (14.1 minutes, while
+eight nextpnr runs shared the machine). The commit after b27131a changes
+only this file.
 The sixteen top-level unit cases (`make test-top-units`) ran on commit
 55de824, whose RTL differs from this commit's only in the reset of the
 SDRAM write data register. The long run and `make ring-long` ran on commit
@@ -93,7 +94,8 @@ route figures come from the netlists of commits 97e2b73
 (runs/full-run-14.md), 0472753 (runs/full-run-15.md) and 02a4968
 (runs/full-run-16.md, the best routed run). Commit fa68fb2 changed the
 RTL after run 16 (the MAC start judged a cycle ahead and a stage register
-after the time FIFO); runs/full-run-17.md gives its placement.
+after the time FIFO); no seed of its run 17 finished placement in the
+session (runs/full-run-17.md).
 
 The registered link paths and the link_clk reset copies (commits dc9b674
 to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
@@ -162,8 +164,10 @@ Misses:
   ring's snapshot slot, 3.4 ns of it on one net across the link band; the
   proc_clk path is the time FIFO's read flag, whose LUT HeAP placed 48 rows
   away beside the time copies. Seed 2 routed at 116.5 and 123.3 MHz on the
-  same two paths. Commit fa68fb2 registers both; its
-  full-size placement is in runs/full-run-17.md. Run 15 (netlist 0472753)
+  same two paths. Commit fa68fb2 registers both, but none of the six
+  seeds of its run 17 finished placement within 2 h 39 min, so whether it
+  meets 125 MHz is not measured (runs/full-run-17.md). Its frame start
+  still has inputs and loads at both ends of the link band. Run 15 (netlist 0472753)
   routed seed 4 at 110.9 MHz on link_clk on the same path, and run 14
   (43e4c6e) seed 1 at 95.7 MHz.
 * router2 does not converge on the whole design. It did not on runs 12 and
