@@ -228,3 +228,52 @@ site before placement, in name order onto the sites in row order, each
 onto the first site where nextpnr judges the DSP tile legal, so that HeAP
 treats them as fixed. It is a trial setting, off by default
 (runs/full-run-17.md).
+
+
+Control sets
+------------
+
+An ECP5 logic tile holds eight flip-flops in four slices. The two
+flip-flops of a slice share one clock enable, and all eight share one clock
+and one LSR (set or reset) signal with its polarity and mode
+(``ecp5/arch_place.cc`` of the nextpnr sources, read). A flip-flop whose LSR
+signal no other flip-flop nearby uses therefore needs a tile without other
+flip-flops, and in a region whose flip-flop sites are 70 to 80 % used such
+tiles are rare.
+
+Yosys gives a flip-flop a synchronous reset wherever a register loads a
+constant under a condition, so that the condition drives LSR. In the
+netlist of run 17 (commit fa68fb2) the 60,359 flip-flops had 310 distinct
+pairs of clock and LSR signal, 248 of which drove 64 flip-flops or fewer
+(2,260 flip-flops in all), for example the clear of
+``link.accounting.sent_near`` or the read flags of the SDRAM ring port.
+Placing that netlist with nextpnr's ``--debug-placer``, which prints a line
+for each cell that the strict legaliser places, and timing the lines
+showed where the first pass went: ten minutes into it, 25,706 distinct
+cells had been placed 310,296 times, the same cells thousands of times each (2,743
+for one bit of ``sent_near``, about 2,000 for each of some 30 LUTs of the
+ring port). Flip-flops of such rare control sets and the flip-flops that
+share tiles with them rip each other up in turn, and each search for a tile
+without flip-flops spreads over a growing radius. Seed 3 of run 16, the fast
+seed, timed in the same way, had placed flip-flops about as often seven
+minutes into the pass (89,004 against 73,030 times) and finished it in
+882 s, so how long the exchange lasts is left to the seed.
+
+The synthesis script therefore stops before Yosys maps its flip-flops,
+groups the flip-flops with a synchronous reset by clock and reset signal
+and polarity, and turns the reset of every group of fewer than 256
+flip-flops into logic (``dffunmap -srst-only``), which ABC then merges into
+the LUT in front of the flip-flop. ``scripts/srst_unmap.py`` writes the
+selection; it fails on a line of the dump that it cannot read, on an empty
+dump and on a cell count that does not match after the unmapping. The
+large groups, the unit resets, keep the LSR input. On the netlist of
+fa68fb2 this leaves 50 pairs of clock and LSR signal instead of 310 and
+556 distinct clock enables instead of 787, for 2,638 more LUT4 (30,070
+against 27,432) and 77 more carry cells. The transformation keeps the
+function of each flip-flop, and the netlist smoke test runs on a netlist
+built the same way (``flow/netlist.ys``).
+
+The tag registers of each capture unit take their ref_clk reset as logic
+since this change, so Yosys names the last stage of that reset
+synchronizer after the tag logic that it drives; the crossing table has a
+row for that name.
