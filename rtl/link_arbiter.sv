@@ -28,8 +28,8 @@ module link_arbiter (
   output logic        payload_last,
   input  logic        payload_ready,
   output logic [47:0] payload_destination,
-  output logic        frame_offer,
-  input  logic        frame_start,
+  input  logic        start_open,
+  output logic        frame_start,
 
   output logic        record_start,
   output logic        snapshot_start,
@@ -49,6 +49,7 @@ module link_arbiter (
   owner_t owner;
   owner_t pick;
   owner_t source;
+  logic   frame_offer;
   logic   response_last_sent;
 
   // Choose from registered flags and offer the chosen frame to the MAC from
@@ -76,6 +77,24 @@ module link_arbiter (
 
   assign source      = owner == FREE ? pick : owner;
   assign frame_offer = owner == FREE && pick != FREE;
+
+  // The MAC reports in start_open that it can start a frame. The decision
+  // is registered here, and the start follows in the next cycle if a frame
+  // is still picked then, so that it is formed from this unit's registers
+  // and reaches the MAC, the outbound ring and the owner in one step. A
+  // pick that changed in between is taken as it stands, since every source
+  // keeps a frame that it offered for the next cycle. start_pending is
+  // never high two cycles in a row, so no second start follows before
+  // start_open falls.
+  logic start_pending;
+
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      start_pending <= 1'b0;
+    else
+      start_pending <= start_open && frame_offer && !start_pending;
+
+  assign frame_start = start_pending && frame_offer;
 
   // The bytes follow the owner alone, and only the destination follows the
   // pick before the start, for the MAC's header

@@ -366,7 +366,7 @@ module link_engine
   logic        payload_last;
   logic        payload_ready;
   logic [47:0] payload_destination;
-  logic        frame_offer;
+  logic        start_open;
   logic        frame_start;
   logic        record_frame_sent;
   logic        link_paused;
@@ -468,7 +468,7 @@ module link_engine
     .payload_last         (payload_last),
     .payload_ready        (payload_ready),
     .payload_destination  (payload_destination),
-    .frame_offer          (frame_offer),
+    .start_open           (start_open),
     .frame_start          (frame_start),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
@@ -484,7 +484,7 @@ module link_engine
     .payload_last        (payload_last),
     .payload_ready       (payload_ready),
     .payload_destination (payload_destination),
-    .frame_offer         (frame_offer),
+    .start_open          (start_open),
     .frame_start         (frame_start),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),

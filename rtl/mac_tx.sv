@@ -12,8 +12,8 @@ module mac_tx
   input  logic        payload_last,
   output logic        payload_ready,
   input  logic [47:0] payload_destination,
-  input  logic        frame_offer,
-  output logic        frame_start,
+  output logic        start_open,
+  input  logic        frame_start,
 
   input  logic        pause_load,
   input  logic [15:0] pause_quanta,
@@ -69,22 +69,24 @@ module mac_tx
     .crc_out (crc_next)
   );
 
-  // Start an offered frame only between frames and while not paused. Both
-  // conditions are judged a cycle ahead into one register, start_open, so
-  // that the start leaves the MAC through a single LUT and the state and
-  // pause registers drive no path into the arbiter and the outbound ring.
-  // start_open equals state == IDLE && !paused in every cycle out of reset,
-  // which the check below asserts in simulation.
-  logic start_open;
+  // Start a frame only between frames and while not paused. Both
+  // conditions are judged a cycle ahead into one register, start_open,
+  // which goes to the arbiter. The arbiter registers its decision next to
+  // its own pick and sends the start back a cycle later, so that the start
+  // is formed from the arbiter's registers alone and crosses the link band
+  // once (rtl/link_arbiter.sv). A start therefore arrives in the cycle after
+  // start_open, while the MAC is still idle, and a PAUSE received in that
+  // cycle takes effect after the frame. start_open equals
+  // state == IDLE && !paused in every cycle out of reset, which the check
+  // below asserts in simulation, with a second check that a start arrives
+  // only in IDLE.
   logic idle_next;
   logic paused_next;
-
-  assign frame_start = start_open && frame_offer;
 
   always_comb begin
     case (state)
       IDLE:    idle_next = !frame_start;
-      GAP:     idle_next = step == 4'(GAP_BYTES - 2);
+      GAP:     idle_next = step == 4'(GAP_BYTES - 3);
       default: idle_next = 1'b0;
     endcase
     if (pause_load)
@@ -105,6 +107,10 @@ module mac_tx
   always @(posedge link_clk)
     if (!local_rst && start_open != (state == IDLE && !paused))
       $error("mac_tx: start_open differs from the idle and pause state");
+
+  always @(posedge link_clk)
+    if (!local_rst && frame_start && state != IDLE)
+      $error("mac_tx: frame start outside IDLE");
 `endif
 
   // Take the payload into a queue of four bytes from the start of the frame
@@ -302,9 +308,10 @@ module mac_tx
           end
         end
         default: begin
-          // The idle cycle before the next start is the last gap byte
+          // The two idle cycles before the next start, the one of start_open
+          // and the one of the start, are the last two gap bytes
           step <= step + 1'b1;
-          if (step == 4'(GAP_BYTES - 2))
+          if (step == 4'(GAP_BYTES - 3))
             state <= IDLE;
         end
       endcase

@@ -199,7 +199,7 @@ module ring_tb;
   logic        payload_last;
   logic        payload_ready;
   logic [47:0] payload_destination;
-  logic        frame_offer;
+  logic        start_open;
   logic        frame_start;
   logic        record_frame_sent;
   logic        pause_load   = 1'b0;
@@ -231,7 +231,7 @@ module ring_tb;
     .payload_last         (payload_last),
     .payload_ready        (payload_ready),
     .payload_destination  (payload_destination),
-    .frame_offer          (frame_offer),
+    .start_open           (start_open),
     .frame_start          (frame_start),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
@@ -247,7 +247,7 @@ module ring_tb;
     .payload_last        (payload_last),
     .payload_ready       (payload_ready),
     .payload_destination (payload_destination),
-    .frame_offer         (frame_offer),
+    .start_open          (start_open),
     .frame_start         (frame_start),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),

@@ -52,6 +52,17 @@ module frames_tb;
     .buffer_full  (buffer_full)
   );
 
+  // The arbiter's start: the decision on start_open registered, and the
+  // start a cycle later while the frame is still offered
+  logic start_open;
+  logic start_pending = 1'b0;
+  logic frame_start;
+
+  always_ff @(posedge link_clk)
+    start_pending <= !link_rst && start_open && frame_valid && !start_pending;
+
+  assign frame_start = start_pending && frame_valid;
+
   mac_tx transmitter (
     .link_clk            (link_clk),
     .link_rst            (link_rst),
@@ -61,8 +72,8 @@ module frames_tb;
     .payload_last        (frame_last),
     .payload_ready       (frame_ready),
     .payload_destination (dest_mac),
-    .frame_offer         (frame_valid),
-    .frame_start         (),
+    .start_open          (start_open),
+    .frame_start         (frame_start),
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),
     .paused              (paused),
