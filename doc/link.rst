@@ -236,10 +236,15 @@ sent between two record frames. A snapshot frame goes only when neither a
 response nor a record frame waits. Record and snapshot frames go to
 DEST_MAC, responses to the source address of their request.
 
-The arbiter picks from the offers of the sources in the cycle before and
-offers the picked frame to the MAC (``frame_offer``), which starts it when it
-is idle and not paused. The start therefore comes from registers of the
-arbiter and the MAC alone. A source offers a frame apart from the bytes of
+The arbiter picks from the offers of the sources in the cycle before. The
+MAC reports in a register, ``start_open``, that it is idle and not paused;
+the arbiter registers its decision to start the picked frame
+(``start_pending``) and starts it in the next cycle if a frame is still
+picked then (``frame_start``). The start is therefore formed from the
+arbiter's registers alone and reaches the MAC, the outbound ring and the
+arbiter's owner in one step, where before it was a LUT of registers at both
+ends of the link band (runs/full-run-16.md). A pick that changed between
+the two cycles is started as it stands. A source offers a frame apart from the bytes of
 the frame in progress, and keeps an offered frame for the cycle after the
 offer, so a pick still finds its frame:
 
@@ -256,9 +261,12 @@ empties, is no longer offered, and the next pick passes it by.
 addresses, EtherType 0x88B5, the payload, zeros up to 46 payload bytes and
 the FCS, and then keeps ``tx_en`` low for 12 cycles before the next frame.
 ``txd``, ``tx_en`` and ``tx_er`` come from registers. Whether the MAC is
-idle and not paused is judged a cycle ahead into one register, so that a
-start reaches the arbiter and the outbound ring through a single LUT; a
-simulation check compares that register with the state in every cycle. The MAC takes the
+idle and not paused is judged a cycle ahead into ``start_open``; a
+simulation check compares that register with the state in every cycle, and
+a second one stops the simulation on a start outside the idle state. The
+gap state ends a cycle before the twelfth gap byte, because the start
+arrives a cycle after ``start_open``, so the two idle cycles are the last
+two gap bytes. The MAC takes the
 payload into a queue of four bytes from the cycle after the start until the
 last byte, and ``payload_ready`` is high while the queue will have room in
 that cycle, judged from registers. An accepted byte is written into the
@@ -281,19 +289,29 @@ PAUSE
 after its last byte has been received, the quanta ``q`` load the pause
 counter with ``q * 64``. The counter counts down only while no frame is in
 progress, so a frame that has started is finished and the next one starts
-``q * 64`` cycles after it ends (``tx_en`` is low for ``q * 64 + 1`` cycles),
-or ``q * 64`` cycles after the load when the link was idle. A new PAUSE
+``q * 64 + 1`` cycles after it ends (``tx_en`` is low for ``q * 64 + 2``
+cycles), or ``q * 64 + 1`` cycles after the load when the link was idle.
+The link bench measured 12,802 cycles from the end of a frame to the next
+start for 200 quanta, one more than before the start was registered in the
+arbiter. A new PAUSE
 frame loads the counter again, and ``q = 0`` ends the pause at once.
 STATUS bit 5 is set while the counter is not zero. A pause holds register
 responses as well as record frames.
 
-The MAC starts no frame from the cycle after the load. The outbound stage
-routes by its own copy of the pause level, registered a cycle after the
-MAC's, and keeps a frame that it offered for one more cycle, so a frame that
-waits at the head of the outbound buffer when a pause begins goes to the
-ring two cycles after the MAC has stopped at the earliest. The MAC never starts it
-meanwhile, and the order of the frames does not depend on when the routing
-sees the pause (protocol model document, section "Outbound path model").
+A start that the arbiter decided in the cycle of the load follows in the
+next cycle, and the MAC starts no frame from the second cycle after the
+load. The outbound stage routes by its own copy of the pause level,
+registered a cycle after the MAC's, and keeps a frame that it offered for
+one more cycle, so a frame that waits at the head of the outbound buffer
+when a pause begins goes to the ring a cycle after the MAC has stopped at
+the earliest. The MAC never starts it meanwhile, and the order of the frames
+does not depend on when the routing sees the pause (protocol model
+document, section "Outbound path model"). In that model the MAC stops
+picking when its pause level changes and the routing's copy follows after
+any number of steps; the MAC's pause as its start sees it now changes in
+the same cycle as the routing's copy, which is the case where no link_clk
+edge falls between the two steps. The model was not changed or run again
+for this.
 
 
 Receive
