@@ -266,10 +266,10 @@ flip-flops into logic (``dffunmap -srst-only``), which ABC then merges into
 the LUT in front of the flip-flop. ``scripts/srst_unmap.py`` writes the
 selection; it fails on a line of the dump that it cannot read, on an empty
 dump and on a cell count that does not match after the unmapping. The
-large groups, the unit resets, keep the LSR input. On the netlist of
+large groups, the unit resets, keep the LSR input. On the design of
 fa68fb2 this leaves 50 pairs of clock and LSR signal instead of 310 and
-556 distinct clock enables instead of 787, for 2,638 more LUT4 (30,070
-against 27,432) and 77 more carry cells. The transformation keeps the
+556 distinct clock enables instead of 787, for 2,597 more LUT4 (30,029
+against 27,432) and 83 more carry cells. The transformation keeps the
 function of each flip-flop, and the netlist smoke test runs on a netlist
 built the same way (``flow/netlist.ys``).
 
