@@ -141,11 +141,29 @@ module frame_assembler
   // A frame holds one kind, so a record of the other kind closes it
   assign last_word        = held_calibration ? 4'(CAL_RECORD_WORDS - 1) : 4'(RECORD_WORDS - 1);
   assign kind_change      = held_valid && held_calibration != frame_calibration;
-  assign frame_full       = record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS)
-                                                               : 6'(FRAME_MAX_RECORDS));
   assign record_fits = held_calibration ? (frame_open ? fits_open_wide : fits_new_wide)
                                         : (frame_open ? fits_open : fits_new);
   assign flush_due   = frame_open && (frame_full || timer_expired || kind_change);
+
+  // A full frame is judged from registers, a cycle after the count. The
+  // count changes a cycle after a record is taken, and in that cycle no
+  // record is held, because the take empties the held register and a load
+  // fills it a cycle later at the earliest. A full frame therefore still
+  // takes no record, and only its close starts a cycle later. A simulation
+  // check below stops on a record step into a full frame.
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      frame_full <= 1'b0;
+    else
+      frame_full <= record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS)
+                                                       : 6'(FRAME_MAX_RECORDS));
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && record_step && frame_open && word_index == 0 &&
+        record_count == (frame_calibration ? 6'(CAL_FRAME_MAX_RECORDS) : 6'(FRAME_MAX_RECORDS)))
+      $error("frame_assembler: record step into a full frame");
+`endif
 
   // The age counts from the second cycle after the first record is taken.
   // Closing then starts FLUSH_TIME cycles after the take, because the
