@@ -270,8 +270,19 @@ large groups, the unit resets, keep the LSR input. On the design of
 fa68fb2 this leaves 50 pairs of clock and LSR signal instead of 310 and
 556 distinct clock enables instead of 787, for 2,597 more LUT4 (30,029
 against 27,432) and 83 more carry cells. The transformation keeps the
-function of each flip-flop, and the netlist smoke test runs on a netlist
-built the same way (``flow/netlist.ys``).
+function of each flip-flop, and the netlist smoke test passed on a netlist
+built the same way (``flow/netlist.ys``, runs/netlist-smoke-2.md).
+
+With it, HeAP's first pass took 88 to 184 s and the whole of HeAP 20 to 40
+minutes on each of the fifteen seeds of runs 18 to 20 (runs/full-run-18.md
+to runs/full-run-20.md), of which strict legalisation still took about
+four fifths, spread over 18 to 32 passes. The annealing refinement that
+follows HeAP then stopped making progress on two of those seeds (seed 1 of
+runs 18 and 20): their logs stayed at one iteration for 22 and 42 minutes
+until they were stopped, and a stack sample of the second showed the
+placer's thread looping inside one function. The cause was not found; the
+refinement's search for a random site inside a cell's region loops until
+it finds one (``common/place/placer1.cc``, read), which is one candidate.
 
 The tag registers of each capture unit take their ref_clk reset as logic
 since this change, so Yosys names the last stage of that reset

@@ -211,7 +211,11 @@ FLUSH_TIME cycles after its first record was taken into the buffer (the cycle
 in which its last word is written). If another record is being written at
 that moment, the frame closes after it, at most 5 cycles later (15 for a
 calibration record). A FLUSH_TIME below 4 closes the frame 4 cycles after the
-first record. Closing writes the header in 3 cycles, and the frame reaches
+first record. A full frame is judged from a register a cycle after its count,
+so its close starts a cycle later than the count alone would allow; no
+record is held in that cycle, and a simulation check stops on a record step
+into a full frame.
+Closing writes the header in 3 cycles, and the frame reaches
 the transmitter about 8 cycles later. MODULE_ID, DEST_MAC, SOURCE_MAC and
 FLUSH_TIME are taken when they are used, so a change applies from the next
 frame.

@@ -92,10 +92,35 @@ route figures come from the netlists of commits 97e2b73
 (runs/full-run-8.md), 4ad3a2f (runs/full-run-10.md), b1f5561
 (runs/full-run-12.md), b4a807a (runs/full-run-13.md), 43e4c6e
 (runs/full-run-14.md), 0472753 (runs/full-run-15.md) and 02a4968
-(runs/full-run-16.md, the best routed run). Commit fa68fb2 changed the
+(runs/full-run-16.md). Commit fa68fb2 changed the
 RTL after run 16 (the MAC start judged a cycle ahead and a stage register
 after the time FIFO); no seed of its run 17 finished placement in the
 session (runs/full-run-17.md).
+
+Commit 04be47f changed synthesis: the synchronous resets of flip-flop
+groups smaller than 256 become logic, so that HeAP's legaliser no longer
+searches for tiles of their own for hundreds of small LSR signals
+(doc/floorplan.rst, section "Control sets"). Every seed of runs 18 to 20
+then finished HeAP in 20 to 40 minutes (runs/full-run-18.md). Run 19 placed
+04be47f (runs/full-run-19.md), and run 20 placed commit 9c1a262, which
+registers the frame start in the arbiter (runs/full-run-20.md, the best
+routed run). Commit 0179d39 registers the frame assembler's full-frame
+comparison, the limiting path of run 20; no full-size run has placed it.
+The resources, the clock table and the limiting paths below come from the
+netlist of 9c1a262.
+
+On 9c1a262 `make lint`, the link, SDRAM and vector benches, the fifteen
+short top-level cases and the sixteen top-level unit cases passed, and the
+new check (a frame start outside the MAC's idle state) stopped the link
+bench on a copy with a planted fault. On 04be47f `make smoke-netlist`
+passed (runs/netlist-smoke-2.md), and `.ci/run` passed on a clean clone of
+70522db (the RTL of 9c1a262) in an empty environment in 38.4 minutes with
+`CI_CORES=6`, while seven nextpnr runs shared the machine. On 0179d39 the
+lint, the link, SDRAM and vector benches and the fifteen short top-level
+cases passed, and its check (a record
+step into a full frame) stopped the frame vector bench on a copy with a
+planted fault. The long run, `make ring-long`, the coverage and the
+four-state run were not run on any of these commits.
 
 The registered link paths and the link_clk reset copies (commits dc9b674
 to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
@@ -138,15 +163,15 @@ smoke test were not run on them.
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 148 groups, named by 103 table rows (commit fa68fb2), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15 and 16 is named as well | doc/clocks.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15 and 16 printed a hold violation | runs/full-run-8.md, runs/full-run-16.md, doc/floorplan.rst |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 20e59a3: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model | runs/netlist-smoke-1.md |
+| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 149 groups, named by 104 table rows (commits 04be47f and 9c1a262), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19 and 20 is named as well | doc/clocks.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19 and 20 printed a hold violation | runs/full-run-8.md, runs/full-run-20.md, doc/floorplan.rst |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 04be47f, with the small resets as logic: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 20e59a3 before) | runs/netlist-smoke-2.md, runs/netlist-smoke-1.md |
 | No unknown control output after reset in a four-state run | `make four-state` on commit 9eff545: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-2.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs on 2006b19. 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 16 (netlist
-02a4968, runs/full-run-16.md): 51,947 LUT4 and carry cells of 83,640
-(62 %), 60,259 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
+Resources of the whole design, from the placement of run 20 (netlist
+9c1a262, runs/full-run-20.md): 54,807 LUT4 and carry cells of 83,640
+(65 %), 60,346 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
 RAMs and 116 multipliers (design document, section "Resources").
 
@@ -155,21 +180,18 @@ RAMs and 116 multipliers (design document, section "Resources").
 Misses:
 
 * Timing is not closed at full size, and no bitstream has been packed from
-  a run that meets timing. The best routed run is run 16 with regions, seed
-  3 (netlist 02a4968, runs/full-run-16.md): link_clk 123.4 MHz and proc_clk
-  124.1 MHz against 125, every other clock met (ref_clk 121.0, rgmii_rxc
-  187.6, osc_clk 118.0, the gearing clocks 203.5 and 188.8 MHz), with no
-  hold violation line and every routed crossing named. The link_clk path is
-  the MAC's pause register through the frame start into the outbound
-  ring's snapshot slot, 3.4 ns of it on one net across the link band; the
-  proc_clk path is the time FIFO's read flag, whose LUT HeAP placed 48 rows
-  away beside the time copies. Seed 2 routed at 116.5 and 123.3 MHz on the
-  same two paths. Commit fa68fb2 registers both, but none of the six
-  seeds of its run 17 finished placement within 2 h 39 min, so whether it
-  meets 125 MHz is not measured (runs/full-run-17.md). Its frame start
-  still has inputs and loads at both ends of the link band. Run 15 (netlist 0472753)
-  routed seed 4 at 110.9 MHz on link_clk on the same path, and run 14
-  (43e4c6e) seed 1 at 95.7 MHz.
+  a run that meets timing. The best routed run is run 20, seed 3 (netlist
+  9c1a262, runs/full-run-20.md): link_clk 122.3 MHz against 125, every
+  other clock met (proc_clk 131.6, ref_clk 119.6, rgmii_rxc 184.2, osc_clk
+  124.1, the gearing clocks 190.5 and 189.9 MHz), with no hold violation
+  line and every routed crossing named. Its link_clk path is a loop inside
+  the frame assembler, the record count through the full-frame comparison
+  and the record step back into the count (8.18 ns). Commit 0179d39
+  registers that comparison, but no full-size run has placed it. Run 19
+  (04be47f) routed one seed at 117.4 MHz link_clk and 137.1 MHz proc_clk;
+  its link_clk path was the frame start crossing the link band twice, which
+  9c1a262 removed. Run 16 (02a4968) had reached link_clk 123.4 and proc_clk
+  124.1 MHz.
 * router2 does not converge on the whole design. It did not on runs 12 and
   13, nor on the netlist of commit abec051 without regions (static placer
   on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
@@ -180,22 +202,25 @@ Misses:
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
 * The release rule (the committed seed and one of three others, all four
-  reported) has not been met. HeAP's strict legalisation with regions
-  decides the time of a run: it took 1,821 s and 5,717 s on run 16 seeds 3
-  and 2 and 9,294 s on run 15 seed 4, and five other seeds of runs 15 and 16 were still in
-  its first pass after 2.5 to 3.4 hours and were stopped. Which cells it
-  searches for so long has not been measured (nextpnr's `--verbose` gives
-  the time per cell type). Run 14 routed one seed with regions, run 15
-  one and run 16 two (runs/full-run-16.md).
+  reported) has not been met. Since 04be47f, HeAP finishes in 20 to 40
+  minutes on every seed (runs 18 to 20), where its strict legalisation had
+  run for hours. Two things remain. The annealing refinement after HeAP
+  stopped making progress on seed 1 of runs 18 and 20 (no log line for 22
+  and 42 minutes until they were stopped; a stack sample of the second
+  showed nextpnr looping inside one function), so the committed seed 1
+  has no routed result on 9c1a262. And router1 takes 70 minutes or more per
+  seed and has long tails: with up to fourteen runs on 15 cores, run 19's
+  seed 1 had 85 arcs left after 7,400 s. Of the five seeds of run 20, seed
+  3 routed; the state of the others is in runs/full-run-20.md.
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
   link engine of commit 02a4968 reaches 155.8 and 137.9 MHz on link_clk
   and 182.0 and 162.0 MHz on proc_clk against 167 on seeds 1 and 2 (156.4
   and 149.7 MHz on link_clk on d181a6b, 119.1 and 120.2 MHz on 43e4c6e);
-  the seeds differ by as much as the changes gain. What is left is the
-  read and write handshakes of the outbound FIFO halves, the frame start
-  into the outbound ring and the register engine's block read
-  (runs/ooc-units.md). Capture's
+  the seeds differ by as much as the changes gain. On 0179d39 it reaches
+  148.7 and 154.3 MHz on link_clk and 158.5 and 174.6 MHz on proc_clk,
+  limited by the outbound ring's snapshot packing and the register
+  engine's chunk count (runs/ooc-units.md). Capture's
   gearing logic reached 199.5 MHz against 200 on one of two seeds.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
@@ -206,8 +231,9 @@ Misses:
 * The top-level cases of synchronization, the ring, modes, clock monitors,
   the registers and the replays (`make test-top-units`, `make ring-long`)
   run outside CI.
-* The coverage, the toggle coverage and the netlist smoke test predate this
-  round's RTL changes.
+* The coverage and the toggle coverage predate this round's RTL changes.
+  The netlist smoke test ran on 04be47f, before the registered frame start
+  (9c1a262) and the registered full-frame comparison (0179d39).
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
@@ -237,7 +263,8 @@ Misses:
   interface budget rests on assumed FPGA I/O figures (doc/sdram.rst).
 * The netlist smoke test runs only `normal`, on the netlist of the short
   parameters and with cells without delays. Its Verilator build takes
-  about 77 minutes on 3 threads (runs/netlist-smoke-1.md).
+  about 77 minutes on 3 threads (runs/netlist-smoke-1.md), and took 78
+  minutes on 4 threads on a loaded machine (runs/netlist-smoke-2.md).
 * Icarus cannot read the RTL itself, so the four-state run simulates
   read_slang's elaboration of it with the RTL's behaviour for unknown
   conditions, and its stimulus moves no event (runs/four-state-1.md,

@@ -478,3 +478,39 @@ figures between seeds (up to 18 MHz) is as large as the gains of the step.
 
 Not run: seeds 3 and 4. Step B has 537 flip-flops more than d181a6b, most
 of them the intake register of a record word.
+
+## Frame start in the arbiter and full-frame register
+
+`link_engine` was timed alone with the steps of `make ooc UNIT=link_engine
+FREQ=167` (every clock at 167 MHz, static placer, seeds 1 and 2 side by
+side) on the RTL of commit 9c1a262, which registers the frame start in the
+arbiter, and on 0179d39, which also registers the frame assembler's
+full-frame comparison. The out-of-context synthesis does not use the reset
+selection of `flow/synth.ys`. Both were placed while full-size runs shared
+the machine.
+
+| Unit | Clock | Target MHz | Seed | 9c1a262 | 0179d39 |
+|---|---|---|---|---|---|
+| link_engine | link_clk | 167 | 1 | 141.1 miss | 148.7 miss |
+| link_engine | link_clk | 167 | 2 | 152.4 miss | 154.3 miss |
+| link_engine | proc_clk | 167 | 1 | 145.9 miss | 158.5 miss |
+| link_engine | proc_clk | 167 | 2 | 170.4 | 174.6 |
+| link_engine | ref_clk | 167 | 1 | 185.9 | 184.3 |
+| link_engine | ref_clk | 167 | 2 | 167.6 | 155.2 miss |
+| link_engine | rx_clk | 167 | 1 | 210.0 | 199.0 |
+| link_engine | rx_clk | 167 | 2 | 217.6 | 204.5 |
+
+ref_clk needs only 133 MHz for its 100 MHz. The worst link_clk paths:
+
+    9c1a262, seed 1  7.09 ns  ring.outbound.descriptor_pending -> command
+                              valid -> assembler out_take -> queue_pop ->
+                              assembler queue_count
+    9c1a262, seed 2  6.56 ns  engine.bus_request -> engine chunk count
+    0179d39, seed 1  6.73 ns  ring.outbound.snapshot_intake -> pack_word
+    0179d39, seed 2  6.48 ns  engine.code -> engine chunk count
+
+Neither the frame start nor the assembler's full-frame loop is among them,
+so alone the unit was not limited by the paths that the two commits change;
+they were found at full size, where the link band spreads the link over
+123 columns (runs/full-run-19.md, runs/full-run-20.md). The unit still
+misses the third over 125 MHz on link_clk on both seeds.
