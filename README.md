@@ -102,12 +102,12 @@ groups smaller than 256 become logic, so that HeAP's legaliser no longer
 searches for tiles of their own for hundreds of small LSR signals
 (doc/floorplan.rst, section "Control sets"). Every seed of runs 18 to 20
 then finished HeAP in 20 to 40 minutes (runs/full-run-18.md). Run 19 placed
-04be47f (runs/full-run-19.md), and run 20 placed commit 9c1a262, which
-registers the frame start in the arbiter (runs/full-run-20.md, the best
-routed run). Commit 0179d39 registers the frame assembler's full-frame
+04be47f (runs/full-run-19.md; seed 2 met every clock), and run 20 placed
+commit 9c1a262, which registers the frame start in the arbiter
+(runs/full-run-20.md). Commit 0179d39 registers the frame assembler's full-frame
 comparison, the limiting path of run 20; no full-size run has placed it.
-The resources, the clock table and the limiting paths below come from the
-netlist of 9c1a262.
+The resources below come from the netlist of 9c1a262. The 16 top-level
+unit cases also passed on 0179d39.
 
 On 9c1a262 `make lint`, the link, SDRAM and vector benches, the fifteen
 short top-level cases and the sixteen top-level unit cases passed, and the
@@ -179,8 +179,13 @@ RAMs and 116 multipliers (design document, section "Resources").
 
 Misses:
 
-* Timing is not closed at full size, and no bitstream has been packed from
-  a run that meets timing. The best routed run is run 20, seed 3 (netlist
+* Timing closure is met on one seed only, so the release rule is not met.
+  Run 19, seed 2 (netlist 04be47f, runs/full-run-19.md) met every clock
+  with no hold violation line and every routed crossing named (link_clk
+  128.1, proc_clk 138.5, ref_clk 135.8, rgmii_rxc 189.7, osc_clk 114.9,
+  gearing 181.7 and 181.6 MHz), and its bitstream packed; it was not loaded
+  into a device. Run 19's seed 4 missed link_clk (117.4 MHz), and seeds 1
+  and 3 were stopped while routing. Run 20, seed 3 (netlist
   9c1a262, runs/full-run-20.md): link_clk 122.3 MHz against 125, every
   other clock met (proc_clk 131.6, ref_clk 119.6, rgmii_rxc 184.2, osc_clk
   124.1, the gearing clocks 190.5 and 189.9 MHz), with no hold violation

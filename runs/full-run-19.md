@@ -29,9 +29,9 @@ strict legalisation, 126.6 s for the first pass) and routed in 4,286 s.
 
 | Seed | HeAP | of which strict legalisation | State |
 |---|---|---|---|
-| 1 | 2,172 s | 1,809 s | SEED1_STATE |
-| 2 | 2,073 s | 1,683 s | SEED2_STATE |
-| 3 | 1,505 s | 1,208 s | SEED3_STATE |
+| 1 | 2,172 s | 1,809 s | routing, 26 arcs left after 11,614 s of router1, stopped |
+| 2 | 2,073 s | 1,683 s | **routed, every clock met**, bitstream packed |
+| 3 | 1,505 s | 1,208 s | routing, 48,408 arcs left after 13,928 s, stopped |
 | 4 | 1,805 s | 1,511 s | routed, link_clk 117.4 MHz |
 
 ## What limits it
@@ -53,7 +53,21 @@ from the arbiter's registers and crosses the band once; run 20 places it.
 
 `full-run-19-placement.png` is seed 4 (legend of runs/full-run-14.md).
 
+## Seed 2: every clock met
+
+Seed 2 routed in 10,432 s and met every clock: link_clk 128.1, proc_clk
+138.5, ref_clk 135.8, rgmii_rxc 189.7, osc_clk 114.9, gearing 181.7 and
+181.6 MHz, ADC bit clocks 730.5 MHz or more. It printed no hold violation
+line, every routed crossing is named by the table, and `flow/pnr.sh`
+packed its bitstream (`pnr: passed, seed 2`). Its worst link_clk path
+(7.81 ns) starts at the MAC's `start_open`, the same frame start path as
+seed 4, which this placement kept short. `full-run-19-seed2-placement.png`
+is its placement. The bitstream stays in the build folder; it is a build
+result and is not committed.
+
 ## Not done
 
-The release rule is not met on this netlist, because link_clk misses. No
-bitstream was packed.
+The release rule is not met on this netlist: the committed seed 1 did not
+finish routing (stopped at the end of the session with 26 arcs left), seed
+3 was stopped while routing, and seed 4 missed link_clk (117.4 MHz). The
+bitstream of seed 2 was not loaded into a device.

@@ -29,11 +29,11 @@ pass) and routed in 5,164 s.
 
 | Seed | HeAP | of which strict legalisation | State |
 |---|---|---|---|
-| 1 | 2,074 s | 1,626 s | SEED1_STATE |
-| 2 | 2,217 s | 1,840 s | SEED2_STATE |
+| 1 | 2,074 s | 1,626 s | no progress in the annealing refinement from 07:25 UTC (log at `at iteration #20`), stopped at 08:08 |
+| 2 | 2,217 s | 1,840 s | routing, 2,235 arcs left after 11,254 s, stopped |
 | 3 | 2,347 s | 1,872 s | routed, link_clk 122.3 MHz |
-| 4 | 1,997 s | 1,629 s | SEED4_STATE |
-| 5 | 1,360 s | 1,104 s | SEED5_STATE |
+| 4 | 1,997 s | 1,629 s | routing, 41,714 arcs left after 11,296 s, stopped |
+| 5 | 1,360 s | 1,104 s | routing, 119,085 arcs left after 6,341 s, stopped |
 
 ## What limits it
 
