@@ -13,12 +13,20 @@ REGIONS = {
     "link": (2, 70, 124, 93),
 }
 
-# Multiplier sites outside a region's rectangle that it also takes. They sit
-# in rows of their own, so no logic cell is drawn there.
-HARD_SITES = {
-    "block_a": (8, 2, 9, 69),
+# Regions of one site type, each taking the sites of that type inside its
+# rectangle from the regions above. Block A's multipliers reach the columns
+# 8 and 9 beside capture A's strip, and each capture's vector EBRs take the
+# EBR sites of its strip and the two nearest block columns.
+SITE_REGIONS = {
+    "vectors_a": ("DP16KD", (2, 11, 13, 67)),
+    "vectors_b": ("DP16KD", (111, 11, 124, 67)),
+    "multipliers_a": ("MULT18X18D", (8, 2, 60, 69)),
 }
-HARD = {"MULT18X18D"}
+SITE_REGION_OF = {
+    ("capture_a", "DP16KD"): "vectors_a",
+    ("capture_b", "DP16KD"): "vectors_b",
+    ("block_a", "MULT18X18D"): "multipliers_a",
+}
 
 # Cell name prefixes, first match wins. The link region also takes the
 # top-level units that hang on the register extension bus.
@@ -38,16 +46,10 @@ ASSIGNMENTS = [
     ("sdram_cells.", "link"),
 ]
 
-# Site types a region leaves free. The capture strips hold six and four EBR
-# sites, and each capture keeps its sample vectors in six EBRs.
-FREE_TYPES = {
-    "capture_a": {"DP16KD"},
-    "capture_b": {"DP16KD"},
-}
-
 # Only fabric cells are constrained. I/O logic, edge clocks and PLLs keep the
 # sites that the packer and the pin plan give them.
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 # Leave this share of each site type free, so that the legaliser can move
 LIMIT = float(os.environ.get("FLOORPLAN_LIMIT", "0.92"))
@@ -60,17 +62,27 @@ def inside(rectangle, loc):
 
 
 # Collect the sites of each region
-sites = {name: Counter() for name in REGIONS}
-bels = {name: [] for name in REGIONS}
+names = list(REGIONS) + list(SITE_REGIONS)
+sites = {name: Counter() for name in names}
+bels = {name: [] for name in names}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
     if kind not in FABRIC:
         continue
     loc = ctx.getBelLocation(bel)
-    for name, rectangle in REGIONS.items():
-        if inside(rectangle, loc) or (kind in HARD and name in HARD_SITES and inside(HARD_SITES[name], loc)):
-            sites[name][kind] += 1
-            bels[name].append(bel)
+    owner = None
+    for name, (site_kind, rectangle) in SITE_REGIONS.items():
+        if kind == site_kind and inside(rectangle, loc):
+            owner = name
+            break
+    if owner is None:
+        for name, rectangle in REGIONS.items():
+            if inside(rectangle, loc):
+                owner = name
+                break
+    if owner is not None:
+        sites[owner][kind] += 1
+        bels[owner].append(bel)
 
 # Assign cells by name
 region_of = {}
@@ -79,8 +91,7 @@ for name, cell in ctx.cells:
         continue
     for prefix, region in ASSIGNMENTS:
         if name.startswith(prefix):
-            if str(cell.type) not in FREE_TYPES.get(region, ()):
-                region_of[name] = region
+            region_of[name] = SITE_REGION_OF.get((region, str(cell.type)), region)
             break
 
 # A register is named after the net it drives, and a net that leaves a unit
@@ -183,7 +194,7 @@ for name, cell in ctx.cells:
 print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to the region of their cluster, "
       f"{split} clusters over two regions left free, {unassigned} fabric cells without a region")
 
-members = {name: [] for name in REGIONS}
+members = {name: [] for name in names}
 for name, cell in ctx.cells:
     if name in region_of:
         members[region_of[name]].append((name, str(cell.type)))
@@ -215,6 +226,35 @@ for head in chain_heads:
     if tiles > x1 - x0 + 1:
         failures.append(f"{region}: carry chain of {length} cells from {head} needs {tiles} tiles "
                         f"across, the region has {x1 - x0 + 1}")
+
+# Check that no EBR or multiplier is left free. The annealing refinement
+# after HeAP swaps a cell onto the site of another without testing the
+# region of the cell that it displaces, so a free cell can push a
+# constrained one out of its region. The displaced cell then looks for a
+# site only within one tile of its region's bounding box, once the search
+# radius has shrunk to one, and loops for ever where there is none of its
+# type, as beside most of the EBR and multiplier rows.
+free_hard = Counter()
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC - LOGIC and not cell.bel and name not in region_of:
+        free_hard[str(cell.type)] += 1
+for kind, count in sorted(free_hard.items()):
+    failures.append(f"{count} {kind} cells without a region")
+
+# Check that the sites of each region lie within one tile of its logic
+# sites, so that a displaced logic cell always finds a site of its region
+# in that search
+for region in names:
+    logic = [ctx.getBelLocation(bel) for bel in bels[region] if str(ctx.getBelType(bel)) in LOGIC]
+    if not logic:
+        continue
+    every = [ctx.getBelLocation(bel) for bel in bels[region]]
+    for axis in ("x", "y"):
+        low = min(getattr(loc, axis) for loc in logic) - min(getattr(loc, axis) for loc in every)
+        high = max(getattr(loc, axis) for loc in every) - max(getattr(loc, axis) for loc in logic)
+        if low > 1 or high > 1:
+            failures.append(f"{region}: its sites reach {max(low, high)} tiles in {axis} beyond its logic sites")
+
 print("floorplan: region, cells per site type against sites")
 for region, cells in members.items():
     used = Counter(kind for _, kind in cells)
@@ -224,14 +264,15 @@ for region, cells in members.items():
         line.append(f"{kind} {used[kind]}/{available}")
         if used[kind] > LIMIT * available:
             failures.append(f"{region}: {used[kind]} {kind} cells against {available} sites")
-    print(f"floorplan:   {region:10} {REGIONS[region]}  " + ", ".join(line))
+    rectangle = REGIONS.get(region) or SITE_REGIONS[region][1]
+    print(f"floorplan:   {region:13} {rectangle}  " + ", ".join(line))
 for failure in failures:
     print(f"floorplan: FAIL {failure}")
 if failures:
     sys.exit(1)
 
 # Create the regions and constrain the cells
-for region in REGIONS:
+for region in names:
     # Start from the tile of the first site and add the others one by one,
     # because a region cannot be created empty from Python
     first = ctx.getBelLocation(bels[region][0])
@@ -241,7 +282,7 @@ for region in REGIONS:
     for name, _ in members[region]:
         ctx.constrainCellToRegion(name, region)
         ctx.cells[name].setAttr("floorplan_region", region)
-print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(REGIONS)} regions")
+print(f"floorplan: {sum(len(cells) for cells in members.values())} cells constrained to {len(names)} regions")
 
 # FLOORPLAN_PIN_MULT=1 binds every multiplier of a block region to a site
 # before placement, so that HeAP's legaliser does not search for them. The
