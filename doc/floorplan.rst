@@ -5,7 +5,8 @@ Each block's chain is placed in its own half of the die, with its capture
 unit in a strip beside its ADC pins. The link, with the SDRAM rings and the
 units on the register extension bus, has a band of its own along the bottom
 edge, next to both SDRAM banks. Five rectangular regions hold the fabric
-cells (LUTs, flip-flops, distributed RAM, EBR and multipliers). I/O cells,
+cells (LUTs, flip-flops, distributed RAM, EBR and multipliers), and three
+more hold only the EBRs of each capture and block A's multipliers. I/O cells,
 I/O logic, edge clocks, dividers and PLLs keep the sites that the pin plan
 and the packer give them. ``flow/floorplan.py`` creates the regions and
 constrains the cells before placement (nextpnr ``--pre-place``), and
@@ -35,8 +36,7 @@ the left edge in rows 68 to 92.
    * - block_a
      - 10, 2, 60, 69
      - every other ``chain[0].*`` cell
-     - left half above the link band, with the multiplier columns 8 and 9
-       beside the strip and 58 and 59 of the centre group
+     - left half above the link band
    * - block_b
      - 61, 2, 116, 69
      - every other ``chain[1].*`` cell
@@ -50,6 +50,19 @@ the left edge in rows 68 to 92.
      - ``link.*`` and the sync, clock monitor, mode, snapshot and extension
        units
      - beside the SDRAM command pins (bottom) and data pins (lower left)
+   * - vectors_a
+     - EBR sites in 2, 11, 13, 67
+     - EBRs of ``chain[0].capture.*``
+     - the strip's EBR sites and those of block A's two nearest EBR columns
+   * - vectors_b
+     - EBR sites in 111, 11, 124, 67
+     - EBRs of ``chain[1].capture.*``
+     - the same for capture B
+   * - multipliers_a
+     - multiplier sites in 8, 2, 60, 69
+     - multipliers of block_a
+     - block A's multiplier columns, with columns 8 and 9 beside the strip
+       and 58 and 59 of the centre group
 
 The link must reach the RGMII pins at the top edge and the SDRAM pins at the
 bottom and lower left. Placed freely, it spreads between them over both
@@ -96,15 +109,15 @@ One block needs 65 multipliers (62 in the network array, 2 in preparation
 and 1 in energy correction) and 31 EBR. The multiplier columns at x 4 and 5
 lie under capture A's strip, which a carry chain needs eight columns wide,
 and a rectangle from x 10 to the centre holds only 66 multiplier sites. Block
-A therefore also takes the multiplier sites of columns 8 and 9, which sit in
-rows of their own and add no shared logic site. The dividing line at x 60
+A's multiplier region therefore also takes the multiplier sites of columns
+8 and 9, which sit in rows of their own and add no shared logic site. The dividing line at x 60
 gives each block two of the four centre columns and 72 multiplier sites,
 which covers block B's need as the plan allows. The link band holds the
 EBR rows 70 and 82 and no multiplier.
 
 The counts below are those that ``flow/floorplan.py`` printed in full-size
-run 12 (netlist of commit b1f5561). COMB counts LUT4 and carry halves, and
-FF counts flip-flops. Each COMB site and each FF site is half a slice.
+run 21 (RTL of commit 0179d39). COMB counts LUT4 and carry halves, and FF
+counts flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
    :header-rows: 1
@@ -117,39 +130,57 @@ FF counts flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,639 of 3,392 (48 %)
-     - 1,774 of 3,392 (52 %)
-   * - block_a
+     - 1,554 of 3,392 (46 %)
+     - 1,768 of 3,392 (52 %)
+   * - vectors_a
+     - none
+     - 6 of 10 (60 %)
+     - none
+     - none
+   * - multipliers_a
      - 65 of 72 (90 %)
-     - 31 of 46 (67 %)
-     - 17,450 of 25,704 (68 %)
-     - 19,814 of 25,704 (77 %)
+     - none
+     - none
+     - none
+   * - block_a
+     - none
+     - 38 of 42 (90 %)
+     - 16,970 of 25,704 (66 %)
+     - 20,462 of 25,704 (80 %)
    * - block_b
      - 65 of 72 (90 %)
-     - 31 of 48 (65 %)
-     - 17,448 of 28,224 (62 %)
-     - 19,868 of 28,224 (70 %)
+     - 38 of 42 (90 %)
+     - 16,966 of 28,224 (60 %)
+     - 20,516 of 28,224 (73 %)
+   * - vectors_b
+     - none
+     - 6 of 10 (60 %)
+     - none
+     - none
    * - capture_b
      - none
      - none
-     - 1,639 of 3,392 (48 %)
-     - 1,772 of 3,392 (52 %)
+     - 1,583 of 3,392 (47 %)
+     - 1,775 of 3,392 (52 %)
    * - link
      - none
-     - 15 of 104 (14 %)
-     - 14,927 of 21,648 (69 %)
-     - 12,647 of 21,648 (58 %)
+     - 31 of 104 (30 %)
+     - 17,257 of 21,648 (80 %)
+     - 15,258 of 21,648 (70 %)
 
-Since the capture units keep their sample vectors in EBR (six per capture),
-the capture strips are too small for them: capture A's strip holds six EBR
-sites and capture B's four, and run 14 stopped before placement on capture
-B. The EBRs of both captures therefore keep no region, and HeAP places them
-beside the cells that they connect to. The other fabric cells of a capture
-keep its strip.
+Each capture unit keeps its sample vectors in six EBRs, and its strip alone
+is too small for them (run 14 stopped before placement on capture B). Up to
+run 20 these EBRs kept no region. Since run 21 each capture's EBRs have a
+region of their own, the EBR sites of the strip and of the two block EBR
+columns beside it, because a free EBR can stall the refinement after HeAP
+(section "Refinement after HeAP"). Block A's multipliers have a region of
+their own for the same reason, so that block A's region keeps the outline
+of its logic.
 
 The script fails the run before placement if any region holds more than 92 %
-of its sites of one type (``FLOORPLAN_LIMIT``). About 1,000 fabric cells keep
-no region.
+of its sites of one type (``FLOORPLAN_LIMIT``), if an EBR or multiplier
+keeps no region, or if the sites of a region reach more than one tile
+beyond its logic sites. About 1,100 logic cells keep no region.
 
 
 Assignment of packed cells
@@ -278,13 +309,44 @@ minutes on each of the fifteen seeds of runs 18 to 20 (runs/full-run-18.md
 to runs/full-run-20.md), of which strict legalisation still took about
 four fifths, spread over 18 to 32 passes. The annealing refinement that
 follows HeAP then stopped making progress on two of those seeds (seed 1 of
-runs 18 and 20): their logs stayed at one iteration for 22 and 42 minutes
-until they were stopped, and a stack sample of the second showed the
-placer's thread looping inside one function. The cause was not found; the
-refinement's search for a random site inside a cell's region loops until
-it finds one (``common/place/placer1.cc``, read), which is one candidate.
+runs 18 and 20), which the next section explains.
 
 The tag registers of each capture unit take their ref_clk reset as logic
 since this change, so Yosys names the last stage of that reset
 synchronizer after the tag logic that it drives; the crossing table has a
 row for that name.
+
+
+Refinement after HeAP
+---------------------
+
+HeAP ends with nextpnr's annealing placer in refinement mode, which starts
+with a search radius of three tiles and shrinks it to one within a few
+iterations. For each cell it draws random sites within that radius of the
+cell's position, clamped to the bounding box of the cell's region, until it
+draws one of the cell's type inside the region, with no limit on the number
+of draws. A move swaps the cell with the cell on the drawn site and tests
+the region of the moving cell only, so a cell without a region can push a
+constrained one out of its region (``common/place/placer1.cc`` of nextpnr,
+read). If no site of the displaced cell's type in its region lies within
+one tile of its clamped position, the search never ends.
+
+Up to run 20 the floorplan allowed this in two ways. The twelve capture
+EBRs were free, and wherever one of them took the site of a block EBR, the
+block EBR landed beside a strip or in the link band, where its region has
+no EBR site within one tile. And block A's region took the multiplier
+sites of columns 8 and 9, so its bounding box began at x 8, two columns
+before its logic, and a block A logic cell pushed to x 8 or further left
+found no logic site of its region within one tile. This is the likely
+cause of the refinement that stopped making progress on seed 1 of runs 18
+and 20 (a stack sample of the second showed nextpnr's thread inside one
+function, which a stripped binary does not name). A placement dump of run
+20, seed 3, taken after refinement, has one link LUT outside its region, at
+y 69, where the search still finds sites.
+
+Since run 21 every EBR and every multiplier has a region, so no free cell
+of those types can push them, and each region's sites lie within one tile
+of its logic sites, so a pushed logic cell always finds a site.
+``flow/floorplan.py`` fails before placement if either rule is broken. A
+copy of the script that gave block A the multiplier columns again, and one
+that left block B's cells free, each failed on its rule.
