@@ -337,12 +337,18 @@ block EBR landed beside a strip or in the link band, where its region has
 no EBR site within one tile. And block A's region took the multiplier
 sites of columns 8 and 9, so its bounding box began at x 8, two columns
 before its logic, and a block A logic cell pushed to x 8 or further left
-found no logic site of its region within one tile. This is the likely
-cause of the refinement that stopped making progress on seed 1 of runs 18
-and 20 (a stack sample of the second showed nextpnr's thread inside one
-function, which a stripped binary does not name). A placement dump of run
-20, seed 3, taken after refinement, has one link LUT outside its region, at
-y 69, where the search still finds sites.
+found no logic site of its region within one tile. Seed 1 of run 20 was
+placed again with the same netlist and floorplan, and its log repeated
+run 20's line for line up to the last refinement iteration (#20), where it
+stopped again. The debugger, attached to the stalled process, showed the
+thread in the draw loop described above, with a window of three by three
+tiles at x 7 to 9 and y 47 to 49 and a cell type of 83,640 sites, which is
+TRELLIS_COMB. Its clamped position was x 8, the left edge of block A's
+bounding box, so the cell was a block A LUT pushed out of its region to
+the left. The same netlist and seed with the floorplan below finished
+refinement in 917 s. A placement dump of run 20, seed 3, taken after
+refinement, has one link LUT outside its region, at y 69, where the search
+still finds sites.
 
 Since run 21 every EBR and every multiplier has a region, so no free cell
 of those types can push them, and each region's sites lie within one tile
