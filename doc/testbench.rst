@@ -627,17 +627,19 @@ with six cases of 1,667 us: all 7,443 records exact, latency at most
 Coverage
 ~~~~~~~~
 
-The coverage figures come from ``make coverage-top TOP_JOBS=6`` on commit
-2006b19, whose RTL is that of 88bfa95. It ran every short case and every
+The coverage figures come from ``make coverage-top TOP_JOBS=5`` on commit
+fe1f625, whose RTL is that of 0179d39. It ran every short case and every
 unit case of "Top-level cases of synchronization, the record ring, modes and
-clock monitors", 31 in all, six at a time, in 48 minutes. 27 passed.
-``registers`` failed on ``resync_order`` (see that document), and
-``replay_count_at_sdram_read_loss``, ``replay_loss_by_level`` and
-``replay_take_during_flush`` failed because ``replay_frame`` never ran, as
-on commit 388910d. ``coverage.py`` over the 31 runs found 3,437 of 3,667
-line and branch points in ``rtl/`` hit (93.7 %), every file included. The
-same target on commit 9efac77, before the ``registers`` case was added, hit
-3,404 points (92.8 %) over 30 runs, with only the three replays failing.
+clock monitors", 31 in all, five at a time, in 49 minutes, while four
+nextpnr runs shared the machine. All 31 passed. ``coverage.py`` over the 31
+runs found 3,884 of 4,118 line and branch points in ``rtl/`` hit (94.3 %),
+every file included. The register stages of the timing work added 451
+points since the earlier run on commit 2006b19 (RTL of 88bfa95), which hit
+3,437 of 3,667 (93.7 %) with 27 of 31 cases passing. There ``registers``
+failed on ``resync_order`` and three replays failed because
+``replay_frame`` never ran; both were fixed later. On commit 9efac77, before
+the ``registers`` case was added, the target hit 3,404 points (92.8 %) over
+30 runs.
 
 Verilator 5.046 never counts a branch arm inside a function when the arm
 ends in ``return``. The ``header_byte`` function of ``snapshot_source.sv``
@@ -645,53 +647,64 @@ is entered 17,816 times in the ``snapshot`` case, whose every header field
 the bench checks, and yet none of its 20 arms is counted. A stand-alone
 module with the same pattern, outside the repository, showed the same: a
 case whose arms return constants counted 0 on every arm, and the same case
-assigning a variable counted every arm. 103 of the 230 points that no run
-hit are such arms. Without them the figure is 3,437 of 3,564 (96.4 %).
+assigning a variable counted every arm. On commit 2006b19, 103 of the 230
+points that no run hit were such arms, and without them the figure was
+3,437 of 3,564 (96.4 %). They were not counted again on fe1f625.
 Five more are in ``buffer_safe`` of ``nn_array.sv``, a check that runs only
 at elaboration. The figure above counts all of them as missed.
 
-.. list-table:: Files below 90 % in either run
+.. list-table:: Files below 90 % in any run
    :header-rows: 1
 
    * - File
      - Commit 9efac77, 30 runs
      - Commit 2006b19, 31 runs
-     - Arms that end in ``return``
+     - Commit fe1f625, 31 runs
+     - Arms that end in ``return`` (2006b19)
    * - ``snapshot_source.sv``
      - 56 of 76
      - 56 of 76
+     - 65 of 85
      - 20
    * - ``sdram_ring_port.sv``
      - 53 of 67
      - 53 of 67
+     - 61 of 75
      - 1
    * - ``sync_registers.sv``
      - 51 of 65
      - 57 of 65
+     - 65 of 74
      - 0
    * - ``link_count_cross.sv``
+     - 7 of 8
      - 7 of 8
      - 7 of 8
      - 0
    * - ``link_counters.sv``
      - 68 of 77
      - 68 of 77
+     - 73 of 82
      - 9
    * - ``mode_registers.sv``
      - 53 of 68
      - 61 of 68
+     - 69 of 76
      - 0
    * - ``register_file.sv``
      - 203 of 245
      - 220 of 245
+     - 223 of 248
      - 20
    * - ``monitor_registers.sv``
      - 12 of 15
+     - 14 of 15
      - 14 of 15
      - 0
    * - All of ``rtl/``
      - 3,404 of 3,667 (92.8 %)
      - 3,437 of 3,667 (93.7 %)
+     - 3,884 of 4,118 (94.3 %)
      - 103
 
 ``coverage.py --uncovered`` lists every point that no run hit with its
