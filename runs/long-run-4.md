@@ -30,5 +30,10 @@ took 922 to 998 s each.
 Latency grows by about 40 ns, the added register stages on the way to the
 wire (five link_clk cycles).
 
+`make ring-long` (a pause of 1,000 us) ran on the same RTL: 1,507 records
+exact and in order, 159 frames stored, the ring empty 307.9 us after the
+pause (0.308 P, as in run 3), and the 371 records born after that within
+23.30 us (23.25 us in run 3). All 34 checks passed.
+
 Not run: the long run with pauses, resets or the calibration and snapshot
 modes, which the long cases never use.
