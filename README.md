@@ -71,77 +71,31 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. The RTL changed in this round of timing work (RGMII register
-stages, normalization products in the DSP registers, one ADC clock toggle
-per ADC, register stages in the rings, the snapshot read, the register
-extension decode, the accounting and counters, the synchronization command
-hold, the RESYNC refusal and the reset of the SDRAM write data). The CI
-figures come from clean-clone runs of `.ci/run` on commits 527bc31 and
-9eff545. `.ci/run` passed again in an empty environment on clean clones of
-9984751, of 7443b52, the merge of the link paths (about 14 minutes on 15
-cores), of 01cdaa2 (13.3 minutes) and of b27131a (14.1 minutes, while
-eight nextpnr runs shared the machine). The commit after b27131a changes
-only this file.
-The sixteen top-level unit cases (`make test-top-units`) ran on commit
-55de824, whose RTL differs from this commit's only in the reset of the
-SDRAM write data register. The long run and `make ring-long` ran on commit
-55de824 as well (runs/long-run-3.md). The coverage, the toggle coverage and
-the netlist smoke test ran on commits 2006b19, 0a5806d and 20e59a3, whose
-RTL is that of commit c84820b, before this round. The full-size place and
-route figures come from the netlists of commits 97e2b73
-(runs/full-run-8.md), 4ad3a2f (runs/full-run-10.md), b1f5561
-(runs/full-run-12.md), b4a807a (runs/full-run-13.md), 43e4c6e
-(runs/full-run-14.md), 0472753 (runs/full-run-15.md) and 02a4968
-(runs/full-run-16.md). Commit fa68fb2 changed the
-RTL after run 16 (the MAC start judged a cycle ahead and a stage register
-after the time FIFO); no seed of its run 17 finished placement in the
-session (runs/full-run-17.md).
+RTL it used. The RTL of this commit is that of 0179d39, which registers the
+frame assembler's full-frame comparison. The commits after it change the
+floorplan script (fa92e58), the documents and the run records.
 
-Commit 04be47f changed synthesis: the synchronous resets of flip-flop
-groups smaller than 256 become logic, so that HeAP's legaliser no longer
-searches for tiles of their own for hundreds of small LSR signals
-(doc/floorplan.rst, section "Control sets"). Every seed of runs 18 to 20
-then finished HeAP in 20 to 40 minutes (runs/full-run-18.md). Run 19 placed
-04be47f (runs/full-run-19.md; seed 2 met every clock), and run 20 placed
-commit 9c1a262, which registers the frame start in the arbiter
-(runs/full-run-20.md). Commit 0179d39 registers the frame assembler's full-frame
-comparison, the limiting path of run 20; no full-size run has placed it.
-The resources below come from the netlist of 9c1a262. The 16 top-level
-unit cases also passed on 0179d39.
+On the RTL of 0179d39 these ran and passed: `make coverage-top` (31 of 31
+cases, 94.3 % of line and branch points, commit fe1f625), `make long` and
+`make ring-long` (runs/long-run-4.md), `make four-state`
+(runs/four-state-3.md), `make smoke-netlist` (runs/netlist-smoke-3.md),
+the sixteen top-level unit cases, `make lint`, the link, SDRAM and vector
+benches and the fifteen short top-level cases. Its check (a record step
+into a full frame) stopped the frame vector bench on a copy with a planted
+fault. The crossing check runs in CI and before every full-size run. `make
+model` (the Murphi models, which do not read the RTL) last ran on 02a4968.
 
-On 9c1a262 `make lint`, the link, SDRAM and vector benches, the fifteen
-short top-level cases and the sixteen top-level unit cases passed, and the
-new check (a frame start outside the MAC's idle state) stopped the link
-bench on a copy with a planted fault. On 04be47f `make smoke-netlist`
-passed (runs/netlist-smoke-2.md), and `.ci/run` passed on a clean clone of
-70522db (the RTL of 9c1a262) in an empty environment in 38.4 minutes with
-`CI_CORES=6`, while seven nextpnr runs shared the machine. On 0179d39 the
-lint, the link, SDRAM and vector benches and the fifteen short top-level
-cases passed, and its check (a record
-step into a full frame) stopped the frame vector bench on a copy with a
-planted fault. The long run, `make ring-long`, the coverage and the
-four-state run were not run on any of these commits.
+Full-size run 21 (runs/full-run-21.md) placed the netlist of 0179d39's RTL
+with the floorplan of fa92e58, which gives the capture EBRs and block A's
+multipliers regions of their own. That removes the cause of the annealing
+refinement stall that had stopped the committed seed 1 in runs 18 and 20,
+found with the debugger on a repeat of run 20's seed 1 (doc/floorplan.rst,
+section "Refinement after HeAP"). Every seed of run 21 finished placement.
+The earlier full-size figures come from the netlists of commits 04be47f
+(runs/full-run-19.md, seed 2 met every clock) and 9c1a262
+(runs/full-run-20.md).
 
-The registered link paths and the link_clk reset copies (commits dc9b674
-to 0332b73) changed the link RTL again. On their RTL, `make lint`, `make
-test-units` (the frames vector bench failed there and passed after
-c38c74d, which changes only that bench), the fifteen short top-level cases
-(`python3 tb/top/run.py --jobs 4`), the sixteen top-level unit cases,
-`make test-crossings` (2,897 endpoint bits in 149 groups, named by 103
-rows) and `make model` passed. `make test` as a whole, the planted-fault
-stage, the long run, `make ring-long`, the coverage, the four-state run,
-the netlist smoke test and a full-size placement were not run on them
-then. The planted-fault stage then passed on 0332b73 (4 of 4 faults caught).
-
-Commits 02a4968 and fa68fb2 changed the link RTL once more (runs/ooc-units.md,
-runs/full-run-16.md). On each, `make lint`, the link, SDRAM and vector
-benches, the fifteen short top-level cases and the sixteen top-level unit
-cases passed; on 02a4968 also `make model` and `make test-crossings`
-(2,897 endpoint bits in 148 groups on fa68fb2). The two new simulation
-checks (a record slot holding two states, the MAC's start register against
-its state) each stopped a bench on a copy with a planted fault. The long
-run, `make ring-long`, the coverage, the four-state run and the netlist
-smoke test were not run on them.
+CI_STATUS_PLACEHOLDER
 
 ### Met
 
@@ -149,29 +103,29 @@ smoke test were not run on them.
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase (CI) | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case (CI) | doc/testbench.rst |
-| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off (55de824) | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 25.15 us, 99.9 % within 22.39 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block (55de824) | runs/long-run-3.md |
-| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact. Rate model: 0 of 8.0 million lost | runs/long-run-3.md, runs/rate-model.md |
+| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off (55de824). Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 25.19 us, 99.9 % within 22.43 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block (RTL of 0179d39) | runs/long-run-4.md |
+| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact (RTL of 0179d39). Rate model: 0 of 8.0 million lost | runs/long-run-4.md, runs/rate-model.md |
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic (CI) | doc/testbench.rst |
-| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass on 55de824 (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time) | doc/top_cases.rst |
-| Register accesses answered as the interface document states | `registers` passes on 55de824: identity registers, 16 refused accesses, RESYNC words out of order (status 2 for a read between them), accesses while proc_clk is held in reset | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long` (55de824): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.25 us. `ring_loss` (55de824): the ring emptied into DROPS_OUTPUT and the identity held | doc/top_cases.rst |
-| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on 55de824, the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
+| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass on 55de824 (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time). Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
+| Register accesses answered as the interface document states | `registers` passes on 55de824: identity registers, 16 refused accesses, RESYNC words out of order (status 2 for a read between them), accesses while proc_clk is held in reset. Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long` (RTL of 0179d39): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.30 us. `ring_loss` (0179d39, in the coverage runs): the ring emptied into DROPS_OUTPUT and the identity held | runs/long-run-4.md, doc/top_cases.rst |
+| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on 55de824 and again on the RTL of 0179d39 (coverage runs), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 19 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
 | CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 9eff545 in an empty environment in 1,132 s (18.9 min), with `CI_CORES=11` while a four-state run shared the machine. The top-level bench build takes 143 s since its sequence compiles at -O0 (doc/testbench.rst) | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 149 groups, named by 104 table rows (commits 04be47f and 9c1a262), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19 and 20 is named as well | doc/clocks.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19 and 20 printed a hold violation | runs/full-run-8.md, runs/full-run-20.md, doc/floorplan.rst |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on commit 04be47f, with the small resets as logic: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 20e59a3 before) | runs/netlist-smoke-2.md, runs/netlist-smoke-1.md |
-| No unknown control output after reset in a four-state run | `make four-state` on commit 9eff545: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-2.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 93.7 % over every file of `rtl/`, 31 runs on 2006b19. 96.4 % without the 103 function arms that Verilator does not count | doc/testbench.rst |
+| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 148 groups, named by 104 table rows (RTL of 0179d39), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19, 20 and 21 is named as well | doc/clocks.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20 and 21 printed a hold violation | runs/full-run-8.md, runs/full-run-21.md, doc/floorplan.rst |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on the RTL of 0179d39: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 04be47f and 20e59a3 before) | runs/netlist-smoke-3.md |
+| No unknown control output after reset in a four-state run | `make four-state` on the RTL of 0179d39: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-3.md |
+| RTL line and branch coverage of the top-level testbench, 90 % | 94.3 % (3,884 of 4,118 points) over every file of `rtl/`, 31 of 31 runs passing on fe1f625 (RTL of 0179d39), counting the function arms that Verilator does not count as missed | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 20 (netlist
-9c1a262, runs/full-run-20.md): 54,807 LUT4 and carry cells of 83,640
-(65 %), 60,346 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
+Resources of the whole design, from the placement of run 21 (RTL of
+0179d39, runs/full-run-21.md): 54,850 LUT4 and carry cells of 83,640
+(65 %), 60,347 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
 RAMs and 116 multipliers (design document, section "Resources").
 
@@ -231,14 +185,12 @@ Misses:
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
 * The drain after a pause took 0.308 P against the plan's 0.3 P (`make
-  ring-long` on 55de824). Calibration mode needs about 490 Mb/s of the link,
+  ring-long` on 55de824 and on the RTL of 0179d39). Calibration mode needs about 490 Mb/s of the link,
   not 400 Mb/s, so a pause drains in about 0.96 P there (doc/design.rst).
 * The top-level cases of synchronization, the ring, modes, clock monitors,
   the registers and the replays (`make test-top-units`, `make ring-long`)
   run outside CI.
-* The coverage and the toggle coverage predate this round's RTL changes.
-  The netlist smoke test ran on 04be47f, before the registered frame start
-  (9c1a262) and the registered full-frame comparison (0179d39).
+* The toggle coverage predates this round's RTL changes (commit 0a5806d).
 * A proc_clk reset alone makes both captures train their lanes again, so no
   block sends records for about 1.1 ms with the short training of the
   testbench (3.2 ms with the RTL defaults). The interface document does not
@@ -268,8 +220,8 @@ Misses:
   interface budget rests on assumed FPGA I/O figures (doc/sdram.rst).
 * The netlist smoke test runs only `normal`, on the netlist of the short
   parameters and with cells without delays. Its Verilator build takes
-  about 77 minutes on 3 threads (runs/netlist-smoke-1.md), and took 78
-  minutes on 4 threads on a loaded machine (runs/netlist-smoke-2.md).
+  about 77 minutes on 3 threads (runs/netlist-smoke-1.md), and took 73
+  to 78 minutes on a loaded machine (runs/netlist-smoke-2.md and -3.md).
 * Icarus cannot read the RTL itself, so the four-state run simulates
   read_slang's elaboration of it with the RTL's behaviour for unknown
   conditions, and its stimulus moves no event (runs/four-state-1.md,
