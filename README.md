@@ -95,7 +95,9 @@ The earlier full-size figures come from the netlists of commits 04be47f
 (runs/full-run-19.md, seed 2 met every clock) and 9c1a262
 (runs/full-run-20.md).
 
-CI_STATUS_PLACEHOLDER
+`.ci/run` last passed on a clean clone of 561bbae in an empty environment
+in 14.1 minutes, with `CI_CORES=8` while three nextpnr runs shared the
+machine.
 
 ### Met
 
@@ -138,19 +140,22 @@ Misses:
   with no hold violation line and every routed crossing named (link_clk
   128.1, proc_clk 138.5, ref_clk 135.8, rgmii_rxc 189.7, osc_clk 114.9,
   gearing 181.7 and 181.6 MHz), and its bitstream packed; it was not loaded
-  into a device. Run 19's seed 4 missed link_clk (117.4 MHz), and seeds 1
-  and 3 were stopped while routing. Run 20, seed 3 (netlist
-  9c1a262, runs/full-run-20.md): link_clk 122.3 MHz against 125, every
-  other clock met (proc_clk 131.6, ref_clk 119.6, rgmii_rxc 184.2, osc_clk
-  124.1, the gearing clocks 190.5 and 189.9 MHz), with no hold violation
-  line and every routed crossing named. Its link_clk path is a loop inside
-  the frame assembler, the record count through the full-frame comparison
-  and the record step back into the count (8.18 ns). Commit 0179d39
-  registers that comparison, but no full-size run has placed it. Run 19
-  (04be47f) routed one seed at 117.4 MHz link_clk and 137.1 MHz proc_clk;
-  its link_clk path was the frame start crossing the link band twice, which
-  9c1a262 removed. Run 16 (02a4968) had reached link_clk 123.4 and proc_clk
-  124.1 MHz.
+  into a device. Run 21 (RTL of 0179d39, runs/full-run-21.md):
+  seed 2 met every clock but link_clk, at 114.9 MHz (proc_clk 125.1, ref_clk
+  125.0, rgmii_rxc 190.1, osc_clk 118.3, gearing 169.0 and 196.5 MHz), with
+  no hold violation line and every routed crossing named. Seeds 1, 3 and 4
+  were still routing when the machine was shut down and have no result.
+  Seed 2's link_clk path is a loop in the outbound ring: the flag that the
+  ring holds no frame decides whether the frame at the assembler's head
+  goes to the MAC or to the ring, and a ring write clears it in the same
+  cycle; the ring's logic spread over 44 columns of the link band. Its
+  proc_clk path is the proc_clk reset reaching capture B's vector FIFO from
+  the link band; the capture units take that reset directly, where every
+  other unit of a chain takes a local copy. The next attempt would give the
+  capture units such a copy and judge the ring's route from a registered
+  flag, with the ordering rules of the outbound model kept. Run 20 (9c1a262)
+  reached link_clk 122.3 MHz, limited by the full-frame loop that 0179d39
+  registers, and run 16 (02a4968) link_clk 123.4 and proc_clk 124.1 MHz.
 * router2 does not converge on the whole design. It did not on runs 12 and
   13, nor on the netlist of commit abec051 without regions (static placer
   on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
@@ -161,16 +166,13 @@ Misses:
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
 * The release rule (the committed seed and one of three others, all four
-  reported) has not been met. Since 04be47f, HeAP finishes in 20 to 40
-  minutes on every seed (runs 18 to 20), where its strict legalisation had
-  run for hours. Two things remain. The annealing refinement after HeAP
-  stopped making progress on seed 1 of runs 18 and 20 (no log line for 22
-  and 42 minutes until they were stopped; a stack sample of the second
-  showed nextpnr looping inside one function), so the committed seed 1
-  has no routed result on 9c1a262. And router1 takes 70 minutes or more per
-  seed and has long tails: with up to fourteen runs on 15 cores, run 19's
-  seed 1 had 85 arcs left after 7,400 s. Of the five seeds of run 20, seed
-  3 routed; the state of the others is in runs/full-run-20.md.
+  reported) has not been met. The annealing refinement after HeAP, which
+  stopped the committed seed 1 in runs 18 and 20, no longer stalls: every
+  seed of run 21 finished it in 839 to 1,072 s (doc/floorplan.rst, section
+  "Refinement after HeAP"). router1 remains slow and has long tails: it
+  took 6,528 s on run 21's seed 2, and seeds 1, 3 and 4 still had
+  64,000, 48,000 and 527 arcs left after about three and a half hours,
+  when the machine was shut down.
 * Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
   180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
   link engine of commit 02a4968 reaches 155.8 and 137.9 MHz on link_clk
@@ -221,7 +223,7 @@ Misses:
 * The netlist smoke test runs only `normal`, on the netlist of the short
   parameters and with cells without delays. Its Verilator build takes
   about 77 minutes on 3 threads (runs/netlist-smoke-1.md), and took 73
-  to 78 minutes on a loaded machine (runs/netlist-smoke-2.md and -3.md).
+  to 78 minutes on a loaded machine (runs/netlist-smoke-2.md, runs/netlist-smoke-3.md).
 * Icarus cannot read the RTL itself, so the four-state run simulates
   read_slang's elaboration of it with the RTL's behaviour for unknown
   conditions, and its stimulus moves no event (runs/four-state-1.md,
