@@ -315,6 +315,20 @@ The other link_clk units of the top level (the extension decoder and its
 slaves except ``ring_registers``, ``snapshot_source``, the link side of the
 arrays and of the energy stages) keep link_rst itself.
 
+In proc_clk, the units of each chain take proc_rst through two registers of
+their own, each with the ``keep`` attribute (``rtl/courante_top.sv``): the
+proc_clk side of ``adc_capture``, ``block_frontend``, ``block_prepare``, the
+network array and the energy stage. All five leave reset in the same cycle,
+two proc_clk edges after proc_rst falls. Up to commit 20e5d69 the capture
+took proc_rst itself, and in full-size run 21 that net, from the link band
+to the vector FIFO of capture B at the right edge of the die, was the
+limiting proc_clk path (7.99 ns, runs/full-run-21.md). The capture's copy
+enters two crossings, the sequencer's ``reset_sync`` of a held proc_clk
+domain and the read port of the capture's vector FIFO. Both take a register
+of their domain as their request, and their rows in ``flow/crossings.csv``
+name them by endpoint, so the table is unchanged and ``make
+test-crossings`` still names every crossing.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -380,12 +380,15 @@ pointers, counts and record sums of 24 and 32 bits in link_clk, and half the
 block RAMs. The I/O cells of ``sdram_io`` are not in these figures.
 
 Placed and routed alone with every clock at 167 MHz, the unit reaches
-181.5 and 170.2 MHz in link_clk and 180.1 and 195.6 MHz in ref_clk on seeds
-1 and 2 (commit e51d82f, runs/sdram-rings.md), a third above 125 and
-100 MHz. The spans and
+178.3 and 179.9 MHz in link_clk and 183.6 and 203.0 MHz in ref_clk on seeds
+1 and 2 (with the expanded stored flag, runs/sdram-rings.md, section "The
+stored flag expanded on its own value"), a third above 125 and 100 MHz. The spans and
 wrapped pointers of stored frames, the used words, the drops and the record
 sums go through registers, the stored and unread counts take their steps a
-cycle late behind exact flags, the flush is a register, and the frames
+cycle late behind exact flags, the flag of an empty ring takes its next
+state from the route decision worked out for both of its values, so that
+its own loop is one LUT deep, bit 8 of STATUS (record ring holds frames)
+comes from a copy of that flag, the flush is a register, and the frames
 towards the MAC are parsed a cycle behind their bytes. The snapshot ring
 takes the command register only in alternate cycles after a cycle in which
 the record ring did not ask for it. In ref_clk the port hands its requests

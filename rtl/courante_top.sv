@@ -524,12 +524,16 @@ module courante_top
     // Give each large unit its own copy of the reset, two stages from the
     // synchronizer, because one flop cannot reach every unit of the die
     // within a cycle. The keep attribute stops the copies from being merged
-    // back into one. The four units leave reset on the same cycle.
+    // back into one. The capture's proc_clk side and the four units leave
+    // reset on the same cycle.
+    logic [1:0] capture_stage = '1;
+    logic       capture_rst;
     logic [1:0] frontend_stage = '1, prepare_stage = '1, network_stage = '1, energy_stage = '1;
     logic [1:0] network_link_stage = '1, energy_link_stage = '1;
     logic       frontend_rst, prepare_rst, network_rst, energy_rst;
     logic       network_link_rst, energy_link_rst;
 
+    (* keep *) always_ff @(posedge proc_clk) capture_stage  <= {capture_stage[0], proc_rst};
     (* keep *) always_ff @(posedge proc_clk) frontend_stage <= {frontend_stage[0], proc_rst};
     (* keep *) always_ff @(posedge proc_clk) prepare_stage  <= {prepare_stage[0], proc_rst};
     (* keep *) always_ff @(posedge proc_clk) network_stage  <= {network_stage[0], proc_rst};
@@ -537,6 +541,7 @@ module courante_top
     (* keep *) always_ff @(posedge link_clk) network_link_stage <= {network_link_stage[0], link_rst};
     (* keep *) always_ff @(posedge link_clk) energy_link_stage  <= {energy_link_stage[0], link_rst};
 
+    assign capture_rst      = capture_stage[1];
     assign frontend_rst     = frontend_stage[1];
     assign prepare_rst      = prepare_stage[1];
     assign network_rst      = network_stage[1];
@@ -578,7 +583,7 @@ module courante_top
       .ref_rst         (ref_rst),
       .local_time      (local_time),
       .proc_clk        (proc_clk),
-      .proc_rst        (proc_rst),
+      .proc_rst        (capture_rst),
       .osc_clk         (osc_clk),
       .osc_rst         (osc_rst),
       .clock_hold      (capture_clock_hold[block]),

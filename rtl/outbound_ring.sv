@@ -275,6 +275,25 @@ module outbound_ring #(
   assign start_record_drop  = to_ring && (flush || !ring_up || !record_room);
   assign start_record_write = to_ring && !start_record_drop && port_idle && !snapshot_turn;
 
+  // The same write, worked out for either value of the stored flag, for the
+  // flag's own next state. The flag picks between the two in the last step,
+  // so that its loop through the route decision is one LUT deep and the
+  // route logic may lie away from the flag.
+  logic ring_write_open;
+  logic write_if_zero;
+  logic write_if_some;
+
+  assign ring_write_open = !flush && ring_up && record_room && port_idle && !snapshot_turn;
+  assign write_if_zero   = intake == IN_IDLE && frame_valid && paused_seen && !bypass_offered &&
+                           ring_write_open;
+  assign write_if_some   = intake == IN_IDLE && frame_valid && !bypass_offered && ring_write_open;
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && start_record_write != (stored_zero ? write_if_zero : write_if_some))
+      $error("outbound_ring: the expanded ring write differs from the route decision");
+`endif
+
   assign issue_record_read = port_idle && !snapshot_turn && !start_record_write && ring_up &&
                              unread_any && !read_in_flight && slot_free[issue_slot];
 
@@ -624,9 +643,6 @@ module outbound_ring #(
       snapshot_sent      <= snapshot_out_busy && snapshot_out_valid && snapshot_out_ready && snapshot_out_last;
     end
 
-  assign ring_frames       = stored;
-  assign ring_holds_frames = !stored_zero;
-
   // Step a count by one up, one down or not at all, with a single adder
   function automatic logic [23:0] step(input logic [23:0] count, input logic up, input logic down);
     return count + (up && !down ? 24'd1 : !up && down ? '1 : 24'd0);
@@ -675,6 +691,25 @@ module outbound_ring #(
       snapshot_unread_up   <= close_snapshot;
       snapshot_unread_down <= snapshot_read_fire;
     end
+
+  // The status bit comes from a copy of the stored flag, so that the
+  // register file's read does not pull the flag away from the route logic
+  logic stored_zero_next;
+  (* keep *) logic stored_zero_status = 1'b1;
+
+  assign stored_zero_next = flush || (stored_zero ? !(write_if_zero && !take_slot)
+                                                  : take_slot && !write_if_some &&
+                                                    single(stored, stored_up, stored_down));
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      stored_zero_status <= 1'b1;
+    else
+      stored_zero_status <= stored_zero_next;
+
+  assign ring_frames       = stored;
+  assign ring_holds_frames = !stored_zero_status;
 
   // Register the changes of the used words before they reach the counts
   logic [9:0]       used_add;
@@ -741,8 +776,7 @@ module outbound_ring #(
       tx_count                <= '0;
     end else begin
       stored      <= flush ? 24'd0 : step(stored, stored_up, stored_down);
-      stored_zero <= flush || (stored_zero ? !(stored_add && !take_slot)
-                                           : take_slot && !stored_add && single(stored, stored_up, stored_down));
+      stored_zero <= stored_zero_next;
 
       // Ring up and down
       if (flush)

@@ -173,8 +173,9 @@ Misses:
   took 6,528 s on run 21's seed 2, and seeds 1, 3 and 4 still had
   64,000, 48,000 and 527 arcs left after about three and a half hours,
   when the machine was shut down.
-* Units alone: the SDRAM rings reach 181.5 and 170.2 MHz on link_clk and
-  180.1 and 195.6 MHz on ref_clk against 167 (runs/sdram-rings.md). The
+* Units alone: the SDRAM rings reach 178.3 and 179.9 MHz on link_clk and
+  183.6 and 203.0 MHz on ref_clk against 167 with the expanded stored flag
+  (runs/sdram-rings.md). The
   link engine of commit 02a4968 reaches 155.8 and 137.9 MHz on link_clk
   and 182.0 and 162.0 MHz on proc_clk against 167 on seeds 1 and 2 (156.4
   and 149.7 MHz on link_clk on d181a6b, 119.1 and 120.2 MHz on 43e4c6e);

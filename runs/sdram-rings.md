@@ -198,3 +198,40 @@ port's address enables), and the unit takes 1,539 LUT4. The top-level
 cases were not run again on e51d82f.
 
 Seeds 3 and 4 were not run.
+
+## The stored flag expanded on its own value
+
+In full-size run 21 the limiting link_clk path was a loop of the record
+ring: the flag that the ring holds no frame decides the route of a frame,
+the route decides whether a ring write starts, and the write clears the
+flag in the same cycle (8.70 ns, runs/full-run-21.md). The flag now takes
+its next state from the write worked out for both of its values
+(`write_if_zero`, `write_if_some`), picked by the flag in the last step,
+and bit 8 of STATUS comes from a second register with the same next state
+and the `keep` attribute, so that the register file does not pull the flag
+away from the route logic. The behaviour is cycle for cycle the same. A
+simulation assertion compares the expanded write with `start_record_write`
+in every cycle outside reset.
+
+On the tree of this change: `tb/unit/sdram/run.sh` passed (controller
+bench 41 checks, nine planted faults caught, ring bench 36,450 checks with
+every outbound case at every delay of its sweep, both planted bench faults
+caught) and `tb/unit/link/run.sh` passed (1,788 checks), with no assertion
+message. The assertion was seen to fail once: on a copy whose
+`write_if_zero` lacked the pause term, the ring bench stopped with
+`outbound_ring: the expanded ring write differs from the route decision`
+and printed no summary line, which the script counts as a failure. A
+first planted copy, whose `write_if_some` lacked the `bypass_offered`
+term, passed every check with no assertion message: a bypass offer is made
+only while the ring holds no frame, and no write can start in the cycle
+after it, so that term never decides.
+
+`make ooc UNIT=sdram_ring FREQ=167`, seeds 1 and 2, one after the other:
+
+| Seed | link_clk MHz | ref_clk MHz | Worst link_clk path |
+|---|---|---|---|
+| 1 | 178.3 | 183.6 | 5.61 ns, `ring_up` into the command register |
+| 2 | 179.9 | 203.0 | 5.56 ns, the port state into the used-words step |
+
+Both clocks of both seeds are more than a third above 125 and 100 MHz.
+Seeds 3 and 4 were not run.
