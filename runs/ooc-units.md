@@ -514,3 +514,40 @@ so alone the unit was not limited by the paths that the two commits change;
 they were found at full size, where the link band spreads the link over
 123 columns (runs/full-run-19.md, runs/full-run-20.md). The unit still
 misses the third over 125 MHz on link_clk on both seeds.
+
+## Expanded stored flag and capture reset copy
+
+`make ooc UNIT=link_engine FREQ=167` on the RTL of commit 7c7d8b1 (the
+outbound ring's stored flag expanded on its own value, its status copy),
+seeds 1 and 2 one after the other, while the four seeds of full-size run
+22 shared the machine:
+
+| Unit | Clock | Target MHz | Seed | 0179d39 | 7c7d8b1 |
+|---|---|---|---|---|---|
+| link_engine | link_clk | 167 | 1 | 148.7 miss | 144.6 miss |
+| link_engine | link_clk | 167 | 2 | 154.3 miss | 142.4 miss |
+| link_engine | proc_clk | 167 | 1 | 158.5 miss | 173.4 |
+| link_engine | proc_clk | 167 | 2 | 174.6 | 167.6 |
+| link_engine | ref_clk | 167 | 1 | 184.3 | 174.6 |
+| link_engine | ref_clk | 167 | 2 | 155.2 miss | 171.8 |
+| link_engine | rx_clk | 167 | 1 | 199.0 | 216.3 |
+| link_engine | rx_clk | 167 | 2 | 204.5 | 203.9 |
+
+The worst link_clk paths:
+
+    7c7d8b1, seed 1  6.92 ns  assembler.frame_valid (54, 51) -> 2.03 ns ->
+                              ring.outbound record_room, record_quiet,
+                              issue_record_read LUTs (76..78, 59..64) ->
+                              command_fifo.full -> command_load ->
+                              command_data enable (78, 68)
+    7c7d8b1, seed 2  7.03 ns  outbound[1].half.read_state -> assembler
+                              intake_valid -> outbound[0].half.read_fire
+                              (51, 29) -> 1.72 ns -> assembler intake
+                              register (59, 39)
+
+The expanded flag is not on either path. The first is the ring write and
+read decisions behind the frame that the assembler offers, the second the
+merge FIFOs' read decision feeding the assembler's intake; both have five
+or six LUT levels, with one long net each. The unit alone still misses the
+third over 125 MHz on link_clk on both seeds, by more than on 0179d39; the
+capture reset copy is outside this unit. Seeds 3 and 4 were not run.
