@@ -628,12 +628,17 @@ Coverage
 ~~~~~~~~
 
 The coverage figures come from ``make coverage-top TOP_JOBS=5`` on commit
-fe1f625, whose RTL is that of 0179d39. It ran every short case and every
+c2e5c1e, whose RTL is that of 7c7d8b1. It ran every short case and every
 unit case of "Top-level cases of synchronization, the record ring, modes and
-clock monitors", 31 in all, five at a time, in 49 minutes, while four
-nextpnr runs shared the machine. All 31 passed. ``coverage.py`` over the 31
-runs found 3,884 of 4,118 line and branch points in ``rtl/`` hit (94.3 %),
-every file included. The register stages of the timing work added 451
+clock monitors", 31 in all, five at a time, in 30 minutes, while a
+nextpnr run, the long runs, the four-state run and the netlist smoke test
+shared the machine. All 31 passed. ``coverage.py`` over the 31 runs found
+3,892 of 4,126 line and branch points in ``rtl/`` hit (94.3 %), every file
+included. The run before it, on commit fe1f625 (RTL of 0179d39, 49
+minutes), also passed all 31 and hit 3,884 of 4,118 (94.3 %); the 8 points
+more are the expanded ring write of ``outbound_ring.sv`` (197 of 214
+points hit on c2e5c1e), and every file of the table below has the same
+figures on both commits. The register stages of the timing work added 451
 points since the earlier run on commit 2006b19 (RTL of 88bfa95), which hit
 3,437 of 3,667 (93.7 %) with 27 of 31 cases passing. There ``registers``
 failed on ``resync_order`` and three replays failed because
