@@ -71,33 +71,37 @@ checkout if you want results to survive a fresh clone.
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. The RTL of this commit is that of 0179d39, which registers the
-frame assembler's full-frame comparison. The commits after it change the
-floorplan script (fa92e58), the documents and the run records.
+RTL it used. The RTL of this commit is that of 7c7d8b1, which expands the
+outbound ring's stored flag on its own value and gives the proc_clk side of
+each capture a reset copy of its own. The commits after it add run records
+and documents.
 
-On the RTL of 0179d39 these ran and passed: `make coverage-top` (31 of 31
-cases, 94.3 % of line and branch points, commit fe1f625), `make long` and
-`make ring-long` (runs/long-run-4.md), `make four-state`
-(runs/four-state-3.md), `make smoke-netlist` (runs/netlist-smoke-3.md),
-the sixteen top-level unit cases, `make lint`, the link, SDRAM and vector
-benches and the fifteen short top-level cases. Its check (a record step
-into a full frame) stopped the frame vector bench on a copy with a planted
-fault. The crossing check runs in CI and before every full-size run. `make
-model` (the Murphi models, which do not read the RTL) last ran on 02a4968.
+On the RTL of 7c7d8b1 these ran and passed: `make test` (in CI, below),
+`make long` and `make ring-long` (runs/long-run-5.md), `make four-state`
+(runs/four-state-4.md), `make coverage-top` (31 of 31 cases, 94.3 % of
+line and branch points, commit c2e5c1e), `make smoke-netlist`
+(runs/netlist-smoke-4.md), the SDRAM and
+link benches, and `make ooc` of `sdram_ring` and `link_engine`
+(runs/sdram-rings.md, runs/ooc-units.md). The assertion that 7c7d8b1 adds
+(the expanded ring write against the route decision) stopped the ring
+bench on a copy with a planted fault. The crossing check runs in CI and
+before every full-size run. `make model` (the Murphi models, which do not
+read the RTL) last ran on 02a4968.
 
-Full-size run 21 (runs/full-run-21.md) placed the netlist of 0179d39's RTL
-with the floorplan of fa92e58, which gives the capture EBRs and block A's
-multipliers regions of their own. That removes the cause of the annealing
-refinement stall that had stopped the committed seed 1 in runs 18 and 20,
-found with the debugger on a repeat of run 20's seed 1 (doc/floorplan.rst,
-section "Refinement after HeAP"). Every seed of run 21 finished placement.
-The earlier full-size figures come from the netlists of commits 04be47f
-(runs/full-run-19.md, seed 2 met every clock) and 9c1a262
-(runs/full-run-20.md).
+Full-size run 22 (runs/full-run-22.md) placed the netlist of 7c7d8b1 with
+the floorplan of fa92e58 on four seeds side by side. The committed seed 1
+and seeds 2 and 3 met every clock with no hold violation line and every
+routed crossing named, and their bitstreams were packed; seed 4 missed
+link_clk by 0.02 ns (124.6 MHz). This meets the release rule of the
+requirements for place and route. No seed stalled in the annealing
+refinement, which had stopped seed 1 in runs 18 and 20 (doc/floorplan.rst,
+section "Refinement after HeAP"). Earlier full-size figures come from the netlists of 0179d39
+(runs/full-run-21.md), 9c1a262 (runs/full-run-20.md) and 04be47f
+(runs/full-run-19.md).
 
-`.ci/run` last passed on a clean clone of 561bbae in an empty environment
-in 14.1 minutes, with `CI_CORES=8` while three nextpnr runs shared the
-machine.
+`.ci/run` passed on a clean clone of c2e5c1e (RTL of 7c7d8b1) in an empty
+environment in 9.9 minutes, with `CI_CORES=10` while three nextpnr runs
+shared the machine.
 
 ### Met
 
@@ -105,29 +109,30 @@ machine.
 |---|---|---|
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase (CI) | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case (CI) | doc/testbench.rst |
-| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off (55de824). Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 25.19 us, 99.9 % within 22.43 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block (RTL of 0179d39) | runs/long-run-4.md |
-| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact (RTL of 0179d39). Rate model: 0 of 8.0 million lost | runs/long-run-4.md, runs/rate-model.md |
+| Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `histograms`: all four equal to the model, zero after a clear and with counting off (55de824). Passed again on the RTL of 7c7d8b1 in the coverage runs | doc/top_cases.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 25.19 us, 99.9 % within 22.43 us, over 7,443 records in 10 ms of stream per block at 1,000,000 triggers per second per block (RTL of 7c7d8b1) | runs/long-run-5.md |
+| No loss of clean events at the full trigger rate | no queue, reset or output drop in the same 10 ms per block, every record exact (RTL of 7c7d8b1). Rate model: 0 of 8.0 million lost | runs/long-run-5.md, runs/rate-model.md |
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic (CI) | doc/testbench.rst |
-| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass on 55de824 (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time). Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
-| Register accesses answered as the interface document states | `registers` passes on 55de824: identity registers, 16 refused accesses, RESYNC words out of order (status 2 for a read between them), accesses while proc_clk is held in reset. Passed again on the RTL of 0179d39 in the coverage runs | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long` (RTL of 0179d39): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.30 us. `ring_loss` (0179d39, in the coverage runs): the ring emptied into DROPS_OUTPUT and the identity held | runs/long-run-4.md, doc/top_cases.rst |
-| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on 55de824 and again on the RTL of 0179d39 (coverage runs), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
+| Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost` and `rejoin` pass on 55de824 (RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time). Passed again on the RTL of 7c7d8b1 in the coverage runs | doc/top_cases.rst |
+| Register accesses answered as the interface document states | `registers` passes on 55de824: identity registers, 16 refused accesses, RESYNC words out of order (status 2 for a read between them), accesses while proc_clk is held in reset. Passed again on the RTL of 7c7d8b1 in the coverage runs | doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `ring_long` (RTL of 7c7d8b1): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 307.9 us (0.308 P), the 371 records born after it within 23.30 us. `ring_loss` (RTL of 7c7d8b1, in the coverage runs): the ring emptied into DROPS_OUTPUT and the identity held | runs/long-run-5.md, doc/top_cases.rst |
+| Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level on 55de824 and again on the RTL of 7c7d8b1 (coverage runs), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
 | Every check of the top-level testbench seen to fail on a bad input | 46 checks in the `checks` case, 3 in `faults`, 19 in `unit_checks` | doc/testbench.rst, doc/top_cases.rst |
 | CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 9eff545 in an empty environment in 1,132 s (18.9 min), with `CI_CORES=11` while a four-state run shared the machine. The top-level bench build takes 143 s since its sequence compiles at -O0 (doc/testbench.rst) | doc/testbench.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
-| Every clock crossing of the netlist named with what it enters | 2,897 endpoint bits in 148 groups, named by 104 table rows (RTL of 0179d39), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19, 20 and 21 is named as well | doc/clocks.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20 and 21 printed a hold violation | runs/full-run-8.md, runs/full-run-21.md, doc/floorplan.rst |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on the RTL of 0179d39: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 04be47f and 20e59a3 before) | runs/netlist-smoke-3.md |
-| No unknown control output after reset in a four-state run | `make four-state` on the RTL of 0179d39: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-3.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 94.3 % (3,884 of 4,118 points) over every file of `rtl/`, 31 of 31 runs passing on fe1f625 (RTL of 0179d39), counting the function arms that Verilator does not count as missed | doc/testbench.rst |
+| Every clock crossing of the netlist named with what it enters | 2,900 endpoint bits in 147 groups, named by 104 table rows (RTL of 7c7d8b1), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19, 20, 21 and 22 is named as well | doc/clocks.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21 and 22 printed a hold violation | runs/full-run-8.md, runs/full-run-22.md, doc/floorplan.rst |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on the RTL of 7c7d8b1: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 0179d39, 04be47f and 20e59a3 before) | runs/netlist-smoke-4.md |
+| No unknown control output after reset in a four-state run | `make four-state` on the RTL of 7c7d8b1: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-4.md |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | run 22, netlist of 7c7d8b1. Seed 1 (committed): proc_clk 130.0, link_clk 127.9, ref_clk 120.8, rgmii_rxc 191.2, osc_clk 117.8, gearing 180.5 and 206.1 MHz. Seed 2: 138.0, 130.8, 127.2, 181.9, 116.3, 165.7 and 189.8 MHz. Seed 3: 136.9, 130.6, 125.8, 189.9, 121.3, 179.5 and 176.1 MHz. Seed 4 missed link_clk at 124.6 MHz. ADC bit clocks 712 MHz or more against 300 on every seed, no hold violation line on any seed, bitstreams of seeds 1 to 3 packed, none loaded into a device | runs/full-run-22.md |
+| RTL line and branch coverage of the top-level testbench, 90 % | 94.3 % (3,892 of 4,126 points) over every file of `rtl/`, 31 of 31 runs passing on c2e5c1e (RTL of 7c7d8b1), counting the function arms that Verilator does not count as missed | doc/testbench.rst |
 
-Resources of the whole design, from the placement of run 21 (RTL of
-0179d39, runs/full-run-21.md): 54,850 LUT4 and carry cells of 83,640
-(65 %), 60,347 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
+Resources of the whole design, from the placement of run 22's seed 3 (RTL
+of 7c7d8b1, runs/full-run-22.md): 54,844 LUT4 and carry cells of 83,640
+(65 %), 60,355 flip-flops (72 %), 763 LUT RAMs, 119 EBR of 208 and 130
 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
 RAMs and 116 multipliers (design document, section "Resources").
 
@@ -135,27 +140,16 @@ RAMs and 116 multipliers (design document, section "Resources").
 
 Misses:
 
-* Timing closure is met on one seed only, so the release rule is not met.
-  Run 19, seed 2 (netlist 04be47f, runs/full-run-19.md) met every clock
-  with no hold violation line and every routed crossing named (link_clk
-  128.1, proc_clk 138.5, ref_clk 135.8, rgmii_rxc 189.7, osc_clk 114.9,
-  gearing 181.7 and 181.6 MHz), and its bitstream packed; it was not loaded
-  into a device. Run 21 (RTL of 0179d39, runs/full-run-21.md):
-  seed 2 met every clock but link_clk, at 114.9 MHz (proc_clk 125.1, ref_clk
-  125.0, rgmii_rxc 190.1, osc_clk 118.3, gearing 169.0 and 196.5 MHz), with
-  no hold violation line and every routed crossing named. Seeds 1, 3 and 4
-  were still routing when the machine was shut down and have no result.
-  Seed 2's link_clk path is a loop in the outbound ring: the flag that the
-  ring holds no frame decides whether the frame at the assembler's head
-  goes to the MAC or to the ring, and a ring write clears it in the same
-  cycle; the ring's logic spread over 44 columns of the link band. Its
-  proc_clk path is the proc_clk reset reaching capture B's vector FIFO from
-  the link band; the capture units take that reset directly, where every
-  other unit of a chain takes a local copy. The next attempt would give the
-  capture units such a copy and judge the ring's route from a registered
-  flag, with the ordering rules of the outbound model kept. Run 20 (9c1a262)
-  reached link_clk 122.3 MHz, limited by the full-frame loop that 0179d39
-  registers, and run 16 (02a4968) link_clk 123.4 and proc_clk 124.1 MHz.
+* Run 22 (netlist of 7c7d8b1, runs/full-run-22.md) met every clock on
+  seeds 1, 2 and 3, but with little margin on link_clk (127.9 MHz on the
+  committed seed, 2.3 %), and seed 4 missed link_clk by 0.02 ns (124.6
+  MHz, the sync slave's period comparison into its status). The limiting
+  link_clk path of seeds 1 to 3 is the snapshot source's header byte
+  selection (7.65 to 7.82 ns, seven LUT levels); the proc_clk paths are
+  decisions of a front end or of the normalization whose LUTs lie far apart
+  in the block's region (7.25 to 7.70 ns). A netlist whose placement moves
+  may therefore miss link_clk again; the next step would register the
+  snapshot header selection and the sync slave's period comparison.
 * router2 does not converge on the whole design. It did not on runs 12 and
   13, nor on the netlist of commit abec051 without regions (static placer
   on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
@@ -165,14 +159,10 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* The release rule (the committed seed and one of three others, all four
-  reported) has not been met. The annealing refinement after HeAP, which
-  stopped the committed seed 1 in runs 18 and 20, no longer stalls: every
-  seed of run 21 finished it in 839 to 1,072 s (doc/floorplan.rst, section
-  "Refinement after HeAP"). router1 remains slow and has long tails: it
-  took 6,528 s on run 21's seed 2, and seeds 1, 3 and 4 still had
-  64,000, 48,000 and 527 arcs left after about three and a half hours,
-  when the machine was shut down.
+* router1 is slow and has long tails: it took 6,118 to 12,931 s on the
+  seeds of run 22, four runs sharing the machine with the test runs. The
+  annealing refinement after HeAP no longer stalls (runs 21 and 22,
+  doc/floorplan.rst, section "Refinement after HeAP").
 * Units alone: the SDRAM rings reach 178.3 and 179.9 MHz on link_clk and
   183.6 and 203.0 MHz on ref_clk against 167 with the expanded stored flag
   (runs/sdram-rings.md). The
@@ -182,13 +172,17 @@ Misses:
   the seeds differ by as much as the changes gain. On 0179d39 it reaches
   148.7 and 154.3 MHz on link_clk and 158.5 and 174.6 MHz on proc_clk,
   limited by the outbound ring's snapshot packing and the register
-  engine's chunk count (runs/ooc-units.md). Capture's
+  engine's chunk count, and on 7c7d8b1 144.6 and 142.4 MHz on link_clk and
+  173.4 and 167.6 MHz on proc_clk, limited by the ring's write and read
+  decisions behind the assembler's frame and by the merge FIFOs' read
+  decision (runs/ooc-units.md). Alone, the link engine therefore lacks the
+  third of slack on link_clk that the other units have. Capture's
   gearing logic reached 199.5 MHz against 200 on one of two seeds.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
 * The drain after a pause took 0.308 P against the plan's 0.3 P (`make
-  ring-long` on 55de824 and on the RTL of 0179d39). Calibration mode needs about 490 Mb/s of the link,
+  ring-long` on 55de824 and on the RTLs of 0179d39 and 7c7d8b1). Calibration mode needs about 490 Mb/s of the link,
   not 400 Mb/s, so a pause drains in about 0.96 P there (doc/design.rst).
 * The top-level cases of synchronization, the ring, modes, clock monitors,
   the registers and the replays (`make test-top-units`, `make ring-long`)
@@ -224,7 +218,8 @@ Misses:
 * The netlist smoke test runs only `normal`, on the netlist of the short
   parameters and with cells without delays. Its Verilator build takes
   about 77 minutes on 3 threads (runs/netlist-smoke-1.md), and took 73
-  to 78 minutes on a loaded machine (runs/netlist-smoke-2.md, runs/netlist-smoke-3.md).
+  to 78 minutes on a loaded machine (runs/netlist-smoke-2.md, runs/netlist-smoke-3.md)
+  and 46 minutes on a less loaded one (runs/netlist-smoke-4.md).
 * Icarus cannot read the RTL itself, so the four-state run simulates
   read_slang's elaboration of it with the RTL's behaviour for unknown
   conditions, and its stimulus moves no event (runs/four-state-1.md,
