@@ -99,9 +99,10 @@ section "Refinement after HeAP"). Earlier full-size figures come from the netlis
 (runs/full-run-21.md), 9c1a262 (runs/full-run-20.md) and 04be47f
 (runs/full-run-19.md).
 
-`.ci/run` passed on a clean clone of c2e5c1e (RTL of 7c7d8b1) in an empty
-environment in 9.9 minutes, with `CI_CORES=10` while three nextpnr runs
-shared the machine.
+`.ci/run` passed on a clean clone of 6b7146c (RTL of 7c7d8b1), the commit
+before this README change, in an empty environment in 7.0 minutes on 15
+cores with nothing else running, and before that on c2e5c1e in 9.9
+minutes with `CI_CORES=10` while three nextpnr runs shared the machine.
 
 ### Met
 
