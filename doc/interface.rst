@@ -347,6 +347,25 @@ locks hold the domains then.
    * - ADC bit clock
      - the block's capture is held in reset and its lanes are trained again when the clock returns. Triggers lost meanwhile are none, and the watermark keeps advancing
 
+A reset of the proc_clk domain alone, for a lost proc_clk or after a
+reference loss, also resets the proc_clk side of both captures, so both
+train their lanes again once it ends. Neither block sends records until
+STATUS bits 2 and 3 are set again, which takes about 3.2 ms with the reset
+values of the training settings.
+
+ADC sample clocks
+~~~~~~~~~~~~~~~~~
+
+Each ADC gets a 50 MHz sample clock derived from the reference. Its pin rises
+on every even tick of local time and is high for one tick and low for one
+tick, so each high and low time is 10 ns. The ADC is assumed to need at
+least 9 ns of each (assumed figure), and no high or low time on the pin is
+shorter, also around a reset or a relock. A lost reference stops the pins
+at the level they had. From the first edge of ref_clk after the reference
+returns, or after any other ref_clk reset, both pins are low until the first
+rising edge at local time 2, so the ADCs see no pulse while the main PLL
+relocks and the time base restarts.
+
 Register protocol
 -----------------
 
@@ -740,7 +759,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - CAPTURE_LATENCY
      - RW
      - 41
-     - tag offset K in ticks
+     - tag offset K in ticks, taken at the next lane alignment
    * - 0x0D
      - CAPTURE_STATUS
      - RO
@@ -822,6 +841,13 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - 16384
      - channel gain, Q2.14
 
+CAPTURE_LATENCY is used once per lane alignment, when the capture measures
+the tag of its first word, so a write takes effect at the next alignment of
+the block. A write while the capture aligns is used by that alignment or by
+the next one, and every tag of one alignment comes from a single value, the
+old or the new. Write CAPTURE_TRAIN after the write to have the new value in
+use.
+
 Every trigger of a block ends as exactly one record, pile-up or counted
 drop. Once the chain and the outbound path are empty, and while no clock is
 missing,
@@ -829,7 +855,10 @@ missing,
 ``TRIGGERS = RECORDS + PILEUPS + DROPS_COARSE + DROPS_QUEUE + DROPS_FINE + DROPS_RESET + DROPS_OUTPUT``
 
 modulo 2**32 for each block. Counts made in proc_clk while link_clk is
-absent are kept there and added when it returns. Events lost to a proc_clk
+absent are kept there and added when it returns. The same holds for
+REQUESTS_RECEIVED, FRAMES_BAD and PAUSES_RECEIVED, which count in rx_clk:
+frames that arrive while link_clk is stopped are counted when it returns,
+however many of one kind arrive meanwhile, modulo 2**32. Events lost to a proc_clk
 reset are counted in DROPS_RESET, and records lost to a reset in the merge
 or in link_clk in DROPS_OUTPUT.
 
