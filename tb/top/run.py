@@ -505,6 +505,8 @@ def main(argv=None):
     parser.add_argument("--cases", nargs="*", help="short cases to run (default all)")
     parser.add_argument("--units", action="store_true",
                         help="the cases of synchronization, ring, modes and clock monitors")
+    parser.add_argument("--all", action="store_true",
+                        help="the short cases and the unit cases on one build, as in CI")
     parser.add_argument("--ring-long-us", type=float,
                         help="one run with a pause of this length and the default outbound buffer")
     parser.add_argument("--long", action="store_true",
@@ -558,6 +560,8 @@ def main(argv=None):
                  **{name: known[name] for name in arguments.cases or [] if name in known}}
     elif arguments.units:
         cases = unit_cases(Case, PROTOCOL_CASES)
+    elif arguments.all:
+        cases = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
     elif (arguments.coverage or arguments.toggle) and not arguments.cases:
         # Coverage takes every short case and every unit case
         cases = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
