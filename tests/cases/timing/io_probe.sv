@@ -1,0 +1,77 @@
+// I/O cell probe on the pins of the pin plan
+module io_probe (
+  input  logic       ref_clk_p,
+  input  logic       sync_p,
+  input  logic       phy_clk,
+  input  logic       rgmii_rxc,
+  input  logic [3:0] rgmii_rxd,
+  input  logic       rgmii_rx_ctl,
+  output logic       rgmii_txc,
+  output logic [3:0] rgmii_txd,
+  output logic       rgmii_tx_ctl,
+  output logic       adc_a_sample_clk_p,
+  output logic       adc_b_sample_clk_p,
+  output logic       phy_mdc
+);
+  logic ref_clk, link_clk, link_txc;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0)
+  ) main_pll (
+    .CLKI(ref_clk_p), .CLKFB(ref_clk),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(ref_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(4), .CLKOS_FPHASE(0)
+  ) link_pll (
+    .CLKI(phy_clk), .CLKFB(link_clk),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(link_clk), .CLKOS(link_txc), .CLKOS2(), .CLKOS3(),
+    .LOCK(), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // RGMII transmit cells
+  logic [9:0] tx_count;
+  logic [1:0][9:0] tx_pipe;
+  always_ff @(posedge link_clk) begin
+    tx_count <= tx_count + 1'b1;
+    tx_pipe <= {tx_pipe[0], tx_count};
+  end
+  for (genvar i = 0; i < 4; i++) begin : tx_data
+    ODDRX1F txd_cell (.SCLK(link_clk), .RST(1'b0), .D0(tx_pipe[1][i]), .D1(tx_pipe[1][i+4]), .Q(rgmii_txd[i]));
+  end
+  ODDRX1F tx_ctl_cell (.SCLK(link_clk), .RST(1'b0), .D0(tx_pipe[1][9]), .D1(tx_pipe[1][8]), .Q(rgmii_tx_ctl));
+  ODDRX1F txc_cell (.SCLK(link_txc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+  // RGMII receive cells
+  logic [9:0] rx_cells;
+  logic [1:0][9:0] rx_pipe;
+  for (genvar i = 0; i < 4; i++) begin : rx_data
+    IDDRX1F rxd_cell (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_cells[i]), .Q1(rx_cells[i+4]));
+  end
+  IDDRX1F rx_ctl_cell (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rx_cells[9]), .Q1(rx_cells[8]));
+  always_ff @(posedge rgmii_rxc) rx_pipe <= {rx_pipe[0], rx_cells};
+
+  // Sample clocks and sync
+  logic toggle, sync_level, sync_seen;
+  always_ff @(posedge ref_clk) toggle <= ~toggle;
+  ODDRX1F sample_a (.SCLK(ref_clk), .RST(1'b0), .D0(toggle), .D1(toggle), .Q(adc_a_sample_clk_p));
+  ODDRX1F sample_b (.SCLK(ref_clk), .RST(1'b0), .D0(toggle), .D1(toggle), .Q(adc_b_sample_clk_p));
+  IDDRX1F sync_cell (.D(sync_p), .SCLK(ref_clk), .RST(1'b0), .Q0(sync_level), .Q1());
+  always_ff @(posedge ref_clk) sync_seen <= sync_level;
+
+  // Keep the receive and sync registers
+  logic rx_fold;
+  always_ff @(posedge link_clk) rx_fold <= ^rx_pipe[1] ^ sync_seen;
+  assign phy_mdc = rx_fold;
+endmodule
