@@ -1,0 +1,632 @@
+External interface timing
+=========================
+
+Every fast signal of the image is launched or taken in the I/O logic at its
+pin: the RGMII transmit pins and both ADC sample clocks by ODDRX1F cells,
+the RGMII receive pins and the backplane sync by IDDRX1F cells, and the ADC
+lanes by a DELAYF and an IDDRX2F each. A cell of this kind has one site at
+its pin, so its timing at the pin does not depend on placement. The slow
+outputs (ADC SPI, MDC and the PHY reset) leave fabric registers. The SDRAM
+has its own budget in the SDRAM document ("SDRAM controller and rings",
+section "Interface timing budget"), made in the same way.
+
+Each budget adds the terms in its worst direction, without statistical
+credit. A figure marked *assumed* stands for a data sheet figure of a part
+or of the board that is not fixed yet. Every assumed figure must be replaced
+when the PHY, the ADC, the backplane and the board are known, and the sums
+done again.
+
+
+Where the figures come from
+---------------------------
+
+Three sources give the figures, and each budget table names the source of
+every line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - What it gives
+     - What it does not give
+   * - Trellis timing database, speed grade 8 (``make io-cells``)
+     - delays of the I/O buffers and of the IDDRX1F, IDDRX2F and ODDRX1F
+       cells, setup and hold of the input cells
+     - the clock networks, the PLL phase error and jitter, pin-to-pin skew
+   * - nextpnr-ecp5 0.11.1, the routed runs and the I/O probe
+       (``make io-probe``)
+     - paths between fabric registers and the I/O cells, inside each clock
+     - any path between a pad and its I/O cell, and any clock network
+       delay
+   * - assumed
+     - part, board and device figures that neither source has
+     -
+
+``scripts/io_cell_delays.py`` reads the figures below from
+``/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json``. The
+database gives three corners for each figure, and the table shows the
+lowest and the highest. ``tests/test_io_cell_delays.py`` checks in CI that
+the database still holds exactly these values.
+
+.. list-table:: I/O cell figures, Trellis timing database, speed grade 8
+   :header-rows: 1
+
+   * - Cell and path
+     - Figure (ns)
+   * - IDDRX1F, setup and hold of DI against CLK
+     - 0.305 and 0.197
+   * - IDDRX1F, CLK to RXDATA
+     - 0.281
+   * - IDDRX2F, setup and hold of DI against ECLK
+     - 0.284 and 0.098
+   * - IDDRX2F, CLK to RXDATA
+     - 0.353
+   * - ODDRX1F, CLK to the output buffer (IOLDO)
+     - 0.739 to 0.743
+   * - LVCMOS25 output buffer, PADDO to PAD
+     - 1.736 to 1.766
+   * - LVCMOS25 input buffer, PAD to PADDI
+     - 0.826 to 0.876
+   * - LVDS output buffer, PADDO to PAD
+     - 0.957 to 0.959
+   * - LVDS input buffer, PAD to PADDI
+     - 0.437
+
+The database has one delay for every pin of a standard, so it says nothing
+about the skew between two pins of one bank. It has no entry for DELAYF,
+ECLKSYNCB, CLKDIVF, the PLL or the global clock network.
+
+What nextpnr reports
+~~~~~~~~~~~~~~~~~~~~
+
+nextpnr does not time a path between a pad and its I/O logic. The pad ports
+of the I/O logic (PADDI, IOLDO) are outside its timing graph, so no pin of
+an ODDRX1F, IDDRX1F or IDDRX2F appears in a report, and no ``<async>`` line
+names an RGMII, ADC or sync pin. For the fabric side of the I/O logic
+nextpnr uses a figure of its own, 0.50 ns from the clock to RXDATA in the
+probe's reports, not the 0.281 ns of the database. A global clock net has no
+delay in its timing: in the I/O probe, every sink of ref_clk, link_clk,
+link_txc and rx_clk reports a route delay of 0.000 ns
+(``scripts/clock_route_delays.py``, run by ``make io-probe`` on commit
+c504f52, seed 1). The probe (``tests/cases/timing/io_probe.sv``) places the
+RGMII, sample clock and sync cells of ``courante_top`` on their pins of the
+pin plan, with the PLL settings of ref_clk, link_clk and link_txc. It
+reports paths for link_clk, ref_clk and rx_clk between fabric registers and
+I/O logic, ``Clock '$glbnet$link_txc' has no interior paths``, and one
+``<async>`` path, to the fabric-driven MDC pin.
+
+The clock insertion delays and the skew between two clock nets therefore
+have to be assumed in every budget below.
+
+The fabric side of each I/O cell is timed inside its clock. Full-size run 22
+(runs/full-run-22.md, netlist of commit 7c7d8b1) met every clock on seeds 1,
+2 and 3, and printed no hold violation on any seed, so these paths meet
+their clock on those seeds with nextpnr's I/O logic figures. Each limit in
+the table is the period at the routed frequency, for example
+1 / 127.9 MHz = 7.82 ns.
+
+.. list-table:: Fabric side of the I/O cells in full-size run 22
+   :header-rows: 1
+
+   * - Cells
+     - Clock and paths
+     - Routed, seed 1 (committed)
+   * - RGMII transmit ODDRX1F
+     - link_clk, ``tx_pipe`` stage 1 into TXDATA0 and TXDATA1
+     - link_clk 127.9 MHz, every path at most 7.82 ns
+   * - RGMII TXC ODDRX1F
+     - link_txc, data inputs tied to constants
+     - no path
+   * - RGMII receive IDDRX1F
+     - rx_clk, RXDATA into ``rx_pipe`` stage 0
+     - rgmii_rxc 191.2 MHz, every path at most 5.23 ns
+   * - ADC IDDRX2F
+     - gearing clocks, RXDATA into the gearboxes
+     - 180.5 MHz (ADC A) and 206.1 MHz (ADC B), every path at most 5.54
+       and 4.85 ns
+   * - ADC sample clock ODDRX1F and sync IDDRX1F
+     - ref_clk, toggle copy into TXDATA, RXDATA into the time base
+     - ref_clk 120.8 MHz, every path at most 8.28 ns
+
+The record names the limiting paths of link_clk, proc_clk and ref_clk, none
+of them at an I/O cell, and gives only the frequency of the other clocks,
+so it does not give the delay of the I/O paths themselves. The release run
+will give them, which needs nextpnr's detailed net timing
+(``--detailed-timing-report``), not yet part of ``flow/pnr.sh``.
+
+
+RGMII transmit
+--------------
+
+TXD[3:0] and TX_CTL leave ODDRX1F cells on link_clk, and TXC an ODDRX1F on
+link_txc with its data inputs tied to 1 and 0. The link PLL makes both
+clocks from one VCO at 500 MHz with output dividers of 4. link_clk has
+CPHASE 3 and link_txc CPHASE 4, so link_txc is one VCO period, 2.0 ns or 90
+degrees, later (clocks document, section "PLL settings"). The FPGA
+therefore delays TXC, and the PHY must add no delay of its own on the
+transmit side (assumed strap setting, because MDC is held low and the PHY
+runs on its straps). If the PHY delayed TXC as well, the clock would reach
+it about 4 ns after the data, on the next data edge, and no frame would be
+received. Setting link_txc to CPHASE 3 would then restore the timing.
+
+Data changes at the pins on both edges of link_clk, the low nibble and
+TX_EN after the rising edge and the high nibble and TX_EN xor TX_ER after
+the falling edge. Each edge of TXC comes nominally 2.0 ns after a data change
+and 2.0 ns before the next. Both kinds of pin have the same ODDRX1F and the
+same LVCMOS25 output buffer, so their delays cancel, and only the skew terms
+below remain.
+
+.. list-table:: Skew between TXC and the data at the PHY pins
+   :header-rows: 1
+
+   * - Term
+     - Figure (ns)
+     - Source
+   * - Static phase error between CLKOS and CLKOP of the link PLL
+     - 0.10
+     - assumed, device data sheet
+   * - Jitter between the two PLL outputs, not common to both
+     - 0.10
+     - assumed, device data sheet
+   * - Skew between the link_clk and link_txc clock networks at the bank 1
+       cells (x 87 to 92)
+     - 0.20
+     - assumed, nextpnr gives 0
+   * - ODDRX1F clock to output, TXC cell against a data cell
+     - below 0.01
+     - Trellis database, 0.739 to 0.743 for both
+   * - Output skew between two LVCMOS25 pins of bank 1, fast slew
+     - 0.15
+     - assumed, device data sheet
+   * - Duty-cycle distortion of TXC and of the data at the pins
+     - 0.10
+     - assumed
+   * - Trace mismatch between TXC and TXD or TX_CTL
+     - 0.10
+     - assumed, board
+   * - Total
+     - 0.10 + 0.10 + 0.20 + 0.15 + 0.10 + 0.10 = 0.75
+     -
+
+The PHY is assumed to need 1.0 ns of setup and 1.0 ns of hold at its pins
+without its own transmit delay (assumed, PHY data sheet).
+
+.. list-table:: Budget at the PHY pins
+   :header-rows: 1
+
+   * - Edge
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - TXC rising and falling
+     - 2.0 - 0.75 - 1.0 = 0.25
+     - 2.0 - 0.75 - 1.0 = 0.25
+
+The budget closes only on the assumed figures, with 0.25 ns on each side.
+Because the eye is symmetric, moving the phase does not help: a larger skew
+than 1.0 ns needs a PHY with smaller setup and hold, or the PHY's own
+transmit delay with link_txc at CPHASE 3. FPHASE of link_txc can trim the
+phase in steps of 250 ps if a measurement on the board shows an offset.
+
+
+RGMII receive
+-------------
+
+The PHY is assumed to delay RXC inside itself (RGMII internal receive delay,
+clocks document, section "External timing assumptions"), so RXD and RX_CTL
+are centred on both edges of RXC at the PHY pins. The PHY is assumed to hold
+the data valid for at least 1.2 ns before and after each RXC edge (assumed,
+PHY data sheet).
+
+``rgmii_rxc`` enters on pin A18 (PCLKT1_0), passes its LVCMOS25 input buffer
+and drives the primary clock network as rx_clk. The network carries it to
+the IDDRX1F cells of RXD[3:0] and RX_CTL on pins A19 to E19 (x 76 to 80 of
+bank 1) and to the fabric registers of the receive side. Each data pin goes
+through its own LVCMOS25 input buffer straight into its IDDRX1F, without a
+delay cell. The data path and the clock path share the buffer delay, but the
+clock arrives later by the insertion delay of the primary clock network,
+which nextpnr counts as 0 and the Trellis database does not give. The budget
+takes it as 1.5 to 3.0 ns (assumed, device data sheet).
+
+.. list-table:: Budget at the IDDRX1F cells, for an insertion delay t
+   :header-rows: 1
+
+   * - Term
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - Data valid before and after the edge at the PHY pins
+     - 1.2
+     - 1.2
+     - assumed, PHY data sheet
+   * - Clock insertion delay, clock later than data
+     - + t
+     - - t
+     - assumed, 1.5 to 3.0
+   * - Input buffer mismatch between the clock and a data pin
+     - - 0.05
+     - - 0.05
+     - Trellis database, the spread of 0.826 to 0.876 over its corners
+   * - Trace mismatch between RXC and RXD or RX_CTL
+     - - 0.10
+     - - 0.10
+     - assumed, board
+   * - IDDRX1F setup and hold
+     - - 0.305
+     - - 0.197
+     - Trellis database
+   * - Margin
+     - 1.2 + t - 0.05 - 0.10 - 0.305 = 0.745 + t
+     - 1.2 - t - 0.05 - 0.10 - 0.197 = 0.853 - t
+     -
+
+With t between 1.5 and 3.0 ns the setup margin is 2.25 to 3.75 ns and the
+hold margin is -0.65 to -2.15 ns. The receive budget does not close. It
+would close only for an insertion delay below 0.85 ns, or between 3.26 and
+4.85 ns (where 0.745 + t - 4.0 and 0.853 - t + 4.0 are both positive). In
+the second range each edge takes the nibble of the following half cycle,
+which the receiver reads as swapped nibbles. No nextpnr figure can show the
+failure, because nextpnr times neither the pad paths nor the clock network.
+
+The fix needs a change of the design or of the assumed PHY mode, and none is
+made here:
+
+* The PHY without its internal receive delay. The data then changes at the
+  pins with the clock, within 0.5 ns (assumed), and the insertion delay
+  itself moves the sampling point into the eye. The window for t is
+  0.5 + 0.305 + 0.05 + 0.10 = 0.955 ns to
+  4.0 - 0.5 - 0.197 - 0.05 - 0.10 = 3.153 ns, so the assumed 1.5 to 3.0 ns
+  would close with 0.545 and 0.153 ns. This rests on the insertion delay,
+  which must then come from the device data sheet.
+* rx_clk through a PLL whose feedback runs through the clock network, as the
+  main PLL does for ref_clk, so that the insertion delay cancels and the
+  PHY's centred data keeps 1.2 - 0.05 - 0.10 - 0.197 = 0.853 ns of hold and
+  0.745 ns of setup, less the PLL's phase error.
+* A delay cell on each data input that matches the insertion delay, if the
+  top-side I/O offers one. This has not been checked.
+
+The two register stages behind the cells (``rx_pipe``) are timed by
+nextpnr inside rx_clk.
+
+
+ADC lanes
+---------
+
+Each ADC sends 16 data lanes and a frame lane at 600 Mb/s, DDR on its 300
+MHz bit clock, so the unit interval is 1 / 600 MHz = 1.667 ns. The bit clock
+enters on a PCLK pin and drives the bank's edge clock through ECLKSYNCB.
+Each lane passes a DELAYF and is sampled by an IDDRX2F on both edges of the
+edge clock. Training sets each lane's delay to the centre of its first eye
+that is bounded on both sides and at least MIN_EYE_TAPS (16) taps wide
+(capture document, "ADC lane capture", section "Training"). The frame lane is
+trained like a data lane.
+
+Static offsets between the lanes and the bit clock (ADC output skew, board
+skew, the spread of the edge clock along the bank, the insertion of the bit
+clock) are removed by training. They only have to fit the delay range and
+the slip search, which allows a data lane 6 bits late to 5 bits early
+against the frame lane. Only the terms that change from one bit to the next
+eat into the eye.
+
+.. list-table:: Static offsets removed by training
+   :header-rows: 1
+
+   * - Term
+     - Figure (ns)
+     - Source
+   * - ADC output skew between a lane and the bit clock, and between lanes
+     - ±0.2
+     - assumed, ADC data sheet
+   * - Board skew between pairs, length-matched
+     - ±0.1
+     - assumed, board
+   * - Edge clock skew along bank 7 or bank 2 (rows 20 to 44)
+     - not known
+     - nextpnr gives 0, the Trellis database has no entry
+
+.. list-table:: Eye at the IDDRX2F
+   :header-rows: 1
+
+   * - Term
+     - Figure (ns)
+     - Source
+   * - Unit interval
+     - 1.667
+     - 600 Mb/s
+   * - ADC data jitter and bit clock duty-cycle distortion, peak to peak
+     - - 0.30
+     - assumed, ADC data sheet
+   * - Intersymbol interference and crosstalk on the board
+     - - 0.10
+     - assumed, board
+   * - Jitter added by ECLKSYNCB and the edge clock
+     - - 0.05
+     - assumed, device data sheet
+   * - IDDRX2F setup and hold, 0.284 + 0.098
+     - - 0.382
+     - Trellis database
+   * - Eye
+     - 1.667 - 0.30 - 0.10 - 0.05 - 0.382 = 0.835
+     -
+
+The DELAYF has 128 taps. Its step is assumed to be 25 ps (device data sheet,
+the value of the simulation models), so the line spans 127 x 25 = 3.175 ns.
+The eye is 0.835 / 0.025 = 33 taps wide. Training needs 16 taps, or
+16 x 25 ps = 0.40 ns, which leaves 0.835 - 0.40 = 0.435 ns. To find a window
+bounded on both sides from any starting phase, the line must span one unit
+interval and one eye, 1.667 + 0.835 = 2.50 ns or 2.50 / 0.025 = 100 taps. A
+step of 20 ps gives 127 x 20 ps = 2.54 ns, just enough, and a step of 30 ps
+gives 3.81 ns. With a shorter line the widest window is used and status
+bit 5 is set. Training checks 64 words of 12 bits
+at each tap, so it sees the centre of the jitter and not its tails, and the
+window it finds is wider than the eye of the table.
+
+Drift
+~~~~~
+
+The alignment does not track drift. After training, every delay and every
+slip is held until the next capture reset. Drift of the bit clock against
+the FPGA clocks is followed without limit: the edge clock comes from the bit
+clock, the vector FIFO absorbs the phase towards proc_clk, and tags are
+counted, so they do not move (capture document, section "Tags"). The data
+lanes and the bit clock leave the same ADC and drift together, which does
+not move the sampling point either.
+
+What moves a lane out of its eye is drift between that lane and the bit
+clock at the IDDRX2F: the ADC's lane-to-clock skew with temperature, and the
+difference between the delay line and the clock path inside the FPGA. The
+centre is within one tap of the middle of the eye, so a lane keeps its
+samples for a drift of up to 0.835 / 2 - 0.025 = 0.39 ns either way. The
+capture document finds about 0.6 ns in its simulation models. Beyond that,
+a data lane takes bit errors without a fault, because only the frame lane is
+checked in operation. A frame lane that
+drifts out gives a wrong frame word, a capture fault and a new training by
+itself. Write CAPTURE_TRAIN to train again after a large change of
+temperature. Training takes about 3.2 ms, during which the block sends no
+records.
+
+nextpnr times the IDDRX2F outputs into the gearboxes in the gearing clock
+(table above). It does not time the lane pins into the DELAYF and IDDRX2F.
+Run 22 reports 712.3 MHz or more for the bit clock domains against 300 MHz,
+without naming the paths.
+
+
+ADC sample clocks
+-----------------
+
+Each ADC's 50 MHz sample clock leaves an ODDRX1F on ref_clk, on the LVDS
+A/B pair of row 14 of its bank (D4 and D29). Both data inputs take the
+toggle of the time base, so the pin rises on the ref_clk edge at which local
+time becomes even (clocks document, section "ADC sample clock").
+
+The main PLL has CLKI_DIV and CLKFB_DIV of 1 and takes its feedback from
+ref_clk on the clock network, so ref_clk locks with one fixed phase to the
+reference at the PLL input, and CLKOP has no phase shift. After every
+relock it returns to the same phase, and ref_rst restarts local time and the
+toggle together, so the sample clock again rises on even ticks. The phase
+against ref_clk depends only on the I/O cell, the clock network and the
+board, none of which changes with a relock or a new placement.
+
+.. list-table:: ref_clk edge at the time base to the edge at the ADC clock pin
+   :header-rows: 1
+
+   * - Term
+     - Min (ns)
+     - Max (ns)
+     - Source
+   * - Clock network skew between the ODDRX1F and the time base registers
+     - -0.3
+     - 0.3
+     - assumed, nextpnr gives 0
+   * - ODDRX1F clock to output
+     - 0.739
+     - 0.743
+     - Trellis database
+   * - LVDS output buffer
+     - 0.957
+     - 0.959
+     - Trellis database
+   * - Flight time to the ADC
+     - 0.5
+     - 1.0
+     - assumed, board
+   * - Total
+     - -0.3 + 0.739 + 0.957 + 0.5 = 1.90
+     - 0.3 + 0.743 + 0.959 + 1.0 = 3.00
+     -
+
+The capture document assumes 3.0 to 6.0 ns for this term in its arrival
+window (section "Arrival window"). With the figures above the window's
+total becomes 1.90 + 2.0 + 0.5 + 64.9 + 0.5 = 69.8 ns to
+3.00 + 6.0 + 1.0 + 71.5 + 3.0 = 84.5 ns beyond L clocks. For the default
+latency of 16 clocks and K = 41 the arrival lies between
+(320 + 69.8) / 10 = 38.98 and (320 + 84.5) / 10 = 40.45 ticks, against the
+window of 39 to 41. The early end misses by 390 - 389.8 = 0.2 ns when every
+term is at its minimum, which would tag every sample 2 ticks early, and the
+late end keeps 410 - 404.5 = 5.5 ns. No integer K covers 38.98 to 40.45
+ticks, so this part of the capture budget does not close. K must be
+measured on the board, as the capture document already asks for the IDDRX2F
+latency.
+
+The two sample clocks come from one ref_clk, and their cells and buffers are
+of the same kind, so only the clock network and the board set their skew.
+
+.. list-table:: Skew between the sample clocks of ADC A and ADC B
+   :header-rows: 1
+
+   * - Term
+     - Figure (ns)
+     - Source
+   * - Clock network skew between x 0 and x 126 of row 14
+     - 0.3
+     - assumed, nextpnr gives 0
+   * - ODDRX1F and LVDS buffer, one cell against the other
+     - below 0.01
+     - Trellis database
+   * - Flight time difference to the two ADCs
+     - 0.2
+     - assumed, board
+   * - Total
+     - 0.3 + 0.2 = 0.5
+     -
+
+The skew is fixed for a board and the same after every relock, so the two
+blocks' fine times differ by a constant of up to 0.5 ns, or
+0.5 / (10 / 1024) = 51 units of 1/1024 tick. It can be measured once and
+removed in the coincidence processor. The 16 channels of one block share one
+sample clock and do not see it.
+
+
+Backplane sync
+--------------
+
+The sync pair (AB32, PIO A of row 92) is sampled by an IDDRX1F on ref_clk in
+bank 3, beside the reference (AD32, PIO C of the same row), and the time
+base uses the rising-edge sample. The clocks document assumes that the
+sync edges reach the pin away from the rising edge of the reference
+(section "External timing assumptions"). The budget makes this concrete:
+the backplane changes the sync on the falling edge of the reference at its
+source (assumed backplane convention), so that each sync edge reaches the
+module 5.0 ns from the nearest rising edge of the reference, and the two
+pairs arrive within 1.0 ns of each other at the module pins (assumed
+backplane figure).
+
+Both pairs pass the same LVDS input buffer (0.437 ns), which cancels. The
+reference then reaches the PLL input, and the feedback aligns ref_clk on the
+clock network with it. CLKOP has no phase shift (CPHASE 4 with DIV 5), so
+ref_clk samples the sync on the rising edge of the reference, moved by the
+terms below.
+
+.. list-table:: ref_clk at the sync cell against the reference pin, less the input buffer
+   :header-rows: 1
+
+   * - Term
+     - Min (ns)
+     - Max (ns)
+     - Source
+   * - Route from the LRC_GPLL0 input buffer to the PLL input
+     - 0
+     - 0.3
+     - assumed, device data sheet
+   * - Static phase error of the main PLL
+     - -0.2
+     - 0.2
+     - assumed, device data sheet
+   * - Clock network skew between the feedback point and the bank 3 cell
+     - -0.3
+     - 0.3
+     - assumed, nextpnr gives 0
+   * - Total
+     - -0.5
+     - 0.8
+     -
+
+.. list-table:: Budget at the sync IDDRX1F
+   :header-rows: 1
+
+   * - Path
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - Sync, launched on the falling edge of the reference
+     - 5.0 - 1.0 - 0.5 - 0.305 = 3.195
+     - 5.0 - 1.0 - 0.8 - 0.197 = 3.003
+
+The budget closes with 3.0 ns on either side, but only on the backplane
+convention. A backplane that launches the sync on the rising edge of the
+reference would leave the sync edge within the backplane skew of the
+sampling edge, and modules could take a pulse one tick apart. The
+falling-edge sample of the same IDDRX1F (Q1) would then be the one to use,
+which is an RTL change. The same margins hold on every module of the
+backplane only if the skew between each module's reference and sync pairs
+stays within the assumed 1.0 ns.
+
+
+Slow interfaces
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Rate and timing
+     - Budget
+   * - ADC SPI (CS_N, SCLK, MOSI)
+     - SCLK is sclk / 16 = 150 / 16 = 9.375 MHz, half a period of 8 sclk
+       cycles (8 / 150 MHz = 53.3 ns). CS_N falls and MOSI takes its first
+       bit half a period before the first rising edge, MOSI changes with
+       each falling edge, and CS_N rises half a period after the last
+       falling edge. All three leave fabric registers in sclk.
+     - The routes to the three pins differ by at most the worst sclk path
+       to a pin,
+       2.12 ns (ADC A) and 1.60 ns (ADC B) in full-size run 7, seed 4
+       (clocks document, section "Crossings reported by nextpnr"). With
+       0.03 ns of buffer spread (Trellis database), 0.2 ns of board skew
+       (assumed) and an ADC setup and hold of 10 ns (assumed, ADC data
+       sheet), each side keeps 53.3 - 2.12 - 0.03 - 0.2 - 10 = 41.0 ns. Run
+       22's record does not give these paths. The release run will give
+       them. MISO is not used.
+   * - MDC and MDIO
+     - MDC is held low and MDIO is an input with a pull-up that nothing
+       reads, because the PHY runs on its straps.
+     - Nothing to budget.
+   * - PHY reset
+     - Low for the first 2\ :sup:`20` osc_clk cycles, a static level from
+       an osc_clk register.
+     - 2\ :sup:`20` / 62 MHz = 16.9 ms. With an oscillator tolerance of
+       ±15 % (assumed, device data sheet) it lasts 16.9 / 1.15 = 14.7 to
+       16.9 / 0.85 = 19.9 ms, against an assumed PHY minimum of 10 ms. The
+       path to the pin (2.95 ns in run 7, seed 4) has no timing relation.
+
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup margin (ns)
+     - Hold margin (ns)
+     - Closes
+   * - RGMII transmit, at the PHY
+     - 0.25
+     - 0.25
+     - only on the assumed skew and PHY figures
+   * - RGMII receive, at the IDDRX1F
+     - 2.25 to 3.75
+     - -0.65 to -2.15
+     - no
+   * - ADC lanes, eye against the training minimum
+     - 0.435 ns of eye beyond 16 taps, 0.39 ns of drift either way
+     -
+     - on the assumed ADC and board figures
+   * - ADC sample clocks into the tag window
+     - -0.2 at the early end
+     - 5.5 at the late end
+     - no, K must be measured on the board
+   * - ADC sample clock skew between the blocks
+     - 0.5 ns, constant
+     -
+     - a calibration constant
+   * - Backplane sync
+     - 3.195
+     - 3.003
+     - only on the backplane convention
+   * - ADC SPI
+     - 41.0
+     - 41.0
+     - on the assumed ADC figures
+   * - SDRAM, see the SDRAM document
+     - 3.3 to 3.8, reads 1.1
+     - 2.0 to 2.5, reads 0.7
+     - on assumed FPGA and part figures
+
+Not checked
+~~~~~~~~~~~
+
+None of the figures marked assumed has been checked against a data sheet in
+this project, and nothing was measured on a board. The I/O probe was placed
+and routed on seed 1 only, and the full design has not been run with the
+detailed net timing. No simulation checks the eye and drift figures of the
+ADC lanes against the sums above. The top-level testbench drives RXD and
+RX_CTL centred on RXC at the pins, and its I/O cell models have no clock
+network delay, so it cannot show the receive failure.
