@@ -114,6 +114,10 @@ document. proc_clk and ref_clk come from one VCO, but every path between them
 goes through a synchronizer, so their phase does not matter. nextpnr does not
 relate the two (see Timing of the crossings below).
 
+link_txc is one VCO period (2.0 ns) later than link_clk. The `external
+interface timing <io_timing.rst>`_ document, section "RGMII transmit",
+gives what is left of those 2.0 ns at the PHY pins.
+
 
 ADC sample clock
 ----------------
@@ -127,6 +131,10 @@ then lies on an even tick. After a relock the main PLL realigns ref_clk with
 the reference, and ref_rst restarts local time and the toggle together, so
 the phase of the ADC clock against the reference and against local time is
 the same as before.
+
+The delay from the ref_clk edge to the ADC clock pin, and the skew between
+the two ADCs, are in the external interface timing document, section "ADC
+sample clocks".
 
 
 Local time and sync
@@ -861,6 +869,14 @@ These figures are assumed until the board and parts are fixed.
        that every module takes them on the same tick
    * - PHY clock
      - 125 MHz from the PHY once it leaves reset
+
+The `external interface timing <io_timing.rst>`_ document turns these
+assumptions into budgets. The receive assumption does not give a working
+RGMII receive side: rgmii_rxc reaches the IDDRX1F cells later than the data
+by the insertion delay of the primary clock network, so the hold margin
+there is negative (section "RGMII receive" of that document). The sync
+budget holds if the backplane changes the sync on the falling edge of the
+reference.
 
 
 Verification

@@ -134,6 +134,12 @@ MDC is held low, because the PHY is run with its strap settings. The PHY
 reset is held low for the first 2\ :sup:`20` osc_clk cycles, about 17 ms at
 62 MHz, against an assumed PHY requirement of at most 10 ms.
 
+The timing of the RGMII, ADC, sample clock, sync, SPI and PHY reset pins,
+with every assumed figure marked, is in the `external interface timing
+<io_timing.rst>`_ document. With the PHY's internal receive delay the RGMII
+receive budget does not close there, because rgmii_rxc reaches the input
+cells through the primary clock network.
+
 The SDRAM controller drives every SDRAM pin through an I/O cell register
 (``sdram_io``): command, address and masks through ODDRX1F cells on
 ref_clk, and the data bus through an ODDRX1F, an instantiated BB buffer and

@@ -23,6 +23,7 @@ for an LFE5U-85F-8BG756, built with Yosys and nextpnr-ecp5.
 | doc/array.rst | network array and energy correction stage |
 | doc/link.rst | merge, frames, MAC, PAUSE, register file and settings copy |
 | doc/sdram.rst | SDRAM controller, record and snapshot rings, SDRAM timing budget |
+| doc/io_timing.rst | timing budgets of the RGMII, ADC lane, sample clock, sync and slow pins |
 | doc/modes.rst | calibration records, snapshots, histograms and their registers |
 | doc/register_engine.rst | register protocol engine |
 | doc/protocol_models.rst | register protocol and outbound path rules, checked in Murphi |
@@ -124,6 +125,7 @@ minutes with `CI_CORES=10` while three nextpnr runs shared the machine.
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | 99.997 % | runs/network-quantization.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail | doc/protocol_models.rst |
 | Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks | doc/pins.rst |
+| Every external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. Cell figures from the Trellis timing database (checked in CI), pad paths and clock networks assumed, because nextpnr times neither (`make io-probe`). Two budgets do not close, see the known issues | doc/io_timing.rst, doc/sdram.rst |
 | Every clock crossing of the netlist named with what it enters | 2,900 endpoint bits in 147 groups, named by 104 table rows (RTL of 7c7d8b1), checked in CI and before every full-size run. Every crossing of the routed runs 14, 15, 16, 19, 20, 21 and 22 is named as well | doc/clocks.rst |
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21 and 22 printed a hold violation | runs/full-run-8.md, runs/full-run-22.md, doc/floorplan.rst |
 | Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on the RTL of 7c7d8b1: `normal` passes all 37 checks, 173 of 173 records exact and every counter equal to the model (also on 0179d39, 04be47f and 20e59a3 before) | runs/netlist-smoke-4.md |
@@ -151,6 +153,21 @@ Misses:
   in the block's region (7.25 to 7.70 ns). A netlist whose placement moves
   may therefore miss link_clk again; the next step would register the
   snapshot header selection and the sync slave's period comparison.
+* The RGMII receive budget does not close (doc/io_timing.rst). With the
+  PHY's internal receive delay, which the architecture assumes, rgmii_rxc
+  reaches the IDDRX1F cells later than the data by the insertion delay of
+  the primary clock network (assumed 1.5 to 3.0 ns), which leaves -0.65 to
+  -2.15 ns of hold. A PHY without the receive delay, a PLL on rx_clk or a
+  matched delay on the data would fix it. Each needs a decision on the
+  architecture or the RTL, and none is made.
+* With the Trellis figures of the ODDRX1F and LVDS buffer, the forwarded
+  sample clock reaches the ADC 1.90 to 3.00 ns after its ref_clk edge,
+  against the 3.0 to 6.0 ns that the capture's tag window assumes. The
+  window's early end then misses by 0.2 ns with every term at its minimum,
+  and no integer CAPTURE_LATENCY covers the whole range, so K must be
+  measured on the board (doc/io_timing.rst, section "ADC sample clocks").
+* RGMII transmit (0.25 ns each side) and the backplane sync (3.0 ns) close
+  only on assumed skew, PHY and backplane figures.
 * router2 does not converge on the whole design. It did not on runs 12 and
   13, nor on the netlist of commit abec051 without regions (static placer
   on seeds 1 to 3, HeAP with and without a density limit of 0.7), nor in
