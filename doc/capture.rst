@@ -300,6 +300,13 @@ general K = 2L + 9. An ADC of the assumed latency limit, 20 clocks, needs
 K = 49. The default assumes L = 16, which must be checked against the data
 sheet once the ADC is chosen.
 
+The external interface timing document (section "ADC sample clocks") puts
+the first term at 1.90 to 3.00 ns, from the ODDRX1F and LVDS figures of the
+Trellis timing database and an assumed board. The arrival then lies between
+38.98 and 40.45 ticks, the early end 0.2 ns outside the window of the
+default K, and no integer K covers the whole range. The window must then be
+set from a measurement on the board, as below.
+
 The margins are what the ADC delay may move beyond its assumed range, at the
 moment of the measurement, before a tag is off by two ticks. Drift of the
 bit clock phase after the measurement does not move any tag, because tags
