@@ -11,10 +11,12 @@ has its own budget in the SDRAM document ("SDRAM controller and rings",
 section "Interface timing budget"), made in the same way.
 
 Each budget adds the terms in its worst direction, without statistical
-credit. A figure marked *assumed* stands for a data sheet figure of a part
-or of the board that is not fixed yet. Every assumed figure must be replaced
-when the PHY, the ADC, the backplane and the board are known, and the sums
-done again.
+credit, and shows its arithmetic once. A figure marked *assumed* stands for
+a data sheet figure of a part or of the board that is not fixed yet. Every
+assumed figure must be replaced when the PHY, the ADC, the backplane and
+the board are known, and the sums done again. ``tests/test_check_arithmetic.py``
+recomputes every written-out sum of this document in CI
+(``scripts/check_arithmetic.py``).
 
 
 Where the figures come from
@@ -259,13 +261,14 @@ takes it as 1.5 to 3.0 ns (assumed, device data sheet).
      - 1.2 - t - 0.05 - 0.10 - 0.197 = 0.853 - t
      -
 
-With t between 1.5 and 3.0 ns the setup margin is 2.25 to 3.75 ns and the
-hold margin is -0.65 to -2.15 ns. The receive budget does not close. It
-would close only for an insertion delay below 0.85 ns, or between 3.26 and
-4.85 ns (where 0.745 + t - 4.0 and 0.853 - t + 4.0 are both positive). In
-the second range each edge takes the nibble of the following half cycle,
-which the receiver reads as swapped nibbles. No nextpnr figure can show the
-failure, because nextpnr times neither the pad paths nor the clock network.
+With t between 1.5 and 3.0 ns the setup margin is 0.745 + 1.5 = 2.245 to
+0.745 + 3.0 = 3.745 ns and the hold margin is 0.853 - 1.5 = -0.647 to
+0.853 - 3.0 = -2.147 ns. The receive budget does not close. It would close
+only for an insertion delay below 0.853 ns, or between 4.0 - 0.745 = 3.255
+and 4.0 + 0.853 = 4.853 ns, where each edge takes the nibble of the
+following half cycle, which the receiver reads as swapped nibbles. No
+nextpnr figure can show the failure, because nextpnr times neither the pad
+paths nor the clock network.
 
 The fix needs a change of the design or of the assumed PHY mode, and none is
 made here:
@@ -275,8 +278,9 @@ made here:
   itself moves the sampling point into the eye. The window for t is
   0.5 + 0.305 + 0.05 + 0.10 = 0.955 ns to
   4.0 - 0.5 - 0.197 - 0.05 - 0.10 = 3.153 ns, so the assumed 1.5 to 3.0 ns
-  would close with 0.545 and 0.153 ns. This rests on the insertion delay,
-  which must then come from the device data sheet.
+  would close with 1.5 - 0.955 = 0.545 and 3.153 - 3.0 = 0.153 ns. This
+  rests on the insertion delay, which must then come from the device data
+  sheet.
 * rx_clk through a PLL whose feedback runs through the clock network, as the
   main PLL does for ref_clk, so that the insertion delay cancels and the
   PHY's centred data keeps 1.2 - 0.05 - 0.10 - 0.197 = 0.853 ns of hold and
@@ -341,7 +345,7 @@ eat into the eye.
    * - Jitter added by ECLKSYNCB and the edge clock
      - - 0.05
      - assumed, device data sheet
-   * - IDDRX2F setup and hold, 0.284 + 0.098
+   * - IDDRX2F setup and hold, 0.284 + 0.098 = 0.382
      - - 0.382
      - Trellis database
    * - Eye
@@ -349,7 +353,7 @@ eat into the eye.
      -
 
 The DELAYF has 128 taps. Its step is assumed to be 25 ps (device data sheet,
-the value of the simulation models), so the line spans 127 x 25 = 3.175 ns.
+the value of the simulation models), so the line spans 127 x 25 ps = 3.175 ns.
 The eye is 0.835 / 0.025 = 33 taps wide. Training needs 16 taps, or
 16 x 25 ps = 0.40 ns, which leaves 0.835 - 0.40 = 0.435 ns. To find a window
 bounded on both sides from any starting phase, the line must span one unit
@@ -496,7 +500,7 @@ clock network with it. CLKOP has no phase shift (CPHASE 4 with DIV 5), so
 ref_clk samples the sync on the rising edge of the reference, moved by the
 terms below.
 
-.. list-table:: ref_clk at the sync cell against the reference pin, less the input buffer
+.. list-table:: ref_clk at the sync cell against the reference pin
    :header-rows: 1
 
    * - Term
@@ -561,7 +565,7 @@ Slow interfaces
        (clocks document, section "Crossings reported by nextpnr"). With
        0.03 ns of buffer spread (Trellis database), 0.2 ns of board skew
        (assumed) and an ADC setup and hold of 10 ns (assumed, ADC data
-       sheet), each side keeps 53.3 - 2.12 - 0.03 - 0.2 - 10 = 41.0 ns. Run
+       sheet), each side keeps 53.3 - 2.12 - 0.03 - 0.2 - 10 = 40.95 ns. Run
        22's record does not give these paths. The release run will give
        them. MISO is not used.
    * - MDC and MDIO
@@ -571,10 +575,11 @@ Slow interfaces
    * - PHY reset
      - Low for the first 2\ :sup:`20` osc_clk cycles, a static level from
        an osc_clk register.
-     - 2\ :sup:`20` / 62 MHz = 16.9 ms. With an oscillator tolerance of
-       ±15 % (assumed, device data sheet) it lasts 16.9 / 1.15 = 14.7 to
-       16.9 / 0.85 = 19.9 ms, against an assumed PHY minimum of 10 ms. The
-       path to the pin (2.95 ns in run 7, seed 4) has no timing relation.
+     - 2\ :sup:`20` cycles, 1048576 / 62 MHz = 16.9 ms. With an
+       oscillator tolerance of ±15 % (assumed, device data sheet) it lasts
+       16.9 / 1.15 = 14.7 to 16.9 / 0.85 = 19.9 ms, against an assumed PHY
+       minimum of 10 ms. The path to the pin (2.95 ns in run 7, seed 4) has
+       no timing relation.
 
 
 Results
@@ -592,8 +597,8 @@ Results
      - 0.25
      - only on the assumed skew and PHY figures
    * - RGMII receive, at the IDDRX1F
-     - 2.25 to 3.75
-     - -0.65 to -2.15
+     - 2.245 to 3.745
+     - -0.647 to -2.147
      - no
    * - ADC lanes, eye against the training minimum
      - 0.435 ns of eye beyond 16 taps, 0.39 ns of drift either way
@@ -612,8 +617,8 @@ Results
      - 3.003
      - only on the backplane convention
    * - ADC SPI
-     - 41.0
-     - 41.0
+     - 40.95
+     - 40.95
      - on the assumed ADC figures
    * - SDRAM, see the SDRAM document
      - 3.3 to 3.8, reads 1.1

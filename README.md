@@ -156,8 +156,8 @@ Misses:
 * The RGMII receive budget does not close (doc/io_timing.rst). With the
   PHY's internal receive delay, which the architecture assumes, rgmii_rxc
   reaches the IDDRX1F cells later than the data by the insertion delay of
-  the primary clock network (assumed 1.5 to 3.0 ns), which leaves -0.65 to
-  -2.15 ns of hold. A PHY without the receive delay, a PLL on rx_clk or a
+  the primary clock network (assumed 1.5 to 3.0 ns), which leaves -0.647 to
+  -2.147 ns of hold. A PHY without the receive delay, a PLL on rx_clk or a
   matched delay on the data would fix it. Each needs a decision on the
   architecture or the RTL, and none is made.
 * With the Trellis figures of the ODDRX1F and LVDS buffer, the forwarded
