@@ -86,16 +86,20 @@ of the I/O logic (PADDI, IOLDO) are outside its timing graph, so no pin of
 an ODDRX1F, IDDRX1F or IDDRX2F appears in a report, and no ``<async>`` line
 names an RGMII, ADC or sync pin. For the fabric side of the I/O logic
 nextpnr uses a figure of its own, 0.50 ns from the clock to RXDATA in the
-probe's reports, not the 0.281 ns of the database. A global clock net has no
-delay in its timing: in the I/O probe, every sink of ref_clk, link_clk,
-link_txc and rx_clk reports a route delay of 0.000 ns
-(``scripts/clock_route_delays.py``, run by ``make io-probe`` on commit
-c504f52, seed 1). The probe (``tests/cases/timing/io_probe.sv``) places the
-RGMII, sample clock and sync cells of ``courante_top`` on their pins of the
-pin plan, with the PLL settings of ref_clk, link_clk and link_txc. It
-reports paths for link_clk, ref_clk and rx_clk between fabric registers and
-I/O logic, ``Clock '$glbnet$link_txc' has no interior paths``, and one
-``<async>`` path, to the fabric-driven MDC pin.
+probe's reports, not the database's 0.281 ns (IDDRX1F) or 0.353 ns
+(IDDRX2F). A global clock net has no delay in its timing: in the I/O probe,
+every sink of ref_clk, link_clk, link_txc, rx_clk and the gearing clock
+reports a route delay of 0.000 ns
+(``scripts/clock_route_delays.py``, run by ``make io-probe`` on the commit
+that adds this sentence, seed 1). The probe
+(``tests/cases/timing/io_probe.sv``) places the RGMII, sample clock and
+sync cells of ``courante_top`` and two lanes of ADC A with their ECLKSYNCB
+and CLKDIVF on their pins of the pin plan, with the PLL settings of ref_clk,
+link_clk and link_txc. It reports paths for link_clk, ref_clk, rx_clk and
+the gearing clock between fabric registers and I/O logic,
+``Clock '$glbnet$link_txc' has no interior paths``, nothing for the edge
+clock, and ``<async>`` paths only to the two pins that fabric registers
+drive (MDC and an SPI clock).
 
 The clock insertion delays and the skew between two clock nets therefore
 have to be assumed in every budget below.
@@ -389,9 +393,11 @@ temperature. Training takes about 3.2 ms, during which the block sends no
 records.
 
 nextpnr times the IDDRX2F outputs into the gearboxes in the gearing clock
-(table above). It does not time the lane pins into the DELAYF and IDDRX2F.
-Run 22 reports 712.3 MHz or more for the bit clock domains against 300 MHz,
-without naming the paths.
+(table above). It times neither the lane pins into the DELAYF and IDDRX2F
+nor anything in the edge clock. The 712.3 MHz or more that run 22 reports
+for the bit clock pins against 300 MHz are the 4-bit counters of the clock
+monitor, which run on the pin nets (clocks document, section "Clock
+monitors"), and say nothing about the capture.
 
 
 ADC sample clocks

@@ -9,8 +9,8 @@ TMPDIR=/tmp yosys -q -p "read_verilog -sv tests/cases/timing/io_probe.sv; \
   synth_ecp5 -top io_probe -json $work/io_probe.json"
 
 # The probe uses the port names of the top level, so the pin plan serves
-# as its LPF. nextpnr warns about the ADC bit clock constraints, whose
-# ports the probe does not have.
+# as its LPF. nextpnr ignores the constraints of the ports that the probe
+# does not have.
 echo "io_probe: place and route"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/io_probe.json" \
   --lpf constraints/courante.lpf --seed 1 --post-route scripts/clock_route_delays.py \

@@ -11,6 +11,9 @@ module io_probe (
   output logic       rgmii_tx_ctl,
   output logic       adc_a_sample_clk_p,
   output logic       adc_b_sample_clk_p,
+  input  logic       adc_a_bit_clk_p,
+  input  logic [1:0] adc_a_data_p,
+  output logic       adc_a_spi_sclk,
   output logic       phy_mdc
 );
   logic ref_clk, link_clk, link_txc;
@@ -69,6 +72,23 @@ module io_probe (
   ODDRX1F sample_b (.SCLK(ref_clk), .RST(1'b0), .D0(toggle), .D1(toggle), .Q(adc_b_sample_clk_p));
   IDDRX1F sync_cell (.D(sync_p), .SCLK(ref_clk), .RST(1'b0), .Q0(sync_level), .Q1());
   always_ff @(posedge ref_clk) sync_seen <= sync_level;
+
+  // Two ADC A lanes on the edge clock of their bit clock
+  logic eclk, sclk;
+  logic [1:0] delayed;
+  logic [7:0] groups;
+  logic [7:0] lane_fold;
+  ECLKSYNCB edge_sync (.ECLKI(adc_a_bit_clk_p), .STOP(1'b0), .ECLKO(eclk));
+  CLKDIVF #(.DIV("2.0")) gearing_divider (.CLKI(eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(sclk));
+  for (genvar c = 0; c < 2; c++) begin : lane
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+      .A(adc_a_data_p[c]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(delayed[c]), .CFLAG());
+    IDDRX2F gearing (
+      .D(delayed[c]), .SCLK(sclk), .ECLK(eclk), .RST(1'b0), .ALIGNWD(1'b0),
+      .Q0(groups[4*c]), .Q1(groups[4*c+1]), .Q2(groups[4*c+2]), .Q3(groups[4*c+3]));
+  end
+  always_ff @(posedge sclk) lane_fold <= {lane_fold[6:0], ^groups};
+  assign adc_a_spi_sclk = lane_fold[7];
 
   // Keep the receive and sync registers
   logic rx_fold;
