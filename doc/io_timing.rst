@@ -87,7 +87,7 @@ an ODDRX1F, IDDRX1F or IDDRX2F appears in a report, and no ``<async>`` line
 names an RGMII, ADC or sync pin. For the fabric side of the I/O logic
 nextpnr uses a figure of its own, 0.50 ns from the clock to RXDATA in the
 probe's reports, not the database's 0.281 ns (IDDRX1F) or 0.353 ns
-(IDDRX2F). A global clock net has no delay in its timing: in the I/O probe,
+(IDDRX2F). A global clock net has no delay in its timing. In the I/O probe,
 every sink of ref_clk, link_clk, link_txc, rx_clk and the gearing clock
 reports a route delay of 0.000 ns
 (``scripts/clock_route_delays.py``, run by ``make io-probe`` on the commit
@@ -150,7 +150,7 @@ clocks from one VCO at 500 MHz with output dividers of 4. link_clk has
 CPHASE 3 and link_txc CPHASE 4, so link_txc is one VCO period, 2.0 ns or 90
 degrees, later (clocks document, section "PLL settings"). The FPGA
 therefore delays TXC, and the PHY must add no delay of its own on the
-transmit side (assumed strap setting, because MDC is held low and the PHY
+transmit side (assumed strap setting, since MDC is held low and the PHY
 runs on its straps). If the PHY delayed TXC as well, the clock would reach
 it about 4 ns after the data, on the next data edge, and no frame would be
 received. Setting link_txc to CPHASE 3 would then restore the timing.
@@ -186,7 +186,7 @@ below remain.
      - assumed, device data sheet
    * - Duty-cycle distortion of TXC and of the data at the pins
      - 0.10
-     - assumed
+     - assumed, device data sheet
    * - Trace mismatch between TXC and TXD or TX_CTL
      - 0.10
      - assumed, board
@@ -208,7 +208,7 @@ without its own transmit delay (assumed, PHY data sheet).
      - 2.0 - 0.75 - 1.0 = 0.25
 
 The budget closes only on the assumed figures, with 0.25 ns on each side.
-Because the eye is symmetric, moving the phase does not help: a larger skew
+Because the eye is symmetric, moving the phase does not help. A skew larger
 than 1.0 ns needs a PHY with smaller setup and hold, or the PHY's own
 transmit delay with link_txc at CPHASE 3. FPHASE of link_txc can trim the
 phase in steps of 250 ps if a measurement on the board shows an offset.
@@ -373,15 +373,16 @@ Drift
 
 The alignment does not track drift. After training, every delay and every
 slip is held until the next capture reset. Drift of the bit clock against
-the FPGA clocks is followed without limit: the edge clock comes from the bit
-clock, the vector FIFO absorbs the phase towards proc_clk, and tags are
-counted, so they do not move (capture document, section "Tags"). The data
+the FPGA clocks is followed without limit, because the edge clock comes from
+the bit clock, the vector FIFO absorbs the phase towards proc_clk, and tags
+are counted and do not move (capture document, section "Tags"). The data
 lanes and the bit clock leave the same ADC and drift together, which does
 not move the sampling point either.
 
 What moves a lane out of its eye is drift between that lane and the bit
-clock at the IDDRX2F: the ADC's lane-to-clock skew with temperature, and the
-difference between the delay line and the clock path inside the FPGA. The
+clock at the IDDRX2F, such as a change of the ADC's lane-to-clock skew with
+temperature, or of the difference between the delay line and the clock path
+inside the FPGA. The
 centre is within one tap of the middle of the eye, so a lane keeps its
 samples for a drift of up to 0.835 / 2 - 0.025 = 0.39 ns either way. The
 capture document finds about 0.6 ns in its simulation models. Beyond that,
