@@ -289,8 +289,14 @@ made here:
   main PLL does for ref_clk, so that the insertion delay cancels and the
   PHY's centred data keeps 1.2 - 0.05 - 0.10 - 0.197 = 0.853 ns of hold and
   0.745 ns of setup, less the PLL's phase error.
-* A delay cell on each data input that matches the insertion delay, if the
-  top-side I/O offers one. This has not been checked.
+* A delay on each data input that matches the insertion delay. nextpnr
+  accepts a DELAYG with a value set by hand on a bank 1 input, and
+  ``make io-probe`` finds a delay of 100 taps on RXD[0] in the
+  configuration that it writes. A data delay d turns the margins into
+  0.745 + t - d and 0.853 - t + d, so t - d must stay within a range of
+  0.745 + 0.853 = 1.598 ns. That is only a little wider than the assumed
+  spread of t alone (1.5 ns), before the tolerance of the taps, so the value
+  must come from the data sheet or a measurement on the board.
 
 The two register stages behind the cells (``rx_pipe``) are timed by
 nextpnr inside rx_clk.

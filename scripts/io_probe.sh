@@ -27,4 +27,17 @@ if ! grep -q "clock_route_delays: [0-9]* clock sinks" "$work/hook.out"; then
   echo "io_probe: FAILED, no clock route delays from the hook"
   exit 1
 fi
-echo "io_probe: done, log in $work/nextpnr.log"
+
+# Place a delay on a bank 1 data pin and look for its value in the
+# configuration, 100 taps being 1100100
+echo "io_probe: input delay on rgmii_rxd[0]"
+TMPDIR=/tmp yosys -q -p "read_verilog -sv tests/cases/timing/delay_probe.sv; \
+  synth_ecp5 -top delay_probe -json $work/delay_probe.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/delay_probe.json" \
+  --lpf constraints/courante.lpf --seed 1 --textcfg "$work/delay_probe.config" \
+  --log "$work/delay_probe.log" -q 2>/dev/null
+if ! grep "DELAY.DEL_VALUE 1100100" "$work/delay_probe.config"; then
+  echo "io_probe: FAILED, no delay of 100 taps in the configuration"
+  exit 1
+fi
+echo "io_probe: done, logs in $work"
