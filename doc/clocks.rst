@@ -871,10 +871,10 @@ These figures are assumed until the board and parts are fixed.
      - 125 MHz from the PHY once it leaves reset
 
 The `external interface timing <io_timing.rst>`_ document turns these
-assumptions into budgets. The receive assumption does not give a working
-RGMII receive side: rgmii_rxc reaches the IDDRX1F cells later than the data
-by the insertion delay of the primary clock network, so the hold margin
-there is negative (section "RGMII receive" of that document). The sync
+assumptions into budgets. With the receive assumption, the RGMII receive
+side does not work, because rgmii_rxc reaches the IDDRX1F cells later than
+the data by the insertion delay of the primary clock network and leaves a
+negative hold margin there (section "RGMII receive" of that document). The sync
 budget holds if the backplane changes the sync on the falling edge of the
 reference.
 

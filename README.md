@@ -154,7 +154,7 @@ Misses:
   may therefore miss link_clk again; the next step would register the
   snapshot header selection and the sync slave's period comparison.
 * The RGMII receive budget does not close (doc/io_timing.rst). With the
-  PHY's internal receive delay, which the architecture assumes, rgmii_rxc
+  PHY's internal receive delay, which the clocks document assumes, rgmii_rxc
   reaches the IDDRX1F cells later than the data by the insertion delay of
   the primary clock network (assumed 1.5 to 3.0 ns), which leaves -0.647 to
   -2.147 ns of hold. A PHY without the receive delay, a PLL on rx_clk or a
