@@ -166,6 +166,13 @@ two bytes per sample, channel by channel. The held timestamp and flag are
 copied into link_clk registers every cycle, which is safe because they are
 written at the trigger and do not change until the acknowledge.
 
+The header is built whole in a 24-byte shift register while the source is
+idle, from the fields of the block that it will serve next, and every issue
+shifts it by one byte. The issue stage therefore takes byte 0 and selects
+nothing by the byte index. MODULE_ID and the snapshot count are taken in the
+cycle in which the frame starts, so a MODULE_ID write during a frame shows
+from the next frame on.
+
 A sample is read from the ring in link_clk inside ``snapshot_capture``,
 which is placed with its block. The read is safe because the ring is not
 written while it is held. The link band and the block regions are far

@@ -90,34 +90,37 @@ module snapshot_source
 
   assign sample_word = 9'((issue_index - 11'(HEADER_BYTES)) >> 1);
 
-  function automatic logic [7:0] header_byte(input logic [4:0] index, input logic from_b,
-                                             input logic [15:0] module_number,
-                                             input logic [63:0] timestamp,
-                                             input logic unsynchronized,
-                                             input logic [31:0] number);
-    case (index)
-      5'd0:    return FRAME_TYPE_SNAPSHOT;
-      5'd1:    return FRAME_VERSION;
-      5'd2:    return module_number[15:8];
-      5'd3:    return module_number[7:0];
-      5'd5:    return {7'd0, from_b};
-      5'd7:    return 8'd32;
-      5'd8:    return timestamp[63:56];
-      5'd9:    return timestamp[55:48];
-      5'd10:   return timestamp[47:40];
-      5'd11:   return timestamp[39:32];
-      5'd12:   return timestamp[31:24];
-      5'd13:   return timestamp[23:16];
-      5'd14:   return timestamp[15:8];
-      5'd15:   return timestamp[7:0];
-      5'd16:   return {5'd0, unsynchronized, 2'd0};
-      5'd20:   return number[31:24];
-      5'd21:   return number[23:16];
-      5'd22:   return number[15:8];
-      5'd23:   return number[7:0];
-      default: return 8'd0;
-    endcase
+  function automatic logic [HEADER_BYTES-1:0][7:0] header_fields(
+      input logic from_b, input logic [15:0] module_number, input logic [63:0] timestamp,
+      input logic unsynchronized, input logic [31:0] number);
+    header_fields     = '0;
+    header_fields[0]  = FRAME_TYPE_SNAPSHOT;
+    header_fields[1]  = FRAME_VERSION;
+    header_fields[2]  = module_number[15:8];
+    header_fields[3]  = module_number[7:0];
+    header_fields[5]  = {7'd0, from_b};
+    header_fields[7]  = 8'd32;
+    for (int i = 0; i < 8; i++)
+      header_fields[8 + i] = timestamp[63 - 8 * i -: 8];
+    header_fields[16] = {5'd0, unsynchronized, 2'd0};
+    for (int i = 0; i < 4; i++)
+      header_fields[20 + i] = number[31 - 8 * i -: 8];
   endfunction
+
+  // Load the header of the next frame while idle, then shift it by one byte
+  // per issue. The issue stage then takes byte 0 and no select on the issue
+  // index is left between two registers.
+  logic                         next_block;
+  logic [HEADER_BYTES-1:0][7:0] header;
+
+  assign next_block = waiting[!last_block] ? !last_block : last_block;
+
+  always_ff @(posedge link_clk)
+    if (!sending)
+      header <= header_fields(next_block, module_id, timestamp_near[next_block],
+                              unsynchronized_near[next_block], count[next_block]);
+    else if (issue)
+      header <= {8'd0, header[HEADER_BYTES-1:1]};
 
   always_ff @(posedge link_clk)
     if (link_rst)
@@ -129,8 +132,7 @@ module snapshot_source
   // so the fields need no enable.
   always_ff @(posedge link_clk) begin
     stage_header      <= issue_index < 11'(HEADER_BYTES);
-    stage_header_byte <= header_byte(issue_index[4:0], block, module_id, timestamp_near[block],
-                                     unsynchronized_near[block], count[block]);
+    stage_header_byte <= header[0];
     stage_low         <= issue_index[0];
     stage_last        <= issue_index == 11'(PAYLOAD_BYTES - 1);
   end
@@ -213,7 +215,7 @@ module snapshot_source
       if (!sending) begin
         if (waiting != 2'b00) begin
           sending     <= 1'b1;
-          block       <= waiting[!last_block] ? !last_block : last_block;
+          block       <= next_block;
           issue_index <= '0;
           issue_done  <= 1'b0;
         end

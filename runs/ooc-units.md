@@ -551,3 +551,41 @@ merge FIFOs' read decision feeding the assembler's intake; both have five
 or six LUT levels, with one long net each. The unit alone still misses the
 third over 125 MHz on link_clk on both seeds, by more than on 0179d39; the
 capture reset copy is outside this unit. Seeds 3 and 4 were not run.
+
+## Snapshot header, sync period check and normalization multiplier
+
+Full-size run 22 was limited on link_clk by the snapshot source's header
+byte selection on seeds 1 to 3 (7.65 to 7.82 ns, seven LUT levels from
+`issue_index` into `stage_header_byte`) and by the sync slave's period
+comparison on seed 4 (8.02 ns, `held_data` through a carry chain into
+`status`), and on proc_clk of seed 3 by the shift in front of the
+normalization's final multiplier (7.30 ns, runs/full-run-22.md). Each unit
+was timed alone with the steps of `make ooc UNIT=name FREQ=167` (static
+placer, every clock at 167 MHz), one netlist per tree placed on seeds 1
+and 2 side by side. The "before" runs used the tree of 419d2b8, whose RTL
+of these units is that of 7c7d8b1.
+
+`snapshot_source` now builds the 24 header bytes in a shift register while
+it is idle, from the block that it will serve next, and shifts it by one
+byte per issue, so the issue stage takes byte 0 (doc/modes.rst, section on
+the snapshot source). A bench kept outside the repository ran the old and
+the new unit side by side for 400,000 cycles on two seeds, with random held
+flags, timestamps, output stalls and link_clk resets, and compared every
+output in every cycle outside reset: 343 and 344 frames, no difference. The
+same bench found 394 differences on a copy whose unsynchronized header byte
+had bit 0 set. The one change of behaviour is that MODULE_ID is taken at
+the start of a frame instead of at the issue of bytes 2 and 3.
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| snapshot_source | link_clk | 167 | 1 | 199.2 | 208.8 |
+| snapshot_source | link_clk | 167 | 2 | 190.6 | 202.6 |
+
+    before, seed 1  5.02 ns  issue_index (61, 54) -> five LUTs of the header
+                             select (59, 56..59) -> 1.06 ns ->
+                             stage_header_byte (58, 56)
+    after, seed 1   4.79 ns  queue_count -> room carry chain -> issue ->
+                             1.02 ns -> header shift enable (58, 50)
+
+The unit takes 561 flip-flops (369 before), 313 LUT4 (314) and 32 CCU2C.
+The added flip-flops are the header register.
