@@ -203,7 +203,10 @@ first few cycles after ref_rst. The marker number and time, SYNC_STATUS,
 SYNC_ERRORS and a toggle that flips with every RESYNC taken come back through
 a second ``cdc_fifo`` of 117 bits, written in every ref_clk cycle. link_clk
 answers the last RESYNC word when it sees the toggle flip, and refuses it
-with status 3 if the crossing closes first. Because ``cdc_fifo`` discards
+with status 3 if the crossing closes first. The range of a SYNC_PERIOD
+write (16 to 2**24 - 1) is judged in the cycle in which the slave takes the
+request, into a register beside the held data, so the answer a cycle later
+decides on that register and not on a comparison. Because ``cdc_fifo`` discards
 every word at a reset of either side, a RESYNC can never reach a ref_clk
 epoch that began after its checks.
 
@@ -904,8 +907,9 @@ The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
   and timestamp equal the first module's on every tick before a RESYNC.
 * The register bench runs the time base, the check and ``sync_registers``
   with ref_clk at 100 MHz and link_clk at 125 MHz and drives the extension
-  handshake. It checks the SYNC_PERIOD range, bad and read-only accesses,
-  zeroing and markers, a misplaced marker, a RESYNC accepted (offset equal to
+  handshake. It checks the SYNC_PERIOD range (15 and 2**24 refused, 16 and
+  2**24 - 1 taken and read back), bad and read-only accesses, zeroing and
+  markers, a misplaced marker, a RESYNC accepted (offset equal to
   marker time less global time, synchronized three periods later), a wrong
   marker number and words out of order (status 2), a RESYNC straddling a
   reference loss with the old and with the new loss count (status 4), reads

@@ -160,6 +160,7 @@ module sync_registers #(
   logic        held_write;
   logic [5:0]  held_address;
   logic [31:0] held_data;
+  logic        period_in_range;
   logic [1:0]  collected;
   logic [31:0] resync_number;
   logic [15:0] resync_losses;
@@ -185,11 +186,6 @@ module sync_registers #(
       push_marker_time <= latched_time;
     end
 
-  // Check the value of a period write
-  logic period_in_range;
-
-  assign period_in_range = held_data[31:24] == '0 && held_data[23:0] >= 24'd16;
-
   always_ff @(posedge link_clk)
     if (held_write && held_address == ADDRESS_PERIOD && stage == ANSWER && period_in_range)
       period <= held_data[23:0];
@@ -203,6 +199,7 @@ module sync_registers #(
       held_write     <= 1'b0;
       held_address   <= '0;
       held_data      <= '0;
+      period_in_range <= 1'b0;
       collected      <= '0;
       resync_number  <= '0;
       resync_losses  <= '0;
@@ -227,6 +224,10 @@ module sync_registers #(
             held_address <= address[5:0];
             held_data    <= wdata;
             stage        <= ANSWER;
+
+            // Judge a period write as it is taken, so that the answer
+            // decides on a register and not on a comparison of held_data
+            period_in_range <= wdata[31:24] == '0 && wdata[23:4] != '0;
           end
 
         ANSWER: begin

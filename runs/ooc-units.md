@@ -589,3 +589,30 @@ the start of a frame instead of at the issue of bytes 2 and 3.
 
 The unit takes 561 flip-flops (369 before), 313 LUT4 (314) and 32 CCU2C.
 The added flip-flops are the header register.
+
+`sync_registers` judges the range of a SYNC_PERIOD write as it takes the
+request, from `wdata` beside `held_data`, with `x >= 16` written as a test
+of bits 23 to 4, and the answer decides on that register. The flag is
+loaded and reset with `held_data`, so it equals the old comparison in
+every cycle. `tb/unit/sync/run.sh` passed with 64 checks, four of them new
+(16 and 2**24 - 1 taken and read back), and every planted fault as before.
+A copy that tested bits 23 to 5 failed both `period_lowest` checks.
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| sync_registers | link_clk | 167 | 1 | 155.2 miss | 168.2 |
+| sync_registers | link_clk | 167 | 2 | 153.0 miss | 171.1 |
+| sync_registers | ref_clk | 167 | 1 | 199.5 | 214.1 |
+| sync_registers | ref_clk | 167 | 2 | 208.8 | 192.3 |
+
+    before, seed 1  6.44 ns  held_data (70, 56) -> 1.10 ns -> period range
+                             carry chain (69..70, 52) -> period_dirty,
+                             status
+    after, seed 1   5.95 ns  losses (67, 57) -> loss compares (68..69,
+                             55..56) -> 1.03 ns -> RESYNC decision -> status
+    after, seed 2   5.84 ns  resync_losses -> loss compares -> done
+
+Alone the unit missed 167 MHz before the change and now just meets it. Its
+worst paths are the two 16-bit loss comparisons of the last RESYNC word,
+which were not changed. The unit takes 371 LUT4 (363), 24 CCU2C (34) and
+732 flip-flops (731).
