@@ -542,7 +542,7 @@ Latency budget
      - Latency
    * - ADC conversion and capture (ADC latency assumed at most 20 clocks)
      - 0.5 us
-   * - Front end, event builder, coarse window, normalization (W + H = 24 samples and 85 cycles)
+   * - Front end, event builder, coarse window, normalization (W + H = 24 samples and 89 cycles)
      - 1.2 us
    * - Network queue wait, bounded by admission control
      - 61.6 us
@@ -567,8 +567,9 @@ The registers added for timing sit inside these rows. The capture FIFO's
 write register adds one sclk cycle (6.7 ns) to capture, and the transfer
 into the array adds 2 proc_clk cycles (16 ns) before the first layer, which
 the 762 cycles of the network row include. The decision stage of the front
-end and the two-step input select of normalization add one cycle each to
-the 85 cycles of the front-end row. The registered corrected energy adds
+end and the two-step input select of normalization add one cycle each, and
+the fabric registers before and after the final normalization multiplier
+two, to the 89 cycles of the front-end row. The registered corrected energy adds
 one cycle to the energy stage, whose 11 cycles (88 ns) stay inside its row.
 The activation tree, the
 weight-write stages, the settings slices and the counter stage add nothing

@@ -174,13 +174,24 @@ cycles per event and the stages work on different events.
      - leading one, shift to ``U1``, ``3 * U1``, nine radix-4 steps of
        ``2**33 // U1``
    * - final
-     - 16 issues, 4 to drain
-     - shift ``u[c]`` to ``u1[c]``, ``(u1[c] * R) >> 21`` on the second
-       MULT18X18D, write ``n[c]`` into the queue slot
+     - 16 issues, 6 to drain
+     - shift ``u[c]`` to ``u1[c]`` into a fabric register, ``(u1[c] * R) >> 21``
+       on the second MULT18X18D, take ``n[c]`` into a fabric register, write it
+       into the queue slot
 
 The gain stage reserves a queue slot when it starts and writes the side
 words into it, so slots fill in event order. It starts only when a slot is
-free. The last activation write commits the slot, 53 cycles after the start.
+free. The last activation write commits the slot 57 cycles after the start
+(counted in the smoke bench with a probe, 55 before the registers below).
+The second MULT18X18D lies in a multiplier column away from the block logic,
+so the shifted ``u1[c]`` and the product each pass a fabric register on the
+way in and out, besides the cell's own input, pipeline and output
+registers. Every step of the final stage carries its valid, last flag,
+channel and slot beside it, so these two registers only move the
+activation writes and the commit two cycles later. Nothing else in the unit
+counts normalization cycles: the slot is reserved at the start and
+becomes readable at the commit, and the tag stays in the admitted section
+of the tag FIFO throughout.
 ``U = 0`` gives ``R = 0`` and so ``n[c] = 0``.
 
 The network queue has 64 slots in EBR, 16 activation words and three
@@ -343,10 +354,10 @@ hold events back.
 ``local_time_proc`` lags local time by its own crossing, which only lowers
 the bound. The parameter is a parameter of ``block_prepare``.
 
-The path from the end of a busy period to ``net_valid`` takes 85 cycles with
-an empty queue (output 7, decision 5, normalization 53, queue readout 20).
+The path from the end of a busy period to ``net_valid`` takes 89 cycles with
+an empty queue (output 7, decision 5, normalization 57, queue readout 20).
 From the block trigger, the busy period of ``W + H - 1 = 23`` samples at the
-default settings adds about 58 cycles. The sum, about 1.14 us, is above the
+default settings adds about 58 cycles. The sum, about 1.18 us, is above the
 0.8 us that the latency budget gives to front end, event builder, coarse
 window and normalization.
 

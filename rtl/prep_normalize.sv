@@ -402,18 +402,37 @@ module prep_normalize
     n1_amount     <= final_amount;
   end
 
-  // Final products in the registers of a DSP cell, three cycles after n1
-  logic [U_BITS-1:0] final_input;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0]       final_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Shift into a fabric register first. The DSP cell sits in a multiplier
+  // column away from the block logic, so the shift and the long net into
+  // the cell's input register would share one cycle otherwise.
+  logic                 n2_valid;
+  logic                 n2_last;
+  logic [3:0]           n2_channel;
+  logic [SLOT_BITS-1:0] n2_slot;
+  logic [U_BITS-1:0]    n2_input;
+  logic [U_BITS:0]      n2_reciprocal;
 
-  assign final_input = n1_right ? n1_scaled >> n1_amount : U_BITS'(n1_scaled << n1_amount);
+  always_ff @(posedge clk) begin
+    if (rst)
+      n2_valid <= 1'b0;
+    else
+      n2_valid <= n1_valid;
+    n2_last       <= n1_last;
+    n2_channel    <= n1_channel;
+    n2_slot       <= n1_slot;
+    n2_input      <= n1_right ? n1_scaled >> n1_amount : U_BITS'(n1_scaled << n1_amount);
+    n2_reciprocal <= n1_reciprocal;
+  end
+
+  // Final products in the registers of a DSP cell, three cycles after n2
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] final_product;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   unsigned_multiply final_multiply (
     .clk     (clk),
-    .a       ({1'b0, final_input}),
-    .b       (n1_reciprocal),
+    .a       ({1'b0, n2_input}),
+    .b       (n2_reciprocal),
     .product (final_product)
   );
 
@@ -427,19 +446,38 @@ module prep_normalize
   final_side_t [2:0] final_side;
 
   always_ff @(posedge clk) begin
-    final_side[0].last    <= n1_last;
-    final_side[0].channel <= n1_channel;
-    final_side[0].slot    <= n1_slot;
+    final_side[0].last    <= n2_last;
+    final_side[0].channel <= n2_channel;
+    final_side[0].slot    <= n2_slot;
     final_side[2:1]       <= final_side[1:0];
     if (rst)
       {final_side[2].valid, final_side[1].valid, final_side[0].valid} <= '0;
     else
-      final_side[0].valid <= n1_valid;
+      final_side[0].valid <= n2_valid;
   end
 
-  assign act_write   = final_side[2].valid;
-  assign act_address = {final_side[2].slot, final_side[2].channel};
-  assign act_data    = ACT_BITS'(final_product[34:21]);
-  assign commit      = final_side[2].valid && final_side[2].last;
+  // Take n[c] into a fabric register before the queue write, for the same
+  // reason as the input register
+  logic                 n6_valid;
+  logic                 n6_last;
+  logic [3:0]           n6_channel;
+  logic [SLOT_BITS-1:0] n6_slot;
+  logic [ACT_BITS-1:0]  n6_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      n6_valid <= 1'b0;
+    else
+      n6_valid <= final_side[2].valid;
+    n6_last    <= final_side[2].last;
+    n6_channel <= final_side[2].channel;
+    n6_slot    <= final_side[2].slot;
+    n6_data    <= ACT_BITS'(final_product[34:21]);
+  end
+
+  assign act_write   = n6_valid;
+  assign act_address = {n6_slot, n6_channel};
+  assign act_data    = n6_data;
+  assign commit      = n6_valid && n6_last;
 
 endmodule

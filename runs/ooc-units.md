@@ -616,3 +616,34 @@ Alone the unit missed 167 MHz before the change and now just meets it. Its
 worst paths are the two 16-bit loss comparisons of the last RESYNC word,
 which were not changed. The unit takes 371 LUT4 (363), 24 CCU2C (34) and
 732 flip-flops (731).
+
+`prep_normalize` shifts `u[c]` into a fabric register (`n2_input`, with
+its own copy of R and of the side fields) before the final multiplier's
+input register, and takes `n[c]` into a fabric register (`n6_data`) after
+its output register, so the activation writes and the commit come two
+cycles later (doc/frontend.rst, section "Event preparation"). A probe in a
+copy of the RTL, not kept, counted 55 cycles from the start to the commit
+before the change and 57 after it in the front-end smoke bench.
+`tb/unit/frontend/run.sh` passed 35 checks and the `prepare` and
+`frontend` vector benches passed 152 and 305 items. A copy that took the
+activation address from the stage before the new output register failed
+every record of the smoke bench ("activations and side").
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| block_prepare | proc_clk | 167 | 1 | 183.4 | 183.4 |
+| block_prepare | proc_clk | 167 | 2 | 175.7 | 183.0 |
+| block_prepare | proc_clk | 167 | 3 | 183.1 | not run |
+
+    before, seed 2  5.69 ns  normalize.n1_amount (52, 54) -> five LUTs of
+                             the shift (51..53, 54..56) -> 1.00 ns ->
+                             final_multiply.dsp (53, 58)
+    after, seeds 1 and 2  5.45 and 5.46 ns  tags.flight EBR clk-to-q 4.26
+                             -> one LUT -> tags.flight_read_late
+
+On seeds 1 and 3 the unit was limited before the change by the tag FIFO's
+EBR into its first register, as it is on both seeds after it, so the shift
+path shows alone only on seed 2. At full size the same shift path limited
+proc_clk on seed 3 of run 22, which only a new full-size run can judge.
+The unit takes 2,026 flip-flops (1,953), 1,598 LUT4 (1,604) and 264 CCU2C
+(265).
