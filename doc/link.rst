@@ -969,6 +969,18 @@ worst proc_clk path is the accounting's sum of the chain increments
 (6.79 ns). Most of each is routing inside the unit. The reset copies show
 only in the whole design, where link_rst is one net from ``reset_sync``.
 
+Two later changes leave every port of the unit cycle for cycle the same:
+
+* The frame assembler keeps its output valid in two registers with one next
+  state, ``out_valid`` for its own refill and the kept ``frame_valid`` for
+  the outbound stage, whose route and ring write decisions start from it.
+  In simulation the assembler stops with an error if the two differ.
+* The outbound stage loads its command register in every cycle in which the
+  register is free, and not only when a decision loads a command. Its word
+  is taken by the command FIFO only while ``command_valid`` is set, so the
+  words loaded in idle cycles are never used, and the decisions no longer
+  drive the enables of its 34 flip-flops.
+
 
 Verification
 ------------

@@ -397,12 +397,16 @@ module frame_assembler
       endcase
     end
 
-  // Registered byte output, refilled from the word queue
+  // Registered byte output, refilled from the word queue. The valid flag
+  // is kept twice: out_valid for the refill here and frame_valid for the
+  // outbound stage, whose route and ring write decisions start from it, so
+  // that each copy can be placed beside its readers.
   logic queue_ready;
   logic out_take;
+  logic out_valid;
 
   assign queue_ready = queue_count != 0;
-  assign out_take    = queue_ready && (!frame_valid || frame_ready);
+  assign out_take    = queue_ready && (!out_valid || frame_ready);
   assign queue_pop   = out_take && byte_index == 2'd3;
 
   always_ff @(posedge link_clk)
@@ -411,7 +415,7 @@ module frame_assembler
       queue_tail  <= '0;
       queue_count <= '0;
       byte_index  <= '0;
-      frame_valid <= 1'b0;
+      out_valid   <= 1'b0;
     end else begin
       if (word_valid)
         queue_tail <= queue_tail + 1'b1;
@@ -421,10 +425,25 @@ module frame_assembler
       if (out_take)
         byte_index <= byte_index + 1'b1;
       if (out_take)
-        frame_valid <= 1'b1;
+        out_valid <= 1'b1;
       else if (frame_ready)
-        frame_valid <= 1'b0;
+        out_valid <= 1'b0;
     end
+
+  (* keep *)
+  always_ff @(posedge link_clk)
+    if (local_rst)
+      frame_valid <= 1'b0;
+    else if (out_take)
+      frame_valid <= 1'b1;
+    else if (frame_ready)
+      frame_valid <= 1'b0;
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && out_valid != frame_valid)
+      $error("frame_assembler: the two copies of the output valid differ");
+`endif
 
   always_ff @(posedge link_clk)
     if (word_valid) begin

@@ -443,8 +443,11 @@ module outbound_ring #(
     else if (command_ready)
       command_valid <= 1'b0;
 
+  // Load the word in every cycle in which the register is free. The word
+  // counts only while command_valid is set, so the decisions drive the
+  // data and not the enables of 34 flip-flops.
   always_ff @(posedge link_clk)
-    if (command_load)
+    if (command_free)
       command_data <= command_next;
   assign done_ready   = 1'b1;
 

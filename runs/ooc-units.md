@@ -647,3 +647,58 @@ path shows alone only on seed 2. At full size the same shift path limited
 proc_clk on seed 3 of run 22, which only a new full-size run can judge.
 The unit takes 2,026 flip-flops (1,953), 1,598 LUT4 (1,604) and 264 CCU2C
 (265).
+
+## Link engine, attempts towards 167 MHz
+
+`make ooc UNIT=link_engine FREQ=167` steps, static placer, every clock at
+167 MHz, one netlist per tree placed on seeds 1 and 2 side by side. The
+tree of 419d2b8 gives the figures of 7c7d8b1 again (144.57 and 142.35 MHz
+on link_clk), because the link engine's RTL is the same and the flow is
+deterministic. Runs with `--detailed-timing-report` on that netlist, whose
+placement differs from the runs without it, were used to rank the register
+inputs by arrival time. On seed 1 of the plain run 112 link_clk register
+inputs arrive after 5.99 ns, 89 of them in the outbound stage: the 34
+enables of the command register (up to 6.92 ns), its data inputs (up to
+6.71 ns) and the enables of the packing word (up to 6.63 ns). The register
+engine's chunk count (6.50 ns), the ring status peak and the counter
+stage's step count (6.26 ns) follow. On seed 2, 51 inputs are late, led by
+the merge FIFO read path (7.03 ns) and the EBR read address of a FIFO half
+(6.53 ns).
+
+Attempt 1, from seed 1's path (`assembler.frame_valid` at (54, 51), a
+2.03 ns net into the ring decisions at (76, 59), then `issue_record_read`
+and `command_load` into the enables of `command_data`): the frame
+assembler keeps `frame_valid` in a second, kept register with the same
+next state for the outbound stage, and the command register is loaded in
+every cycle in which it is free (doc/link.rst, section "Registered link
+paths"). The command FIFO takes the word only while `command_valid` is
+set. `tb/unit/link/run.sh` passed 1,788 checks and `tb/unit/sdram/run.sh`
+passed (ring bench 36,450 checks, both planted bench faults caught). A
+copy whose kept `frame_valid` cleared only on bytes other than the last
+stopped the link bench with "the two copies of the output valid differ"
+and no summary line.
+
+| Clock | Seed | 419d2b8 | Attempt 1 |
+|---|---|---|---|
+| link_clk | 1 | 144.6 miss | 159.2 miss |
+| link_clk | 2 | 142.4 miss | 150.1 miss |
+| proc_clk | 1 | 173.4 | 157.7 miss |
+| proc_clk | 2 | 167.6 | 176.8 |
+| ref_clk | 1 | 174.6 | 174.2 |
+| ref_clk | 2 | 171.8 | 181.7 |
+| rx_clk | 1 | 216.3 | 219.1 |
+| rx_clk | 2 | 203.9 | 217.0 |
+
+The command register is gone from the top of both seeds. Both are now
+limited by one path, the outbound stage's own `frame_ready` into the
+enables of the packing word:
+
+    attempt 1, seed 1  6.28 ns  ring.outbound.port (75, 40) -> frame_ready
+                                (71, 40) -> 0.92 ns -> record_take
+                                (67, 42) -> 1.01 ns -> pack_take (74, 39)
+                                -> two enable LUTs -> pack_word (73, 43)
+    attempt 1, seed 2  6.66 ns  the same path, 4.9 ns of it routing
+
+No proc_clk logic changed, so the proc_clk miss on seed 1 (6.34 ns, the
+merge's `head_settled` through `release_b` back into the head flags) is
+placement alone.
