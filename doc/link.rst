@@ -980,6 +980,17 @@ Two later changes leave every port of the unit cycle for cycle the same:
   is taken by the command FIFO only while ``command_valid`` is set, so the
   words loaded in idle cycles are never used, and the decisions no longer
   drive the enables of its 34 flip-flops.
+* The outbound stage registers the flags that a ring write may take a byte
+  (``record_open``, ``snapshot_open``: the port is its own and no word or
+  descriptor waits) from the next state of the port and of the two pending
+  flags. ``frame_ready``, ``snapshot_ready`` and the packing enables start
+  from them. In simulation the stage stops with an error if a flag differs
+  from the port state that it replaces.
+
+With both changes the unit alone reaches 154.2 to 158.8 MHz on link_clk
+over seeds 1 to 4 (142.4 to 152.8 MHz before them), still short of the
+167 MHz that a third of slack over 125 MHz asks. runs/ooc-units.md, section
+"Link engine, attempts towards 167 MHz", lists the paths that are left.
 
 
 Verification

@@ -387,16 +387,28 @@ module outbound_ring #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // A ring write takes a byte while the port is its own and no word or
+  // descriptor waits. The two flags are registered from the next state of
+  // the port and of the pending flags, worked out beside the sequence
+  // below, so that the byte handshake and the packing enables start from a
+  // register and not from the port state.
+  port_t port_next;
+  logic  word_pending_next;
+  logic  descriptor_pending_next;
+  logic  record_open;
+  logic  snapshot_open;
+  logic  move_word;
+
   // Intake handshakes
   always_comb begin
     case (intake)
       IN_BYPASS: frame_ready = record_ready;
-      IN_RING:   frame_ready = port == PORT_RECORD && !word_pending && !descriptor_pending;
+      IN_RING:   frame_ready = record_open;
       IN_DROP:   frame_ready = 1'b1;
       default:   frame_ready = 1'b0;
     endcase
     case (snapshot_intake)
-      SN_RING: snapshot_ready = port == PORT_SNAPSHOT && !word_pending && !descriptor_pending;
+      SN_RING: snapshot_ready = snapshot_open;
       SN_DROP: snapshot_ready = 1'b1;
       default: snapshot_ready = 1'b0;
     endcase
@@ -411,8 +423,6 @@ module outbound_ring #(
   assign pack_last = port == PORT_RECORD ? frame_last : snapshot_last;
 
   // Command of this cycle
-  logic move_word;
-
   assign move_word = (port == PORT_RECORD || port == PORT_SNAPSHOT) && command_free && !flush &&
                      (word_pending || descriptor_pending);
 
@@ -486,6 +496,53 @@ module outbound_ring #(
   assign close_snapshot      = port == PORT_SNAPSHOT && move_word && !word_pending;
   assign cut_record_closed   = flush && intake == IN_RING && descriptor_pending;
   assign cut_snapshot_closed = flush && snapshot_intake == SN_RING && descriptor_pending;
+
+  // Next port and pending state for the registered intake flags
+  always_comb begin
+    port_next               = port;
+    word_pending_next       = word_pending;
+    descriptor_pending_next = descriptor_pending;
+    if (flush) begin
+      port_next               = PORT_FREE;
+      word_pending_next       = 1'b0;
+      descriptor_pending_next = 1'b0;
+    end else begin
+      if (start_record_write)
+        port_next = PORT_RECORD;
+      else if (start_snapshot_write)
+        port_next = PORT_SNAPSHOT;
+      else if (close_record || close_snapshot)
+        port_next = PORT_FREE;
+      if (move_word) begin
+        if (word_pending)
+          word_pending_next = 1'b0;
+        else
+          descriptor_pending_next = 1'b0;
+      end
+      if (pack_take) begin
+        if (pack_count == 2'd3 || pack_last)
+          word_pending_next = 1'b1;
+        if (pack_last)
+          descriptor_pending_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk)
+    if (local_rst) begin
+      record_open   <= 1'b0;
+      snapshot_open <= 1'b0;
+    end else begin
+      record_open   <= port_next == PORT_RECORD && !word_pending_next && !descriptor_pending_next;
+      snapshot_open <= port_next == PORT_SNAPSHOT && !word_pending_next && !descriptor_pending_next;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && (record_open != (port == PORT_RECORD && !word_pending && !descriptor_pending) ||
+                       snapshot_open != (port == PORT_SNAPSHOT && !word_pending && !descriptor_pending)))
+      $error("outbound_ring: a registered intake flag differs from the port state");
+`endif
 
   // Frames towards the MAC
   logic       reader_start;

@@ -702,3 +702,87 @@ enables of the packing word:
 No proc_clk logic changed, so the proc_clk miss on seed 1 (6.34 ns, the
 merge's `head_settled` through `release_b` back into the head flags) is
 placement alone.
+
+Attempt 2, from the path that attempt 1 left on both seeds: the byte
+handshake of a ring write read the port state and the two pending flags,
+so `frame_ready` was three LUTs deep from the port register and fed both
+the assembler's refill and the packing enables. The outbound stage now
+registers `record_open` and `snapshot_open` from the next state of the
+port and of the pending flags, which it works out beside the sequence
+logic, and `frame_ready`, `snapshot_ready` and `pack_take` start from them
+(doc/link.rst, section "Registered link paths"). A simulation assertion
+compares each flag with the port state in every cycle outside reset. The
+link bench passed 1,788 checks and the SDRAM benches passed as above,
+with no assertion message. A copy that left the descriptor flag out of
+`record_open` stopped the link bench with "a registered intake flag
+differs from the port state" and no summary line.
+
+Attempt 3, from seed 1's path after attempt 2 (6.49 ns, `flush` (80, 67)
+through `move_word` and `close_record` into the intake state, with 1.03,
+1.01 and 1.32 ns nets): `move_word` was registered from the next state of
+its terms. A start fills the command register, so a word can move in the
+next cycle only if the port is taken now and no word moved in this cycle,
+and the flag reduces to `port != PORT_FREE && !flush && !flush_coming &&
+!move_word && !(command_valid && !command_ready) && (word_pending_next ||
+descriptor_pending_next)`. An assertion compared it with the old term in
+every cycle. The link bench passed 1,788 checks and the SDRAM benches
+passed, and a copy without the `!move_word` term stopped the link bench
+with "the registered word move differs from the port state".
+
+Seeds 3 and 4 were placed as well, on the same netlists, to judge the
+attempts against the spread of the placement:
+
+| Clock | Seed | 419d2b8 | Attempt 1 | Attempt 2 | Attempt 3 |
+|---|---|---|---|---|---|
+| link_clk | 1 | 144.6 | 159.2 | 154.2 | 141.0 |
+| link_clk | 2 | 142.4 | 150.1 | 157.2 | 148.0 |
+| link_clk | 3 | 150.2 | 155.7 | 158.8 | 156.2 |
+| link_clk | 4 | 152.8 | 156.0 | 155.9 | 162.0 |
+| proc_clk | 1 | 173.4 | 157.7 | 166.0 | 176.2 |
+| proc_clk | 2 | 167.6 | 176.8 | 152.4 | 148.7 |
+| proc_clk | 3 | 148.8 | 161.4 | 170.2 | 185.1 |
+| proc_clk | 4 | 169.6 | 172.2 | 149.3 | 138.6 |
+
+Every figure misses 167 MHz on link_clk. No proc_clk logic changed in any
+attempt, so the proc_clk column moves by placement alone. The worst
+link_clk paths after each attempt:
+
+    attempt 2, seed 1  6.49 ns  flush -> move_word -> close_record ->
+                                intake state (above)
+    attempt 2, seed 2  6.36 ns  engine.send_left (47, 55) -> 11-bit zero
+                                test -> send_fetch -> send_header enable
+    attempt 2, seed 3  6.30 ns  ring.outbound.record_reader pop -> arbiter
+                                payload select -> transmitter.store_byte
+    attempt 2, seed 4  6.41 ns  outbound[1].half.read_state -> both halves'
+                                read valid -> assembler intake register
+    attempt 3, seed 1  7.09 ns  receiver.bytes_left (53, 39) -> five LUTs of
+                                the fetch issue -> 1.23 and 1.29 ns nets ->
+                                bytes_left enable
+    attempt 3, seed 2  6.76 ns  arbiter.owner -> frame_start -> slot_ready
+                                -> 1.51 ns -> record_reader start -> 1.30 ns
+                                -> stored_zero
+
+The detailed report of attempt 2 counts 33 link_clk register inputs after
+5.99 ns on seed 1 and 17 on seed 2 (112 and 51 on 419d2b8), in five units:
+the outbound stage (intake, stored flag, output state), the register
+engine (the access decision into `value_position` and `write_value`, the
+result length, the send fetch), the assembler's queue count, the register
+file's mirror LUT RAM and the MAC's byte stage. Attempt 3 removed its own
+path, and seeds 1 and 2 were then limited by the MAC receiver's fetch
+issue and by the arbiter's frame start, which it did not change. Over
+four seeds it is below attempt 2 on three, so its RTL change was taken
+back and the tree keeps attempts 1 and 2.
+
+The link engine alone therefore still lacks the third of slack on
+link_clk: 154.2 to 158.8 MHz over four seeds with attempts 1 and 2, 142.4
+to 152.8 MHz before. The cause is no longer one path but some 20 to 30
+register inputs at 6.0 to 6.5 ns in five units, most of each path routing
+between cells that the static placer puts 5 to 15 columns apart, so that
+each change moves the worst path to another unit. The next steps would
+take the register engine's access decision off `bus_done`, whose
+register-file protocol starts a new access on a request still high after
+`bus_done` and so does not allow a late view of it, and the merge FIFO
+read handshake, whose two halves decide one read together.
+
+The link engine takes 7,276 LUT4, 1,853 CCU2C and 13,237 flip-flops with
+attempts 1 and 2 (7,270, 1,851 and 13,235 on 419d2b8).
