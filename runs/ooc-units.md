@@ -633,7 +633,7 @@ every record of the smoke bench ("activations and side").
 |---|---|---|---|---|---|
 | block_prepare | proc_clk | 167 | 1 | 183.4 | 183.4 |
 | block_prepare | proc_clk | 167 | 2 | 175.7 | 183.0 |
-| block_prepare | proc_clk | 167 | 3 | 183.1 | not run |
+| block_prepare | proc_clk | 167 | 3 | 183.1 | 185.8 |
 
     before, seed 2  5.69 ns  normalize.n1_amount (52, 54) -> five LUTs of
                              the shift (51..53, 54..56) -> 1.00 ns ->
@@ -786,3 +786,29 @@ read handshake, whose two halves decide one read together.
 
 The link engine takes 7,276 LUT4, 1,853 CCU2C and 13,237 flip-flops with
 attempts 1 and 2 (7,270, 1,851 and 13,235 on 419d2b8).
+
+## Checks on the tree with these changes
+
+On the tree of the commit that adds this section (RTL of d62722c):
+
+| Check | Result | Wall time |
+|---|---|---|
+| `make lint` | clean | 4 s |
+| `make test-crossings` (with `make synth`) | 2,900 endpoint bits in 148 groups, each named by one of 104 rows | 3 min 34 s |
+| `make test-units UNIT_JOBS=1` | every bench passed and every planted fault was caught (link 1,788, register engine 42, SDRAM ring 36,450, sync registers 64, vector benches 8 of 8) | 8 min 55 s |
+| `tb/top/run.py --cases normal pause snapshot reset_link --jobs 2 --build-jobs 2` | 4 passed: 37, 30, 37 and 30 checks, 17 snapshot frames seen | 8 min 38 s, build 246 s |
+
+The synthesized netlist has 30,181 LUT4, 8,323 CCU2C and 60,696
+flip-flops (30,090, 8,330 and 60,355 in run 22). The interface document
+times no normalization cycle, and the protocol model document's outbound
+path model works per frame, so neither is touched by the two added
+normalization cycles or by the ring flags, which keep every port of the
+outbound stage cycle for cycle the same.
+
+Not run: a full-size placement with these changes, so whether run 22's
+link_clk paths (the snapshot header, the sync slave) and seed 3's
+proc_clk path (the final multiplier's shift) are gone from the whole
+design, and whether the new worst paths stay below 8 ns, is not known.
+`make test-units-faults`, the other top-level cases and `make
+test-top-units` were not run. Hold was not checked, because nextpnr-ecp5
+does not report it out of context.
