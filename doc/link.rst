@@ -969,7 +969,7 @@ worst proc_clk path is the accounting's sum of the chain increments
 (6.79 ns). Most of each is routing inside the unit. The reset copies show
 only in the whole design, where link_rst is one net from ``reset_sync``.
 
-Two later changes leave every port of the unit cycle for cycle the same:
+Three later changes leave every port of the unit cycle for cycle the same:
 
 * The frame assembler keeps its output valid in two registers with one next
   state, ``out_valid`` for its own refill and the kept ``frame_valid`` for
@@ -987,10 +987,11 @@ Two later changes leave every port of the unit cycle for cycle the same:
   from them. In simulation the stage stops with an error if a flag differs
   from the port state that it replaces.
 
-With both changes the unit alone reaches 154.2 to 158.8 MHz on link_clk
-over seeds 1 to 4 (142.4 to 152.8 MHz before them), still short of the
-167 MHz that a third of slack over 125 MHz asks. runs/ooc-units.md, section
-"Link engine, attempts towards 167 MHz", lists the paths that are left.
+With these changes the unit alone reaches 154.2 to 158.8 MHz on link_clk
+over seeds 1 to 4 (142.4 to 152.8 MHz before them, commit 419d2b8), still
+short of the 167 MHz that a third of slack over 125 MHz asks. The run
+record "Units alone, out of context", section "Link engine, attempts
+towards 167 MHz", lists the paths that are left.
 
 
 Verification

@@ -567,8 +567,8 @@ of these units is that of 7c7d8b1.
 
 `snapshot_source` now builds the 24 header bytes in a shift register while
 it is idle, from the block that it will serve next, and shifts it by one
-byte per issue, so the issue stage takes byte 0 (doc/modes.rst, section on
-the snapshot source). A bench kept outside the repository ran the old and
+byte per issue, so the issue stage takes byte 0 (doc/modes.rst,
+section "Snapshots"). A bench kept outside the repository ran the old and
 the new unit side by side for 400,000 cycles on two seeds, with random held
 flags, timestamps, output stalls and link_clk resets, and compared every
 output in every cycle outside reset: 343 and 344 frames, no difference. The
