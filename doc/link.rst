@@ -969,6 +969,30 @@ worst proc_clk path is the accounting's sum of the chain increments
 (6.79 ns). Most of each is routing inside the unit. The reset copies show
 only in the whole design, where link_rst is one net from ``reset_sync``.
 
+Three later changes leave every port of the unit cycle for cycle the same:
+
+* The frame assembler keeps its output valid in two registers with one next
+  state, ``out_valid`` for its own refill and the kept ``frame_valid`` for
+  the outbound stage, whose route and ring write decisions start from it.
+  In simulation the assembler stops with an error if the two differ.
+* The outbound stage loads its command register in every cycle in which the
+  register is free, and not only when a decision loads a command. Its word
+  is taken by the command FIFO only while ``command_valid`` is set, so the
+  words loaded in idle cycles are never used, and the decisions no longer
+  drive the enables of its 34 flip-flops.
+* The outbound stage registers the flags that a ring write may take a byte
+  (``record_open``, ``snapshot_open``: the port is its own and no word or
+  descriptor waits) from the next state of the port and of the two pending
+  flags. ``frame_ready``, ``snapshot_ready`` and the packing enables start
+  from them. In simulation the stage stops with an error if a flag differs
+  from the port state that it replaces.
+
+With these changes the unit alone reaches 154.2 to 158.8 MHz on link_clk
+over seeds 1 to 4 (142.4 to 152.8 MHz before them, commit 419d2b8), still
+short of the 167 MHz that a third of slack over 125 MHz asks. The run
+record "Units alone, out of context", section "Link engine, attempts
+towards 167 MHz", lists the paths that are left.
+
 
 Verification
 ------------

@@ -551,3 +551,264 @@ merge FIFOs' read decision feeding the assembler's intake; both have five
 or six LUT levels, with one long net each. The unit alone still misses the
 third over 125 MHz on link_clk on both seeds, by more than on 0179d39; the
 capture reset copy is outside this unit. Seeds 3 and 4 were not run.
+
+## Snapshot header, sync period check and normalization multiplier
+
+Full-size run 22 was limited on link_clk by the snapshot source's header
+byte selection on seeds 1 to 3 (7.65 to 7.82 ns, seven LUT levels from
+`issue_index` into `stage_header_byte`) and by the sync slave's period
+comparison on seed 4 (8.02 ns, `held_data` through a carry chain into
+`status`), and on proc_clk of seed 3 by the shift in front of the
+normalization's final multiplier (7.30 ns, runs/full-run-22.md). Each unit
+was timed alone with the steps of `make ooc UNIT=name FREQ=167` (static
+placer, every clock at 167 MHz), one netlist per tree placed on seeds 1
+and 2 side by side. The "before" runs used the tree of 419d2b8, whose RTL
+of these units is that of 7c7d8b1.
+
+`snapshot_source` now builds the 24 header bytes in a shift register while
+it is idle, from the block that it will serve next, and shifts it by one
+byte per issue, so the issue stage takes byte 0 (doc/modes.rst,
+section "Snapshots"). A bench kept outside the repository ran the old and
+the new unit side by side for 400,000 cycles on two seeds, with random held
+flags, timestamps, output stalls and link_clk resets, and compared every
+output in every cycle outside reset: 343 and 344 frames, no difference. The
+same bench found 394 differences on a copy whose unsynchronized header byte
+had bit 0 set. The one change of behaviour is that MODULE_ID is taken at
+the start of a frame instead of at the issue of bytes 2 and 3.
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| snapshot_source | link_clk | 167 | 1 | 199.2 | 208.8 |
+| snapshot_source | link_clk | 167 | 2 | 190.6 | 202.6 |
+
+    before, seed 1  5.02 ns  issue_index (61, 54) -> five LUTs of the header
+                             select (59, 56..59) -> 1.06 ns ->
+                             stage_header_byte (58, 56)
+    after, seed 1   4.79 ns  queue_count -> room carry chain -> issue ->
+                             1.02 ns -> header shift enable (58, 50)
+
+The unit takes 561 flip-flops (369 before), 313 LUT4 (314) and 32 CCU2C.
+The added flip-flops are the header register.
+
+`sync_registers` judges the range of a SYNC_PERIOD write as it takes the
+request, from `wdata` beside `held_data`, with `x >= 16` written as a test
+of bits 23 to 4, and the answer decides on that register. The flag is
+loaded and reset with `held_data`, so it equals the old comparison in
+every cycle. `tb/unit/sync/run.sh` passed with 64 checks, four of them new
+(16 and 2**24 - 1 taken and read back), and every planted fault as before.
+A copy that tested bits 23 to 5 failed both `period_lowest` checks.
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| sync_registers | link_clk | 167 | 1 | 155.2 miss | 168.2 |
+| sync_registers | link_clk | 167 | 2 | 153.0 miss | 171.1 |
+| sync_registers | ref_clk | 167 | 1 | 199.5 | 214.1 |
+| sync_registers | ref_clk | 167 | 2 | 208.8 | 192.3 |
+
+    before, seed 1  6.44 ns  held_data (70, 56) -> 1.10 ns -> period range
+                             carry chain (69..70, 52) -> period_dirty,
+                             status
+    after, seed 1   5.95 ns  losses (67, 57) -> loss compares (68..69,
+                             55..56) -> 1.03 ns -> RESYNC decision -> status
+    after, seed 2   5.84 ns  resync_losses -> loss compares -> done
+
+Alone the unit missed 167 MHz before the change and now just meets it. Its
+worst paths are the two 16-bit loss comparisons of the last RESYNC word,
+which were not changed. The unit takes 371 LUT4 (363), 24 CCU2C (34) and
+732 flip-flops (731).
+
+`prep_normalize` shifts `u[c]` into a fabric register (`n2_input`, with
+its own copy of R and of the side fields) before the final multiplier's
+input register, and takes `n[c]` into a fabric register (`n6_data`) after
+its output register, so the activation writes and the commit come two
+cycles later (doc/frontend.rst, section "Event preparation"). A probe in a
+copy of the RTL, not kept, counted 55 cycles from the start to the commit
+before the change and 57 after it in the front-end smoke bench.
+`tb/unit/frontend/run.sh` passed 35 checks and the `prepare` and
+`frontend` vector benches passed 152 and 305 items. A copy that took the
+activation address from the stage before the new output register failed
+every record of the smoke bench ("activations and side").
+
+| Unit | Clock | Target MHz | Seed | 419d2b8 | After |
+|---|---|---|---|---|---|
+| block_prepare | proc_clk | 167 | 1 | 183.4 | 183.4 |
+| block_prepare | proc_clk | 167 | 2 | 175.7 | 183.0 |
+| block_prepare | proc_clk | 167 | 3 | 183.1 | 185.8 |
+
+    before, seed 2  5.69 ns  normalize.n1_amount (52, 54) -> five LUTs of
+                             the shift (51..53, 54..56) -> 1.00 ns ->
+                             final_multiply.dsp (53, 58)
+    after, seeds 1 and 2  5.45 and 5.46 ns  tags.flight EBR clk-to-q 4.26
+                             -> one LUT -> tags.flight_read_late
+
+On seeds 1 and 3 the unit was limited before the change by the tag FIFO's
+EBR into its first register, as it is on both seeds after it, so the shift
+path shows alone only on seed 2. At full size the same shift path limited
+proc_clk on seed 3 of run 22, which only a new full-size run can judge.
+The unit takes 2,026 flip-flops (1,953), 1,598 LUT4 (1,604) and 264 CCU2C
+(265).
+
+## Link engine, attempts towards 167 MHz
+
+`make ooc UNIT=link_engine FREQ=167` steps, static placer, every clock at
+167 MHz, one netlist per tree placed on seeds 1 and 2 side by side. The
+tree of 419d2b8 gives the figures of 7c7d8b1 again (144.57 and 142.35 MHz
+on link_clk), because the link engine's RTL is the same and the flow is
+deterministic. Runs with `--detailed-timing-report` on that netlist, whose
+placement differs from the runs without it, were used to rank the register
+inputs by arrival time. On seed 1 of the plain run 112 link_clk register
+inputs arrive after 5.99 ns, 89 of them in the outbound stage: the 34
+enables of the command register (up to 6.92 ns), its data inputs (up to
+6.71 ns) and the enables of the packing word (up to 6.63 ns). The register
+engine's chunk count (6.50 ns), the ring status peak and the counter
+stage's step count (6.26 ns) follow. On seed 2, 51 inputs are late, led by
+the merge FIFO read path (7.03 ns) and the EBR read address of a FIFO half
+(6.53 ns).
+
+Attempt 1, from seed 1's path (`assembler.frame_valid` at (54, 51), a
+2.03 ns net into the ring decisions at (76, 59), then `issue_record_read`
+and `command_load` into the enables of `command_data`): the frame
+assembler keeps `frame_valid` in a second, kept register with the same
+next state for the outbound stage, and the command register is loaded in
+every cycle in which it is free (doc/link.rst, section "Registered link
+paths"). The command FIFO takes the word only while `command_valid` is
+set. `tb/unit/link/run.sh` passed 1,788 checks and `tb/unit/sdram/run.sh`
+passed (ring bench 36,450 checks, both planted bench faults caught). A
+copy whose kept `frame_valid` cleared only on bytes other than the last
+stopped the link bench with "the two copies of the output valid differ"
+and no summary line.
+
+| Clock | Seed | 419d2b8 | Attempt 1 |
+|---|---|---|---|
+| link_clk | 1 | 144.6 miss | 159.2 miss |
+| link_clk | 2 | 142.4 miss | 150.1 miss |
+| proc_clk | 1 | 173.4 | 157.7 miss |
+| proc_clk | 2 | 167.6 | 176.8 |
+| ref_clk | 1 | 174.6 | 174.2 |
+| ref_clk | 2 | 171.8 | 181.7 |
+| rx_clk | 1 | 216.3 | 219.1 |
+| rx_clk | 2 | 203.9 | 217.0 |
+
+The command register is gone from the top of both seeds. Both are now
+limited by one path, the outbound stage's own `frame_ready` into the
+enables of the packing word:
+
+    attempt 1, seed 1  6.28 ns  ring.outbound.port (75, 40) -> frame_ready
+                                (71, 40) -> 0.92 ns -> record_take
+                                (67, 42) -> 1.01 ns -> pack_take (74, 39)
+                                -> two enable LUTs -> pack_word (73, 43)
+    attempt 1, seed 2  6.66 ns  the same path, 4.9 ns of it routing
+
+No proc_clk logic changed, so the proc_clk miss on seed 1 (6.34 ns, the
+merge's `head_settled` through `release_b` back into the head flags) is
+placement alone.
+
+Attempt 2, from the path that attempt 1 left on both seeds: the byte
+handshake of a ring write read the port state and the two pending flags,
+so `frame_ready` was three LUTs deep from the port register and fed both
+the assembler's refill and the packing enables. The outbound stage now
+registers `record_open` and `snapshot_open` from the next state of the
+port and of the pending flags, which it works out beside the sequence
+logic, and `frame_ready`, `snapshot_ready` and `pack_take` start from them
+(doc/link.rst, section "Registered link paths"). A simulation assertion
+compares each flag with the port state in every cycle outside reset. The
+link bench passed 1,788 checks and the SDRAM benches passed as above,
+with no assertion message. A copy that left the descriptor flag out of
+`record_open` stopped the link bench with "a registered intake flag
+differs from the port state" and no summary line.
+
+Attempt 3, from seed 1's path after attempt 2 (6.49 ns, `flush` (80, 67)
+through `move_word` and `close_record` into the intake state, with 1.03,
+1.01 and 1.32 ns nets): `move_word` was registered from the next state of
+its terms. A start fills the command register, so a word can move in the
+next cycle only if the port is taken now and no word moved in this cycle,
+and the flag reduces to `port != PORT_FREE && !flush && !flush_coming &&
+!move_word && !(command_valid && !command_ready) && (word_pending_next ||
+descriptor_pending_next)`. An assertion compared it with the old term in
+every cycle. The link bench passed 1,788 checks and the SDRAM benches
+passed, and a copy without the `!move_word` term stopped the link bench
+with "the registered word move differs from the port state".
+
+Seeds 3 and 4 were placed as well, on the same netlists, to judge the
+attempts against the spread of the placement:
+
+| Clock | Seed | 419d2b8 | Attempt 1 | Attempt 2 | Attempt 3 |
+|---|---|---|---|---|---|
+| link_clk | 1 | 144.6 | 159.2 | 154.2 | 141.0 |
+| link_clk | 2 | 142.4 | 150.1 | 157.2 | 148.0 |
+| link_clk | 3 | 150.2 | 155.7 | 158.8 | 156.2 |
+| link_clk | 4 | 152.8 | 156.0 | 155.9 | 162.0 |
+| proc_clk | 1 | 173.4 | 157.7 | 166.0 | 176.2 |
+| proc_clk | 2 | 167.6 | 176.8 | 152.4 | 148.7 |
+| proc_clk | 3 | 148.8 | 161.4 | 170.2 | 185.1 |
+| proc_clk | 4 | 169.6 | 172.2 | 149.3 | 138.6 |
+
+Every figure misses 167 MHz on link_clk. No proc_clk logic changed in any
+attempt, so the proc_clk column moves by placement alone. The worst
+link_clk paths after each attempt:
+
+    attempt 2, seed 1  6.49 ns  flush -> move_word -> close_record ->
+                                intake state (above)
+    attempt 2, seed 2  6.36 ns  engine.send_left (47, 55) -> 11-bit zero
+                                test -> send_fetch -> send_header enable
+    attempt 2, seed 3  6.30 ns  ring.outbound.record_reader pop -> arbiter
+                                payload select -> transmitter.store_byte
+    attempt 2, seed 4  6.41 ns  outbound[1].half.read_state -> both halves'
+                                read valid -> assembler intake register
+    attempt 3, seed 1  7.09 ns  receiver.bytes_left (53, 39) -> five LUTs of
+                                the fetch issue -> 1.23 and 1.29 ns nets ->
+                                bytes_left enable
+    attempt 3, seed 2  6.76 ns  arbiter.owner -> frame_start -> slot_ready
+                                -> 1.51 ns -> record_reader start -> 1.30 ns
+                                -> stored_zero
+
+The detailed report of attempt 2 counts 33 link_clk register inputs after
+5.99 ns on seed 1 and 17 on seed 2 (112 and 51 on 419d2b8), in five units:
+the outbound stage (intake, stored flag, output state), the register
+engine (the access decision into `value_position` and `write_value`, the
+result length, the send fetch), the assembler's queue count, the register
+file's mirror LUT RAM and the MAC's byte stage. Attempt 3 removed its own
+path, and seeds 1 and 2 were then limited by the MAC receiver's fetch
+issue and by the arbiter's frame start, which it did not change. Over
+four seeds it is below attempt 2 on three, so its RTL change was taken
+back and the tree keeps attempts 1 and 2.
+
+The link engine alone therefore still lacks the third of slack on
+link_clk: 154.2 to 158.8 MHz over four seeds with attempts 1 and 2, 142.4
+to 152.8 MHz before. The cause is no longer one path but some 20 to 30
+register inputs at 6.0 to 6.5 ns in five units, most of each path routing
+between cells that the static placer puts 5 to 15 columns apart, so that
+each change moves the worst path to another unit. The next steps would
+take the register engine's access decision off `bus_done`, whose
+register-file protocol starts a new access on a request still high after
+`bus_done` and so does not allow a late view of it, and the merge FIFO
+read handshake, whose two halves decide one read together.
+
+The link engine takes 7,276 LUT4, 1,853 CCU2C and 13,237 flip-flops with
+attempts 1 and 2 (7,270, 1,851 and 13,235 on 419d2b8).
+
+## Checks on the tree with these changes
+
+On the tree of the commit that adds this section (RTL of d62722c):
+
+| Check | Result | Wall time |
+|---|---|---|
+| `make lint` | clean | 4 s |
+| `make test-crossings` (with `make synth`) | 2,900 endpoint bits in 148 groups, each named by one of 104 rows | 3 min 34 s |
+| `make test-units UNIT_JOBS=1` | every bench passed and every planted fault was caught (link 1,788, register engine 42, SDRAM ring 36,450, sync registers 64, vector benches 8 of 8) | 8 min 55 s |
+| `tb/top/run.py --cases normal pause snapshot reset_link --jobs 2 --build-jobs 2` | 4 passed: 37, 30, 37 and 30 checks, 17 snapshot frames seen | 8 min 38 s, build 246 s |
+
+The synthesized netlist has 30,181 LUT4, 8,323 CCU2C and 60,696
+flip-flops (30,090, 8,330 and 60,355 in run 22). The interface document
+times no normalization cycle, and the protocol model document's outbound
+path model works per frame, so neither is touched by the two added
+normalization cycles or by the ring flags, which keep every port of the
+outbound stage cycle for cycle the same.
+
+Not run: a full-size placement with these changes, so whether run 22's
+link_clk paths (the snapshot header, the sync slave) and seed 3's
+proc_clk path (the final multiplier's shift) are gone from the whole
+design, and whether the new worst paths stay below 8 ns, is not known.
+`make test-units-faults`, the other top-level cases and `make
+test-top-units` were not run. Hold was not checked, because nextpnr-ecp5
+does not report it out of context.
