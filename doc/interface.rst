@@ -466,6 +466,22 @@ your previous request is unknown, because the module may have restarted
 after executing it. The full rules, with the host's side and the reasons,
 are in the protocol model document, section "Register protocol".
 
+A request is malformed when an operation code is not 0x01 to 0x05, when the
+frame ends inside the operation list, or when the results would not fit one
+response of 1,500 payload bytes (more than 1,487 result bytes, for example a
+block read of more than 370 words). A malformed request is answered with
+request status 3 and no results, whatever its number. It executes nothing
+and leaves the expected number and the stored response as they were, so its
+response carries the number that the module expected before it, and a
+repeat of the last executed request is still replayed. A block write or
+block read of count 0 makes no access and is answered with status 0 and a
+count of 0.
+
+A frame with a bad FCS, shorter than 64 bytes or longer than 1,518 bytes is
+not a request. It is counted in FRAMES_BAD, gets no response and does not
+count in REQUESTS_RECEIVED. A malformed request has a good FCS, so it counts
+in REQUESTS_RECEIVED.
+
 A commit names, for each block in its mask, the set that becomes active
 (bit 0 for block A, bit 1 for block B), so that repeating it is harmless. Its
 response is sent once proc_clk uses the new set. A block write to the active

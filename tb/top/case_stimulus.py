@@ -10,12 +10,14 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import chain, frames, regmap, synth  # noqa: E402
+from model import network as net  # noqa: E402
 from model import run as model_run  # noqa: E402
 from model import stimulus as base  # noqa: E402
 from model.textfiles import TAG_BITS, TIME_BITS, hexfield, record_line, sample_lines, write  # noqa: E402
 
 GENERATOR = "tb/top/case_stimulus.py"
-VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses")
+VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses", "switch")
+SWITCH_SEED_STEP = 400
 SECOND_SEED_STEP = 50
 GAP_SEED_STEP = 100
 HISTOGRAM_SHIFT = 7
@@ -69,13 +71,61 @@ def write_pulse(out, arguments, note):
     log(f"replay pulse: record {record_line(record)}")
 
 
+def second_network(network, seed):
+    # Deterministic perturbation of a set: weights and biases moved a little,
+    # and the output layer at twice the weights and one more shift, so that
+    # SHIFTS_SET0 differs from SHIFTS_SET1
+    rng = np.random.default_rng(seed + SWITCH_SEED_STEP)
+    weights = [np.clip(w + rng.integers(-3, 4, w.shape), -128, 127).astype(np.int64)
+               for w in network.weights]
+    biases = [np.clip(b + rng.integers(-64, 65, b.shape), -32768, 32767).astype(np.int64)
+              for b in network.biases]
+    shifts = list(network.shifts)
+    weights[-1] = np.clip(2 * weights[-1], -128, 127).astype(np.int64)
+    shifts[-1] += 1
+    second = net.FixedNetwork(weights, biases, shifts, f"perturbation of {network.generator}")
+    net.check_fixed(second)
+    return second
+
+
+def write_switch(out, arguments, streams, note):
+    # Records of every event with the new set 0, in the order of the old
+    # set's records, and the writes that load set 0 into both blocks. The
+    # last writes are word 0 of memory 0, which layer 1 reads first.
+    config = model_run.config_from(arguments)
+    old, _ = model_run.network_from(arguments)
+    new = second_network(old, arguments.seed)
+    energy_map = base.varied_map(arguments.seed)
+    _, merged_old = chain.run(streams, config, (new, old), energy_map, active_set=1)
+    results, merged_new = chain.run(streams, config, (new, old), energy_map, active_set=0)
+    if (len(merged_old) != len(merged_new)
+            or np.any(merged_old["time"] != merged_new["time"])
+            or np.any(merged_old["block"] != merged_new["block"])):
+        raise SystemExit("the two weight sets do not keep the same events")
+    same = sum(record_line(a)[24:] == record_line(b)[24:]
+               for a, b in zip(merged_old, merged_new))
+    write(out / "records_new.txt", GENERATOR,
+          (f"{int(row['block'])} {hexfield(row['time'], TIME_BITS)} {record_line(row)}"
+           for row in merged_new), note)
+    writes = []
+    for block in (0, 1):
+        writes += regmap.weight_image(new, 0, block)
+    last = [regmap.memory_base(block) for block in (0, 1)]
+    writes = [item for item in writes if item[0] not in last] + \
+             [item for item in writes if item[0] in last]
+    write(out / "switch_writes.txt", GENERATOR,
+          (f"{address:08x} {value:08x}" for address, value in writes), note)
+    log(f"switch: {len(writes)} writes of set 0, shifts {new.shifts} after {old.shifts}, "
+        f"{same} of {len(merged_new)} records equal under both sets but the flag")
+
+
 def make_streams(arguments):
     variant = arguments.variant
     if variant == "pulses":
         count = int(round(arguments.duration_us * 1e3 / synth.SAMPLE_PERIOD_NS))
         flat = pulse_streams(arguments.start_tag, count + 100, count)
         return [flat[1], flat[1]], None
-    if variant in ("plain", "segments"):
+    if variant in ("plain", "segments", "switch"):
         return synth.generate(arguments.seed, arguments.duration_us, arguments.rate,
                               arguments.start_tag), None
     if variant == "idle_b":
@@ -195,6 +245,8 @@ def main(argv=None):
 
         if arguments.variant == "pulses":
             write_pulse(arguments.out, arguments, note)
+        if arguments.variant == "switch":
+            write_switch(arguments.out, arguments, streams, note)
 
         # The segments variant adds an independent second stream after a
         # reference loss, with its own lead-in. The module keeps the

@@ -363,6 +363,7 @@ module tb_top;
   `include "tb_top_clocks.svh"
   `include "tb_top_registers.svh"
   `include "tb_top_replay.svh"
+  `include "tb_top_link_requests.svh"
   `include "tb_top_unit_selftest.svh"
 
 endmodule

@@ -249,7 +249,7 @@
     end
     found = -1;
     for (int index = expected_next; index < expected.size() && index < expected_next + 4096; index++)
-      if (record_equal(expected[index], record)) begin
+      if (record_equal(expected[index], record, index)) begin
         found = index;
         break;
       end

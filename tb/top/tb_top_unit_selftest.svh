@@ -128,5 +128,6 @@
     judge_result("crafted RESYNC word", reads, 1, 2, -1);
     refusal_check = "register_refusals";
 
+    link_requests_self_test();
     finish_run();
   endtask

@@ -261,8 +261,11 @@
 
   // Records compared without the unsynchronized flag, and without the
   // timestamp while the flag is set
-  function automatic bit record_equal(input logic [191:0] want, input logic [191:0] got);
+  function automatic bit record_equal(input logic [191:0] want, input logic [191:0] got,
+                                     input int index = -1);
     logic [191:0] mask;
+    if (weight_case)
+      return got == want || (index >= 0 && got == expected_new[index]);
     if (!sync_flag_case)
       return want == got;
     mask = '1;
@@ -279,6 +282,8 @@
       sync_record(expected[index], record, finish);
     if (run_case == "ring_long")
       ring_record(record, finish);
+    if (weight_case)
+      weight_record(index, record, finish);
   endfunction
 
   function automatic bit order_exempt(input logic [191:0] record);
@@ -319,6 +324,7 @@
       "histograms":          histogram_setup();
       "replay":              replay_setup();
       "registers":           registers_setup();
+      "weight_switch":       weight_load_files();
       default: ;
     endcase
   endtask
@@ -334,6 +340,8 @@
       "ring_long":   ring_long_case();
       "replay":      replay_case();
       "registers":   registers_steps();
+      "weight_switch":  weight_switch_steps();
+      "request_errors": request_errors_steps();
       default: ;
     endcase
   endtask
@@ -347,11 +355,14 @@
       "snapshot":    snapshot_finish();
       "histograms":  histogram_finish();
       "registers":   registers_finish();
+      "weight_switch":  weight_switch_finish();
+      "receive_counts": receive_counts_finish();
       default: ;
     endcase
   endtask
 
   function automatic bit unit_case();
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
-                            "clocks", "ring_loss", "ring_long", "replay", "registers"};
+                            "clocks", "ring_loss", "ring_long", "replay", "registers",
+                            "weight_switch", "request_errors", "receive_counts"};
   endfunction

@@ -24,6 +24,15 @@ RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
+WEIGHT_SWITCH_CHECKS = ["weight_load", "weight_commit", "weight_sets", "weight_switch_bounds",
+                        "records_complete", "output_drops"] + COUNTER_CHECKS
+REQUEST_ERROR_CHECKS = ["unit_response", "malformed_request", "malformed_keeps_last",
+                        "sequence_after_malformed", "zero_count", "oversize_unanswered",
+                        "runt_unanswered", "error_fcs_unanswered", "error_request_count",
+                        "error_frames_bad", "records_complete", "output_drops"] + COUNTER_CHECKS
+RECEIVE_COUNT_CHECKS = ["unit_response", "receive_link_back", "receive_requests",
+                        "receive_frames_bad", "receive_pauses", "records_complete",
+                        "output_drops"] + COUNTER_CHECKS
 REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
                    "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
@@ -31,7 +40,13 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
                     "histogram_clear", "clock_count", "latency_after_drain",
                     "replay_drops", "replay_balance", "replay_triggers", "replay_ring_empty",
-                    "register_values", "register_refusals", "resync_order"]
+                    "register_values", "register_refusals", "resync_order",
+                    "weight_load", "weight_commit", "weight_sets", "weight_switch_bounds",
+                    "malformed_request", "malformed_keeps_last", "sequence_after_malformed",
+                    "zero_count", "oversize_unanswered", "runt_unanswered",
+                    "error_fcs_unanswered", "error_request_count", "error_frames_bad",
+                    "receive_link_back", "receive_requests", "receive_frames_bad",
+                    "receive_pauses"]
 
 HISTOGRAM_PART_US = 100
 
@@ -67,6 +82,16 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
                                REGISTER_CHECKS, generator=["--variant", "plain"]),
+        "weight_switch": case_type(420, rate, 22, ["+case=weight_switch", "+first_access_edge=3",
+                                                   MARKERS], WEIGHT_SWITCH_CHECKS,
+                                   generator=["--variant", "switch", "--fine-low", "0",
+                                              "--fine-high", "16777215"]),
+        "request_errors": case_type(150, rate, 23, ["+case=request_errors", "+first_access_edge=4",
+                                                    MARKERS], REQUEST_ERROR_CHECKS,
+                                    generator=["--variant", "plain"]),
+        "receive_counts": case_type(60, rate, 24, ["+case=receive_counts", "+first_access_edge=5",
+                                                   MARKERS], RECEIVE_COUNT_CHECKS,
+                                    generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
