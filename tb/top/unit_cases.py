@@ -82,7 +82,7 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
                                REGISTER_CHECKS, generator=["--variant", "plain"]),
-        "weight_switch": case_type(420, rate, 22, ["+case=weight_switch", "+first_access_edge=3",
+        "weight_switch": case_type(720, rate, 22, ["+case=weight_switch", "+first_access_edge=3",
                                                    MARKERS], WEIGHT_SWITCH_CHECKS,
                                    generator=["--variant", "switch", "--fine-low", "0",
                                               "--fine-high", "16777215"]),
