@@ -274,6 +274,65 @@ fail (see `Results`_).
 Results
 -------
 
+Weight switch, error requests and receive counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three cases ran on the short build of the bench of commit 73e83f4, with
+the weight switch stream of commit 88b2284, two at a time on a machine with
+a load average of about 3. Their RTL is that of commit 419d2b8::
+
+    python3 tb/top/run.py --cases weight_switch request_errors receive_counts --jobs 2
+
+.. list-table:: Short build, RTL of commit 419d2b8
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``weight_switch``
+     - pass, 31 checks
+     - 170 s
+     - The load of 7,208 words in 20 requests ran from 1,188.2 us to 1,715.5 us, about 73 ns a word, because the engine takes in each request byte by byte after the previous one is done. The commit was answered at 1,732.1 us. 283 + 278 records exact, the flag of each block changed once from set 1 to set 0, no fine drop with either set.
+   * - ``request_errors``
+     - pass, 37 checks
+     - 132 s
+     - Both malformed requests got status 3 with the expected number unchanged, the 1,523-byte frame, the runt and the bad FCS got no response. REQUESTS_RECEIVED went from 51 to 56 and FRAMES_BAD from 0 to 3. 58 + 48 records exact.
+   * - ``receive_counts``
+     - fail: ``receive_requests``, ``receive_frames_bad``, ``receive_pauses``
+     - 161 s
+     - See below.
+   * - ``unit_checks``
+     - pass, the 36 planted faults fail their checks
+     - 1 s
+     -
+
+A first run of ``weight_switch`` with a stream of 420 us failed on
+``weight_sets``, because the load took 526 us and the commit came after the
+stream had ended. No record of set 0 was made, so each block showed no
+change of flag. The stream is now 720 us long.
+
+``receive_counts`` fails on this RTL, as it must. The PHY clock was stopped
+for 520 us while the frames arrived, and none of the 768 frames was counted:
+
+.. code-block:: text
+
+    tb: before the stop: FRAMES_SENT 10, REQUESTS_RECEIVED 52, FRAMES_BAD 0, PAUSES_RECEIVED 0
+    tb: PHY clock stopped for 520.0 us, restarted at 1753.949 us
+    tb: after the restart: FRAMES_SENT 10, REQUESTS_RECEIVED 54, FRAMES_BAD 0, PAUSES_RECEIVED 0
+    tb: FAIL receive_requests at 1826.808 us: REQUESTS_RECEIVED went from 52 to 54 over 270 frames
+    tb: FAIL receive_frames_bad at 1826.808 us: FRAMES_BAD went from 0 to 0 over 256 frames
+    tb: FAIL receive_pauses at 1826.808 us: PAUSES_RECEIVED went from 0 to 0 over 256 frames
+
+The receive counts cross from rx_clk through 8-bit gray counts ("Merge and
+Ethernet link", section "Counters"), so 256 frames of one kind leave the
+count where it was. REQUESTS_RECEIVED grew by 2, where an 8-bit count of
+the 270 requests would have shown 14, so 12 more were lost. That is the
+number of empty requests that went unanswered while link_clk was still
+held in reset after the restart. The
+interface document (section "Block registers", the paragraph after the
+trigger identity) counts every one of these frames.
+
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
 register extension decode, accounting and counters, synchronization
