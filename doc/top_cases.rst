@@ -307,6 +307,41 @@ a load average of about 3. Their RTL is that of commit 419d2b8::
      - 1 s
      -
 
+Planted commit faults
+~~~~~~~~~~~~~~~~~~~~~
+
+``make weight-switch-planted`` builds the bench on copies of the RTL that
+``tb/top/plant_commit.py`` writes, one per fault of ``PLANTED_FAULTS``, and
+runs ``weight_switch`` there. A fault counts as caught when the case fails
+on ``record_match``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Copy
+     - Result
+   * - ``no_wait``
+     - ``register_file.sv`` starts a commit without waiting for ``write_settle``
+     - not caught: the case passed, 31 checks, 184 s (the same line
+       replaced by ``sed`` at commit 88b2284, RTL of 419d2b8)
+   * - ``late_write``
+     - ``nn_array.sv`` takes every weight and bias write 1,024 link_clk cycles late, so the commit waits for less than the write pipeline
+     - see below
+
+Without the wait, a commit can start in the cycle after the strobe of the
+last write, which lands in the array's memory 5 cycles after the strobe.
+The new set reaches the array only through the settings copy (a request
+register, two synchronizer stages in proc_clk, the update and the two
+``ACTIVE_STAGES``), and layer 1 then reads word 0 of memory 0 in the first
+cycle of the next frame. By that count of the RTL the word has landed a few
+cycles before the first event of the new set can read it, which the passing
+run agrees with. The wait in
+``register_file.sv`` is therefore not needed for the records as long as
+the settings copy is slower than the write path, and no top-level case can
+tell it from a design without it. The ``late_write`` copy stands for a
+write path longer than the wait.
+
 A first run of ``weight_switch`` with a stream of 420 us failed on
 ``weight_sets``, because the load took 526 us and the commit came after the
 stream had ended. No record of set 0 was made, so each block showed no
@@ -332,6 +367,32 @@ number of empty requests that went unanswered while link_clk was still
 held in reset after the restart. The
 interface document (section "Block registers", the paragraph after the
 trigger identity) counts every one of these frames.
+
+The two cases of the receive side also ran on the RTL of commit 9fc1bf4,
+which counts received frames through a link_clk reset with a backlog in
+rx_clk. Its ``rtl/`` and ``flow/rtl_files.f`` were taken out with ``git
+archive`` into ``build/rtl-fixes-9fc1bf4`` and built with ``--rtl-list``,
+the bench that of this branch::
+
+    python3 tb/top/run.py --build-dir build/rtl-fixes-9fc1bf4/tb_top \
+      --rtl-list build/rtl-fixes-9fc1bf4/flow/rtl_files.f \
+      --cases receive_counts request_errors --jobs 2
+
+.. list-table:: Short build, RTL of commit 9fc1bf4
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``receive_counts``
+     - pass, 32 checks
+     - 157 s
+     - REQUESTS_RECEIVED went from 52 to 322 (256 frames while stopped, 13 empty requests after the restart and the read), FRAMES_BAD from 0 to 256 and PAUSES_RECEIVED from 0 to 256
+   * - ``request_errors``
+     - pass, 37 checks
+     - 130 s
+     - the same counts as on 419d2b8
 
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
@@ -663,3 +724,15 @@ What is not covered
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.
 * ``drain_time`` is measured by polling STATUS every 5 us.
+* ``weight_switch`` opens the fine window, so an event that one set keeps
+  and the other drops in the fine window is never reached. The load breaks
+  the host rule of the interface document on purpose: the commit follows
+  the last writes in the same request, before their status is known.
+* A commit that does not wait for the last weight write at all is not seen
+  by ``weight_switch`` (see `Planted commit faults`_), because the commit
+  reaches the array through the settings copy later than the write does.
+* ``request_errors`` sends no frame that ends inside its operation list
+  (padding turns the missing bytes into code 0x00, an unknown code), and no
+  frame with RX_ER or without an SFD.
+* ``receive_counts`` stops the PHY clock after the stream, so no record is
+  in flight, and never together with an rx_clk reset.
