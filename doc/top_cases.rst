@@ -327,7 +327,7 @@ on ``record_match``.
        replaced by ``sed`` at commit 88b2284, RTL of 419d2b8)
    * - ``late_write``
      - ``nn_array.sv`` takes every weight and bias write 1,024 link_clk cycles late, so the commit waits for less than the write pipeline
-     - see below
+     - caught: ``record_match``, ``records_complete``, ``output_drops`` and ``weight_sets`` failed, 168 s (commit 6152ffb, RTL of 419d2b8)
 
 Without the wait, a commit can start in the cycle after the strobe of the
 last write, which lands in the array's memory 5 cycles after the strobe.
@@ -340,7 +340,15 @@ run agrees with. The wait in
 ``register_file.sv`` is therefore not needed for the records as long as
 the settings copy is slower than the write path, and no top-level case can
 tell it from a design without it. The ``late_write`` copy stands for a
-write path longer than the wait.
+write path longer than the wait. On it the first records of set 0 of both
+blocks had no match, and the array's own assertion stopped with an error
+as well:
+
+.. code-block:: text
+
+    %Error: nn_array.sv:614: Assertion failed in tb_top.dut.chain[1].network: nn_array: an event took set 0 while a write to it was on its way
+    tb: FAIL record_match at 1743.282 us: record 433 of block B has no match: 000000000389f81f01bd5b01fe20fe5301ad00000001a997 (next expected 000000000389f81f01d63e03fa79fabfff8e00000001a997)
+    tb: FAIL weight_sets at 1892.796 us: block A: 221 records of set 1 and 57 of set 0, 1 changes (0 back), model 283 records, 226 before the first of set 0
 
 A first run of ``weight_switch`` with a stream of 420 us failed on
 ``weight_sets``, because the load took 526 us and the commit came after the
