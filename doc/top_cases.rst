@@ -350,6 +350,11 @@ as well:
     tb: FAIL record_match at 1743.282 us: record 433 of block B has no match: 000000000389f81f01bd5b01fe20fe5301ad00000001a997 (next expected 000000000389f81f01d63e03fa79fabfff8e00000001a997)
     tb: FAIL weight_sets at 1892.796 us: block A: 221 records of set 1 and 57 of set 0, 1 changes (0 back), model 283 records, 226 before the first of set 0
 
+The cases add an index to the record comparison of the frame checker.
+``normal`` and ``sync_lost``, whose records go through it with the
+unsynchronized flag rule, ran on the short build of commit 73e83f4 after
+the change and passed with 37 and 42 checks (133 s and 142 s).
+
 A first run of ``weight_switch`` with a stream of 420 us failed on
 ``weight_sets``, because the load took 526 us and the commit came after the
 stream had ended. No record of set 0 was made, so each block showed no
@@ -401,6 +406,14 @@ the bench that of this branch::
      - pass, 37 checks
      - 130 s
      - the same counts as on 419d2b8
+   * - ``weight_switch``
+     - pass, 31 checks
+     - 169 s
+     - the same records and switch as on 419d2b8 (run with ``--no-build`` on the same build)
+   * - ``unit_checks``
+     - pass, the 36 planted faults fail their checks
+     - 1 s
+     -
 
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
