@@ -480,7 +480,8 @@ count of 0.
 A frame with a bad FCS, shorter than 64 bytes or longer than 1,518 bytes is
 not a request. It is counted in FRAMES_BAD, gets no response and does not
 count in REQUESTS_RECEIVED. A malformed request has a good FCS, so it counts
-in REQUESTS_RECEIVED.
+in REQUESTS_RECEIVED. These three counts also take every frame that arrives
+while link_clk is held in reset, which gets no response.
 
 A commit names, for each block in its mask, the set that becomes active
 (bit 0 for block A, bit 1 for block B), so that repeating it is harmless. Its

@@ -223,7 +223,6 @@
     int          sent;
     int          taken;
     int          stop;
-    string       why;
 
     wait_stream_fraction(4);
     $display("tb: set 0 load starts at %0.3f us", now_us());
