@@ -284,7 +284,7 @@ a load average of about 3. Their RTL is that of commit 419d2b8::
     python3 tb/top/run.py --cases weight_switch request_errors receive_counts --jobs 2
 
 They ran again with ``unit_checks`` on a fresh build of commit 816c610
-(build 282 s, load average about 10) with the same outcomes and figures:
+(build 282 s, load average 4 to 6) with the same outcomes and figures:
 ``weight_switch`` passed in 152 s, ``request_errors`` in 111 s,
 ``unit_checks`` in 1 s, and ``receive_counts`` failed on the same three
 checks in 149 s.
