@@ -331,7 +331,7 @@ on ``record_match``.
      - ``register_file.sv`` starts a commit without waiting for ``write_settle``
      - not caught: the case passed, 31 checks, 184 s (the same line
        replaced by ``sed`` at commit 88b2284, RTL of 419d2b8), and again
-       with ``plant_commit.py`` at commit a90b836 in 156 s
+       with ``plant_commit.py`` on the sources of commit 816c610 in 158 s
    * - ``late_write``
      - ``nn_array.sv`` takes every weight and bias write 1,024 link_clk cycles late, so the commit waits for less than the write pipeline
      - caught: ``record_match``, ``records_complete``, ``output_drops`` and ``weight_sets`` failed, 168 s (commit 6152ffb, RTL of 419d2b8)
