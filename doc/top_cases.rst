@@ -47,6 +47,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - identity registers, refused accesses, RESYNC word order and accesses during a proc_clk reset
    * - ``tb/top/tb_top_replay.svh``
      - replay of the outbound cases in ``tests/cases/protocol/``
+   * - ``tb/top/tb_top_link_requests.svh``
+     - weight set switch, error requests and receive counts while link_clk is stopped
    * - ``tb/top/tb_top_unit_selftest.svh``
      - crafted inputs that each new check must fail on
 
@@ -104,6 +106,15 @@ Cases
    * - ``registers``
      - 250 us, seed 21
      - Before the stream, ID and the identity registers must read their reset values, ACTIVE_SETS 3 after the setup's commit of set 1, SYNC_PERIOD 100,000, SNAPSHOT_DIVIDER 999 and HISTOGRAM_SHIFT 7. DEST_MAC, SOURCE_MAC, MODULE_ID, SNAPSHOT_DIVIDER and HISTOGRAM_SHIFT are then each written, read back with only the bits of their field, and written back (``register_values``). At 30 % of the stream writes to VERSION, CLOCKS, SYNC_STATUS, SNAPSHOTS and CAPTURE_STATUS, reads of global address 0x3B, block offset 0x1D, CAPTURE_TRAIN, a weight memory, a correction map and offset 0xC800 of the mode window, a write to an energy histogram and out-of-range writes of WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT must each get status 2, with VERSION and every setting unchanged (``register_refusals``). Then RESYNC words arrive out of order: the first two, a read of SYNC_ERRORS, the third word, the last word and the second word alone, and a whole RESYNC of a marker that was not latched. Every access after the first two words must get status 2, and SYNC_STATUS must then read 8 (``resync_order``). After the counters, proc_clk is held in reset 10 us into a histogram block read, which must end with status 3. During the reset a histogram read, a histogram clear, a CAPTURE_TRAIN write, a CAPTURE_STATUS read, a weight write to the shadow set and a commit must get status 3, while HISTOGRAM_CONTROL and ACTIVE_SETS read unchanged. After it 256 energy bins of block A must equal their values before it.
+   * - ``weight_switch``
+     - 720 us, seed 22, fine window 0 to 0xFFFFFF
+     - From 4 % of the stream the shadow set 0 of both blocks is loaded with a second weight set: every word that the array reads (3,376 weight words and 227 biases per block) and SHIFTS_SET0, in block writes of up to 370 words, with two requests sent ahead of their responses. The second set is a fixed perturbation of the first (``second_network`` in ``case_stimulus.py``), with the output layer at twice the weights and one more shift. The last request writes word 0 of memory 0 of block A and B, which layer 1 reads first, and commits set 0 for both blocks right behind them. It is sent before the response to the request ahead of it. Every write must get status 0 (``weight_load``), the commit status 0 with active sets 0 (``weight_commit``). Every record must equal, in all 24 bytes, the model's record of its event with the set that its flag names (``record_match``), so a record of a mixed set has no match. In each block the flag must change once, from set 1 to set 0, and each set must have the model's records of that block before and from the first record of set 0 (``weight_sets``). No record of set 0 may have left before the commit was sent, and every record born after the commit response must carry set 0 (``weight_switch_bounds``). The fine window is open so that both sets keep the same events.
+   * - ``request_errors``
+     - 150 us, seed 23
+     - At 30 % REQUESTS_RECEIVED and FRAMES_BAD are read. A request with operation code 0x07 and one with a block read of 371 words must each get request status 3, no results and the expected number unchanged (``malformed_request``). A repeat of the read must then be replayed with status 1 (``malformed_keeps_last``), and a request with the expected number holding a block write and a block read of count 0 must be executed (``sequence_after_malformed``), both with status 0 and count 0 (``zero_count``). A frame of 1,523 bytes (a block write of 372 words into the active set), a runt of 60 bytes with a good FCS and a read with a bad FCS must get no response within 20 us (``oversize_unanswered``, ``runt_unanswered``, ``error_fcs_unanswered``). A second read must show REQUESTS_RECEIVED grown by the five requests with a good FCS sent since the first read, itself included (``error_request_count``), and FRAMES_BAD by 3 (``error_frames_bad``). Every record must stay exact and the counters equal the model's.
+   * - ``receive_counts``
+     - 60 us, seed 24
+     - After the stream and the counters the global frame counters are read and the PHY clock stops. While RXC runs on, 256 frames with a bad FCS, 256 PAUSE frames of 0 quanta and 256 empty requests with another host tag are sent, interleaved. 2 us after the last the PHY clock restarts, and an empty request with number 0 goes out every 5 us until one is answered with status 0 and expected number 1 (``receive_link_back``). Responses with the other tag are dropped. FRAMES_BAD and PAUSES_RECEIVED must then have grown by exactly 256 (``receive_frames_bad``, ``receive_pauses``), and REQUESTS_RECEIVED by 256 plus every request that the bench sent after the first read, the second read included (``receive_requests``).
    * - ``replay_*``
      - 20 us flat stream, seed 20
      - one case per outbound case of "Protocol models", section "Directed cases", see below
@@ -198,7 +209,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 19 checks below fails.
+each of the 36 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +244,24 @@ each of the 19 checks below fails.
      - a read of VERSION one above its reset value
    * - ``register_refusals``, ``resync_order``
      - a refused access answered with status 0
+   * - ``weight_load``, ``weight_commit``
+     - a block write result with status 1, and a response without a commit result
+   * - ``weight_sets``
+     - a block whose flag changes twice, once back to set 1, and a block with one record fewer than the model
+   * - ``weight_switch_bounds``
+     - a record of set 0 sent before the commit, and one of set 1 born after its response
+   * - ``malformed_request``, ``sequence_after_malformed``, ``malformed_keeps_last``
+     - a response with status 0 where 3 is due, one whose expected number stayed put after an executed request, and a repeat answered with status 0
+   * - ``zero_count``
+     - a block write of count 0 that reports one word
+   * - ``oversize_unanswered``, ``runt_unanswered``, ``error_fcs_unanswered``
+     - a response to each of these frames
+   * - ``error_request_count``, ``error_frames_bad``
+     - REQUESTS_RECEIVED grown by 5 over 6 requests, FRAMES_BAD by 2 over 3 bad frames
+   * - ``receive_requests``, ``receive_frames_bad``, ``receive_pauses``
+     - counts grown by 2, 0 and 255 over 258, 256 and 256 frames, as 8-bit counts would show them
+   * - ``receive_link_back``
+     - a response with the wrong number and expected number
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
@@ -244,6 +273,154 @@ fail (see `Results`_).
 
 Results
 -------
+
+Weight switch, error requests and receive counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three cases ran on the short build of the bench of commit 73e83f4, with
+the weight switch stream of commit 88b2284, two at a time on a machine with
+a load average of about 3. Their RTL is that of commit 419d2b8::
+
+    python3 tb/top/run.py --cases weight_switch request_errors receive_counts --jobs 2
+
+They ran again with ``unit_checks`` on a fresh build of commit 816c610
+(build 282 s, load average 4 to 6) with the same outcomes and figures:
+``weight_switch`` passed in 152 s, ``request_errors`` in 111 s,
+``unit_checks`` in 1 s, and ``receive_counts`` failed on the same three
+checks in 149 s.
+
+.. list-table:: Short build, RTL of commit 419d2b8
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``weight_switch``
+     - pass, 31 checks
+     - 170 s
+     - The load of 7,208 words in 20 requests ran from 1,188.2 us to 1,715.5 us, about 73 ns a word, because the engine takes in each request byte by byte after the previous one is done. The commit was answered at 1,732.1 us. 283 + 278 records exact, the flag of each block changed once from set 1 to set 0, no fine drop with either set.
+   * - ``request_errors``
+     - pass, 37 checks
+     - 132 s
+     - Both malformed requests got status 3 with the expected number unchanged, the 1,523-byte frame, the runt and the bad FCS got no response. REQUESTS_RECEIVED went from 51 to 56 and FRAMES_BAD from 0 to 3. 58 + 48 records exact.
+   * - ``receive_counts``
+     - fail: ``receive_requests``, ``receive_frames_bad``, ``receive_pauses``
+     - 161 s
+     - See below.
+   * - ``unit_checks``
+     - pass, the 36 planted faults fail their checks
+     - 1 s
+     -
+
+Planted commit faults
+~~~~~~~~~~~~~~~~~~~~~
+
+``make weight-switch-planted`` builds the bench on copies of the RTL that
+``tb/top/plant_commit.py`` writes, one per fault of ``PLANTED_FAULTS``, and
+runs ``weight_switch`` there. A fault counts as caught when the case fails
+on ``record_match``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Copy
+     - Result
+   * - ``no_wait``
+     - ``register_file.sv`` starts a commit without waiting for ``write_settle``
+     - not caught: the case passed, 31 checks, 184 s (the same line
+       replaced by ``sed`` at commit 88b2284, RTL of 419d2b8), and again
+       with ``plant_commit.py`` on the sources of commit 816c610 in 158 s
+   * - ``late_write``
+     - ``nn_array.sv`` takes every weight and bias write 1,024 link_clk cycles late, so the commit waits for less than the write pipeline
+     - caught: ``record_match``, ``records_complete``, ``output_drops`` and ``weight_sets`` failed, 168 s (commit 6152ffb, RTL of 419d2b8)
+
+Without the wait, a commit can start in the cycle after the strobe of the
+last write, which lands in the array's memory 5 cycles after the strobe.
+The new set reaches the array only through the settings copy (a request
+register, two synchronizer stages in proc_clk, the update and the two
+``ACTIVE_STAGES``), and layer 1 then reads word 0 of memory 0 in the first
+cycle of the next frame. By that count of the RTL the word has landed a few
+cycles before the first event of the new set can read it, which the passing
+run agrees with. The wait in
+``register_file.sv`` is therefore not needed for the records as long as
+the settings copy is slower than the write path, and no top-level case can
+tell it from a design without it. The ``late_write`` copy stands for a
+write path longer than the wait. On it the first records of set 0 of both
+blocks had no match, and the array's own assertion stopped with an error
+as well:
+
+.. code-block:: text
+
+    %Error: nn_array.sv:614: Assertion failed in tb_top.dut.chain[1].network: nn_array: an event took set 0 while a write to it was on its way
+    tb: FAIL record_match at 1743.282 us: record 433 of block B has no match: 000000000389f81f01bd5b01fe20fe5301ad00000001a997 (next expected 000000000389f81f01d63e03fa79fabfff8e00000001a997)
+    tb: FAIL weight_sets at 1892.796 us: block A: 221 records of set 1 and 57 of set 0, 1 changes (0 back), model 283 records, 226 before the first of set 0
+
+The cases add an index to the record comparison of the frame checker.
+``normal`` and ``sync_lost``, whose records go through it with the
+unsynchronized flag rule, ran on the short build of commit 73e83f4 after
+the change and passed with 37 and 42 checks (133 s and 142 s).
+
+A first run of ``weight_switch`` with a stream of 420 us failed on
+``weight_sets``, because the load took 526 us and the commit came after the
+stream had ended. No record of set 0 was made, so each block showed no
+change of flag. The stream is now 720 us long.
+
+``receive_counts`` fails on this RTL, as it must. The PHY clock was stopped
+for 520 us while the frames arrived, and none of the 768 frames was counted:
+
+.. code-block:: text
+
+    tb: before the stop: FRAMES_SENT 10, REQUESTS_RECEIVED 52, FRAMES_BAD 0, PAUSES_RECEIVED 0
+    tb: PHY clock stopped for 520.0 us, restarted at 1753.949 us
+    tb: after the restart: FRAMES_SENT 10, REQUESTS_RECEIVED 54, FRAMES_BAD 0, PAUSES_RECEIVED 0
+    tb: FAIL receive_requests at 1826.808 us: REQUESTS_RECEIVED went from 52 to 54 over 270 frames
+    tb: FAIL receive_frames_bad at 1826.808 us: FRAMES_BAD went from 0 to 0 over 256 frames
+    tb: FAIL receive_pauses at 1826.808 us: PAUSES_RECEIVED went from 0 to 0 over 256 frames
+
+The receive counts cross from rx_clk through 8-bit gray counts ("Merge and
+Ethernet link", section "Counters"), so 256 frames of one kind leave the
+count where it was. REQUESTS_RECEIVED grew by 2, where an 8-bit count of
+the 270 requests would have shown 14, so 12 more were lost. That is the
+number of empty requests that went unanswered while link_clk was still
+held in reset after the restart. The
+interface document (section "Block registers", the paragraph after the
+trigger identity) counts every one of these frames.
+
+The two cases of the receive side also ran on the RTL of commit 9fc1bf4,
+which counts received frames through a link_clk reset with a backlog in
+rx_clk. Its ``rtl/`` and ``flow/rtl_files.f`` were taken out with ``git
+archive`` into ``build/rtl-fixes-9fc1bf4`` and built with ``--rtl-list``,
+the bench that of this branch::
+
+    python3 tb/top/run.py --build-dir build/rtl-fixes-9fc1bf4/tb_top \
+      --rtl-list build/rtl-fixes-9fc1bf4/flow/rtl_files.f \
+      --cases receive_counts request_errors --jobs 2
+
+.. list-table:: Short build, RTL of commit 9fc1bf4
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``receive_counts``
+     - pass, 32 checks
+     - 157 s
+     - REQUESTS_RECEIVED went from 52 to 322 (256 frames while stopped, 13 empty requests after the restart and the read), FRAMES_BAD from 0 to 256 and PAUSES_RECEIVED from 0 to 256
+   * - ``request_errors``
+     - pass, 37 checks
+     - 130 s
+     - the same counts as on 419d2b8
+   * - ``weight_switch``
+     - pass, 31 checks
+     - 169 s
+     - the same records and switch as on 419d2b8 (run with ``--no-build`` on the same build)
+   * - ``unit_checks``
+     - pass, the 36 planted faults fail their checks
+     - 1 s
+     -
 
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
@@ -575,3 +752,15 @@ What is not covered
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.
 * ``drain_time`` is measured by polling STATUS every 5 us.
+* ``weight_switch`` opens the fine window, so an event that one set keeps
+  and the other drops in the fine window is never reached. The load breaks
+  the host rule of the interface document on purpose: the commit follows
+  the last writes in the same request, before their status is known.
+* A commit that does not wait for the last weight write at all is not seen
+  by ``weight_switch`` (see `Planted commit faults`_), because the commit
+  reaches the array through the settings copy later than the write does.
+* ``request_errors`` sends no frame that ends inside its operation list
+  (padding turns the missing bytes into code 0x00, an unknown code), and no
+  frame with RX_ER or without an SFD.
+* ``receive_counts`` stops the PHY clock after the stream, so no record is
+  in flight, and never together with an rx_clk reset.
