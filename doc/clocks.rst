@@ -128,6 +128,20 @@ the reference, and ref_rst restarts local time and the toggle together, so
 the phase of the ADC clock against the reference and against local time is
 the same as before.
 
+The pin changes only on a rising edge of ref_clk, so every high and low time
+is a whole number of ticks. ref_rst clears the toggle asynchronously. When
+the reference is lost, ref_clk stops and the pin keeps its level, and ref_rst
+clears the toggle while the clock is stopped. The first edge after the
+reference returns therefore gives the ODDRX1F a 0, and both pins stay low
+until they rise at local time 2. With a synchronous clear, a toggle stopped
+at 1 reached the pin on that first edge, and the ADCs saw one pulse of one
+tick about 0.34 us after the reference returned and about 66 us before the
+clock started (rejoin case of the top-level testbench on commit 419d2b8,
+"single sample clock pulse" at 1,390.645 us). The RST input of the ODDRX1F
+is not used. It would drive the pin low at the moment ref_rst asserts, which
+during a running clock can cut a high time short, and would move a pin that
+a lost reference has stopped.
+
 
 Local time and sync
 -------------------
@@ -339,8 +353,9 @@ Reset of one domain alone
      - Effect on clocking, time base and I/O cells
    * - ref_clk
      - Local time, offset and the ADC clock toggle return to 0, and
-       ``unsynchronized`` is set. The ADC sample clocks stay low and restart
-       with the same phase. The time crossing to proc_clk closes, and the
+       ``unsynchronized`` is set. The toggle clears at once, also while
+       ref_clk is stopped, so the ADC sample clocks are low from the first
+       ref_clk edge in reset and restart at local time 2 with the same phase. The time crossing to proc_clk closes, and the
        proc_clk copies hold while their flag is set. The sync IDDRX1F keeps
        sampling.
    * - proc_clk
@@ -877,7 +892,7 @@ and every ref_rst release on a ref_clk edge. It fails when ``hold_ref`` is
 disconnected.
 
 The time base test (``tb/unit/timebase/run.sh``, Icarus) drives the time base
-and the marker check with the same I/O cells as the top level and checks 80
+and the marker check with the same I/O cells as the top level and checks 83
 conditions: every pulse width from 1 to 24 ticks, the offset and
 ``pulse_time`` against an independent tick count, a zeroing pulse 5,000
 ticks after reset, a marker off the period leaving the offset alone and
@@ -885,6 +900,16 @@ setting the flag, the flag after reset, a pulse already high at the end of
 reset, and sample clock edges on even ticks only. It failed when the latency
 compensation was removed (36 failures), a run made before the marker check
 existed.
+
+Two cases check the sample clock around a reset. One asserts ref_rst half a
+tick before an edge while the toggle is 1, and the other stops ref_clk with
+the toggle at 1, asserts ref_rst while it is stopped and starts the clock
+again 10 us later. In both, the pins must be low on every edge from the
+first one in reset until they rise at local time 2, and no high or low time
+may be shorter than 9 ns. With the synchronous clear of the toggle (commit
+419d2b8) both quiet checks failed, the second with the pins high on the
+first edge after the clock returned. The 9 ns check failed when the falling
+half of one ODDRX1F was tied to 0 in a copy of the bench.
 
 The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
 

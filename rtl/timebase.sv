@@ -42,9 +42,12 @@ module timebase #(
   // Toggle one copy of the ADC clock for each ADC, so that each copy can sit
   // beside its own output cell at its edge of the die. Both copies leave
   // reset together, so they are equal on every tick.
+  // The reset is asynchronous because ref_clk stops with the reference. A
+  // toggle left at 1 would otherwise reach the output cell on the first edge
+  // after the reference returns and send the ADC a lone pulse.
   (* keep *) logic [1:0] adc_toggle;
 
-  always_ff @(posedge ref_clk)
+  always_ff @(posedge ref_clk or posedge ref_rst)
     if (ref_rst)
       adc_toggle <= '0;
     else

@@ -70,7 +70,10 @@ module timebase_tb;
     .resync_toggle       ()
   );
 
-  always #(PERIOD / 2) ref_clk = ~ref_clk;
+  // The reference can be stopped, as on a loss of the backplane clock
+  bit ref_running = 1'b1;
+
+  always #(PERIOD / 2) if (ref_running) ref_clk = ~ref_clk;
 
   task automatic check(input bit condition, input string what);
     if (condition)
@@ -127,6 +130,39 @@ module timebase_tb;
 
   always @(sample_clock_a or sample_clock_b)
     #1 if (sample_clock_a !== sample_clock_b) clock_mismatch++;
+
+  // Count high or low times under 9 ns on the pin. An unknown level before
+  // the first reset starts the count again.
+  realtime last_change  = -1.0;
+  int      short_phases = 0;
+
+  always @(sample_clock_a)
+    if ($isunknown(sample_clock_a)) begin
+      last_change = -1.0;
+    end else begin
+      if (last_change >= 0.0 && $realtime - last_change < 9000.0)
+        short_phases++;
+      last_change = $realtime;
+    end
+
+  // Watch both pins from the next ref_clk edge on. They must stay low until
+  // they rise on the edge that makes local time 2.
+  task automatic expect_quiet_start(input string what);
+    bit early = 1'b0;
+    bit started = 1'b0;
+    int edges = 0;
+    while (!started && edges < 40) begin
+      @(posedge ref_clk);
+      #1 edges++;
+      if (sample_clock_a !== 1'b0 || sample_clock_b !== 1'b0) begin
+        if (!ref_rst && local_time == 48'd2)
+          started = 1'b1;
+        else
+          early = 1'b1;
+      end
+    end
+    check(started && !early, what);
+  endtask
 
   logic [47:0] capture_time;
   logic [47:0] late_capture_time;
@@ -198,6 +234,37 @@ module timebase_tb;
     check(zero_count == 0 && marker_count == 0 && invalid_count == 0, "partial pulse ignored");
     check(unsynchronized === 1'b1, "partial pulse leaves unsynchronized");
 
+    $display("timebase: reset while the sample clock toggle is 1");
+    @(negedge ref_clk);
+    if (adc_clock != 2'b11)
+      @(negedge ref_clk);
+    ref_rst = 1'b1;
+    fork
+      expect_quiet_start("sample clocks low from the first edge in reset until local time 2");
+      begin
+        repeat (3) @(posedge ref_clk);
+        #3000 ref_rst = 1'b0;
+      end
+    join
+
+    $display("timebase: reference stopped with the toggle at 1, reset while stopped");
+    repeat (20) @(posedge ref_clk);
+    @(negedge ref_clk);
+    if (adc_clock != 2'b11)
+      @(negedge ref_clk);
+    ref_running = 1'b0;
+    #(1000.0 * PERIOD) ref_rst = 1'b1;
+    #(1000.0 * PERIOD) ref_running = 1'b1;
+    fork
+      expect_quiet_start("sample clocks low from the first edge after the reference returns");
+      begin
+        repeat (3) @(posedge ref_clk);
+        #3000 ref_rst = 1'b0;
+      end
+    join
+    repeat (40) @(posedge ref_clk);
+
+    check(short_phases == 0, "no sample clock high or low time under 9 ns");
     check(clock_edges > 1000, "sample clock runs");
     check(odd_clock_edges == 0, "sample clock rises on even ticks only");
     check(clock_mismatch == 0, "both sample clocks equal");
