@@ -83,7 +83,7 @@ Ports
    * - latency_ticks
      - in
      - 16
-     - quasi-static
+     - proc_clk
      - K of the tag measurement, register CAPTURE_LATENCY
    * - train_request
      - in
@@ -231,6 +231,21 @@ where ``K`` is latency_ticks and ``n`` counts vectors from 0 at the marked
 one. The base crosses to proc_clk as a level with a valid bit, and the
 output does not read the FIFO until it has arrived. The FIFO holds the
 vectors written in the meantime, about 100 ns worth.
+
+``K`` reaches ref_clk through a handover of its own. When latency_ticks
+differs from the value held in proc_clk and no handover is in flight, the
+proc_clk side takes the new value into a holding register and flips a
+request toggle. ref_clk takes the held value into its own register once the
+toggle has passed a two-stage ``sync_bit``, and returns the toggle as the
+acknowledge through another ``sync_bit``. The held value changes only after
+the acknowledge, so ref_clk never reads it while it moves. A new value
+reaches ref_clk about five ref_clk cycles after it reaches proc_clk. The
+base is formed in one cycle from the ref_clk register, so every tag of one
+alignment comes from one value of CAPTURE_LATENCY, the old or the new. A
+write during an alignment is used by that alignment or by the next one, as
+the interface document states ("Interface of the event-processing image",
+section "Block registers"). Neither side of the handover is reset, so a
+reset of ref_clk or proc_clk alone cannot leave the two sides out of step.
 
 Arrival window
 ~~~~~~~~~~~~~~
@@ -427,6 +442,12 @@ Clock crossings
    * - ref_clk to proc_clk
      - tag valid, tag base (48 bits)
      - valid through two flip-flops, base held from one ref_clk cycle before valid until the next capture reset
+   * - proc_clk to ref_clk
+     - latency_ticks (16 bits)
+     - request toggle through two flip-flops, value held from before the request until the acknowledge
+   * - ref_clk to proc_clk
+     - latency acknowledge toggle
+     - two flip-flops
    * - sclk to proc_clk
      - vectors
      - cdc_fifo with its write register
@@ -438,7 +459,10 @@ Clock crossings
      - asynchronous controls, pulses of two sclk cycles
 
 The tag base must reach proc_clk within one proc_clk cycle (8 ns) of the
-valid bit's first flip-flop, so its routed delay needs a bound. The route of
+valid bit's first flip-flop, so its routed delay needs a bound. The held
+latency value must reach ref_clk within one ref_clk cycle (10 ns) of the
+request's first flip-flop, and ``scripts/clock_report.py`` bounds the
+proc_clk to ref_clk paths by 8 ns. The route of
 the marker to its first ref_clk flip-flop is part of the arrival window and
 is assumed below 2 ns. The DELAYF controls change only during training.
 

@@ -595,15 +595,12 @@ The kinds are:
 * gray: other gray-coded pointers and counters.
 * handshake: a data word held stable from before its synchronized request
   until the acknowledge (``link_config_copy``, ``link_status_fetch``, the
-  capture tag, the histogram requests and values, the held snapshot).
+  capture tag, the capture latency setting, the histogram requests and
+  values, the held snapshot).
 * memory: EBR or LUT RAM contents written in one clock and read in the other
   only where the protocol keeps the two apart (the shadow weight set, the
   receive ring behind its descriptors, the SDRAM read slots behind the
   completion FIFO).
-* static: a setting that is not synchronized. The ADC latency reaches
-  ref_clk from the proc_clk copy of the settings and is taken when the first
-  frame mark arrives after alignment. A write to that register during an
-  alignment can give a torn tag base. This is listed as a weakness.
 * pin: an output pin driven by a flip-flop.
 
 The histogram handshake also depends on the length of a proc_clk reset. The

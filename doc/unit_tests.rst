@@ -95,6 +95,8 @@ benches.
      - its ``run.sh``, from the target
    * - ``tb/unit/sdram``
      - its ``run.sh``, from the target: the SDRAM controller with nine planted faults and the rings (SDRAM document, section "Verification")
+   * - ``tb/unit/tag``
+     - its ``run.sh``, from the target: the capture's tag base and latency handover, then the same with a planted fault
 
 The weight-set bench joins ``register_file`` to one ``nn_array`` and drives
 the register operations as the register engine issues them. It loads two
@@ -114,7 +116,22 @@ array's assertion reports it. The hold of a commit after weight writes is not se
 to fail here, because the settings copy alone delays the switch beyond the
 last write.
 
-``tb/unit/capture`` has no run script and is not included.
+The tag bench (Icarus) drives ``adc_tag`` with proc_clk at 8 ns and ref_clk
+at 10.014 ns and runs 400 alignments. In every other alignment it rewrites
+CAPTURE_LATENCY at random proc_clk edges, on every edge in places, from
+before the alignment starts until after the base is known, and the base must
+equal the arrival less a value that the setting held meanwhile. In the other
+alignments the setting is held and the base must be exactly the arrival less
+it, rounded down to an even tick. The handover assertion in ``adc_tag`` must
+not fire. The script then builds a copy in which proc_clk changes the held
+value without waiting for the acknowledge, and passes only if the assertion
+fires there. The exact-base check failed 266 times in a copy that subtracted
+two ticks more. The bench cannot show a torn base of the unsynchronized path
+of commit 419d2b8, because the simulation has no routing delay, so that copy
+passed it.
+
+``tb/unit/capture`` is run by its own script (ADC lane capture, section
+"Verification") and is not included.
 
 
 Rules common to every bench

@@ -252,10 +252,11 @@ module adc_capture
   logic                tag_valid;
 
   adc_tag tag (
+    .proc_clk      (proc_clk),
+    .latency_ticks (latency_ticks),
     .ref_clk       (ref_clk),
     .rst           (ref_side_rst),
     .local_time    (local_time),
-    .latency_ticks (latency_ticks),
     .mark_toggle   (mark_toggle),
     .tag_base      (tag_base),
     .tag_valid     (tag_valid)
