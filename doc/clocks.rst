@@ -355,9 +355,9 @@ Reset of one domain alone
      - Local time, offset and the ADC clock toggle return to 0, and
        ``unsynchronized`` is set. The toggle clears at once, also while
        ref_clk is stopped, so the ADC sample clocks are low from the first
-       ref_clk edge in reset and restart at local time 2 with the same phase. The time crossing to proc_clk closes, and the
-       proc_clk copies hold while their flag is set. The sync IDDRX1F keeps
-       sampling.
+       ref_clk edge in reset and restart at local time 2 with the same
+       phase. The time crossing to proc_clk closes, and the proc_clk copies
+       hold while their flag is set. The sync IDDRX1F keeps sampling.
    * - proc_clk
      - The proc_clk copies of local time and offset return to 0 with the flag
        set, until the time crossing reopens a few cycles after the reset ends.
@@ -367,8 +367,9 @@ Reset of one domain alone
    * - link_clk
      - The RGMII transmit cells keep running from the link PLL and send what
        the link side drives during its reset. The PLLs are not affected.
-       Registers and counters are kept, and proc_clk holds its counts until
-       the reset ends.
+       Registers and counters are kept, and proc_clk and rx_clk hold their
+       counts until the reset ends. Received frames are still judged and
+       counted.
    * - rx_clk
      - The RGMII receive cells keep sampling. Only the receive logic behind
        them is reset.

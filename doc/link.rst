@@ -27,7 +27,7 @@ Records flow through these units:
 
 Requests flow through ``mac_rx``, which checks every frame in rx_clk and
 hands good requests to the register engine in link_clk, and the engine works
-on ``register_file``. The other files are ``crc32.sv``, ``link_count_cross.sv``, ``link_count_source.sv``
+on ``register_file``. The other files are ``crc32.sv``, ``link_count_source.sv``
 and ``link_counters.sv`` (counters), ``link_accounting.sv`` (accounting),
 ``ring_registers.sv`` (RING_FRAMES, RING_PEAK and SNAPSHOT_FRAMES),
 ``link_config_copy.sv`` (settings copy)
@@ -291,7 +291,11 @@ PAUSE
 ``mac_rx`` accepts a PAUSE frame with destination 01-80-C2-00-00-01, EtherType
 0x8808, opcode 0x0001, a good FCS and a legal length. About 10 link_clk cycles
 after its last byte has been received, the quanta ``q`` load the pause
-counter with ``q * 64``. The counter counts down only while no frame is in
+counter with ``q * 64``. The load follows a toggle that ``mac_rx`` flips
+with its quanta register at every good PAUSE frame, through three link_clk
+stages. A PAUSE frame that ends while link_clk is in reset loads nothing,
+because the transmitter's pause counter is held in reset then. The counter
+counts down only while no frame is in
 progress, so a frame that has started is finished and the next one starts
 ``q * 64 + 1`` cycles after it ends (``tx_en`` is low for ``q * 64 + 2``
 cycles), or ``q * 64 + 1`` cycles after the load when the link was idle.
@@ -347,6 +351,12 @@ for the whole frame. The module takes requests for any destination address.
 Requests wait in a ring of 4,096 bytes (two block RAMs) with a descriptor
 FIFO of 4 frames. One request is handed over at a time, and the next only
 after the engine has taken the last byte of the previous one.
+
+Frames are judged and counted in rx_clk whether link_clk runs or not. Only
+rx_rst resets the frame logic, while the request store (the ring's write
+side and the descriptor FIFO) is held by rx_rst, link_rst and the restart
+after an rx_clk reset. A good request that ends while the store is held
+finds no room, so it is discarded and counted as in the table above.
 
 
 Register bus
@@ -531,11 +541,16 @@ then takes one of the two sums, and a flag registered beside it says whether
 the backlog holds a count, so the step that drives the gray count comes from
 registers alone. The flag compares the backlog with the two values at which
 the sums would be zero, which are registered with the amount, so it needs
-no adder. The three receive counts cross the same way from
-rx_clk, without a backlog and without a reset, so an rx_clk reset loses none
-of them. While link_clk is stopped they may move by at most 255 before it
-returns, which a host that keeps sending to a module without a PHY clock can
-exceed. RECORDS and the link_clk share of DROPS_OUTPUT
+no adder. The three receive counts (REQUESTS_RECEIVED, FRAMES_BAD and
+PAUSES_RECEIVED) cross from rx_clk through the same sources, with link_rst
+seen in rx_clk through two stages. They have no reset, so an rx_clk reset
+loses none of them, and every frame that arrives while link_clk is stopped
+waits in the backlog and is counted when link_clk returns, modulo 2**32.
+Stepping stops once link_rst is seen, which the clock monitor asserts 64
+oscillator cycles (about 1 us) after link_clk stops. A gray count can
+therefore move by at most about 150 steps past the last visit of its slot,
+below its range of 256, even when link_clk stops while a backlog drains.
+RECORDS and the link_clk share of DROPS_OUTPUT
 are amounts in link_clk, which enter through a register and wait in a
 32-bit register per counter until their slot is visited. Whether a visit
 takes the waiting amount is decided a cycle ahead, from the next slot. Each
@@ -663,7 +678,7 @@ Resets
    * - proc_rst
      - Merge heads, output stages and outbound FIFOs are cleared. Their records are counted in DROPS_OUTPUT and the events inside the chains in DROPS_RESET. Records released while the FIFO is closed after the reset are counted as output drops. The proc_clk settings return to their reset values until the copy arrives. Counters, registers and frames in link_clk are kept. Weight, map and commit operations report status 3.
    * - link_rst
-     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends a cycle later. The other link_clk units act on their own copies of link_rst, from the second reset edge until the edge after link_rst falls (clocks document, section "Reset copies"). The request ring is emptied and the register engine expects sequence number 0. The outbound FIFO closes, so the merge drops records until it reopens.
+     - Registers, the active sets and the counters are kept. The outbound buffer and the rings are emptied, their records and those of the outbound FIFO are counted in DROPS_OUTPUT, and the running count restarts at 0. ``tx_en`` is low from the first reset edge and the pause ends a cycle later. The other link_clk units act on their own copies of link_rst, from the second reset edge until the edge after link_rst falls (clocks document, section "Reset copies"). The request ring is emptied and the register engine expects sequence number 0. Received frames are still judged and counted, and requests among them are discarded. The outbound FIFO closes, so the merge drops records until it reopens.
    * - rx_rst
      - The frame being received is lost and so are the requests waiting in the ring. A request that is being handed to the engine is finished first, and the receive side restarts behind it.
 
@@ -694,17 +709,25 @@ Clock crossings
      - proc_clk, link_clk
      - request and acknowledge, data held stable
      - data must arrive within two link_clk cycles
-   * - block counts, 18 x 8 bits
+   * - block counts, 14 x 8 bits
      - proc_clk, link_clk
-     - gray count, three stages, reset flag in two
+     - gray count stepped from a 32-bit backlog, three stages
      - one count step per source cycle
    * - receive counts, 3 x 8 bits
      - rx_clk, link_clk
-     - gray count, three stages, reset flag in two
+     - gray count stepped from a 32-bit backlog, three stages
      - one count step per source cycle
+   * - ``link_rst``
+     - link_clk, rx_clk
+     - two-stage synchronizer, then a register in each count source
+     - level, holds the receive counts in their backlogs
+   * - PAUSE toggle
+     - rx_clk, link_clk
+     - three-stage synchronizer
+     - one change per PAUSE frame
    * - PAUSE quanta, 16 bits
      - rx_clk, link_clk
-     - held register, taken when the PAUSE count changes
+     - held register, taken when the PAUSE toggle changes
      - stable for a whole frame before and after
    * - request descriptors
      - rx_clk, link_clk
@@ -997,12 +1020,21 @@ link_clk and rx_clk at slightly different periods, and ends with the line
      - TRIGGERS, RECORDS, FRAMES_SENT, PAUSES_RECEIVED and REQUESTS_RECEIVED
    * - 500 more records per block during a pause of 65,535 quanta, then 0
      - some output drops, records sent plus DROPS_OUTPUT equal to the records offered, time order of the records sent
+   * - link_clk stopped and link_rst asserted 1 us later, then 300 requests, 300 PAUSE frames and 300 frames with a bad FCS, link_clk back after 1 us and link_rst released 10 us later, then a PAUSE of 0x0123 quanta
+     - REQUESTS_RECEIVED, FRAMES_BAD and PAUSES_RECEIVED each grown by every frame sent, one quanta load of 0x0123
 
 ``run.sh faults`` runs the bench six times, each with one planted fault
 (``+fault=1`` to ``6``: a flipped frame byte, a swapped expected record, a
 wrong expected read value, a longer expected pause, a later expected close
 and one more expected record), and fails unless every run reports its check.
 
+On the RTL of commit 9135798, where link_rst also held the frame logic, the
+three counts of the stopped-clock step grew by 1, 0 and 2 (the requests and
+PAUSE frames sent after the return), and with the backlog kept from holding
+(``dest_absent`` tied low in a copy) they grew by 45, 44 and 46, because each
+8-bit gray count wrapped once. A copy that loaded the quanta with bit 0
+inverted failed the quanta check and two of the pause checks.
+
 The bench does not check resets of proc_clk or link_clk in mid-traffic,
-underrun, bad frames, the settings copy after a reset, the weight-set status
-after a link_clk reset, or the counters at the full increment rate.
+underrun, the settings copy after a reset, the weight-set status after a
+link_clk reset, or the counters at the full increment rate.

@@ -20,7 +20,6 @@
 ../rtl/histogram.sv
 ../rtl/link_arbiter.sv
 ../rtl/link_config_copy.sv
-../rtl/link_count_cross.sv
 ../rtl/link_count_source.sv
 ../rtl/link_counters.sv
 ../rtl/link_engine.sv

@@ -8,7 +8,6 @@ module link_counters #(
 
   input  logic [1:0][6:0][9:0] proc_amount,
   input  logic [2:0][BITS-1:0] link_counts_gray,
-  input  logic [2:0]           link_counts_valid,
   input  logic                 record_frame_sent,
   input  logic [1:0][7:0]      records_add,
   input  logic [1:0][31:0]     output_add,
@@ -57,8 +56,6 @@ module link_counters #(
 
   // Gray counts of the gray slots in link_clk
   logic [SLOTS-1:0][BITS-1:0] slot_gray;
-  logic [SLOTS-1:0]           slot_valid;
-  logic [SLOTS-1:0]           slot_restarted = '0;
 
   for (genvar b = 0; b < 2; b++) begin : block_events
     for (genvar e = 0; e < KINDS; e++) begin : event_count
@@ -71,8 +68,6 @@ module link_counters #(
         .dest_clk    (link_clk),
         .count_gray  (slot_gray[KINDS*b + e])
       );
-
-      assign slot_valid[KINDS*b + e] = 1'b1;
     end
   end
 
@@ -88,14 +83,10 @@ module link_counters #(
       frames_sent_gray <= frames_sent_next ^ (frames_sent_next >> 1);
     end
 
-  assign slot_gray[14]     = frames_sent_gray;
-  assign slot_valid[14]    = 1'b1;
-  assign slot_gray[15]     = link_counts_gray[0];
-  assign slot_valid[15]    = link_counts_valid[0];
-  assign slot_gray[19:16]  = '0;
-  assign slot_valid[19:16] = '1;
-  assign slot_gray[21:20]  = link_counts_gray[2:1];
-  assign slot_valid[21:20] = link_counts_valid[2:1];
+  assign slot_gray[14]    = frames_sent_gray;
+  assign slot_gray[15]    = link_counts_gray[0];
+  assign slot_gray[19:16] = '0;
+  assign slot_gray[21:20] = link_counts_gray[2:1];
 
   logic [31:0][4:0] word_table;
   logic [31:0]      pending_table;
@@ -151,14 +142,10 @@ module link_counters #(
   localparam int GROUPS = (SLOTS + 3) / 4;
 
   logic [GROUPS-1:0][3:0][BITS-1:0] group_gray;
-  logic [GROUPS-1:0][3:0]           group_valid;
-  logic [GROUPS-1:0][3:0]           group_restarted;
   logic                  pick_valid = 1'b0;
   logic                  pick_clearing;
   logic [4:0]            pick_slot;
   logic [3:0][BITS-1:0]  pick_gray;
-  logic [3:0]            pick_source_valid;
-  logic [3:0]            pick_restarted;
   logic [31:0]           pick_pending;
 
   logic            step_valid  = 1'b0;
@@ -166,7 +153,6 @@ module link_counters #(
   logic [4:0]      step_slot;
   logic [4:0]      step_word;
   logic            step_is_pending;
-  logic            step_restarted;
   logic [31:0]     step_pending;
   logic [BITS-1:0] pick_gray_one;
   logic [BITS-1:0] pick_count;
@@ -194,35 +180,28 @@ module link_counters #(
 
   always_comb
     for (int g = 0; g < GROUPS; g++)
-      for (int i = 0; i < 4; i++) begin
-        group_gray[g][i]      = 4*g + i < SLOTS ? slot_gray[4*g + i] : '0;
-        group_valid[g][i]     = 4*g + i < SLOTS ? slot_valid[4*g + i] : 1'b0;
-        group_restarted[g][i] = 4*g + i < SLOTS ? slot_restarted[4*g + i] : 1'b0;
-      end
+      for (int i = 0; i < 4; i++)
+        group_gray[g][i] = 4*g + i < SLOTS ? slot_gray[4*g + i] : '0;
 
   always_ff @(posedge link_clk) begin
     pick_valid        <= 1'b1;
     pick_clearing     <= clearing;
     pick_slot         <= visit;
     pick_gray         <= group_gray[visit[4:2]];
-    pick_source_valid <= group_valid[visit[4:2]];
-    pick_restarted    <= group_restarted[visit[4:2]];
     pick_pending      <= pending[visit[1:0]];
   end
 
   always_ff @(posedge link_clk) begin
     step_valid      <= pick_valid;
-    step_update     <= pick_valid && !pick_clearing && pick_source_valid[pick_slot[1:0]];
+    step_update     <= pick_valid && !pick_clearing;
     step_slot       <= pick_slot;
     step_word       <= word_table[pick_slot];
     step_is_pending <= pending_table[pick_slot];
-    step_restarted  <= pick_restarted[pick_slot[1:0]];
     step_count      <= pick_count;
     step_pending    <= pick_pending;
   end
 
-  // A receive count that restarted counts again from zero
-  assign step_delta = step_count - (step_restarted ? '0 : taken_ram[step_slot]);
+  assign step_delta = step_count - taken_ram[step_slot];
 
   always_ff @(posedge link_clk)
     if (clearing)
@@ -268,13 +247,5 @@ module link_counters #(
     end else begin
       service <= service_next;
     end
-
-  // Remember a receive-side reset until its slot is next visited
-  always_ff @(posedge link_clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (!slot_valid[s])
-        slot_restarted[s] <= 1'b1;
-      else if (!clearing && service == 5'(s))
-        slot_restarted[s] <= 1'b0;
 
 endmodule

@@ -296,7 +296,6 @@ module link_engine
   logic        pause_load;
   logic [15:0] pause_quanta;
   logic [2:0][7:0] rx_counts;
-  logic [2:0]      rx_counts_valid;
 
   mac_rx receiver (
     .rx_clk         (rx_clk),
@@ -313,8 +312,7 @@ module link_engine
     .request_source (request_source),
     .pause_load     (pause_load),
     .pause_quanta   (pause_quanta),
-    .rx_counts       (rx_counts),
-    .rx_counts_valid (rx_counts_valid)
+    .rx_counts      (rx_counts)
   );
 
   logic        bus_request;
@@ -533,7 +531,6 @@ module link_engine
     .module_id         (module_id),
     .record_frame_sent (record_frame_sent),
     .rx_counts         (rx_counts),
-    .rx_counts_valid   (rx_counts_valid),
     .link_paused       (link_paused),
     .main_locked       (main_locked),
     .link_locked       (link_locked),

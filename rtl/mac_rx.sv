@@ -22,8 +22,7 @@ module mac_rx
   output logic        pause_load,
   output logic [15:0] pause_quanta,
 
-  output logic [2:0][7:0] rx_counts,
-  output logic [2:0]      rx_counts_valid
+  output logic [2:0][7:0] rx_counts
 );
 
   // Local copy of link_rst, so that no logic here waits on the reset net
@@ -48,9 +47,12 @@ module mac_rx
 
   typedef logic [RING_LOG2:0] pointer_t;
 
-  // The receive side restarts after either reset. After an rx_clk reset it
-  // also waits until the request being delivered is complete, then starts
-  // writing where the reader stopped, so that request is never cut short.
+  // Frames are judged and counted through a link_clk reset, so that none
+  // is lost while link_clk is stopped, and only an rx_clk reset restarts
+  // that logic. The request store restarts after either reset. After an
+  // rx_clk reset it also waits until the request being delivered is
+  // complete, then starts writing where the reader stopped, so that request
+  // is never cut short.
   logic rx_hold;
   logic rx_rst_seen;
   logic rx_restarting;
@@ -81,8 +83,8 @@ module mac_rx
   logic       rx_valid;
   logic       rx_error;
 
-  always_ff @(posedge rx_clk or posedge rx_hold)
-    if (rx_hold) begin
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
       rx_byte  <= '0;
       rx_valid <= 1'b0;
       rx_error <= 1'b0;
@@ -188,8 +190,8 @@ module mac_rx
   logic        kept;
   logic        settling;
 
-  always_ff @(posedge rx_clk or posedge rx_hold)
-    if (rx_hold) begin
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
       finish     <= 1'b0;
       finish_bad <= 1'b0;
     end else begin
@@ -216,8 +218,8 @@ module mac_rx
   assign pause_event   = finish && finish_good && finish_pause;
   assign bad_event     = finish_bad;
 
-  always_ff @(posedge rx_clk or posedge rx_hold)
-    if (rx_hold) begin
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) begin
       rx_state      <= RX_IDLE;
       byte_count    <= '0;
       crc           <= '1;
@@ -324,29 +326,52 @@ module mac_rx
   );
 
   // Counts of good requests, bad frames and PAUSE frames into link_clk, gray
-  // coded. The counts are cleared at power-up only, so an rx_clk reset loses
-  // no increment that the link side has not yet taken.
+  // coded, each through a backlog that holds the frames while link_rst is
+  // seen here. A stopped link_clk therefore loses none of them. The counts
+  // are cleared at power-up only, so an rx_clk reset loses none either.
   logic [2:0] rx_events;
-  logic [7:0] pause_taken = '0;
+  logic       link_absent;
 
   assign rx_events = {pause_event, bad_event, request_event};
 
+  sync_bit #(.INIT(1'b1)) link_absent_sync (
+    .clk (rx_clk),
+    .in  (link_rst),
+    .out (link_absent)
+  );
+
   for (genvar i = 0; i < 3; i++) begin : event_count
-    link_count_cross #(.BITS(8)) crossing (
+    link_count_source #(.BITS(8)) crossing (
       .source_clk  (rx_clk),
-      .source_rst  (1'b0),
-      .increment   (rx_events[i]),
+      .dest_absent (link_absent),
+      .amount      (rx_events[i]),
       .dest_clk    (link_clk),
-      .count_gray  (rx_counts[i]),
-      .count_valid (rx_counts_valid[i])
+      .count_gray  (rx_counts[i])
     );
   end
 
-  // The quanta register changes with the PAUSE count and then rests for a
-  // whole frame, so it is stable when the new count arrives.
+  // Load the quanta on a toggle of their own, which changes with the quanta
+  // register and passes three stages like a count. The PAUSE count can step
+  // from its backlog long after the frame, when the quanta have moved on.
+  logic pause_toggle = 1'b0;
+  logic pause_seen;
+  logic pause_last   = 1'b0;
+
+  always_ff @(posedge rx_clk)
+    if (pause_event)
+      pause_toggle <= ~pause_toggle;
+
+  sync_bit #(.STAGES(3)) pause_sync (
+    .clk (link_clk),
+    .in  (pause_toggle),
+    .out (pause_seen)
+  );
+
+  // The quanta register rests for a whole frame after the toggle, so it is
+  // stable when the toggle arrives
   always_ff @(posedge link_clk) begin
-    pause_taken  <= rx_counts[2];
-    pause_load   <= rx_counts_valid[2] && rx_counts[2] != pause_taken;
+    pause_last   <= pause_seen;
+    pause_load   <= pause_seen != pause_last;
     pause_quanta <= quanta_held;
   end
 

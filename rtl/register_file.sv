@@ -29,7 +29,6 @@ module register_file
 
   input  logic                     record_frame_sent,
   input  logic [2:0][7:0]          rx_counts,
-  input  logic [2:0]               rx_counts_valid,
   input  logic                     link_paused,
 
   input  logic                     main_locked,
@@ -346,7 +345,6 @@ module register_file
     .proc_clk          (proc_clk),
     .proc_amount       (count_amount),
     .link_counts_gray  (rx_counts),
-    .link_counts_valid (rx_counts_valid),
     .record_frame_sent (record_frame_sent),
     .records_add       (records_add),
     .output_add        (output_add),

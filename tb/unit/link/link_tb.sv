@@ -18,9 +18,12 @@ module link_tb;
   logic rx_clk   = 1'b0;
 
   always #4000 proc_clk = ~proc_clk;
+  // link_clk can be stopped, as when the PHY clock is missing
+  bit link_running = 1'b1;
+
   initial begin
     #1300;
-    forever #4000 link_clk = ~link_clk;
+    forever #4000 if (link_running) link_clk = ~link_clk;
   end
   always #3997 rx_clk = ~rx_clk;
 
@@ -390,6 +393,33 @@ module link_tb;
     send_frame(frame);
   endtask
 
+  // A frame of minimum length with a wrong FCS
+  task automatic send_bad_frame();
+    for (int i = 0; i < 8; i++) begin
+      @(posedge rx_clk);
+      rx_dv <= 1'b1;
+      rxd   <= i == 7 ? 8'hD5 : 8'h55;
+    end
+    repeat (64) begin
+      @(posedge rx_clk);
+      rxd <= 8'hA5;
+    end
+    @(posedge rx_clk);
+    rx_dv <= 1'b0;
+    rxd   <= '0;
+    repeat (12) @(posedge rx_clk);
+  endtask
+
+  // Quanta loads into the transmitter
+  int          pause_loads = 0;
+  logic [15:0] last_quanta;
+
+  always @(posedge link_clk)
+    if (dut.pause_load) begin
+      pause_loads++;
+      last_quanta = dut.pause_quanta;
+    end
+
   task automatic wait_response(input int count_before);
     int waited;
     waited = 0;
@@ -413,9 +443,13 @@ module link_tb;
       weight_seen = weight_address[0];
     end
 
+  localparam int STOPPED_FRAMES = 300;
+
   // Scenario
   initial begin
     logic [7:0] operations [$];
+    logic [31:0] counts_before [3];
+    int loads_before;
     int mark;
     int expected_value;
     longint pause_seen;
@@ -574,6 +608,61 @@ module link_tb;
           $sformatf("records sent plus drops equal records offered (%0d sent, %0d and %0d dropped)",
                     records_seen - 2 * RECORDS_PER_BLOCK, response_word(15), response_word(21)));
 
+    // Receive counts while link_clk is stopped, more than one gray range
+    // of each kind
+    $display("link_tb: %0d frames of each kind while link_clk is stopped", STOPPED_FRAMES);
+    operations = {};
+    push_bytes(operations, 40'h01_00000021, 5);
+    push_bytes(operations, 40'h01_00000022, 5);
+    push_bytes(operations, 40'h01_00000023, 5);
+    mark = responses_seen;
+    send_request(16'd6, operations, 3);
+    wait_response(mark);
+    counts_before[0] = response_word(15);
+    counts_before[1] = response_word(21);
+    counts_before[2] = response_word(27);
+    repeat (100) @(posedge link_clk);
+    @(negedge link_clk);
+    link_running = 1'b0;
+    #1us link_rst = 1'b1;
+    for (int n = 0; n < STOPPED_FRAMES; n++) begin
+      operations = {};
+      send_request(16'd0, operations, 0);
+      send_pause(16'h0000);
+      send_bad_frame();
+    end
+    #1us link_running = 1'b1;
+    #10us;
+    @(posedge link_clk) link_rst <= 1'b0;
+    repeat (2000) @(posedge link_clk);
+
+    // A PAUSE after the return loads its own quanta once
+    loads_before = pause_loads;
+    send_pause(16'h0123);
+    repeat (40) @(posedge link_clk);
+    check(pause_loads == loads_before + 1 && last_quanta == 16'h0123,
+          $sformatf("PAUSE after the return loads 0x0123 once (%0d loads, 0x%h)",
+                    pause_loads - loads_before, last_quanta));
+    send_pause(16'h0000);
+    repeat (40) @(posedge link_clk);
+
+    operations = {};
+    push_bytes(operations, 40'h01_00000021, 5);
+    push_bytes(operations, 40'h01_00000022, 5);
+    push_bytes(operations, 40'h01_00000023, 5);
+    mark = responses_seen;
+    send_request(16'd0, operations, 3);
+    wait_response(mark);
+    check(response_word(15) - counts_before[0] == STOPPED_FRAMES + 1,
+          $sformatf("requests counted while link_clk was stopped (%0d more)",
+                    response_word(15) - counts_before[0]));
+    check(response_word(21) - counts_before[1] == STOPPED_FRAMES,
+          $sformatf("bad frames counted while link_clk was stopped (%0d more)",
+                    response_word(21) - counts_before[1]));
+    check(response_word(27) - counts_before[2] == STOPPED_FRAMES + 2,
+          $sformatf("PAUSE frames counted while link_clk was stopped (%0d more)",
+                    response_word(27) - counts_before[2]));
+
     check(flush_checks > 0, "flush timer seen");
     $display("link_tb: %0d records in %0d frames, %0d closed by the flush timer", records_seen,
              record_frames, flush_checks);
@@ -582,7 +671,7 @@ module link_tb;
   end
 
   initial begin
-    #5ms;
+    #8ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -6,7 +6,7 @@ build=${BUILD:-$root/build/tb/link}
 mkdir -p "$build"
 
 sources="$root/rtl/courante_pkg.sv $root/rtl/sync_bit.sv $root/rtl/reset_sync.sv
-  $root/rtl/cdc_fifo.sv $root/rtl/crc32.sv $root/rtl/link_count_cross.sv $root/rtl/link_count_source.sv $root/rtl/link_counters.sv
+  $root/rtl/cdc_fifo.sv $root/rtl/crc32.sv $root/rtl/link_count_source.sv $root/rtl/link_counters.sv
   $root/rtl/link_accounting.sv $root/rtl/outbound_parse.sv $root/rtl/outbound_ring.sv
   $root/rtl/ring_registers.sv $root/rtl/ring_slot_reader.sv $root/rtl/ring_slots.sv $root/rtl/sdram_controller.sv
   $root/rtl/sdram_ring.sv $root/rtl/sdram_ring_port.sv

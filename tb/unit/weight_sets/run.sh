@@ -15,7 +15,7 @@ compile() {
   echo "weight_sets: compiling $name"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --top-module weight_sets_tb -DVECTORS="\"$build/vectors\"" --Mdir "$build/$name" \
-    "$rtl/courante_pkg.sv" "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/link_count_cross.sv" "$rtl/link_count_source.sv" \
+    "$rtl/courante_pkg.sv" "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/link_count_source.sv" \
     "$rtl/link_counters.sv" "$rtl/link_config_copy.sv" "$rtl/link_status_fetch.sv" \
     "$file_rtl" "$rtl/nn_multiply.sv" "$rtl/nn_buffer.sv" "$rtl/nn_layer.sv" "$rtl/nn_array.sv" \
     "$root/tb/unit/weight_sets/weight_sets_tb.sv" > "$build/$name.compile.log" 2>&1 || {

@@ -66,7 +66,7 @@ module weight_sets_tb;
     .bus_request, .bus_write, .bus_address, .bus_wdata, .bus_done, .bus_rdata, .bus_status,
     .commit_request, .commit_mask, .commit_sets, .commit_done, .commit_status, .active_sets,
     .dest_mac (), .source_mac (), .flush_time (), .module_id (),
-    .record_frame_sent (1'b0), .rx_counts ('0), .rx_counts_valid ('0), .link_paused (1'b0),
+    .record_frame_sent (1'b0), .rx_counts ('0), .link_paused (1'b0),
     .main_locked (1'b1), .link_locked (1'b1), .adc_aligned ('0), .unsynchronized (1'b0),
     .capture_status ('0),
     .weight_write, .weight_address, .weight_data, .map_write, .map_address, .map_data,
