@@ -208,7 +208,7 @@ every strobe.
 
 With the defaults, training and alignment take about 3.2 ms from the release
 of the sclk-domain reset. Most of it is the delay scan, 17 lanes of 128 taps
-of 214 sclk cycles.
+of 216 sclk cycles (3 x TRAIN_WORDS + 24).
 
 
 Tags
@@ -484,7 +484,8 @@ capture_ready. Local time wraps through 2^48 during the first traffic.
 
 To keep the run short, the script builds with TRAIN_WORDS = 16 and
 SETTLE_WORDS = 64. ``TRAIN_WORDS=64 SETTLE_WORDS=256 run.sh`` runs the
-defaults.
+defaults. The bench gives up on a training after about three times its
+expected length, 3 ms with the short sizes and 9 ms with the defaults.
 
 .. list-table::
    :header-rows: 1
@@ -516,12 +517,15 @@ defaults.
      - the checks for stray vectors, for one vector per clock and for
        capture_ready dropping each fail as they must
 
-The early and late cases put the assumed external delays at their two
-limits. They do not reach the ends of the capture term, because the model's
-eye position and sclk phase are not steered, so the window derivation above
-is checked only at the points listed. The test has not run with the default
-TRAIN_WORDS. A wrong frame word in operation and a word refused by the FIFO
-are not provoked, so those two fault paths have not run.
+The early and late cases put the assumed external delays at their two limits.
+They do not reach the ends of the capture term, because the model's eye
+position and sclk phase are not steered, so the window derivation above is
+checked only at the points listed. On the RTL of commit 9fc1bf4, with the
+scaled time limit, all six cases passed with the default sizes in 6 min 39 s
+of wall time, every training taking 3.197 to 3.223 ms, against 1.107 to 1.122
+ms and 2 min 53 s with the short ones. A wrong frame word in operation and a
+word refused by the FIFO are not provoked, so those two fault paths have not
+run.
 
 
 Timing

@@ -364,6 +364,8 @@ Reset of one domain alone
        ref_clk is not affected. The events inside the chains are counted in
        DROPS_RESET and the records between the energy stage and the link side
        in DROPS_OUTPUT ("Merge and Ethernet link", section "Accounting").
+       Both captures train their lanes again, so neither block sends records
+       for about 3.2 ms after the reset ends (below).
    * - link_clk
      - The RGMII transmit cells keep running from the link PLL and send what
        the link side drives during its reset. The PLLs are not affected.
@@ -378,6 +380,36 @@ Reset of one domain alone
        PHY reset outlasts it.
 
 No reset touches a PLL, so a domain reset never stops a clock.
+
+The outage after a proc_clk reset is the lane training of both captures
+(ADC lane capture, section "Training"), which run side by side in their
+gearing clocks at 150 MHz. The delay scan takes 17 lanes of 128 taps, and
+each tap takes 3 x TRAIN_WORDS + 24 sclk cycles (16 to settle, the check, one
+cycle to judge it and two delay steps of three cycles). The three ADC writes
+take about 390 cycles each and are followed by 3 x SETTLE_WORDS + 1 cycles,
+and the centring moves, the word search and the start-up add some 60 us. The
+top level passes ``CAPTURE_TRAIN_WORDS`` and ``CAPTURE_SETTLE_WORDS`` as
+TRAIN_WORDS and SETTLE_WORDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Training
+     - Delay scan
+     - From the end of proc_rst to capture_ready
+   * - 64 and 256 words, the defaults
+     - 470,016 cycles, 3.13 ms
+     - 3.210 ms in the nominal case of the capture bench (``proc reset``), 3.208 ms from the short figure plus 315,072 cycles (2.10 ms)
+   * - 16 and 64 words, the short build of the testbenches
+     - 156,672 cycles, 1.04 ms
+     - 1.108 ms in the nominal case of the capture bench (``proc reset``)
+
+Both figures come from ``tb/unit/capture/run.sh`` on the RTL of commit
+9fc1bf4, run once with the default sizes (``TRAIN_WORDS=64 SETTLE_WORDS=256``) and once
+with the short ones. The other trainings of those runs took 3.197 to
+3.223 ms and 1.107 to 1.122 ms, so the outage does not depend on the cause
+of the reset. A reference loss adds the time until the clock monitor sees
+the reference present again (about 66 us) before proc_rst ends.
 
 
 Clock monitors

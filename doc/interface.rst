@@ -350,8 +350,10 @@ locks hold the domains then.
 A reset of the proc_clk domain alone, for a lost proc_clk or after a
 reference loss, also resets the proc_clk side of both captures, so both
 train their lanes again once it ends. Neither block sends records until
-STATUS bits 2 and 3 are set again, which takes about 3.2 ms with the reset
-values of the training settings.
+STATUS bits 2 and 3 are set again, about 3.2 ms after the reset ends with
+the image's default training of 64 words per tap and 256 words after each
+ADC register write ("Clocks and resets", section "Reset of one domain
+alone").
 
 ADC sample clocks
 ~~~~~~~~~~~~~~~~~

@@ -209,9 +209,12 @@ module capture_tb #(
 
   task automatic wait_ready(input string phase);
     realtime start = $realtime;
-    // Training takes about 1.1 ms with the bench's settings, so 3 ms fails a
-    // stuck training quickly with margin
-    while (!capture_ready && $realtime - start < 3.0e9)
+    // Training takes about 1.1 ms with the bench's settings and 3.2 ms with
+    // the defaults, almost all of it the delay scan of 3 * TRAIN_WORDS + 24
+    // cycles per tap. A limit of about three times that fails a stuck
+    // training quickly with margin.
+    realtime limit = 3.0e9 * (3 * TRAIN_WORDS + 24) / 72.0;
+    while (!capture_ready && $realtime - start < limit)
       @(posedge proc_clk);
     check(capture_ready == 1'b1, {phase, ": capture ready"});
 
