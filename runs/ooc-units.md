@@ -551,3 +551,70 @@ merge FIFOs' read decision feeding the assembler's intake; both have five
 or six LUT levels, with one long net each. The unit alone still misses the
 third over 125 MHz on link_clk on both seeds, by more than on 0179d39; the
 capture reset copy is outside this unit. Seeds 3 and 4 were not run.
+
+## Receive counts with a held backlog
+
+`make ooc UNIT=link_engine FREQ=167 SEED=1` on the RTL of commit 9fc1bf4
+(the receive counts through `link_count_source`, the frame logic of
+`mac_rx` reset by rx_rst alone, the PAUSE toggle), seed 1 only, 3 min 12 s.
+The link_engine RTL of 419d2b8 is that of 7c7d8b1, so the figures of
+7c7d8b1 above stand for the RTL before the change.
+
+| Unit | Clock | Target MHz | Seed | 7c7d8b1 | 9fc1bf4 |
+|---|---|---|---|---|---|
+| link_engine | link_clk | 167 | 1 | 144.6 miss | 160.8 miss |
+| link_engine | proc_clk | 167 | 1 | 173.4 | 147.9 miss |
+| link_engine | ref_clk | 167 | 1 | 174.6 | 178.0 |
+| link_engine | rx_clk | 167 | 1 | 216.3 | 199.4 |
+
+The worst paths:
+
+    link_clk  6.22 ns  ring.outbound.command_valid -> command_fifo.full
+                       LUTs -> command_next -> command_data (75..78, 43..47),
+                       4.74 ns routing
+    proc_clk  6.76 ns  merger.head_valid (81, 66) -> 1.60 ns -> b_passes
+                       (93, 47) -> 1.95 ns -> release_b (80, 64) ->
+                       head_settled (93, 63), 5.47 ns routing
+    rx_clk    5.02 ns  receiver.event_count[0].crossing.backlog ->
+                       carry chain of the compare -> holding
+
+The rx_clk path is the new backlog of the request count, the compare that
+decides whether the backlog holds a count, and it meets 167 MHz. The link_clk
+and proc_clk paths lie in the outbound ring and the merge, which this change
+does not touch. The proc_clk loss comes from a placement in which the
+merge's head registers sit 20 rows from their decision logic. The unit uses
+7,449 LUT4, 1,947 CCU2C, 13,329 flip-flops, 130 TRELLIS_DPR16X4 and 31 DP16KD.
+Seeds 2 to 4 were not run, and no attempt was made to close link_clk or
+proc_clk here.
+
+## Capture with the latency handover
+
+`make ooc UNIT=adc_capture FREQ=200 SEED=1` stops in nextpnr with `DELAYF
+'lane[9].delay' must be connected directly to top level input or output`,
+as the capture document says. The synthesized netlist was therefore cut
+with a Yosys script in the build folder that makes every output of the
+DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF cells a top-level input (sclk
+appears as `vectors.write_clk`), makes their control inputs top-level
+outputs so that the logic behind them stays, and deletes the cells. It was
+placed and routed with `nextpnr-ecp5 --out-of-context --freq 200 --placer
+static --seed 1`, every clock at 200 MHz. The same steps were run on commit
+3eff278, whose capture RTL is that of 419d2b8, for the figures before the
+change.
+
+| Unit | Clock | Target MHz | Seed | 3eff278 | d53b81d |
+|---|---|---|---|---|---|
+| adc_capture | sclk | 200 | 1 | 196.7 miss | 197.1 miss |
+| adc_capture | proc_clk | 200 (167 needed) | 1 | 186.6 | 185.3 |
+| adc_capture | ref_clk | 200 | 1 | 288.1 | 290.5 |
+| adc_capture | osc_clk | 200 (62 needed) | 1 | 237.4 | 182.1 |
+
+    sclk      5.07 ns  align.trained enable tree -> align.fault ->
+                       fault_cause enable, 3.78 ns routing
+    proc_clk  5.40 ns  vectors.memory DOB (4.26 ns clock-to-output) ->
+                       out.samples
+
+Neither worst path runs through the handover, which adds 19 LUT4 and 38
+flip-flops (1,095 LUT4, 114 CCU2C, 1,830 flip-flops and 6 DP16KD after the
+cut, against 1,076, 114, 1,792 and 6). sclk misses 200 MHz by 0.07 ns on
+seed 1 before and after, on the alignment state machine's fault enables.
+Only seed 1 was run, and the cut netlist does not time the I/O cells.
