@@ -600,7 +600,11 @@ On the netlist of commit b4a807a it finds 4,090 crossing endpoint bits in
 149 groups, all named by the 104 rows. On the netlist of commit 6f06036 it
 found 3,869 bits in 147 groups, and with the row of the reference pin
 toggle (ref_clk_p into ``monitor.toggle_sync``) taken out of the table, that
-run failed on the group and exited with status 1. Because Yosys can rename a
+run failed on the group and exited with status 1. On the netlist of commit
+9fc1bf4 it finds 2,844 bits in 152 groups, all named by the 108 rows, and
+with the row of the latency request (``capture.tag.request_sync``) or of the
+receive side's link_rst synchronizer (``receiver.link_absent_sync``) taken
+out, it reports that group as missing from the table. Because Yosys can rename a
 register from one netlist to the next, the two rows of the capture
 sequencer's held-domain reset stage end in ``*`` and match the stage under
 either of its names.
