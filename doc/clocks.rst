@@ -132,6 +132,20 @@ the reference, and ref_rst restarts local time and the toggle together, so
 the phase of the ADC clock against the reference and against local time is
 the same as before.
 
+The pin changes only on a rising edge of ref_clk, so every high and low time
+is a whole number of ticks. ref_rst clears the toggle asynchronously. When
+the reference is lost, ref_clk stops and the pin keeps its level, and ref_rst
+clears the toggle while the clock is stopped. The first edge after the
+reference returns therefore gives the ODDRX1F a 0, and both pins stay low
+until they rise at local time 2. With a synchronous clear, a toggle stopped
+at 1 reached the pin on that first edge, and the ADCs saw one pulse of one
+tick about 0.34 us after the reference returned and about 66 us before the
+clock started (rejoin case of the top-level testbench on commit 419d2b8,
+"single sample clock pulse" at 1,390.645 us). The RST input of the ODDRX1F
+is not used. It would drive the pin low at the moment ref_rst asserts, which
+during a running clock can cut a high time short, and would move a pin that
+a lost reference has stopped.
+
 The delay from the ref_clk edge to the ADC clock pin, and the skew between
 the two ADCs, are in the external interface timing document, section "ADC
 sample clocks".
@@ -350,21 +364,25 @@ Reset of one domain alone
      - Effect on clocking, time base and I/O cells
    * - ref_clk
      - Local time, offset and the ADC clock toggle return to 0, and
-       ``unsynchronized`` is set. The ADC sample clocks stay low and restart
-       with the same phase. The time crossing to proc_clk closes, and the
-       proc_clk copies hold while their flag is set. The sync IDDRX1F keeps
-       sampling.
+       ``unsynchronized`` is set. The toggle clears at once, also while
+       ref_clk is stopped, so the ADC sample clocks are low from the first
+       ref_clk edge in reset and restart at local time 2 with the same
+       phase. The time crossing to proc_clk closes, and the proc_clk copies
+       hold while their flag is set. The sync IDDRX1F keeps sampling.
    * - proc_clk
      - The proc_clk copies of local time and offset return to 0 with the flag
        set, until the time crossing reopens a few cycles after the reset ends.
        ref_clk is not affected. The events inside the chains are counted in
        DROPS_RESET and the records between the energy stage and the link side
        in DROPS_OUTPUT ("Merge and Ethernet link", section "Accounting").
+       Both captures train their lanes again, so neither block sends records
+       for about 3.2 ms after the reset ends (below).
    * - link_clk
      - The RGMII transmit cells keep running from the link PLL and send what
        the link side drives during its reset. The PLLs are not affected.
-       Registers and counters are kept, and proc_clk holds its counts until
-       the reset ends.
+       Registers and counters are kept, and proc_clk and rx_clk hold their
+       counts until the reset ends. Received frames are still judged and
+       counted.
    * - rx_clk
      - The RGMII receive cells keep sampling. Only the receive logic behind
        them is reset.
@@ -373,6 +391,36 @@ Reset of one domain alone
        PHY reset outlasts it.
 
 No reset touches a PLL, so a domain reset never stops a clock.
+
+The outage after a proc_clk reset is the lane training of both captures
+(ADC lane capture, section "Training"), which run side by side in their
+gearing clocks at 150 MHz. The delay scan takes 17 lanes of 128 taps, and
+each tap takes 3 x TRAIN_WORDS + 24 sclk cycles (16 to settle, the check, one
+cycle to judge it and two delay steps of three cycles). The three ADC writes
+take about 390 cycles each and are followed by 3 x SETTLE_WORDS + 1 cycles,
+and the centring moves, the word search and the start-up add some 60 us. The
+top level passes ``CAPTURE_TRAIN_WORDS`` and ``CAPTURE_SETTLE_WORDS`` as
+TRAIN_WORDS and SETTLE_WORDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Training
+     - Delay scan
+     - From the end of proc_rst to capture_ready
+   * - 64 and 256 words, the defaults
+     - 470,016 cycles, 3.13 ms
+     - 3.210 ms in the nominal case of the capture bench (``proc reset``), 3.208 ms from the short figure plus 315,072 cycles (2.10 ms)
+   * - 16 and 64 words, the short build of the testbenches
+     - 156,672 cycles, 1.04 ms
+     - 1.108 ms in the nominal case of the capture bench (``proc reset``)
+
+Both figures come from ``tb/unit/capture/run.sh`` on the RTL of commit
+9fc1bf4, run once with the default sizes (``TRAIN_WORDS=64 SETTLE_WORDS=256``) and once
+with the short ones. The other trainings of those runs took 3.197 to
+3.223 ms and 1.107 to 1.122 ms, so the outage does not depend on the cause
+of the reset. A reference loss adds the time until the clock monitor sees
+the reference present again (about 66 us) before proc_rst ends.
 
 
 Clock monitors
@@ -563,7 +611,11 @@ On the netlist of commit b4a807a it finds 4,090 crossing endpoint bits in
 149 groups, all named by the 104 rows. On the netlist of commit 6f06036 it
 found 3,869 bits in 147 groups, and with the row of the reference pin
 toggle (ref_clk_p into ``monitor.toggle_sync``) taken out of the table, that
-run failed on the group and exited with status 1. Because Yosys can rename a
+run failed on the group and exited with status 1. On the netlist of commit
+9fc1bf4 it finds 2,844 bits in 152 groups, all named by the 108 rows, and
+with the row of the latency request (``capture.tag.request_sync``) or of the
+receive side's link_rst synchronizer (``receiver.link_absent_sync``) taken
+out, it reports that group as missing from the table. Because Yosys can rename a
 register from one netlist to the next, the two rows of the capture
 sequencer's held-domain reset stage end in ``*`` and match the stage under
 either of its names.
@@ -591,15 +643,12 @@ The kinds are:
 * gray: other gray-coded pointers and counters.
 * handshake: a data word held stable from before its synchronized request
   until the acknowledge (``link_config_copy``, ``link_status_fetch``, the
-  capture tag, the histogram requests and values, the held snapshot).
+  capture tag, the capture latency setting, the histogram requests and
+  values, the held snapshot).
 * memory: EBR or LUT RAM contents written in one clock and read in the other
   only where the protocol keeps the two apart (the shadow weight set, the
   receive ring behind its descriptors, the SDRAM read slots behind the
   completion FIFO).
-* static: a setting that is not synchronized. The ADC latency reaches
-  ref_clk from the proc_clk copy of the settings and is taken when the first
-  frame mark arrives after alignment. A write to that register during an
-  alignment can give a torn tag base. This is listed as a weakness.
 * pin: an output pin driven by a flip-flop.
 
 The histogram handshake also depends on the length of a proc_clk reset. The
@@ -896,7 +945,7 @@ and every ref_rst release on a ref_clk edge. It fails when ``hold_ref`` is
 disconnected.
 
 The time base test (``tb/unit/timebase/run.sh``, Icarus) drives the time base
-and the marker check with the same I/O cells as the top level and checks 80
+and the marker check with the same I/O cells as the top level and checks 83
 conditions: every pulse width from 1 to 24 ticks, the offset and
 ``pulse_time`` against an independent tick count, a zeroing pulse 5,000
 ticks after reset, a marker off the period leaving the offset alone and
@@ -904,6 +953,16 @@ setting the flag, the flag after reset, a pulse already high at the end of
 reset, and sample clock edges on even ticks only. It failed when the latency
 compensation was removed (36 failures), a run made before the marker check
 existed.
+
+Two cases check the sample clock around a reset. One asserts ref_rst half a
+tick before an edge while the toggle is 1, and the other stops ref_clk with
+the toggle at 1, asserts ref_rst while it is stopped and starts the clock
+again 10 us later. In both, the pins must be low on every edge from the
+first one in reset until they rise at local time 2, and no high or low time
+may be shorter than 9 ns. With the synchronous clear of the toggle (commit
+419d2b8) both quiet checks failed, the second with the pins high on the
+first edge after the clock returned. The 9 ns check failed when the falling
+half of one ODDRX1F was tied to 0 in a copy of the bench.
 
 The sync test (``tb/unit/sync/run.sh``, Icarus) has two benches.
 
