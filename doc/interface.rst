@@ -343,15 +343,24 @@ locks hold the domains then.
    * - link_clk (PHY clock)
      - link_clk domain held in reset, so nothing is sent or answered. Settings, the active sets and the counters are kept, because a link_clk reset clears them only at power-up, and proc_clk keeps its counts until link_clk returns. The sequence restarts at 0, as after any link_clk reset. Records that reach the link side meanwhile are counted in DROPS_OUTPUT
    * - rx_clk
-     - receive side held in reset, so requests and PAUSE frames are not seen
+     - receive side held in reset, so requests and PAUSE frames are not seen, and they are not counted in REQUESTS_RECEIVED, FRAMES_BAD or PAUSES_RECEIVED
    * - ADC bit clock
      - the block's capture is held in reset and its lanes are trained again when the clock returns. Triggers lost meanwhile are none, and the watermark keeps advancing
+
+An ADC bit clock loss cuts off the event that the front end is integrating,
+if there is one, and that event is counted in DROPS_RESET. A loss therefore
+adds at most one count to DROPS_RESET of its block and none to its other
+drop counters. The other block's records still leave within 100 us, and the
+block itself sends no record of a trigger after the clock stopped until its
+STATUS aligned bit is set again.
 
 A reset of the proc_clk domain alone, for a lost proc_clk or after a
 reference loss, also resets the proc_clk side of both captures, so both
 train their lanes again once it ends. Neither block sends records until
 STATUS bits 2 and 3 are set again, which takes about 3.2 ms with the reset
-values of the training settings.
+values of the training settings. Most of that time is the delay scan, which
+is proportional to 22 + 3 x TRAIN_WORDS sclk cycles per tap, so with
+TRAIN_WORDS = 16 and SETTLE_WORDS = 64 the outage lasts about 1.1 ms.
 
 ADC sample clocks
 ~~~~~~~~~~~~~~~~~

@@ -350,6 +350,10 @@ Checks
      - every response byte except the FCS, with request status, number, host tag and expected number
    * - ``sample_clock``
      - both forwarded sample clocks high on even ticks only, counted from the first rising edge after power-up or a ref_clk reset
+   * - ``sample_clock_width``
+     - every high and low time of both sample clock pins at least 9 ns, in every case
+   * - ``sample_clock_quiet``
+     - no rising edge of either pin after a reference loss or ref_clk reset before the one at local time 2, which the next edge 20 ns later confirms
    * - ``response_time``
      - a STATUS read during the stream is answered within 30 us of the end of the request
    * - ``sequence_reject``, ``sequence_replay``, ``replay_needs_tag``, ``replay_not_executed``
@@ -407,9 +411,12 @@ must fail. You add a case by adding a row. ``make test-top`` runs
    * - ``reset``, ``reset_b``
      - 250 us, seeds 3 and 8
      - at 40 %: ADC A's (B's) output and bit clock stop for 4 us, which resets its gearing domain, STATUS is read throughout, then the bench waits for the lanes to realign.
-   * - ``reset_proc``, ``reset_ref``, ``reset_link``, ``reset_rx``, ``reset_osc``
-     - 250 us, seeds 9, 10, 11, 13 and 14
+   * - ``reset_ref``, ``reset_link``, ``reset_rx``, ``reset_osc``
+     - 250 us, seeds 10, 11, 13 and 14
      - at 40 %: the domain is held in reset for 10 us through its reset hook, a request is made during the reset, and an access follows when the reset ends
+   * - ``reset_proc``
+     - 1,380 us in two parts of both blocks (1,140 us of arrivals and 180 us flat, then 60 us), seed 9
+     - at 5 %: proc_clk is held in reset for 10 us through its hook, a CAPTURE_STATUS read during the reset must get status 3, and another follows when the reset ends. Then STATUS is read every 10 us: bits 2 and 3 must be seen clear and set again before part 2, within 1,210 us of the end of the reset (``proc_outage_aligned``, ``proc_outage_time``). No record may be born from the reset until that read (``outage_quiet``), and the records of part 2 must arrive exact (``records_after_restart``, ``records_complete``). The parts are described in "Top-level cases of synchronization, the record ring, modes and clock monitors", section "Restart streams"
    * - ``link_stop``
      - 250 us, seed 12
      - at 40 %: the PHY clock stops for 3 us, which unlocks the link PLL and resets link_clk, then the same steps as ``reset_link``
@@ -986,11 +993,12 @@ What is not covered
   reset requests inside ``clock_reset`` until the monitor drives the hold
   inputs, and the loss of the reference itself is not driven, because the
   model cannot follow local time across it.
-* The records after a reset of proc_clk, ref_clk or osc_clk, and after an
-  ADC outage. The lanes train again after each of them (CAPTURE_STATUS
+* The records after a reset of ref_clk or osc_clk, and after an ADC
+  outage. The lanes train again after each of them (CAPTURE_STATUS
   0x0003f808 right after a proc_clk reset), which takes about 1.1 ms, and
   the short stream has ended by then. Those cases judge the counters for
-  the identity only.
+  the identity only. ``reset_proc`` has a second part after the training,
+  so its records are exact again after the outage.
 * The first cycle after a proc_clk or link_clk reset exactly. A request
   reaches the register engine about 1 us after the bench starts it, so the
   access follows the end of the reset by that much. The rx_clk and ref_clk

@@ -49,6 +49,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - replay of the outbound cases in ``tests/cases/protocol/``
    * - ``tb/top/tb_top_unit_selftest.svh``
      - crafted inputs that each new check must fail on
+   * - ``tb/top/tb_top_losses.svh``
+     - rx_clk and bit clock losses, CAPTURE_LATENCY during an alignment, the proc_clk reset outage, and the high and low times of the sample clock pins
 
 
 Backplane and reference loss
@@ -64,10 +66,43 @@ bench as in the module, from 1 after each return of the reference.
 
 A reference loss stops ``ref_clk_p`` low while backplane time and the markers
 run on. The bench drops its copy of local time 2 us after the stop and takes
-it up again at the second rising edge of the sample clock after the return,
-20 ns after the first, which is local time 2 ("Clocks and resets", section
-"ADC sample clock"). The first edge alone is not enough, because the pin can
-pulse once while the PLL relocks (see `Results`_).
+it up again at the first rising edge of the sample clock after the return,
+which is local time 2 (the interface document, section "ADC sample clocks").
+That edge is confirmed by the next one, 20 ns later. Every rising edge of
+either pin before it fails ``sample_clock_quiet``, and the bench then waits
+for the next pair of edges 20 ns apart, so that the rest of the case still
+runs. After a ref_clk reset through its hook the bench does the same: the
+first rising edge after the pins were low is local time 2, and both pins must
+be high again two ticks later.
+
+Every high and low time of both pins, from the first edge after power-up to
+the end of the run, must be at least 9 ns (``sample_clock_width``). This
+check runs in every case, short cases included.
+
+
+Restart streams
+---------------
+
+A block whose front end starts again after an outage cannot be compared with
+one model run over the whole stream, because the front end starts from index
+0 and loads a fresh baseline. The ``restart`` variant of
+``case_stimulus.py`` therefore gives such a block parts, each with arrivals
+and then a flat stretch at the first sample of the next part. The front end
+starts again somewhere in the flat stretch and holds the baseline that the
+model loads when the next part begins, as after the lead-in at power-up.
+Each part is run on a fresh model front end, and the records of all parts
+and of the other block are merged by time. ``config.txt`` gives the model tag
+of each later part (``PART 2``, ``PART 3``).
+
+The records of the restarting block are not matched from 3 us before the
+outage (100 us before a proc_clk reset) until the next part begins, and
+exactly from there on. Its counters are judged by the identity only. The
+other block plays one stream without a break, so its records and counters
+must equal the model's. Arrivals go on through most of the outage, so
+``outage_quiet`` has something to refuse: no record of the block may be born
+between the stop (or reset) and the STATUS read that shows its lanes
+aligned again. The lane training after an outage takes about 1.1 ms on the
+short build, which sets the length of these streams.
 
 
 Cases
@@ -107,6 +142,12 @@ Cases
    * - ``replay_*``
      - 20 us flat stream, seed 20
      - one case per outbound case of "Protocol models", section "Directed cases", see below
+   * - ``clock_loss_a``
+     - 2,740 us in three parts of block A (1,200 us of arrivals and 170 us flat, 70 us and 1,240 us flat, 60 us), block B with arrivals for 1,300 us, seed 31
+     - 60 us into the stream the bit clock of ADC A stops at its pin for 10 us while its data lanes run on. 5 us into the loss CLOCKS must read 0x2F, STATUS bit 2 must be clear and CAPTURE_STATUS of block A must show bit 3 set and bits 0 and 4 clear. 150 us after the clock returns, while the lanes train again, CAPTURE_LATENCY of block A is written from 41 to 43 and STATUS bit 2 must still be clear (``latency_write_in_alignment``). STATUS is then read every 10 us until bit 2 is set, which must happen before part 2 begins (``retrain_in_time``). Then CLOCKS must read 0x3F, CLOCK_LOSSES must have grown by exactly 1, and CAPTURE_STATUS must show bits 0 to 2 and 4 set, bit 3 clear, one more bit clock loss and no more faults. Every record of block A in part 2 must equal the model's with a timestamp either as the model's or 2,048 lower, the same for the whole part (``latency_one_value``). 75 us into part 2 CAPTURE_TRAIN is written, and every record of part 3 must be 2,048 lower (``latency_new_value``). Block B's records born during the outage must arrive within 100 us (``other_block_flow``), block A's DROPS_RESET may be at most 1 and DROPS_OUTPUT must be 0 (``loss_drops``), and parts 2 and 3 must each deliver records (``records_after_restart``).
+   * - ``clock_loss_b``
+     - 1,510 us in two parts of block B (1,280 us of arrivals and 170 us flat, 60 us), block A with arrivals throughout, seed 32
+     - 15 us into the stream RXC stops for 10 us. While it is stopped a PAUSE of 65,535 quanta and a read of ID are queued, and they go out when it restarts, before rx_clk counts as present again. The read must get no response (``rx_loss_unseen``), a record frame must start within 40 us of the time the PAUSE could take effect (``rx_loss_pause_unseen``), and PAUSES_RECEIVED must not count it. 100 us after the restart the same read with the same number must be executed (``rx_loss_back``), CLOCKS must read 0x3F and CLOCK_LOSSES must have grown by 1. At 140 us the bit clock of ADC B stops for 10 us, with the checks of ``clock_loss_a`` for block B (CLOCKS 0x1F during the loss) and without the CAPTURE_LATENCY steps.
    * - ``unit_checks``
      - 150 us, seed 18
      - no run: crafted frames and values go straight into the new checks, see below
@@ -198,7 +239,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 19 checks below fails.
+each of the 38 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +274,24 @@ each of the 19 checks below fails.
      - a read of VERSION one above its reset value
    * - ``register_refusals``, ``resync_order``
      - a refused access answered with status 0
+   * - ``sample_clock_width``, ``sample_clock_quiet``
+     - a high time of 4 ns, and one rising edge 1 us before the edge at local time 2
+   * - ``outage_quiet``, ``other_block_flow``
+     - a record born inside an outage, and no record of the other block during it
+   * - ``latency_one_value``, ``latency_new_value``
+     - a record 2,048 off after one that was exact in the same alignment, and an exact record after CAPTURE_TRAIN
+   * - ``loss_clocks``, ``loss_count``, ``loss_aligned``
+     - CLOCKS 0x2F where 0x3F is expected, CLOCK_LOSSES unchanged over a loss, STATUS bit 2 set during a loss
+   * - ``loss_capture_status``
+     - CAPTURE_STATUS 0x17 (ready, clock present) during a loss, and the same value after it with no bit clock loss counted
+   * - ``retrain_in_time``, ``latency_write_in_alignment``
+     - lanes aligned 1 us after the next part began, and STATUS bit 2 set after the CAPTURE_LATENCY write
+   * - ``loss_drops``, ``records_after_restart``
+     - DROPS_RESET 2 after one loss, and no record in part 2
+   * - ``rx_loss_unseen``, ``rx_loss_pause_unseen``, ``rx_loss_back``
+     - a response to the request sent while RXC was stopped, no frame after the PAUSE, and a read of ID answered with one value byte off
+   * - ``proc_outage_aligned``, ``proc_outage_time``
+     - STATUS bits 2 and 3 never seen clear, and both captures aligned 1,300 us after the reset
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
@@ -568,9 +627,17 @@ What is not covered
   never reached (no snapshot was dropped).
 * The histograms are read with HISTOGRAM_SHIFT 7 only. Saturation and a
   clear while events arrive are not driven.
-* The clock case stops the PHY clock only. Losses of rx_clk and the ADC bit
-  clocks are not driven, and CLOCK_LOSSES is not read in the cases that drop
-  the reference.
+* CLOCK_LOSSES is not read in the cases that drop the reference. During an
+  rx_clk loss no register can be read, so CLOCKS bit 3 is seen only after the
+  clock has returned, and CLOCK_COUNT is not judged after a loss in the
+  ``clock_loss`` cases.
+* Each bit clock loss is 10 us long and falls at one point of the stream. A
+  loss shorter than the monitor's 64 oscillator cycles, and a loss of both
+  bit clocks at once, are not driven.
+* The CAPTURE_LATENCY write falls 150 us into the lane training, which
+  takes about 1.1 ms, so the case shows which value an early write gives.
+  The bench cannot place the write next to the tag measurement, where the
+  old value may still be taken.
 * ``ring_status`` and ``ring_drops`` would pass on a design without the ring
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.

@@ -7,6 +7,7 @@ module adc_serializer #(
   input  logic         sample_clk,
   input  logic [191:0] analog,
   input  logic         output_enable,
+  input  logic         clock_enable,
 
   output logic         bit_clk,
   output logic         frame,
@@ -215,8 +216,10 @@ module adc_serializer #(
         for (int index = 0; index < count; index++) begin
           if (edge_time[index] > $realtime)
             #(edge_time[index] - $realtime);
-          if (kind[index] == groups)
-            bit_clk = bit_index % 2 == 0;
+          if (kind[index] == groups) begin
+            if (clock_enable)
+              bit_clk = bit_index % 2 == 0;
+          end
           else
             level = (level & ~group_mask[kind[index]]) | (bits & group_mask[kind[index]]);
           if (index + 1 == count || edge_time[index + 1] > $realtime + 0.5) begin

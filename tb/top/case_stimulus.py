@@ -15,8 +15,9 @@ from model import stimulus as base  # noqa: E402
 from model.textfiles import TAG_BITS, TIME_BITS, hexfield, record_line, sample_lines, write  # noqa: E402
 
 GENERATOR = "tb/top/case_stimulus.py"
-VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses")
+VARIANTS = ("plain", "idle_b", "gap", "segments", "pulses", "restart")
 SECOND_SEED_STEP = 50
+PART_SEED_STEP = 200
 GAP_SEED_STEP = 100
 HISTOGRAM_SHIFT = 7
 PULSE_LEVEL = 200
@@ -102,13 +103,74 @@ def make_streams(arguments):
     return streams, second_tag
 
 
-def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
+def restart_streams(arguments):
+    # The blocks that restart get parts with arrivals, each followed by a
+    # flat stretch at the first sample of the next part, so that a front end
+    # that starts again anywhere in the stretch holds the model's baseline
+    # when the next part begins. The other block runs on without a break.
+    layout = [[float(value) for value in part.split("+")] for part in arguments.parts.split(",")]
+    total_us = sum(sum(part) for part in layout)
+    restart = {"a": [0], "b": [1], "ab": [0, 1]}[arguments.restart_block]
+    other_until = arguments.other_until_us if arguments.other_until_us else total_us
+    whole = synth.generate(arguments.seed, total_us, arguments.rate, arguments.start_tag,
+                           active_until_us=other_until)
+    pieces = []
+    tag = arguments.start_tag
+    for index, part in enumerate(layout):
+        pieces.append(synth.generate(arguments.seed + PART_SEED_STEP * index, part[0],
+                                     arguments.rate, tag))
+        tag += synth.TICKS_PER_SAMPLE * int(round(sum(part) * 1e3 / synth.SAMPLE_PERIOD_NS))
+    streams = []
+    for block in range(2):
+        if block not in restart:
+            streams.append(whole[block])
+            continue
+        samples = []
+        for index, part in enumerate(layout):
+            samples.append(pieces[index][block].samples)
+            if len(part) > 1:
+                flat = int(round(part[1] * 1e3 / synth.SAMPLE_PERIOD_NS))
+                samples.append(np.repeat(pieces[index + 1][block].samples[:, :1], flat, axis=1))
+        samples = np.concatenate(samples, axis=1)
+        tags = arguments.start_tag + synth.TICKS_PER_SAMPLE * np.arange(samples.shape[1],
+                                                                        dtype=np.int64)
+        streams.append(synth.BlockStream(samples, tags, whole[block].events[:0]))
+    return streams, pieces, restart, total_us
+
+
+def restart_model(arguments, pieces, restart, total_us, streams):
+    # Each part of a restarting block is run on a fresh model front end
+    config = model_run.config_from(arguments)
+    network, _ = model_run.network_from(arguments)
+    energy_map = base.varied_map(arguments.seed)
+    run = lambda parts: chain.run(parts, config, (network, network), energy_map,
+                                  active_set=arguments.active_set, offset=arguments.offset)[0]
+    results = run(streams if not restart else
+                  [pieces[0][block] if block in restart else streams[block] for block in range(2)])
+    for piece in pieces[1:]:
+        later = run(piece)
+        for block in restart:
+            results[block].records = np.concatenate([results[block].records,
+                                                     later[block].records])
+            for name in chain.COUNTER_NAMES:
+                results[block].counters[name] += later[block].counters[name]
+    merged = chain.merge(results[0].records, results[1].records)
+    log(f"restart parts from tags {[int(piece[0].tags[0]) for piece in pieces]}, "
+        f"{total_us:g} us in all")
+    return results, merged
+
+
+def write_stimulus(out, arguments, streams, second_tag, note, map_seed, model=None,
+                   parts=()):
     config = model_run.config_from(arguments)
     network, source = model_run.network_from(arguments)
     energy_map = base.varied_map(map_seed)
     log(f"weights: {source}")
-    results, merged = chain.run(streams, config, (network, network), energy_map,
-                                active_set=arguments.active_set, offset=arguments.offset)
+    if model is None:
+        results, merged = chain.run(streams, config, (network, network), energy_map,
+                                    active_set=arguments.active_set, offset=arguments.offset)
+    else:
+        results, merged = model
     model_run.report(results, merged, arguments.duration_us, log)
 
     # Samples, records, counters and settings, as model.stimulus writes them
@@ -128,7 +190,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
            "UNSYNCHRONIZED 0",
            f"ACTIVE_SET {arguments.active_set}",
            f"HOST_MAC {base.HOST_MAC.replace(':', '')}"]
-          + ([f"SECOND_PART {hexfield(second_tag, TAG_BITS)}"] if second_tag else []), note)
+          + ([f"SECOND_PART {hexfield(second_tag, TAG_BITS)}"] if second_tag else [])
+          + [f"PART {index + 2} {hexfield(tag, TAG_BITS)}" for index, tag in enumerate(parts)], note)
 
     # Block triggers of each block, and those that the model snapshots at
     # the case's divider while the buffer is always free
@@ -181,6 +244,12 @@ def main(argv=None):
     parser.add_argument("--gap-us", type=float, default=400.0,
                         help="quiet gap of the gap variant")
     parser.add_argument("--snapshot-divider", type=int, default=24)
+    parser.add_argument("--restart-block", choices=("a", "b", "ab"), default="a",
+                        help="blocks whose front end starts again in the restart variant")
+    parser.add_argument("--parts", default="100+1100,60",
+                        help="restart variant: us of arrivals+flat of each part")
+    parser.add_argument("--other-until-us", type=float, default=0.0,
+                        help="restart variant: arrivals of the other block end here")
     parser.add_argument("--first-sequence", type=int, default=0)
     model_run.add_arguments(parser)
     parser.set_defaults(fine_low=45000, fine_high=115000)
@@ -189,9 +258,16 @@ def main(argv=None):
             f" rate {arguments.rate:g}/s). Do not edit.")
 
     try:
-        streams, second_tag = make_streams(arguments)
         map_seed = arguments.seed
-        merged = write_stimulus(arguments.out, arguments, streams, second_tag, note, map_seed)
+        if arguments.variant == "restart":
+            streams, pieces, restart, total_us = restart_streams(arguments)
+            model = restart_model(arguments, pieces, restart, total_us, streams)
+            merged = write_stimulus(arguments.out, arguments, streams, None, note, map_seed,
+                                    model, [int(piece[0].tags[0]) for piece in pieces[1:]])
+        else:
+            streams, second_tag = make_streams(arguments)
+            merged = write_stimulus(arguments.out, arguments, streams, second_tag, note,
+                                    map_seed)
 
         if arguments.variant == "pulses":
             write_pulse(arguments.out, arguments, note)

@@ -11,6 +11,7 @@ module rgmii_sender (
   import tb_top_pkg::*;
 
   real half_period_ps = 4000.0;
+  bit  running        = 1'b1;
 
   // Symbols waiting to go out: bit 9 error, bit 8 data valid, bits 7-0 data
   logic [9:0] symbols [$];
@@ -25,6 +26,7 @@ module rgmii_sender (
   // Recovered receive clock of the PHY, off by a few ppm
   initial begin
     real    ppm;
+    real    origin;
     longint half_cycles;
     if (!$value$plusargs("rx_ppm=%f", ppm))
       ppm = -70.0;
@@ -33,9 +35,16 @@ module rgmii_sender (
     rxd         = 4'd0;
     rx_ctl      = 1'b0;
     half_cycles = 0;
+    origin      = 0.0;
     forever begin
+      // Hold the pin while stopped, and restart on a fresh edge grid
+      if (!running) begin
+        wait (running);
+        origin      = $realtime;
+        half_cycles = 0;
+      end
       half_cycles++;
-      #(half_cycles * half_period_ps - $realtime);
+      #(origin + half_cycles * half_period_ps - $realtime);
       rxc = !rxc;
       #1;
     end

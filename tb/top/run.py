@@ -30,7 +30,8 @@ TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "../common/
 FRAME_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_header", "record_count",
                 "running_count", "padding", "record_order", "record_match", "tx_error", "frame_gap"]
 RUN_CHECKS = ["first_access", "power_up", "response", "setup_response", "sample_clock",
-              "latency", "counter_identity", "counter_records_sent", "counters_model",
+              "sample_clock_width", "latency", "counter_identity", "counter_records_sent",
+              "counters_model",
               "frames_sent", "frames_bad", "pauses_received", "sdram_timing"]
 SEQUENCE_CHECKS = ["response_time", "sequence_reject", "sequence_replay", "replay_needs_tag",
                    "replay_not_executed",
@@ -77,10 +78,12 @@ SHORT_CASES = [
      ["records_complete", "outage_seen", "realign", "output_drops"], [], 6000),
     ("reset_b", 250, 8, ["+case=reset", "+first_access_edge=5", "+outage_us=4", "+outage_block=1"],
      ["records_complete", "outage_seen", "realign", "output_drops"], [], 6000),
-    ("reset_proc", 250, 9, ["+case=domain_reset", "+reset_domain=proc", "+reset_us=10"],
-     RESET_CHECKS + ["reset_refused"], [], 5000),
+    ("reset_proc", 1380, 9, ["+case=domain_reset", "+reset_domain=proc", "+reset_us=10",
+                             "+reset_at=5", "+restart_parts", "+loss_block=2"],
+     RESET_CHECKS + ["reset_refused", "proc_outage_aligned", "proc_outage_time", "outage_quiet",
+                     "records_after_restart", "records_complete"], [], 5000),
     ("reset_ref", 250, 10, ["+case=domain_reset", "+reset_domain=ref", "+reset_us=10"],
-     RESET_CHECKS, [], 5000),
+     RESET_CHECKS + ["sample_clock_quiet"], [], 5000),
     ("reset_link", 250, 11, ["+case=domain_reset", "+reset_domain=link", "+reset_us=10"],
      RESET_CHECKS + ["reset_refused", "running_restart", "output_drops"], [], 5000),
     ("link_stop", 250, 12, ["+case=domain_reset", "+reset_domain=link_stop", "+reset_us=3"],
@@ -104,14 +107,21 @@ SHORT_CASES = [
 ]
 
 
-# Extra stimulus options of a case, for the model's stream
+# Extra stimulus options of a case, for the model's stream, and the cases
+# whose stream comes from the generator of the unit cases. The proc_clk reset
+# comes at 5 % of the stream, and both blocks start again after it with a
+# part of their own, once the lanes have trained.
 CASE_STIMULUS = {
     "calibration": ["--calibration"],
+}
+CASE_GENERATOR = {
+    "reset_proc": ["--variant", "restart", "--restart-block", "ab", "--parts", "1140+180,60"],
 }
 
 def short_cases():
     cases = {name: Case(duration, 1.15e6, seed, list(plusargs), list(checks), list(must_fail),
-                        float(timeout), list(CASE_STIMULUS.get(name, [])))
+                        float(timeout), list(CASE_STIMULUS.get(name, [])),
+                        list(CASE_GENERATOR.get(name, [])))
              for name, duration, seed, plusargs, checks, must_fail, timeout in SHORT_CASES}
     return cases
 

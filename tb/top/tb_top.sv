@@ -60,6 +60,7 @@ module tb_top;
   bit      awaiting_restart = 1'b0;
   int      wire_lost [2]    = '{0, 0};
   logic    adc_enable [2] = '{1'b1, 1'b1};
+  logic    adc_clock_on [2] = '{1'b1, 1'b1};
 
   int      show_limit = 5;
 
@@ -169,6 +170,7 @@ module tb_top;
     .sample_clk    (adc_a_sample_clk),
     .analog        (analog[0]),
     .output_enable (adc_enable[0]),
+    .clock_enable  (adc_clock_on[0]),
     .bit_clk       (adc_a_bit_clk),
     .frame         (adc_a_frame),
     .data          (adc_a_data),
@@ -182,6 +184,7 @@ module tb_top;
     .sample_clk    (adc_b_sample_clk),
     .analog        (analog[1]),
     .output_enable (adc_enable[1]),
+    .clock_enable  (adc_clock_on[1]),
     .bit_clk       (adc_b_bit_clk),
     .frame         (adc_b_frame),
     .data          (adc_b_data),
@@ -364,5 +367,6 @@ module tb_top;
   `include "tb_top_registers.svh"
   `include "tb_top_replay.svh"
   `include "tb_top_unit_selftest.svh"
+  `include "tb_top_losses.svh"
 
 endmodule

@@ -9,6 +9,7 @@
   int              received [2]     = '{0, 0};
   int              unchecked [2]    = '{0, 0};
   realtime         inexact_from [2] = '{-1.0, -1.0};
+  realtime         inexact_to [2]   = '{-1.0, -1.0};
   int              record_frames    = 0;
   int              last_match       = -1;
   longint unsigned running_count    = 0;
@@ -198,7 +199,8 @@
   endfunction
 
   function automatic bit record_exact(input int block, input realtime birth);
-    return inexact_from[block] < 0.0 || birth < inexact_from[block];
+    return inexact_from[block] < 0.0 || birth < inexact_from[block]
+           || (inexact_to[block] >= 0.0 && birth >= inexact_to[block]);
   endfunction
 
   function automatic void check_record(input logic [191:0] record, input realtime finish);
@@ -212,6 +214,7 @@
     time_field = record[191:128];
     birth      = birth_time(record);
     received[block]++;
+    loss_record(block, birth, finish);
 
     // Order across both blocks: time, then block A on a tie
     check("record_order", previous_block < 0 || $signed(time_field) > $signed(previous_time)

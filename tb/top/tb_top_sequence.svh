@@ -270,11 +270,15 @@
     byte_queue_t response;
     bit          answered;
     realtime     outage;
+    realtime     reset_end;
+    int          reset_percent;
     string       domain;
     bit          link_side;
     bit          chain_side;
 
     domain     = reset_domain == "link_stop" ? "link" : reset_domain;
+    if (!$value$plusargs("reset_at=%d", reset_percent))
+      reset_percent = 40;
     link_side  = domain == "link" || domain == "osc";
     chain_side = domain == "proc" || domain == "ref" || domain == "osc";
 
@@ -288,7 +292,7 @@
       $display("tb: PAUSE of 65535 quanta sent at %0.3f us", now_us());
       wait_stream_fraction(70);
     end else begin
-      wait_stream_fraction(40);
+      wait_stream_fraction(reset_percent);
     end
     outage = $realtime;
     // Records born within the latency bound before the reset may still be
@@ -297,6 +301,8 @@
       inexact_from[0] = reset_paused ? exempt_from : outage - LATENCY_LIMIT;
       inexact_from[1] = inexact_from[0];
     end
+    if (domain == "proc")
+      proc_outage_begin(outage);
     if (link_side) begin
       cut_from        = outage;
       cut_to          = outage + reset_us * US + 30.0 * US;
@@ -339,6 +345,7 @@
     if (domain == "osc")
       wait_reset_end("link");
     $display("tb: %s reset ended at %0.3f us", domain, now_us());
+    reset_end = $realtime;
     case (domain)
       "ref": begin
         @(negedge ref_clk_p);
@@ -374,6 +381,8 @@
     endcase
     if (link_side)
       cut_to = $realtime;
+    if (domain == "proc")
+      proc_outage_end(reset_end);
   endtask
 
   // Sequence numbers, replay, a refused write and a bad FCS
@@ -550,6 +559,7 @@
     finished = 1;
     check_pass["sample_clock"] = int'(clock_checks - clock_errors);
     check_fail["sample_clock"] = clock_errors;
+    report_sample_width();
     check("tx_error", host_rx.error_symbols + probe_rx.error_symbols == 0,
           $sformatf("%0d symbols with TX_ER", host_rx.error_symbols + probe_rx.error_symbols));
     check("frame_gap", host_rx.short_gaps + probe_rx.short_gaps == 0,
@@ -650,6 +660,7 @@
     $display("tb: stream done at %0.3f us", now_us());
 
     read_counters();
+    loss_finish();
     if (unit_case())
       unit_finish();
     if (run_case == "normal")

@@ -127,6 +127,7 @@
   longint  image_offset  = 0;
   bit      image_restart = 0;
   bit      image_stopped = 0;
+  bit      image_confirm = 0;
 
   always @(posedge ref_clk_p)
     last_ref_rise = $realtime;
@@ -158,9 +159,21 @@
         else if (image_stopped) begin
           image_offset  = local_time - 2;
           image_restart = 0;
+          image_confirm = 1;
           $display("tb: sample clocks restarted at %0.3f us", now_us());
         end
+      end else if (image_confirm && local_time - image_offset == 4
+                   && !(adc_a_sample_clk && adc_b_sample_clk)) begin
+        // A lone pulse was taken for local time 2, so wait for the next one
+        judge_sample_quiet(1, tick_start - 20000.0, tick_start);
+        image_restart = 1;
+        image_stopped = 1;
+        image_confirm = 0;
       end else begin
+        if (image_confirm && local_time - image_offset == 4) begin
+          judge_sample_quiet(0, -1.0, tick_start - 20000.0);
+          image_confirm = 0;
+        end
         judge_sample_clock(adc_a_sample_clk, adc_b_sample_clk, local_time - image_offset);
       end
     end

@@ -42,8 +42,8 @@
 
   // Follow local time again after a reference loss. The first rising edge
   // of the sample clock comes at local time 2, and the second at 4. The
-  // second is awaited, because the pin can pulse once while the PLL relocks
-  // and ref_rst is still held, and the tracker counts on by one half a tick
+  // first edge is confirmed by the second, and every rising edge before it
+  // fails sample_clock_quiet. The tracker then counts on by one half a tick
   // later.
   realtime restart_edge = -1.0;
 
@@ -53,6 +53,7 @@
           && $realtime - restart_edge < 2.0 * TICK + 500.0) begin
         awaiting_restart = 0;
         local_time       = 3;
+        restart_confirmed(restart_edge);
         $display("tb: sample clocks restarted at %0.3f us", restart_edge / US);
       end else begin
         if (restart_edge >= 0.0)

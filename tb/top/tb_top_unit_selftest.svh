@@ -128,5 +128,34 @@
     judge_result("crafted RESYNC word", reads, 1, 2, -1);
     refusal_check = "register_refusals";
 
+    // Clock losses, sample clock pulses, the capture latency and outages
+    begin : losses
+      byte_queue_t data;
+      byte_queue_t mask;
+      judge_sample_width(0, 1, 4000.0);
+      judge_sample_quiet(1, 1.0 * US, 2.0 * US);
+      judge_outage_record(0, 5.0 * US);
+      judge_flow(0, 0.0);
+      judge_latency_part(2, latency_step, 0);
+      judge_latency_part(3, 0, -1);
+      judge_loss_clocks("crafted", 'h2F, 'h3F);
+      judge_loss_count("crafted", 1, 1);
+      judge_loss_aligned("crafted", 'hF, 0, 0);
+      judge_capture_lost("crafted", 'h17);
+      judge_capture_back("crafted", 'h17, 'h17, 1);
+      judge_retrain("crafted", 1, 2.0 * US, 1.0 * US);
+      judge_latency_write('h4, 0);
+      judge_loss_drops(2, 0);
+      judge_records_after(2, 0);
+      judge_pause_unseen(-1.0, 0.0);
+      judge_unanswered("rx_loss_unseen", 1);
+      hex_pattern(expect_text["read_id"], data, mask);
+      patch_pattern(data, 1, host_tag, 2);
+      data[RESPONSE_RESULTS + 3] ^= 8'h01;
+      judge_response("rx_loss_back", "read_id", data, "read_id", 1, host_tag, 2);
+      judge_proc_outage(0, 1, 100.0 * US);
+      judge_proc_outage(1, 1, 1300.0 * US);
+    end
+
     finish_run();
   endtask

@@ -263,6 +263,8 @@
   // timestamp while the flag is set
   function automatic bit record_equal(input logic [191:0] want, input logic [191:0] got);
     logic [191:0] mask;
+    if (latency_case)
+      return latency_equal(want, got);
     if (!sync_flag_case)
       return want == got;
     mask = '1;
@@ -275,6 +277,7 @@
   function automatic void record_matched(input int index, input logic [191:0] record,
                                          input realtime finish);
     last_matched = index;
+    loss_matched(expected[index], record);
     if (sync_flag_case)
       sync_record(expected[index], record, finish);
     if (run_case == "ring_long")
@@ -334,6 +337,7 @@
       "ring_long":   ring_long_case();
       "replay":      replay_case();
       "registers":   registers_steps();
+      "clock_loss":  clock_loss_case();
       default: ;
     endcase
   endtask
@@ -353,5 +357,6 @@
 
   function automatic bit unit_case();
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
-                            "clocks", "ring_loss", "ring_long", "replay", "registers"};
+                            "clocks", "ring_loss", "ring_long", "replay", "registers",
+                            "clock_loss"};
   endfunction

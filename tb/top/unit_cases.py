@@ -8,7 +8,8 @@ SYNC_LOST_CHECKS = (["unit_setting", "unit_response", "sync_lost_seen", "status_
                      "records_complete", "output_drops"] + MARKER_CHECKS + COUNTER_CHECKS)
 REJOIN_CHECKS = (["unit_setting", "unit_response", "first_segment", "marker_read_in_reset",
                   "resync_in_reset", "reference_absent", "reference_back", "resync_stale",
-                  "realign", "sync_after_loss", "records_complete", "output_drops"]
+                  "realign", "sync_after_loss", "records_complete", "output_drops",
+                  "sample_clock_quiet"]
                  + MARKER_CHECKS + COUNTER_CHECKS)
 SNAPSHOT_CHECKS = ["unit_setting", "snapshot_header", "snapshot_trigger", "snapshot_samples",
                    "snapshot_number", "snapshot_divider", "snapshot_frames", "snapshot_counters",
@@ -24,6 +25,12 @@ RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
+LOSS_CHECKS = ["loss_clocks", "loss_count", "loss_aligned", "loss_capture_status",
+               "retrain_in_time", "outage_quiet", "other_block_flow", "loss_drops",
+               "records_after_restart", "records_complete", "output_drops"] + COUNTER_CHECKS
+LATENCY_CHECKS = ["unit_setting", "latency_write_in_alignment", "latency_one_value",
+                  "latency_new_value"]
+RX_LOSS_CHECKS = ["rx_loss_unseen", "rx_loss_pause_unseen", "rx_loss_back"]
 REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
                    "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
@@ -31,7 +38,13 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
                     "histogram_clear", "clock_count", "latency_after_drain",
                     "replay_drops", "replay_balance", "replay_triggers", "replay_ring_empty",
-                    "register_values", "register_refusals", "resync_order"]
+                    "register_values", "register_refusals", "resync_order",
+                    "sample_clock_width", "sample_clock_quiet", "outage_quiet",
+                    "other_block_flow", "latency_one_value", "latency_new_value", "loss_clocks",
+                    "loss_count", "loss_aligned", "loss_capture_status", "retrain_in_time",
+                    "latency_write_in_alignment", "loss_drops", "records_after_restart",
+                    "rx_loss_pause_unseen", "rx_loss_unseen", "rx_loss_back",
+                    "proc_outage_aligned", "proc_outage_time"]
 
 HISTOGRAM_PART_US = 100
 
@@ -39,6 +52,11 @@ HISTOGRAM_PART_US = 100
 # stream longer than one period stays synchronized
 MARKERS = "+marker_period=100000"
 HISTOGRAM_GAP_US = 2200
+
+# Parts of the clock loss streams, us of arrivals + flat. The flat covers
+# the lane training after the loss, about 1.1 ms on the short build.
+LOSS_A_PARTS = "1200+170,70+1240,60"
+LOSS_B_PARTS = "1280+170,60"
 
 
 def unit_cases(case_type, cases_dir):
@@ -67,6 +85,17 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
                                REGISTER_CHECKS, generator=["--variant", "plain"]),
+        "clock_loss_a": case_type(2740, rate, 31, ["+case=clock_loss", "+first_access_edge=5",
+                                                   MARKERS, "+loss_block=0", "+restart_parts",
+                                                   "+latency_case"],
+                                  LOSS_CHECKS + LATENCY_CHECKS, timeout_us=8000.0,
+                                  generator=["--variant", "restart", "--restart-block", "a",
+                                             "--parts", LOSS_A_PARTS, "--other-until-us", "1300"]),
+        "clock_loss_b": case_type(1510, rate, 32, ["+case=clock_loss", "+first_access_edge=3",
+                                                   MARKERS, "+loss_block=1", "+restart_parts"],
+                                  LOSS_CHECKS + RX_LOSS_CHECKS, timeout_us=6000.0,
+                                  generator=["--variant", "restart", "--restart-block", "b",
+                                             "--parts", LOSS_B_PARTS]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
