@@ -773,7 +773,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - CAPTURE_STATUS
      - RO
      -
-     - alignment and training status
+     - alignment and training status, see below
    * - 0x0E
      - CAPTURE_TRAIN
      - WO
@@ -856,6 +856,30 @@ the block. A write while the capture aligns is used by that alignment or by
 the next one, and every tag of one alignment comes from a single value, the
 old or the new. Write CAPTURE_TRAIN after the write to have the new value in
 use.
+
+CAPTURE_STATUS shows the state of a block's lane capture. The fields below
+are those that you can rely on, and the others are diagnostics of the
+training. The counts stop at 15 and are cleared at power-up only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - capture ready, tagged samples are delivered
+   * - 1
+     - aligned
+   * - 2
+     - trained
+   * - 3
+     - capture reset active
+   * - 4
+     - bit clock present
+   * - 25-22
+     - faults (training or alignment failure, wrong frame word, FIFO full)
+   * - 29-26
+     - bit clock losses, one for every loss of the block's bit clock that the clock monitor counts in CLOCK_LOSSES
 
 Every trigger of a block ends as exactly one record, pile-up or counted
 drop. Once the chain and the outbound path are empty, and while no clock is
