@@ -79,7 +79,7 @@ SHORT_CASES = [
     ("reset_b", 250, 8, ["+case=reset", "+first_access_edge=5", "+outage_us=4", "+outage_block=1"],
      ["records_complete", "outage_seen", "realign", "output_drops"], [], 6000),
     ("reset_proc", 1380, 9, ["+case=domain_reset", "+reset_domain=proc", "+reset_us=10",
-                             "+reset_at=5", "+restart_parts", "+loss_block=2"],
+                             "+reset_at=5", "+restart_parts", "+loss_block=2", MARKERS],
      RESET_CHECKS + ["reset_refused", "proc_outage_aligned", "proc_outage_time", "outage_quiet",
                      "records_after_restart", "records_complete"], [], 5000),
     ("reset_ref", 250, 10, ["+case=domain_reset", "+reset_domain=ref", "+reset_us=10"],
