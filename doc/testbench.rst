@@ -580,6 +580,10 @@ are about twice those of a quiet machine.
      - 2 s
      -
 
+``reset_proc`` has since grown a second part after the lane training, and
+its results are in "Top-level cases of synchronization, the record ring,
+modes and clock monitors", section "Clock losses and restarts".
+
 The build took 441 s of that run. The same stage took about 130 s and the
 cases 130 to 350 s on a quieter machine earlier the same day.
 

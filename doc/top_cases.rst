@@ -304,6 +304,109 @@ fail (see `Results`_).
 Results
 -------
 
+Clock losses and restarts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock loss cases, ``reset_proc`` and the two sample clock checks ran on
+the short build, two at a time, first on commit 4e7140e, whose RTL is that
+of 419d2b8, and then on commit 839bd43, which merges the RTL of commit
+9fc1bf4 (the ADC clock toggle cleared asynchronously, and CAPTURE_LATENCY
+handed to ref_clk with a request and acknowledge)::
+
+    python3 tb/top/run.py --cases clock_loss_a clock_loss_b reset_proc rejoin \
+      reset_ref --jobs 2 --build-jobs 2
+
+The machine was shared, with a load average of 8 to 10.
+
+.. list-table:: Short build, commit 4e7140e (RTL of 419d2b8)
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``rejoin``
+     - fail, 45 of 46 checks: ``sample_clock_quiet``
+     - 247 s
+     - both pins rose once 0.34 us after each return of the reference and regularly 66 us later, so each restart had 2 rising edges (one per pin) before the edge at local time 2. Every other check passed, 117 + 124 records exact
+   * - ``clock_loss_a``
+     - fail, 41 of 42 checks: ``loss_capture_status``
+     - 349 s
+     - CAPTURE_STATUS of block A read 0x001dc857 after the loss, bits 29-26 still 0 where the loss must count 1 (0x0003f808 during it). CLOCKS read 0x2F during the loss and 0x3F after it, CLOCK_LOSSES grew by 1, the lanes were aligned again 1,201 us after the stop, before part 2. Every record of part 2 (26) was 2,048 off the model, so the write 150 us into the training was used by that alignment, and every record of part 3 (20) was 2,048 off. Block B's records kept within 100 us, 489 exact with counters equal to the model. Block A DROPS_RESET 1, DROPS_OUTPUT 0
+   * - ``clock_loss_b``
+     - pass, 41 checks
+     - 264 s
+     - the read and the PAUSE sent while RXC was stopped were not seen, the read with the same number was executed 100 us after the restart, and CLOCK_LOSSES went 0, 1, 2 over the rx_clk and bit clock losses. CAPTURE_STATUS of block B read 0x0403f808 during the loss and 0x040dc917 after it (one loss counted). Block A 575 records exact, block B DROPS_RESET 0, lanes aligned 1,194 us after the stop
+   * - ``reset_proc``
+     - fail, 30 of 33 checks: ``record_match``, ``records_complete``, ``records_after_restart``
+     - 263 s
+     - a fault of the case: the stream outlasted SYNC_PERIOD without markers, so every record of part 2 carried the unsynchronized flag (flag byte 0x07 where the model has 0x03). With markers every 100,000 ticks (commit 24ccb88) it passed, below
+   * - ``reset_proc`` with markers
+     - pass, 33 checks
+     - 277 s
+     - both captures aligned 1,117.8 us after the reset ended, against 1,210 us. No record born in the outage, 47 records of part 2 exact
+   * - ``reset_ref``
+     - pass, 29 checks
+     - 142 s
+     - ``sample_clock_quiet`` passed once, so the hook reset of ref_clk gives no lone pulse
+   * - ``unit_checks``
+     - pass, 38 planted faults caught
+     - 1 s
+     -
+
+``sample_clock_width`` passed in every run above (777,620 high and low
+times in ``clock_loss_a``), so no pin was high or low for less than 9 ns,
+also around the lone pulse of ``rejoin``.
+
+The capture counts a bit clock loss in CAPTURE_STATUS only when its own
+probe window ends without edges while it is running. The clock monitor
+sees the loss after 64 oscillator cycles and holds the capture, and when
+that hold comes first the loss is not counted. That happened to block A in
+``clock_loss_a`` and not to block B in ``clock_loss_b``, so the count
+depends on where the loss falls. It is an RTL fault against the interface
+document (section "Block registers", CAPTURE_STATUS bits 29-26), and the
+check stays as it is.
+
+.. list-table:: Short build, commit 839bd43 (RTL of 9fc1bf4)
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``rejoin``
+     - pass, 46 checks
+     - 250 s
+     - ``sample_clock_quiet`` passed at both returns: the first rising edge came at local time 2, 66 us after the return, with no pulse before it
+   * - ``clock_loss_a``
+     - fail, 41 of 42 checks: ``loss_capture_status``
+     - 333 s
+     - the same figures as on 4e7140e, CAPTURE_STATUS 0x001dc857 after the loss. Parts 2 and 3 again 2,048 off the model
+   * - ``clock_loss_b``
+     - pass, 41 checks
+     - 239 s
+     - as on 4e7140e
+   * - ``reset_proc``
+     - pass, 33 checks
+     - 245 s
+     - aligned 1,117.8 us after the reset ended
+   * - ``reset_ref``
+     - pass, 29 checks
+     - 143 s
+     -
+   * - ``ring_loss``
+     - pass, 34 checks
+     - 132 s
+     - ``sample_clock_quiet`` passed after the reference returned
+   * - ``reset``, ``normal``
+     - pass, 30 and 38 checks
+     - 229 s, 125 s
+     - ``sample_clock_width`` passed
+   * - ``unit_checks``
+     - pass, 38 planted faults caught
+     - 1 s
+     -
+
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
 register extension decode, accounting and counters, synchronization
@@ -612,9 +715,10 @@ ran into the second part of the stream.
 After a reference loss the sample clock pin pulsed once, about 0.34 us after
 the reference returned, while the regular clock started only 66 us later
 (``rejoin`` on commit adbabc6, before the clock monitor, and
-``replay_count_at_framing`` on commits db0a907 and bc17017). The bench therefore waits for
-the second edge. Whether the ADC may take that pulse as a conversion is not
-judged here.
+``replay_count_at_framing`` on commits db0a907 and bc17017). The bench then
+waited for the second edge. It now takes the first edge as local time 2, and
+``sample_clock_quiet`` fails on such a pulse (see `Clock losses and
+restarts`_).
 
 
 What is not covered
