@@ -402,6 +402,10 @@ check stays as it is.
      - pass, 30 and 38 checks
      - 229 s, 125 s
      - ``sample_clock_width`` passed
+   * - ``replay_count_at_framing``
+     - pass, 43 checks
+     - 215 s
+     - run alone after the others, no pulse before local time 2 after the reference returned
    * - ``unit_checks``
      - pass, 38 planted faults caught
      - 1 s
