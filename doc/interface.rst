@@ -343,9 +343,16 @@ locks hold the domains then.
    * - link_clk (PHY clock)
      - link_clk domain held in reset, so nothing is sent or answered. Settings, the active sets and the counters are kept, because a link_clk reset clears them only at power-up, and proc_clk keeps its counts until link_clk returns. The sequence restarts at 0, as after any link_clk reset. Records that reach the link side meanwhile are counted in DROPS_OUTPUT
    * - rx_clk
-     - receive side held in reset, so requests and PAUSE frames are not seen
+     - receive side held in reset, so requests and PAUSE frames are not seen, and they are not counted in REQUESTS_RECEIVED, FRAMES_BAD or PAUSES_RECEIVED
    * - ADC bit clock
      - the block's capture is held in reset and its lanes are trained again when the clock returns. Triggers lost meanwhile are none, and the watermark keeps advancing
+
+An ADC bit clock loss cuts off the event that the front end is integrating,
+if there is one, and that event is counted in DROPS_RESET. A loss therefore
+adds at most one count to DROPS_RESET of its block and none to its other
+drop counters. The other block's records still leave within 100 us, and the
+block itself sends no record of a trigger after the clock stopped until its
+STATUS aligned bit is set again.
 
 A reset of the proc_clk domain alone, for a lost proc_clk or after a
 reference loss, also resets the proc_clk side of both captures, so both
@@ -353,7 +360,8 @@ train their lanes again once it ends. Neither block sends records until
 STATUS bits 2 and 3 are set again, about 3.2 ms after the reset ends with
 the image's default training of 64 words per tap and 256 words after each
 ADC register write ("Clocks and resets", section "Reset of one domain
-alone").
+alone"). With the short training of the top-level testbench (16 words per
+tap and 64 after each write) the outage is about 1.1 ms.
 
 ADC sample clocks
 ~~~~~~~~~~~~~~~~~
@@ -783,7 +791,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - CAPTURE_STATUS
      - RO
      -
-     - alignment and training status
+     - alignment and training status, see below
    * - 0x0E
      - CAPTURE_TRAIN
      - WO
@@ -866,6 +874,30 @@ the block. A write while the capture aligns is used by that alignment or by
 the next one, and every tag of one alignment comes from a single value, the
 old or the new. Write CAPTURE_TRAIN after the write to have the new value in
 use.
+
+CAPTURE_STATUS shows the state of a block's lane capture. The fields below
+are those that you can rely on, and the others are diagnostics of the
+training. The counts stop at 15 and are cleared at power-up only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - capture ready, tagged samples are delivered
+   * - 1
+     - aligned
+   * - 2
+     - trained
+   * - 3
+     - capture reset active
+   * - 4
+     - bit clock present
+   * - 25-22
+     - faults (training or alignment failure, wrong frame word, FIFO full)
+   * - 29-26
+     - bit clock losses, one for every loss of the block's bit clock that the clock monitor counts in CLOCK_LOSSES
 
 Every trigger of a block ends as exactly one record, pile-up or counted
 drop. Once the chain and the outbound path are empty, and while no clock is

@@ -51,6 +51,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - weight set switch, error requests and receive counts while link_clk is stopped
    * - ``tb/top/tb_top_unit_selftest.svh``
      - crafted inputs that each new check must fail on
+   * - ``tb/top/tb_top_losses.svh``
+     - rx_clk and bit clock losses, CAPTURE_LATENCY during an alignment, the proc_clk reset outage, and the high and low times of the sample clock pins
 
 
 Backplane and reference loss
@@ -66,10 +68,43 @@ bench as in the module, from 1 after each return of the reference.
 
 A reference loss stops ``ref_clk_p`` low while backplane time and the markers
 run on. The bench drops its copy of local time 2 us after the stop and takes
-it up again at the second rising edge of the sample clock after the return,
-20 ns after the first, which is local time 2 ("Clocks and resets", section
-"ADC sample clock"). The first edge alone is not enough, because the pin can
-pulse once while the PLL relocks (see `Results`_).
+it up again at the first rising edge of the sample clock after the return,
+which is local time 2 (the interface document, section "ADC sample clocks").
+That edge is confirmed by the next one, 20 ns later. Every rising edge of
+either pin before it fails ``sample_clock_quiet``, and the bench then waits
+for the next pair of edges 20 ns apart, so that the rest of the case still
+runs. After a ref_clk reset through its hook the bench does the same: the
+first rising edge after the pins were low is local time 2, and both pins must
+be high again two ticks later.
+
+Every high and low time of both pins, from the first edge after power-up to
+the end of the run, must be at least 9 ns (``sample_clock_width``). This
+check runs in every case, short cases included.
+
+
+Restart streams
+---------------
+
+A block whose front end starts again after an outage cannot be compared with
+one model run over the whole stream, because the front end starts from index
+0 and loads a fresh baseline. The ``restart`` variant of
+``case_stimulus.py`` therefore gives such a block parts, each with arrivals
+and then a flat stretch at the first sample of the next part. The front end
+starts again somewhere in the flat stretch and holds the baseline that the
+model loads when the next part begins, as after the lead-in at power-up.
+Each part is run on a fresh model front end, and the records of all parts
+and of the other block are merged by time. ``config.txt`` gives the model tag
+of each later part (``PART 2``, ``PART 3``).
+
+The records of the restarting block are not matched from 3 us before the
+outage (100 us before a proc_clk reset) until the next part begins, and
+exactly from there on. Its counters are judged by the identity only. The
+other block plays one stream without a break, so its records and counters
+must equal the model's. Arrivals go on through most of the outage, so
+``outage_quiet`` has something to refuse: no record of the block may be born
+between the stop (or reset) and the STATUS read that shows its lanes
+aligned again. The lane training after an outage takes about 1.1 ms on the
+short build, which sets the length of these streams.
 
 
 Cases
@@ -118,6 +153,12 @@ Cases
    * - ``replay_*``
      - 20 us flat stream, seed 20
      - one case per outbound case of "Protocol models", section "Directed cases", see below
+   * - ``clock_loss_a``
+     - 2,740 us in three parts of block A (1,200 us of arrivals and 170 us flat, 70 us and 1,240 us flat, 60 us), block B with arrivals for 1,300 us, seed 31
+     - 60 us into the stream the bit clock of ADC A stops at its pin for 10 us while its data lanes run on. 5 us into the loss CLOCKS must read 0x2F, STATUS bit 2 must be clear and CAPTURE_STATUS of block A must show bit 3 set and bits 0 and 4 clear. 150 us after the clock returns, while the lanes train again, CAPTURE_LATENCY of block A is written from 41 to 43 and STATUS bit 2 must still be clear (``latency_write_in_alignment``). STATUS is then read every 10 us until bit 2 is set, which must happen before part 2 begins (``retrain_in_time``). Then CLOCKS must read 0x3F, CLOCK_LOSSES must have grown by exactly 1, and CAPTURE_STATUS must show bits 0 to 2 and 4 set, bit 3 clear, one more bit clock loss and no more faults. Every record of block A in part 2 must equal the model's with a timestamp either as the model's or 2,048 lower, the same for the whole part (``latency_one_value``). 75 us into part 2 CAPTURE_TRAIN is written, and every record of part 3 must be 2,048 lower (``latency_new_value``). Block B's records born during the outage must arrive within 100 us (``other_block_flow``), block A's DROPS_RESET may be at most 1 and DROPS_OUTPUT must be 0 (``loss_drops``), and parts 2 and 3 must each deliver records (``records_after_restart``).
+   * - ``clock_loss_b``
+     - 1,510 us in two parts of block B (1,280 us of arrivals and 170 us flat, 60 us), block A with arrivals throughout, seed 32
+     - 15 us into the stream RXC stops for 10 us. While it is stopped a PAUSE of 65,535 quanta and a read of ID are queued, and they go out when it restarts, before rx_clk counts as present again. The read must get no response (``rx_loss_unseen``), a record frame must start within 40 us of the time the PAUSE could take effect (``rx_loss_pause_unseen``), and PAUSES_RECEIVED must not count it. 100 us after the restart the same read with the same number must be executed (``rx_loss_back``), CLOCKS must read 0x3F and CLOCK_LOSSES must have grown by 1. At 140 us the bit clock of ADC B stops for 10 us, with the checks of ``clock_loss_a`` for block B (CLOCKS 0x1F during the loss) and without the CAPTURE_LATENCY steps.
    * - ``unit_checks``
      - 150 us, seed 18
      - no run: crafted frames and values go straight into the new checks, see below
@@ -209,7 +250,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 36 checks below fails.
+each of the 55 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +303,24 @@ each of the 36 checks below fails.
      - counts grown by 2, 0 and 255 over 258, 256 and 256 frames, as 8-bit counts would show them
    * - ``receive_link_back``
      - a response with the wrong number and expected number
+   * - ``sample_clock_width``, ``sample_clock_quiet``
+     - a high time of 4 ns, and one rising edge 1 us before the edge at local time 2
+   * - ``outage_quiet``, ``other_block_flow``
+     - a record born inside an outage, and no record of the other block during it
+   * - ``latency_one_value``, ``latency_new_value``
+     - a record 2,048 off after one that was exact in the same alignment, and an exact record after CAPTURE_TRAIN
+   * - ``loss_clocks``, ``loss_count``, ``loss_aligned``
+     - CLOCKS 0x2F where 0x3F is expected, CLOCK_LOSSES unchanged over a loss, STATUS bit 2 set during a loss
+   * - ``loss_capture_status``
+     - CAPTURE_STATUS 0x17 (ready, clock present) during a loss, and the same value after it with no bit clock loss counted
+   * - ``retrain_in_time``, ``latency_write_in_alignment``
+     - lanes aligned 1 us after the next part began, and STATUS bit 2 set after the CAPTURE_LATENCY write
+   * - ``loss_drops``, ``records_after_restart``
+     - DROPS_RESET 2 after one loss, and no record in part 2
+   * - ``rx_loss_unseen``, ``rx_loss_pause_unseen``, ``rx_loss_back``
+     - a response to the request sent while RXC was stopped, no frame after the PAUSE, and a read of ID answered with one value byte off
+   * - ``proc_outage_aligned``, ``proc_outage_time``
+     - STATUS bits 2 and 3 never seen clear, and both captures aligned 1,300 us after the reset
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
@@ -273,6 +332,113 @@ fail (see `Results`_).
 
 Results
 -------
+
+Clock losses and restarts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock loss cases, ``reset_proc`` and the two sample clock checks ran on
+the short build, two at a time, first on commit 4e7140e, whose RTL is that
+of 419d2b8, and then on commit 839bd43, which merges the RTL of commit
+9fc1bf4 (the ADC clock toggle cleared asynchronously, and CAPTURE_LATENCY
+handed to ref_clk with a request and acknowledge)::
+
+    python3 tb/top/run.py --cases clock_loss_a clock_loss_b reset_proc rejoin \
+      reset_ref --jobs 2 --build-jobs 2
+
+The machine was shared, with a load average of 8 to 10.
+
+.. list-table:: Short build, commit 4e7140e (RTL of 419d2b8)
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``rejoin``
+     - fail, 45 of 46 checks: ``sample_clock_quiet``
+     - 247 s
+     - both pins rose once 0.34 us after each return of the reference and regularly 66 us later, so each restart had 2 rising edges (one per pin) before the edge at local time 2. Every other check passed, 117 + 124 records exact
+   * - ``clock_loss_a``
+     - fail, 41 of 42 checks: ``loss_capture_status``
+     - 349 s
+     - CAPTURE_STATUS of block A read 0x001dc857 after the loss, bits 29-26 still 0 where the loss must count 1 (0x0003f808 during it). CLOCKS read 0x2F during the loss and 0x3F after it, CLOCK_LOSSES grew by 1, the lanes were aligned again 1,201 us after the stop, before part 2. Every record of part 2 (26) was 2,048 off the model, so the write 150 us into the training was used by that alignment, and every record of part 3 (20) was 2,048 off. Block B's records kept within 100 us, 489 exact with counters equal to the model. Block A DROPS_RESET 1, DROPS_OUTPUT 0
+   * - ``clock_loss_b``
+     - pass, 41 checks
+     - 264 s
+     - the read and the PAUSE sent while RXC was stopped were not seen, the read with the same number was executed 100 us after the restart, and CLOCK_LOSSES went 0, 1, 2 over the rx_clk and bit clock losses. CAPTURE_STATUS of block B read 0x0403f808 during the loss and 0x040dc917 after it (one loss counted). Block A 575 records exact, block B DROPS_RESET 0, lanes aligned 1,194 us after the stop
+   * - ``reset_proc``
+     - fail, 30 of 33 checks: ``record_match``, ``records_complete``, ``records_after_restart``
+     - 263 s
+     - a fault of the case: the stream outlasted SYNC_PERIOD without markers, so every record of part 2 carried the unsynchronized flag (flag byte 0x07 where the model has 0x03). With markers every 100,000 ticks (commit 24ccb88) it passed, below
+   * - ``reset_proc`` with markers
+     - pass, 33 checks
+     - 277 s
+     - both captures aligned 1,117.8 us after the reset ended, against 1,210 us. No record born in the outage, 47 records of part 2 exact
+   * - ``reset_ref``
+     - pass, 29 checks
+     - 142 s
+     - ``sample_clock_quiet`` passed once, so the hook reset of ref_clk gives no lone pulse
+   * - ``unit_checks``
+     - pass, 38 planted faults caught
+     - 1 s
+     -
+
+``sample_clock_width`` passed in every run above (777,620 high and low
+times in ``clock_loss_a``), so no pin was high or low for less than 9 ns,
+also around the lone pulse of ``rejoin``.
+
+The capture counts a bit clock loss in CAPTURE_STATUS only when its own
+probe window ends without edges while it is running. The clock monitor
+sees the loss after 64 oscillator cycles and holds the capture, and when
+that hold comes first the loss is not counted. That happened to block A in
+``clock_loss_a`` and not to block B in ``clock_loss_b``, so the count
+depends on where the loss falls. It is an RTL fault against the interface
+document (section "Block registers", CAPTURE_STATUS bits 29-26), and the
+check stays as it is.
+
+.. list-table:: Short build, commit 839bd43 (RTL of 9fc1bf4)
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``rejoin``
+     - pass, 46 checks
+     - 250 s
+     - ``sample_clock_quiet`` passed at both returns: the first rising edge came at local time 2, 66 us after the return, with no pulse before it
+   * - ``clock_loss_a``
+     - fail, 41 of 42 checks: ``loss_capture_status``
+     - 333 s
+     - the same figures as on 4e7140e, CAPTURE_STATUS 0x001dc857 after the loss. Parts 2 and 3 again 2,048 off the model
+   * - ``clock_loss_b``
+     - pass, 41 checks
+     - 239 s
+     - as on 4e7140e
+   * - ``reset_proc``
+     - pass, 33 checks
+     - 245 s
+     - aligned 1,117.8 us after the reset ended
+   * - ``reset_ref``
+     - pass, 29 checks
+     - 143 s
+     -
+   * - ``ring_loss``
+     - pass, 34 checks
+     - 132 s
+     - ``sample_clock_quiet`` passed after the reference returned
+   * - ``reset``, ``normal``
+     - pass, 30 and 38 checks
+     - 229 s, 125 s
+     - ``sample_clock_width`` passed
+   * - ``replay_count_at_framing``
+     - pass, 43 checks
+     - 215 s
+     - run alone after the others, no pulse before local time 2 after the reference returned
+   * - ``unit_checks``
+     - pass, 38 planted faults caught
+     - 1 s
+     -
 
 Weight switch, error requests and receive counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -730,9 +896,10 @@ ran into the second part of the stream.
 After a reference loss the sample clock pin pulsed once, about 0.34 us after
 the reference returned, while the regular clock started only 66 us later
 (``rejoin`` on commit adbabc6, before the clock monitor, and
-``replay_count_at_framing`` on commits db0a907 and bc17017). The bench therefore waits for
-the second edge. Whether the ADC may take that pulse as a conversion is not
-judged here.
+``replay_count_at_framing`` on commits db0a907 and bc17017). The bench then
+waited for the second edge. It now takes the first edge as local time 2, and
+``sample_clock_quiet`` fails on such a pulse (see `Clock losses and
+restarts`_).
 
 
 What is not covered
@@ -745,9 +912,17 @@ What is not covered
   never reached (no snapshot was dropped).
 * The histograms are read with HISTOGRAM_SHIFT 7 only. Saturation and a
   clear while events arrive are not driven.
-* The clock case stops the PHY clock only. Losses of rx_clk and the ADC bit
-  clocks are not driven, and CLOCK_LOSSES is not read in the cases that drop
-  the reference.
+* CLOCK_LOSSES is not read in the cases that drop the reference. During an
+  rx_clk loss no register can be read, so CLOCKS bit 3 is seen only after the
+  clock has returned, and CLOCK_COUNT is not judged after a loss in the
+  ``clock_loss`` cases.
+* Each bit clock loss is 10 us long and falls at one point of the stream. A
+  loss shorter than the monitor's 64 oscillator cycles, and a loss of both
+  bit clocks at once, are not driven.
+* The CAPTURE_LATENCY write falls 150 us into the lane training, which
+  takes about 1.1 ms, so the case shows which value an early write gives.
+  The bench cannot place the write next to the tag measurement, where the
+  old value may still be taken.
 * ``ring_status`` and ``ring_drops`` would pass on a design without the ring
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.

@@ -266,6 +266,8 @@
     logic [191:0] mask;
     if (weight_case)
       return got == want || (index >= 0 && got == expected_new[index]);
+    if (latency_case)
+      return latency_equal(want, got);
     if (!sync_flag_case)
       return want == got;
     mask = '1;
@@ -278,6 +280,7 @@
   function automatic void record_matched(input int index, input logic [191:0] record,
                                          input realtime finish);
     last_matched = index;
+    loss_matched(expected[index], record);
     if (sync_flag_case)
       sync_record(expected[index], record, finish);
     if (run_case == "ring_long")
@@ -342,6 +345,7 @@
       "registers":   registers_steps();
       "weight_switch":  weight_switch_steps();
       "request_errors": request_errors_steps();
+      "clock_loss":  clock_loss_case();
       default: ;
     endcase
   endtask
@@ -364,5 +368,6 @@
   function automatic bit unit_case();
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
                             "clocks", "ring_loss", "ring_long", "replay", "registers",
-                            "weight_switch", "request_errors", "receive_counts"};
+                            "weight_switch", "request_errors", "receive_counts",
+                            "clock_loss"};
   endfunction
