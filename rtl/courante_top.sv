@@ -11,7 +11,10 @@ module courante_top
   // SDRAM clock 6 ns after ref_clk, from the interface budget of the SDRAM
   // document
   parameter int SDRAM_PHASE_STEPS    = 24,
-  parameter int RING_FRAME_LIMIT     = 'hFFFFFF
+  parameter int RING_FRAME_LIMIT     = 'hFFFFFF,
+  // Ring sizes in SDRAM words, 48 MB and the 16 MB behind it
+  parameter int RECORD_RING_WORDS    = 'hC00000,
+  parameter int SNAPSHOT_RING_WORDS  = 'h400000
 ) (
   // ADC A, bank 7
   input  logic [15:0] adc_a_data_p,
@@ -876,7 +879,9 @@ module courante_top
   // Merge, frames, MAC and registers
   link_engine #(
     .OUTBOUND_BUFFER_LOG2 (OUTBOUND_BUFFER_LOG2),
-    .RING_FRAME_LIMIT     (RING_FRAME_LIMIT)
+    .RING_FRAME_LIMIT     (RING_FRAME_LIMIT),
+    .RECORD_RING_WORDS    (RECORD_RING_WORDS),
+    .SNAPSHOT_RING_WORDS  (SNAPSHOT_RING_WORDS)
   ) link (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),

@@ -4,6 +4,8 @@ module link_engine
 #(
   parameter int OUTBOUND_BUFFER_LOG2 = 12,
   parameter int RING_FRAME_LIMIT     = 'hFFFFFF,
+  parameter int RECORD_RING_WORDS    = 'hC00000,
+  parameter int SNAPSHOT_RING_WORDS  = 'h400000,
   parameter int SDRAM_INIT_CYCLES    = 20000
 )
 (
@@ -393,7 +395,11 @@ module link_engine
 
   // The register file takes the SDRAM ready level from the ring's own
   // synchronizer, so that the level crosses into link_clk exactly once
-  sdram_ring #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) ring (
+  sdram_ring #(
+    .RECORD_RING_WORDS   (RECORD_RING_WORDS),
+    .SNAPSHOT_RING_WORDS (SNAPSHOT_RING_WORDS),
+    .INIT_CYCLES         (SDRAM_INIT_CYCLES)
+  ) ring (
     .link_clk           (link_clk),
     .link_rst           (link_rst),
     .ref_clk            (ref_clk),

@@ -108,7 +108,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
     energy_map = base.varied_map(map_seed)
     log(f"weights: {source}")
     results, merged = chain.run(streams, config, (network, network), energy_map,
-                                active_set=arguments.active_set, offset=arguments.offset)
+                                active_set=arguments.active_set, offset=arguments.offset,
+                                calibration=arguments.calibration)
     model_run.report(results, merged, arguments.duration_us, log)
 
     # Samples, records, counters and settings, as model.stimulus writes them
@@ -155,7 +156,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed):
     write(out / "histograms.txt", GENERATOR, lines, note)
 
     # Register setup
-    operations = base.setup_operations(config, network, energy_map, arguments.active_set)
+    operations = base.setup_operations(config, network, energy_map, arguments.active_set,
+                                       arguments.calibration)
     write(out / "setup.txt", GENERATOR,
           (line for operation in operations for line in base.operation_line(operation)), note)
     module = frames.mac_bytes(regmap.global_register("SOURCE_MAC_HIGH").reset << 32

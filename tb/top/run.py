@@ -24,6 +24,11 @@ HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 STREAM_START_TAG = 1000
 RING_FRAMES_SHORT = 8
+# Ring sizes of the short build in SDRAM words. Neither is a power of two,
+# and each holds only a few frames above the room for two of the longest
+# (770 words), so that a short case wraps both rings.
+RECORD_RING_WORDS_SHORT = 1000
+SNAPSHOT_RING_WORDS_SHORT = 1300
 TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "../common/sdram_model.sv",
               "tb_top.sv"]
 
@@ -157,13 +162,17 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=
         command.append(f"-DOUTBOUND_BUFFER_LOG2={buffer_log2}")
         # Hold few frames in the record ring, so that a short pause fills it
         command.append(f"-DRING_FRAME_LIMIT={RING_FRAMES_SHORT}")
+        command += [f"-DRECORD_RING_WORDS={RECORD_RING_WORDS_SHORT}",
+                    f"-DSNAPSHOT_RING_WORDS={SNAPSHOT_RING_WORDS_SHORT}"]
     build_dir.mkdir(parents=True, exist_ok=True)
     if netlist:
         log(f"build: verilator on the netlist {netlist}, with its own parameters, into {build_dir}")
     else:
         log(f"build: verilator{f' with {coverage} coverage' if coverage else ''}"
             f"{f', lane training of {train_words} words' if train_words else ''}"
-            f"{f', outbound buffer of {4 << buffer_log2} bytes' if buffer_log2 else ''} into {build_dir}")
+            f"{f', outbound buffer of {4 << buffer_log2} bytes' if buffer_log2 else ''}"
+            f"{f', rings of {RECORD_RING_WORDS_SHORT} and {SNAPSHOT_RING_WORDS_SHORT} words' if buffer_log2 else ''}"
+            f" into {build_dir}")
     begin = time.time()
     with open(build_dir / "build.log", "w") as handle:
         result = subprocess.run(command + sources, stdout=handle, stderr=subprocess.STDOUT)

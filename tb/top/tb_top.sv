@@ -88,8 +88,9 @@ module tb_top;
   endfunction
 
   // Image under test. Short runs shorten the lane training, which
-  // otherwise takes about 3 ms of simulated time after every alignment, and
-  // shrink the outbound buffer, so that a pause of 150 us overflows it. A
+  // otherwise takes about 3 ms of simulated time after every alignment,
+  // shrink the outbound buffer, so that a pause of 150 us overflows it, and
+  // shrink the SDRAM rings, so that their addresses wrap within a case. A
   // synthesized netlist has these values built in and takes no parameters.
   courante_top
 `ifndef NETLIST
@@ -104,6 +105,10 @@ module tb_top;
 `endif
 `ifdef RING_FRAME_LIMIT
     , .RING_FRAME_LIMIT     (`RING_FRAME_LIMIT)
+`endif
+`ifdef RECORD_RING_WORDS
+    , .RECORD_RING_WORDS    (`RECORD_RING_WORDS)
+    , .SNAPSHOT_RING_WORDS  (`SNAPSHOT_RING_WORDS)
 `endif
   )
 `endif
@@ -363,6 +368,7 @@ module tb_top;
   `include "tb_top_clocks.svh"
   `include "tb_top_registers.svh"
   `include "tb_top_replay.svh"
+  `include "tb_top_wrap.svh"
   `include "tb_top_unit_selftest.svh"
 
 endmodule

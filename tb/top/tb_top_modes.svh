@@ -7,6 +7,7 @@
   int     snapshots_seen [2]    = '{0, 0};
   longint snapshot_last_number [2] = '{-1, -1};
   int     snapshot_last_index [2]  = '{-1, -1};
+  bit     snapshot_gaps            = 0;
 
   longint unsigned histogram_model [2][2][1024];
   real    histogram_part_us = 100.0;
@@ -123,16 +124,30 @@
           $sformatf("block %s snapshot at %0d: %0d samples differ, %s", block ? "B" : "A",
                     timestamp, wrong, first_wrong));
 
-    // Numbers count on, and snapshots follow the divider
-    if (snapshot_last_number[block] >= 0)
-      check("snapshot_number", number == (snapshot_last_number[block] + 1) % 64'h1_0000_0000,
-            $sformatf("block %s snapshot number %0d after %0d", block ? "B" : "A", number,
-                      snapshot_last_number[block]));
+    // Numbers count on, and snapshots follow the divider. Where snapshots
+    // may be discarded, each number skipped stands for one due trigger.
+    if (snapshot_gaps) begin
+      if (snapshot_last_number[block] >= 0)
+        check("snapshot_order", number > snapshot_last_number[block],
+              $sformatf("block %s snapshot number %0d after %0d", block ? "B" : "A", number,
+                        snapshot_last_number[block]));
+      if (found >= 0 && snapshot_last_index[block] >= 0)
+        check("snapshot_spacing", found - snapshot_last_index[block]
+              == (snapshot_divider + 1) * (number - snapshot_last_number[block]),
+              $sformatf("block %s snapshot %0d of trigger %0d after snapshot %0d of trigger %0d, divider %0d",
+                        block ? "B" : "A", number, found, snapshot_last_number[block],
+                        snapshot_last_index[block], snapshot_divider));
+    end else begin
+      if (snapshot_last_number[block] >= 0)
+        check("snapshot_number", number == (snapshot_last_number[block] + 1) % 64'h1_0000_0000,
+              $sformatf("block %s snapshot number %0d after %0d", block ? "B" : "A", number,
+                        snapshot_last_number[block]));
+      if (found >= 0 && snapshot_last_index[block] >= 0)
+        check("snapshot_divider", found - snapshot_last_index[block] == snapshot_divider + 1,
+              $sformatf("block %s snapshot of trigger %0d after trigger %0d, divider %0d",
+                        block ? "B" : "A", found, snapshot_last_index[block], snapshot_divider));
+    end
     snapshot_last_number[block] = number;
-    if (found >= 0 && snapshot_last_index[block] >= 0)
-      check("snapshot_divider", found - snapshot_last_index[block] == snapshot_divider + 1,
-            $sformatf("block %s snapshot of trigger %0d after trigger %0d, divider %0d",
-                      block ? "B" : "A", found, snapshot_last_index[block], snapshot_divider));
     if (found >= 0)
       snapshot_last_index[block] = found;
   endfunction

@@ -52,14 +52,24 @@
     int              reads_status [$];
     longint          reads_value [$];
     byte_queue_t     reads;
+    longint unsigned snapshot_taken [2];
+    longint unsigned snapshot_dropped [2];
+    longint          snapshot_numbers [2];
+    int              loss_three [3];
+    int              loss_four [4];
+    longint unsigned loss_values [4];
+    int              loss_two [2];
+    longint unsigned loss_pair [2];
+    longint unsigned loss_now [2][BLOCK_COUNTERS];
+    longint unsigned loss_before [2][BLOCK_COUNTERS];
 
     $display("tb: unit checker self-test on crafted frames and values");
     snapshot_load();
     histogram_load();
     if (expected.size() < 10 || snapshot_chosen[0].size() < 3 || snapshot_chosen[1].size() < 1
-        || snapshot_triggers[0].size() < 2 * snapshot_divider + 5)
+        || snapshot_triggers[0].size() < 3 * snapshot_divider + 7)
       $fatal(1, "tb: the unit self-test needs at least 10 records and %0d triggers of block A",
-             3 * (snapshot_divider + 2));
+             3 * snapshot_divider + 7);
     zero_time = $realtime + 1000.0 * US;
     finish    = birth_time(expected[3]) + 10.0 * US;
 
@@ -70,6 +80,23 @@
     check_frame(snapshot_frame_of(0, snapshot_chosen[0][2] + 2, 2, 32), finish, finish, 0);
     check_frame(snapshot_frame_of(0, snapshot_triggers[0][2 * snapshot_divider + 4], 5, 32),
                 finish, finish, 0);
+
+    // Snapshots that may be discarded: a number skipped over one divider
+    // of triggers, then a number repeated
+    snapshot_gaps = 1;
+    check_frame(snapshot_frame_of(0, snapshot_triggers[0][3 * snapshot_divider + 5], 7, 32),
+                finish, finish, 0);
+    check_frame(snapshot_frame_of(0, snapshot_triggers[0][3 * snapshot_divider + 6], 7, 32),
+                finish, finish, 0);
+    snapshot_gaps = 0;
+
+    // A full snapshot ring that discarded nothing, and rings passed once
+    snapshot_taken   = '{3, 2};
+    snapshot_dropped = '{0, 0};
+    snapshot_numbers = '{2, 1};
+    judge_snapshot_drops(snapshot_taken, snapshot_dropped, snapshot_numbers);
+    judge_ring_passes("ring_wrapped", 2, 1);
+    judge_ring_passes("snapshot_ring_wrapped", 1, 2);
 
     // Unsynchronized flag: set where it must be clear, and late while set
     sync_flag_case   = 1;
@@ -127,6 +154,27 @@
     refusal_check = "resync_order";
     judge_result("crafted RESYNC word", reads, 1, 2, -1);
     refusal_check = "register_refusals";
+
+    // Reads while the reference is lost: SYNC_STATUS answered, the loss not
+    // in REFERENCE_LOSSES, the reference shown present, one clock loss, a
+    // counter gone back, and SYNC_STATUS synchronized after the return
+    loss_three = '{3, 0, 3};
+    judge_loss_refused(loss_three);
+    loss_four   = '{0, 0, 0, 0};
+    loss_values = '{0, 1000, 1, 2000};
+    judge_loss_answered(loss_four, loss_values, 1000, 1, 2000);
+    judge_loss_status(0, 'h052);
+    judge_loss_clocks(0, 'h3C, 1, 0);
+    loss_two = '{0, 0};
+    foreach (loss_before[block, index]) begin
+      loss_before[block][index] = 10 + index;
+      loss_now[block][index]    = 10 + index;
+    end
+    loss_now[1][7] = 16;
+    judge_loss_counters(loss_two, loss_now, loss_before);
+    judge_loss_clock_losses('h3F, 1, 0);
+    loss_pair = '{0, 0};
+    judge_loss_sync_after(loss_two, loss_pair);
 
     finish_run();
   endtask

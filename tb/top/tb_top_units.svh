@@ -294,14 +294,15 @@
 
   // Cases in which records can be lost without a fault
   function automatic bit drops_allowed();
-    return run_case inside {"pause", "clocks", "ring_loss", "replay"};
+    return run_case inside {"pause", "clocks", "ring_loss", "replay", "ring_wrap", "snapshot_full",
+                            "loss_reads"};
   endfunction
 
   // Snapshot frames
   function automatic bit unit_frame(input byte_queue_t frame, input realtime finish);
     case (frame[HEADER])
       8'h03: begin
-        check("frame_type", run_case == "snapshot" || run_case == "unit_checks",
+        check("frame_type", run_case inside {"snapshot", "snapshot_full", "unit_checks"},
               "snapshot frame without snapshot enable");
         snapshot_frame(frame, finish);
         return 1;
@@ -319,6 +320,8 @@
       "histograms":          histogram_setup();
       "replay":              replay_setup();
       "registers":           registers_setup();
+      "snapshot_full":       snapshot_full_setup();
+      "loss_reads":          sync_setup();
       default: ;
     endcase
   endtask
@@ -334,6 +337,9 @@
       "ring_long":   ring_long_case();
       "replay":      replay_case();
       "registers":   registers_steps();
+      "ring_wrap":     ring_wrap_case();
+      "snapshot_full": snapshot_full_case();
+      "loss_reads":    loss_reads_case();
       default: ;
     endcase
   endtask
@@ -347,11 +353,14 @@
       "snapshot":    snapshot_finish();
       "histograms":  histogram_finish();
       "registers":   registers_finish();
+      "ring_wrap":     ring_wrap_finish();
+      "snapshot_full": snapshot_full_finish();
       default: ;
     endcase
   endtask
 
   function automatic bit unit_case();
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
-                            "clocks", "ring_loss", "ring_long", "replay", "registers"};
+                            "clocks", "ring_loss", "ring_long", "replay", "registers",
+                            "ring_wrap", "snapshot_full", "loss_reads"};
   endfunction

@@ -24,6 +24,19 @@ RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
 RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
                     "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
+RING_WRAP_CHECKS = ["pause_quiet", "unit_response", "ring_emptied", "ring_peak", "ring_wrapped",
+                    "calibration_integrals", "records_complete", "output_drops"] + COUNTER_CHECKS
+SNAPSHOT_FULL_CHECKS = ["unit_setting", "unit_response", "pause_quiet", "snapshot_header",
+                        "snapshot_trigger", "snapshot_samples", "snapshot_order",
+                        "snapshot_spacing", "snapshot_frames", "snapshot_counters",
+                        "snapshot_count", "snapshot_drops", "snapshot_ring_wrapped",
+                        "ring_emptied", "ring_peak", "records_complete",
+                        "output_drops"] + COUNTER_CHECKS
+LOSS_READS_CHECKS = ["unit_setting", "unit_response", "marker_read", "marker_number",
+                     "marker_time", "reference_losses", "clocks_present", "clock_count",
+                     "loss_refused", "loss_answered", "loss_status", "loss_clocks",
+                     "loss_counters", "reference_back", "loss_clock_losses",
+                     "loss_sync_after"] + COUNTER_CHECKS
 REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
                    "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
@@ -31,7 +44,10 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
                     "histogram_clear", "clock_count", "latency_after_drain",
                     "replay_drops", "replay_balance", "replay_triggers", "replay_ring_empty",
-                    "register_values", "register_refusals", "resync_order"]
+                    "register_values", "register_refusals", "resync_order",
+                    "snapshot_order", "snapshot_spacing", "snapshot_drops", "ring_wrapped",
+                    "snapshot_ring_wrapped", "loss_refused", "loss_answered", "loss_status",
+                    "loss_clocks", "loss_counters", "loss_clock_losses", "loss_sync_after"]
 
 HISTOGRAM_PART_US = 100
 
@@ -67,6 +83,16 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
                                REGISTER_CHECKS, generator=["--variant", "plain"]),
+        "ring_wrap": case_type(320, rate, 22, ["+case=ring_wrap", "+first_access_edge=4", MARKERS,
+                                               "+calibration"], RING_WRAP_CHECKS,
+                               generator=["--variant", "plain", "--calibration"]),
+        "snapshot_full": case_type(300, rate, 23, ["+case=snapshot_full", "+first_access_edge=5",
+                                                   MARKERS, "+snapshot_divider=24"],
+                                   SNAPSHOT_FULL_CHECKS,
+                                   generator=["--variant", "plain", "--snapshot-divider", "24"]),
+        "loss_reads": case_type(150, rate, 24, ["+case=loss_reads", "+first_access_edge=6",
+                                                "+marker_period=2000"], LOSS_READS_CHECKS,
+                                timeout_us=6000.0, generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
