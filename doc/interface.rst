@@ -193,7 +193,11 @@ The following rules settle the details.
 
 A snapshot that finds the snapshot ring full or down is discarded and
 counted in SNAPSHOT_DROPS of its block, and so is a snapshot that a
-reference loss cuts off while it is written into the ring. Snapshots that
+reference loss cuts off while it is written into the ring. A discarded
+snapshot has been handed on, so it keeps its number and counts in
+SNAPSHOTS. The numbers of the frames that you receive from a block
+therefore skip one for each discarded snapshot, and SNAPSHOTS equals the
+snapshot frames received plus SNAPSHOT_DROPS. Snapshots that
 are already in the ring at a reference loss are lost without a count.
 Snapshots do not enter the running record count or the trigger identity.
 
@@ -299,10 +303,16 @@ MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS get status 3. MARKER_TIME_HIGH,
 MARKER_TIME_LOW, REFERENCE_LOSSES and SYNC_PERIOD always answer.
 REFERENCE_LOSSES counts every restart of local time after power-up, which is
 a loss of the reference seen by the clock monitor or an unlock of the main
-PLL. MARKER_NUMBER and SYNC_ERRORS restart at 0 with local time, and
-SYNC_STATUS at 1 (unsynchronized).
+PLL. The loss is counted when the clock monitor sees it, so a read while the
+reference is still lost already includes it. MARKER_NUMBER and SYNC_ERRORS
+restart at 0 with local time, and SYNC_STATUS at 1 (unsynchronized).
 A link_clk reset clears the latched marker, and SYNC_PERIOD and
-REFERENCE_LOSSES are cleared at power-up only.
+REFERENCE_LOSSES are cleared at power-up only. A reference loss keeps the
+latched marker, and a MARKER_NUMBER read refused with status 3 latches
+nothing, so MARKER_TIME_HIGH and MARKER_TIME_LOW read the last accepted
+reading throughout the loss. While the reference is lost, STATUS reads bit
+4 set and bits 0, 2, 3, 6, 7 and 8 clear (0x012 with the link PLL locked
+and the link not paused).
 
 A record takes the offset and flag that reach proc_clk when its energy stage
 builds it, a few ticks after ref_clk changed them. A record built just after
@@ -326,7 +336,11 @@ last complete window. A read therefore reflects a window that ended up to
 one window before it, and a change of a clock, such as an outage, shows in
 the counts until two windows (about 530 us) after it. The reference and the
 ADC bit clocks are watched at their pins. A lost reference stops the main
-PLL, so proc_clk is lost with it and CLOCK_LOSSES counts two. A domain is held from the loss
+PLL, so proc_clk is lost with it and CLOCK_LOSSES counts two. It also stops
+both ADC sample clocks. An ADC that stops its bit clock with its sample
+clock, as the ADC model of the testbench does, then loses that bit clock as
+well, and each such loss counts too, so CLOCK_LOSSES counts four with two
+such ADCs. A domain is held from the loss
 of its clock until the clock is present again. A clock that has not yet been
 present since power-up holds nothing, because the power-on count and the PLL
 locks hold the domains then.

@@ -211,7 +211,10 @@ Rings
 -----
 
 The record ring takes words 0 to 0xBFFFFF (48 MB) and the snapshot ring the
-16 MB behind it. Each frame is stored whole, as a descriptor word followed by
+16 MB behind it. ``RECORD_RING_WORDS`` and ``SNAPSHOT_RING_WORDS`` of the top
+level set the two sizes in words, and the snapshot ring always starts behind
+the record ring. The short testbench build gives them 1,000 and 1,300 words,
+so that its cases wrap both rings. Each frame is stored whole, as a descriptor word followed by
 its payload words, payload byte 0 in bits 31-24. The descriptor holds the
 frame length in bytes (bits 26-16) and its records of block B (bits 15-8)
 and block A (bits 7-0). A frame wraps from the end of its ring to the start.

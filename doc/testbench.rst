@@ -140,12 +140,20 @@ the simulation crashes, reaches its simulated or wall-clock time limit,
 prints no summary, reports an RTL assertion (``%Error``) or leaves a required
 check unreported.
 
-The short build sets four top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
+The short build sets six top-level parameters. ``CAPTURE_TRAIN_WORDS`` is
 16 and ``CAPTURE_SETTLE_WORDS`` 64, because with the RTL defaults the lane
 training alone takes about 3.2 ms of simulated time. ``OUTBOUND_BUFFER_LOG2``
 is 9 (2 KB), and ``RING_FRAME_LIMIT`` is 8, so that the pause case fills the
-record ring within 150 us and makes output drops. The long case keeps all
-four defaults.
+record ring within 150 us and makes output drops. ``RECORD_RING_WORDS`` is
+1,000 and ``SNAPSHOT_RING_WORDS`` 1,300 instead of 0xC00000 and 0x400000, so
+that the ring cases wrap both rings. A ring takes a frame only while it has
+room for two of the longest frames (770 words), so the short record ring
+holds about four calibration frames or five record frames of 5 us, and the
+short snapshot ring three snapshot frames. Neither size is a power of two,
+and the snapshot ring starts at word 1,000. The long case and ``make
+ring-long`` keep all six defaults. The netlist of the smoke test and the
+four-state run take the first four short parameters and keep the full-size
+rings, which ``normal`` never fills.
 
 The SDRAM pins drive ``tb/common/sdram_model.sv``, the part model of the
 SDRAM document, with its assumed board delays. It initializes in the 200 us

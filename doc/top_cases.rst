@@ -43,6 +43,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - reference loss while paused, and the long pause with its drain
    * - ``tb/top/tb_top_clocks.svh``
      - clock monitor registers and the PHY clock stop
+   * - ``tb/top/tb_top_wrap.svh``
+     - pauses that wrap the rings, a full snapshot ring, and register reads while the reference is lost
    * - ``tb/top/tb_top_registers.svh``
      - identity registers, refused accesses, RESYNC word order and accesses during a proc_clk reset
    * - ``tb/top/tb_top_replay.svh``
@@ -101,6 +103,15 @@ Cases
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
      - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+   * - ``ring_wrap``
+     - 480 us in calibration mode (CONTROL 3), seed 22
+     - From 5 % of the stream the link is paused for 20 us at a time, with 12 us from each resume to the next PAUSE, until 82 % of the stream. The link then has about the share of its time that the calibration records need, so the ring seldom empties between pauses. Calibration records of 64 bytes fill the record ring of the short build (1,000 words) several times over. Once STATUS bit 8 clears after the last resume, RING_FRAMES must read 0 and RING_PEAK above 0, and the write and read pointers of the record ring must each have passed the end of the ring at least twice (``ring_wrapped``). Every record must arrive exact, with its integrals and in time order, and DROPS_OUTPUT must equal the records that did not arrive. Records born from 100 us before the first pause until the ring is empty are left out of the latency check.
+   * - ``snapshot_full``
+     - 300 us, seed 23
+     - SNAPSHOT_DIVIDER 24 for both blocks and CONTROL 5, as in ``snapshot``. At 30 % of the stream the link is paused for 80 us, so that snapshots fill the snapshot ring of the short build (1,300 words, three snapshot frames) and later ones are discarded. Frames are checked as in ``snapshot``, except that numbers must rise (``snapshot_order``) and two consecutive snapshots of a block must be SNAPSHOT_DIVIDER + 1 block triggers apart for each number between them (``snapshot_spacing``). SNAPSHOTS must equal the model's count and the frames seen plus SNAPSHOT_DROPS, SNAPSHOT_DROPS must be above 0 and no number seen may reach SNAPSHOTS of its block (``snapshot_drops``), and both pointers of the snapshot ring must have passed its end at least twice (``snapshot_ring_wrapped``). RING_FRAMES and RING_PEAK are judged as in ``ring_wrap``.
+   * - ``loss_reads``
+     - 150 us, seed 24
+     - SYNC_PERIOD and the marker period 2,000 ticks. At 30 % of the stream a marker reading, CLOCKS with its counts, and the counters of both blocks. At 40 % the reference stops for 20 us. 4 us after the stop one request reads MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS, which must get status 3 (``loss_refused``), MARKER_TIME_HIGH and MARKER_TIME_LOW, which must return the reading before the loss, REFERENCE_LOSSES, which must be one higher, and SYNC_PERIOD at 2,000 (``loss_answered``), STATUS, which must read 0x012 (``loss_status``), CLOCKS and CLOCK_LOSSES, which must show the reference and proc_clk lost, and also each ADC bit clock that the ADC model stopped with its sample clock, with CLOCK_LOSSES two higher and one more for each such bit clock (``loss_clocks``), and TRIGGERS to SNAPSHOT_DROPS of both blocks, each with status 0 and none below its value before the loss (``loss_counters``). After the return, once CLOCKS reads 0x3F, CLOCK_LOSSES must still have that value (``loss_clock_losses``), SYNC_STATUS must read 1 and SYNC_ERRORS 0 (``loss_sync_after``), and a fresh marker reading must agree with the bench's markers since the return and REFERENCE_LOSSES 1. The counters after the stream are judged by the identity.
    * - ``registers``
      - 250 us, seed 21
      - Before the stream, ID and the identity registers must read their reset values, ACTIVE_SETS 3 after the setup's commit of set 1, SYNC_PERIOD 100,000, SNAPSHOT_DIVIDER 999 and HISTOGRAM_SHIFT 7. DEST_MAC, SOURCE_MAC, MODULE_ID, SNAPSHOT_DIVIDER and HISTOGRAM_SHIFT are then each written, read back with only the bits of their field, and written back (``register_values``). At 30 % of the stream writes to VERSION, CLOCKS, SYNC_STATUS, SNAPSHOTS and CAPTURE_STATUS, reads of global address 0x3B, block offset 0x1D, CAPTURE_TRAIN, a weight memory, a correction map and offset 0xC800 of the mode window, a write to an energy histogram and out-of-range writes of WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT must each get status 2, with VERSION and every setting unchanged (``register_refusals``). Then RESYNC words arrive out of order: the first two, a read of SYNC_ERRORS, the third word, the last word and the second word alone, and a whole RESYNC of a marker that was not latched. Every access after the first two words must get status 2, and SYNC_STATUS must then read 8 (``resync_order``). After the counters, proc_clk is held in reset 10 us into a histogram block read, which must end with status 3. During the reset a histogram read, a histogram clear, a CAPTURE_TRAIN write, a CAPTURE_STATUS read, a weight write to the shadow set and a commit must get status 3, while HISTOGRAM_CONTROL and ACTIVE_SETS read unchanged. After it 256 energy bins of block A must equal their values before it.
@@ -198,7 +209,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 19 checks below fails.
+each of the 31 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +244,24 @@ each of the 19 checks below fails.
      - a read of VERSION one above its reset value
    * - ``register_refusals``, ``resync_order``
      - a refused access answered with status 0
+   * - ``snapshot_order``, ``snapshot_spacing``
+     - with discards allowed, a snapshot numbered 7 only 25 triggers after number 5, then a second snapshot numbered 7
+   * - ``snapshot_drops``
+     - SNAPSHOT_DROPS 0 in both blocks
+   * - ``ring_wrapped``, ``snapshot_ring_wrapped``
+     - a read pointer, and a write pointer, that passed the end of its ring once
+   * - ``loss_refused``
+     - SYNC_STATUS answered with status 0 while the reference is lost
+   * - ``loss_answered``
+     - REFERENCE_LOSSES that has not counted the loss
+   * - ``loss_status``
+     - STATUS 0x052, with the reference shown present
+   * - ``loss_clocks``, ``loss_clock_losses``
+     - CLOCK_LOSSES one below the expected count, during the loss and after it
+   * - ``loss_counters``
+     - DROPS_OUTPUT of block B one below its value before the loss
+   * - ``loss_sync_after``
+     - SYNC_STATUS 0 after the return
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the

@@ -156,15 +156,15 @@
     refusal_check = "register_refusals";
 
     // Reads while the reference is lost: SYNC_STATUS answered, the loss not
-    // in REFERENCE_LOSSES, the reference shown present, one clock loss, a
-    // counter gone back, and SYNC_STATUS synchronized after the return
+    // in REFERENCE_LOSSES, the reference shown present, a clock loss too
+    // few, a counter gone back, and SYNC_STATUS synchronized after the return
     loss_three = '{3, 0, 3};
     judge_loss_refused(loss_three);
     loss_four   = '{0, 0, 0, 0};
     loss_values = '{0, 1000, 1, 2000};
     judge_loss_answered(loss_four, loss_values, 1000, 1, 2000);
     judge_loss_status(0, 'h052);
-    judge_loss_clocks(0, 'h3C, 1, 0);
+    judge_loss_clocks(0, 'h0C, 3, 'h0C, 4);
     loss_two = '{0, 0};
     foreach (loss_before[block, index]) begin
       loss_before[block][index] = 10 + index;
@@ -172,7 +172,7 @@
     end
     loss_now[1][7] = 16;
     judge_loss_counters(loss_two, loss_now, loss_before);
-    judge_loss_clock_losses('h3F, 1, 0);
+    judge_loss_clock_losses('h3F, 3, 4);
     loss_pair = '{0, 0};
     judge_loss_sync_after(loss_two, loss_pair);
 

@@ -3,8 +3,8 @@
   localparam longint unsigned SYNC_ADDRESS_FIRST = 'h0030;
   localparam int              BLOCK_COUNTERS     = 10;
 
-  real     wrap_pause_us = 15.0;
-  real     wrap_gap_us   = 18.0;
+  real     wrap_pause_us = 20.0;
+  real     wrap_gap_us   = 12.0;
   real     full_pause_us = 80.0;
 
   // Passes of the ring pointers over the end of their ring: record write,
@@ -87,11 +87,11 @@
     if ($value$plusargs("wrap_gap_us=%f", wrap_gap_us))
       ;
 
-    wait_stream_fraction(8);
+    wait_stream_fraction(5);
     exempt_from = $realtime - LATENCY_LIMIT;
     exempt_to   = 1.0e18;
     pauses      = 0;
-    while (local_time < stream_tag + (stream_last - stream_tag) * 88 / 100) begin
+    while (local_time < stream_tag + (stream_last - stream_tag) * 82 / 100) begin
       pause_for(wrap_pause_us, resume);
       pauses++;
       #(resume + wrap_gap_us * US - $realtime);
@@ -160,6 +160,18 @@
 
   // Register reads while the reference is lost
 
+  localparam realtime LOSS_LENGTH = 20.0 * US;
+
+  // Last edge of each ADC bit clock at the pins. The ADC model runs its bit
+  // clock from the forwarded sample clock, so a lost reference stops both.
+  realtime bit_clock_edge [2] = '{0.0, 0.0};
+
+  always @(posedge adc_a_bit_clk)
+    bit_clock_edge[0] = $realtime;
+
+  always @(posedge adc_b_bit_clk)
+    bit_clock_edge[1] = $realtime;
+
   longint unsigned loss_losses_before;
   longint unsigned loss_time_before;
   longint unsigned loss_counters_before [2][BLOCK_COUNTERS];
@@ -194,12 +206,15 @@
           $sformatf("STATUS %08x, status %0d, where 00000012 was expected", value, status));
   endfunction
 
+  // The reference and proc_clk are lost, and every ADC bit clock that
+  // stopped with the sample clock
   function automatic void judge_loss_clocks(input int status, input longint unsigned present,
                                             input longint unsigned losses,
-                                            input longint unsigned losses_before);
-    check("loss_clocks", status == 0 && present == 'h3C && losses == losses_before + 2,
-          $sformatf("CLOCKS %02x, CLOCK_LOSSES %0d after %0d, status %0d", present, losses,
-                    losses_before, status));
+                                            input longint unsigned present_expected,
+                                            input longint unsigned losses_expected);
+    check("loss_clocks", status == 0 && present == present_expected && losses == losses_expected,
+          $sformatf("CLOCKS %02x, CLOCK_LOSSES %0d, status %0d, where %02x and %0d were expected",
+                    present, losses, status, present_expected, losses_expected));
   endfunction
 
   function automatic void judge_loss_counters(input int statuses [2],
@@ -221,10 +236,10 @@
 
   function automatic void judge_loss_clock_losses(input longint unsigned present,
                                                   input longint unsigned losses,
-                                                  input longint unsigned losses_before);
-    check("loss_clock_losses", present == 'h3F && losses == losses_before + 2,
-          $sformatf("CLOCKS %02x, CLOCK_LOSSES went from %0d to %0d over one reference loss",
-                    present, losses_before, losses));
+                                                  input longint unsigned losses_expected);
+    check("loss_clock_losses", present == 'h3F && losses == losses_expected,
+          $sformatf("CLOCKS %02x, CLOCK_LOSSES %0d after the return, where %0d was expected",
+                    present, losses, losses_expected));
   endfunction
 
   function automatic void judge_loss_sync_after(input int statuses [2],
@@ -266,6 +281,8 @@
     realtime         loss;
     realtime         deadline;
     byte_queue_t     clocks;
+    longint unsigned present_expected;
+    longint unsigned losses_expected;
 
     // Readings before the loss, with a latched marker
     wait_stream_fraction(30);
@@ -313,8 +330,15 @@
     judge_loss_answered(answered_status, answered, loss_time_before, loss_losses_before,
                         marker_period);
     judge_loss_status(result_status(response, 7), result_word(response, 7));
+    present_expected = 'h0C;
+    losses_expected  = losses + 2;
+    for (int block = 0; block < 2; block++)
+      if ($realtime - bit_clock_edge[block] < 1.0 * US)
+        present_expected |= 'h10 << block;
+      else
+        losses_expected++;
     judge_loss_clocks(result_status(response, 8), result_word(response, 8, 0),
-                      result_word(response, 8, 7), losses);
+                      result_word(response, 8, 7), present_expected, losses_expected);
     for (int block = 0; block < 2; block++) begin
       counter_status[block] = result_status(response, 9 + block);
       /*verilator unroll_disable*/
@@ -326,8 +350,9 @@
              result_word(response, 7), result_word(response, 8, 0), result_word(response, 8, 7),
              answered[2]);
 
-    // The reference returns after 10 us
-    #(loss + 10.0 * US - $realtime);
+    // The reference returns 20 us after the stop
+    if ($realtime < loss + LOSS_LENGTH)
+      #(loss + LOSS_LENGTH - $realtime);
     reference_returns();
     wait_reference_back("after the loss");
 
@@ -343,7 +368,7 @@
         break;
       #(10.0 * US);
     end
-    judge_loss_clock_losses(present, result_word(clocks, 0, 7), losses);
+    judge_loss_clock_losses(present, result_word(clocks, 0, 7), losses_expected);
     $display("tb: CLOCKS %02x, CLOCK_LOSSES %0d at %0.3f us", present, result_word(clocks, 0, 7),
              now_us());
 

@@ -83,7 +83,7 @@ def unit_cases(case_type, cases_dir):
                                generator=["--variant", "plain"]),
         "registers": case_type(250, rate, 21, ["+case=registers", "+first_access_edge=5", MARKERS],
                                REGISTER_CHECKS, generator=["--variant", "plain"]),
-        "ring_wrap": case_type(320, rate, 22, ["+case=ring_wrap", "+first_access_edge=4", MARKERS,
+        "ring_wrap": case_type(480, rate, 22, ["+case=ring_wrap", "+first_access_edge=4", MARKERS,
                                                "+calibration"], RING_WRAP_CHECKS,
                                generator=["--variant", "plain", "--calibration"]),
         "snapshot_full": case_type(300, rate, 23, ["+case=snapshot_full", "+first_access_edge=5",
