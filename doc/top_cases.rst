@@ -274,6 +274,103 @@ fail (see `Results`_).
 Results
 -------
 
+Short build with small rings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three cases of the small rings ran on commit 308d897, whose RTL is that
+of 419d2b8 with the ring sizes as parameters, on the short build with rings
+of 1,000 and 1,300 words, two at a time (load average 7 to 9)::
+
+    python3 tb/top/run.py --cases ring_wrap loss_reads --jobs 2 --build-jobs 2
+
+.. list-table:: Short build, commit 308d897
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``ring_wrap``
+     - pass, 33 checks
+     - 172 s
+     - 12 pauses. Both pointers of the record ring passed its end 4 times, RING_PEAK 6 frames, ring empty 23.7 us after the last resume. 328 of 347 records arrived exact with their integrals, and DROPS_OUTPUT 13 and 6 equals the records that did not arrive. The 50 records born after the drain met 100 us, with a maximum of 22.15 us.
+   * - ``snapshot_full``
+     - pass, 42 checks
+     - 149 s
+     - 9 snapshots taken in each block, SNAPSHOT_DROPS 2 and 1, 7 and 8 frames seen with every sample exact, both snapshot ring pointers passed the end 3 times. DROPS_OUTPUT 18 and 15 equals the records lost to the full record ring during the pause. The same figures came from the build of commit c237e2a
+   * - ``loss_reads``
+     - fail, 41 checks passed and ``loss_status`` failed
+     - 160 s
+     - see below
+   * - ``unit_checks``
+     - pass, the 31 planted faults fail their checks
+     - 1 s
+     -
+
+``loss_reads`` found STATUS stale while the reference is lost::
+
+    tb: FAIL loss_status at 1231.802 us: STATUS 0000008e, status 0, where 00000012 was expected
+    tb: while lost: STATUS 0000008e, CLOCKS 0c, CLOCK_LOSSES 4, REFERENCE_LOSSES 1
+
+Bits 0 and 6 are clear as they must be, but bits 2 and 3 (ADC aligned) and
+bit 7 (SDRAM ready) are still set and bit 4 (unsynchronized) is still clear,
+10 us after the reference stopped. The interface document has those
+domains in reset and the ring down during the loss. The bits come from
+ref_clk and proc_clk, whose clocks have stopped, so their registers keep
+the last values. This is a fault of the RTL and the case stays as it is.
+Every other answer was as specified: MARKER_NUMBER, SYNC_STATUS and
+SYNC_ERRORS got status 3, MARKER_TIME kept the reading of marker 3,
+REFERENCE_LOSSES read 1, SYNC_PERIOD 2,000, and the counters of both blocks
+answered with status 0 and none below its value before the loss. CLOCKS
+read 0x0C, because the ADC model stops both bit clocks with the sample
+clocks, and CLOCK_LOSSES grew by 4, which it kept after the return. After
+the return SYNC_STATUS read 1 and SYNC_ERRORS 0, the reading of marker 5
+matched the bench, and the identity held in both blocks (block A: 65 = 16 +
+32 + 7 + 3 + DROPS_RESET 6 + DROPS_OUTPUT 1).
+
+The first run of ``ring_wrap``, with pauses of 15 us 33 us apart over 320 us
+of stream, failed ``ring_wrapped`` because each pointer had passed the end
+only once, so the ring drained between pauses. The pauses are now longer
+and closer and the stream 480 us. The first run of ``loss_reads`` stopped
+on a negative delay of the bench, because the reads during the loss took
+longer than the 10 us that the loss then lasted. The loss now lasts 20 us.
+Its first run also expected CLOCKS 0x3C and two losses, and saw 0x0C and
+four: the ADC model stops its bit clock with the sample clock, so both ADC
+bit clocks are lost with the reference. The case now expects a loss for each
+ADC bit clock that the bench sees stopped, and the interface document
+states it (section "Clock monitors").
+
+The cases of the short build that store frames in the rings ran again on
+the same build, because the rings now hold fewer frames:
+
+.. list-table:: Short build, commit 308d897, cases that use the rings
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``pause``
+     - pass, 30 checks
+     - 150 s
+     - DROPS_OUTPUT 60 and 45, against 27 and 19 with the ring of 8 frames
+   * - ``snapshot``
+     - pass, 37 checks
+     - 150 s
+     - 9 and 8 snapshots, none dropped, as before
+   * - ``ring_loss``
+     - pass, 32 checks
+     - 128 s
+     - RING_PEAK above 0 and RING_FRAMES 0 after the loss, DROPS_OUTPUT 28 and 24, DROPS_RESET 4 and 5, identity held in both blocks
+   * - ``reset_proc_paused``
+     - pass, 27 checks
+     - 146 s
+     - DROPS_RESET 4 and 3, DROPS_OUTPUT 27 and 32
+   * - ``reset_link_paused``
+     - pass, 29 checks
+     - 135 s
+     - DROPS_OUTPUT 63 and 46 equal to the records that did not arrive
+REPLAY_RESULTS
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
 register extension decode, accounting and counters, synchronization
@@ -593,13 +690,24 @@ What is not covered
 * The zeroing pulse comes about 1.1 ms after power-up, so MARKER_TIME_HIGH
   and the wrap of local time are never reached.
 * Snapshot frames are not checked to follow record frames at frame
-  boundaries, and the busy front-end buffer and a full snapshot ring are
-  never reached (no snapshot was dropped).
+  boundaries, and the busy front-end buffer is never reached. A full
+  snapshot ring is reached only in ``snapshot_full``, by a pause, and a
+  snapshot cut off by a reference loss is never driven.
+* ``ring_wrapped`` and ``snapshot_ring_wrapped`` read the ring pointers
+  inside the image, through hierarchical references, so they fail on the
+  netlist. They show only that a case reached the wrap, and every judgement
+  of the wrapped frames comes from the ports and registers.
+* The short rings are judged only with frames far below the longest, so a
+  frame of 61 records written across the end of the record ring is not
+  driven. ``ring_wrap`` and ``snapshot_full`` do not run in the
+  ``make ring-long`` build, whose rings have their full size.
 * The histograms are read with HISTOGRAM_SHIFT 7 only. Saturation and a
   clear while events arrive are not driven.
-* The clock case stops the PHY clock only. Losses of rx_clk and the ADC bit
-  clocks are not driven, and CLOCK_LOSSES is not read in the cases that drop
-  the reference.
+* The clock case stops the PHY clock only. Losses of rx_clk are not
+  driven, and the ADC bit clocks are lost only with the reference, in
+  ``loss_reads``, where the ADC model stops them with its sample clock.
+  ``loss_reads`` reads the registers once during the loss, 4 us after the
+  stop, and not at the first cycle of the ref_clk reset.
 * ``ring_status`` and ``ring_drops`` would pass on a design without the ring
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.
