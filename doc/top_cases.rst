@@ -370,7 +370,44 @@ the same build, because the rings now hold fewer frames:
      - pass, 29 checks
      - 135 s
      - DROPS_OUTPUT 63 and 46 equal to the records that did not arrive
-REPLAY_RESULTS
+   * - ``replay_count_at_framing``
+     - pass, 41 checks
+     - 220 s
+     - the same check count as on commit e0831f1
+   * - ``replay_count_at_sdram_read``
+     - pass, 34 checks
+     - 133 s
+     - the same check count as on commit e0831f1
+   * - ``replay_count_at_sdram_read_loss``
+     - pass, 34 checks
+     - 532 s
+     - the same check count as on commit e0831f1
+   * - ``replay_loss_by_level``
+     - pass, 34 checks
+     - 509 s
+     - the same check count as on commit e0831f1
+   * - ``replay_records_before_response``
+     - pass, 35 checks
+     - 121 s
+     - the same check count as on commit e0831f1
+   * - ``replay_ring_before_bypass``
+     - pass, 35 checks
+     - 134 s
+     - the same check count as on commit e0831f1
+   * - ``replay_split_command_queues``
+     - pass, 34 checks
+     - 116 s
+     - the same check count as on commit e0831f1
+   * - ``replay_take_during_flush``
+     - pass, 39 checks
+     - 468 s
+     - the same check count as on commit e0831f1
+
+The replays store at most three frames of one record (10 words each), far
+below either limit of the short record ring, and all eight kept their
+check counts. ``ring_long`` runs on the build of ``make ring-long``, which
+keeps the full-size rings, and was not run again.
+
 All sixteen cases of ``make test-top-units`` ran on commit 55de824, which
 carries the register stages of the timing work (rings, snapshot read,
 register extension decode, accounting and counters, synchronization
