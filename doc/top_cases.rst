@@ -43,6 +43,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - reference loss while paused, and the long pause with its drain
    * - ``tb/top/tb_top_clocks.svh``
      - clock monitor registers and the PHY clock stop
+   * - ``tb/top/tb_top_wrap.svh``
+     - pauses that wrap the rings, a full snapshot ring, and register reads while the reference is lost
    * - ``tb/top/tb_top_registers.svh``
      - identity registers, refused accesses, RESYNC word order and accesses during a proc_clk reset
    * - ``tb/top/tb_top_replay.svh``
@@ -138,6 +140,15 @@ Cases
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
      - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+   * - ``ring_wrap``
+     - 480 us in calibration mode (CONTROL 3), seed 22
+     - From 5 % of the stream the link is paused for 20 us at a time, with 12 us from each resume to the next PAUSE, until 82 % of the stream. The link then has about the share of its time that the calibration records need, so the ring seldom empties between pauses. Calibration records of 64 bytes fill the record ring of the short build (1,000 words) several times over. Once STATUS bit 8 clears after the last resume, RING_FRAMES must read 0 and RING_PEAK above 0, and the write and read pointers of the record ring must each have passed the end of the ring at least twice (``ring_wrapped``). Every record must arrive exact, with its integrals and in time order, and DROPS_OUTPUT must equal the records that did not arrive. Records born from 100 us before the first pause until the ring is empty are left out of the latency check.
+   * - ``snapshot_full``
+     - 300 us, seed 23
+     - SNAPSHOT_DIVIDER 24 for both blocks and CONTROL 5, as in ``snapshot``. At 30 % of the stream the link is paused for 80 us, so that snapshots fill the snapshot ring of the short build (1,300 words, three snapshot frames) and later ones are discarded. Frames are checked as in ``snapshot``, except that numbers must rise (``snapshot_order``) and two consecutive snapshots of a block must be SNAPSHOT_DIVIDER + 1 block triggers apart for each number between them (``snapshot_spacing``). SNAPSHOTS must equal the model's count and the frames seen plus SNAPSHOT_DROPS, SNAPSHOT_DROPS must be above 0 and no number seen may reach SNAPSHOTS of its block (``snapshot_drops``), and both pointers of the snapshot ring must have passed its end at least twice (``snapshot_ring_wrapped``). RING_FRAMES and RING_PEAK are judged as in ``ring_wrap``.
+   * - ``loss_reads``
+     - 150 us, seed 24
+     - SYNC_PERIOD and the marker period 2,000 ticks. At 30 % of the stream a marker reading, CLOCKS with its counts, and the counters of both blocks. At 40 % the reference stops for 20 us. 4 us after the stop one request reads MARKER_NUMBER, SYNC_STATUS and SYNC_ERRORS, which must get status 3 (``loss_refused``), MARKER_TIME_HIGH and MARKER_TIME_LOW, which must return the reading before the loss, REFERENCE_LOSSES, which must be one higher, and SYNC_PERIOD at 2,000 (``loss_answered``), STATUS, which must read 0x012 (``loss_status``), CLOCKS and CLOCK_LOSSES, which must show the reference and proc_clk lost, and also each ADC bit clock that the ADC model stopped with its sample clock, with CLOCK_LOSSES two higher and one more for each such bit clock (``lost_reference_clocks``), and TRIGGERS to SNAPSHOT_DROPS of both blocks, each with status 0 and none below its value before the loss (``loss_counters``). After the return, once CLOCKS reads 0x3F, CLOCK_LOSSES must still have that value (``loss_clock_losses``), SYNC_STATUS must read 1 and SYNC_ERRORS 0 (``loss_sync_after``), and a fresh marker reading must agree with the bench's markers since the return and REFERENCE_LOSSES 1. The counters after the stream are judged by the identity.
    * - ``registers``
      - 250 us, seed 21
      - Before the stream, ID and the identity registers must read their reset values, ACTIVE_SETS 3 after the setup's commit of set 1, SYNC_PERIOD 100,000, SNAPSHOT_DIVIDER 999 and HISTOGRAM_SHIFT 7. DEST_MAC, SOURCE_MAC, MODULE_ID, SNAPSHOT_DIVIDER and HISTOGRAM_SHIFT are then each written, read back with only the bits of their field, and written back (``register_values``). At 30 % of the stream writes to VERSION, CLOCKS, SYNC_STATUS, SNAPSHOTS and CAPTURE_STATUS, reads of global address 0x3B, block offset 0x1D, CAPTURE_TRAIN, a weight memory, a correction map and offset 0xC800 of the mode window, a write to an energy histogram and out-of-range writes of WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT must each get status 2, with VERSION and every setting unchanged (``register_refusals``). Then RESYNC words arrive out of order: the first two, a read of SYNC_ERRORS, the third word, the last word and the second word alone, and a whole RESYNC of a marker that was not latched. Every access after the first two words must get status 2, and SYNC_STATUS must then read 8 (``resync_order``). After the counters, proc_clk is held in reset 10 us into a histogram block read, which must end with status 3. During the reset a histogram read, a histogram clear, a CAPTURE_TRAIN write, a CAPTURE_STATUS read, a weight write to the shadow set and a commit must get status 3, while HISTOGRAM_CONTROL and ACTIVE_SETS read unchanged. After it 256 energy bins of block A must equal their values before it.
@@ -250,7 +261,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 55 checks below fails.
+each of the 67 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +332,24 @@ each of the 55 checks below fails.
      - a response to the request sent while RXC was stopped, no frame after the PAUSE, and a read of ID answered with one value byte off
    * - ``proc_outage_aligned``, ``proc_outage_time``
      - STATUS bits 2 and 3 never seen clear, and both captures aligned 1,300 us after the reset
+   * - ``snapshot_order``, ``snapshot_spacing``
+     - with discards allowed, a snapshot numbered 7 only 25 triggers after number 5, then a second snapshot numbered 7
+   * - ``snapshot_drops``
+     - SNAPSHOT_DROPS 0 in both blocks
+   * - ``ring_wrapped``, ``snapshot_ring_wrapped``
+     - a read pointer, and a write pointer, that passed the end of its ring once
+   * - ``loss_refused``
+     - SYNC_STATUS answered with status 0 while the reference is lost
+   * - ``loss_answered``
+     - REFERENCE_LOSSES that has not counted the loss
+   * - ``loss_status``
+     - STATUS 0x052, with the reference shown present
+   * - ``lost_reference_clocks``, ``loss_clock_losses``
+     - CLOCK_LOSSES one below the expected count, during the loss and after it
+   * - ``loss_counters``
+     - DROPS_OUTPUT of block B one below its value before the loss
+   * - ``loss_sync_after``
+     - SYNC_STATUS 0 after the return
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
@@ -332,6 +361,150 @@ fail (see `Results`_).
 
 Results
 -------
+
+Short build with small rings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three cases of the small rings ran on commit 308d897, whose RTL is that
+of 419d2b8 with the ring sizes as parameters, on the short build with rings
+of 1,000 and 1,300 words, two at a time (load average 7 to 9)::
+
+    python3 tb/top/run.py --cases ring_wrap loss_reads --jobs 2 --build-jobs 2
+
+.. list-table:: Short build, commit 308d897
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``ring_wrap``
+     - pass, 33 checks
+     - 172 s
+     - 12 pauses. Both pointers of the record ring passed its end 4 times, RING_PEAK 6 frames, ring empty 23.7 us after the last resume. 328 of 347 records arrived exact with their integrals, and DROPS_OUTPUT 13 and 6 equals the records that did not arrive. The 50 records born after the drain met 100 us, with a maximum of 22.15 us.
+   * - ``snapshot_full``
+     - pass, 42 checks
+     - 149 s
+     - 9 snapshots taken in each block, SNAPSHOT_DROPS 2 and 1, 7 and 8 frames seen with every sample exact, both snapshot ring pointers passed the end 3 times. DROPS_OUTPUT 18 and 15 equals the records lost to the full record ring during the pause. The same figures came from the build of commit c237e2a
+   * - ``loss_reads``
+     - fail, 41 checks passed and ``loss_status`` failed
+     - 160 s
+     - see below
+   * - ``unit_checks``
+     - pass, the 31 planted faults fail their checks
+     - 1 s
+     -
+
+``loss_reads`` found STATUS stale while the reference is lost::
+
+    tb: FAIL loss_status at 1231.802 us: STATUS 0000008e, status 0, where 00000012 was expected
+    tb: while lost: STATUS 0000008e, CLOCKS 0c, CLOCK_LOSSES 4, REFERENCE_LOSSES 1
+
+Bits 0 and 6 are clear as they must be, but bits 2 and 3 (ADC aligned) and
+bit 7 (SDRAM ready) are still set and bit 4 (unsynchronized) is still clear,
+10 us after the reference stopped. The interface document has those
+domains in reset and the ring down during the loss. The bits come from
+ref_clk and proc_clk, whose clocks have stopped, so their registers keep
+the last values. This is a fault of the RTL and the case stays as it is.
+Every other answer was as specified: MARKER_NUMBER, SYNC_STATUS and
+SYNC_ERRORS got status 3, MARKER_TIME kept the reading of marker 3,
+REFERENCE_LOSSES read 1, SYNC_PERIOD 2,000, and the counters of both blocks
+answered with status 0 and none below its value before the loss. CLOCKS
+read 0x0C, because the ADC model stops both bit clocks with the sample
+clocks, and CLOCK_LOSSES grew by 4, which it kept after the return. After
+the return SYNC_STATUS read 1 and SYNC_ERRORS 0, the reading of marker 5
+matched the bench, and the identity held in both blocks (block A: 65 = 16 +
+32 + 7 + 3 + DROPS_RESET 6 + DROPS_OUTPUT 1).
+
+The first run of ``ring_wrap``, with pauses of 15 us 33 us apart over 320 us
+of stream, failed ``ring_wrapped`` because each pointer had passed the end
+only once, so the ring drained between pauses. The pauses are now longer
+and closer and the stream 480 us. The first run of ``loss_reads`` stopped
+on a negative delay of the bench, because the reads during the loss took
+longer than the 10 us that the loss then lasted. The loss now lasts 20 us.
+Its first run also expected CLOCKS 0x3C and two losses, and saw 0x0C and
+four: the ADC model stops its bit clock with the sample clock, so both ADC
+bit clocks are lost with the reference. The case now expects a loss for each
+ADC bit clock that the bench sees stopped, and the interface document
+states it (section "Clock monitors").
+
+The three cases and ``unit_checks`` also ran on the RTL of main at commit
+6d4d39b, with the timing work merged, together with the RTL of the
+receive, sample clock and CAPTURE_LATENCY fixes (commit 9fc1bf4) and the
+ring size parameters of 308d897. The bench was that of 46732ea, given the
+combined files with ``--rtl-list``. The results were those above:
+``ring_wrap`` passed in 140 s with the same counters and four passes of
+each pointer, ``snapshot_full`` passed in 134 s with the same snapshots and
+drops, ``unit_checks`` passed, and ``loss_reads`` failed ``loss_status``
+alone in 130 s, again with STATUS 0x8E during the loss.
+
+The cases of the short build that store frames in the rings ran again on
+the same build, because the rings now hold fewer frames:
+
+.. list-table:: Short build, commit 308d897, cases that use the rings
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Wall time
+     - Notes
+   * - ``pause``
+     - pass, 30 checks
+     - 150 s
+     - DROPS_OUTPUT 60 and 45, against 27 and 19 with the ring of 8 frames
+   * - ``snapshot``
+     - pass, 37 checks
+     - 150 s
+     - 9 and 8 snapshots, none dropped, as before
+   * - ``ring_loss``
+     - pass, 32 checks
+     - 128 s
+     - RING_PEAK above 0 and RING_FRAMES 0 after the loss, DROPS_OUTPUT 28 and 24, DROPS_RESET 4 and 5, identity held in both blocks
+   * - ``reset_proc_paused``
+     - pass, 27 checks
+     - 146 s
+     - DROPS_RESET 4 and 3, DROPS_OUTPUT 27 and 32
+   * - ``reset_link_paused``
+     - pass, 29 checks
+     - 135 s
+     - DROPS_OUTPUT 63 and 46 equal to the records that did not arrive
+   * - ``replay_count_at_framing``
+     - pass, 41 checks
+     - 220 s
+     - the same check count as on commit e0831f1
+   * - ``replay_count_at_sdram_read``
+     - pass, 34 checks
+     - 133 s
+     - the same check count as on commit e0831f1
+   * - ``replay_count_at_sdram_read_loss``
+     - pass, 34 checks
+     - 532 s
+     - the same check count as on commit e0831f1
+   * - ``replay_loss_by_level``
+     - pass, 34 checks
+     - 509 s
+     - the same check count as on commit e0831f1
+   * - ``replay_records_before_response``
+     - pass, 35 checks
+     - 121 s
+     - the same check count as on commit e0831f1
+   * - ``replay_ring_before_bypass``
+     - pass, 35 checks
+     - 134 s
+     - the same check count as on commit e0831f1
+   * - ``replay_split_command_queues``
+     - pass, 34 checks
+     - 116 s
+     - the same check count as on commit e0831f1
+   * - ``replay_take_during_flush``
+     - pass, 39 checks
+     - 468 s
+     - the same check count as on commit e0831f1
+
+The replays store at most three frames of one record (10 words each), far
+below either limit of the short record ring, and all eight kept their
+check counts. ``ring_long`` runs on the build of ``make ring-long``, which
+keeps the full-size rings, and was not run again.
 
 Clock losses and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -908,8 +1081,17 @@ What is not covered
 * The zeroing pulse comes about 1.1 ms after power-up, so MARKER_TIME_HIGH
   and the wrap of local time are never reached.
 * Snapshot frames are not checked to follow record frames at frame
-  boundaries, and the busy front-end buffer and a full snapshot ring are
-  never reached (no snapshot was dropped).
+  boundaries, and the busy front-end buffer is never reached. A full
+  snapshot ring is reached only in ``snapshot_full``, by a pause, and a
+  snapshot cut off by a reference loss is never driven.
+* ``ring_wrapped`` and ``snapshot_ring_wrapped`` read the ring pointers
+  inside the image, through hierarchical references, so they fail on the
+  netlist. They show only that a case reached the wrap, and every judgement
+  of the wrapped frames comes from the ports and registers.
+* The short rings are judged only with frames far below the longest, so a
+  frame of 61 records written across the end of the record ring is not
+  driven. ``ring_wrap`` and ``snapshot_full`` do not run in the
+  ``make ring-long`` build, whose rings have their full size.
 * The histograms are read with HISTOGRAM_SHIFT 7 only. Saturation and a
   clear while events arrive are not driven.
 * CLOCK_LOSSES is not read in the cases that drop the reference. During an
@@ -923,6 +1105,11 @@ What is not covered
   takes about 1.1 ms, so the case shows which value an early write gives.
   The bench cannot place the write next to the tag measurement, where the
   old value may still be taken.
+* The clock case stops the PHY clock only. Losses of rx_clk are not
+  driven, and the ADC bit clocks are lost only with the reference, in
+  ``loss_reads``, where the ADC model stops them with its sample clock.
+  ``loss_reads`` reads the registers once during the loss, 4 us after the
+  stop, and not at the first cycle of the ref_clk reset.
 * ``ring_status`` and ``ring_drops`` would pass on a design without the ring
   (STATUS bit 8 low, some output drops). They are meaningful only together
   with ``ring_peak``.

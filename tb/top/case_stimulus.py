@@ -218,7 +218,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed, model=No
     log(f"weights: {source}")
     if model is None:
         results, merged = chain.run(streams, config, (network, network), energy_map,
-                                    active_set=arguments.active_set, offset=arguments.offset)
+                                    active_set=arguments.active_set, offset=arguments.offset,
+                                    calibration=arguments.calibration)
     else:
         results, merged = model
     model_run.report(results, merged, arguments.duration_us, log)
@@ -268,7 +269,8 @@ def write_stimulus(out, arguments, streams, second_tag, note, map_seed, model=No
     write(out / "histograms.txt", GENERATOR, lines, note)
 
     # Register setup
-    operations = base.setup_operations(config, network, energy_map, arguments.active_set)
+    operations = base.setup_operations(config, network, energy_map, arguments.active_set,
+                                       arguments.calibration)
     write(out / "setup.txt", GENERATOR,
           (line for operation in operations for line in base.operation_line(operation)), note)
     module = frames.mac_bytes(regmap.global_register("SOURCE_MAC_HIGH").reset << 32

@@ -302,14 +302,15 @@
 
   // Cases in which records can be lost without a fault
   function automatic bit drops_allowed();
-    return run_case inside {"pause", "clocks", "ring_loss", "replay"};
+    return run_case inside {"pause", "clocks", "ring_loss", "replay", "ring_wrap", "snapshot_full",
+                            "loss_reads"};
   endfunction
 
   // Snapshot frames
   function automatic bit unit_frame(input byte_queue_t frame, input realtime finish);
     case (frame[HEADER])
       8'h03: begin
-        check("frame_type", run_case == "snapshot" || run_case == "unit_checks",
+        check("frame_type", run_case inside {"snapshot", "snapshot_full", "unit_checks"},
               "snapshot frame without snapshot enable");
         snapshot_frame(frame, finish);
         return 1;
@@ -328,6 +329,8 @@
       "replay":              replay_setup();
       "registers":           registers_setup();
       "weight_switch":       weight_load_files();
+      "snapshot_full":       snapshot_full_setup();
+      "loss_reads":          sync_setup();
       default: ;
     endcase
   endtask
@@ -346,6 +349,9 @@
       "weight_switch":  weight_switch_steps();
       "request_errors": request_errors_steps();
       "clock_loss":  clock_loss_case();
+      "ring_wrap":     ring_wrap_case();
+      "snapshot_full": snapshot_full_case();
+      "loss_reads":    loss_reads_case();
       default: ;
     endcase
   endtask
@@ -361,6 +367,8 @@
       "registers":   registers_finish();
       "weight_switch":  weight_switch_finish();
       "receive_counts": receive_counts_finish();
+      "ring_wrap":     ring_wrap_finish();
+      "snapshot_full": snapshot_full_finish();
       default: ;
     endcase
   endtask
@@ -369,5 +377,7 @@
     return run_case inside {"sync_lost", "rejoin", "snapshot", "histograms",
                             "clocks", "ring_loss", "ring_long", "replay", "registers",
                             "weight_switch", "request_errors", "receive_counts",
-                            "clock_loss"};
+                            "clock_loss",
+
+                            "ring_wrap", "snapshot_full", "loss_reads"};
   endfunction

@@ -40,6 +40,19 @@ LOSS_CHECKS = ["loss_clocks", "loss_count", "loss_aligned", "loss_capture_status
 LATENCY_CHECKS = ["unit_setting", "latency_write_in_alignment", "latency_one_value",
                   "latency_new_value"]
 RX_LOSS_CHECKS = ["rx_loss_unseen", "rx_loss_pause_unseen", "rx_loss_back"]
+RING_WRAP_CHECKS = ["pause_quiet", "unit_response", "ring_emptied", "ring_peak", "ring_wrapped",
+                    "calibration_integrals", "records_complete", "output_drops"] + COUNTER_CHECKS
+SNAPSHOT_FULL_CHECKS = ["unit_setting", "unit_response", "pause_quiet", "snapshot_header",
+                        "snapshot_trigger", "snapshot_samples", "snapshot_order",
+                        "snapshot_spacing", "snapshot_frames", "snapshot_counters",
+                        "snapshot_count", "snapshot_drops", "snapshot_ring_wrapped",
+                        "ring_emptied", "ring_peak", "records_complete",
+                        "output_drops"] + COUNTER_CHECKS
+LOSS_READS_CHECKS = ["unit_setting", "unit_response", "marker_read", "marker_number",
+                     "marker_time", "reference_losses", "clocks_present", "clock_count",
+                     "loss_refused", "loss_answered", "loss_status", "lost_reference_clocks",
+                     "loss_counters", "reference_back", "loss_clock_losses",
+                     "loss_sync_after"] + COUNTER_CHECKS
 REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
                    "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
@@ -59,7 +72,10 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "loss_count", "loss_aligned", "loss_capture_status", "retrain_in_time",
                     "latency_write_in_alignment", "loss_drops", "records_after_restart",
                     "rx_loss_pause_unseen", "rx_loss_unseen", "rx_loss_back",
-                    "proc_outage_aligned", "proc_outage_time"]
+                    "proc_outage_aligned", "proc_outage_time",
+                    "snapshot_order", "snapshot_spacing", "snapshot_drops", "ring_wrapped",
+                    "snapshot_ring_wrapped", "loss_refused", "loss_answered", "loss_status",
+                    "lost_reference_clocks", "loss_counters", "loss_clock_losses", "loss_sync_after"]
 
 HISTOGRAM_PART_US = 100
 
@@ -121,6 +137,16 @@ def unit_cases(case_type, cases_dir):
                                   LOSS_CHECKS + RX_LOSS_CHECKS, timeout_us=6000.0,
                                   generator=["--variant", "restart", "--restart-block", "b",
                                              "--parts", LOSS_B_PARTS]),
+        "ring_wrap": case_type(480, rate, 22, ["+case=ring_wrap", "+first_access_edge=4", MARKERS,
+                                               "+calibration"], RING_WRAP_CHECKS,
+                               generator=["--variant", "plain", "--calibration"]),
+        "snapshot_full": case_type(300, rate, 23, ["+case=snapshot_full", "+first_access_edge=5",
+                                                   MARKERS, "+snapshot_divider=24"],
+                                   SNAPSHOT_FULL_CHECKS,
+                                   generator=["--variant", "plain", "--snapshot-divider", "24"]),
+        "loss_reads": case_type(150, rate, 24, ["+case=loss_reads", "+first_access_edge=6",
+                                                "+marker_period=2000"], LOSS_READS_CHECKS,
+                                timeout_us=6000.0, generator=["--variant", "plain"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
