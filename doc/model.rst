@@ -76,6 +76,10 @@ error and a non-zero exit status. One millisecond of two blocks takes about
    * - ``--edge-fraction``
      - 0
      - share of interactions moved into the 1.5 mm band next to a side face
+   * - ``--spectrum``
+     - 0.85,0.11,0.04
+     - shares of photopeak, Compton and low-energy interactions, see
+       `Long stimulus`_
    * - ``--coarse-low``, ``--coarse-high``
      - 35000, 130000
      - coarse window on ``E``
@@ -184,6 +188,66 @@ second are free of pile-up and inside the window.
 
 The model, its vectors and the stimulus set this window explicitly, so they
 do not depend on the register reset values.
+
+Long stimulus
+~~~~~~~~~~~~~
+
+The long runs of the top-level testbench must offer the network the rate of
+the specification, at least 400,000 clean events per second per block inside
+the coarse window at 1,000,000 triggers per second. The default spectrum
+falls short of that. Its expected rate is about 396,000 per second (the mean
+of eight 10 ms runs of one block), and the streams of ``make long`` with its
+defaults (seeds 7 to 14, 1,250 us each) offer 391,400 and 385,800. A clean
+event is one that the pile-up rule passes, and about 18 % of them lie outside
+the window even with a pure photopeak. Most of those carry a second
+interaction that the front end cannot see, because it falls inside the
+absorb span or before the fired channels re-arm, so their energy lies above
+``COARSE_HIGH``. The share inside the window therefore rises only slowly with
+the photopeak share.
+
+The long runs use their own spectrum and rate, set in ``model/stimulus.py``
+(``LONG_SPECTRUM`` and ``LONG_RATE``): 96 % photopeak, 3 % Compton and 1 %
+low-energy interactions at 1.19 x 10^6 interactions per second. The higher
+rate is needed because more of the interactions then hide inside an event
+already open, and it keeps the trigger rate at 1.0 x 10^6 per second. The
+short cases and the unit vectors keep the default spectrum.
+
+Work out what a set of streams offers with::
+
+    python3 -m model.offered --runs 8 --duration-us 1250
+
+It runs the front end, the coarse window and admission of both blocks for
+the seeds from 7 on, without the network, prints the rates over the whole
+stream and over the part that holds arrivals (all but the quiet 2.5 us), and
+exits with 1 if a block offers less than ``--minimum`` (400,000) per second.
+``--rate``, ``--spectrum`` and ``--first-seed`` select another stimulus. The
+eight streams take about 17 s.
+
+.. list-table:: Streams of ``make long`` (8 x 1,250 us, seeds 7 to 14) and ``make long-pauses`` (4,000 us, seed 31), per block and second
+   :header-rows: 1
+
+   * - Stimulus
+     - Triggers, A and B
+     - Offered, A and B
+   * - Default spectrum, 1.15 x 10^6/s, ``make long``
+     - 1,017,200 and 980,400
+     - 391,400 and 385,800
+   * - Long spectrum, 1.19 x 10^6/s, ``make long``
+     - 1,020,700 and 987,700
+     - 419,000 and 411,100
+   * - Long spectrum, 1.19 x 10^6/s, ``make long-pauses``
+     - 1,011,750 and 1,012,000
+     - 413,000 and 418,250
+
+Every offered event was admitted in these runs, so the network carries the
+same rate. Over sixteen streams of 1,250 us (seeds 7 to 22) the long
+spectrum gave 996,300 triggers and 416,500 offered events per second per
+block on average, with a spread of 14,000 per second between single
+streams. The mean of eight such streams therefore spreads by about 5,000 per
+second and lies about 3.3 of those above 400,000.
+``tests/test_offered.py`` therefore checks the streams of both targets with
+their make defaults, and ``make long`` judges the rate again from the
+module's counters.
 
 
 Chain model
@@ -486,7 +550,8 @@ Tests
 -----
 
 ``make test-model`` runs the model tests with pytest. The files below belong
-to this model and take about 4 s together.
+to this model and take about 30 s together, most of it in
+``tests/test_offered.py``.
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +581,10 @@ to this model and take about 4 s together.
        trip through the lane placement, map image
    * - ``tests/test_synth.py``
      - pulse peak and amplitude scale, tags, seeds, arrival rate and spectrum
+   * - ``tests/test_offered.py``
+     - the streams of ``make long`` and ``make long-pauses`` with their make
+       defaults offer at least 400,000 clean events per second per block
+       inside the coarse window, at 0.95 to 1.05 x 10^6 triggers per second
    * - ``tests/test_vectors.py``
      - curated vectors equal a fresh export, curated frames decode, stimulus
        files are consistent, ``model.run`` prints both identities

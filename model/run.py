@@ -14,6 +14,9 @@ def add_arguments(parser):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--start-tag", type=int, default=0)
     parser.add_argument("--edge-fraction", type=float, default=0.0)
+    parser.add_argument("--spectrum", type=synth.parse_spectrum,
+                        help="shares of photopeak, Compton and low-energy interactions "
+                             "(default 0.85,0.11,0.04)")
     parser.add_argument("--coarse-low", type=int, default=chain.COARSE_WINDOW[0])
     parser.add_argument("--coarse-high", type=int, default=chain.COARSE_WINDOW[1])
     parser.add_argument("--fine-low", type=int)
@@ -50,7 +53,8 @@ def simulate(arguments, log=print, energy_map=None):
     # Generate both blocks
     begin = time.time()
     streams = synth.generate(arguments.seed, arguments.duration_us, arguments.rate,
-                             arguments.start_tag, arguments.edge_fraction)
+                             arguments.start_tag, arguments.edge_fraction,
+                             arguments.spectrum)
     log(f"generated {arguments.duration_us:g} us of two blocks, "
         f"{len(streams[0].events)} + {len(streams[1].events)} interactions, "
         f"{time.time() - begin:.1f} s")

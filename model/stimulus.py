@@ -15,6 +15,24 @@ BLOCK_WRITE_LIMIT = 256
 REQUEST_PAYLOAD_LIMIT = 1400
 HOST_TAG = 0x5A17
 
+# Long runs at the full trigger rate. Their spectrum has more photopeak than
+# the default one, so that at 1.0 x 10^6 triggers per second more than
+# 400,000 clean events per second fall inside the default coarse window.
+LONG_RATE = 1.19e6
+LONG_SPECTRUM = "0.96,0.03,0.01"
+LONG_FIRST_SEED = 7
+LONG_PAUSED_SEED = 31
+
+
+def long_seeds(runs):
+    return [LONG_FIRST_SEED + index for index in range(runs)]
+
+
+def paused_stream_us(pauses, pause_us):
+    # Give each pause its own part of the stream: a tenth before it, then the
+    # pause, a drain of up to 0.4 P and 400 us of live records
+    return pauses * (1.4 * pause_us + 400.0) / 0.9
+
 
 def log(message):
     print(message, flush=True)

@@ -86,6 +86,14 @@ def compton_energies(rng, n):
     return out[:n] * PHOTOPEAK_KEV
 
 
+def parse_spectrum(text):
+    # Shares of photopeak, Compton and low-energy interactions, "0.85,0.11,0.04"
+    shares = [float(word) for word in text.split(",")]
+    if len(shares) != 3 or min(shares) < 0 or abs(sum(shares) - 1.0) > 1e-6:
+        raise ValueError(f"spectrum '{text}' is not three shares that add up to 1")
+    return dict(zip(("photopeak", "compton", "low"), shares))
+
+
 def sample_energies(rng, n, spectrum=None):
     spectrum = SPECTRUM if spectrum is None else spectrum
     names = ("photopeak", "compton", "low")
