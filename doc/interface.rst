@@ -205,6 +205,16 @@ EtherType 0x8808, opcode 0x0001). A pause of ``q`` quanta stops transmission
 for ``q * 64`` link_clk cycles after the frame in progress. A new PAUSE frame
 restarts the count, and ``q = 0`` resumes at once.
 
+While the link is not paused and the record ring is empty, every record
+leaves within 100 us of its timestamp, counted to the end of its frame on
+the wire. Frames closed during a pause wait in the record ring and leave in
+time order after it, so a record born less than 100 us before a pause
+begins, or later but before the ring is empty again (STATUS bit 8 clear),
+can be later than that. The ring drains at the link rate less the live
+rate, in about 0.3 P after a pause of length P at 800,000 records per
+second. The 100 us bound applies again to
+every record born once the ring is empty.
+
 
 Synchronization
 ---------------
