@@ -67,16 +67,47 @@ Run the long cases with::
 
 It builds with the lane training of the RTL defaults, or with
 ``LONG_TRAIN`` training words if you give it, and runs ``LONG_RUNS``
-cases side by side, each streaming ``LONG_US`` microseconds at 1,000,000
-triggers per second per block with its own seed. Give ``LONG_RUNS`` no
+cases side by side, each streaming ``LONG_US`` microseconds with its own
+seed. The long stimulus of the reference model ("Reference model", section
+"Long stimulus") gives about 1,000,000 triggers and 416,000 clean events
+inside the coarse window per second per block. Give ``LONG_RUNS`` no
 more than the cores you may use, because every case is one simulation. The latency of every
 record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
 with the latency distribution over all records, the counters of each block
 summed over the runs with their identity and the clean events lost
-(DROPS_QUEUE, DROPS_RESET and DROPS_OUTPUT), and the same rates from the
-rate model of ``model/rate.py`` for one second at the same arrival rate. It
-fails if any case fails, if a record is later than 100 us, if the identity
-breaks or if a clean event is lost.
+(DROPS_QUEUE, DROPS_RESET and DROPS_OUTPUT), the offered and carried rates,
+and the same rates from the
+rate model of ``model/rate.py`` for one second at the same arrival rate.
+The offered rate is TRIGGERS less PILEUPS and DROPS_COARSE, and the carried
+rate RECORDS plus DROPS_FINE, both per second of the whole stream. The run
+fails if any case fails, if a judged record is later than 100 us, if the
+identity breaks, if a clean event is lost or if a block offers fewer than
+400,000 clean events per second. A short trial run can fail on the rate
+alone, because its few hundred events per block spread by several per cent.
+
+Run the long case with link pauses with::
+
+    make long-pauses LONG_PAUSES=2 LONG_PAUSE_US=1000
+
+It uses the build of ``make long`` and runs one case, ``paused1`` (seed 31),
+which is the ``ring_long`` case of "Top-level cases of synchronization, the
+record ring, modes and clock monitors" with ``LONG_PAUSES`` pauses of
+``LONG_PAUSE_US`` each on the long stimulus. The stream is split into one
+part per pause, (1.4 P + 400 us) / 0.9 long, 4,000 us for the defaults. A
+tenth into each part the bench sends a PAUSE of 65,535 quanta and, ``P``
+later, one of 0 quanta. Every pause must reach the ring (``ring_filled``),
+the records born while the link was paused must need more words than the
+outbound buffer holds (``pause_backlog``, six words a record against
+4,096 words of the default buffer), and the ring must be empty within
+0.3 P + 20 us of the resume (``drain_time``). Every record must arrive exact
+and in order, and none may be lost. Records born from 100 us before a pause
+until the ring is empty again are left out of the 100 us rule, which the
+specification states for records born once the ring is empty, and carry a
+1 in the fourth column of ``latency.txt``. Every other record is judged,
+and every pause must be followed by records born after its drain
+(``latency_after_drain``). The end of the run is that of ``make long``, with
+the drain of each pause added. ``P`` may be at most 30,000 us, because one
+PAUSE frame of 65,535 quanta lasts about 33.5 ms.
 
 Measure the RTL line coverage of the short cases with::
 
@@ -101,6 +132,11 @@ then fails after it. It also fails below 90 %. Add ``--uncovered`` to a
    * - ``--long``, ``--runs``, ``--duration-us``
      - off, 1, 2000
      - the long cases, how many side by side, and the stream length of each
+   * - ``--pauses``, ``--pause-us``
+     - 0, 1000
+     - with ``--long``, the long case with this many link pauses of this
+       length instead, on a stream long enough for them unless
+       ``--duration-us`` gives more
    * - ``--coverage``
      - off
      - build with line coverage into ``build/tb_top/coverage``
@@ -426,8 +462,11 @@ must fail. You add a case by adding a row. ``make test-top`` runs
      - 60 us, seed 5
      - no run: crafted frames, responses and values go straight into the checkers, see below
    * - ``long1`` to ``longN``
-     - ``LONG_US`` each, seeds 7 onwards
+     - ``LONG_US`` each, seeds 7 onwards, long stimulus
      - the normal steps, full lane training, markers every 100,000 ticks, every latency written out
+   * - ``paused1``
+     - ``LONG_PAUSES`` x (1.4 ``LONG_PAUSE_US`` + 400 us) / 0.9, seed 31, long stimulus
+     - the ``ring_long`` steps once per pause on the build of ``make long``, markers every 100,000 ticks, every latency written out
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~

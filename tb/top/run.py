@@ -15,7 +15,9 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import frames, regmap  # noqa: E402
-from unit_cases import MARKERS, ring_long_case, unit_cases  # noqa: E402
+from model import stimulus as top_stimulus  # noqa: E402
+from model import synth  # noqa: E402
+from unit_cases import MARKERS, RING_LONG_CHECKS, ring_long_case, unit_cases  # noqa: E402
 
 TB = ROOT / "tb" / "top"
 PROTOCOL_CASES = ROOT / "tests" / "cases" / "protocol"
@@ -24,6 +26,8 @@ HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 STREAM_START_TAG = 1000
 RING_FRAMES_SHORT = 8
+NETWORK_RATE = 400_000
+ARRIVAL_GAP_US = synth.QUIET_HEAD_US + synth.QUIET_TAIL_US
 TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "../common/sdram_model.sv",
               "tb_top.sv"]
 
@@ -108,6 +112,42 @@ SHORT_CASES = [
 CASE_STIMULUS = {
     "calibration": ["--calibration"],
 }
+
+def long_cases(runs, duration_us):
+    # Send markers at the reset SYNC_PERIOD. Without them the module
+    # flags every record born more than one period after the zeroing
+    spectrum = ["--spectrum", top_stimulus.LONG_SPECTRUM]
+    return {f"long{index + 1}": Case(duration_us, top_stimulus.LONG_RATE, seed,
+                                     ["+case=normal", "+latency_file=latency.txt", MARKERS],
+                                     ["records_complete", "output_drops"] + SEQUENCE_CHECKS,
+                                     timeout_us=duration_us * 1.2 + 8000.0, stimulus=spectrum)
+            for index, seed in enumerate(top_stimulus.long_seeds(runs))}
+
+
+def paused_cases(runs, duration_us, pauses, pause_us, outbound_words):
+    # The ring case on the long build, with several pauses past the outbound buffer
+    spectrum = ["--spectrum", top_stimulus.LONG_SPECTRUM]
+    return {f"paused{index + 1}": Case(duration_us, top_stimulus.LONG_RATE,
+                                       top_stimulus.LONG_PAUSED_SEED + index,
+                                       ["+case=ring_long", "+first_access_edge=6", MARKERS,
+                                        f"+ring_pause_us={pause_us:g}", f"+ring_pauses={pauses}",
+                                        f"+outbound_words={outbound_words}",
+                                        "+latency_file=latency.txt"],
+                                       list(RING_LONG_CHECKS),
+                                       timeout_us=duration_us * 1.5 + 8000.0, stimulus=spectrum)
+            for index in range(runs)}
+
+
+def outbound_words(buffer_log2):
+    # Words of the outbound buffer, from the build or the RTL default
+    if buffer_log2 is None:
+        found = re.search(r"parameter int OUTBOUND_BUFFER_LOG2\s*=\s*(\d+)",
+                          (ROOT / "rtl" / "courante_top.sv").read_text())
+        if not found:
+            raise SystemExit("rtl/courante_top.sv gives no default OUTBOUND_BUFFER_LOG2")
+        buffer_log2 = int(found.group(1))
+    return 1 << buffer_log2
+
 
 def short_cases():
     cases = {name: Case(duration, 1.15e6, seed, list(plusargs), list(checks), list(must_fail),
@@ -427,18 +467,27 @@ def run_case(name, case, binary, directory, options, printer):
 
 
 def latency_report(paths):
+    # Records born from 100 us before a pause until the ring is empty again
+    # carry a 1 in the fourth column and are left out of the 100 us rule
     values = []
+    exempt = []
     for path in paths:
         if not Path(path).exists():
             log(f"long: {path} is missing")
             return False
-        for line in Path(path).read_text().splitlines():
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             words = line.split()
-            if len(words) == 3:
-                values.append(float(words[2]) / 1000.0)
+            if len(words) not in (3, 4) or (len(words) == 4 and words[3] not in "01"):
+                log(f"long: {path}:{number} is not a latency line: {line}")
+                return False
+            latency = float(words[2]) / 1000.0
+            (exempt if len(words) == 4 and words[3] == "1" else values).append(latency)
     if not values:
         log("long: no latencies recorded")
         return False
+    if exempt:
+        log(f"long: {len(exempt)} records born from 100 us before a pause until the ring was "
+            f"empty, latency up to {max(exempt):.2f} us, not judged")
     values.sort()
     over = sum(1 for value in values if value > 100.0)
     quantile = {q: values[min(len(values) - 1, math.ceil(q * len(values)) - 1)]
@@ -466,9 +515,14 @@ def long_report(folders, duration_us):
         if found < 2:
             log(f"long: {folder.name} reported no counters")
             return False
+        for line in (folder / "tb.log").read_text().splitlines():
+            if line.startswith("tb: ring empty") or line.startswith("tb: pause "):
+                log(f"long: {folder.name}: {line[4:]}")
     stream_s = len(folders) * duration_us * 1e-6
+    arrival_s = len(folders) * (duration_us - ARRIVAL_GAP_US) * 1e-6
     ok = latency_report([folder / "latency.txt" for folder in folders])
-    log(f"long: {len(folders)} runs, {stream_s * 1e3:g} ms of stream per block in total")
+    log(f"long: {len(folders)} runs, {stream_s * 1e3:g} ms of stream per block in total, "
+        f"{arrival_s * 1e3:g} ms with arrivals")
     for block, counters in totals.items():
         outcomes = sum(value for name, value in counters.items() if name != "TRIGGERS")
         lost = counters["DROPS_QUEUE"] + counters["DROPS_RESET"] + counters["DROPS_OUTPUT"]
@@ -476,10 +530,17 @@ def long_report(folders, duration_us):
         log(f"long: block {block}: identity {counters['TRIGGERS']} = {outcomes}, "
             f"clean events lost {lost}")
         log(f"long: block {block}: {counters['TRIGGERS'] / stream_s:,.0f} triggers/s, "
-            f"{counters['PILEUPS'] / stream_s:,.0f} pile-up counts/s, "
-            f"{(counters['RECORDS'] + counters['DROPS_FINE']) / stream_s:,.0f} events/s "
-            f"through the network")
-        ok = ok and outcomes == counters["TRIGGERS"] and lost == 0
+            f"{counters['PILEUPS'] / stream_s:,.0f} pile-up counts/s")
+
+        # Clean events inside the coarse window, offered to the network and
+        # carried through it, over the whole stream
+        offered = counters["TRIGGERS"] - counters["PILEUPS"] - counters["DROPS_COARSE"]
+        carried = counters["RECORDS"] + counters["DROPS_FINE"]
+        enough = offered / stream_s >= NETWORK_RATE
+        log(f"long: block {block}: offered {offered / stream_s:,.0f}/s "
+            f"({offered / arrival_s:,.0f}/s over the arrivals), carried {carried / stream_s:,.0f}/s, "
+            f"{'at least' if enough else 'below'} {NETWORK_RATE:,.0f}/s")
+        ok = ok and outcomes == counters["TRIGGERS"] and lost == 0 and enough
 
     # The event-level rate model at the same arrival rate, for comparison
     from model import rate
@@ -509,8 +570,13 @@ def main(argv=None):
                         help="one run with a pause of this length and the default outbound buffer")
     parser.add_argument("--long", action="store_true",
                         help="one long run at 1,000,000 triggers per second per block")
-    parser.add_argument("--duration-us", type=float, default=2000.0,
-                        help="stream length of each long run")
+    parser.add_argument("--duration-us", type=float,
+                        help="stream length of each long run (default 2000, or what the "
+                             "pauses need)")
+    parser.add_argument("--pauses", type=int, default=0,
+                        help="with --long, pause the link this many times in each run")
+    parser.add_argument("--pause-us", type=float, default=1000.0,
+                        help="length of each pause of --pauses")
     parser.add_argument("--runs", type=int, default=1,
                         help="long runs side by side, each with its own seed")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
@@ -540,21 +606,34 @@ def main(argv=None):
     arguments.build_dir = arguments.build_dir.resolve()
 
     cases = short_cases()
+    if arguments.pauses and not arguments.long:
+        parser.error("--pauses needs --long")
+    if arguments.pauses:
+        # The pause of 65,535 quanta lasts about 33.5 ms at 1 Gb/s
+        if arguments.pauses < 0 or not 0 < arguments.pause_us <= 30000.0:
+            parser.error("--pauses must be positive and --pause-us at most 30,000 us")
+        needed = top_stimulus.paused_stream_us(arguments.pauses, arguments.pause_us)
+        if arguments.duration_us is None:
+            arguments.duration_us = needed
+        elif arguments.duration_us < needed:
+            parser.error(f"{arguments.pauses} pauses of {arguments.pause_us:g} us need "
+                         f"{needed:g} us of stream")
+    elif arguments.duration_us is None:
+        arguments.duration_us = 2000.0
     if arguments.long:
-        # Send markers at the reset SYNC_PERIOD. Without them the module
-        # flags every record born more than one period after the zeroing
-        cases = {f"long{index + 1}": Case(arguments.duration_us, 1.15e6, 7 + index,
-                                          ["+case=normal", "+latency_file=latency.txt", MARKERS],
-                                          ["records_complete", "output_drops"] + SEQUENCE_CHECKS,
-                                          timeout_us=arguments.duration_us * 1.2 + 8000.0)
-                 for index in range(arguments.runs)}
+        if arguments.pauses:
+            cases = paused_cases(arguments.runs, arguments.duration_us, arguments.pauses,
+                                 arguments.pause_us, outbound_words(arguments.buffer_log2))
+        else:
+            cases = long_cases(arguments.runs, arguments.duration_us)
         arguments.jobs = max(arguments.jobs, arguments.runs)
         arguments.align_timeout_us = max(arguments.align_timeout_us, 6000.0)
         arguments.wall_limit_s = max(arguments.wall_limit_s, arguments.duration_us * 2.0 + 3600.0)
     elif arguments.ring_long_us:
         # Other cases named with --cases run on the same build
         known = {**cases, **unit_cases(Case, PROTOCOL_CASES)}
-        cases = {"ring_long": ring_long_case(Case, arguments.ring_long_us),
+        cases = {"ring_long": ring_long_case(Case, arguments.ring_long_us,
+                                             outbound_words(arguments.buffer_log2)),
                  **{name: known[name] for name in arguments.cases or [] if name in known}}
     elif arguments.units:
         cases = unit_cases(Case, PROTOCOL_CASES)
@@ -630,14 +709,16 @@ def main(argv=None):
     for thread in threads:
         thread.join()
 
+    # The report of the long runs counts as one more verdict
+    names = list(cases)
     if arguments.long:
         folders = [build_dir / "runs" / name for name in cases]
-        if not long_report(folders, arguments.duration_us):
-            results["long1"] = False
+        results["long report"] = long_report(folders, arguments.duration_us)
+        names.append("long report")
 
     passed = sum(1 for ok in results.values() if ok)
-    failed = len(cases) - passed
-    for name in cases:
+    failed = len(names) - passed
+    for name in names:
         if not results.get(name):
             log(f"missed: {name}")
     log(f"{passed} passed, {failed} failed")

@@ -206,6 +206,7 @@
     logic [63:0] time_field;
     realtime     birth;
     realtime     latency;
+    bit          exempt;
     int          found;
 
     block      = int'(record[96]);
@@ -224,9 +225,11 @@
 
     // Latency from the timestamp to the end of the frame
     latency = finish - birth;
+    exempt  = (birth >= exempt_from && birth <= exempt_to) || latency_exempt_record(record);
     if (latency_handle != 0)
-      $fdisplay(latency_handle, "%0d %0d %0.1f", block, $signed(time_field), latency / 1000.0);
-    if ((birth >= exempt_from && birth <= exempt_to) || latency_exempt_record(record))
+      $fdisplay(latency_handle, "%0d %0d %0.1f %0d", block, $signed(time_field),
+                latency / 1000.0, exempt);
+    if (exempt)
       latency_exempt++;
     else begin
       latency_count++;

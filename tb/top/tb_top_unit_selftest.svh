@@ -104,10 +104,13 @@
     same = clock_counts_plausible(counts, why);
     check("clock_count", same, {"crafted:", why});
 
-    // A record born after the drain that waited 120 us
+    // A record born after the drain that waited 120 us, and a pause whose
+    // records fit in the outbound buffer
+    ring_window_open(birth_time(expected[7]) - 50.0 * US, birth_time(expected[7]) - 1.0 * US);
     ring_empty_at = birth_time(expected[7]) - 1.0 * US;
     ring_record(expected[7], birth_time(expected[7]) + 120.0 * US);
     check_drain_latency();
+    judge_pause_backlog(1, 600, 4096);
 
     // Replay counts of the loss variants: a stored frame missing from the
     // drops, a frame both sent and dropped, a stored count left behind

@@ -289,7 +289,8 @@
   endfunction
 
   function automatic bit latency_exempt_record(input logic [191:0] record);
-    return sync_flag_case && record[RECORD_FLAG_UNSYNC];
+    return (sync_flag_case && record[RECORD_FLAG_UNSYNC])
+           || (run_case == "ring_long" && ring_exempt(birth_time(record)));
   endfunction
 
   // Cases in which records can be lost without a fault

@@ -21,15 +21,15 @@ CLOCK_CHECKS = ["clocks_present", "clock_count", "link_back", "clock_losses",
                 "output_drops"] + COUNTER_CHECKS
 RING_LOSS_CHECKS = ["pause_quiet", "ring_peak", "ring_emptied", "ring_status",
                     "ring_drops"] + COUNTER_CHECKS
-RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "drain_time", "ring_emptied", "ring_peak",
-                    "latency_after_drain",
+RING_LONG_CHECKS = ["pause_quiet", "ring_filled", "pause_backlog", "drain_time", "ring_emptied",
+                    "ring_peak", "latency_after_drain",
                     "records_complete", "output_drops"] + COUNTER_CHECKS
 REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "resync_order",
                    "records_complete", "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
-                    "histogram_clear", "clock_count", "latency_after_drain",
+                    "histogram_clear", "clock_count", "latency_after_drain", "pause_backlog",
                     "replay_drops", "replay_balance", "replay_triggers", "replay_ring_empty",
                     "register_values", "register_refusals", "resync_order"]
 
@@ -72,11 +72,12 @@ def unit_cases(case_type, cases_dir):
     }, **replay_cases(case_type, cases_dir)}
 
 
-def ring_long_case(case_type, pause_us):
+def ring_long_case(case_type, pause_us, outbound_words):
     # A pause of pause_us, then a drain of about 0.3 P and live records
     duration = (1.4 * pause_us + 400.0) / 0.9
     return case_type(duration, 1.15e6, 19, ["+case=ring_long", "+first_access_edge=6", MARKERS,
-                                            f"+ring_pause_us={pause_us:g}"], RING_LONG_CHECKS,
+                                            f"+ring_pause_us={pause_us:g}",
+                                            f"+outbound_words={outbound_words}"], RING_LONG_CHECKS,
                      timeout_us=duration * 1.5 + 6000.0, generator=["--variant", "plain"])
 
 
