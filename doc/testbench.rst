@@ -76,9 +76,8 @@ record goes to ``build/tb_top/long/runs/long<n>/latency.txt``. The run ends
 with the latency distribution over all records, the counters of each block
 summed over the runs with their identity and the clean events lost
 (DROPS_QUEUE, DROPS_RESET and DROPS_OUTPUT), the offered and carried rates,
-and the same rates from the
-rate model of ``model/rate.py`` for one second at the same arrival rate.
-The offered rate is TRIGGERS less PILEUPS and DROPS_COARSE, and the carried
+and the same rates from the rate model of ``model/rate.py`` for one second
+at the same arrival rate. The offered rate is TRIGGERS less PILEUPS and DROPS_COARSE, and the carried
 rate RECORDS plus DROPS_FINE, both per second of the whole stream. The run
 fails if any case fails, if a judged record is later than 100 us, if the
 identity breaks, if a clean event is lost or if a block offers fewer than
@@ -89,7 +88,8 @@ Run the long case with link pauses with::
 
     make long-pauses LONG_PAUSES=2 LONG_PAUSE_US=1000
 
-It uses the build of ``make long`` and runs one case, ``paused1`` (seed 31),
+It builds as ``make long`` does, into the same folder, and runs one case,
+``paused1`` (seed 31),
 which is the ``ring_long`` case of "Top-level cases of synchronization, the
 record ring, modes and clock monitors" with ``LONG_PAUSES`` pauses of
 ``LONG_PAUSE_US`` each on the long stimulus. The stream is split into one
@@ -99,7 +99,8 @@ later, one of 0 quanta. Every pause must reach the ring (``ring_filled``),
 the records born while the link was paused must need more words than the
 outbound buffer holds (``pause_backlog``, six words a record against
 4,096 words of the default buffer), and the ring must be empty within
-0.3 P + 20 us of the resume (``drain_time``). Every record must arrive exact
+0.3 P + 20 us of the resume (``drain_time``, with STATUS read every 5 us
+from 0.25 P on). Every record must arrive exact
 and in order, and none may be lost. Records born from 100 us before a pause
 until the ring is empty again are left out of the 100 us rule, which the
 specification states for records born once the ring is empty, and carry a
@@ -107,7 +108,9 @@ specification states for records born once the ring is empty, and carry a
 and every pause must be followed by records born after its drain
 (``latency_after_drain``). The end of the run is that of ``make long``, with
 the drain of each pause added. ``P`` may be at most 30,000 us, because one
-PAUSE frame of 65,535 quanta lasts about 33.5 ms.
+PAUSE frame of 65,535 quanta lasts about 33.5 ms. To reuse the build of
+``make long``, run ``tb/top/run.py --long --pauses 2 --pause-us 1000
+--no-build``.
 
 Measure the RTL line coverage of the short cases with::
 

@@ -100,7 +100,7 @@ Cases
      - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_PEAK must then be above 0 (``ring_peak``), because the ring held frames, RING_FRAMES must read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
-     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``). The records born while the link was paused must need more words than the outbound buffer holds, at six words a record (``pause_backlog``). ``make long-pauses`` runs the same steps once per pause on the long build ("Top-level testbench").
+     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and from 0.25 P after the resume STATUS is read every 5 us until it clears, because a response every 5 us through the whole drain took about a tenth of the link (``runs/long-rate-and-pauses.md``). That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``). The records born while the link was paused must need more words than the outbound buffer holds, at six words a record (``pause_backlog``). ``make long-pauses`` runs the same steps once per pause on the long build ("Top-level testbench").
    * - ``registers``
      - 250 us, seed 21
      - Before the stream, ID and the identity registers must read their reset values, ACTIVE_SETS 3 after the setup's commit of set 1, SYNC_PERIOD 100,000, SNAPSHOT_DIVIDER 999 and HISTOGRAM_SHIFT 7. DEST_MAC, SOURCE_MAC, MODULE_ID, SNAPSHOT_DIVIDER and HISTOGRAM_SHIFT are then each written, read back with only the bits of their field, and written back (``register_values``). At 30 % of the stream writes to VERSION, CLOCKS, SYNC_STATUS, SNAPSHOTS and CAPTURE_STATUS, reads of global address 0x3B, block offset 0x1D, CAPTURE_TRAIN, a weight memory, a correction map and offset 0xC800 of the mode window, a write to an energy histogram and out-of-range writes of WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT must each get status 2, with VERSION and every setting unchanged (``register_refusals``). Then RESYNC words arrive out of order: the first two, a read of SYNC_ERRORS, the third word, the last word and the second word alone, and a whole RESYNC of a marker that was not latched. Every access after the first two words must get status 2, and SYNC_STATUS must then read 8 (``resync_order``). After the counters, proc_clk is held in reset 10 us into a histogram block read, which must end with status 3. During the reset a histogram read, a histogram clear, a CAPTURE_TRAIN write, a CAPTURE_STATUS read, a weight write to the shadow set and a commit must get status 3, while HISTOGRAM_CONTROL and ACTIVE_SETS read unchanged. After it 256 energy bins of block A must equal their values before it.

@@ -148,6 +148,11 @@
       read_register(STATUS_ADDRESS, value, status);
       check("ring_filled", status == 0 && (value & 'h100) != 0,
             $sformatf("STATUS %08x, status %0d, at resume %0d", value, status, number + 1));
+
+      // Poll from 0.25 P on only. A response every 5 us takes about a tenth
+      // of the link from the drain that it measures.
+      #(resume + 0.25 * ring_pause_us * US - $realtime);
+      read_register(STATUS_ADDRESS, value, status);
       while ((value & 'h100) != 0 && $realtime < resume + ring_pause_us * US) begin
         #(5.0 * US);
         read_register(STATUS_ADDRESS, value, status);
