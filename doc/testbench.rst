@@ -666,6 +666,15 @@ records and counters as run 2, with the latency at most 25.15 us. Run 2 (commit 
 with six cases of 1,667 us: all 7,443 records exact, latency at most
 25.12 us, and no queue, reset or output drop.
 
+The long stimulus, a trial of ``make long`` with two cases of 200 us and
+``make long-pauses`` with its defaults are recorded in
+``runs/long-rate-and-pauses.md``, on the RTL of 7c7d8b1. On the bench of
+commit 07784bf ``paused1`` passed all 35 checks: 3,183 records exact and
+in order, none lost, 792 records born in each pause, the ring empty 289.9 us
+and 297.6 us after the resumes, and the 961 records born after the drains
+within 27.36 us. The blocks offered 413,000 and 418,250 clean events per
+second, and the network carried all of them.
+
 Coverage
 ~~~~~~~~
 
