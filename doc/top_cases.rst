@@ -198,7 +198,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 19 checks below fails.
+each of the 20 checks below fails.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,18 @@ allowance for the polls is what keeps it from being marginal. At about
 796,000 records per second the drain is close to the design document's
 0.30 P, so a stream with a busier pause can exceed it.
 
+`tb/top/run.py --ring-long-us 1000 --cases unit_checks --jobs 2` then ran
+on the bench of commit 07784bf, on the build of `make ring-long` (default
+stimulus, build 248 s). `ring_long` passed all 35 checks in 236 s, the
+34 of long run 5 and `pause_backlog`: 1,507 records exact and in order,
+760 records born while paused (4,560 words), RING_PEAK 159, the ring empty
+282.9 us after the resume (0.283 P, 307.9 us with polls from the resume
+on), and the 387 records born after it within 23.30 us. `unit_checks`
+passed with all 20 planted faults caught, among them the two of this work:
+
+    unit_checks: FAIL latency_after_drain at 0.000 us: pause 1: 1 records born after the drain, latency up to 120.00 us
+    unit_checks: FAIL pause_backlog at 0.000 us: pause 1: 600 records born while paused, 3600 words, outbound buffer 4096 words
+
 Wall time per simulated microsecond, with each simulation on one core of
 the shared machine: 0.087 s (3,548 us in 311 s, the 200 us trial of
 `make long`), 0.091 s (5,097 us in 465 s) and 0.079 s (7,275 us in 578 s).
