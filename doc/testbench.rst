@@ -102,9 +102,10 @@ outbound buffer holds (``pause_backlog``, six words a record against
 0.3 P + 20 us of the resume (``drain_time``, with STATUS read every 5 us
 from 0.25 P on). Every record must arrive exact
 and in order, and none may be lost. Records born from 100 us before a pause
-until the ring is empty again are left out of the 100 us rule, which the
-specification states for records born once the ring is empty, and carry a
-1 in the fourth column of ``latency.txt``. Every other record is judged,
+until the ring is empty again are left out of the 100 us rule, which
+"Interface of the event-processing image", section "PAUSE", states for
+records born once the ring is empty, and they carry a 1 in the fourth
+column of ``latency.txt``. Every other record is judged,
 and every pause must be followed by records born after its drain
 (``latency_after_drain``). The end of the run is that of ``make long``, with
 the drain of each pause added. ``P`` may be at most 30,000 us, because one

@@ -139,7 +139,12 @@ about 400 s, and `make long-pauses` about 600 s, besides the build of about
 
 ## Not run
 
-The full `make long` (8 x 1,250 us), which is left for the final RTL. The
-first poll after a drain can see the ring empty up to one poll (5 us and the
-read) after it emptied, so the records born in that gap are left out of the
-latency rule.
+The full `make long` (8 x 1,250 us), which is left for the final RTL.
+
+The bench takes the moment of the first poll that sees STATUS bit 8 clear
+as the moment the ring emptied. That is up to one poll (5 us and the read)
+late, or up to 0.25 P late if a drain ever ends before the first poll, and
+the records born in that gap are left out of the latency rule. In the run
+with pauses only 1,119 of the 3,183 records are judged against 100 us,
+because the two windows from 100 us before each pause until its drain end
+cover 2,800 us of the 4,000 us stream.
