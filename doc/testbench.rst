@@ -674,7 +674,10 @@ commit 07784bf ``paused1`` passed all 35 checks: 3,183 records exact and
 in order, none lost, 792 records born in each pause, the ring empty 289.9 us
 and 297.6 us after the resumes, and the 961 records born after the drains
 within 27.36 us. The blocks offered 413,000 and 418,250 clean events per
-second, and the network carried all of them.
+second, and the network carried all of them. The first two cases of
+``make long`` (seeds 7 and 8, 1,250 us each) passed all 37 checks, with
+1,957 records exact, latency at most 23.41 us, and 409,200 and 402,800 clean
+events per second offered and carried.
 
 Coverage
 ~~~~~~~~

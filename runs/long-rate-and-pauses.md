@@ -117,6 +117,16 @@ allowance for the polls is what keeps it from being marginal. At about
 796,000 records per second the drain is close to the design document's
 0.30 P, so a stream with a busier pause can exceed it.
 
+`tb/top/run.py --long --runs 2 --duration-us 1250 --no-build` on the same
+build ran the first two cases of `make long` with its defaults (seeds 7 and
+8). Both passed all 37 checks, in 396 s and 384 s, and the report passed:
+
+    long: 1957 records, latency median 14.36 us, 90 % 17.10 us, 99 % 19.97 us, 99.9 % 23.32 us, max 23.41 us, 0 over 100 us
+    long: block A: offered 409,200/s (410,020/s over the arrivals), carried 409,200/s, at least 400,000/s
+    long: block B: offered 402,800/s (403,607/s over the arrivals), carried 402,800/s, at least 400,000/s
+
+These are the rates that `model.offered` gives for the same two streams.
+
 `tb/top/run.py --ring-long-us 1000 --cases unit_checks --jobs 2` then ran
 on the bench of commit 07784bf, on the build of `make ring-long` (default
 stimulus, build 248 s). `ring_long` passed all 35 checks in 236 s, the
@@ -131,7 +141,8 @@ passed with all 20 planted faults caught, among them the two of this work:
 
 Wall time per simulated microsecond, with each simulation on one core of
 the shared machine: 0.087 s (3,548 us in 311 s, the 200 us trial of
-`make long`), 0.091 s (5,097 us in 465 s) and 0.079 s (7,275 us in 578 s).
+`make long`), 0.091 s (5,097 us in 465 s), 0.079 s (7,275 us in 578 s)
+and 0.085 s (4,595 us in 390 s, a case of 1,250 us).
 About 3,255 us of every run go to the lane training and setup before the
 stream, so a case of `make long` with its defaults (about 4,600 us) needs
 about 400 s, and `make long-pauses` about 600 s, besides the build of about
@@ -147,4 +158,4 @@ late, or up to 0.25 P late if a drain ever ends before the first poll, and
 the records born in that gap are left out of the latency rule. In the run
 with pauses only 1,119 of the 3,183 records are judged against 100 us,
 because the two windows from 100 us before each pause until its drain end
-cover 2,800 us of the 4,000 us stream.
+cover about 2,800 us of the 4,000 us stream.
