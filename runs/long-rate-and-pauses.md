@@ -2,7 +2,7 @@
 
 ## Cause
 
-Long run 5 carried 7,443 records over 10 ms of stream per block, about
+Long run 5 sent 7,443 records over 10 ms of stream per block, about
 372,000 per block and second. The records and counters cover the whole
 stream, from its first sample after the zeroing to its last (the lead-in
 before the zeroing holds a constant and makes no trigger), and arrivals
