@@ -139,7 +139,7 @@ Cases
      - At 30 % a PAUSE of 65,535 quanta, 60 us later the reference stops for 7 us, and after its return a PAUSE of 0 quanta, because nothing is answered during a pause. RING_PEAK must then be above 0 (``ring_peak``), because the ring held frames, RING_FRAMES must read 0 and STATUS bit 8 must be clear. DROPS_OUTPUT of both blocks must cover at least every record born more than 100 us before the loss that did not arrive, and the trigger identity must hold.
    * - ``ring_long``
      - ``(1.4 P + 400 us) / 0.9``, seed 19
-     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and STATUS is then read every 5 us until it clears. That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``).
+     - At 10 % a pause of ``P`` (``RING_PAUSE_US``, default 1,000 us). At the resume STATUS bit 8 must be set (``ring_filled``), and from 0.25 P after the resume STATUS is read every 5 us until it clears, because a response every 5 us through the whole drain took about a tenth of the link (``runs/long-rate-and-pauses.md``). That time less the resume must be at most 0.3 P plus 20 us (``drain_time``), RING_FRAMES must read 0, RING_PEAK must be above 0, every record must arrive in time order and exact, and every record born after the ring was empty must meet 100 us (``latency_after_drain``). The records born while the link was paused must need more words than the outbound buffer holds, at six words a record (``pause_backlog``). ``make long-pauses`` runs the same steps once per pause on the long build ("Top-level testbench").
    * - ``ring_wrap``
      - 480 us in calibration mode (CONTROL 3), seed 22
      - From 5 % of the stream the link is paused for 20 us at a time, with 12 us from each resume to the next PAUSE, until 82 % of the stream. The link then has about the share of its time that the calibration records need, so the ring seldom empties between pauses. Calibration records of 64 bytes fill the record ring of the short build (1,000 words) several times over. Once STATUS bit 8 clears after the last resume, RING_FRAMES must read 0 and RING_PEAK above 0, and the write and read pointers of the record ring must each have passed the end of the ring at least twice (``ring_wrapped``). Every record must arrive exact, with its integrals and in time order, and DROPS_OUTPUT must equal the records that did not arrive. Records born from 100 us before the first pause until the ring is empty are left out of the latency check.
@@ -261,7 +261,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 67 checks below fails.
+each of the 68 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +284,8 @@ each of the 67 checks below fails.
      - proc_clk counted 2 % slow
    * - ``latency_after_drain``
      - a record born after the drain and sent 120 us later
+   * - ``pause_backlog``
+     - 600 records born during a pause, against an outbound buffer of 4,096 words
    * - ``replay_drops``
      - DROPS_OUTPUT grown by 0 where 1 is expected, as with COUNT_AT_SDRAM_READ
    * - ``replay_balance``
