@@ -340,6 +340,16 @@ bit clocks are lost with the reference. The case now expects a loss for each
 ADC bit clock that the bench sees stopped, and the interface document
 states it (section "Clock monitors").
 
+The three cases and ``unit_checks`` also ran on the RTL of main at commit
+6d4d39b, with the timing work merged, together with the RTL of the
+receive, sample clock and CAPTURE_LATENCY fixes (commit 9fc1bf4) and the
+ring size parameters of 308d897. The bench was that of 46732ea, given the
+combined files with ``--rtl-list``. The results were those above:
+``ring_wrap`` passed in 140 s with the same counters and four passes of
+each pointer, ``snapshot_full`` passed in 134 s with the same snapshots and
+drops, ``unit_checks`` passed, and ``loss_reads`` failed ``loss_status``
+alone in 130 s, again with STATUS 0x8E during the loss.
+
 The cases of the short build that store frames in the rings ran again on
 the same build, because the rings now hold fewer frames:
 
