@@ -377,6 +377,15 @@ when the new base is known.
 A FIFO full at a strobe means proc_clk has lost pace with the words, after
 which the count no longer matches local time, so it is treated as a fault.
 
+A bit clock loss is counted once, at whichever comes first of the probe
+window without edges and the clock monitor's hold of the capture (Clocks
+and resets, section "Clock monitors"). The hold can reach the sequencer
+before its own window ends, and when only the window counted, such a loss
+was not counted at all (``clock_loss_a`` case of the top-level testbench on
+the RTL of commit 7620930). The other
+sign of the same loss is not counted again until a good probe window shows
+the clock back.
+
 
 Status
 ------

@@ -435,6 +435,11 @@ and the register keeps its value. A write to an RO register and a read of
 CAPTURE_TRAIN or of a memory window report bad access. CAPTURE_STATUS reads
 and CAPTURE_TRAIN writes report status 3 while proc_clk is in reset.
 
+STATUS bits 2, 3 and 7 are cleared and bit 4 is set while proc_clk is held
+in reset. Those bits come from ref_clk and proc_clk, and a lost reference
+stops both clocks, so their registers would otherwise keep the values from
+before the loss (``loss_reads`` case of the top-level testbench).
+
 A weight or bias write goes to ``weight_address`` as the offset in the block
 window (bits 15 to 0, bit 16 zero) with the written word. A map write goes to
 ``map_address`` as the cell with bits 15 to 0 of the word. Both are one-cycle

@@ -127,6 +127,7 @@ module adc_capture
     .osc_rst          (osc_rst),
     .ref_rst          (ref_rst || clock_hold),
     .proc_rst         (proc_rst),
+    .clock_lost       (clock_hold),
     .fault            (fault),
     .fault_cause      (fault_cause),
     .train_toggle     (train_toggle),

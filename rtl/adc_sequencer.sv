@@ -11,6 +11,7 @@ module adc_sequencer #(
 
   input  logic       ref_rst,
   input  logic       proc_rst,
+  input  logic       clock_lost,
   input  logic       fault,
   input  logic [1:0] fault_cause,
   input  logic       train_toggle,
@@ -168,18 +169,40 @@ module adc_sequencer #(
     return binary ^ (binary >> 1);
   endfunction
 
+  // Count a loss of the probe window or of the clock monitor's hold,
+  // whichever comes first. The hold can end RUN before the window does, and
+  // the other sign of the same loss is not counted again until a good window
+  // in RUN shows the clock back.
+  logic lost_last    = 1'b0;
+  logic loss_counted = 1'b0;
+  logic window_loss;
+  logic hold_loss;
+
+  assign window_loss = state == RUN && window_end && !window_good && !loss_counted;
+  assign hold_loss   = clock_lost && !lost_last && !loss_counted;
+
+  always_ff @(posedge osc_clk) begin
+    lost_last <= clock_lost;
+    if (osc_rst)
+      loss_counted <= 1'b0;
+    else if (window_loss || hold_loss)
+      loss_counted <= 1'b1;
+    else if (state == RUN && window_end && window_good)
+      loss_counted <= 1'b0;
+  end
+
   always_ff @(posedge osc_clk)
     if (osc_rst) begin
       fault_count_gray <= '0;
       loss_count_gray  <= '0;
       last_cause       <= '0;
-    end else if (state == RUN) begin
-      if (fault_seen) begin
+    end else begin
+      if (state == RUN && fault_seen) begin
         fault_count_gray <= gray_step(fault_count_gray);
         last_cause       <= cause_seen;
-      end else if (window_end && !window_good) begin
-        loss_count_gray <= gray_step(loss_count_gray);
       end
+      if (window_loss || hold_loss)
+        loss_count_gray <= gray_step(loss_count_gray);
     end
 
 endmodule

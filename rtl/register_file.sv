@@ -371,6 +371,16 @@ module register_file
     .out (unit_status_seen)
   );
 
+  // Mask the bits of ref_clk and proc_clk while proc_clk is held. A lost
+  // reference stops both clocks, so their registers keep the values from
+  // before the loss and would show a ready SDRAM and aligned lanes.
+  logic [7:0] status_live;
+
+  always_ff @(posedge link_clk)
+    status_live <= {unit_status_seen[1] && !proc_held, unit_status_seen[0], link_paused,
+                    status_seen[4] || proc_held, status_seen[3:2] & {2{!proc_held}},
+                    status_seen[1:0]};
+
   sync_bit #(.WIDTH(64)) capture_status_sync (
     .clk (link_clk),
     .in  (capture_status),
@@ -674,8 +684,7 @@ module register_file
     read_candidate[READ_ID]             = ID_VALUE;
     read_candidate[READ_VERSION]        = VERSION_VALUE;
     read_candidate[READ_CONTROL]        = 32'(settings_held.control);
-    read_candidate[READ_STATUS]         = {23'd0, ring_holds_frames, unit_status_seen,
-                                           link_paused, status_seen};
+    read_candidate[READ_STATUS]         = {23'd0, ring_holds_frames, status_live};
     read_candidate[READ_DEST_HIGH]      = 32'(dest_mac[47:32]);
     read_candidate[READ_DEST_LOW]       = dest_mac[31:0];
     read_candidate[READ_SOURCE_HIGH]    = 32'(source_mac[47:32]);
