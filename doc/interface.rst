@@ -921,7 +921,7 @@ training. The counts stop at 15 and are cleared at power-up only.
    * - 25-22
      - faults (training or alignment failure, wrong frame word, FIFO full)
    * - 29-26
-     - bit clock losses, one for every loss of the block's bit clock that the clock monitor counts in CLOCK_LOSSES
+     - bit clock losses, one for every loss of the block's bit clock. Every loss that the clock monitor counts in CLOCK_LOSSES is among them, and a stop too short for the monitor can count here alone
 
 Every trigger of a block ends as exactly one record, pile-up or counted
 drop. Once the chain and the outbound path are empty, and while no clock is

@@ -329,10 +329,13 @@ module mac_rx
   // coded, each through a backlog that holds the frames while link_rst is
   // seen here. A stopped link_clk therefore loses none of them. The counts
   // are cleared at power-up only, so an rx_clk reset loses none either.
-  logic [2:0] rx_events;
+  logic [2:0] rx_events = '0;
   logic       link_absent;
 
-  assign rx_events = {pause_event, bad_event, request_event};
+  // Register the events for the count sources, which sit beside the link_clk
+  // counters, so that the decode of a frame's end stays next to the receiver
+  always_ff @(posedge rx_clk)
+    rx_events <= {pause_event, bad_event, request_event};
 
   sync_bit #(.INIT(1'b1)) link_absent_sync (
     .clk (rx_clk),
