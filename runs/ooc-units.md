@@ -879,3 +879,43 @@ flip-flops (1,095 LUT4, 114 CCU2C, 1,830 flip-flops and 6 DP16KD after the
 cut, against 1,076, 114, 1,792 and 6). sclk misses 200 MHz by 0.07 ns on
 seed 1 before and after, on the alignment state machine's fault enables.
 Only seed 1 was run, and the cut netlist does not time the I/O cells.
+
+## Link engine and capture on the merged tree
+
+The register stages above, the receive backlog, the latency handover, the
+masked STATUS bits and the registered receive events were timed together
+on commit c15d39a, link_engine at 167 MHz on seeds 1 and 2 side by side
+(the commands of `make ooc`, into folders of their own), and the capture at
+200 MHz on seed 1 with its I/O cells cut by `flow/ooc_capture_cut.ys`.
+That script runs on the netlist that `make ooc UNIT=adc_capture FREQ=200`
+writes before nextpnr stops on the DELAYF cells, and nextpnr is then run on
+its output with the same options.
+
+| Unit | Clock | Needed MHz | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| link_engine | link_clk | 167 | 163.2 miss | 151.2 miss |
+| link_engine | proc_clk | 167 | 153.9 miss | 162.1 miss |
+| link_engine | ref_clk | 167 | 184.3 | 188.9 |
+| link_engine | rx_clk | 167 | 186.7 | 182.0 |
+| adc_capture | sclk | 200 | 212.6 | |
+| adc_capture | proc_clk | 167 | 185.9 | |
+| adc_capture | ref_clk | 133 | 284.9 | |
+| adc_capture | osc_clk | 83 | 172.9 | |
+
+On commit 0e16f44, before the receive events were registered, seed 1
+gave rx_clk 154.7 MHz. Its path ran from the frame-end decode to the PAUSE
+count source, which the placer put beside the link_clk counters, and back
+to the quanta register (6.46 ns, 5.2 ns of it routing). With the registered
+events rx_clk reaches 186.7 and 182.0 MHz.
+
+    proc_clk  6.50 ns  merger.head_valid -> a_first -> b_passes -> release_b
+                       -> record_ready -> head_valid, 5.2 ns routing (seed 1)
+    link_clk  6.62 ns  registers.clear_index -> field select (6 LUTs)
+                       -> mirror RAM write data (seed 2)
+
+The link engine alone stays short of 167 MHz on link_clk and proc_clk.
+The three attempts of the section above are its well-founded changes, and
+the limiting paths now lie in different units on different seeds (the
+merge's release decision, the register file's mirror write, the ring
+intake), so no single register stage closes it. In the whole design these
+clocks are limited by other paths (runs/full-run-22.md).
