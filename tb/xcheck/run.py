@@ -27,8 +27,9 @@ PARAMETERS = {"PHY_RESET_CYCLES": 4096, "CAPTURE_TRAIN_WORDS": 16, "CAPTURE_SETT
 
 # The planted fault: the forwarded ADC clock register loses its reset
 PLANT_FILE = "timebase.sv"
-PLANT_TEXT = "    if (ref_rst)\n      adc_toggle <= '0;\n    else\n      adc_toggle <= ~adc_toggle;\n"
-PLANT_WITH = "    adc_toggle <= ~adc_toggle;\n"
+PLANT_TEXT = ("  always_ff @(posedge ref_clk or posedge ref_rst)\n    if (ref_rst)\n"
+              "      adc_toggle <= '0;\n    else\n      adc_toggle <= ~adc_toggle;\n")
+PLANT_WITH = "  always_ff @(posedge ref_clk)\n    adc_toggle <= ~adc_toggle;\n"
 PLANT_CAUGHT = ["adc_a_sample_clk_p", "adc_b_sample_clk_p"]
 
 
