@@ -722,9 +722,9 @@ def main(argv=None):
                 printer(f"{name}: FAIL, the run could not start: {error}")
                 results[name] = False
 
-    # Start the cases with the longest time limit first, so that the last
-    # wave is short
-    queue = sorted(cases, key=lambda name: -cases[name].timeout_us)
+    # Start the cases with the longest time limit and stream first, so that
+    # the last wave is short
+    queue = sorted(cases, key=lambda name: -(cases[name].timeout_us + cases[name].duration_us))
     threads = [threading.Thread(target=worker, args=(queue,))
                for _ in range(max(1, arguments.jobs))]
     for thread in threads:
