@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through its rates, buffer depths, clock crossings,
 resources and pins. A second set of cases was found later by reading the
-plan against the requirements. Every fault that was shown is listed below
-with the case that breaks it, its severity (the section it stands in), the
-fix, and the test or run that covers it. The last column says whether that
+plan against the requirements, and a third before the release by reading
+the finished sources and run records against the interface document. Every
+fault that was shown is listed below with the case that breaks it, its
+severity (the section it stands in), the fix, and the test or run that
+covers it. The last column says whether that
 test exists and passes at the commit named in the README.
 
 Serious findings
@@ -147,3 +149,87 @@ Second review cases
      - A reference-loss count returned with every marker reading must come back in the global-time write, which is refused as stale if the count changed.
      - Register protocol model, marker configuration, and the sync register bench: a RESYNC after a reference loss that followed the marker reading is refused with status 4, with the old and with the new loss count, one during the loss with status 3, and one that meets a loss while it is carried out with status 3.
      - passes
+
+Pre-release cases
+-----------------
+
+These cases were found by reading the finished sources and run records
+against the interface document before the release. Each has a top-level
+case, named in the testbench documents ("Top-level testbench" and
+"Top-level cases"). The cases ran on the RTL of commit c15d39a unless the
+column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - After a reference loss the ADC clock toggle kept a 1 while ref_clk was stopped, so each ADC got one pulse of one tick about 0.34 us after the reference returned and 66 us before its clock started.
+     - The toggle is cleared asynchronously, so the pins are low from the first edge after the return until local time 2.
+     - ``sample_clock_quiet`` in every case with a reference loss, ``sample_clock_width`` (no high or low time under 9 ns) in every case, and the time base bench with the clock stopped in reset.
+     - passes. ``sample_clock_quiet`` failed in ``rejoin`` on 419d2b8
+   * - P2
+     - CAPTURE_LATENCY reached ref_clk without a synchronizer, so a write during alignment could give a tag base made of bits of two values.
+     - The value is held in proc_clk and handed to ref_clk with a request and acknowledge, with a simulation assertion that the held value stays put.
+     - Tag bench (400 alignments and a planted fault), the crossing check, and ``clock_loss_a``: a write during the retraining gives every record of the alignment one value, and CAPTURE_TRAIN then uses the new one.
+     - passes
+   * - P3
+     - A proc_clk reset alone makes both captures train again, so no records leave for about 3.2 ms (1.1 ms with the testbench's training), which the interface document did not say.
+     - Stated in the interface document and in the clocks document's table of one domain's reset, with the arithmetic.
+     - ``reset_proc``: the aligned bits clear and set again within the stated time (1,117.8 us against 1,210 us), no record born in the outage, records exact after it.
+     - passes
+   * - P4
+     - Receive counts crossed from rx_clk as 8-bit gray counts, and the receiver was held with link_clk, so frames that arrived while link_clk was stopped were not counted at all.
+     - The frame logic is reset by rx_rst alone, and the counts pass through 32-bit backlogs, as the proc_clk counters do.
+     - ``receive_counts`` (more than 255 frames of each kind while the PHY clock is stopped) and the link bench's stopped-clock step.
+     - passes. ``receive_counts`` failed on 419d2b8
+   * - P5
+     - A commit sent right behind the last weight write could switch sets before that write landed, so the first events of the new set would use a mix of the two.
+     - The commit waits for the write pipeline to empty (kept).
+     - ``weight_switch``: a full second set loaded in mid-traffic, every record judged against the set its flag names, one switch per block. ``make weight-switch-planted``: a copy whose writes land 1,024 cycles late is caught. A copy without the wait is not caught, because the new set reaches the array through the settings copy, which is slower than the write path.
+     - passes, with the miss listed in the README
+   * - P6
+     - Neither SDRAM ring wrapped in any case, and no snapshot was ever discarded.
+     - Ring sizes are parameters, and the short build has rings of 1,000 and 1,300 words.
+     - ``ring_wrap`` (both record ring pointers pass the end 4 times, every record exact and in order) and ``snapshot_full`` (snapshot ring wrapped, 3 snapshots discarded and counted in SNAPSHOT_DROPS).
+     - passes
+   * - P7
+     - Malformed, over-long, count-0, runt and bad-FCS requests had no top-level case, and the interface document did not say how each is answered or counted.
+     - The interface document states each outcome.
+     - ``request_errors``: each answered or not as stated, REQUESTS_RECEIVED and FRAMES_BAD counted, the sequence kept, the records exact.
+     - passes
+   * - P8
+     - Losses of rx_clk and of each ADC bit clock were not driven at the top level. Driving them showed that CAPTURE_STATUS missed a bit clock loss when the clock monitor's hold came before the capture's own probe window.
+     - The capture counts the first of the two signs of a loss, once.
+     - ``clock_loss_a`` and ``clock_loss_b``: clocks stopped at their pins, CLOCKS, CLOCK_LOSSES, CAPTURE_STATUS, drops, the other block within 100 us, retraining and exact records after the return.
+     - passes. ``loss_capture_status`` failed on 7620930
+   * - P9
+     - Register reads while the reference is lost were checked only for the synchronization registers. Reading STATUS showed the aligned, SDRAM-ready and unsynchronized bits frozen at their values before the loss.
+     - The register file clears bits 2, 3 and 7 and sets bit 4 while proc_clk is held in reset.
+     - ``loss_reads``: every register of the interface document's synchronization and clock monitor sections and the counters of both blocks during a loss, and after it.
+     - passes. ``loss_status`` failed on 7620930
+   * - P10
+     - link_clk closed with 2.3 % on the committed seed of run 22, and a later record field adds logic to its paths.
+     - The snapshot header is built in a shift register, the sync slave judges the period range as it takes the request, and the normalization multiplier has input and output registers.
+     - Units alone (runs/ooc-units.md): snapshot_source 208.8 and 202.6 MHz, sync_registers 168.2 and 171.1 MHz, block_prepare 183.4 and 183.0 MHz. link_engine 163.2 and 151.2 MHz on link_clk against 167 after three attempts.
+     - link_engine short, no full-size run yet
+   * - P11
+     - The long run offered about 391,000 clean events per second per block, below the 400,000 of the requirements.
+     - The long stimulus has its own energy spectrum and offers more than 400,000 per block, checked by a model test.
+     - ``make long`` and ``make long-pauses`` (runs/long-rate-and-pauses.md).
+     - see the README
+   * - P12
+     - With the PHY's internal receive delay, rgmii_rxc reaches its input cells later than the data by the clock network's insertion delay, which leaves negative hold in the RGMII receive budget.
+     - None yet. A PHY without the receive delay, a PLL on rx_clk or a matched delay on the data would fix it, and each changes the plan.
+     - External interface timing document, section "RGMII receive".
+     - open
+   * - P13
+     - With the output cell figures of the Trellis database, the forwarded sample clock reaches the ADC earlier than the capture's tag window assumes, and no integer CAPTURE_LATENCY covers the whole range.
+     - None in the image. CAPTURE_LATENCY is measured on the board.
+     - External interface timing document, section "ADC sample clocks".
+     - open
