@@ -34,7 +34,7 @@ first sample after the zeroing to its last.
 |---|---|---|
 | Stream per block | 6 x 1,667 us | 8 x 1,250 us |
 | Triggers per second, A and B | 1,007,400 and 992,000 | 1,020,700 and 987,700 |
-| Clean events offered per second, A and B | about 395,000 and 396,000 | 419,000 and 411,100 |
+| Clean events offered per second, A and B | 395,400 and 396,100 (model) | 419,000 and 411,100 |
 | Records, all exact | 7,443 | 7,990 |
 | Latency 99.9 % | 22.43 us | 26.40 us |
 | Latency maximum | 25.19 us | 28.24 us |
