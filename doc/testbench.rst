@@ -38,13 +38,19 @@ never from the RTL.
 Running the testbench
 ---------------------
 
-Run the short cases and the planted faults, as CI does, with::
+Run the short cases, the planted faults and the cases of "Top-level cases
+of synchronization, the record ring, modes and clock monitors", as CI does,
+with::
 
     make test-top
 
 The target builds the bench once into ``build/tb_top/short``, writes the
 stimulus of every case with ``model.stimulus``, runs ``TOP_JOBS`` cases at a
-time (3 by default) and ends with the line ``N passed, M failed``. Each case
+time (3 by default), those with the longest limit and stream first, and
+ends with the line ``N passed, M failed``. On commit 0e16f44 its 39 cases
+took 15.5 minutes with 12 at a time on this machine, the longest
+``histograms`` (391 s) and the three replays with a reference loss (568 to
+614 s each). Each case
 prints its progress, and its full log is in
 ``build/tb_top/short/runs/<case>/tb.log``.
 
@@ -701,24 +707,25 @@ events per second offered and carried.
 Coverage
 ~~~~~~~~
 
-The coverage figures come from ``make coverage-top TOP_JOBS=5`` on commit
-c2e5c1e, whose RTL is that of 7c7d8b1. It ran every short case and every
-unit case of "Top-level cases of synchronization, the record ring, modes and
-clock monitors", 31 in all, five at a time, in 30 minutes, while a
-nextpnr run, the long runs, the four-state run and the netlist smoke test
-shared the machine. All 31 passed. ``coverage.py`` over the 31 runs found
-3,892 of 4,126 line and branch points in ``rtl/`` hit (94.3 %), every file
-included. The run before it, on commit fe1f625 (RTL of 0179d39, 49
-minutes), also passed all 31 and hit 3,884 of 4,118 (94.3 %); the 8 points
-more are the expanded ring write of ``outbound_ring.sv`` (197 of 214
-points hit on c2e5c1e), and every file of the table below has the same
-figures on both commits. The register stages of the timing work added 451
-points since the earlier run on commit 2006b19 (RTL of 88bfa95), which hit
-3,437 of 3,667 (93.7 %) with 27 of 31 cases passing. There ``registers``
-failed on ``resync_order`` and three replays failed because
-``replay_frame`` never ran; both were fixed later. On commit 9efac77, before
-the ``registers`` case was added, the target hit 3,404 points (92.8 %) over
-30 runs.
+The coverage figures come from ``make coverage-top TOP_JOBS=8`` on commit
+c15d39a. It ran every short case and every unit case of "Top-level cases of
+synchronization, the record ring, modes and clock monitors", 39 in all,
+eight at a time, in 21.5 minutes, while the long runs, the netlist smoke
+test and the placement of full-size run 23 shared the machine. All 39
+passed. ``coverage.py`` over the 39 runs found 3,971 of 4,161 line and
+branch points in ``rtl/`` hit (95.4 %), every file included. The eight
+cases added since the run before it (``weight_switch``, ``request_errors``,
+``receive_counts``, ``ring_wrap``, ``snapshot_full``, ``loss_reads``,
+``clock_loss_a`` and ``clock_loss_b``) reach the regions that the list
+below no longer holds. The run before, on commit c2e5c1e (RTL of 7c7d8b1,
+31 runs, 30 minutes), hit 3,892 of 4,126 (94.3 %), and the one before that,
+on commit fe1f625 (RTL of 0179d39, 49 minutes), 3,884 of 4,118 (94.3 %).
+The register stages of the timing work added 451 points since the run on
+commit 2006b19 (RTL of 88bfa95), which hit 3,437 of 3,667 (93.7 %) with 27
+of 31 cases passing. There ``registers`` failed on ``resync_order`` and
+three replays failed because ``replay_frame`` never ran; both were fixed
+later. On commit 9efac77, before the ``registers`` case was added, the
+target hit 3,404 points (92.8 %) over 30 runs.
 
 Verilator 5.046 never counts a branch arm inside a function when the arm
 ends in ``return``. The ``header_byte`` function of ``snapshot_source.sv``
@@ -739,77 +746,78 @@ at elaboration. The figure above counts all of them as missed.
      - Commit 9efac77, 30 runs
      - Commit 2006b19, 31 runs
      - Commit fe1f625, 31 runs
-     - Arms that end in ``return`` (2006b19)
+     - Commit c15d39a, 39 runs
    * - ``snapshot_source.sv``
      - 56 of 76
      - 56 of 76
      - 65 of 85
-     - 20
+     - 71 of 71
    * - ``sdram_ring_port.sv``
      - 53 of 67
      - 53 of 67
      - 61 of 75
-     - 1
+     - 63 of 75
    * - ``sync_registers.sv``
      - 51 of 65
      - 57 of 65
      - 65 of 74
-     - 0
-   * - ``link_count_cross.sv``
-     - 7 of 8
-     - 7 of 8
-     - 7 of 8
-     - 0
+     - 67 of 74
    * - ``link_counters.sv``
      - 68 of 77
      - 68 of 77
      - 73 of 82
-     - 9
+     - 63 of 72
    * - ``mode_registers.sv``
      - 53 of 68
      - 61 of 68
      - 69 of 76
-     - 0
+     - 70 of 76
    * - ``register_file.sv``
      - 203 of 245
      - 220 of 245
      - 223 of 248
-     - 20
+     - 227 of 249
    * - ``monitor_registers.sv``
      - 12 of 15
      - 14 of 15
      - 14 of 15
-     - 0
+     - 14 of 15
    * - All of ``rtl/``
      - 3,404 of 3,667 (92.8 %)
      - 3,437 of 3,667 (93.7 %)
      - 3,884 of 4,118 (94.3 %)
-     - 103
+     - 3,971 of 4,161 (95.4 %)
+
+The snapshot source builds its header in a shift register since commit
+adb373e, so its arms that ended in ``return`` are gone. ``link_count_cross.sv``
+was removed with the receive count change. Of the 9 points of
+``link_counters.sv`` that no run hit, all are arms of its slot function
+that end in ``return``, and most of the 22 of ``register_file.sv`` are arms
+of its field mask and reset value functions.
 
 ``coverage.py --uncovered`` lists every point that no run hit with its
 source line. Apart from the arms above, these regions are not reached:
 
-* ``sdram_ring_port.sv``: the wrap of both rings, which hold 48 MB and
-  16 MB, the stalls while the SDRAM command queue is closed, the clamp of an
-  over-long frame length read back from the ring, and the drain of
-  outstanding reads. The stalls are the contention between the record and
-  snapshot rings.
-* ``outbound_ring.sv``: a snapshot discarded because the snapshot ring is
-  full or down, and a ring flush after a reference loss that meets a record
-  or snapshot frame while it is taken in.
-* ``sync_registers.sv``: reads of SYNC_STATUS and SYNC_ERRORS while the
-  reference is lost, a RESYNC that meets a reference loss before ref_clk
-  takes it, and an out-of-range SYNC_PERIOD write. The register bench of
-  "Clocks and resets" drives these.
-* ``mode_registers.sv``: SNAPSHOT_DROPS counting, because no snapshot is
-  discarded, a histogram clear or read that waits when proc_clk enters
-  reset, and a setting write that waits for a copy in flight.
-* ``register_file.sv``: writes of SHIFTS_SET0 and CAPTURE_LATENCY, an
-  accepted CAPTURE_TRAIN write and a map write while proc_clk is in reset.
-* ``register_engine.sv``: malformed requests, a request longer than the
-  payload limit, a block operation of count 0 and the stalls of the write
-  store while the writer is busy.
-* ``link_count_cross.sv``: the reset of the source side.
+* ``sdram_ring_port.sv``: the stalls while the SDRAM command queue is
+  closed, which come from contention between the record and snapshot rings,
+  the clamp of an over-long frame length read back from the ring, and the
+  drain of outstanding reads. The wrap of both rings is reached
+  (``ring_wrap`` and ``snapshot_full`` see both pointers of each ring pass
+  the end), but its function arms end in ``return`` and are not counted.
+* ``outbound_ring.sv``: a ring flush after a reference loss that meets a
+  record or snapshot frame while it is taken in.
+* ``sync_registers.sv``: a RESYNC that meets a reference loss before
+  ref_clk takes it, an out-of-range SYNC_PERIOD write and a command that
+  waits for ref_clk. The register bench of "Clocks and resets" drives these.
+* ``mode_registers.sv``: a histogram clear or read that waits when proc_clk
+  enters reset, and a setting write that waits for a copy in flight.
+* ``register_file.sv``: a map write while proc_clk is in reset.
+* ``register_engine.sv``: the clamp of a request at the payload limit, which
+  the MAC's length check keeps from the engine (a frame over 1,518 bytes is
+  dropped as bad), and the stalls of the write store while the writer is
+  busy.
+* ``mac_rx.sv``: a preamble byte other than 0x55 or 0xD5, a frame with
+  RX_ER, and the byte count of a frame over 2,047 bytes.
 
 Verilator puts line points only on procedural code, so ``courante_top.sv``
 (18 of 18) and ``link_engine.sv`` (9 of 9) are counted by their reset
@@ -1072,8 +1080,9 @@ What is not covered
   accesses start on the first edge after the reset.
 * Calibration and snapshot frames, the SDRAM, resynchronization after a lost
   sync, and the directed cases of "Protocol models" in the short cases.
-  They have cases of their own, outside ``make test-top``, in "Top-level
-  cases of synchronization, the record ring, modes and clock monitors".
+  They have cases of their own, which ``make test-top`` runs as well, in
+  "Top-level cases of synchronization, the record ring, modes and clock
+  monitors".
 * The flush timer on its own. It is covered only through the latency bound.
 * On the netlist, only the ``normal`` case. The reset cases would force
   the request flops of the netlist, which has not been tried. The netlist

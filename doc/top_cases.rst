@@ -14,10 +14,9 @@ Run all of them, two at a time, with::
 
     make test-top-units
 
-or one of them with ``tb/top/run.py --cases NAME``. They are outside
-``make test-top`` and so outside CI, because most of the units that they
-test are not in the design yet (see `Results`_). The long pause case has its
-own target::
+or one of them with ``tb/top/run.py --cases NAME``. ``make test-top`` runs
+them beside the short cases on the same build, so they run in CI. The long
+pause case has its own target, outside CI::
 
     make ring-long RING_PAUSE_US=1000
 
