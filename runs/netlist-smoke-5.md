@@ -39,8 +39,8 @@ four seeds of the full design shared the machine.
 | Latency maximum | 21.12 us | 21.13 us |
 | Checks | 37 | 38 (with ``sample_clock_width``) |
 
-The latency maximum grew by 10 ns, from the two cycles that the
-normalization multiplier's registers add. The whole target took 51 minutes.
+The latency maximum grew by 0.01 us, which was not looked into. The whole
+target took 51 minutes.
 
 ## Not checked
 
