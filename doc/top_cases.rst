@@ -363,6 +363,15 @@ fail (see `Results`_).
 Results
 -------
 
+All 24 cases of this document and the 15 short cases ran together with
+``tb/top/run.py --all --jobs 12`` on commit 7620930, which merges the cases
+below, and passed but for ``loss_status`` of ``loss_reads`` and
+``loss_capture_status`` of ``clock_loss_a``, the two RTL faults that those
+cases found. After the fixes (commit 0e16f44) all 39 passed in 15.5
+minutes, and they passed again in the coverage build of commit c15d39a
+(``make coverage-top``) and in CI. The sections below give the first runs
+of each case, on the commits named there.
+
 Short build with small rings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
