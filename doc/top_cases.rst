@@ -740,11 +740,11 @@ trigger identity) counts every one of these frames.
 The two cases of the receive side also ran on the RTL of commit 9fc1bf4,
 which counts received frames through a link_clk reset with a backlog in
 rx_clk. Its ``rtl/`` and ``flow/rtl_files.f`` were taken out with ``git
-archive`` into ``build/rtl-fixes-9fc1bf4`` and built with ``--rtl-list``,
+archive`` into ``build/rtl-9fc1bf4`` and built with ``--rtl-list``,
 the bench that of this branch::
 
-    python3 tb/top/run.py --build-dir build/rtl-fixes-9fc1bf4/tb_top \
-      --rtl-list build/rtl-fixes-9fc1bf4/flow/rtl_files.f \
+    python3 tb/top/run.py --build-dir build/rtl-9fc1bf4/tb_top \
+      --rtl-list build/rtl-9fc1bf4/flow/rtl_files.f \
       --cases receive_counts request_errors --jobs 2
 
 .. list-table:: Short build, RTL of commit 9fc1bf4
