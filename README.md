@@ -99,13 +99,16 @@ bits in 153 groups, named by 108 table rows), and `make ooc` of
 units on the commits of their changes). `make model` (the Murphi models,
 which do not read the RTL) last ran on 02a4968.
 
-The RTL of c15d39a has not been placed and routed at full size. Full-size
-run 22 (runs/full-run-22.md) placed the netlist of 7c7d8b1 with the
-floorplan of fa92e58 on four seeds side by side. The committed seed 1 and
-seeds 2 and 3 met every clock with no hold violation line and every routed
-crossing named, and their bitstreams were packed; seed 4 missed link_clk
-by 0.02 ns (124.6 MHz). The release run on the RTL of c15d39a, from a clean
-checkout, is still to come.
+Full-size run 23 (runs/full-run-23.md) placed the netlist of c15d39a with
+the floorplan of fa92e58 on four seeds side by side. The committed seed 1
+met every clock with no hold violation line and every routed crossing
+named, with link_clk at 144.0 MHz (15.2 % of margin, against 2.3 % in run
+22) and proc_clk at 147.8 MHz, and its bitstream was packed. Seeds 2 to 4
+were still in router1's tail when this commit was made, so run 23 does not
+show the second seed of the release rule. Full-size run 22
+(runs/full-run-22.md) met the rule on the netlist of 7c7d8b1 (seeds 1, 2
+and 3). The release run on the RTL of c15d39a, from a clean checkout, is
+still to come.
 
 `.ci/run` passed on a clean clone of ce031df (RTL of c15d39a) in an empty
 environment in 19.4 minutes with `CI_CORES=11` (7 top-level cases at a
@@ -142,7 +145,7 @@ stage.
 | Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21 and 22 printed a hold violation | runs/full-run-8.md, runs/full-run-22.md, doc/floorplan.rst |
 | Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` on the RTL of c15d39a: `normal` passes all 38 checks, 173 of 173 records exact and every counter equal to the model (also on 7c7d8b1, 0179d39, 04be47f and 20e59a3 before) | runs/netlist-smoke-5.md |
 | No unknown control output after reset in a four-state run | `make four-state` on the RTL of c15d39a: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/four-state-5.md |
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | met by run 22 on the netlist of 7c7d8b1 (seed 1, committed: proc_clk 130.0, link_clk 127.9, ref_clk 120.8, rgmii_rxc 191.2, osc_clk 117.8, gearing 180.5 and 206.1 MHz; seeds 2 and 3 met, seed 4 missed link_clk at 124.6 MHz). Not yet shown for the RTL of c15d39a | runs/full-run-22.md |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | met by run 22 on the netlist of 7c7d8b1 (seed 1, committed: proc_clk 130.0, link_clk 127.9, ref_clk 120.8, rgmii_rxc 191.2, osc_clk 117.8, gearing 180.5 and 206.1 MHz; seeds 2 and 3 met, seed 4 missed link_clk at 124.6 MHz). On the RTL of c15d39a, run 23's committed seed 1 met every clock (proc_clk 147.8, link_clk 144.0, ref_clk 118.4, rgmii_rxc 153.3, osc_clk 115.1, gearing 201.6 and 202.3 MHz, no hold violation line, bitstream packed); its other seeds had not finished routing | runs/full-run-22.md, runs/full-run-23.md |
 | RTL line and branch coverage of the top-level testbench, 90 % | 95.4 % (3,971 of 4,161 points) over every file of `rtl/`, 39 of 39 runs passing on c15d39a, counting the function arms that Verilator does not count as missed | doc/testbench.rst |
 
 
@@ -156,11 +159,11 @@ RAMs and 116 multipliers (design document, section "Resources").
 
 Misses:
 
-* The RTL of c15d39a has not been placed and routed at full size. Its
-  register stages cut the paths that limited run 22 (snapshot header byte
-  selection, sync slave period comparison, normalization multiplier), but
-  whether every clock closes again, and with how much margin on link_clk,
-  is known only from the units alone until the release run.
+* On the RTL of c15d39a only the committed seed of run 23 has finished
+  routing (every clock met, runs/full-run-23.md), so the release rule's
+  second seed is not yet shown for it. Its limiting paths are the sync
+  slave's RESYNC completion and period check on link_clk (6.95 ns) and an
+  EBR read of capture B's vector FIFO on proc_clk (6.77 ns).
 * The link engine alone stays short of 167 MHz, a third over its clock:
   on c15d39a it reaches 163.2 and 151.2 MHz on link_clk and 153.9 and 162.1
   MHz on proc_clk on seeds 1 and 2. Three well-founded attempts (the
@@ -205,7 +208,9 @@ Misses:
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
 * router1 is slow and has long tails: it took 6,118 to 12,931 s on the
-  seeds of run 22, four runs sharing the machine with the test runs.
+  seeds of run 22, and on run 23 5,176 s for seed 1 while seeds 2 to 4 were
+  still routing after more than 7,000 s, four runs sharing the machine with
+  the test runs.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
