@@ -32,15 +32,20 @@ RING_FRAMES_SHORT = 8
 RECORD_RING_WORDS_SHORT = 1000
 SNAPSHOT_RING_WORDS_SHORT = 1300
 NETWORK_RATE = 400_000
+# Parameters of the top level that the bench follows on a netlist, and the
+# nominal osc_clk of the OSCG model, which counts the PHY reset
+NETLIST_PARAMETERS = ["PHY_RESET_CYCLES", "CAPTURE_TRAIN_WORDS", "CAPTURE_SETTLE_WORDS",
+                      "OUTBOUND_BUFFER_LOG2", "RING_FRAME_LIMIT"]
+OSC_MHZ = 310.0 / 5
 ARRIVAL_GAP_US = synth.QUIET_HEAD_US + synth.QUIET_TAIL_US
 TB_SOURCES = ["tb_top_pkg.sv", "adc_serializer.sv", "rgmii_host.sv", "../common/sdram_model.sv",
               "tb_top.sv"]
 
 FRAME_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_header", "record_count",
                 "running_count", "padding", "record_order", "record_match", "tx_error", "frame_gap"]
-RUN_CHECKS = ["first_access", "power_up", "response", "setup_response", "sample_clock",
-              "sample_clock_width", "latency", "counter_identity", "counter_records_sent",
-              "counters_model",
+RUN_CHECKS = ["phy_reset_length", "first_access", "power_up", "response", "setup_response",
+              "sample_clock", "sample_clock_width", "latency", "counter_identity",
+              "counter_records_sent", "counters_model",
               "frames_sent", "frames_bad", "pauses_received", "sdram_timing"]
 SEQUENCE_CHECKS = ["response_time", "sequence_reject", "sequence_replay", "replay_needs_tag",
                    "replay_not_executed",
@@ -53,7 +58,8 @@ SELF_TEST_CHECKS = ["preamble", "fcs", "frame_length", "frame_type", "frame_head
                     "output_drops", "frames_sent", "frames_bad", "pauses_received",
                     "records_complete", "frame_cut", "running_restart", "first_access",
                     "setup_response", "sequence_reject", "replay_needs_tag", "reset_hello",
-                    "first_access_after_reset", "power_up", "response_time", "pause_resume",
+                    "first_access_after_reset", "power_up", "phy_reset_length", "response_time",
+                    "pause_resume",
                     "pause_drops", "outage_seen", "realign", "sequence_replay",
                     "replay_not_executed", "active_set_write", "reset_refused",
                     "bad_fcs_ignored", "reset_reject", "counters_kept", "counters_read"]
@@ -152,15 +158,32 @@ def paused_cases(runs, duration_us, pauses, pause_us, outbound_words):
             for index in range(runs)}
 
 
+def top_default(name):
+    # Default of one parameter of the top level, as synthesis takes it
+    found = re.search(rf"parameter int {name}\s*=\s*('h[0-9A-Fa-f_]+|\d+)",
+                      (ROOT / "rtl" / "courante_top.sv").read_text())
+    if not found:
+        raise SystemExit(f"rtl/courante_top.sv gives no default {name}")
+    text = found.group(1).replace("_", "")
+    return int(text[2:], 16) if text.startswith("'h") else int(text)
+
+
 def outbound_words(buffer_log2):
     # Words of the outbound buffer, from the build or the RTL default
     if buffer_log2 is None:
-        found = re.search(r"parameter int OUTBOUND_BUFFER_LOG2\s*=\s*(\d+)",
-                          (ROOT / "rtl" / "courante_top.sv").read_text())
-        if not found:
-            raise SystemExit("rtl/courante_top.sv gives no default OUTBOUND_BUFFER_LOG2")
-        buffer_log2 = int(found.group(1))
+        buffer_log2 = top_default("OUTBOUND_BUFFER_LOG2")
     return 1 << buffer_log2
+
+
+def netlist_parameters():
+    # The netlist of flow/synth.ys keeps every default of the top level, so
+    # the bench takes those. An override in the script would leave the bench
+    # with the wrong expectations, so it stops the run.
+    script = ROOT / "flow" / "synth.ys"
+    for line in script.read_text().splitlines():
+        if line.startswith("read_slang") and re.search(r"\s-G\s", line):
+            raise SystemExit(f"{script} overrides a parameter of the top level: {line}")
+    return {name: top_default(name) for name in NETLIST_PARAMETERS}
 
 
 def short_cases():
@@ -185,7 +208,8 @@ def rtl_files(listing):
     return names
 
 
-def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=None):
+def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=None,
+          parameters=None):
     models = sorted(path for path in (ROOT / "sim" / "ecp5").iterdir()
                     if path.suffix in (".v", ".sv"))
     design = [str(netlist)] if netlist else rtl_files(listing)
@@ -202,6 +226,7 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=
             log(f"build: {YOSYS_CELLS / 'cells_sim.v'} is missing")
             return None
         command += ["-DNETLIST", f"+incdir+{YOSYS_CELLS}", "-v", str(YOSYS_CELLS / "cells_sim.v")]
+        command.append(f"-DPHY_RESET_CYCLES={parameters['PHY_RESET_CYCLES']}")
     if coverage:
         command.append("--coverage-line")
     if coverage == "toggle":
@@ -216,7 +241,9 @@ def build(build_dir, listing, coverage, train_words, buffer_log2, jobs, netlist=
                     f"-DSNAPSHOT_RING_WORDS={SNAPSHOT_RING_WORDS_SHORT}"]
     build_dir.mkdir(parents=True, exist_ok=True)
     if netlist:
-        log(f"build: verilator on the netlist {netlist}, with its own parameters, into {build_dir}")
+        log(f"build: verilator on the netlist {netlist}, whose parameters the bench takes as "
+            + ", ".join(f"{name} {value}" for name, value in parameters.items())
+            + f", into {build_dir}")
     else:
         log(f"build: verilator{f' with {coverage} coverage' if coverage else ''}"
             f"{f', lane training of {train_words} words' if train_words else ''}"
@@ -618,8 +645,10 @@ def main(argv=None):
     parser.add_argument("--rtl-list", type=Path, default=ROOT / "flow" / "rtl_files.f",
                         help="design files to build instead of the flow's list")
     parser.add_argument("--netlist", type=Path,
-                        help="a synthesized netlist to build in place of the RTL, with the "
-                             "ECP5 cell library, into build/tb_top/netlist")
+                        help="the netlist of flow/synth.ys, written as Verilog, to build in "
+                             "place of the RTL with the ECP5 cell library, into "
+                             "build/tb_top/netlist. The bench follows the defaults of the top "
+                             "level.")
     parser.add_argument("--plusargs", nargs="*", default=[], help="extra plusargs for every run")
     parser.add_argument("--wall-limit-s", type=float, default=1800.0,
                         help="stop a run that takes longer than this")
@@ -681,10 +710,23 @@ def main(argv=None):
     coverage = "toggle" if arguments.toggle else "line" if arguments.coverage else None
     if arguments.ring_long_us:
         variant = "ring"
+    parameters = None
     if arguments.netlist:
         variant = "netlist"
         if arguments.coverage or arguments.toggle:
             parser.error("--netlist does not take coverage")
+        if arguments.train_words or arguments.buffer_log2:
+            parser.error("--netlist takes the parameters of the netlist")
+        train_words = None
+        buffer_log2 = None
+
+        # Wait out the whole PHY reset and the full lane training
+        parameters = netlist_parameters()
+        phy_reset_us = parameters["PHY_RESET_CYCLES"] / OSC_MHZ
+        for case in cases.values():
+            case.timeout_us += phy_reset_us
+        arguments.align_timeout_us = max(arguments.align_timeout_us, 6000.0)
+        arguments.wall_limit_s = max(arguments.wall_limit_s, 14400.0)
     build_dir = arguments.build_dir / variant
     if arguments.no_build:
         binary = build_dir / "obj" / "tb_top"
@@ -694,7 +736,7 @@ def main(argv=None):
     else:
         binary = build(build_dir, arguments.rtl_list.resolve(), coverage, train_words,
                        buffer_log2, max(2, min(arguments.build_jobs or arguments.jobs, 8)),
-                       arguments.netlist.resolve() if arguments.netlist else None)
+                       arguments.netlist.resolve() if arguments.netlist else None, parameters)
     if binary is None:
         log(f"0 passed, {len(cases)} failed")
         return 1

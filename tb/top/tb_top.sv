@@ -3,7 +3,12 @@
 module tb_top;
   import tb_top_pkg::*;
 
+`ifdef PHY_RESET_CYCLES
+  localparam int      PHY_RESET_CYCLES = `PHY_RESET_CYCLES;
+`else
   localparam int      PHY_RESET_CYCLES = 4096;
+`endif
+  localparam realtime OSC_PERIOD       = 1.0e6 / 62.0;
   localparam realtime US               = 1.0e6;
   localparam realtime LATENCY_LIMIT    = 100.0 * US;
   localparam realtime RESPONSE_LIMIT   = 30.0 * US;
@@ -92,7 +97,8 @@ module tb_top;
   // otherwise takes about 3 ms of simulated time after every alignment,
   // shrink the outbound buffer, so that a pause of 150 us overflows it, and
   // shrink the SDRAM rings, so that their addresses wrap within a case. A
-  // synthesized netlist has these values built in and takes no parameters.
+  // synthesized netlist has the release values built in and takes no
+  // parameters, and run.py gives the bench its PHY_RESET_CYCLES.
   courante_top
 `ifndef NETLIST
   #(

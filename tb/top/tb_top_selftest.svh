@@ -159,6 +159,7 @@
 
     // Run checks on values that break them
     judge_power_up(64'h7);
+    judge_phy_reset((PHY_RESET_CYCLES / 2) * OSC_PERIOD, PHY_RESET_CYCLES);
     judge_response_time(31.0 * US);
     judge_pause_resume(20.0 * US, 0.0);
     judge_pause_drops(0);

@@ -10,6 +10,17 @@
           $sformatf("STATUS %08x after %0.0f us", status, align_timeout_us));
   endfunction
 
+  // The PHY reset ends on osc_clk edge PHY_RESET_CYCLES + 1. The OSCG model
+  // rounds its half period to the picosecond, so a tenth of a percent is allowed.
+  function automatic void judge_phy_reset(input realtime released, input int cycles);
+    realtime expected;
+    expected = (cycles + 0.5) * OSC_PERIOD;
+    check("phy_reset_length", released > expected * 0.999 - OSC_PERIOD
+          && released < expected * 1.001 + OSC_PERIOD,
+          $sformatf("phy_reset_n rose at %0.3f us, %0d osc_clk cycles end at %0.3f us",
+                    released / US, cycles, expected / US));
+  endfunction
+
   function automatic void judge_response_time(input realtime time_taken);
     check("response_time", time_taken <= RESPONSE_LIMIT,
           $sformatf("STATUS answered %0.2f us after the request", time_taken / US));
@@ -114,8 +125,9 @@
 
     host_tag = $urandom_range(65535);
     wait (phy_reset_n === 1'b1);
-    $display("tb: PHY reset released at %0.3f us, first request on RXC edge %0d after it",
-             now_us(), first_access_edge);
+    judge_phy_reset($realtime, PHY_RESET_CYCLES);
+    $display("tb: PHY reset of %0d osc_clk cycles released at %0.3f us, first request on RXC edge %0d",
+             PHY_RESET_CYCLES, now_us(), first_access_edge);
     repeat (first_access_edge)
       @(posedge rgmii_rxc);
     send_request("hello", 0);
