@@ -21,10 +21,6 @@ SIMLIB = Path("/usr/local/share/yosys/simlib.v")
 HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 
-# Parameters of the short top-level cases
-PARAMETERS = {"PHY_RESET_CYCLES": 4096, "CAPTURE_TRAIN_WORDS": 16, "CAPTURE_SETTLE_WORDS": 64,
-              "OUTBOUND_BUFFER_LOG2": 9, "RING_FRAME_LIMIT": 8}
-
 # The planted fault: the forwarded ADC clock register loses its reset
 PLANT_FILE = "timebase.sv"
 PLANT_TEXT = ("  always_ff @(posedge ref_clk or posedge ref_rst)\n    if (ref_rst)\n"
@@ -71,11 +67,11 @@ def planted_listing(listing, folder):
 
 
 def elaborate(listing, folder):
-    # Elaborate with read_slang as synthesis does, and stop there
-    overrides = " ".join(f"-G {name}={value}" for name, value in PARAMETERS.items())
+    # Elaborate with read_slang and the release parameters, as synthesis
+    # does, and stop there
     script = (f"read_verilog -lib +/ecp5/cells_sim.v; "
               f"read_slang --keep-hierarchy -v {CELLS / 'cells_bb.v'} -F {listing} "
-              f"--top courante_top {overrides}; "
+              f"--top courante_top; "
               f"hierarchy -top courante_top; "
               f"write_verilog {folder / 'elaborated.v'}")
     log(f"xcheck: elaborating {listing} with Yosys read_slang")
@@ -185,7 +181,8 @@ def run(name, listing, folder, options, expect_fail):
     if binary is None:
         log(f"{name}: FAIL, the bench does not compile")
         return False
-    status, summary, checks = simulate(name, binary, folder, options.end_us, options.wall_limit_s)
+    end_us = options.planted_end_us if expect_fail else options.end_us
+    status, summary, checks = simulate(name, binary, folder, end_us, options.wall_limit_s)
 
     problems = []
     if status != 0:
@@ -219,8 +216,13 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="tb/xcheck/run.py")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "xcheck")
     parser.add_argument("--rtl-list", type=Path, default=ROOT / "flow" / "rtl_files.f")
-    parser.add_argument("--end-us", type=float, default=200.0, help="simulated time of each run")
-    parser.add_argument("--wall-limit-s", type=float, default=3600.0,
+    parser.add_argument("--end-us", type=float, default=17200.0,
+                        help="simulated time of the design's run, past the PHY reset and the "
+                             "requests after it")
+    parser.add_argument("--planted-end-us", type=float, default=200.0,
+                        help="simulated time of the planted copy's run, whose fault shows "
+                             "when ref_clk leaves reset")
+    parser.add_argument("--wall-limit-s", type=float, default=172800.0,
                         help="stop a run that takes longer, which fails it")
     parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
     parser.add_argument("--skip-planted", action="store_true",

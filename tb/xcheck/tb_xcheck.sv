@@ -28,8 +28,7 @@ module tb_xcheck;
   wire  [31:0] sdram_dq;
   wire  [3:0]  sdram_dqm;
 
-  // The design is elaborated with the parameters of the short top-level
-  // cases, so no override is given here
+  // The design is elaborated with the release parameters
   courante_top dut (
     .adc_a_data_p       (adc_a_data),
     .adc_a_frame_p      (adc_a_frame),
@@ -207,6 +206,7 @@ module tb_xcheck;
 
   // Run sequence
   reg  report = 1'b0;
+  reg  sequence_done = 1'b0;
   real end_us;
   string requests_path;
 
@@ -214,11 +214,37 @@ module tb_xcheck;
     if (!$value$plusargs("requests=%s", requests_path))
       $fatal(1, "xcheck: give +requests=<file>");
     if (!$value$plusargs("end_us=%f", end_us))
-      end_us = 200.0;
+      end_us = 17200.0;
     load_requests(requests_path);
     if (frames_loaded < 3)
       $fatal(1, "xcheck: three request frames are needed");
+    fork
+      run_sequence();
+    join_none
 
+    // End at end_us whether or not the sequence is done. A request not yet
+    // made then has no verdict, which fails the run.
+    #(end_us * US);
+    if (!sequence_done)
+      $display("xcheck: run sequence unfinished at %0.3f us", $realtime / US);
+    $display("xcheck: end of run at %0.3f us, %0d frames sent by the image", $realtime / US,
+             frames_sent);
+    report = 1'b1;
+    #1;
+    $finish;
+  end
+
+  // Progress every 500 us
+  initial
+    forever begin
+      #(500.0 * US);
+      $display("xcheck: at %0.0f us", $realtime / US);
+    end
+
+  always @(posedge phy_reset_n)
+    $display("xcheck: PHY reset released at %0.3f us", $realtime / US);
+
+  task automatic run_sequence();
     // Power-up, then one zeroing pulse of 16 ticks
     wait (dut.ref_rst === 1'b0);
     #(2.0 * US);
@@ -244,15 +270,9 @@ module tb_xcheck;
     wait (dut.link_rst === 1'b0);
     #(2.0 * US);
     request(2);
-
-    if ($realtime < end_us * US)
-      #(end_us * US - $realtime);
-    $display("xcheck: end of run at %0.3f us, %0d frames sent by the image", $realtime / US,
-             frames_sent);
-    report = 1'b1;
-    #1;
-    $finish;
-  end
+    sequence_done = 1'b1;
+    $display("xcheck: run sequence done at %0.3f us", $realtime / US);
+  endtask
 
   // Chain signals under plain names, because Icarus does not take escaped
   // names through macro arguments
@@ -282,14 +302,6 @@ module tb_xcheck;
   wire b_position_ready = dut.\chain[1].position_ready ;
   wire b_sclk = dut.\chain[1].capture .sclk;
   wire b_sclk_rst = dut.\chain[1].capture .sclk_rst;
-
-  // Stop a run whose sequence hangs, so that it ends without its verdicts
-  initial begin
-    #1;
-    #((end_us + 500.0) * US);
-    $display("xcheck: run sequence unfinished at %0.3f us", $realtime / US);
-    $finish;
-  end
 
   // Watched signals, by domain
   `define WATCH(name, width, clock, reset, value) \
