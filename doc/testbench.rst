@@ -270,9 +270,9 @@ Run sequence
 ~~~~~~~~~~~~
 
 1. The PHY reset lasts 4,096 osc_clk cycles (``PHY_RESET_CYCLES``, about
-   66 us) instead of 2\ :sup:`20`. The first request, an empty request with
-   number 0, starts on a chosen RXC edge (3 to 6) after ``phy_reset_n``
-   rises. If it gets no response within 20 us it is sent again. Either
+   66 us) instead of 2\ :sup:`20`, and ``phy_reset_n`` must rise at the end
+   of that count. The first request, an empty request with number 0, starts
+   on a chosen RXC edge (3 to 6) after ``phy_reset_n`` rises. If it gets no response within 20 us it is sent again. Either
    response must be the one for an executed empty request.
 2. If ``--capture-latency`` is given, CAPTURE_LATENCY is written.
 3. STATUS is read every 10 us until both PLLs are locked (bits 1 and 0).
@@ -398,6 +398,8 @@ Checks
      - the counter response is complete, and a link_clk reset leaves every counter but REQUESTS_RECEIVED as it was
    * - ``frames_sent``, ``frames_bad``, ``pauses_received``
      - FRAMES_SENT equals the record frames seen, FRAMES_BAD the bad frames sent and PAUSES_RECEIVED the PAUSE frames sent
+   * - ``phy_reset_length``
+     - ``phy_reset_n`` rises within 0.1 % and one osc_clk period of PHY_RESET_CYCLES + 0.5 periods of 62 MHz after power-up, with the PHY_RESET_CYCLES of the design under test
    * - ``first_access``, ``power_up``
      - the first request after the receive reset, STATUS bits 3 to 0 within the alignment timeout
    * - ``response``, ``setup_response``
@@ -836,8 +838,11 @@ Release checks
 --------------
 
 Two checks of a release run outside CI. The smoke test runs one short case
-on the synthesized netlist, and the four-state run shows that no control
-output of the image is unknown after its domain's reset.
+on the netlist that place and route takes, and the four-state run shows
+that no control output of the image is unknown after its domain's reset.
+Both use the release parameters, the defaults of ``courante_top``, so
+both wait out the whole PHY reset of 2\ :sup:`20` osc_clk cycles (about
+16.9 ms) and the full lane training.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +850,7 @@ output of the image is unknown after its domain's reset.
    * - File
      - Contents
    * - ``flow/netlist.ys``
-     - synthesis of the whole design for the smoke test
+     - ``build/synth/courante.json`` written as Verilog for the smoke test
    * - ``tb/netlist/Makefile.inc``
      - ``make netlist`` and ``make smoke-netlist``
    * - ``sim/ecp5/DP16KD.v``, ``sim/ecp5/MULT18X18D.v``, ``sim/ecp5/TRELLIS_IO.v``
@@ -864,16 +869,28 @@ Run it with::
 
     make smoke-netlist
 
-``make netlist`` synthesizes the whole design with the commands of the
-flow (read_slang, ``synth_ecp5 -nowidelut``) and writes
-``build/netlist/courante.v``. It gives read_slang the parameters of the
-short build (``PHY_RESET_CYCLES`` 4096, ``CAPTURE_TRAIN_WORDS`` 16,
-``CAPTURE_SETTLE_WORDS`` 64, ``OUTBOUND_BUFFER_LOG2`` 9 and
-``RING_FRAME_LIMIT`` 8), so that the netlist is the one the short cases
-expect. ``run.py --netlist`` then builds the bench with ``-DNETLIST`` on
-that netlist in place of the RTL and runs ``SMOKE_CASE`` (``normal`` by
-default) with every check of that case. The netlist takes no parameters,
-so the bench gives none under ``NETLIST``.
+``make netlist`` runs ``make synth`` and converts its output,
+``build/synth/courante.json``, which is the file that ``make pack`` and
+place and route read, into ``build/netlist/courante.v`` with Yosys
+``read_json`` and ``write_verilog``. The target fails unless the cell
+counts of the converted netlist equal those of synthesis. No parameter is
+overridden, so the netlist has the defaults of ``courante_top``. The
+Verilog names some nets differently from a ``write_verilog`` in the
+synthesis run itself, because ``read_json`` keeps every alias of a net,
+but the cells and their connections are those of the JSON file.
+
+``run.py --netlist`` then builds the bench with ``-DNETLIST`` on that
+netlist in place of the RTL and runs ``SMOKE_CASE`` (``normal`` by
+default) with every check of that case. The bench takes the parameters of
+the netlist from the defaults in ``rtl/courante_top.sv``, and stops if
+``flow/synth.ys`` overrides any of them. It is built with the netlist's
+``PHY_RESET_CYCLES``, so ``phy_reset_length`` expects the release PHY
+reset. The simulated time limit of the case grows by the length of that
+reset, the alignment timeout is 6,000 us, as for the long runs, and the
+wall-clock limit of the run is 4 hours. The netlist has the release
+outbound buffer and record ring limit, so a case that needs the short
+build's buffer to overflow (``pause`` and the ring cases) does not apply
+to it.
 
 The cells come from the simulation library that Yosys installs
 (``/usr/local/share/yosys/ecp5/cells_sim.v``), which the build reads where
@@ -939,7 +956,7 @@ procedural and continuous writes to different elements of one array
 would no longer be a small change.
 
 The run therefore elaborates the RTL with read_slang, as synthesis does,
-with ``--keep-hierarchy`` and the short-case parameters, and writes it with
+with ``--keep-hierarchy`` and the release parameters, and writes it with
 ``write_verilog`` before any optimization. The copy keeps every unit,
 register name and initial value. read_slang turns if and case statements
 into multiplexers, and a multiplexer passes an unknown select on as
@@ -959,13 +976,16 @@ pattern with a jitter of up to 120 ps per word, and takes the test-mode
 register over SPI. The run then goes through these steps:
 
 1. Power-up, and a zeroing pulse of 16 ticks 2 us after the ref_clk reset.
-2. After the PHY reset, an empty request with number 0 and a read of
-   STATUS and ID, each of which must be answered within 20 us.
+2. After the PHY reset, which ends at 16,912 us, an empty request with
+   number 0 and a read of STATUS and ID, each of which must be answered
+   within 20 us.
 3. Once the clock monitor counts link_clk as present, the PHY clock stops
    for 3 us. The monitor holds link_clk in reset until the clock has been
    back for its presence time, and an empty request with number 0 follows
    the release.
-4. At ``FOUR_STATE_US`` (200 us) every watch reports.
+4. At ``FOUR_STATE_US`` (17,200 us) every watch reports, whether or not
+   the steps above are done. A request not yet made then has no verdict,
+   which fails the run.
 
 Each watched signal is sampled on both edges of its domain's clock while
 that domain's reset is low, and it fails on any X or Z bit. Only
@@ -1006,14 +1026,22 @@ The run is made twice, side by side with ``FOUR_STATE_JOBS=2``: on the
 design, where every check must pass, and on a copy of the RTL in
 ``build/xcheck/planted`` in which the forwarded ADC clock register of
 ``timebase.sv`` has lost its reset. That copy passes only if both sample
-clock pins are reported unknown. The target ends with ``N passed, M failed``
-over the two runs.
+clock pins are reported unknown. Its fault shows when ref_clk leaves reset
+at 20.7 us, so its run ends at ``FOUR_STATE_PLANTED_US`` (200 us), before
+the PHY reset ends and without its requests. Each run prints its progress
+every 500 us and is stopped, and fails, after ``FOUR_STATE_WALL_S``
+(48 hours). The target ends with ``N passed, M failed`` over the two runs.
 
 Results of the release checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The smoke test ran as ``make smoke-netlist SMOKE_JOBS=3`` from the tree of
-commit 20e59a3 and is recorded in ``runs/netlist-smoke-1.md``. The
+Since commit 4ac323a (smoke test) and 3539b8c (four-state run) both checks
+use the release parameters. Their runs on commit 3539b8c, whose RTL is that
+of c15d39a, lead the table and are recorded in ``runs/netlist-smoke-6.md``
+and ``runs/four-state-6.md``. The rows after them are runs with the short
+parameters. The first smoke test ran as ``make smoke-netlist SMOKE_JOBS=3``
+from the tree of commit 20e59a3 and is recorded in
+``runs/netlist-smoke-1.md``. The
 four-state runs come from ``make four-state`` on commit b48654f, with the
 1,500 us run on commit c11f2c1, whose bench differs only in how a hanging
 run ends, and are recorded in ``runs/four-state-1.md``.
@@ -1024,7 +1052,15 @@ run ends, and are recorded in ``runs/four-state-1.md``.
    * - Check
      - Result
      - Figures
-   * - Netlist smoke test, ``normal``
+   * - Netlist smoke test, ``normal``, netlist of place and route
+     - pass, 39 checks
+     - 100,942 cells (30,424 LUT4, 8,414 CCU2C, 60,881 TRELLIS_FF, 763
+       TRELLIS_DPR16X4, 119 DP16KD, 130 MULT18X18D). PHY reset released at
+       16,913.5 us, 173 of 173 records exact, every counter of both blocks
+       equal to the model, latency mean 14.27 us and maximum 21.13 us.
+       Verilator build 7,338 s on 2 jobs, simulation 5,197 s for 18,312 us,
+       the whole target 218.5 min
+   * - Netlist smoke test, ``normal``, short parameters
      - pass, 37 checks
      - 93,140 cells (27,267 LUT4, 7,782 CCU2C, 56,466 TRELLIS_FF, 1,207
        TRELLIS_DPR16X4, 77 DP16KD, 130 MULT18X18D). 173 of 173 records
@@ -1086,8 +1122,8 @@ What is not covered
 * The flush timer on its own. It is covered only through the latency bound.
 * On the netlist, only the ``normal`` case. The reset cases would force
   the request flops of the netlist, which has not been tried. The netlist
-  is the one of the short parameters, not the one that place and route
-  takes, and its cells are simulated without delays.
+  is the one that place and route takes, but its cells are simulated
+  without delays.
 * In the four-state run, events and records in the chains. Acquisition
   stays off and no weights are loaded, so beyond the samples of the
   1,500 us run the handshakes of the chains are judged at their reset

@@ -64,7 +64,7 @@ Other targets, run outside CI:
 | `make weight-switch-planted` | the `weight_switch` case on copies of the RTL with planted commit faults |
 | `make io-probe`, `make io-cells` | what nextpnr times at the pins, and the I/O cell figures of the interface budgets from the Trellis database |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
-| `make smoke-netlist` | synthesize the whole design with the parameters of the short cases and run the `normal` case on the netlist |
+| `make smoke-netlist` | synthesize the whole design, write the netlist that place and route takes (`build/synth/courante.json`) as Verilog and run the `normal` case on it with the release parameters, whole PHY reset included (3.6 hours on 2 build jobs, runs/netlist-smoke-6.md) |
 | `make four-state` | a four-state run of the top level in Icarus Verilog, and the same run on a copy with one reset taken out, which must fail |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make ooc-all OOC_SEEDS="1 2" OOC_JOBS=4` | every unit of the top level out of context, each clock against its own need, summary in `build/ooc-all/summary.md` (runs/ooc-units.md) |
