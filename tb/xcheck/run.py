@@ -66,12 +66,15 @@ def planted_listing(listing, folder):
     return listing
 
 
-def elaborate(listing, folder):
+def elaborate(listing, folder, parameters):
     # Elaborate with read_slang and the release parameters, as synthesis
-    # does, and stop there
+    # does, apart from the overrides given, and stop there
+    overrides = "".join(f" -G {name}={value}" for name, value in parameters)
+    if overrides:
+        log(f"xcheck: parameters set apart from the release values:{overrides}")
     script = (f"read_verilog -lib +/ecp5/cells_sim.v; "
               f"read_slang --keep-hierarchy -v {CELLS / 'cells_bb.v'} -F {listing} "
-              f"--top courante_top; "
+              f"--top courante_top{overrides}; "
               f"hierarchy -top courante_top; "
               f"write_verilog {folder / 'elaborated.v'}")
     log(f"xcheck: elaborating {listing} with Yosys read_slang")
@@ -174,7 +177,7 @@ def run(name, listing, folder, options, expect_fail):
     folder.mkdir(parents=True)
     if expect_fail:
         listing = planted_listing(listing, folder / "rtl")
-    if listing is None or not elaborate(listing, folder):
+    if listing is None or not elaborate(listing, folder, options.parameter):
         return False
     write_requests(folder / "requests.txt")
     binary = compile_bench(folder)
@@ -212,6 +215,13 @@ def run(name, listing, folder, options, expect_fail):
     return not problems
 
 
+def parameter_override(text):
+    name, equals, value = text.partition("=")
+    if not equals or not name.isidentifier() or not value.isdigit():
+        raise argparse.ArgumentTypeError(f"give NAME=VALUE with a whole number, not {text!r}")
+    return name, int(value)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="tb/xcheck/run.py")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "xcheck")
@@ -225,6 +235,9 @@ def main(argv=None):
     parser.add_argument("--wall-limit-s", type=float, default=172800.0,
                         help="stop a run that takes longer, which fails it")
     parser.add_argument("--jobs", type=int, default=2, help="runs at the same time")
+    parser.add_argument("--parameter", action="append", default=[], type=parameter_override,
+                        metavar="NAME=VALUE",
+                        help="a top-level parameter set apart from its release value")
     parser.add_argument("--skip-planted", action="store_true",
                         help="run the design only, without the planted copy")
     arguments = parser.parse_args(argv)
