@@ -22,28 +22,31 @@ jobs (load 7 to 24).
 
 | Seed | HeAP | Refinement | Routing (router1) | Result |
 |---|---|---|---|---|
-| 1 (committed) | 1,673 s | 1,018 s | 41 arcs left after 10,554 s | still routing at 21:04 UTC, ended with the session |
-| 2 | 1,694 s | 959 s | 190 arcs left after 10,689 s | still routing at 21:04 UTC, ended with the session |
+| 1 (committed) | 1,673 s | 1,018 s | 11,997 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,552,991 bytes) at 21:26 UTC |
+| 2 | 1,694 s | 959 s | 14,268 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,552,176 bytes) at 22:04 UTC |
 | 3 | 1,681 s | 992 s | 6,737 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,555,437 bytes) |
 | 4 | 1,214 s | 882 s | 2,973 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,549,348 bytes) |
 
-Seeds 3 and 4 routed to the end. Seeds 1 and 2 were still in router1's
-tail when this record was written, so the release rule (the committed
-seed and at least one of three others) is not yet shown by this run.
+All four seeds routed to the end and met every clock with no hold
+violation line, so the release rule (the committed seed and at least one
+of three others) holds on this RTL. Seeds 1 and 2 finished after the first
+version of this record was written at 21:04 UTC, which listed them as
+still routing; their figures were read from their `clocks.txt` and
+`nextpnr.log` in the run's build folder afterwards.
 
-Routed Fmax of seed 4 in MHz, with the estimate after placement in
-brackets and release 1.0's seeds beside it:
+Routed Fmax in MHz, with the estimate after placement in brackets and
+release 1.0's seeds beside it:
 
-| Clock | Target | Seed 3 | Seed 4 | Release 1.0, seeds 1 to 3 |
-|---|---|---|---|---|
-| proc_clk | 125 | 131.8 (106.9) | 145.2 (117.6) | 139.0 to 147.8 |
-| link_clk | 125 | 143.3 (115.3) | 136.8 (100.8) | 136.2 to 144.0 |
-| ref_clk | 100 | 136.2 (99.6) | 133.9 (100.8) | 118.4 to 130.8 |
-| rgmii_rxc | 125 | 166.1 (136.4) | 165.1 (145.0) | 153.3 to 161.6 |
-| osc_clk | 62 | 117.8 (78.3) | 132.3 (91.1) | 115.1 to 116.9 |
-| ADC A gearing | 150 | 164.0 (164.5) | 193.1 (183.3) | 181.0 to 201.6 |
-| ADC B gearing | 150 | 186.2 (166.6) | 196.9 (185.8) | 190.3 to 202.3 |
-| hold violation lines | | 0 | 0 | 0 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.0, seeds 1 to 3 |
+|---|---|---|---|---|---|---|
+| proc_clk | 125 | 139.0 (108.9) | 143.1 (116.9) | 131.8 (106.9) | 145.2 (117.6) | 139.0 to 147.8 |
+| link_clk | 125 | 137.5 (108.9) | 134.3 (109.1) | 143.3 (115.3) | 136.8 (100.8) | 136.2 to 144.0 |
+| ref_clk | 100 | 123.3 (91.6) | 132.0 (93.4) | 136.2 (99.6) | 133.9 (100.8) | 118.4 to 130.8 |
+| rgmii_rxc | 125 | 165.9 (156.2) | 161.1 (149.0) | 166.1 (136.4) | 165.1 (145.0) | 153.3 to 161.6 |
+| osc_clk | 62 | 130.5 (88.6) | 116.7 (77.5) | 117.8 (78.3) | 132.3 (91.1) | 115.1 to 116.9 |
+| ADC A gearing | 150 | 181.7 (177.1) | 179.1 (171.8) | 164.0 (164.5) | 193.1 (183.3) | 181.0 to 201.6 |
+| ADC B gearing | 150 | 191.5 (179.2) | 197.9 (177.3) | 186.2 (166.6) | 196.9 (185.8) | 190.3 to 202.3 |
+| hold violation lines | | 0 | 0 | 0 | 0 | 0 |
 
 Seed 3 met every clock with the least margin on proc_clk (5.4 %) and on
 block A's gearing clock (9.3 %), both lower than any seed of release
@@ -76,17 +79,21 @@ per region, outlines of the regions, grey for cells without a region).
 Seed 1 routed 440,000 arcs in its first 3,800 s, stayed near 30,000 arcs
 left for about 1,300 s with batches of 1,000 arcs taking up to 200 s, and
 then came down to 130 arcs at 7,163 s and 41 at 10,554 s, with batches of
-1,000 arcs taking up to 930 s. Seed 2 hovered between 170 and 650 arcs
-from about 3,000 s to 10,689 s. The placement estimate of seed 1 (link_clk
+1,000 arcs taking up to 930 s, and ended at 11,997 s after 552,813
+iterations. Seed 2 hovered between 170 and 650 arcs from about 3,000 s to
+10,689 s and ended at 14,268 s after 525,518 iterations. The placement estimate of seed 1 (link_clk
 and proc_clk both 108.9 MHz) was no worse than those of seeds 2 and 3. The
 taller band brought router1's time on three of four seeds of the
 floorplan trial (runs/routing-tail.md) below that of release 1.0, and in
-this run seeds 4 and 3 finished in 2,973 and 6,737 s, but the tail is not
-gone. Where the overuse of seeds 1 and 2 lay was not read, because the run
-had no `--debug-router` output.
+this run seeds 4, 3, 1 and 2 finished in 2,973, 6,737, 11,997 and
+14,268 s, so every seed routes to the end, but the tail is not gone. Where
+the overuse of seeds 1 and 2 lay was not read in this run, because it had
+no `--debug-router` output.
 
 ## Not run
 
 `make full` runs `make long` and `make coverage-top` after the four seeds.
-Neither ran, because the seeds had not all finished. The netlist smoke
-test and the four-state run were not part of this run.
+`make long` ran after seed 2 finished and its eight runs passed (39 checks
+each, 949 to 1,018 s); `make coverage-top` was stopped by the end of the
+session and gave no figure. The netlist smoke test and the four-state run
+were not part of this run.
