@@ -124,12 +124,13 @@ have not been repeated on it:
   "Routing tail", runs/routing-tail.md).
 
 Full-size run 24 (runs/full-run-24.md) placed and routed the RTL of commit
-c58910a, which is the RTL of this commit. Seeds 3 and 4 met every clock
-with no hold violation line and the seven delays in their routed
-configuration. The committed seed 1 and seed 2 were still in router1's
-tail when the session ended, so the release rule is not yet shown on this
-RTL. The commits after c58910a add
-the top-level cases of the seven fixes, run records and documents.
+c58910a, which is the RTL of this commit. All four seeds routed to the end
+(router1 11,997, 14,268, 6,737 and 2,973 s on seeds 1 to 4) and met every
+clock with no hold violation line, with the seven delays read back from
+each routed configuration, so the committed seed and all three others
+meet on this RTL. The commits after c58910a add the top-level cases of the
+seven fixes, the four-state run's PHY reset override, run records and
+documents.
 
 ### Met
 
@@ -180,13 +181,10 @@ On the RTL of this commit, seed 4 of run 24 (runs/full-run-24.md) placed
 
 Misses:
 
-* Full-size run 24 on the RTL of this commit routed seeds 3 and 4 (6,737
-  and 2,973 s of router1), which met every clock with no hold violation
-  line, seed 3 with 5.4 % of margin on proc_clk. The committed seed 1 and
-  seed 2 were still in router1's tail, with 41 and 190 arcs left after
-  about 10,600 s, when the session ended, so the committed seed is not shown
-  routed on this RTL, and neither `make long` nor `make coverage-top` ran
-  in it (runs/full-run-24.md).
+* Full-size run 24 on the RTL of this commit: seed 3 met proc_clk with
+  5.4 % of margin and block A's gearing clock with 9.3 %, both lower than
+  any seed of release 1.0, and `make coverage-top` did not run in it
+  (runs/full-run-24.md).
 * Seed 4 of the release run had not finished routing when the release was
   committed (148 arcs left after 14,796 s of router1), so only three of the
   four seeds have routed figures. Its placement estimate (link_clk 105.4,
@@ -275,10 +273,10 @@ Misses:
   crowded part of the die (82 % of its logic sites), and with the band from
   row 66 (69 %) the floorplan trial routed seeds 1, 2 and 4 in 3,696, 4,838
   and 6,215 s while seed 3 stayed in a tail (runs/routing-tail.md). In run
-  24, on the RTL of this commit, seeds 4 and 3 finished (2,973 and
-  6,737 s). The tail is
-  shorter on most seeds but not gone, and where seed 1 of run 24 stalled
-  was not read.
+  24, on the RTL of this commit, seeds 4, 3, 1 and 2 finished in 2,973,
+  6,737, 11,997 and 14,268 s. Every seed routes to the end, but the tail
+  is not gone, and where seeds 1 and 2 of run 24 stalled was not read in
+  that run.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
