@@ -39,10 +39,12 @@ every domain has one synchronized, active-high reset.
      - derived
      - RGMII TXC pin only
    * - rx_clk
-     - ``rgmii_rxc``
+     - ``rgmii_rxc``, a primary clock pin, straight into the clock network
+       without a PLL
      - 125 MHz
      - LPF on the pin
-     - MAC receive
+     - MAC receive. RXD and RX_CTL each pass a DELAYG of 49 taps in front
+       of their IDDRX1F (section "External timing assumptions" below)
    * - osc_clk
      - OSCG, DIV 5
      - about 62 MHz

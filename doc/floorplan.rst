@@ -116,9 +116,8 @@ which covers block B's need as the plan allows. The link band holds the
 EBR rows 70 and 82 and no multiplier.
 
 The counts below are those that ``flow/floorplan.py`` printed in the
-routing tail run (runs/routing-tail.md), the same on its four seeds. Its
-netlist has the cell counts of the release run's netlist (RTL of commit
-c15d39a). COMB counts LUT4 and carry halves, and FF counts
+release 1.1 run (runs/release-1.1.md), the same on its four seeds, on the
+netlist of RTL commit c58910a with the scatter score. COMB counts LUT4 and carry halves, and FF counts
 flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
@@ -132,8 +131,8 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,596 of 3,264 (49 %)
-     - 1,819 of 3,264 (56 %)
+     - 1,600 of 3,264 (49 %)
+     - 1,814 of 3,264 (56 %)
    * - vectors_a
      - none
      - 6 of 10 (60 %)
@@ -147,13 +146,13 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - block_a
      - none
      - 38 of 42 (90 %)
-     - 16,966 of 24,072 (70 %)
-     - 20,536 of 24,072 (85 %)
+     - 16,990 of 24,072 (71 %)
+     - 20,617 of 24,072 (86 %)
    * - block_b
      - 65 of 72 (90 %)
      - 38 of 42 (90 %)
-     - 16,969 of 26,432 (64 %)
-     - 20,590 of 26,432 (78 %)
+     - 16,996 of 26,432 (64 %)
+     - 20,671 of 26,432 (78 %)
    * - vectors_b
      - none
      - 6 of 10 (60 %)
@@ -162,13 +161,13 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_b
      - none
      - none
-     - 1,597 of 3,264 (49 %)
+     - 1,599 of 3,264 (49 %)
      - 1,817 of 3,264 (56 %)
    * - link
      - none
      - 31 of 104 (30 %)
-     - 17,743 of 25,584 (69 %)
-     - 15,561 of 25,584 (61 %)
+     - 17,761 of 25,584 (69 %)
+     - 15,660 of 25,584 (61 %)
 
 Each capture unit keeps its sample vectors in six EBRs, and its strip alone
 is too small for them (run 14 stopped before placement on capture B). Up to
@@ -182,8 +181,8 @@ of its logic.
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``), if an EBR or multiplier
 keeps no region, or if the sites of a region reach more than one tile
-beyond its logic sites. In the routing tail run, as in the release run, 1,078
-logic cells keep no region.
+beyond its logic sites. In the release 1.1 run 1,083 logic cells keep no
+region.
 
 
 Assignment of packed cells

@@ -201,9 +201,9 @@ room for two of the longest frames (770 words), so the short record ring
 holds about four calibration frames or five record frames of 5 us, and the
 short snapshot ring three snapshot frames. Neither size is a power of two,
 and the snapshot ring starts at word 1,000. The long case and ``make
-ring-long`` keep all six defaults. The netlist of the smoke test and the
-four-state run take the first four short parameters and keep the full-size
-rings, which ``normal`` never fills.
+ring-long`` keep all six defaults. The netlist of the smoke test takes all
+six defaults (section "Release checks"). The four-state run takes the
+defaults but for ``PHY_RESET_CYCLES``, which it sets to 212,992.
 
 The SDRAM pins drive ``tb/common/sdram_model.sv``, the part model of the
 SDRAM document, with its assumed board delays. It initializes in the 200 us
@@ -862,9 +862,16 @@ Release checks
 Two checks of a release run outside CI. The smoke test runs one short case
 on the netlist that place and route takes, and the four-state run shows
 that no control output of the image is unknown after its domain's reset.
-Both use the release parameters, the defaults of ``courante_top``, so
-both wait out the whole PHY reset of 2\ :sup:`20` osc_clk cycles (about
-16.9 ms) and the full lane training.
+The smoke test uses the release parameters, the defaults of
+``courante_top``, so it waits out the whole PHY reset of 2\ :sup:`20`
+osc_clk cycles (about 16.9 ms) and the full lane training. The four-state
+run uses the same defaults, full lane training included, except the PHY
+reset: Icarus simulated 8.5 ms of the design in about 7 hours, so the whole
+reset and the requests after it would take about 14 hours. The run sets
+``PHY_RESET_CYCLES`` to 212,992 (``FOUR_STATE_PARAMETERS``, about 3.43 ms),
+which ends the PHY reset after both ADCs are aligned. The power-on counter
+is then 18 bits wide instead of 21, and it is the only part of the
+elaborated design that differs from the release netlist's source.
 
 .. list-table::
    :header-rows: 1
@@ -998,14 +1005,14 @@ pattern with a jitter of up to 120 ps per word, and takes the test-mode
 register over SPI. The run then goes through these steps:
 
 1. Power-up, and a zeroing pulse of 16 ticks 2 us after the ref_clk reset.
-2. After the PHY reset, which ends at 16,912 us, an empty request with
+2. After the PHY reset, which ends at about 3,433 us, an empty request with
    number 0 and a read of STATUS and ID, each of which must be answered
    within 20 us.
 3. Once the clock monitor counts link_clk as present, the PHY clock stops
    for 3 us. The monitor holds link_clk in reset until the clock has been
    back for its presence time, and an empty request with number 0 follows
    the release.
-4. At ``FOUR_STATE_US`` (17,200 us) every watch reports, whether or not
+4. At ``FOUR_STATE_US`` (3,700 us) every watch reports, whether or not
    the steps above are done. A request not yet made then has no verdict,
    which fails the run.
 
@@ -1052,7 +1059,7 @@ clock pins are reported unknown. Its fault shows when ref_clk leaves reset
 at 20.7 us, so its run ends at ``FOUR_STATE_PLANTED_US`` (200 us), before
 the PHY reset ends and without its requests. Each run prints its progress
 every 500 us and is stopped, and fails, after ``FOUR_STATE_WALL_S``
-(48 hours). The target ends with ``N passed, M failed`` over the two runs.
+(6 hours). The target ends with ``N passed, M failed`` over the two runs.
 
 Results of the release checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
