@@ -12,9 +12,10 @@ multiplier of the placement dump of run 24's seed 2 to its site before
 placement, and nextpnr's own placement step places the I/O logic and clock
 cells beside their pins as usual. The placer then has nothing to move, and
 its timing estimate after placement equalled that of run 24's seed 2 for
-every clock. The route started with 260,729 arcs against 260,741 in run
-24, so the replay is close to the original but not identical (12 arcs,
-from cells that the load leaves to nextpnr). From 00:16 UTC on the release
+every clock. After 1,000 iterations 259,717 arcs were left against
+259,729 in run 24, so the replay is close to the original but not
+identical; which of the cells that the load leaves to nextpnr make the
+difference was not read. From 00:16 UTC on the release
 machine, beside the release runs:
 
     PLACEMENT_LOAD=<run 24>/full/seed2/placement.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
