@@ -405,3 +405,20 @@ shorter on most seeds but not gone. On the new floorplan router1's first
 rip-ups gather in the top row of the band (rows 66 and 67) at x 99 to 117,
 where the nets from block B and capture B enter the link, so that boundary
 is the next place to look.
+
+Where the tail lies now
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 on the four-output RTL routed all four seeds to the end, in
+2,973 to 14,268 s of router1 (runs/full-run-24.md), and the release 1.1 run
+placed the same netlist to the same sites on every seed. Seed 2's placement
+was routed again with router1's debug output (runs/routing-tail-2.md).
+Below about 10,000 arcs left, its rip-ups gather in block A: 89 to 100 %
+of them from 480,000 iterations on, at x 20 to 34 in rows 29 to 38, and
+the sinks that cost the most search lie in block A's multiplier rows 10
+and 34. The logic placed there is block A's integral queue in front of
+normalization, the energy stage's integral memory and the array's layer 2.
+The wires into the multiplier sites are what router1 keeps fighting for in
+the tail, not the link band. A sub-region that keeps the wide integral
+logic away from the multiplier rows, or registers beside the multiplier
+inputs, are the next changes to try; neither has been run.
