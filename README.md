@@ -65,8 +65,8 @@ Other targets, run outside CI:
 | `make score-rows-planted` | the `score_rows` case on a copy of the RTL whose score row a proc_clk reset clears, which must fail |
 | `make io-probe`, `make io-cells` | what nextpnr times at the pins and the fixed I/O delays in the routed probe's configuration, and the I/O cell figures of the interface budgets from the Trellis database |
 | `make model` | the two Murphi protocol models (needs Debian's rumur) |
-| `make smoke-netlist` | synthesize the whole design, write the netlist that place and route takes (`build/synth/courante.json`) as Verilog and run the `normal` case on it with the release parameters, whole PHY reset included (3.6 hours on 2 build jobs, runs/netlist-smoke-6.md) |
-| `make four-state` | a four-state run of the top level in Icarus Verilog, and the same run on a copy with one reset taken out, which must fail |
+| `make smoke-netlist` | synthesize the whole design, write the netlist that place and route takes (`build/synth/courante.json`) as Verilog and run the `normal` case on it with the release parameters, whole PHY reset included (3 h 16 min on 4 build jobs in the release 1.1 runs) |
+| `make four-state` | a four-state run of the top level in Icarus Verilog with the release parameters and a PHY reset of 3.43 ms, and the same run on a copy with one reset taken out, which must fail (2 h 55 min in the release 1.1 runs) |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make ooc-all OOC_SEEDS="1 2" OOC_JOBS=4` | every unit of the top level out of context, each clock against its own need, summary in `build/ooc-all/summary.md` (runs/ooc-units.md) |
 | `make vectors` | export the full set of unit vectors from the model |
@@ -74,6 +74,37 @@ Other targets, run outside CI:
 
 `build/` is where every result goes. Make it a link to a folder outside the
 checkout if you want results to survive a fresh clone.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its RTL is that of commit c58910a: release
+1.0 with the scatter score as the fourth network output, the DELAYG cells
+of the RGMII receive inputs and of the sample clocks, and the seven
+register and setting fixes. The release runs were made from clean
+checkouts of commit b4333ca, whose RTL, testbench and flow are those of
+the release commit, with empty build folders (runs/release-1.1.md). Each
+rule of the requirements' release list is below with its figure from those
+runs.
+
+| Release rule | Figure | Met | Record |
+|---|---|---|---|
+| Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order, none lost, rings empty after 0.291 and 0.292 P | yes | runs/release-1.1.md |
+| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | All four seeds met every clock with no hold violation line. Seed 1 (committed): proc_clk 139.0, link_clk 137.5, ref_clk 123.3, rgmii_rxc 165.9, osc_clk 130.5, gearing 181.7 and 191.5 MHz. Seed 2: 143.1, 134.3, 132.0, 161.1, 116.7, 179.1 and 197.9 MHz. Seed 3: 131.8, 143.3, 136.2, 166.1, 117.8, 164.0 and 186.2 MHz. Seed 4: 145.2, 136.8, 133.9, 165.1, 132.3, 193.1 and 196.9 MHz. router1 took 13,530, 15,350, 7,202 and 3,663 s. nextpnr ran without allow-fail or allow-unconstrained options. Placements and bitstreams equal those of run 24 file for file | yes | runs/release-1.1.md |
+| Every port has its pin and I/O standard | 121 port bits, 121 LOCATE and 121 IOBUF statements, 996 checks against the Trellis package database, before every seed | yes | doc/pins.rst |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,844 endpoint bits of the netlist in 153 groups, each named by one of 108 table rows. Every routed crossing of the routed seeds named and below the shorter period of its clocks, the closest at 5.25 of 8.00 ns (link_clk to proc_clk, seed 4) | yes | doc/clocks.rst, runs/release-1.1.md |
+| Each external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. The RGMII receive budget closes on both nibbles at 45 and 55 % duty (0.197 ns at the worst) and the sample clock tag window with 2.036 ns at each end, both on assumed figures, with the 49 and 112 taps read back from every routed seed's configuration. nextpnr times no pad path and no clock network | yes, on assumed figures | doc/io_timing.rst, runs/io-delays-1.md |
+| The testbench covers 90 % of the RTL's lines | 95.5 % (3,987 of 4,176 line and branch points), 42 of 42 runs passing (`make coverage-top TOP_JOBS=8`) | yes | runs/release-1.1.md |
+| The smoke test passes on the synthesized netlist | `make smoke-netlist` on the netlist that place and route takes, with the release parameters and the whole PHY reset: `normal` 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model (3 h 16 min) | yes | runs/release-1.1.md |
+| A short four-state run (Icarus) shows no unknown control output after reset | 86 of 86 checks with the release parameters and the full lane training, the PHY reset set to 212,992 osc_clk cycles (3.43 ms) instead of 1,048,576, because the whole reset would take about 14 hours in Icarus; the copy with a planted fault caught. 2 h 55 min | yes, PHY reset shortened | runs/release-1.1.md, doc/testbench.rst |
+| The bitstream packs | `ecppack --compress` packed all four seeds (1,552,991, 1,552,176, 1,555,437 and 1,549,348 bytes). No bitstream was loaded into a device | yes | runs/release-1.1.md |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst with the PHY straps, doc/clocks.rst with the receive clocking, doc/floorplan.rst with the region counts of the release run | yes | |
+| What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst, with the score field, the fourth output's weights and the memory image rule, and its statements that no test checks listed there | yes | doc/interface.rst |
+| Protocols model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed | yes | doc/protocol_models.rst |
+| CI within the twenty-minute aim | `.ci/run` passed in clean clones with an empty environment in 50 min 53 s with `CI_CORES=12` beside two nextpnr runs (ea3c85d), and in 1 h 13 min 37 s with `CI_CORES=8` beside five long runs (34c3c7e) | no, see the known issues | runs/release-1.1.md |
+
+Every unit was also timed alone (`make ooc-all`, seeds 1 and 2): 79 of 82
+clock figures reach a third above their clock; the link engine's link_clk
+misses on both seeds and the capture's gearing clock on seed 2.
 
 ## Release 1.0
 
@@ -106,9 +137,8 @@ network array and the capture's gearing logic miss on one or both seeds
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. Release 1.0 (above) holds for commit cb57414 only. The RTL of
-this commit is that of the release with four changes, and the release runs
-have not been repeated on it:
+RTL it used. This commit's RTL is that of release 1.1 (above, RTL of
+commit c58910a), which carries four changes against release 1.0:
 
 * The scatter score is the fourth network output (NET_OUTPUTS = 4), in
   record bytes 18 and 19, with weights trained on events with Compton
@@ -118,19 +148,15 @@ have not been repeated on it:
 * Each RGMII receive input passes a DELAYG of 49 taps and each sample
   clock output a DELAYG of 112 taps, so that both budgets close on their
   assumed figures (doc/io_timing.rst, runs/io-delays-1.md).
-* Seven register and setting behaviours found after the release are fixed
+* Seven register and setting behaviours found after release 1.0 are fixed
   (design review, section "Register and setting outcomes").
 * The floorplan's link band starts at row 66 (doc/floorplan.rst, section
   "Routing tail", runs/routing-tail.md).
 
-Full-size run 24 (runs/full-run-24.md) placed and routed the RTL of commit
-c58910a, which is the RTL of this commit. All four seeds routed to the end
-(router1 11,997, 14,268, 6,737 and 2,973 s on seeds 1 to 4) and met every
-clock with no hold violation line, with the seven delays read back from
-each routed configuration, so the committed seed and all three others
-meet on this RTL. The commits after c58910a add the top-level cases of the
-seven fixes, the four-state run's PHY reset override, run records and
-documents.
+Full-size run 24 (runs/full-run-24.md) and the release 1.1 run
+(runs/release-1.1.md) placed and routed the same netlist (the same SHA-256)
+and gave the same placement on every seed, site for site. All four seeds met every clock with no hold violation
+line, with the seven delays read back from each routed configuration.
 
 ### Met
 
@@ -139,57 +165,49 @@ documents.
 | Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase (CI) | doc/testbench.rst |
 | Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case, and 328 in `ring_wrap` through the record ring (CI) | doc/testbench.rst, doc/top_cases.rst |
 | Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `snapshot_full`: the snapshot ring wrapped, 3 snapshots discarded and counted in SNAPSHOT_DROPS. `histograms`: all four equal to the model, zero after a clear and with counting off (CI) | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 28.24 us, 99.9 % within 26.40 us, over 7,990 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` in the release runs, RTL of c15d39a) | runs/release-1.0.md |
-| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,183 records exact and in order, none lost (release runs, RTL of c15d39a). Rate model: 0 of 8.0 million lost | runs/release-1.0.md, runs/rate-model.md |
+| Records within 100 us of the photon while the link is not paused | maximum 28.34 us, 99.9 % within 26.91 us, over 7,986 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` in the release 1.1 runs) | runs/release-1.1.md |
+| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,182 records exact and in order, none lost (release 1.1 runs). Rate model: 0 of 8.0 million lost | runs/release-1.1.md, runs/rate-model.md |
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic, and every unit case (CI) | doc/testbench.rst |
 | Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost`, `rejoin` and `loss_reads` (CI): RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time, and every register read during a loss as the interface document states | doc/top_cases.rst |
 | Register accesses and requests answered as the interface document states | `registers` (16 refused accesses, RESYNC words out of order, accesses while proc_clk is held in reset), `request_errors` (malformed, over-long, count 0, runt and bad-FCS requests in mid-traffic), `receive_counts` (768 frames while link_clk is stopped, all counted) (CI) | doc/top_cases.rst |
 | Weights load into a shadow set and switch between events | `weight_switch` (CI): a full second set loaded over the link while both blocks run, every one of 561 records exact against the set its flag names, one switch per block | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (release runs): a 1,000 us pause, 159 frames stored, 1,507 records exact and in order, ring empty after 282.9 us (0.283 P), the 387 records born after it within 23.31 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/release-1.0.md, doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (release 1.1 runs): a 1,000 us pause, up to 159 frames stored, 1,514 records exact and in order, ring empty after 283.1 us (0.283 P), the 393 records born after it within 23.57 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/release-1.1.md, doc/top_cases.rst |
 | Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level (CI), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | Clock losses handled as the interface document states | `clocks` (PHY clock), `clock_loss_a` and `clock_loss_b` (rx_clk and each ADC bit clock stopped at their pins): CLOCKS, CLOCK_LOSSES, CAPTURE_STATUS, drops, the other block within 100 us, retraining and exact records after the return (CI) | doc/top_cases.rst |
 | The ADC sample clock pins show no runt or lone pulse | no high or low time under 9 ns in any case, and no edge between a reference return and the restart at local time 2 (CI). The check failed on 419d2b8, whose toggle sent one pulse | doc/top_cases.rst |
 | SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
-| Every check of the top-level testbench seen to fail on a bad input | 47 checks in the `checks` case, 4 in `faults`, 79 in `unit_checks`. `receive_requests`, `sample_clock_quiet`, `loss_capture_status` and `loss_status` also failed on the RTL before their fixes | doc/testbench.rst, doc/top_cases.rst |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 778570e in an empty environment in 18 min 9 s with `CI_CORES=13` while one nextpnr run shared the machine, and at the previous landing in 1,013 s | runs/release-1.0.md |
+| Every check of the top-level testbench seen to fail on a bad input | 48 checks in the `checks` case, 4 in `faults`, 79 in `unit_checks`. `receive_requests`, `sample_clock_quiet`, `loss_capture_status` and `loss_status` also failed on the RTL before their fixes | doc/testbench.rst, doc/top_cases.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | release 1.0 weights: 99.997 %. Four-output weights on scattered events inside the coarse window: 99.669 % for the position, 99.765 % for the score (`python3 -m model.train_network`, held-out seed 9001, 162,732 events) | runs/network-quantization.md, runs/scatter-network.md |
 | Scatter score separates scattered events (centroid more than 5 mm from the first interaction) from single deposits with an area under the ROC curve of at least 0.80 | 0.8595 in floating point and 0.8597 in fixed point on the same held-out set; 54.83 % of its events have more than one deposit | runs/scatter-network.md |
 | The score of every record bit-exact to the model, and a set's score row kept as the memory image holds it (design review S1) | every top-level case compares all 24 record bytes, and `score_match` names a score fault (fails on a planted wrong score). `score_rows`: 190 records exact, 136 with a kept score row before and after a reference loss and 54 with a zeroed row. `weight_switch` between two sets whose scores differ: 561 records exact (commit 094a770) | doc/top_cases.rst |
 | The network array alone a third over its clock | 186.4 and 182.4 MHz on seeds 1 and 2 at 167 MHz, after the register behind the layer 2 to 3 buffer EBR (release 1.0 seed 1: 161.7 MHz); the energy stage 191.5 and 194.2 MHz | runs/scatter-ooc.md |
 | RGMII receive and sample clock budgets close, the delays in the routed design | receive: 0.297 and 0.299 ns of setup and hold on the rising nibble and 0.197 and 0.199 ns on the falling nibble at 45 and 55 % RXC duty. Tag window: 2.036 and 2.038 ns at its two ends, CAPTURE_LATENCY 41 from the budget. All on assumed figures. The seven delays read back from run 24's routed seed 4 and from `make io-probe` | doc/io_timing.rst, runs/io-delays-1.md, runs/full-run-24.md |
-| Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed (`make model` in the release runs) | doc/protocol_models.rst, runs/release-1.0.md |
-| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of the release run | doc/pins.rst |
+| Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed (`make model` in the release 1.1 runs) | doc/protocol_models.rst, runs/release-1.1.md |
+| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of the release 1.1 run | doc/pins.rst |
 | Every external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. Cell figures from the Trellis timing database (checked in CI), pad paths and clock networks assumed, because nextpnr times neither (`make io-probe`). Two budgets do not close, see the known issues | doc/io_timing.rst, doc/sdram.rst |
-| Every clock crossing of the netlist named with what it enters, and every routed crossing bounded | 2,844 endpoint bits in 153 groups, named by 108 table rows (RTL of c15d39a), checked in CI and before every full-size run. Every routed crossing of the release run's seeds 1, 2 and 3 named and below the shorter period of its clocks, the closest at 5.85 of 10.00 ns on seed 1 | doc/clocks.rst, runs/release-1.0.md |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22 and of the release run printed a hold violation | runs/full-run-8.md, runs/release-1.0.md, doc/floorplan.rst |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` in the release runs: `normal` passes all 38 checks, 173 of 173 records exact and every counter equal to the model | runs/release-1.0.md |
-| No unknown control output after reset in a four-state run | `make four-state` in the release runs: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/release-1.0.md |
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | release run, seed 1 (committed): proc_clk 147.8, link_clk 144.0, ref_clk 118.4, rgmii_rxc 153.3, osc_clk 115.1, gearing 201.6 and 202.3 MHz. Seed 2: 139.0, 136.2, 124.9, 161.6, 116.0, 186.4 and 190.3 MHz. Seed 3: 143.2, 136.7, 130.8, 157.4, 116.9, 181.0 and 190.3 MHz. No hold violation line, bitstreams packed. Seed 4 had not finished routing | runs/release-1.0.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 95.4 % (3,971 of 4,161 points) over every file of `rtl/`, 39 of 39 runs passing in the release runs, counting the function arms that Verilator does not count as missed | runs/release-1.0.md, doc/testbench.rst |
+| Every clock crossing of the netlist named with what it enters, and every routed crossing bounded | 2,844 endpoint bits in 153 groups, named by 108 table rows, checked in CI and before every full-size run. Every routed crossing of the release 1.1 run's seeds named and below the shorter period of its clocks, the closest at 5.25 of 8.00 ns (link_clk to proc_clk, seed 4) | doc/clocks.rst, runs/release-1.1.md |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22, 24 and of the release 1.0 and 1.1 runs printed a hold violation | runs/full-run-8.md, runs/release-1.1.md, doc/floorplan.rst |
+| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` in the release 1.1 runs, on the netlist that place and route takes with the release parameters and the whole PHY reset: `normal` passes all 40 checks, 174 of 174 records and scores exact and every counter equal to the model | runs/release-1.1.md |
+| No unknown control output after reset in a four-state run | `make four-state` in the release 1.1 runs, release parameters and full lane training but a PHY reset of 3.43 ms: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/release-1.1.md |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | release 1.1 run, all four seeds: proc_clk 131.8 to 145.2, link_clk 134.3 to 143.3, ref_clk 123.3 to 136.2, rgmii_rxc 161.1 to 166.1, osc_clk 116.7 to 132.3, gearing 164.0 to 197.9 MHz, no hold violation line, bitstreams packed | runs/release-1.1.md, runs/full-run-24.md |
+| RTL line and branch coverage of the top-level testbench, 90 % | 95.5 % (3,987 of 4,176 points) over every file of `rtl/`, 42 of 42 runs passing in the release 1.1 runs, counting the function arms that Verilator does not count as missed | runs/release-1.1.md, doc/testbench.rst |
 
 
-Resources of the whole design, from the placement of the release run's
-seed 1 (runs/release-1.0.md): 55,366 logic cells (TRELLIS_COMB) of
-83,640 (66 %), 60,881 flip-flops (72 %), 763 LUT RAMs, 119 EBR
-of 208 and 130 MULT18X18D of 156 (83 %), against the estimate of about 54,500 LUTs, 148
-RAMs and 116 multipliers (design document, section "Resources").
-On the RTL of this commit, seed 4 of run 24 (runs/full-run-24.md) placed
-55,443 logic cells (66 %), 61,140 flip-flops (73 %), 771 LUT RAMs, 119 EBR,
-130 MULT18X18D and 7 DELAYG.
+Resources of the whole design, from the placement of the release 1.1 run
+(runs/release-1.1.md, the same on every seed): 55,443 logic cells
+(TRELLIS_COMB) of 83,640 (66 %), 61,140 flip-flops (73 %), 771 LUT RAMs,
+119 EBR of 208, 130 MULT18X18D of 156 (83 %) and 7 DELAYG, against 55,366,
+60,881, 763, 119, 130 and none in release 1.0 and the estimate of about
+54,500 LUTs, 148 RAMs and 116 multipliers (design document, section
+"Resources").
 
 ### Known issues
 
 Misses:
 
-* Full-size run 24 on the RTL of this commit: seed 3 met proc_clk with
-  5.4 % of margin and block A's gearing clock with 9.3 %, both lower than
-  any seed of release 1.0, and `make coverage-top` did not run in it
-  (runs/full-run-24.md).
-* Seed 4 of the release run had not finished routing when the release was
-  committed (148 arcs left after 14,796 s of router1), so only three of the
-  four seeds have routed figures. Its placement estimate (link_clk 105.4,
-  proc_clk 107.6 MHz) is close to those of seeds 2 and 3, which routed at
-  136.2 to 143.2 MHz (runs/release-1.0.md).
+* Seed 3 of the release 1.1 run (and of run 24) met proc_clk with 5.4 %
+  of margin and block A's gearing clock with 9.3 %, both lower than any
+  seed of release 1.0 (runs/release-1.1.md).
 * The link engine alone stays short of 167 MHz, a third over its clock:
   on c15d39a it reaches 163.2 and 151.2 MHz on link_clk and 153.9 and 162.1
   MHz on proc_clk on seeds 1 and 2, and with the seven register and
@@ -201,10 +219,12 @@ Misses:
   from 144.6 and 142.4 MHz on 7c7d8b1, and its limiting paths now lie in
   different units on different seeds: the merge's release decision, the
   register file's mirror write and the ring intake (runs/ooc-units.md).
-  `make ooc-all` in the release runs gave the same figures.
+  `make ooc-all` in the release 1.0 and 1.1 runs gave the same figures
+  for link_clk.
 * The capture's gearing logic alone reaches 212.6 MHz on seed 1 and 195.2
   MHz on seed 2 of `make ooc-all`, against 200 MHz, a third over its 150 MHz
-  clock. In the release run's placement it reaches 181.0 to 202.3 MHz.
+  clock. In the release 1.1 run's placement it reaches 164.0 to 193.1 MHz
+  for block A.
 * A commit sent right behind the last weight write cannot be made to fail
   at the top level on a copy whose commit does not wait for the write
   pipeline. The new set reaches the array through the settings copy, which
@@ -228,19 +248,22 @@ Misses:
   sample clocks"). A real IDDRX2F latency one edge clock cycle away from the
   capture model's would move every tag of a block by 2 ticks, which the
   budget does not cover and the first board must check (doc/capture.rst).
-* `.ci/run` on commit 607d506 took 61 min 34 s with `CI_CORES=11`, beside
-  two nextpnr runs and five other simulations, against the aim of twenty
-  minutes, and failed in one case: `snapshot_full` read SNAPSHOT_FRAMES
-  as 14 with 15 snapshot frames seen. The case fails in the same way on
-  commit 588c191, the first with four network outputs, and passed in
-  release 1.0. The register counts a frame at its end, and a frame on the
-  wire while the read executes reaches the testbench ahead of the
-  response, so the check now takes the frames seen before the request as
-  its lower bound and those seen after it as its upper bound. That the
-  count was one frame in flight and not a lost count was not shown. The
-  cases added since release 1.0 (`score_rows`, `reset_writes`,
-  `acquire_pileup`) lengthen CI, and a CI run on a quiet machine was not
-  made.
+* CI misses the twenty-minute aim. In the release 1.1 runs `.ci/run`
+  passed in 1 h 13 min 37 s with `CI_CORES=8` beside three nextpnr runs,
+  the netlist smoke test and the four-state run (runs/release-1.1.md),
+  and in 50 min 53 s with `CI_CORES=12` beside two nextpnr runs,
+  and at the landing before it in 2,335 s. Its stages used 402
+  CPU minutes on commit 607d506, so even 15 free cores need about 27
+  minutes; the cases added since release 1.0 (`score_rows`,
+  `reset_writes`, `acquire_pileup`) and the replayed outbound
+  counterexamples (up to 23 minutes each under load) are the longest.
+* `snapshot_full` read SNAPSHOT_FRAMES as 14 with 15 snapshot frames seen
+  on the first commit with four network outputs. The register counts a
+  frame at its end, and a frame on the wire while the read executes
+  reaches the testbench ahead of the response, so the check now takes the
+  frames seen before the request as its lower bound and those seen after
+  it as its upper bound. That the count was one frame in flight and not a
+  lost count was not shown.
 * The seven register and setting fixes have top-level checks
   (`resync_period_kept` and `address_whole` in `registers`,
   `shifts_refused` in `weight_switch`, `clear_proc_reset`,
@@ -266,17 +289,15 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* router1 is slow and has long tails: it took 6,118 to 12,931 s on the
-  seeds of run 22, and 5,507, 12,201 and 9,786 s on seeds 1, 2 and 3 of the
-  release run, four runs sharing the machine with the other release runs.
-  Seed 4 was still routing after 14,796 s. The link band was the most
-  crowded part of the die (82 % of its logic sites), and with the band from
-  row 66 (69 %) the floorplan trial routed seeds 1, 2 and 4 in 3,696, 4,838
-  and 6,215 s while seed 3 stayed in a tail (runs/routing-tail.md). In run
-  24, on the RTL of this commit, seeds 4, 3, 1 and 2 finished in 2,973,
-  6,737, 11,997 and 14,268 s. Every seed routes to the end, but the tail
-  is not gone, and where seeds 1 and 2 of run 24 stalled was not read in
-  that run.
+* router1 is slow and has long tails: 13,530, 15,350, 7,202 and 3,663 s
+  on seeds 1 to 4 of the release 1.1 run, beside the other release runs. Moving the
+  link band to row 66 relieved the link (runs/routing-tail.md), and the
+  tail now lies in block A: on seed 2's placement router1's last 10,000
+  arcs rip up wires at x 20 to 34 in rows 29 to 38, and its costliest
+  searches end at block A's multiplier rows 10 and 34, next to the
+  integral queue and the energy stage's integral memory
+  (runs/routing-tail-2.md, doc/floorplan.rst, section "Where the tail lies
+  now"). No change for it has been run.
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
@@ -315,9 +336,13 @@ Misses:
   the fine window, and bus contention at the SDRAM read and write
   turnaround. The SDRAM interface budget rests on assumed FPGA I/O figures
   (doc/sdram.rst).
-* The netlist smoke test runs only `normal`, on the netlist of the short
-  parameters and with cells without delays. Its Verilator build took 46 to
-  78 minutes (runs/netlist-smoke-1.md to runs/netlist-smoke-4.md).
+* The netlist smoke test runs only `normal`, with cells without delays,
+  and takes 3 h 16 min (runs/release-1.1.md).
+* The four-state run keeps the release parameters and the full lane
+  training but sets the PHY reset to 212,992 osc_clk cycles (3.43 ms)
+  instead of 1,048,576 (16.9 ms), because the whole reset would take about
+  14 hours in Icarus. Its power-on counter is therefore 18 bits wide
+  instead of 21 (doc/testbench.rst, section "Release checks").
 * Icarus cannot read the RTL itself, so the four-state run simulates
   read_slang's elaboration of it with the RTL's behaviour for unknown
   conditions, and its stimulus moves no event (runs/four-state-1.md,
@@ -347,7 +372,8 @@ Misses:
 
 Not built or not run:
 
-* The netlist smoke test and the four-state run on the release
-  parameters (the netlist that place and route takes, the full PHY reset
-  and training) were started and had not finished when the session ended.
-* The release runs of release 1.0 were not repeated on this RTL.
+* `make coverage-toggle` was not part of the release 1.1 runs; its
+  figures are those of release 1.0.
+* `make full` in the release runs was stopped in its `make long` step
+  after its four seeds had passed; `make long` and `make coverage-top`
+  ran in checkouts of their own.
