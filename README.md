@@ -77,7 +77,7 @@ checkout if you want results to survive a fresh clone.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its RTL is that of commit c58910a: release
+Release 1.1 is commit a6eb02f. Its RTL is that of commit c58910a: release
 1.0 with the scatter score as the fourth network output, the DELAYG cells
 of the RGMII receive inputs and of the sample clocks, and the seven
 register and setting fixes. The release runs were made from clean
