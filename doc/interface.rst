@@ -172,12 +172,15 @@ The following rules settle the details.
   therefore always has its 8 earlier samples from the same stream.
 * A capture reset abandons a snapshot that is still being filled. A
   proc_clk reset also abandons it, but keeps a complete snapshot that waits
-  in the buffer, and that snapshot is sent.
+  in the buffer, and that snapshot is handed on. After a reference loss the
+  snapshot ring is down by then, so the snapshot is discarded and counted
+  in SNAPSHOT_DROPS.
 * The timestamp and the unsynchronized flag are those in force at the
   trigger.
 * The snapshot number counts the snapshots of the block handed on whole
   since power-up, so it equals SNAPSHOTS before this snapshot. A snapshot
-  cut by a link_clk reset is sent again whole with the same number.
+  that the buffer is handing on at a link_clk reset is handed on again
+  whole with the same number.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +207,10 @@ counted in SNAPSHOT_DROPS of its block, and so is a snapshot that a
 reference loss cuts off while it is written into the ring. A discarded
 snapshot has been handed on, so it keeps its number and counts in
 SNAPSHOTS. The numbers of the frames that you receive from a block
-therefore skip one for each discarded snapshot, and SNAPSHOTS equals the
-snapshot frames received plus SNAPSHOT_DROPS. Snapshots that
-are already in the ring at a reference loss are lost without a count.
+therefore skip one for each discarded snapshot. Snapshots that are already
+in the ring at a reference loss or a link_clk reset are lost without a
+count. Apart from those two losses, SNAPSHOTS equals the snapshot frames
+received plus SNAPSHOT_DROPS.
 Snapshots do not enter the running record count or the trigger identity.
 
 PAUSE
@@ -298,7 +302,7 @@ is a multiple of SYNC_PERIOD.
    * - An invalid pulse, synchronized or not
      - One count in SYNC_ERRORS. An invalid pulse in the marker window counts a second time as the missing marker.
    * - A zeroing pulse
-     - Offset, flag and expected marker are set again. SYNC_STATUS bits 1 and 2 are cleared.
+     - Offset, flag and expected marker are set again.
 
 Every marker is numbered and its start kept for MARKER_NUMBER, whether it is
 checked or not. Once the flag is set, markers are not checked until a
@@ -572,7 +576,7 @@ Outcome when requests meet
    * - Correction map write and a lookup of the same cell
      - The write is applied in proc_clk in a cycle without a lookup, so every lookup sees either the old or the new word, never a mix. Which events see the new word is free.
    * - Settings write and events in the chain
-     - All settings of a block are copied into proc_clk at once, between two samples. Which event first uses the new settings is free. Each setting is used at its own stage of the chain, so an event that is inside the chain at the change can use old values at earlier stages and new values at later ones.
+     - All settings of a block are copied into proc_clk at once, between two samples. Each setting is used at its own stage of the chain, so an event that is inside the chain at the change can use old values at earlier stages and new values at later ones. An event whose trigger sample is converted after the response to the write has left the module uses the new values of TRIGGER_THRESHOLD to ADMIT_LIMIT and GAIN from its trigger sample on. The baseline and trigger arming that it starts from were tracked over earlier samples, each with the values in force at that sample.
    * - Settings write and a proc_clk reset, also during a reference loss
      - The write is answered with status 0 and kept in link_clk, and proc_clk uses it once it leaves reset. SHIFTS_SET0 and SHIFTS_SET1 are the exception, because they follow the weight set rules and get status 3.
    * - SHIFTS_SET0 or SHIFTS_SET1 write and events in the array
@@ -628,7 +632,10 @@ Registers
 ---------
 
 Addresses are word addresses. Every register is 32 bits, and unused bits read
-as zero. Registers marked RO ignore writes and report bad access.
+as zero. Registers marked RO ignore writes and report bad access. A write
+keeps the bits of the field that the Meaning column gives and ignores the
+others, but WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT, ADMIT_LIMIT and
+SYNC_PERIOD refuse any value outside their range with status 2.
 
 The Reset column gives the value after power-up. Every RW register and every
 counter is cleared at power-up only. A link_clk reset keeps them, and a
@@ -707,12 +714,12 @@ Global registers
      - FLUSH_TIME
      - RW
      - 625
-     - frame flush time in link_clk cycles
+     - frame flush time in link_clk cycles, 16 bits
    * - 0x0009
      - MODULE_ID
      - RW
      - 0x0001
-     - module number in every frame
+     - module number in every frame, 16 bits
    * - 0x0010
      - ACTIVE_SETS
      - RO
@@ -772,7 +779,7 @@ Global registers
      - SYNC_STATUS
      - RO
      - 1
-     - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned
+     - bit 0 unsynchronized, bit 1 last marker misplaced, bit 2 marker missing, bit 3 zeroing pulse seen since the reference returned. Bits 1 and 2 are cleared by a zeroing pulse and an accepted RESYNC
    * - 0x003A
      - SYNC_ERRORS
      - RO
@@ -826,12 +833,12 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - TRIGGER_THRESHOLD
      - RW
      - 30
-     - channel trigger level above baseline, codes
+     - channel trigger level above baseline, codes, 12 bits
    * - 0x01
      - TRIGGER_HYSTERESIS
      - RW
      - 8
-     - re-arm below threshold minus this, codes
+     - re-arm below threshold minus this, codes, 12 bits
    * - 0x02
      - WINDOW_LENGTH
      - RW
@@ -851,22 +858,22 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - COARSE_LOW
      - RW
      - 35000
-     - coarse window on E, low limit
+     - coarse window on E, low limit, 22 bits
    * - 0x06
      - COARSE_HIGH
      - RW
      - 130000
-     - coarse window, high limit
+     - coarse window, high limit, 22 bits
    * - 0x07
      - FINE_LOW
      - RW
      - 0
-     - fine window on Ec, low limit
+     - fine window on Ec, low limit, 24 bits
    * - 0x08
      - FINE_HIGH
      - RW
      - 0xFFFFFF
-     - fine window, high limit
+     - fine window, high limit, 24 bits
    * - 0x09
      - ADMIT_LIMIT
      - RW
@@ -886,7 +893,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - CAPTURE_LATENCY
      - RW
      - 41
-     - tag offset K in ticks, taken at the next lane alignment
+     - tag offset K in ticks, 16 bits, taken at the next lane alignment
    * - 0x0D
      - CAPTURE_STATUS
      - RO
@@ -1210,7 +1217,13 @@ checks them:
 * the points of use of DEST_MAC, SOURCE_MAC, FLUSH_TIME and MODULE_ID in
   frames in progress, snapshot frames and stored frames
 * CONTROL bit 2 in its effect on snapshots in progress
-* the use of each setting at its own stage
+* the use of each setting at its own stage, and that an event whose trigger
+  sample is converted after the response to a settings write has left uses
+  the new values
+* the field widths of FLUSH_TIME, TRIGGER_THRESHOLD, TRIGGER_HYSTERESIS,
+  COARSE_LOW to FINE_HIGH and CAPTURE_LATENCY
+* the fate of snapshots at a link_clk reset, and of a kept snapshot after a
+  reference loss
 * CAPTURE_TRAIN during a training, while the capture is held in reset and
   with bit 0 clear
 * the outcome of a link_clk reset while a HISTOGRAM_CONTROL or CAPTURE_TRAIN

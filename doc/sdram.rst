@@ -37,7 +37,7 @@ parameters and the testbench model take them from this table.
      - 2
    * - tRAS, ACTIVE to PRECHARGE
      - 42 ns to 100 us
-     - 5, and a row is never open longer than a refresh interval
+     - 5, and a row is never open longer than a refresh interval outside a ref_clk reset (section "Reference loss")
    * - tRC, ACTIVE to ACTIVE
      - 60 ns
      - 6
@@ -305,6 +305,16 @@ passed. A completion that arrives while the ring is down was issued before
 the flush and is dropped. The ring comes up again once the ports have
 reopened and the controller has initialized the part again, 200 us after
 the reference returns.
+
+During a ref_clk reset the controller issues no command and drives CKE
+low once ref_clk runs, and a reference loss first stops the SDRAM clock
+with the part as it was. A row can therefore stay open through the reset
+and the 200 us wait, until the PRECHARGE ALL of the new initialization, far
+longer than tRAS allows. When the clock returns after a loss, the part can
+register the command that was on its pins at the stop once more, and then
+the command that the controller had issued behind it, before CKE goes low.
+The new initialization starts the part afresh, and the rings hold nothing
+by then.
 
 Frames towards the MAC
 ~~~~~~~~~~~~~~~~~~~~~~
