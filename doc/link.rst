@@ -434,8 +434,8 @@ of DEST_MAC_HIGH or SOURCE_MAC_HIGH goes into a register of its own, which
 a read returns, and the write of the LOW word loads all 48 bits of the
 address that ``mac_tx`` uses in one cycle, so a frame never starts with one
 old and one new word.
-WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT and ADMIT_LIMIT take only values in the
-ranges of the interface document. Any other value is refused with status 2
+WINDOW_LENGTH, HOLDOFF, BASELINE_SHIFT, ADMIT_LIMIT and SYNC_PERIOD take only
+values in the ranges of the interface document. Any other value is refused with status 2
 and the register keeps its value. A write to an RO register and a read of
 CAPTURE_TRAIN or of a memory window report bad access. CAPTURE_STATUS reads
 and CAPTURE_TRAIN writes report status 3 while proc_clk is in reset.

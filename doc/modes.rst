@@ -215,7 +215,9 @@ which leaves for the block region through a copy register. proc_clk sees
 it, releases the ring and drops the held flag, and the source drops the
 acknowledge once it sees the flag fall.
 
-A held snapshot is kept through proc_rst and sent afterwards. A link_clk
+A held snapshot is kept through proc_rst and handed on afterwards. After a
+reference loss the snapshot ring is still down then, so the snapshot is
+discarded and counted in SNAPSHOT_DROPS. A link_clk
 reset cuts the frame in progress, and the source sends the same snapshot
 again whole with the same number. The acknowledge of a snapshot that has
 been sent whole is not cleared by link_rst, only by the fall of the held
