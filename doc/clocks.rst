@@ -110,8 +110,8 @@ has no phase shift, and each CPHASE step adds 2 ns, each FPHASE step 250 ps.
      - 0
 
 The SDRAM clock phase is the parameter ``SDRAM_PHASE_STEPS`` of
-``clock_reset`` in steps of 250 ps. The top level sets 24 steps, so
-sdram_clk rises 6.0 ns after ref_clk, from the interface budget of the SDRAM
+``clock_reset`` in steps of 250 ps. The top level sets 20 steps, so
+sdram_clk rises 5.0 ns after ref_clk, from the interface budget of the SDRAM
 document. proc_clk and ref_clk come from one VCO, but every path between them
 goes through a synchronizer, so their phase does not matter. nextpnr does not
 relate the two (see Timing of the crossings below).

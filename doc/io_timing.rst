@@ -749,9 +749,9 @@ Results
      - 41.56
      - on the assumed ADC figures
    * - SDRAM, see the SDRAM document
-     - 3.3 to 3.8, reads 1.1
-     - 2.0 to 2.5, reads 0.7
-     - on assumed FPGA and part figures
+     - 2.3 to 2.8, reads 0.825
+     - 3.0 to 3.5, reads 0.924
+     - on the assumed skew, clock-to-pad, board and part figures
 
 Not checked
 ~~~~~~~~~~~

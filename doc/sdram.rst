@@ -56,13 +56,13 @@ parameters and the testbench model take them from this table.
    * - Power-up wait with a stable clock
      - 200 us
      - 20,000
-   * - tAC, clock to read data, CAS latency 3
+   * - tAC, read data valid after edge n + 2, for a READ at edge n with CAS latency 3
      - 5.4 ns at most
      -
-   * - tOH, read data held after the next clock
+   * - tOH, read data held after edge n + 3, the edge at which the word is taken
      - 2.5 ns at least
      -
-   * - tHZ, clock to high impedance after a read
+   * - tHZ, high impedance after edge n + 3
      - 5.4 ns at most
      -
    * - tIS and tDS, input setup
@@ -113,7 +113,7 @@ The word address is bank (bits 23-22), row (bits 21-9) and column (bits
      - registered, the access is taken in this cycle and issued in a later one
    * - read_valid, read_data
      - out
-     - read words in request order, 8 cycles after the READ
+     - read words in request order, 7 cycles after the READ
    * - ready
      - out
      - initialization done
@@ -134,9 +134,9 @@ enable of the data pins comes from a fabric register. It turns on one
 cycle before a write can reach the pins and turns off at the READ, so its
 path has a whole cycle.
 
-A READ leaves the controller's register in cycle 0, the ODDRX1F in cycle 1,
-and its word is taken by the IDDRX1F at the rising edge of cycle 6 and
-reaches ``read_data`` in cycle 8.
+A READ leaves the controller's register in cycle 0 and the ODDRX1F in
+cycle 1. Its word is taken by the IDDRX1F at the rising edge of cycle 5 and
+reaches ``read_data`` in cycle 7.
 
 
 Interface timing budget
@@ -144,28 +144,40 @@ Interface timing budget
 
 The SDRAM clock comes from CLKOS2 of the main PLL, which has the VCO and
 the feedback of ref_clk. ``SDRAM_PHASE_STEPS`` of ``clock_reset`` delays it
-in steps of 250 ps, and the top level sets 24 steps, so the SDRAM clock
-rises 6.0 ns after ref_clk. The FPGA and board figures are assumed, like the
-part's.
+in steps of 250 ps, and the top level sets 20 steps, so the SDRAM clock
+rises 5.0 ns after ref_clk. The part's figures are assumed (section "The
+part"). Of the FPGA and board figures, the cell setup and hold and the input
+buffer come from the Trellis timing database, as in the external interface
+timing document (section "Where the figures come from"), and the rest are
+assumed.
 
-.. list-table:: Assumed FPGA and board figures
+.. list-table:: FPGA and board figures
    :header-rows: 1
 
    * - Figure
-     - Assumed value
-   * - Output cell clock-to-pad, LVCMOS33, 8 mA, fast slew
+     - Value
+     - Source
+   * - Output cell clock-to-pad, ODDRX1F and LVCMOS33 buffer, 8 mA, fast slew, with the board load
      - 2.5 to 4.5 ns
+     - assumed. The database gives 2.558 to 2.936 ns at a load that it does not state
    * - Skew between an output cell on ref_clk and the clock cell on sdram_clk, both in bank 4, with the clock trees
      - 0.5 ns
-   * - The same for the data cells in bank 6
+     - assumed
+   * - Skew between the clock cell and the data cells on ref_clk in bank 6, with the clock trees
      - 1.0 ns
-   * - Input cell setup and hold at the pin, no input delay
-     - 0.5 ns and 1.0 ns
+     - assumed
+   * - IDDRX1F setup and hold of DI against CLK
+     - 0.305 ns and 0.197 ns
+     - Trellis database, speed grade 8
+   * - LVCMOS33 input buffer, PAD to PADDI
+     - 0.921 to 0.970 ns
+     - Trellis database, speed grade 8
    * - Flight time, every trace
      - 0.8 ns, matched within 0.2 ns
+     - assumed
 
 Commands, addresses and write data are launched by a ref_clk edge and
-taken by the SDRAM clock edge 6.0 ns later. Because the clock pin has the
+taken by the SDRAM clock edge 5.0 ns later. Because the clock pin has the
 same kind of output cell, its clock-to-pad cancels and only the skew and
 the trace mismatch remain.
 
@@ -176,35 +188,54 @@ the trace mismatch remain.
      - Setup margin
      - Hold margin
    * - Command and address (bank 4)
-     - 6.0 - 0.5 - 0.2 - 1.5 = 3.8 ns
-     - 10.0 - 6.0 - 0.5 - 0.2 - 0.8 = 2.5 ns
+     - 5.0 - 0.5 - 0.2 - 1.5 = 2.8 ns
+     - 10.0 - 5.0 - 0.5 - 0.2 - 0.8 = 3.5 ns
    * - Write data and masks (bank 6)
-     - 6.0 - 1.0 - 0.2 - 1.5 = 3.3 ns
-     - 10.0 - 6.0 - 1.0 - 0.2 - 0.8 = 2.0 ns
+     - 5.0 - 1.0 - 0.2 - 1.5 = 2.3 ns
+     - 10.0 - 5.0 - 1.0 - 0.2 - 0.8 = 3.0 ns
 
-Read data comes back through the full clock-to-pad of the clock cell and
-two flight times. Counted from the ref_clk edge that launches the READ from
-the ODDRX1F, the word is valid at the FPGA pins from
-6.0 + 4.5 + 1.0 + 30 + 5.4 + 1.0 = 47.9 ns (latest clock and data) to
-6.0 + 2.5 + 0.6 + 40 + 2.5 + 0.6 = 52.2 ns (earliest clock and data). The
-IDDRX1F takes it on the rising edge at 50 ns.
+A READ registered at SDRAM edge n has its word valid from tAC after edge
+n + 2 to tOH after edge n + 3. The word comes back through the full
+clock-to-pad of the clock cell, two flight times and the input buffer.
+Counted from the ref_clk edge that launches the READ from the ODDRX1F, it
+is valid at the IDDRX1F from 5.0 + 4.5 + 1.0 + 20 + 5.4 + 1.0 + 0.970 =
+37.87 ns (latest clock and data) to 5.0 + 2.5 + 0.6 + 30 + 2.5 + 0.6 +
+0.921 = 42.121 ns (earliest clock and data). The IDDRX1F takes it on the
+rising edge at 40 ns, and ``READ_DELAY`` of the controller follows from that
+edge.
 
-.. list-table:: Budget at the FPGA pins
+.. list-table:: Budget at the IDDRX1F
    :header-rows: 1
 
    * - Path
      - Setup margin
      - Hold margin
-   * - Read data, taken at 50 ns
-     - 50.0 - 0.5 - 47.9 - 0.5 = 1.1 ns
-     - 52.2 - 50.0 - 0.5 - 1.0 = 0.7 ns
+   * - Read data, taken at 40 ns
+     - 40.0 - 37.87 - 1.0 - 0.305 = 0.825 ns
+     - 42.121 - 40.0 - 1.0 - 0.197 = 0.924 ns
 
-The read window is 4.3 ns wide and its centre lies at 50.05 ns, so 24 steps
-is the best setting for reads, and the command paths keep more than 2 ns on
-either side. Every step of 250 ps moves the read window by the same amount,
-and a different part or board needs the sum above done again with its own
-figures. The I/O figures of the FPGA have not been checked against the
-device data sheet in this project.
+The read window is 4.251 ns wide. Less the setup, the hold and the skew on
+either side, 4.251 - 0.305 - 0.197 - 2 x 1.0 = 1.749 ns remain, and the two
+margins are equal at a phase of 4.95 ns, so 20 steps is the best setting.
+Every step moves 250 ps from one read margin to the other: 19 steps leave
+0.674 ns of hold and 21 steps 0.575 ns of setup. The command and write
+paths keep more than 2 ns on either side at all three settings. A
+different part or board needs the sums above done again with its own
+figures.
+
+The part releases the bus tHZ after edge n + 3, by 5.0 + 4.5 + 1.0 + 30 +
+5.4 + 1.0 = 46.9 ns at the FPGA pins. A WRITE follows a READ 7 cycles later
+at the earliest, and the output enable of the data pins turns on at the
+ref_clk edge at 60 ns, a cycle ahead of the write data. The FPGA releases
+the bus at the edge that launches the READ, and the part drives no earlier
+than edge n + 2, 5.0 + 2.5 + 0.6 + 20 = 28.1 ns later at its pins. The wait
+of 7 cycles is one more than the part needs, so that the output enable,
+whose path to the pad no tool times, needs no budget of its own.
+
+The I/O figures of the FPGA have not been checked against the device data
+sheet in this project. The read budget rests on the database's input cell
+figures: an input setup and hold of 0.5 ns and 1.0 ns at the pin would
+leave -0.8 ns of read hold at 20 steps.
 
 
 Rings

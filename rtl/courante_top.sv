@@ -8,9 +8,9 @@ module courante_top
   parameter int CAPTURE_TRAIN_WORDS  = 64,
   parameter int CAPTURE_SETTLE_WORDS = 256,
   parameter int OUTBOUND_BUFFER_LOG2 = 12,
-  // SDRAM clock 6 ns after ref_clk, from the interface budget of the SDRAM
+  // SDRAM clock 5 ns after ref_clk, from the interface budget of the SDRAM
   // document
-  parameter int SDRAM_PHASE_STEPS    = 24,
+  parameter int SDRAM_PHASE_STEPS    = 20,
   parameter int RING_FRAME_LIMIT     = 'hFFFFFF,
   // Ring sizes in SDRAM words, 48 MB and the 16 MB behind it
   parameter int RECORD_RING_WORDS    = 'hC00000,

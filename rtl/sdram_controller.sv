@@ -12,9 +12,7 @@ module sdram_controller #(
   parameter int CAS_LATENCY    = 3,
   parameter int INIT_CYCLES    = 20000,
   parameter int REFRESH_CYCLES = 760,
-  parameter int INIT_REFRESHES = 8,
-  // Cycles from a READ in the command register to its word in dq_in
-  parameter int READ_DELAY     = 7
+  parameter int INIT_REFRESHES = 8
 ) (
   input  logic        ref_clk,
   input  logic        ref_rst,
@@ -46,7 +44,15 @@ module sdram_controller #(
   // Burst length 1, sequential, CAS latency 3, single-word writes
   localparam logic [12:0] MODE_WORD = 13'(CAS_LATENCY << 4);
 
-  // A write after a read waits until the part has released the bus
+  // A READ in the command register in cycle 0 reaches the pins in cycle 1.
+  // With the SDRAM clock phase of the interface budget, the IDDRX1F takes
+  // its word at the ref_clk edge that starts cycle CAS_LATENCY + 2, and Q0
+  // and read_data each add a cycle.
+  localparam int READ_DELAY = CAS_LATENCY + 3;
+
+  // A write after a read waits until the part has released the bus, tHZ
+  // after edge n + CAS_LATENCY. The wait keeps a spare cycle on top, so that
+  // the output enable needs no budget of its own.
   localparam int READ_TO_WRITE = CAS_LATENCY + 4;
 
   localparam int SINCE_BITS = 4;

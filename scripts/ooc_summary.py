@@ -81,7 +81,7 @@ UNITS = {
     "clock_reset": {
         "clocks": {"osc_clk": "osc_clk", "ref_clk": "ref_clk", "proc_clk": "proc_clk", "link_clk": "link_clk",
                    "rx_clk": "rx_clk"},
-        "parameters": ["SDRAM_PHASE_STEPS=24"],
+        "parameters": ["SDRAM_PHASE_STEPS=20"],
         "note": "The PLLs are placed, but their outputs are timed as clocks of their own at the run "
                 "frequency, and nextpnr derives osc_clk at 62 MHz from the OSCG divider. Only the reset "
                 "and lock logic behind them is timed.",

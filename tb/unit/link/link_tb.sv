@@ -27,13 +27,13 @@ module link_tb;
   end
   always #3997 rx_clk = ~rx_clk;
 
-  // Reference for the SDRAM ring, with the SDRAM clock 6 ns behind it
+  // Reference for the SDRAM ring, with the SDRAM clock 5 ns behind it
   logic ref_clk   = 1'b0;
   logic sdram_clk = 1'b0;
   logic ref_rst   = 1'b1;
 
   always #5000 ref_clk = ~ref_clk;
-  always @(ref_clk) sdram_clk <= #1000 !ref_clk;
+  always @(ref_clk) sdram_clk <= !ref_clk;
   initial #200000 ref_rst = 1'b0;
 
   logic proc_rst = 1'b1;

@@ -5,7 +5,7 @@ module ring_tb;
   localparam int INIT_CYCLES = 300;
 
   // Clocks. ref_clk stops while the reference is lost, and the SDRAM clock
-  // follows it 6 ns late as SDRAM_PHASE_STEPS = 24 sets it.
+  // follows it 5 ns late as SDRAM_PHASE_STEPS = 20 sets it.
   logic link_clk  = 1'b0;
   logic ref_clk   = 1'b0;
   logic sdram_clk = 1'b0;
@@ -26,10 +26,9 @@ module ring_tb;
       end
     end
 
-  // A delay of 6 ns is more than half a period, so it is made as the
-  // inverted clock 1 ns late
+  // Make the delay of half a period as the inverted clock
   always @(ref_clk)
-    sdram_clk <= #1000 !ref_clk;
+    sdram_clk <= !ref_clk;
 
   // Checks by name
   int passed = 0;

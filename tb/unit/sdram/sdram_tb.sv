@@ -4,7 +4,7 @@ module sdram_tb;
 
   // Planted faults: a controller parameter below the part's figure
   parameter int FAULT = 0;
-  parameter int PHASE_STEPS = 24;
+  parameter int PHASE_STEPS = 20;
   parameter int SEED = 1;
 
   localparam int T_RCD          = FAULT == 1 ? 1 : 2;
@@ -15,7 +15,6 @@ module sdram_tb;
   localparam int CAS_LATENCY    = FAULT == 6 ? 2 : 3;
   localparam int INIT_CYCLES    = FAULT == 7 ? 15000 : 20000;
   localparam int T_WR           = FAULT == 8 ? 1 : 2;
-  localparam int READ_DELAY     = FAULT == 6 ? 6 : 7;
 
   localparam int  SDRAM_PHASE_STEPS = FAULT == 9 ? 0 : PHASE_STEPS;
   localparam real PHASE_PS = SDRAM_PHASE_STEPS * 250.0;
@@ -77,8 +76,7 @@ module sdram_tb;
     .T_WR           (T_WR),
     .REFRESH_CYCLES (REFRESH_CYCLES),
     .CAS_LATENCY    (CAS_LATENCY),
-    .INIT_CYCLES    (INIT_CYCLES),
-    .READ_DELAY     (READ_DELAY)
+    .INIT_CYCLES    (INIT_CYCLES)
   ) controller (
     .ref_clk         (ref_clk),
     .ref_rst         (ref_rst),
