@@ -176,6 +176,11 @@ in DROPS_OUTPUT of its block, in two cases:
   full (``buffer_full``, synchronized into proc_clk).
 * The FIFOs are closed because either side is in reset.
 
+While the FIFOs are closed, the stage register takes no record, so the merge
+drops every record that it releases. A record that the close finds in the
+stage register is discarded a cycle after the close is seen and counted in
+the same way, so no record waits there for the FIFOs to reopen.
+
 While the buffer has room, the merge waits instead. The frame assembler
 empties the FIFOs at one record per 7 cycles, so the wait is short and the
 chain behind the merge never stalls for long. With the buffer full, every
@@ -610,7 +615,7 @@ power-up only.
    * - records in the merge and its stage register, per block
      - proc_clk
      - records built
-     - records written into the outbound FIFO, merge drops, stage writes that the closing FIFO refused
+     - records written into the outbound FIFO, merge drops, stage records that the closing FIFO refused or that the stage register discarded while the FIFO was closed
      - DROPS_OUTPUT, while proc_rst is asserted
    * - records in the outbound FIFO, per block
      - written in proc_clk, read in link_clk

@@ -20,6 +20,7 @@ module link_accounting
   // Merge and outbound FIFO writes, proc_clk
   input  logic [1:0]             merge_drop,
   input  logic                   stage_write,
+  input  logic                   stage_drop,
   input  logic                   stage_taken,
   input  logic                   stage_block,
   input  logic                   fifo_write_open,
@@ -60,18 +61,22 @@ module link_accounting
   logic [1:0]      lost_near     = '0, lost_held     = '0;
   logic [1:0][2:0] chain_drop_held = '0;
 
-  // Count FIFO writes, and stage writes that the closing FIFO refused, from
-  // registered terms
+  // Count FIFO writes, and stage records that the closing FIFO refused or
+  // the closed FIFO made the stage discard, from registered terms. A refused
+  // write and a discard never fall in one cycle, because a discard needs the
+  // port closed in the cycle before and a write needs it open.
   logic stage_write_near = 1'b0;
   logic stage_taken_near = 1'b0;
+  logic stage_drop_near  = 1'b0;
   logic stage_block_near = 1'b0;
 
   always_ff @(posedge proc_clk) begin
     stage_write_near <= stage_write;
     stage_taken_near <= stage_taken;
+    stage_drop_near  <= stage_drop;
     stage_block_near <= stage_block;
     for (int b = 0; b < 2; b++)
-      lost_near[b] <= !proc_near && stage_write_near && !stage_taken_near &&
+      lost_near[b] <= !proc_near && ((stage_write_near && !stage_taken_near) || stage_drop_near) &&
                       stage_block_near == 1'(b);
   end
 

@@ -159,9 +159,15 @@ module link_engine
   logic [1:0]             half_write_ready;
   logic [1:0]             half_write_open;
   logic [1:0]             half_read_valid;
+  logic                   stage_drop;
 
-  assign merged_ready = !stage_valid || stage_write;
+  // Refuse records while the FIFOs are closed, so that the merge drops and
+  // counts them, and discard a record that the close caught in the stage.
+  // That record is past the merge's drop decision, so the accounting counts
+  // it from stage_drop. Both terms come from registers alone.
+  assign merged_ready = merged_open && (!stage_valid || stage_write);
   assign stage_write  = stage_valid && room && !wrote;
+  assign stage_drop   = stage_valid && !merged_open;
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
@@ -172,7 +178,7 @@ module link_engine
     end else begin
       if (merged_valid && merged_ready)
         stage_valid <= 1'b1;
-      else if (stage_write)
+      else if (stage_write || stage_drop)
         stage_valid <= 1'b0;
       room        <= &half_write_ready;
       wrote       <= stage_write;
@@ -243,6 +249,7 @@ module link_engine
     .count_drop_reset   (count_drop_reset),
     .merge_drop         (count_drop_output),
     .stage_write        (stage_write),
+    .stage_drop         (stage_drop),
     .stage_taken        (&half_write_ready),
     .stage_block        (stage_data[BLOCK_BIT]),
     .fifo_write_open    (|half_write_open),
