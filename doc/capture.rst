@@ -50,6 +50,11 @@ Ports
      - 1, 1, 48
      - ref_clk
      - local time in 10 ns ticks
+   * - sample_phase
+     - in
+     - 1
+     - ref_clk
+     - bit 0 of local time at the conversions, bit 0 of the sync offset
    * - proc_clk, proc_rst
      - in
      - 1, 1
@@ -215,20 +220,31 @@ Tags
 ----
 
 A sample is tagged with the local time of its conversion, in ticks of 10 ns.
-The forwarded ADC clock rises after the ref_clk edge on which local time
-becomes even, so every conversion falls on an even tick and consecutive
-samples differ by 2.
+The forwarded ADC clock rises after the ref_clk edge on which bit 0 of local
+time becomes the sample phase ``p``, which is bit 0 of the sync offset
+(clocks document, section "ADC sample clock"). Every conversion therefore
+falls on a tick of that parity, and consecutive samples differ by 2. ``p``
+is 0 from every ref_clk reset until a zeroing pulse or RESYNC sets the
+offset, so conversions then lie on even ticks.
 
 When the first vector is written after alignment, the sclk side toggles a
 marker. In ref_clk the marker passes two flip-flops, and in the cycle after
 the second one changes, local time is kept as the arrival ``t_a``. The tag
 base is then::
 
-    tag_base   = 2 * floor((t_a - K) / 2)
+    tag_base   = 2 * floor((t_a - K - p) / 2) + p
     sample_tag = tag_base + 2 * n
 
 where ``K`` is latency_ticks and ``n`` counts vectors from 0 at the marked
-one. The base crosses to proc_clk as a level with a valid bit, and the
+one. ref_clk keeps ``K + p`` and ``p`` in two registers loaded in the same
+cycle, so the base is one subtraction and comes from one value of each.
+
+When ``p`` changes, the time base slips the ADC clock by one tick and the
+top level raises train_request, so the capture trains again and measures a
+new base on the new phase. Samples converted before the slip keep their
+tags on the old phase, which is correct for them. The request stops the
+capture within about 0.2 us of the change, before the first conversion
+after the slip leaves the ADC L clocks later. The base crosses to proc_clk as a level with a valid bit, and the
 output does not read the FIFO until it has arrived. The FIFO holds the
 vectors written in the meantime, about 100 ns worth.
 

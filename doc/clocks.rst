@@ -124,19 +124,55 @@ gives what is left of those 2.0 ns at the PHY pins.
 ADC sample clock
 ----------------
 
-Local time counts ref_clk cycles from the release of ref_rst. A toggle
-register in the time base starts at 0 with local time and always equals bit 0
-of local time. An ODDRX1F on ref_clk takes the toggle on both data inputs,
-and a DELAYG of 112 taps behind it (``sample_clock_cell``) delays the pin by
-a fixed time, so the pin rises that time after the ref_clk edge at which
-local time becomes even. The delay places the conversions in the middle of
-the capture's tag window. It is a fixed cell setting with no clock of its
-own, so it adds no clock and no crossing. The first rising edge after a
-reset comes at local time 2, and every conversion edge then lies on an even
-tick. After a relock the main PLL realigns ref_clk with
-the reference, and ref_rst restarts local time and the toggle together, so
-the phase of the ADC clock against the reference and against local time is
-the same as before.
+Local time counts ref_clk cycles from the release of ref_rst. The time base
+keeps one toggle register per ADC, and an ODDRX1F on ref_clk takes the
+toggle on both data inputs. A DELAYG of 112 taps behind it
+(``sample_clock_cell``) delays the pin by a fixed time. The delay places the
+conversions in the middle of the capture's tag window. It is a fixed cell
+setting with no clock of its own, so it adds no clock and no crossing.
+
+The toggle rises only on a tick whose local time has bit 0 equal to the
+sample phase, which is bit 0 of the sync offset. The pin therefore rises the
+fixed delay after the ref_clk edge at which the timestamp (local time less
+the offset) becomes even, and every conversion lies on an even timestamp.
+Which phase you get depends on how the offset was last set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Offset
+     - The ADC clocks rise when
+   * - From a zeroing pulse or an accepted RESYNC until the next ref_clk reset
+     - set by the pulse or the RESYNC
+     - the timestamp becomes even
+   * - From the release of ref_rst until the first zeroing pulse or RESYNC
+     - 0
+     - local time becomes even, first at local time 2
+
+The timestamp counts the backplane reference from the sync, so once the
+module is synchronized the ADC clocks have the same phase against the
+reference after every relock and on every module. Before that, the phase
+follows the release of ref_rst, which comes from a request in osc_clk, so
+after a relock it can lie on either of the two reference edges of a period.
+A module that lost its sync without a ref_clk reset keeps its offset, and
+with it the phase.
+
+When a zeroing pulse or a RESYNC sets an offset whose bit 0 differs from the
+old one, the toggle is held low for one extra tick. The ADCs see one period
+of 30 ns with a low time of 20 ns, and no high or low time shorter than
+10 ns. Local time neither stops nor jumps. The ADC outputs can lose their
+word alignment across the long period, so both captures train their lanes
+again and measure their tag base on the new phase. proc_clk sees bit 0 of
+the offset change in the time crossing and raises the training request of
+both captures, the same request that a CAPTURE_TRAIN write makes. Neither
+block sends records until its lanes are aligned again, about 3.2 ms with
+the default training ("ADC lane capture", section "Training"). The event
+that a front end is integrating when its capture stops is counted in
+DROPS_RESET, as after a CAPTURE_TRAIN write. An offset with the same bit 0
+as before moves no clock, and no capture trains again. A reset of ref_clk
+or proc_clk closes the time crossing, and the first word after it reopens
+requests nothing, because that reset trains the captures anyway.
 
 The pin changes only at the fixed delay after a rising edge of ref_clk, so
 every high and low time is a whole number of ticks. ref_rst clears the toggle asynchronously. When
@@ -372,8 +408,9 @@ Reset of one domain alone
      - Local time, offset and the ADC clock toggle return to 0, and
        ``unsynchronized`` is set. The toggle clears at once, also while
        ref_clk is stopped, so the ADC sample clocks are low from the first
-       ref_clk edge in reset and restart at local time 2 with the same
-       phase. The time crossing to proc_clk closes, and the proc_clk copies
+       ref_clk edge in reset and restart at local time 2, on the phase of
+       the release of ref_rst until the next zeroing pulse or RESYNC
+       (section "ADC sample clock"). The time crossing to proc_clk closes, and the proc_clk copies
        hold while their flag is set. The sync IDDRX1F keeps sampling.
    * - proc_clk
      - The proc_clk copies of local time and offset return to 0 with the flag
@@ -796,14 +833,18 @@ disconnected.
 
 The time base test (``tb/unit/timebase/run.sh``, Icarus) drives the time base
 and the marker check with the same IDDRX1F and ODDRX1F cells as the top
-level, without the output delay of the sample clocks, and checks 83
+level, without the output delay of the sample clocks, and checks 84
 conditions: every pulse width from 1 to 24 ticks, the offset and
 ``pulse_time`` against an independent tick count, a zeroing pulse 5,000
 ticks after reset, a marker off the period leaving the offset alone and
 setting the flag, the flag after reset, a pulse already high at the end of
-reset, and sample clock edges on even ticks only. It failed when the latency
-compensation was removed (36 failures), a run made before the marker check
-existed.
+reset, sample clock edges on even timestamps only (apart from the four
+ticks after bit 0 of the offset changes), and exactly one low time of
+20 ns for each such change. The zeroing pulses of the bench change bit 0
+of the offset five times. It failed when the latency compensation was
+removed (36 failures), a run made before the marker check existed.
+``run.sh`` then runs the bench on a copy of the time base whose clocks
+ignore the sample phase, and requires both phase checks to fail.
 
 Two cases check the sample clock around a reset. One asserts ref_rst half a
 tick before an edge while the toggle is 1, and the other stops ref_clk with

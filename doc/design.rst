@@ -49,8 +49,9 @@ Samples and tags
 
 A sample ``x[c][n]`` is the 12-bit unsigned code of channel ``c`` (0 to 7 are
 the row sums, 8 to 15 the column sums) at sample index ``n``. Its tag is the
-local time of its conversion in 10 ns ticks. Conversions fall on even ticks,
-so consecutive samples of one ADC differ by exactly 2 in tag.
+local time of its conversion in 10 ns ticks. Conversions fall on ticks of
+one parity, the even timestamps once a zeroing pulse or RESYNC has set the
+offset, so consecutive samples of one ADC differ by exactly 2 in tag.
 
 Baseline
 ~~~~~~~~

@@ -410,17 +410,38 @@ tap and 64 after each write) the outage is about 1.1 ms.
 ADC sample clocks
 ~~~~~~~~~~~~~~~~~
 
-Each ADC gets a 50 MHz sample clock derived from the reference. Its pin rises
-on every even tick of local time, a fixed time after the ref_clk edge of
-that tick (3.6 to 5.5 ns with the delay cell in its output, the same after
-every relock), and is high for one tick and low for one tick, so each high
-and low time is 10 ns. The ADC is assumed to need at
-least 9 ns of each (assumed figure), and no high or low time on the pin is
-shorter, also around a reset or a relock. A lost reference stops the pins
-at the level they had. From the first edge of ref_clk after the reference
-returns, or after any other ref_clk reset, both pins are low until the first
-rising edge at local time 2, so the ADCs see no pulse while the main PLL
-relocks and the time base restarts.
+Each ADC gets a 50 MHz sample clock derived from the reference. Once a
+zeroing pulse or an accepted RESYNC has set the offset, the pin rises a fixed
+time after the reference edge at which the timestamp becomes even (3.6 to
+5.5 ns with the delay cell in its output). Every conversion then lies on an
+even timestamp, with the same phase against the backplane reference after
+every relock and on every module. From power-up or a ref_clk reset, also a
+reference loss, until the next zeroing pulse or RESYNC, the pin rises on
+every even tick of local time instead. That phase is set by the restart of
+local time, so it can differ by one tick (10 ns) from one relock to the
+next. Losing only the sync keeps the phase.
+
+The pin is high for one tick and low for one tick, so each high and low time
+is 10 ns. The ADC is assumed to need at least 9 ns of each (assumed figure),
+and no high or low time on the pin is shorter, also around a reset, a relock
+or a change of phase. A lost reference stops the pins at the level they had.
+From the first edge of ref_clk after the reference returns, or after any
+other ref_clk reset, both pins are low until the first rising edge at local
+time 2, so the ADCs see no pulse while the main PLL relocks and the time
+base restarts.
+
+A zeroing pulse or RESYNC that puts the running clock on odd timestamps
+moves it by one tick. The pins then stay low for one more tick, so the ADCs
+see one period of 30 ns, and both captures train their lanes again, as after
+a CAPTURE_TRAIN write to each block. Neither block sends records until
+STATUS bits 2 and 3 are set again, about 3.2 ms with the image's default
+training and about 1.1 ms with the short training of the top-level
+testbench. The event that a front end is integrating when its capture stops
+is counted in DROPS_RESET, and a wrong frame word that an ADC sends before
+its capture stops counts one fault in CAPTURE_STATUS. A RESYNC that moves
+the phase while the captures still train after a relock starts their
+training again. A zeroing pulse or RESYNC that keeps the phase changes
+nothing here.
 
 Register protocol
 -----------------

@@ -481,7 +481,9 @@ Each ADC's 50 MHz sample clock leaves an ODDRX1F on ref_clk and passes a
 DELAYG of 112 taps in the output path before the LVDS buffer of the A/B
 pair of row 14 of its bank, D4 and D29 (``rtl/sample_clock_cell.sv``). Both
 data inputs of the ODDRX1F take the toggle of the time base, so the pin
-rises a fixed delay after the ref_clk edge at which local time becomes even
+rises a fixed delay after the ref_clk edge at which the timestamp becomes
+even. Until a zeroing pulse or RESYNC sets the offset after a ref_clk reset,
+the offset is 0 and that edge is the one at which local time becomes even
 (clocks document, section "ADC sample clock"). The delay moves the
 conversion into the middle of the capture's tag window. It needs no clock of
 its own, so no crossing is added and no fabric timing path changes.
@@ -489,8 +491,8 @@ its own, so no crossing is added and no fabric timing path changes.
 The main PLL has CLKI_DIV and CLKFB_DIV of 1 and takes its feedback from
 ref_clk on the clock network, so ref_clk locks with one fixed phase to the
 reference at the PLL input, and CLKOP has no phase shift. After every
-relock it returns to the same phase, and ref_rst restarts local time and the
-toggle together, so the sample clock again rises on even ticks. The phase
+relock it returns to the same phase, and the sample clock again rises on
+even timestamps once a zeroing pulse or RESYNC has set the offset. The phase
 against ref_clk depends only on the I/O cell, its delay, the clock network
 and the board, none of which changes with a relock or a new placement.
 

@@ -122,7 +122,8 @@ CAPTURE_LATENCY at random proc_clk edges, on every edge in places, from
 before the alignment starts until after the base is known, and the base must
 equal the arrival less a value that the setting held meanwhile. In the other
 alignments the setting is held and the base must be exactly the arrival less
-it, rounded down to an even tick. The handover assertion in ``adc_tag`` must
+it, rounded down to a tick of the sample phase. The phase is 0 in two
+alignments and 1 in the next two, and every base must lie on it. The handover assertion in ``adc_tag`` must
 not fire. The script then builds a copy in which proc_clk changes the held
 value without waiting for the acknowledge, and passes only if the assertion
 fires there. The exact-base check failed 266 times in a copy that subtracted

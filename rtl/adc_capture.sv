@@ -19,6 +19,7 @@ module adc_capture
   input  logic                            ref_clk,
   input  logic                            ref_rst,
   input  logic [TAG_BITS-1:0]             local_time,
+  input  logic                            sample_phase,
 
   input  logic                            proc_clk,
   input  logic                            proc_rst,
@@ -258,6 +259,7 @@ module adc_capture
     .ref_clk       (ref_clk),
     .rst           (ref_side_rst),
     .local_time    (local_time),
+    .sample_phase  (sample_phase),
     .mark_toggle   (mark_toggle),
     .tag_base      (tag_base),
     .tag_valid     (tag_valid)

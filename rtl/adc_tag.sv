@@ -7,6 +7,7 @@ module adc_tag (
   input  logic        rst,
 
   input  logic [47:0] local_time,
+  input  logic        sample_phase,
   input  logic        mark_toggle,
 
   output logic [47:0] tag_base,
@@ -65,9 +66,19 @@ module adc_tag (
 
   sync_bit mark_sync (.clk(ref_clk), .in(mark_toggle), .out(mark_seen));
 
-  // Round down to the even tick of the conversion. The latency register
-  // changes in one cycle, so every base comes from one value.
-  assign conversion = (arrival - {32'd0, latency}) & ~48'd1;
+  // Round down to the tick of the conversion, the latest one at or before
+  // t_a - K whose bit 0 is the sample phase. Adding the phase to K first
+  // keeps the base one subtraction. Both registers change in one cycle, so
+  // every base comes from one latency and one phase.
+  logic [16:0] latency_phase;
+  logic        phase_used;
+
+  always_ff @(posedge ref_clk) begin
+    latency_phase <= 17'(latency) + 17'(sample_phase);
+    phase_used    <= sample_phase;
+  end
+
+  assign conversion = ((arrival - {31'd0, latency_phase}) & ~48'd1) | {47'd0, phase_used};
 
   // The marker level runs through reset, so a toggle that was cleared while
   // this side was held is never taken for an arrival.

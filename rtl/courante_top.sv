@@ -154,6 +154,7 @@ module courante_top
     .ref_clk       (ref_clk),
     .ref_rst       (ref_rst),
     .sync_level    (sync_level),
+    .sample_phase  (offset[0]),
     .adc_clock     (adc_clock),
     .local_time    (local_time),
     .zero_pulse    (zero_pulse),
@@ -212,7 +213,7 @@ module courante_top
     .Q1   ()
   );
 
-  // Forward the ADC clocks, rising on every even tick
+  // Forward the ADC clocks
   sample_clock_cell sample_clock_a_cell (
     .ref_clk (ref_clk),
     .toggle  (adc_clock[0]),
@@ -279,6 +280,36 @@ module courante_top
     end else if (time_stage_valid) begin
       {local_time_proc, offset_proc, unsynchronized_proc} <= time_stage_data;
     end
+
+  // Train both captures again when bit 0 of the offset changes, because the
+  // time base then slips the ADC clocks by one tick. The first word after
+  // the crossing opens only arms the check, since the reset that closed it
+  // trains the captures anyway. The request stays high for four cycles, so
+  // that two changes in quick succession give the sequencer one edge.
+  logic       phase_word;
+  logic       phase_armed = 1'b0;
+  logic       phase_last  = 1'b0;
+  logic       phase_moved;
+  logic [1:0] phase_hold  = '0;
+  logic       phase_train = 1'b0;
+
+  assign phase_word  = time_stage_data[1];
+  assign phase_moved = phase_armed && time_stage_valid && phase_word != phase_last;
+
+  always_ff @(posedge proc_clk) begin
+    if (proc_rst || !time_stage_open)
+      phase_armed <= 1'b0;
+    else if (time_stage_valid)
+      phase_armed <= 1'b1;
+    if (time_stage_valid)
+      phase_last <= phase_word;
+
+    if (phase_moved)
+      phase_hold <= 2'd3;
+    else if (phase_hold != '0)
+      phase_hold <= phase_hold - 1'b1;
+    phase_train <= phase_moved || phase_hold != '0;
+  end
 
   // RGMII transmit: data and control on link_clk, TXC from the 90 degree
   // clock so that it is centred in the data eye at the PHY
@@ -579,6 +610,7 @@ module courante_top
       .ref_clk         (ref_clk),
       .ref_rst         (ref_rst),
       .local_time      (local_time),
+      .sample_phase    (offset[0]),
       .proc_clk        (proc_clk),
       .proc_rst        (capture_rst),
       .osc_clk         (osc_clk),
@@ -594,7 +626,7 @@ module courante_top
       .sample_tag      (sample_tag),
       .capture_ready   (capture_ready[block]),
       .latency_ticks   (capture_latency[block]),
-      .train_request   (capture_train[block]),
+      .train_request   (capture_train[block] || phase_train),
       .status          (capture_status[block])
     );
 

@@ -10,6 +10,9 @@ module timebase #(
 
   // Rising-edge output (Q0) of the IDDRX1F on the sync pair
   input  logic        sync_level,
+
+  // Bit 0 of local time on the ticks at which the ADC clocks rise
+  input  logic        sample_phase,
   output logic [1:0]  adc_clock,
 
   output logic [47:0] local_time,
@@ -40,18 +43,26 @@ module timebase #(
       local_time <= local_time + 1'b1;
 
   // Toggle one copy of the ADC clock for each ADC, so that each copy can sit
-  // beside its own output cell at its edge of the die. Both copies leave
-  // reset together, so they are equal on every tick.
+  // beside its own output cell at its edge of the die. Each copy keeps its
+  // own copy of bit 0 of local time, so that only the phase comes from afar.
+  // Both copies leave reset together, so they are equal on every tick.
   // The reset is asynchronous because ref_clk stops with the reference. A
   // toggle left at 1 would otherwise reach the output cell on the first edge
   // after the reference returns and send the ADC a lone pulse.
   (* keep *) logic [1:0] adc_toggle;
+  (* keep *) logic [1:0] tick_parity;
 
+  // Raise the toggle only on the tick whose parity matches the phase. When
+  // the phase changes, the toggle stays low for one extra tick, so the ADC
+  // sees one period of 30 ns and never a short pulse.
   always_ff @(posedge ref_clk or posedge ref_rst)
-    if (ref_rst)
-      adc_toggle <= '0;
-    else
-      adc_toggle <= ~adc_toggle;
+    if (ref_rst) begin
+      adc_toggle  <= '0;
+      tick_parity <= '0;
+    end else begin
+      tick_parity <= ~tick_parity;
+      adc_toggle  <= ~adc_toggle & ~(tick_parity ^ {2{sample_phase}});
+    end
 
   assign adc_clock = adc_toggle;
 

@@ -58,6 +58,7 @@ module capture_tb #(
     .ref_clk         (ref_clk),
     .ref_rst         (ref_rst),
     .local_time      (local_time),
+    .sample_phase    (1'b0),
     .proc_clk        (proc_clk),
     .proc_rst        (proc_rst),
     .osc_clk         (osc_clk),

@@ -69,6 +69,7 @@ module sync_check_tb;
       .ref_clk       (ref_clk),
       .ref_rst       (module_rst[m]),
       .sync_level    (sync_level[m]),
+      .sample_phase  (offset[m][0]),
       .adc_clock     (adc_clock[m]),
       .local_time    (local_time[m]),
       .zero_pulse    (zero_pulse[m]),

@@ -61,6 +61,7 @@ module sync_registers_tb;
     .ref_clk       (ref_clk),
     .ref_rst       (ref_rst),
     .sync_level    (sync_level),
+    .sample_phase  (offset[0]),
     .adc_clock     (),
     .local_time    (local_time),
     .zero_pulse    (zero_pulse),

@@ -11,6 +11,7 @@ module tag_tb;
   logic        rst           = 1'b1;
   logic [15:0] latency_ticks = 16'd41;
   logic [47:0] local_time    = 48'd1000;
+  logic        sample_phase  = 1'b0;
   logic        mark_toggle   = 1'b0;
   logic [47:0] tag_base;
   logic        tag_valid;
@@ -82,9 +83,11 @@ module tag_tb;
       logic [47:0] expected;
       burst = n % 2 == 1;
 
-      // Start an alignment, and write the setting during it or not at all
+      // Start an alignment on either sample phase, and write the setting
+      // during it or not at all
       @(posedge ref_clk);
       #100 rst = 1'b1;
+      sample_phase = n % 4 >= 2;
       repeat (3) @(posedge ref_clk);
       #100 rst = 1'b0;
       writing    = burst;
@@ -99,8 +102,9 @@ module tag_tb;
       repeat ($urandom_range(0, 20)) @(posedge proc_clk);
       writing = 1'b0;
 
-      // The base comes from one value held since the start
-      check(tag_base[0] == 1'b0, "even tag base");
+      // The base lies on the sample phase and comes from one value held
+      // since the start
+      check(tag_base[0] == sample_phase, "tag base on the sample phase");
       if (burst) begin
         burst_alignments++;
         check(held_since(start_time - 100.0 * PROC_PERIOD, 16'(arrival - tag_base))
@@ -108,10 +112,11 @@ module tag_tb;
               $sformatf("base %0d of arrival %0d from a value of the setting", tag_base, arrival));
       end else begin
         stable_alignments++;
-        expected = (arrival - 48'(latency_ticks)) & ~48'd1;
+        expected = ((arrival - 48'(latency_ticks) - 48'(sample_phase)) & ~48'd1)
+                   | 48'(sample_phase);
         check(tag_base == expected,
-              $sformatf("base %0d of arrival %0d with the setting %0d held", tag_base, arrival,
-                        latency_ticks));
+              $sformatf("base %0d of arrival %0d with the setting %0d and phase %0d held",
+                        tag_base, arrival, latency_ticks, sample_phase));
       end
 
       // Hold the last value for the next, quiet alignment

@@ -37,6 +37,7 @@ module window_tb;
     .ref_clk       (ref_clk),
     .ref_rst       (ref_rst),
     .sync_level    (1'b0),
+    .sample_phase  (1'b0),
     .adc_clock     (adc_clock),
     .local_time    (local_time),
     .zero_pulse    (),
@@ -59,6 +60,7 @@ module window_tb;
     .ref_clk       (ref_clk),
     .rst           (rst),
     .local_time    (local_time),
+    .sample_phase  (1'b0),
     .mark_toggle   (mark_toggle),
     .tag_base      (tag_base),
     .tag_valid     (tag_valid)

@@ -28,7 +28,11 @@ module timebase_tb;
   int invalid_count = 0;
 
   logic        sync_level;
+  logic        sample_phase;
   logic [1:0]  adc_clock;
+
+  // The ADC clocks follow bit 0 of the offset, as in the top level
+  assign sample_phase = offset[0];
 
   // Same I/O cells around the time base as in the top level, without the
   // output delay of the sample clocks, which the tag window bench covers
@@ -117,17 +121,38 @@ module timebase_tb;
     repeat (40) @(posedge ref_clk);
   endtask
 
-  // Sample clock edges fall on even ticks
-  int clock_edges     = 0;
-  int odd_clock_edges = 0;
-  int clock_mismatch  = 0;
+  // Sample clock edges fall on even timestamps, apart from the edges within
+  // four ticks after the offset changes bit 0
+  int      clock_edges     = 0;
+  int      odd_clock_edges = 0;
+  int      clock_mismatch  = 0;
+  int      phase_changes   = 0;
+  int      long_lows       = 0;
+  realtime phase_change    = -1.0e9;
+  realtime clock_fall      = -1.0;
+  logic    phase_previous  = 1'b0;
+
+  always @(posedge ref_clk) begin
+    #1;
+    if (!ref_rst && offset[0] !== phase_previous) begin
+      phase_changes++;
+      phase_change = $realtime;
+    end
+    phase_previous = offset[0];
+  end
 
   always @(posedge sample_clock_a) begin
     #1;
     clock_edges++;
-    if (local_time[0] != 1'b0)
+    if ($realtime - phase_change > 4.0 * PERIOD && local_time[0] != offset[0])
       odd_clock_edges++;
+    if (clock_fall >= 0.0 && $realtime - clock_fall > 1.5 * PERIOD
+        && $realtime - clock_fall < 2.5 * PERIOD)
+      long_lows++;
   end
+
+  always @(negedge sample_clock_a)
+    clock_fall = $realtime;
 
   always @(sample_clock_a or sample_clock_b)
     #1 if (sample_clock_a !== sample_clock_b) clock_mismatch++;
@@ -267,7 +292,10 @@ module timebase_tb;
 
     check(short_phases == 0, "no sample clock high or low time under 9 ns");
     check(clock_edges > 1000, "sample clock runs");
-    check(odd_clock_edges == 0, "sample clock rises on even ticks only");
+    check(odd_clock_edges == 0, "sample clock rises on even timestamps only");
+    check(phase_changes > 2 && long_lows == phase_changes,
+          $sformatf("one low time of 20 ns for each of %0d phase changes, %0d seen", phase_changes,
+                    long_lows));
     check(clock_mismatch == 0, "both sample clocks equal");
 
     $display("%0d passed, %0d failed", passed, failed);
