@@ -232,10 +232,11 @@ module tb_top;
 
   // Backplane reference, exactly 100 MHz. Every clock edge that the bench
   // drives is followed by a 1 ps slot, for the reason given in the ADC model.
-  // Clearing ref_running holds the pin low while backplane time and the
-  // markers run on.
+  // Clearing ref_running holds the pin low while backplane time, its grid of
+  // rising edges and the markers run on.
   bit     ref_running    = 1'b1;
   longint backplane_tick = 0;
+  realtime grid_rise     = 0.0;
 
   initial begin
     bit phase;
@@ -244,9 +245,10 @@ module tb_top;
       #4999;
       phase     = !phase;
       ref_clk_p = phase && ref_running;
-      if (phase)
+      if (phase) begin
         backplane_tick++;
-      else
+        grid_rise = $realtime;
+      end else
         marker_step();
       #1;
     end
@@ -386,5 +388,6 @@ module tb_top;
   `include "tb_top_scores.svh"
   `include "tb_top_resets.svh"
   `include "tb_top_acquire.svh"
+  `include "tb_top_phase.svh"
 
 endmodule

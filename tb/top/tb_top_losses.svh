@@ -1,6 +1,8 @@
 // Clock losses, sample clock pulses, capture latency and the proc_clk outage
 
-  localparam realtime SAMPLE_CLOCK_MIN  = 9000.0;
+  // 10 ns less 10 ps, because the PLL model rounds its edges to whole
+  // picoseconds
+  localparam realtime SAMPLE_CLOCK_MIN  = 9990.0;
   localparam longint  CAPTURE_LATENCY_OFFSET = 'h0C;
   localparam longint  CLOCK_LOSSES_ADDRESS   = 'h0047;
   localparam int      LATENCY_DEFAULT        = 41;

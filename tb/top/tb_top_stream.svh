@@ -129,6 +129,13 @@
   bit      image_stopped = 0;
   bit      image_confirm = 0;
 
+  // Conversions lie on local times of this parity. It changes only where a
+  // case sets it, after a RESYNC that moves the conversions to even
+  // timestamps, and sample clock edges around such a RESYNC are not judged.
+  bit      conversion_parity = 0;
+  bit      clock_slip        = 0;
+  realtime slip_until        = 0.0;
+
   always @(posedge ref_clk_p)
     last_ref_rise = $realtime;
 
@@ -181,17 +188,22 @@
       zero_time = tick_start;
 
     // Present the analog value for the conversion on the next edge
-    if (local_time >= 0 && local_time[0]) begin
+    if (local_time >= 0 && local_time[0] != conversion_parity) begin
       analog[0] = sample_at(0, local_time + 1);
       analog[1] = sample_at(1, local_time + 1);
     end
   end
 
-  // Both sample clocks are high exactly while local time is even
+  // Both sample clocks are high exactly while local time has the parity of
+  // the conversions
   function automatic void judge_sample_clock(input logic pin_a, input logic pin_b,
                                              input longint image_time);
+    logic high;
+    if (clock_slip || $realtime < slip_until)
+      return;
+    high = image_time[0] == conversion_parity;
     clock_checks++;
-    if (pin_a !== !image_time[0] || pin_b !== !image_time[0]) begin
+    if (pin_a !== high || pin_b !== high) begin
       clock_errors++;
       if (clock_errors <= show_limit)
         $display("tb: FAIL sample_clock at %0.3f us: pins %b %b at local time %0d", now_us(),

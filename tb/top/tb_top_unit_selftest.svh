@@ -161,11 +161,15 @@
     link_requests_self_test();
     scores_self_test();
 
-    // Clock losses, sample clock pulses, the capture latency and outages
+    // Clock losses, sample clock pulses and their phase, the capture latency
+    // and outages
     begin : losses
       byte_queue_t data;
       byte_queue_t mask;
       judge_sample_width(0, 1, 4000.0);
+      judge_sample_width(1, 0, 9900.0);
+      judge_sample_phase(0, 1, 2800.0);
+      judge_sample_phase(0, 2, 3800.0);
       judge_sample_quiet(1, 1.0 * US, 2.0 * US);
       judge_outage_record(0, 5.0 * US);
       judge_flow(0, 0.0);

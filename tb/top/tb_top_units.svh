@@ -334,6 +334,7 @@
       "weight_switch":       weight_load_files();
       "snapshot_full":       snapshot_full_setup();
       "loss_reads":          sync_setup();
+      "sample_phase":        sync_setup();
       "score_rows":          sync_setup();
       "reset_writes":        reset_writes_setup();
       "acquire_pileup":      acquire_setup();
@@ -369,6 +370,7 @@
       "score_rows":    score_rows_case();
       "reset_writes":  reset_writes_steps();
       "acquire_pileup": acquire_case();
+      "sample_phase":  sample_phase_case();
       default: ;
     endcase
   endtask
@@ -387,6 +389,7 @@
       "ring_wrap":     ring_wrap_finish();
       "snapshot_full": snapshot_full_finish();
       "score_rows":    score_rows_finish();
+      "sample_phase":  sample_phase_finish();
       default: ;
     endcase
   endtask
@@ -398,5 +401,5 @@
                             "clock_loss",
 
                             "ring_wrap", "snapshot_full", "loss_reads", "score_rows",
-                            "reset_writes", "acquire_pileup"};
+                            "reset_writes", "acquire_pileup", "sample_phase"};
   endfunction

@@ -63,6 +63,10 @@ REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "res
                    "output_drops"] + COUNTER_CHECKS
 RESET_WRITE_CHECKS = ["unit_setting", "unit_response", "clear_link_reset", "train_link_reset",
                       "clear_proc_reset", "running_restart"] + COUNTER_CHECKS
+SAMPLE_PHASE_CHECKS = (["unit_setting", "unit_response", "first_segment", "reference_back",
+                        "sample_clock_quiet", "sample_clock_phase", "sync_before", "realign",
+                        "records_complete", "output_drops"]
+                       + MARKER_CHECKS + COUNTER_CHECKS)
 ACQUIRE_CHECKS = ["unit_setting", "unit_response", "acquire_busy", "records_complete",
                   "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
@@ -88,7 +92,7 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "lost_reference_clocks", "loss_counters", "loss_clock_losses", "loss_sync_after",
                     "score_phases", "score_kept", "score_zero", "score_commit",
                     "resync_period_kept", "address_whole", "shifts_refused", "clear_link_reset",
-                    "clear_proc_reset", "train_link_reset", "acquire_busy"]
+                    "clear_proc_reset", "train_link_reset", "acquire_busy", "sample_clock_phase"]
 
 HISTOGRAM_PART_US = 100
 
@@ -175,6 +179,9 @@ def unit_cases(case_type, cases_dir):
         "acquire_pileup": case_type(20, rate, 26, ["+case=acquire_pileup", "+first_access_edge=5",
                                                    MARKERS], ACQUIRE_CHECKS,
                                     generator=["--variant", "burst"]),
+        "sample_phase": case_type(40, rate, 27, ["+case=sample_phase", "+first_access_edge=5",
+                                                 "+marker_period=2000"], SAMPLE_PHASE_CHECKS,
+                                  timeout_us=8000.0, generator=["--variant", "segments"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
