@@ -180,7 +180,7 @@ Cases
      - The setup loads a four-output set P into set 1 of both blocks and commits it. P is the committed network with its score row 10 mm higher (``score_networks`` in ``case_stimulus.py``). While the lanes train, set 0 is loaded with P and committed, then set 1 with a three-output set T, a perturbation of the committed network, without its score row (words 96 to 127 of memory 16 and bias 227 are not written), and committed. The first stream runs on set 1, whose records must carry P's score row applied to T's hidden layers. 60 us after the stream the reference stops for 8 us. Once proc_clk is out of reset, set 0 is loaded with T and its score row written as zeros while the lanes train again, and the bench rejoins through RESYNC as in ``rejoin``. The second stream starts on set 1, and set 0 is committed half-way. Every load must get status 0 (``weight_load``) and every commit its active sets (``score_commit``). Every record must equal, in all 24 bytes, the model's record of its event with the set that its flag names (``record_match``), both sets taken from the memory image that the writes leave (``regmap.WeightMemory``). In each block only set 1 may appear before the loss, and set 1 then set 0 with one change after it, no record of set 0 may leave before its commit was sent, and no record of set 1 may be born after the commit response (``score_phases``). Every record of set 1 must carry a score other than 0 (``score_kept``), and every record of set 0 a score of 0 (``score_zero``). The generator stops unless the model agrees with both rules. The second stream must arrive bit-exact with timestamps in global time, and the counters must equal the sum of the model's for both streams.
    * - ``sample_phase``
      - 40 us, six reference losses, then a second stream of 40 us (seed 77), seed 27
-     - SYNC_PERIOD and the marker period 2,000 ticks. The first stream is checked as in ``normal``. From the zeroing pulse until 60 us after the stream, every rising sample clock edge is judged against the grid (``sample_clock_phase``). The reference then stops six times, for 3, 17, 8, 23, 5 and 12 us, and each time comes back on the grid. After each return the bench waits for STATUS bits 0 and 6, reads the next marker and writes RESYNC with its global time, which must get status 0 and clear SYNC_STATUS bit 0, as a host that rejoins would. From 1 us after each RESYNC is answered until the next stop, at least 500 rising edges of each pin are judged against the grid, and the bench reports the grid edge of the first rising edge after each return, which may have either parity. After the last RESYNC, once the lanes are trained again, the second stream must arrive bit-exact with timestamps in global time, and the counters must equal the sum of the model's for both streams.
+     - SYNC_PERIOD and the marker period 2,000 ticks. The first stream is checked as in ``normal``. From the zeroing pulse until 60 us after the stream, every rising sample clock edge is judged against the grid (``sample_clock_phase``). The reference then stops six times, for 3, 17, 8, 23, 5 and 12 us, and each time comes back on the grid. If none of the six RESYNCs has an odd offset, it stops again for 4, 9, 14 and 19 us until one has, so that the second stream follows a RESYNC that moves the conversions (``sample_phase_moved``). After each return the bench waits for STATUS bits 0 and 6, reads the next marker and writes RESYNC with its global time, which must get status 0 and clear SYNC_STATUS bit 0, as a host that rejoins would. From 1 us after each RESYNC is answered until the next stop, at least 500 rising edges of each pin are judged against the grid, and the bench reports the grid edge of the first rising edge after each return, which may have either parity. After the last RESYNC, once the lanes are trained again, the second stream must arrive bit-exact with timestamps in global time, and the counters must equal the sum of the model's for both streams.
    * - ``request_errors``
      - 150 us, seed 23
      - At 30 % REQUESTS_RECEIVED and FRAMES_BAD are read. A request with operation code 0x07 and one with a block read of 371 words must each get request status 3, no results and the expected number unchanged (``malformed_request``). A repeat of the read must then be replayed with status 1 (``malformed_keeps_last``), and a request with the expected number holding a block write and a block read of count 0 must be executed (``sequence_after_malformed``), both with status 0 and count 0 (``zero_count``). A frame of 1,523 bytes (a block write of 372 words into the active set), a runt of 60 bytes with a good FCS and a read with a bad FCS must get no response within 20 us (``oversize_unanswered``, ``runt_unanswered``, ``error_fcs_unanswered``). A second read must show REQUESTS_RECEIVED grown by the five requests with a good FCS sent since the first read, itself included (``error_request_count``), and FRAMES_BAD by 3 (``error_frames_bad``). Every record must stay exact and the counters equal the model's.
@@ -352,6 +352,8 @@ each of the 79 checks below fails.
      - a high time of 4 ns and a low time of 9.9 ns, and one rising edge 1 us before the edge at local time 2
    * - ``sample_clock_phase``
      - a rising edge after a grid edge of odd global time, and one 1 ns later after its grid edge than the first
+   * - ``sample_phase_moved``
+     - ten RESYNCs, none of which moved the conversions
    * - ``outage_quiet``, ``other_block_flow``
      - a record born inside an outage, and no record of the other block during it
    * - ``latency_one_value``, ``latency_new_value``

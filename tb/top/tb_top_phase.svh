@@ -7,8 +7,10 @@
   localparam realtime PHASE_DWELL     = 20.0e6;
   localparam int      PHASE_EDGES_MIN = 500;
 
-  // Outages of the reference in us, each a different length
+  // Outages of the reference in us, each a different length. The spare
+  // lengths are used only while no RESYNC has yet moved the conversions.
   real     outage_lengths [6] = '{3.0, 17.0, 8.0, 23.0, 5.0, 12.0};
+  real     spare_lengths [4]  = '{4.0, 9.0, 14.0, 19.0};
 
   bit      phase_open     = 0;
   realtime phase_from     = 0.0;
@@ -87,11 +89,47 @@
     clock_slip = 0;
   endtask
 
-  task automatic sample_phase_case();
+  // Stop the reference, restart it on the grid and rejoin as a host would
+  task automatic phase_relock(input int number, input real length);
     longint unsigned value;
     int              status;
     realtime         stop;
     string           label;
+    label = $sformatf("relock %0d", number);
+    phase_window_close();
+    stop = $realtime;
+    reference_lost();
+    conversion_parity = 0;
+    if (number == 1) begin
+      stream_tag = -1;
+      lead_in    = '{second_stream[0][0], second_stream[1][0]};
+    end
+    #(stop + length * US - $realtime);
+    phase_first = 1;
+    reference_returns();
+    $display("tb: %s after an outage of %0.1f us", label, length);
+    wait_reference_back(label);
+    wait_marker();
+    marker_reading(label);
+    phase_resync(status);
+    check("resync_done", status == 0, $sformatf("%s: RESYNC status %0d", label, status));
+    read_sync_status(value, status);
+    check("sync_rejoined", status == 0 && (value & 'h1) == 0,
+          $sformatf("%s: SYNC_STATUS %08x after RESYNC", label, value));
+    phase_window_open(label);
+    #(PHASE_DWELL);
+  endtask
+
+  function automatic void judge_phase_moved(input bit moved, input int relocks);
+    check("sample_phase_moved", moved,
+          $sformatf("none of %0d RESYNCs moved the conversions, so the second stream does not follow a slip",
+                    relocks));
+  endfunction
+
+  task automatic sample_phase_case();
+    longint unsigned value;
+    int              status;
+    int              relocks;
     longint          tick;
     longint          start_global;
     longint          shift;
@@ -108,32 +146,19 @@
     check("sync_before", status == 0 && (value & 'h9) == 'h8,
           $sformatf("SYNC_STATUS %08x, status %0d before the losses", value, status));
 
-    // Stop the reference, restart it on the grid and rejoin
+    relocks = 0;
     foreach (outage_lengths[loss]) begin
-      label = $sformatf("relock %0d", loss + 1);
-      phase_window_close();
-      stop = $realtime;
-      reference_lost();
-      conversion_parity = 0;
-      if (loss == 0) begin
-        stream_tag = -1;
-        lead_in    = '{second_stream[0][0], second_stream[1][0]};
-      end
-      #(stop + outage_lengths[loss] * US - $realtime);
-      phase_first = 1;
-      reference_returns();
-      $display("tb: %s after an outage of %0.1f us", label, outage_lengths[loss]);
-      wait_reference_back(label);
-      wait_marker();
-      marker_reading(label);
-      phase_resync(status);
-      check("resync_done", status == 0, $sformatf("%s: RESYNC status %0d", label, status));
-      read_sync_status(value, status);
-      check("sync_rejoined", status == 0 && (value & 'h1) == 0,
-            $sformatf("%s: SYNC_STATUS %08x after RESYNC", label, value));
-      phase_window_open(label);
-      #(PHASE_DWELL);
+      relocks++;
+      phase_relock(relocks, outage_lengths[loss]);
     end
+
+    // The second stream must follow a RESYNC that moved the conversions
+    foreach (spare_lengths[loss])
+      if (!conversion_parity) begin
+        relocks++;
+        phase_relock(relocks, spare_lengths[loss]);
+      end
+    judge_phase_moved(conversion_parity, relocks);
 
     // The lanes train again after the relock and after any slip
     wait_status(64'hF, 10.0 * US, value);

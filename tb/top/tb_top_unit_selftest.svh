@@ -170,6 +170,7 @@
       judge_sample_width(1, 0, 9900.0);
       judge_sample_phase(0, 1, 2800.0);
       judge_sample_phase(0, 2, 3800.0);
+      judge_phase_moved(0, 10);
       judge_sample_quiet(1, 1.0 * US, 2.0 * US);
       judge_outage_record(0, 5.0 * US);
       judge_flow(0, 0.0);

@@ -64,7 +64,8 @@ REGISTER_CHECKS = ["unit_response", "register_values", "register_refusals", "res
 RESET_WRITE_CHECKS = ["unit_setting", "unit_response", "clear_link_reset", "train_link_reset",
                       "clear_proc_reset", "running_restart"] + COUNTER_CHECKS
 SAMPLE_PHASE_CHECKS = (["unit_setting", "unit_response", "first_segment", "reference_back",
-                        "sample_clock_quiet", "sample_clock_phase", "sync_before", "realign",
+                        "sample_clock_quiet", "sample_clock_phase", "sample_phase_moved",
+                        "sync_before", "realign",
                         "records_complete", "output_drops"]
                        + MARKER_CHECKS + COUNTER_CHECKS)
 ACQUIRE_CHECKS = ["unit_setting", "unit_response", "acquire_busy", "records_complete",
@@ -92,7 +93,8 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "lost_reference_clocks", "loss_counters", "loss_clock_losses", "loss_sync_after",
                     "score_phases", "score_kept", "score_zero", "score_commit",
                     "resync_period_kept", "address_whole", "shifts_refused", "clear_link_reset",
-                    "clear_proc_reset", "train_link_reset", "acquire_busy", "sample_clock_phase"]
+                    "clear_proc_reset", "train_link_reset", "acquire_busy", "sample_clock_phase",
+                    "sample_phase_moved"]
 
 HISTOGRAM_PART_US = 100
 
