@@ -81,6 +81,13 @@ find frames lost on the wire from a gap between the count of one frame plus
 its number of records and the count of the next. A link_clk reset restarts
 the count at 0, so a count of 0 after a link outage is not a gap.
 
+A record or snapshot frame counts as sent, in the running count, RECORDS,
+FRAMES_SENT and SNAPSHOT_FRAMES, once the last byte of its FCS has gone to
+the RGMII output cells. A frame that a link_clk reset or a stop of the PHY
+clock cuts off before then, also in its padding or FCS, is not counted as
+sent, and the records of a record frame cut off in this way are counted in
+DROPS_OUTPUT.
+
 The module reads no link status from the PHY, because MDC is held low. While
 the PHY has no link, for example with the cable out or during
 auto-negotiation, the module goes on sending record frames as long as the
@@ -722,7 +729,7 @@ Global registers
      - FRAMES_SENT
      - RO
      - 0
-     - record frames sent, of type 0x01 or 0x02
+     - record frames sent to the last byte of their FCS, of type 0x01 or 0x02
    * - 0x0021
      - REQUESTS_RECEIVED
      - RO
@@ -807,7 +814,7 @@ Global registers
      - SNAPSHOT_FRAMES
      - RO
      - 0
-     - snapshot frames sent
+     - snapshot frames sent to the last byte of their FCS
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -906,7 +913,7 @@ Block A's registers start at 0x1000 and block B's at 0x1400.
      - RECORDS
      - RO
      - 0
-     - records in record frames that the transmitter has sent to their last byte
+     - records in record frames sent to the last byte of their FCS
    * - 0x12
      - PILEUPS
      - RO

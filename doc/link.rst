@@ -283,8 +283,27 @@ delivers a byte in every cycle of ``payload_ready`` keeps it from running
 dry. If it runs dry inside the payload, the MAC sends an error byte
 (``tx_en`` and ``tx_er`` high) in its place, so the receiver discards the
 frame. Neither the outbound buffer nor the stand-in engine of the smoke
-bench ever falls behind. The arbiter frees the source, and counts a record
-frame as sent, when its last byte enters the queue.
+bench ever falls behind. The arbiter frees the source when the last payload
+byte enters the queue.
+
+A frame counts as sent once the RGMII cells have taken its last FCS byte.
+``mac_tx`` marks that byte beside ``txd`` and passes the mark through two
+registers beside the two that carry ``txd`` to the top edge, into
+``frame_sent``, which is set at the edge at which the cells take the byte.
+``frame_sent`` takes link_rst itself, so a frame whose last FCS byte reaches
+the cells at or after the first edge of link_rst is never reported. Such a
+byte has usually waited in those registers through a stop of link_clk and
+leaves only when the clock returns, after the frame is broken. If link_rst is
+asserted while link_clk runs on, a frame whose last FCS byte is still in
+those registers leaves whole but is counted as cut. The arbiter keeps the
+kind of the frame in the MAC (``on_wire``) from its start until the report,
+and turns the report into ``record_frame_sent`` or ``snapshot_frame_sent`` a
+cycle later. RECORDS, FRAMES_SENT, the running count and SNAPSHOT_FRAMES all
+take these two registers. The report comes long before the inter-frame gap
+lets the next frame start, and a simulation check stops on a start before
+it. Register responses are not reported, because no count depends on them.
+The register engine frees its sender at the last payload byte, and a
+link_clk reset restarts its sequence.
 
 PAUSE
 ~~~~~
@@ -659,8 +678,8 @@ registers").
 
 The units of the link side act on their own copies of link_rst, a cycle
 after link_rst (clocks document, section "Reset copies"), so the outbound
-stage may still report records sent or dropped in the first cycle of
-link_rst. In every cycle in which it empties, the link-side tally still
+stage may still report records dropped, and the arbiter a frame sent, in
+the first cycle of link_rst. In every cycle in which it empties, the link-side tally still
 takes the net change of that cycle, so those records are counted once, as
 sent or dropped, and the rest of the tally goes to DROPS_OUTPUT. No unit reports a record in the
 first cycle after link_rst, because its copy is still high then.
@@ -674,11 +693,14 @@ it reopened. Two such snapshots in a row settle the tally, and the records
 written and never read are the ones that the reset discarded.
 
 The records sent per block come from the outbound stage, which follows the
-payload of every record frame that the transmitter takes and reports the
-records of each block with the last byte of the frame. The frame type gives
-24 or 64 bytes per record, and bit 0 of record byte 11 the block. Because it
-reports at the end of the frame, the records of a frame that a link_clk
-reset cuts off are counted in DROPS_OUTPUT, as the interface document
+payload of every record frame that the transmitter takes and counts the
+records of each block (``records_sent``). The frame type gives 24 or 64
+bytes per record, and bit 0 of record byte 11 the block. The counts hold
+until the next record frame starts, and the accounting takes them with
+``record_frame_sent``, once the RGMII cells have taken the last FCS byte of
+the frame (section "Transmit"). The records of a frame that a link_clk reset
+cuts off before then, in its payload, padding or FCS, therefore stay in the
+link-side tally and are counted in DROPS_OUTPUT, as the interface document
 says, since the host receives that frame damaged. ``drop_add`` from the outbound stage carries the
 records of frames discarded at a full or down ring and of a ring emptied by
 a reference loss.

@@ -278,7 +278,7 @@ the slot, and a completion with the descriptor crosses back to link_clk.
 Only then is the next frame's address known, so one read per ring is in
 flight at a time. The record ring has two slots of 512 words, so the next
 frame is read while one is sent, and the snapshot ring one. A slot is free
-again when the last byte of its frame has left. Each record slot keeps a
+again when the MAC has taken the last byte of its frame. Each record slot keeps a
 flag for being read, ready and being sent, which one event each sets and
 clears, so that the start of a frame does not feed a state decode; the
 benches stop if a slot holds two flags at once.
@@ -310,11 +310,13 @@ Frames towards the MAC
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Bytes 4-7 of every record frame are replaced by the running count as the
-frame leaves, the records in all record frames that the transmitter started
-since link_rst. The records of each block are counted from the frame
-itself and reported with its last byte (``records_sent``). Snapshot frames
-go to the arbiter's snapshot port, which has the lowest priority, and each
-one that leaves counts in SNAPSHOT_FRAMES.
+frame leaves, the records in all record frames sent since link_rst. The
+records of each block are counted from the frame itself (``records_sent``).
+The running count and the accounting take them when the arbiter reports
+the frame sent, once the RGMII cells have taken its last FCS byte (link
+document, section "Transmit"). Snapshot frames go to the arbiter's snapshot
+port, which has the lowest priority, and each one sent counts in
+SNAPSHOT_FRAMES.
 
 .. list-table:: Ring registers (``ring_registers``, extension slave 2)
    :header-rows: 1
@@ -330,7 +332,7 @@ one that leaves counts in SNAPSHOT_FRAMES.
      - largest stored count since the last read of RING_PEAK, which restarts it from the present count
    * - 0x004A
      - SNAPSHOT_FRAMES
-     - snapshot frames whose last byte left, cleared at power-up only
+     - snapshot frames sent to the last byte of their FCS, cleared at power-up only
 
 
 Sizes and margins

@@ -30,10 +30,12 @@ module link_arbiter (
   output logic [47:0] payload_destination,
   input  logic        start_open,
   output logic        frame_start,
+  input  logic        frame_sent,
 
   output logic        record_start,
   output logic        snapshot_start,
-  output logic        record_frame_sent
+  output logic        record_frame_sent,
+  output logic        snapshot_frame_sent
 );
 
   // Local copy of link_rst, so that no logic here waits on the reset net
@@ -138,10 +140,34 @@ module link_arbiter (
     else if (payload_valid && payload_ready && payload_last)
       owner <= FREE;
 
+  // Keep the kind of the frame in the MAC until the MAC reports it sent,
+  // which is after its FCS, long after the owner was freed. The gap keeps
+  // the next start behind the report.
+  owner_t on_wire;
+
   always_ff @(posedge link_clk)
     if (local_rst)
-      record_frame_sent <= 1'b0;
-    else
-      record_frame_sent <= owner == RECORD_FRAME && payload_valid && payload_ready && payload_last;
+      on_wire <= FREE;
+    else if (owner == FREE && frame_start)
+      on_wire <= pick;
+    else if (frame_sent)
+      on_wire <= FREE;
+
+`ifndef SYNTHESIS
+  always @(posedge link_clk)
+    if (!local_rst && owner == FREE && frame_start && on_wire != FREE)
+      $error("link_arbiter: frame start before the last frame was reported sent");
+`endif
+
+  // Report record and snapshot frames sent. RECORDS, FRAMES_SENT, the
+  // running count and SNAPSHOT_FRAMES all take these two registers.
+  always_ff @(posedge link_clk)
+    if (local_rst) begin
+      record_frame_sent   <= 1'b0;
+      snapshot_frame_sent <= 1'b0;
+    end else begin
+      record_frame_sent   <= frame_sent && on_wire == RECORD_FRAME;
+      snapshot_frame_sent <= frame_sent && on_wire == SNAPSHOT_FRAME;
+    end
 
 endmodule

@@ -223,7 +223,7 @@ module link_engine
   logic [1:0][6:0][9:0] count_amount;
   logic [1:0][7:0]      records_add;
   logic [1:0][31:0]     output_add;
-  logic                 records_sent_valid;
+  logic                 record_frame_sent;
   logic [1:0][7:0]      records_sent;
   logic                 drop_add_valid;
   logic [1:0][31:0]     drop_add;
@@ -248,7 +248,7 @@ module link_engine
     .fifo_write_open    (|half_write_open),
     .fifo_taken         (fifo_taken),
     .fifo_taken_block   (fifo_taken_block),
-    .records_sent_valid (records_sent_valid),
+    .records_sent_valid (record_frame_sent),
     .records_sent       (records_sent),
     .drop_add_valid     (drop_add_valid),
     .drop_add           (drop_add),
@@ -368,7 +368,7 @@ module link_engine
   logic [47:0] payload_destination;
   logic        start_open;
   logic        frame_start;
-  logic        record_frame_sent;
+  logic        frame_sent;
   logic        link_paused;
 
   // Outbound stage: straight to the MAC, or through the record ring while
@@ -386,7 +386,7 @@ module link_engine
   logic        snapshot_out_last;
   logic        snapshot_out_ready;
   logic        snapshot_out_start;
-  logic        snapshot_sent;
+  logic        snapshot_frame_sent;
   logic [23:0] ring_frames;
   logic        ring_holds_frames;
   logic        sdram_ready_seen;
@@ -424,13 +424,12 @@ module link_engine
     .snapshot_out_last  (snapshot_out_last),
     .snapshot_out_ready (snapshot_out_ready),
     .snapshot_out_start (snapshot_out_start),
-    .records_sent_valid (records_sent_valid),
+    .record_frame_sent  (record_frame_sent),
     .records_sent       (records_sent),
     .drop_add_valid     (drop_add_valid),
     .drop_add           (drop_add),
     .snapshot_discarded (snapshot_discarded),
     .snapshot_block     (snapshot_block),
-    .snapshot_sent      (snapshot_sent),
     .ring_frames        (ring_frames),
     .ring_holds_frames  (ring_holds_frames),
     .sdram_ready        (),
@@ -474,9 +473,11 @@ module link_engine
     .payload_destination  (payload_destination),
     .start_open           (start_open),
     .frame_start          (frame_start),
+    .frame_sent           (frame_sent),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
-    .record_frame_sent    (record_frame_sent)
+    .record_frame_sent    (record_frame_sent),
+    .snapshot_frame_sent  (snapshot_frame_sent)
   );
 
   mac_tx transmitter (
@@ -493,6 +494,7 @@ module link_engine
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),
     .paused              (link_paused),
+    .frame_sent          (frame_sent),
     .txd                 (txd),
     .tx_en               (tx_en),
     .tx_er               (tx_er)
@@ -509,7 +511,7 @@ module link_engine
     .rdata         (ring_register_rdata),
     .status        (ring_register_status),
     .ring_frames   (ring_frames),
-    .snapshot_sent (snapshot_sent)
+    .snapshot_sent (snapshot_frame_sent)
   );
 
   // Registers

@@ -19,14 +19,16 @@ module mac_tx
   input  logic [15:0] pause_quanta,
   output logic        paused,
 
+  output logic        frame_sent,
+
   output logic [7:0]  txd,
   output logic        tx_en,
   output logic        tx_er
 );
 
   // Local copy of link_rst, so that no logic here waits on the reset net
-  // of the whole link. All but the output stage act on it a cycle after
-  // link_rst.
+  // of the whole link. All but the output stage and the sent report act on
+  // it a cycle after link_rst.
   logic local_rst = 1'b1;
 
   (* keep *)
@@ -60,6 +62,7 @@ module mac_tx
   logic         stage_error;
   logic         stage_crc;
   logic         stage_fcs;
+  logic         stage_end;
   logic         stage_start;
   logic [21:0]  pause_count;
 
@@ -220,6 +223,7 @@ module mac_tx
       stage_error  <= 1'b0;
       stage_crc    <= 1'b0;
       stage_fcs    <= 1'b0;
+      stage_end    <= 1'b0;
       stage_start  <= 1'b0;
     end else begin
       stage_byte   <= byte_out;
@@ -227,21 +231,26 @@ module mac_tx
       stage_error  <= error_out;
       stage_crc    <= crc_take;
       stage_fcs    <= state == FCS_SEND;
+      stage_end    <= state == FCS_SEND && step == 3;
       stage_start  <= state == SFD_SEND;
     end
 
   // Output stage and CRC. They take link_rst itself, so that tx_en falls
   // from the first edge of the reset.
+  logic end_out;
+
   always_ff @(posedge link_clk)
     if (link_rst) begin
-      crc   <= '1;
-      txd   <= '0;
-      tx_en <= 1'b0;
-      tx_er <= 1'b0;
+      crc     <= '1;
+      txd     <= '0;
+      tx_en   <= 1'b0;
+      tx_er   <= 1'b0;
+      end_out <= 1'b0;
     end else begin
-      txd   <= stage_fcs ? ~crc[7:0] : stage_byte;
-      tx_en <= stage_enable;
-      tx_er <= stage_error;
+      txd     <= stage_fcs ? ~crc[7:0] : stage_byte;
+      tx_en   <= stage_enable;
+      tx_er   <= stage_error;
+      end_out <= stage_end;
       if (stage_start)
         crc <= '1;
       else if (stage_fcs)
@@ -249,6 +258,27 @@ module mac_tx
       else if (stage_crc)
         crc <= crc_next;
     end
+
+  // Report a frame sent once the RGMII cells have taken its last FCS byte.
+  // The top level carries txd to the cells through two registers without
+  // reset (rtl/courante_top.sv), and end_out passes two of its own beside
+  // them. frame_sent is set at the edge at which the cells take the byte,
+  // unless link_rst is asserted then. It takes link_rst itself and not the
+  // local copy, because a copy is stale at the first edge after a clock
+  // stop, and a byte that waited in the pipe through the stop reaches the
+  // cells only then, after the frame is broken.
+  localparam int CELL_STAGES = 2;
+
+  logic [CELL_STAGES-1:0] end_pipe = '0;
+
+  always_ff @(posedge link_clk)
+    end_pipe <= {end_pipe[CELL_STAGES-2:0], end_out};
+
+  always_ff @(posedge link_clk)
+    if (link_rst)
+      frame_sent <= 1'b0;
+    else
+      frame_sent <= end_pipe[CELL_STAGES-1];
 
   always_ff @(posedge link_clk)
     if (local_rst) begin

@@ -31,6 +31,7 @@ module outbound_ring #(
   output logic            record_last,
   input  logic            record_ready,
   input  logic            record_start,
+  input  logic            record_frame_sent,
 
   // Snapshot frames towards the arbiter
   output logic            snapshot_out_offer,
@@ -41,13 +42,11 @@ module outbound_ring #(
   input  logic            snapshot_out_start,
 
   // Counts
-  output logic            records_sent_valid,
   output logic [1:0][7:0] records_sent,
   output logic            drop_add_valid,
   output logic [1:0][31:0] drop_add,
   output logic            snapshot_discarded,
   output logic            snapshot_block,
-  output logic            snapshot_sent,
   output logic [23:0]     ring_frames,
   output logic            ring_holds_frames,
 
@@ -592,8 +591,10 @@ module outbound_ring #(
 
   // Parse the frames towards the MAC a cycle behind the bytes. The record
   // counts are complete at the flags byte of the last record, long before
-  // the last byte, so they are final when the frame ends. The position of
-  // the running count is counted here without the parser.
+  // the last byte, and they hold until the next record frame starts, which
+  // is after the MAC has reported this one sent. records_sent is therefore
+  // valid with record_frame_sent. The position of the running count is
+  // counted here without the parser.
   always_ff @(posedge link_clk) begin
     parse_take <= out_take && !local_rst;
     parse_byte <= source_byte;
@@ -687,21 +688,17 @@ module outbound_ring #(
     if (local_rst) begin
       drop_add_valid     <= 1'b0;
       drop_add           <= '0;
-      records_sent_valid <= 1'b0;
-      records_sent       <= '0;
       snapshot_discarded <= 1'b0;
       snapshot_block     <= 1'b0;
-      snapshot_sent      <= 1'b0;
     end else begin
       drop_add_valid     <= drop_any;
       drop_add           <= drop_now;
-      records_sent_valid <= out_take && record_last;
-      records_sent       <= out_records;
       snapshot_discarded <= (snapshot_intake == SN_DROP && snapshot_take && snapshot_last) ||
                             cut_snapshot_closed;
       snapshot_block     <= intake_snapshot_block;
-      snapshot_sent      <= snapshot_out_busy && snapshot_out_valid && snapshot_out_ready && snapshot_out_last;
     end
+
+  assign records_sent = out_records;
 
   // Step a count by one up, one down or not at all, with a single adder
   function automatic logic [23:0] step(input logic [23:0] count, input logic up, input logic down);
@@ -1025,13 +1022,17 @@ module outbound_ring #(
         default:
           if (out_take && record_last) begin
             out_state <= OUT_IDLE;
-            tx_count  <= tx_count + 32'(out_record_total);
             if (out_state == OUT_SLOT) begin
               slot_sending[send_slot] <= 1'b0;
               send_slot             <= !send_slot;
             end
           end
       endcase
+
+      // Count the records of a frame into the running count once the MAC
+      // reports it sent
+      if (record_frame_sent)
+        tx_count <= tx_count + 32'(out_record_total);
 
       if (snapshot_take_slot)
         snapshot_out_busy <= 1'b1;

@@ -71,13 +71,13 @@ module ring_tb;
   logic            snapshot_out_ready;
   logic            snapshot_out_start;
 
-  logic            records_sent_valid;
+  logic            record_frame_sent;
+  logic            snapshot_frame_sent;
   logic [1:0][7:0] records_sent;
   logic            drop_add_valid;
   logic [1:0][31:0] drop_add;
   logic            snapshot_discarded;
   logic            snapshot_block;
-  logic            snapshot_sent;
   logic [23:0]     ring_frames;
   logic            ring_holds_frames;
   logic            sdram_ready;
@@ -127,13 +127,12 @@ module ring_tb;
     .snapshot_out_last  (snapshot_out_last),
     .snapshot_out_ready (snapshot_out_ready),
     .snapshot_out_start (snapshot_out_start),
-    .records_sent_valid (records_sent_valid),
+    .record_frame_sent  (record_frame_sent),
     .records_sent       (records_sent),
     .drop_add_valid     (drop_add_valid),
     .drop_add           (drop_add),
     .snapshot_discarded (snapshot_discarded),
     .snapshot_block     (snapshot_block),
-    .snapshot_sent      (snapshot_sent),
     .ring_frames        (ring_frames),
     .ring_holds_frames  (ring_holds_frames),
     .sdram_ready        (sdram_ready),
@@ -201,7 +200,7 @@ module ring_tb;
   logic [47:0] payload_destination;
   logic        start_open;
   logic        frame_start;
-  logic        record_frame_sent;
+  logic        frame_sent;
   logic        pause_load   = 1'b0;
   logic [15:0] pause_quanta = '0;
   logic [7:0]  txd;
@@ -235,7 +234,9 @@ module ring_tb;
     .frame_start          (frame_start),
     .record_start         (record_start),
     .snapshot_start       (snapshot_out_start),
-    .record_frame_sent    (record_frame_sent)
+    .frame_sent           (frame_sent),
+    .record_frame_sent    (record_frame_sent),
+    .snapshot_frame_sent  (snapshot_frame_sent)
   );
 
   mac_tx transmitter (
@@ -252,6 +253,7 @@ module ring_tb;
     .pause_load          (pause_load),
     .pause_quanta        (pause_quanta),
     .paused              (paused),
+    .frame_sent          (frame_sent),
     .txd                 (txd),
     .tx_en               (tx_en),
     .tx_er               (tx_er)

@@ -177,10 +177,10 @@
     end
   end
 
-  // Count what the outbound stage reports
+  // Count what the arbiter and the outbound stage report
   always @(posedge link_clk)
     if (!link_rst) begin
-      if (records_sent_valid)
+      if (record_frame_sent)
         for (int b = 0; b < 2; b++)
           sent_reported[b] += records_sent[b];
       if (drop_add_valid)
@@ -188,7 +188,7 @@
           dropped[b] += drop_add[b];
       if (snapshot_discarded)
         snapshots_discarded++;
-      if (snapshot_sent)
+      if (snapshot_frame_sent)
         snapshots_sent_reported++;
     end
 
