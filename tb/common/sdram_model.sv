@@ -126,45 +126,50 @@ module sdram_model #(
     return {2'(bank), 13'(row), 9'(column)};
   endfunction
 
-  // Read pipeline, one entry per clock edge
-  bit          read_pipe  [CAS_LATENCY + 1];
-  logic [31:0] data_pipe  [CAS_LATENCY + 1];
+  // Read pipeline, entry i holding a READ taken i + 1 edges ago
+  bit          read_pipe  [CAS_LATENCY - 1];
+  logic [31:0] data_pipe  [CAS_LATENCY - 1];
+  bit          drove_last = 1'b0;
   logic [31:0] drive_data = '0;
   bit          output_on  = 1'b0;
 
   assign dq = output_on ? drive_data : 'z;
 
   initial
-    for (int i = 0; i <= CAS_LATENCY; i++)
+    for (int i = 0; i < CAS_LATENCY - 1; i++)
       read_pipe[i] = 1'b0;
+
+  // Check the figures that the drive processes rely on
+  initial begin
+    if (CAS_LATENCY < 2)
+      $fatal(1, "sdram_model: CAS latency %0d, at least 2 is modelled", CAS_LATENCY);
+    if (!(T_OH < T_AC && T_OH <= T_HZ && T_HZ < T_CK + T_AC && T_AC < T_CK + T_OH))
+      $fatal(1, "sdram_model: tAC %0.2f, tOH %0.2f and tHZ %0.2f ns do not fit a %0.2f ns clock",
+             T_AC, T_OH, T_HZ, T_CK);
+  end
 
   function automatic logic [31:0] garbage(input logic [31:0] word);
     return ~word ^ 32'h5A5A_0F0F;
   endfunction
 
-  // Drive a read word one clock after its CAS latency. With the round trip
-  // of the board the word reaches the FPGA that much later, and every
-  // change of the bus then falls inside one clock period, so one process
-  // per edge drives it. The parameters must keep
-  // T_CK <= T_AC + ROUND_TRIP and T_OH + ROUND_TRIP < 2 T_CK.
-  event        drive_event;
-  bit          due;
-  logic [31:0] due_word;
+  // A READ taken at edge n with CAS latency m drives its word as a result
+  // of edge n + m - 1. The word is valid from tAC after that edge to tOH
+  // after edge n + m, and the bus floats tHZ after edge n + m unless the
+  // next word follows. The round trip of the board is added to every time,
+  // so the window is the one at the FPGA pins. Each word runs in its own
+  // process, because its window ends after the next edge.
+  task automatic drive_word(input logic [31:0] word);
+    #((T_AC + ROUND_TRIP) * NS);
+    drive_data = word;
+    output_on  = 1'b1;
+    #((T_CK + T_OH - T_AC) * NS);
+    drive_data = garbage(word);
+  endtask
 
-  always @(drive_event) begin : drive_process
-    logic [31:0] word;
-    word = due_word;
-    if (due) begin
-      #((T_AC + ROUND_TRIP - T_CK) * NS);
-      drive_data = word;
-      output_on  = 1'b1;
-      #((T_OH - T_AC + T_CK) * NS);
-      drive_data = garbage(word);
-    end else if (output_on) begin
-      #((T_HZ + ROUND_TRIP - T_CK) * NS);
-      output_on = 1'b0;
-    end
-  end
+  task automatic release_bus();
+    #((T_HZ + ROUND_TRIP) * NS);
+    output_on = 1'b0;
+  endtask
 
   // Take one command on every rising edge
   always @(posedge ck_pin) begin : edge_process
@@ -174,6 +179,7 @@ module sdram_model #(
     logic [23:0] address;
     logic [STORE_BITS-1:0] slot;
     logic [31:0] word;
+    logic [31:0] due_word;
     realtime     now;
 
     now  = $realtime;
@@ -187,11 +193,23 @@ module sdram_model #(
     last_rise     = now;
     write_edge    = 1'b0;
 
-    // Shift the read pipeline and drive the word whose latency is up
-    due      = read_pipe[CAS_LATENCY];
-    due_word = data_pipe[CAS_LATENCY];
-    -> drive_event;
-    for (int i = CAS_LATENCY; i > 0; i--) begin
+    // Drive the word due at this edge, or float the bus after the last one.
+    // The forked call may take its argument only once this process ends, so
+    // the word goes through a variable that nothing else writes here.
+    if (read_pipe[CAS_LATENCY - 2]) begin
+      due_word = data_pipe[CAS_LATENCY - 2];
+      fork
+        drive_word(due_word);
+      join_none
+    end else if (drove_last) begin
+      fork
+        release_bus();
+      join_none
+    end
+    drove_last = read_pipe[CAS_LATENCY - 2];
+
+    // Shift the read pipeline
+    for (int i = CAS_LATENCY - 2; i > 0; i--) begin
       read_pipe[i] = read_pipe[i - 1];
       data_pipe[i] = data_pipe[i - 1];
     end

@@ -1,10 +1,76 @@
 #!/bin/sh
-# SDRAM controller and ring benches
+# SDRAM model, controller and ring benches
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/tb/sdram}
 mkdir -p "$build"
 status=0
+
+# Read window of the part model, in Icarus for both figure sets and in
+# Verilator. A missing summary line counts as a failure.
+window_sources="$root/tb/unit/sdram/window_tb.sv $root/tb/common/sdram_model.sv"
+
+window_summary() {
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$1.log" || true)
+  echo "sdram: $1: ${summary:-no summary line}"
+  case "$summary" in
+    *" 0 failed") return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+window() {
+  name=$1
+  shift
+  iverilog -g2012 -Wall -Wno-timescale "$@" -o "$build/$name.vvp" $window_sources \
+    > "$build/$name.compile.log" 2>&1 || {
+    cat "$build/$name.compile.log"
+    return 1
+  }
+  vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1 || true
+  window_summary "$name"
+}
+
+window_verilator() {
+  name=$1
+  shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --timescale 1ps/1ps --top-module window_tb "$@" -Mdir "$build/${name}_obj" $window_sources \
+    > "$build/${name}_compile.log" 2>&1 || {
+    grep -E '%Error' "$build/${name}_compile.log" | head -n 20
+    return 1
+  }
+  "$build/${name}_obj/Vwindow_tb" > "$build/$name.log" 2>&1 || true
+  window_summary "$name"
+}
+
+echo "sdram: read window of the part model"
+for figures in 0 1; do
+  window "window$figures" -Pwindow_tb.FIGURES=$figures || {
+    grep -E '^FAIL' "$build/window$figures.log" | head -n 20
+    status=1
+  }
+  window_verilator "window${figures}_verilator" -GFIGURES=$figures || {
+    grep -E '^FAIL' "$build/window${figures}_verilator.log" | head -n 20
+    status=1
+  }
+done
+
+# Each planted fault moves the model alone and must fail its own check.
+# Fault 1 is a window one clock late.
+for fault in 1 2 3; do
+  case $fault in
+    1|2) check="read window" ;;
+    3) check="bus release" ;;
+  esac
+  window "window_fault$fault" -Pwindow_tb.FAULT=$fault || true
+  if grep -q "^FAIL: $check" "$build/window_fault$fault.log"; then
+    echo "sdram: window fault $fault caught by \"$check\""
+  else
+    echo "sdram: window fault $fault was not caught by \"$check\""
+    status=1
+  fi
+done
 
 controller_sources="$root/tb/unit/sdram/sdram_tb.sv $root/tb/common/sdram_model.sv
   $root/rtl/sdram_controller.sv $root/rtl/sdram_io.sv
