@@ -60,6 +60,8 @@ It builds the bench with the default outbound buffer of 16 KB into
      - the burst of pulses and the acquire bit cleared during its busy period
    * - ``tb/top/tb_top_scores.svh``
      - loads, commits and checks of the score rows of three-output loads
+   * - ``tb/top/tb_top_link_cuts.svh``
+     - PHY clock stops timed from the photon of a pulse and from the bytes of a frame on the transmit pins
 
 
 Backplane and reference loss
@@ -184,6 +186,12 @@ Cases
    * - ``acquire_pileup``
      - 20 us flat stream, then pulses in block A, seed 26
      - After the stream one noise-free pulse must give its record, as in the replayed cases. Then block A plays a burst of 60 such pulses 16 samples apart, which the model takes as one busy period of 60 triggers and 60 pile-ups without a record, and a third of the way into it CONTROL is written with 0. The request must end at least 2 us after the first pulse is converted and the response to it must start at least 1 us before the last. Over the burst TRIGGERS and PILEUPS of block A must grow by 60 and no other counter may move. A pulse played after the burst, while the bit is clear and no event is busy, must not be counted at all (``acquire_busy``). CONTROL is then written with 1, and one more pulse must give its record. The counters after the stream must equal the model's with the burst added (``counters_model``).
+   * - ``link_stop_release``
+     - 20 us flat stream, then pulses in block A, seed 27
+     - After the stream one noise-free pulse must give its record, as in the replayed cases, and the counters of block A are read. The PHY clock then stops 3 us after the photon of the next pulse, for 30 us, while RXC runs on, so the record reaches the merge while the outbound FIFO is closed (see `PHY clock stops`_). Once the link answers the empty request with number 0, and 150 us after the photon, that record must not have arrived (``release_dropped``), DROPS_OUTPUT of block A must have grown by exactly 1 (``release_drops``) and the trigger identity of block A must hold (``release_identity``). The same round follows with the stop 5 us after the photon, and one more pulse is played on the returned link. Every record of the case must leave within 100 us of its photon (``release_latency``), and every pulse away from a stop must give its record (``release_kept``).
+   * - ``link_stop_fcs``
+     - 20 us flat stream, then pulses in block A, seed 28
+     - After the stream one pulse gives a record frame of one record, which must arrive whole, and RECORDS and DROPS_OUTPUT of block A and FRAMES_SENT are read. The PHY clock stops when the frame of the next pulse has 8 of its 72 bytes left on the transmit pins, the last four padding bytes and the FCS, and returns 10 us later. The frame must hold at least 64 and fewer than 72 bytes on the pins when the clock returns and in all, and be the only frame cut (``cut_frame_place``). Once the link answers the empty request with number 0, RECORDS of block A and FRAMES_SENT must have grown only by the records and record frames that arrived whole, none here (``cut_frame_records``, ``cut_frame_sent``), and DROPS_OUTPUT of block A by the record of the cut frame (``cut_frame_drops``). The frame of a pulse played after the return must have running count 0.
    * - ``unit_checks``
      - 150 us, seed 18
      - no run: crafted frames and values go straight into the new checks, see below
@@ -193,6 +201,41 @@ trigger identity and RECORDS against the records on the wire. In the
 replayed cases RECORDS must equal the records received plus those that the
 receiver discarded as lost on the wire.
 
+
+PHY clock stops
+~~~~~~~~~~~~~~~
+
+The two ``link_stop`` cases place a PHY clock stop against one record, which
+a noise-free pulse of block A gives while block B stays flat (the replay
+pulse of ``case_stimulus.py``, 86,640 codes of uncorrected energy). The
+default FLUSH_TIME of 5 us closes each frame around that record alone.
+
+``link_stop_release`` times the stop from the photon, that is the birth time
+of the record that the bench expects. The clock monitor holds link_clk in
+reset from about 1 us after the stop until about 66 us after the return,
+and the outbound FIFO closes with it. The record reaches the merge about
+8 us after its photon, so with the stop 3 or 5 us after the photon it is
+released while the FIFO is closed. The link document (sections "Merge" and
+"Resets") then requires a drop, counted in DROPS_OUTPUT of block A, and the
+interface document requires every record that does leave to leave within
+100 us of its timestamp. The record stays in the expected stream, so a
+record that comes late is matched and judged, and one that is dropped
+counts as missing, which ``output_drops`` sets against DROPS_OUTPUT.
+
+``link_stop_fcs`` decodes TXD and TX_CTL on both TXC edges as the host
+does, counts the bytes of every frame from the first preamble byte, and
+takes the frame type and record count from the frame header. When a record
+frame of one record has 64 of its 72 bytes on the pins, the bench stops the
+PHY clock at once. The PLL model drops its lock after three input periods
+without an edge, and 4 more bytes leave while it coasts. When the clock
+returns, the two transmit pipeline registers and the MAC's output register
+still hold the next 3 bytes of the frame, and they leave before ``tx_en``
+low reaches the pins, so the host decodes 71 bytes, the last FCS byte
+missing. The host receives the frame damaged, so its record must be
+counted in DROPS_OUTPUT and in neither RECORDS nor FRAMES_SENT (interface
+document, RECORDS and FRAMES_SENT, and link document, section
+"Accounting"). The frame checker takes it as cut off by the link reset
+(``frame_cut``) and counts its record by the block bit in record byte 11.
 
 Replayed protocol cases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +318,7 @@ Planted faults
 
 The ``unit_checks`` case loads the plain stimulus and, before the image is
 out of reset, feeds the new checks with crafted inputs. It passes only if
-each of the 79 checks below fails.
+each of the 88 checks below fails.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +429,14 @@ each of the 79 checks below fails.
      - CAPTURE_STATUS 0x7 (trained) after a CAPTURE_TRAIN write that ran
    * - ``acquire_busy``
      - 25 triggers and pile-ups over a burst of 60, and a pulse counted while the bit is clear
+   * - ``release_latency``, ``release_dropped``
+     - a record released while the FIFO was closed that arrives 109.3 us after its photon
+   * - ``release_drops``, ``release_identity``, ``release_kept``
+     - DROPS_OUTPUT grown by 0 over a stop in which one record was released, 5 triggers against 3 records and 1 output drop, and 2 records of 3 pulses away from the stops
+   * - ``cut_frame_place``
+     - a frame of all 72 bytes, with no frame cut
+   * - ``cut_frame_records``, ``cut_frame_sent``, ``cut_frame_drops``
+     - RECORDS and FRAMES_SENT grown by 2 where one record and one frame arrived whole, and DROPS_OUTPUT grown by 0 with one record in the cut frame
 
 The checks of marker number and time, RESYNC status, SYNC_STATUS and
 SYNC_ERRORS, the ring registers of ``ring_loss`` and ``ring_long``, the
@@ -1413,3 +1464,14 @@ What is not covered
 * ``resync_period_kept`` reads SYNC_PERIOD back. Whether ref_clk still
   checks markers with the old period is not seen, because the markers of
   the case come every 100,000 ticks and the stream lasts 250 us.
+* ``link_stop_release`` stops the PHY clock 3 and 5 us after one photon,
+  with block B flat, so its record is released well inside the closed
+  interval of the FIFO. A record released in the cycles around the close or
+  the reopening, and records of both blocks in the stage register at once,
+  are not driven. Whether the record reached the merge while the FIFO was
+  closed is taken from the timing of the image, not seen at a port.
+* ``link_stop_fcs`` cuts one frame of one record, 8 bytes before its end.
+  A stop with one byte left, and a cut inside the FCS of a longer frame or
+  of a calibration frame, are not driven.
+  The bytes that leave after the stop depend on how long the PLL model
+  coasts (three input periods).

@@ -386,5 +386,6 @@ module tb_top;
   `include "tb_top_scores.svh"
   `include "tb_top_resets.svh"
   `include "tb_top_acquire.svh"
+  `include "tb_top_link_cuts.svh"
 
 endmodule

@@ -235,6 +235,7 @@
     birth      = birth_time(record);
     received[block]++;
     loss_record(block, birth, finish);
+    link_cuts_record(record, birth, finish);
 
     // Order across both blocks: time, then block A on a tie
     check("record_order", previous_block < 0 || $signed(time_field) > $signed(previous_time)

@@ -242,6 +242,7 @@
       grown[0][2] = 0;
       judge_idle_pulse(grown);
     end
+    link_cuts_self_test();
 
     finish_run();
   endtask

@@ -306,7 +306,7 @@
   // Cases in which records can be lost without a fault
   function automatic bit drops_allowed();
     return run_case inside {"pause", "clocks", "ring_loss", "replay", "ring_wrap", "snapshot_full",
-                            "loss_reads"};
+                            "loss_reads", "link_stop_release"};
   endfunction
 
   // Snapshot frames
@@ -337,6 +337,8 @@
       "score_rows":          sync_setup();
       "reset_writes":        reset_writes_setup();
       "acquire_pileup":      acquire_setup();
+      "link_stop_release",
+      "link_stop_fcs":       pulse_load();
       default: ;
     endcase
   endtask
@@ -369,6 +371,8 @@
       "score_rows":    score_rows_case();
       "reset_writes":  reset_writes_steps();
       "acquire_pileup": acquire_case();
+      "link_stop_release": release_case();
+      "link_stop_fcs":     fcs_cut_case();
       default: ;
     endcase
   endtask
@@ -398,5 +402,6 @@
                             "clock_loss",
 
                             "ring_wrap", "snapshot_full", "loss_reads", "score_rows",
-                            "reset_writes", "acquire_pileup"};
+                            "reset_writes", "acquire_pileup", "link_stop_release",
+                            "link_stop_fcs"};
   endfunction

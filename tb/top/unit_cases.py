@@ -65,6 +65,12 @@ RESET_WRITE_CHECKS = ["unit_setting", "unit_response", "clear_link_reset", "trai
                       "clear_proc_reset", "running_restart"] + COUNTER_CHECKS
 ACQUIRE_CHECKS = ["unit_setting", "unit_response", "acquire_busy", "records_complete",
                   "output_drops"] + COUNTER_CHECKS
+RELEASE_CHECKS = ["unit_response", "link_back", "running_restart", "release_latency",
+                  "release_dropped", "release_drops", "release_identity", "release_kept",
+                  "records_complete", "output_drops"] + COUNTER_CHECKS
+CUT_CHECKS = ["unit_response", "link_back", "running_restart", "frame_cut", "cut_frame_place",
+              "cut_frame_records", "cut_frame_sent", "cut_frame_drops", "records_complete",
+              "output_drops"] + COUNTER_CHECKS
 SELF_TEST_CHECKS = ["snapshot_samples",
                     "snapshot_header", "snapshot_trigger", "snapshot_number", "snapshot_divider",
                     "sync_flag", "unsync_latency", "histogram_energy", "histogram_position",
@@ -88,7 +94,10 @@ SELF_TEST_CHECKS = ["snapshot_samples",
                     "lost_reference_clocks", "loss_counters", "loss_clock_losses", "loss_sync_after",
                     "score_phases", "score_kept", "score_zero", "score_commit",
                     "resync_period_kept", "address_whole", "shifts_refused", "clear_link_reset",
-                    "clear_proc_reset", "train_link_reset", "acquire_busy"]
+                    "clear_proc_reset", "train_link_reset", "acquire_busy",
+                    "release_latency", "release_dropped", "release_drops", "release_identity",
+                    "release_kept", "cut_frame_place", "cut_frame_records", "cut_frame_sent",
+                    "cut_frame_drops"]
 
 HISTOGRAM_PART_US = 100
 
@@ -175,6 +184,12 @@ def unit_cases(case_type, cases_dir):
         "acquire_pileup": case_type(20, rate, 26, ["+case=acquire_pileup", "+first_access_edge=5",
                                                    MARKERS], ACQUIRE_CHECKS,
                                     generator=["--variant", "burst"]),
+        "link_stop_release": case_type(20, rate, 27, ["+case=link_stop_release",
+                                                      "+first_access_edge=3", MARKERS],
+                                       RELEASE_CHECKS, generator=["--variant", "pulses"]),
+        "link_stop_fcs": case_type(20, rate, 28, ["+case=link_stop_fcs", "+first_access_edge=6",
+                                                  MARKERS], CUT_CHECKS,
+                                   generator=["--variant", "pulses"]),
         "unit_checks": case_type(150, rate, 18, ["+case=unit_checks"], must_fail=SELF_TEST_CHECKS,
                                  generator=["--variant", "plain"]),
     }, **replay_cases(case_type, cases_dir)}
