@@ -1369,6 +1369,55 @@ waited for the second edge. It now takes the first edge as local time 2, and
 restarts`_).
 
 
+PHY clock stops at the merge and in a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_stop_release`` and ``link_stop_fcs`` ran on the short build, two at
+a time with ``link_stop`` and ``unit_checks``, first on the RTL of 1d7576a
+and then on that RTL with commits 852536f (a record caught in the stage
+register while the FIFOs are closed is dropped and counted) and 9634870 (a
+frame is counted as sent when the RGMII cells take its last FCS byte)
+merged in::
+
+    python3 tb/top/run.py --cases link_stop_release link_stop_fcs link_stop unit_checks --jobs 2
+
+.. list-table:: RTL of 1d7576a and with the two mends
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - RTL of 1d7576a
+     - With 852536f and 9634870
+   * - ``link_stop_release``
+     - fail: both records came in the first frame after the link returned, 105.26 and 107.25 us after their photons, DROPS_OUTPUT of block A stayed at 0, and the identity held with them in RECORDS (``release_latency``, ``release_dropped``, ``release_drops``, ``latency``)
+     - pass, 38 checks: neither record arrived, DROPS_OUTPUT went 0 to 1 and 1 to 2, and the three records away from the stops arrived within 14 us
+   * - ``link_stop_fcs``
+     - fail: RECORDS of block A and FRAMES_SENT each grew by 1 over the cut frame and DROPS_OUTPUT by 0 (``cut_frame_records``, ``cut_frame_sent``, ``cut_frame_drops``, ``counter_records_sent``, ``frames_sent``)
+     - pass, 38 checks: RECORDS and FRAMES_SENT unchanged, DROPS_OUTPUT 0 to 1
+   * - ``link_stop``
+     - pass, 34 checks
+     - pass, 34 checks
+   * - ``unit_checks``
+     - pass, the 88 planted faults caught
+     - pass, the 88 planted faults caught
+
+The first failing lines on the RTL of 1d7576a::
+
+    link_stop_release: FAIL release_latency at 1312.796 us: record born at 1207.534 us left 105.26 us after its photon
+    link_stop_release: FAIL release_dropped at 1312.796 us: the record released while the outbound FIFO was closed arrived 105.26 us after its photon at 1207.534 us
+    link_stop_release: FAIL release_drops at 1360.505 us: DROPS_OUTPUT of block A grew by 0 over the PHY clock stop, 1 records were released while the FIFO was closed
+    link_stop_fcs: FAIL cut_frame_records at 1309.372 us: RECORDS of block A grew by 1, 0 records arrived in whole frames
+    link_stop_fcs: FAIL cut_frame_sent at 1309.372 us: FRAMES_SENT grew by 1, 0 whole record frames arrived
+    link_stop_fcs: FAIL cut_frame_drops at 1309.372 us: DROPS_OUTPUT of block A grew by 0, 1 records were in the cut frame
+
+With 852536f alone ``link_stop_release`` passed and ``link_stop_fcs``
+failed as on 1d7576a. In every run the cut frame held 68 bytes on the pins
+when the PHY clock returned and 71 in all, and the link answered again
+98.7 us after each stop of ``link_stop_release`` and 79.0 us after the stop
+of ``link_stop_fcs``. In ``link_stop`` one record of block B, sent 85 us
+after its photon on 1d7576a, was counted in DROPS_OUTPUT with the mends
+(35 drops where there were 34).
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
