@@ -389,5 +389,6 @@ module tb_top;
   `include "tb_top_resets.svh"
   `include "tb_top_acquire.svh"
   `include "tb_top_phase.svh"
+  `include "tb_top_link_cuts.svh"
 
 endmodule
