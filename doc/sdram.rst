@@ -478,13 +478,14 @@ never reaches the new link side.
 Verification
 ------------
 
-``tb/unit/sdram/run.sh`` runs two benches and is part of ``make
-test-units``. Both use ``tb/common/sdram_model.sv``, which the top-level
+``tb/unit/sdram/run.sh`` runs three benches and is part of ``make
+test-units``. All use ``tb/common/sdram_model.sv``, which the top-level
 testbench uses as well. The model takes its inputs as they arrive, because
-the clock and every input share the board delay, and returns each read word
-after the round trip of the board (5.3 ns of clock-to-pad and flight to the
-part, 0.8 ns back), so that it reaches the FPGA pins in the window of the
-budget above. It drives a different word outside the valid window, and
+the clock and every input share the board delay. A READ registered at edge
+n drives its word from tAC after edge n + 2 to tOH after edge n + 3, delayed
+by the round trip of the board (5.3 ns of clock-to-pad and flight to the
+part, 0.8 ns back), and the bus is released tHZ after edge n + 3 when no
+word follows. Outside that window the model drives a different word. It
 reports a violation of setup and hold at its pins, tRCD, tRP, tRAS, tRC,
 tRFC, tWR, tMRD, the refresh interval, the 200 us wait, the order of the
 initialization and the mode register. A low CKE or a stopped clock makes it
@@ -496,15 +497,21 @@ forget its contents and expect a new initialization.
    * - Bench
      - Contents
      - Result
+   * - read window of the model (Icarus and Verilator)
+     - 192 READs back to back and with gaps of 1 to 5 cycles, with the figures above and with a CAS latency 2 set whose round trip is shorter than a clock
+     - 949 checks passed in each of the four runs: the word stable over its whole window, the words before and after it outside, and the bus released tHZ after the last
+   * - read window with a planted fault
+     - three runs: a round trip one clock longer (the window one clock late), 0.3 ns shorter, tHZ 1 ns longer
+     - caught by the read window check (521 and 473 failures) and the bus release check (89)
    * - controller (Icarus)
      - sequential words across rows and banks, random reads and writes over 1,024 addresses, 60 us of light traffic, a ref_clk reset in traffic
-     - 5,358 writes and 5,543 reads, every read compared, no violation
+     - 5,379 writes and 5,522 reads, 5,521 reads compared, no violation
    * - controller with a planted fault
      - nine runs: tRCD 1, tRP 1, tRAS 3, tRFC 5, refresh every 800 cycles, CAS latency 2, wait of 150 us, tWR 1, clock phase 0
      - each run fails the timing check with its own violation (for phase 0 a hold violation)
    * - rings (Verilator)
      - 150 frames stored during a pause and drained, a full ring, a reference loss with a loaded ring, the eight outbound cases of ``tests/cases/protocol`` with every delay of their sweeps, 3,000 rounds of random frames, snapshots, responses, pauses and reference losses
-     - 36,064 checks passed on d181a6b (36,493 on 6d37a21, 36,126 on 23bcb8d): time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
+     - 36,314 checks passed: time order and content of every record and snapshot, the running count, records sent plus lost plus dropped equal to records produced, the reported records sent, a response behind at most one record frame, no SDRAM violation
    * - rings with a planted fault
      - a wrong expected running count, one more expected record
      - caught by the running count and balance checks
@@ -520,7 +527,4 @@ and ``ring_loss`` cases passed with the rings (runs/sdram-rings.md), the
 ``pause`` case with a ring of 8 frames that overflows.
 
 Not covered: bus contention at a turnaround is not checked by the model,
-the budget figures of the FPGA are not from a data sheet, the other
-top-level cases and
-``make test`` as a whole were not run on the last commit, and the whole
-design with the rings has not been placed and routed.
+and the budget figures of the FPGA are not from a data sheet.
