@@ -229,10 +229,31 @@ Time and tags
 ~~~~~~~~~~~~~
 
 Nothing inside the image is read. The bench follows local time from the
-forwarded ADC clock, which rises on the reference edge that makes local time
-even and first at local time 2 ("Clocks and resets", section "ADC sample
-clock"). Half a tick after each reference edge it counts local time on and
-checks that both sample clocks are high exactly on even ticks.
+forwarded ADC clock, which rises first at local time 2 after power-up or a
+ref_clk reset ("Clocks and resets", section "ADC sample clock"). Half a tick
+after each reference edge it counts local time on and checks both sample
+clocks against the phase that it expects. Until the first zeroing pulse or
+accepted RESYNC, both pins must be high exactly on the ticks of even local
+time. After it they must be high exactly on the ticks of even timestamp,
+which the bench works out from its own pulses and markers. A zeroing pulse
+sets the offset to the tick of its first high sample, and a RESYNC sets it
+to the marker's local time less the global time written.
+
+When the new offset has another bit 0 than the old one, both pins must stay
+low for exactly one extra tick, on a tick at which the old phase would rise,
+and follow the new phase from the next tick on. After a zeroing pulse that
+tick must lie between 2 and 8 ticks after the pulse ends, because the time
+base latches the offset 2 ticks after the end. After a RESYNC it must lie
+between the request and 4 ticks after the response, and a refused RESYNC
+must not move the pins. A stretched low time at any other moment, a high
+time of two ticks, one pin slipping alone, or pins that keep the old phase
+fail ``sample_clock``.
+
+The ADC model converts the value of ``analog`` at each rising edge of its
+own sample clock pin. Half a tick after a tick on which a pin is high, the
+bench presents that ADC the sample for two ticks later, and holds it until
+the next rising edge. Every stream and pulse starts on a tick on which the
+ADCs convert under the expected phase.
 
 The zeroing pulse is 16 ticks wide. It rises half a tick before the reference
 edge that makes local time ``Z``, with ``Z`` even, so the offset is ``Z``.
@@ -411,7 +432,7 @@ Checks
    * - ``response``, ``setup_response``
      - every response byte except the FCS, with request status, number, host tag and expected number
    * - ``sample_clock``
-     - both forwarded sample clocks high on even ticks only, counted from the first rising edge after power-up or a ref_clk reset
+     - both forwarded sample clocks high for one tick on every tick of even local time from the first rising edge after power-up or a ref_clk reset, and on every tick of even timestamp once a zeroing pulse or accepted RESYNC has set the offset, with exactly one stretched low time of two ticks at each change of bit 0 of the offset and at no other time
    * - ``sample_clock_width``
      - every high and low time of both sample clock pins at least 9 ns, in every case
    * - ``sample_clock_quiet``
@@ -567,7 +588,12 @@ differs from the model's in one bit, a record 150 us late, a
 frame inside a pause window and a count of 62, two frames cut off by one
 link reset and a frame after it that does not restart the running count.
 It drives symbols with TX_ER and a gap of 5 symbols into a second RGMII
-decoder, and gives the sample clock check both pins high on an odd tick. It
+decoder, and gives the sample clock check seven sets of pins: both high on
+an odd tick, a stretched low time with no change of phase, a change of
+parity that the pins do not follow, one with a high time of two ticks, a
+slip before the offset can have changed, a slip of one pin alone and a slip
+on a refused RESYNC. A missed one clears the error count, and a correct slip
+must pass. It
 compares a response that differs in one byte under the name of every check
 that compares responses, and gives every judgement of the run sequence
 (power-up, response time, replay, request count, operation status, unanswered

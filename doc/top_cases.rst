@@ -129,7 +129,7 @@ Cases
      - SYNC_PERIOD 2,000 ticks. At 20 % of the stream the markers stop after the next one. SYNC_STATUS must show bits 0 and 2, STATUS bit 4, and SYNC_ERRORS must grow by exactly 1. At 70 % the markers return, the bench reads MARKER_NUMBER, MARKER_TIME and REFERENCE_LOSSES, checks them against its own count and local time, and writes RESYNC with the global time of that marker, which must get status 0 and clear SYNC_STATUS bit 0. Every record of block A must equal the model's in every byte except the flag and, while the flag is set, the timestamp (``sync_flag``). The flag must be clear on records born more than 100 us before the first moment at which the missing marker can be seen, set on records born between the last such moment and 100 us before the RESYNC, and clear on records born after the RESYNC was answered. Records with the flag must meet 100 us, measured from the model's timestamp.
    * - ``rejoin``
      - 150 us, then a second stream of 150 us (seed 62), seed 12
-     - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for about 10 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. The second stream must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
+     - The first stream is checked as in ``normal``, with the zeroing pulse about 1.1 ms after power-up. Then the reference stops for about 10 us. While it is lost, a marker reading and a RESYNC must get status 3 and STATUS bit 6 must read 0. Once it returns the bench reads a marker, stops the reference a second time and writes RESYNC with the old reading, which must get status 4. After the lanes are trained again, SYNC_STATUS must read bit 0 set and bit 3 clear, and a fresh reading and RESYNC must get status 0. If the RESYNC changes bit 0 of the offset, the sample clocks slip by one tick and both captures train again, so STATUS bits 2 and 3 must drop within 100 us and return (``realign``). The second stream starts once they are set, on a tick on which the ADCs convert. It must then arrive bit-exact with timestamps in global time, that is the model's timestamps plus the global time of its first sample, and the counters must equal the sum of the model's for both streams.
    * - ``snapshot``
      - 300 us, seed 14
      - SNAPSHOT_DIVIDER 24 for both blocks, CONTROL 5. Every snapshot frame must have the specified header (block, 32 samples, flags 0, reserved zero, 1,048 payload bytes), a timestamp that is a block trigger which the model's snapshot choice (``chain.snapshot_choice``) takes, and samples equal to the bench's own ADC samples from 8 before to 23 after the trigger sample. Snapshot numbers of a block must count on by one, and consecutive snapshots of a block must be exactly 25 block triggers apart. SNAPSHOT_FRAMES must equal the frames seen, SNAPSHOTS the frames seen plus SNAPSHOT_DROPS, and SNAPSHOTS the number of snapshots that the model takes.
@@ -162,7 +162,7 @@ Cases
      - From 4 % of the stream the shadow set 0 of both blocks is loaded with a second weight set: every word that the array reads (3,408 weight words and 228 biases per block) and SHIFTS_SET0, in block writes of up to 370 words, with two requests sent ahead of their responses. The second set is a fixed perturbation of the first (``second_network`` in ``case_stimulus.py``), with the output layer at twice the weights and one more shift, and its score row negated and 10 mm lower, so that every event has another score under each set. The generator stops if any event has the same score under both. The model takes both sets from the memory image that the setup and the load leave (``regmap.WeightMemory``). The last request writes word 0 of memory 0 of block A and B, which layer 1 reads first, and commits set 0 for both blocks right behind them. It is sent before the response to the request ahead of it. Every write must get status 0 (``weight_load``), the commit status 0 with active sets 0 (``weight_commit``). Every record must equal, in all 24 bytes, the model's record of its event with the set that its flag names (``record_match``), so a record of a mixed set has no match. In each block the flag must change once, from set 1 to set 0, and each set must have the model's records of that block before and from the first record of set 0 (``weight_sets``). No record of set 0 may have left before the commit was sent, and every record born after the commit response must carry set 0 (``weight_switch_bounds``). The fine window is open so that both sets keep the same events. At 2 % of the stream, before the load, SHIFTS_SET1 of both blocks, the active set, is written with the shift of layer 2 changed. The writes must get status 2, and a read must show the registers unchanged, so the records stay exact. The request with the commit carries the same change for SHIFTS_SET0 and SHIFTS_SET1 of both blocks right behind the commit. Set 0 is active then, and its writes must get status 2. Set 1 may still be carried by an event in the array, so its writes may get status 1 or 0. A read after the load must show each register unchanged after status 1 or 2 and written after status 0 (``shifts_refused``).
    * - ``score_rows``
      - 120 us, a reference loss, then a second stream of 120 us (seed 75), seed 25, fine window 0 to 0xFFFFFF
-     - The setup loads a four-output set P into set 1 of both blocks and commits it. P is the committed network with its score row 10 mm higher (``score_networks`` in ``case_stimulus.py``). While the lanes train, set 0 is loaded with P and committed, then set 1 with a three-output set T, a perturbation of the committed network, without its score row (words 96 to 127 of memory 16 and bias 227 are not written), and committed. The first stream runs on set 1, whose records must carry P's score row applied to T's hidden layers. 60 us after the stream the reference stops for 8 us. Once proc_clk is out of reset, set 0 is loaded with T and its score row written as zeros while the lanes train again, and the bench rejoins through RESYNC as in ``rejoin``. The second stream starts on set 1, and set 0 is committed half-way. Every load must get status 0 (``weight_load``) and every commit its active sets (``score_commit``). Every record must equal, in all 24 bytes, the model's record of its event with the set that its flag names (``record_match``), both sets taken from the memory image that the writes leave (``regmap.WeightMemory``). In each block only set 1 may appear before the loss, and set 1 then set 0 with one change after it, no record of set 0 may leave before its commit was sent, and no record of set 1 may be born after the commit response (``score_phases``). Every record of set 1 must carry a score other than 0 (``score_kept``), and every record of set 0 a score of 0 (``score_zero``). The generator stops unless the model agrees with both rules. The second stream must arrive bit-exact with timestamps in global time, and the counters must equal the sum of the model's for both streams.
+     - The setup loads a four-output set P into set 1 of both blocks and commits it. P is the committed network with its score row 10 mm higher (``score_networks`` in ``case_stimulus.py``). While the lanes train, set 0 is loaded with P and committed, then set 1 with a three-output set T, a perturbation of the committed network, without its score row (words 96 to 127 of memory 16 and bias 227 are not written), and committed. The first stream runs on set 1, whose records must carry P's score row applied to T's hidden layers. 60 us after the stream the reference stops for 8 us. Once proc_clk is out of reset, set 0 is loaded with T and its score row written as zeros while the lanes train again, and the bench rejoins through RESYNC as in ``rejoin``, waiting for the lanes again if the RESYNC moves the sample clocks. The second stream starts on set 1, and set 0 is committed half-way. Every load must get status 0 (``weight_load``) and every commit its active sets (``score_commit``). Every record must equal, in all 24 bytes, the model's record of its event with the set that its flag names (``record_match``), both sets taken from the memory image that the writes leave (``regmap.WeightMemory``). In each block only set 1 may appear before the loss, and set 1 then set 0 with one change after it, no record of set 0 may leave before its commit was sent, and no record of set 1 may be born after the commit response (``score_phases``). Every record of set 1 must carry a score other than 0 (``score_kept``), and every record of set 0 a score of 0 (``score_zero``). The generator stops unless the model agrees with both rules. The second stream must arrive bit-exact with timestamps in global time, and the counters must equal the sum of the model's for both streams.
    * - ``request_errors``
      - 150 us, seed 23
      - At 30 % REQUESTS_RECEIVED and FRAMES_BAD are read. A request with operation code 0x07 and one with a block read of 371 words must each get request status 3, no results and the expected number unchanged (``malformed_request``). A repeat of the read must then be replayed with status 1 (``malformed_keeps_last``), and a request with the expected number holding a block write and a block read of count 0 must be executed (``sequence_after_malformed``), both with status 0 and count 0 (``zero_count``). A frame of 1,523 bytes (a block write of 372 words into the active set), a runt of 60 bytes with a good FCS and a read with a bad FCS must get no response within 20 us (``oversize_unanswered``, ``runt_unanswered``, ``error_fcs_unanswered``). A second read must show REQUESTS_RECEIVED grown by the five requests with a good FCS sent since the first read, itself included (``error_request_count``), and FRAMES_BAD by 3 (``error_frames_bad``). Every record must stay exact and the counters equal the model's.
@@ -262,7 +262,9 @@ reference loss is accounted for.
 After a reference loss the module is unsynchronized until it rejoins. The
 replay rejoins through RESYNC before the next pulse, at a marker period of
 20,000 ticks, so that the identical pulses can still be told apart by their
-timestamps. The ``config ring_frames`` line is not applied. The cases then
+timestamps. A RESYNC that moves the sample clocks retrains both captures,
+and the replay then waits for STATUS bits 2 and 3 to drop and return
+(``replay_realign``). The ``config ring_frames`` line is not applied. The cases then
 run on the ring of the build, 8 frames in the short build and the design's
 own size in the build of ``make ring-long``, and none of the eight fills
 either. A top-level bench cannot place a step on an exact cycle, so the

@@ -42,7 +42,7 @@
              burst_pulses, burst_spacing, burst_counter[0][0], burst_counter[1][0]);
   endtask
 
-  // Play samples into block A from the next even tick 20 ticks on, and
+  // Play samples into block A from the next conversion 20 ticks on, and
   // return the time at which its sample of a given index is converted
   task automatic play_block_a(input logic [191:0] samples [$], input int index,
                               output realtime converted);
@@ -50,8 +50,7 @@
     wait (local_time >= 0);
     @(negedge ref_clk_p);
     #1;
-    tick = local_time + 20;
-    tick = tick + tick % 2;
+    tick = conversion_tick(local_time + 20);
     converted   = tick_start + real'(tick + 2 * index - local_time) * TICK;
     stream[0]   = samples;
     stream_tag  = tick;

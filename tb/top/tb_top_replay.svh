@@ -124,8 +124,7 @@
     // counted it
     @(negedge ref_clk_p);
     #1;
-    tick = local_time + 20;
-    tick = tick + tick % 2;
+    tick = conversion_tick(local_time + 20);
     start_global = global_now() + (tick - local_time);
     stream[0]   = pulse_stream;
     stream_tag  = tick;
@@ -151,6 +150,7 @@
     marker_reading("replay");
     resync_write(reading_number, reading_losses, reading_global, status);
     check("replay_resync", status == 0, $sformatf("RESYNC status %0d", status));
+    wait_resync_aligned("replay", "replay_realign");
     replay_aligned = 1;
     unsync_clear_low  = $realtime;
     unsync_clear_high = $realtime;

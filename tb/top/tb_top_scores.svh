@@ -254,10 +254,10 @@
     marker_reading("rejoin");
     resync_write(reading_number, reading_losses, reading_global, status);
     check("resync_done", status == 0, $sformatf("RESYNC status %0d", status));
+    wait_resync_aligned("after the rejoin", "realign");
 
     // Second stream, its timestamps in global time
-    tick = local_time + 40;
-    tick = tick + tick % 2;
+    tick = conversion_tick(local_time + 40);
     start_global = tick - (reading_local - reading_global);
     shift = (start_global - model_start_tag) * 1024;
     rows_split = expected.size();

@@ -141,7 +141,7 @@
     check_frame(record_frame_of('{expected[9]}, 5, 1), finish, finish, 0);
 
     // Symbols with TX_ER and a short gap into the spare decoder, and sample
-    // clocks high on an odd tick
+    // clocks off their phase
     probe_symbols(20, 1'b0, 1'b0);
     probe_symbols(64, 1'b1, 1'b1);
     probe_symbols(5, 1'b0, 1'b0);
@@ -149,7 +149,7 @@
     probe_symbols(1, 1'b1, 1'b0);
     probe_symbols(30, 1'b1, 1'b1);
     probe_symbols(20, 1'b0, 1'b0);
-    judge_sample_clock(1'b1, 1'b1, 3);
+    sample_clock_self_test();
 
     // A response that differs in one byte, for every check that compares one
     hex_pattern(expect_text["hello"], data, mask);

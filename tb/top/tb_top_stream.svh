@@ -112,9 +112,8 @@
   endtask
 
   // Local time, followed from the forwarded sample clock. The first rising
-  // edge after ref_rst comes at local time 2, and the clock is high while
-  // local time is even, so it is sampled half a tick after each reference
-  // edge.
+  // edge after ref_rst comes at local time 2, and the clock is sampled half
+  // a tick after each reference edge.
   longint  local_time    = -1;
   realtime tick_start    = 0.0;
   realtime last_ref_rise = 0.0;
@@ -128,6 +127,19 @@
   bit      image_restart = 0;
   bit      image_stopped = 0;
   bit      image_confirm = 0;
+
+  // Sample clock phase in bench ticks. The pins are high on the ticks an
+  // even distance from phase_anchor. A zeroing pulse or a RESYNC proposes
+  // phase_next, which may take effect from phase_from and must by phase_due.
+  localparam longint PHASE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  longint  phase_anchor  = 0;
+  bit      phase_pending = 0;
+  longint  phase_next    = 0;
+  longint  phase_from    = 0;
+  longint  phase_due     = PHASE_NEVER;
+  bit      phase_slipped = 0;
+  string   phase_source  = "";
 
   always @(posedge ref_clk_p)
     last_ref_rise = $realtime;
@@ -160,6 +172,7 @@
           image_offset  = local_time - 2;
           image_restart = 0;
           image_confirm = 1;
+          sample_phase_restart(image_offset);
           $display("tb: sample clocks restarted at %0.3f us", now_us());
         end
       end else if (image_confirm && local_time - image_offset == 4
@@ -174,28 +187,199 @@
           judge_sample_quiet(0, -1.0, tick_start - 20000.0);
           image_confirm = 0;
         end
-        judge_sample_clock(adc_a_sample_clk, adc_b_sample_clk, local_time - image_offset);
+        judge_sample_clock(adc_a_sample_clk, adc_b_sample_clk, local_time);
       end
     end
     if (local_time == zero_tick)
       zero_time = tick_start;
 
-    // Present the analog value for the conversion on the next edge
-    if (local_time >= 0 && local_time[0]) begin
-      analog[0] = sample_at(0, local_time + 1);
-      analog[1] = sample_at(1, local_time + 1);
-    end
+    // Present each ADC the analog value for its next conversion once its
+    // clock has risen. The value is held until the next rise, which comes
+    // two ticks later, or three across a phase slip.
+    if (local_time >= 0 && adc_a_sample_clk === 1'b1)
+      analog[0] = sample_at(0, local_time + 2);
+    if (local_time >= 0 && adc_b_sample_clk === 1'b1)
+      analog[1] = sample_at(1, local_time + 2);
   end
 
-  // Both sample clocks are high exactly while local time is even
+  // Start again on the phase of local time after a ref_clk reset
+  function automatic void sample_phase_restart(input longint anchor);
+    phase_anchor  = anchor;
+    phase_pending = 0;
+    phase_due     = PHASE_NEVER;
+  endfunction
+
+  // Expect the phase that puts tick anchor on an even timestamp. The slip,
+  // if the parity changes, may come from tick first and must come by due.
+  function automatic void sample_phase_expect(input longint anchor, input longint first,
+                                              input longint due, input string source);
+    phase_pending = 1;
+    phase_next    = anchor;
+    phase_from    = first;
+    phase_due     = due;
+    phase_slipped = 0;
+    phase_source  = source;
+  endfunction
+
+  // Settle a RESYNC once its response is in. An accepted one must have moved
+  // the phase within a few ticks, and a refused one must not have moved it.
+  function automatic void sample_phase_settle(input bit accepted);
+    if (accepted && phase_pending)
+      phase_due = local_time + 4;
+    if (!accepted) begin
+      if (phase_slipped) begin
+        clock_checks++;
+        clock_errors++;
+        if (clock_errors <= show_limit)
+          $display("tb: FAIL sample_clock at %0.3f us: the sample clocks slipped on a refused %s",
+                   now_us(), phase_source);
+      end
+      phase_pending = 0;
+      phase_due     = PHASE_NEVER;
+    end
+    phase_slipped = 0;
+  endfunction
+
+  // First tick at or after tick on which the ADCs convert
+  function automatic longint conversion_tick(input longint tick);
+    longint anchor;
+    anchor = phase_pending ? phase_next : phase_anchor;
+    return tick + ((tick - anchor) & 1);
+  endfunction
+
+  // Both sample clocks are high for one tick on every tick an even distance
+  // from the anchor. Across a change of phase parity the pins stay low for
+  // exactly one extra tick, on a tick where the old phase would rise.
   function automatic void judge_sample_clock(input logic pin_a, input logic pin_b,
-                                             input longint image_time);
+                                             input longint tick);
+    bit    high;
+    bit    ok;
+    string why;
     clock_checks++;
-    if (pin_a !== !image_time[0] || pin_b !== !image_time[0]) begin
+    high = ((tick - phase_anchor) & 1) == 0;
+    ok   = pin_a === high && pin_b === high;
+    why  = "";
+
+    // Take a change that keeps the parity at once
+    if (phase_pending && ((phase_next - phase_anchor) & 1) == 0) begin
+      phase_anchor  = phase_next;
+      phase_pending = 0;
+    end
+
+    // Take the stretched low time of a parity change
+    if (phase_pending && high && pin_a === 1'b0 && pin_b === 1'b0 && tick >= phase_from
+        && tick <= phase_due) begin
+      $display("tb: sample clocks slipped one tick after the %s at local time %0d, %0d ticks after it could first take effect",
+               phase_source, tick - image_offset, tick - phase_from);
+      phase_anchor  = phase_next;
+      phase_pending = 0;
+      phase_slipped = 1;
+      phase_due     = PHASE_NEVER;
+      ok            = 1;
+    end
+
+    // Give up on a slip that did not come, and judge on the new phase
+    if (phase_pending && tick >= phase_due) begin
+      ok            = 0;
+      why           = $sformatf(", no slip after the %s", phase_source);
+      phase_anchor  = phase_next;
+      phase_pending = 0;
+      phase_due     = PHASE_NEVER;
+    end
+
+    if (!ok) begin
       clock_errors++;
       if (clock_errors <= show_limit)
-        $display("tb: FAIL sample_clock at %0.3f us: pins %b %b at local time %0d", now_us(),
-                 pin_a, pin_b, image_time);
+        $display("tb: FAIL sample_clock at %0.3f us: pins %b %b at local time %0d, expected %b%s",
+                 now_us(), pin_a, pin_b, tick - image_offset, high, why);
+    end
+  endfunction
+
+  // Crafted pins, each of which must fail the sample clock check, and one
+  // correct slip that must pass. A fault that goes unseen clears the error
+  // count, so that the self-test case fails on sample_clock.
+  function automatic void sample_clock_self_test();
+    int     caught;
+    int     errors;
+    bit     slip_passed;
+    logic   pins [$];
+
+    caught = 0;
+
+    // High on an odd tick
+    errors = clock_errors;
+    sample_phase_restart(0);
+    judge_sample_clock(1'b1, 1'b1, 3);
+    caught += int'(clock_errors > errors);
+
+    // A stretched low time with no change of phase
+    errors = clock_errors;
+    sample_phase_restart(0);
+    pins = '{1'b1, 1'b0, 1'b0, 1'b1};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], pins[index], 10 + index);
+    caught += int'(clock_errors > errors);
+
+    // A change of parity after which the pins keep the old phase
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 100, 106, "crafted zeroing pulse");
+    for (longint tick = 98; tick < 112; tick++)
+      judge_sample_clock(!tick[0], !tick[0], tick);
+    caught += int'(clock_errors > errors);
+
+    // A change of parity with a high time of two ticks
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 100, 106, "crafted zeroing pulse");
+    pins = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], pins[index], 98 + index);
+    caught += int'(clock_errors > errors);
+
+    // A stretched low time before the offset can have changed
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 104, 110, "crafted zeroing pulse");
+    pins = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], pins[index], 98 + index);
+    caught += int'(clock_errors > errors);
+
+    // One pin slips and the other does not
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 98, 106, "crafted zeroing pulse");
+    pins = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], (98 + index) % 2 == 0, 98 + index);
+    caught += int'(clock_errors > errors);
+
+    // A slip on a refused RESYNC
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 98, PHASE_NEVER, "crafted RESYNC");
+    pins = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], pins[index], 98 + index);
+    sample_phase_settle(0);
+    caught += int'(clock_errors > errors);
+
+    // A correct slip
+    errors = clock_errors;
+    sample_phase_restart(0);
+    sample_phase_expect(101, 98, 106, "crafted zeroing pulse");
+    pins = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    foreach (pins[index])
+      judge_sample_clock(pins[index], pins[index], 98 + index);
+    slip_passed = clock_errors == errors;
+
+    sample_phase_restart(0);
+    $display("tb: sample clock self-test: %0d of 7 crafted faults caught, a correct slip %s",
+             caught, slip_passed ? "passed" : "failed");
+    if (caught != 7 || !slip_passed) begin
+      $display("tb: FAIL sample clock self-test");
+      clock_errors = 0;
     end
   endfunction
 
@@ -208,6 +392,24 @@
       return stream[block][stream[block].size() - 1];
     return stream[block][index];
   endfunction
+
+  // Watch the sync pin for zeroing pulses (12 to 20 ticks), which set the
+  // offset to the tick of their first high sample. Every pulse rises on a
+  // falling reference edge. The time base latches the offset two ticks
+  // after the pulse ends, and the pins follow within a few ticks.
+  always @(posedge sync_p) begin
+    longint first;
+    longint width;
+    bit     counted;
+    #1;
+    counted = local_time >= 0 && ref_running;
+    first   = local_time + 1;
+    @(negedge sync_p);
+    #1;
+    width = local_time - first + 1;
+    if (counted && local_time >= 0 && ref_running && width >= 12 && width <= 20)
+      sample_phase_expect(first, first + width + 2, first + width + 8, "zeroing pulse");
+  end
 
   // Zeroing pulse, 16 ticks wide, first taken on the edge that makes local
   // time equal to tick. Its edges sit half a tick away from the reference edge.

@@ -53,6 +53,8 @@
           && $realtime - restart_edge < 2.0 * TICK + 500.0) begin
         awaiting_restart = 0;
         local_time       = 3;
+        image_offset     = 0;
+        sample_phase_restart(0);
         restart_confirmed(restart_edge);
         $display("tb: sample clocks restarted at %0.3f us", restart_edge / US);
       end else begin
@@ -155,7 +157,12 @@
              label, reading_number, reading_time, reading_global, reading_losses);
   endtask
 
-  // RESYNC from the latest reading, returning the operation status
+  // Set by an accepted RESYNC that changes bit 0 of the offset
+  bit resync_moves = 0;
+
+  // RESYNC from the latest reading, returning the operation status. If it is
+  // accepted, the marker's local time becomes the given global time, and
+  // the sample clocks take the phase of the new timestamps.
   task automatic resync_write(input longint unsigned number, input longint unsigned losses,
                               input longint global_time, output int status);
     byte_queue_t     response;
@@ -167,10 +174,40 @@
     values.push_back(global_time & 'hFFFF_FFFF);
     operations_clear();
     operation_block_write(RESYNC_ADDRESS, values);
+    resync_moves = local_time >= 0 && ((reading_local - global_time - phase_anchor) & 1) == 1;
+    if (local_time >= 0)
+      sample_phase_expect(reading_local - global_time, local_time, PHASE_NEVER, "RESYNC");
     transact("RESYNC", response, ok);
     status = result_status(response, 0);
+    sample_phase_settle(status == 0);
+    resync_moves &= status == 0;
     $display("tb: RESYNC of marker %0d with global time %0d answered with status %0d at %0.3f us",
              number, global_time, status, now_us());
+  endtask
+
+  // Wait for both captures after a RESYNC. One that moved the sample clocks
+  // trains them again, so their aligned bits must drop and then return
+  // before samples are sent.
+  task automatic wait_resync_aligned(input string label, input string name);
+    longint unsigned value;
+    int              status;
+    realtime         deadline;
+    bit              dropped;
+    dropped  = !resync_moves;
+    deadline = $realtime + 100.0 * US;
+    while (!dropped && $realtime < deadline) begin
+      read_register(STATUS_ADDRESS, value, status);
+      dropped = status == 0 && (value & 'hC) != 'hC;
+      if (!dropped)
+        #(5.0 * US);
+    end
+    if (dropped && resync_moves)
+      $display("tb: %s: captures training again, STATUS %08x at %0.3f us", label, value, now_us());
+    wait_status(64'hF, 10.0 * US, value);
+    check(name, dropped && (value & 64'hF) == 64'hF,
+          $sformatf("%s: STATUS %08x, %s", label, value,
+                    dropped ? "aligned bits set" : "the captures did not train again"));
+    $display("tb: %s: STATUS %08x at %0.3f us", label, value, now_us());
   endtask
 
   task automatic read_sync_status(output longint unsigned value, output int status);
@@ -390,10 +427,10 @@
     read_sync_status(value, status);
     check("sync_rejoined", status == 0 && (value & 'h1) == 0,
           $sformatf("SYNC_STATUS %08x after RESYNC", value));
+    wait_resync_aligned("after the rejoin", "realign");
 
     // Second stream, its timestamps in global time
-    tick = local_time + 40;
-    tick = tick + tick % 2;
+    tick = conversion_tick(local_time + 40);
     start_global = tick - (reading_local - reading_global);
     shift = (start_global - model_start_tag) * 1024;
     stream = second_stream;
