@@ -19,6 +19,9 @@
   realtime phase_delay [2] = '{-1.0, -1.0};
   bit      phase_first    = 0;
 
+  // Parity of the local times of the conversions after the last RESYNC
+  bit      conversion_parity = 0;
+
   always @(posedge adc_a_sample_clk)
     phase_edge(0);
 
@@ -81,12 +84,9 @@
   // RESYNC from the latest reading. Once it is taken, conversions belong on
   // even timestamps, so on local times of the offset's parity.
   task automatic phase_resync(output int status);
-    clock_slip = 1;
     resync_write(reading_number, reading_losses, reading_global, status);
     if (status == 0)
       conversion_parity = (reading_local - reading_global) % 2 != 0;
-    slip_until = $realtime + SLIP_ALLOWANCE;
-    clock_slip = 0;
   endtask
 
   // Stop the reference, restart it on the grid and rejoin as a host would
