@@ -13,7 +13,7 @@
   real     spare_lengths [4]  = '{4.0, 9.0, 14.0, 19.0};
 
   bit      phase_open     = 0;
-  realtime phase_from     = 0.0;
+  realtime judge_from     = 0.0;
   string   phase_label    = "";
   int      phase_edges [2];
   realtime phase_delay [2] = '{-1.0, -1.0};
@@ -43,7 +43,7 @@
       $display("tb: first sample clock rise after the return at %0.3f us, %0.3f ns after the grid edge of global time %0d (%s)",
                now_us(), delay / 1000.0, global_time, parity);
     end
-    if (phase_open && $realtime >= phase_from) begin
+    if (phase_open && $realtime >= judge_from) begin
       phase_edges[pin]++;
       judge_sample_phase(pin, global_time, delay);
     end
@@ -66,7 +66,7 @@
   task automatic phase_window_open(input string label);
     phase_label = label;
     phase_edges = '{0, 0};
-    phase_from  = $realtime + SLIP_ALLOWANCE;
+    judge_from  = $realtime + SLIP_ALLOWANCE;
     phase_open  = 1;
   endtask
 
