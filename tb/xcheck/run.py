@@ -21,11 +21,17 @@ SIMLIB = Path("/usr/local/share/yosys/simlib.v")
 HOST_MAC = "02:00:00:00:00:fe"
 MODULE_MAC = "02:00:00:00:00:01"
 
-# The planted fault: the forwarded ADC clock register loses its reset
+# The planted fault: the forwarded ADC clock registers lose their reset
 PLANT_FILE = "timebase.sv"
-PLANT_TEXT = ("  always_ff @(posedge ref_clk or posedge ref_rst)\n    if (ref_rst)\n"
-              "      adc_toggle <= '0;\n    else\n      adc_toggle <= ~adc_toggle;\n")
-PLANT_WITH = "  always_ff @(posedge ref_clk)\n    adc_toggle <= ~adc_toggle;\n"
+PLANT_TEXT = ("  always_ff @(posedge ref_clk or posedge ref_rst)\n    if (ref_rst) begin\n"
+              "      adc_toggle  <= '0;\n      tick_parity <= '0;\n    end else begin\n"
+              "      tick_parity <= ~tick_parity;\n"
+              "      adc_toggle  <= ~adc_toggle & ~(tick_parity ^ {2{sample_phase}});\n"
+              "    end\n")
+PLANT_WITH = ("  always_ff @(posedge ref_clk) begin\n"
+              "      tick_parity <= ~tick_parity;\n"
+              "      adc_toggle  <= ~adc_toggle & ~(tick_parity ^ {2{sample_phase}});\n"
+              "    end\n")
 PLANT_CAUGHT = ["adc_a_sample_clk_p", "adc_b_sample_clk_p"]
 
 
