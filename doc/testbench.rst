@@ -1079,8 +1079,8 @@ report.
 
 The run is made twice, side by side with ``FOUR_STATE_JOBS=2``: on the
 design, where every check must pass, and on a copy of the RTL in
-``build/xcheck/planted`` in which the forwarded ADC clock register of
-``timebase.sv`` has lost its reset. That copy passes only if both sample
+``build/xcheck/planted`` in which the forwarded ADC clock toggles of
+``timebase.sv`` and the tick parity that gates them have lost their reset. That copy passes only if both sample
 clock pins are reported unknown. Its fault shows when ref_clk leaves reset
 at 20.7 us, so its run ends at ``FOUR_STATE_PLANTED_US`` (200 us), before
 the PHY reset ends and without its requests. Each run prints its progress
