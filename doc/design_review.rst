@@ -172,7 +172,7 @@ column says otherwise.
    * - P1
      - After a reference loss the ADC clock toggle kept a 1 while ref_clk was stopped, so each ADC got one pulse of one tick about 0.34 us after the reference returned and 66 us before its clock started.
      - The toggle is cleared asynchronously, so the pins are low from the first edge after the return until local time 2.
-     - ``sample_clock_quiet`` in every case with a reference loss, ``sample_clock_width`` (no high or low time under 9 ns) in every case, and the time base bench with the clock stopped in reset.
+     - ``sample_clock_quiet`` in every case with a reference loss, ``sample_clock_width`` (no high or low time under 10 ns) in every case, and the time base bench with the clock stopped in reset.
      - passes. ``sample_clock_quiet`` failed in ``rejoin`` on 419d2b8
    * - P2
      - CAPTURE_LATENCY reached ref_clk without a synchronizer, so a write during alignment could give a tag base made of bits of two values.

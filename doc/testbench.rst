@@ -434,7 +434,7 @@ Checks
    * - ``sample_clock``
      - both forwarded sample clocks high for one tick on every tick of even local time from the first rising edge after power-up or a ref_clk reset, and on every tick of even timestamp once a zeroing pulse or accepted RESYNC has set the offset, with exactly one stretched low time of two ticks at each change of bit 0 of the offset and at no other time
    * - ``sample_clock_width``
-     - every high and low time of both sample clock pins at least 9 ns, in every case
+     - every high and low time of both sample clock pins at least 10 ns (less 10 ps for the PLL model's rounding), in every case
    * - ``sample_clock_quiet``
      - no rising edge of either pin after a reference loss or ref_clk reset before the one at local time 2, which the next edge 20 ns later confirms
    * - ``response_time``
