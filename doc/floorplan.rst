@@ -115,9 +115,9 @@ gives each block two of the four centre columns and 72 multiplier sites,
 which covers block B's need as the plan allows. The link band holds the
 EBR rows 70 and 82 and no multiplier.
 
-The counts below are those that ``flow/floorplan.py`` printed in the
-release 1.1 run (runs/release-1.1.md), the same on its four seeds, on the
-netlist of RTL commit c58910a with the scatter score. COMB counts LUT4 and carry halves, and FF counts
+The counts below are those that ``flow/floorplan.py`` printed in full-size
+run 25 (runs/full-run-25.md), the same on its four seeds, on the netlist of
+RTL commit 729be40. COMB counts LUT4 and carry halves, and FF counts
 flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
@@ -131,8 +131,8 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,600 of 3,264 (49 %)
-     - 1,814 of 3,264 (56 %)
+     - 1,629 of 3,264 (50 %)
+     - 1,835 of 3,264 (56 %)
    * - vectors_a
      - none
      - 6 of 10 (60 %)
@@ -146,12 +146,12 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - block_a
      - none
      - 38 of 42 (90 %)
-     - 16,990 of 24,072 (71 %)
+     - 16,986 of 24,072 (71 %)
      - 20,617 of 24,072 (86 %)
    * - block_b
      - 65 of 72 (90 %)
      - 38 of 42 (90 %)
-     - 16,996 of 26,432 (64 %)
+     - 16,997 of 26,432 (64 %)
      - 20,671 of 26,432 (78 %)
    * - vectors_b
      - none
@@ -161,13 +161,13 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_b
      - none
      - none
-     - 1,599 of 3,264 (49 %)
-     - 1,817 of 3,264 (56 %)
+     - 1,614 of 3,264 (49 %)
+     - 1,835 of 3,264 (56 %)
    * - link
      - none
      - 31 of 104 (30 %)
-     - 17,761 of 25,584 (69 %)
-     - 15,660 of 25,584 (61 %)
+     - 17,791 of 25,584 (70 %)
+     - 15,651 of 25,584 (61 %)
 
 Each capture unit keeps its sample vectors in six EBRs, and its strip alone
 is too small for them (run 14 stopped before placement on capture B). Up to
@@ -181,8 +181,7 @@ of its logic.
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``), if an EBR or multiplier
 keeps no region, or if the sites of a region reach more than one tile
-beyond its logic sites. In the release 1.1 run 1,083 logic cells keep no
-region.
+beyond its logic sites. In run 25 1,090 logic cells keep no region.
 
 
 Assignment of packed cells
@@ -422,3 +421,7 @@ The wires into the multiplier sites are what router1 keeps fighting for in
 the tail, not the link band. A sub-region that keeps the wide integral
 logic away from the multiplier rows, or registers beside the multiplier
 inputs, are the next changes to try; neither has been run.
+
+Run 25 placed the netlist of RTL commit 729be40 with the same floorplan
+(runs/full-run-25.md). router1 took 1,409, 5,206 and 1,014 s on seeds 2, 3
+and 4, and seed 1 was still routing after 6,384 s with about 500 arcs left when this was written. Where its overuse lay was not read.

@@ -764,10 +764,11 @@ figures for the delay cell and for a centred generic DDR receive interface
 were looked for and not found, so the tap size, its spread and the
 insertion delay of rx_clk are assumed. The I/O probe was placed and routed
 on seed 1 only, and the routed I/O net delays above are those of the
-release run's seed 1 alone. No full-size place and route has run with the
-delay cells yet. ``check_io_delays.py`` has read the probe's routed
-configuration and one of the whole netlist, placed without routing
-(runs/io-delays-1.md). No simulation checks the eye and drift figures of the ADC
+release 1.0 run's seed 1 alone, before the delay cells were added.
+``check_io_delays.py`` has read the probe's routed configuration, one of
+the whole netlist placed without routing (runs/io-delays-1.md), and the
+routed configuration of every seed of the full-size runs since run 24,
+which hold all seven delays. No simulation checks the eye and drift figures of the ADC
 lanes against the sums above, and no simulation can show the RGMII receive
 margins (section "RGMII receive"). The IDDRX1F figures of the Trellis
 database are given against the rising clock edge only, and the falling

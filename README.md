@@ -84,7 +84,14 @@ register and setting fixes. The release runs were made from clean
 checkouts of commit b4333ca, whose RTL, testbench and flow are those of
 the release commit, with empty build folders (runs/release-1.1.md). Each
 rule of the requirements' release list is below with its figure from those
-runs.
+runs. The RTL of release 1.1 has the four faults that the RTL of 729be40
+mends (section "Status"): its SDRAM reads are taken one clock after the CAS
+latency 3 window, which the project's SDRAM model of that time shared, so
+on a real part every frame read back from a ring would come out wrong; a
+record released into the closed outbound FIFO can wait through a PHY clock
+loss; a frame cut off in its padding or FCS is counted as sent; and the
+sample clock comes back on either phase of the reference after a relock.
+The table stands as the record of that commit.
 
 | Release rule | Figure | Met | Record |
 |---|---|---|---|
@@ -137,67 +144,111 @@ network array and the capture's gearing logic miss on one or both seeds
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. This commit's RTL is that of release 1.1 (above, RTL of
-commit c58910a), which carries four changes against release 1.0:
+RTL it used. This commit's RTL is that of commit 729be40: the RTL of
+release 1.1 (commit c58910a) with four fixes. Each fix has a case or bench
+that fails on the RTL of release 1.1 and passes on that of 729be40:
 
-* The scatter score is the fourth network output (NET_OUTPUTS = 4), in
-  record bytes 18 and 19, with weights trained on events with Compton
-  scatter inside the crystal (doc/network.rst, section "Scatter score", and
-  runs/scatter-network.md). A register after the layer 2 to 3 buffer EBR
-  closes the array's path that missed alone in release 1.0.
-* Each RGMII receive input passes a DELAYG of 49 taps and each sample
-  clock output a DELAYG of 112 taps, so that both budgets close on their
-  assumed figures (doc/io_timing.rst, runs/io-delays-1.md).
-* Seven register and setting behaviours found after release 1.0 are fixed
-  (design review, section "Register and setting outcomes").
-* The floorplan's link band starts at row 66 (doc/floorplan.rst, section
-  "Routing tail", runs/routing-tail.md).
+* SDRAM reads are taken inside the CAS latency 3 window. The controller
+  takes a read word six ref_clk cycles after its READ leaves the command
+  register, and the SDRAM clock runs 5.0 ns (20 steps) behind ref_clk
+  instead of 6.0 ns, so that the read budget closes with 0.825 ns of setup
+  and 0.924 ns of hold at the IDDRX1F with the bank 6 skew of 1.0 ns (SDRAM
+  document, section "Interface timing budget"). The testbench's SDRAM
+  model drives each word from tAC after edge n + 2 to tOH after edge
+  n + 3, as the data sheets define CAS latency, and a window bench checks
+  the model itself (doc/sdram.rst, section "Verification").
+* A record that the merge releases while the outbound FIFOs are closed is
+  dropped and counted in DROPS_OUTPUT, also the one that has already
+  reached the stage register in front of them (`link_stop_release`,
+  doc/link.rst, section "Merge").
+* A record frame counts as sent (RECORDS, FRAMES_SENT, the running count,
+  and SNAPSHOT_FRAMES for a snapshot frame) when its last FCS byte has gone
+  to the RGMII cells, so the records of a frame that a PHY clock stop cuts
+  off in its padding or FCS are counted in DROPS_OUTPUT (`link_stop_fcs`).
+* The ADC sample clocks rise on ticks of even timestamp once a zeroing
+  pulse or an accepted RESYNC has set the offset, so the conversions keep
+  their phase against the backplane's reference after every relock. An
+  offset whose bit 0 differs from the old one stretches one sample clock
+  period to 30 ns, and both captures train their lanes again, about 3.2 ms
+  (`sample_phase`, clocks document, section "ADC sample clock").
 
-Full-size run 24 (runs/full-run-24.md) and the release 1.1 run
-(runs/release-1.1.md) placed and routed the same netlist (the same SHA-256)
-and gave the same placement on every seed, site for site. All four seeds met every clock with no hold violation
-line, with the seven delays read back from each routed configuration.
+The fixes add no feature. Everything else of release 1.1 (section above)
+stands, and the interface and SDRAM documents add seven statements of what the RTL
+already did (SDRAM across a reference loss, SYNC_STATUS after a RESYNC,
+field widths, SYNC_PERIOD out of range, the snapshot ring at a link_clk
+reset, a snapshot kept through a reference loss, and from which event a
+new setting holds).
+
+### Sign-off of the RTL of 729be40
+
+Each rule of the requirements' release list, with its figure from runs on
+this RTL (runs/full-run-25.md). Every run had a fresh clone and an empty
+build folder.
+
+| Release rule | Figure | Met | Record |
+|---|---|---|---|
+| Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order through the record ring, none lost, ring empty after 0.291 and 0.292 P. `make ring-long`: 1,514 records exact, ring empty after 0.283 P | yes | runs/full-run-25.md |
+| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line; seed 1, the committed seed, was still routing when this was written (6,384 s of router1, about 500 arcs left). Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | no, the committed seed not finished | runs/full-run-25.md |
+| Every port has its pin and I/O standard | 121 port bits, 121 LOCATE and 121 IOBUF statements, 996 checks against the Trellis package database, before every seed | yes | doc/pins.rst |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,846 endpoint bits of the netlist in 151 groups, each named by one of 108 table rows (CI and before every seed). Every routed crossing of seeds 2 to 4 named and below the shorter period of its clocks, the closest at 5.34 of 8.00 ns (link_clk to proc_clk, seed 2) | yes | doc/clocks.rst, runs/full-run-25.md |
+| Each external interface has a timing budget, its assumed figures marked | The SDRAM budget is redone for the new read edge and clock phase: read 0.825 ns of setup and 0.924 ns of hold, commands 2.8 and 3.5 ns, write data 2.3 and 3.0 ns, on the database's input cell figures and assumed skew, board and part figures. The other budgets are those of release 1.1, with the seven delays read back from every routed seed's configuration | yes, on assumed figures | doc/sdram.rst, doc/io_timing.rst |
+| The testbench covers 90 % of the RTL's lines | 95.5 % (4,017 of 4,205 line and branch points), 45 of 45 runs passing (`make coverage-top TOP_JOBS=8`) | yes | runs/full-run-25.md |
+| The smoke test passes on the synthesized netlist | `make smoke-netlist` on the netlist that place and route takes (the same SHA-256), with the release parameters and the whole PHY reset: `normal` 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model (1 h 50 min 51 s) | yes | runs/full-run-25.md |
+| A short four-state run (Icarus) shows no unknown control output after reset | 86 of 86 checks with the release parameters and the full lane training, the PHY reset set to 212,992 osc_clk cycles (3.43 ms) instead of 1,048,576; the copy with a planted fault caught by both sample clock pins (1 h 19 min 11 s) | yes, PHY reset shortened | runs/full-run-25.md, doc/testbench.rst |
+| The bitstream packs | `ecppack --compress` packed seeds 2, 3 and 4 (1,548,420, 1,555,661 and 1,554,274 bytes). No bitstream was loaded into a device | yes | runs/full-run-25.md |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
+| What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
+| Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs. | no, see the known issues | runs/full-run-25.md |
+
+Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
+fa4f686 with this RTL): 80 of 82 clock figures reach a third above their
+clock; the link engine's link_clk misses on seed 2 (164.6 MHz against 167)
+and the capture's gearing clock on seed 1 (199.1 MHz against 200)
+(runs/full-run-25.md).
+
+Scripts of the routing-tail study of release 1.1 stay in the tree, outside
+the build and CI: `scripts/placement_load.py` and `scripts/router1_tail.py`
+replay run 24's placement of seed 2, and run at commit 1d7576a, whose RTL
+is that of release 1.1 (runs/routing-tail-2.md). Run 25 places a different
+netlist, so they do not apply to it.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 173 of 173 records exact in the `normal` case, with drifting bit-clock phase (CI) | doc/testbench.rst |
-| Calibration records with their sixteen integrals, bit-exact to the model | 80 of 80 records and integrals exact in the `calibration` case, and 328 in `ring_wrap` through the record ring (CI) | doc/testbench.rst, doc/top_cases.rst |
+| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 174 of 174 records exact in the `normal` case, with drifting bit-clock phase (CI on 6491f18) | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 81 of 81 records and integrals exact in the `calibration` case, and 329 in `ring_wrap` through the record ring (CI on 6491f18) | doc/testbench.rst, doc/top_cases.rst |
 | Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `snapshot_full`: the snapshot ring wrapped, 3 snapshots discarded and counted in SNAPSHOT_DROPS. `histograms`: all four equal to the model, zero after a clear and with counting off (CI) | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 28.34 us, 99.9 % within 26.91 us, over 7,986 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` in the release 1.1 runs) | runs/release-1.1.md |
-| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,182 records exact and in order, none lost (release 1.1 runs). Rate model: 0 of 8.0 million lost | runs/release-1.1.md, runs/rate-model.md |
-| Trigger identity, every counter equal to the model | every short case, including a pause with output drops and a reset of each clock domain alone in mid-traffic, and every unit case (CI) | doc/testbench.rst |
+| Records within 100 us of the photon while the link is not paused | maximum 28.34 us, 99.9 % within 26.91 us, over 7,986 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` on this RTL) | runs/full-run-25.md |
+| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,182 records exact and in order, none lost (`make long-pauses` on this RTL). Rate model: 0 of 8.0 million lost | runs/full-run-25.md, runs/rate-model.md |
+| Trigger identity, every counter equal to the model | every short case, including a pause with output drops, a reset of each clock domain alone in mid-traffic, a record released while the outbound FIFO is closed (`link_stop_release`) and a frame cut off in its FCS (`link_stop_fcs`, 71 bytes on the wire, its record in DROPS_OUTPUT and not in RECORDS), and every unit case (CI) | doc/testbench.rst |
 | Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost`, `rejoin` and `loss_reads` (CI): RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time, and every register read during a loss as the interface document states | doc/top_cases.rst |
 | Register accesses and requests answered as the interface document states | `registers` (16 refused accesses, RESYNC words out of order, accesses while proc_clk is held in reset), `request_errors` (malformed, over-long, count 0, runt and bad-FCS requests in mid-traffic), `receive_counts` (768 frames while link_clk is stopped, all counted) (CI) | doc/top_cases.rst |
 | Weights load into a shadow set and switch between events | `weight_switch` (CI): a full second set loaded over the link while both blocks run, every one of 561 records exact against the set its flag names, one switch per block | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (release 1.1 runs): a 1,000 us pause, up to 159 frames stored, 1,514 records exact and in order, ring empty after 283.1 us (0.283 P), the 393 records born after it within 23.57 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/release-1.1.md, doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (on this RTL): a 1,000 us pause, up to 159 frames stored, 1,514 records exact and in order, ring empty after 283.1 us (0.283 P), the 393 records born after it within 23.57 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/full-run-25.md, doc/top_cases.rst |
 | Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level (CI), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | Clock losses handled as the interface document states | `clocks` (PHY clock), `clock_loss_a` and `clock_loss_b` (rx_clk and each ADC bit clock stopped at their pins): CLOCKS, CLOCK_LOSSES, CAPTURE_STATUS, drops, the other block within 100 us, retraining and exact records after the return (CI) | doc/top_cases.rst |
-| The ADC sample clock pins show no runt or lone pulse | no high or low time under 9 ns in any case, and no edge between a reference return and the restart at local time 2 (CI). The check failed on 419d2b8, whose toggle sent one pulse | doc/top_cases.rst |
-| SDRAM part timing checked by the model in every simulation | nine planted violations each caught, no violation in any case | doc/sdram.rst |
-| Every check of the top-level testbench seen to fail on a bad input | 48 checks in the `checks` case, 4 in `faults`, 79 in `unit_checks`. `receive_requests`, `sample_clock_quiet`, `loss_capture_status` and `loss_status` also failed on the RTL before their fixes | doc/testbench.rst, doc/top_cases.rst |
+| The ADC sample clock pins show no runt or lone pulse | no high or low time under 10 ns in any case, the stretched period of a phase change included, and no edge between a reference return and the restart at local time 2 (CI). The check failed on 419d2b8, whose toggle sent one pulse | doc/top_cases.rst |
+| The ADC sample clock keeps its phase against the reference after every relock (requirements: a phase that repeats after every relock) | `sample_phase` (CI): the reference stopped seven times for 3 to 23 us and brought back on the backplane's grid. Before each RESYNC the clocks came back on odd or even grid edges; after each RESYNC every judged rising edge of both pins lay the same delay after a grid edge of even global time, with one stretched period where the RESYNC moved the phase. It failed on the RTL of release 1.1 (`sample_clock_phase`) | doc/top_cases.rst |
+| SDRAM part timing checked by the model in every simulation, and the model's read window that of the data sheets | nine planted violations each caught, no violation in any case. The window bench checks the model's read word at 949 points in four runs and catches three planted window faults; the controller bench wrote and read back 5,379 and 5,522 words (CI) | doc/sdram.rst |
+| Every check of the top-level testbench seen to fail on a bad input | 48 checks in the `checks` case, 4 in `faults`, 90 in `unit_checks`, and 7 crafted sample clock faults in the bench's self-test. `receive_requests`, `sample_clock_quiet`, `loss_capture_status` and `loss_status` also failed on the RTL before their fixes | doc/testbench.rst, doc/top_cases.rst |
 | Fixed-point network within 0.3 mm of float on 99 % of held-out events | release 1.0 weights: 99.997 %. Four-output weights on scattered events inside the coarse window: 99.669 % for the position, 99.765 % for the score (`python3 -m model.train_network`, held-out seed 9001, 162,732 events) | runs/network-quantization.md, runs/scatter-network.md |
 | Scatter score separates scattered events (centroid more than 5 mm from the first interaction) from single deposits with an area under the ROC curve of at least 0.80 | 0.8595 in floating point and 0.8597 in fixed point on the same held-out set; 54.83 % of its events have more than one deposit | runs/scatter-network.md |
 | The score of every record bit-exact to the model, and a set's score row kept as the memory image holds it (design review S1) | every top-level case compares all 24 record bytes, and `score_match` names a score fault (fails on a planted wrong score). `score_rows`: 190 records exact, 136 with a kept score row before and after a reference loss and 54 with a zeroed row. `weight_switch` between two sets whose scores differ: 561 records exact (commit 094a770) | doc/top_cases.rst |
 | The network array alone a third over its clock | 186.4 and 182.4 MHz on seeds 1 and 2 at 167 MHz, after the register behind the layer 2 to 3 buffer EBR (release 1.0 seed 1: 161.7 MHz); the energy stage 191.5 and 194.2 MHz | runs/scatter-ooc.md |
-| RGMII receive and sample clock budgets close, the delays in the routed design | receive: 0.297 and 0.299 ns of setup and hold on the rising nibble and 0.197 and 0.199 ns on the falling nibble at 45 and 55 % RXC duty. Tag window: 2.036 and 2.038 ns at its two ends, CAPTURE_LATENCY 41 from the budget. All on assumed figures. The seven delays read back from run 24's routed seed 4 and from `make io-probe` | doc/io_timing.rst, runs/io-delays-1.md, runs/full-run-24.md |
-| Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed (`make model` in the release 1.1 runs) | doc/protocol_models.rst, runs/release-1.1.md |
-| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of the release 1.1 run | doc/pins.rst |
-| Every external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. Cell figures from the Trellis timing database (checked in CI), pad paths and clock networks assumed, because nextpnr times neither (`make io-probe`). Two budgets do not close, see the known issues | doc/io_timing.rst, doc/sdram.rst |
-| Every clock crossing of the netlist named with what it enters, and every routed crossing bounded | 2,844 endpoint bits in 153 groups, named by 108 table rows, checked in CI and before every full-size run. Every routed crossing of the release 1.1 run's seeds named and below the shorter period of its clocks, the closest at 5.25 of 8.00 ns (link_clk to proc_clk, seed 4) | doc/clocks.rst, runs/release-1.1.md |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22, 24 and of the release 1.0 and 1.1 runs printed a hold violation | runs/full-run-8.md, runs/release-1.1.md, doc/floorplan.rst |
-| Smoke test of the top-level testbench on the synthesized netlist | `make smoke-netlist` in the release 1.1 runs, on the netlist that place and route takes with the release parameters and the whole PHY reset: `normal` passes all 40 checks, 174 of 174 records and scores exact and every counter equal to the model | runs/release-1.1.md |
-| No unknown control output after reset in a four-state run | `make four-state` in the release 1.1 runs, release parameters and full lane training but a PHY reset of 3.43 ms: 86 of 86 checks (every output port, the handshakes between the top-level units, three responses), and the copy with a planted fault caught | runs/release-1.1.md |
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported, and the bitstream packed | release 1.1 run, all four seeds: proc_clk 131.8 to 145.2, link_clk 134.3 to 143.3, ref_clk 123.3 to 136.2, rgmii_rxc 161.1 to 166.1, osc_clk 116.7 to 132.3, gearing 164.0 to 197.9 MHz, no hold violation line, bitstreams packed | runs/release-1.1.md, runs/full-run-24.md |
-| RTL line and branch coverage of the top-level testbench, 90 % | 95.5 % (3,987 of 4,176 points) over every file of `rtl/`, 42 of 42 runs passing in the release 1.1 runs, counting the function arms that Verilator does not count as missed | runs/release-1.1.md, doc/testbench.rst |
+| RGMII receive and sample clock budgets close, the delays in the routed design | receive: 0.297 and 0.299 ns of setup and hold on the rising nibble and 0.197 and 0.199 ns on the falling nibble at 45 and 55 % RXC duty. Tag window: 2.036 and 2.038 ns at its two ends, CAPTURE_LATENCY 41 from the budget. All on assumed figures. The seven delays read back from every routed seed of run 25 and from `make io-probe` | doc/io_timing.rst, runs/io-delays-1.md, runs/full-run-25.md |
+| Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed (`make model` on the tree of commit 4090863) | doc/protocol_models.rst, runs/full-run-25.md |
+| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of run 25 | doc/pins.rst |
+| Every external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. Cell figures from the Trellis timing database (checked in CI), pad paths and clock networks assumed, because nextpnr times neither (`make io-probe`). Every budget closes on its assumed figures, see the known issues | doc/io_timing.rst, doc/sdram.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22, 24, 25 and of the release 1.0 and 1.1 runs printed a hold violation | runs/full-run-8.md, runs/full-run-25.md, doc/floorplan.rst |
 
 
-Resources of the whole design, from the placement of the release 1.1 run
-(runs/release-1.1.md, the same on every seed): 55,443 logic cells
-(TRELLIS_COMB) of 83,640 (66 %), 61,140 flip-flops (73 %), 771 LUT RAMs,
-119 EBR of 208, 130 MULT18X18D of 156 (83 %) and 7 DELAYG, against 55,366,
-60,881, 763, 119, 130 and none in release 1.0 and the estimate of about
+Resources of the whole design, from the placement of run 25
+(runs/full-run-25.md, the same on every seed): 55,517 logic cells
+(TRELLIS_COMB) of 83,640 (66 %), 61,174 flip-flops (73 %), 771 LUT RAMs,
+119 EBR of 208, 130 MULT18X18D of 156 (83 %) and 7 DELAYG, against 55,443,
+61,140, 771, 119, 130 and 7 in release 1.1 and the estimate of about
 54,500 LUTs, 148 RAMs and 116 multipliers (design document, section
 "Resources").
 
@@ -205,9 +256,11 @@ Resources of the whole design, from the placement of the release 1.1 run
 
 Misses:
 
-* Seed 3 of the release 1.1 run (and of run 24) met proc_clk with 5.4 %
-  of margin and block A's gearing clock with 9.3 %, both lower than any
-  seed of release 1.0 (runs/release-1.1.md).
+* The committed seed 1 of run 25 had not finished routing when this was
+  written, so the release rule on the committed seed is not shown for the
+  RTL of 729be40. Seeds 2, 3 and 4 met every clock; the least margins are
+  link_clk on seed 2 (6.3 %) and proc_clk on seed 4 (7.0 %)
+  (runs/full-run-25.md).
 * The link engine alone stays short of 167 MHz, a third over its clock:
   on c15d39a it reaches 163.2 and 151.2 MHz on link_clk and 153.9 and 162.1
   MHz on proc_clk on seeds 1 and 2, and with the seven register and
@@ -220,11 +273,12 @@ Misses:
   different units on different seeds: the merge's release decision, the
   register file's mirror write and the ring intake (runs/ooc-units.md).
   `make ooc-all` in the release 1.0 and 1.1 runs gave the same figures
-  for link_clk.
-* The capture's gearing logic alone reaches 212.6 MHz on seed 1 and 195.2
-  MHz on seed 2 of `make ooc-all`, against 200 MHz, a third over its 150 MHz
-  clock. In the release 1.1 run's placement it reaches 164.0 to 193.1 MHz
-  for block A.
+  for link_clk. On the RTL of 729be40 it reaches 169.1 and 164.6 MHz on
+  link_clk on seeds 1 and 2, so it misses on seed 2 (runs/full-run-25.md).
+* The capture's gearing logic alone reaches 199.1 MHz on seed 1 and 204.7
+  MHz on seed 2 of `make ooc-all` on the RTL of 729be40 (212.6 and 195.2 MHz
+  in release 1.1), against 200 MHz, a third over its 150 MHz clock. In run
+  25's placement it reaches 181.0 to 182.0 MHz for block A and 175.4 to 184.8 MHz for block B on seeds 2 to 4 MHz (runs/full-run-25.md).
 * A commit sent right behind the last weight write cannot be made to fail
   at the top level on a copy whose commit does not wait for the write
   pipeline. The new set reaches the array through the settings copy, which
@@ -248,7 +302,12 @@ Misses:
   sample clocks"). A real IDDRX2F latency one edge clock cycle away from the
   capture model's would move every tag of a block by 2 ticks, which the
   budget does not cover and the first board must check (doc/capture.rst).
-* CI misses the twenty-minute aim. In the release 1.1 runs `.ci/run`
+* CI misses the twenty-minute aim. On the RTL of 729be40 `.ci/run`
+  passed in 50 min 31 s with `CI_CORES=6` beside the four nextpnr runs of
+  run 25, the netlist smoke test, the four-state run and two long runs
+  (runs/full-run-25.md). The three cases added with the four fixes
+  (`sample_phase`, `link_stop_release`, `link_stop_fcs`) take 145 to 285 s
+  each. In the release 1.1 runs `.ci/run`
   passed in 1 h 13 min 37 s with `CI_CORES=8` beside three nextpnr runs,
   the netlist smoke test and the four-state run (runs/release-1.1.md),
   and in 50 min 53 s with `CI_CORES=12` beside two nextpnr runs,
@@ -264,6 +323,43 @@ Misses:
   frames seen before the request as its lower bound and those seen after
   it as its upper bound. That the count was one frame in flight and not a
   lost count was not shown.
+* After a PHY clock stop that cuts a frame off, TX_CTL stays high for
+  three more byte times of that frame when the clock returns, although
+  link_clk is in reset then: the pipeline registers between the MAC and the
+  RGMII cells in `courante_top.sv` and the MAC's output register have no
+  reset. Reported from a probe simulation of the cut-frame case and not
+  made into a check; no case checks TX_CTL after the return. The host
+  receives those bytes as part of a broken frame, which fails its FCS
+  check.
+* A link_clk reset while link_clk runs on counts a frame whose last FCS byte
+  is still in the two registers before the RGMII cells as cut, although it
+  leaves whole (doc/link.rst, section "Frames"). Found by reasoning, not
+  simulated. A one-cycle window at the first edge of link_rst, in which the
+  report and the reset could meet, was also reasoned about and not seen in
+  any case.
+* A zeroing pulse or RESYNC that changes bit 0 of the offset makes both
+  captures train their lanes again, so neither block sends records for
+  about 3.2 ms. After a relock local time restarts on either parity, so
+  about half the RESYNCs after a reference loss move the phase (4 of 7 in
+  `sample_phase`). The event that a front end is integrating when its
+  capture stops is counted in DROPS_RESET (clocks document, section "ADC
+  sample clock").
+* Not simulated at the top level: a zeroing pulse on an odd local time
+  other than in `reset_ref`, and a RESYNC in the same cycle as a zeroing
+  pulse. The ring bench still reports a frame as sent at its last payload
+  byte, not at its last FCS byte, so the FCS timing of the counts is
+  checked only at the top level.
+* The SDRAM read budget closes on the Trellis database's IDDRX1F setup and
+  hold (0.305 and 0.197 ns) and its input buffer delay, which no data
+  sheet confirmed here. An input setup and hold of 0.5 and 1.0 ns at the
+  pin would leave -0.8 ns of read hold at 20 steps (doc/sdram.rst). The
+  SDRAM model forgets its contents while CKE is low, so tRAS and a command
+  registered twice across a reference loss are stated in the SDRAM document
+  and not checked by the model.
+* The interface document does not say how snapshot frames lost on the wire
+  enter the snapshot identity, and its statement that a setting holds for
+  events converted after the response rests on the settings copy's "about
+  ten link_clk cycles", which no case times.
 * The seven register and setting fixes have top-level checks
   (`resync_period_kept` and `address_whole` in `registers`,
   `shifts_refused` in `weight_switch`, `clear_proc_reset`,
@@ -289,8 +385,9 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* router1 is slow and has long tails: 13,530, 15,350, 7,202 and 3,663 s
-  on seeds 1 to 4 of the release 1.1 run, beside the other release runs. Moving the
+* router1 is slow and has long tails: more than 6,384 s (not finished when this was written), 1,409, 5,206 and 1,014 s on seeds 1 to 4 of
+  run 25, and 13,530, 15,350, 7,202 and 3,663 s on those of the release 1.1
+  run, beside the other runs. Moving the
   link band to row 66 relieved the link (runs/routing-tail.md), and the
   tail now lies in block A: on seed 2's placement router1's last 10,000
   arcs rip up wires at x 20 to 34 in rows 29 to 38, and its costliest
@@ -337,7 +434,7 @@ Misses:
   turnaround. The SDRAM interface budget rests on assumed FPGA I/O figures
   (doc/sdram.rst).
 * The netlist smoke test runs only `normal`, with cells without delays,
-  and takes 3 h 16 min (runs/release-1.1.md).
+  and takes 1 h 51 min on 4 build jobs (runs/full-run-25.md).
 * The four-state run keeps the release parameters and the full lane
   training but sets the PHY reset to 212,992 osc_clk cycles (3.43 ms)
   instead of 1,048,576 (16.9 ms), because the whole reset would take about
@@ -372,8 +469,12 @@ Misses:
 
 Not built or not run:
 
-* `make coverage-toggle` was not part of the release 1.1 runs; its
-  figures are those of release 1.0.
+* `make coverage-toggle` and `make io-probe` were not run on the RTL of
+  729be40 nor in the release 1.1 runs; the toggle figures are those of
+  release 1.0. `make weight-switch-planted` and `make score-rows-planted`
+  were not run on it either.
+* In run 25 `make full` was stopped after its seeds; `make long` and
+  `make coverage-top` ran in checkouts of their own.
 * `make full` in the release runs was stopped in its `make long` step
   after its four seeds had passed; `make long` and `make coverage-top`
   ran in checkouts of their own.

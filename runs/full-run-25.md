@@ -1,0 +1,157 @@
+# Full-size run 25 and the checks of the RTL of 729be40
+
+This run places the netlist of RTL commit 729be40: the RTL of release 1.1
+(commit c58910a) with four fixes. The SDRAM read word is taken six ref_clk
+cycles after its READ leaves the command register, with the SDRAM clock 20
+steps (5.0 ns) behind ref_clk instead of 24; the merge drops and counts a
+record released while the outbound FIFOs are closed; a frame counts as
+sent at its last FCS byte; and the sample clock follows bit 0 of the
+timestamp offset. No file of `rtl/`, `constraints/`, `flow/`, `scripts/`
+or `sim/` changed from 729be40 to the commits on which these runs were
+made.
+
+The runs below were made from fresh clones of the main branch, each in a
+new folder with `build/` linked to a new, empty folder, by a shell script
+outside the repository that logged each run's start, end and wall time.
+The Debian package rumur was installed for `make model`. The machine has 15
+cores and 48 GiB, and the runs shared it (load up to about 16).
+
+## Runs
+
+| Command | Commit | Started (UTC) | Wall time | Result |
+|---|---|---|---|---|
+| `make full` | 6491f18 | 23:32:23 | seed 1 still routing at 01:45 UTC | synthesis, and seeds 1 to 4 placed and routed: seeds 2, 3 and 4 met every clock with no hold violation line and packed; seed 1, the committed seed, was still routing when this record was written |
+| `make smoke-netlist` | 6491f18 | 23:32:23 | 1 h 50 min 51 s | `normal` on the netlist that place and route takes (the same SHA-256), release parameters and the whole PHY reset: 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model |
+| `make four-state` | adb0c31 | 23:32:59 | 1 h 19 min 11 s | 86 of 86 checks, no unknown control output after reset, release parameters but a PHY reset of 212,992 osc_clk cycles; the copy with a planted fault caught by both sample clock pins |
+| `make ring-long` | 6491f18 | 23:32:24 | 14 min 58 s | a pause of 1,000 us, ring empty after 283.1 us (0.283 P), 1,514 records exact and in order, 38 checks |
+| `make long-pauses` | 6491f18 | 23:32:24 | 21 min 3 s | two pauses of 1,000 us, ring empty after 0.291 and 0.292 P, 3,182 records exact and in order, 38 checks |
+| `.ci/run`, `CI_CORES=6`, empty environment | 6491f18 | 23:32:40 | 50 min 31 s | passed: 45 top-level runs, every unit bench, the SDRAM window bench, 7 of 7 mutation rows and every planted fault caught, synthesis and packing |
+| `make long` | fa4f686 | 00:23:24 | 17 min 29 s | 7,986 records exact, 419,000 and 411,100 clean events per second offered and carried, latency at most 28.34 us, 8 runs of 40 checks |
+| `make coverage-top TOP_JOBS=8` | fa4f686 | 00:48:32 | 40 min 36 s | 45 of 45 runs pass, 95.5 % of line and branch points (4,017 of 4,205) |
+| `make ooc-all OOC_SEEDS="1 2" OOC_JOBS=4` | fa4f686 | 00:48:32 | 5 min 12 s | every unit completed, 2 of 82 clock figures short of a third above their clock (exit 1) |
+| `make model` | 4090863 | 01:32:26 | 4 min 55 s | 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass |
+Commit adb0c31 mends the four-state run's planted copy, whose fault no
+longer matched the ADC clock toggle of `timebase.sv` after the sample clock
+fix; on 6491f18 that copy failed without simulating. fa4f686 and 4090863
+add documents only.
+
+## Full-size place and route
+
+Synthesis gave 30,473 LUT4, 8,435 CCU2C, 61,174 flip-flops, 771 LUT RAMs,
+119 DP16KD, 130 MULT18X18D and 7 DELAYG, against 30,453, 8,416, 61,140,
+771, 119, 130 and 7 in release 1.1. The netlist (SHA-256
+5cb5ad8a7683aa85fd9ee08b4751f75e7d95fb55a1285ca8d565da8cc9232035) is also
+the one of the netlist smoke test. Before placement `flow/pnr.sh` checked
+the pin plan (121 port bits, 121 LOCATE and 121 IOBUF statements, 996
+checks) and the crossings of the netlist (2,846 endpoint bits in 151
+groups, every group named by one of 108 table rows). The floorplan printed
+the same region counts on all four seeds (doc/floorplan.rst). Synthesis
+ended at 23:35:43 UTC, when the four seeds started side by side.
+
+| Seed | HeAP | Refinement | Routing (router1) | Result |
+|---|---|---|---|---|
+| 1 (committed) | 508 s | 569 s | still routing at 6,384 s, 512 arcs left | not finished when this record was written |
+| 2 | 658 s | 636 s | 1,409 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,548,420 bytes) at 00:22:39 UTC |
+| 3 | 690 s | 490 s | 5,206 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,555,661 bytes) at 01:23:55 UTC |
+| 4 | 660 s | 617 s | 1,014 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,554,274 bytes) at 00:15:37 UTC |
+
+Routed Fmax in MHz, with the estimate after placement in brackets, and
+the range of release 1.1's four seeds:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release 1.1 |
+|---|---|---|---|---|---|---|
+| proc_clk | 125 | not routed | 144.9 (109.1) | 147.3 (113.8) | 133.8 (112.2) | 131.8 to 145.2 |
+| link_clk | 125 | not routed | 132.9 (105.5) | 140.3 (112.2) | 141.7 (104.8) | 134.3 to 143.3 |
+| ref_clk | 100 | not routed | 133.2 (93.4) | 132.0 (91.2) | 130.8 (89.0) | 123.3 to 136.2 |
+| rgmii_rxc | 125 | not routed | 163.7 (131.9) | 156.5 (129.8) | 179.2 (139.9) | 161.1 to 166.1 |
+| osc_clk | 62 | not routed | 124.3 (82.2) | 115.0 (76.4) | 115.4 (76.4) | 116.7 to 132.3 |
+| ADC A gearing | 150 | not routed | 181.3 (171.4) | 182.0 (164.8) | 181.0 (168.2) | 164.0 to 193.1 |
+| ADC B gearing | 150 | not routed | 184.8 (173.5) | 175.4 (179.6) | 180.1 (175.7) | 186.2 to 197.9 |
+| hold violation lines | |  | 0 | 0 | 0 | 0 |
+
+The least margin of the routed seeds is link_clk on seed 2 (6.3 %), whose
+limiting path runs from the link arbiter's owner register through
+`payload_last` to the transmitter's step register, 7.53 ns with 4.32 ns of
+it on one net from x 23 to x 111 in rows 72 to 84. proc_clk on seed 4 (7.0
+%) is limited in block B's front end (`group_ready` to the clock enable of
+`out_state`, 7.47 ns, 6.00 ns of it routing). ADC B's gearing clock fell
+to 175.4 to 184.8 MHz from 186.2 to 197.9 MHz in release 1.1; its limiting
+paths were not read.
+
+Seed 4's report:
+
+    clock_report: 17 constrained clock nets, 10 clocks with paths, 2 without, 0 related crossings, 0 hold violation lines
+    link_clk                                     125.00     141.74    13.4%
+    proc_clk                                     125.00     133.78     7.0%
+    link_clk -> proc_clk                                              4.88      8.00  chain[0].histograms.clear_bin_TRELLIS_FF_Q_4, handshake
+    clock_report: every clock constrained and met, no hold violation, every crossing listed
+    check_io_delays: rgmii_rxd[0]         B19  MIB_R1C77:PICT1    IOLOGICB DEL_VALUE 0110001 OUTDEL DISABLED, input of 49 taps: ok
+    check_io_delays: adc_a_sample_clk_p   D4   MIB_R14C0:PICL0    IOLOGICA DEL_VALUE 1110000 OUTDEL ENABLED, output of 112 taps: ok
+    check_io_delays: 7 pins, 0 failed
+    pnr: passed, seed 4
+
+Every routed crossing was named by a row of `flow/crossings.csv` and stayed
+below the shorter period of its clocks. The closest on each seed is the
+histogram clear handshake from link_clk to proc_clk: 5.34 ns on
+seed 2, 4.82 ns on seed 3 and 4.88 ns on seed 4, against 8.00 ns.
+
+Every seed used 55,517 of 83,640 logic cells (66 %), 61,174 flip-flops
+(73 %), 771 LUT RAMs, 119 DP16KD and 130 MULT18X18D. `runs/full-run-25-placement.png` is seed 2's placement (one colour per region, outlines of the regions, grey for cells without a region), with its legend in `runs/full-run-25-placement.txt`, both written by `scripts/placement_png.py` in `flow/pnr.sh`; seed 1 had not finished when it was taken.
+
+## Routing tail
+
+router1 had fewer than 300 arcs left after 1,400 s on seed 2, 1,008 s on
+seed 4, 2,384 s on seed 3 and 2,097 s on seed 1. Seeds 2 and 4 then ended
+within seconds. Seed 3 hovered below 400 arcs for 2,800 s and ended at
+5,206 s, with its last batch of 1,000 iterations taking 813 s. Seed 1 has hovered between about 180 and 530 arcs since then, with batches of 1,000 iterations taking up to 345 s, and was still routing at 6,384 s.
+Where the overuse lay was not read, because no seed had `--debug-router`
+output.
+
+## Other checks
+
+`make smoke-netlist` built the netlist with Verilator in 2,981 s (977 s to
+verilate, 4 compile jobs) and ran `normal` for 18,319 us of simulated time
+in 3,470 s: 40 of 40 checks, 174 of 174 records and scores exact, every
+counter of both blocks equal to the model, latency mean 14.50 us and
+maximum 21.19 us.
+
+`make four-state` ran the design for 3,700 us in 4,745 s and the planted
+copy for 200 us in 176 s side by side. The design passed 86 of 86 checks;
+in the planted copy, whose ADC clock toggles and their tick parity have no
+reset, both sample clock pins were unknown from 20.700 us.
+
+`make long` ran eight runs of 1,250 us of stream side by side: 7,986
+records exact, latency median 14.72 us, 99.9 % within 26.91 us and at most
+28.34 us, 0 over 100 us; blocks A and B offered and carried 419,000 and
+411,100 clean events per second at 1,020,700 and 987,700 triggers per
+second, with no queue, reset or output drop, and each trigger identity
+held. `make long-pauses` ran one run of 4,000 us with two pauses of 1,000
+us: the ring was empty 290.7 and 291.7 us after them (0.291 and 0.292 P),
+3,182 records exact and in order, latency at most 27.64 us for the records
+born away from the pauses. `make ring-long`: 1,514 records exact, RING_PEAK
+159 frames, ring empty 283.1 us after the pause, the 393 records born after
+it within 23.57 us. These figures equal those of release 1.1.
+
+`make coverage-top TOP_JOBS=8` ran the 45 short and unit runs of the top
+level with line coverage: every run passed, and 4,017 of 4,205 line and
+branch points of `rtl/` were hit (95.5 %).
+
+`make ooc-all` timed every unit alone on seeds 1 and 2. Two of 82 clock
+figures miss a third above their clock: the link engine's link_clk on seed
+2 (169.1 and 164.6 MHz against 167) and the capture's gearing clock on
+seed 1 (199.1 and 204.7 MHz against 200). Every other figure met; the
+summary is `build/ooc-all/summary.md` of that run.
+
+`.ci/run` ran the test command in a clean clone of 6491f18 with an empty
+environment: 45 top-level runs passed, `unit_checks` caught its 90 planted
+faults, `checks` 48 and `faults` 4; the SDRAM window bench passed 949
+checks in each of four runs and caught its three planted window faults;
+the controller bench passed 41 checks and caught nine planted part
+violations; the seven mutation rows were caught.
+
+## Not run
+
+`make full` was stopped after its seeds, before its own `make long` and
+`make coverage-top`, which ran in checkouts of their own.
+`make coverage-toggle`, `make io-probe`, `make weight-switch-planted` and
+`make score-rows-planted` were not run on this RTL.
