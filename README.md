@@ -278,7 +278,7 @@ Misses:
 * The capture's gearing logic alone reaches 199.1 MHz on seed 1 and 204.7
   MHz on seed 2 of `make ooc-all` on the RTL of 729be40 (212.6 and 195.2 MHz
   in release 1.1), against 200 MHz, a third over its 150 MHz clock. In run
-  25's placement it reaches 181.0 to 182.0 MHz for block A and 175.4 to 184.8 MHz for block B on seeds 2 to 4 MHz (runs/full-run-25.md).
+  25's placement it reaches 181.0 to 182.0 MHz for block A and 175.4 to 184.8 MHz for block B on seeds 2 to 4 (runs/full-run-25.md).
 * A commit sent right behind the last weight write cannot be made to fail
   at the top level on a copy whose commit does not wait for the write
   pipeline. The new set reaches the array through the settings copy, which
@@ -333,7 +333,7 @@ Misses:
   check.
 * A link_clk reset while link_clk runs on counts a frame whose last FCS byte
   is still in the two registers before the RGMII cells as cut, although it
-  leaves whole (doc/link.rst, section "Frames"). Found by reasoning, not
+  leaves whole (doc/link.rst, section "Transmit"). Found by reasoning, not
   simulated. A one-cycle window at the first edge of link_rst, in which the
   report and the reset could meet, was also reasoned about and not seen in
   any case.
