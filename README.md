@@ -199,7 +199,7 @@ build folder.
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs. | no, see the known issues | runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, and on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run | no, see the known issues | runs/full-run-25.md |
 
 Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
 fa4f686 with this RTL): 80 of 82 clock figures reach a third above their
@@ -304,7 +304,8 @@ Misses:
   budget does not cover and the first board must check (doc/capture.rst).
 * CI misses the twenty-minute aim. On the RTL of 729be40 `.ci/run`
   passed in 50 min 31 s with `CI_CORES=6` beside the four nextpnr runs of
-  run 25, the netlist smoke test, the four-state run and two long runs
+  run 25, the netlist smoke test, the four-state run and two long runs,
+  and on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run
   (runs/full-run-25.md). The three cases added with the four fixes
   (`sample_phase`, `link_stop_release`, `link_stop_fcs`) take 145 to 285 s
   each. In the release 1.1 runs `.ci/run`

@@ -30,6 +30,7 @@ cores and 48 GiB, and the runs shared it (load up to about 16).
 | `make coverage-top TOP_JOBS=8` | fa4f686 | 00:48:32 | 40 min 36 s | 45 of 45 runs pass, 95.5 % of line and branch points (4,017 of 4,205) |
 | `make ooc-all OOC_SEEDS="1 2" OOC_JOBS=4` | fa4f686 | 00:48:32 | 5 min 12 s | every unit completed, 2 of 82 clock figures short of a third above their clock (exit 1) |
 | `make model` | 4090863 | 01:32:26 | 4 min 55 s | 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass |
+| `.ci/run`, `CI_CORES=12`, empty environment | 960a55b | 01:48:57 | 41 min 1 s | passed, beside seed 1's nextpnr run; 960a55b adds this record and documents to fa4f686 |
 Commit adb0c31 mends the four-state run's planted copy, whose fault no
 longer matched the ADC clock toggle of `timebase.sv` after the sample clock
 fix; on 6491f18 that copy failed without simulating. fa4f686 and 4090863
