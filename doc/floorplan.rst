@@ -424,4 +424,4 @@ inputs, are the next changes to try; neither has been run.
 
 Run 25 placed the netlist of RTL commit 729be40 with the same floorplan
 (runs/full-run-25.md). router1 took 1,409, 5,206 and 1,014 s on seeds 2, 3
-and 4, and seed 1 was still routing after 6,384 s with about 500 arcs left when this was written. Where its overuse lay was not read.
+and 4, and seed 1 was still routing after 17,905 s with 168 arcs left when this was written. Where its overuse lay was not read.

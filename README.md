@@ -188,7 +188,7 @@ build folder.
 | Release rule | Figure | Met | Record |
 |---|---|---|---|
 | Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order through the record ring, none lost, ring empty after 0.291 and 0.292 P. `make ring-long`: 1,514 records exact, ring empty after 0.283 P | yes | runs/full-run-25.md |
-| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line; seed 1, the committed seed, was still routing when this was written (6,384 s of router1, about 500 arcs left). Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | no, the committed seed not finished | runs/full-run-25.md |
+| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line; seed 1, the committed seed, had not finished routing at 05:07 UTC, when this was written: its last progress line, at 17,905 s of router1, had 168 arcs left. Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | no, the committed seed not finished | runs/full-run-25.md |
 | Every port has its pin and I/O standard | 121 port bits, 121 LOCATE and 121 IOBUF statements, 996 checks against the Trellis package database, before every seed | yes | doc/pins.rst |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,846 endpoint bits of the netlist in 151 groups, each named by one of 108 table rows (CI and before every seed). Every routed crossing of seeds 2 to 4 named and below the shorter period of its clocks, the closest at 5.34 of 8.00 ns (link_clk to proc_clk, seed 2) | yes | doc/clocks.rst, runs/full-run-25.md |
 | Each external interface has a timing budget, its assumed figures marked | The SDRAM budget is redone for the new read edge and clock phase: read 0.825 ns of setup and 0.924 ns of hold, commands 2.8 and 3.5 ns, write data 2.3 and 3.0 ns, on the database's input cell figures and assumed skew, board and part figures. The other budgets are those of release 1.1, with the seven delays read back from every routed seed's configuration | yes, on assumed figures | doc/sdram.rst, doc/io_timing.rst |
@@ -386,7 +386,7 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* router1 is slow and has long tails: more than 6,384 s (not finished when this was written), 1,409, 5,206 and 1,014 s on seeds 1 to 4 of
+* router1 is slow and has long tails: more than 17,905 s (not finished when this was written), 1,409, 5,206 and 1,014 s on seeds 1 to 4 of
   run 25, and 13,530, 15,350, 7,202 and 3,663 s on those of the release 1.1
   run, beside the other runs. Moving the
   link band to row 66 relieved the link (runs/routing-tail.md), and the
@@ -474,8 +474,11 @@ Not built or not run:
   729be40 nor in the release 1.1 runs; the toggle figures are those of
   release 1.0. `make weight-switch-planted` and `make score-rows-planted`
   were not run on it either.
-* In run 25 `make full` was stopped after its seeds; `make long` and
-  `make coverage-top` ran in checkouts of their own.
+* In run 25 the committed seed 1 had not finished routing when this was
+  written, so it has no routed figures or bitstream; `make pnr SEED=1` on
+  the netlist of 729be40 remains to be run to the end. `make full`'s own
+  `make long` and `make coverage-top` had not started; both ran in
+  checkouts of their own.
 * `make full` in the release runs was stopped in its `make long` step
   after its four seeds had passed; `make long` and `make coverage-top`
   ran in checkouts of their own.

@@ -20,7 +20,7 @@ cores and 48 GiB, and the runs shared it (load up to about 16).
 
 | Command | Commit | Started (UTC) | Wall time | Result |
 |---|---|---|---|---|
-| `make full` | 6491f18 | 23:32:23 | seed 1 still routing at 01:45 UTC | synthesis, and seeds 1 to 4 placed and routed: seeds 2, 3 and 4 met every clock with no hold violation line and packed; seed 1, the committed seed, was still routing when this record was written |
+| `make full` | 6491f18 | 23:32:23 | seed 1 still routing at 05:07 UTC | synthesis, and seeds 1 to 4 placed and routed: seeds 2, 3 and 4 met every clock with no hold violation line and packed; seed 1, the committed seed, was still routing when this record was written |
 | `make smoke-netlist` | 6491f18 | 23:32:23 | 1 h 50 min 51 s | `normal` on the netlist that place and route takes (the same SHA-256), release parameters and the whole PHY reset: 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model |
 | `make four-state` | adb0c31 | 23:32:59 | 1 h 19 min 11 s | 86 of 86 checks, no unknown control output after reset, release parameters but a PHY reset of 212,992 osc_clk cycles; the copy with a planted fault caught by both sample clock pins |
 | `make ring-long` | 6491f18 | 23:32:24 | 14 min 58 s | a pause of 1,000 us, ring empty after 283.1 us (0.283 P), 1,514 records exact and in order, 38 checks |
@@ -51,7 +51,7 @@ ended at 23:35:43 UTC, when the four seeds started side by side.
 
 | Seed | HeAP | Refinement | Routing (router1) | Result |
 |---|---|---|---|---|
-| 1 (committed) | 508 s | 569 s | still routing at 6,384 s, 512 arcs left | not finished when this record was written |
+| 1 (committed) | 508 s | 569 s | still routing at 05:07 UTC; last progress line at 17,905 s, 168 arcs left | not finished when this record was written |
 | 2 | 658 s | 636 s | 1,409 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,548,420 bytes) at 00:22:39 UTC |
 | 3 | 690 s | 490 s | 5,206 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,555,661 bytes) at 01:23:55 UTC |
 | 4 | 660 s | 617 s | 1,014 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,554,274 bytes) at 00:15:37 UTC |
@@ -104,7 +104,7 @@ Every seed used 55,517 of 83,640 logic cells (66 %), 61,174 flip-flops
 router1 had fewer than 300 arcs left after 1,400 s on seed 2, 1,008 s on
 seed 4, 2,384 s on seed 3 and 2,097 s on seed 1. Seeds 2 and 4 then ended
 within seconds. Seed 3 hovered below 400 arcs for 2,800 s and ended at
-5,206 s, with its last batch of 1,000 iterations taking 813 s. Seed 1 has hovered between about 180 and 530 arcs since then, with batches of 1,000 iterations taking up to 345 s, and was still routing at 6,384 s.
+5,206 s, with its last batch of 1,000 iterations taking 813 s. Seed 1 has hovered between 83 and 609 arcs since then, with batches of 1,000 iterations taking up to 2,783 s, and its last progress line before this record was written, at 17,905 s, had 168 arcs left. Seed 1 of release 1.1 and of run 24, on the netlist of c58910a, needed 13,530 and 11,997 s.
 Where the overuse lay was not read, because no seed had `--debug-router`
 output.
 
@@ -152,7 +152,10 @@ violations; the seven mutation rows were caught.
 
 ## Not run
 
-`make full` was stopped after its seeds, before its own `make long` and
-`make coverage-top`, which ran in checkouts of their own.
+`make full` was still routing seed 1 when this record was written, so its
+own `make long` and `make coverage-top` had not started; both ran in
+checkouts of their own. Seed 1 has no routed Fmax, crossing delays,
+I/O delay read-back or bitstream in this run. `make pnr SEED=1` on this
+netlist is what remains for the committed seed.
 `make coverage-toggle`, `make io-probe`, `make weight-switch-planted` and
 `make score-rows-planted` were not run on this RTL.
