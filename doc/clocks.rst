@@ -738,7 +738,7 @@ Crossings reported by nextpnr
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below lists every pair of unrelated clocks for which nextpnr
-reported a path in the release run, seed 1, the committed seed
+reported a path in the release run, seed 1, its committed seed
 (runs/release-1.0.md, netlist of the RTL of commit c15d39a). It gives the
 data path delay of the worst path of each pair, the bound that
 ``scripts/clock_report.py`` applies (the shorter period of the two clocks),

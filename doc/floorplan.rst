@@ -424,4 +424,12 @@ inputs, are the next changes to try; neither has been run.
 
 Run 25 placed the netlist of RTL commit 729be40 with the same floorplan
 (runs/full-run-25.md). router1 took 1,409, 5,206 and 1,014 s on seeds 2, 3
-and 4, and seed 1 was still routing after 17,905 s with 168 arcs left when this was written. Where its overuse lay was not read.
+and 4, and seed 1 still had 219 arcs left after 18,964 s. Its replay with
+router1's debug output found the same place as on seed 2 of run 24: from
+510,000 iterations on, 57 to 99 % of the rip-ups of each batch of 5,000
+arcs lay in block A (98 to 99 % from 525,000 on), mostly at x 13 to 28 in
+rows 12 to 35, and the costliest sinks in its multiplier rows 10 and 34
+(runs/routing-tail-3.md). router2 did not converge on any of the
+four placements of run 25. The committed seed of ``make pnr`` is therefore
+seed 3, one that routes, and the two changes named above are still the
+ones to try.

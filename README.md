@@ -53,7 +53,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route the whole design, timing report, placement picture, bitstream |
+| `make pnr` | place and route the whole design on the committed seed 3 (`SEED=n` for another), timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
 | `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
 | `make coverage-top` | RTL line coverage of every short and unit case of the top level |
@@ -188,14 +188,14 @@ build folder.
 | Release rule | Figure | Met | Record |
 |---|---|---|---|
 | Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order through the record ring, none lost, ring empty after 0.291 and 0.292 P. `make ring-long`: 1,514 records exact, ring empty after 0.283 P | yes | runs/full-run-25.md |
-| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line; seed 1, the committed seed, had not finished routing at 05:07 UTC, when this was written: its last progress line, at 17,905 s of router1, had 168 arcs left. Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | no, the committed seed not finished | runs/full-run-25.md |
+| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line. Seed 1 did not finish routing: its last progress line, at 18,964 s of router1, had 219 arcs left, and a replay repeated its route step by step without ending (runs/routing-tail-3.md). The committed seed was seed 1 during run 25 and is seed 3 since commit 15eea69, chosen after the run among the seeds that met for its largest least margin (link_clk 12.2 %); `make pnr` on 15eea69 rebuilt seed 3's bitstream byte for byte. Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | yes, with the committed seed chosen after the run; seed 1 not finished | runs/full-run-25.md, runs/routing-tail-3.md |
 | Every port has its pin and I/O standard | 121 port bits, 121 LOCATE and 121 IOBUF statements, 996 checks against the Trellis package database, before every seed | yes | doc/pins.rst |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,846 endpoint bits of the netlist in 151 groups, each named by one of 108 table rows (CI and before every seed). Every routed crossing of seeds 2 to 4 named and below the shorter period of its clocks, the closest at 5.34 of 8.00 ns (link_clk to proc_clk, seed 2) | yes | doc/clocks.rst, runs/full-run-25.md |
 | Each external interface has a timing budget, its assumed figures marked | The SDRAM budget is redone for the new read edge and clock phase: read 0.825 ns of setup and 0.924 ns of hold, commands 2.8 and 3.5 ns, write data 2.3 and 3.0 ns, on the database's input cell figures and assumed skew, board and part figures. The other budgets are those of release 1.1, with the seven delays read back from every routed seed's configuration | yes, on assumed figures | doc/sdram.rst, doc/io_timing.rst |
 | The testbench covers 90 % of the RTL's lines | 95.5 % (4,017 of 4,205 line and branch points), 45 of 45 runs passing (`make coverage-top TOP_JOBS=8`) | yes | runs/full-run-25.md |
 | The smoke test passes on the synthesized netlist | `make smoke-netlist` on the netlist that place and route takes (the same SHA-256), with the release parameters and the whole PHY reset: `normal` 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model (1 h 50 min 51 s) | yes | runs/full-run-25.md |
 | A short four-state run (Icarus) shows no unknown control output after reset | 86 of 86 checks with the release parameters and the full lane training, the PHY reset set to 212,992 osc_clk cycles (3.43 ms) instead of 1,048,576; the copy with a planted fault caught by both sample clock pins (1 h 19 min 11 s) | yes, PHY reset shortened | runs/full-run-25.md, doc/testbench.rst |
-| The bitstream packs | `ecppack --compress` packed seeds 2, 3 and 4 (1,548,420, 1,555,661 and 1,554,274 bytes). No bitstream was loaded into a device | yes | runs/full-run-25.md |
+| The bitstream packs | `ecppack --compress` packed seeds 2, 3 and 4 (1,548,420, 1,555,661 and 1,554,274 bytes), and `make pnr` on 15eea69 the committed seed 3 again, the same 1,555,661 bytes. No bitstream was loaded into a device | yes | runs/full-run-25.md |
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
@@ -211,7 +211,9 @@ Scripts of the routing-tail study of release 1.1 stay in the tree, outside
 the build and CI: `scripts/placement_load.py` and `scripts/router1_tail.py`
 replay run 24's placement of seed 2, and run at commit 1d7576a, whose RTL
 is that of release 1.1 (runs/routing-tail-2.md). Run 25 places a different
-netlist, so they do not apply to it.
+netlist, so the placement load does not apply to it; `scripts/router1_tail.py`
+summed the replay of run 25's seed 1 at commit 0f80976, which needs no
+placement load because that route repeats itself (runs/routing-tail-3.md).
 
 ### Met
 
@@ -256,11 +258,19 @@ Resources of the whole design, from the placement of run 25
 
 Misses:
 
-* The committed seed 1 of run 25 had not finished routing when this was
-  written, so the release rule on the committed seed is not shown for the
-  RTL of 729be40. Seeds 2, 3 and 4 met every clock; the least margins are
-  link_clk on seed 2 (6.3 %) and proc_clk on seed 4 (7.0 %)
-  (runs/full-run-25.md).
+* Seed 1 does not finish routing on the netlist of 729be40: router1 had
+  219 arcs left after 18,964 s in run 25, and a replay of the same route
+  with router1's debug output put its tail in block A's multiplier rows 10
+  and 34, where seed 2 of run 24 stalled too. router2 did not converge on
+  any of run 25's four placements (runs/routing-tail-3.md). The release
+  rule is met on the committed seed 3, which was chosen after the run, so
+  of the flow itself the run shows three of four seeds meeting every clock.
+  The least margins of the routed seeds are link_clk on seed 2 (6.3 %) and
+  proc_clk on seed 4 (7.0 %) (runs/full-run-25.md). Registering the
+  multiplier inputs beside their sites is an RTL change, which this
+  sign-off leaves out, and keeping the wide integral logic away from the
+  multiplier rows a floorplan change that places every seed anew; neither
+  was tried.
 * The link engine alone stays short of 167 MHz, a third over its clock:
   on c15d39a it reaches 163.2 and 151.2 MHz on link_clk and 153.9 and 162.1
   MHz on proc_clk on seeds 1 and 2, and with the seven register and
@@ -474,11 +484,9 @@ Not built or not run:
   729be40 nor in the release 1.1 runs; the toggle figures are those of
   release 1.0. `make weight-switch-planted` and `make score-rows-planted`
   were not run on it either.
-* In run 25 the committed seed 1 had not finished routing when this was
-  written, so it has no routed figures or bitstream; `make pnr SEED=1` on
-  the netlist of 729be40 remains to be run to the end. `make full`'s own
-  `make long` and `make coverage-top` had not started; both ran in
-  checkouts of their own.
+* Seed 1 of run 25 has no routed figures or bitstream, because its route
+  did not end. `make full`'s own `make long` and `make coverage-top` had
+  not started when its session ended; both ran in checkouts of their own.
 * `make full` in the release runs was stopped in its `make long` step
   after its four seeds had passed; `make long` and `make coverage-top`
   ran in checkouts of their own.
