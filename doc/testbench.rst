@@ -872,11 +872,11 @@ source line. Apart from the arms above, these regions are not reached:
 Verilator puts line points only on procedural code, so ``courante_top.sv``
 (18 of 18) and ``link_engine.sv`` (9 of 9) are counted by their reset
 stages and stage registers. Their port wiring and continuous assignments
-were measured with ``make coverage-toggle TOP_JOBS=6`` on commit 0a5806d,
-whose RTL is that of 88bfa95 (cases ``normal``, ``reset_proc`` and
-``link_stop``, all passed). 4,229 of 8,702 signal bits of
-``courante_top.sv`` (48.6 %) and 1,367 of 3,366 of ``link_engine.sv``
-(40.6 %) rose and fell, the same counts as on commit 86f9113. A toggle
+were measured with ``make coverage-toggle TOP_JOBS=2`` on commit b89d5d4,
+whose RTL is that of 729be40 (cases ``normal``, ``reset_proc`` and
+``link_stop``, all passed). 4,558 of 9,088 signal bits of
+``courante_top.sv`` (50.2 %) and 1,374 of 3,372 of ``link_engine.sv``
+(40.7 %) rose and fell. A toggle
 point is one bit of one signal, and the upper bits of timestamps,
 counters, addresses and record words never move in 250 us, so the figure
 shows which nets carry traffic and has no threshold.

@@ -199,7 +199,7 @@ build folder.
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, and on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run | no, see the known issues | runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run, on 15eea69 in 34 min 37 s and on b89d5d4 in 34 min 2 s with `CI_CORES=12`. On b89d5d4 on a new machine, with five other checks beside it, it failed once: `replay_take_during_flush` reached the bench's wall-clock limit of 1,800 s | no, see the known issues | runs/full-run-25.md |
 
 Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
 fa4f686 with this RTL): 80 of 82 clock figures reach a third above their
@@ -315,10 +315,15 @@ Misses:
 * CI misses the twenty-minute aim. On the RTL of 729be40 `.ci/run`
   passed in 50 min 31 s with `CI_CORES=6` beside the four nextpnr runs of
   run 25, the netlist smoke test, the four-state run and two long runs,
-  and on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run
-  (runs/full-run-25.md). The three cases added with the four fixes
-  (`sample_phase`, `link_stop_release`, `link_stop_fcs`) take 145 to 285 s
-  each. In the release 1.1 runs `.ci/run`
+  on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run, and
+  on 15eea69 and b89d5d4 in 34 min 37 s and 34 min 2 s with `CI_CORES=12`
+  (runs/full-run-25.md). With five other checks beside it on the same 15
+  cores, `.ci/run` on b89d5d4 failed once: the replayed counterexample
+  `replay_take_during_flush` was killed at the top-level bench's
+  wall-clock limit of 1,800 s, and two other replays took 1,503 and
+  1,513 s. CI that shares its machine can therefore fail on time alone.
+  The three cases added with the four fixes (`sample_phase`,
+  `link_stop_release`, `link_stop_fcs`) take 145 to 285 s each. In the release 1.1 runs `.ci/run`
   passed in 1 h 13 min 37 s with `CI_CORES=8` beside three nextpnr runs,
   the netlist smoke test and the four-state run (runs/release-1.1.md),
   and in 50 min 53 s with `CI_CORES=12` beside two nextpnr runs,
@@ -456,8 +461,8 @@ Misses:
   conditions, and its stimulus moves no event (runs/four-state-1.md,
   runs/four-state-2.md).
 * Toggle coverage of the wiring of `courante_top` and `link_engine`, which
-  line coverage does not instrument, is 50.5 % and 40.7 % over three cases
-  in the release runs (runs/release-1.0.md).
+  line coverage does not instrument, is 50.2 % and 40.7 % over three cases
+  on b89d5d4, whose RTL is that of 729be40 (runs/full-run-25.md).
 * The long runs reset no domain and leave both modes off.
 * Regions that no top-level case reaches are listed in doc/testbench.rst,
   section "Coverage": SDRAM command-queue stalls, a ring flush that meets a
@@ -480,10 +485,6 @@ Misses:
 
 Not built or not run:
 
-* `make coverage-toggle` and `make io-probe` were not run on the RTL of
-  729be40 nor in the release 1.1 runs; the toggle figures are those of
-  release 1.0. `make weight-switch-planted` and `make score-rows-planted`
-  were not run on it either.
 * Seed 1 of run 25 has no routed figures or bitstream, because its route
   did not end. `make full`'s own `make long` and `make coverage-top` had
   not started when its session ended; both ran in checkouts of their own.

@@ -16,6 +16,11 @@ new folder with `build/` linked to a new, empty folder, by a shell script
 outside the repository that logged each run's start, end and wall time.
 The Debian package rumur was installed for `make model`. The machine has 15
 cores and 48 GiB, and the runs shared it (load up to about 16).
+The rows from 10:34 on 26 December ran on a new machine of the same kind
+(15 cores, 48 GiB) with empty caches, side by side: `.ci/run` in a fresh
+clone of its own, and the other five in one fresh clone of b89d5d4 and its
+build folder, with each command's start, end and exit status logged by
+shell commands outside the repository.
 
 ## Runs
 
@@ -36,6 +41,13 @@ cores and 48 GiB, and the runs shared it (load up to about 16).
 | `ROUTER=router2 flow/pnr.sh`, seeds 1 to 4 | 0f80976 | 07:21:54 (26 Dec) | stopped after 53 min | the placements of seeds 1 to 4 above; router2 did not converge on any seed (runs/routing-tail-3.md) |
 | `make pnr` | 15eea69 | 07:22:58 (26 Dec) | 1 h 58 min 6 s | synthesis and the committed seed 3: every clock met, no hold violation line, bitstream packed, byte for byte that of seed 3 above |
 | `.ci/run`, `CI_CORES=12`, empty environment | 15eea69 | 08:18:25 (26 Dec) | 34 min 37 s | passed: 45 top-level runs, every unit bench, the SDRAM window bench, the mutation rows and every planted fault caught, synthesis and packing; beside `make pnr` and the replay |
+| `.ci/run`, `CI_CORES=12`, empty environment | b89d5d4 | 09:29:47 (26 Dec) | 34 min 2 s | passed, with other checks of b89d5d4 beside it for part of that time |
+| `.ci/run`, `CI_CORES=12`, empty environment | b89d5d4 | 10:34:31 (26 Dec) | 1 h 5 min 23 s | failed (exit 2): `replay_take_during_flush` was killed at the bench's wall-clock limit of 1,800 s with no check run, while the five rows above ran beside it on the same 15 cores; the other 44 top-level runs, every unit bench, the mutation rows, the planted faults, synthesis and packing passed. The slowest two replays that passed took 1,503 and 1,513 s |
+| `make io-probe` | b89d5d4 | 10:35:10 (26 Dec) | 18 s | 7 pins, 0 failed: the five RGMII receive inputs at 49 taps and both sample clock outputs at 112 taps; zero-hold delay word 0111011 |
+| `make coverage-toggle TOP_JOBS=2` | b89d5d4 | 10:35:29 (26 Dec) | 36 min 42 s | `normal`, `reset_proc` and `link_stop` passed; 4,558 of 9,088 signal bits of `courante_top.sv` (50.2 %) and 1,374 of 3,372 of `link_engine.sv` (40.7 %) rose and fell |
+| `make score-rows-planted` | b89d5d4 | 10:35:29 (26 Dec) | 39 min 50 s | `score_reset` caught by score_match (5 of 46 checks failed) |
+| `make weight-switch-planted PLANTED_FAULTS=late_write` | b89d5d4 | 10:35:34 (26 Dec) | 28 min 57 s | `late_write` caught by record_match (4 of 36 checks failed) |
+| `make weight-switch-planted PLANTED_FAULTS=no_wait` | b89d5d4 | 11:21:14 (26 Dec) | 25 min 53 s | `no_wait` not caught: `weight_switch` passed 36 of 36 checks on that copy (exit 2), the known miss |
 Commit adb0c31 mends the four-state run's planted copy, whose fault no
 longer matched the ADC clock toggle of `timebase.sv` after the sample clock
 fix; on 6491f18 that copy failed without simulating. fa4f686 and 4090863
@@ -194,4 +206,6 @@ named, the seven delays read back.
 of their own. Seed 1 has no routed Fmax, crossing delays, I/O delay
 read-back or bitstream in this run.
 `make coverage-toggle`, `make io-probe`, `make weight-switch-planted` and
-`make score-rows-planted` were not run on this RTL.
+`make score-rows-planted` ran on b89d5d4 (rows above), whose RTL is that of
+729be40. The `no_wait` copy of `make weight-switch-planted` is not caught
+by the `weight_switch` case, as listed in README.md.
