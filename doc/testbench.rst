@@ -172,9 +172,10 @@ then fails after it. It also fails below 90 %. Add ``--uncovered`` to a
    * - ``--jobs``
      - 2
      - runs at the same time, and Verilator build threads up to 8
-   * - ``--wall-limit-s``
-     - 1800
-     - stop a run that takes longer, which fails it
+   * - ``--wall-limit-s``, ``--wall-s-per-us``
+     - 1800, 0.3
+     - stop a run that takes longer than the first or than the second times
+       its limit of simulated time, whichever is longer, which fails it
    * - ``--no-build``, ``--plusargs``
      -
      - reuse the last build, and pass plusargs to every run

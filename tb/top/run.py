@@ -462,10 +462,13 @@ def run_case(name, case, binary, directory, options, printer):
     checks = {}
     summary = None
     assertions = 0
+    # The wall-clock limit grows with the case's limit of simulated time,
+    # so that a case that may run long is not stopped by a machine's speed
+    wall_limit_s = max(options.wall_limit_s, options.wall_s_per_us * case.timeout_us)
     with open(directory / "tb.log", "w") as handle:
         process = subprocess.Popen(arguments, cwd=directory, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
-        watchdog = threading.Timer(options.wall_limit_s, process.kill)
+        watchdog = threading.Timer(wall_limit_s, process.kill)
         watchdog.start()
         for line in process.stdout:
             handle.write(line)
@@ -490,7 +493,8 @@ def run_case(name, case, binary, directory, options, printer):
     problems = []
     if process.returncode != 0:
         problems.append(f"exit status {process.returncode}"
-                        + (" after the wall-clock limit" if seconds >= options.wall_limit_s else ""))
+                        + (f" after the wall-clock limit of {wall_limit_s:g} s"
+                           if seconds >= wall_limit_s else ""))
     if summary is None:
         problems.append("no summary line")
     if assertions:
@@ -656,7 +660,11 @@ def main(argv=None):
                              "level.")
     parser.add_argument("--plusargs", nargs="*", default=[], help="extra plusargs for every run")
     parser.add_argument("--wall-limit-s", type=float, default=1800.0,
-                        help="stop a run that takes longer than this")
+                        help="stop a run that takes longer than this or than "
+                             "--wall-s-per-us times its limit of simulated time")
+    parser.add_argument("--wall-s-per-us", type=float, default=0.3,
+                        help="wall-clock seconds allowed per microsecond of a run's limit "
+                             "of simulated time")
     arguments = parser.parse_args(argv)
     arguments.build_dir = arguments.build_dir.resolve()
 

@@ -199,7 +199,7 @@ build folder.
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run, on 15eea69 in 34 min 37 s and on b89d5d4 in 34 min 2 s with `CI_CORES=12`. On b89d5d4 on a new machine, with five other checks beside it, it failed once: `replay_take_during_flush` reached the bench's wall-clock limit of 1,800 s | no, see the known issues | runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run, on 15eea69 in 34 min 37 s and on b89d5d4 in 34 min 2 s with `CI_CORES=12`, and on 3c80b42 alone on a new machine with all 15 cores in 50 min 56 s. On b89d5d4 on that machine, with five other checks beside it, it failed once: `replay_take_during_flush` reached the bench's wall-clock limit, then 1,800 s per run, which now grows with a run's simulated-time limit | no, see the known issues | runs/full-run-25.md |
 
 Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
 fa4f686 with this RTL): 80 of 82 clock figures reach a third above their
@@ -317,11 +317,14 @@ Misses:
   run 25, the netlist smoke test, the four-state run and two long runs,
   on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run, and
   on 15eea69 and b89d5d4 in 34 min 37 s and 34 min 2 s with `CI_CORES=12`
-  (runs/full-run-25.md). With five other checks beside it on the same 15
-  cores, `.ci/run` on b89d5d4 failed once: the replayed counterexample
-  `replay_take_during_flush` was killed at the top-level bench's
-  wall-clock limit of 1,800 s, and two other replays took 1,503 and
-  1,513 s. CI that shares its machine can therefore fail on time alone.
+  (runs/full-run-25.md). On a new machine of the same kind it took
+  50 min 56 s on 3c80b42 alone with all 15 cores, where
+  `replay_take_during_flush` took 1,777 s, and with five other checks
+  beside it `.ci/run` on b89d5d4 failed once, when that replay was killed
+  at the top-level bench's wall-clock limit, then 1,800 s for every run.
+  The limit is now the longer of 1,800 s and 0.3 s per microsecond of a
+  run's simulated-time limit, 4,500 s for a replay. How long CI takes
+  depends on the machine and on what shares it.
   The three cases added with the four fixes (`sample_phase`,
   `link_stop_release`, `link_stop_fcs`) take 145 to 285 s each. In the release 1.1 runs `.ci/run`
   passed in 1 h 13 min 37 s with `CI_CORES=8` beside three nextpnr runs,

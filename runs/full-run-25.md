@@ -48,6 +48,21 @@ shell commands outside the repository.
 | `make score-rows-planted` | b89d5d4 | 10:35:29 (26 Dec) | 39 min 50 s | `score_reset` caught by score_match (5 of 46 checks failed) |
 | `make weight-switch-planted PLANTED_FAULTS=late_write` | b89d5d4 | 10:35:34 (26 Dec) | 28 min 57 s | `late_write` caught by record_match (4 of 36 checks failed) |
 | `make weight-switch-planted PLANTED_FAULTS=no_wait` | b89d5d4 | 11:21:14 (26 Dec) | 25 min 53 s | `no_wait` not caught: `weight_switch` passed 36 of 36 checks on that copy (exit 2), the known miss |
+| `.ci/run`, all 15 cores, empty environment | 3c80b42 | 11:51:07 (26 Dec) | 50 min 56 s | passed, alone on the machine: 45 top-level runs, every unit bench, the mutation rows and every planted fault caught, synthesis and packing. `replay_take_during_flush` took 1,777 s, 23 s under the bench's wall-clock limit then, and the next longest runs 1,344 and 1,269 s |
+The replays may simulate up to 15,000 us, and `replay_take_during_flush`
+simulated 7,992 us, with a lane training of about 1,100 us after power-up,
+after each of its three reference losses and after each RESYNC that moved
+the conversions. The fixed wall-clock limit of
+1,800 s per run stopped it in one CI run and left it 23 s in another, so
+the commit after 3c80b42 gives each top-level run the longer of 1,800 s
+and 0.3 s per microsecond of its simulated-time limit, 4,500 s for a
+replay; 0.3 s is a third above the 0.222 s per microsecond of that
+replay in the passing CI run. That limit was seen to stop the run and fail
+it: `run.py --no-build --cases replay_take_during_flush` on the build of
+that CI run with `--wall-limit-s 5 --wall-s-per-us 0.002` ended with
+"exit status -9 after the wall-clock limit of 30 s" and with
+`--wall-limit-s 12 --wall-s-per-us 0.0001` after 12 s.
+
 Commit adb0c31 mends the four-state run's planted copy, whose fault no
 longer matched the ADC clock toggle of `timebase.sv` after the sample clock
 fix; on 6491f18 that copy failed without simulating. fa4f686 and 4090863
