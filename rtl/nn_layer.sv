@@ -250,7 +250,10 @@ module nn_layer #(
   logic signed [LANES-1:0][35:0] product;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    nn_multiply multiply (
+    nn_multiply #(
+      .A_WIDTH (16),
+      .B_WIDTH (9)
+    ) multiply (
       .clk     (clk),
       .a       (18'($signed(activation_lane[lane]))),
       .b       (18'($signed(weight[lane]))),

@@ -9,7 +9,8 @@ module unsigned_multiply (
 `ifdef SYNTHESIS
 
   // Use the input, pipeline and output registers of the DSP cell, which
-  // Yosys does not infer
+  // Yosys does not infer. Every register takes CLK0, CE0 and RST0, so the
+  // other clock, enable and reset pins stay unconnected.
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTB_CLK   ("CLK0"),
@@ -28,9 +29,9 @@ module unsigned_multiply (
     .C6 (1'b0),  .C7 (1'b0),  .C8 (1'b0),  .C9 (1'b0),  .C10(1'b0),  .C11(1'b0),
     .C12(1'b0),  .C13(1'b0),  .C14(1'b0),  .C15(1'b0),  .C16(1'b0),  .C17(1'b0),
     .SIGNEDA (1'b0), .SIGNEDB (1'b0), .SOURCEA (1'b0), .SOURCEB (1'b0),
-    .CLK0 (clk),  .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
-    .CE0  (1'b1), .CE1  (1'b1), .CE2  (1'b1), .CE3  (1'b1),
-    .RST0 (1'b0), .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+    .CLK0 (clk),  .CLK1 (), .CLK2 (), .CLK3 (),
+    .CE0  (1'b1), .CE1  (), .CE2  (), .CE3  (),
+    .RST0 (1'b0), .RST1 (), .RST2 (), .RST3 (),
     .P0 (product[0]),  .P1 (product[1]),  .P2 (product[2]),  .P3 (product[3]),
     .P4 (product[4]),  .P5 (product[5]),  .P6 (product[6]),  .P7 (product[7]),
     .P8 (product[8]),  .P9 (product[9]),  .P10(product[10]), .P11(product[11]),
