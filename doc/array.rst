@@ -125,6 +125,21 @@ one cycle of write latency and no cycle of event latency. Each row also
 takes its own registered copy of the group start that clears its
 accumulator.
 
+The DSP cell takes each operand at the top of its 18-bit input, the
+16-bit activation shifted left by 2 and the 9-bit weight by 9, and the
+product is shifted right by 11 again, which is exact. The low input bits
+are then constant zero, which the cell selects inside the DSP tile, so a
+lane routes 25 operand pins instead of 36 copies of sign-extended operands.
+The clock, enable and reset pins that no register of the cell selects
+(``CLK1`` to ``CLK3``, ``CE1`` to ``CE3``, ``RST1`` to ``RST3``) are left
+unconnected, because each constant input takes a route from the packer's
+constant net. Over the 130 multipliers of the design this leaves 4,160
+routed input pins against 6,654, in the rows where router1 spent its
+longest searches (floorplan document, section "Where the tail lies now").
+The behavioural branch of ``nn_multiply`` reads the same low operand bits,
+and ``tb/unit/dsp_multiply`` checks the DSP branch against the product on
+every pair of the network widths.
+
 Activations pass between the layers in ping-pong buffers. A layer writes the
 half of its own frame parity and reads the other half.
 

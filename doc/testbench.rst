@@ -873,8 +873,8 @@ source line. Apart from the arms above, these regions are not reached:
 Verilator puts line points only on procedural code, so ``courante_top.sv``
 (18 of 18) and ``link_engine.sv`` (9 of 9) are counted by their reset
 stages and stage registers. Their port wiring and continuous assignments
-were measured with ``make coverage-toggle TOP_JOBS=2`` on commit b89d5d4,
-whose RTL is that of 729be40 (cases ``normal``, ``reset_proc`` and
+were measured with ``make coverage-toggle TOP_JOBS=2`` on commit fc67c51,
+whose RTL is that of 0d07288 (cases ``normal``, ``reset_proc`` and
 ``link_stop``, all passed). 4,558 of 9,088 signal bits of
 ``courante_top.sv`` (50.2 %) and 1,374 of 3,372 of ``link_engine.sv``
 (40.7 %) rose and fell. A toggle

@@ -97,6 +97,17 @@ benches.
      - its ``run.sh``, from the target: the SDRAM controller with nine planted faults and the rings (SDRAM document, section "Verification")
    * - ``tb/unit/tag``
      - its ``run.sh``, from the target: the capture's tag base and latency handover, then the same with a planted fault
+   * - ``tb/unit/dsp_multiply``
+     - its ``run.sh``, from the target: the DSP-cell branch of ``nn_multiply`` and ``unsigned_multiply`` on the ``MULT18X18D`` model, then a copy with a planted shift fault
+
+The multiplier bench compiles the two multiplier wrappers with
+``SYNTHESIS`` defined, so the DSP cell and not the behavioural branch is
+simulated, on the project's ``MULT18X18D`` model. It compares every product
+three clock edges after its operands with the product computed in the
+bench: all 2^25 operand pairs of the network widths (16 by 9 bits), and the
+corner values and 33.5 million random pairs of the 18 by 18 signed and
+unsigned wrappers. A copy whose product is shifted back one bit too few
+must fail. The whole bench takes about a minute.
 
 The weight-set bench joins ``register_file`` to one ``nn_array`` and drives
 the register operations as the register engine issues them. It loads two

@@ -39,7 +39,7 @@ shell commands outside the repository.
 | `.ci/run`, `CI_CORES=12`, empty environment | 960a55b | 01:48:57 | 41 min 1 s | passed, beside seed 1's nextpnr run; 960a55b adds this record and documents to fa4f686 |
 | seed 1 replayed with `--debug-router` | 0f80976 | 06:03:35 (26 Dec) | stopped after 3 h 24 min | the same placement and the same router1 progress as seed 1 above; its tail lies in block A's multiplier rows (runs/routing-tail-3.md) |
 | `ROUTER=router2 flow/pnr.sh`, seeds 1 to 4 | 0f80976 | 07:21:54 (26 Dec) | stopped after 53 min | the placements of seeds 1 to 4 above; router2 did not converge on any seed (runs/routing-tail-3.md) |
-| `make pnr` | 15eea69 | 07:22:58 (26 Dec) | 1 h 58 min 6 s | synthesis and the committed seed 3: every clock met, no hold violation line, bitstream packed, byte for byte that of seed 3 above |
+| `make pnr` | 15eea69 | 07:22:58 (26 Dec) | 1 h 58 min 6 s | synthesis and seed 3, the seed of `make pnr` at that commit: every clock met, no hold violation line, bitstream packed, byte for byte that of seed 3 above |
 | `.ci/run`, `CI_CORES=12`, empty environment | 15eea69 | 08:18:25 (26 Dec) | 34 min 37 s | passed: 45 top-level runs, every unit bench, the SDRAM window bench, the mutation rows and every planted fault caught, synthesis and packing; beside `make pnr` and the replay |
 | `.ci/run`, `CI_CORES=12`, empty environment | b89d5d4 | 09:29:47 (26 Dec) | 34 min 2 s | passed, with other checks of b89d5d4 beside it for part of that time |
 | `.ci/run`, `CI_CORES=12`, empty environment | b89d5d4 | 10:34:31 (26 Dec) | 1 h 5 min 23 s | failed (exit 2): `replay_take_during_flush` was killed at the bench's wall-clock limit of 1,800 s with no check run, while the five rows above ran beside it on the same 15 cores; the other 44 top-level runs, every unit bench, the mutation rows, the planted faults, synthesis and packing passed. The slowest two replays that passed took 1,503 and 1,513 s |
@@ -83,15 +83,15 @@ ended at 23:35:43 UTC, when the four seeds started side by side.
 
 | Seed | HeAP | Refinement | Routing (router1) | Result |
 |---|---|---|---|---|
-| 1 | 508 s | 569 s | not finished: its last progress line, at 18,964 s, had 219 arcs left | ended by the end of the session; replayed in runs/routing-tail-3.md |
+| 1 (committed) | 508 s | 569 s | not finished: its last progress line, at 18,964 s, had 219 arcs left | ended by the end of the session; replayed in runs/routing-tail-3.md |
 | 2 | 658 s | 636 s | 1,409 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,548,420 bytes) at 00:22:39 UTC |
-| 3 (committed) | 690 s | 490 s | 5,206 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,555,661 bytes) at 01:23:55 UTC |
+| 3 | 690 s | 490 s | 5,206 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,555,661 bytes) at 01:23:55 UTC |
 | 4 | 660 s | 617 s | 1,014 s | every clock met, no hold violation line, every crossing named, the seven delays read back, bitstream packed (1,554,274 bytes) at 00:15:37 UTC |
 
 Routed Fmax in MHz, with the estimate after placement in brackets, and
 the range of release 1.1's four seeds:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Release 1.1 |
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Release 1.1 |
 |---|---|---|---|---|---|---|
 | proc_clk | 125 | not routed | 144.9 (109.1) | 147.3 (113.8) | 133.8 (112.2) | 131.8 to 145.2 |
 | link_clk | 125 | not routed | 132.9 (105.5) | 140.3 (112.2) | 141.7 (104.8) | 134.3 to 143.3 |
@@ -111,7 +111,7 @@ it on one net from x 23 to x 111 in rows 72 to 84. proc_clk on seed 4 (7.0
 to 175.4 to 184.8 MHz from 186.2 to 197.9 MHz in release 1.1; its limiting
 paths were not read.
 
-Seed 3's report, the committed seed:
+Seed 3's report:
 
     clock_report: 17 constrained clock nets, 10 clocks with paths, 2 without, 0 related crossings, 0 hold violation lines
     link_clk                                     125.00     140.29    12.2%
@@ -130,7 +130,7 @@ histogram clear handshake from link_clk to proc_clk: 5.34 ns on
 seed 2, 4.82 ns on seed 3 and 4.88 ns on seed 4, against 8.00 ns.
 
 Every seed used 55,517 of 83,640 logic cells (66 %), 61,174 flip-flops
-(73 %), 771 LUT RAMs, 119 DP16KD and 130 MULT18X18D. `runs/full-run-25-placement.png` is the placement of seed 3, the committed seed (one colour per region, outlines of the regions, grey for cells without a region), with its legend in `runs/full-run-25-placement.txt`, both written by `scripts/placement_png.py` in `flow/pnr.sh`.
+(73 %), 771 LUT RAMs, 119 DP16KD and 130 MULT18X18D. `runs/full-run-25-placement.png` is the placement of seed 3 (one colour per region, outlines of the regions, grey for cells without a region), with its legend in `runs/full-run-25-placement.txt`, both written by `scripts/placement_png.py` in `flow/pnr.sh`.
 
 ## Routing tail
 
@@ -190,19 +190,19 @@ violations; the seven mutation rows were caught.
 
 ## Committed seed
 
-Up to commit 0f80976 `make pnr` placed on seed 1. Seed 1's route on this
-netlist did not end in 18,964 s, and its replay repeated the same route
-step by step without ending (runs/routing-tail-3.md), so no release can be
-built on it within a session. Commit 15eea69 therefore makes `make pnr`
-place on seed 3, unless `SEED` is given, and keeps seed 1 for the
-out-of-context runs. Seed 3 was chosen after this run, among the three
-seeds that met every clock, for the largest least margin: link_clk 12.2 %
-against 6.3 % on seed 2 and 7.0 % (proc_clk) on seed 4. The three others
-are seeds 1, 2 and 4, of which 2 and 4 met every clock and 1 did not
-finish. Because the committed seed was picked from the results, the rule
-on the committed seed is met by that choice; what the run shows of the
-flow as such is that three of its four seeds met every clock and one did
-not finish routing.
+During run 25 the committed seed of `make pnr` was seed 1, and seed 1 did
+not finish routing. Run 25 therefore does not meet the release rule that
+nextpnr meets every clock on the committed seed and on at least one of
+three others, all four reported: it met every clock on three seeds, none of
+them the committed one, and reported three.
+
+Commit 15eea69 made `make pnr` place on seed 3, chosen after this run among
+the three seeds that met every clock, for the largest least margin
+(link_clk 12.2 % against 6.3 % on seed 2 and 7.0 % on seed 4). A seed
+picked from the results is not a committed seed in the sense of the rule,
+so that choice does not meet it either. Commit 0d07288 changes the
+multiplier cells' input wiring and makes seed 1 the committed seed again,
+before the next full-size run (runs/full-run-26.md).
 
 `make pnr` in a fresh clone of 15eea69 with an empty build folder
 synthesized the same netlist (SHA-256 5cb5ad8a...2035) and placed and

@@ -100,7 +100,8 @@ again, and the four runs were stopped at 08:15 UTC.
 Seed 1's route on this netlist repeats itself exactly, and it has not
 ended in 18,964 s of run 25 nor in the 9,877 s of this replay. A release
 can therefore not be built on it within a session, and router2 is no way
-around it. The committed seed of the flow is now 3 (runs/full-run-25.md,
+around it. Commit 15eea69 then made seed 3 the seed of `make pnr`, which
+does not meet the release rule on the committed seed (runs/full-run-25.md,
 section "Committed seed"). The changes that would shorten the tail itself
 are those of runs/routing-tail-2.md: keep the wide integral logic away
 from the multiplier rows, or register the multiplier inputs beside their
