@@ -116,8 +116,8 @@ which covers block B's need as the plan allows. The link band holds the
 EBR rows 70 and 82 and no multiplier.
 
 The counts below are those that ``flow/floorplan.py`` printed in full-size
-run 25 (runs/full-run-25.md), the same on its four seeds, on the netlist of
-RTL commit 729be40. COMB counts LUT4 and carry halves, and FF counts
+run 26 (runs/full-run-26.md), the same on its four seeds, on the netlist of
+RTL commit 0d07288. COMB counts LUT4 and carry halves, and FF counts
 flip-flops. Each COMB site and each FF site is half a slice.
 
 .. list-table::
@@ -131,7 +131,7 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_a
      - none
      - none
-     - 1,629 of 3,264 (50 %)
+     - 1,632 of 3,264 (50 %)
      - 1,835 of 3,264 (56 %)
    * - vectors_a
      - none
@@ -146,12 +146,12 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - block_a
      - none
      - 38 of 42 (90 %)
-     - 16,986 of 24,072 (71 %)
+     - 16,984 of 24,072 (71 %)
      - 20,617 of 24,072 (86 %)
    * - block_b
      - 65 of 72 (90 %)
      - 38 of 42 (90 %)
-     - 16,997 of 26,432 (64 %)
+     - 16,984 of 26,432 (64 %)
      - 20,671 of 26,432 (78 %)
    * - vectors_b
      - none
@@ -161,12 +161,12 @@ flip-flops. Each COMB site and each FF site is half a slice.
    * - capture_b
      - none
      - none
-     - 1,614 of 3,264 (49 %)
+     - 1,627 of 3,264 (50 %)
      - 1,835 of 3,264 (56 %)
    * - link
      - none
      - 31 of 104 (30 %)
-     - 17,791 of 25,584 (70 %)
+     - 17,806 of 25,584 (70 %)
      - 15,651 of 25,584 (61 %)
 
 Each capture unit keeps its sample vectors in six EBRs, and its strip alone
@@ -181,7 +181,7 @@ of its logic.
 The script fails the run before placement if any region holds more than 92 %
 of its sites of one type (``FLOORPLAN_LIMIT``), if an EBR or multiplier
 keeps no region, or if the sites of a region reach more than one tile
-beyond its logic sites. In run 25 1,090 logic cells keep no region.
+beyond its logic sites. In run 26 1,092 logic cells keep no region.
 
 
 Assignment of packed cells
@@ -430,6 +430,18 @@ router1's debug output found the same place as on seed 2 of run 24: from
 arcs lay in block A (98 to 99 % from 525,000 on), mostly at x 13 to 28 in
 rows 12 to 35, and the costliest sinks in its multiplier rows 10 and 34
 (runs/routing-tail-3.md). router2 did not converge on any of the
-four placements of run 25. The committed seed of ``make pnr`` is therefore
-seed 3, one that routes, and the two changes named above are still the
-ones to try.
+four placements of run 25.
+
+Commit 0d07288 cut the routed input pins of the 130 multipliers from 6,654
+to 4,160 (array document, section "Lanes and memories"), and run 26 placed
+that netlist on this floorplan (runs/full-run-26.md). router1 finished all
+four seeds, in 11,465, 3,407, 1,739 and 6,994 s. Seed 1 spent 6,860 s on
+its last 300 arcs, so the tail is still there, and where it lies was not
+read. On every seed of run 26 link_clk is limited by one path, from the
+link arbiter at the left end of the link band (x 19 to 21) to the
+transmitter at its right end (x 108 to 111), with one net of 3.9 to 4.1
+ns, and the committed seed 1 misses link_clk by 1.0 % on it. The link
+region leaves the placer free to put the two units that far apart. The
+sub-region for the integral logic, registers beside the multiplier inputs
+and a placement that keeps the arbiter beside the transmitter have not
+been run.

@@ -53,7 +53,7 @@ Other targets, run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | place and route the whole design on the committed seed 3 (`SEED=n` for another), timing report, placement picture, bitstream |
+| `make pnr` | place and route the whole design on the committed seed 1 (`SEED=n` for another), timing report, placement picture, bitstream |
 | `make full` | synthesis, place and route on four seeds side by side, the long testbench run and coverage |
 | `make long LONG_RUNS=n LONG_US=n` | top-level testbench runs side by side at 1,000,000 triggers per second per block, compared with the rate model |
 | `make coverage-top` | RTL line coverage of every short and unit case of the top level |
@@ -144,9 +144,10 @@ network array and the capture's gearing logic miss on one or both seeds
 ## Status
 
 Each figure names the run or document that made it, and the commit whose
-RTL it used. This commit's RTL is that of commit 729be40: the RTL of
-release 1.1 (commit c58910a) with four fixes. Each fix has a case or bench
-that fails on the RTL of release 1.1 and passes on that of 729be40:
+RTL it used. This commit's RTL is that of commit 0d07288: the RTL of
+release 1.1 (commit c58910a) with four fixes, made in commit 729be40, and
+a new input wiring of the multiplier cells. Each fix has a case or bench
+that fails on the RTL of release 1.1 and passes on this RTL:
 
 * SDRAM reads are taken inside the CAS latency 3 window. The controller
   takes a read word six ref_clk cycles after its READ leaves the command
@@ -172,6 +173,17 @@ that fails on the RTL of release 1.1 and passes on that of 729be40:
   period to 30 ns, and both captures train their lanes again, about 3.2 ms
   (`sample_phase`, clocks document, section "ADC sample clock").
 
+The multiplier wiring changes no function. Each network multiplier takes
+its 16-bit activation and 9-bit weight at the top of the DSP cell's 18-bit
+inputs and shifts the product back by 11 bits, and the clock, enable and
+reset pins that no register of the cell selects stay unconnected. The 130
+multipliers then route 4,160 input pins instead of 6,654, because the
+low operand bits are constant zero inside the cell and no constant is
+routed to the unused pins (array document, section "Lanes and memories"). It was
+made because router1's tail lay at block A's multiplier input pins. The
+DSP branch of the wrappers is compared with the product on every operand
+pair of the network widths (`tb/unit/dsp_multiply`, CI).
+
 The fixes add no feature. Everything else of release 1.1 (section above)
 stands, and the interface and SDRAM documents add seven statements of what the RTL
 already did (SDRAM across a reference loss, SYNC_STATUS after a RESYNC,
@@ -179,33 +191,35 @@ field widths, SYNC_PERIOD out of range, the snapshot ring at a link_clk
 reset, a snapshot kept through a reference loss, and from which event a
 new setting holds).
 
-### Sign-off of the RTL of 729be40
+### Sign-off of the RTL of 0d07288
 
 Each rule of the requirements' release list, with its figure from runs on
-this RTL (runs/full-run-25.md). Every run had a fresh clone and an empty
-build folder.
+this RTL (runs/full-run-26.md). Every run had a fresh clone and an empty
+build folder. The committed seed, 1, was written into the flow in commit
+0d07288, before the run started.
 
 | Release rule | Figure | Met | Record |
 |---|---|---|---|
-| Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order through the record ring, none lost, ring empty after 0.291 and 0.292 P. `make ring-long`: 1,514 records exact, ring empty after 0.283 P | yes | runs/full-run-25.md |
-| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 25: seeds 2, 3 and 4 met every clock with no hold violation line. Seed 1 did not finish routing: its last progress line, at 18,964 s of router1, had 219 arcs left, and a replay repeated its route step by step without ending (runs/routing-tail-3.md). The committed seed was seed 1 during run 25 and is seed 3 since commit 15eea69, chosen after the run among the seeds that met for its largest least margin (link_clk 12.2 %); `make pnr` on 15eea69 rebuilt seed 3's bitstream byte for byte. Seed 2: proc_clk 144.9, link_clk 132.9, ref_clk 133.2, rgmii_rxc 163.7, osc_clk 124.3, gearing 181.3 and 184.8 MHz. Seed 3: 147.3, 140.3, 132.0, 156.5, 115.0, 182.0 and 175.4 MHz. Seed 4: 133.8, 141.7, 130.8, 179.2, 115.4, 181.0 and 180.1 MHz. router1 took 1,409, 5,206 and 1,014 s on seeds 2 to 4. No hold violation line on any routed seed. nextpnr ran without allow-fail or allow-unconstrained options | yes, with the committed seed chosen after the run; seed 1 not finished | runs/full-run-25.md, runs/routing-tail-3.md |
+| Full-length runs in Verilator show the stated rates | `make long`: 419,000 and 411,100 clean events per second offered and carried by blocks A and B at about 1,000,000 triggers per second, 7,986 records exact, no clean event lost, latency at most 28.34 us against 100 us. `make long-pauses`: two pauses of 1,000 us, 3,182 records exact and in order through the record ring, none lost, ring empty after 0.291 and 0.292 P. `make ring-long`: 1,514 records exact, ring empty after 0.283 P | yes | runs/full-run-26.md |
+| nextpnr meets every clock, hold too, on the committed seed and on at least one of three others, all four reported, without allow-fail or allow-unconstrained | run 26, all four seeds reported. The committed seed 1 misses link_clk: 123.75 MHz against 125 (-1.0 %), every other clock met, no hold violation line. Seeds 2, 3 and 4 met every clock with no hold violation line. Seed 1: proc_clk 146.3, link_clk 123.75, ref_clk 122.8, rgmii_rxc 168.8, osc_clk 109.8, gearing 183.2 and 161.4 MHz. Seed 2: 148.7, 131.8, 120.8, 174.0, 130.2, 177.6 and 173.5 MHz. Seed 3: 142.8, 129.5, 122.4, 176.3, 119.3, 192.2 and 186.2 MHz. Seed 4: 147.8, 131.4, 125.6, 174.5, 118.3, 180.5 and 187.0 MHz. router1 took 11,465, 3,407, 1,739 and 6,994 s. nextpnr ran without allow-fail or allow-unconstrained options | no, the committed seed misses link_clk, see the known issues | runs/full-run-26.md |
 | Every port has its pin and I/O standard | 121 port bits, 121 LOCATE and 121 IOBUF statements, 996 checks against the Trellis package database, before every seed | yes | doc/pins.rst |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,846 endpoint bits of the netlist in 151 groups, each named by one of 108 table rows (CI and before every seed). Every routed crossing of seeds 2 to 4 named and below the shorter period of its clocks, the closest at 5.34 of 8.00 ns (link_clk to proc_clk, seed 2) | yes | doc/clocks.rst, runs/full-run-25.md |
-| Each external interface has a timing budget, its assumed figures marked | The SDRAM budget is redone for the new read edge and clock phase: read 0.825 ns of setup and 0.924 ns of hold, commands 2.8 and 3.5 ns, write data 2.3 and 3.0 ns, on the database's input cell figures and assumed skew, board and part figures. The other budgets are those of release 1.1, with the seven delays read back from every routed seed's configuration | yes, on assumed figures | doc/sdram.rst, doc/io_timing.rst |
-| The testbench covers 90 % of the RTL's lines | 95.5 % (4,017 of 4,205 line and branch points), 45 of 45 runs passing (`make coverage-top TOP_JOBS=8`) | yes | runs/full-run-25.md |
-| The smoke test passes on the synthesized netlist | `make smoke-netlist` on the netlist that place and route takes (the same SHA-256), with the release parameters and the whole PHY reset: `normal` 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model (1 h 50 min 51 s) | yes | runs/full-run-25.md |
-| A short four-state run (Icarus) shows no unknown control output after reset | 86 of 86 checks with the release parameters and the full lane training, the PHY reset set to 212,992 osc_clk cycles (3.43 ms) instead of 1,048,576; the copy with a planted fault caught by both sample clock pins (1 h 19 min 11 s) | yes, PHY reset shortened | runs/full-run-25.md, doc/testbench.rst |
-| The bitstream packs | `ecppack --compress` packed seeds 2, 3 and 4 (1,548,420, 1,555,661 and 1,554,274 bytes), and `make pnr` on 15eea69 the committed seed 3 again, the same 1,555,661 bytes. No bitstream was loaded into a device | yes | runs/full-run-25.md |
-| Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 25 | yes | |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,846 endpoint bits of the netlist in 152 groups, each named by one of 108 table rows (CI and before every seed). Every routed crossing of the four seeds named and below the shorter period of its clocks, the closest at 4.55 of 8.00 ns (link_clk to proc_clk, seed 3) | yes | doc/clocks.rst, runs/full-run-26.md |
+| Each external interface has a timing budget, its assumed figures marked | SDRAM: read 0.825 ns of setup and 0.924 ns of hold, commands 2.8 and 3.5 ns, write data 2.3 and 3.0 ns, on the database's input cell figures and assumed skew, board and part figures. RGMII receive, sample clocks and the other interfaces as in release 1.1, with the seven delays read back from every routed seed's configuration | yes, on assumed figures | doc/sdram.rst, doc/io_timing.rst |
+| The testbench covers 90 % of the RTL's lines | 95.5 % (4,018 of 4,206 line and branch points), 45 of 45 runs passing (`make coverage-top TOP_JOBS=4`) | yes | runs/full-run-26.md |
+| The smoke test passes on the synthesized netlist | `make smoke-netlist` on the netlist that place and route takes (the same SHA-256), with the release parameters and the whole PHY reset: `normal` 40 of 40 checks, 174 of 174 records and scores exact, every counter equal to the model (2 h 50 min 55 s) | yes | runs/full-run-26.md |
+| A short four-state run (Icarus) shows no unknown control output after reset | 86 of 86 checks with the release parameters and the full lane training, the PHY reset set to 212,992 osc_clk cycles (3.43 ms) instead of 1,048,576; the copy with a planted fault caught by both sample clock pins (2 h 44 min) | yes, PHY reset shortened | runs/full-run-26.md, doc/testbench.rst |
+| The bitstream packs | `ecppack --compress` packed seeds 2, 3 and 4 (1,553,018, 1,550,062 and 1,553,695 bytes). `flow/pnr.sh` packs no bitstream for a seed that misses a clock, so the committed seed 1 has none. No bitstream was loaded into a device | yes, seeds 2 to 4 | runs/full-run-26.md |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 26 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of 6491f18 (this RTL) in an empty environment in 50 min 31 s with `CI_CORES=6`, beside the four nextpnr runs, the netlist smoke test, the four-state run and two long runs, on 960a55b in 41 min 1 s with `CI_CORES=12` beside the committed seed's nextpnr run, on 15eea69 in 34 min 37 s and on b89d5d4 in 34 min 2 s with `CI_CORES=12`, and on 3c80b42 alone on a new machine with all 15 cores in 50 min 56 s. On b89d5d4 on that machine, with five other checks beside it, it failed once: `replay_take_during_flush` reached the bench's wall-clock limit, then 1,800 s per run, which now grows with a run's simulated-time limit | no, see the known issues | runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of fc67c51 (this RTL and the multiplier bench) in an empty environment in 2 h 6 min 31 s with `CI_CORES=5`, beside the four nextpnr runs, the netlist smoke test, the four-state run and the long runs of run 26. On the RTL of 729be40 it passed in 34 min 2 s to 50 min 56 s with 12 or 15 cores (runs/full-run-25.md) | no, see the known issues | runs/full-run-26.md, runs/full-run-25.md |
 
 Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
-fa4f686 with this RTL): 80 of 82 clock figures reach a third above their
-clock; the link engine's link_clk misses on seed 2 (164.6 MHz against 167)
-and the capture's gearing clock on seed 1 (199.1 MHz against 200)
-(runs/full-run-25.md).
+fc67c51 with this RTL): 80 of 82 clock figures reach a third above their
+clock, the network array 185.1 and 186.4 MHz against 167; the link
+engine's link_clk misses on seed 2 (164.6 MHz against 167) and the
+capture's gearing clock on seed 1 (199.1 MHz against 200)
+(runs/full-run-26.md).
 
 Scripts of the routing-tail study of release 1.1 stay in the tree, outside
 the build and CI: `scripts/placement_load.py` and `scripts/router1_tail.py`
@@ -219,16 +233,16 @@ placement load because that route repeats itself (runs/routing-tail-3.md).
 
 | Target | Figure | Record |
 |---|---|---|
-| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 174 of 174 records exact in the `normal` case, with drifting bit-clock phase (CI on 6491f18) | doc/testbench.rst |
-| Calibration records with their sixteen integrals, bit-exact to the model | 81 of 81 records and integrals exact in the `calibration` case, and 329 in `ring_wrap` through the record ring (CI on 6491f18) | doc/testbench.rst, doc/top_cases.rst |
+| Both chains from serial ADC lanes to Ethernet frames, bit-exact to the model | 174 of 174 records exact in the `normal` case, with drifting bit-clock phase (CI on fc67c51) | doc/testbench.rst |
+| Calibration records with their sixteen integrals, bit-exact to the model | 81 of 81 records and integrals exact in the `calibration` case, and 329 in `ring_wrap` through the record ring (CI on fc67c51) | doc/testbench.rst, doc/top_cases.rst |
 | Snapshot frames through the SDRAM snapshot ring, and both histograms | `snapshot`: 9 + 8 snapshots as the model chooses, every sample exact. `snapshot_full`: the snapshot ring wrapped, 3 snapshots discarded and counted in SNAPSHOT_DROPS. `histograms`: all four equal to the model, zero after a clear and with counting off (CI) | doc/top_cases.rst |
-| Records within 100 us of the photon while the link is not paused | maximum 28.34 us, 99.9 % within 26.91 us, over 7,986 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` on this RTL) | runs/full-run-25.md |
-| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,182 records exact and in order, none lost (`make long-pauses` on this RTL). Rate model: 0 of 8.0 million lost | runs/full-run-25.md, runs/rate-model.md |
+| Records within 100 us of the photon while the link is not paused | maximum 28.34 us, 99.9 % within 26.91 us, over 7,986 records in 10 ms of stream per block at about 1,000,000 triggers and more than 400,000 clean events per second per block (`make long` on this RTL) | runs/full-run-26.md |
+| No loss of clean events at the full trigger rate | 419,000 and 411,100 clean events per second offered and carried by blocks A and B over 10 ms each, no queue, reset or output drop, every record exact. With two pauses of 1,000 us: 3,182 records exact and in order, none lost (`make long-pauses` on this RTL). Rate model: 0 of 8.0 million lost | runs/full-run-26.md, runs/rate-model.md |
 | Trigger identity, every counter equal to the model | every short case, including a pause with output drops, a reset of each clock domain alone in mid-traffic, a record released while the outbound FIFO is closed (`link_stop_release`) and a frame cut off in its FCS (`link_stop_fcs`, 71 bytes on the wire, its record in DROPS_OUTPUT and not in RECORDS), and every unit case (CI) | doc/testbench.rst |
 | Losing sync or the reference flags records until the module resynchronizes, without reconfiguration (R2, R3) | `sync_lost`, `rejoin` and `loss_reads` (CI): RESYNC status 3 while lost, 4 for a reading that straddles a second loss, 0 for the rejoin, second stream exact in global time, and every register read during a loss as the interface document states | doc/top_cases.rst |
 | Register accesses and requests answered as the interface document states | `registers` (16 refused accesses, RESYNC words out of order, accesses while proc_clk is held in reset), `request_errors` (malformed, over-long, count 0, runt and bad-FCS requests in mid-traffic), `receive_counts` (768 frames while link_clk is stopped, all counted) (CI) | doc/top_cases.rst |
 | Weights load into a shadow set and switch between events | `weight_switch` (CI): a full second set loaded over the link while both blocks run, every one of 561 records exact against the set its flag names, one switch per block | doc/top_cases.rst |
-| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (on this RTL): a 1,000 us pause, up to 159 frames stored, 1,514 records exact and in order, ring empty after 283.1 us (0.283 P), the 393 records born after it within 23.57 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/full-run-25.md, doc/top_cases.rst |
+| Link pauses ridden out in the SDRAM record ring in time order (R5, R6) | `make ring-long` (on this RTL): a 1,000 us pause, up to 159 frames stored, 1,514 records exact and in order, ring empty after 283.1 us (0.283 P), the 393 records born after it within 23.57 us. `ring_wrap` (CI): both pointers of a small record ring pass its end 4 times, every record exact and in order. `ring_loss` (CI): the ring emptied into DROPS_OUTPUT and the identity held | runs/full-run-26.md, doc/top_cases.rst |
 | Outbound counterexamples of the Murphi model replayed | all eight in the ring bench at every delay of their sweeps, and all eight at the top level (CI), the three with a reference loss judged by DROPS_OUTPUT, the trigger balance and RING_FRAMES | doc/sdram.rst, doc/top_cases.rst |
 | Clock losses handled as the interface document states | `clocks` (PHY clock), `clock_loss_a` and `clock_loss_b` (rx_clk and each ADC bit clock stopped at their pins): CLOCKS, CLOCK_LOSSES, CAPTURE_STATUS, drops, the other block within 100 us, retraining and exact records after the return (CI) | doc/top_cases.rst |
 | The ADC sample clock pins show no runt or lone pulse | no high or low time under 10 ns in any case, the stretched period of a phase change included, and no edge between a reference return and the restart at local time 2 (CI). The check failed on 419d2b8, whose toggle sent one pulse | doc/top_cases.rst |
@@ -239,15 +253,15 @@ placement load because that route repeats itself (runs/routing-tail-3.md).
 | Scatter score separates scattered events (centroid more than 5 mm from the first interaction) from single deposits with an area under the ROC curve of at least 0.80 | 0.8595 in floating point and 0.8597 in fixed point on the same held-out set; 54.83 % of its events have more than one deposit | runs/scatter-network.md |
 | The score of every record bit-exact to the model, and a set's score row kept as the memory image holds it (design review S1) | every top-level case compares all 24 record bytes, and `score_match` names a score fault (fails on a planted wrong score). `score_rows`: 190 records exact, 136 with a kept score row before and after a reference loss and 54 with a zeroed row. `weight_switch` between two sets whose scores differ: 561 records exact (commit 094a770) | doc/top_cases.rst |
 | The network array alone a third over its clock | 186.4 and 182.4 MHz on seeds 1 and 2 at 167 MHz, after the register behind the layer 2 to 3 buffer EBR (release 1.0 seed 1: 161.7 MHz); the energy stage 191.5 and 194.2 MHz | runs/scatter-ooc.md |
-| RGMII receive and sample clock budgets close, the delays in the routed design | receive: 0.297 and 0.299 ns of setup and hold on the rising nibble and 0.197 and 0.199 ns on the falling nibble at 45 and 55 % RXC duty. Tag window: 2.036 and 2.038 ns at its two ends, CAPTURE_LATENCY 41 from the budget. All on assumed figures. The seven delays read back from every routed seed of run 25 and from `make io-probe` | doc/io_timing.rst, runs/io-delays-1.md, runs/full-run-25.md |
+| RGMII receive and sample clock budgets close, the delays in the routed design | receive: 0.297 and 0.299 ns of setup and hold on the rising nibble and 0.197 and 0.199 ns on the falling nibble at 45 and 55 % RXC duty. Tag window: 2.036 and 2.038 ns at its two ends, CAPTURE_LATENCY 41 from the budget. All on assumed figures. The seven delays read back from every routed seed of run 26 and from `make io-probe` | doc/io_timing.rst, runs/io-delays-1.md, runs/full-run-26.md |
 | Register protocol and outbound path model-checked | 4 configurations pass, 17 bad variants fail, 18 counterexample cases replayed (`make model` on the tree of commit 4090863) | doc/protocol_models.rst, runs/full-run-25.md |
-| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of run 25 | doc/pins.rst |
+| Every port has its pin and I/O standard, checked against the package database | 121 ports, 996 checks, also before every seed of run 26 | doc/pins.rst |
 | Every external interface has a timing budget, its assumed figures marked | SDRAM, RGMII transmit and receive, ADC lanes, sample clocks, backplane sync and the slow pins. Cell figures from the Trellis timing database (checked in CI), pad paths and clock networks assumed, because nextpnr times neither (`make io-probe`). Every budget closes on its assumed figures, see the known issues | doc/io_timing.rst, doc/sdram.rst |
-| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22, 24, 25 and of the release 1.0 and 1.1 runs printed a hold violation | runs/full-run-8.md, runs/full-run-25.md, doc/floorplan.rst |
+| Hold checked after routing | the check is active (a planted short path fails it), and no routed seed of runs 4, 5, 7, 8, 14, 15, 16, 19, 20, 21, 22, 24, 25, 26 and of the release 1.0 and 1.1 runs printed a hold violation | runs/full-run-8.md, runs/full-run-26.md, doc/floorplan.rst |
 
 
-Resources of the whole design, from the placement of run 25
-(runs/full-run-25.md, the same on every seed): 55,517 logic cells
+Resources of the whole design, from the placement of run 26
+(runs/full-run-26.md, the same on every seed): 55,535 logic cells
 (TRELLIS_COMB) of 83,640 (66 %), 61,174 flip-flops (73 %), 771 LUT RAMs,
 119 EBR of 208, 130 MULT18X18D of 156 (83 %) and 7 DELAYG, against 55,443,
 61,140, 771, 119, 130 and 7 in release 1.1 and the estimate of about
@@ -258,19 +272,23 @@ Resources of the whole design, from the placement of run 25
 
 Misses:
 
-* Seed 1 does not finish routing on the netlist of 729be40: router1 had
-  219 arcs left after 18,964 s in run 25, and a replay of the same route
-  with router1's debug output put its tail in block A's multiplier rows 10
-  and 34, where seed 2 of run 24 stalled too. router2 did not converge on
-  any of run 25's four placements (runs/routing-tail-3.md). The release
-  rule is met on the committed seed 3, which was chosen after the run, so
-  of the flow itself the run shows three of four seeds meeting every clock.
-  The least margins of the routed seeds are link_clk on seed 2 (6.3 %) and
-  proc_clk on seed 4 (7.0 %) (runs/full-run-25.md). Registering the
-  multiplier inputs beside their sites is an RTL change, which this
-  sign-off leaves out, and keeping the wide integral logic away from the
-  multiplier rows a floorplan change that places every seed anew; neither
-  was tried.
+* nextpnr does not meet the release rule on the committed seed. In run 26,
+  on the netlist of 0d07288 with seed 1 committed in the flow before the
+  run, seed 1 routed in 11,465 s of router1 and missed link_clk by 1.0 %
+  (123.75 MHz, a path of 8.08 ns against 8.00 ns), with every other clock
+  met and no hold violation line. Seeds 2, 3 and 4 met every clock, link_clk
+  with the least margin (5.5, 3.6 and 5.1 %). On all four seeds link_clk
+  is limited by one path, from the link arbiter's `owner` or `pick`
+  register to the transmitter's `step` register, with one net of 3.9 to
+  4.1 ns across the link band: the arbiter is placed at the band's left end
+  (x 19 to 21) and the transmitter at its right end (x 108 to 111). In run
+  25, on the netlist of 729be40, the committed seed 1 did not finish
+  routing (219 arcs left after 18,964 s), and seed 2's link_clk was limited
+  by the same path (runs/full-run-25.md). The multiplier wiring of 0d07288
+  was made against run 25's routing tail and does not touch this path.
+  Not tried: a register on the arbiter's decision before it crosses the
+  band, or a placement that keeps the arbiter beside the transmitter
+  (runs/full-run-26.md).
 * The link engine alone stays short of 167 MHz, a third over its clock:
   on c15d39a it reaches 163.2 and 151.2 MHz on link_clk and 153.9 and 162.1
   MHz on proc_clk on seeds 1 and 2, and with the seven register and
@@ -283,12 +301,15 @@ Misses:
   different units on different seeds: the merge's release decision, the
   register file's mirror write and the ring intake (runs/ooc-units.md).
   `make ooc-all` in the release 1.0 and 1.1 runs gave the same figures
-  for link_clk. On the RTL of 729be40 it reaches 169.1 and 164.6 MHz on
-  link_clk on seeds 1 and 2, so it misses on seed 2 (runs/full-run-25.md).
+  for link_clk. On the RTL of 0d07288, as on that of 729be40, it reaches
+  169.1 and 164.6 MHz on link_clk on seeds 1 and 2, so it misses on seed 2
+  (runs/full-run-26.md).
 * The capture's gearing logic alone reaches 199.1 MHz on seed 1 and 204.7
-  MHz on seed 2 of `make ooc-all` on the RTL of 729be40 (212.6 and 195.2 MHz
-  in release 1.1), against 200 MHz, a third over its 150 MHz clock. In run
-  25's placement it reaches 181.0 to 182.0 MHz for block A and 175.4 to 184.8 MHz for block B on seeds 2 to 4 (runs/full-run-25.md).
+  MHz on seed 2 of `make ooc-all` on the RTL of 0d07288, as on that of
+  729be40 (212.6 and 195.2 MHz in release 1.1), against 200 MHz, a third
+  over its 150 MHz clock. In run 26's placement it reaches 177.6 to 192.2
+  MHz for block A and 173.5 to 187.0 MHz for block B on seeds 2 to 4
+  (runs/full-run-26.md).
 * A commit sent right behind the last weight write cannot be made to fail
   at the top level on a copy whose commit does not wait for the write
   pipeline. The new set reaches the array through the settings copy, which
@@ -312,7 +333,9 @@ Misses:
   sample clocks"). A real IDDRX2F latency one edge clock cycle away from the
   capture model's would move every tag of a block by 2 ticks, which the
   budget does not cover and the first board must check (doc/capture.rst).
-* CI misses the twenty-minute aim. On the RTL of 729be40 `.ci/run`
+* CI misses the twenty-minute aim. On the RTL of 0d07288 `.ci/run`
+  passed on fc67c51 in 2 h 6 min 31 s with `CI_CORES=5` beside the
+  full-size runs of run 26 (runs/full-run-26.md). On the RTL of 729be40 it
   passed in 50 min 31 s with `CI_CORES=6` beside the four nextpnr runs of
   run 25, the netlist smoke test, the four-state run and two long runs,
   on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run, and
@@ -404,16 +427,22 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* router1 is slow and has long tails: more than 17,905 s (not finished when this was written), 1,409, 5,206 and 1,014 s on seeds 1 to 4 of
-  run 25, and 13,530, 15,350, 7,202 and 3,663 s on those of the release 1.1
-  run, beside the other runs. Moving the
-  link band to row 66 relieved the link (runs/routing-tail.md), and the
-  tail now lies in block A: on seed 2's placement router1's last 10,000
-  arcs rip up wires at x 20 to 34 in rows 29 to 38, and its costliest
-  searches end at block A's multiplier rows 10 and 34, next to the
-  integral queue and the energy stage's integral memory
-  (runs/routing-tail-2.md, doc/floorplan.rst, section "Where the tail lies
-  now"). No change for it has been run.
+* router1 is slow and has long tails: 11,465, 3,407, 1,739 and 6,994 s on seeds 1 to 4 of
+  run 26, 1,409, 5,206 and
+  1,014 s on seeds 2 to 4 of run 25, whose seed 1 did not end in 18,964 s,
+  and 13,530, 15,350, 7,202 and 3,663 s on those of the release 1.1 run,
+  beside the other runs. Moving the link band to row 66 relieved the link
+  (runs/routing-tail.md), and the tail now lies in block A: on seed 2's
+  placement of run 24 and seed 1's of run 25 router1's last arcs rip up
+  wires between and beside block A's multiplier rows 10 and 34, where its
+  costliest searches end, next to the integral queue and the energy
+  stage's integral memory (runs/routing-tail-2.md, runs/routing-tail-3.md,
+  doc/floorplan.rst, section "Where the tail lies now"). The multiplier
+  wiring of 0d07288 routes 37 % fewer multiplier input pins and is the
+  only change for it that has been run. With it every seed of run 26
+  finished, seed 1 after 6,860 s on its last 300 arcs; one run does not
+  show whether the change or the new placements made the difference
+  (runs/full-run-26.md).
 * The EBRs do not use their output registers, because the flow gives
   Yosys the cell without parameters. A fabric register follows every EBR
   read instead.
@@ -453,7 +482,8 @@ Misses:
   turnaround. The SDRAM interface budget rests on assumed FPGA I/O figures
   (doc/sdram.rst).
 * The netlist smoke test runs only `normal`, with cells without delays,
-  and takes 1 h 51 min on 4 build jobs (runs/full-run-25.md).
+  and takes 1 h 51 min to 2 h 51 min on 4 build jobs, depending on what
+  shares the machine (runs/full-run-25.md, runs/full-run-26.md).
 * The four-state run keeps the release parameters and the full lane
   training but sets the PHY reset to 212,992 osc_clk cycles (3.43 ms)
   instead of 1,048,576 (16.9 ms), because the whole reset would take about
@@ -465,7 +495,7 @@ Misses:
   runs/four-state-2.md).
 * Toggle coverage of the wiring of `courante_top` and `link_engine`, which
   line coverage does not instrument, is 50.2 % and 40.7 % over three cases
-  on b89d5d4, whose RTL is that of 729be40 (runs/full-run-25.md).
+  on fc67c51, whose RTL is that of 0d07288 (runs/full-run-26.md).
 * The long runs reset no domain and leave both modes off.
 * Regions that no top-level case reaches are listed in doc/testbench.rst,
   section "Coverage": SDRAM command-queue stalls, a ring flush that meets a
@@ -488,9 +518,10 @@ Misses:
 
 Not built or not run:
 
-* Seed 1 of run 25 has no routed figures or bitstream, because its route
-  did not end. `make full`'s own `make long` and `make coverage-top` had
-  not started when its session ended; both ran in checkouts of their own.
+* Seed 1 of run 26 missed link_clk, so `flow/pnr.sh` packed no bitstream
+  for it. `make full`'s own `make long` and `make coverage-top`, which
+  follow the seeds, were stopped; both ran in a checkout of their own.
+  Seed 1 of run 25 has no routed figures, because its route did not end.
 * `make full` in the release runs was stopped in its `make long` step
   after its four seeds had passed; `make long` and `make coverage-top`
   ran in checkouts of their own.
