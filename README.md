@@ -179,9 +179,9 @@ inputs and shifts the product back by 11 bits, and the clock, enable and
 reset pins that no register of the cell selects stay unconnected. The 130
 multipliers then route 4,160 input pins instead of 6,654, because the
 low operand bits are constant zero inside the cell and no constant is
-routed to the unused pins (array document, section "Lanes and memories"). It was
-made because router1's tail lay at block A's multiplier input pins. The
-DSP branch of the wrappers is compared with the product on every operand
+routed to the unused pins (array document, section "Lanes and memories").
+It was made because router1's tail lay at block A's multiplier input
+pins. The DSP branch of the wrappers is compared with the product on every operand
 pair of the network widths (`tb/unit/dsp_multiply`, CI).
 
 The fixes add no feature. Everything else of release 1.1 (section above)
@@ -212,7 +212,7 @@ build folder. The committed seed, 1, was written into the flow in commit
 | Hand-off: pin and bank plan, clock and reset plan, floorplan | doc/pins.rst, doc/clocks.rst with the sample clock phase, doc/floorplan.rst with the region counts of run 26 | yes | |
 | What is seen at the ports and registers is specified, with the outcome or a free order where requests meet | doc/interface.rst with the seven added statements, and its statements that no test checks listed there | yes | doc/interface.rst |
 | Protocols model-checked | `make model` on the tree of commit 4090863: 4 configurations pass (17,706 to 1,620,608 states), 17 bad variants fail as expected, 18 replayed counterexample cases pass. The models describe the protocols, not the RTL: the outbound model moves a frame from the MAC onto the wire in one step, so the point within a frame at which it counts as sent is not in it | yes | doc/protocol_models.rst, runs/full-run-25.md |
-| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of fc67c51 (this RTL and the multiplier bench) in an empty environment in 2 h 6 min 31 s with `CI_CORES=5`, beside the four nextpnr runs, the netlist smoke test, the four-state run and the long runs of run 26. On the RTL of 729be40 it passed in 34 min 2 s to 50 min 56 s with 12 or 15 cores (runs/full-run-25.md) | no, see the known issues | runs/full-run-26.md, runs/full-run-25.md |
+| CI within the twenty-minute aim | `.ci/run` passed on a clean clone of fc67c51 (this RTL and the multiplier bench) in an empty environment in 2 h 6 min 31 s with `CI_CORES=5`, beside the four nextpnr runs, the netlist smoke test, the four-state run and the long runs of run 26, and on a7d2b3b alone with all 15 cores in 49 min 16 s. On the RTL of 729be40 it passed in 34 min 2 s to 50 min 56 s with 12 or 15 cores (runs/full-run-25.md) | no, see the known issues | runs/full-run-26.md, runs/full-run-25.md |
 
 Every unit was also timed alone (`make ooc-all`, seeds 1 and 2, commit
 fc67c51 with this RTL): 80 of 82 clock figures reach a third above their
@@ -335,7 +335,8 @@ Misses:
   budget does not cover and the first board must check (doc/capture.rst).
 * CI misses the twenty-minute aim. On the RTL of 0d07288 `.ci/run`
   passed on fc67c51 in 2 h 6 min 31 s with `CI_CORES=5` beside the
-  full-size runs of run 26 (runs/full-run-26.md). On the RTL of 729be40 it
+  full-size runs of run 26, and on a7d2b3b alone with all 15 cores in
+  49 min 16 s (runs/full-run-26.md). On the RTL of 729be40 it
   passed in 50 min 31 s with `CI_CORES=6` beside the four nextpnr runs of
   run 25, the netlist smoke test, the four-state run and two long runs,
   on 960a55b in 41 min 1 s with `CI_CORES=12` beside one nextpnr run, and
@@ -427,11 +428,10 @@ Misses:
   on each placement of run 14. A placed netlist routed in a second nextpnr
   run (`SEPARATE_ROUTE=1`) loses its clock constraints, which
   `scripts/route_clocks.py` sets again from the placement log.
-* router1 is slow and has long tails: 11,465, 3,407, 1,739 and 6,994 s on seeds 1 to 4 of
-  run 26, 1,409, 5,206 and
-  1,014 s on seeds 2 to 4 of run 25, whose seed 1 did not end in 18,964 s,
-  and 13,530, 15,350, 7,202 and 3,663 s on those of the release 1.1 run,
-  beside the other runs. Moving the link band to row 66 relieved the link
+* router1 is slow and has long tails: 11,465, 3,407, 1,739 and 6,994 s on
+  seeds 1 to 4 of run 26, 1,409, 5,206 and 1,014 s on seeds 2 to 4 of run
+  25, whose seed 1 did not end in 18,964 s, and 13,530, 15,350, 7,202 and
+  3,663 s on those of the release 1.1 run, beside the other runs. Moving the link band to row 66 relieved the link
   (runs/routing-tail.md), and the tail now lies in block A: on seed 2's
   placement of run 24 and seed 1's of run 25 router1's last arcs rip up
   wires between and beside block A's multiplier rows 10 and 34, where its

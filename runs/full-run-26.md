@@ -39,6 +39,7 @@ exit status and wall time.
 | `make ring-long`, then `make long-pauses` | 0d07288 | 15:57:02 | 1 h 12 min 38 s | a pause of 1,000 us, ring empty after 283.1 us (0.283 P), 1,514 records exact and in order, 38 checks; two pauses of 1,000 us, ring empty after 0.291 and 0.292 P, 3,182 records exact and in order, 38 checks |
 | `make ooc-all OOC_SEEDS="1 2" OOC_JOBS=4` | fc67c51 | 16:06:37 | 8 min 39 s | every unit completed, 2 of 82 clock figures short of a third above their clock (exit 1), the same two and the same figures as in run 25 |
 | `.ci/run`, `CI_CORES=5`, empty environment | fc67c51 | 16:48:32 | 2 h 6 min 31 s | passed, beside the other runs of this record: 45 top-level runs, every unit bench with the multiplier bench and its planted fault, the SDRAM window bench, 7 of 7 mutation rows and every planted fault caught, synthesis and packing |
+| `.ci/run`, all 15 cores, empty environment | a7d2b3b | 20:12:20 | 49 min 16 s | passed, alone on the machine: 45 top-level runs, every unit bench, the mutation rows and every planted fault caught, synthesis and packing; `replay_take_during_flush` in 1,671 s. a7d2b3b adds the documents of this record to fc67c51 |
 | `make long`, then `make coverage-top TOP_JOBS=4` | 0d07288 | 17:23:41 | 2 h 13 min 19 s | 7,986 records exact, 419,000 and 411,100 clean events per second offered and carried, latency at most 28.34 us, 8 runs of 40 checks; 45 of 45 short and unit runs pass with line coverage, 95.5 % of line and branch points (4,018 of 4,206) |
 
 ## Full-size place and route
